@@ -1,0 +1,34 @@
+BUILD_DIR ?= build
+PYTHON ?= /usr/bin/python3
+JOBS ?= $(shell nproc)
+export BUILD_DIR
+
+.PHONY: test lint pinout-check budget-check unit-build unit model mutants results clean
+
+test: lint pinout-check budget-check unit mutants
+	@echo "make test: all stages passed"
+
+# checks on the written plan
+pinout-check:
+	$(PYTHON) tools/check_pinout.py constraints/brora_dba.lpf
+
+budget-check:
+	$(PYTHON) tools/budget.py --check doc/budgets.rst
+
+# reference model and its unit tests
+unit-build:
+	cmake -S . -B $(BUILD_DIR)/cmake -DCMAKE_BUILD_TYPE=Release > /dev/null
+	cmake --build $(BUILD_DIR)/cmake -j $(JOBS)
+
+unit: unit-build
+	cd $(BUILD_DIR)/cmake && ctest --output-on-failure -j $(JOBS)
+
+# planted faults, each must be caught
+mutants:
+	$(PYTHON) tools/mutants.py run --build $(BUILD_DIR)
+
+model:
+	$(MAKE) -C formal BUILD_DIR=$(abspath $(BUILD_DIR))/model
+
+clean:
+	rm -rf $(BUILD_DIR)/*

@@ -1,0 +1,123 @@
+Engine pipeline
+===============
+
+The engine runs in the 90 MHz engine clock domain. Four lanes share eight banks.
+Each lane computes one port at a time, as given in the allocation rules, and
+streams grant records to the timeline builder. This chapter gives the bank
+pipeline cycle by cycle and the rules that keep the lanes, ingest and the host
+apart.
+
+Banks
+-----
+
+Bank b (0 to 7) holds the rows of contexts c with c mod 8 = b, at row c div 8
+(768 rows). A bank row is one ID word, one SLA word and one context word. Each
+bank also holds three report EBRs, one per link, of 512 × 36. Link M's report
+row of port p = 4M + q, slot s and window half k is at address
+k·256 + q·64 + (s div 8) in the report EBR of bank s mod 8.
+
+.. table:: Bank ports
+
+   ==========================  ======================================  ===================
+   Memory                      Port A                                  Port B
+   ==========================  ======================================  ===================
+   ID, SLA, context            reads by lanes and host                 writes by lanes and host
+   report EBR of link M        reads by lanes and host                 writes by link M ingest
+   ==========================  ======================================  ===================
+
+Every bank port A and every bank port B of the ID, SLA and context memories has
+its own arbiter. Ingest owns port B of its report EBRs and is never arbitrated.
+
+Bank pipeline
+-------------
+
+A read proceeds as follows, one stage per engine cycle.
+
+.. table:: Read pipeline
+
+   =====  =================================================================
+   Cycle  Action
+   =====  =================================================================
+   0      the lane holds the request (bank, row, half) in its request register
+   1      the bank's port A arbiter grants one request and the grant returns
+          to the lanes in the same cycle; the winner's address is registered
+          at the bank
+   2      EBR read
+   3      EBR output register
+   4      SECDED check and correction, result registered
+   5      registered crossbar delivers the row to the lane
+   =====  =================================================================
+
+The read latency from grant to data is therefore fixed at four cycles, and data
+returns to a lane in the order its requests were granted. A lane that loses
+arbitration holds its request and retries in the next cycle, so it issues in
+slot order and stalls on every loss. This stall is the only one on the read path.
+
+A lane's sweep visits banks in the order s mod 8, so two lanes collide only when
+their sweeps are aligned on a bank. The port A arbiter is round-robin among the
+four lanes. The host request is served when no lane requests the bank, and in
+any case within 16 cycles of its arrival, when it wins over the lanes for one
+cycle.
+
+Write-back
+----------
+
+Pass 3 and the static sweep write the context word, and any ID or SLA word whose
+read was corrected, through port B. Each lane has a write-back queue of 8 entries
+that drains into the port B arbiters, round-robin among the lanes and then the
+host. The lane stalls its reads when the queue is full. A computation ends only
+when its write-back queue is empty, and the lane reports the end to the
+scheduler after that.
+
+Ownership
+---------
+
+No bypass exists anywhere in the bank pipeline. Correct data follows from these
+ownership rules instead:
+
+- The rows of port p are read and written by one lane at a time, the lane that
+  computes p.
+- A lane reads only the report half of the closed window it computes. Ingest
+  writes only the open window's half and clears a half only after the
+  computation that reads it has ended.
+- Host writes to the ID and SLA words of port p are applied only between
+  computations of p, while the scheduler holds p's next dispatch.
+- Host reads are unordered against write-back of the same row and return either
+  the old or the new word.
+
+The bank pipeline model checks these rules with two lanes, two banks and two
+slots, including the arbiter, ingest clears, posted host writes and write-back.
+
+Lane
+----
+
+A lane sweeps slots 0 to n − 1 for pass 1, the same range for pass 2 from its
+scratch RAM, and from the rotating start for pass 3. Pass 1 and pass 3 read the
+bank row and the report row. Pass 2 reads only the 512 × 72 scratch RAM, which
+holds g1, u, w, na, be, the poll flag and the ONU flags written in pass 1, so
+pass 2 makes no bank requests. The running capacity rem and the ONU charged flag
+are updated once per slot, in slot order. Between passes the lane waits for its
+last read to return and forms S2, W and R, which takes the pass turnaround.
+
+Each record leaves the lane with its slot, grant, flags and first-of-ONU bit. The
+timeline builder places it and writes it into the map half of the port.
+
+Scheduler
+---------
+
+The scheduler keeps, per port, a boundary flywheel, the open window number, the
+mode and the map deadline. The flywheel counts engine cycles at the measured
+frame period and is corrected by each marker. When a marker is more than a guard
+time of 2 µs late, the flywheel closes the window itself. When a window closes,
+the port becomes ready. A free lane takes the ready port with the smallest
+dispatch key, the latest start of the port's map such that it and every later
+unsent map of its link still meet their deadlines.
+
+Map streaming
+-------------
+
+A streamer per link sends the maps of its link one at a time in deadline order.
+It starts a map when pass 3 of that port starts, sends the header, then each
+record once the builder has written it, and the trailer after the last record.
+The map half being built is never the standing half, which holds the last
+complete map of the port.

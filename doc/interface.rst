@@ -1,0 +1,350 @@
+Interfaces
+==========
+
+The DBA processor connects to three PON MAC devices through three
+source-synchronous LVDS links and to the line-card processor through a QSPI
+register port. This chapter specifies what is seen at the pins and in the
+registers. The pin assignment is in the pin and bank plan.
+
+Top-level ports
+---------------
+
+.. table:: Top-level ports
+
+   ===================  =========  ===========  =========================================
+   Port                 Direction  Standard     Function
+   ===================  =========  ===========  =========================================
+   refclk_25            in         LVCMOS33     25 MHz card reference
+   rst_n                in         LVCMOS33     board reset, active low
+   qspi_sck             in         LVCMOS33     QSPI clock, 10 MHz at most
+   qspi_cs_n            in         LVCMOS33     QSPI chip select, active low
+   qspi_io[3:0]         inout      LVCMOS33     QSPI data
+   irq_n                out        LVCMOS33     alarm interrupt, active low
+   linkM_rx_clk         in         LVDS         forwarded 300 MHz clock from MAC M
+   linkM_rx_d[3:0]      in         LVDS         data lanes from MAC M
+   linkM_tx_clk         out        LVDS         forwarded 300 MHz clock to MAC M
+   linkM_tx_d[3:0]      out        LVDS         data lanes to MAC M
+   ===================  =========  ===========  =========================================
+
+M is 0, 1 or 2. Link M serves ports 4M to 4M + 3. Within a link word a port is
+named by its local index 0 to 3.
+
+MAC link
+--------
+
+Lanes and bit order
+~~~~~~~~~~~~~~~~~~~
+
+Each direction has four data lanes and a forwarded clock, at 600 Mb/s per lane
+(300 MHz, both edges). The forwarded clock carries a 1010 pattern edge-aligned
+with the data, and the receiver centres its capture point with DELAYF. Data is
+moved in 16-bit beats, one per 150 MHz cycle. Lane L carries bits 4L + 3 down to
+4L of each beat, most significant bit first in time.
+
+A link word has 80 bits and takes five beats. Beat 0 is bits 79:64, beat 4 is
+bits 15:0. Word boundaries are found in training. A link therefore carries
+30 million words per second in each direction.
+
+.. table:: Link word
+
+   ======  =======  ===============================================
+   Bits    Field    Meaning
+   ======  =======  ===============================================
+   79:76   type     word type
+   75:72   seq      sequence number, +1 modulo 16 on every word sent
+   71:8    payload  64 bits, by type
+   7:0     crc8     CRC-8 over bits 79:8
+   ======  =======  ===============================================
+
+The CRC-8 has polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no
+reflection and no final XOR, computed over bits 79 down to 8 in that order. The
+check value of the nine bytes 0x31 to 0x39 is 0xF4.
+
+.. table:: Word types
+
+   ======  ================  ======================  =========================
+   Type    Name              Direction               Payload
+   ======  ================  ======================  =========================
+   0x0     idle              both                    all zero
+   0x1     training          both                    training pattern
+   0x2     status            both                    link status
+   0x4     report            MAC to processor        status report
+   0x5     marker            MAC to processor        frame marker
+   0x8     map header        processor to MAC        map header
+   0x9     grant record      processor to MAC        grant record
+   0xA     map trailer       processor to MAC        map trailer
+   ======  ================  ======================  =========================
+
+A word of any other type, or of a type that belongs to the other direction, is
+dropped and counted as a format error. A receiver ignores the payload of idle
+words.
+
+Payloads toward the processor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Report payload
+
+   ======  ========  ===================================================
+   Bits    Field     Meaning
+   ======  ========  ===================================================
+   63:62   port      local port, 0 to 3
+   61:60   window    window number modulo 4
+   59:51   slot      slot index, 0 to 511
+   50:24   reserved  sent as 0, ignored
+   23:0    demand    queue occupancy, words
+   ======  ========  ===================================================
+
+.. table:: Frame marker payload
+
+   ======  ========  ===================================================
+   Bits    Field     Meaning
+   ======  ========  ===================================================
+   63:62   port      local port, 0 to 3
+   61:32   reserved  sent as 0, ignored
+   31:0    frame     frame number N of the boundary
+   ======  ========  ===================================================
+
+The MAC sends the marker of port p at the port's frame boundary. It sends a
+report in window N only after marker N of that port.
+
+Payloads toward the MAC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Map header payload
+
+   ======  ==========  ===================================================
+   Bits    Field       Meaning
+   ======  ==========  ===================================================
+   63:62   port        local port, 0 to 3
+   61:60   mode        0 dynamic, 1 static by host, 2 static after link loss
+   59:44   generation  SLA generation used by the computation
+   43:32   reserved    sent as 0
+   31:0    frame       frame number the map applies to
+   ======  ==========  ===================================================
+
+.. table:: Grant record payload
+
+   ======  ==============  ================================================
+   Bits    Field           Meaning
+   ======  ==============  ================================================
+   63:50   alloc_id        Alloc-ID
+   49:48   burst_profile   burst profile index
+   47      report_request  the Alloc-ID may send a status report
+   46      poll            polling grant
+   45:37   slot            slot index
+   36:32   reserved        sent as 0
+   31:16   start           start time, words from the frame start
+   15:0    size            grant size, words
+   ======  ==============  ================================================
+
+.. table:: Map trailer payload
+
+   ======  ========  ===================================================
+   Bits    Field     Meaning
+   ======  ========  ===================================================
+   63:62   port      local port, 0 to 3
+   61:42   reserved  sent as 0
+   41:32   count     number of grant records, 0 to 512
+   31:0    crc32     CRC-32 over the header and record payloads
+   ======  ========  ===================================================
+
+The map CRC-32 has polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no
+reflection and no final XOR (CRC-32/MPEG-2). It runs over the 64-bit payloads of
+the header and of every record in the order sent, each most significant bit
+first. The check value of the nine bytes 0x31 to 0x39 is 0x0376E6E7.
+
+A map is the header, its records in emission order and the trailer, with only
+idle words between them. The maps of one link leave one at a time. A MAC uses a
+map only if its trailer count and CRC match. A static map stands: the MAC applies
+the last complete static map of a port in every frame, whatever its frame number
+or arrival time, until a dynamic map of that port arrives.
+
+Status, idle and training
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Status payload
+
+   ======  =========  =================================================
+   Bits    Field      Meaning
+   ======  =========  =================================================
+   0       rx_locked  the sender's receiver is locked
+   63:1    reserved   sent as 0
+   ======  =========  =================================================
+
+.. table:: Training payload
+
+   ======  ===========================================================
+   Bits    Value
+   ======  ===========================================================
+   63:0    0xB4D2_E1C3_A596_0F78
+   ======  ===========================================================
+
+Each transmitter sends a status word at least once every 256 words. It sends
+training words instead of all other traffic while its own receiver is not
+locked, or while the last status word received says that the peer's receiver
+is not locked. Training words also carry seq and crc8, so a receiver aligns on
+them with the same check as on any other word.
+
+Lock and loss
+~~~~~~~~~~~~~
+
+A receiver out of lock slips each lane's bits and beats until 32 consecutive
+training words pass the CRC-8 check on all lanes together, and then declares
+lock. It declares loss when 8 words within any 256 fail the CRC-8 check, when a
+word's seq is not one more than the previous word's, or when the forwarded
+clock stops. The clock is taken as stopped when the activity monitor sees no
+toggle in 64 engine cycles (0.71 µs). Words from a receiver out of lock are
+never passed on. Ingest drops all words after a lock until the first frame
+marker of the link.
+
+Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at
+their next computation. Their flywheels go on closing windows at the last
+measured period, so a static map follows every boundary. After relock, each
+port's flywheel is loaded directly from the first marker, which opens a window
+whose report half has been cleared. The computation of that window is dynamic,
+so the port rejoins two to three frames after relock.
+
+QSPI host port
+--------------
+
+Signalling
+~~~~~~~~~~
+
+The port is a QSPI slave in SPI mode 0. Command, address and data all use the
+four data lines, four bits per SCK cycle, most significant nibble first, with
+qspi_io[3] as the most significant bit of each nibble. The host drives command,
+address and write data after the falling edge of SCK and the slave takes them at
+the rising edge. The slave changes read data within 75 ns after each rising edge
+of SCK, and the host samples it at the next rising edge. SCK is at most 10 MHz,
+because the slave oversamples SCK, CS and the data lines with the 50 MHz control
+clock.
+
+.. table:: QSPI transactions
+
+   =======  ======================================================================
+   Command  Sequence after CS falls
+   =======  ======================================================================
+   0x38     command (2 cycles), word address (4), data words (8 each)
+   0xEB     command (2 cycles), word address (4), dummy (8), data words (8 each)
+   =======  ======================================================================
+
+Registers are 32 bits wide and word addressed. The address advances by one
+after each data word. A write takes effect only when its 32nd bit has been
+received. Any other command is ignored until CS rises, and a transaction cut
+short by CS rising leaves its last partial word unwritten. During the dummy
+cycles of a read, the slave fetches the first data word. A register read never
+takes longer than the dummy cycles allow, because table contents are not read
+through register reads but through the table access registers below.
+
+Register map
+~~~~~~~~~~~~
+
+.. table:: Global registers
+
+   =======  ==============  ====  ================================================
+   Address  Name            Type  Contents
+   =======  ==============  ====  ================================================
+   0x0000   ID              RO    0x42524F52
+   0x0001   VERSION         RO    design version
+   0x0002   CONTROL         RW    bit 0 engine reset, bits 3:1 receiver reset per
+                                  link, bits 6:4 transmitter reset per link; each
+                                  is held while the bit is 1
+   0x0003   ALARM           W1C   alarm flags, set by the design
+   0x0004   ALARM_MASK      RW    irq_n is low while ALARM and ALARM_MASK share a 1
+   0x0005   LINK_STATUS     RO    bits 2:0 receiver locked, bits 6:4 peer locked
+   0x0006   TABLE_ADDR      RW    bits 12:0 context c, bits 17:16 table
+                                  (0 ID, 1 SLA, 2 context, 3 report)
+   0x0007   TABLE_DATA_LO   RW    data bits 31:0
+   0x0008   TABLE_DATA_HI   RW    data bits 63:32
+   0x0009   TABLE_CMD       WO    1 read, 2 post write, 3 commit port in bits 7:4
+   0x000A   TABLE_STATUS    RO    bit 0 busy, bit 1 error, bits 15:8 posted entries
+   =======  ==============  ====  ================================================
+
+.. table:: Alarm flags
+
+   ====  ============================================================
+   Bit   Condition
+   ====  ============================================================
+   2:0   link M lost lock
+   3     corrected ECC error in a bank
+   4     uncorrectable ECC error in a bank
+   5     a map missed its deadline
+   6     a receive FIFO overflowed and words were dropped
+   7     the posted write queue was full and a write was dropped
+   8     a batch held an entry for another port and was rejected
+   ====  ============================================================
+
+.. table:: Per-port registers, port p at 0x0100 + 16·p
+
+   ======  =================  ====  ===============================================
+   Offset  Name               Type  Contents
+   ======  =================  ====  ===============================================
+   0x0     N_SLOTS            PW    slots in use n, 1 to 512, reset 512
+   0x1     CAPACITY           PW    C, words per frame, reset 38,880
+   0x2     BURST_OVERHEAD     PW    h, words, reset 0
+   0x3     LEAD_TIME          RW    map lead before the boundary, engine cycles,
+                                    reset 900 (10 µs)
+   0x4     MODE_CONTROL       PW    bit 0 static, bits 15:8 poll_interval (reset 8),
+                                    bits 23:16 poll_words (reset 1)
+   0x5     STATUS             RO    bits 1:0 mode, bits 31:16 SLA generation
+   0x6     FRAME              RO    frame number of the last map header
+   0x7     GRANTED_WORDS      RO    words granted, counter
+   0x8     REPORTS_ACCEPTED   RO    reports accepted, counter
+   0x9     REPORTS_REJECTED   RO    reports rejected by window or slot, counter
+   0xA     MAPS_SENT          RO    maps sent, counter
+   0xB     DEADLINE_MISSES    RO    maps whose last word left after the deadline
+   0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
+   ======  =================  ====  ===============================================
+
+Counters are 32 bits, wrap, and clear on an engine reset. PW registers are
+posted writes: the write enters the posted queue like a table write and takes
+effect with the next commit of that port. Reads return the value in effect.
+
+Table access and posted writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads go through the engine. The host writes TABLE_ADDR, then TABLE_CMD = 1,
+polls TABLE_STATUS until busy is 0, and reads TABLE_DATA. The engine reaches the
+bank at the lowest arbiter priority within 16 engine cycles. A read that meets an
+engine reset completes with error = 1 and busy = 0.
+
+ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
+TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes
+to PW registers enter the same queue. Nothing takes effect until TABLE_CMD = 3
+names the port. A batch is the run of entries up to and including its commit,
+and every entry of a batch must belong to the committed port, or the whole batch
+is rejected and alarm bit 8 is set. The engine applies a complete batch only
+between two computations of its port, holding the port's next dispatch until
+the batch is written, and then advances the port's SLA generation by one. The
+next map header of the port therefore names the first computation that used the
+batch. A change of mode after link loss or rejoin advances the generation too.
+
+Context and report rows are read only. A write to them is rejected with
+error = 1.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. table:: Outcome where requests meet
+
+   ===========================================  ================================================
+   Requests                                     Outcome
+   ===========================================  ================================================
+   two lanes on one bank port in one cycle      round-robin between lanes, loser retries next
+                                                cycle
+   lane against host on a bank port             lane first, host served within 16 cycles
+   ingest write against lane read of the        no conflict: ingest writes port B of the report
+   report EBR                                   EBR, lanes read port A, and a lane reads only the
+                                                closed window's half
+   ingest clear against arriving reports        reports of the link wait in the receive FIFO
+                                                until the clear ends
+   clear against the computation of the half    the clear waits until that computation ends
+   posted batch against a computation           the batch waits for the computation to end, and
+                                                the next dispatch of the port waits for the batch
+   two batches of different ports               applied in the order committed
+   builder writing one map half against the     the streamer sends a record only after the
+   streamer reading it                          builder has written it, and waits otherwise
+   builder against the standing half            the builder never writes the half being sent
+   host table read against a write-back of the  order is free, the read returns either the old
+   same context                                 or the new word, both with good ECC
+   ===========================================  ================================================
