@@ -3,9 +3,9 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: test lint pinout-check budget-check unit-build unit model mutants results clean
+.PHONY: test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
 
-test: lint pinout-check budget-check unit mutants
+test: doc-check pinout-check budget-check unit mutants
 	@echo "make test: all stages passed"
 
 # checks on the written plan
@@ -13,7 +13,7 @@ pinout-check:
 	$(PYTHON) tools/check_pinout.py constraints/brora_dba.lpf
 
 budget-check:
-	$(PYTHON) tools/budget.py --check doc/budgets.rst
+	$(PYTHON) tools/budget.py --budgets doc/budgets.rst --clocking doc/clocking.rst
 
 # reference model and its unit tests
 unit-build:
@@ -32,3 +32,6 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+doc-check:
+	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=2 $$file /dev/null || exit 1; done

@@ -154,10 +154,10 @@ the header and of every record in the order sent, each most significant bit
 first. The check value of the nine bytes 0x31 to 0x39 is 0x0376E6E7.
 
 A map is the header, its records in emission order and the trailer, with only
-idle words between them. The maps of one link leave one at a time. A MAC uses a
-map only if its trailer count and CRC match. A static map stands: the MAC applies
-the last complete static map of a port in every frame, whatever its frame number
-or arrival time, until a dynamic map of that port arrives.
+idle and status words between them. The maps of one link leave one at a time. A
+MAC uses a map only if its trailer count and CRC match. A static map stands: the
+MAC applies the last complete static map of a port in every frame, whatever its
+frame number or arrival time, until a dynamic map of that port arrives.
 
 Status, idle and training
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,9 +180,13 @@ Status, idle and training
    ======  ===========================================================
 
 Each transmitter sends a status word at least once every 256 words. It sends
-training words instead of all other traffic while its own receiver is not
-locked, or while the last status word received says that the peer's receiver
-is not locked. Training words also carry seq and crc8, so a receiver aligns on
+training words instead of all other traffic while the last status word
+received says that the peer's receiver is not locked. The peer counts as not
+locked after a reset of the transmitter, and the last state received is kept
+while the own receiver is out of lock. While its own receiver is not locked, a
+transmitter goes on sending other traffic with rx_locked = 0 in its status
+words, so the static maps of a port whose inbound direction has failed still
+reach the MAC. Training words also carry seq and crc8, so a receiver aligns on
 them with the same check as on any other word.
 
 Lock and loss
@@ -258,6 +262,9 @@ Register map
    0x0008   TABLE_DATA_HI   RW    data bits 63:32
    0x0009   TABLE_CMD       WO    1 read, 2 post write, 3 commit port in bits 7:4
    0x000A   TABLE_STATUS    RO    bit 0 busy, bit 1 error, bits 15:8 posted entries
+   0x000B   RX_DROPPED_0    RO    words dropped by the receive FIFO of link 0
+   0x000C   RX_DROPPED_1    RO    words dropped by the receive FIFO of link 1
+   0x000D   RX_DROPPED_2    RO    words dropped by the receive FIFO of link 2
    =======  ==============  ====  ================================================
 
 .. table:: Alarm flags
@@ -338,7 +345,9 @@ Where requests meet
                                                 closed window's half
    ingest clear against arriving reports        reports of the link wait in the receive FIFO
                                                 until the clear ends
-   clear against the computation of the half    the clear waits until that computation ends
+   clear against the computation of the half    the clear waits until that computation ends;
+                                                a static computation reads no report half
+                                                and does not delay a clear
    posted batch against a computation           the batch waits for the computation to end, and
                                                 the next dispatch of the port waits for the batch
    two batches of different ports               applied in the order committed

@@ -1,0 +1,322 @@
+Budgets
+=======
+
+This chapter derives the main sizes and margins of the design. A figure marked
+assumed is an estimate that a datasheet figure or a measurement must replace.
+The script tools/budget.py recomputes every figure in the tables below and the
+PLL settings of the clock plan, and it fails when a stated figure differs from
+the computed one by more than the rounding of its last digit. Minimum issue
+rates and word counts are rounded up.
+
+Deadline and issue rate
+-----------------------
+
+.. table:: Deadline inputs
+
+   =====================================  ======  ==============
+   Figure                                 Value   Unit
+   =====================================  ======  ==============
+   engine clock                           90      MHz
+   link word rate                         30      M words/s
+   frame period                           125     µs
+   map lead before the boundary           10      µs
+   MAC receive allowance (assumed)        1.0     µs
+   FIFO and serializer latency (assumed)  0.2     µs
+   pass turnaround per port (assumed)     144     engine cycles
+   issue rate r (assumed until measured)  0.70
+   status word period                     256     words
+   =====================================  ======  ==============
+
+A lane computes a port in T = (1,536 / r + 144) engine cycles at issue rate r,
+three passes of 512 slots with a turnaround of 48 cycles each. A map is 514
+words (header, 512 records and trailer). The transmitter must also send a status
+word at least once every 256 words, so a stream of n map words carries up to
+⌈n / 255⌉ status words. The last word of a map must leave the pins
+125 − 10 − 1.0 − 0.2 = 113.8 µs after the boundary of the window it was
+computed from.
+
+The streamer starts a map when pass 3 of its port starts, and the link is the
+slower of the two. A map therefore ends one map time after its pass 3 starts,
+or after the map before it on the same link ends.
+
+Aligned boundaries
+   With all twelve boundaries together, each lane computes three ports in turn.
+   The last round holds four ports from three links, so one link has two maps
+   left, and their stream starts when pass 3 of the last round starts, at
+   3T minus one pass. The condition is
+
+   (4,096 / r + 384) / 90 MHz + 34.43 µs ≤ 113.8 µs
+
+   which holds for r ≥ 0.607.
+
+Staggered boundaries
+   The four boundaries of link 2 come 0.1 µs before those of links 0 and 1.
+   The ports of link 2 then take all four lanes, and the first port of link 0
+   starts one T later. The dispatch key gives the second round two ports of
+   each of links 0 and 1, and the four maps of link 0 can leave back to back
+   from the start of its first pass 3. The condition is
+
+   (2,560 / r + 240) / 90 MHz + 68.83 µs ≤ 113.8 µs
+
+   which holds for r ≥ 0.673. Times are counted from the link 2 boundary,
+   which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
+   same result, and a larger one leaves links 0 and 1 more time.
+
+.. table:: Deadline budget
+
+   ===================================================  ======  =====
+   Figure                                               Value   Unit
+   ===================================================  ======  =====
+   last word deadline after the boundary                113.8   µs
+   map length                                           514     words
+   one map without status words                         17.13   µs
+   two maps with status words                           34.43   µs
+   four maps with status words                          68.83   µs
+   port computation T at r = 1                          18.67   µs
+   port computation T at r = 0.70                       25.98   µs
+   aligned, last pass 3 start at r = 0.70               69.28   µs
+   aligned, last word at r = 0.70                       103.72  µs
+   aligned, slack at r = 0.70                           10.08   µs
+   aligned, minimum r                                   0.607
+   staggered, first pass 3 start of link 0 at r = 0.70  43.30   µs
+   staggered, last word at r = 0.70                     112.13  µs
+   staggered, slack at r = 0.70                         1.67    µs
+   staggered, minimum r                                 0.673
+   staggered, minimum r without status words            0.668
+   pass mark for the measured issue rate                0.68
+   ===================================================  ======  =====
+
+The staggered case sets the bar. The issue rate measured in the full-length
+runs must reach 0.68, which leaves 1.7 µs of slack in the staggered case and
+10.1 µs in the aligned case at the assumed 0.70. Without the status words the
+staggered case would need 0.668 and the pass mark would be 0.67. The 0.3 µs
+the status words take is more than the slack at that rate.
+
+.. table:: Evaluation demand
+
+   ==============================  ======  ==========
+   Figure                          Value   Unit
+   ==============================  ======  ==========
+   evaluations per frame           18,432
+   evaluations needed              147.5   M/s
+   lane capacity at r = 1          360     M/s
+   lane capacity at r = 0.70       252     M/s
+   lane capacity at the pass mark  244.8   M/s
+   lowest r for throughput alone   0.41
+   ==============================  ======  ==========
+
+Three passes over 6,144 contexts in every 125 µs frame need 147.5 million
+evaluations per second. Throughput alone would allow r down to 0.41. The
+deadline, not the evaluation rate, limits the issue rate.
+
+Link occupancy
+--------------
+
+.. table:: Link occupancy per frame
+
+   ===============================  ======  =====
+   Figure                           Value   Unit
+   ===============================  ======  =====
+   words per frame, each direction  3,750   words
+   status words                     15      words
+   inbound reports and markers      2,052   words
+   inbound total                    2,067   words
+   inbound share                    55.1    %
+   outbound maps                    2,056   words
+   outbound total                   2,071   words
+   outbound share                   55.2    %
+   report payload rate              1.05    Gb/s
+   raw rate                         2.4     Gb/s
+   ===============================  ======  =====
+
+Each direction carries 3,750 words per frame. Inbound, a MAC with 2,048
+Alloc-IDs is assumed to send one report per Alloc-ID per window, with one
+marker per port. Outbound, the four maps of a link take 2,056 words. Status
+words are counted at one per 256 words. Both directions stay below 56%, and the
+rest is idle.
+
+FIFO depths
+-----------
+
+Receive FIFO
+~~~~~~~~~~~~
+
+.. table:: Receive FIFO fill
+
+   ============================================  =====  ==============
+   Figure                                        Value  Unit
+   ============================================  =====  ==============
+   ingest rate, one word per engine cycle        90     M words/s
+   clear of one port                             64     engine cycles
+   four clears in a row                          2.84   µs
+   words arriving during four clears             86     words
+   clear of all rows after an engine reset       5.69   µs
+   words arriving during that clear              171    words
+   synchronizer and pipeline latency (assumed)   8      words
+   worst fill in operation                       94     words
+   worst fill after an engine reset              179    words
+   depth                                         512    words
+   further stall absorbed in operation           13.9   µs
+   drain time of the worst fill                  2.98   µs
+   ============================================  =====  ==============
+
+The RX FIFO is 512 × 72, two EBRs. A link delivers at most 30 million words per
+second and ingest takes one word per engine cycle, so the FIFO fills only while
+ingest stalls. Ingest stalls during clears of report rows. A clear covers the
+64 rows of one port in each report EBR, all banks in parallel, and the four
+ports of a link can close their windows together, so the longest stall in
+operation is four clears in a row. After an engine reset, ingest clears all 512
+rows of its report EBRs before it reads its FIFO, which is the longest stall of
+all.
+
+A clear can also wait for the computation that reads its half. The clear at
+the close of window K waits for the computation of window K − 1. That window
+closed at boundary K, and its last record is written before the last word of
+its map leaves, which is by 113.8 µs after boundary K and so 11.2 µs before
+window K closes. A clear therefore waits only after a missed deadline, and the
+FIFO absorbs 13.9 µs of such a wait at the full link rate. A static computation
+reads no report half and does not hold a clear back. A flywheel reloaded by the
+first marker after relock therefore does not make a clear wait either.
+
+When the FIFO is full, its write side drops each arriving word and counts it per
+link. Ingest sees the count change, sets alarm bit 6 and goes on. A dropped
+report is lost for its window only, and a dropped marker is covered by the
+flywheel.
+
+Transmit FIFO
+~~~~~~~~~~~~~
+
+.. table:: Transmit FIFO
+
+   ========================================  =====  ==========
+   Figure                                    Value  Unit
+   ========================================  =====  ==========
+   streamer rate, one word per engine cycle  90     M words/s
+   transmitter drain                         30     M words/s
+   depth                                     512    words
+   time to drain a full FIFO                 17.07  µs
+   ========================================  =====  ==========
+
+The TX FIFO is also 512 × 72 in two EBRs. The streamer writes only while the
+FIFO has room and cannot overflow. It usually runs full while a map is
+sent because the streamer is three times faster than the link. The depth adds
+nothing to the time a map takes, because the link sends without a gap while the
+FIFO holds words. A transmitter or engine reset discards at most one full FIFO,
+17.07 µs of link time.
+
+QSPI timing
+-----------
+
+The QSPI slave samples qspi_sck, qspi_cs_n and qspi_io through two flops each
+in the 50 MHz control clock and acts on a detected SCK edge in the cycle after
+the second flop shows it. An edge is therefore acted on two to three control
+cycles after it reaches the first flop. Pad, board and host figures are assumed.
+
+.. table:: QSPI read timing
+
+   ===============================================  =====  ====
+   Figure                                           Value  Unit
+   ===============================================  =====  ====
+   SCK period                                       100    ns
+   SCK high or low, least (assumed)                 45     ns
+   control clock period                             20     ns
+   input path, pin to first flop (assumed)          3      ns
+   output path, flop to pin (assumed)               8      ns
+   board delay each way (assumed)                   1      ns
+   edge detection, earliest                         40     ns
+   edge detection, latest                           60     ns
+   read data change after the rising edge, latest   71     ns
+   read data change, specified limit                75     ns
+   host setup                                       27     ns
+   host hold                                        40     ns
+   ===============================================  =====  ====
+
+Read data changes at most 71 ns after the rising edge at the pin, within the
+75 ns the interface specifies. The host samples at the next rising edge and gets
+27 ns of setup after both board delays, at least the 25 ns that the
+specification leaves at the pins. Read data never changes earlier than 40 ns
+after the rising edge, which is the host hold.
+
+.. table:: QSPI write sampling
+
+   ==================================================  =====  ====
+   Figure                                              Value  Unit
+   ==================================================  =====  ====
+   host output delay after the falling edge (assumed)  15     ns
+   data valid before the rising edge, least            30     ns
+   sample after the rising edge, latest                23     ns
+   setup margin                                        27     ns
+   hold margin                                         22     ns
+   ==================================================  =====  ====
+
+Command, address and write data are taken from the same control clock sample
+in which the first flop sees SCK high. That sample lies up to one control
+period after the rising edge, plus up to 3 ns of skew between the input paths.
+Data is stable from 30 ns before the rising edge to the next falling edge, so
+the sample has 27 ns of setup and 22 ns of hold. Each SCK phase lasts at least
+two control periods, and no level is missed.
+
+.. table:: Read fetch in the dummy cycles
+
+   ===========================================  =====  ====
+   Figure                                       Value  Unit
+   ===========================================  =====  ====
+   dummy cycles at 10 MHz                       800    ns
+   request into the engine domain, latest       33.3   ns
+   register or statistics read, latest          200    ns
+   acknowledge into the control domain, latest  60     ns
+   shift register load                          20     ns
+   fetch, latest                                313.3  ns
+   margin                                       466.7  ns
+   ===========================================  =====  ====
+
+A read fetches its first word during the eight dummy cycles, 800 ns at 10 MHz.
+The request crosses into the engine domain, waits at most 16 engine cycles for
+the statistics RAM or register port and reads in two more, and the acknowledge
+crosses back. The margin allows one control period of uncertainty in edge
+detection. Each later word of a burst is fetched while the previous word is
+shifted out, which also takes 800 ns.
+
+Block RAM and multipliers
+-------------------------
+
+.. table:: Block RAM
+
+   =============================  ====  ==================================================
+   Unit                           EBRs  Basis
+   =============================  ====  ==================================================
+   MAC link receiver              6     RX FIFO 512 × 72, two per link
+   MAC link transmitter           6     TX FIFO 512 × 72, two per link
+   context and SLA banks          104   per bank: ID 2, SLA 4, context 4, report 3
+   engine lanes                   8     scratch 512 × 72, two per lane
+   port deadline scheduler        2     estimate
+   timeline builder               48    12 ports × 2 map halves × 512 × 64 bits, two each
+   host registers and statistics  12    estimate
+   total                          186
+   device                         208
+   spare                          22
+   use                            89.4  %
+   =============================  ====  ==================================================
+
+An EBR holds 18 kbit as 512 × 36 or 1,024 × 18. A bank holds 768 rows. Its
+36-bit ID word takes two EBRs as 1,024 × 18, and its 72-bit SLA and context
+words take four each. The report EBRs are 512 × 36, one per link.
+
+.. table:: Logic and multipliers
+
+   ===================================  ======  =====
+   Figure                               Value   Unit
+   ===================================  ======  =====
+   LUT4, plan                           53,100
+   LUT4, device                         83,640
+   LUT4, use                            63.5    %
+   MULT18X18D, plan                     80
+   MULT18X18D, device                   156
+   MULT18X18D, use                      51.3    %
+   MULT18X18D, pass 2 product per lane  5
+   ===================================  ======  =====
+
+The pass 2 share S2 · w · R takes one multiplier for the 16 × 8-bit product
+S2 · w and four for its 24 × 25-bit product with R, five per lane. The plan
+allows 20 per lane, and the rest is held for the reciprocal of W and for the
+latency-bound class.

@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Recompute the figures of doc/budgets.rst and the PLL table of doc/clocking.rst."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def ceil_to(value, decimals):
+    scale = 10 ** decimals
+    return math.ceil(value * scale - 1e-9) / scale
+
+
+def budget_rules():
+    rules = {}
+
+    def rule(table, label, value, mode="round"):
+        rules[(table, label)] = (value, mode)
+
+    # deadline inputs
+    f_eng = 90.0            # MHz
+    word_rate = 30.0        # M words/s
+    frame = 125.0           # us
+    lead = 10.0
+    mac_allowance = 1.0     # assumed
+    fifo_latency = 0.2      # assumed
+    turnaround = 144        # cycles per port, assumed
+    r_assumed = 0.70
+    status_period = 256
+    slots = 512
+
+    t = "Deadline inputs"
+    rule(t, "engine clock", f_eng)
+    rule(t, "link word rate", word_rate)
+    rule(t, "frame period", frame)
+    rule(t, "map lead before the boundary", lead)
+    rule(t, "MAC receive allowance (assumed)", mac_allowance)
+    rule(t, "FIFO and serializer latency (assumed)", fifo_latency)
+    rule(t, "pass turnaround per port (assumed)", turnaround)
+    rule(t, "issue rate r (assumed until measured)", r_assumed)
+    rule(t, "status word period", status_period)
+
+    # derived deadline figures
+    deadline = frame - lead - mac_allowance - fifo_latency
+    map_words = slots + 2
+
+    def port_time(r):
+        return (3 * slots / r + turnaround) / f_eng
+
+    def pass_time(r):
+        return (slots / r + turnaround / 3) / f_eng
+
+    def stream_time(maps, with_status=True):
+        words = maps * map_words
+        if with_status:
+            words += math.ceil(words / (status_period - 1))
+        return words / word_rate
+
+    def aligned_start(r):
+        # last lane round: pass 3 starts one pass before 3T
+        return 3 * port_time(r) - pass_time(r)
+
+    def stagger_start(r):
+        # link 0 waits one T behind link 2, then runs two passes
+        return port_time(r) + 2 * pass_time(r)
+
+    def minimum_rate(start, stream):
+        # smallest r at which the last word still meets the deadline
+        low, high = 0.01, 1.0
+        for _ in range(60):
+            middle = (low + high) / 2
+            if start(middle) + stream <= deadline:
+                high = middle
+            else:
+                low = middle
+        return high
+
+    aligned_min = minimum_rate(aligned_start, stream_time(2))
+    stagger_min = minimum_rate(stagger_start, stream_time(4))
+    stagger_min_bare = minimum_rate(stagger_start, stream_time(4, False))
+
+    t = "Deadline budget"
+    rule(t, "last word deadline after the boundary", deadline)
+    rule(t, "map length", map_words)
+    rule(t, "one map without status words", stream_time(1, False))
+    rule(t, "two maps with status words", stream_time(2))
+    rule(t, "four maps with status words", stream_time(4))
+    rule(t, "port computation T at r = 1", port_time(1.0))
+    rule(t, "port computation T at r = 0.70", port_time(r_assumed))
+    rule(t, "aligned, last pass 3 start at r = 0.70", aligned_start(r_assumed))
+    rule(t, "aligned, last word at r = 0.70", aligned_start(r_assumed) + stream_time(2))
+    rule(t, "aligned, slack at r = 0.70", deadline - aligned_start(r_assumed) - stream_time(2))
+    rule(t, "aligned, minimum r", aligned_min, "ceil")
+    rule(t, "staggered, first pass 3 start of link 0 at r = 0.70", stagger_start(r_assumed))
+    rule(t, "staggered, last word at r = 0.70", stagger_start(r_assumed) + stream_time(4))
+    rule(t, "staggered, slack at r = 0.70",
+         deadline - stagger_start(r_assumed) - stream_time(4))
+    rule(t, "staggered, minimum r", stagger_min, "ceil")
+    rule(t, "staggered, minimum r without status words", stagger_min_bare, "ceil")
+    rule(t, "pass mark for the measured issue rate", max(aligned_min, stagger_min), "ceil")
+
+    # evaluation demand
+    contexts = 12 * slots
+    demand = 3 * contexts / frame
+    t = "Evaluation demand"
+    rule(t, "evaluations per frame", 3 * contexts)
+    rule(t, "evaluations needed", demand)
+    rule(t, "lane capacity at r = 1", 4 * f_eng)
+    rule(t, "lane capacity at r = 0.70", 4 * f_eng * r_assumed)
+    rule(t, "lane capacity at the pass mark", 4 * f_eng * ceil_to(max(aligned_min, stagger_min), 2))
+    rule(t, "lowest r for throughput alone", demand / (4 * f_eng), "ceil")
+
+    # link occupancy
+    words_per_frame = word_rate * frame
+    status_words = math.ceil(words_per_frame / status_period)
+    inbound = 2048 + 4
+    outbound = 4 * map_words
+    t = "Link occupancy per frame"
+    rule(t, "words per frame, each direction", words_per_frame)
+    rule(t, "status words", status_words)
+    rule(t, "inbound reports and markers", inbound)
+    rule(t, "inbound total", inbound + status_words)
+    rule(t, "inbound share", 100 * (inbound + status_words) / words_per_frame)
+    rule(t, "outbound maps", outbound)
+    rule(t, "outbound total", outbound + status_words)
+    rule(t, "outbound share", 100 * (outbound + status_words) / words_per_frame)
+    rule(t, "report payload rate", 2048 * 64 / frame / 1000)
+    rule(t, "raw rate", 4 * 0.6)
+
+    # receive FIFO
+    depth = 512
+    ingest_rate = f_eng
+    clear_rows = 64
+    latency_words = 8
+    four_clears = 4 * clear_rows / f_eng
+    reset_clear = depth / f_eng
+    normal_fill = math.ceil(four_clears * word_rate) + latency_words
+    reset_fill = math.ceil(reset_clear * word_rate) + latency_words
+    t = "Receive FIFO fill"
+    rule(t, "ingest rate, one word per engine cycle", ingest_rate)
+    rule(t, "clear of one port", clear_rows)
+    rule(t, "four clears in a row", four_clears)
+    rule(t, "words arriving during four clears", four_clears * word_rate, "ceil")
+    rule(t, "clear of all rows after an engine reset", reset_clear)
+    rule(t, "words arriving during that clear", reset_clear * word_rate, "ceil")
+    rule(t, "synchronizer and pipeline latency (assumed)", latency_words)
+    rule(t, "worst fill in operation", normal_fill)
+    rule(t, "worst fill after an engine reset", reset_fill)
+    rule(t, "depth", depth)
+    rule(t, "further stall absorbed in operation", (depth - normal_fill) / word_rate)
+    rule(t, "drain time of the worst fill", reset_fill / (ingest_rate - word_rate))
+
+    t = "Transmit FIFO"
+    rule(t, "streamer rate, one word per engine cycle", f_eng)
+    rule(t, "transmitter drain", word_rate)
+    rule(t, "depth", depth)
+    rule(t, "time to drain a full FIFO", depth / word_rate)
+
+    # qspi read
+    sck_period = 100.0      # ns
+    sck_phase = 45.0        # assumed host duty cycle 45 %
+    ctrl_period = 20.0
+    input_path = 3.0        # assumed
+    output_path = 8.0       # assumed
+    board = 1.0             # assumed, each way
+    host_output = 15.0      # assumed
+    detect_late = 3 * ctrl_period
+    detect_early = 2 * ctrl_period
+    change_late = input_path + detect_late + output_path
+    t = "QSPI read timing"
+    rule(t, "SCK period", sck_period)
+    rule(t, "SCK high or low, least (assumed)", sck_phase)
+    rule(t, "control clock period", ctrl_period)
+    rule(t, "input path, pin to first flop (assumed)", input_path)
+    rule(t, "output path, flop to pin (assumed)", output_path)
+    rule(t, "board delay each way (assumed)", board)
+    rule(t, "edge detection, earliest", detect_early)
+    rule(t, "edge detection, latest", detect_late)
+    rule(t, "read data change after the rising edge, latest", change_late)
+    rule(t, "read data change, specified limit", 75.0)
+    rule(t, "host setup", sck_period - board - change_late - board)
+    rule(t, "host hold", detect_early)
+
+    t = "QSPI write sampling"
+    valid_before = sck_phase - host_output
+    sample_late = ctrl_period + input_path
+    rule(t, "host output delay after the falling edge (assumed)", host_output)
+    rule(t, "data valid before the rising edge, least", valid_before)
+    rule(t, "sample after the rising edge, latest", sample_late)
+    rule(t, "setup margin", valid_before - input_path)
+    rule(t, "hold margin", sck_phase - sample_late)
+
+    t = "Read fetch in the dummy cycles"
+    dummy = 8 * sck_period
+    request = 3 * 1000 / f_eng
+    read = 18 * 1000 / f_eng
+    acknowledge = 3 * ctrl_period
+    load = ctrl_period
+    fetch = request + read + acknowledge + load
+    rule(t, "dummy cycles at 10 MHz", dummy)
+    rule(t, "request into the engine domain, latest", request)
+    rule(t, "register or statistics read, latest", read)
+    rule(t, "acknowledge into the control domain, latest", acknowledge)
+    rule(t, "shift register load", load)
+    rule(t, "fetch, latest", fetch)
+    rule(t, "margin", dummy - ctrl_period - fetch)
+
+    # block RAM and multipliers
+    t = "Block RAM"
+    units = {
+        "MAC link receiver": 3 * 2,
+        "MAC link transmitter": 3 * 2,
+        "context and SLA banks": 8 * (2 + 4 + 4 + 3),
+        "engine lanes": 4 * 2,
+        "port deadline scheduler": 2,
+        "timeline builder": 12 * 2 * 2,
+        "host registers and statistics": 12,
+    }
+    for name, count in units.items():
+        rule(t, name, count)
+    total = sum(units.values())
+    rule(t, "total", total)
+    rule(t, "device", 208)
+    rule(t, "spare", 208 - total)
+    rule(t, "use", 100 * total / 208)
+
+    t = "Logic and multipliers"
+    rule(t, "LUT4, plan", 53100)
+    rule(t, "LUT4, device", 83640)
+    rule(t, "LUT4, use", 100 * 53100 / 83640)
+    rule(t, "MULT18X18D, plan", 80)
+    rule(t, "MULT18X18D, device", 156)
+    rule(t, "MULT18X18D, use", 100 * 80 / 156)
+    rule(t, "MULT18X18D, pass 2 product per lane", 1 + 4)
+
+    return rules
+
+
+def simple_tables(text):
+    """Yield (caption, rows) for every simple table under a table directive."""
+    lines = text.splitlines()
+    i = 0
+    while i < len(lines):
+        match = re.match(r"\s*\.\. table::\s*(.+?)\s*$", lines[i])
+        if not match:
+            i += 1
+            continue
+        caption = match.group(1)
+        i += 1
+        while i < len(lines) and not re.match(r"\s*=+(\s+=+)+\s*$", lines[i]):
+            if lines[i].strip() and not lines[i].strip().startswith(":"):
+                raise ValueError(f"table '{caption}': unexpected line {lines[i]!r}")
+            i += 1
+        if i == len(lines):
+            raise ValueError(f"table '{caption}': no border line")
+        border = lines[i]
+        spans = [m.span() for m in re.finditer(r"=+", border)]
+        borders = 1
+        rows = []
+        i += 1
+        while i < len(lines) and borders < 3:
+            line = lines[i]
+            if line.strip() == border.strip():
+                borders += 1
+            elif borders == 2 and line.strip():
+                cells = []
+                for k, (start, end) in enumerate(spans):
+                    stop = spans[k + 1][0] if k + 1 < len(spans) else len(line)
+                    cells.append(line[start:stop].strip())
+                if cells[0]:
+                    rows.append(cells)
+                elif rows:
+                    for k, cell in enumerate(cells):
+                        if cell:
+                            rows[-1][k] = (rows[-1][k] + " " + cell).strip()
+                else:
+                    raise ValueError(f"table '{caption}': continuation before first row")
+            i += 1
+        if borders < 3:
+            raise ValueError(f"table '{caption}': not closed")
+        yield caption, rows
+
+
+def parse_number(cell):
+    cleaned = cell.replace(",", "").replace("\u2212", "-").strip()
+    if not re.fullmatch(r"-?\d+(\.\d+)?", cleaned):
+        raise ValueError(f"not a number: {cell!r}")
+    decimals = len(cleaned.split(".")[1]) if "." in cleaned else 0
+    return float(cleaned), decimals
+
+
+def agrees(stated, decimals, computed, mode):
+    if mode == "ceil":
+        return abs(stated - ceil_to(computed, decimals)) < 1e-9
+    return abs(stated - computed) <= 0.5 * 10 ** -decimals + 1e-9
+
+
+def check_budgets(path, failures):
+    rules = budget_rules()
+    checked_tables = {table for table, _ in rules}
+    seen = set()
+    for caption, rows in simple_tables(path.read_text(encoding="utf-8")):
+        if caption not in checked_tables:
+            continue
+        print(f"\n{caption}")
+        for cells in rows:
+            label = " ".join(cells[0].split())
+            key = (caption, label)
+            if key not in rules:
+                failures.append(f"{caption}: no rule for row '{label}'")
+                continue
+            if key in seen:
+                failures.append(f"{caption}: row '{label}' appears twice")
+                continue
+            seen.add(key)
+            computed, mode = rules[key]
+            try:
+                stated, decimals = parse_number(cells[1])
+            except ValueError as error:
+                failures.append(f"{caption}: {label}: {error}")
+                continue
+            good = agrees(stated, decimals, computed, mode)
+            mark = "ok" if good else "MISMATCH"
+            print(f"  {label:<55} stated {cells[1]:>9}  computed {computed:12.4f}  {mark}")
+            if not good:
+                failures.append(f"{caption}: {label}: stated {cells[1]}, computed {computed:.4f}")
+    for key in sorted(set(rules) - seen):
+        failures.append(f"{key[0]}: row '{key[1]}' missing from {path.name}")
+
+
+PLL_TARGETS = {"PLL_UL": (300.0, 150.0), "PLL_UR": (90.0, 50.0), "PLL_LR": (300.0, None)}
+
+
+def check_plls(path, failures):
+    tables = dict(simple_tables(path.read_text(encoding="utf-8")))
+    if "PLL settings" not in tables:
+        failures.append(f"{path.name}: table 'PLL settings' not found")
+        return
+    seen = set()
+    print("\nPLL settings")
+    for cells in tables["PLL settings"]:
+        name = cells[0]
+        if name not in PLL_TARGETS or len(cells) != 12:
+            failures.append(f"PLL settings: unexpected row {cells}")
+            continue
+        seen.add(name)
+        try:
+            values = [None if c in ("-", "\u2013") else parse_number(c)[0] for c in cells[1:]]
+        except ValueError as error:
+            failures.append(f"PLL settings: {name}: {error}")
+            continue
+        (clkin, clki_div, clkfb_div, clkop_div, clkop_cphase,
+         clkos_div, clkos_cphase, clkos_fphase, vco, clkop, clkos) = values
+        pfd = clkin / clki_div
+        vco_computed = pfd * clkfb_div * clkop_div
+        problems = []
+        if pfd < 3.125:
+            problems.append(f"PFD {pfd} MHz below 3.125 MHz")
+        if not 400 <= vco_computed <= 800:
+            problems.append(f"VCO {vco_computed} MHz outside 400 to 800 MHz")
+        if abs(vco - vco_computed) > 1e-6:
+            problems.append(f"VCO stated {vco}, computed {vco_computed}")
+        if abs(clkop - vco_computed / clkop_div) > 1e-6 or clkop != PLL_TARGETS[name][0]:
+            problems.append(f"CLKOP stated {clkop}, computed {vco_computed / clkop_div}")
+        if clkop_cphase != clkop_div // 2:
+            problems.append(f"CLKOP_CPHASE {clkop_cphase} is not CLKOP_DIV / 2 rounded down")
+        phase = None
+        if PLL_TARGETS[name][1] is not None:
+            if None in (clkos_div, clkos, clkos_cphase, clkos_fphase):
+                problems.append("CLKOS settings missing")
+            else:
+                if abs(clkos - vco_computed / clkos_div) > 1e-6 or clkos != PLL_TARGETS[name][1]:
+                    problems.append(f"CLKOS stated {clkos}, computed {vco_computed / clkos_div}")
+                if not 0 <= clkos_fphase <= 7 or clkos_cphase < clkop_cphase:
+                    problems.append("CLKOS phase settings out of range")
+                steps = clkos_cphase - clkop_cphase + clkos_fphase / 8
+                phase = 360 * steps * clkos / vco_computed
+        mark = "ok" if not problems else "MISMATCH"
+        shift = f", CLKOS {phase:.2f} deg after CLKOP" if phase is not None else ""
+        print(f"  {name}: PFD {pfd:g} MHz, VCO {vco_computed:g} MHz{shift}  {mark}")
+        failures.extend(f"PLL settings: {name}: {p}" for p in problems)
+    for name in sorted(set(PLL_TARGETS) - seen):
+        failures.append(f"PLL settings: row {name} missing")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--budgets", type=Path, default=ROOT / "doc" / "budgets.rst")
+    parser.add_argument("--clocking", type=Path, default=ROOT / "doc" / "clocking.rst")
+    args = parser.parse_args()
+
+    failures = []
+    for path, check in ((args.budgets, check_budgets), (args.clocking, check_plls)):
+        try:
+            check(path, failures)
+        except (OSError, ValueError) as error:
+            failures.append(f"{path}: {error}")
+
+    print()
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+    print("all figures agree")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
