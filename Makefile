@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
+.PHONY: skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
 
 test: doc-check pinout-check budget-check unit mutants
 	@echo "make test: all stages passed"
@@ -35,3 +35,7 @@ clean:
 
 doc-check:
 	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=2 $$file /dev/null || exit 1; done
+
+# pin and clock skeleton through place, route and pack
+skeleton:
+	$(MAKE) -f flow/skeleton.mk skeleton
