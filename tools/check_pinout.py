@@ -229,15 +229,44 @@ def check(lpf_path, iodb_path):
     return rows, errors
 
 
+# the pin tables of the pin and bank plan must name the same pin as the LPF
+def documented_pins(path):
+    pins = {}
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines[:-1]):
+        port = re.match(r"^\s*\* - ``([a-z0-9_\[\]]+)``\s*$", line)
+        pin = re.match(r"^\s*- ([A-Z]+[0-9]+)\s*$", lines[index + 1])
+        if port and pin:
+            pins[port.group(1)] = pin.group(1)
+    return pins
+
+
+def compare_doc(rows, path):
+    pins = documented_pins(path)
+    errors = []
+    for port, site, *_ in rows:
+        if port not in pins:
+            errors.append(f"{port}: not in the pin tables of {path}")
+        elif pins[port] != site:
+            errors.append(f"{port}: LPF pin {site}, {path} says {pins[port]}")
+    for port in pins:
+        if port not in {row[0] for row in rows}:
+            errors.append(f"{port}: in {path} but not in the LPF")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the board pinout against the Trellis I/O database.")
     parser.add_argument("lpf")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
     parser.add_argument("--table", action="store_true", help="print every port with its pin, bank and pair")
+    parser.add_argument("--doc", help="pin and bank plan whose tables must agree with the LPF")
     args = parser.parse_args()
 
     try:
         rows, errors = check(args.lpf, args.iodb)
+        if args.doc:
+            errors += compare_doc(rows, args.doc)
     except (OSError, ValueError, KeyError, LpfError) as error:
         print(f"check_pinout: cannot run: {error}", file=sys.stderr)
         return 2

@@ -17,9 +17,9 @@ FIELDS = ["id", "scope", "file", "line", "anchor", "operator", "token", "occurre
 
 # fixed operator list: name, pattern, replacement function
 OPERATORS = [
-    ("relational", r"<=|>=|==|!=|(?<![<>=!])<(?![<=])|(?<![<>=-])>(?![>=])",
+    ("relational", r"(?<=\s)(?:<=|>=|==|!=|<|>)(?=\s)",
      {"<=": "<", ">=": ">", "==": "!=", "!=": "==", "<": "<=", ">": ">="}),
-    ("arithmetic", r"(?<![+\-])[+\-](?![+\-=>])", {"+": "-", "-": "+"}),
+    ("arithmetic", r"(?<=\s)[+\-](?=\s)", {"+": "-", "-": "+"}),
     ("logical", r"&&|\|\|", {"&&": "||", "||": "&&"}),
     ("constant", r"(?<![\w'.])\d+(?![\w'.])", None),
     ("negation", r"!(?!=)|~", {"!": "", "~": ""}),
@@ -92,12 +92,15 @@ def candidates(scope, text):
         return []
     if scope != "constraints" and re.match(r"^\s*(localparam|parameter|typedef|logic \[|input|output|#include)", code):
         return []
+    assignment = re.match(r"^\s*[\w\[\]\.:']+\s*<=", code) if scope == "rtl" else None
     found = []
     operators = CONSTRAINT_OPERATORS if scope == "constraints" else OPERATORS
     for name, pattern, _ in operators:
         matches = list(re.finditer(pattern, code))
         for occurrence, match in enumerate(matches):
             token = match.group(1) if match.groups() else match.group(0)
+            if assignment and match.start() < assignment.end():
+                continue
             found.append((name, token, occurrence))
     return found
 
