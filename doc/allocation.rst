@@ -182,13 +182,14 @@ Pass 3, best effort, from the rotating start
    order, and every visited valid slot has its context written back.
 
    If some slot received g3 > 0, let L be the last such slot in sweep order.
-   The next rotating start is the first slot after L in this sweep that has
-   first = 1. If no such slot follows L, or no slot received g3 > 0, the
-   rotating start is unchanged. It is 0 after an engine reset and after n
+   The next rotating start is the first slot after L in this sweep that begins
+   an ONU. If no such slot follows L, or no slot received g3 > 0, the next
+   rotating start is the start this sweep used. It is 0 after an engine reset and after n
    changes.
 
-Surplus is therefore left idle only when every valid slot has u2 = 0, or when
-rem ≤ h and every ONU with unmet demand is not yet charged, so that no grant
+Surplus is therefore left idle only when no valid slot has demand left unmet
+after pass 3 (u2 − g3 = 0), or when rem ≤ h and every ONU with unmet demand is
+not yet charged, so that no grant
 could carry its own overhead. Pass 3 also takes what the floor of pass 2 leaves,
 and it serves slots whose weight share rounds to zero.
 
@@ -211,9 +212,10 @@ and poll_age = 0 if g > 0, else min(poll_age + 1, 255).
 Timeline
 --------
 
-The builder keeps a start time t, which is 0 at the beginning of each map. For
-each record in emission order, t += h when the record's ONU differs from the
-previous record's ONU or the record is the first of the map. The record's start
+The builder keeps a start time t, which is 0 at the beginning of each map. A
+record is first of its ONU (first_of_onu) when it is the first record of the
+map or its ONU differs from the previous record's ONU. For each record in
+emission order, t += h when it is first of its ONU. The record's start
 time is t, and then t += g. Because every ONU appears as one run of records and
 is charged exactly once, the map ends at the charged total, which is at most C.
 

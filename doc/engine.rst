@@ -94,7 +94,7 @@ Lane
 A lane sweeps slots 0 to n − 1 for pass 1, the same range for pass 2 from its
 scratch RAM, and from the rotating start for pass 3. Pass 1 and pass 3 read the
 bank row and the report row. Pass 2 reads only the 512 × 72 scratch RAM, which
-holds g1, u, w, na, be, the poll flag and the ONU flags written in pass 1, so
+holds g1, u, w, na, the poll flag and the ONU flags written in pass 1, so
 pass 2 makes no bank requests. The running capacity rem and the ONU charged flag
 are updated once per slot, in slot order. Between passes the lane waits for its
 last read to return and forms S2, W and R, which takes the pass turnaround.
