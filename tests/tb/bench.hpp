@@ -1,0 +1,70 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <map>
+#include <memory>
+#include <string>
+
+#include "kernel.hpp"
+#include "mac.hpp"
+#include "qspi.hpp"
+#include "scoreboard.hpp"
+#include "setup.hpp"
+
+class Vtb_top;
+class VerilatedContext;
+
+namespace tb {
+
+// plusargs of the run
+struct Options {
+    std::string test;
+    std::string case_file;
+    std::map<std::string, std::string> values;
+    std::map<std::string, bool> flags;
+
+    std::string get(const std::string &key, const std::string &fallback = "") const;
+    double number(const std::string &key, double fallback) const;
+    bool flag(const std::string &key) const { return flags.count(key) != 0; }
+};
+
+class Bench {
+public:
+    Bench(VerilatedContext *context, Vtb_top *top, Setup &setup, const Options &options);
+
+    Kernel kernel;
+    Setup &setup;
+    const Options &options;
+    std::array<std::unique_ptr<Mac>, dba::kLinks> macs;
+    std::unique_ptr<QspiHost> host;
+    std::unique_ptr<Scoreboard> board;
+
+    Time frame() const { return static_cast<Time>(setup.frame_us * kUs); }
+
+    // board reset, PLL lock, ID check, provisioning and link training
+    Task<void> start();
+    Task<bool> wait_id(Time timeout);
+    Task<void> provision_tables(int port);
+    Task<void> provision_registers(int port);
+    Task<bool> links_up(Time timeout);
+    Task<void> frames(double count) { co_await kernel.delay(static_cast<Time>(count * setup.frame_us * kUs)); }
+
+    // a time in the middle of the current frame of a port
+    Time mid_frame(int port, double fraction = 0.5) const;
+
+    // rst_n pin
+    void set_reset_pin(bool asserted);
+
+    // preload file for the tables, written when the design offers the hook
+    void write_table_init(const std::string &path) const;
+
+    uint32_t mode_control(int port) const;
+
+    Vtb_top &top;
+};
+
+using TestBody = Task<void> (*)(Bench &);
+const std::map<std::string, TestBody> &test_registry();
+
+}

@@ -1,0 +1,510 @@
+#include "mac.hpp"
+
+#include <algorithm>
+#include <cmath>
+
+#include "log.hpp"
+
+namespace tb {
+
+namespace {
+
+constexpr double kHalfPeriodPs = 1e6 / 600.0;
+constexpr Time kSampleDelay = 833;
+constexpr Time kClockTimeout = 100 * kNs;
+constexpr int kLockRun = 32;
+constexpr Time kReportHold = 3 * kUs;
+
+uint64_t mix(uint64_t x) {
+    x += 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    return x ^ (x >> 31);
+}
+
+double unit(uint64_t x) { return static_cast<double>(mix(x) >> 11) / 9007199254740992.0; }
+
+uint32_t crc_of(const std::vector<uint64_t> &payloads, size_t count) {
+    std::vector<uint8_t> bytes;
+    bytes.reserve(count * 8);
+    for (size_t k = 0; k < count; ++k)
+        for (int i = 0; i < 8; ++i)
+            bytes.push_back(static_cast<uint8_t>(payloads[k] >> (56 - 8 * i)));
+    return dba::crc32_mpeg2(bytes.data(), bytes.size());
+}
+
+}
+
+Mac::Mac(Kernel &kernel, const Setup &setup, int link_index)
+    : transmitter(*this), receiver(*this), link(link_index), kernel_(kernel), setup_(setup) {
+    const LinkSetup &own = setup.links[link];
+    frame_cycles_ = static_cast<uint64_t>(std::llround(setup.frame_us * 300.0));
+    status_interval_ = own.status_interval;
+    random_state_ = mix(setup.seed * 31 + link);
+    for (int q = 0; q < 4; ++q) {
+        double offset_us = own.boundary_offset_us + own.port_offset_us[q];
+        int64_t first = static_cast<int64_t>(frame_cycles_) + std::llround(offset_us * 300.0);
+        next_boundary_[q] = static_cast<uint64_t>(std::max<int64_t>(first, 1));
+        marker_due_[q] = -1;
+        const PortSetup &port = setup.ports[4 * link + q];
+        capacity_[q] = port.config.capacity;
+    }
+    transmitter.next = static_cast<Time>(std::llround(unit(random_state_) * 2 * kHalfPeriodPs)) + 1;
+}
+
+void Mac::attach(uint8_t *rx_clk, uint8_t *rx_d, const uint8_t *tx_clk, const uint8_t *tx_d) {
+    rx_clk_ = rx_clk;
+    rx_d_ = rx_d;
+    tx_clk_ = tx_clk;
+    tx_d_ = tx_d;
+}
+
+Time Mac::next_boundary_estimate(int local_port) const {
+    double cycle_ps = 2 * kHalfPeriodPs / (1 + transmitter.ppm_now * 1e-6);
+    return kernel_.now() + static_cast<Time>((next_boundary_[local_port] - cycles_) * cycle_ps);
+}
+
+std::array<dba::Report, dba::kSlots> Mac::reports(int local_port, uint32_t window) const {
+    auto found = sent_[local_port].find(window);
+    if (found == sent_[local_port].end())
+        return {};
+    return found->second;
+}
+
+uint64_t Mac::arrivals(int local_port, int slot, uint32_t frame) const {
+    const SlotSetup &setup = setup_.ports[4 * link + local_port].slots[slot];
+    if (!origin_set_)
+        return 0;
+    int64_t index = frames_after(frame, origin_[local_port]);
+    if (setup.traffic.load <= 0 || index < 0 || index < setup.traffic.quiet_until)
+        return 0;
+    uint64_t key = mix(setup_.seed ^ mix((uint64_t(4 * link + local_port) << 40) ^ (uint64_t(slot) << 32) ^ frame));
+    if (unit(key) >= setup.traffic.burst)
+        return 0;
+    double mean = setup.traffic.load / std::max(setup.traffic.burst, 1e-6);
+    return static_cast<uint64_t>(unit(key + 1) * 2.0 * mean);
+}
+
+// transmit side
+
+void MacTransmitter::fire(Time now) {
+    Mac &mac = mac_;
+    bool rising = (bit_ & 1) == 0;
+    if (rising)
+        mac.cycle(now);
+
+    if (bit_ == 0) {
+        dba::LinkWord word = mac.next_word(now);
+        for (int lane = 0; lane < 4; ++lane)
+            lane_bits_[lane] = dba::word_lane_bits(word, lane);
+        const LinkSetup &setup = mac.setup_.links[mac.link];
+        ppm_now = setup.ppm;
+        if (setup.drift_ppm != 0.0)
+            ppm_now += setup.drift_ppm * std::sin(2 * M_PI * static_cast<double>(now) / (setup.drift_period_us * 1e6));
+
+        // a receiver in lock watches its forwarded clock
+        if (mac.receiver.locked && now > mac.receiver.last_edge + kClockTimeout)
+            mac.lose_lock("forwarded clock stopped");
+    }
+
+    uint8_t data = 0;
+    for (int lane = 0; lane < 4; ++lane) {
+        uint64_t bit = (lane_bits_[lane] >> (19 - bit_)) & 1u;
+        history_[lane] = (history_[lane] << 1) | bit;
+        data |= static_cast<uint8_t>(((history_[lane] >> mac.setup_.links[mac.link].lane_skew[lane]) & 1u) << lane);
+    }
+    uint8_t clock = rising ? 1 : 0;
+    if (!output_enabled) {
+        clock = 0;
+        data = 0;
+    }
+    if (*mac.rx_clk_ != clock || *mac.rx_d_ != data) {
+        *mac.rx_clk_ = clock;
+        *mac.rx_d_ = data;
+        mac.kernel_.touch();
+    }
+
+    bit_ = bit_ == 19 ? 0 : bit_ + 1;
+    if (exact_next_ == 0.0)
+        exact_next_ = static_cast<double>(now);
+    exact_next_ += kHalfPeriodPs / (1 + ppm_now * 1e-6);
+    next = static_cast<Time>(std::llround(exact_next_));
+}
+
+void Mac::cycle(Time now) {
+    ++cycles_;
+    for (int q = 0; q < 4; ++q)
+        if (cycles_ >= next_boundary_[q]) {
+            next_boundary_[q] += frame_cycles_;
+            boundary(q, now);
+        }
+}
+
+void Mac::boundary(int q, Time now) {
+    uint32_t frame = started_[q] ? frame_[q] + 1 : setup_.links[link].first_frame;
+    started_[q] = true;
+    frame_[q] = frame;
+    boundary_time_[q] = now;
+
+    Boundary event;
+    event.link = link;
+    event.local_port = q;
+    event.frame = frame;
+    event.time = now;
+    event.marker_sent = false;
+
+    // map of this frame, or the standing static map
+    PortMaps &maps = maps_[q];
+    while (!maps.dynamic.empty() && maps.dynamic.begin()->first < frame)
+        maps.dynamic.erase(maps.dynamic.begin());
+    const ReceivedMap *applied = nullptr;
+    auto found = maps.dynamic.find(frame);
+    if (found != maps.dynamic.end()) {
+        applied = &found->second;
+        event.map_found = true;
+        event.map_arrival = found->second.last_word;
+        ++counters.dynamic_frames;
+    } else if (maps.stands) {
+        applied = &maps.standing;
+        event.static_applied = true;
+        if (maps.standing.header.frame == frame) {
+            event.map_found = true;
+            event.map_arrival = maps.standing.last_word;
+        }
+        ++counters.static_frames;
+    } else {
+        ++counters.empty_frames;
+    }
+    if (applied)
+        apply(q, *applied, frame, now);
+    else
+        apply(q, ReceivedMap{}, frame, now);
+
+    // marker of this boundary
+    marker_due_[q] = frame;
+    marker_sent_[q] = false;
+    if (lost_markers_.count({q, frame}) || hold_markers_)
+        hold_reports_until_[q] = now + kReportHold;
+
+    if (on_boundary)
+        on_boundary(event);
+
+    // old windows are no longer asked for
+    while (!sent_[q].empty() && sent_[q].begin()->first + 16 < frame)
+        sent_[q].erase(sent_[q].begin());
+}
+
+void Mac::apply(int q, const ReceivedMap &map, uint32_t frame, Time now) {
+    const PortSetup &port = setup_.ports[4 * link + q];
+    std::vector<dba::Grant> reporting;
+    if (map.payloads.size() >= 2) {
+        for (size_t k = 1; k + 1 < map.payloads.size(); ++k) {
+            dba::Grant grant = dba::unpack_grant(map.payloads[k]);
+            if (grant.slot >= dba::kSlots)
+                continue;
+            Onu &onu = onus_[q][grant.slot];
+            uint64_t served = std::min<uint64_t>(onu.queue, grant.size);
+            onu.queue -= served;
+            ++counters.grants_applied;
+            counters.words_granted += grant.size;
+            if (grant.report_request)
+                reporting.push_back(grant);
+        }
+    }
+
+    for (int s = 0; s < dba::kSlots; ++s)
+        onus_[q][s].queue += arrivals(q, s, frame);
+
+    int64_t index = origin_set_ ? frames_after(frame, origin_[q]) : -1;
+    double frame_length = frame_ps();
+    double capacity = std::max<uint32_t>(capacity_[q], 1);
+    for (const dba::Grant &grant : reporting) {
+        const Traffic &traffic = port.slots[grant.slot].traffic;
+        if (traffic.silent_from >= 0 && (index < 0 || index >= traffic.silent_from))
+            continue;
+        double position = std::min(0.95, (grant.start + grant.size) / capacity);
+        if (report_mode_ == 1)
+            position = 1.0 - report_fraction_ * unit(random_state_++);
+        else if (report_mode_ == 2)
+            position = report_fraction_ * unit(random_state_++);
+        Pending pending;
+        pending.due = now + static_cast<Time>(position * frame_length);
+        pending.local_port = q;
+        pending.slot = grant.slot;
+        pending.window = frame;
+        pending.demand = static_cast<uint32_t>(std::min<uint64_t>(onus_[q][grant.slot].queue, 0xFFFFFF));
+        pending_.push(pending);
+    }
+}
+
+dba::LinkWord Mac::next_word(Time now) {
+    ++counters.words_sent;
+    uint8_t seq = seq_;
+    seq_ = (seq_ + 1) & 0xF;
+    bool corrupt = garbage_;
+
+    dba::LinkWord word;
+    ++since_status_;
+    if (since_status_ >= status_interval_) {
+        since_status_ = 0;
+        ++counters.status_sent;
+        word = dba::make_word(dba::WordType::status, seq, dba::pack_status(receiver.locked));
+    } else if (!peer_locked_ || (train_on_own_loss_ && !receiver.locked)) {
+        ++counters.training_sent;
+        for (int q = 0; q < 4; ++q)
+            marker_due_[q] = -1;
+        word = dba::make_word(dba::WordType::training, seq, dba::kTrainingPayload);
+    } else {
+        int marker_port = -1;
+        for (int q = 0; q < 4; ++q)
+            if (marker_due_[q] >= 0 && (marker_port < 0 || marker_due_[q] < marker_due_[marker_port]))
+                marker_port = q;
+        if (marker_port >= 0) {
+            uint32_t frame = static_cast<uint32_t>(marker_due_[marker_port]);
+            marker_due_[marker_port] = -1;
+            marker_sent_[marker_port] = true;
+            word = dba::make_word(dba::WordType::marker, seq, dba::pack_marker(marker_port, frame));
+            if (hold_markers_) {
+                ++counters.markers_held;
+                word = dba::make_word(dba::WordType::idle, seq, 0);
+            } else if (lost_markers_.count({marker_port, frame})) {
+                corrupt = true;
+                ++counters.markers_lost;
+            } else {
+                ++counters.markers_sent;
+                if (on_marker)
+                    on_marker(link, marker_port, frame);
+            }
+            return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
+        }
+
+        // earliest due report that may still go out
+        while (!pending_.empty() && pending_.top().due <= now) {
+            Pending report = pending_.top();
+            pending_.pop();
+            int q = report.local_port;
+            if (report.window != frame_[q] || !marker_sent_[q]) {
+                ++counters.reports_dropped;
+                continue;
+            }
+            if (now < hold_reports_until_[q]) {
+                report.due = hold_reports_until_[q];
+                pending_.push(report);
+                continue;
+            }
+            uint64_t payload = dba::pack_report(q, report.window & 3, report.slot, report.demand);
+            word = dba::make_word(dba::WordType::report, seq, payload);
+
+            // an injected error stays below the loss threshold of 8 in 256 words
+            while (!injected_errors_.empty() && injected_errors_.front() + 256 <= counters.words_sent)
+                injected_errors_.pop_front();
+            if (!corrupt && report_error_rate_ > 0 && injected_errors_.size() < 3 &&
+                unit(random_state_++) < report_error_rate_) {
+                corrupt = true;
+                injected_errors_.push_back(counters.words_sent);
+            }
+            if (corrupt) {
+                ++counters.reports_corrupted;
+            } else {
+                ++counters.reports_sent;
+                sent_[q][report.window][report.slot] = dba::Report{true, report.demand};
+            }
+            return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
+        }
+        word = dba::make_word(dba::WordType::idle, seq, 0);
+    }
+    return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
+}
+
+// receive side
+
+void MacReceiver::observe(Time now) {
+    uint8_t clock = *mac_.tx_clk_;
+    uint8_t data = *mac_.tx_d_;
+    if (clock != last_clock_) {
+        last_clock_ = clock;
+        last_edge = now;
+        next = now + kSampleDelay;
+    }
+    // data must change with the forwarded clock, never between its edges
+    if (data != last_data_) {
+        last_data_ = data;
+        Time offset = now - last_edge;
+        if (offset > 150 && offset < 1500)
+            ++misaligned_edges;
+    }
+}
+
+void MacReceiver::fire(Time now) {
+    next = kNever;
+    uint8_t data = *mac_.tx_d_;
+    for (int lane = 0; lane < 4; ++lane)
+        shift_[lane] = ((shift_[lane] << 1) | ((data >> lane) & 1u)) & 0xFFFFFu;
+    ++bits_;
+    if (!locked)
+        search();
+    else if ((bits_ - phase_) % 20 == 0)
+        word(now);
+}
+
+void MacReceiver::search() {
+    if (((shift_[3] >> 16) & 0xFu) != static_cast<unsigned>(dba::WordType::training))
+        return;
+    dba::LinkWord candidate = dba::lanes_word(shift_);
+    if (dba::word_type(candidate) != dba::WordType::training ||
+        dba::word_payload(candidate) != dba::kTrainingPayload || !dba::word_crc_ok(candidate))
+        return;
+    good_run_ = (good_run_ > 0 && bits_ - good_at_ == 20) ? good_run_ + 1 : 1;
+    good_at_ = bits_;
+    if (good_run_ >= kLockRun) {
+        locked = true;
+        phase_ = bits_ % 20;
+        expected_seq_ = (dba::word_seq(candidate) + 1) & 0xF;
+        crc_failures_.clear();
+        mac_.since_peer_status_ = 0;
+        Log::get().info("link %d MAC receiver locked", mac_.link);
+        if (mac_.on_own_lock)
+            mac_.on_own_lock(mac_.link, true);
+    }
+}
+
+void MacReceiver::word(Time now) {
+    dba::LinkWord received = dba::lanes_word(shift_);
+    ++words_;
+    ++mac_.counters.words_received;
+    if (!dba::word_crc_ok(received)) {
+        ++mac_.counters.crc_errors;
+        crc_failures_.push_back(words_);
+        while (!crc_failures_.empty() && crc_failures_.front() + 256 <= words_)
+            crc_failures_.pop_front();
+        expected_seq_ = (expected_seq_ + 1) & 0xF;
+        if (mac_.on_link_error)
+            mac_.on_link_error(mac_.link, "word with a bad CRC-8");
+        if (crc_failures_.size() >= 8)
+            mac_.lose_lock("8 CRC errors in 256 words");
+        return;
+    }
+    uint8_t seq = dba::word_seq(received);
+    if (seq != expected_seq_) {
+        if (mac_.on_link_error)
+            mac_.on_link_error(mac_.link, "word out of sequence");
+        mac_.lose_lock("sequence error");
+        return;
+    }
+    expected_seq_ = (seq + 1) & 0xF;
+    mac_.received(received, now);
+}
+
+void Mac::lose_lock(const char *why) {
+    if (!receiver.locked)
+        return;
+    receiver.locked = false;
+    receiver.good_run_ = 0;
+    if (assembling_)
+        ++counters.maps_dropped;
+    assembling_ = false;
+    Log::get().info("link %d MAC receiver lost lock: %s", link, why);
+    if (on_own_lock)
+        on_own_lock(link, false);
+}
+
+void Mac::received(const dba::LinkWord &word, Time now) {
+    uint64_t payload = dba::word_payload(word);
+    auto fault = [&](const char *what) {
+        if (on_link_error)
+            on_link_error(link, what);
+    };
+
+    // a status word at least once in every 256 words
+    if (dba::word_type(word) == dba::WordType::status) {
+        since_peer_status_ = 0;
+    } else if (++since_peer_status_ == 256) {
+        fault("256 words without a status word");
+    }
+
+    switch (dba::word_type(word)) {
+    case dba::WordType::idle:
+        break;
+    case dba::WordType::training:
+        if (assembling_) {
+            fault("training word inside a map");
+            ++counters.maps_dropped;
+            assembling_ = false;
+        }
+        break;
+    case dba::WordType::status: {
+        bool locked = dba::status_rx_locked(payload);
+        if ((payload >> 1) != 0)
+            fault("status word with reserved bits set");
+        if (locked != peer_locked_) {
+            peer_locked_ = locked;
+            Log::get().info("link %d peer receiver %s", link, locked ? "locked" : "not locked");
+            if (on_peer_lock)
+                on_peer_lock(link, locked);
+        }
+        break;
+    }
+    case dba::WordType::map_header:
+        if (assembling_) {
+            fault("map header inside a map");
+            ++counters.maps_dropped;
+        }
+        assembling_ = true;
+        building_ = ReceivedMap{};
+        building_.link = link;
+        building_.header = dba::unpack_map_header(payload);
+        building_.local_port = building_.header.port;
+        building_.payloads.push_back(payload);
+        building_.first_word = now;
+        if (((payload >> 32) & 0xFFF) != 0)
+            fault("map header with reserved bits set");
+        break;
+    case dba::WordType::grant:
+        if (!assembling_) {
+            fault("grant record outside a map");
+            break;
+        }
+        if (((payload >> 32) & 0x1F) != 0)
+            fault("grant record with reserved bits set");
+        building_.payloads.push_back(payload);
+        break;
+    case dba::WordType::map_trailer: {
+        if (!assembling_) {
+            fault("map trailer outside a map");
+            break;
+        }
+        assembling_ = false;
+        dba::MapTrailer trailer = dba::unpack_map_trailer(payload);
+        size_t records = building_.payloads.size() - 1;
+        uint32_t crc = crc_of(building_.payloads, building_.payloads.size());
+        building_.payloads.push_back(payload);
+        building_.last_word = now;
+        if (trailer.port != building_.header.port || trailer.count != records || trailer.crc != crc ||
+            ((payload >> 42) & 0xFFFFF) != 0) {
+            Log::get().error("link %d port %d frame %u: map trailer port %u count %u crc %08x, received "
+                             "port %u, %zu records, crc %08x",
+                             link, 4 * link + building_.header.port, building_.header.frame, trailer.port,
+                             trailer.count, trailer.crc, building_.header.port, records, crc);
+            ++counters.maps_dropped;
+            break;
+        }
+        ++counters.maps_received;
+        PortMaps &maps = maps_[building_.local_port];
+        if (building_.header.mode == static_cast<uint8_t>(dba::Mode::dynamic)) {
+            maps.dynamic[building_.header.frame] = building_;
+            maps.stands = false;
+        } else {
+            maps.standing = building_;
+            maps.stands = true;
+        }
+        if (on_map)
+            on_map(building_);
+        break;
+    }
+    default:
+        fault("word of a type the MAC does not receive");
+        break;
+    }
+}
+
+}

@@ -1,0 +1,224 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <queue>
+#include <set>
+#include <vector>
+
+#include "dba_model.hpp"
+#include "kernel.hpp"
+#include "setup.hpp"
+
+namespace tb {
+
+// frame numbers wrap, so they are compared by difference
+inline int32_t frames_after(uint32_t later, uint32_t earlier) { return static_cast<int32_t>(later - earlier); }
+
+// a complete map as the MAC received it
+struct ReceivedMap {
+    int link = 0;
+    int local_port = 0;
+    dba::MapHeader header;
+    std::vector<uint64_t> payloads;   // header, records, trailer
+    Time first_word = 0;
+    Time last_word = 0;
+};
+
+// what the MAC did at one frame boundary of one port
+struct Boundary {
+    int link = 0;
+    int local_port = 0;
+    uint32_t frame = 0;
+    Time time = 0;
+    bool marker_sent = false;
+    bool map_found = false;        // a map of this frame number was received before the boundary
+    bool static_applied = false;   // no map of this frame, the standing static map was applied
+    Time map_arrival = 0;
+};
+
+class Mac;
+
+// serializer: the MAC's own clock, edge-aligned data on four lanes
+class MacTransmitter : public Actor {
+public:
+    explicit MacTransmitter(Mac &mac) : mac_(mac) {}
+    void fire(Time now) override;
+
+    double ppm_now = 0.0;
+    bool output_enabled = true;
+
+private:
+    Mac &mac_;
+    double exact_next_ = 0.0;
+    std::array<uint32_t, 4> lane_bits_{};
+    std::array<uint64_t, 4> history_{};
+    int bit_ = 0;
+};
+
+// deserializer: samples the DUT lanes half a bit after each forwarded clock edge
+class MacReceiver : public Actor {
+public:
+    explicit MacReceiver(Mac &mac) : mac_(mac) {}
+    void fire(Time now) override;
+    void observe(Time now);
+
+    bool locked = false;
+    Time last_edge = 0;
+    uint64_t misaligned_edges = 0;
+
+private:
+    void search();
+    void word(Time now);
+
+    Mac &mac_;
+    uint8_t last_clock_ = 0;
+    uint8_t last_data_ = 0;
+    std::array<uint32_t, 4> shift_{};
+    uint64_t bits_ = 0;
+    uint64_t good_at_ = 0;
+    int good_run_ = 0;
+    uint64_t phase_ = 0;
+    uint8_t expected_seq_ = 0;
+    std::deque<uint64_t> crc_failures_;
+    uint64_t words_ = 0;
+
+    friend class Mac;
+};
+
+class Mac {
+public:
+    Mac(Kernel &kernel, const Setup &setup, int link);
+
+    // pins of this link
+    void attach(uint8_t *rx_clk, uint8_t *rx_d, const uint8_t *tx_clk, const uint8_t *tx_d);
+
+    // the scoreboard and the tests listen here
+    std::function<void(const ReceivedMap &)> on_map;
+    std::function<void(const Boundary &)> on_boundary;
+    std::function<void(int link, const char *what)> on_link_error;
+    std::function<void(int link, bool locked)> on_peer_lock;
+    std::function<void(int link, bool locked)> on_own_lock;
+    std::function<void(int link, int local_port, uint32_t frame)> on_marker;
+
+    // reports sent in window N of a local port, last good report per slot
+    std::array<dba::Report, dba::kSlots> reports(int local_port, uint32_t window) const;
+
+    // fault injection and test controls
+    void stop_clock(bool stopped) { transmitter.output_enabled = !stopped; }
+    void corrupt_marker(int local_port, uint32_t frame) { lost_markers_.insert({local_port, frame}); }
+    void set_report_errors(double probability) { report_error_rate_ = probability; }
+    void set_garbage(bool garbage) { garbage_ = garbage; }
+    void hold_markers(bool hold) { hold_markers_ = hold; }
+    void set_status_interval(uint32_t words) { status_interval_ = words; }
+    void set_report_timing(int mode, double fraction) { report_mode_ = mode; report_fraction_ = fraction; }
+    // train while the own receiver is out of lock too, or only while the peer reports loss
+    void set_train_on_own_loss(bool train) { train_on_own_loss_ = train; }
+    // traffic frame indices count from this frame of each port
+    void set_origin() {
+        for (int q = 0; q < 4; ++q)
+            origin_[q] = frame_[q] + 1;
+        origin_set_ = true;
+    }
+
+    uint32_t current_frame(int local_port) const { return frame_[local_port]; }
+    Time next_boundary_estimate(int local_port) const;
+    double frame_ps() const { return frame_cycles_ * 1e6 / 300.0; }
+    bool peer_locked() const { return peer_locked_; }
+
+    // counters for the run summary
+    struct Counters {
+        uint64_t words_sent = 0, reports_sent = 0, reports_dropped = 0, reports_corrupted = 0;
+        uint64_t markers_sent = 0, markers_lost = 0, markers_held = 0, training_sent = 0, status_sent = 0;
+        uint64_t words_received = 0, maps_received = 0, maps_dropped = 0, crc_errors = 0;
+        uint64_t grants_applied = 0, static_frames = 0, dynamic_frames = 0, empty_frames = 0;
+        uint64_t words_granted = 0;
+    } counters;
+
+    MacTransmitter transmitter;
+    MacReceiver receiver;
+    const int link;
+
+private:
+    friend class MacTransmitter;
+    friend class MacReceiver;
+
+    struct Pending {
+        Time due;
+        int local_port;
+        uint16_t slot;
+        uint32_t window;
+        uint32_t demand;
+        bool operator>(const Pending &other) const { return due > other.due; }
+    };
+
+    struct Onu {
+        uint64_t queue = 0;
+    };
+
+    struct PortMaps {
+        std::map<uint32_t, ReceivedMap> dynamic;
+        ReceivedMap standing;
+        bool stands = false;
+    };
+
+    dba::LinkWord next_word(Time now);
+    void cycle(Time now);
+    void boundary(int local_port, Time now);
+    void apply(int local_port, const ReceivedMap &map, uint32_t frame, Time now);
+    void received(const dba::LinkWord &word, Time now);
+    void lose_lock(const char *why);
+    uint64_t arrivals(int local_port, int slot, uint32_t frame) const;
+
+    Kernel &kernel_;
+    const Setup &setup_;
+    uint8_t *rx_clk_ = nullptr;
+    uint8_t *rx_d_ = nullptr;
+    const uint8_t *tx_clk_ = nullptr;
+    const uint8_t *tx_d_ = nullptr;
+
+    // frame timing in MAC clock cycles
+    uint64_t cycles_ = 0;
+    uint64_t frame_cycles_ = 0;
+    std::array<uint64_t, 4> next_boundary_{};
+    std::array<uint32_t, 4> frame_{};
+    std::array<Time, 4> boundary_time_{};
+    std::array<bool, 4> started_{};
+
+    // transmit side
+    uint8_t seq_ = 0;
+    uint32_t since_status_ = 0;
+    uint32_t status_interval_ = 128;
+    bool peer_locked_ = false;
+    std::array<int64_t, 4> marker_due_{};
+    std::array<bool, 4> marker_sent_{};
+    std::array<Time, 4> hold_reports_until_{};
+    std::priority_queue<Pending, std::vector<Pending>, std::greater<Pending>> pending_;
+    std::set<std::pair<int, uint32_t>> lost_markers_;
+    double report_error_rate_ = 0.0;
+    std::deque<uint64_t> injected_errors_;
+    bool garbage_ = false;
+    bool hold_markers_ = false;
+    bool train_on_own_loss_ = true;
+    int report_mode_ = 0;
+    double report_fraction_ = 0.0;
+    uint64_t random_state_;
+
+    // windows and ONUs
+    std::array<std::array<Onu, dba::kSlots>, 4> onus_{};
+    std::array<std::map<uint32_t, std::array<dba::Report, dba::kSlots>>, 4> sent_{};
+    std::array<uint32_t, 4> capacity_{};
+    std::array<uint32_t, 4> origin_{};
+    bool origin_set_ = false;
+    uint32_t since_peer_status_ = 0;
+
+    // receive side
+    std::array<PortMaps, 4> maps_{};
+    bool assembling_ = false;
+    ReceivedMap building_;
+};
+
+}

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Runs the testbench list and prints one line per test and a final count."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def read_list(path, group):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].split()
+            if not line:
+                continue
+            if len(line) < 2:
+                sys.exit(f"{path}:{number}: a line needs a name and its groups")
+            name, groups = line[0], line[1].split(",")
+            options, plusargs = {}, []
+            for token in line[2:]:
+                if token.startswith("+"):
+                    plusargs.append(token)
+                elif "=" in token:
+                    key, value = token.split("=", 1)
+                    options[key] = value
+                else:
+                    sys.exit(f"{path}:{number}: cannot read '{token}'")
+            if group in groups:
+                entries.append({"name": name, "options": options, "plusargs": plusargs})
+    return entries
+
+
+def run_one(entry, build, runs, default_timeout, results):
+    name, options = entry["name"], entry["options"]
+    log_path = os.path.join(runs, name + ".log")
+    after = options.get("after")
+    if after and results.get(after) != "PASS":
+        return name, "FAIL", f"needs {after}, which did not pass"
+
+    if options.get("binary") == "pll":
+        binary = os.path.join(build, "pll", "Vpll_check")
+        ok_file = binary
+        expected_line = "pll_check"
+    else:
+        binary = os.path.join(build, "obj", "Vtb_top")
+        ok_file = os.path.join(build, "build.ok")
+        expected_line = next((p.split("=", 1)[1] for p in entry["plusargs"] if p.startswith("+test=")), name)
+    if not os.path.exists(ok_file) or not os.path.exists(binary):
+        return name, "FAIL", "not built, see the build log in " + build
+
+    plusargs = [p.replace("@", runs) for p in entry["plusargs"]]
+    timeout = float(options.get("timeout", default_timeout))
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            code = subprocess.run([binary] + plusargs, stdout=log, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return name, "FAIL", f"timed out after {timeout:.0f} s, log {log_path}"
+    elapsed = time.time() - start
+
+    verdict = None
+    with open(log_path) as log:
+        for line in log:
+            if line.startswith("PASS " + expected_line):
+                verdict = "PASS"
+            elif line.startswith("FAIL " + expected_line):
+                verdict = "FAIL"
+    if verdict is None:
+        verdict = "FAIL"
+        detail = f"no verdict line (exit {code}), log {log_path}"
+    elif (verdict == "PASS") != (code == 0):
+        verdict = "FAIL"
+        detail = f"verdict and exit status {code} disagree, log {log_path}"
+    else:
+        detail = f"{elapsed:.0f} s, log {log_path}"
+
+    if options.get("expect") == "fail":
+        if verdict == "FAIL" and code != 0:
+            return name, "PASS", f"planted fault caught, {detail}"
+        return name, "FAIL", f"planted fault not caught, {detail}"
+    return name, verdict, detail
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--group", default="ci")
+    parser.add_argument("--build", default="build/tb")
+    parser.add_argument("--list", default=os.path.join(HERE, "tests.txt"))
+    parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    entries = read_list(args.list, args.group)
+    if args.only:
+        entries = [e for e in entries if e["name"] in args.only]
+    if not entries:
+        print(f"no test in group {args.group}")
+        print("0 passed, 1 failed")
+        return 1
+    runs = os.path.abspath(os.path.join(args.build, "runs"))
+    os.makedirs(runs, exist_ok=True)
+
+    # entries that others wait for run first
+    results = {}
+    waited = {e["options"]["after"] for e in entries if "after" in e["options"]}
+    stages = [[e for e in entries if e["name"] in waited],
+              [e for e in entries if e["name"] not in waited]]
+    for stage in stages:
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = [pool.submit(run_one, e, args.build, runs, args.timeout, results) for e in stage]
+            for future in futures:
+                name, verdict, detail = future.result()
+                results[name] = verdict
+                print(f"{verdict} {name}: {detail}", flush=True)
+
+    passed = sum(1 for v in results.values() if v == "PASS")
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,116 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "dba_model.hpp"
+#include "kernel.hpp"
+#include "mac.hpp"
+#include "qspi.hpp"
+#include "setup.hpp"
+
+namespace tb {
+
+class Scoreboard {
+public:
+    Scoreboard(Kernel &kernel, const Setup &setup, std::array<Mac *, dba::kLinks> macs);
+
+    // from the MAC models and the host
+    void map_received(const ReceivedMap &map);
+    void boundary(const Boundary &event);
+    void link_error(int link, const char *what);
+    void committed(int port, const std::vector<PostedEntry> &batch);
+    void marker(int link, int local_port, uint32_t frame);
+    void peer_lock(int link, bool locked);
+    void own_lock(int link, bool locked);
+
+    // from the tests
+    void engine_reset_begin();
+    void engine_reset_end();
+    void transmitter_reset(int link, bool asserted);
+    void loss_begin(int link);
+    void disturb(int link, Time duration);
+    void set_report_slack(FILE *file) { slack_file_ = file; }
+    void set_trace(bool trace) { trace_ = trace; }
+    // deadlines are not checked before this time, which follows provisioning
+    void check_deadlines_from(Time when) { deadlines_from_ = when; }
+    void write_digest(const std::string &path);
+    void compare_digest(const std::string &path, uint32_t port_mask);
+
+    // queries for the tests
+    uint64_t maps_checked(int port) const { return ports_[port].maps; }
+    uint64_t maps_since_reset(int port) const { return ports_[port].epoch_maps; }
+    uint64_t maps_checked() const;
+    int last_mode(int port) const { return ports_[port].last_mode; }
+    const dba::PortState &state(int port) const { return ports_[port].state; }
+
+    // tables written before the run by the design's preload hook
+    void preload(const Setup &setup);
+
+    // every checked map, for test-specific checks
+    std::function<void(int port, uint32_t frame, const std::vector<uint64_t> &payloads)> on_checked;
+
+    void finish();
+    void summary() const;
+
+private:
+    struct PortTrack {
+        dba::PortState state;
+        std::vector<std::vector<PostedEntry>> batches;
+        size_t applied = 0;
+        int transitions = 0;
+        int last_mode = 0;
+        bool have_last = false;
+        uint32_t last_frame = 0;
+        bool has_first_marker = false;
+        uint32_t first_marker = 0;
+        std::map<uint32_t, Time> boundary_time;
+        uint64_t epoch_maps = 0;
+        bool awaiting_rejoin = false;
+        uint32_t relock_frame = 0;
+        bool has_rejoin_marker = false;
+        uint32_t rejoin_marker = 0;
+        bool static_allowed = false;
+        uint32_t static_allowed_until = 0;
+        uint64_t maps = 0, records = 0, gaps = 0, slack_count = 0;
+        double slack_min = 1e18, slack_sum = 0;
+    };
+
+    struct LinkTrack {
+        bool loss_expected = false;
+        bool loss_active = false;
+        Time loss_start = 0;
+        Time disturbed_until = 0;
+        bool ever_locked = false;
+        bool transmitter_in_reset = false;
+    };
+
+    void apply_batches(PortTrack &track, size_t count);
+    void apply_entry(PortTrack &track, const PostedEntry &entry, dba::PortConfig &config);
+    dba::MapResult compute(int port, uint32_t frame, dba::Mode mode);
+    bool disturbed(int link) const;
+
+    Kernel &kernel_;
+    const Setup &setup_;
+    std::array<Mac *, dba::kLinks> macs_;
+    std::array<PortTrack, dba::kPorts> ports_{};
+    std::array<LinkTrack, dba::kLinks> links_{};
+    std::array<uint32_t, dba::kPorts> lead_cycles_{};
+    bool engine_in_reset_ = false;
+    Time engine_settled_ = 0;
+    FILE *slack_file_ = nullptr;
+    bool trace_ = false;
+    Time deadlines_from_ = kNever;
+    FILE *digest_ = nullptr;
+    std::map<std::pair<int, uint32_t>, std::vector<uint64_t>> reference_;
+    uint32_t reference_mask_ = 0;
+    uint64_t reference_compared_ = 0;
+    bool reference_loaded_ = false;
+};
+
+}

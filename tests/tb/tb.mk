@@ -1,0 +1,55 @@
+# run from the repository root: make -f tests/tb/tb.mk [tb-build | tb | tb-full | tb-clean]
+
+TB_BUILD  ?= $(or $(BUILD_DIR),build)/tb
+TB_FILES  ?= tests/tb/rtl_files.f
+TB_EXTRA  ?=
+TB_JOBS   ?= $(shell nproc)
+TB_DEFINE ?=
+TB_THREADS ?= 1
+TB_COVERAGE ?=
+PYTHON    ?= python3
+
+TB_DIR  := tests/tb
+TB_CPP  := main.cpp bench.cpp tests.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
+TB_HPP  := $(wildcard $(TB_DIR)/*.hpp)
+TB_MODEL := model/src/allocation.cpp model/src/link.cpp model/src/tables.cpp
+TB_RTL  := $(filter %.sv %.v %.svh %.vh,$(shell sed -e "s,//.*,," $(TB_FILES) 2>/dev/null))
+
+# the design gets no lint here; its lint runs in its own stage
+TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) --timescale 1ps/1ps \
+	--x-assign 0 --x-initial 0 -Wno-fatal -Wno-lint -Wno-style $(TB_DEFINE) --threads $(TB_THREADS) \
+	$(if $(TB_COVERAGE),--coverage-line --coverage-toggle) \
+	-CFLAGS "-std=c++20 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/$(TB_DIR)" -O3
+
+.PHONY: tb-build tb tb-full tb-clean
+
+tb-build: $(TB_BUILD)/build.ok $(TB_BUILD)/pll/Vpll_check
+
+$(TB_BUILD)/build.ok: $(TB_FILES) $(TB_RTL) $(TB_DIR)/tb_top.sv $(addprefix $(TB_DIR)/,$(TB_CPP)) $(TB_HPP) $(TB_MODEL) $(TB_EXTRA)
+	mkdir -p $(TB_BUILD)
+	rm -f $@
+	$(TB_VERILATOR) --Mdir $(TB_BUILD)/obj --top-module tb_top -o Vtb_top \
+		-f $(TB_FILES) $(TB_DIR)/tb_top.sv \
+		$(addprefix $(CURDIR)/$(TB_DIR)/,$(TB_CPP)) $(addprefix $(CURDIR)/,$(TB_MODEL)) \
+		$(addprefix $(CURDIR)/,$(TB_EXTRA)) > $(TB_BUILD)/build.log 2>&1 \
+		|| { tail -n 40 $(TB_BUILD)/build.log; exit 1; }
+	touch $@
+
+$(TB_BUILD)/pll/Vpll_check: rtl/sim/ecp5_pll_model.sv $(TB_DIR)/pll_check.sv
+	mkdir -p $(TB_BUILD)/pll
+	verilator --binary --timing -j $(TB_JOBS) -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-BLKSEQ \
+		-Wno-PROCASSINIT --Mdir $(TB_BUILD)/pll --top-module pll_check -o Vpll_check \
+		rtl/sim/ecp5_pll_model.sv $(TB_DIR)/pll_check.sv > $(TB_BUILD)/pll/build.log 2>&1 \
+		|| { tail -n 40 $(TB_BUILD)/pll/build.log; exit 1; }
+
+# a failed build still runs the list, so that every test reports FAIL
+tb:
+	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build
+	$(PYTHON) $(TB_DIR)/run_tests.py --group ci --build $(TB_BUILD) --jobs $(TB_JOBS)
+
+tb-full:
+	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build TB_DEFINE=+define+DBA_PROBES TB_BUILD=$(TB_BUILD)/full
+	$(PYTHON) $(TB_DIR)/run_tests.py --group full --build $(TB_BUILD)/full --jobs $(TB_JOBS)
+
+tb-clean:
+	rm -rf $(TB_BUILD)

@@ -1,0 +1,600 @@
+#include <algorithm>
+#include <cinttypes>
+#include <set>
+#include <sstream>
+
+#include "Vtb_top.h"
+#include "bench.hpp"
+#include "log.hpp"
+#include "registers.hpp"
+
+namespace tb {
+
+namespace {
+
+uint64_t mix(uint64_t x) {
+    x += 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    return x ^ (x >> 31);
+}
+
+// steady-state register checks after a run
+Task<void> check_registers(Bench &bench, bool expect_no_rejects) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+
+    uint32_t id = co_await host.read_one(reg::kId);
+    if (id != reg::kIdValue)
+        log.error("ID register reads 0x%08x, expected 0x%08x", id, reg::kIdValue);
+
+    uint32_t link_status = co_await host.read_one(reg::kLinkStatus);
+    if ((link_status & 0x77) != 0x77)
+        log.error("LINK_STATUS reads 0x%08x with every link up", link_status);
+
+    for (int port = 0; port < dba::kPorts; ++port) {
+        std::vector<uint32_t> values = co_await host.read(reg::port_base(port), 13);
+        const dba::PortConfig &config = bench.board->state(port).config;
+        if (values[reg::kSlotsInUse] != config.n || values[reg::kCapacity] != config.capacity ||
+            values[reg::kBurstOverhead] != config.overhead)
+            log.error("port %d N_SLOTS %u CAPACITY %u BURST_OVERHEAD %u, in effect %u %u %u", port,
+                      values[reg::kSlotsInUse], values[reg::kCapacity], values[reg::kBurstOverhead], config.n,
+                      config.capacity, config.overhead);
+        uint32_t status = values[reg::kPortStatus];
+        uint64_t seen = bench.board->maps_since_reset(port);
+        if ((status & 3) != static_cast<uint32_t>(bench.board->last_mode(port)))
+            log.error("port %d STATUS mode %u, last map header mode %d", port, status & 3, bench.board->last_mode(port));
+        if (values[reg::kMapsSent] + 2 < seen || values[reg::kMapsSent] > seen + 2)
+            log.error("port %d MAPS_SENT %u, the MAC received %" PRIu64 " maps", port, values[reg::kMapsSent], seen);
+        if (values[reg::kDeadlineMisses] != 0)
+            log.error("port %d DEADLINE_MISSES %u", port, values[reg::kDeadlineMisses]);
+        if (expect_no_rejects && values[reg::kReportsRejected] != 0)
+            log.error("port %d REPORTS_REJECTED %u with no report out of its window", port,
+                      values[reg::kReportsRejected]);
+        if (values[reg::kReportsAccepted] == 0)
+            log.error("port %d REPORTS_ACCEPTED is 0", port);
+    }
+}
+
+// a steady run with the register checks at the end
+Task<void> steady(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, true);
+}
+
+Task<void> link_training(Bench &bench) {
+    bench.set_reset_pin(true);
+    co_await bench.kernel.delay(2 * kUs);
+    bench.set_reset_pin(false);
+    co_await bench.links_up(100 * kUs);
+    co_await bench.frames(2);
+}
+
+// a cut write, an unknown command and the alarm mask
+Task<void> check_host_port(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    co_await host.write_one(reg::kAlarmMask, 0x155);
+    co_await host.write(reg::kAlarmMask, {0x0AA}, 2 + 4 + 7);
+    co_await host.write(reg::kAlarmMask, {0x0AA}, -1, 0x99);
+    uint32_t mask = co_await host.read_one(reg::kAlarmMask);
+    if (mask != 0x155)
+        log.error("ALARM_MASK reads 0x%08x after a cut write and an unknown command, 0x155 expected", mask);
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    uint32_t alarm = co_await host.read_one(reg::kAlarm);
+    co_await bench.kernel.delay(kUs);
+    bool irq = bench.top.irq_n == 0;
+    if (irq != ((alarm & mask) != 0))
+        log.error("irq_n is %s with ALARM 0x%08x and ALARM_MASK 0x%08x", irq ? "low" : "high", alarm, mask);
+    co_await host.write_one(reg::kAlarmMask, 0);
+}
+
+Task<void> smoke(Bench &bench) {
+    co_await steady(bench);
+    co_await check_host_port(bench);
+}
+
+// reports in the last few percent of the window on link 0, right after the marker on link 1
+Task<void> skewed_reports(Bench &bench) {
+    bench.macs[0]->set_report_timing(1, bench.options.number("late_fraction", 0.012));
+    bench.macs[1]->set_report_timing(2, 0.05);
+    co_await bench.start();
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, true);
+    if (bench.macs[0]->counters.reports_dropped == 0)
+        Log::get().note("no report of link 0 missed its window; the late fraction may be too wide");
+}
+
+Task<void> drifting_clocks(Bench &bench) { co_await steady(bench); }
+
+Task<void> status_cadence(Bench &bench) {
+    for (auto &mac : bench.macs)
+        mac->set_status_interval(256);
+    co_await steady(bench);
+}
+
+// posted SLA and register batches while maps flow, a rejected batch, and a loss in between
+Task<void> sla_write_generation(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    co_await bench.start();
+    co_await bench.frames(2);
+
+    uint64_t random = bench.setup.seed * 977 + 5;
+    int rounds = static_cast<int>(bench.options.number("rounds", 12));
+    int static_port = -1;
+    for (int round = 0; round < rounds; ++round) {
+        int port = static_cast<int>(mix(random++) % dba::kPorts);
+        // the port made static by the host sits on a link that stays up, because the
+        // header mode of a host-static port during a loss is not specified
+        if (round == 4) {
+            port %= 8;
+            static_port = port;
+        }
+        if (round == 10 && static_port >= 0)
+            port = static_port;
+        const dba::PortState &state = bench.board->state(port);
+        int slots = std::max<int>(1, state.config.n);
+
+        // a few SLA words
+        for (int k = 0; k < 3; ++k) {
+            int s = static_cast<int>(mix(random++) % static_cast<uint64_t>(slots));
+            dba::SlaWord sla = state.sla[s];
+            sla.f = static_cast<uint32_t>(mix(random++) % 40);
+            sla.a = static_cast<uint32_t>(mix(random++) % 200);
+            sla.m = sla.f + sla.a + static_cast<uint32_t>(mix(random++) % 1600);
+            sla.w = static_cast<uint8_t>(mix(random++) % 8);
+            sla.na = sla.w != 0;
+            PostedEntry entry;
+            entry.table_address = (reg::kTableSla << 16) | static_cast<uint32_t>(dba::kSlots * port + s);
+            entry.data = dba::pack_sla(sla);
+            co_await host.post(entry);
+        }
+
+        // and sometimes the port's registers, the static bit or the slot count
+        if (round % 3 == 1 || round == 10) {
+            dba::PortConfig config = state.config;
+            uint32_t capacity = config.capacity - 200 + static_cast<uint32_t>(mix(random++) % 400);
+            uint32_t overhead = static_cast<uint32_t>(mix(random++) % 6);
+            uint32_t slots_in_use = round % 2 ? config.n : std::max<uint32_t>(2, config.n - 1);
+            uint32_t mode = (round >= 4 && round < 10 && port == static_port ? 1u : 0u) |
+                            (uint32_t{config.poll_interval} << 8) |
+                            (uint32_t{config.poll_words} << 16);
+            co_await host.post_port_registers(port, slots_in_use, capacity, overhead, bench.setup.ports[port].lead_cycles,
+                                              mode);
+        }
+        co_await host.commit(port);
+
+        // one batch mixes two ports and must be rejected
+        if (round == 5) {
+            PostedEntry own, other;
+            own.table_address = (reg::kTableSla << 16) | static_cast<uint32_t>(dba::kSlots * 3);
+            own.data = dba::pack_sla(bench.board->state(3).sla[0]);
+            other.table_address = (reg::kTableSla << 16) | static_cast<uint32_t>(dba::kSlots * 4 + 1);
+            dba::SlaWord changed = bench.board->state(4).sla[1];
+            changed.f += 40;
+            other.data = dba::pack_sla(changed);
+            co_await host.post(own);
+            co_await host.post(other);
+            co_await host.commit(3);
+            uint32_t alarm = co_await host.read_one(reg::kAlarm);
+            if (!((alarm >> 8) & 1))
+                log.error("ALARM 0x%08x after a batch with an entry of another port, bit 8 expected", alarm);
+            co_await host.write_one(reg::kAlarm, 1u << 8);
+        }
+
+        // link 2 goes down for three frames in the middle
+        if (round == 6) {
+            bench.board->loss_begin(2);
+            bench.macs[2]->stop_clock(true);
+        }
+        if (round == 9)
+            bench.macs[2]->stop_clock(false);
+
+        co_await bench.kernel.delay(static_cast<Time>((0.3 + 0.7 * (mix(random++) % 1000) / 1000.0) * bench.frame()));
+    }
+
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain");
+    co_await bench.frames(5);
+
+    // tables read back as the batches left them
+    for (int port = 0; port < dba::kPorts; port += 5) {
+        const dba::PortState &state = bench.board->state(port);
+        for (int s = 0; s < std::min<int>(3, state.config.n); ++s) {
+            uint32_t context = static_cast<uint32_t>(dba::kSlots * port + s);
+            QspiHost::TableResult sla = co_await host.table_read(reg::kTableSla, context);
+            uint64_t expected = dba::pack_sla(state.sla[s]);
+            if (sla.timed_out || sla.error || sla.data != expected)
+                log.error("port %d slot %d SLA read %s%s 0x%016" PRIx64 ", expected 0x%016" PRIx64, port, s,
+                          sla.timed_out ? "timed out " : "", sla.error ? "error " : "", sla.data, expected);
+            QspiHost::TableResult id = co_await host.table_read(reg::kTableId, context);
+            uint64_t expected_id = dba::pack_id(state.id[s]);
+            if (id.timed_out || id.error || id.data != expected_id)
+                log.error("port %d slot %d ID read 0x%016" PRIx64 ", expected 0x%016" PRIx64, port, s, id.data,
+                          expected_id);
+        }
+    }
+
+    // a write to a context row is refused
+    co_await host.write(reg::kTableAddr, {(reg::kTableContext << 16) | 5u, 1, 0, reg::kCmdPost});
+    uint32_t status = co_await host.table_status();
+    if (!((status >> 1) & 1))
+        log.error("TABLE_STATUS 0x%08x after a write to a context row, error expected", status);
+}
+
+// link 1 forwarded clock stops in mid-frame for four frames
+Task<void> link_loss_mid_frame(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(3);
+    if (!bench.options.flag("no_loss")) {
+        co_await bench.kernel.until(bench.mid_frame(4, 0.4));
+        bench.board->loss_begin(1);
+        bench.macs[1]->stop_clock(true);
+        co_await bench.frames(bench.options.number("loss_frames", 4));
+        bench.macs[1]->stop_clock(false);
+    } else {
+        co_await bench.frames(bench.options.number("loss_frames", 4));
+    }
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, true);
+    if (!bench.options.flag("no_loss") && bench.macs[1]->counters.static_frames == 0)
+        Log::get().error("the MAC of link 1 never applied a static map during the loss");
+}
+
+// link 0 loses lock on CRC errors while its forwarded clock runs; maps keep reaching the MAC
+Task<void> link_loss_one_direction(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(3);
+    co_await bench.kernel.until(bench.mid_frame(0, 0.6));
+    bench.board->loss_begin(0);
+    bench.macs[0]->set_garbage(true);
+    uint64_t before = bench.macs[0]->counters.maps_received;
+    co_await bench.frames(3);
+    if (bench.macs[0]->counters.maps_received < before + 8)
+        Log::get().error("link 0: %" PRIu64 " maps reached the MAC in three frames of loss",
+                         bench.macs[0]->counters.maps_received - before);
+    bench.macs[0]->set_garbage(false);
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, false);
+}
+
+// a long loss with a drifting MAC clock; the standing static map covers every frame
+Task<void> long_loss_relock(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(2);
+    co_await bench.kernel.until(bench.mid_frame(8, 0.7));
+    bench.board->loss_begin(2);
+    bench.macs[2]->stop_clock(true);
+    co_await bench.frames(bench.options.number("loss_frames", 15));
+    bench.macs[2]->stop_clock(false);
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, false);
+}
+
+// single markers lost to CRC errors, one port at a time, and two in a row on port 5
+Task<void> lost_marker(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(2);
+    const int ports[] = {0, 5, 10, 7, 3, 5, 5, 9};
+    for (int k = 0; k < 8; ++k) {
+        int port = ports[k];
+        Mac &mac = *bench.macs[port / 4];
+        uint32_t frame = mac.current_frame(port % 4) + 2 + static_cast<uint32_t>(k);
+        mac.corrupt_marker(port % 4, frame);
+    }
+    co_await bench.frames(bench.setup.frames + 10);
+    co_await check_registers(bench, false);
+    uint64_t lost = 0;
+    for (auto &mac : bench.macs)
+        lost += mac->counters.markers_lost;
+    if (lost != 8)
+        Log::get().error("%" PRIu64 " markers were lost, 8 planned", lost);
+}
+
+// reports with CRC errors, below the loss threshold
+Task<void> report_crc_errors(Bench &bench) {
+    for (auto &mac : bench.macs)
+        mac->set_report_errors(bench.options.number("error_rate", 0.05));
+    co_await bench.start();
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, true);
+    uint64_t corrupted = 0;
+    for (auto &mac : bench.macs)
+        corrupted += mac->counters.reports_corrupted;
+    if (corrupted == 0)
+        Log::get().error("no report was corrupted");
+}
+
+// an Alloc-ID with F = 0 is polled, reports 0 while idle, and reports demand when traffic starts
+Task<void> poll_after_silence(Bench &bench) {
+    struct Seen {
+        int polls = 0;
+        int grants_after = 0;
+        uint32_t first_poll = 0;
+    };
+    auto seen = std::make_shared<std::array<Seen, dba::kPorts>>();
+    int slot = static_cast<int>(bench.options.number("slot", 3));
+    bench.board->on_checked = [seen, slot](int port, uint32_t frame, const std::vector<uint64_t> &payloads) {
+        for (size_t k = 1; k + 1 < payloads.size(); ++k) {
+            dba::Grant grant = dba::unpack_grant(payloads[k]);
+            if (grant.slot != slot)
+                continue;
+            Seen &own = (*seen)[port];
+            if (grant.poll) {
+                if (own.polls++ == 0)
+                    own.first_poll = frame;
+            } else if (own.polls > 0 && grant.size > 1) {
+                ++own.grants_after;
+            }
+        }
+    };
+    co_await bench.start();
+    co_await bench.frames(bench.setup.frames);
+    for (int port = 0; port < dba::kPorts; ++port) {
+        const Seen &own = (*seen)[port];
+        if (own.polls < 2)
+            Log::get().error("port %d slot %d: %d polling grants", port, slot, own.polls);
+        if (own.grants_after == 0)
+            Log::get().error("port %d slot %d: no grant for reported demand after polling", port, slot);
+    }
+}
+
+// an Alloc-ID reports a large demand, then goes silent for more than the window tag period
+Task<void> silent_alloc_id(Bench &bench) {
+    int slot = static_cast<int>(bench.options.number("slot", 2));
+    int silent_from = static_cast<int>(bench.setup.ports[0].slots[slot].traffic.silent_from);
+    auto largest = std::make_shared<std::array<uint32_t, dba::kPorts>>();
+    auto frames = std::make_shared<std::array<int, dba::kPorts>>();
+    co_await bench.start();
+
+    // maps from four frames after the slot went silent, when its last report has been used
+    bench.board->on_checked = [slot, silent_from, largest, frames](int port, uint32_t,
+                                                                    const std::vector<uint64_t> &payloads) {
+        if ((*frames)[port]++ < silent_from + 4)
+            return;
+        for (size_t k = 1; k + 1 < payloads.size(); ++k) {
+            dba::Grant grant = dba::unpack_grant(payloads[k]);
+            if (grant.slot == slot)
+                (*largest)[port] = std::max<uint32_t>((*largest)[port], grant.size);
+        }
+    };
+    co_await bench.frames(bench.setup.frames);
+    for (int port = 0; port < dba::kPorts; ++port) {
+        const dba::SlaWord &sla = bench.board->state(port).sla[slot];
+        uint32_t bound = (sla.f + 3) / 4;
+        if ((*largest)[port] > bound)
+            Log::get().error("port %d slot %d: grant of %u words after going silent, fixed rate allows %u", port,
+                             slot, (*largest)[port], bound);
+    }
+}
+
+// each domain reset alone in mid-traffic, with an access in the first cycle after it;
+// the offset places the engine reset in mid-frame or in the computation after a window closes
+Task<void> reset_engine(Bench &bench, double offset) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain before the engine reset");
+    for (auto &mac : bench.macs)
+        mac->hold_markers(true);
+    co_await bench.frames(1);
+    co_await bench.kernel.until(bench.mid_frame(0, offset));
+
+    co_await host.write_one(reg::kControl, 1);
+    bench.board->engine_reset_begin();
+    QspiHost::TableResult during = co_await host.table_read(reg::kTableId, 1);
+    if (during.timed_out || !during.error)
+        log.error("table read during the engine reset: %s, error %d", during.timed_out ? "timed out" : "done",
+                  during.error);
+    std::vector<uint32_t> per_port = co_await host.read(reg::port_base(1), 13);
+    for (size_t k = 0; k < per_port.size(); ++k)
+        if (per_port[k] != 0)
+            log.error("port 1 register %zu reads 0x%08x during the engine reset", k, per_port[k]);
+    uint32_t link_status = co_await host.read_one(reg::kLinkStatus);
+    if (link_status != 0)
+        log.error("LINK_STATUS reads 0x%08x during the engine reset", link_status);
+
+    // release and read a table word at once
+    co_await host.write_one(reg::kControl, 0);
+    bench.board->engine_reset_end();
+    QspiHost::TableResult after = co_await host.table_read(reg::kTableId, 1);
+    uint64_t expected = dba::pack_id(bench.board->state(0).id[1]);
+    if (after.timed_out || after.error || after.data != expected)
+        log.error("first table read after the engine reset: %s error %d data 0x%016" PRIx64 ", expected 0x%016" PRIx64,
+                  after.timed_out ? "timed out" : "done", after.error, after.data, expected);
+
+    for (int port = 0; port < dba::kPorts; ++port)
+        co_await bench.provision_registers(port);
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain after the engine reset");
+    for (auto &mac : bench.macs)
+        mac->hold_markers(false);
+    bench.board->check_deadlines_from(bench.kernel.now() + 3 * bench.frame());
+    co_await bench.frames(6);
+}
+
+Task<void> reset_receiver(Bench &bench, int link) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    co_await host.write_one(reg::kAlarmMask, 1u << link);
+    co_await bench.kernel.delay(kUs);
+    if (bench.top.irq_n == 0)
+        log.error("irq_n low before receiver %d reset", link);
+    co_await bench.kernel.until(bench.mid_frame(4 * link, 0.3));
+    bench.board->loss_begin(link);
+    co_await host.write_one(reg::kControl, 1u << (1 + link));
+    co_await bench.frames(1.5);
+    uint32_t status = co_await host.read_one(reg::kLinkStatus);
+    uint32_t alarm = co_await host.read_one(reg::kAlarm);
+    if ((status >> link) & 1)
+        log.error("LINK_STATUS 0x%08x while receiver %d is in reset", status, link);
+    if (!((alarm >> link) & 1))
+        log.error("ALARM 0x%08x after receiver %d reset, bit %d expected", alarm, link, link);
+    if (bench.top.irq_n != 0 ? (alarm >> link) & 1 : false)
+        log.error("irq_n high with ALARM 0x%08x and the bit of link %d unmasked", alarm, link);
+    co_await host.write_one(reg::kControl, 0);
+    uint32_t first = co_await host.read_one(reg::kLinkStatus);
+    for (int other = 0; other < dba::kLinks; ++other)
+        if (other != link && !((first >> other) & 1))
+            log.error("LINK_STATUS 0x%08x after receiver %d reset: link %d is down", first, link, other);
+    co_await bench.frames(6);
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    co_await bench.kernel.delay(kUs);
+    if (bench.top.irq_n == 0)
+        log.error("irq_n low after ALARM was cleared");
+    co_await host.write_one(reg::kAlarmMask, 0);
+}
+
+Task<void> reset_transmitter(Bench &bench, int link) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    co_await bench.kernel.until(bench.mid_frame(4 * link + 1, 0.6));
+    bench.board->transmitter_reset(link, true);
+    co_await host.write_one(reg::kControl, 1u << (4 + link));
+    co_await bench.frames(1.5);
+    uint32_t status = co_await host.read_one(reg::kLinkStatus);
+    if ((status >> (4 + link)) & 1)
+        log.error("LINK_STATUS 0x%08x while transmitter %d is in reset, peer locked must clear", status, link);
+    co_await host.write_one(reg::kControl, 0);
+    bench.board->transmitter_reset(link, false);
+    uint32_t first = co_await host.read_one(reg::kLinkStatus);
+    if (((first >> link) & 1) == 0)
+        log.error("LINK_STATUS 0x%08x after transmitter %d reset: its receiver is down", first, link);
+    if (!co_await bench.links_up(2 * bench.frame()))
+        log.error("link %d did not come back after its transmitter reset", link);
+    co_await bench.frames(6);
+}
+
+// rst_n pulses with the first QSPI read started at a swept offset after release
+Task<void> reset_pin(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain before rst_n");
+    for (auto &mac : bench.macs)
+        mac->hold_markers(true);
+    co_await bench.frames(1);
+    co_await bench.kernel.until(bench.mid_frame(2, 0.5));
+
+    bench.board->engine_reset_begin();
+    for (int m = 0; m < dba::kLinks; ++m) {
+        bench.board->loss_begin(m);
+        bench.board->transmitter_reset(m, true);
+    }
+    for (int offset = 0; offset <= 160; offset += 20) {
+        for (int m = 0; m < dba::kLinks; ++m)
+            bench.board->loss_begin(m);
+        bench.set_reset_pin(true);
+        co_await bench.kernel.delay(kUs / 2);
+        uint32_t during = co_await host.read_one(reg::kId);
+        if (during != 0xFFFFFFFF)
+            log.error("ID reads 0x%08x during rst_n, the pull-ups give all ones", during);
+        co_await bench.kernel.delay(kUs / 2);
+        bench.set_reset_pin(false);
+        co_await bench.kernel.delay(static_cast<Time>(offset) * kNs);
+        uint32_t first = co_await host.read_one(reg::kId);
+        uint32_t second = co_await host.read_one(reg::kId);
+        if (first != reg::kIdValue && first != 0xFFFFFFFF)
+            log.error("ID reads 0x%08x when started %d ns after rst_n rises", first, offset);
+        if (second != reg::kIdValue)
+            log.error("ID reads 0x%08x on the second read after rst_n", second);
+    }
+    bench.board->engine_reset_end();
+    for (int m = 0; m < dba::kLinks; ++m)
+        bench.board->transmitter_reset(m, false);
+
+    if (!co_await bench.links_up(3 * bench.frame()))
+        log.error("links did not come back after rst_n");
+    uint32_t control = co_await host.read_one(reg::kControl);
+    uint32_t mask = co_await host.read_one(reg::kAlarmMask);
+    if (control != 0 || mask != 0)
+        log.error("CONTROL 0x%08x ALARM_MASK 0x%08x after rst_n, both clear expected", control, mask);
+    for (int port = 0; port < dba::kPorts; ++port)
+        co_await bench.provision_registers(port);
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain after rst_n");
+    for (auto &mac : bench.macs)
+        mac->hold_markers(false);
+    bench.board->check_deadlines_from(bench.kernel.now() + 3 * bench.frame());
+    co_await bench.frames(6);
+}
+
+Task<void> reset_each_domain(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(2);
+    std::string list = bench.options.get("resets", "engine,receiver,transmitter,pin");
+    std::stringstream items(list);
+    std::string item;
+    while (std::getline(items, item, ',')) {
+        Log::get().note("reset of %s", item.c_str());
+        if (item == "engine") {
+            co_await reset_engine(bench, 0.5);
+            co_await reset_engine(bench, 0.11 + 2.4 / bench.setup.frame_us);
+        } else if (item == "receiver") {
+            for (int m = 0; m < dba::kLinks; ++m)
+                co_await reset_receiver(bench, m);
+        } else if (item == "transmitter") {
+            for (int m = 0; m < dba::kLinks; ++m)
+                co_await reset_transmitter(bench, m);
+        } else if (item == "pin") {
+            co_await reset_pin(bench);
+        } else {
+            Log::get().error("unknown reset '%s'", item.c_str());
+        }
+    }
+    co_await check_registers(bench, false);
+}
+
+// full-length run with the issue rate probes and the slack of every map
+Task<void> full_length(Bench &bench) {
+    co_await bench.start();
+    co_await bench.frames(2);
+    bench.top.probe_enable = 1;
+    bench.kernel.touch();
+    co_await bench.frames(bench.setup.frames);
+    bench.top.probe_enable = 0;
+    bench.kernel.touch();
+    co_await bench.kernel.delay(kUs);
+    uint64_t lane_cycles = bench.top.probe_lane_cycles;
+    uint64_t issues = bench.top.probe_issue_cycles;
+    if (lane_cycles == 0)
+        Log::get().error("issue rate probes saw no lane cycle in pass 1 or 3 (build with DBA_PROBES)");
+    else
+        Log::get().note("engine issue rate %.4f (%" PRIu64 " reads in %" PRIu64 " lane cycles of passes 1 and 3)",
+                        static_cast<double>(issues) / lane_cycles, issues, lane_cycles);
+    double pass_mark = bench.options.number("issue_pass", 0.68);
+    if (lane_cycles != 0 && static_cast<double>(issues) / lane_cycles < pass_mark)
+        Log::get().error("engine issue rate %.4f is below the pass mark %.2f", static_cast<double>(issues) / lane_cycles,
+                         pass_mark);
+    co_await check_registers(bench, false);
+}
+
+}
+
+const std::map<std::string, TestBody> &test_registry() {
+    static const std::map<std::string, TestBody> registry = {
+        {"drifting_clocks", drifting_clocks},
+        {"full_length", full_length},
+        {"idle_surplus", smoke},
+        {"link_loss_mid_frame", link_loss_mid_frame},
+        {"link_loss_one_direction", link_loss_one_direction},
+        {"link_training", link_training},
+        {"long_loss_relock", long_loss_relock},
+        {"lost_marker", lost_marker},
+        {"map_end_in_frame", smoke},
+        {"poll_after_silence", poll_after_silence},
+        {"report_crc_errors", report_crc_errors},
+        {"reset_each_domain", reset_each_domain},
+        {"silent_alloc_id", silent_alloc_id},
+        {"skewed_reports", skewed_reports},
+        {"sla_write_generation", sla_write_generation},
+        {"smoke", smoke},
+        {"status_cadence", status_cadence},
+    };
+    return registry;
+}
+
+}

@@ -1,0 +1,145 @@
+# Top-level testbench
+
+The testbench runs `dba_top` in Verilator against the C++ reference model. The
+design sits in `tb_top.sv`, which generates the 25 MHz reference, models the
+QSPI pull-ups and counts the engine probes. Everything else at the pins is
+driven from C++: three MAC models on their own drifting clocks, a QSPI host and
+a scoreboard that recomputes every map with `dba::compute_port`.
+
+## Simulation time
+
+Verilator runs with `--timing`, because the PLL and I/O primitive models use
+delays. A small scheduler in `kernel.cpp` advances time to the earlier of the
+model's next time slot and the next event of the C++ side, so the MAC clock
+edges and QSPI edges fall at their own times and the model is evaluated only
+when an input changes or a delay expires. Time is counted in picoseconds.
+
+The MAC transmitters toggle their forwarded clock with edge-aligned data every
+half period of 300 MHz, offset by the link's ppm and a slow sine drift. The MAC
+receivers sample the design's lanes 833 ps after each edge of the design's
+forwarded clock, without an evaluation of their own.
+
+## MAC model
+
+Each MAC follows the interface specification. Its transmitter sends training
+while its own receiver is out of lock or the last status word from the design
+reports loss (`+mac_training=peer` drops the first condition), a status word
+every 128 words (256 in `status_cadence`), a marker at every boundary of each
+port and the reports of window N only after marker N. Reports not sent before
+the next marker of their port are dropped and counted.
+
+Every Alloc-ID has a queue fed by a seeded arrival process that depends only on
+the seed, the port, the slot and the frame, so two runs with the same seed see
+the same arrivals. At each boundary the MAC applies the map of that frame, or
+the standing static map, serves each queue from its grant and schedules a
+report for every grant with report_request set, at the end of its burst. An
+Alloc-ID that is never granted never reports.
+
+The receiver aligns on 32 consecutive training words that pass CRC-8, checks
+seq and CRC-8 on every word, declares loss on 8 CRC errors in 256 words, a seq
+error or a stopped clock, collects maps and checks the trailer count, the map
+CRC-32 and the reserved bits. A map that completes is applied by the static map
+rule of the specification.
+
+## Checks
+
+| Check | Where |
+|---|---|
+| every record, the trailer count and CRC against `dba::map_payloads` | scoreboard |
+| generation consistent with committed batches and loss mode changes | scoreboard |
+| last map word before boundary minus LEAD_TIME, slack of every map | scoreboard |
+| a map for every boundary of every port in steady state | scoreboard |
+| maps of a link one at a time, no record or trailer outside a map | MAC receiver |
+| static after loss only on a link that lost lock | scoreboard |
+| first map after relock from the first window after relock, within ten frames | scoreboard |
+| no dynamic map from a window that opened before the first marker after a reset | scoreboard |
+| every grant ends inside the capacity | scoreboard |
+| no idle surplus while a reported demand is unmet | scoreboard |
+| a status word in every 256 words from the design | MAC receiver |
+| data lanes edge-aligned with the forwarded clock | MAC receiver |
+| registers, counters and table reads | tests |
+
+Link errors and missing maps are excused only while a reset or loss that the
+test caused is in progress. Deadlines are checked from three frames after
+provisioning, because the reset values of the per-port registers (512 slots)
+cannot meet the short frames of CI.
+
+## Running
+
+The build reads the design's file list from `rtl_files.f` (Verilator `-f`
+syntax, paths from the repository root).
+
+```
+make -f tests/tb/tb.mk tb          # build and run the CI list
+make -f tests/tb/tb.mk tb-full     # full-length runs, with the issue-rate probes
+make -f tests/tb/tb.mk tb-build    # build only
+build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt
+```
+
+`run_tests.py` runs the list in `tests.txt` in parallel and prints a PASS or
+FAIL line for every test and `N passed, N failed` at the end. A test that is not
+built, times out or prints no verdict fails. Logs are in `build/tb/runs`.
+
+| Plusarg | Meaning |
+|---|---|
+| `+test=NAME` | test to run |
+| `+case=FILE` | provisioning, traffic and clocks |
+| `+frames=N`, `+frame_us=T`, `+seed=S` | override the case file |
+| `+stagger_us=T` | boundaries of link 2 this far ahead of links 0 and 1 |
+| `+timeout_us=T` | simulated time limit, 20,000 µs by default |
+| `+trace` | one line per map received |
+| `+slack=FILE` | port, frame, boundary time and slack of every map |
+| `+digest_out=FILE`, `+digest_in=FILE`, `+digest_ports=MASK` | write or compare the maps of a reference run |
+| `+preload`, `+dba_table_init=FILE` | tables loaded by the design from FILE instead of QSPI |
+| `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
+| `+quiet`, `+error_limit=N` | less output |
+
+`TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
+to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
+
+## Tests
+
+| Test | Case | What it adds to the checks above |
+|---|---|---|
+| smoke | tb_basic | aligned boundaries, register and counter checks |
+| skewed_reports | tb_skewed | staggered boundaries, reports at the end of the window on link 0 and after the marker on link 1 |
+| drifting_clocks | tb_drift | ±150 ppm with up to 60 ppm of drift, lanes skewed by whole bits, fractional rates |
+| status_cadence | tb_basic | MAC status words 256 words apart |
+| sla_write_generation | tb_drift | posted SLA and register batches in mid-traffic, static by host, a rejected batch, a loss of link 2, table read-back |
+| link_loss_mid_frame | tb_basic | link 1 clock stops for four frames; other ports compared with `link_loss_reference` |
+| link_loss_one_direction | tb_basic | link 0 lost on CRC errors while maps still reach the MAC |
+| long_loss_relock | tb_drift | link 2 down for 15 frames with drifting clocks |
+| lost_marker | tb_basic | eight markers lost to CRC errors, two in a row on port 5 |
+| report_crc_errors | tb_basic | 5% of reports with a bad CRC-8, at most three in 256 words |
+| reset_engine, reset_receiver, reset_transmitter, reset_pin | tb_basic | each reset alone in mid-traffic, accesses during and right after it |
+| poll_after_silence | tb_poll | an Alloc-ID with F = 0 is polled and reports again |
+| silent_alloc_id | tb_silent | an Alloc-ID goes silent after a large report and never regains it |
+| map_end_in_frame | tb_onus | one Alloc-ID per ONU with 16 words of overhead |
+| idle_surplus | tb_surplus | light and heavy Alloc-IDs behind shared ONUs |
+| full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 6,144 Alloc-IDs, slack of every map, issue rate at least 0.68 (`+issue_pass`) |
+| pll_check | | PLL model frequencies, phases and edge order |
+
+## Case files
+
+Case files (`tests/cases/tb_*.txt`) are read line by line, with `#` comments.
+
+| Line | Keys |
+|---|---|
+| `frame_us T`, `seed S`, `frames N` | frame length, arrival seed, frames after provisioning |
+| `link M\|all KEY=VALUE...` | `ppm`, `drift`, `drift_period_us`, `offset_us`, `port_offsets_us=a,b,c,d`, `skew=a,b,c,d` (whole bits per lane), `first_frame`, `status` |
+| `port P\|all KEY=VALUE...` | `n`, `capacity`, `overhead`, `static`, `poll_interval`, `poll_words`, `lead` (engine cycles) |
+| `slots P\|all S[-S] KEY=VALUE...` | `onu` (slots per ONU), `alloc`, `valid`, `first`, `onu_id`, `profile`, `f`, `a`, `m`, `w`, `na`, `load` (words per frame), `burst`, `quiet_until`, `silent_from` (frames after provisioning) |
+
+## What the design provides
+
+The design is `dba_top` with the ports of the interface specification. Two
+simulation hooks are needed for the full-length runs, where provisioning 6,144
+Alloc-IDs over QSPI would take 49 ms of simulated time:
+
+- With `+dba_table_init=FILE` the banks load ID and SLA words at time 0 from
+  lines `TABLE CONTEXT DATA` (table 0 ID or 1 SLA, context and data in
+  hexadecimal), adding their own check bits.
+- With `DBA_PROBES` defined, `tb_top` reads `dut.probe_eng_clk`,
+  `dut.probe_lane_in_read_pass[3:0]` (lane in pass 1 or 3 with a slot still to
+  read) and `dut.probe_lane_read_issued[3:0]` (lane's bank read granted in this
+  cycle). The issue rate is granted reads over lane cycles in passes 1 and 3.
