@@ -22,8 +22,9 @@ forwarded clock, without an evaluation of their own.
 ## MAC model
 
 Each MAC follows the interface specification. Its transmitter sends training
-while its own receiver is out of lock or the last status word from the design
-reports loss (`+mac_training=peer` drops the first condition), a status word
+while the last status word from the design reports loss
+(`+mac_training=own_or_peer` also trains while its own receiver is out of
+lock, the rule of an earlier draft), a status word
 every 128 words (256 in `status_cadence`), a marker at every boundary of each
 port and the reports of window N only after marker N. Reports not sent before
 the next marker of their port are dropped and counted.
