@@ -256,8 +256,9 @@ Register map
    0x0003   ALARM           W1C   alarm flags, set by the design
    0x0004   ALARM_MASK      RW    irq_n is low while ALARM and ALARM_MASK share a 1
    0x0005   LINK_STATUS     RO    bits 2:0 receiver locked, bits 6:4 peer locked
-   0x0006   TABLE_ADDR      RW    bits 12:0 context c, bits 17:16 table
-                                  (0 ID, 1 SLA, 2 context, 3 report)
+   0x0006   TABLE_ADDR      RW    bits 12:0 context c, bit 13 window half of a
+                                  report read, bits 17:16 table (0 ID, 1 SLA,
+                                  2 context, 3 report)
    0x0007   TABLE_DATA_LO   RW    data bits 31:0
    0x0008   TABLE_DATA_HI   RW    data bits 63:32
    0x0009   TABLE_CMD       WO    1 read, 2 post write, 3 commit port in bits 7:4
@@ -265,6 +266,11 @@ Register map
    0x000B   RX_DROPPED_0    RO    words dropped by the receive FIFO of link 0
    0x000C   RX_DROPPED_1    RO    words dropped by the receive FIFO of link 1
    0x000D   RX_DROPPED_2    RO    words dropped by the receive FIFO of link 2
+   0x000E   FORMAT_ERROR_0  RO    words of link 0 dropped by type or format
+   0x000F   FORMAT_ERROR_1  RO    the same for link 1
+   0x0010   FORMAT_ERROR_2  RO    the same for link 2
+   0x0011   ECC_CORRECTED   RO    corrected ECC errors in the banks
+   0x0012   ECC_UNCORRECT   RO    uncorrectable ECC errors in the banks
    =======  ==============  ====  ================================================
 
 .. table:: Alarm flags
@@ -303,9 +309,18 @@ Register map
    0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
    ======  =================  ====  ===============================================
 
-Counters are 32 bits, wrap, and clear on an engine reset. PW registers are
-posted writes: the write enters the posted queue like a table write and takes
-effect with the next commit of that port. Reads return the value in effect.
+Counters are 32 bits, wrap, and clear on an engine reset. A counter read may
+lag its events by up to 1 µs. PW registers are posted writes: the write enters
+the posted queue like a table write and takes effect with the next commit of
+that port. Reads return the value in effect. A value above a field's range
+sets the field's largest value, and an N_SLOTS value of 0 sets 1.
+
+Every register except CONTROL is in the engine domain. While the engine is in
+reset, a read returns 0 (TABLE_STATUS returns error = 1) and a write is dropped,
+and the transaction still completes within one handshake. An engine reset
+clears ALARM and ALARM_MASK. Unmapped addresses read 0 and ignore writes. No
+register has a read side effect, so the read prefetch of the next word is
+harmless.
 
 Table access and posted writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,14 +328,20 @@ Table access and posted writes
 Reads go through the engine. The host writes TABLE_ADDR, then TABLE_CMD = 1,
 polls TABLE_STATUS until busy is 0, and reads TABLE_DATA. The engine reaches the
 bank at the lowest arbiter priority within 16 engine cycles. A read that meets an
-engine reset completes with error = 1 and busy = 0.
+engine reset completes with error = 1 and busy = 0. Each table command sets
+error from its own outcome: error = 1 for c ≥ 6,144, a commit naming a port
+above 11, a write to the context or report table, or an uncorrectable read,
+whose data is still returned. TABLE_CMD = 1 while busy is ignored, and so are
+command values other than 1 to 3.
 
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
 TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes
 to PW registers enter the same queue. Nothing takes effect until TABLE_CMD = 3
 names the port. A batch is the run of entries up to and including its commit,
 and every entry of a batch must belong to the committed port, or the whole batch
-is rejected and alarm bit 8 is set. The engine applies a complete batch only
+is rejected and alarm bit 8 is set. A write dropped because the queue is full
+sets alarm bit 7 and breaks its batch, which its commit then discards. An empty
+commit still advances the generation. The engine applies a complete batch only
 between two computations of its port, holding the port's next dispatch until
 the batch is written, and then advances the port's SLA generation by one. The
 next map header of the port therefore names the first computation that used the
@@ -354,6 +375,9 @@ Where requests meet
    builder writing one map half against the     the streamer sends a record only after the
    streamer reading it                          builder has written it, and waits otherwise
    builder against the standing half            the builder never writes the half being sent
+   alarm event in the cycle of its W1C clear    the flag stays set
+   table read response against a host write of  the read response overwrites TABLE_DATA
+   TABLE_DATA
    host table read against a write-back of the  order is free, the read returns either the old
    same context                                 or the new word, both with good ECC
    ===========================================  ================================================
