@@ -65,9 +65,16 @@ Write-back
 Pass 3 and the static sweep write the context word, and any ID or SLA word whose
 read was corrected, through port B. Each lane has a write-back queue of 8 entries
 that drains into the port B arbiters, round-robin among the lanes and then the
-host. The lane stalls its reads when the queue is full. A computation ends only
-when its write-back queue is empty, and the lane reports the end to the
-scheduler after that.
+host. The lane stalls its reads when the queue entries plus its reads in flight
+that will write back reach the queue depth, so the queue never overflows. A
+computation ends after the data of its last read have returned and its
+write-back queue is empty, and the lane reports the end to the scheduler after
+that.
+
+A DP16KD that reads and writes one address on its two ports in one cycle
+returns undefined read data. The port A arbiter therefore never grants a host
+read of the row that port B writes in the same cycle, and the host read waits
+one cycle.
 
 Ownership
 ---------
@@ -109,8 +116,10 @@ The scheduler keeps, per port, a boundary flywheel, the open window number, the
 mode and the map deadline. The flywheel counts engine cycles at the measured
 frame period and is corrected by each marker. When a marker is more than a guard
 time of 2 µs late, the flywheel closes the window itself. When a window closes,
-the port becomes ready. A free lane takes the ready port with the smallest
-dispatch key, the latest start of the port's map such that it and every later
+the port becomes ready. A ready port is dispatched only when no computation of
+it is in progress. A window that closes during the computation of the previous
+window leaves the port ready, and it is dispatched after that computation has
+ended. A free lane takes the ready port with the smallest dispatch key, the latest start of the port's map such that it and every later
 unsent map of its link still meet their deadlines.
 
 Map streaming

@@ -341,7 +341,9 @@ names the port. A batch is the run of entries up to and including its commit,
 and every entry of a batch must belong to the committed port, or the whole batch
 is rejected and alarm bit 8 is set. A write dropped because the queue is full
 sets alarm bit 7 and breaks its batch, which its commit then discards. An empty
-commit still advances the generation. The engine applies a complete batch only
+commit still advances the generation. An engine reset empties the posted
+queue, and a batch that the reset cuts short may be partly written, so the host
+repeats every batch it committed after its last check of TABLE_STATUS. The engine applies a complete batch only
 between two computations of its port, holding the port's next dispatch until
 the batch is written, and then advances the port's SLA generation by one. The
 next map header of the port therefore names the first computation that used the
