@@ -1,0 +1,140 @@
+module sched_top
+  import dba_pkg::*;
+#(
+  parameter int GUARD          = 180,
+  parameter int T_MAP          = 1542,
+  parameter int WORD_CYCLES    = 3,
+  parameter int MISS_ALLOWANCE = 18
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // lanes
+  output logic [LANES-1:0]             dispatch_valid,
+  output dispatch_t                    dispatch,
+  input  logic [LANES-1:0]             dispatch_ready,
+  input  logic [LANES-1:0]             pass3_start,
+  input  logic [LANES-1:0]             record_valid,
+  input  record_t [LANES-1:0]          record,
+  input  logic [LANES-1:0]             done,
+  input  slot_t [LANES-1:0]            done_rotating_start,
+  input  logic [LANES-1:0][15:0]       done_map_end,
+  input  logic [LANES-1:0][9:0]        done_count,
+
+  // ingest
+  input  logic [LINKS-1:0]             marker_valid,
+  input  logic [LINKS-1:0][1:0]        marker_port,
+  input  logic [LINKS-1:0][31:0]       marker_frame,
+  input  logic [LINKS-1:0]             link_up,
+  output logic [LINKS-1:0][3:0][1:0]   open_window,
+  output logic [LINKS-1:0][3:0]        open_half,
+  output logic [LINKS-1:0]             clear_valid,
+  output logic [LINKS-1:0][1:0]        clear_port,
+  output logic [LINKS-1:0]             clear_half,
+  input  logic [LINKS-1:0]             clear_done,
+
+  // host
+  input  port_config_t [PORTS-1:0]     port_config,
+  input  logic [PORTS-1:0][15:0]       lead_time,
+  input  logic [PORTS-1:0]             batch_pending,
+  input  logic [PORTS-1:0]             batch_applied,
+  output logic [PORTS-1:0]             port_busy,
+  output mode_t [PORTS-1:0]            port_mode,
+  output logic [PORTS-1:0][15:0]       generation,
+
+  // TX FIFO write sides
+  output logic [LINKS-1:0]             tx_valid,
+  output fifo_word_t [LINKS-1:0]       tx_word,
+  input  logic [LINKS-1:0]             tx_full,
+  input  logic [LINKS-1:0]             tx_reset,
+
+  // statistics
+  output logic [PORTS-1:0]             maps_sent,
+  output logic [PORTS-1:0]             deadline_miss,
+  output logic [LANES-1:0]             map_built,
+  output port_t [LANES-1:0]            map_built_port,
+  output logic [LANES-1:0][15:0]       idle_words,
+  output logic [LANES-1:0][15:0]       granted_words,
+  output logic [LINKS-1:0]             header_valid,
+  output logic [LINKS-1:0][1:0]        header_port,
+  output logic [LINKS-1:0][31:0]       header_frame
+);
+
+  cycle_time_t      now;
+  logic [PORTS-1:0] map_dispatch;
+  map_meta_t        map_meta;
+  logic [PORTS-1:0] map_unsent;
+  logic [PORTS-1:0] window_dropped;
+  logic [PORTS-1:0] map_late;
+
+  scheduler #(
+    .GUARD (GUARD),
+    .T_MAP (T_MAP)
+  ) u_scheduler (
+    .clk                 (clk),
+    .rst                 (rst),
+    .dispatch_valid      (dispatch_valid),
+    .dispatch            (dispatch),
+    .dispatch_ready      (dispatch_ready),
+    .done                (done),
+    .done_rotating_start (done_rotating_start),
+    .marker_valid        (marker_valid),
+    .marker_port         (marker_port),
+    .marker_frame        (marker_frame),
+    .link_up             (link_up),
+    .open_window         (open_window),
+    .open_half           (open_half),
+    .clear_valid         (clear_valid),
+    .clear_port          (clear_port),
+    .clear_half          (clear_half),
+    .clear_done          (clear_done),
+    .port_config         (port_config),
+    .lead_time           (lead_time),
+    .batch_pending       (batch_pending),
+    .batch_applied       (batch_applied),
+    .port_busy           (port_busy),
+    .port_mode           (port_mode),
+    .generation          (generation),
+    .now                 (now),
+    .map_dispatch        (map_dispatch),
+    .map_meta            (map_meta),
+    .map_unsent          (map_unsent),
+    .window_dropped      (window_dropped)
+  );
+
+  map_path #(
+    .WORD_CYCLES    (WORD_CYCLES),
+    .MISS_ALLOWANCE (MISS_ALLOWANCE)
+  ) u_map_path (
+    .clk           (clk),
+    .rst           (rst),
+    .now           (now),
+    .dispatch_take (dispatch_valid & dispatch_ready),
+    .dispatch      (dispatch),
+    .pass3_start   (pass3_start),
+    .record_valid  (record_valid),
+    .record        (record),
+    .done          (done),
+    .done_map_end  (done_map_end),
+    .done_count    (done_count),
+    .map_dispatch  (map_dispatch),
+    .map_meta      (map_meta),
+    .map_unsent    (map_unsent),
+    .tx_valid      (tx_valid),
+    .tx_word       (tx_word),
+    .tx_full       (tx_full),
+    .tx_reset      (tx_reset),
+    .maps_sent     (maps_sent),
+    .map_late      (map_late),
+    .map_built      (map_built),
+    .map_built_port (map_built_port),
+    .idle_words    (idle_words),
+    .granted_words (granted_words),
+    .header_valid  (header_valid),
+    .header_port   (header_port),
+    .header_frame  (header_frame)
+  );
+
+  assign deadline_miss = map_late | window_dropped;
+
+endmodule

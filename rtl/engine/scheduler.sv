@@ -1,0 +1,833 @@
+module scheduler
+  import dba_pkg::*;
+#(
+  parameter int GUARD = 180,
+  parameter int T_MAP = 1542
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // lanes
+  output logic [LANES-1:0]             dispatch_valid,
+  output dispatch_t                    dispatch,
+  input  logic [LANES-1:0]             dispatch_ready,
+  input  logic [LANES-1:0]             done,
+  input  slot_t [LANES-1:0]            done_rotating_start,
+
+  // ingest
+  input  logic [LINKS-1:0]             marker_valid,
+  input  logic [LINKS-1:0][1:0]        marker_port,
+  input  logic [LINKS-1:0][31:0]       marker_frame,
+  input  logic [LINKS-1:0]             link_up,
+  output logic [LINKS-1:0][3:0][1:0]   open_window,
+  output logic [LINKS-1:0][3:0]        open_half,
+  output logic [LINKS-1:0]             clear_valid,
+  output logic [LINKS-1:0][1:0]        clear_port,
+  output logic [LINKS-1:0]             clear_half,
+  input  logic [LINKS-1:0]             clear_done,
+
+  // host
+  input  port_config_t [PORTS-1:0]     port_config,
+  input  logic [PORTS-1:0][15:0]       lead_time,
+  input  logic [PORTS-1:0]             batch_pending,
+  input  logic [PORTS-1:0]             batch_applied,
+  output logic [PORTS-1:0]             port_busy,
+  output mode_t [PORTS-1:0]            port_mode,
+  output logic [PORTS-1:0][15:0]       generation,
+
+  // map path
+  output cycle_time_t                  now,
+  output logic [PORTS-1:0]             map_dispatch,
+  output map_meta_t                    map_meta,
+  input  logic [PORTS-1:0]             map_unsent,
+  output logic [PORTS-1:0]             window_dropped
+);
+
+  localparam int TIME_BITS  = $bits(cycle_time_t);
+  localparam int HOLD_LIMIT = 8 * GUARD;
+  localparam int RUN_LIMIT  = 3 * GUARD;
+
+  typedef enum logic [2:0] {NONE, CLOSE, PHASE, STALE, RESYNC} event_t;
+
+  // flywheel and window of a port, kept in distributed RAM and updated when the port is visited
+  typedef struct packed {
+    logic [31:0] window;
+    cycle_time_t boundary;
+    logic [15:0] period;
+    logic [16:0] period_low;
+    logic [16:0] period_high;
+    logic [16:0] outlier_low;
+    logic [16:0] outlier_high;
+    logic [1:0]  outliers;
+    logic        synced;
+    logic        anchored;
+    logic        period_valid;
+    logic        rejoined;
+    logic        open_clean;
+    cycle_time_t ready_deadline;
+  } port_state_t;
+
+  typedef struct packed {
+    logic [31:0] frame;
+    cycle_time_t arrival;
+    logic        up;
+  } capture_t;
+
+  typedef struct packed {
+    logic [31:0] window;
+    cycle_time_t deadline;
+  } ready_entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    cycle_time_t key;
+    port_t       port;
+    logic        seq;
+  } candidate_t;
+
+  function automatic logic earlier(cycle_time_t a, cycle_time_t b);
+    cycle_time_t difference;
+    difference = a - b;
+    earlier = difference[TIME_BITS-1];
+  endfunction
+
+  function automatic candidate_t smaller(candidate_t a, candidate_t b);
+    smaller = (b.valid && (!a.valid || earlier(b.key, a.key))) ? b : a;
+  endfunction
+
+  function automatic logic [16:0] band_low(logic [16:0] value);
+    band_low = value - {4'd0, value[16:4]};
+  endfunction
+
+  function automatic logic [16:0] band_high(logic [16:0] value);
+    band_high = value + {4'd0, value[16:4]};
+  endfunction
+
+  cycle_time_t now_less_guard, now_less_run;
+
+  always_ff @(posedge clk) begin
+    now            <= rst ? '0 : now + 1'b1;
+    now_less_guard <= rst ? cycle_time_t'(-GUARD) : now - cycle_time_t'(GUARD - 1);
+    now_less_run   <= rst ? cycle_time_t'(-RUN_LIMIT) : now - cycle_time_t'(RUN_LIMIT - 1);
+  end
+
+  // per-port flags
+  logic [PORTS-1:0]        marker_pending;
+  logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
+  logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
+  logic [PORTS-1:0][1:0]   clear_pending;
+  logic [PORTS-1:0][1:0]   window_low;
+  mode_t [PORTS-1:0]       last_mode;
+  logic [PORTS-1:0][9:0]   n_used;
+  slot_t [PORTS-1:0]       rotating_start;
+  cycle_time_t [PORTS-1:0] map_deadline;
+  cycle_time_t [PORTS-1:0] pending_deadline;
+  logic [PORTS-1:0]        pending_valid;
+
+  assign port_busy = computing;
+  assign port_mode = last_mode;
+
+  for (genvar m = 0; m < LINKS; m++) begin : g_open
+    for (genvar q = 0; q < 4; q++) begin : g_port
+      assign open_window[m][q] = window_low[4*m+q];
+      assign open_half[m][q]   = window_low[4*m+q][0];
+    end
+  end
+
+  // markers wait in a capture RAM per link until their port is visited
+  capture_t [LINKS-1:0]    capture_read;
+  cycle_time_t [LINKS-1:0] arrival;
+  logic [3:0]              visit;
+
+  for (genvar m = 0; m < LINKS; m++) begin : g_capture
+    capture_t capture_ram [0:3];
+
+    always_ff @(posedge clk)
+      if (marker_valid[m])
+        capture_ram[marker_port[m]] <= '{frame: marker_frame[m], arrival: arrival[m], up: link_up[m]};
+
+    assign capture_read[m] = capture_ram[visit[1:0]];
+  end
+
+  // port state RAM, and a copy of the ready window for the dispatch
+  port_state_t      state_ram [0:15];
+  ready_entry_t     ready_ram [0:15];
+  logic [PORTS-1:0] initialized;
+  port_state_t      state_read;
+
+  // the RAM is not reset, so the flags of a port not yet written read as zero
+  always_comb begin
+    state_read = state_ram[visit];
+    if (!initialized[visit]) begin
+      state_read.synced       = 1'b0;
+      state_read.anchored     = 1'b0;
+      state_read.period_valid = 1'b0;
+      state_read.rejoined     = 1'b0;
+      state_read.open_clean   = 1'b0;
+      state_read.outliers     = '0;
+    end
+  end
+
+  // visit pipeline, one port per cycle
+  port_t       s1_port, s2_port, s4_port, s5_port, s6_port;
+  port_state_t s1_state, s2_state, s4_state, s5_state;
+  capture_t    s1_capture, s2_capture, s4_capture, s5_capture;
+  logic        s1_marker, s2_marker;
+  logic [15:0] s1_lead, s2_lead, s4_lead;
+  cycle_time_t s1_late;
+  logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
+
+  logic [31:0] s2_delta, s2_window_next;
+  cycle_time_t s2_elapsed, s2_late, s2_boundary_next;
+
+  event_t      s4_kind, s5_kind;
+  logic        s4_fire, s5_fire;
+  logic        s4_measure, s5_measure;
+  logic        s4_outlier, s5_outlier;
+  logic        s4_agrees, s5_agrees;
+  logic [16:0] s4_elapsed;
+  logic [15:0] s4_period, s5_period;
+  cycle_time_t s4_base, s5_base;
+  logic [31:0] s4_window, s5_window;
+
+  cycle_time_t s5_sum;
+  logic [15:0] s5_lead;
+  logic [16:0] s5_period_low, s5_period_high, s5_outlier_low, s5_outlier_high;
+
+  always_ff @(posedge clk) begin
+    visit    <= (rst || visit == 4'(PORTS - 1)) ? 4'd0 : visit + 4'd1;
+    s1_valid <= !rst;
+    s2_valid <= s1_valid && !rst;
+    s3_valid <= s2_valid && !rst;
+    s4_valid <= s3_valid && !rst;
+    s5_valid <= s4_valid && !rst;
+    s6_valid <= s5_valid && !rst;
+
+    // stage 1: read the port
+    s1_port    <= visit;
+    s1_state   <= state_read;
+    s1_capture <= capture_read[visit[3:2]];
+    s1_marker  <= marker_pending[visit];
+    s1_lead    <= lead_time[visit];
+    s1_late    <= now_less_guard;
+
+    // stage 2: differences
+    s2_port          <= s1_port;
+    s2_state         <= s1_state;
+    s2_capture       <= s1_capture;
+    s2_marker        <= s1_marker;
+    s2_lead          <= s1_lead;
+    s2_delta         <= s1_capture.frame - s1_state.window;
+    s2_window_next   <= s1_state.window + 32'd1;
+    s2_elapsed       <= s1_capture.arrival - s1_state.boundary;
+    s2_late          <= s1_late - s1_state.boundary;
+    s2_boundary_next <= s1_state.boundary + cycle_time_t'(s1_state.period);
+  end
+
+  // stage 3: comparisons
+  port_t       s3_port;
+  port_state_t s3_state;
+  capture_t    s3_capture;
+  logic        s3_marker;
+  logic [15:0] s3_lead;
+  logic [31:0] s3_window_next;
+  cycle_time_t s3_boundary_next;
+  logic        s3_next, s3_same, s3_behind, s3_due, s3_near, s3_agrees;
+  logic [16:0] s3_elapsed, s3_drift;
+
+  always_ff @(posedge clk) begin
+    automatic logic [16:0] elapsed = |s2_elapsed[TIME_BITS-1:17] ? '1 : s2_elapsed[16:0];
+
+    s3_port          <= s2_port;
+    s3_state         <= s2_state;
+    s3_capture       <= s2_capture;
+    s3_marker        <= s2_marker;
+    s3_lead          <= s2_lead;
+    s3_window_next   <= s2_window_next;
+    s3_boundary_next <= s2_boundary_next;
+    s3_next          <= s2_state.synced && s2_delta == 32'd1;
+    s3_same          <= s2_state.synced && s2_delta == 32'd0;
+    s3_behind        <= s2_state.synced && s2_delta[31:4] == '1;
+    s3_due           <= s2_state.period_valid && !s2_late[TIME_BITS-1]
+                       && s2_late[TIME_BITS-2:0] >= (TIME_BITS-1)'(s2_state.period);
+    s3_elapsed       <= elapsed;
+    s3_near          <= elapsed >= s2_state.period_low && elapsed <= s2_state.period_high;
+    s3_agrees        <= elapsed >= s2_state.outlier_low && elapsed <= s2_state.outlier_high;
+    s3_drift         <= elapsed - 17'(s2_state.period);
+  end
+
+  // stage 4: what happened to the port since its last visit
+  logic [LINKS-1:0] fire_allowed;
+
+  always_ff @(posedge clk) begin
+    automatic logic        fire     = !s3_marker && s3_due && fire_allowed[s3_port[3:2]];
+    automatic logic        sample   = s3_marker && s3_next && s3_state.anchored
+                                      && !s3_elapsed[16] && s3_elapsed > 17'(GUARD);
+    // a marker held up behind a clear gives a wrong period, so a new period must be near the old
+    // one, or the third of three outliers that agree with each other
+    automatic logic        measure  = sample && (!s3_state.period_valid || s3_near
+                                                 || (s3_state.outliers == 2'd2 && s3_agrees));
+    // a period near the old one moves it an eighth of the way, which averages out the delays of
+    // single markers; a first period or a confirmed outlier replaces it
+    automatic logic [15:0] averaged = s3_state.period + 16'({{3{s3_drift[16]}}, s3_drift[16:3]});
+
+    s4_port    <= s3_port;
+    s4_state   <= s3_state;
+    s4_capture <= s3_capture;
+    s4_lead    <= s3_lead;
+    s4_fire    <= fire;
+    s4_measure <= measure;
+    s4_outlier <= sample && !measure;
+    s4_agrees  <= s3_agrees;
+    s4_elapsed <= s3_elapsed;
+    s4_period  <= !measure ? s3_state.period : (s3_state.period_valid && s3_near) ? averaged : s3_elapsed[15:0];
+    if (s3_marker)
+      s4_kind <= s3_next ? CLOSE : s3_same ? PHASE : s3_behind ? STALE : RESYNC;
+    else
+      s4_kind <= fire ? CLOSE : NONE;
+    s4_base   <= fire ? s3_boundary_next : (s3_marker && !s3_behind) ? s3_capture.arrival : s3_state.boundary;
+    s4_window <= (s3_marker && !s3_next && !s3_same && !s3_behind) ? s3_capture.frame : s3_window_next;
+  end
+
+  // stage 5: the boundary after next, and the acceptance bands of a new period
+  always_ff @(posedge clk) begin
+    s5_port         <= s4_port;
+    s5_state        <= s4_state;
+    s5_capture      <= s4_capture;
+    s5_kind         <= s4_kind;
+    s5_fire         <= s4_fire;
+    s5_measure      <= s4_measure;
+    s5_outlier      <= s4_outlier;
+    s5_agrees       <= s4_agrees;
+    s5_period       <= s4_period;
+    s5_base         <= s4_base;
+    s5_window       <= s4_window;
+    s5_lead         <= s4_lead;
+    s5_sum          <= s4_base + cycle_time_t'(s4_period);
+    s5_period_low   <= band_low(17'(s4_period));
+    s5_period_high  <= band_high(17'(s4_period));
+    s5_outlier_low  <= band_low(s4_elapsed);
+    s5_outlier_high <= band_high(s4_elapsed);
+  end
+
+  // stage 6: write the port back
+  cycle_time_t s5_deadline;
+  port_state_t s5_next;
+  logic        s5_event, s5_marker;
+  logic        s5_up;
+  logic [1:0]  s5_request;
+
+  assign s5_deadline = s5_sum - cycle_time_t'(s5_lead);
+  assign s5_event    = s5_valid && s5_kind != NONE && s5_kind != STALE;
+  assign s5_marker   = s5_kind != NONE && !s5_fire;
+  assign s5_up       = s5_capture.up && link_up[s5_port[3:2]];
+
+  always_comb begin
+    s5_next = s5_state;
+    if (!link_up[s5_port[3:2]]) begin
+      s5_next.rejoined   = 1'b0;
+      s5_next.open_clean = 1'b0;
+    end
+    if (s5_event) begin
+      s5_next.synced   = 1'b1;
+      // a marker that only corrects the phase came late, so the next period is not measured from it
+      s5_next.anchored = s5_marker && s5_kind != PHASE;
+      s5_next.boundary = s5_base;
+      if (s5_marker)
+        s5_next.rejoined = s5_up;
+    end
+    if (s5_measure) begin
+      s5_next.period       = s5_period;
+      s5_next.period_valid = 1'b1;
+      s5_next.period_low   = s5_period_low;
+      s5_next.period_high  = s5_period_high;
+      s5_next.outliers     = '0;
+    end
+    if (s5_outlier) begin
+      s5_next.outliers     = s5_agrees ? s5_state.outliers + 2'd1 : 2'd1;
+      s5_next.outlier_low  = s5_outlier_low;
+      s5_next.outlier_high = s5_outlier_high;
+    end
+    s5_request = '0;
+    if (s5_valid)
+      case (s5_kind)
+        CLOSE: begin
+          s5_next.ready_deadline = s5_deadline;
+          s5_next.window         = s5_window;
+          s5_next.open_clean     = s5_fire ? s5_next.rejoined : s5_up;
+          s5_request[s5_window[0]] = 1'b1;
+        end
+        PHASE: begin
+          s5_next.open_clean             = s5_up;
+          s5_request[s5_state.window[0]] = 1'b1;
+        end
+        STALE:
+          s5_request[s5_state.window[0]] = 1'b1;
+        RESYNC: begin
+          s5_next.window           = s5_window;
+          s5_next.open_clean       = s5_up;
+          s5_request[s5_window[0]] = 1'b1;
+        end
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid)
+      state_ram[s5_port] <= s5_next;
+    if (s5_valid && s5_kind == CLOSE)
+      ready_ram[s5_port] <= '{window: s5_state.window, deadline: s5_deadline};
+  end
+
+  // stage 7: the deadline of the port's earliest unsent map
+  cycle_time_t s6_ready_deadline, s6_open_deadline, s6_map_deadline;
+  logic [15:0] s6_period;
+  logic        s6_period_valid;
+
+  always_ff @(posedge clk) begin
+    s6_port           <= s5_port;
+    s6_ready_deadline <= s5_next.ready_deadline;
+    s6_open_deadline  <= s5_deadline;
+    s6_period         <= s5_next.period;
+    s6_period_valid   <= s5_next.period_valid;
+    s6_map_deadline   <= map_deadline[s5_port];
+  end
+
+  cycle_time_t s6_upcoming, s6_pending;
+  logic        s6_pending_valid;
+
+  assign s6_upcoming      = s6_open_deadline + cycle_time_t'(s6_period);
+  assign s6_pending       = map_unsent[s6_port] ? s6_map_deadline : ready[s6_port] ? s6_ready_deadline : s6_upcoming;
+  assign s6_pending_valid = map_unsent[s6_port] || ready[s6_port] || s6_period_valid;
+
+  // key of a ready port: the latest start of its map such that every later map of its link still
+  // meets its deadline
+  localparam cycle_time_t MAP_1 = cycle_time_t'(T_MAP);
+  localparam cycle_time_t MAP_2 = cycle_time_t'(2 * T_MAP);
+  localparam cycle_time_t MAP_3 = cycle_time_t'(3 * T_MAP);
+  localparam cycle_time_t MAP_4 = cycle_time_t'(4 * T_MAP);
+
+  port_t             k1_port, k2_port, k3_port, k4_port;
+  logic              k1_valid, k2_valid, k3_valid, k4_valid;
+  logic              k1_seq, k2_seq, k3_seq, k4_seq;
+  cycle_time_t [3:0] k1_entry, k2_entry;
+  logic [3:0]        k1_present, k2_present;
+  logic [3:0][3:0]   precedes;
+  logic [3:0]        counted;
+  candidate_t [3:0]  option;
+  candidate_t [1:0]  pair;
+
+  always_comb
+    for (int j = 0; j < 4; j++)
+      counted[j] = j == int'(k2_port[1:0]) || (k2_present[j] && precedes[k2_port[1:0]][j]);
+
+  always_ff @(posedge clk) begin
+    // stage 8: the port's ready deadline among the maps of its link
+    k1_port  <= s6_port;
+    k1_valid <= s6_valid && ready[s6_port];
+    k1_seq   <= ready_seq[s6_port];
+    for (int j = 0; j < 4; j++) begin
+      k1_entry[j]   <= (j == int'(s6_port[1:0])) ? s6_ready_deadline : pending_deadline[{s6_port[3:2], 2'(j)}];
+      k1_present[j] <= (j == int'(s6_port[1:0])) || pending_valid[{s6_port[3:2], 2'(j)}];
+    end
+
+    // stage 9: order, ties by port
+    k2_port    <= k1_port;
+    k2_valid   <= k1_valid;
+    k2_seq     <= k1_seq;
+    k2_entry   <= k1_entry;
+    k2_present <= k1_present;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        if (i < j)
+          precedes[i][j] <= !earlier(k1_entry[j], k1_entry[i]);
+        else if (i > j)
+          precedes[i][j] <= earlier(k1_entry[i], k1_entry[j]);
+        else
+          precedes[i][j] <= 1'b0;
+
+    // stage 10: latest start for each later map, counting the maps from the port up to it
+    k3_port  <= k2_port;
+    k3_valid <= k2_valid;
+    k3_seq   <= k2_seq;
+    for (int j = 0; j < 4; j++) begin
+      automatic int count = 0;
+      for (int i = 0; i < 4; i++)
+        if (i != j && counted[i] && precedes[i][j])
+          count++;
+      option[j].valid <= counted[j];
+      option[j].port  <= k2_port;
+      option[j].seq   <= k2_seq;
+      case (count)
+        0:       option[j].key <= k2_entry[j] - MAP_1;
+        1:       option[j].key <= k2_entry[j] - MAP_2;
+        2:       option[j].key <= k2_entry[j] - MAP_3;
+        default: option[j].key <= k2_entry[j] - MAP_4;
+      endcase
+    end
+
+    // stage 11: minimum
+    k4_port  <= k3_port;
+    k4_valid <= k3_valid;
+    k4_seq   <= k3_seq;
+    pair[0]  <= smaller(option[0], option[1]);
+    pair[1]  <= smaller(option[2], option[3]);
+
+    if (rst) begin
+      k1_valid <= 1'b0;
+      k2_valid <= 1'b0;
+      k3_valid <= 1'b0;
+      k4_valid <= 1'b0;
+    end
+  end
+
+  // stage 12: the key
+  candidate_t k5_result;
+  port_t      k5_port;
+
+  always_ff @(posedge clk) begin
+    k5_result       <= smaller(pair[0], pair[1]);
+    k5_result.valid <= k4_valid && !rst;
+    k5_result.port  <= k4_port;
+    k5_result.seq   <= k4_seq;
+    k5_port         <= k4_port;
+  end
+
+  // the two smallest keys of a round of visits become the dispatch candidates
+  candidate_t best, second;
+  candidate_t first_choice, second_choice;
+  logic       round_end;
+
+  always_ff @(posedge clk) begin
+    automatic candidate_t low  = round_end ? candidate_t'('0) : best;
+    automatic candidate_t high = round_end ? candidate_t'('0) : second;
+    if (k5_result.valid) begin
+      if (!low.valid || earlier(k5_result.key, low.key)) begin
+        high = low;
+        low  = k5_result;
+      end else if (!high.valid || earlier(k5_result.key, high.key)) begin
+        high = k5_result;
+      end
+    end
+    best      <= low;
+    second    <= high;
+    round_end <= k5_port == port_t'(PORTS - 1) && !rst;
+    if (rst) begin
+      best.valid   <= 1'b0;
+      second.valid <= 1'b0;
+    end
+  end
+
+  // dispatch; the first choice settles for a cycle so that the dispatch leaves from registers
+  logic [PORTS-1:0] eligible;
+  logic [PORTS-1:0] clear_active;
+  logic [PORTS-1:0][1:0] clear_issue;
+  logic             go, shift, settled;
+  port_t            selected;
+  logic [1:0]       lane;
+  logic [PORTS-1:0] take;
+
+  logic             selected_eligible;
+  mode_t            selected_mode, selected_last_mode, next_mode;
+  logic [15:0]      selected_generation, selected_base;
+  port_config_t     selected_config;
+  slot_t            selected_start;
+  logic             selected_half;
+  logic [31:0]      selected_frame;
+  cycle_time_t      selected_deadline;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_eligible
+    logic static_mode;
+    assign static_mode = port_config[p].static_mode || !ready_clean[p];
+    assign eligible[p] = ready[p] && !computing[p]
+                         && (static_mode || (!clear_pending[p][ready_half[p]]
+                                             && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
+  end
+
+  assign selected = first_choice.port;
+
+  // batch_pending and the ready window are checked live, port by port against a one-hot copy of the
+  // choice; a dynamic dispatch also needs the link
+  logic [PORTS-1:0] chosen, still_ready, live;
+  logic             selected_dynamic, go_common;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_live
+    assign still_ready[p] = chosen[p] && ready[p] && ready_seq[p] == first_choice.seq;
+    assign live[p]        = still_ready[p] && !batch_pending[p]
+                            && (!selected_dynamic || (ready_clean[p] && link_up[p / 4]));
+  end
+
+  assign go_common = first_choice.valid && settled && selected_eligible && |dispatch_ready;
+  assign go        = go_common && |live;
+  assign shift     = go || (first_choice.valid && settled && !(selected_eligible && |still_ready));
+
+  always_comb begin
+    if (port_config[selected].static_mode)
+      next_mode = MODE_STATIC_HOST;
+    else if (!ready_clean[selected])
+      next_mode = MODE_STATIC_LOSS;
+    else
+      next_mode = MODE_DYNAMIC;
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_end) begin
+      first_choice  <= best;
+      second_choice <= second;
+      chosen        <= PORTS'(1) << best.port;
+    end else if (shift) begin
+      first_choice        <= second_choice;
+      second_choice.valid <= 1'b0;
+      chosen              <= PORTS'(1) << second_choice.port;
+    end
+
+    settled             <= !round_end && !shift && !batch_applied[selected];
+    selected_eligible   <= eligible[selected];
+    selected_mode       <= next_mode;
+    selected_dynamic    <= next_mode == MODE_DYNAMIC;
+    selected_last_mode  <= last_mode[selected];
+    selected_base       <= generation[selected];
+    selected_config     <= port_config[selected];
+    selected_start      <= port_config[selected].n == n_used[selected] ? rotating_start[selected] : '0;
+    selected_half       <= ready_half[selected];
+    selected_frame      <= ready_ram[selected].window + 32'd2;
+    selected_deadline   <= ready_ram[selected].deadline;
+
+    if (rst) begin
+      first_choice.valid  <= 1'b0;
+      second_choice.valid <= 1'b0;
+      settled             <= 1'b0;
+    end
+  end
+
+  assign selected_generation = selected_base + 16'(selected_mode != selected_last_mode);
+
+  always_comb begin
+    lane = 2'd0;
+    for (int l = LANES - 1; l >= 0; l--)
+      if (dispatch_ready[l])
+        lane = 2'(l);
+
+    dispatch_valid = '0;
+    if (go)
+      dispatch_valid[lane] = 1'b1;
+
+    dispatch.port           = selected;
+    dispatch.mode           = selected_mode;
+    dispatch.port_config    = selected_config;
+    dispatch.rotating_start = selected_start;
+    dispatch.half           = selected_half;
+
+    map_meta.mode       = selected_mode;
+    map_meta.generation = selected_generation;
+    map_meta.frame      = selected_frame;
+    map_meta.deadline   = selected_deadline;
+
+    // only the chosen port can be live, so its take needs no OR over the ports
+    take = go_common ? live : '0;
+  end
+
+  assign map_dispatch = take;
+
+  // lanes: the end of a computation is taken three cycles late, after the builder has turned its half
+  port_t [LANES-1:0]      lane_port;
+  logic [2:0][LANES-1:0]  finish;
+  port_t [2:0][LANES-1:0] finish_port;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (dispatch_valid[l])
+        lane_port[l] <= selected;
+      finish[0][l]      <= done[l];
+      finish_port[0][l] <= lane_port[l];
+    end
+    finish[2:1]      <= finish[1:0];
+    finish_port[2:1] <= finish_port[1:0];
+    if (rst)
+      finish <= '0;
+  end
+
+  // clears, one at a time per link
+  logic [LINKS-1:0] clear_busy;
+
+  for (genvar m = 0; m < LINKS; m++) begin : g_clear
+    logic       found;
+    logic [2:0] found_entry;
+
+    always_comb begin
+      found       = 1'b0;
+      found_entry = '0;
+      for (int j = 7; j >= 0; j--) begin
+        automatic int p = 4 * m + j / 2;
+        automatic logic h = 1'(j % 2);
+        if (clear_pending[p][h] && !(computing[p] && computing_dynamic[p] && computing_half[p] == h)) begin
+          found       = 1'b1;
+          found_entry = 3'(j);
+        end
+      end
+    end
+
+    always_comb
+      for (int q = 0; q < 4; q++) begin
+        clear_issue[4*m+q][0] = !clear_busy[m] && found && found_entry == 3'(2*q);
+        clear_issue[4*m+q][1] = !clear_busy[m] && found && found_entry == 3'(2*q+1);
+        clear_active[4*m+q]   = clear_busy[m] && clear_port[m] == 2'(q);
+      end
+
+    // Ingest holds the link during every clear and after every marker until its clear, so a marker
+    // queued behind a hold is late through no fault of its own. The flywheel waits for the link to
+    // settle, but only up to HOLD_LIMIT cycles so that a stuck clear cannot stop it.
+    localparam int BLOCK_BITS = $clog2(HOLD_LIMIT + 1);
+
+    logic                  link_busy;
+    logic [4:0]            settle;
+    logic [BLOCK_BITS-1:0] blocked;
+    cycle_time_t           run_start;
+
+    // A marker that arrives during or just after a run of holds was queued behind them, so its
+    // boundary is taken as the start of the run, and no earlier than RUN_LIMIT cycles back. The
+    // markers of ports that share a boundary then see the same time whatever their order.
+    always_ff @(posedge clk)
+      if (link_busy && settle == 5'd16)
+        run_start <= now;
+
+    assign arrival[m] = (link_busy || settle != 5'd16)
+                        ? (earlier(run_start, now_less_run) ? now_less_run : run_start) : now;
+
+    assign link_busy       = link_up[m] && (clear_busy[m] || |clear_pending[4*m +: 4] || |marker_pending[4*m +: 4]);
+    assign fire_allowed[m] = settle == 5'd16 || blocked == BLOCK_BITS'(HOLD_LIMIT);
+
+    always_ff @(posedge clk) begin
+      if (link_busy) begin
+        settle <= '0;
+        if (blocked != BLOCK_BITS'(HOLD_LIMIT))
+          blocked <= blocked + 1'b1;
+      end else begin
+        blocked <= '0;
+        if (settle != 5'd16)
+          settle <= settle + 5'd1;
+      end
+      if (rst) begin
+        settle  <= '0;
+        blocked <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      clear_valid[m] <= 1'b0;
+      if (clear_done[m])
+        clear_busy[m] <= 1'b0;
+      if (!clear_busy[m] && found) begin
+        clear_valid[m] <= 1'b1;
+        clear_busy[m]  <= 1'b1;
+        clear_port[m]  <= found_entry[2:1];
+        clear_half[m]  <= found_entry[0];
+      end
+      if (rst) begin
+        clear_valid[m] <= 1'b0;
+        clear_busy[m]  <= 1'b0;
+      end
+    end
+  end
+
+  // per-port flags
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    localparam int M = p / 4;
+    localparam int Q = p % 4;
+
+    logic visited, marked;
+
+    assign visited = s5_valid && s5_port == port_t'(p);
+    assign marked  = marker_valid[M] && marker_port[M] == 2'(Q);
+
+    always_ff @(posedge clk) begin
+      window_dropped[p] <= 1'b0;
+
+      // markers
+      if (s1_valid && visit == port_t'(p))
+        marker_pending[p] <= 1'b0;
+      if (marked)
+        marker_pending[p] <= 1'b1;
+
+      // dispatch and end of computation
+      if (take[p]) begin
+        ready[p]             <= 1'b0;
+        computing[p]         <= 1'b1;
+        computing_half[p]    <= ready_half[p];
+        computing_dynamic[p] <= selected_mode == MODE_DYNAMIC;
+        last_mode[p]         <= selected_mode;
+        n_used[p]            <= selected_config.n;
+        map_deadline[p]      <= selected_deadline;
+      end
+      if (take[p])
+        generation[p] <= selected_generation;
+      else if (batch_applied[p])
+        generation[p] <= generation[p] + 16'd1;
+      for (int l = 0; l < LANES; l++) begin
+        if (done[l] && lane_port[l] == port_t'(p))
+          rotating_start[p] <= done_rotating_start[l];
+        if (finish[2][l] && finish_port[2][l] == port_t'(p))
+          computing[p] <= 1'b0;
+      end
+
+      // clears; a request that meets a clear of the same half in progress is served by it
+      if (clear_issue[p][0])
+        clear_pending[p][0] <= 1'b0;
+      if (clear_issue[p][1])
+        clear_pending[p][1] <= 1'b0;
+      for (int h = 0; h < 2; h++)
+        if (visited && s5_request[h] && !clear_issue[p][h] && !(clear_active[p] && clear_half[M] == 1'(h)))
+          clear_pending[p][h] <= 1'b1;
+
+      // window events
+      if (visited) begin
+        initialized[p]    <= 1'b1;
+        window_low[p] <= s5_next.window[1:0];
+        case (s5_kind)
+          CLOSE: begin
+            if (ready[p] && !take[p])
+              window_dropped[p] <= 1'b1;
+            ready[p]       <= 1'b1;
+            ready_half[p]  <= s5_state.window[0];
+            ready_clean[p] <= s5_state.open_clean && link_up[M];
+            ready_seq[p]   <= !ready_seq[p];
+          end
+          RESYNC:
+            if (ready[p] && !take[p] && ready_half[p] == s5_window[0]) begin
+              ready[p]          <= 1'b0;
+              window_dropped[p] <= 1'b1;
+            end
+          default: ;
+        endcase
+      end
+
+      // the deadline of the earliest unsent map, for the keys of the other ports of the link
+      if (s6_valid && s6_port == port_t'(p)) begin
+        pending_deadline[p]       <= s6_pending;
+        pending_valid[p] <= s6_pending_valid;
+      end
+
+      // link loss
+      if (!link_up[M])
+        ready_clean[p] <= 1'b0;
+
+      if (rst) begin
+        marker_pending[p] <= 1'b0;
+        ready[p]          <= 1'b0;
+        ready_clean[p]    <= 1'b0;
+        ready_seq[p]      <= 1'b0;
+        computing[p]      <= 1'b0;
+        last_mode[p]      <= MODE_DYNAMIC;
+        n_used[p]         <= '0;
+        rotating_start[p] <= '0;
+        generation[p]     <= '0;
+        clear_pending[p]  <= '0;
+        window_low[p]     <= '0;
+        initialized[p]        <= 1'b0;
+        pending_valid[p]      <= 1'b0;
+        window_dropped[p] <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+# run from the repository root: make -f tests/unit_rtl/sched/sched.mk [target]
+
+BUILD := build/sched
+SEED  ?= 1
+RATE  ?= 0.7
+
+PACKAGE := rtl/pkg/dba_pkg.sv
+SOURCES := $(PACKAGE) rtl/engine/map_ram.sv rtl/engine/builder.sv rtl/engine/map_crc.sv rtl/engine/streamer.sv \
+	rtl/engine/map_path.sv rtl/engine/scheduler.sv rtl/engine/sched_top.sv
+MODEL   := model/src/link.cpp
+BENCH   := tests/unit_rtl/sched
+
+VERILATOR := verilator --cc --exe --build -j 4 --public-flat-rw -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --assert
+
+.PHONY: sched-lint sched-bench sched-full sched-clean ooc-scheduler ooc-builder
+
+sched-lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL $(SOURCES) --top-module sched_top
+
+# short frames: maps of at most 40 records, so T_MAP = 3 x 42 cycles
+$(BUILD)/bench/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
+	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=120 -DT_MAP=126" \
+		--Mdir $(BUILD)/bench --top-module sched_top -o Vsched_top \
+		-GGUARD=120 -GT_MAP=126 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
+		$(SOURCES) $(BENCH)/sched_tb.cpp $(addprefix $(CURDIR)/,$(MODEL))
+
+sched-bench: $(BUILD)/bench/Vsched_top
+	$< $(SEED)
+
+# full size: 125 us frames, maps of 512 records, link staggers swept across the frame
+$(BUILD)/full/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
+	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=180 -DT_MAP=1542" \
+		--Mdir $(BUILD)/full --top-module sched_top -o Vsched_top \
+		-GGUARD=180 -GT_MAP=1542 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
+		$(SOURCES) $(BENCH)/sched_tb.cpp $(addprefix $(CURDIR)/,$(MODEL))
+
+sched-full: $(BUILD)/full/Vsched_top
+	$< $(SEED) full $(RATE)
+
+sched-clean:
+	rm -rf $(BUILD)/bench $(BUILD)/full $(BUILD)/ooc
+
+# out of context at the 120 MHz unit target: the scheduler alone, the builder with its streamers
+OOC     := $(BUILD)/ooc
+SEEDS   := 1 2 3 4
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
+
+SCHEDULER_SOURCES := $(PACKAGE) rtl/engine/scheduler.sv
+MAP_PATH_SOURCES  := $(PACKAGE) rtl/engine/map_ram.sv rtl/engine/builder.sv rtl/engine/map_crc.sv \
+	rtl/engine/streamer.sv rtl/engine/map_path.sv
+
+ooc-scheduler: $(foreach seed,$(SEEDS),$(OOC)/scheduler/seed$(seed)/report.json)
+ooc-builder: $(foreach seed,$(SEEDS),$(OOC)/map_path/seed$(seed)/report.json)
+
+$(OOC)/scheduler/scheduler.json: $(SCHEDULER_SOURCES)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $(SCHEDULER_SOURCES) --top scheduler; synth_ecp5 -nowidelut -top scheduler -json $@; tee -o $(@D)/stat.txt stat"
+
+$(OOC)/map_path/map_path.json: $(MAP_PATH_SOURCES)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $(MAP_PATH_SOURCES) --top map_path; synth_ecp5 -nowidelut -top map_path -json $@; tee -o $(@D)/stat.txt stat"
+
+# seeds side by side with make -j4
+pnr = mkdir -p $(@D) && $(NEXTPNR) --json $< --seed $* --report $@ --write $(@D)/routed.json -l $(@D)/nextpnr.log
+
+$(OOC)/scheduler/seed%/report.json: $(OOC)/scheduler/scheduler.json
+	$(pnr)
+
+$(OOC)/map_path/seed%/report.json: $(OOC)/map_path/map_path.json
+	$(pnr)
