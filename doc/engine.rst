@@ -122,11 +122,58 @@ window leaves the port ready, and it is dispatched after that computation has
 ended. A free lane takes the ready port with the smallest dispatch key, the latest start of the port's map such that it and every later
 unsent map of its link still meet their deadlines.
 
+Markers and flywheels
+~~~~~~~~~~~~~~~~~~~~~
+
+With K the open window and F the frame number of an arriving marker, the
+scheduler acts as follows.
+
+.. table:: Marker handling
+
+   ==================  ==============================================================
+   Marker              Action
+   ==================  ==============================================================
+   F = K + 1           closes window K and opens F
+   F = K               corrects the flywheel phase only, after the flywheel has
+                       already advanced
+   K − 16 ≤ F < K      stale, ignored apart from the clear that ingest waits for
+   any other F         resynchronizes: window K is dropped without a computation
+                       and F opens; the first marker after reset is a resync
+   ==================  ==============================================================
+
+A flywheel closes a window when the port's last boundary is older than the
+period plus the guard. The period is taken from the first two markers after
+reset. Later measurements within 1/16 of the period move it an eighth of the
+way, and an outlier replaces it only when three outliers agree. A marker that
+waits behind ingest holds is timed from the start of the hold, at most three
+guard times back, because the fourth marker of an aligned link otherwise
+arrives later than the guard.
+
+A window that closes while the previous window of the port is still waiting
+for a lane drops the previous window. The mode is fixed at dispatch: static by
+host if the host set static mode, otherwise static after loss if the window
+opened while the link was down or before the first marker after relock,
+otherwise dynamic. The generation advances by one for each applied batch and
+by one at each dispatch whose mode differs from the previous dispatch of the
+port. The rotating start is taken as 0 when n differs from the n of the
+previous dispatch.
+
+For each other port of the link, the dispatch key counts its earliest unsent
+map: a dispatched map not yet sent, else its waiting window, else the map
+predicted for its open window.
+
 Map streaming
 -------------
 
 A streamer per link sends the maps of its link one at a time in deadline order.
 It starts a map when pass 3 of that port starts, sends the header, then each
 record once the builder has written it, and the trailer after the last record.
+Among maps whose pass 3 has started it sends the earliest deadline first, and
+the next header waits for the previous trailer. It writes the TX FIFO at the
+link word rate, so that the deadline check at the FIFO write holds to within
+the FIFO latency. A map still waiting when its port is dispatched again is
+dropped, and a transmitter reset abandons the map in flight without resending
+it. A map whose trailer is written later than the deadline less 0.2 µs counts
+as a deadline miss, and so does a dropped or abandoned map.
 The map half being built is never the standing half, which holds the last
 complete map of the port.
