@@ -243,8 +243,9 @@ present = 1 into report half K mod 2. A later report for the same slot in the
 same window overwrites the earlier one. Rejected reports are counted.
 
 When window K closes, ingest clears the port's rows of half (K + 1) mod 2, which
-held window K − 1, once the computation of window K − 1 has ended. New reports
-of the link wait in its receive FIFO during the clear. A report is therefore used
+held window K − 1, once the computation of window K − 1 has ended. From the
+close until the clear has run, including its wait for that computation, ingest
+takes no word of the link from its receive FIFO. A report is therefore used
 by at most one computation, and a silent Alloc-ID never regains an old demand.
 
 Polling

@@ -63,18 +63,24 @@ Write-back
 ----------
 
 Pass 3 and the static sweep write the context word, and any ID or SLA word whose
-read was corrected, through port B. Each lane has a write-back queue of 8 entries
-that drains into the port B arbiters, round-robin among the lanes and then the
-host. The lane stalls its reads when the queue entries plus its reads in flight
-that will write back reach the queue depth, so the queue never overflows. A
-computation ends after the data of its last read have returned and its
-write-back queue is empty, and the lane reports the end to the scheduler after
-that.
+read was corrected, through port B. A write-back queue entry holds one row, the
+context word and any corrected ID or SLA word, written by one port B grant, and
+one arbiter per bank serves port B of its ID, SLA and context memories. A write
+granted at port B in cycle 1 is written into the EBR in cycle 2. Each lane has a
+write-back queue of 8 entries that drains into the port B arbiters, round-robin
+among the lanes and then the host. A host write that has waited 15 cycles wins
+over the lanes at port B for one cycle, as at port A. The lane stalls its reads
+when the queue entries plus its reads in flight that will write back reach the
+queue depth, so the queue never overflows. A computation ends after the data of
+its last read have returned and its write-back queue is empty, and the lane
+reports the end to the scheduler after that.
 
-A DP16KD that reads and writes one address on its two ports in one cycle
-returns undefined read data. The port A arbiter therefore never grants a host
-read of the row that port B writes in the same cycle, and the host read waits
-one cycle.
+A DP16KD that reads and writes one address on its two ports in one cycle is
+taken to return undefined read data. Port A therefore never grants a host read
+of a row that, in the same EBR cycle, port B writes or ingest writes or clears,
+and the read waits one cycle. No row is written in two consecutive cycles, so a
+forced host read is held at most once, and the host wins over the lanes after
+15 cycles of waiting to keep the bound of 16.
 
 Ownership
 ---------

@@ -155,9 +155,11 @@ first. The check value of the nine bytes 0x31 to 0x39 is 0x0376E6E7.
 
 A map is the header, its records in emission order and the trailer, with only
 idle and status words between them. The maps of one link leave one at a time. A
-MAC uses a map only if its trailer count and CRC match. A static map stands: the
-MAC applies the last complete static map of a port in every frame, whatever its
-frame number or arrival time, until a dynamic map of that port arrives.
+MAC uses a map only if its trailer count and CRC match. When a map fails its
+check, the MAC keeps using the last map of the port if that map is static and
+grants nothing in that frame otherwise. A static map stands: the MAC applies the
+last complete static map of a port in every frame, whatever its frame number or
+arrival time, until a dynamic map of that port arrives.
 
 Status, idle and training
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,15 +181,17 @@ Status, idle and training
    63:0    0xB4D2_E1C3_A596_0F78
    ======  ===========================================================
 
-Each transmitter sends a status word at least once every 256 words. It sends
-training words instead of all other traffic while the last status word
-received says that the peer's receiver is not locked. The peer counts as not
-locked after a reset of the transmitter, and the last state received is kept
-while the own receiver is out of lock. While its own receiver is not locked, a
-transmitter goes on sending other traffic with rx_locked = 0 in its status
-words, so the static maps of a port whose inbound direction has failed still
-reach the MAC. Training words also carry seq and crc8, so a receiver aligns on
-them with the same check as on any other word.
+Each transmitter sends a status word at least once every 256 words in every
+state, among training words too. It sends training words instead of all traffic
+other than status words while the last status word received says that the peer's
+receiver is not locked. The peer counts as not locked after a reset of the
+transmitter, and the last state received is kept while the own receiver is out
+of lock. While its own receiver is not locked, a transmitter goes on sending
+other traffic with rx_locked = 0 in its status words, so the static maps of a
+port whose inbound direction has failed still reach the MAC. While a transmitter
+sends training words, its streamer discards each map whole. Training words also
+carry seq and crc8, so a receiver aligns on them with the same check as on any
+other word.
 
 Lock and loss
 ~~~~~~~~~~~~~
@@ -195,18 +199,23 @@ Lock and loss
 A receiver out of lock slips each lane's bits and beats until 32 consecutive
 training words pass the CRC-8 check on all lanes together, and then declares
 lock. It declares loss when 8 words within any 256 fail the CRC-8 check, when a
-word's seq is not one more than the previous word's, or when the forwarded
-clock stops. The clock is taken as stopped when the activity monitor sees no
+word that passes the check has a seq other than the last good word's seq plus
+the number of words received since, or when the forwarded clock stops. The clock is taken as stopped when the activity monitor sees no
 toggle in 64 engine cycles (0.71 µs). Words from a receiver out of lock are
 never passed on. Ingest drops all words after a lock until the first frame
 marker of the link.
 
-Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at
-their next computation. Their flywheels go on closing windows at the last
-measured period, so a static map follows every boundary. After relock, each
-port's flywheel is loaded directly from the first marker, which opens a window
-whose report half has been cleared. The computation of that window is dynamic,
-so the port rejoins two to three frames after relock.
+Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at their
+next computation. Their flywheels go on closing windows at the last measured
+period, so a static map follows every boundary.
+
+After relock, each port stays static after link loss until its own first marker.
+That marker loads its flywheel directly and opens, or confirms when the flywheel
+has already opened it, a window whose half has been cleared. That window's
+computation is the port's first dynamic computation, and a window opened while
+ingest dropped words is computed statically. The MAC receives the first dynamic
+map before its third boundary after relock, or its fourth if that first marker
+is lost, well within the ten frames allowed.
 
 QSPI host port
 --------------
@@ -366,8 +375,9 @@ Where requests meet
    ingest write against lane read of the        no conflict: ingest writes port B of the report
    report EBR                                   EBR, lanes read port A, and a lane reads only the
                                                 closed window's half
-   ingest clear against arriving reports        reports of the link wait in the receive FIFO
-                                                until the clear ends
+   ingest clear against arriving reports        from the close until the clear has run,
+                                                including its wait, ingest takes no word
+                                                of the link from its receive FIFO
    clear against the computation of the half    the clear waits until that computation ends;
                                                 a static computation reads no report half
                                                 and does not delay a clear

@@ -58,7 +58,6 @@ type
     frame: win_t;
     sent: sent_t;
     next_map: boolean;
-    next_dynamic: boolean;
     standing: boolean;
     excused: boolean;
     waiting: boolean;
@@ -83,6 +82,8 @@ var
   rreset: boolean;
 
   dropping: boolean;
+
+  -- one marker lost to a CRC error per lock, and FAULTS lock losses per run
   crc_hit: boolean;
   faults: 0..FAULTS;
 
@@ -121,9 +122,10 @@ begin
   return (!mrx_locked | mrx_peer = prx_locked) & (!prx_locked | prx_peer = mrx_locked);
 end;
 
+-- a static computation reads no report half
 function reading_half(p: port_t; h: half_t): boolean;
 begin
-  return proc[p].comp != IDLE & proc[p].comp_win % 2 = h;
+  return proc[p].comp != IDLE & proc[p].comp_dynamic & proc[p].comp_win % 2 = h;
 end;
 
 -- mac to processor wire and receive fifo write side
@@ -205,7 +207,6 @@ begin
     alias m: mac[p] do
       assert f = inc(m.frame) & !m.next_map "unexpected map at the mac";
       m.next_map := true;
-      m.next_dynamic := dynamic;
       m.excused := false;
       if dynamic then
         m.standing := false;
@@ -250,7 +251,7 @@ begin
   end;
 end;
 
-procedure lose_all_rx();
+procedure restart_rejoin_count();
 begin
   for p: port_t do
     mac[p].since := 0;
@@ -283,7 +284,6 @@ begin
       m.frame := 0;
       m.sent := 0;
       m.next_map := true;
-      m.next_dynamic := true;
       m.standing := false;
       m.excused := false;
       m.waiting := false;
@@ -306,17 +306,17 @@ begin
   faults := 0;
 end;
 
--- mac frame boundary
+-- mac frame boundary. It waits for the map of the new frame and for the link
+-- to settle, which stands for a frame being long against every latency here.
 ruleset p: port_t; lose: boolean do
   rule "mac boundary"
-    proc[p].emitted = inc(mac[p].frame) & !proc[p].clearing & fifo_settled() & status_settled() & (!lose | !crc_hit)
+    proc[p].emitted = inc(mac[p].frame) & !proc[p].clearing & fifo_settled() & status_settled() & (!lose | (!crc_hit & !mac_training()))
   ==>
   var w: word_t;
   begin
     alias m: mac[p] do
       if m.next_map then
         m.next_map := false;
-        undefine m.next_dynamic;
       else
         assert m.standing | m.excused "mac has no map for the frame";
       end;
@@ -416,7 +416,7 @@ begin
     proc[p].mode := LOST;
     proc[p].gap := true;
   end;
-  lose_all_rx();
+  restart_rejoin_count();
 end;
 
 rule "mac rx lock"
@@ -435,7 +435,7 @@ begin
   for p: port_t do
     mac[p].excused := true;
   end;
-  lose_all_rx();
+  restart_rejoin_count();
 end;
 
 -- receive fifo pointers
@@ -488,13 +488,15 @@ ruleset p: port_t do
     close_window(p, false);
   end;
 
+  -- the half of the new window held the window before the one just closed
   rule "clear"
-    proc[p].clearing & !reading_half(p, proc[p].open % 2)
+    proc[p].clearing & !(proc[p].comp != IDLE & proc[p].comp_dynamic & proc[p].comp_win = (proc[p].open + 2) % 4)
   ==>
   var h: half_t;
   begin
     alias q: proc[p] do
       h := q.open % 2;
+      assert !reading_half(p, h) "clear of a half under computation";
       for s: slot_t do
         if q.table[h][s].present then
           assert q.table[h][s].win = (q.open + 2) % 4 "clear destroys a report not yet used";

@@ -1,0 +1,374 @@
+Protocol models
+===============
+
+Two Murphi models check the protocols of the design before their RTL is
+written. The link message model follows the words between one MAC and the
+processor, from training to rejoin. The bank pipeline model follows the engine
+banks cycle by cycle, with ingest and the host port. Both are checked with rumur
+(Debian package rumur), whose generated verifier is compiled with
+``cc -O2 -mcx16 -pthread`` and run with a limit of 300 s. They run outside CI:
+
+.. code-block:: text
+
+   make -f flow/model.mk model
+
+The target builds under build/model and prints one line per run with its result
+and the number of states and rules. It fails when rumur is missing, when a
+verifier cannot be built, times out or reports any error, and when a planted
+fault is not caught by the check named for it.
+
+Each model file holds the full model with its sizes as constants. A run sets its
+size by a sed script on a copy of the file, because the full model does not
+finish in 300 s. In both models a field that carries no meaning in a state is
+undefined, and reading it is an error.
+
+Link message model
+------------------
+
+Contents
+~~~~~~~~
+
+The model holds one MAC and the processor side of its link: the receivers and
+transmitters of both directions with their status words, the receive FIFO,
+ingest, the report halves, the flywheel and mode of each port, the computations
+and their maps, and the map rule of the MAC.
+
+The MAC sends the marker of each port at the port's boundary and reports of the
+current window, each tagged with its window number modulo 4. A report carries
+its slot and its position in the window, so the model can tell which report of
+a slot is the last. The receive FIFO has a write pointer and a read pointer, and
+each side sees the other's pointer through a synchronizer that lags by any
+number of steps. The RAM keeps its words across a reset, and every word written
+before a reset is marked as stale.
+
+A receiver locks on training words and loses lock at any time, which stands
+for a stopped clock or a run of CRC errors. A loss resets both sides of the
+receive FIFO. The write side is released at the next lock, and the read side
+after it. The processor's ports then become static after link loss, and ingest
+drops words until the first marker of the link. A marker can also be lost alone,
+which stands for a CRC error.
+
+A computation takes the closed window of its port, reads both report rows in
+one step and sends its map. It owns its report half until it ends in a later
+step. The map of window N is for frame N + 2. The MAC keeps the map of its next
+frame and applies it at the boundary, or the last static map while no dynamic
+map has arrived since.
+
+Time is replaced by four rules, each a consequence of the frame being long
+against every latency of the link and the engine:
+
+- A MAC boundary waits until the map of the new frame has left the processor,
+  the receive FIFO is empty with both synchronizers up to date, the clear of
+  the port is done, and every status word that can be delivered has arrived.
+- The flywheel closes window K only after the MAC has passed boundary K + 1.
+- The MAC holds a word while the receive FIFO is full.
+- At most one marker is lost to a CRC error between two locks, and the number of
+  lock losses in a run is bounded (FAULTS).
+
+Window and frame numbers are kept relative to the frame of MAC port 0, which
+removes states that differ only by a rotation of the numbers modulo 4.
+
+.. table:: Link model sizes
+
+   ============================  ============  ============  =====================
+   Item                          one_port      two_ports     Design
+   ============================  ============  ============  =====================
+   ports on the link             1             2             4
+   slots per port                2             1             up to 512
+   reports per port per window   2             1             one per Alloc-ID
+   receive FIFO depth            3 words       2 words       two EBRs
+   window numbers                modulo 4      modulo 4      modulo 4
+   lock losses per run           3             1             unbounded
+   lost markers per lock         1             1             unbounded
+   ============================  ============  ============  =====================
+
+Checks
+~~~~~~
+
+.. table:: Link model checks
+
+   ==========================================================  ==============================================
+   Message                                                     Rule checked
+   ==========================================================  ==============================================
+   computation reads a report of another window                a report is used only by the computation of
+                                                               its own window
+   report overwrites a report of another window or a later     the last report accepted for a slot in a
+   one                                                         window wins, and reports keep their order
+   clear destroys a report not yet used                        a clear erases only reports already computed
+   clear of a half under computation                           ingest never clears a half being read
+   report written into a half under computation                ingest never writes a half being read
+   report written before the half was cleared                  a window's half is cleared before its reports
+   word from before the receiver reset delivered               no word written before a reset is read after it
+   unexpected marker frame                                     markers come for the open window or the next
+   report for an unexpected window                             reports come for the window before, the open
+                                                               window or the next one
+   windows computed out of order                               every closed window is computed once, in order
+   window closed before the previous one was dispatched        one closed window at most awaits its computation
+   unexpected map at the mac                                   maps arrive in frame order, one per frame
+   mac has no map for the frame                                the MAC has a map or a standing static map at
+                                                               every boundary, unless its own receiver was
+                                                               out of lock since the last map
+   dynamic computation of an incomplete window                 a window that saw a loss or dropped words is
+                                                               computed statically
+   port not back in dynamic mode in time                       the MAC receives a dynamic map before the
+                                                               fourth boundary after relock
+   deadlock                                                    the protocol always reaches a next state
+   ==========================================================  ==============================================
+
+The rejoin bound is tight. Without a lost marker the first dynamic map arrives
+before the third boundary after relock, and with the first marker lost before
+the fourth, which is within the ten frames of the requirements.
+
+Left out
+~~~~~~~~
+
+The model leaves out the contents of reports and maps, map CRC errors at the
+MAC, the transmit FIFO and its reset, host-forced static mode, SLA generations,
+the 256-word status period, the 32-word lock run and the seq check. It leaves
+out a flywheel that drifts by a whole frame during a loss, an overflow of the
+receive FIFO, and the other two links. A receiver loss that lasts several
+frames is in the model, but only up to the bounded number of losses per run.
+
+Bank pipeline model
+-------------------
+
+Contents
+~~~~~~~~
+
+Two lanes share two banks, and two ports of one link have two slots each. Slot
+s of port p is row p of bank s, so every sweep crosses both banks. One firing
+of the rule "cycle" is one engine cycle, in which every arbiter, stage, queue,
+ingest and the host move together.
+
+.. table:: Read and write path in the model
+
+   =====  ================================================================
+   Cycle  Action
+   =====  ================================================================
+   0      the lane holds its request, or the write-back queue its head entry
+   1      the port A or port B arbiter grants, and the address is registered
+          at the bank
+   2      EBR read or write
+   3      EBR output register
+   4      SECDED result register
+   5      crossbar register, data reach the lane
+   =====  ================================================================
+
+A lane runs pass 1 in slot order, one cycle of pass 2, and pass 3 from slot p
+for port p, so both sweep orders occur. A static computation makes one sweep.
+Pass 3 and the static sweep queue one row write-back per slot, which holds the
+context word and, when the read was corrected, the config word. The config word
+stands for the ID and SLA words. Ingest writes reports into the open half of
+port 0 and clears the half of the new window after a close. The host reads
+words of port 0 in bank 0, and commits batches that write the config words of
+both slots of a port.
+
+Table contents are held relative to what the engine has committed: a context
+row is ahead while its write-back is on the way, and a config row is new while
+a batch is being written. The stall of a lane is a busy cycle in which it is
+granted nothing, receives nothing and changes no pass, and it is bounded by
+STALL_LIMIT, which stands in for deadlock detection in a model whose cycle rule
+is always enabled.
+
+.. table:: Bank pipeline model sizes
+
+   ==========================  ====================  ====================  ===================
+   Item                        reports               batches               Design
+   ==========================  ====================  ====================  ===================
+   lanes, banks                2, 2                  2, 2                  4, 8
+   ports, slots per port       2, 2                  2, 2                  12, up to 512
+   read latency                4 cycles              4 cycles              4 cycles
+   write-back queue            1 row                 1 row                 8 entries
+   host wait before forcing    2 cycles              2 cycles              16 cycles
+   ingest reports              slot 0 of port 0      none                  every slot
+   host reads                  report rows           context and config    every table
+   batches                     none                  both ports            64 entries
+   ==========================  ====================  ====================  ===================
+
+The full model, with reports and batches in one run, does not finish in 300 s,
+so it is checked in these two configurations. Window closes, clears and ECC
+corrections occur in both.
+
+The bank pipeline model chapter describes a second model of the same pipeline,
+with a read latency shortened to two cycles and a history of report values.
+This model keeps the four stages of the read path, reads report rows from the
+host against ingest writes, and forces the host grant at port B as well.
+
+Checks
+~~~~~~
+
+.. table:: Bank pipeline model checks
+
+   ==========================================================  ==============================================
+   Message                                                     Rule checked
+   ==========================================================  ==============================================
+   one lane per port                                           the rows of a port are read and written by one
+                                                               lane at a time
+   lane reads a stale context word                             a lane reads the last context written back
+   lane reads a config word of another generation              a computation reads the committed ID and SLA
+                                                               words
+   lane reads a report of another window                       a lane reads only its own window's half
+   entry changed between passes                                pass 3 sees the report row of pass 1
+   report written into a half under computation                ingest never writes a half being read
+   ingest clears a half under computation                      ingest never clears a half being read
+   clear destroys a report of the open window                  reports wait for the clear
+   context write-back lost or repeated                         every write-back lands once
+   corrected write-back overwrites a newer host value          no write-back puts back an older ID or SLA word
+   host write lands twice in one batch                         a batch writes each row once
+   batch applied only between computations                     batches are applied between computations
+   lane read collides with a write of its row                  no lane read meets a write of its row
+   host read returns a collided word                           no host read meets a write of its row
+   read data out of grant order                                data return in grant order
+   write-back queue overflow                                   the queue never overflows
+   host read not served in time                                the forced host read is granted at most one
+                                                               cycle after its bound
+   host write not served in time                               the host write is granted within its bound
+   lane stalled too long                                       a busy lane makes progress every three cycles
+   ==========================================================  ==============================================
+
+Left out
+~~~~~~~~
+
+The model leaves out an engine reset, uncorrectable ECC errors, invalid slots
+and slots beyond n, the rotating start's change, the map builder and the
+streamers, and the dispatch key, so a free lane takes either ready port. It has
+one batch in the posted queue at a time and no rejected batches. Reports arrive
+no more often than every other cycle, which the link rate guarantees, and a
+window closes only after the port's previous window has been dispatched and its
+clear has run. With two lanes and one-row queues, two lanes never meet at
+port B and the queue never fills while data are in flight, so a queue that
+stalled only when full would also pass here. The reservation of one row per
+read in flight matters only with more lanes or a deeper queue.
+
+Decisions
+---------
+
+These rules were decided while writing the models and are rules of the
+specification. L rules belong to the interfaces chapter and the allocation
+rules, P rules to the engine pipeline chapter.
+
+L1. A transmitter sends training words instead of reports, markers and maps
+    only while the last status word it received says that the peer's receiver
+    is not locked. It keeps that state while its own receiver is out of lock.
+
+L2. Status words are sent at least once every 256 words in every state,
+    among training words too.
+
+L3. From the close of a window until the clear of the new window's half has run,
+    including the clear's wait for the computation, ingest takes no word of
+    that link from its receive FIFO.
+
+L4. After a relock, each port stays static after link loss until its own first
+    marker. The window that this marker opens, or that the flywheel had opened
+    with the same number, is the port's first dynamic computation. A window
+    opened while ingest dropped words is computed statically.
+
+L5. A marker whose frame number is that of the open window only corrects the
+    flywheel. A marker whose frame number is one past the open window closes
+    it. No other frame number reaches ingest while the link is locked.
+
+L6. While its transmitter sends training words, a streamer discards each map
+    whole, so a link never holds the engine.
+
+L7. At a boundary the MAC applies the map of that frame if it holds one, and
+    otherwise the last complete static map if no dynamic map has arrived since.
+
+P1. A write granted at port B in cycle 1 is written into the EBR in cycle 2,
+    as a read is.
+
+P2. Port A does not grant a host read in a cycle in which its row of the same
+    EBR is granted a write at port B, or is written or cleared by ingest. The
+    read is granted in the next cycle. No row is written in two consecutive
+    cycles, so a read is held at most once, and the forced grant starts after
+    15 cycles of waiting to keep the bound of 16 cycles.
+
+P3. Port B grants a waiting host write over the lanes once it has waited its
+    bound, as port A does.
+
+P4. A write-back queue entry holds one row: the context word and any corrected
+    ID or SLA word, written by one port B grant. A read in flight therefore
+    needs one entry.
+
+P5. The scheduler sees the end of a computation one cycle after the lane, and
+    the batch logic sees it in the same cycle.
+
+Counterexamples and tests
+-------------------------
+
+Every counterexample that showed a fault of the specification became a test
+description in tests/cases, in the form used there: a scenario, its events and
+the expected outcome.
+
+.. table:: Counterexamples
+
+   ==============================================  ========  ========================================
+   Counterexample                                  Rule      Test
+   ==============================================  ========  ========================================
+   a transmitter whose receiver lost lock trains,  L1        model_link_static_maps_during_loss.txt
+   so no static map reaches the MAC
+   status words suppressed during training leave   L2        model_link_status_during_training.txt
+   both sides waiting for each other (deadlock)
+   ingest accepts a report while its clear waits   L3        model_link_clear_stalls_ingest.txt
+   for a computation, into the half being read
+   the first marker of the link makes a port       L4        model_link_rejoin_own_marker.txt
+   rejoin with a window that lost reports
+   a host read of a report row meets an ingest     P2        model_pipeline_host_report_read.txt
+   write of that row in one cycle
+   a forced host read meets a write of its row     P2        model_pipeline_forced_host_read_held.txt
+   and is served one cycle after its bound
+   ==============================================  ========  ========================================
+
+Other counterexamples came from the model itself and were fixed there: a marker
+written into a full FIFO when the write side's view of the read pointer lagged,
+a next window closed before its clear, and a history variable that aliased
+window numbers modulo 4. The first two led to the time rules above, and the
+third was removed.
+
+Planted faults
+--------------
+
+Each planted fault is a sed script on a sized copy of a model, made under
+build/model and never committed. It passes only if its verifier fails with the
+named check. These runs use one verifier thread, so the first error found is
+always the same.
+
+.. table:: Planted faults
+
+   ======================  ==============================================  ==============================================
+   Fault                   Change                                          Check that fires
+   ======================  ==============================================  ==============================================
+   link_training           a transmitter trains while its receiver is out  mac has no map for the frame
+                           of lock
+   link_fifo_reset         a receiver loss resets only the write side of   word from before the receiver reset delivered
+                           the receive FIFO
+   link_clear_stall        ingest reads while a clear waits for its        report written before the half was cleared
+                           computation
+   pipeline_host_hold      a host read is granted in the cycle its row is  host read returns a collided word
+                           written
+   pipeline_clear_early    the clear does not wait for the computation     lane read collides with a write of its row
+   pipeline_dispatch_busy  dispatch ignores a computation of the port      one lane per port
+   pipeline_batch_early    a batch does not wait for the computation       batch applied only between computations
+   ======================  ==============================================  ==============================================
+
+Run figures
+-----------
+
+The figures below come from ``make -f flow/model.mk model`` with rumur
+2025.02.02, 15 verifier threads and ``--pack-state off`` for the bank pipeline
+model, on the 15-core build machine while other jobs shared it. The counts are
+the same in every run, and the times are the range of two runs of the target.
+
+.. table:: Run figures
+
+   ================  ============  ============  ============  ==============
+   Run               States        Rules fired   Time          Result
+   ================  ============  ============  ============  ==============
+   link one_port     35,495,860    142,465,961   49 to 86 s    no error found
+   link two_ports    67,639,212    282,684,892   142 to 171 s  no error found
+   pipeline reports  9,379,900     22,906,752    60 to 72 s    no error found
+   pipeline batches  9,658,560     30,378,468    69 to 70 s    no error found
+   ================  ============  ============  ============  ==============
+
+Every planted fault was caught within 15,000 states. The whole target took
+8 min 16 s and 9 min 34 s, most of the rest being the compilation of the eleven
+verifiers.

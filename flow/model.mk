@@ -1,0 +1,77 @@
+# murphi models, run outside CI: make -f flow/model.mk model
+# needs the Debian package rumur
+
+MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MODEL_SRC := $(MODEL_ROOT)/formal/murphi
+MODEL_BUILD ?= $(MODEL_ROOT)/build/model
+MODEL_THREADS ?= $(shell nproc)
+MODEL_TIMEOUT ?= 300
+MODEL_CHECK := $(MODEL_ROOT)/formal/run_model.sh
+
+# each run is a model file, the sed script that sets its size and its rumur options
+MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_batches
+
+link_one_port_model := link.m
+link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  FAULTS: 2;/  FAULTS: 3;/
+link_two_ports_model := link.m
+link_two_ports_size := s/^  SLOTS: 2;/  SLOTS: 1;/; s/^  REPORTS: 2;/  REPORTS: 1;/; s/^  FAULTS: 2;/  FAULTS: 1;/
+pipeline_reports_model := bank_pipeline.m
+pipeline_reports_size :=
+pipeline_reports_options := --pack-state off
+pipeline_batches_model := bank_pipeline.m
+pipeline_batches_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  BATCHES: false;/  BATCHES: true;/
+pipeline_batches_options := --pack-state off
+
+# planted faults: the run they change and the check that must fire, found by one
+# thread so that the first error is always the same
+MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early pipeline_dispatch_busy pipeline_batch_early
+
+link_training_run := link_one_port
+link_training_fault := s/^  return !prx_peer;/  return !prx_locked | !prx_peer;/
+link_training_expect := mac has no map for the frame
+
+link_fifo_reset_run := link_one_port
+link_fifo_reset_fault := /^  rreset := true;$$/,/^  wr_sync := 0;$$/d
+link_fifo_reset_expect := word from before the receiver reset delivered
+
+link_clear_stall_run := link_one_port
+link_clear_stall_fault := s/do !proc\[p\].clearing end/do !(proc[p].clearing \& !reading_half(p, proc[p].open % 2)) end/
+link_clear_stall_expect := report written before the half was cleared
+
+pipeline_host_hold_run := pipeline_reports
+pipeline_host_hold_fault := s/ & !hold & (!request_a/ \& (!request_a/
+pipeline_host_hold_expect := host read returns a collided word
+
+pipeline_clear_early_run := pipeline_reports
+pipeline_clear_early_fault := s/next_ingest.kind = NO_WRITE & !computing_window(q, (open\[q\] + 2) % 4)/next_ingest.kind = NO_WRITE/
+pipeline_clear_early_expect := lane read collides with a write of its row
+
+pipeline_dispatch_busy_run := pipeline_batches
+pipeline_dispatch_busy_fault := s/^  return ready\[p\] & !computing(p) & /  return ready[p] \& /
+pipeline_dispatch_busy_expect := one lane per port
+
+pipeline_batch_early_run := pipeline_batches
+pipeline_batch_early_fault := s/^    if batch.valid & !batch.applying & !computing(batch.port) then/    if batch.valid \& !batch.applying then/
+pipeline_batch_early_expect := batch applied only between computations
+
+.PHONY: model model-faults model-rumur $(addprefix model-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
+
+model: $(addprefix model-,$(MODEL_RUNS)) model-faults
+
+model-rumur:
+	@command -v rumur > /dev/null || { echo "model: FAIL (rumur not installed, Debian package rumur)"; exit 1; }
+
+$(addprefix model-,$(MODEL_RUNS)): model-%: model-rumur
+	@mkdir -p $(MODEL_BUILD)/$*
+	@sed '$($*_size)' $(MODEL_SRC)/$($*_model) > $(MODEL_BUILD)/$*/$*.m
+	@MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  $(MODEL_CHECK) $* $(MODEL_BUILD)/$*/$*.m pass '$($*_options)' $(if $($*_size),$(MODEL_SRC)/$($*_model))
+
+model-faults: $(addprefix model-fault-,$(MODEL_FAULTS))
+
+$(addprefix model-fault-,$(MODEL_FAULTS)): model-fault-%: model-rumur
+	@mkdir -p $(MODEL_BUILD)/fault_$*
+	@sed '$($($*_run)_size)' $(MODEL_SRC)/$($($*_run)_model) > $(MODEL_BUILD)/fault_$*/sized.m
+	@sed '$($*_fault)' $(MODEL_BUILD)/fault_$*/sized.m > $(MODEL_BUILD)/fault_$*/fault_$*.m
+	@MODEL_THREADS=1 MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  $(MODEL_CHECK) fault_$* $(MODEL_BUILD)/fault_$*/fault_$*.m '$($*_expect)' '$($($*_run)_options)' $(MODEL_BUILD)/fault_$*/sized.m
