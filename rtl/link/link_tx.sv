@@ -1,0 +1,158 @@
+module link_tx
+  import dba_pkg::*;
+#(
+  parameter int STATUS_INTERVAL = 256
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // transmit FIFO read side
+  input  logic        fifo_empty,
+  output logic        fifo_read,
+  input  fifo_word_t  fifo_data,
+  input  logic        fifo_valid,
+
+  // own receiver: locked, last peer status, and a toggle per status word received
+  input  logic        rx_locked,
+  input  logic        peer_locked,
+  input  logic        status_toggle,
+
+  output logic [15:0] beat,
+  output logic        training
+);
+
+  typedef enum logic [1:0] {
+    PICK_IDLE,
+    PICK_TRAINING,
+    PICK_STATUS,
+    PICK_FIFO
+  } pick_t;
+
+  logic rx_locked_sync, peer_locked_sync, toggle_sync;
+
+  link_sync_bit #(.WIDTH(3)) u_lock_sync (
+    .clk (clk),
+    .in  ({rx_locked, peer_locked, status_toggle}),
+    .out ({rx_locked_sync, peer_locked_sync, toggle_sync})
+  );
+
+  // Training follows the last status word received and nothing else. The peer
+  // counts as not locked after a reset of the transmitter until a status word
+  // arrives, and the state is kept while the own receiver is out of lock. The
+  // peer state is taken two cycles after the toggle, because it crosses beside
+  // it.
+  logic       toggle_last;
+  logic [1:0] arrived;
+  logic       peer_state;
+
+  always_ff @(posedge clk) begin
+    toggle_last <= toggle_sync;
+    if (rst) begin
+      arrived    <= '0;
+      peer_state <= 1'b0;
+    end else begin
+      arrived <= {arrived[0], toggle_sync != toggle_last};
+      if (arrived[1])
+        peer_state <= peer_locked_sync;
+    end
+  end
+
+  // word slot, five beats
+  logic [2:0] phase;
+
+  always_ff @(posedge clk)
+    if (rst || phase == 3'd4)
+      phase <= '0;
+    else
+      phase <= phase + 1'b1;
+
+  // status cadence
+  logic [7:0] since_status;
+  logic       sent_locked;
+  logic       status_due;
+
+  assign status_due = since_status == 8'(STATUS_INTERVAL - 1) || sent_locked != rx_locked_sync;
+
+  // choice at phase 0, FIFO data at phase 1
+  pick_t      pick;
+  word_type_t next_kind;
+  logic [63:0] next_payload;
+
+  assign fifo_read = phase == 3'd0 && !rst && !status_due && !training && !fifo_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      training     <= 1'b1;
+      pick         <= PICK_TRAINING;
+      since_status <= '0;
+      sent_locked  <= 1'b0;
+    end else if (phase == 3'd0) begin
+      training <= !peer_state;
+      if (status_due) begin
+        pick         <= PICK_STATUS;
+        since_status <= '0;
+        sent_locked  <= rx_locked_sync;
+      end else begin
+        since_status <= since_status + 1'b1;
+        if (training)
+          pick <= PICK_TRAINING;
+        else if (!fifo_empty)
+          pick <= PICK_FIFO;
+        else
+          pick <= PICK_IDLE;
+      end
+    end
+
+    if (phase == 3'd1)
+      case (pick)
+        PICK_TRAINING: begin
+          next_kind    <= WORD_TRAINING;
+          next_payload <= TRAINING_PAYLOAD;
+        end
+        PICK_STATUS: begin
+          next_kind    <= WORD_STATUS;
+          next_payload <= {63'd0, sent_locked};
+        end
+        PICK_FIFO:
+          if (fifo_valid) begin
+            next_kind    <= fifo_data.kind;
+            next_payload <= fifo_data.payload;
+          end else begin
+            next_kind    <= WORD_IDLE;
+            next_payload <= '0;
+          end
+        default: begin
+          next_kind    <= WORD_IDLE;
+          next_payload <= '0;
+        end
+      endcase
+  end
+
+  // sequence and check byte at phase 2, load at phase 4
+  logic [3:0]  seq;
+  logic [7:0]  crc, crc_next;
+  logic [79:0] shift;
+
+  link_crc8 u_crc (
+    .bits ({next_kind, seq, next_payload}),
+    .crc  (crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2)
+      crc <= crc_next;
+
+    if (rst) begin
+      seq   <= '0;
+      shift <= '0;
+    end else if (phase == 3'd4) begin
+      shift <= {next_kind, seq, next_payload, crc};
+      seq   <= seq + 1'b1;
+    end else begin
+      shift <= {shift[63:0], 16'd0};
+    end
+  end
+
+  assign beat = shift[79:64];
+
+endmodule
