@@ -140,10 +140,13 @@ present again after toggles for 256 engine cycles without such a gap, and the
 release then passes the rx_m synchronizer. While a receiver trains, only its
 alignment logic runs, and its word path and both sides of its FIFO stay in reset.
 
-Both sides of a dual-clock FIFO are reset by one decision. A FIFO reset is
-asserted on both sides at once, and the engine side leaves reset last, after the
-release of the other side has come back through a two-flop synchronizer. No word
-written before a reset is therefore read after it.
+Both sides of a dual-clock FIFO are reset by one decision, which the read side
+makes. A reset of either side is passed to the read side as a request, the read
+side commands both sides into reset and waits for the write side's
+acknowledge, and the read side leaves reset last. For the RX FIFO that is the
+engine side and for the TX FIFO the transmitter side. A word offered while a
+side is in reset is dropped and not counted. No word written before a reset is
+therefore read after it.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -243,14 +246,13 @@ flops in the destination domain.
    rx_m clock  eng         activity, a toggle every 8 rx_m cycles    two flops, edge detect            6.67 ns
    eng         tx          TX FIFO write pointer                     Gray code, two flops              6.67 ns
    tx          eng         TX FIFO read pointer                      Gray code, two flops              6.67 ns
-   eng         tx          training request                          toggle, two flops                 6.67 ns
-   eng         tx          own receiver locked, for status words     level, two flops                  6.67 ns
-   rx_m, tx    eng         FIFO reset released on the far side       level, two flops                  6.67 ns
+   rx_m        tx          status word received from the peer        toggle, two flops                 6.67 ns
+   rx_m        tx          own receiver locked, for status words     level, two flops                  6.67 ns
+   read side   write side  FIFO reset request, command, acknowledge  handshake, two flops each way      6.67 ns
    ctrl        eng         request, with command, address and        toggle, two flops, data held      11.1 ns
                            write data
    eng         ctrl        acknowledge, with read data and status    toggle, two flops, data held      11.1 ns
                            snapshot (alarms, LINK_STATUS)
-   eng         ctrl        engine in reset                           level, two flops                  11.1 ns
    pins, ctrl  every       rst_n, PLL lock, CONTROL resets           reset synchronizer                timed
    eng         rx_m, tx    FIFO reset from an eng reset              reset synchronizer                timed
    QSPI pins   ctrl        qspi_sck, qspi_cs_n, qspi_io              two flops, oversampled            3 ns
