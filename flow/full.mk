@@ -1,0 +1,72 @@
+# whole design: synthesis, place and route, pack
+# included from the top-level Makefile, which sets BUILD_DIR and PYTHON
+
+BUILD_DIR ?= build
+PYTHON ?= python3
+export BUILD_DIR
+
+FULL_DIR := $(BUILD_DIR)/full
+RTL_FILES = $(shell grep -v '^\s*\#' rtl/files.f)
+# files standing in for units that are not written yet, never committed
+STANDIN_FILES ?=
+SYNTH_FILES = $(RTL_FILES) $(STANDIN_FILES)
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+LPF := constraints/brora_dba.lpf
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+.PHONY: synth synth-units pnr pnr-check pnr-seeds pnr-png pack
+
+# synthesis
+# the primitive library is read as a slang library so that the PLL parameters are known
+synth:
+	mkdir -p $(FULL_DIR)
+	$(PYTHON) tools/stage.py synth --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+		--out $(FULL_DIR)/dba_top.json -- \
+		yosys -q -l $(FULL_DIR)/yosys.log -p "read_slang -v $(CELLS_BB) $(SYNTH_FILES); \
+		synth_ecp5 -nowidelut -top dba_top -json $(FULL_DIR)/dba_top.json; \
+		tee -q -o $(FULL_DIR)/stat.txt stat"
+	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D|EHXPLLL|CLKDIVF|ECLKSYNCB)$$" \
+		$(FULL_DIR)/stat.txt
+
+# utilization per unit, from a hierarchical synthesis beside the flat one
+synth-units:
+	mkdir -p $(FULL_DIR)/units
+	$(PYTHON) tools/stage.py synth-units --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+		--out $(FULL_DIR)/units/stat.txt -- \
+		yosys -q -l $(FULL_DIR)/units/yosys.log -p "read_slang --keep-hierarchy -v $(CELLS_BB) $(SYNTH_FILES); \
+		synth_ecp5 -nowidelut -noflatten -top dba_top; \
+		tee -q -o $(FULL_DIR)/units/stat.txt stat -top dba_top"
+
+# place and route of one seed, no allow-fail option
+# The greps fail the run if a receiver did not get the edge clock that its
+# divider can reach (CLKDIV_L0, CLKDIV_L1 and CLKDIV_R0).
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --lpf $(LPF)
+SEED_DIR = $(FULL_DIR)/seed$(SEED)
+
+pnr: synth
+	mkdir -p $(SEED_DIR)
+	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk \
+		--out $(SEED_DIR)/dba_top.config -- \
+		$(NEXTPNR) --json $(FULL_DIR)/dba_top.json --seed $(SEED) \
+		--write $(SEED_DIR)/routed.json --textcfg $(SEED_DIR)/dba_top.config \
+		--report $(SEED_DIR)/report.json -l $(SEED_DIR)/nextpnr.log -q
+	grep -q "Promoted 'rx_eclk\[0\]' to bank 7 ECLK0" $(SEED_DIR)/nextpnr.log
+	grep -q "Promoted 'rx_eclk\[1\]' to bank 6 ECLK1" $(SEED_DIR)/nextpnr.log
+	grep -q "Promoted 'rx_eclk\[2\]' to bank 3 ECLK0" $(SEED_DIR)/nextpnr.log
+
+pnr-check: pnr
+	$(PYTHON) tools/pnr_report.py $(SEED_DIR)/report.json \
+		--log $(SEED_DIR)/nextpnr.log --crossings flow/crossings.tsv
+
+# seeds side by side: make -j4 pnr-seeds
+pnr-seeds: $(foreach seed,$(SEEDS),pnr-seed$(seed))
+
+pnr-seed%: synth
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-check SEED=$* PYTHON=$(PYTHON)
+
+pnr-png: pnr
+	$(PYTHON) tools/placement_png.py $(SEED_DIR)/routed.json $(FULL_DIR)/placement_seed$(SEED).png
+
+pack: pnr
+	ecppack --input $(SEED_DIR)/dba_top.config --bit $(SEED_DIR)/dba_top.bit

@@ -1,0 +1,82 @@
+`verilator_config
+
+// primitive models are for simulation only; GSR and DEL_MODE exist for the vendor
+// parameter lists, and the delay model's local variable shadows nothing that it uses
+lint_off -rule UNUSEDPARAM -file "*rtl/sim/ecp5_io_models.sv"
+lint_off -rule VARHIDDEN -file "*rtl/sim/ecp5_io_models.sv" -match "*'delay'*"
+
+// the PLL outputs and enables not listed are left open exactly as in the routed skeleton
+lint_off -rule PINMISSING -file "*rtl/top/dba_clocks.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/dba_clocks.sv" -match "*CLKINTFB*"
+
+// the output delays run at a fixed tap, so the limit flag has no reader
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/dba_tx_delay.sv" -match "*CFLAG*"
+
+// the receiver does not take the delay limit flags
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'delay_limit'*"
+
+// ingest takes the half from the window bits of each report
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'open_half'*"
+
+// the builder keeps its own timeline, port and totals, so the lane's copies are not read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'done_port'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'done_granted'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'done_idle'*"
+
+// issue-rate probes are read by the testbench through hierarchical references
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_top.sv" -match "*'probe_*"
+
+// no register reports check-byte errors or the loss cause
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_crc_error'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_loss_cause'*"
+
+// FIFO status that the links do not need: the receive side counts drops on the
+// read side, ingest sees a FIFO in reset as empty, and the transmit FIFO never overflows
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_full'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_overflow'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_wr_in_reset'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_dropped_count'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_overflow'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_rd_in_reset'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_overflow_read'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_dropped_count'*"
+
+// the transmitter's training state is internal to the link and has no register
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_training'*"
+
+// eng_rst is released by its synchronizer on eng_clk, so the asynchronous uses in
+// the lanes and banks and the synchronous uses elsewhere are both safe
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_top.sv" -match "*'dba_top.eng_rst'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/engine/lane.sv" -match "*u_lane.rst'*"
+
+// one file holds the SECDED package and both coders, by the engine's choice
+lint_off -rule DECLFILENAME -file "*rtl/engine/secded.sv" -match "*secded_pkg*"
+
+// packed views and sums wider than the bits read: pad fields, carries and
+// sign bits that the lane reads in other views or never needs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'tag_valid'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'second_view'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'d_fa_overhead'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'loop_difference'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'pass2_rem_take'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'y_carry'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'divide_rest'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'q6_entry'*"
+
+// the lane writes the ID and SLA words back on every slot, so it needs no corrected flags
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/lane.sv" -match "*'response'*"
+
+// the scheduler reads only the fields it needs of its capture, drift and choice words
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/scheduler.sv" -match "*_capture'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/scheduler.sv" -match "*drift'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/scheduler.sv" -match "*'first_choice'*"
+
+// the builder takes only port, overhead and capacity from a dispatch
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/builder.sv" -match "*'dispatch'*"
+
+// wrap-around time compare, only the sign bit of the difference is read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/streamer.sv" -match "*'difference'*"
+
+// register numbers and table codes kept in the package for the testbench and decoders
+lint_off -rule UNUSEDPARAM -file "*rtl/host/host_pkg.sv" -match "*'ADDRESS_*"
+lint_off -rule UNUSEDPARAM -file "*rtl/host/host_pkg.sv" -match "*'TABLE_*"

@@ -1,0 +1,121 @@
+module engine_core
+  import dba_pkg::*;
+#(
+  parameter int READ_LATENCY = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic [LANES-1:0]            dispatch_valid,
+  output logic [LANES-1:0]            dispatch_ready,
+  input  dispatch_t [LANES-1:0]       dispatch,
+
+  output logic [LANES-1:0]            record_valid,
+  output record_t [LANES-1:0]         record,
+  output logic [LANES-1:0]            pass3_start,
+
+  output logic [LANES-1:0]            done,
+  output port_t [LANES-1:0]           done_port,
+  output slot_t [LANES-1:0]           done_rotating_start,
+  output logic [LANES-1:0][15:0]      done_granted,
+  output logic [LANES-1:0][15:0]      done_end,
+  output logic [LANES-1:0][15:0]      done_idle,
+  output logic [LANES-1:0][9:0]       done_records,
+  output logic [LANES-1:0]            read_stall,
+
+  input  logic                        host_read_valid,
+  input  logic [1:0]                  host_read_table,
+  input  logic [12:0]                 host_read_index,
+  input  logic                        host_read_half,
+  output logic                        host_read_accepted,
+  output logic                        host_response_valid,
+  output logic [63:0]                 host_response_data,
+  output logic                        host_response_uncorrectable,
+
+  input  logic                        host_write_valid,
+  input  logic                        host_write_sla,
+  input  logic [12:0]                 host_write_index,
+  input  logic [63:0]                 host_write_data,
+  output logic                        host_write_accepted,
+
+  input  logic [LINKS-1:0][BANKS-1:0] report_write_enable,
+  input  logic [LINKS-1:0][8:0]       report_write_address,
+  input  report_row_t [LINKS-1:0]     report_write_data,
+
+  output logic [BANKS-1:0]            ecc_corrected,
+  output logic [BANKS-1:0]            ecc_uncorrectable
+);
+
+  logic [LANES-1:0]           read_valid, read_grant, response_valid;
+  bank_t [LANES-1:0]          read_bank;
+  read_request_t [LANES-1:0]  read_request;
+  bank_row_t [LANES-1:0]      response;
+  logic [LANES-1:0]           write_valid, write_grant;
+  bank_t [LANES-1:0]          write_bank;
+  write_request_t [LANES-1:0] write_request;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    lane #(.READ_LATENCY(READ_LATENCY)) u_lane (
+      .clk                 (clk),
+      .rst                 (rst),
+      .dispatch_valid      (dispatch_valid[l]),
+      .dispatch_ready      (dispatch_ready[l]),
+      .dispatch            (dispatch[l]),
+      .read_valid          (read_valid[l]),
+      .read_bank           (read_bank[l]),
+      .read_request        (read_request[l]),
+      .read_grant          (read_grant[l]),
+      .response_valid      (response_valid[l]),
+      .response            (response[l]),
+      .write_valid         (write_valid[l]),
+      .write_bank          (write_bank[l]),
+      .write_request       (write_request[l]),
+      .write_grant         (write_grant[l]),
+      .record_valid        (record_valid[l]),
+      .record              (record[l]),
+      .pass3_start         (pass3_start[l]),
+      .done                (done[l]),
+      .done_port           (done_port[l]),
+      .done_rotating_start (done_rotating_start[l]),
+      .done_granted        (done_granted[l]),
+      .done_end            (done_end[l]),
+      .done_idle           (done_idle[l]),
+      .done_records        (done_records[l]),
+      .read_stall          (read_stall[l])
+    );
+  end
+
+  banks #(.READ_LATENCY(READ_LATENCY)) u_banks (
+    .clk                         (clk),
+    .rst                         (rst),
+    .read_valid                  (read_valid),
+    .read_bank                   (read_bank),
+    .read_request                (read_request),
+    .read_grant                  (read_grant),
+    .response_valid              (response_valid),
+    .response                    (response),
+    .write_valid                 (write_valid),
+    .write_bank                  (write_bank),
+    .write_request               (write_request),
+    .write_grant                 (write_grant),
+    .host_read_valid             (host_read_valid),
+    .host_read_table             (host_read_table),
+    .host_read_index             (host_read_index),
+    .host_read_half              (host_read_half),
+    .host_read_accepted          (host_read_accepted),
+    .host_response_valid         (host_response_valid),
+    .host_response_data          (host_response_data),
+    .host_response_uncorrectable (host_response_uncorrectable),
+    .host_write_valid            (host_write_valid),
+    .host_write_sla              (host_write_sla),
+    .host_write_index            (host_write_index),
+    .host_write_data             (host_write_data),
+    .host_write_accepted         (host_write_accepted),
+    .report_write_enable         (report_write_enable),
+    .report_write_address        (report_write_address),
+    .report_write_data           (report_write_data),
+    .ecc_corrected               (ecc_corrected),
+    .ecc_uncorrectable           (ecc_uncorrectable)
+  );
+
+endmodule

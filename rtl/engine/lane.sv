@@ -1,0 +1,948 @@
+module lane
+  import dba_pkg::*;
+#(
+  parameter int READ_LATENCY = 4
+) (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           dispatch_valid,
+  output logic           dispatch_ready,
+  input  dispatch_t      dispatch,
+
+  output logic           read_valid,
+  output bank_t          read_bank,
+  output read_request_t  read_request,
+  input  logic           read_grant,
+  input  logic           response_valid,
+  input  bank_row_t      response,
+
+  output logic           write_valid,
+  output bank_t          write_bank,
+  output write_request_t write_request,
+  input  logic           write_grant,
+
+  output logic           record_valid,
+  output record_t        record,
+  output logic           pass3_start,
+
+  output logic           done,
+  output port_t          done_port,
+  output slot_t          done_rotating_start,
+  output logic [15:0]    done_granted,
+  output logic [15:0]    done_end,
+  output logic [15:0]    done_idle,
+  output logic [9:0]     done_records,
+  output logic           read_stall
+);
+
+  // scratch entry after pass 1
+  typedef struct packed {
+    logic [11:0] unused;
+    logic [1:0]  burst_profile;
+    logic [13:0] alloc_id;
+    logic        valid;
+    logic        first;
+    logic        poll;
+    logic        na;
+    logic [7:0]  w;
+    logic [15:0] unmet;
+    logic [15:0] g1;
+  } pass1_entry_t;
+
+  // scratch entry after pass 2
+  typedef struct packed {
+    logic [1:0]  unused;
+    logic [1:0]  burst_profile;
+    logic [13:0] alloc_id;
+    logic        onu_charged;
+    logic        valid;
+    logic        first;
+    logic        poll;
+    logic        active;
+    logic [16:0] unmet_overhead;
+    logic [15:0] unmet;
+    logic [15:0] g12;
+  } pass2_entry_t;
+
+  // bank row fields that follow a slot down the pipeline
+  typedef struct packed {
+    slot_t       slot;
+    logic        last;
+    logic        first;
+    logic        valid;
+    logic        writable;
+    id_word_t    id;
+    sla_word_t   sla;
+    logic [7:0]  poll_age;
+    logic [5:0]  frac;
+  } carry_t;
+
+  // write-back entry, context word without its zero fields
+  typedef struct packed {
+    bank_t       bank;
+    row_t        row;
+    logic        write_id;
+    logic        write_sla;
+    logic        write_context;
+    id_word_t    id;
+    sla_word_t   sla;
+    logic [15:0] last_grant;
+    logic [7:0]  poll_age;
+    logic [5:0]  frac;
+  } queue_entry_t;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SWEEP1,
+    FORM,
+    DIVIDE,
+    MULTIPLY,
+    SWEEP2,
+    SWEEP3,
+    STATIC_SWEEP,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // computation parameters
+  port_t       port;
+  logic        dynamic;
+  logic [9:0]  slots;
+  slot_t       last_slot;
+  logic [15:0] capacity;
+  logic [7:0]  overhead;
+  logic [7:0]  poll_interval;
+  logic [7:0]  poll_words;
+  logic [8:0]  poll_words_overhead;
+  logic        half;
+  slot_t       start_given;
+  logic        start_is_first;
+  slot_t       start_used;
+
+  assign dispatch_ready = state == IDLE;
+
+  logic accept;
+  assign accept = dispatch_valid && dispatch_ready;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      port                <= dispatch.port;
+      dynamic             <= dispatch.mode == MODE_DYNAMIC && !dispatch.port_config.static_mode;
+      slots               <= dispatch.port_config.n > 10'd512 ? 10'd512 : dispatch.port_config.n;
+      last_slot           <= dispatch.port_config.n > 10'd512 ? 9'd511 : 9'(dispatch.port_config.n - 10'd1);
+      capacity            <= dispatch.port_config.capacity;
+      overhead            <= dispatch.port_config.overhead;
+      poll_interval       <= dispatch.port_config.poll_interval;
+      poll_words          <= dispatch.port_config.poll_words;
+      poll_words_overhead <= 9'(dispatch.port_config.poll_words) + 9'(dispatch.port_config.overhead);
+      half                <= dispatch.half;
+      start_given         <= dispatch.rotating_start;
+    end
+
+  // pass completion, from the pipeline tails
+  logic pass1_end, pass2_end, sweep3_end, static_end;
+  logic [4:0] divide_count;
+  logic [3:0] multiply_count;
+  logic [3:0] credits;
+  logic [16:0] weight_sum;
+  logic [16:0] reserve;
+  logic [15:0] rem;
+  logic [15:0] surplus, surplus_now;
+
+  assign surplus_now = 17'(rem) > reserve ? 16'(17'(rem) - reserve) : 16'd0;
+
+  // sweep control
+  logic sweep_load;
+  slot_t sweep_from;
+  logic sweep_writes;
+
+  always_comb begin
+    sweep_load   = 1'b0;
+    sweep_from   = '0;
+    sweep_writes = 1'b0;
+    if (accept && dispatch.port_config.n != 0) begin
+      sweep_load   = 1'b1;
+      sweep_writes = !(dispatch.mode == MODE_DYNAMIC && !dispatch.port_config.static_mode);
+    end
+    if (state == SWEEP2 && pass2_end) begin
+      sweep_load   = 1'b1;
+      sweep_from   = start_used;
+      sweep_writes = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      state <= IDLE;
+    else
+      case (state)
+        IDLE:
+          if (accept)
+            if (dispatch.port_config.n == 0)
+              state <= FINISH;
+            else if (dispatch.mode == MODE_DYNAMIC && !dispatch.port_config.static_mode)
+              state <= SWEEP1;
+            else
+              state <= STATIC_SWEEP;
+        SWEEP1:
+          if (pass1_end)
+            state <= FORM;
+        FORM:
+          if (weight_sum == 0 || surplus_now == 0)
+            state <= SWEEP2;
+          else
+            state <= DIVIDE;
+        DIVIDE:
+          if (divide_count == 0)
+            state <= MULTIPLY;
+        MULTIPLY:
+          if (multiply_count == 0)
+            state <= SWEEP2;
+        SWEEP2:
+          if (pass2_end)
+            state <= SWEEP3;
+        SWEEP3:
+          if (sweep3_end)
+            state <= FINISH;
+        STATIC_SWEEP:
+          if (static_end)
+            state <= FINISH;
+        FINISH:
+          if (credits == 0)
+            state <= IDLE;
+        default:
+          state <= IDLE;
+      endcase
+
+  logic static_sweep, sweep3;
+  assign static_sweep = state == STATIC_SWEEP;
+  assign sweep3       = state == SWEEP3;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pass3_start <= 1'b0;
+    else
+      pass3_start <= (accept && (dispatch.port_config.n == 0 || !(dispatch.mode == MODE_DYNAMIC && !dispatch.port_config.static_mode)))
+                     || (state == SWEEP2 && pass2_end);
+
+  // bank read requests
+  slot_t      issue_slot;
+  logic [9:0] issue_left;
+  logic       request_valid;
+  slot_t      request_slot;
+  logic       request_last;
+  logic       request_writes;
+  logic       read_fire;
+
+  assign read_valid = request_valid && (!request_writes || credits != 4'd8);
+  assign read_fire  = read_valid && read_grant;
+  assign read_stall = request_valid && !read_fire;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      issue_left    <= '0;
+      request_valid <= 1'b0;
+    end else if (sweep_load) begin
+      issue_left    <= accept ? (dispatch.port_config.n > 10'd512 ? 10'd512 : dispatch.port_config.n) : slots;
+      request_valid <= 1'b0;
+    end else if (!request_valid || read_fire) begin
+      request_valid <= issue_left != 0;
+      if (issue_left != 0)
+        issue_left <= issue_left - 10'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (sweep_load) begin
+      issue_slot     <= sweep_from;
+      request_writes <= sweep_writes;
+    end else if ((!request_valid || read_fire) && issue_left != 0) begin
+      request_slot <= issue_slot;
+      request_last <= issue_left == 10'd1;
+      issue_slot   <= issue_slot == last_slot ? 9'd0 : issue_slot + 9'd1;
+    end
+
+  assign read_bank                 = request_slot[2:0];
+  assign read_request.row          = {port, request_slot[8:3]};
+  assign read_request.half         = half;
+  assign read_request.link         = port[3:2];
+  assign read_request.report_row   = request_slot[8:3];
+
+  // granted slots, aligned with the response READ_LATENCY cycles later
+  localparam int L = READ_LATENCY;
+
+  logic [L:1]  tag_valid;
+  slot_t [L:1] tag_slot;
+  logic [L:1]  tag_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tag_valid <= '0;
+    else
+      tag_valid <= {tag_valid[L-1:1], read_fire};
+
+  always_ff @(posedge clk) begin
+    tag_slot <= {tag_slot[L-1:1], request_slot};
+    tag_last <= {tag_last[L-1:1], request_last};
+  end
+
+  // scratch RAM
+  logic [71:0] scratch [SLOTS];
+  logic        scratch_write;
+  slot_t       scratch_write_slot;
+  logic [71:0] scratch_write_data;
+  slot_t       scratch_read_slot;
+  logic [71:0] scratch_read;
+  logic [71:0] scratch_data;
+
+  always_ff @(posedge clk) begin
+    if (scratch_write)
+      scratch[scratch_write_slot] <= scratch_write_data;
+    scratch_read <= scratch[scratch_read_slot];
+    scratch_data <= scratch_read;
+  end
+
+  pass1_entry_t first_view;
+  pass2_entry_t second_view;
+  assign first_view  = pass1_entry_t'(scratch_data);
+  assign second_view = pass2_entry_t'(scratch_data);
+
+  // stage a: response arrives
+  logic        a_valid;
+  carry_t      a_carry;
+  logic [18:0] a_f_sum, a_a_sum, a_m_sum;
+
+  assign a_valid = response_valid && !sweep3;
+  assign a_f_sum = {1'b0, response.sla.f} + 19'(response.context_word.frac_f);
+  assign a_a_sum = {1'b0, response.sla.a} + 19'(response.context_word.frac_a);
+  assign a_m_sum = {1'b0, response.sla.m} + 19'(response.context_word.frac_m);
+
+  always_comb begin
+    a_carry.slot          = tag_slot[L];
+    a_carry.last          = tag_last[L];
+    a_carry.first         = response.id.first || tag_slot[L] == 0;
+    a_carry.valid         = response.id.valid && !response.uncorrectable;
+    a_carry.writable      = !response.uncorrectable;
+    a_carry.id            = response.id;
+    a_carry.sla           = response.sla;
+    a_carry.poll_age      = response.context_word.poll_age;
+    a_carry.frac          = {a_m_sum[1:0], a_a_sum[1:0], a_f_sum[1:0]};
+  end
+
+  // stage b: whole-word rates
+  logic        b_valid;
+  carry_t      b_carry;
+  logic [16:0] b_f_int, b_a_int, b_m_int;
+  logic [23:0] b_demand;
+  logic        b_poll_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      b_valid <= 1'b0;
+    else
+      b_valid <= a_valid;
+
+  always_ff @(posedge clk) begin
+    b_carry    <= a_carry;
+    b_f_int    <= a_f_sum[18:2];
+    b_a_int    <= a_a_sum[18:2];
+    b_m_int    <= a_m_sum[18:2];
+    b_demand   <= dynamic && response.report.present ? response.report.demand : 24'd0;
+    b_poll_due <= dynamic && poll_interval != 0 && response.context_word.poll_age >= poll_interval;
+  end
+
+  // stage c: demand bounds
+  logic        c_valid;
+  carry_t      c_carry;
+  logic [16:0] c_f_int, c_m_int, c_assured, c_bounded;
+  logic [17:0] c_f_overhead;
+  logic        c_poll_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      c_valid <= 1'b0;
+    else
+      c_valid <= b_valid;
+
+  always_ff @(posedge clk) begin
+    c_carry      <= b_carry;
+    c_f_int      <= b_f_int;
+    c_m_int      <= b_m_int;
+    c_f_overhead <= 18'(b_f_int) + 18'(overhead);
+    c_assured    <= !dynamic || 24'(b_a_int) <= b_demand ? b_a_int : b_demand[16:0];
+    c_bounded    <= 24'(b_m_int) <= b_demand ? b_m_int : b_demand[16:0];
+    c_poll_due   <= b_poll_due;
+  end
+
+  // stage d: fixed plus assured
+  logic        d_valid;
+  carry_t      d_carry;
+  logic [17:0] d_fa;
+  logic [18:0] d_fa_overhead;
+  logic [16:0] d_m_int, d_bounded;
+  logic [17:0] d_m_overhead;
+  logic        d_poll_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      d_valid <= 1'b0;
+    else
+      d_valid <= c_valid;
+
+  always_ff @(posedge clk) begin
+    d_carry       <= c_carry;
+    d_fa          <= 18'(c_f_int) + 18'(c_assured);
+    d_fa_overhead <= 19'(c_f_overhead) + 19'(c_assured);
+    d_m_int       <= c_m_int;
+    d_m_overhead  <= 18'(c_m_int) + 18'(overhead);
+    d_bounded     <= c_bounded;
+    d_poll_due    <= c_poll_due;
+  end
+
+  // stage e: want, with polling
+  logic        e_valid;
+  carry_t      e_carry;
+  logic [16:0] e_want;
+  logic [17:0] e_want_overhead;
+  logic        e_active;
+  logic        e_poll;
+  logic [16:0] e_bounded;
+
+  logic fa_smaller, want_zero, polled;
+  assign fa_smaller = d_fa < 18'(d_m_int);
+  assign want_zero  = d_fa == 0 || d_m_int == 0;
+  assign polled     = want_zero && d_poll_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      e_valid <= 1'b0;
+    else
+      e_valid <= d_valid;
+
+  always_ff @(posedge clk) begin
+    e_carry   <= d_carry;
+    e_bounded <= d_bounded;
+    e_poll    <= polled;
+    e_active  <= d_carry.valid && (polled ? poll_words != 0 : !want_zero);
+    if (polled) begin
+      e_want          <= 17'(poll_words);
+      e_want_overhead <= 18'(poll_words_overhead);
+    end else if (fa_smaller) begin
+      e_want          <= d_fa[16:0];
+      e_want_overhead <= d_fa_overhead[17:0];
+    end else begin
+      e_want          <= d_m_int;
+      e_want_overhead <= d_m_overhead;
+    end
+  end
+
+  // running capacity and ONU charge, once per slot in sweep order
+  logic        loop_valid, loop_active, loop_first, loop_onu;
+  logic [16:0] loop_amount;
+  logic [17:0] loop_amount_overhead;
+  logic        charged, charged_now, loop_grant, loop_over;
+  logic [17:0] loop_take;
+  logic [18:0] loop_difference;
+
+  always_comb
+    if (sweep3) begin
+      loop_valid           = response_valid;
+      loop_active          = second_view.active;
+      loop_first           = second_view.first;
+      loop_onu             = second_view.onu_charged;
+      loop_amount          = {1'b0, second_view.unmet};
+      loop_amount_overhead = {1'b0, second_view.unmet_overhead};
+    end else begin
+      loop_valid           = e_valid;
+      loop_active          = e_active;
+      loop_first           = e_carry.first;
+      loop_onu             = 1'b0;
+      loop_amount          = e_want;
+      loop_amount_overhead = e_want_overhead;
+    end
+
+  assign charged_now     = loop_first ? loop_onu : charged;
+  assign loop_take       = charged_now ? 18'(loop_amount) : loop_amount_overhead;
+  assign loop_difference = 19'(rem) - 19'(loop_take);
+  assign loop_over       = loop_difference[18];
+  assign loop_grant      = loop_active && (charged_now ? rem != 0 : rem > 16'(overhead));
+
+  // pass 2 rem update, from its stage 6
+  logic        pass2_rem_valid;
+  logic [16:0] pass2_rem_take;
+
+  always_ff @(posedge clk)
+    if (accept)
+      rem <= dispatch.port_config.capacity;
+    else if (loop_valid && loop_grant && (state == SWEEP1 || sweep3 || static_sweep))
+      rem <= loop_over ? 16'd0 : loop_difference[15:0];
+    else if (pass2_rem_valid)
+      rem <= rem - pass2_rem_take[15:0];
+
+  always_ff @(posedge clk)
+    if (loop_valid)
+      charged <= charged_now || loop_grant;
+
+  // stage lo: grant of this pass
+  logic        lo_valid;
+  carry_t      lo_carry;
+  logic        lo_grant, lo_over, lo_charged_now, lo_charged_after;
+  logic [15:0] lo_rem, lo_rem_overhead;
+  logic [15:0] lo_amount;
+  logic [15:0] lo_g12;
+  logic        lo_slot_valid;
+  logic        lo_poll;
+  logic [13:0] lo_alloc_id;
+  logic [1:0]  lo_burst_profile;
+  logic [16:0] lo_bounded;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      lo_valid <= 1'b0;
+    else
+      lo_valid <= loop_valid && (state == SWEEP1 || sweep3 || static_sweep);
+
+  always_ff @(posedge clk) begin
+    lo_grant         <= loop_grant;
+    lo_over          <= loop_over;
+    lo_charged_now   <= charged_now;
+    lo_charged_after <= charged_now || loop_grant;
+    lo_rem           <= rem;
+    lo_rem_overhead  <= rem - 16'(overhead);
+    lo_amount        <= loop_amount[15:0];
+    lo_bounded       <= e_bounded;
+    if (sweep3) begin
+      lo_carry         <= a_carry;
+      lo_carry.first   <= second_view.first;
+      lo_g12           <= second_view.g12;
+      lo_slot_valid    <= second_view.valid;
+      lo_poll          <= second_view.poll;
+      lo_alloc_id      <= second_view.alloc_id;
+      lo_burst_profile <= second_view.burst_profile;
+    end else begin
+      lo_carry         <= e_carry;
+      lo_g12           <= '0;
+      lo_slot_valid    <= e_carry.valid;
+      lo_poll          <= e_poll;
+      lo_alloc_id      <= e_carry.id.alloc_id;
+      lo_burst_profile <= e_carry.id.burst_profile;
+    end
+  end
+
+  logic [15:0] grant_part, grant_total;
+  logic        granted;
+
+  assign grant_part  = !lo_grant ? 16'd0 : !lo_over ? lo_amount : lo_charged_now ? lo_rem : lo_rem_overhead;
+  assign grant_total = lo_g12 + grant_part;
+  assign granted     = lo_g12 != 0 || lo_grant;
+
+  // records and write-back, pass 3 and static sweep
+  logic         emitting, emit, write_back;
+  logic         onu_emitted, onu_started;
+  queue_entry_t write_entry;
+
+  assign emitting    = lo_valid && (sweep3 || static_sweep);
+  assign emit        = emitting && lo_slot_valid && granted;
+  assign write_back  = emitting && lo_slot_valid && lo_carry.writable;
+  assign onu_started = !lo_carry.first && onu_emitted;
+
+  always_ff @(posedge clk)
+    if (sweep_load)
+      onu_emitted <= 1'b0;
+    else if (emitting)
+      onu_emitted <= onu_started || emit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      record_valid <= 1'b0;
+    else
+      record_valid <= emit;
+
+  always_ff @(posedge clk) begin
+    record.slot           <= lo_carry.slot;
+    record.alloc_id       <= lo_alloc_id;
+    record.burst_profile  <= lo_burst_profile;
+    record.report_request <= dynamic;
+    record.poll           <= lo_poll;
+    record.first_of_onu   <= !onu_started;
+    record.size           <= grant_total;
+  end
+
+  always_comb begin
+    write_entry.bank          = lo_carry.slot[2:0];
+    write_entry.row           = {port, lo_carry.slot[8:3]};
+    write_entry.write_id      = 1'b1;
+    write_entry.write_sla     = 1'b1;
+    write_entry.write_context = 1'b1;
+    write_entry.id            = lo_carry.id;
+    write_entry.sla           = lo_carry.sla;
+    write_entry.last_grant    = grant_total;
+    write_entry.poll_age      = granted ? 8'd0 : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
+    write_entry.frac          = lo_carry.frac;
+  end
+
+  // computation sums
+  logic [15:0] granted_sum;
+  logic [9:0]  record_count;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      granted_sum  <= '0;
+      record_count <= '0;
+    end else if (emit) begin
+      granted_sum  <= granted_sum + grant_total;
+      record_count <= record_count + 10'd1;
+    end
+
+  // rotating start, from the last pass 3 grant
+  logic  seek, found;
+  slot_t next_start;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      seek  <= 1'b0;
+      found <= 1'b0;
+    end else if (lo_valid && sweep3) begin
+      if (seek && lo_carry.first) begin
+        next_start <= lo_carry.slot;
+        found      <= 1'b1;
+        seek       <= 1'b0;
+      end
+      if (lo_grant) begin
+        seek  <= 1'b1;
+        found <= 1'b0;
+      end
+    end
+
+  assign sweep3_end = lo_valid && sweep3 && lo_carry.last;
+  assign static_end = lo_valid && static_sweep && lo_carry.last;
+
+  // pass 1 stage x: unmet demand
+  logic        x_valid;
+  carry_t      x_carry;
+  logic [15:0] x_g1;
+  logic [16:0] x_bounded;
+  logic        x_charged_after;
+  logic        x_poll;
+  logic [17:0] x_unmet_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      x_valid <= 1'b0;
+    else
+      x_valid <= lo_valid && state == SWEEP1;
+
+  always_ff @(posedge clk) begin
+    x_carry         <= lo_carry;
+    x_g1            <= grant_part;
+    x_bounded       <= lo_bounded;
+    x_charged_after <= lo_charged_after;
+    x_poll          <= lo_poll && lo_grant;
+  end
+
+  assign x_unmet_full = 18'(x_bounded) - 18'(x_g1);
+
+  // pass 1 stage y: ONU reservation, weight sum, scratch
+  logic        y_valid;
+  carry_t      y_carry;
+  logic [15:0] y_g1;
+  logic [15:0] y_unmet;
+  logic        y_charged_after;
+  logic        y_poll;
+  logic        onu_unmet, onu_charged;
+  logic        y_onu_unmet, close_previous, close_this;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      y_valid <= 1'b0;
+    else
+      y_valid <= x_valid;
+
+  always_ff @(posedge clk) begin
+    y_carry         <= x_carry;
+    y_g1            <= x_g1;
+    y_charged_after <= x_charged_after;
+    y_poll          <= x_poll;
+    if (!x_carry.valid || x_unmet_full[17] || x_unmet_full == 0)
+      y_unmet <= '0;
+    else if (x_unmet_full[16])
+      y_unmet <= 16'hFFFF;
+    else
+      y_unmet <= x_unmet_full[15:0];
+  end
+
+  assign y_onu_unmet    = (!y_carry.first && onu_unmet) || y_unmet != 0;
+  assign close_previous = y_carry.first && onu_unmet && !onu_charged;
+  assign close_this     = y_carry.last && y_onu_unmet && !y_charged_after;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      onu_unmet      <= 1'b0;
+      onu_charged    <= 1'b0;
+      reserve        <= '0;
+      weight_sum     <= '0;
+      start_is_first <= 1'b0;
+    end else if (y_valid) begin
+      onu_unmet   <= y_onu_unmet;
+      onu_charged <= y_charged_after;
+      reserve     <= reserve + (close_previous ? 17'(overhead) : 17'd0) + (close_this ? 17'(overhead) : 17'd0);
+      if (y_carry.sla.na && y_carry.sla.w != 0 && y_unmet != 0)
+        weight_sum <= weight_sum + 17'(y_carry.sla.w);
+      if (y_carry.slot == start_given)
+        start_is_first <= y_carry.first;
+    end
+
+  assign pass1_end = y_valid && y_carry.last;
+
+  pass1_entry_t y_entry;
+
+  always_comb begin
+    y_entry               = '0;
+    y_entry.g1            = y_g1;
+    y_entry.unmet         = y_unmet;
+    y_entry.w             = y_carry.sla.w;
+    y_entry.na            = y_carry.sla.na;
+    y_entry.poll          = y_poll;
+    y_entry.first         = y_carry.first;
+    y_entry.valid         = y_carry.valid;
+    y_entry.alloc_id      = y_carry.id.alloc_id;
+    y_entry.burst_profile = y_carry.id.burst_profile;
+  end
+
+  // surplus and reciprocal
+  logic [17:0] divide_rest, divide_trial;
+  logic [24:0] reciprocal;
+  logic [39:0] share_scale;
+
+  assign divide_trial = {divide_rest[16:0], divide_count == 5'd24};
+
+  always_ff @(posedge clk) begin
+    if (state == FORM) begin
+      surplus        <= surplus_now;
+      divide_rest    <= '0;
+      divide_count   <= 5'd24;
+      multiply_count <= 4'd15;
+      share_scale    <= '0;
+    end
+    if (state == DIVIDE) begin
+      if (divide_trial >= 18'(weight_sum)) begin
+        divide_rest <= divide_trial - 18'(weight_sum);
+        reciprocal  <= {reciprocal[23:0], 1'b1};
+      end else begin
+        divide_rest <= divide_trial;
+        reciprocal  <= {reciprocal[23:0], 1'b0};
+      end
+      divide_count <= divide_count - 5'd1;
+    end
+    if (state == MULTIPLY) begin
+      share_scale    <= {share_scale[38:0], 1'b0} + (surplus[multiply_count] ? 40'(reciprocal) : 40'd0);
+      multiply_count <= multiply_count - 4'd1;
+    end
+  end
+
+  // pass 2 sweep over the scratch, last slot first
+  slot_t      sweep2_slot;
+  logic [9:0] sweep2_left;
+  logic       sweep2_issue;
+
+  assign sweep2_issue = state == SWEEP2 && sweep2_left != 0;
+
+  always_ff @(posedge clk)
+    if (state != SWEEP2) begin
+      sweep2_slot <= last_slot;
+      sweep2_left <= slots;
+    end else if (sweep2_left != 0) begin
+      sweep2_slot <= sweep2_slot - 9'd1;
+      sweep2_left <= sweep2_left - 10'd1;
+    end
+
+  logic [7:1] q_valid;
+  slot_t [7:1] q_slot;
+  logic [7:1] q_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      q_valid <= '0;
+    else
+      q_valid <= {q_valid[6:1], sweep2_issue};
+
+  always_ff @(posedge clk) begin
+    q_slot <= {q_slot[6:1], sweep2_slot};
+    q_last <= {q_last[6:1], sweep2_left == 10'd1};
+  end
+
+  // stage 3: partial products of share_scale times w
+  pass1_entry_t q3_entry, q4_entry, q5_entry, q6_entry;
+  logic [25:0]  q3_low, q3_middle;
+  logic [11:0]  q3_high;
+
+  always_ff @(posedge clk) begin
+    q3_entry  <= first_view;
+    q3_low    <= share_scale[17:0] * first_view.w;
+    q3_middle <= share_scale[35:18] * first_view.w;
+    q3_high   <= share_scale[39:36] * first_view.w;
+  end
+
+  // stage 4 and 5: sum of partial products
+  logic [43:0] q4_sum;
+  logic [11:0] q4_high;
+  logic [23:0] q5_share;
+
+  always_ff @(posedge clk) begin
+    q4_entry <= q3_entry;
+    q4_sum   <= 44'(q3_low) + {q3_middle, 18'd0};
+    q4_high  <= q3_high;
+    q5_entry <= q4_entry;
+    q5_share <= 24'((48'(q4_sum) + {q4_high, 36'd0}) >> 24);
+  end
+
+  // stage 6: g2
+  logic [15:0] q6_g2;
+
+  always_ff @(posedge clk) begin
+    q6_entry <= q5_entry;
+    if (!q5_entry.na || q5_entry.w == 0 || q5_entry.unmet == 0)
+      q6_g2 <= '0;
+    else if (24'(q5_entry.unmet) <= q5_share)
+      q6_g2 <= q5_entry.unmet;
+    else
+      q6_g2 <= q5_share[15:0];
+  end
+
+  // stage 6 also closes each ONU, which ends at its first slot in this order
+  logic any_g1, any_g2, onu_g1, onu_g2;
+
+  assign any_g1 = onu_g1 || q6_entry.g1 != 0;
+  assign any_g2 = onu_g2 || q6_g2 != 0;
+
+  always_ff @(posedge clk)
+    if (state != SWEEP2) begin
+      onu_g1 <= 1'b0;
+      onu_g2 <= 1'b0;
+    end else if (q_valid[6]) begin
+      onu_g1 <= !q6_entry.first && any_g1;
+      onu_g2 <= !q6_entry.first && any_g2;
+    end
+
+  // the take is registered and applied in stage 7, away from the ONU logic
+  always_ff @(posedge clk) begin
+    pass2_rem_valid <= state == SWEEP2 && q_valid[6];
+    pass2_rem_take  <= 17'(q6_g2) + (q6_entry.first && !any_g1 && any_g2 ? 17'(overhead) : 17'd0);
+  end
+
+  // stage 7: pass 2 result to the scratch
+  pass2_entry_t q7_entry;
+  logic [15:0]  q7_unmet;
+
+  always_ff @(posedge clk) begin
+    q7_unmet                <= q6_entry.unmet - q6_g2;
+    q7_entry                <= '0;
+    q7_entry.g12            <= q6_entry.g1 + q6_g2;
+    q7_entry.poll           <= q6_entry.poll;
+    q7_entry.first          <= q6_entry.first;
+    q7_entry.valid          <= q6_entry.valid;
+    q7_entry.onu_charged    <= any_g1 || any_g2;
+    q7_entry.alloc_id       <= q6_entry.alloc_id;
+    q7_entry.burst_profile  <= q6_entry.burst_profile;
+  end
+
+  pass2_entry_t pass2_result;
+
+  always_comb begin
+    pass2_result                = q7_entry;
+    pass2_result.unmet          = q7_unmet;
+    pass2_result.unmet_overhead = 17'(q7_unmet) + 17'(overhead);
+    pass2_result.active         = q7_entry.valid && q7_unmet != 0;
+  end
+
+  assign pass2_end = q_valid[7] && q_last[7];
+
+  // scratch ports
+  assign scratch_read_slot  = state == SWEEP2 ? sweep2_slot : tag_slot[L-2];
+  assign scratch_write      = state == SWEEP2 ? q_valid[7] : y_valid;
+  assign scratch_write_slot = state == SWEEP2 ? q_slot[7] : y_carry.slot;
+  assign scratch_write_data = state == SWEEP2 ? 72'(pass2_result) : 72'(y_entry);
+
+  // a start that is not the first slot of an ONU below n falls back to slot 0
+  always_ff @(posedge clk)
+    if (accept)
+      start_used <= '0;
+    else if (state == FORM)
+      start_used <= start_is_first ? start_given : 9'd0;
+
+  // write-back queue: eight entries with a registered head
+  queue_entry_t write_queue [8];
+  logic [2:0]   queue_write_pointer, queue_read_pointer;
+  logic [3:0]   queue_count;
+  logic         head_valid;
+  queue_entry_t head;
+  logic         head_free;
+
+  assign head_free = !head_valid || write_grant;
+
+  always_ff @(posedge clk)
+    if (write_back && !(head_free && queue_count == 0))
+      write_queue[queue_write_pointer] <= write_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer  <= '0;
+      queue_count         <= '0;
+      head_valid          <= 1'b0;
+    end else begin
+      if (write_back && !(head_free && queue_count == 0))
+        queue_write_pointer <= queue_write_pointer + 3'd1;
+      if (head_free && queue_count != 0)
+        queue_read_pointer <= queue_read_pointer + 3'd1;
+      queue_count <= queue_count + 4'(write_back && !(head_free && queue_count == 0))
+                                 - 4'(head_free && queue_count != 0);
+      if (head_free)
+        head_valid <= queue_count != 0 || write_back;
+    end
+
+  always_ff @(posedge clk)
+    if (head_free)
+      head <= queue_count != 0 ? write_queue[queue_read_pointer] : write_entry;
+
+  assign write_valid                        = head_valid;
+  assign write_bank                         = head.bank;
+  assign write_request.row                  = head.row;
+  assign write_request.write_id             = head.write_id;
+  assign write_request.write_sla            = head.write_sla;
+  assign write_request.write_context        = head.write_context;
+  assign write_request.id                   = head.id;
+  assign write_request.sla                  = head.sla;
+  assign write_request.context_word         = '{spare: '0, reserved_high: '0, last_grant: head.last_grant,
+                                                reserved_low: '0, poll_age: head.poll_age,
+                                                frac_m: head.frac[5:4], frac_a: head.frac[3:2],
+                                                frac_f: head.frac[1:0]};
+
+  // credits cover the queue and every write-back read still in flight
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      credits <= '0;
+    else
+      credits <= credits + 4'(read_fire && request_writes)
+                         - 4'(emitting && !write_back)
+                         - 4'(head_valid && write_grant);
+
+  // end of computation
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      done <= 1'b0;
+    else
+      done <= state == FINISH && credits == 0;
+
+  always_ff @(posedge clk)
+    if (state == FINISH && credits == 0) begin
+      done_port           <= port;
+      done_rotating_start <= !dynamic ? start_given : found ? next_start : start_used;
+      done_granted        <= granted_sum;
+      done_end            <= capacity - rem;
+      done_idle           <= rem;
+      done_records        <= record_count;
+    end
+
+endmodule

@@ -1,0 +1,188 @@
+module dba_link
+  import dba_pkg::*;
+#(
+  parameter int FIFO_ADDR_BITS = 9
+) (
+  input  logic        eng_clk,
+  input  logic        eng_rst,
+  input  logic        monitor_rst,
+
+  // receive domain
+  input  logic        rx_sclk,
+  input  logic        rx_rst,
+  input  logic [15:0] rx_beat,
+  output logic [3:0]  delay_loadn,
+  output logic [3:0]  delay_move,
+  output logic [3:0]  delay_direction,
+
+  // transmit domain
+  input  logic        tx_sclk,
+  input  logic        tx_rst,
+  output logic [15:0] tx_beat,
+
+  // engine domain
+  output logic        clock_present,
+  output logic        rx_locked,
+  output logic        peer_locked,
+  output logic        format_error,
+  output logic        rx_overflow_read,
+
+  input  logic        rx_read,
+  output fifo_word_t  rx_word,
+  output logic        rx_valid,
+  output logic        rx_empty,
+  output logic        rx_in_reset,
+
+  input  logic        tx_write,
+  input  fifo_word_t  tx_word,
+  output logic        tx_full,
+  output logic        tx_in_reset
+);
+
+  // forwarded clock activity
+  // The monitor takes only the pin and PLL reset, so that an engine reset
+  // leaves the receivers locked.
+  link_activity_monitor u_monitor (
+    .rx_clk        (rx_sclk),
+    .eng_clk       (eng_clk),
+    .eng_rst       (monitor_rst),
+    .clock_present (clock_present)
+  );
+
+  // receiver
+  logic       rx_write, rx_locked_raw, rx_peer_locked, rx_training;
+  fifo_word_t rx_write_word;
+  logic       rx_format_error, rx_crc_error, rx_status_toggle;
+  logic [1:0] rx_loss_cause;
+
+  link_rx #(
+    .ACCEPT_MAPS (1'b0)
+  ) u_rx (
+    .clk             (rx_sclk),
+    .rst             (rx_rst),
+    .beat            (rx_beat),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .fifo_write      (rx_write),
+    .fifo_data       (rx_write_word),
+    .locked          (rx_locked_raw),
+    .peer_locked     (rx_peer_locked),
+    .training        (rx_training),
+    .format_error    (rx_format_error),
+    .crc_error       (rx_crc_error),
+    .loss_cause      (rx_loss_cause),
+    .status_toggle   (rx_status_toggle)
+  );
+
+  // receive FIFO, write side also held while the receiver trains
+  logic rx_fifo_wr_rst, rx_fifo_rd_rst;
+  logic rx_full, rx_overflow, rx_wr_in_reset;
+  logic [15:0] rx_dropped_count;
+
+  always_ff @(posedge rx_sclk)
+    rx_fifo_wr_rst <= rx_rst || rx_training;
+
+  assign rx_fifo_rd_rst = eng_rst || !clock_present;
+
+  async_fifo #(
+    .ADDR_BITS (FIFO_ADDR_BITS)
+  ) u_rx_fifo (
+    .wr_clk      (rx_sclk),
+    .wr_rst      (rx_fifo_wr_rst),
+    .wr_en       (rx_write),
+    .wr_data     (rx_write_word),
+    .wr_full     (rx_full),
+    .wr_overflow (rx_overflow),
+    .wr_in_reset (rx_wr_in_reset),
+    .rd_clk      (eng_clk),
+    .rd_rst      (rx_fifo_rd_rst),
+    .rd_en       (rx_read),
+    .rd_data     (rx_word),
+    .rd_valid    (rx_valid),
+    .rd_empty    (rx_empty),
+    .rd_in_reset (rx_in_reset),
+    .rd_dropped  (rx_dropped_count),
+    .rd_overflow (rx_overflow_read)
+  );
+
+  // lock state into the engine domain
+  // The status toggle takes the same two hops as peer_locked, so that the
+  // transmitter sees the two side by side.
+  logic locked_sync, peer_sync, status_sync;
+
+  link_sync_bit #(.WIDTH(3)) u_lock_sync (
+    .clk (eng_clk),
+    .in  ({rx_locked_raw, rx_peer_locked, rx_status_toggle}),
+    .out ({locked_sync, peer_sync, status_sync})
+  );
+
+  assign rx_locked   = locked_sync && clock_present;
+  assign peer_locked = peer_sync && clock_present;
+
+  // format errors cross as a toggle
+  // The toggle has no reset, because a reset could flip it and count an error
+  // that never happened. Errors come at most once per word, five receive cycles.
+  /* verilator lint_off PROCASSINIT */
+  logic format_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic format_sync, format_last;
+
+  always_ff @(posedge rx_sclk)
+    if (rx_format_error)
+      format_toggle <= ~format_toggle;
+
+  link_sync_bit u_format_sync (
+    .clk (eng_clk),
+    .in  (format_toggle),
+    .out (format_sync)
+  );
+
+  always_ff @(posedge eng_clk) begin
+    format_last  <= format_sync;
+    format_error <= !monitor_rst && format_sync != format_last;
+  end
+
+  // transmit FIFO
+  logic       tx_read, tx_valid, tx_empty, tx_overflow, tx_rd_in_reset, tx_overflow_read;
+  fifo_word_t tx_read_word;
+  logic [15:0] tx_dropped_count;
+  logic        tx_training;
+
+  async_fifo #(
+    .ADDR_BITS (FIFO_ADDR_BITS)
+  ) u_tx_fifo (
+    .wr_clk      (eng_clk),
+    .wr_rst      (eng_rst),
+    .wr_en       (tx_write),
+    .wr_data     (tx_word),
+    .wr_full     (tx_full),
+    .wr_overflow (tx_overflow),
+    .wr_in_reset (tx_in_reset),
+    .rd_clk      (tx_sclk),
+    .rd_rst      (tx_rst),
+    .rd_en       (tx_read),
+    .rd_data     (tx_read_word),
+    .rd_valid    (tx_valid),
+    .rd_empty    (tx_empty),
+    .rd_in_reset (tx_rd_in_reset),
+    .rd_dropped  (tx_dropped_count),
+    .rd_overflow (tx_overflow_read)
+  );
+
+  // transmitter
+  link_tx u_tx (
+    .clk         (tx_sclk),
+    .rst         (tx_rst),
+    .fifo_empty  (tx_empty),
+    .fifo_read   (tx_read),
+    .fifo_data   (tx_read_word),
+    .fifo_valid  (tx_valid),
+    .rx_locked   (rx_locked),
+    .peer_locked   (peer_locked),
+    .status_toggle (status_sync),
+    .beat        (tx_beat),
+    .training    (tx_training)
+  );
+
+endmodule

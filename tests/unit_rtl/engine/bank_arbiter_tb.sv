@@ -1,0 +1,109 @@
+module bank_arbiter_tb;
+
+  localparam int LANES = 4;
+
+  logic             clk = 1'b0;
+  logic             rst = 1'b1;
+  logic [LANES-1:0] request, grant;
+  logic             host_request, host_hold, host_grant;
+
+  bank_arbiter #(.LANES(LANES)) dut (.*);
+
+  always #5 clk = ~clk;
+
+  int errors = 0;
+  int cycles = 0;
+  int host_waited = 0;
+  int host_served = 0;
+  int longest_host = 0;
+  int lane_waited [LANES];
+  logic host_taken = 1'b0;
+
+  // requests: saturated spells and random ones, the host holds its request until granted
+  int spell = 0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (spell == 0)
+        spell = $urandom_range(1, 200);
+      spell--;
+      if (spell > 100)
+        request = '1;
+      else
+        request = LANES'($urandom);
+      if (!host_request || host_taken)
+        host_request = $urandom_range(0, 3) == 0;
+      // a hold comes from a write of the host's word, never in two cycles running
+      host_hold = !host_hold && $urandom_range(0, 15) == 0;
+    end
+  end
+
+  always @(posedge clk)
+    if (!rst) begin
+      #1;
+      cycles++;
+    end
+
+  // checks at the sampling edge
+  always @(posedge clk)
+    if (!rst) begin
+      host_taken = host_grant;
+      if ($countones(grant) + int'(host_grant) > 1) begin
+        errors++;
+        $display("FAIL two grants in one cycle");
+      end
+      if ((grant & ~request) != '0 || (host_grant && (!host_request || host_hold))) begin
+        errors++;
+        $display("FAIL grant without a request or against a hold");
+      end
+      if (request != '0 && grant == '0 && !host_grant) begin
+        errors++;
+        $display("FAIL idle with a lane request");
+      end
+      if (host_request && request == '0 && !host_hold && !host_grant) begin
+        errors++;
+        $display("FAIL host not granted on an idle bank");
+      end
+      if (host_request && !host_grant) begin
+        host_waited++;
+      end else if (host_grant) begin
+        // one held cycle may come on top of the forced grant
+        if (host_waited + 1 > 16) begin
+          errors++;
+          $display("FAIL host granted in cycle %0d of its request", host_waited + 1);
+        end
+        if (host_waited + 1 > longest_host)
+          longest_host = host_waited + 1;
+        host_served++;
+        host_waited = 0;
+      end
+      for (int l = 0; l < LANES; l++)
+        if (request[l] && !grant[l]) begin
+          lane_waited[l]++;
+          // a waiting lane is passed over by each other lane once and by the host once
+          if (lane_waited[l] > LANES) begin
+            errors++;
+            $display("FAIL lane %0d waited %0d cycles", l, lane_waited[l]);
+          end
+        end else
+          lane_waited[l] = 0;
+    end
+
+  initial begin
+    request      = '0;
+    host_request = 1'b0;
+    host_hold    = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_waited[l] = 0;
+    repeat (3) @(posedge clk);
+    rst = 1'b0;
+    repeat (200000) @(posedge clk);
+    $display("bank arbiter: %0d cycles, %0d host grants, longest host wait %0d cycles", cycles, host_served,
+             longest_host);
+    $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : errors);
+    if (errors != 0)
+      $fatal(1, "bank arbiter checks failed");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,71 @@
+# Engine lane, out of context
+
+The lane (`rtl/engine/lane.sv`) was synthesized alone with `synth_ecp5 -nowidelut`
+and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --freq 120`, seeds 1 to 4 side by side (`make -j4 -f
+flow/ooc.mk ooc-lane`). The unit target is 120 MHz, the 90 MHz engine clock with
+a third of margin for the full device.
+
+Only register-to-register paths inside the lane are timed. Out of context, the
+ports have no I/O cells, so the path from the bank arbiter's same-cycle grant
+into the request register, and the response and write grant inputs, are not
+timed here. They are timed only when the lane and the banks are placed
+together.
+
+## First run
+
+All four seeds passed 120 MHz. The critical path of every seed ran from the
+pass 2 grant register `q6_g2` through the reverse ONU flags (`any_g1`,
+`any_g2`), the overhead charge and the adder of the pass 2 take into `rem`.
+Pass 2 shared the `rem` register, and its own update path was longer than the
+pass 1 and pass 3 loop.
+
+```
+Info:   clk-to-q  0.40  0.40 Source q6_g2_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  7.71 Source rem_TRELLIS_FF_Q_10.DI
+Info: 2.47 ns logic, 5.24 ns routing
+Info: Max frequency for clock 'clk': 129.65 MHz (PASS at 120.00 MHz)
+```
+
+## Fix
+
+Pass 2 never reads `rem`, so its take (g2 plus h for an ONU that pass 2
+charges) is now registered in stage 6 and subtracted one cycle later. The
+critical path is then the capacity loop itself: the sweep state selects the
+loop inputs (pass 1 `want` or the pass 3 scratch entry), `rem` is compared with
+h and the take is subtracted, and the result returns to `rem`.
+
+```
+Info:   clk-to-q  0.40  0.40 Source dispatch_valid_LUT4_C_Z_TRELLIS_FF_DI_1.Q
+Info:      setup  0.00  6.97 Source rem_TRELLIS_FF_Q_3.DI
+Info: 2.43 ns logic, 4.54 ns routing
+Info: Max frequency for clock 'clk': 143.49 MHz (PASS at 120.00 MHz)
+```
+
+## Results
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 129.65 | 143.49 |
+| 2 | 129.57 | 139.04 |
+| 3 | 131.48 | 145.77 |
+| 4 | 135.65 | 147.67 |
+
+| Resource | Used |
+|---|---|
+| LUT4 (yosys) | 1,100 plus 323 CCU2C |
+| TRELLIS_COMB (nextpnr) | 2,114 |
+| TRELLIS_FF | 2,539 |
+| TRELLIS_RAMW (write-back queue) | 35 |
+| DP16KD (scratch) | 2 |
+| MULT18X18D | 3 |
+
+One lane is far below its share of the estimate (22,000 LUTs and 80 multipliers
+for four lanes). The scratch RAM maps to two DP16KD. The write-back queue maps
+to distributed RAM, and the pass 2 product uses three MULT18X18D.
+
+`placement_before.png` and `placement.png` show the placement of seed 1 before
+and after the fix. The lane sits in one compact region in both runs.
+
+Not checked here: the grant, response and write grant paths across the lane
+boundary, hold time, and the lane inside the full device.
