@@ -3,9 +3,9 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
+.PHONY: tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
 
-test: doc-check pinout-check budget-check unit mutants
+test: doc-check pinout-check budget-check unit lint synth tb-ci mutants
 	@echo "make test: all stages passed"
 
 # checks on the written plan
@@ -45,3 +45,13 @@ doc-check:
 # pin and clock skeleton through place, route and pack
 skeleton:
 	$(MAKE) -f flow/skeleton.mk skeleton
+
+# design lint, whole-design synthesis and place and route
+include flow/lint.mk
+include flow/full.mk
+
+# top-level testbench; a listed miss must still fail and nothing else may
+include tests/tb/tb.mk
+tb-ci:
+	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build
+	$(PYTHON) $(TB_DIR)/run_tests.py --group ci --build $(TB_BUILD) --jobs $(TB_JOBS) --misses $(TB_DIR)/misses.txt

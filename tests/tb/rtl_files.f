@@ -1,3 +1,3 @@
-rtl/pkg/dba_pkg.sv
 rtl/sim/ecp5_io_models.sv
 rtl/sim/ecp5_pll_model.sv
+-f rtl/files.f

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--timeout", type=float, default=1800)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--misses", help="file of known failing tests, one name and its reason a line")
     args = parser.parse_args()
 
     entries = read_list(args.list, args.group)
@@ -123,7 +124,36 @@ def main():
     passed = sum(1 for v in results.values() if v == "PASS")
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    if not args.misses:
+        return 0 if failed == 0 else 1
+
+    # a listed miss must still fail; an unlisted failure or a listed pass fails the run
+    misses = read_misses(args.misses)
+    unknown = [name for name in misses if name not in results]
+    unlisted = sorted(name for name, verdict in results.items() if verdict != "PASS" and name not in misses)
+    fixed = sorted(name for name in misses if results.get(name) == "PASS")
+    for name in unknown:
+        print(f"miss list names {name}, which is not in this run")
+    for name in unlisted:
+        print(f"unlisted failure: {name}")
+    for name in fixed:
+        print(f"listed miss now passes, remove it from {args.misses}: {name}")
+    print(f"listed misses: {failed - len(unlisted)} of {len(misses)} still failing")
+    return 1 if unknown or unlisted or fixed else 0
+
+
+def read_misses(path):
+    misses = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            name, _, reason = line.partition(" ")
+            if not reason.strip():
+                sys.exit(f"{path}:{number}: a listed miss needs its reason")
+            misses[name] = reason.strip()
+    return misses
 
 
 if __name__ == "__main__":
