@@ -112,9 +112,17 @@ Open:
 1. Every CI testbench test but the PLL checks fails against the design: words
    from the design to the MAC model fail CRC-8 from about 2.4 µs after the MAC
    locks on training words, so no map reaches a MAC. The tests stay in as
-   listed misses in `tests/tb/misses.txt`. The cause is not found yet. The
-   transmitter's own word path is consistent, so the word boundary is
-   suspected to move after lock.
+   listed misses in `tests/tb/misses.txt`. The cause is not found yet. In the
+   smoke test the first failing word is a training word whose four lanes have
+   all slipped by one bit from its fourth beat on, on all three links at the
+   same instant, left and right alike, and every word after it fails. The
+   transmitter's word path is checked word by word against the reference model
+   by its own bench, so the slip is suspected in the serial path or in the
+   clock or pin models of the simulation. An ODDRX2F model that loads on the
+   first edge-clock edge after each SCLK edge, instead of on coincident edges,
+   was tried and gave the same failure, and the edge-clock and SCLK periods and
+   the serializer resets stay steady through it, so the MAC model's sampling
+   of the forwarded clock is the next suspect.
 2. The whole design misses timing. The placement estimates of seeds 1 to 4 give
    the engine clock 43.9 to 54.4 MHz against 90 MHz, and the receive and
    transmit fabric clocks 80 to 116 MHz against 150 MHz. Router1 had not
