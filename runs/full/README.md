@@ -1,0 +1,69 @@
+# Whole design, first place and route
+
+The whole design was synthesized with `synth_ecp5 -nowidelut` and placed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static` and the
+committed LPF, seeds 1 to 4 side by side, with no allow-fail or
+allow-unconstrained option (`flow/full.mk`). The RTL was a snapshot taken
+before commit 572cb3c: `banks.sv`, `secded.sv`, `ingest.sv`, `link_rx.sv` and
+`link_tx.sv` changed afterwards, by read-latency and timing work inside the
+units, so the figures below describe the design's size and structure but are
+not those of 572cb3c exactly. The run failed: no seed routed.
+
+## Utilization
+
+| Resource | Used | Device | Plan |
+|---|---|---|---|
+| LUT4 (nextpnr, with carry and distributed RAM) | 42,879 | 83,640 | about 53,100 |
+| TRELLIS_FF | 34,932 | 83,640 | |
+| DP16KD | 177 | 208 | 186 |
+| MULT18X18D | 12 | 156 | at most 80 |
+| EHXPLLL | 3 | 4 | 3 |
+| CLKDIVF | 4 | 4 | 4 |
+| ECLKSYNCB | 6 | 10 | 6 |
+| IOLOGIC | 27 | 224 | |
+
+## Timing after placement
+
+nextpnr's estimate after placement, in MHz. Routed figures can run well
+higher (the skeleton's ctrl_clk routed at 137.0 MHz against an estimate of
+85.84 MHz, `runs/skeleton/`), but the engine clock needs twice its estimate.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | 43.91 | 54.40 | 47.05 | 51.15 |
+| ctrl_clk | 50 | 153.49 | 220.70 | 203.96 | 164.45 |
+| rx_sclk[0] | 150 | 178.57 | 130.79 | 141.50 | 132.33 |
+| rx_sclk[1] | 150 | 112.65 | 116.05 | 101.97 | 115.29 |
+| rx_sclk[2] | 150 | 80.68 | 77.21 | 83.61 | 104.13 |
+| tx_left_clk | 150 | 115.49 | 136.82 | 98.36 | 118.69 |
+| tx_right_clk | 150 | 91.70 | 77.96 | 86.77 | 98.42 |
+
+Placement took 6 to 8.5 minutes a seed. Router1 then ran for over 70 minutes on
+seed 1 without converging:
+
+```
+Info: Routing 202102 arcs.
+Info:     363000 |    90584     272302 |  284   716 |     97353|      10.99    4291.13|
+```
+
+## Cause
+
+The picture (seed 1) shows the engine clock's logic spread over the whole die,
+with the receive and transmit domains pulled away from their banks: link 2's
+receive logic (pink) sits along the bottom edge instead of beside bank 3, and
+link 0's and link 1's along the left edge. The engine's EBRs (104 in the banks,
+48 of map RAM, the lane scratch and FIFOs) fill most of the EBR rows, and the
+bank crossbar joins every bank to every lane, so the placer has no compact
+solution for the engine and the routes between lanes, banks and the builder
+cross the die. The banks alone already miss 120 MHz out of context (87 MHz,
+`runs/ooc/banks/`), and the same crossbar paths set the engine clock here.
+
+![placement, seed 1](placement_seed1.png)
+
+## Next
+
+Floorplan regions for each link's domain next to its bank and for each lane
+next to a fixed group of bank EBRs, a register stage on the crossbar in each
+direction across the die, and the bank read latency of five cycles that the
+out-of-context runs measured. Each needs a matching change in the
+specification's bank pipeline and a rerun of the bank pipeline models.
