@@ -13,7 +13,9 @@ BENCH   := tests/unit_rtl/engine
 VERILATOR := verilator --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
 	-CFLAGS "-std=c++20 -O1 -DBENCH_READ_LATENCY=$(LATENCY) -I$(CURDIR)/model/include -I$(CURDIR)/$(BENCH)"
 
-.PHONY: engine-lane engine-lane-cases engine-core engine-secded engine-arbiter engine-lint engine-clean
+.PHONY: engine-test engine-lane engine-lane-cases engine-core engine-secded engine-arbiter engine-lint engine-clean
+
+engine-test: engine-lint engine-secded engine-arbiter engine-lane engine-lane-cases engine-core
 
 CORE := rtl/engine/secded.sv rtl/engine/bank_arbiter.sv rtl/engine/banks.sv rtl/engine/lane.sv \
 	rtl/engine/engine_core.sv
@@ -31,8 +33,9 @@ engine-secded: $(BUILD)/secded/Vsecded
 
 # one arbiter under saturated and random requests: one grant, round robin, host bound
 $(BUILD)/arbiter/Varbiter: rtl/engine/bank_arbiter.sv $(BENCH)/bank_arbiter_tb.sv
-	verilator --binary --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-WIDTHEXPAND \
-		-Wno-WIDTHTRUNC --top-module bank_arbiter_tb --Mdir $(@D) -o Varbiter $^
+	verilator --binary --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-BLKSEQ \
+		-Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module bank_arbiter_tb \
+		--Mdir $(@D) -o Varbiter $^
 
 engine-arbiter: $(BUILD)/arbiter/Varbiter
 	$<

@@ -103,7 +103,8 @@ Open:
 - The banks with arbiters miss 120 MHz out of context, 87 MHz best
   (`runs/ooc/banks/`), and the whole design does not meet its clocks: after
   placement nextpnr estimates 44 to 54 MHz for the engine clock on four seeds,
-  and routing had not converged after an hour (known issues 2 and 3).
+  and routing had not converged after 70 minutes (`runs/full/`, known issues
+  2 and 3).
 - The engine issue rate, the map slack and the full-length runs are not
   measured on the design.
 
@@ -125,9 +126,9 @@ Open:
    of the forwarded clock is the next suspect.
 2. The whole design misses timing. The placement estimates of seeds 1 to 4 give
    the engine clock 43.9 to 54.4 MHz against 90 MHz, and the receive and
-   transmit fabric clocks 80 to 116 MHz against 150 MHz. Router1 had not
-   converged after 60 minutes on any seed, so no routed figure exists and CI
-   does not pack the design. The bank read path through the SECDED decode and
+   transmit fabric clocks 77 to 179 MHz against 150 MHz. Router1 had not
+   converged after 70 minutes on seed 1, so no routed figure exists and CI
+   does not pack the design (`runs/full/`). The bank read path through the SECDED decode and
    the crossbar, and the arbiter grant paths across the die, are the known
    long paths (`runs/ooc/banks/`).
 3. The banks with arbiters reach 87.35 MHz out of context at the specified read

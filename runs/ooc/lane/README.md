@@ -42,30 +42,38 @@ Info: 2.43 ns logic, 4.54 ns routing
 Info: Max frequency for clock 'clk': 143.49 MHz (PASS at 120.00 MHz)
 ```
 
+## Current RTL
+
+The lane was run again after its last changes: the read latency became a
+parameter (4 here), and every write-back now rewrites the ID and SLA words as
+well as the context word, as the bank pipeline model requires. The critical
+path is still the capacity loop, from the ONU charged flag through the compare
+with h and the subtraction into `rem` (seed 3, 7.22 ns, 2.28 ns logic).
+
 ## Results
 
-| Seed | Before (MHz) | After (MHz) |
-|---|---|---|
-| 1 | 129.65 | 143.49 |
-| 2 | 129.57 | 139.04 |
-| 3 | 131.48 | 145.77 |
-| 4 | 135.65 | 147.67 |
+| Seed | Before the fix (MHz) | After the fix (MHz) | Current RTL (MHz) |
+|---|---|---|---|
+| 1 | 129.65 | 143.49 | 150.47 |
+| 2 | 129.57 | 139.04 | 141.70 |
+| 3 | 131.48 | 145.77 | 138.52 |
+| 4 | 135.65 | 147.67 | 149.41 |
 
-| Resource | Used |
+| Resource (current RTL) | Used |
 |---|---|
-| LUT4 (yosys) | 1,100 plus 323 CCU2C |
-| TRELLIS_COMB (nextpnr) | 2,114 |
-| TRELLIS_FF | 2,539 |
-| TRELLIS_RAMW (write-back queue) | 35 |
+| LUT4 (yosys) | 1,130 plus 323 CCU2C |
+| TRELLIS_COMB (nextpnr) | 2,138 |
+| TRELLIS_FF | 2,527 |
+| TRELLIS_RAMW (write-back queue) | 34 |
 | DP16KD (scratch) | 2 |
 | MULT18X18D | 3 |
 
 One lane is far below its share of the estimate (22,000 LUTs and 80 multipliers
-for four lanes). The scratch RAM maps to two DP16KD. The write-back queue maps
-to distributed RAM, and the pass 2 product uses three MULT18X18D.
+for four lanes). The scratch RAM maps to two DP16KD, the write-back queue to
+distributed RAM, and the pass 2 product to three MULT18X18D.
 
-`placement_before.png` and `placement.png` show the placement of seed 1 before
-and after the fix. The lane sits in one compact region in both runs.
+`placement_before.png` shows seed 1 before the fix and `placement.png` seed 1
+of the current RTL. The lane sits in one compact region in both.
 
 Not checked here: the grant, response and write grant paths across the lane
 boundary, hold time, and the lane inside the full device.
