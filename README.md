@@ -92,7 +92,7 @@ Met:
 - The whole design is written at full size, lints clean and synthesizes to
   34,573 LUT4, 3,133 CCU2C, 340 distributed RAM cells, 34,932 flip-flops,
   177 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB.
-- Out of context, the lane (139 to 148 MHz), scheduler (129 MHz), builder with
+- Out of context, the lane (138 to 150 MHz), scheduler (129 MHz), builder with
   streamers (127 MHz), host (145 MHz engine side), link receiver (218 MHz),
   transmitter (249 MHz) and ingest (171 MHz) meet their clocks with a third of
   margin on four seeds (`runs/ooc/`).
