@@ -10,7 +10,7 @@ test: doc-check pinout-check budget-check unit lint synth tb-ci mutants
 
 # checks on the written plan
 pinout-check:
-	$(PYTHON) tools/check_pinout.py constraints/brora_dba.lpf --doc doc/pinout.rst
+	$(PYTHON) tools/check_pinout.py constraints/brora_dba.lpf --doc doc/pinout.rst --doc doc/interface.rst
 
 budget-check:
 	$(PYTHON) tools/budget.py --budgets doc/budgets.rst --clocking doc/clocking.rst

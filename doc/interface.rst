@@ -11,20 +11,53 @@ Top-level ports
 
 .. table:: Top-level ports
 
-   ===================  =========  ===========  =========================================
-   Port                 Direction  Standard     Function
-   ===================  =========  ===========  =========================================
-   refclk_25            in         LVCMOS33     25 MHz card reference
-   rst_n                in         LVCMOS33     board reset, active low
-   qspi_sck             in         LVCMOS33     QSPI clock, 10 MHz at most
-   qspi_cs_n            in         LVCMOS33     QSPI chip select, active low
-   qspi_io[3:0]         inout      LVCMOS33     QSPI data
-   irq_n                out        LVCMOS33     alarm interrupt, active low
-   linkM_rx_clk         in         LVDS         forwarded 300 MHz clock from MAC M
-   linkM_rx_d[3:0]      in         LVDS         data lanes from MAC M
-   linkM_tx_clk         out        LVDS         forwarded 300 MHz clock to MAC M
-   linkM_tx_d[3:0]      out        LVDS         data lanes to MAC M
-   ===================  =========  ===========  =========================================
+   ====================  =====  =====  =====  ==========  ======  ==============================
+   Port                  Pin    Bank   Pair   Standard    Dir     Function
+   ====================  =====  =====  =====  ==========  ======  ==============================
+   refclk_25             A2     0             LVCMOS33    in      25 MHz card reference
+   rst_n                 B4     0             LVCMOS33    in      board reset, active low
+   qspi_sck              D5     0             LVCMOS33    in      QSPI clock, 10 MHz at most
+   qspi_cs_n             C5     0             LVCMOS33    in      QSPI chip select, active low
+   qspi_io[0]            E6     0             LVCMOS33    inout   QSPI data
+   qspi_io[1]            D6     0             LVCMOS33    inout   QSPI data
+   qspi_io[2]            C6     0             LVCMOS33    inout   QSPI data
+   qspi_io[3]            B6     0             LVCMOS33    inout   QSPI data
+   irq_n                 A5     0             LVCMOS33    out     alarm interrupt, active low
+   link0_rx_clk          N6     7      CD     LVDS        in      forwarded 300 MHz clock from MAC 0
+   link0_tx_clk          J6     7      AB     LVDS        out     forwarded 300 MHz clock to MAC 0
+   link0_rx_d[0]         M6     7      CD     LVDS        in      data lane from MAC 0
+   link0_tx_d[0]         K4     7      AB     LVDS        out     data lane to MAC 0
+   link0_rx_d[1]         H4     7      CD     LVDS        in      data lane from MAC 0
+   link0_tx_d[1]         K5     7      AB     LVDS        out     data lane to MAC 0
+   link0_rx_d[2]         H5     7      CD     LVDS        in      data lane from MAC 0
+   link0_tx_d[2]         F5     7      AB     LVDS        out     data lane to MAC 0
+   link0_rx_d[3]         E4     7      CD     LVDS        in      data lane from MAC 0
+   link0_tx_d[3]         F2     7      AB     LVDS        out     data lane to MAC 0
+   link1_rx_clk          H2     6      CD     LVDS        in      forwarded 300 MHz clock from MAC 1
+   link1_tx_clk          L2     6      AB     LVDS        out     forwarded 300 MHz clock to MAC 1
+   link1_rx_d[0]         K3     6      CD     LVDS        in      data lane from MAC 1
+   link1_tx_d[0]         H3     6      AB     LVDS        out     data lane to MAC 1
+   link1_rx_d[1]         K1     6      CD     LVDS        in      data lane from MAC 1
+   link1_tx_d[1]         K2     6      AB     LVDS        out     data lane to MAC 1
+   link1_rx_d[2]         N3     6      CD     LVDS        in      data lane from MAC 1
+   link1_tx_d[2]         N1     6      AB     LVDS        out     data lane to MAC 1
+   link1_rx_d[3]         P6     6      CD     LVDS        in      data lane from MAC 1
+   link1_tx_d[3]         P4     6      AB     LVDS        out     data lane to MAC 1
+   link2_rx_clk          H25    3      CD     LVDS        in      forwarded 300 MHz clock from MAC 2
+   link2_tx_clk          L25    3      AB     LVDS        out     forwarded 300 MHz clock to MAC 2
+   link2_rx_d[0]         K24    3      CD     LVDS        in      data lane from MAC 2
+   link2_tx_d[0]         H24    3      AB     LVDS        out     data lane to MAC 2
+   link2_rx_d[1]         K26    3      CD     LVDS        in      data lane from MAC 2
+   link2_tx_d[1]         K25    3      AB     LVDS        out     data lane to MAC 2
+   link2_rx_d[2]         N24    3      CD     LVDS        in      data lane from MAC 2
+   link2_tx_d[2]         N26    3      AB     LVDS        out     data lane to MAC 2
+   link2_rx_d[3]         P21    3      CD     LVDS        in      data lane from MAC 2
+   link2_tx_d[3]         P23    3      AB     LVDS        out     data lane to MAC 2
+   ====================  =====  =====  =====  ==========  ======  ==============================
+
+Every LVDS port is the true pin of its pair, and the complement pin follows
+from the pair. The receive pairs are terminated on chip with 100 ohm. The pin
+and bank plan gives the complement pins and the bank supplies.
 
 M is 0, 1 or 2. Link M serves ports 4M to 4M + 3. Within a link word a port is
 named by its local index 0 to 3.

@@ -238,6 +238,9 @@ def documented_pins(path):
         pin = re.match(r"^\s*- ([A-Z]+[0-9]+)\s*$", lines[index + 1])
         if port and pin:
             pins[port.group(1)] = pin.group(1)
+        row = re.match(r"^\s+([a-z][a-z0-9_]*(?:\[\d+\])?)\s+([A-Z]+[0-9]+)\s+\d+\s", line)
+        if row:
+            pins[row.group(1)] = row.group(2)
     return pins
 
 
@@ -260,13 +263,14 @@ def main():
     parser.add_argument("lpf")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
     parser.add_argument("--table", action="store_true", help="print every port with its pin, bank and pair")
-    parser.add_argument("--doc", help="pin and bank plan whose tables must agree with the LPF")
+    parser.add_argument("--doc", action="append", default=[],
+                        help="a document whose pin tables must agree with the LPF, repeatable")
     args = parser.parse_args()
 
     try:
         rows, errors = check(args.lpf, args.iodb)
-        if args.doc:
-            errors += compare_doc(rows, args.doc)
+        for document in args.doc:
+            errors += compare_doc(rows, document)
     except (OSError, ValueError, KeyError, LpfError) as error:
         print(f"check_pinout: cannot run: {error}", file=sys.stderr)
         return 2
