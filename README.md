@@ -177,3 +177,6 @@ Open:
 18. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers, which follow the
     specification.
+19. The counterexamples of the Murphi models are kept in
+    `tests/cases/model_*.txt` as directed scenarios with their expected
+    outcome; the top-level testbench does not replay them yet.
