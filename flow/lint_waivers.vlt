@@ -48,6 +48,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_training'*
 // the lanes and banks and the synchronous uses elsewhere are both safe
 lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_top.sv" -match "*'dba_top.eng_rst'*"
 lint_off -rule SYNCASYNCNET -file "*rtl/engine/lane.sv" -match "*u_lane.rst'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_reset_sync.sv" -match "*u_eng_reset.stage*"
 
 // one file holds the SECDED package and both coders, by the engine's choice
 lint_off -rule DECLFILENAME -file "*rtl/engine/secded.sv" -match "*secded_pkg*"

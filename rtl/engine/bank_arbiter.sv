@@ -17,7 +17,8 @@ module bank_arbiter #(
   logic [4:0]       waited;
   logic             host_urgent;
 
-  // the host goes last until it has lost FORCE_AFTER times, then wins for one cycle
+  // the host goes last until it has lost FORCE_AFTER times, then wins for one cycle; 14 keeps a
+  // read that is held once by a write of its word within 16 cycles
   assign host_urgent = waited >= 5'(FORCE_AFTER);
   assign host_grant  = host_request && !host_hold && (request == '0 || host_urgent);
 

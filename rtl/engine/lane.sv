@@ -741,7 +741,8 @@ module lane
     end
   end
 
-  // pass 2 sweep over the scratch, last slot first
+  // pass 2 sweeps the scratch from the last slot down, so an ONU's charge after pass 2 is complete
+  // at its first slot, where pass 3 picks it up; pass 2 grants do not depend on the order
   slot_t      sweep2_slot;
   logic [9:0] sweep2_left;
   logic       sweep2_issue;

@@ -9,7 +9,8 @@ routed figure at the specified read latency of four cycles is 87.35 MHz.
 
 Out of context, the lane and host ports have no cells. Logic fed only by ports
 floats, and only register-to-register paths are timed. The request and grant
-paths from the lanes into the arbiters are therefore not timed here.
+paths from the lanes into the arbiters are therefore timed only in the engine
+core run at the end.
 
 ## Run 1
 
@@ -70,9 +71,49 @@ Info: 1.84 ns logic, 8.28 ns routing
 The decoder's range check became a constant table lookup, the lanes' write
 heads and the host write are registered every cycle and the bank selects the
 granted one in the cycle after the grant, and each bank picks the host's word
-before the crossbar.
+before the crossbar. The registered heads are real cells, so out of context
+their 170 bits per lane now have to reach all eight banks, which they did not
+while they were dangling ports. Placement estimated 60 to 66 MHz, and router1
+did not converge: after 90 to 120 minutes of routing, seed 3 at latency 4
+still had 21,126 overused wires and seed 2 at latency 5 had 4,623. Router2 on
+seed 1 at latency 4 stayed above 17,000 overused wires for ten iterations. All
+were stopped without a routed result.
 
-RUN4
+To find where the wires go, seed 1 was run once more from a copy of run 4 in
+which the lanes' write heads carry only the row and the 30 nonzero bits of the
+context word, as they would if the banks rewrote corrected ID and SLA words
+themselves instead of the lanes. That copy routed in about 20 minutes at
+85.01 MHz. The ID and SLA words that every write-back carries (decision 5 of
+the bank pipeline model) are therefore most of the write crossbar.
+
+## Engine core
+
+The four lanes and the banks were placed and routed together at latency 4
+(`make -f flow/ooc.mk ooc-core`). With the default placer the logic packed into
+half of the die and router1 had not converged after an hour (about 50,000
+overused wires), so seed 1 was run with `--placer static`, which spreads the
+logic over the die, and routed at 65.82 MHz. The critical path is the write
+grant loop: from a lane's write-back head across the die to the port B arbiter
+of its bank, and with the same-cycle grant back across the die into the lane's
+queue, which decides there whether the head is reloaded and the distributed
+RAM written.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[3].u_lane.head.Q
+Info:    routing  2.69  3.08 Net write_bank[9] (84,39) -> (40,32)
+Info:    routing  2.65 11.70 Net u_banks.g_bank[0].u_arbiter_a.grant[2] (34,33) -> (67,53)
+Info:    routing  1.86 14.93 Net g_lane[3].u_lane.write_queue.0.9_WRE[0] (82,52) -> (40,52)
+Info:      setup  0.27 15.19 Source g_lane[3].u_lane.write_queue.0.19$DPRAM_COMB3.WRE
+Info: 2.46 ns logic, 12.73 ns routing
+```
+
+The same holds for the read grant, which returns to the lane's request register
+in the cycle of the request. A grant that crosses the die twice in one cycle,
+plus the arbiter, cannot meet 8.33 ns on this device. It needs either a grant
+that the lane sees one cycle later (the lane would then hold a request for two
+cycles and the arbiter skip a lane granted in the cycle before), or arbiters
+placed beside the lanes with the address and data registered on the way to the
+EBRs.
 
 ## Results
 
@@ -82,28 +123,40 @@ RUN4
 | 2 | 4 | 78.47 | 83.24 | 80.15 | 80.45 |
 | 3 | 4 | 84.44 | 87.35 | 84.25 | not run |
 | 3 | 5 | 98.84 | stopped | 93.09 | not run |
-RESULTS
+| 4 | 4 | stopped | stopped | not routed | not run |
+| 4 | 5 | stopped | not routed | stopped | not run |
+| 4, narrow write heads | 4 | 85.01 | not run | not run | not run |
+| engine core, static placer | 4 | 65.82 | not run | not run | not run |
 
-Achieved frequency in MHz after routing. Seed 2 of run 3 at latency 5 was
-stopped when run 4 started.
+Achieved frequency in MHz after routing. Stopped runs were ended to free
+cores for the next run; not routed means router1 was still reducing overused
+wires when the work ended.
 
-| Resource (run 3, latency 4) | Used |
-|---|---|
-| TRELLIS_COMB | 17,691 |
-| TRELLIS_FF | 6,201 |
-| DP16KD | 104 |
-| MULT18X18D | 0 |
+| Resource | Banks, run 3, latency 4 | Engine core |
+|---|---|---|
+| TRELLIS_COMB | 17,691 | 23,731 |
+| TRELLIS_FF | 6,201 | 14,604 |
+| TRELLIS_RAMW | 0 | 136 |
+| DP16KD | 104 | 104 |
+| MULT18X18D | 0 | 12 |
 
-The 104 DP16KD are 13 per bank: two for the ID words, four each for the SLA
-and context words and three report EBRs. The logic is three times the 6,000
-LUT estimate. Most of it is the crossbar to four lanes and the host, the write
-data selection of five writers per bank, and 32 SECDED decoders (158 LUTs for a
-64-bit word, 79 for a 29-bit word). Placed with the lanes, constant and unused
-bits are removed (see the engine core below).
+The 104 DP16KD of the banks are 13 per bank: two for the ID words, four each
+for the SLA and context words and three report EBRs. In the engine core, yosys
+drops the context bits that every writer sets to 0, so a context word takes
+three EBRs, and the eight lane scratch RAMs make up the difference. The bank
+logic is three times the 6,000 LUT estimate. Most of it is the crossbar to four
+lanes and the host, the write data selection of five writers per bank, and 32
+SECDED decoders (158 LUTs for a 64-bit word, 79 for a 29-bit word). The engine
+core as a whole stays below the 28,000 LUTs estimated for four lanes and the
+banks, because each lane needs about 2,100.
 
-`placement_run1.png` to `placement_run3_latency5.png` show seed 1 of each run.
-The logic packs into the upper half of the die, while the EBRs of one bank are
-spread over several EBR rows.
+`placement_run1.png` to `placement_run3_latency5.png` show seed 1 of each
+routed banks run, and `placement_core.png` the engine core. With the default
+placer the logic packs into the upper half of the die, while the EBRs of one
+bank are spread over several EBR rows. No picture was made of the unrouted
+runs.
 
-Not checked here: the lane request and grant paths, the response and write
-paths into the lanes, hold time, and seeds beyond those listed.
+Not checked here: hold time, a routed result of run 4, the engine core with
+the default placer or at latency 5, and seeds beyond those listed. The narrow
+write head copy is not in the repository, because it changes what the bank
+pipeline model checks.
