@@ -1,4 +1,6 @@
-# Whole design, first place and route
+# Whole design, place and route
+
+## Run 1
 
 The whole design was synthesized with `synth_ecp5 -nowidelut` and placed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static` and the
@@ -7,9 +9,11 @@ allow-unconstrained option (`flow/full.mk`). The RTL was a snapshot taken
 before commit 572cb3c: `banks.sv`, `secded.sv`, `ingest.sv`, `link_rx.sv` and
 `link_tx.sv` changed afterwards, by read-latency and timing work inside the
 units, so the figures below describe the design's size and structure but are
-not those of 572cb3c exactly. The run failed: no seed routed.
+not those of 572cb3c exactly. The run failed timing. Seed 2 routed after
+95 minutes of router1 and misses five of its seven clocks. Seeds 1, 3 and 4
+had not finished routing after 140 to 180 minutes and were stopped.
 
-## Utilization
+### Utilization
 
 | Resource | Used | Device | Plan |
 |---|---|---|---|
@@ -22,7 +26,7 @@ not those of 572cb3c exactly. The run failed: no seed routed.
 | ECLKSYNCB | 6 | 10 | 6 |
 | IOLOGIC | 27 | 224 | |
 
-## Timing after placement
+### Timing after placement
 
 nextpnr's estimate after placement, in MHz. Routed figures can run well
 higher (the skeleton's ctrl_clk routed at 137.0 MHz against an estimate of
@@ -39,14 +43,61 @@ higher (the skeleton's ctrl_clk routed at 137.0 MHz against an estimate of
 | tx_right_clk | 150 | 91.70 | 77.96 | 86.77 | 98.42 |
 
 Placement took 6 to 8.5 minutes a seed. Router1 then ran for over 70 minutes on
-seed 1 without converging:
+seed 1 without converging, for example:
 
 ```
 Info: Routing 202102 arcs.
 Info:     363000 |    90584     272302 |  284   716 |     97353|      10.99    4291.13|
 ```
 
-## Cause
+### Seed 2 routed
+
+Router1 finished after 5,726 s with no overused wire, and the routed figures
+come from nextpnr's final timing report (`tools/pnr_report.py`):
+
+| Clock | Target MHz | Routed MHz | Slack ns | Result |
+|---|---|---|---|---|
+| eng_clk | 90 | 72.74 | -2.64 | missed |
+| ctrl_clk | 50 | 229.31 | 15.64 | met |
+| rx_sclk[0] | 150 | 143.62 | -0.30 | missed |
+| rx_sclk[1] | 150 | 139.00 | -0.53 | missed |
+| rx_sclk[2] | 150 | 117.87 | -1.82 | missed |
+| tx_left_clk | 150 | 168.66 | 0.74 | met |
+| tx_right_clk | 150 | 123.64 | -1.42 | missed |
+
+The engine clock's worst path runs from one bank's report register through the
+host response multiplexer of all eight banks, across the die and back, to the
+host response register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_engine.u_banks.g_bank[0].report_out_TRELLIS_FF_Q_9.Q
+Info:    routing  2.87  8.18 Net u_engine.u_banks.lane_row_LUT4_Z_273_..._Z[3] (71,74) -> (102,49)
+Info:    routing  2.41 13.11 Net u_engine.u_banks.lane_row_LUT4_Z_296_..._D (102,49) -> (71,16)
+Info:      setup  0.00 13.75 Source u_engine.u_banks.host_response_data_TRELLIS_FF_Q_60.DI
+Info: 2.56 ns logic, 11.19 ns routing
+```
+
+The worst paths of rx_sclk[2] and tx_right_clk start at their reset
+synchronizers, which were placed near the host logic at the top left, and
+cross the die to link 2's receiver and pins at the right edge (5.42 ns and
+5.26 ns of routing). rx_sclk[0] and rx_sclk[1] are set by the receivers' own
+lane-skew search and CRC check (1.9 ns logic, 5.0 ns routing on link 0).
+
+```
+Info:    routing  5.26  5.66 Net u_tx2_reset.chain[2] (27,18) -> (102,65)
+Info:    routing  5.42  5.81 Net g_rx_reset[2].u_reset.chain_TRELLIS_FF_DI_Q (38,19) -> (122,64)
+```
+
+One crossing check fails: a path from eng_clk into rx_sclk[2] takes 7.56 ns
+against its bound of 6.67 ns in `flow/crossings.tsv`, and the asynchronous
+inputs reach ctrl_clk in 4.99 ns against 3.0 ns. Five crossings from ctrl_clk
+into the link clocks are not listed in `flow/crossings.tsv` and are reported
+as unlisted. ecppack packed this seed outside the make target, and the bitstream
+was not kept. Hold was not checked.
+
+![placement, seed 2 routed](placement_run1_seed2.png)
+
+### Cause
 
 The picture (seed 1) shows the engine clock's logic spread over the whole die,
 with the receive and transmit domains pulled away from their banks: link 2's
@@ -60,7 +111,7 @@ cross the die. The banks alone already miss 120 MHz out of context (87 MHz,
 
 ![placement, seed 1](placement_seed1.png)
 
-## Next
+### Next
 
 Floorplan regions for each link's domain next to its bank and for each lane
 next to a fixed group of bank EBRs, a register stage on the crossbar in each
