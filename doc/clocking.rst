@@ -248,6 +248,7 @@ flops in the destination domain.
    tx          eng         TX FIFO read pointer                      Gray code, two flops              6.67 ns
    rx_m        tx          status word received from the peer        toggle, two flops                 6.67 ns
    rx_m        tx          own receiver locked, for status words     level, two flops                  6.67 ns
+   tx          eng         transmitter training                      level, two flops                  6.67 ns
    read side   write side  FIFO reset request, command, acknowledge  handshake, two flops each way      6.67 ns
    ctrl        eng         request, with command, address and        toggle, two flops, data held      11.1 ns
                            write data

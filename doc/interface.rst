@@ -222,7 +222,9 @@ transmitter, and the last state received is kept while the own receiver is out
 of lock. While its own receiver is not locked, a transmitter goes on sending
 other traffic with rx_locked = 0 in its status words, so the static maps of a
 port whose inbound direction has failed still reach the MAC. While a transmitter
-sends training words, its streamer discards each map whole. Training words also
+sends training words, its streamer discards each map whole, counting it neither
+as sent nor as missed, and the transmitter drops the words already queued in its
+FIFO, so no part of a map queued before training is sent after it. Training words also
 carry seq and crc8, so a receiver aligns on them with the same check as on any
 other word.
 
@@ -389,7 +391,8 @@ repeats every batch it committed after its last check of TABLE_STATUS. The engin
 between two computations of its port, holding the port's next dispatch until
 the batch is written, and then advances the port's SLA generation by one. The
 next map header of the port therefore names the first computation that used the
-batch. A change of mode after link loss or rejoin advances the generation too.
+batch. Every change of mode advances the generation too, whether link loss,
+rejoin or the host's static mode setting caused it.
 
 Context and report rows are read only. A write to them is rejected with
 error = 1.

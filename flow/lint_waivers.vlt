@@ -41,9 +41,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_rd_in_rese
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_overflow_read'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_dropped_count'*"
 
-// the transmitter's training state is internal to the link and has no register
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_training'*"
-
 // eng_rst is released by its synchronizer on eng_clk, so the asynchronous uses in
 // the lanes and banks and the synchronous uses elsewhere are both safe
 lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_top.sv" -match "*'dba_top.eng_rst'*"

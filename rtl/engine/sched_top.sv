@@ -31,6 +31,7 @@ module sched_top
   output logic [LINKS-1:0]             clear_valid,
   output logic [LINKS-1:0][1:0]        clear_port,
   output logic [LINKS-1:0]             clear_half,
+  output logic [LINKS-1:0]             clear_wait,
   input  logic [LINKS-1:0]             clear_done,
 
   // host
@@ -47,6 +48,7 @@ module sched_top
   output fifo_word_t [LINKS-1:0]       tx_word,
   input  logic [LINKS-1:0]             tx_full,
   input  logic [LINKS-1:0]             tx_reset,
+  input  logic [LINKS-1:0]             tx_training,
 
   // statistics
   output logic [PORTS-1:0]             maps_sent,
@@ -59,6 +61,13 @@ module sched_top
   output logic [LINKS-1:0][1:0]        header_port,
   output logic [LINKS-1:0][31:0]       header_frame
 );
+
+  // A lane is offered no port in the cycle it reports its end. The builder
+  // takes either the end or the next dispatch of a lane in one cycle, and a
+  // lost end would leave that map without its trailer.
+  logic [LANES-1:0] lane_free;
+
+  assign lane_free = dispatch_ready & ~done;
 
   cycle_time_t      now;
   logic [PORTS-1:0] map_dispatch;
@@ -75,7 +84,7 @@ module sched_top
     .rst                 (rst),
     .dispatch_valid      (dispatch_valid),
     .dispatch            (dispatch),
-    .dispatch_ready      (dispatch_ready),
+    .dispatch_ready      (lane_free),
     .done                (done),
     .done_rotating_start (done_rotating_start),
     .marker_valid        (marker_valid),
@@ -109,7 +118,7 @@ module sched_top
     .clk           (clk),
     .rst           (rst),
     .now           (now),
-    .dispatch_take (dispatch_valid & dispatch_ready),
+    .dispatch_take (dispatch_valid & lane_free),
     .dispatch      (dispatch),
     .pass3_start   (pass3_start),
     .record_valid  (record_valid),
@@ -123,7 +132,7 @@ module sched_top
     .tx_valid      (tx_valid),
     .tx_word       (tx_word),
     .tx_full       (tx_full),
-    .tx_reset      (tx_reset),
+    .tx_reset      (tx_reset | tx_training),
     .maps_sent     (maps_sent),
     .map_late      (map_late),
     .map_built      (map_built),
@@ -136,5 +145,68 @@ module sched_top
   );
 
   assign deadline_miss = map_late | window_dropped;
+
+  // clears requested and not yet run
+  // Ingest must take nothing from a link between the opening of a window and
+  // the clear of its half. The scheduler does not show its requests, so each
+  // one is followed here from the change of the open window to the end of its
+  // clear. A request that meets a clear of the same half issued or running in
+  // that cycle is served by it, as in the scheduler.
+  //
+  // The first visit of each port after a reset loads open_window from the
+  // scheduler's state RAM, which keeps its contents, without a request. The
+  // 31 cycles after a reset hold that visit and are not followed. No window
+  // opens so early, because ingest first clears all its rows for 512 cycles.
+  logic [4:0]                 since_reset;
+  logic [LINKS-1:0][3:0][1:0] window_last;
+  logic [LINKS-1:0][3:0][1:0] clear_requested;
+  logic [LINKS-1:0]           clear_running, running_last, running_held;
+  logic [LINKS-1:0][1:0]      port_last;
+  logic [LINKS-1:0]           half_last;
+
+  always_ff @(posedge clk)
+    if (rst)
+      since_reset <= '0;
+    else if (since_reset != '1)
+      since_reset <= since_reset + 1'b1;
+
+  for (genvar m = 0; m < LINKS; m++) begin : g_clear_wait
+    logic [3:0] opened;
+
+    assign clear_running[m] = clear_valid[m] || running_held[m];
+
+    always_ff @(posedge clk) begin
+      running_held[m] <= clear_running[m] && !clear_done[m];
+      running_last[m] <= clear_running[m];
+      port_last[m]    <= clear_port[m];
+      half_last[m]    <= clear_half[m];
+      window_last[m]  <= open_window[m];
+      if (rst) begin
+        running_held[m] <= 1'b0;
+        running_last[m] <= 1'b0;
+      end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_port
+      assign opened[q] = since_reset == '1 && open_window[m][q] != window_last[m][q];
+
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic served;
+
+        assign served = (clear_valid[m] && clear_port[m] == 2'(q) && clear_half[m] == 1'(h))
+                        || (running_last[m] && port_last[m] == 2'(q) && half_last[m] == 1'(h));
+
+        always_ff @(posedge clk)
+          if (rst)
+            clear_requested[m][q][h] <= 1'b0;
+          else if (opened[q] && open_window[m][q][0] == 1'(h) && !served)
+            clear_requested[m][q][h] <= 1'b1;
+          else if (clear_done[m] && clear_port[m] == 2'(q) && clear_half[m] == 1'(h))
+            clear_requested[m][q][h] <= 1'b0;
+      end
+    end
+
+    assign clear_wait[m] = |clear_requested[m] || |opened;
+  end
 
 endmodule

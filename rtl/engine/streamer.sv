@@ -149,7 +149,10 @@ module streamer
   fifo_word_t  head_word;
   logic        resetting;
 
-  // the FIFO refuses words while in reset; the map is abandoned a cycle later
+  // The link takes no map while the FIFO write side is in reset or the
+  // transmitter trains, and tx_reset stands for both. The map in flight is
+  // abandoned a cycle later, and every map that comes due meanwhile is
+  // discarded whole, counted neither as sent nor as missed.
   always_ff @(posedge clk)
     resetting <= tx_reset && !rst;
 
@@ -162,7 +165,7 @@ module streamer
   logic        finished, primed, closing;
   logic [2:0]  reserved;
   logic        room;
-  logic        start, issue, close;
+  logic        start, issue, close, discard;
   logic        rebuild;
   logic [63:0] data_merged;
 
@@ -182,6 +185,7 @@ module streamer
   // first cycle of a map has no count yet
   assign issue = crc_slot && state == STREAM && primed && !rebuild && !resetting && index != available && room;
   assign close = crc_slot && state == STREAM && closing && !rebuild && !resetting;
+  assign discard = resetting && pick_valid && startable[pick];
 
   always_comb begin
     data_merged = '0;
@@ -195,13 +199,13 @@ module streamer
     header_valid  <= 1'b0;
 
     // entries; a map still waiting when its port is dispatched again is dropped
-    if (start)
+    if (start || discard)
       entry_valid[pick] <= 1'b0;
     for (int q = 0; q < 4; q++) begin
       if (map_pass3[q])
         entry_pass3[q] <= 1'b1;
       if (dispatched[q]) begin
-        if (entry_valid[q] && !(start && pick == 2'(q)))
+        if (entry_valid[q] && !((start || discard) && pick == 2'(q)))
           deadline_miss[q] <= 1'b1;
         entry_valid[q]    <= 1'b1;
         entry_pass3[q]    <= 1'b0;

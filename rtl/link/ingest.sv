@@ -61,7 +61,11 @@ module ingest
   logic       dropping;
   logic       marker_hold;
 
-  assign blocked   = initial_clear || clearing || clear_valid || marker_hold;
+  // A clear that the scheduler has requested but not yet issued, because its
+  // half is still read or another clear of the link runs, holds the link as
+  // well. Otherwise a report of the new window could be written and then
+  // erased by the clear of its own half.
+  assign blocked   = initial_clear || clearing || clear_valid || clear_wait || marker_hold;
   assign take      = count != '0 && !blocked;
   assign fifo_read = !fifo_empty && !fifo_in_reset && !rst && 3'(count) + 3'(fifo_valid) <= 3'(DEPTH - 1);
 
@@ -129,7 +133,7 @@ module ingest
           clear_done <= 1'b1;
           cooldown   <= 1'b1;
         end
-      end else if (clear_valid && !clear_wait && !cooldown) begin
+      end else if (clear_valid && !cooldown) begin
         clearing      <= 1'b1;
         clear_index   <= '0;
         clearing_port <= clear_port;

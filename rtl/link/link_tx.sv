@@ -78,7 +78,9 @@ module link_tx
   word_type_t next_kind;
   logic [63:0] next_payload;
 
-  assign fifo_read = phase == 3'd0 && !rst && !status_due && !training && !fifo_empty;
+  // while training, every word in the FIFO is read and dropped, so that no
+  // part of a map queued before the training is sent after it
+  assign fifo_read = !rst && !fifo_empty && (training || (phase == 3'd0 && !status_due));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -89,15 +89,22 @@ module DELAYF #(
   // a bit keeps every bit
   initial Z = 1'b0;
 
+  // Tap 0 passes the edge on at once instead of through a #0 wait. Verilator
+  // resumes a #0 wait without waking the logic that reads Z, so the edge
+  // would reach the pins only at the next evaluation, at whatever time that
+  // falls, and the receiver at the far end would slip bits.
   always @(A) begin
     automatic logic value = A;
     automatic int latency = tap * STEP_PS;
-    fork
-      begin
-        #(latency);
-        Z = value;
-      end
-    join_none
+    if (latency == 0)
+      Z = value;
+    else
+      fork
+        begin
+          #(latency);
+          Z = value;
+        end
+      join_none
   end
 
 endmodule

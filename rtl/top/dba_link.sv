@@ -36,7 +36,8 @@ module dba_link
   input  logic        tx_write,
   input  fifo_word_t  tx_word,
   output logic        tx_full,
-  output logic        tx_in_reset
+  output logic        tx_in_reset,
+  output logic        tx_training
 );
 
   // forwarded clock activity
@@ -147,7 +148,7 @@ module dba_link
   logic       tx_read, tx_valid, tx_empty, tx_overflow, tx_rd_in_reset, tx_overflow_read;
   fifo_word_t tx_read_word;
   logic [15:0] tx_dropped_count;
-  logic        tx_training;
+  logic        training;
 
   async_fifo #(
     .ADDR_BITS (FIFO_ADDR_BITS)
@@ -182,7 +183,14 @@ module dba_link
     .peer_locked   (peer_locked),
     .status_toggle (status_sync),
     .beat        (tx_beat),
-    .training    (tx_training)
+    .training    (training)
+  );
+
+  // training into the engine domain, where the streamer discards maps
+  link_sync_bit u_training_sync (
+    .clk (eng_clk),
+    .in  (training),
+    .out (tx_training)
   );
 
 endmodule

@@ -201,7 +201,7 @@ module dba_top
   logic [2:0]       rx_locked, peer_locked, rx_format_error, rx_overflow;
   logic [2:0]       rx_read, rx_valid, rx_empty, rx_in_reset;
   fifo_word_t [2:0] rx_word;
-  logic [2:0]       tx_write, tx_full, tx_in_reset;
+  logic [2:0]       tx_write, tx_full, tx_in_reset, tx_training;
   fifo_word_t [2:0] tx_word;
 
   dba_link u_link0 (
@@ -230,7 +230,8 @@ module dba_top
     .tx_write        (tx_write[0]),
     .tx_word         (tx_word[0]),
     .tx_full         (tx_full[0]),
-    .tx_in_reset     (tx_in_reset[0])
+    .tx_in_reset     (tx_in_reset[0]),
+    .tx_training     (tx_training[0])
   );
 
   dba_link u_link1 (
@@ -259,7 +260,8 @@ module dba_top
     .tx_write        (tx_write[1]),
     .tx_word         (tx_word[1]),
     .tx_full         (tx_full[1]),
-    .tx_in_reset     (tx_in_reset[1])
+    .tx_in_reset     (tx_in_reset[1]),
+    .tx_training     (tx_training[1])
   );
 
   dba_link u_link2 (
@@ -288,19 +290,20 @@ module dba_top
     .tx_write        (tx_write[2]),
     .tx_word         (tx_word[2]),
     .tx_full         (tx_full[2]),
-    .tx_in_reset     (tx_in_reset[2])
+    .tx_in_reset     (tx_in_reset[2]),
+    .tx_training     (tx_training[2])
   );
 
   // report ingest
-  // The scheduler withholds a clear while its half is read, so ingest never
-  // has to wait for one. A marker holds its link until the clear of the same
-  // port is done, which every marker requests.
+  // A marker holds its link until the clear of the same port is done, which
+  // every marker requests. A window opened by the flywheel holds the link
+  // through clear_wait until the clear of its half has run.
   logic [LINKS-1:0]             marker_valid, marker_done;
   logic [LINKS-1:0][1:0]        marker_port, held_port;
   logic [LINKS-1:0][31:0]       marker_frame;
   logic [LINKS-1:0][3:0][1:0]   open_window;
   logic [LINKS-1:0][3:0]        open_half;
-  logic [LINKS-1:0]             clear_valid, clear_half, clear_done;
+  logic [LINKS-1:0]             clear_valid, clear_half, clear_wait, clear_done;
   logic [LINKS-1:0][1:0]        clear_port;
   logic [LINKS-1:0][BANKS-1:0]  report_write;
   logic [LINKS-1:0][8:0]        report_address;
@@ -339,7 +342,7 @@ module dba_top
       .clear_valid     (clear_valid[m]),
       .clear_port      (clear_port[m]),
       .clear_half      (clear_half[m]),
-      .clear_wait      (1'b0),
+      .clear_wait      (clear_wait[m]),
       .clear_done      (clear_done[m]),
       .slots           (slots),
       .report_wr_en    (report_write[m]),
@@ -457,6 +460,7 @@ module dba_top
     .clear_valid         (clear_valid),
     .clear_port          (clear_port),
     .clear_half          (clear_half),
+    .clear_wait          (clear_wait),
     .clear_done          (clear_done),
     .port_config         (port_config),
     .lead_time           (lead_time),
@@ -469,6 +473,7 @@ module dba_top
     .tx_word             (tx_word),
     .tx_full             (tx_full),
     .tx_reset            (tx_in_reset),
+    .tx_training         (tx_training),
     .maps_sent           (maps_sent),
     .deadline_miss       (deadline_miss),
     .map_built           (map_built),

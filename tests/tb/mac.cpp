@@ -13,7 +13,12 @@ constexpr double kHalfPeriodPs = 1e6 / 600.0;
 constexpr Time kSampleDelay = 833;
 constexpr Time kClockTimeout = 100 * kNs;
 constexpr int kLockRun = 32;
-constexpr Time kReportHold = 3 * kUs;
+// After a lost or held marker the design opens the window by its flywheel,
+// 2 us after the boundary at the earliest and only once the clears of the
+// link's other windows have passed ingest, about 4.6 us on a link whose four
+// boundaries are aligned. Reports of the window wait until then, because the
+// design rejects a report for a window that is not yet open.
+constexpr Time kReportHold = 6 * kUs;
 
 uint64_t mix(uint64_t x) {
     x += 0x9E3779B97F4A7C15ull;
@@ -69,6 +74,23 @@ std::array<dba::Report, dba::kSlots> Mac::reports(int local_port, uint32_t windo
     if (found == sent_[local_port].end())
         return {};
     return found->second;
+}
+
+std::vector<uint16_t> Mac::reports_sent_order(int local_port, uint32_t window) const {
+    std::vector<uint16_t> slots;
+    auto found = sent_order_[local_port].find(window);
+    if (found != sent_order_[local_port].end())
+        for (const auto &[slot, demand] : found->second)
+            slots.push_back(slot);
+    return slots;
+}
+
+void Mac::forget_first_reports(int local_port, uint32_t window, size_t count) {
+    auto &order = sent_order_[local_port][window];
+    auto &reports = sent_[local_port][window];
+    reports = {};
+    for (size_t k = count; k < order.size(); ++k)
+        reports[order[k].first] = dba::Report{true, order[k].second};
 }
 
 uint64_t Mac::arrivals(int local_port, int slot, uint32_t frame) const {
@@ -192,6 +214,8 @@ void Mac::boundary(int q, Time now) {
     // old windows are no longer asked for
     while (!sent_[q].empty() && sent_[q].begin()->first + 16 < frame)
         sent_[q].erase(sent_[q].begin());
+    while (!sent_order_[q].empty() && sent_order_[q].begin()->first + 16 < frame)
+        sent_order_[q].erase(sent_order_[q].begin());
 }
 
 void Mac::apply(int q, const ReceivedMap &map, uint32_t frame, Time now) {
@@ -218,6 +242,8 @@ void Mac::apply(int q, const ReceivedMap &map, uint32_t frame, Time now) {
     int64_t index = origin_set_ ? frames_after(frame, origin_[q]) : -1;
     double frame_length = frame_ps();
     double capacity = std::max<uint32_t>(capacity_[q], 1);
+    size_t offset_index = 0;
+    bool offsets = offsets_port_ == q && offsets_window_ == frame;
     for (const dba::Grant &grant : reporting) {
         const Traffic &traffic = port.slots[grant.slot].traffic;
         if (traffic.silent_from >= 0 && (index < 0 || index >= traffic.silent_from))
@@ -233,6 +259,10 @@ void Mac::apply(int q, const ReceivedMap &map, uint32_t frame, Time now) {
         pending.slot = grant.slot;
         pending.window = frame;
         pending.demand = static_cast<uint32_t>(std::min<uint64_t>(onus_[q][grant.slot].queue, 0xFFFFFF));
+        if (offsets && offset_index < offsets_.size()) {
+            pending.due = now + offsets_[offset_index++];
+            pending.held = false;
+        }
         pending_.push(pending);
     }
 }
@@ -287,7 +317,7 @@ dba::LinkWord Mac::next_word(Time now) {
                 ++counters.reports_dropped;
                 continue;
             }
-            if (now < hold_reports_until_[q]) {
+            if (report.held && now < hold_reports_until_[q]) {
                 report.due = hold_reports_until_[q];
                 pending_.push(report);
                 continue;
@@ -308,6 +338,7 @@ dba::LinkWord Mac::next_word(Time now) {
             } else {
                 ++counters.reports_sent;
                 sent_[q][report.window][report.slot] = dba::Report{true, report.demand};
+                sent_order_[q][report.window].emplace_back(report.slot, report.demand);
             }
             return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
         }
@@ -348,6 +379,8 @@ void MacReceiver::fire(Time now) {
 }
 
 void MacReceiver::search() {
+    if (mac_.receive_errors_)
+        return;
     if (((shift_[3] >> 16) & 0xFu) != static_cast<unsigned>(dba::WordType::training))
         return;
     dba::LinkWord candidate = dba::lanes_word(shift_);
@@ -372,7 +405,7 @@ void MacReceiver::word(Time now) {
     dba::LinkWord received = dba::lanes_word(shift_);
     ++words_;
     ++mac_.counters.words_received;
-    if (!dba::word_crc_ok(received)) {
+    if (mac_.receive_errors_ || !dba::word_crc_ok(received)) {
         ++mac_.counters.crc_errors;
         crc_failures_.push_back(words_);
         while (!crc_failures_.empty() && crc_failures_.front() + 256 <= words_)
@@ -426,6 +459,7 @@ void Mac::received(const dba::LinkWord &word, Time now) {
     case dba::WordType::idle:
         break;
     case dba::WordType::training:
+        ++counters.training_received;
         if (assembling_) {
             fault("training word inside a map");
             ++counters.maps_dropped;
@@ -446,7 +480,10 @@ void Mac::received(const dba::LinkWord &word, Time now) {
     }
     case dba::WordType::map_header:
         if (assembling_) {
-            fault("map header inside a map");
+            if (cut_expected_)
+                Log::get().info("link %d: map of port %d cut by a reset, dropped", link, 4 * link + building_.header.port);
+            else
+                fault("map header inside a map");
             ++counters.maps_dropped;
         }
         assembling_ = true;
@@ -474,6 +511,7 @@ void Mac::received(const dba::LinkWord &word, Time now) {
             break;
         }
         assembling_ = false;
+        cut_expected_ = false;
         dba::MapTrailer trailer = dba::unpack_map_trailer(payload);
         size_t records = building_.payloads.size() - 1;
         uint32_t crc = crc_of(building_.payloads, building_.payloads.size());

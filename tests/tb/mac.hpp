@@ -7,6 +7,7 @@
 #include <map>
 #include <queue>
 #include <set>
+#include <utility>
 #include <vector>
 
 #include "dba_model.hpp"
@@ -117,6 +118,22 @@ public:
     void set_report_timing(int mode, double fraction) { report_mode_ = mode; report_fraction_ = fraction; }
     // train while the own receiver is out of lock too, or only while the peer reports loss
     void set_train_on_own_loss(bool train) { train_on_own_loss_ = train; }
+    // every word received counts as a CRC error, and no lock is found
+    void set_receive_errors(bool errors) { receive_errors_ = errors; }
+    // the reports of a window of one port leave at these offsets after its boundary,
+    // one per offset in slot order, whatever the hold after a lost marker
+    void set_report_offsets(int local_port, uint32_t window, std::vector<Time> offsets) {
+        offsets_port_ = local_port;
+        offsets_window_ = window;
+        offsets_ = std::move(offsets);
+    }
+    // reports of a window in the order sent; the first count are taken back, as the
+    // design rejected them
+    std::vector<uint16_t> reports_sent_order(int local_port, uint32_t window) const;
+    void forget_first_reports(int local_port, uint32_t window, size_t count);
+    // a reset of the design's engine ends the map in flight without a trailer,
+    // so a header inside a map is excused until the next complete map
+    void expect_cut() { cut_expected_ = true; }
     // traffic frame indices count from this frame of each port
     void set_origin() {
         for (int q = 0; q < 4; ++q)
@@ -133,7 +150,7 @@ public:
     struct Counters {
         uint64_t words_sent = 0, reports_sent = 0, reports_dropped = 0, reports_corrupted = 0;
         uint64_t markers_sent = 0, markers_lost = 0, markers_held = 0, training_sent = 0, status_sent = 0;
-        uint64_t words_received = 0, maps_received = 0, maps_dropped = 0, crc_errors = 0;
+        uint64_t words_received = 0, maps_received = 0, maps_dropped = 0, crc_errors = 0, training_received = 0;
         uint64_t grants_applied = 0, static_frames = 0, dynamic_frames = 0, empty_frames = 0;
         uint64_t words_granted = 0;
     } counters;
@@ -152,6 +169,7 @@ private:
         uint16_t slot;
         uint32_t window;
         uint32_t demand;
+        bool held = true;
         bool operator>(const Pending &other) const { return due > other.due; }
     };
 
@@ -210,6 +228,11 @@ private:
     // windows and ONUs
     std::array<std::array<Onu, dba::kSlots>, 4> onus_{};
     std::array<std::map<uint32_t, std::array<dba::Report, dba::kSlots>>, 4> sent_{};
+    std::array<std::map<uint32_t, std::vector<std::pair<uint16_t, uint32_t>>>, 4> sent_order_{};
+    int offsets_port_ = -1;
+    uint32_t offsets_window_ = 0;
+    std::vector<Time> offsets_;
+    bool receive_errors_ = false;
     std::array<uint32_t, 4> capacity_{};
     std::array<uint32_t, 4> origin_{};
     bool origin_set_ = false;
@@ -218,6 +241,7 @@ private:
     // receive side
     std::array<PortMaps, 4> maps_{};
     bool assembling_ = false;
+    bool cut_expected_ = false;
     ReceivedMap building_;
 };
 

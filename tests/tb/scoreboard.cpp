@@ -148,10 +148,9 @@ void Scoreboard::map_received(const ReceivedMap &map) {
     if (frames_after(header.frame, mac.current_frame(q)) <= 0 && !disturbed(link) && kernel_.now() >= deadlines_from_)
         log.error("port %d frame %u: map completed at the MAC after the boundary of its frame", port, header.frame);
 
-    // generation: applied batches plus mode changes after loss and rejoin
-    bool was_loss = track.last_mode == 2;
-    bool is_loss = header.mode == 2;
-    int transitions = track.transitions + (was_loss != is_loss ? 1 : 0);
+    // generation: applied batches plus every change of mode between dispatches,
+    // static by host included
+    int transitions = track.transitions + (track.last_mode != header.mode ? 1 : 0);
     int64_t batches = static_cast<int64_t>(header.generation) - transitions;
     if (batches < static_cast<int64_t>(track.applied) || batches > static_cast<int64_t>(track.batches.size())) {
         log.error("port %d frame %u: generation %u does not fit %zu applied and %zu committed batches with %d "
@@ -397,6 +396,8 @@ void Scoreboard::loss_begin(int link) {
 void Scoreboard::engine_reset_begin() {
     engine_in_reset_ = true;
     deadlines_from_ = kNever;
+    for (Mac *mac : macs_)
+        mac->expect_cut();
     for (int port = 0; port < dba::kPorts; ++port) {
         PortTrack &track = ports_[port];
         if (track.applied < track.batches.size())

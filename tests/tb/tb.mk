@@ -13,7 +13,8 @@ TB_DIR  := tests/tb
 TB_CPP  := main.cpp bench.cpp tests.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
 TB_HPP  := $(wildcard $(TB_DIR)/*.hpp)
 TB_MODEL := model/src/allocation.cpp model/src/link.cpp model/src/tables.cpp
-TB_RTL  := $(filter %.sv %.v %.svh %.vh,$(shell sed -e "s,//.*,," $(TB_FILES) 2>/dev/null))
+TB_LISTS := $(TB_FILES) $(shell sed -n -e "s,^ *-f *,,p" $(TB_FILES) 2>/dev/null)
+TB_RTL  := $(filter %.sv %.v %.svh %.vh,$(shell sed -e "s,//.*,," $(TB_LISTS) 2>/dev/null))
 
 # the design gets no lint here; its lint runs in its own stage
 TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) --timescale 1ps/1ps \
@@ -25,7 +26,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) --timescale 
 
 tb-build: $(TB_BUILD)/build.ok $(TB_BUILD)/pll/Vpll_check
 
-$(TB_BUILD)/build.ok: $(TB_FILES) $(TB_RTL) $(TB_DIR)/tb_top.sv $(addprefix $(TB_DIR)/,$(TB_CPP)) $(TB_HPP) $(TB_MODEL) $(TB_EXTRA)
+$(TB_BUILD)/build.ok: $(TB_LISTS) $(TB_RTL) $(TB_DIR)/tb_top.sv $(addprefix $(TB_DIR)/,$(TB_CPP)) $(TB_HPP) $(TB_MODEL) $(TB_EXTRA)
 	mkdir -p $(TB_BUILD)
 	rm -f $@
 	$(TB_VERILATOR) --Mdir $(TB_BUILD)/obj --top-module tb_top -o Vtb_top \

@@ -1,4 +1,6 @@
 #include <algorithm>
+#include <array>
+#include <memory>
 #include <cinttypes>
 #include <set>
 #include <sstream>
@@ -20,7 +22,8 @@ uint64_t mix(uint64_t x) {
 }
 
 // steady-state register checks after a run
-Task<void> check_registers(Bench &bench, bool expect_no_rejects) {
+// a link whose transmitter trained may have abandoned one map per port as the training began
+Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_link = -1) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
 
@@ -46,7 +49,7 @@ Task<void> check_registers(Bench &bench, bool expect_no_rejects) {
             log.error("port %d STATUS mode %u, last map header mode %d", port, status & 3, bench.board->last_mode(port));
         if (values[reg::kMapsSent] + 2 < seen || values[reg::kMapsSent] > seen + 2)
             log.error("port %d MAPS_SENT %u, the MAC received %" PRIu64 " maps", port, values[reg::kMapsSent], seen);
-        if (values[reg::kDeadlineMisses] != 0)
+        if (values[reg::kDeadlineMisses] > (port / 4 == training_link ? 1u : 0u))
             log.error("port %d DEADLINE_MISSES %u", port, values[reg::kDeadlineMisses]);
         if (expect_no_rejects && values[reg::kReportsRejected] != 0)
             log.error("port %d REPORTS_REJECTED %u with no report out of its window", port,
@@ -291,6 +294,112 @@ Task<void> lost_marker(Bench &bench) {
         lost += mac->counters.markers_lost;
     if (lost != 8)
         Log::get().error("%" PRIu64 " markers were lost, 8 planned", lost);
+}
+
+// two markers of one boundary lost, so the flywheel opens both windows and their clears run in
+// turn, and the second port's reports sent while its clear still waits
+Task<void> flywheel_clear(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    co_await bench.start();
+    co_await bench.frames(2);
+
+    Mac &mac = *bench.macs[0];
+    const int first = 0, second = 1;
+    uint32_t frame = mac.current_frame(second) + 2;
+    mac.corrupt_marker(first, frame);
+    mac.corrupt_marker(second, frame);
+    std::vector<Time> offsets;
+    for (int k = 0; k < 8; ++k)
+        offsets.push_back(1500 * kNs + static_cast<Time>(k) * 250 * kNs);
+    mac.set_report_offsets(second, frame, offsets);
+
+    auto checked = std::make_shared<bool>(false);
+    bench.board->on_checked = [checked, second, frame](int port, uint32_t map_frame, const std::vector<uint64_t> &) {
+        if (port == second && map_frame == frame + 2)
+            *checked = true;
+    };
+
+    // reports rejected over the window, counted from the middle of the window before
+    const uint16_t rejected_address = reg::port_base(second) + reg::kReportsRejected;
+    while (mac.current_frame(second) != frame - 1)
+        co_await bench.kernel.delay(kUs / 10);
+    co_await bench.kernel.until(bench.mid_frame(second, 0.5));
+    uint32_t before = co_await host.read_one(rejected_address);
+    while (mac.current_frame(second) != frame)
+        co_await bench.kernel.delay(kUs / 10);
+    co_await bench.kernel.delay(12 * kUs);
+    uint32_t after = co_await host.read_one(rejected_address);
+
+    // reports that came before the flywheel opened the window were rejected, in order
+    std::vector<uint16_t> sent = mac.reports_sent_order(second, frame);
+    uint32_t rejected = after - before;
+    if (sent.size() != offsets.size()) {
+        log.error("port %d sent %zu reports in window %u, %zu planned", second, sent.size(), frame, offsets.size());
+    } else if (rejected >= sent.size()) {
+        log.error("port %d: all %zu reports of window %u were rejected, so none met a waiting clear", second,
+                  sent.size(), frame);
+    } else {
+        log.note("port %d: %u of %zu reports of window %u came before the window opened", second, rejected,
+                 sent.size(), frame);
+        mac.forget_first_reports(second, frame, rejected);
+    }
+
+    co_await bench.frames(4);
+    if (!*checked)
+        log.error("port %d: no map of frame %u was checked", second, frame + 2);
+    bench.board->on_checked = nullptr;
+    co_await check_registers(bench, false);
+}
+
+// the MAC receiver fails for three frames, so the design trains while its engine goes on
+Task<void> transmitter_training(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    const int link = 1;
+    Mac &mac = *bench.macs[link];
+    co_await bench.start();
+    co_await bench.frames(2);
+
+    bench.board->on_checked = [&mac, link](int port, uint32_t frame, const std::vector<uint64_t> &) {
+        if (port / 4 == link && frames_after(frame, mac.current_frame(port % 4)) <= 0)
+            Log::get().error("port %d: map of frame %u reached the MAC in frame %u", port, frame,
+                             mac.current_frame(port % 4));
+    };
+    auto counts = [&host, link]() -> Task<std::vector<uint32_t>> {
+        std::vector<uint32_t> values;
+        for (int q = 0; q < 4; ++q) {
+            std::vector<uint32_t> pair = co_await host.read(reg::port_base(4 * link + q) + reg::kMapsSent, 2);
+            values.insert(values.end(), pair.begin(), pair.end());
+        }
+        co_return values;
+    };
+
+    Time length = std::max<Time>(3 * bench.frame(), 60 * kUs);
+    bench.board->disturb(link, length + 3 * bench.frame());
+    mac.set_receive_errors(true);
+    co_await bench.kernel.delay(10 * kUs);
+    std::vector<uint32_t> first = co_await counts();
+    co_await bench.kernel.delay(length - 30 * kUs);
+    std::vector<uint32_t> second = co_await counts();
+    for (int q = 0; q < 4; ++q)
+        if (first[2 * q] != second[2 * q] || first[2 * q + 1] != second[2 * q + 1])
+            log.error("port %d: MAPS_SENT %u to %u and DEADLINE_MISSES %u to %u while the transmitter trained",
+                      4 * link + q, first[2 * q], second[2 * q], first[2 * q + 1], second[2 * q + 1]);
+    uint64_t training_before = mac.counters.training_received;
+    mac.set_receive_errors(false);
+
+    std::array<uint64_t, 4> maps{};
+    for (int q = 0; q < 4; ++q)
+        maps[q] = bench.board->maps_checked(4 * link + q);
+    co_await bench.frames(4);
+    if (mac.counters.training_received == training_before)
+        log.error("link %d: the MAC received no training word after its receiver relocked", link);
+    for (int q = 0; q < 4; ++q)
+        if (bench.board->maps_checked(4 * link + q) < maps[q] + 2)
+            log.error("port %d: maps did not resume after the training", 4 * link + q);
+    bench.board->on_checked = nullptr;
+    co_await check_registers(bench, false, link);
 }
 
 // reports with CRC errors, below the loss threshold
@@ -577,6 +686,7 @@ Task<void> full_length(Bench &bench) {
 const std::map<std::string, TestBody> &test_registry() {
     static const std::map<std::string, TestBody> registry = {
         {"drifting_clocks", drifting_clocks},
+        {"flywheel_clear", flywheel_clear},
         {"full_length", full_length},
         {"idle_surplus", smoke},
         {"link_loss_mid_frame", link_loss_mid_frame},
@@ -593,6 +703,7 @@ const std::map<std::string, TestBody> &test_registry() {
         {"sla_write_generation", sla_write_generation},
         {"smoke", smoke},
         {"status_cadence", status_cadence},
+        {"transmitter_training", transmitter_training},
     };
     return registry;
 }

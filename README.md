@@ -96,10 +96,13 @@ Met:
   streamers (127 MHz), host (145 MHz engine side), link receiver (218 MHz),
   transmitter (249 MHz) and ingest (171 MHz) meet their clocks with a third of
   margin on four seeds (`runs/ooc/`).
+- The top-level testbench passes against the design: all 23 CI tests, with
+  three drifting MAC models and the QSPI host model, match the reference
+  model on every grant record (short frames and small n_p). Its figures come
+  from the CI run of the commit that made it pass.
 
 Open:
 
-- The top-level testbench does not yet pass against the design (known issue 1).
 - The banks with arbiters miss 120 MHz out of context, 87 MHz best
   (`runs/ooc/banks/`), and the whole design does not meet its clocks: after
   placement nextpnr estimates 44 to 54 MHz for the engine clock on four seeds,
@@ -110,20 +113,9 @@ Open:
 
 ## Known issues
 
-1. Every CI testbench test but the PLL checks fails against the design: words
-   from the design to the MAC model fail CRC-8 from about 2.4 µs after the MAC
-   locks on training words, so no map reaches a MAC. The tests stay in as
-   listed misses in `tests/tb/misses.txt`. The cause is not found yet. In the
-   smoke test the first failing word is a training word whose four lanes have
-   all slipped by one bit from its fourth beat on, on all three links at the
-   same instant, left and right alike, and every word after it fails. The
-   transmitter's word path is checked word by word against the reference model
-   by its own bench, so the slip is suspected in the serial path or in the
-   clock or pin models of the simulation. An ODDRX2F model that loads on the
-   first edge-clock edge after each SCLK edge, instead of on coincident edges,
-   was tried and gave the same failure, and the edge-clock and SCLK periods and
-   the serializer resets stay steady through it, so the MAC model's sampling
-   of the forwarded clock is the next suspect.
+1. The transmitter drops the words queued in its FIFO while it trains. No
+   testbench test fails without that drop: a copy of the design without it
+   passes every CI test.
 2. The whole design misses timing. The placement estimates of seeds 1 to 4 give
    the engine clock 43.9 to 54.4 MHz against 90 MHz, and the receive and
    transmit fabric clocks 77 to 179 MHz against 150 MHz. Router1 had not
@@ -134,7 +126,8 @@ Open:
 3. The banks with arbiters reach 87.35 MHz out of context at the specified read
    latency of four cycles, against 120 MHz.
 4. The engine issue rate and the slack of every map are not measured, because
-   the full-length runs need the testbench to pass. The scheduler's own bench
+   the full-length runs need a table preload hook and issue-rate probes in the
+   design that are not written yet. The scheduler's own bench
    at full size shows 1.17 µs of slack in the staggered case at r = 0.70 and a
    miss of about 0.2 µs at the pass mark r = 0.68, so the pass mark and the
    dispatch latency are in tension.
@@ -142,13 +135,13 @@ Open:
 6. Line coverage of the testbench, the smoke test on the synthesized netlist
    and the four-state Icarus run of the whole design are not done. Four-state
    runs exist for the host port and the link units only.
-7. No planted fault is drawn in the RTL yet, because the testbench does not
-   pass. The three planted faults are one in the constraints and two in the
-   reference model.
-8. The top level ties ingest's clear_wait to 0 and leaves the transmitter's
-   training output unconnected, so a clear after a flywheel close does not wait
-   for a running computation, and a streamer does not discard maps while its
-   transmitter trains.
+7. No planted fault is drawn in the RTL yet. The three planted faults are one
+   in the constraints and two in the reference model.
+8. The scheduler does not show which clears it has requested and not yet
+   issued, so the scheduler top level follows each request itself, from the
+   change of a port's open window to the end of its clear, and mirrors the
+   scheduler's rule for merging a request with a clear of the same half. That
+   copy must change with every change of the scheduler's clear rules.
 9. The scheduler (6,429 logic cells), the builder with streamers (5,486) and
    the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs; the
    lane (2,114) is far below its estimate of 5,500.

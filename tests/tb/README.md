@@ -19,6 +19,13 @@ half period of 300 MHz, offset by the link's ppm and a slow sine drift. The MAC
 receivers sample the design's lanes 833 ps after each edge of the design's
 forwarded clock, without an evaluation of their own.
 
+The MAC receivers see a pin change only at the evaluation that makes it, so a
+model must never wait on `#0`. Verilator resumes such a wait without waking the
+logic that reads its result, and the change then reaches the pins at whatever
+later time the model is next evaluated. The MAC receivers would then slip a
+bit whenever other delays in the design move the evaluation times, so the
+DELAYF model passes an edge on at once at tap 0.
+
 ## MAC model
 
 Each MAC follows the interface specification. Its transmitter sends training
@@ -27,7 +34,12 @@ while the last status word from the design reports loss
 lock, the rule of an earlier draft), a status word
 every 128 words (256 in `status_cadence`), a marker at every boundary of each
 port and the reports of window N only after marker N. Reports not sent before
-the next marker of their port are dropped and counted.
+the next marker of their port are dropped and counted. After a marker that is
+lost or held, the reports of the port wait 6 µs, because the design rejects a
+report until its flywheel has opened the window. That happens 2 µs after the
+boundary at the earliest and only once the clears of the link's other windows
+have passed ingest, which takes up to about 4.6 µs on a link whose four
+boundaries are aligned.
 
 Every Alloc-ID has a queue fed by a seeded arrival process that depends only on
 the seed, the port, the slot and the frame, so two runs with the same seed see
@@ -47,7 +59,7 @@ rule of the specification.
 | Check | Where |
 |---|---|
 | every record, the trailer count and CRC against `dba::map_payloads` | scoreboard |
-| generation consistent with committed batches and loss mode changes | scoreboard |
+| generation consistent with committed batches and mode changes | scoreboard |
 | last map word before boundary minus LEAD_TIME, slack of every map | scoreboard |
 | a map for every boundary of every port in steady state | scoreboard |
 | maps of a link one at a time, no record or trailer outside a map | MAC receiver |
@@ -61,14 +73,17 @@ rule of the specification.
 | registers, counters and table reads | tests |
 
 Link errors and missing maps are excused only while a reset or loss that the
-test caused is in progress. Deadlines are checked from three frames after
+test caused is in progress. A map header inside an unfinished map is excused
+after an engine reset until the next complete map, because the reset ends the
+map in flight without a trailer. Deadlines are checked from three frames after
 provisioning, because the reset values of the per-port registers (512 slots)
 cannot meet the short frames of CI.
 
 ## Running
 
 The build reads the design's file list from `rtl_files.f` (Verilator `-f`
-syntax, paths from the repository root).
+syntax, paths from the repository root), and the lists it names with `-f` are
+followed for the build's dependencies.
 
 ```
 make -f tests/tb/tb.mk tb          # build and run the CI list
@@ -112,6 +127,8 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | long_loss_relock | tb_drift | link 2 down for 15 frames with drifting clocks |
 | lost_marker | tb_basic | eight markers lost to CRC errors, two in a row on port 5 |
 | report_crc_errors | tb_basic | 5% of reports with a bad CRC-8, at most three in 256 words |
+| flywheel_clear | tb_basic | markers of ports 0 and 1 lost at one boundary and the reports of port 1 sent 1.5 µs to 3.25 µs after it, so some meet the window's clear still waiting. Reports that REPORTS_REJECTED counts are taken back, and every other one must be in the map |
+| transmitter_training | tb_basic | the MAC receiver of link 1 fails for three frames, so the design trains. MAPS_SENT and DEADLINE_MISSES must not move while it trains, no map may reach the MAC after its boundary, and training words and maps must follow the relock |
 | reset_engine, reset_receiver, reset_transmitter, reset_pin | tb_basic | each reset alone in mid-traffic, accesses during and right after it |
 | poll_after_silence | tb_poll | an Alloc-ID with F = 0 is polled and reports again |
 | silent_alloc_id | tb_silent | an Alloc-ID goes silent after a large report and never regains it |
