@@ -13,84 +13,120 @@ Deadline and issue rate
 
 .. table:: Deadline inputs
 
-   =====================================  ======  ==============
-   Figure                                 Value   Unit
-   =====================================  ======  ==============
-   engine clock                           90      MHz
-   link word rate                         30      M words/s
-   frame period                           125     µs
-   map lead before the boundary           10      µs
-   MAC receive allowance (assumed)        1.0     µs
-   FIFO and serializer latency (assumed)  0.2     µs
-   pass turnaround per port (assumed)     144     engine cycles
-   issue rate r (assumed until measured)  0.70
-   status word period                     256     words
-   =====================================  ======  ==============
+   ==============================================  ======  ==============
+   Figure                                          Value   Unit
+   ==============================================  ======  ==============
+   engine clock                                    90      MHz
+   link word rate                                  30      M words/s
+   frame period                                    125     µs
+   map lead before the boundary                    10      µs
+   MAC receive allowance (assumed)                 1.0     µs
+   FIFO and serializer latency (assumed)           0.2     µs
+   pass turnaround per port (assumed)              144     engine cycles
+   issue rate r (assumed until measured)           0.70
+   status word period                              256     words
+   window close to dispatch (measured)             21      engine cycles
+   lane end to the next dispatch (measured)        5       engine cycles
+   pass 3 start to the map header (measured)       10      engine cycles
+   idle word slots in a stream of maps (measured)  1       words
+   ==============================================  ======  ==============
 
 A lane computes a port in T = (1,536 / r + 144) engine cycles at issue rate r,
 three passes of 512 slots with a turnaround of 48 cycles each. A map is 514
 words (header, 512 records and trailer). The transmitter must also send a status
-word at least once every 256 words, so a stream of n map words carries up to
+word at least once every 256 words, so a stream of n word slots carries up to
 ⌈n / 255⌉ status words. The last word of a map must leave the pins
 125 − 10 − 1.0 − 0.2 = 113.8 µs after the boundary of the window it was
 computed from.
 
-The streamer starts a map when pass 3 of its port starts, and the link is the
-slower of the two. A map therefore ends one map time after its pass 3 starts,
+Times are counted from the close of a window at the scheduler. The scheduler,
+the builder and the streamer add the latencies measured by the scheduler's
+full-size bench, which runs 125 µs frames and maps of 512 records and models
+every lane at exactly the pass time of this budget. Each figure is the longest
+seen where nothing else held the port or the map back, over 34 link staggers,
+four seeds and r = 0.68 and 0.70. ``make -f tests/unit_rtl/sched/sched.mk
+sched-deadline`` repeats these runs, and tools/budget.py fails when a run misses
+a deadline or exceeds a measured figure.
+
+- A port is dispatched onto a free lane at most 21 cycles after its window
+  closes. A marker waits up to a round of 12 cycles for the visit of its port,
+  the visit takes 5 cycles to make the port ready, and the dispatch 4 more.
+- A lane that ends while a port waits is given that port at most 5 cycles
+  later.
+- The map header enters the TX FIFO at most 10 cycles after pass 3 starts.
+- The streamer leaves one word slot idle after each header. In a stream of
+  maps only the first of these costs link time, because the transmitter fills
+  the later ones with words that its status words held back.
+
+The link is slower than the lane, so a map ends one map time after its header,
 or after the map before it on the same link ends.
 
 Aligned boundaries
    With all twelve boundaries together, each lane computes three ports in turn.
    The last round holds four ports from three links, so one link has two maps
    left, and their stream starts when pass 3 of the last round starts, at
-   3T minus one pass. The condition is
+   3T minus one pass. The dispatch, two lane turnovers and the map start add
+   41 cycles. The condition is
 
-   (4,096 / r + 384) / 90 MHz + 34.43 µs ≤ 113.8 µs
+   (4,096 / r + 384 + 41) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
-   which holds for r ≥ 0.607.
+   which holds for r ≥ 0.610.
 
 Staggered boundaries
    The four boundaries of link 2 come 0.1 µs before those of links 0 and 1.
    The ports of link 2 then take all four lanes, and the first port of link 0
-   starts one T later. The dispatch key gives the second round two ports of
-   each of links 0 and 1, and the four maps of link 0 can leave back to back
-   from the start of its first pass 3. The condition is
+   starts one T and one lane turnover later. The dispatch key gives the second
+   round two ports of each of links 0 and 1, and the four maps of link 0 can
+   leave back to back from the start of its first pass 3. The dispatch, the
+   turnover and the map start add 36 cycles. The condition is
 
-   (2,560 / r + 240) / 90 MHz + 68.83 µs ≤ 113.8 µs
+   (2,560 / r + 240 + 36) / 90 MHz + 68.87 µs ≤ 113.8 µs
 
-   which holds for r ≥ 0.673. Times are counted from the link 2 boundary,
+   which holds for r ≥ 0.680. Times are counted from the link 2 boundary,
    which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
    same result, and a larger one leaves links 0 and 1 more time.
 
+Ingest holds its link after each marker until the port's clear has run, so the
+four windows of a link never close together by their markers. They do close
+together when their flywheels close them, and the bench checks the staggered
+case on those windows, which it produces by stopping the markers. Such a window
+closes a guard time (2 µs) after the boundary its flywheel predicts, and its
+map can miss the deadline by up to the guard time. The budget covers windows
+closed by their markers. The time a marker takes from the MAC to the scheduler
+is not counted.
+
 .. table:: Deadline budget
 
-   ===================================================  ======  =====
-   Figure                                               Value   Unit
-   ===================================================  ======  =====
-   last word deadline after the boundary                113.8   µs
-   map length                                           514     words
-   one map without status words                         17.13   µs
-   two maps with status words                           34.43   µs
-   four maps with status words                          68.83   µs
-   port computation T at r = 1                          18.67   µs
-   port computation T at r = 0.70                       25.98   µs
-   aligned, last pass 3 start at r = 0.70               69.28   µs
-   aligned, last word at r = 0.70                       103.72  µs
-   aligned, slack at r = 0.70                           10.08   µs
-   aligned, minimum r                                   0.607
-   staggered, first pass 3 start of link 0 at r = 0.70  43.30   µs
-   staggered, last word at r = 0.70                     112.13  µs
-   staggered, slack at r = 0.70                         1.67    µs
-   staggered, minimum r                                 0.673
-   staggered, minimum r without status words            0.668
-   pass mark for the measured issue rate                0.68
-   ===================================================  ======  =====
+   ====================================================  ======  =====
+   Figure                                                Value   Unit
+   ====================================================  ======  =====
+   last word deadline after the boundary                 113.8   µs
+   map length                                            514     words
+   one map without status words                          17.13   µs
+   two maps in a stream with status words                34.47   µs
+   four maps in a stream with status words               68.87   µs
+   port computation T at r = 1                           18.67   µs
+   port computation T at r = 0.70                        25.98   µs
+   aligned, last pass 3 start at r = 0.70                69.63   µs
+   aligned, last word at r = 0.70                        104.20  µs
+   aligned, slack at r = 0.70                            9.60    µs
+   aligned, minimum r                                    0.610
+   staggered, first pass 3 start of link 0 at r = 0.70   43.59   µs
+   staggered, last word at r = 0.70                      112.57  µs
+   staggered, slack at r = 0.70                          1.23    µs
+   staggered, slack at the pass mark                     0.04    µs
+   staggered, minimum r                                  0.680
+   staggered, minimum r without status words             0.675
+   staggered, minimum r without the measured latencies   0.673
+   pass mark for the measured issue rate                 0.68
+   ====================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.68, which leaves 1.7 µs of slack in the staggered case and
-10.1 µs in the aligned case at the assumed 0.70. Without the status words the
-staggered case would need 0.668 and the pass mark would be 0.67. The 0.3 µs
-the status words take is more than the slack at that rate.
+runs must reach 0.68, which leaves 1.2 µs of slack in the staggered case and
+9.6 µs in the aligned case at the assumed 0.70. At the pass mark the staggered
+case keeps 0.04 µs, about three engine cycles, so any further latency on its
+path raises the pass mark to 0.69. Without the measured latencies the
+staggered case would need 0.673, and without the status words 0.675.
 
 .. table:: Evaluation demand
 

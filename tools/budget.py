@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Recompute the figures of doc/budgets.rst and the PLL table of doc/clocking.rst."""
+"""Recompute the figures of doc/budgets.rst and the PLL table of doc/clocking.rst.
+
+With --bench, also check logs of the scheduler's full-size bench against the measured latencies
+and the pass mark of the deadline budget.
+"""
 
 import argparse
 import math
@@ -33,6 +37,12 @@ def budget_rules():
     status_period = 256
     slots = 512
 
+    # measured on the scheduler's full-size bench
+    close_latency = 21      # cycles, window close to dispatch onto a free lane
+    turnover = 5            # cycles, lane end to the next dispatch
+    start_latency = 10      # cycles, pass 3 start to the map header
+    idle_slots = 1          # words, idle slot after the first header of a stream
+
     t = "Deadline inputs"
     rule(t, "engine clock", f_eng)
     rule(t, "link word rate", word_rate)
@@ -43,6 +53,10 @@ def budget_rules():
     rule(t, "pass turnaround per port (assumed)", turnaround)
     rule(t, "issue rate r (assumed until measured)", r_assumed)
     rule(t, "status word period", status_period)
+    rule(t, "window close to dispatch (measured)", close_latency)
+    rule(t, "lane end to the next dispatch (measured)", turnover)
+    rule(t, "pass 3 start to the map header (measured)", start_latency)
+    rule(t, "idle word slots in a stream of maps (measured)", idle_slots)
 
     # derived deadline figures
     deadline = frame - lead - mac_allowance - fifo_latency
@@ -55,25 +69,31 @@ def budget_rules():
         return (slots / r + turnaround / 3) / f_eng
 
     def stream_time(maps, with_status=True):
-        words = maps * map_words
+        # a stream of maps counts its idle slot and the status words among all its slots
+        words = maps * map_words + idle_slots
         if with_status:
             words += math.ceil(words / (status_period - 1))
         return words / word_rate
 
-    def aligned_start(r):
-        # last lane round: pass 3 starts one pass before 3T
-        return 3 * port_time(r) - pass_time(r)
+    def aligned_start(r, measured=True):
+        # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers
+        latency = close_latency + 2 * turnover if measured else 0
+        return 3 * port_time(r) - pass_time(r) + latency / f_eng
 
-    def stagger_start(r):
+    def stagger_start(r, measured=True):
         # link 0 waits one T behind link 2, then runs two passes
-        return port_time(r) + 2 * pass_time(r)
+        latency = close_latency + turnover if measured else 0
+        return port_time(r) + 2 * pass_time(r) + latency / f_eng
 
-    def minimum_rate(start, stream):
+    def last_word(start, r, stream, measured=True):
+        return start(r, measured) + (start_latency / f_eng if measured else 0) + stream
+
+    def minimum_rate(start, stream, measured=True):
         # smallest r at which the last word still meets the deadline
         low, high = 0.01, 1.0
         for _ in range(60):
             middle = (low + high) / 2
-            if start(middle) + stream <= deadline:
+            if last_word(start, middle, stream, measured) <= deadline:
                 high = middle
             else:
                 low = middle
@@ -82,26 +102,30 @@ def budget_rules():
     aligned_min = minimum_rate(aligned_start, stream_time(2))
     stagger_min = minimum_rate(stagger_start, stream_time(4))
     stagger_min_bare = minimum_rate(stagger_start, stream_time(4, False))
+    stagger_min_unmeasured = minimum_rate(stagger_start, stream_time(4), False)
+    pass_mark = ceil_to(max(aligned_min, stagger_min), 2)
 
     t = "Deadline budget"
     rule(t, "last word deadline after the boundary", deadline)
     rule(t, "map length", map_words)
-    rule(t, "one map without status words", stream_time(1, False))
-    rule(t, "two maps with status words", stream_time(2))
-    rule(t, "four maps with status words", stream_time(4))
+    rule(t, "one map without status words", map_words / word_rate)
+    rule(t, "two maps in a stream with status words", stream_time(2))
+    rule(t, "four maps in a stream with status words", stream_time(4))
     rule(t, "port computation T at r = 1", port_time(1.0))
     rule(t, "port computation T at r = 0.70", port_time(r_assumed))
     rule(t, "aligned, last pass 3 start at r = 0.70", aligned_start(r_assumed))
-    rule(t, "aligned, last word at r = 0.70", aligned_start(r_assumed) + stream_time(2))
-    rule(t, "aligned, slack at r = 0.70", deadline - aligned_start(r_assumed) - stream_time(2))
+    rule(t, "aligned, last word at r = 0.70", last_word(aligned_start, r_assumed, stream_time(2)))
+    rule(t, "aligned, slack at r = 0.70", deadline - last_word(aligned_start, r_assumed, stream_time(2)))
     rule(t, "aligned, minimum r", aligned_min, "ceil")
     rule(t, "staggered, first pass 3 start of link 0 at r = 0.70", stagger_start(r_assumed))
-    rule(t, "staggered, last word at r = 0.70", stagger_start(r_assumed) + stream_time(4))
-    rule(t, "staggered, slack at r = 0.70",
-         deadline - stagger_start(r_assumed) - stream_time(4))
+    rule(t, "staggered, last word at r = 0.70", last_word(stagger_start, r_assumed, stream_time(4)))
+    rule(t, "staggered, slack at r = 0.70", deadline - last_word(stagger_start, r_assumed, stream_time(4)))
+    rule(t, "staggered, slack at the pass mark",
+         deadline - last_word(stagger_start, pass_mark, stream_time(4)))
     rule(t, "staggered, minimum r", stagger_min, "ceil")
     rule(t, "staggered, minimum r without status words", stagger_min_bare, "ceil")
-    rule(t, "pass mark for the measured issue rate", max(aligned_min, stagger_min), "ceil")
+    rule(t, "staggered, minimum r without the measured latencies", stagger_min_unmeasured, "ceil")
+    rule(t, "pass mark for the measured issue rate", pass_mark)
 
     # evaluation demand
     contexts = 12 * slots
@@ -111,7 +135,7 @@ def budget_rules():
     rule(t, "evaluations needed", demand)
     rule(t, "lane capacity at r = 1", 4 * f_eng)
     rule(t, "lane capacity at r = 0.70", 4 * f_eng * r_assumed)
-    rule(t, "lane capacity at the pass mark", 4 * f_eng * ceil_to(max(aligned_min, stagger_min), 2))
+    rule(t, "lane capacity at the pass mark", 4 * f_eng * pass_mark)
     rule(t, "lowest r for throughput alone", demand / (4 * f_eng), "ceil")
 
     # link occupancy
@@ -332,6 +356,49 @@ def check_budgets(path, failures):
         failures.append(f"{key[0]}: row '{key[1]}' missing from {path.name}")
 
 
+BENCH_LATENCIES = (
+    ("window close to dispatch onto a free lane", "window close to dispatch (measured)", 1),
+    ("lane end to the next dispatch", "lane end to the next dispatch (measured)", 1),
+    ("pass 3 start to the header, link idle", "pass 3 start to the map header (measured)", 1),
+    ("header to the first record", "idle word slots in a stream of maps (measured)", 3),
+)
+
+
+def check_bench(paths, failures):
+    """Every log must pass, stay within the measured latencies, and one must run at the pass mark."""
+    rules = budget_rules()
+    pass_mark = rules[("Deadline budget", "pass mark for the measured issue rate")][0]
+    at_pass_mark = False
+    print("\nScheduler bench")
+    for path in paths:
+        text = path.read_text(encoding="utf-8")
+        rate = re.search(r"^r = (\d+\.\d+), worst slack", text, re.M)
+        if not rate:
+            failures.append(f"{path}: no rate line")
+            continue
+        rate = float(rate.group(1))
+        if not re.search(r"^PASS: 0 errors$", text, re.M):
+            failures.append(f"{path}: the bench did not pass at r = {rate:.2f}")
+        at_pass_mark = at_pass_mark or abs(rate - pass_mark) < 1e-9
+        for label, figure, cycles_per_unit in BENCH_LATENCIES:
+            found = re.search(rf"^  {re.escape(label)} +(-?\d+)$", text, re.M)
+            if not found or int(found.group(1)) < 0:
+                failures.append(f"{path}: no measurement of '{label}'")
+                continue
+            measured = int(found.group(1))
+            limit = rules[("Deadline inputs", figure)][0]
+            if cycles_per_unit > 1:
+                # the first record follows its header by one word slot unless a slot is left idle
+                measured = measured // cycles_per_unit - 1
+            good = measured <= limit
+            print(f"  {path.name}: r = {rate:.2f}, {label:<45} {measured:4d} against {limit:4g}"
+                  f"  {'ok' if good else 'OVER'}")
+            if not good:
+                failures.append(f"{path}: {label} {measured} exceeds '{figure}' {limit:g}")
+    if not at_pass_mark:
+        failures.append(f"no scheduler bench log at the pass mark r = {pass_mark:.2f}")
+
+
 PLL_TARGETS = {"PLL_UL": (300.0, 150.0), "PLL_UR": (90.0, 50.0), "PLL_LR": (300.0, None)}
 
 
@@ -391,6 +458,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--budgets", type=Path, default=ROOT / "doc" / "budgets.rst")
     parser.add_argument("--clocking", type=Path, default=ROOT / "doc" / "clocking.rst")
+    parser.add_argument("--bench", type=Path, nargs="+", default=[],
+                        help="logs of the scheduler's full-size bench")
     args = parser.parse_args()
 
     failures = []
@@ -399,6 +468,11 @@ def main():
             check(path, failures)
         except (OSError, ValueError) as error:
             failures.append(f"{path}: {error}")
+    if args.bench:
+        try:
+            check_bench(args.bench, failures)
+        except (OSError, ValueError) as error:
+            failures.append(f"bench logs: {error}")
 
     print()
     if failures:

@@ -39,7 +39,11 @@ module scheduler
   output cycle_time_t                  now,
   output logic [PORTS-1:0]             map_dispatch,
   output map_meta_t                    map_meta,
+  // Nothing reads this, because the key does not count dispatched maps. It stays until sched_top
+  // drops it.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PORTS-1:0]             map_unsent,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORTS-1:0]             window_dropped
 );
 
@@ -115,12 +119,12 @@ module scheduler
   logic [PORTS-1:0]        marker_pending;
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
+  logic [PORTS-1:0]        eligible;
   logic [PORTS-1:0][1:0]   clear_pending;
   logic [PORTS-1:0][1:0]   window_low;
   mode_t [PORTS-1:0]       last_mode;
   logic [PORTS-1:0][9:0]   n_used;
   slot_t [PORTS-1:0]       rotating_start;
-  cycle_time_t [PORTS-1:0] map_deadline;
   cycle_time_t [PORTS-1:0] pending_deadline;
   logic [PORTS-1:0]        pending_valid;
 
@@ -379,8 +383,8 @@ module scheduler
       ready_ram[s5_port] <= '{window: s5_state.window, deadline: s5_deadline};
   end
 
-  // stage 7: the deadline of the port's earliest unsent map
-  cycle_time_t s6_ready_deadline, s6_open_deadline, s6_map_deadline;
+  // stage 7: the deadline of the port's earliest map not yet dispatched
+  cycle_time_t s6_ready_deadline, s6_open_deadline;
   logic [15:0] s6_period;
   logic        s6_period_valid;
 
@@ -390,15 +394,16 @@ module scheduler
     s6_open_deadline  <= s5_deadline;
     s6_period         <= s5_next.period;
     s6_period_valid   <= s5_next.period_valid;
-    s6_map_deadline   <= map_deadline[s5_port];
   end
 
   cycle_time_t s6_upcoming, s6_pending;
   logic        s6_pending_valid;
 
+  // A map already dispatched starts its pass 3 ahead of any port dispatched now and is sent first,
+  // so it is not counted among the later maps of another port's key.
   assign s6_upcoming      = s6_open_deadline + cycle_time_t'(s6_period);
-  assign s6_pending       = map_unsent[s6_port] ? s6_map_deadline : ready[s6_port] ? s6_ready_deadline : s6_upcoming;
-  assign s6_pending_valid = map_unsent[s6_port] || ready[s6_port] || s6_period_valid;
+  assign s6_pending       = ready[s6_port] ? s6_ready_deadline : s6_upcoming;
+  assign s6_pending_valid = ready[s6_port] || s6_period_valid;
 
   // key of a ready port: the latest start of its map such that every later map of its link still
   // meets its deadline
@@ -410,6 +415,7 @@ module scheduler
   port_t             k1_port, k2_port, k3_port, k4_port;
   logic              k1_valid, k2_valid, k3_valid, k4_valid;
   logic              k1_seq, k2_seq, k3_seq, k4_seq;
+  logic              k1_eligible;
   cycle_time_t [3:0] k1_entry, k2_entry;
   logic [3:0]        k1_present, k2_present;
   logic [3:0][3:0]   precedes;
@@ -423,9 +429,10 @@ module scheduler
 
   always_ff @(posedge clk) begin
     // stage 8: the port's ready deadline among the maps of its link
-    k1_port  <= s6_port;
-    k1_valid <= s6_valid && ready[s6_port];
-    k1_seq   <= ready_seq[s6_port];
+    k1_port     <= s6_port;
+    k1_valid    <= s6_valid && ready[s6_port];
+    k1_seq      <= ready_seq[s6_port];
+    k1_eligible <= eligible[s6_port];
     for (int j = 0; j < 4; j++) begin
       k1_entry[j]   <= (j == int'(s6_port[1:0])) ? s6_ready_deadline : pending_deadline[{s6_port[3:2], 2'(j)}];
       k1_present[j] <= (j == int'(s6_port[1:0])) || pending_valid[{s6_port[3:2], 2'(j)}];
@@ -493,36 +500,35 @@ module scheduler
     k5_port         <= k4_port;
   end
 
-  // the two smallest keys of a round of visits become the dispatch candidates
-  candidate_t best, second;
-  candidate_t first_choice, second_choice;
-  logic       round_end;
+  // the four smallest keys of a round of visits become the dispatch candidates, one for each lane
+  candidate_t [LANES-1:0] best, choice;
+  logic                   round_end;
 
   always_ff @(posedge clk) begin
-    automatic candidate_t low  = round_end ? candidate_t'('0) : best;
-    automatic candidate_t high = round_end ? candidate_t'('0) : second;
-    if (k5_result.valid) begin
-      if (!low.valid || earlier(k5_result.key, low.key)) begin
-        high = low;
-        low  = k5_result;
-      end else if (!high.valid || earlier(k5_result.key, high.key)) begin
-        high = k5_result;
-      end
-    end
-    best      <= low;
-    second    <= high;
+    automatic candidate_t [LANES-1:0] list = round_end ? '0 : best;
+    automatic logic [LANES-1:0]       ahead;
+
+    // the list is sorted with empty entries last, so the new key goes before a suffix of it
+    for (int i = 0; i < LANES; i++)
+      ahead[i] = k5_result.valid && (!list[i].valid || earlier(k5_result.key, list[i].key));
+    for (int i = 0; i < LANES; i++)
+      if (!ahead[i])
+        best[i] <= list[i];
+      else if (i == 0 || !ahead[i-1])
+        best[i] <= k5_result;
+      else
+        best[i] <= list[i-1];
+
     round_end <= k5_port == port_t'(PORTS - 1) && !rst;
-    if (rst) begin
-      best.valid   <= 1'b0;
-      second.valid <= 1'b0;
-    end
+    if (rst)
+      for (int i = 0; i < LANES; i++)
+        best[i].valid <= 1'b0;
   end
 
   // dispatch; the first choice settles for a cycle so that the dispatch leaves from registers
-  logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] clear_active;
   logic [PORTS-1:0][1:0] clear_issue;
-  logic             go, shift, settled;
+  logic             go, shift, settled, early, reload;
   port_t            selected;
   logic [1:0]       lane;
   logic [PORTS-1:0] take;
@@ -544,7 +550,7 @@ module scheduler
                                              && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
   end
 
-  assign selected = first_choice.port;
+  assign selected = choice[0].port;
 
   // batch_pending and the ready window are checked live, port by port against a one-hot copy of the
   // choice; a dynamic dispatch also needs the link
@@ -552,14 +558,26 @@ module scheduler
   logic             selected_dynamic, go_common;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_live
-    assign still_ready[p] = chosen[p] && ready[p] && ready_seq[p] == first_choice.seq;
+    assign still_ready[p] = chosen[p] && ready[p] && ready_seq[p] == choice[0].seq;
     assign live[p]        = still_ready[p] && !batch_pending[p]
                             && (!selected_dynamic || (ready_clean[p] && link_up[p / 4]));
   end
 
-  assign go_common = first_choice.valid && settled && selected_eligible && |dispatch_ready;
+  assign go_common = choice[0].valid && settled && selected_eligible && |dispatch_ready;
   assign go        = go_common && |live;
-  assign shift     = go || (first_choice.valid && settled && !(selected_eligible && |still_ready));
+  // a choice no longer ready is dropped at once, since still_ready needs no settling
+  assign shift     = go || (choice[0].valid && (!(|still_ready) || (settled && !selected_eligible)));
+
+  // a round without keys keeps the choices, because a port taken early has no key until the next
+  assign reload = round_end && best[0].valid;
+
+  // With no candidate left, an eligible port is taken as soon as a visit finds it ready, without
+  // waiting for its key or for the end of the round. This takes up to 15 cycles off the dispatch
+  // after a window closes or a lane ends. The key is not needed because nothing is compared with it.
+  candidate_t newcomer;
+
+  assign newcomer = '{valid: 1'b1, key: '0, port: k1_port, seq: k1_seq};
+  assign early    = k1_valid && k1_eligible && !reload && !(shift ? choice[1].valid : choice[0].valid);
 
   always_comb begin
     if (port_config[selected].static_mode)
@@ -571,17 +589,22 @@ module scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (round_end) begin
-      first_choice  <= best;
-      second_choice <= second;
-      chosen        <= PORTS'(1) << best.port;
+    if (reload) begin
+      choice <= best;
+      chosen <= PORTS'(1) << best[0].port;
     end else if (shift) begin
-      first_choice        <= second_choice;
-      second_choice.valid <= 1'b0;
-      chosen              <= PORTS'(1) << second_choice.port;
+      choice <= {candidate_t'('0), choice[LANES-1:1]};
+      chosen <= PORTS'(1) << choice[1].port;
+      if (early) begin
+        choice[0] <= newcomer;
+        chosen    <= PORTS'(1) << k1_port;
+      end
+    end else if (early) begin
+      choice[0] <= newcomer;
+      chosen    <= PORTS'(1) << k1_port;
     end
 
-    settled             <= !round_end && !shift && !batch_applied[selected];
+    settled             <= !reload && !shift && !early && !batch_applied[selected];
     selected_eligible   <= eligible[selected];
     selected_mode       <= next_mode;
     selected_dynamic    <= next_mode == MODE_DYNAMIC;
@@ -594,9 +617,9 @@ module scheduler
     selected_deadline   <= ready_ram[selected].deadline;
 
     if (rst) begin
-      first_choice.valid  <= 1'b0;
-      second_choice.valid <= 1'b0;
-      settled             <= 1'b0;
+      for (int i = 0; i < LANES; i++)
+        choice[i].valid <= 1'b0;
+      settled <= 1'b0;
     end
   end
 
@@ -757,7 +780,6 @@ module scheduler
         computing_dynamic[p] <= selected_mode == MODE_DYNAMIC;
         last_mode[p]         <= selected_mode;
         n_used[p]            <= selected_config.n;
-        map_deadline[p]      <= selected_deadline;
       end
       if (take[p])
         generation[p] <= selected_generation;

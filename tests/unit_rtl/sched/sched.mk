@@ -2,6 +2,7 @@
 
 BUILD := build/sched
 SEED  ?= 1
+SEEDS := 1 2 3 4
 RATE  ?= 0.7
 
 PACKAGE := rtl/pkg/dba_pkg.sv
@@ -12,13 +13,14 @@ BENCH   := tests/unit_rtl/sched
 
 VERILATOR := verilator --cc --exe --build -j 4 --public-flat-rw -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --assert
 
-.PHONY: sched-lint sched-bench sched-full sched-clean ooc-scheduler ooc-builder
+.PHONY: sched-lint sched-bench sched-full sched-deadline sched-clean ooc-scheduler ooc-builder
 
 sched-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL $(SOURCES) --top-module sched_top
 
 # short frames: maps of at most 40 records, so T_MAP = 3 x 42 cycles
 $(BUILD)/bench/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=120 -DT_MAP=126" \
 		--Mdir $(BUILD)/bench --top-module sched_top -o Vsched_top \
 		-GGUARD=120 -GT_MAP=126 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
@@ -29,6 +31,7 @@ sched-bench: $(BUILD)/bench/Vsched_top
 
 # full size: 125 us frames, maps of 512 records, link staggers swept across the frame
 $(BUILD)/full/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=180 -DT_MAP=1542" \
 		--Mdir $(BUILD)/full --top-module sched_top -o Vsched_top \
 		-GGUARD=180 -GT_MAP=1542 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
@@ -37,12 +40,23 @@ $(BUILD)/full/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
 sched-full: $(BUILD)/full/Vsched_top
 	$< $(SEED) full $(RATE)
 
+# the deadline budget's pass mark and the assumed rate, four seeds each, checked against the budget;
+# seeds and rates side by side with make -j8
+FULL_RATES := 0.68 0.70
+FULL_LOGS  := $(foreach rate,$(FULL_RATES),$(foreach seed,$(SEEDS),$(BUILD)/full/r$(rate)-seed$(seed).log))
+
+sched-deadline: $(FULL_LOGS)
+	python3 tools/budget.py --bench $^
+
+$(BUILD)/full/r%.log: $(BUILD)/full/Vsched_top
+	$< $(word 2,$(subst -seed, ,$*)) full $(word 1,$(subst -seed, ,$*)) > $@.part || (tail -n 12 $@.part; false)
+	mv $@.part $@
+
 sched-clean:
 	rm -rf $(BUILD)/bench $(BUILD)/full $(BUILD)/ooc
 
 # out of context at the 120 MHz unit target: the scheduler alone, the builder with its streamers
 OOC     := $(BUILD)/ooc
-SEEDS   := 1 2 3 4
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
 
 SCHEDULER_SOURCES := $(PACKAGE) rtl/engine/scheduler.sv

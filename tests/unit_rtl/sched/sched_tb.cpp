@@ -26,6 +26,11 @@ constexpr int kLanes = 4;
 constexpr int kGuard = GUARD;
 constexpr int kMapCycles = T_MAP;
 constexpr int kAllowance = 18;
+constexpr int kWordCycles = 3;
+constexpr int kStatusInterval = 256;
+// full size: the 10 us lead plus the 1.0 us MAC receive allowance, so that the scheduler's deadline
+// less the FIFO latency is the last word deadline of the deadline budget
+constexpr int kFullLead = 990;
 constexpr int kMaxRecords = 40;
 constexpr int kSettle = 48;
 
@@ -145,11 +150,42 @@ struct Receiver {
     std::vector<uint64_t> payloads;
 };
 
+// transmitter side of the TX FIFO: one word slot every three engine cycles, and a status word in
+// every 256th slot whether or not a map is being sent
+struct Transmitter {
+    std::deque<std::pair<uint64_t, int>> words;
+    uint64_t phase = 0;
+    int since_status = 0;
+};
+
+struct Slack {
+    int64_t cycles = INT64_MAX;
+    std::string where;
+};
+
+// the longest latencies seen where nothing but the scheduler and the map path held a port back
+struct Latency {
+    int64_t close = -1;
+    int64_t turnover = -1;
+    int64_t start = -1;
+    int64_t first_record = -1;
+
+    void merge(const Latency &other) {
+        close = std::max(close, other.close);
+        turnover = std::max(turnover, other.turnover);
+        start = std::max(start, other.start);
+        first_record = std::max(first_record, other.first_record);
+    }
+};
+
 class Bench {
   public:
     Bench(const Scenario &scenario, uint32_t seed) : s_(scenario), random_(seed) {}
     int run();
     int64_t worst_slack() const { return worst_slack_; }
+    const Slack &marker_slack() const { return marker_slack_; }
+    const Slack &flywheel_slack() const { return flywheel_slack_; }
+    const Latency &latency() const { return latency_; }
 
   private:
     void fail(const char *format, ...) __attribute__((format(printf, 2, 3)));
@@ -163,6 +199,8 @@ class Bench {
     void start_computation(int lane, int index);
     void receive(int link, int kind, uint64_t payload);
     void finish_map(int link);
+    void transmit();
+    void link_deadline(const Computation &c, uint64_t end);
     int64_t key_of(int port);
     std::optional<uint64_t> boundary_of(int port, uint32_t frame);
     void summary();
@@ -226,8 +264,6 @@ class Bench {
     std::array<bool, kPorts> mirror_ready_{};
     std::array<uint64_t, kPorts> mirror_ready_since_{};
     std::array<int64_t, kPorts> mirror_ready_deadline_{};
-    std::array<bool, kPorts> mirror_unsent_{};
-    std::array<int64_t, kPorts> mirror_unsent_deadline_{};
     std::array<uint64_t, kLinks> link_changed_{};
     struct Delivery {
         int port = -1;
@@ -262,6 +298,21 @@ class Bench {
     int built_ = 0;
     int abandoned_ = 0;
     int64_t worst_slack_ = INT64_MAX;
+
+    // full size: the last word on the link against the deadline budget
+    std::array<Transmitter, kLinks> transmitter_{};
+    std::array<int, kLinks> trailer_index_{};
+    Slack marker_slack_, flywheel_slack_;
+    int excused_ = 0;
+
+    // latency samples
+    Latency latency_;
+    uint64_t last_dispatch_ = 0;
+    int last_dispatch_port_ = -1;
+    uint64_t last_all_busy_ = 0;
+    bool turnover_armed_ = false;
+    uint64_t turnover_from_ = 0;
+    std::array<uint64_t, kLinks> link_idle_since_{};
 };
 
 void Bench::fail(const char *format, ...) {
@@ -276,7 +327,8 @@ void Bench::fail(const char *format, ...) {
     ++errors_;
 }
 
-// the latest start of the port's map such that every later map of its link still meets its deadline
+// the latest start of the port's map such that every later map of its link still meets its deadline;
+// maps already dispatched are sent first and do not count
 int64_t Bench::key_of(int port) {
     const int link = port / 4;
     struct Entry {
@@ -288,8 +340,6 @@ int64_t Bench::key_of(int port) {
         const int other = 4 * link + q;
         if (other == port)
             entries.push_back({mirror_ready_deadline_[port], other});
-        else if (mirror_unsent_[other])
-            entries.push_back({mirror_unsent_deadline_[other], other});
         else if (mirror_ready_[other])
             entries.push_back({mirror_ready_deadline_[other], other});
         else if (mirror_period_[other] > 0)
@@ -328,10 +378,12 @@ void Bench::start_computation(int lane, int index) {
     plan.busy = true;
     plan.port = port;
     plan.index = index;
-    // a full-size lane sweeps 512 slots twice before pass 3 and once in it, with about 144 cycles of
-    // turnaround; every slot gets a grant
+    // A full-size lane takes exactly the deadline budget's pass time, 512 / r + 48 cycles, for each
+    // of its three passes, and every slot gets a grant. Its records start as pass 3 starts, which
+    // the budget takes as the start of the map stream.
     const int span = s_.slow ? int(s_.period * 0.8) : 200;
-    plan.pass3_at = s_.full ? cycle_ + uint64_t(2 * 512 / s_.rate + 96) : cycle_ + 20 + chance(span);
+    const double pass = 512 / s_.rate + 48;
+    plan.pass3_at = s_.full ? cycle_ + uint64_t(std::lround(2 * pass)) : cycle_ + 20 + chance(span);
     const int count = s_.full ? config_[port].n : int(chance(config_[port].n + 1u));
     uint64_t at = plan.pass3_at + 1 + chance(4);
     double exact = double(at);
@@ -354,7 +406,7 @@ void Bench::start_computation(int lane, int index) {
             at += 1 + (chance(3) == 0 ? chance(6) : 0);
         }
     }
-    plan.done_at = at + (s_.full ? 48 : 2 + chance(20));
+    plan.done_at = s_.full ? std::max(at, cycle_ + uint64_t(std::lround(3 * pass))) : at + 2 + chance(20);
 }
 
 void Bench::drive() {
@@ -537,7 +589,7 @@ void Bench::drive() {
         if (s_.full_noise && chance(16) == 0)
             tx_full_[m] = !tx_full_[m];
         if (!s_.full_noise)
-            tx_full_[m] = false;
+            tx_full_[m] = s_.full && transmitter_[m].words.size() >= 512;
         if (s_.stall_link == m && frames_done_[4 * m] >= s_.frames / 2 && frames_done_[4 * m] < s_.frames / 2 + 2)
             tx_full_[m] = true;
         tx_reset_[m] = s_.reset_link == m && cycle_ > 4000 && (cycle_ % 1100) < 1 + (cycle_ / 1100) % 5;
@@ -638,11 +690,28 @@ void Bench::dispatched(int lane) {
                      static_cast<long long>(own), r, static_cast<long long>(other));
         }
     }
-    if (mirror_ready_[port]) {
-        mirror_ready_[port] = false;
-        mirror_unsent_[port] = true;
-        mirror_unsent_deadline_[port] = mirror_ready_deadline_[port];
+    mirror_ready_[port] = false;
+
+    // A window closes at its marker, or a guard time after the boundary that its flywheel predicts.
+    // The sample counts only if a lane stayed free and no other port was dispatched since the close.
+    if (s_.full) {
+        const auto marker = window_opened_[port].find(frame - 1);
+        int64_t closed = 0;
+        if (marker != window_opened_[port].end()) {
+            closed = int64_t(marker->second);
+        } else if (mirror_period_[port] > 0) {
+            const uint32_t now = top_.rootp->sched_top__DOT__u_scheduler__DOT__now;
+            const uint64_t due = deadline + config_[port].lead - uint64_t(mirror_period_[port]) + kGuard;
+            closed = int64_t(cycle_) + time_difference(due, now);
+        }
+        if (closed > int64_t(last_all_busy_) && closed > int64_t(last_dispatch_))
+            latency_.close = std::max(latency_.close, int64_t(cycle_) - closed);
+        if (turnover_armed_)
+            latency_.turnover = std::max(latency_.turnover, int64_t(cycle_ - turnover_from_));
+        turnover_armed_ = false;
     }
+    last_dispatch_ = cycle_;
+    last_dispatch_port_ = port;
 
     computing_[port] = true;
     computing_half_[port] = half;
@@ -710,8 +779,11 @@ void Bench::finish_map(int link) {
     if (time_difference(now, c.deadline - kAllowance) > 0) {
         ++expected_misses_[c.port];
         miss_due_[c.port] = cycle_ + 1;
+        if (s_.full && !window_opened_[c.port].count(c.frame - 1))
+            ++excused_;
     }
-    if (const auto boundary = boundary_of(c.port, c.frame)) {
+    trailer_index_[link] = rx.index;
+    if (const auto boundary = s_.full ? std::nullopt : boundary_of(c.port, c.frame)) {
         const int64_t slack = int64_t(*boundary) - c.lead - int64_t(cycle_);
         worst_slack_ = std::min(worst_slack_, slack);
         if (slack < kAllowance)
@@ -721,9 +793,51 @@ void Bench::finish_map(int link) {
                  static_cast<long long>(slack));
     }
 
-    mirror_unsent_[c.port] = false;
     link_changed_[link] = cycle_;
     rx.in_map = false;
+}
+
+void Bench::transmit() {
+    for (int m = 0; m < kLinks; ++m) {
+        Transmitter &tx = transmitter_[m];
+        if (cycle_ % kWordCycles != tx.phase)
+            continue;
+        if (tx.since_status == kStatusInterval - 1) {
+            tx.since_status = 0;
+            continue;
+        }
+        ++tx.since_status;
+        if (tx.words.empty() || tx.words.front().first >= cycle_)
+            continue;
+        const int index = tx.words.front().second;
+        tx.words.pop_front();
+        if (index >= 0)
+            link_deadline(computations_[index], cycle_ + kWordCycles);
+    }
+}
+
+// The last word must leave by the MAC boundary less the lead, which includes the MAC receive
+// allowance, and less the FIFO and serializer latency. A window closed by its flywheel closes one
+// guard time after the boundary, and its map is held to a deadline that much later.
+void Bench::link_deadline(const Computation &c, uint64_t end) {
+    const auto boundary = boundary_of(c.port, c.frame);
+    if (!boundary)
+        return;
+    const bool flywheel = !window_opened_[c.port].count(c.frame - 1);
+    const int64_t slack = int64_t(*boundary) - c.lead - kAllowance - int64_t(end) + (flywheel ? kGuard : 0);
+    Slack &worst = flywheel ? flywheel_slack_ : marker_slack_;
+    if (slack < worst.cycles)
+        worst = {slack, s_.name + " port " + std::to_string(c.port) + " frame " + std::to_string(c.frame)};
+    worst_slack_ = std::min(worst_slack_, slack);
+    if (std::getenv("SCHED_MAPS"))
+        std::printf("port %2d frame %u: last word on the link %+lld, slack %lld%s\n", c.port, c.frame,
+                    static_cast<long long>(int64_t(end) - int64_t(*boundary) + int64_t(s_.period)),
+                    static_cast<long long>(slack), flywheel ? " after a flywheel close" : "");
+    if (slack < 0) {
+        ++late_[c.port];
+        fail("port %d frame %u: last word %lld cycles after the deadline%s", c.port, c.frame,
+             static_cast<long long>(-slack), flywheel ? " of a flywheel close" : "");
+    }
 }
 
 void Bench::receive(int link, int kind, uint64_t payload) {
@@ -756,6 +870,8 @@ void Bench::receive(int link, int kind, uint64_t payload) {
         const Computation &c = computations_[found];
         if (c.pass3 == 0 || c.pass3 >= cycle_)
             fail("port %d frame %u: header before pass 3 started", port, header.frame);
+        else if (link_idle_since_[link] < c.pass3)
+            latency_.start = std::max(latency_.start, int64_t(cycle_ - c.pass3));
         rx.in_map = true;
         rx.index = found;
         header_at_[link] = cycle_;
@@ -767,6 +883,8 @@ void Bench::receive(int link, int kind, uint64_t payload) {
             fail("link %d: grant record outside a map", link);
             return;
         }
+        if (rx.payloads.size() == 1)
+            latency_.first_record = std::max(latency_.first_record, int64_t(cycle_ - header_at_[link]));
         rx.payloads.push_back(payload);
         break;
     case 0xA:
@@ -775,6 +893,7 @@ void Bench::receive(int link, int kind, uint64_t payload) {
             return;
         }
         rx.payloads.push_back(payload);
+        link_idle_since_[link] = cycle_;
         finish_map(link);
         break;
     default:
@@ -834,6 +953,24 @@ void Bench::observe() {
     if (__builtin_popcount(top_.dispatch_valid) > 1)
         fail("two dispatches in one cycle");
 
+    // a lane that ends while the others are busy and a port is eligible should be taken at once
+    if (top_.dispatch_ready == 0)
+        last_all_busy_ = cycle_;
+    for (int l = 0; l < kLanes; ++l) {
+        if (!((top_.done >> l) & 1))
+            continue;
+        bool others_busy = true;
+        for (int k = 0; k < kLanes; ++k)
+            others_busy = others_busy && (k == l || lane_[k].busy);
+        uint32_t waiting = top_.rootp->sched_top__DOT__u_scheduler__DOT__eligible;
+        if (last_dispatch_ == cycle_)
+            waiting &= ~(1u << last_dispatch_port_);
+        if (others_busy && waiting != 0 && !turnover_armed_) {
+            turnover_armed_ = true;
+            turnover_from_ = cycle_;
+        }
+    }
+
     for (int m = 0; m < kLinks; ++m) {
         if (!((top_.clear_valid >> m) & 1))
             continue;
@@ -863,8 +1000,14 @@ void Bench::observe() {
         if (tx_full_[m] || tx_reset_[m])
             fail("link %d: word written while the FIFO is full or in reset", m);
         const uint32_t *w = &top_.tx_word[0];
-        receive(m, int(get(w, 68 * m + 64, 4)), get(w, 68 * m, 64));
+        const int kind = int(get(w, 68 * m + 64, 4));
+        trailer_index_[m] = -1;
+        receive(m, kind, get(w, 68 * m, 64));
+        if (s_.full)
+            transmitter_[m].words.push_back({cycle_, kind == 0xA ? trailer_index_[m] : -1});
     }
+    if (s_.full)
+        transmit();
 
     for (int p = 0; p < kPorts; ++p) {
         if ((top_.maps_sent >> p) & 1)
@@ -919,8 +1062,9 @@ void Bench::summary() {
     for (const Computation &c : computations_)
         if (!c.sent && c.dispatched + 3 * uint64_t(s_.period) < cycle_)
             ++unsent;
-    if (s_.clean && (misses || unsent))
-        fail("%d deadline misses and %d unsent maps in a clean run", misses, unsent);
+    // at full size a flywheel close starts a guard time late and may miss the scheduler's deadline
+    if (s_.clean && (misses > excused_ || unsent))
+        fail("%d deadline misses and %d unsent maps in a clean run", misses - excused_, unsent);
     if (!s_.clean && misses == 0)
         fail("no deadline miss in a run built to miss");
     int finished = 0;
@@ -934,6 +1078,13 @@ void Bench::summary() {
                 "%d abandoned, %d unsent, %d key checks, worst slack %lld\n",
                 s_.name.c_str(), computations_.size(), maps_checked_, misses, expected, late, abandoned_, unsent,
                 key_checks_, static_cast<long long>(worst_slack_));
+    if (s_.full)
+        std::printf("%-9s slack %lld after markers, %lld after flywheels; latency: close %lld, turnover %lld, "
+                    "start %lld, first record %lld\n",
+                    s_.name.c_str(), static_cast<long long>(marker_slack_.cycles),
+                    static_cast<long long>(flywheel_slack_.cycles), static_cast<long long>(latency_.close),
+                    static_cast<long long>(latency_.turnover), static_cast<long long>(latency_.start),
+                    static_cast<long long>(latency_.first_record));
 }
 
 int Bench::run() {
@@ -946,11 +1097,15 @@ int Bench::run() {
         mac_frame_[p] = 100 + chance(1000);
         if (s_.full) {
             config_[p].n = 512;
-            config_[p].lead = 900;
+            config_[p].lead = kFullLead;
             config_[p].capacity = 38880;
             period_[p] = s_.period;
             next_boundary_[p] = 50.0 + s_.offset[p / 4];
         }
+    }
+    for (Transmitter &tx : transmitter_) {
+        tx.phase = chance(kWordCycles);
+        tx.since_status = int(chance(kStatusInterval));
     }
     link_up_.fill(true);
     last_mode_.fill(0);
@@ -999,8 +1154,8 @@ int main(int argc, char **argv) {
             staggers.push_back({"spread+" + std::to_string(750 * step),
                                 {0.0, 750.0 * step, std::fmod(1500.0 * step, 11250.0)}});
         int errors = 0;
-        int64_t worst = INT64_MAX;
-        std::string worst_name;
+        Slack marker, flywheel;
+        Latency latency;
         for (size_t i = 0; i < staggers.size(); ++i) {
             if (const char *only = std::getenv("SCHED_ONLY"); only && staggers[i].first != only)
                 continue;
@@ -1016,13 +1171,30 @@ int main(int argc, char **argv) {
             full.name = staggers[i].first;
             Bench bench(full, seed * 7919u + uint32_t(i));
             errors += bench.run();
-            if (bench.worst_slack() < worst) {
-                worst = bench.worst_slack();
-                worst_name = full.name;
-            }
+            if (bench.marker_slack().cycles < marker.cycles)
+                marker = bench.marker_slack();
+            if (bench.flywheel_slack().cycles < flywheel.cycles)
+                flywheel = bench.flywheel_slack();
+            latency.merge(bench.latency());
         }
-        std::printf("worst slack %lld cycles (%.2f us) in %s at r = %.2f\n", static_cast<long long>(worst),
-                    double(worst) / 90.0, worst_name.c_str(), rate);
+        if (marker.where.empty() || flywheel.where.empty()) {
+            std::printf("no map of a %s close reached the link\n", marker.where.empty() ? "marker" : "flywheel");
+            ++errors;
+        }
+        std::printf("r = %.2f, worst slack of the last word on the link against the deadline budget:\n", rate);
+        std::printf("  windows closed by markers   %5lld cycles (%5.2f us) in %s\n",
+                    static_cast<long long>(marker.cycles), double(marker.cycles) / 90.0, marker.where.c_str());
+        std::printf("  windows closed by flywheels %5lld cycles (%5.2f us) in %s, counted from the close\n",
+                    static_cast<long long>(flywheel.cycles), double(flywheel.cycles) / 90.0, flywheel.where.c_str());
+        std::printf("longest latencies in engine cycles:\n");
+        std::printf("  window close to dispatch onto a free lane  %3lld\n", static_cast<long long>(latency.close));
+        std::printf("  lane end to the next dispatch              %3lld\n", static_cast<long long>(latency.turnover));
+        std::printf("  pass 3 start to the header, link idle      %3lld\n", static_cast<long long>(latency.start));
+        std::printf("  header to the first record                 %3lld\n", static_cast<long long>(latency.first_record));
+        if (latency.close < 0 || latency.turnover < 0 || latency.start < 0 || latency.first_record < 0) {
+            std::printf("a latency was never sampled\n");
+            ++errors;
+        }
         std::printf("%s: %d errors\n", errors ? "FAIL" : "PASS", errors);
         return errors ? 1 : 0;
     }

@@ -85,7 +85,77 @@ logic is the visit pipeline's arithmetic, the key stages (six comparisons, four
 subtractions and three minimums of 24-bit times) and the twelve-way
 multiplexers of the dispatch.
 
-`placement.png` shows seed 1 of the final run.
-
 Not checked here: hold time, the paths across the scheduler boundary, and the
 scheduler inside the full device.
+
+## Dispatch latency and the key
+
+The scheduler's full-size bench gave the staggered case 1.17 µs of slack at
+r = 0.70, against 1.67 µs in the deadline budget. Its worst maps came from the
+three frames after its MAC models stop their markers, where every window is
+closed by its flywheel a guard time (2 µs) after the boundary, and it measured
+the trailer's FIFO write against the 10 µs lead alone, without the MAC receive
+allowance and the status words. These differences nearly cancel, and they hid
+the scheduler's own latency. The bench now puts
+every word on a model of the link with its status words, holds the last word
+to the budget's 113.8 µs, counts a flywheel window from its close, and prints
+the latencies on the way.
+
+- A window reached a free lane up to 37 cycles after it closed. Besides the
+  visit (up to 12 cycles) and the visit pipeline (5), the port waited for its
+  key (6) and for the end of the round (up to 12) before it became a candidate.
+- A lane that ended after both candidates of a round were taken waited for the
+  next round, up to 14 cycles.
+- The key counted a map already dispatched and still unsent as a later map of
+  its link, although its pass 3 starts first and the streamer sends it first.
+  When one link got three lanes of the first round, its last waiting port then
+  outranked the second port of a link that got none, which was left with three
+  maps after the third round. Seed 2 missed by 6.9 µs at r = 0.68 (stagger
+  early-45, flywheel windows).
+
+The key now leaves dispatched maps out. A round keeps its four smallest keys,
+one for each lane. With no candidate left, a port that a visit finds ready and
+eligible is taken at once without its key, and a candidate no longer ready is
+dropped in the cycle it is loaded. The builder and the streamers are unchanged.
+
+| Full-size bench, 4 seeds | Before | After |
+|---|---|---|
+| window close to dispatch, longest | 37 cycles | 21 cycles |
+| lane end to the next dispatch, longest | 14 cycles | 5 cycles |
+| pass 3 start to the header, longest | 10 cycles | 10 cycles |
+| flywheel windows, worst slack at r = 0.68 | −620 cycles | 22 cycles |
+| flywheel windows, worst slack at r = 0.70 | −449 cycles | 130 cycles |
+| marker windows, worst slack at r = 0.68 | 183 cycles | 189 cycles |
+| marker windows, worst slack at r = 0.70 | 290 cycles | 297 cycles |
+
+Both columns were run with the new bench. Its model of the key leaves
+dispatched maps out, so the old scheduler fails 49 to 73 key comparisons per
+seed there. The new scheduler passes every seed at both rates, and the short
+scenarios of sched-bench on seeds 1 to 6.
+
+```
+Info:   clk-to-q  0.40  0.40 Source k2_port_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.38 Source option_TRELLIS_FF_Q_82.DI
+Info: 1.84 ns logic, 5.55 ns routing
+Info: Max frequency for clock 'clk': 135.45 MHz (PASS at 120.00 MHz)
+```
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 129.08 | 137.80 |
+| 2 | 134.57 | 138.18 |
+| 3 | 138.93 | 135.45 |
+| 4 | 144.53 | 140.04 |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (yosys) | 4,041 plus 741 CCU2C | 3,978 plus 765 CCU2C |
+| TRELLIS_COMB (nextpnr) | 6,429 | 6,422 |
+| TRELLIS_FF | 3,881 | 3,642 |
+
+The slowest seed's critical path is now the key's count of later maps. The
+deadline registers of dispatched maps are gone, which more than pays for the
+two extra candidates. `placement.png` shows seed 1 of this run.
+
+Not checked: the whole design was not synthesized or placed with this change,
+and the MAC-to-scheduler latency of a marker is not modelled by the bench.

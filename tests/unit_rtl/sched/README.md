@@ -1,0 +1,31 @@
+# Scheduler development testbench
+
+This bench checks the port deadline scheduler with the timeline builder and the
+map streamers (`sched_top`) while they are developed. It drives the scheduler
+from MAC models on drifting clocks, models ingest, the lanes and the TX FIFOs,
+and checks every map word against the reference model. It is run from the
+repository root with `make -f tests/unit_rtl/sched/sched.mk <target>` and builds
+under build/sched, or under the folder given by `BUILD=`.
+
+| Target | Checks |
+|---|---|
+| sched-lint | Verilator lint of `sched_top` and everything below it |
+| sched-bench | short frames and maps of at most 40 records in seven scenarios: steady traffic, aligned boundaries with the dispatch order checked against a model of the key, lost, late and stale markers and frame jumps, link loss and rejoin, posted host batches and mode changes, TX FIFO stalls and resets, and an overload that must miss; map contents, modes, generations, clears and deadline misses |
+| sched-full | 125 µs frames and maps of 512 records, with the lanes at exactly the pass time of the deadline budget at issue rate `RATE`, over 34 link staggers swept across the frame; the last word of every map on a model of the link, status words included, against the last word deadline of the deadline budget |
+| sched-deadline | sched-full at r = 0.68 and 0.70 for seeds 1 to 4, then `tools/budget.py --bench` on the logs |
+| ooc-scheduler, ooc-builder | the scheduler alone and the builder with its streamers, placed and routed out of context at 120 MHz on seeds 1 to 4 |
+
+The full-size run stops the MAC markers after six frames, so the last windows of
+every port are closed by their flywheels. A flywheel closes the four windows of
+a link together, which markers never do because ingest holds its link after each
+marker until the clear has run, and those windows give the staggered case of the
+deadline budget. Their slack is counted from the close, a guard time after the
+boundary. The run prints the worst slack of each kind of close and the longest
+latencies that `tools/budget.py --bench` compares with the measured figures of
+the budget.
+
+`SCHED_ONLY=<stagger>` runs one stagger, `SCHED_MAPS=1` prints the dispatch,
+pass 3, header and trailer times and the last word on the link of every map,
+and `SCHED_PORT=<port>` traces the markers, clears and dispatches of one port.
+The bench does not model the time a marker takes from the MAC to the scheduler,
+and its lanes take a fixed time, so bank conflicts appear only through `RATE`.
