@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants results clean
+.PHONY: tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl results clean
 
 test: doc-check pinout-check budget-check unit lint synth tb-ci mutants
 	@echo "make test: all stages passed"
@@ -24,8 +24,13 @@ unit: unit-build
 	cd $(BUILD_DIR)/cmake && ctest --output-on-failure -j $(JOBS)
 
 # planted faults, each must be caught
+# The RTL faults each need a testbench build and the CI test group, about eight
+# minutes apiece, so they run outside CI.
 mutants:
-	$(PYTHON) tools/mutants.py run --build $(BUILD_DIR)
+	$(PYTHON) tools/mutants.py run --scope constraints model --build $(BUILD_DIR)
+
+mutants-rtl:
+	$(PYTHON) tools/mutants.py run --scope rtl --build $(BUILD_DIR) --timeout 1800
 
 # Murphi models, outside CI: the link and bank pipeline models of flow/model.mk
 # and the second bank pipeline model of formal/bank.mk, with their planted faults

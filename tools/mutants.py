@@ -204,9 +204,13 @@ def copy_tree(destination):
 
 
 def run(args):
-    rows = [row for row in read_table() if row["status"] == "active"]
+    rows = read_table()
     if args.scope:
         rows = [row for row in rows if row["scope"] in args.scope]
+    for row in rows:
+        if row["status"] != "active":
+            print(f"mutant {row['id']}: not run, {row['status']} ({row['note']})")
+    rows = [row for row in rows if row["status"] == "active"]
     if not rows:
         print("mutants: no active rows to run")
         return 1
@@ -232,11 +236,15 @@ def run(args):
                                 timeout=args.timeout)
         spent = time.time() - started
         where = f"{row['file']}:{row['line']} {row['operator']} {row['token']!r}->{row['replacement']!r}"
+        with open(os.path.join(work, f"{row['id']}.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
         if result.returncode == 0:
             print(f"mutant {row['id']}: SURVIVED ({where}, {spent:.0f} s)")
             survivors.append(row["id"])
         else:
-            print(f"mutant {row['id']}: caught ({where}, {spent:.0f} s)")
+            failed = re.findall(r"^FAIL (\w+)", result.stdout, re.MULTILINE)
+            by = f", failing {' '.join(failed)}" if failed else ""
+            print(f"mutant {row['id']}: caught ({where}, {spent:.0f} s{by})")
     caught = len(rows) - len(survivors) - len(broken)
     print(f"mutants: {caught} passed, {len(survivors) + len(broken)} failed")
     return 1 if survivors or broken else 0

@@ -21,7 +21,6 @@ module map_path
   // scheduler
   input  logic [PORTS-1:0]           map_dispatch,
   input  map_meta_t                  map_meta,
-  output logic [PORTS-1:0]           map_unsent,
 
   // TX FIFO write sides
   output logic [LINKS-1:0]           tx_valid,
@@ -111,7 +110,6 @@ module map_path
       .tx_word       (tx_word[m]),
       .tx_full       (tx_full[m]),
       .tx_reset      (tx_reset[m]),
-      .map_unsent    (map_unsent[4*m +: 4]),
       .map_sent      (maps_sent[4*m +: 4]),
       .deadline_miss (map_late[4*m +: 4]),
       .header_valid  (header_valid[m]),

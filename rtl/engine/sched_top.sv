@@ -72,7 +72,6 @@ module sched_top
   cycle_time_t      now;
   logic [PORTS-1:0] map_dispatch;
   map_meta_t        map_meta;
-  logic [PORTS-1:0] map_unsent;
   logic [PORTS-1:0] window_dropped;
   logic [PORTS-1:0] map_late;
 
@@ -107,7 +106,6 @@ module sched_top
     .now                 (now),
     .map_dispatch        (map_dispatch),
     .map_meta            (map_meta),
-    .map_unsent          (map_unsent),
     .window_dropped      (window_dropped)
   );
 
@@ -128,7 +126,6 @@ module sched_top
     .done_count    (done_count),
     .map_dispatch  (map_dispatch),
     .map_meta      (map_meta),
-    .map_unsent    (map_unsent),
     .tx_valid      (tx_valid),
     .tx_word       (tx_word),
     .tx_full       (tx_full),

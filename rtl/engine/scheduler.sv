@@ -39,11 +39,6 @@ module scheduler
   output cycle_time_t                  now,
   output logic [PORTS-1:0]             map_dispatch,
   output map_meta_t                    map_meta,
-  // Nothing reads this, because the key does not count dispatched maps. It stays until sched_top
-  // drops it.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [PORTS-1:0]             map_unsent,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORTS-1:0]             window_dropped
 );
 

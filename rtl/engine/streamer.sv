@@ -32,7 +32,6 @@ module streamer
   input  logic                 tx_reset,
 
   // status
-  output logic [3:0]           map_unsent,
   output logic [3:0]           map_sent,
   output logic [3:0]           deadline_miss,
   output logic                 header_valid,
@@ -326,10 +325,5 @@ module streamer
       header_valid  <= 1'b0;
     end
   end
-
-  always_comb
-    for (int q = 0; q < 4; q++)
-      map_unsent[q] = entry_valid[q] || (state == STREAM && active_port == 2'(q))
-                      || (tail_pending && tail_port == 2'(q));
 
 endmodule

@@ -127,16 +127,21 @@ Open:
    latency of four cycles, against 120 MHz.
 4. The engine issue rate and the slack of every map are not measured, because
    the full-length runs need a table preload hook and issue-rate probes in the
-   design that are not written yet. The scheduler's own bench
-   at full size shows 1.17 µs of slack in the staggered case at r = 0.70 and a
-   miss of about 0.2 µs at the pass mark r = 0.68, so the pass mark and the
-   dispatch latency are in tension.
+   design that are not written yet. The scheduler's full-size bench meets the
+   deadline budget at r = 0.68 and 0.70 on four seeds, aligned and staggered,
+   with 22 cycles of slack at the pass mark in its worst case
+   (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`). Three more cycles
+   of latency on that path would raise the pass mark to 0.69.
 5. nextpnr-ecp5 reports setup only, so hold is not checked anywhere.
 6. Line coverage of the testbench, the smoke test on the synthesized netlist
    and the four-state Icarus run of the whole design are not done. Four-state
    runs exist for the host port and the link units only.
-7. No planted fault is drawn in the RTL yet. The three planted faults are one
-   in the constraints and two in the reference model.
+7. Of the six planted faults drawn in the RTL (`make mutants-rtl`, outside CI
+   because each needs its own testbench build), four are caught, one is
+   equivalent (it widens an unused declaration) and one survives: moving the
+   deadline miss event of a port to another counter is not seen, because no
+   test provokes a deadline miss and checks which counter moved
+   (`tests/mutants/table.tsv`).
 8. The scheduler does not show which clears it has requested and not yet
    issued, so the scheduler top level follows each request itself, from the
    change of a port's open window to the end of its clear, and mirrors the
@@ -173,3 +178,8 @@ Open:
 19. The counterexamples of the Murphi models are kept in
     `tests/cases/model_*.txt` as directed scenarios with their expected
     outcome; the top-level testbench does not replay them yet.
+20. The deadline budget covers windows closed by their markers. A window that
+    its flywheel closes, after a lost marker, closes a guard time (2 µs) after
+    the predicted boundary, so its map can miss the deadline by up to 2 µs. The
+    time a marker takes from the MAC pins to the scheduler is not counted in
+    the budget.
