@@ -179,7 +179,9 @@ the next header waits for the previous trailer. It writes the TX FIFO at the
 link word rate, so that the deadline check at the FIFO write holds to within
 the FIFO latency. A map still waiting when its port is dispatched again is
 dropped, and a transmitter reset abandons the map in flight without resending
-it. A map whose trailer is written later than the deadline less 0.2 µs counts
-as a deadline miss, and so does a dropped or abandoned map.
+it. A map whose trailer is written later than the deadline less 0.5 µs counts
+as a deadline miss, and so does a dropped or abandoned map. The 0.5 µs covers
+the FIFO and serializer latency and up to nine status words that the
+transmitter sends ahead of the map's last words.
 The map half being built is never the standing half, which holds the last
 complete map of the port.

@@ -340,7 +340,8 @@ Register map
    0x1     CAPACITY           PW    C, words per frame, reset 38,880
    0x2     BURST_OVERHEAD     PW    h, words, reset 0
    0x3     LEAD_TIME          RW    map lead before the boundary, engine cycles,
-                                    reset 900 (10 µs)
+                                    reset 990 (the 10 µs lead and the MAC
+                                    receive allowance of 1.0 µs)
    0x4     MODE_CONTROL       PW    bit 0 static, bits 15:8 poll_interval (reset 8),
                                     bits 23:16 poll_words (reset 1)
    0x5     STATUS             RO    bits 1:0 mode, bits 31:16 SLA generation

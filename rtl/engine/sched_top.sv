@@ -4,7 +4,7 @@ module sched_top
   parameter int GUARD          = 180,
   parameter int T_MAP          = 1542,
   parameter int WORD_CYCLES    = 3,
-  parameter int MISS_ALLOWANCE = 18
+  parameter int MISS_ALLOWANCE = 45
 ) (
   input  logic                         clk,
   input  logic                         rst,

@@ -2,7 +2,7 @@ module streamer
   import dba_pkg::*;
 #(
   parameter int WORD_CYCLES    = 3,
-  parameter int MISS_ALLOWANCE = 18
+  parameter int MISS_ALLOWANCE = 45
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -386,7 +386,7 @@ module host_registers
       table_busy      <= 1'b0;
       table_error     <= 1'b1;
       bank_read_valid <= 1'b0;
-      lead_time       <= {PORTS{16'd900}};
+      lead_time       <= {PORTS{16'd990}};
     end
   end
 

@@ -21,9 +21,9 @@ sched-lint:
 # short frames: maps of at most 40 records, so T_MAP = 3 x 42 cycles
 $(BUILD)/bench/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
 	mkdir -p $(BUILD)
-	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=120 -DT_MAP=126" \
+	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=120 -DT_MAP=126 -DMISS_ALLOWANCE=45" \
 		--Mdir $(BUILD)/bench --top-module sched_top -o Vsched_top \
-		-GGUARD=120 -GT_MAP=126 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
+		-GGUARD=120 -GT_MAP=126 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=45 \
 		$(SOURCES) $(BENCH)/sched_tb.cpp $(addprefix $(CURDIR)/,$(MODEL))
 
 sched-bench: $(BUILD)/bench/Vsched_top
@@ -32,9 +32,9 @@ sched-bench: $(BUILD)/bench/Vsched_top
 # full size: 125 us frames, maps of 512 records, link staggers swept across the frame
 $(BUILD)/full/Vsched_top: $(SOURCES) $(BENCH)/sched_tb.cpp $(MODEL)
 	mkdir -p $(BUILD)
-	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=180 -DT_MAP=1542" \
+	$(VERILATOR) -CFLAGS "-std=c++20 -O1 -I$(CURDIR)/model/include -DGUARD=180 -DT_MAP=1542 -DMISS_ALLOWANCE=45" \
 		--Mdir $(BUILD)/full --top-module sched_top -o Vsched_top \
-		-GGUARD=180 -GT_MAP=1542 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=18 \
+		-GGUARD=180 -GT_MAP=1542 -GWORD_CYCLES=3 -GMISS_ALLOWANCE=45 \
 		$(SOURCES) $(BENCH)/sched_tb.cpp $(addprefix $(CURDIR)/,$(MODEL))
 
 sched-full: $(BUILD)/full/Vsched_top

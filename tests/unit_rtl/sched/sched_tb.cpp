@@ -25,7 +25,8 @@ constexpr int kLinks = 3;
 constexpr int kLanes = 4;
 constexpr int kGuard = GUARD;
 constexpr int kMapCycles = T_MAP;
-constexpr int kAllowance = 18;
+constexpr int kFifoLatency = 18;
+constexpr int kMissAllowance = MISS_ALLOWANCE;
 constexpr int kWordCycles = 3;
 constexpr int kStatusInterval = 256;
 // full size: the 10 us lead plus the 1.0 us MAC receive allowance, so that the scheduler's deadline
@@ -776,7 +777,7 @@ void Bench::finish_map(int link) {
 
     // deadline as the scheduler sees it, and as the MAC sees it
     const uint32_t now = top_.rootp->sched_top__DOT__now;
-    if (time_difference(now, c.deadline - kAllowance) > 0) {
+    if (time_difference(now, c.deadline - kMissAllowance) > 0) {
         ++expected_misses_[c.port];
         miss_due_[c.port] = cycle_ + 1;
         if (s_.full && !window_opened_[c.port].count(c.frame - 1))
@@ -786,9 +787,9 @@ void Bench::finish_map(int link) {
     if (const auto boundary = s_.full ? std::nullopt : boundary_of(c.port, c.frame)) {
         const int64_t slack = int64_t(*boundary) - c.lead - int64_t(cycle_);
         worst_slack_ = std::min(worst_slack_, slack);
-        if (slack < kAllowance)
+        if (slack < kFifoLatency)
             ++late_[c.port];
-        if (s_.clean && slack < kAllowance)
+        if (s_.clean && slack < kFifoLatency)
             fail("port %d frame %u: trailer %lld cycles before the MAC deadline", c.port, c.frame,
                  static_cast<long long>(slack));
     }
@@ -824,7 +825,7 @@ void Bench::link_deadline(const Computation &c, uint64_t end) {
     if (!boundary)
         return;
     const bool flywheel = !window_opened_[c.port].count(c.frame - 1);
-    const int64_t slack = int64_t(*boundary) - c.lead - kAllowance - int64_t(end) + (flywheel ? kGuard : 0);
+    const int64_t slack = int64_t(*boundary) - c.lead - kFifoLatency - int64_t(end) + (flywheel ? kGuard : 0);
     Slack &worst = flywheel ? flywheel_slack_ : marker_slack_;
     if (slack < worst.cycles)
         worst = {slack, s_.name + " port " + std::to_string(c.port) + " frame " + std::to_string(c.frame)};
