@@ -3,9 +3,9 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl results clean
+.PHONY: tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
-test: doc-check pinout-check budget-check unit lint synth tb-ci mutants
+test: doc-check pinout-check budget-check unit lint synth netlist-ci tb-ci mutants
 	@echo "make test: all stages passed"
 
 # checks on the written plan
@@ -54,6 +54,11 @@ skeleton:
 # design lint, whole-design synthesis and place and route
 include flow/lint.mk
 include flow/full.mk
+include flow/netlist.mk
+
+# the gate-level checks side by side
+netlist-ci: synth
+	$(MAKE) -j3 netlist-smoke
 
 # top-level testbench; a listed miss must still fail and nothing else may
 include tests/tb/tb.mk

@@ -170,6 +170,12 @@ module async_fifo #(
         rd_state <= RD_COMMAND;
     endcase
 
+    // a reset starts the handshake from any state, so an unknown state at power-up resolves
+    if (rd_rst) begin
+      rd_state  <= RD_COMMAND;
+      rd_zeroed <= 1'b0;
+    end
+
     if (rd_state == RD_COMMAND && acknowledge_sync) begin
       rd_binary <= '0;
       rd_gray   <= '0;

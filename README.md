@@ -49,10 +49,11 @@ It checks the documents, the pinout against the Trellis database and the pin
 tables, and the budget figures; builds the reference model and runs its unit
 tests; lints the whole design with Verilator; synthesizes it with yosys for
 the LFE5U-85F; builds and runs the top-level testbench against the reference
-model; and runs the planted faults, each of which must be caught. The
+model; simulates the synthesized netlist four-state with Icarus Verilog; and
+runs the planted faults, each of which must be caught. The
 testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
-command. yosys, nextpnr-ecp5, ecppack and Verilator come with the machine
+command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine
 image and are checked for, not installed.
 
 Other targets, run outside CI:
@@ -96,6 +97,10 @@ Met:
   streamers (127 MHz), host (145 MHz engine side), link receiver (218 MHz),
   transmitter (249 MHz) and ingest (171 MHz) meet their clocks with a third of
   margin on four seeds (`runs/ooc/`).
+- The synthesized netlist runs four-state under Icarus Verilog, once with every
+  flip-flop starting unknown: every output pin is known 0.14 µs after power-up,
+  the QSPI registers read and write, and every link sends training and status
+  words with good CRC-8 and sequence numbers (`make netlist-smoke`, in CI).
 - The top-level testbench passes against the design: all 23 CI tests, with
   three drifting MAC models and the QSPI host model, match the reference
   model on every grant record (short frames and small n_p). Its figures come
@@ -133,9 +138,13 @@ Open:
    (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`). Three more cycles
    of latency on that path would raise the pass mark to 0.69.
 5. nextpnr-ecp5 reports setup only, so hold is not checked anywhere.
-6. Line coverage of the testbench, the smoke test on the synthesized netlist
-   and the four-state Icarus run of the whole design are not done. Four-state
-   runs exist for the host port and the link units only.
+6. Line coverage of the testbench is not measured. The gate-level run
+   (`make netlist-smoke`, in CI) covers the QSPI registers, reset, output
+   pins and the training and status words of the three links only, not maps,
+   table access, receiver lock or resets in traffic. Its I/O, PLL, flip-flop,
+   EBR and multiplier models are the project's own Verilog-2005 versions,
+   because Icarus Verilog 13 cannot read `rtl/sim` and yosys's DP16KD and
+   MULT18X18D simulation cells are empty.
 7. Of the six planted faults drawn in the RTL (`make mutants-rtl`, outside CI
    because each needs its own testbench build), four are caught, one is
    equivalent (it widens an unused declaration) and one survives: moving the
