@@ -412,19 +412,26 @@ module dba_top
     .ecc_uncorrectable           (ecc_uncorrectable)
   );
 
-  // issue-rate probes, read by the testbench
+`ifdef DBA_PROBES
+  // issue-rate probes for the testbench
+  // A lane raises read_stall in every cycle in which it wants a bank read and is
+  // not granted, and read_grant is its read being granted, so the two together
+  // are the cycles of passes 1 and 3 with a slot still to read.
   logic       probe_eng_clk;
   logic [3:0] probe_lane_in_read_pass, probe_lane_read_issued;
 
   assign probe_eng_clk = eng_clk;
 
-`ifdef SYNTHESIS
-  assign probe_lane_read_issued = '0;
+  for (genvar l = 0; l < LANES; l++) begin : g_probe
+    assign probe_lane_read_issued[l]  = u_engine.g_lane[l].u_lane.read_grant;
+    assign probe_lane_in_read_pass[l] = u_engine.g_lane[l].u_lane.read_stall | u_engine.g_lane[l].u_lane.read_grant;
+  end
 `else
-  assign probe_lane_read_issued = u_engine.read_valid & u_engine.read_grant;
-`endif
+  // the engine's stall flags have no other reader, and probe_ names are lint-waived
+  logic [LANES-1:0] probe_read_stall;
 
-  assign probe_lane_in_read_pass = read_stall | probe_lane_read_issued;
+  assign probe_read_stall = read_stall;
+`endif
 
   // scheduler, builder and map streamers
   logic [PORTS-1:0][15:0]      lead_time, generation;

@@ -1,7 +1,9 @@
 #include "bench.hpp"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdlib>
+#include <vector>
 
 #include "Vtb_top.h"
 #include "log.hpp"
@@ -135,20 +137,51 @@ Task<void> Bench::provision_registers(int port) {
 }
 
 void Bench::write_table_init(const std::string &path) const {
-    FILE *file = std::fopen(path.c_str(), "w");
-    if (!file) {
-        Log::get().error("cannot write %s", path.c_str());
-        return;
-    }
+    std::vector<std::pair<unsigned, uint64_t>> ids, slas;
     for (int port = 0; port < dba::kPorts; ++port)
         for (int s = 0; s < dba::kSlots; ++s) {
             const SlotSetup &slot = setup.ports[port].slots[s];
             if (!slot.id.valid)
                 continue;
             unsigned context = static_cast<unsigned>(dba::kSlots * port + s);
-            std::fprintf(file, "0 %04x %016" PRIx64 "\n", context, uint64_t{dba::pack_id(slot.id)});
-            std::fprintf(file, "1 %04x %016" PRIx64 "\n", context, dba::pack_sla(slot.sla));
+            ids.emplace_back(context, dba::pack_id(slot.id));
+            slas.emplace_back(context, dba::pack_sla(slot.sla));
         }
+
+    // planted faults for the checks of the preload; the scoreboard keeps the right words
+    std::string fault = options.get("table_init_fault");
+    if (!fault.empty() && slas.empty()) {
+        std::printf("+table_init_fault=%s needs a valid slot\n", fault.c_str());
+        std::exit(2);
+    }
+    if (fault == "data") {
+        // bit 2 is the lowest whole word of F, so the fixed grant moves by one word
+        slas.front().second ^= uint64_t{1} << 2;
+        std::printf("table preload fault: bit 2 of the SLA word of context %04x flipped\n", slas.front().first);
+    } else if (fault == "context") {
+        auto other = std::find_if(slas.begin(), slas.end(),
+                                  [&](const auto &entry) { return entry.second != slas.front().second; });
+        if (other == slas.end()) {
+            std::printf("+table_init_fault=context needs two different SLA words\n");
+            std::exit(2);
+        }
+        std::printf("table preload fault: SLA words of contexts %04x and %04x swapped\n", slas.front().first,
+                    other->first);
+        std::swap(slas.front().first, other->first);
+    } else if (!fault.empty()) {
+        std::printf("+table_init_fault=%s: the faults are data and context\n", fault.c_str());
+        std::exit(2);
+    }
+
+    FILE *file = std::fopen(path.c_str(), "w");
+    if (!file) {
+        Log::get().error("cannot write %s", path.c_str());
+        return;
+    }
+    for (const auto &[context, data] : ids)
+        std::fprintf(file, "0 %04x %016" PRIx64 "\n", context, data);
+    for (const auto &[context, data] : slas)
+        std::fprintf(file, "1 %04x %016" PRIx64 "\n", context, data);
     std::fclose(file);
 }
 

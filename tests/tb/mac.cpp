@@ -211,11 +211,11 @@ void Mac::boundary(int q, Time now) {
     if (on_boundary)
         on_boundary(event);
 
-    // old windows are no longer asked for
-    while (!sent_[q].empty() && sent_[q].begin()->first + 16 < frame)
-        sent_[q].erase(sent_[q].begin());
-    while (!sent_order_[q].empty() && sent_order_[q].begin()->first + 16 < frame)
-        sent_order_[q].erase(sent_order_[q].begin());
+    // old windows are no longer asked for; the age is taken modulo 2^32, because
+    // frame numbers wrap and the map order then no longer follows the age
+    auto stale = [frame](const auto &entry) { return frames_after(frame, entry.first) > 16; };
+    std::erase_if(sent_[q], stale);
+    std::erase_if(sent_order_[q], stale);
 }
 
 void Mac::apply(int q, const ReceivedMap &map, uint32_t frame, Time now) {

@@ -81,9 +81,15 @@ def run_one(entry, build, runs, default_timeout, results):
         detail = f"{elapsed:.0f} s, log {log_path}"
 
     if options.get("expect") == "fail":
-        if verdict == "FAIL" and code != 0:
-            return name, "PASS", f"planted fault caught, {detail}"
-        return name, "FAIL", f"planted fault not caught, {detail}"
+        if verdict != "FAIL" or code == 0:
+            return name, "FAIL", f"planted fault not caught, {detail}"
+        # the fault must be caught by the check named in the list, not by any failure
+        caught = options.get("caught")
+        if caught:
+            with open(log_path) as log:
+                if not any(" ERROR " in line and caught in line for line in log):
+                    return name, "FAIL", f"failed, but no error names '{caught}', {detail}"
+        return name, "PASS", f"planted fault caught, {detail}"
     return name, verdict, detail
 
 

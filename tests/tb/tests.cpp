@@ -35,6 +35,12 @@ Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_li
     if ((link_status & 0x77) != 0x77)
         log.error("LINK_STATUS reads 0x%08x with every link up", link_status);
 
+    // no test writes a bad check bit into the banks, so every read must be clean
+    constexpr uint16_t kEccCorrected = 0x0011;
+    std::vector<uint32_t> ecc = co_await host.read(kEccCorrected, 2);
+    if (ecc[0] != 0 || ecc[1] != 0)
+        log.error("ECC_CORRECTED %u and ECC_UNCORRECT %u after a run without ECC errors", ecc[0], ecc[1]);
+
     for (int port = 0; port < dba::kPorts; ++port) {
         std::vector<uint32_t> values = co_await host.read(reg::port_base(port), 13);
         const dba::PortConfig &config = bench.board->state(port).config;
@@ -659,25 +665,71 @@ Task<void> reset_each_domain(Bench &bench) {
 
 // full-length run with the issue rate probes and the slack of every map
 Task<void> full_length(Bench &bench) {
+    Log &log = Log::get();
+
+    // At the end of their bursts the reports of a full timeline bunch up in the last
+    // part of the frame, more than a link can carry before the next marker, so they
+    // are spread over the first 90% of the window instead (+report_spread=0 keeps
+    // them at the end of their bursts).
+    double spread = bench.options.number("report_spread", 0.9);
+    if (spread > 0)
+        for (auto &mac : bench.macs)
+            mac->set_report_timing(2, spread);
+
     co_await bench.start();
     co_await bench.frames(2);
+
+    // two frames on, every map must come from a window in which every slot reported
+    auto short_windows = std::make_shared<int>(0);
+    auto full_windows = std::make_shared<int>(0);
+    Time counted_from = bench.kernel.now() + 2 * bench.frame();
+    Bench *run = &bench;
+    bench.board->on_checked = [=](int port, uint32_t frame, const std::vector<uint64_t> &) {
+        if (run->kernel.now() < counted_from)
+            return;
+        std::array<dba::Report, dba::kSlots> reports = run->macs[port / 4]->reports(port % 4, frame - 2);
+        int present = static_cast<int>(std::count_if(reports.begin(), reports.end(),
+                                                     [](const dba::Report &report) { return report.present; }));
+        int slots = run->setup.ports[port].config.n;
+        if (present < slots) {
+            if (++*short_windows <= 10)
+                Log::get().error("port %d frame %u: map built from a window with %d of %d slots reporting", port,
+                                 frame, present, slots);
+        } else {
+            ++*full_windows;
+        }
+    };
+
     bench.top.probe_enable = 1;
     bench.kernel.touch();
     co_await bench.frames(bench.setup.frames);
     bench.top.probe_enable = 0;
     bench.kernel.touch();
     co_await bench.kernel.delay(kUs);
+    bench.board->on_checked = nullptr;
+
     uint64_t lane_cycles = bench.top.probe_lane_cycles;
     uint64_t issues = bench.top.probe_issue_cycles;
-    if (lane_cycles == 0)
-        Log::get().error("issue rate probes saw no lane cycle in pass 1 or 3 (build with DBA_PROBES)");
-    else
-        Log::get().note("engine issue rate %.4f (%" PRIu64 " reads in %" PRIu64 " lane cycles of passes 1 and 3)",
-                        static_cast<double>(issues) / lane_cycles, issues, lane_cycles);
     double pass_mark = bench.options.number("issue_pass", 0.68);
-    if (lane_cycles != 0 && static_cast<double>(issues) / lane_cycles < pass_mark)
-        Log::get().error("engine issue rate %.4f is below the pass mark %.2f", static_cast<double>(issues) / lane_cycles,
-                         pass_mark);
+    if (lane_cycles == 0) {
+        log.error("issue rate probes saw no lane cycle in pass 1 or 3 (build with DBA_PROBES)");
+    } else {
+        double rate = static_cast<double>(issues) / lane_cycles;
+        log.note("engine issue rate %.4f (%" PRIu64 " reads in %" PRIu64 " lane cycles of passes 1 and 3)", rate,
+                 issues, lane_cycles);
+        if (rate < pass_mark)
+            log.error("engine issue rate %.4f is below the pass mark %.2f", rate, pass_mark);
+    }
+
+    if (*full_windows == 0)
+        log.error("no map from a window in which every slot reported");
+    log.note("%d maps from windows in which every slot reported, %d from windows with a slot missing",
+             *full_windows, *short_windows);
+    for (auto &mac : bench.macs)
+        if (mac->counters.reports_dropped != 0)
+            log.error("link %d MAC dropped %" PRIu64 " reports that missed their window", mac->link,
+                      mac->counters.reports_dropped);
+
     co_await check_registers(bench, false);
 }
 

@@ -71,6 +71,7 @@ rule of the specification.
 | a status word in every 256 words from the design | MAC receiver |
 | data lanes edge-aligned with the forwarded clock | MAC receiver |
 | registers, counters and table reads | tests |
+| ECC_CORRECTED and ECC_UNCORRECT at zero after a run | tests |
 
 Link errors and missing maps are excused only while a reset or loss that the
 test caused is in progress. A map header inside an unfinished map is excused
@@ -94,7 +95,12 @@ build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt
 
 `run_tests.py` runs the list in `tests.txt` in parallel and prints a PASS or
 FAIL line for every test and `N passed, N failed` at the end. A test that is not
-built, times out or prints no verdict fails. Logs are in `build/tb/runs`.
+built, times out or prints no verdict fails. A planted fault (`expect=fail`)
+passes only if the run fails, and with `caught=TEXT` only if an error line of the
+log contains TEXT, so that it is caught by the check it was planted for. Logs
+are in `build/tb/runs`. `tb-full` builds with `DBA_PROBES` into
+`build/tb/full` and takes about 1.5 minutes of wall time on six cores
+(`TB_JOBS=6`), each run 40 to 65 s for 3.5 ms of simulated time.
 
 | Plusarg | Meaning |
 |---|---|
@@ -106,7 +112,11 @@ built, times out or prints no verdict fails. Logs are in `build/tb/runs`.
 | `+trace` | one line per map received |
 | `+slack=FILE` | port, frame, boundary time and slack of every map |
 | `+digest_out=FILE`, `+digest_in=FILE`, `+digest_ports=MASK` | write or compare the maps of a reference run |
-| `+preload`, `+dba_table_init=FILE` | tables loaded by the design from FILE instead of QSPI |
+| `+preload`, `+dba_table_init=FILE` | ID and SLA tables written to FILE and loaded into the banks at time 0 instead of over QSPI |
+| `+table_init_fault=data\|context` | planted in FILE: bit 2 of the first SLA word flipped, or the first SLA word swapped with the first different one |
+| `+dba_table_flip=BIT` | bit BIT of the first SLA codeword flipped after its check bits are added |
+| `+report_spread=F` | full length: reports due at random over the first F of the window (0.9), 0 for the end of their bursts |
+| `+issue_pass=R` | full length: pass mark of the issue rate (0.68) |
 | `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
 | `+quiet`, `+error_limit=N` | less output |
 
@@ -134,7 +144,9 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | silent_alloc_id | tb_silent | an Alloc-ID goes silent after a large report and never regains it |
 | map_end_in_frame | tb_onus | one Alloc-ID per ONU with 16 words of overhead |
 | idle_surplus | tb_surplus | light and heavy Alloc-IDs behind shared ONUs |
-| full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 6,144 Alloc-IDs, slack of every map, issue rate at least 0.68 (`+issue_pass`) |
+| preload | tb_basic | smoke with the tables preloaded |
+| preload_flipped_bit, preload_wrong_context, preload_corrected_bit | tb_basic | planted preload faults, caught by the record comparison or by the ECC counters |
+| full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.68 |
 | pll_check | | PLL model frequencies, phases and edge order |
 
 ## Case files
@@ -148,16 +160,32 @@ Case files (`tests/cases/tb_*.txt`) are read line by line, with `#` comments.
 | `port P\|all KEY=VALUE...` | `n`, `capacity`, `overhead`, `static`, `poll_interval`, `poll_words`, `lead` (engine cycles) |
 | `slots P\|all S[-S] KEY=VALUE...` | `onu` (slots per ONU), `alloc`, `valid`, `first`, `onu_id`, `profile`, `f`, `a`, `m`, `w`, `na`, `load` (words per frame), `burst`, `quiet_until`, `silent_from` (frames after provisioning) |
 
-## What the design provides
+## Simulation hooks
 
-The design is `dba_top` with the ports of the interface specification. Two
-simulation hooks are needed for the full-length runs, where provisioning 6,144
-Alloc-IDs over QSPI would take 49 ms of simulated time:
+Provisioning 6,144 Alloc-IDs over QSPI would take 49 ms of simulated time, and
+the issue rate is not visible at the pins, so the full-length runs use two
+hooks. Both reach into the engine by hierarchical names, which are kept in one
+place each: the `DBA_BANK` macro of `tb_top.sv` for the bank memories and the
+`DBA_PROBES` block of `dba_top.sv` for the lanes.
 
-- With `+dba_table_init=FILE` the banks load ID and SLA words at time 0 from
-  lines `TABLE CONTEXT DATA` (table 0 ID or 1 SLA, context and data in
-  hexadecimal), adding their own check bits.
-- With `DBA_PROBES` defined, `tb_top` reads `dut.probe_eng_clk`,
-  `dut.probe_lane_in_read_pass[3:0]` (lane in pass 1 or 3 with a slot still to
-  read) and `dut.probe_lane_read_issued[3:0]` (lane's bank read granted in this
-  cycle). The issue rate is granted reads over lane cycles in passes 1 and 3.
+With `+dba_table_init=FILE`, `tb_top` reads lines `TABLE CONTEXT DATA` (table
+0 ID or 1 SLA, context and data in hexadecimal), adds the check bits of the
+banks' SECDED code and writes each word into row c div 8 of bank c mod 8 at
+time 0. A line that does not parse, a context out of range, an ID word wider
+than 29 bits or a word written twice stops the run. With `+preload` the bench
+writes FILE from the case file before time 0 and gives the scoreboard the same
+words, so a word loaded wrong shows up as a record mismatch. Registers are
+still provisioned over QSPI.
+
+With `DBA_PROBES` defined, `dba_top` provides `probe_eng_clk`,
+`probe_lane_read_issued[3:0]` (the lane's `read_grant`) and
+`probe_lane_in_read_pass[3:0]` (its `read_stall` or `read_grant`), and
+`tb_top` counts them on every engine clock while the test enables it. The issue
+rate is granted reads over lane cycles in which a read was wanted. Those cycles
+are the sweeps of passes 1 and 3 (and the static sweep) from the first request
+to the last grant, with every cycle lost to a bank conflict, a host read that
+won the bank or a write-back credit stall. They do not include pass 2, which
+reads only the scratch RAM, the pass turnaround, the wait for the last read data
+or an idle lane. The budget applies r to all three passes, pass 2 included, so
+the measured rate put into its formula errs on the safe side. The slack of every
+map is measured as well.
