@@ -118,3 +118,51 @@ next to a fixed group of bank EBRs, a register stage on the crossbar in each
 direction across the die, and the bank read latency of five cycles that the
 out-of-context runs measured. Each needs a matching change in the
 specification's bank pipeline and a rerun of the bank pipeline models.
+
+## Run 2
+
+Commit 4098f7c, which adds a distribution stage after every reset
+synchronizer, was synthesized and placed by `make -j4 pnr-seeds` from a clean
+worktree, seeds 1 to 4 side by side. Placement took 6.5 minutes a seed and
+estimated the engine clock at 45.8 to 50.6 MHz. Seed 2 routed after 9,671 s of
+router1 (2 h 41 min). Seeds 1, 3 and 4 still had 20,000 to 37,000 overused
+wires after 10,300 s and are not part of this record. Synthesis gave 169
+DP16KD (177 in run 1), because the banks' word widths changed between the
+two RTL versions.
+
+| Clock | Target MHz | Run 1 seed 2 | Run 2 seed 2 | Run 2 slack ns |
+|---|---|---|---|---|
+| eng_clk | 90 | 72.74 | 61.70 | -5.09 |
+| ctrl_clk | 50 | 229.31 | 217.30 | 15.40 |
+| rx_sclk[0] | 150 | 143.62 | 175.10 | 0.95 |
+| rx_sclk[1] | 150 | 139.00 | 189.70 | 1.39 |
+| rx_sclk[2] | 150 | 117.87 | 156.00 | 0.26 |
+| tx_left_clk | 150 | 168.66 | 172.10 | 0.85 |
+| tx_right_clk | 150 | 123.64 | 153.20 | 0.14 |
+
+Every link clock now meets 150 MHz, although with little margin, and their
+worst paths still start at the reset distribution flops (3.6 to 4.2 ns of
+routing to link 2). The engine clock got worse. Its worst path starts at link
+1's clock-present flag, runs through the combinational lock state into the
+scheduler's dispatch decision and ends at a lane's slot register, crossing the
+die three times:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_link1.u_monitor.clock_present_TRELLIS_FF_Q.Q
+Info:    routing  4.84  5.24 Net clock_present[1] (90,17) -> (33,68)
+Info:    routing  2.37  7.79 Net rx_locked[1] (33,68) -> (78,72)
+Info:    routing  2.00 14.06 Net dispatch_valid[0] (84,62) -> (102,45)
+Info:      setup  0.00 16.20 Source u_engine.g_lane[0].u_lane.slots_TRELLIS_FF_Q_9_..._TRELLIS_FF_Q.CE
+Info: 2.19 ns logic, 14.01 ns routing
+```
+
+nextpnr reports only the worst path of each clock, so the bank and crossbar
+paths that set run 1's figure are still there behind it. Three crossing
+bounds are exceeded: eng_clk to rx_sclk[2] (7.81 ns) and to tx_left_clk
+(8.26 ns) against 6.67 ns, and the asynchronous inputs to ctrl_clk (4.93 ns
+against 3.0 ns, the reset pin into its synchronizer). The crossings from
+ctrl_clk into the link clocks are the CONTROL register's receiver and
+transmitter resets into their synchronizers, which `flow/crossings.tsv` does
+not list. Hold was not checked, and the design was not packed from this run.
+
+![placement, run 2 seed 2](placement_run2_seed2.png)
