@@ -108,9 +108,11 @@ module dba_link
   );
 
   // lock state into the engine domain
-  // The status toggle takes the same two hops as peer_locked, so that the
-  // transmitter sees the two side by side.
-  logic locked_sync, peer_sync, status_sync;
+  // The status toggle takes the same hops as peer_locked, so that the
+  // transmitter sees the two side by side. The lock state is registered after
+  // the clock check, because it fans out across the die to the scheduler and
+  // the host, and because the transmitter synchronizes it again.
+  logic locked_sync, peer_sync, status_sync, status_toggle;
 
   link_sync_bit #(.WIDTH(3)) u_lock_sync (
     .clk (eng_clk),
@@ -118,8 +120,11 @@ module dba_link
     .out ({locked_sync, peer_sync, status_sync})
   );
 
-  assign rx_locked   = locked_sync && clock_present;
-  assign peer_locked = peer_sync && clock_present;
+  always_ff @(posedge eng_clk) begin
+    rx_locked     <= locked_sync && clock_present;
+    peer_locked   <= peer_sync && clock_present;
+    status_toggle <= status_sync;
+  end
 
   // format errors cross as a toggle
   // The toggle has no reset, because a reset could flip it and count an error
@@ -181,7 +186,7 @@ module dba_link
     .fifo_valid  (tx_valid),
     .rx_locked   (rx_locked),
     .peer_locked   (peer_locked),
-    .status_toggle (status_sync),
+    .status_toggle (status_toggle),
     .beat        (tx_beat),
     .training    (training)
   );
