@@ -125,8 +125,8 @@ Commit 4098f7c, which adds a distribution stage after every reset
 synchronizer, was synthesized and placed by `make -j4 pnr-seeds` from a clean
 worktree, seeds 1 to 4 side by side. Placement took 6.5 minutes a seed and
 estimated the engine clock at 45.8 to 50.6 MHz. Seed 2 routed after 9,671 s of
-router1 (2 h 41 min). Seeds 1, 3 and 4 still had 20,000 to 37,000 overused
-wires after 10,300 s and are not part of this record. Synthesis gave 169
+router1 (2 h 41 min) and seed 3 after 13,342 s. Seeds 1 and 4 still had
+35,000 to 37,000 overused wires after 10,300 s and were stopped. Synthesis gave 169
 DP16KD (177 in run 1), because the banks' word widths changed between the
 two RTL versions.
 
@@ -164,5 +164,29 @@ against 3.0 ns, the reset pin into its synchronizer). The crossings from
 ctrl_clk into the link clocks are the CONTROL register's receiver and
 transmitter resets into their synchronizers, which `flow/crossings.tsv` does
 not list. Hold was not checked, and the design was not packed from this run.
+
+Seed 3 reached 63.7 MHz on eng_clk and met every link clock except
+tx_left_clk, at 136.9 MHz. Its engine path starts at the host's bank read
+index and runs through a bank's port A arbiter into a lane's request logic,
+the same-cycle grant of the bank pipeline. Its tx_left_clk path starts at a
+flop of link 1's transmitter that the placer put at the right edge of the die,
+4.05 ns of routing away from the rest of that transmitter:
+
+```
+Info:    routing  2.16  8.07 Net u_engine.u_banks.g_bank[1].u_arbiter_a.grant_..._D[3] (74,57) -> (76,27)
+Info:    routing  2.55 13.98 Net u_engine.g_lane[3].u_lane.request_writes_..._DI[2] (75,29) -> (65,64)
+Info: 2.73 ns logic, 12.97 ns routing
+Info:    routing  4.05  4.45 Net u_link1.u_tx.next_payload[60] (109,48) -> (22,45)
+```
+
+| Clock | Run 2 seed 3 MHz | Slack ns |
+|---|---|---|
+| eng_clk | 63.7 | -4.59 |
+| ctrl_clk | 205.9 | 15.14 |
+| rx_sclk[0] | 150.9 | 0.04 |
+| rx_sclk[1] | 153.6 | 0.15 |
+| rx_sclk[2] | 176.2 | 0.99 |
+| tx_left_clk | 136.9 | -0.64 |
+| tx_right_clk | 167.4 | 0.69 |
 
 ![placement, run 2 seed 2](placement_run2_seed2.png)
