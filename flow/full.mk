@@ -41,12 +41,16 @@ synth-units:
 # place and route of one seed, no allow-fail option
 # The greps fail the run if a receiver did not get the edge clock that its
 # divider can reach (CLKDIV_L0, CLKDIV_L1 and CLKDIV_R0).
-NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --lpf $(LPF)
+# PRE_PLACE names placement scripts to run before placement, for example
+# flow/floorplan.py, which binds each link's FIFO EBRs beside its pins
+PRE_PLACE ?=
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --lpf $(LPF) \
+	$(foreach script,$(PRE_PLACE),--pre-place $(script))
 SEED_DIR = $(FULL_DIR)/seed$(SEED)
 
 pnr: synth
 	mkdir -p $(SEED_DIR)
-	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk \
+	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk $(PRE_PLACE) \
 		--out $(SEED_DIR)/dba_top.config -- \
 		$(NEXTPNR) --json $(FULL_DIR)/dba_top.json --seed $(SEED) \
 		--write $(SEED_DIR)/routed.json --textcfg $(SEED_DIR)/dba_top.config \

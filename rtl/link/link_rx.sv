@@ -151,10 +151,21 @@ module link_rx
   logic [3:0][7:0]  run_length, best_length;
   logic [3:0][6:0]  remaining;
 
+  // Decisions on the eye, registered beside the values they test. Each value
+  // is still for at least one cycle before the sequencer looks at its flag,
+  // and the centring moves pulse in the second and third cycles of a step.
+  logic [3:0] to_move;
+  logic       centred, eye_found;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      longer[lane] <= run_length[lane] > best_length[lane];
-    last_tap <= tap == 7'(TAPS - 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      longer[lane]  <= run_length[lane] > best_length[lane];
+      to_move[lane] <= remaining[lane] != '0;
+    end
+    last_tap  <= tap == 7'(TAPS - 1);
+    centred   <= remaining == '0;
+    eye_found <= best_length[0] != '0 && best_length[1] != '0 && best_length[2] != '0 &&
+                 best_length[3] != '0;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_ok
@@ -206,39 +217,51 @@ module link_rx
   end
 
   // word check
-  logic        word_valid, check_valid, checked_valid;
-  logic [7:0]  crc_q;
-  logic [79:0] word_q;
+  // The word is loaded one cycle after its last beat, so that the load enable
+  // of the 80 word flops comes straight from a flop.
+  logic        capture, word_valid, check_valid, crc_valid, checked_valid;
+  logic [79:0] assembled, word_q;
   logic [79:8] checked;
-  logic        crc_ok;
-  logic [7:0]  crc_value;
   phase_t      capture_phase;
-  logic [63:0] assembled;
+
+  always_ff @(posedge clk) begin
+    assembled  <= {assembled[63:0], deskewed[3], deskewed[2], deskewed[1], deskewed[0]};
+    capture    <= phase == capture_phase;
+    word_valid <= capture;
+    if (capture)
+      word_q <= assembled;
+  end
+
+  // The check byte of the word is computed in two registered steps and
+  // compared in a third.
+  logic [7:0] crc_value;
+  logic       crc_ok;
 
   link_crc8 u_crc (
+    .clk  (clk),
+    .load (1'b1),
     .bits (word_q[79:8]),
     .crc  (crc_value)
   );
 
-  // the word's checks are registered beside the check byte result
-  logic seq_ok, is_training, is_accepted, is_status, is_quiet;
+  always_ff @(posedge clk)
+    crc_ok <= crc_value == word_q[7:0];
+
+  // The other checks are registered from the word, which stays for five
+  // cycles. The training pattern is matched in 16-bit pieces first.
+  localparam logic [67:0] TRAINING_BITS = {WORD_TRAINING, TRAINING_PAYLOAD};
+
+  logic [4:0] training_match;
+  logic       seq_ok, is_accepted, is_status, is_quiet, first_word, training_good;
   logic [3:0] expected;
+  logic [5:0] good_words;
 
   always_ff @(posedge clk) begin
-    assembled <= {assembled[47:0], deskewed[3], deskewed[2], deskewed[1], deskewed[0]};
-
-    word_valid <= phase == capture_phase;
-    if (phase == capture_phase)
-      word_q <= {assembled, deskewed[3], deskewed[2], deskewed[1], deskewed[0]};
-
-    // the check byte takes two cycles, which the word register holds still for
-    crc_q         <= crc_value;
     check_valid   <= word_valid && (state == S_LOCKING || state == S_LOCKED);
-    checked_valid <= check_valid;
+    crc_valid     <= check_valid;
+    checked_valid <= crc_valid;
     checked       <= word_q[79:8];
-    crc_ok        <= crc_q == word_q[7:0];
     seq_ok        <= word_q[75:72] == expected;
-    is_training   <= word_q[79:76] == WORD_TRAINING && word_q[71:8] == TRAINING_PAYLOAD;
     is_status     <= word_q[79:76] == WORD_STATUS;
     is_quiet      <= word_q[79:76] == WORD_IDLE || word_q[79:76] == WORD_TRAINING;
     if (ACCEPT_MAPS)
@@ -246,6 +269,12 @@ module link_rx
                      word_q[79:76] == WORD_MAP_TRAILER;
     else
       is_accepted <= word_q[79:76] == WORD_REPORT || word_q[79:76] == WORD_MARKER;
+
+    for (int piece = 0; piece < 4; piece++)
+      training_match[piece] <= word_q[8 + 16*piece +: 16] == TRAINING_BITS[16*piece +: 16];
+    training_match[4] <= word_q[79:76] == TRAINING_BITS[67:64];
+    first_word        <= good_words == '0;
+    training_good     <= training_match == '1 && (first_word || seq_ok);
   end
 
   word_type_t  kind;
@@ -278,7 +307,6 @@ module link_rx
     end
 
   // lock attempt, with its end conditions registered between words
-  logic [5:0]  good_words;
   logic [10:0] attempt_words;
   logic [3:0]  attempt_failures;
   logic        last_good_word, attempt_over;
@@ -288,25 +316,61 @@ module link_rx
     attempt_over   <= attempt_failures == 4'hF || attempt_words == 11'(LOCK_TIMEOUT - 1);
   end
 
-  // deskew: the latest lane is the reference, the others wait up to two beats
-  logic [3:0][2:0] lane_phase;
-  logic [3:0][3:0][2:0] candidate_skew, candidate_skew_q;
-  logic [3:0]      candidate_ok, candidate_ok_q;
+  // Deskew: the latest lane is the reference, and the others wait up to two
+  // beats. The phases stay still from S_ALIGN on, so the search is a chain of
+  // registered steps that S_SKEW waits out: candidates, fit per reference, the
+  // first fitting reference, and its skews and capture phase.
+  localparam int SKEW_STEPS = 4;
 
-  // two registered steps, both inside the wait of S_SKEW
-  logic [3:0][3:0] lane_fits;
+  logic [3:0][2:0]      lane_phase;
+  logic [3:0][3:0][2:0] skew_of, candidate_skew;
+  logic [3:0][2:0]      capture_of, candidate_capture;
+  logic [3:0][3:0]      lane_fits;
+  logic [3:0]           candidate_ok, chosen;
+  logic [3:0][2:0]      chosen_skew;
+  logic [2:0]           chosen_capture;
+  logic                 skew_found;
 
   for (genvar reference = 0; reference < 4; reference++) begin : g_candidate
-    for (genvar lane = 0; lane < 4; lane++) begin : g_fit
-      assign candidate_skew[reference][lane] = phase_minus(lane_phase[reference], lane_phase[lane]);
-      assign lane_fits[reference][lane]      = candidate_skew_q[reference][lane] <= 3'd2;
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign skew_of[reference][lane] = phase_minus(lane_phase[reference], lane_phase[lane]);
+
+      always_ff @(posedge clk)
+        lane_fits[reference][lane] <= skew_of[reference][lane] <= 3'd2;
     end
-    assign candidate_ok[reference] = &lane_fits[reference];
+    assign capture_of[reference] = phase_plus(lane_phase[reference], 3'd2);
   end
 
   always_ff @(posedge clk) begin
-    candidate_skew_q <= candidate_skew;
-    candidate_ok_q   <= candidate_ok;
+    candidate_skew    <= skew_of;
+    candidate_capture <= capture_of;
+    for (int reference = 0; reference < 4; reference++)
+      candidate_ok[reference] <= &lane_fits[reference];
+
+    // the lowest fitting reference wins
+    for (int reference = 0; reference < 4; reference++)
+      chosen[reference] <= candidate_ok[reference] && (candidate_ok & 4'((1 << reference) - 1)) == '0;
+
+    // chosen is one-hot or zero, so the selection is an OR of masked candidates
+    begin
+      logic [3:0][2:0] skews;
+      logic [2:0]      phase_at_capture;
+      skews            = '0;
+      phase_at_capture = '0;
+      for (int reference = 0; reference < 4; reference++) begin
+        skews            = skews | ({12{chosen[reference]}} & candidate_skew[reference]);
+        phase_at_capture = phase_at_capture | ({3{chosen[reference]}} & candidate_capture[reference]);
+      end
+      chosen_skew    <= skews;
+      chosen_capture <= phase_at_capture;
+    end
+    skew_found <= chosen != '0;
+  end
+
+  // the FIFO takes the word only with fifo_write, so its data needs no enable
+  always_ff @(posedge clk) begin
+    fifo_data.kind    <= kind;
+    fifo_data.payload <= payload;
   end
 
   always_ff @(posedge clk) begin
@@ -437,8 +501,7 @@ module link_rx
             delay_loadn <= '1;
             count       <= '0;
             pulse       <= '0;
-            if (best_length[0] != '0 && best_length[1] != '0 && best_length[2] != '0 &&
-                best_length[3] != '0)
+            if (eye_found)
               state <= S_CENTER_MOVE;
             else
               state <= S_LOAD;
@@ -448,22 +511,21 @@ module link_rx
         S_CENTER_MOVE: begin
           pulse <= pulse + 1'b1;
           for (int lane = 0; lane < 4; lane++)
-            delay_move[lane] <= pulse < 2'd2 && remaining[lane] != '0;
+            delay_move[lane] <= (pulse == 2'd1 || pulse == 2'd2) && to_move[lane];
           if (pulse == 2'd3) begin
             for (int lane = 0; lane < 4; lane++)
-              if (remaining[lane] != '0)
+              if (to_move[lane])
                 remaining[lane] <= remaining[lane] - 1'b1;
-            if (remaining == '0) begin
+            if (centred) begin
               aligning <= 1'b1;
               state    <= S_SETTLE;
             end
           end
         end
 
-        // candidates are registered from the phases in S_SKEW
         S_SKEW: begin
           count <= count + 1'b1;
-          if (count == 7'd2) begin
+          if (count == 7'(SKEW_STEPS)) begin
             count <= '0;
             state <= S_DESKEW;
           end
@@ -473,13 +535,13 @@ module link_rx
           good_words       <= '0;
           attempt_words    <= '0;
           attempt_failures <= '0;
-          state            <= S_LOAD;
-          for (int reference = 3; reference >= 0; reference--)
-            if (candidate_ok_q[reference]) begin
-              skew          <= candidate_skew_q[reference];
-              capture_phase <= phase_plus(lane_phase[reference], 3'd2);
-              state         <= S_LOCKING;
-            end
+          if (skew_found) begin
+            skew          <= chosen_skew;
+            capture_phase <= chosen_capture;
+            state         <= S_LOCKING;
+          end else begin
+            state <= S_LOAD;
+          end
         end
 
         // 32 training words in a row with good check bytes and sequence
@@ -487,7 +549,7 @@ module link_rx
           if (checked_valid) begin
             attempt_words <= attempt_words + 1'b1;
             expected      <= seq + 1'b1;
-            if (crc_ok && is_training && (good_words == '0 || seq_ok)) begin
+            if (crc_ok && training_good) begin
               good_words <= good_words + 1'b1;
               if (last_good_word) begin
                 state  <= S_LOCKED;
@@ -511,9 +573,7 @@ module link_rx
             end else if (!seq_ok) begin
               loss_cause <= 2'b10;
             end else if (is_accepted) begin
-              fifo_write        <= 1'b1;
-              fifo_data.kind    <= kind;
-              fifo_data.payload <= payload;
+              fifo_write <= 1'b1;
             end else if (is_status) begin
               last_peer   <= payload[0];
               last_toggle <= !last_toggle;

@@ -66,21 +66,24 @@ module link_tx
     else
       phase <= phase + 1'b1;
 
-  // status cadence
+  // Status cadence. status_due is registered, because it is used only at
+  // phase 0 and its counter moves only there.
   logic [7:0] since_status;
   logic       sent_locked;
   logic       status_due;
 
-  assign status_due = since_status == 8'(STATUS_INTERVAL - 1) || sent_locked != rx_locked_sync;
+  always_ff @(posedge clk)
+    status_due <= since_status == 8'(STATUS_INTERVAL - 1) || sent_locked != rx_locked_sync;
 
   // choice at phase 0, FIFO data at phase 1
   pick_t      pick;
   word_type_t next_kind;
   logic [63:0] next_payload;
 
-  // while training, every word in the FIFO is read and dropped, so that no
-  // part of a map queued before the training is sent after it
-  assign fifo_read = !rst && !fifo_empty && (training || (phase == 3'd0 && !status_due));
+  // While training, every word in the FIFO is read and dropped, so that no
+  // part of a map queued before the training is sent after it. The FIFO
+  // ignores a read while it is empty.
+  assign fifo_read = !rst && (training || (phase == 3'd0 && !status_due));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,20 +133,19 @@ module link_tx
       endcase
   end
 
-  // sequence and check byte at phase 2, load at phase 4
+  // check byte from phase 2 to phase 3, load at phase 4
   logic [3:0]  seq;
-  logic [7:0]  crc, crc_next;
+  logic [7:0]  crc;
   logic [79:0] shift;
 
   link_crc8 u_crc (
+    .clk  (clk),
+    .load (phase == 3'd2),
     .bits ({next_kind, seq, next_payload}),
-    .crc  (crc_next)
+    .crc  (crc)
   );
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd2)
-      crc <= crc_next;
-
     if (rst) begin
       seq   <= '0;
       shift <= '0;

@@ -9,17 +9,24 @@ module dba_reset_sync #(
 
   logic [STAGES-1:0] chain;
 
+  // arst_n is 1 whenever the chain shifts, and stands in for a constant 1 for
+  // the reason given at the distribution flops
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n)
       chain <= '0;
     else
-      chain <= {chain[STAGES-2:0], 1'b1};
+      chain <= {chain[STAGES-2:0], arst_n};
 
   // distribution flops
   // The synchronizer sits near the pins and host logic that drive arst_n, and
   // its output reaches thousands of flops across the die. Each stage below is
   // set by the one before it, so the reset still asserts at once, and releases
   // one cycle later, which lets the placer move the driver toward its loads.
+  // A stage also takes its data from the one before, which is 0 whenever it
+  // is not setting, instead of a constant 0. The ECP5 packer pairs a flop
+  // with the LUT that drives its data, and every constant 0 of the design
+  // comes from one LUT, so a stage paired with it is placed wherever that
+  // LUT goes.
   logic                    held;
   logic [DISTRIBUTION-1:0] stage;
 
@@ -38,7 +45,7 @@ module dba_reset_sync #(
       if (set)
         stage[i] <= 1'b1;
       else
-        stage[i] <= 1'b0;
+        stage[i] <= set;
   end
 
   assign rst = stage[DISTRIBUTION-1];

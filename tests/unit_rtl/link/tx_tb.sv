@@ -68,13 +68,14 @@ module tx_tb;
   end
 
   // every FIFO word must arrive once and in order; after the read side of the
-  // FIFO has been in reset one forward jump is allowed
+  // FIFO has been in reset, or the transmitter has trained and dropped the
+  // words queued, one forward jump is allowed
   longint expected = 0;
   int received = 0, errors_order = 0, jumps = 0;
   logic flushed = 1'b1;
 
   always @(posedge sclk)
-    if (rd_in_reset)
+    if (rd_in_reset || training)
       flushed <= 1'b1;
 
   always @(u_monitor.fifo_word) begin

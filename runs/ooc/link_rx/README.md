@@ -64,6 +64,97 @@ receiver was rewritten in forms that Icarus accepts, which moved the
 measurement logic and failed on seeds 3 and 4. Round 6 fixed the cause rather
 than the seeds. The worst seed now passes by 9 %.
 
+## Checks for the whole design
+
+The receivers met 150 MHz only barely in the whole design. In the routed seed 2
+of commit 4098f7c, link 2's receiver reached 156.03 MHz, with 5.47 ns of its
+6.41 ns in routing from a reset synchronizer placed far from its loads, and
+link 0's receiver reached 175.07 MHz on the sequencer's counter (seven LUT
+levels, 1.65 ns of logic). Run 1 had shown the skew search and the check byte on
+top. The receiver was therefore made shallower where a word or a tap leaves
+time to spare:
+
+- The word register loads one cycle after the word's last beat, from a flop,
+  instead of through the phase compare into 80 clock enables.
+- The check byte is computed by `link_crc8` in two registered steps (parities
+  of 18-bit groups, then of the groups) and compared in a third. The training
+  pattern is matched in 16-bit pieces, and the first-word test of the lock
+  attempt is registered. A word's decision comes one cycle later than before.
+- The deskew search is a chain of registered steps (candidates, fit per
+  reference, the first fitting reference, its skews and capture phase), and
+  S_SKEW waits for all of them. The eye checks of the centring (lanes left to
+  move, all centred, an eye on every lane) are registered flags, and the
+  centring moves pulse in the second and third cycles of each step.
+- The FIFO data register copies the checked word in every cycle, so only
+  `fifo_write` depends on the decision.
+
+The link testbench (`make -C tests/unit_rtl/link link`) gives the same eyes,
+slips, skews and relock times as before the change.
+
+| Seed | Before, 200 MHz target | After |
+|---|---|---|
+| 1 | 228.68 MHz | 258.26 MHz |
+| 2 | 218.05 MHz | 241.49 MHz |
+| 3 | 247.22 MHz | 261.44 MHz |
+| 4 | 236.13 MHz | 253.29 MHz |
+
+```
+before  Info:   clk-to-q  0.40  0.40 Source good_words_TRELLIS_FF_Q_1.Q
+        Info:      setup  0.00  4.59 Source locked_TRELLIS_FF_Q.CE
+        Info: 1.48 ns logic, 3.11 ns routing
+after   Info: Max frequency for clock 'clk': 241.49 MHz (PASS at 200.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source count_TRELLIS_FF_Q_3.Q
+        Info:      setup  0.00  4.14 Source count_TRELLIS_FF_Q_1.DI
+        Info: 1.12 ns logic, 3.03 ns routing
+```
+
+The worst paths now have at most four LUT levels: the sequencer's counter
+(seeds 2 and 4), the fit of a lane's phase (seed 1) and the tap measurement,
+where a match's slip and phase is compared with the lane's key into the hit
+counter (seed 3). The measurement was left as it is, because registering that
+compare would change the result of a tap when two matches arrive in
+consecutive cycles.
+
+![link_rx placed out of context, seed 2](placement_seed2.png)
+
+### In the whole design
+
+The whole design was synthesized from the working tree with these changes
+(`synth_ecp5 -nowidelut`) and placed with `nextpnr-ecp5 --placer static` and
+the committed LPF on seeds 1 to 4, stopped after placement, once without and
+once with `flow/floorplan.py`. The script binds the two block RAMs of each
+FIFO beside their link's pins. The figures are nextpnr's estimates after
+placement, in MHz, and routed figures usually come out higher.
+
+| Clock | Seed 1 | | Seed 2 | | Seed 3 | | Seed 4 | |
+|---|---|---|---|---|---|---|---|---|
+| | without | with | without | with | without | with | without | with |
+| rx_sclk[0] | 125.14 | 148.10 | 190.01 | 127.19 | 116.05 | 157.85 | 145.33 | 146.26 |
+| rx_sclk[1] | 116.05 | 187.58 | 141.50 | 202.84 | 134.43 | 173.10 | 123.21 | 204.21 |
+| rx_sclk[2] | 130.94 | 185.84 | 115.06 | 129.89 | 114.55 | 203.71 | 112.16 | 162.63 |
+| tx_left_clk | 126.20 | 146.52 | 132.33 | 141.60 | 179.89 | 144.13 | 129.12 | 175.47 |
+| tx_right_clk | 114.55 | 136.82 | 106.19 | 146.78 | 100.88 | 152.32 | 102.81 | 115.89 |
+| eng_clk | 65.72 | 57.46 | 64.16 | 57.35 | 60.27 | 53.11 | 57.59 | 56.08 |
+
+With the block RAMs at the pins, every link's logic stays along its own edge
+(picture, seed 1 without and with), and the slowest link clock rises on every
+seed: from 114.55 to 136.82, 106.19 to 127.19, 100.88 to 144.13 and 102.81 to
+115.89 MHz. The engine clock loses 1.5 to 8.3 MHz. The worst link paths left
+start at the reset synchronizers, whose last stage still sits 5.4 to 7.2 ns of
+estimated routing away from its farthest load, on the side that faces the
+synchronizer (for example `tx_rst[2]` from X38/Y59 to X115/Y45 on seed 4). The static placer
+weighs a driver's position by timing only on nets with fewer than five loads,
+so nothing draws that stage into the link. The longest crossing estimate with
+the anchors is 6.06 ns, from eng_clk into rx_sclk[2] on seed 2, against the
+bound of 6.67 ns. Without them, seed 4 estimates 6.99 ns for the same
+crossing.
+
+Region constraints on the link logic, tried first, did not finish placing: the
+static placer's final legalisation was still running after 40 minutes, and
+after 15 minutes with the block RAMs bound as well.
+
+![whole design placed, seed 1, without and with the block RAM anchors](placement_whole_seed1.png)
+
 ## Ingest
 
 Ingest passed at the first run on every seed. The critical path runs from the
@@ -85,7 +176,7 @@ Info: 2.31 ns logic, 3.55 ns routing
 
 | Unit | LUT4 | DFF | DP16KD |
 |---|---|---|---|
-| link_rx | 997 | 1,192 | 0 |
+| link_rx | 1,009 | 1,302 | 0 |
 | ingest | 267 | 257 | 0 |
 | link_activity_monitor | 35 | 23 | 0 |
 
@@ -96,5 +187,7 @@ at 754 MHz (receive side) and 324 MHz (engine side).
 
 nextpnr-ecp5 reports setup only, so hold was not checked. The IDDRX2F, DELAYF
 and the capture of the pins are outside the unit, so the input timing of the
-lanes is not part of these runs. No placement picture was made, because the
-project has no placement rendering script.
+lanes is not part of these runs. The whole-design placements were not routed,
+so their figures are estimates. They were synthesized before the receiver's
+deskew fit and `link_crc8` were put in forms that Icarus accepts, which left
+their logic unchanged.

@@ -49,9 +49,8 @@ after   Info: Max frequency for clock 'rd_clk': 259.67 MHz (PASS at 200.00 MHz)
 
 ## Results
 
-The final column is the design as handed over, after the transmitter was changed
-to train only on the last status word received and to trust none after its own
-reset.
+The final column is the transmitter after it was changed to train only on the
+last status word received and to trust none after its own reset.
 
 | Unit | Seed | Clock | Before | After fix | Final |
 |---|---|---|---|---|---|
@@ -69,11 +68,45 @@ reset.
 | link_tx | 277 | 186 | 0 |
 | async_fifo | 137 | 275 | 2 |
 
+## Check byte in two steps
+
+The transmitter takes the check byte in two registered steps from
+`link_crc8`: the parities of four 18-bit groups at phase 2 (at most 11 mask
+bits each, two LUT levels) and the parity of the groups at phase 3, in time
+for the load at phase 4. `status_due` is registered, because it is read only
+at phase 0 and its counter moves only there, and `fifo_read` no longer waits
+for `fifo_empty`, because the FIFO ignores a read while it is empty. The
+words on the wire are unchanged (`make -C tests/unit_rtl/link tx link`). The
+unit now has 270 LUT4 and 219 flip-flops.
+
+| Seed | Before, 200 MHz target | After |
+|---|---|---|
+| 1 | 279.02 MHz | 295.86 MHz |
+| 2 | 270.12 MHz | 313.38 MHz |
+| 3 | 288.77 MHz | 293.51 MHz |
+| 4 | 264.97 MHz | 304.69 MHz |
+
+The before column is the transmitter as it stood before this change, which
+already dropped its queued words while training, so it differs from the final
+column above.
+
+```
+before  Info:   clk-to-q  0.40  0.40 Source next_payload_TRELLIS_FF_Q_39.Q
+        Info:      setup  0.00  3.58 Source crc_TRELLIS_FF_Q.DI
+after   Info: Max frequency for clock 'clk': 293.51 MHz (PASS at 200.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_1.Q
+        Info:      setup  0.29  3.41 Source shift_TRELLIS_FF_Q_37.LSR
+```
+
+In the whole design, the transmit clocks are limited by the reset
+synchronizers and by where the transmit FIFO's block RAMs land, as recorded
+with the receiver.
+
 ## Not checked
 
 nextpnr-ecp5 reports setup only, so hold was not checked in these runs. The
 ODDRX2F and its SCLK to ECLK hand-off are outside the unit and were not placed.
 The cross-clock paths of the FIFO are listed by nextpnr (about 1.4 ns each) but
-not constrained, and the bound on them is checked in the full design. No
-placement picture was made, because the project has no placement rendering
-script.
+not constrained, and the bound on them is checked in the full design. The
+transmitter has no placement picture of its own. The receiver's record shows
+the whole design placed with and without the block RAM anchors.
