@@ -279,6 +279,7 @@ dba::LinkWord Mac::next_word(Time now) {
         since_status_ = 0;
         ++counters.status_sent;
         word = dba::make_word(dba::WordType::status, seq, dba::pack_status(receiver.locked));
+        corrupt |= status_errors_;
     } else if (!peer_locked_ || (train_on_own_loss_ && !receiver.locked)) {
         ++counters.training_sent;
         for (int q = 0; q < 4; ++q)
@@ -454,6 +455,7 @@ void Mac::received(const dba::LinkWord &word, Time now) {
     } else if (++since_peer_status_ == 256) {
         fault("256 words without a status word");
     }
+    counters.status_gap_max = std::max(counters.status_gap_max, since_peer_status_);
 
     switch (dba::word_type(word)) {
     case dba::WordType::idle:

@@ -120,12 +120,18 @@ public:
     void set_train_on_own_loss(bool train) { train_on_own_loss_ = train; }
     // every word received counts as a CRC error, and no lock is found
     void set_receive_errors(bool errors) { receive_errors_ = errors; }
+    // status words sent with a bad CRC-8, two in 256 words, below the loss threshold
+    void set_status_errors(bool errors) { status_errors_ = errors; }
     // the reports of a window of one port leave at these offsets after its boundary,
     // one per offset in slot order, whatever the hold after a lost marker
     void set_report_offsets(int local_port, uint32_t window, std::vector<Time> offsets) {
         offsets_port_ = local_port;
         offsets_window_ = window;
         offsets_ = std::move(offsets);
+    }
+    // one report of a slot sent at a given time, whether or not the slot was granted
+    void inject_report(int local_port, uint32_t window, uint16_t slot, uint32_t demand, Time when) {
+        pending_.push(Pending{when, local_port, slot, window, demand, false});
     }
     // reports of a window in the order sent; the first count are taken back, as the
     // design rejected them
@@ -143,6 +149,7 @@ public:
 
     uint32_t current_frame(int local_port) const { return frame_[local_port]; }
     Time next_boundary_estimate(int local_port) const;
+    Time last_boundary(int local_port) const { return boundary_time_[local_port]; }
     double frame_ps() const { return frame_cycles_ * 1e6 / 300.0; }
     bool peer_locked() const { return peer_locked_; }
 
@@ -153,6 +160,8 @@ public:
         uint64_t words_received = 0, maps_received = 0, maps_dropped = 0, crc_errors = 0, training_received = 0;
         uint64_t grants_applied = 0, static_frames = 0, dynamic_frames = 0, empty_frames = 0;
         uint64_t words_granted = 0;
+        // longest run of words from the design without a status word, while locked
+        uint32_t status_gap_max = 0;
     } counters;
 
     MacTransmitter transmitter;
@@ -233,6 +242,7 @@ private:
     uint32_t offsets_window_ = 0;
     std::vector<Time> offsets_;
     bool receive_errors_ = false;
+    bool status_errors_ = false;
     std::array<uint32_t, 4> capacity_{};
     std::array<uint32_t, 4> origin_{};
     bool origin_set_ = false;

@@ -35,7 +35,7 @@ def read_list(path, group):
     return entries
 
 
-def run_one(entry, build, runs, default_timeout, results):
+def run_one(entry, build, runs, default_timeout, results, coverage=False):
     name, options = entry["name"], entry["options"]
     log_path = os.path.join(runs, name + ".log")
     after = options.get("after")
@@ -54,6 +54,8 @@ def run_one(entry, build, runs, default_timeout, results):
         return name, "FAIL", "not built, see the build log in " + build
 
     plusargs = [p.replace("@", runs) for p in entry["plusargs"]]
+    if coverage and options.get("binary") != "pll":
+        plusargs.append(f"+coverage={os.path.join(runs, name)}.dat")
     timeout = float(options.get("timeout", default_timeout))
     start = time.time()
     with open(log_path, "w") as log:
@@ -102,6 +104,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=1800)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--misses", help="file of known failing tests, one name and its reason a line")
+    parser.add_argument("--coverage", action="store_true", help="each run writes its coverage data as runs/NAME.dat")
     args = parser.parse_args()
 
     entries = read_list(args.list, args.group)
@@ -121,7 +124,8 @@ def main():
               [e for e in entries if e["name"] not in waited]]
     for stage in stages:
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            futures = [pool.submit(run_one, e, args.build, runs, args.timeout, results) for e in stage]
+            futures = [pool.submit(run_one, e, args.build, runs, args.timeout, results, args.coverage)
+                       for e in stage]
             for future in futures:
                 name, verdict, detail = future.result()
                 results[name] = verdict

@@ -122,6 +122,19 @@ dba::MapResult Scoreboard::compute(int port, uint32_t frame, dba::Mode mode) {
     return dba::compute_port(ports_[port].state, reports, mode);
 }
 
+// A computation whose map the MAC missed was static after loss if its window closed after
+// the link was lost and opened before the port's first marker after relock.
+dba::Mode Scoreboard::missed_mode(int port, uint32_t frame) const {
+    const PortTrack &track = ports_[port];
+    const LinkTrack &own = links_[port / 4];
+    auto closed = track.boundary_time.find(frame - 1);
+    bool after_loss = own.ever_lost && closed != track.boundary_time.end() && closed->second > own.loss_start + kUs;
+    bool before_rejoin = !track.has_rejoin_marker || frames_after(frame - 2, track.rejoin_marker) < 0;
+    if (after_loss && before_rejoin && !track.state.config.static_mode)
+        return dba::Mode::static_loss;
+    return static_cast<dba::Mode>(track.last_mode);
+}
+
 void Scoreboard::map_received(const ReceivedMap &map) {
     int link = map.link;
     int q = map.local_port;
@@ -145,12 +158,30 @@ void Scoreboard::map_received(const ReceivedMap &map) {
 
     // a map after its own boundary is late
     Mac &mac = *macs_[link];
-    if (frames_after(header.frame, mac.current_frame(q)) <= 0 && !disturbed(link) && kernel_.now() >= deadlines_from_)
+    auto excused = track.excused.find(header.frame);
+    if (excused != track.excused.end()) {
+        excused->second.arrived = true;
+        excused->second.arrival = kernel_.now();
+    } else if (frames_after(header.frame, mac.current_frame(q)) <= 0 && !disturbed(link) &&
+               kernel_.now() >= deadlines_from_) {
         log.error("port %d frame %u: map completed at the MAC after the boundary of its frame", port, header.frame);
+    }
+
+    // frames computed by the design whose maps never reached the MAC, with their modes
+    std::vector<std::pair<uint32_t, dba::Mode>> missed;
+    int transitions = track.transitions;
+    int mode_before = track.last_mode;
+    if (track.have_last && frames_after(header.frame, track.last_frame) > 1)
+        for (uint32_t frame = track.last_frame + 1; frame != header.frame; ++frame) {
+            dba::Mode mode = missed_mode(port, frame);
+            transitions += static_cast<int>(mode) != mode_before ? 1 : 0;
+            mode_before = static_cast<int>(mode);
+            missed.emplace_back(frame, mode);
+        }
 
     // generation: applied batches plus every change of mode between dispatches,
     // static by host included
-    int transitions = track.transitions + (track.last_mode != header.mode ? 1 : 0);
+    transitions += mode_before != header.mode ? 1 : 0;
     int64_t batches = static_cast<int64_t>(header.generation) - transitions;
     if (batches < static_cast<int64_t>(track.applied) || batches > static_cast<int64_t>(track.batches.size())) {
         log.error("port %d frame %u: generation %u does not fit %zu applied and %zu committed batches with %d "
@@ -159,15 +190,13 @@ void Scoreboard::map_received(const ReceivedMap &map) {
         batches = std::clamp<int64_t>(batches, track.applied, track.batches.size());
     }
 
-    // frames computed by the design whose maps never reached the MAC
-    if (track.have_last && frames_after(header.frame, track.last_frame) > 1) {
-        for (uint32_t frame = track.last_frame + 1; frame != header.frame; ++frame) {
-            compute(port, frame, static_cast<dba::Mode>(track.last_mode));
-            ++track.gaps;
-        }
+    for (const auto &[frame, mode] : missed) {
+        compute(port, frame, mode);
+        ++track.gaps;
+    }
+    if (!missed.empty())
         log.info("port %d: frames %u to %u computed without a map at the MAC", port, track.last_frame + 1,
                  header.frame - 1);
-    }
     apply_batches(track, static_cast<size_t>(batches));
     track.transitions = transitions;
 
@@ -297,10 +326,15 @@ void Scoreboard::boundary(const Boundary &event) {
         track.boundary_time.erase(track.boundary_time.begin());
 
     double lead_ps = lead_cycles_[port] * 1e6 / 90.0;
-    if (event.map_found) {
+    auto excused_frame = track.excused.find(event.frame);
+    if (excused_frame != track.excused.end() && !event.map_found) {
+        excused_frame->second.empty_at_boundary = true;
+    } else if (event.map_found) {
         double slack = static_cast<double>(event.time) - lead_ps - static_cast<double>(event.map_arrival);
         bool excused = event.time < deadlines_from_;
-        if (slack < 0 && !excused)
+        if (slack < 0 && !excused && track.late_allowed)
+            ++track.late;
+        else if (slack < 0 && !excused)
             log.error("port %d frame %u: last map word %.3f us after the deadline", port, event.frame, -slack / 1e6);
         if (!excused) {
             track.slack_min = std::min(track.slack_min, slack);
@@ -359,6 +393,7 @@ void Scoreboard::peer_lock(int link, bool locked) {
             Log::get().error("link %d: the design's receiver lost lock without a cause", link);
         if (!own.loss_active) {
             own.loss_active = true;
+            own.ever_lost = true;
             own.loss_start = kernel_.now();
         }
         return;
@@ -387,6 +422,7 @@ void Scoreboard::peer_lock(int link, bool locked) {
 void Scoreboard::loss_begin(int link) {
     LinkTrack &own = links_[link];
     own.loss_expected = true;
+    own.ever_lost = true;
     if (!own.loss_active) {
         own.loss_active = true;
         own.loss_start = kernel_.now();

@@ -39,6 +39,13 @@ public:
     void set_trace(bool trace) { trace_ = trace; }
     // deadlines are not checked before this time, which follows provisioning
     void check_deadlines_from(Time when) { deadlines_from_ = when; }
+    // a LEAD_TIME written in mid-run; late maps of a port that allows them are counted, not reported
+    void set_lead(int port, uint32_t cycles) { lead_cycles_[port] = cycles; }
+    void allow_late(int port, bool allowed) { ports_[port].late_allowed = allowed; }
+    // one frame of a port that a test makes late: no map at its boundary and the map after it
+    void excuse_frame(int port, uint32_t frame) { ports_[port].excused[frame] = Excused{}; }
+    // maps that the design sent while a test kept the MAC's receiver out of lock
+    void add_unseen_maps(int port, uint64_t count) { ports_[port].epoch_maps += count; }
     void write_digest(const std::string &path);
     void compare_digest(const std::string &path, uint32_t port_mask);
 
@@ -47,6 +54,16 @@ public:
     uint64_t maps_since_reset(int port) const { return ports_[port].epoch_maps; }
     uint64_t maps_checked() const;
     int last_mode(int port) const { return ports_[port].last_mode; }
+    uint64_t late_maps(int port) const { return ports_[port].late; }
+    struct Excused {
+        bool empty_at_boundary = false;
+        bool arrived = false;
+        Time arrival = 0;
+    };
+    Excused excused(int port, uint32_t frame) const {
+        auto found = ports_[port].excused.find(frame);
+        return found == ports_[port].excused.end() ? Excused{} : found->second;
+    }
     const dba::PortState &state(int port) const { return ports_[port].state; }
 
     // tables written before the run by the design's preload hook
@@ -77,6 +94,9 @@ private:
         uint32_t rejoin_marker = 0;
         bool static_allowed = false;
         uint32_t static_allowed_until = 0;
+        bool late_allowed = false;
+        uint64_t late = 0;
+        std::map<uint32_t, Excused> excused;
         uint64_t maps = 0, records = 0, gaps = 0, slack_count = 0;
         double slack_min = 1e18, slack_sum = 0;
     };
@@ -87,12 +107,14 @@ private:
         Time loss_start = 0;
         Time disturbed_until = 0;
         bool ever_locked = false;
+        bool ever_lost = false;
         bool transmitter_in_reset = false;
     };
 
     void apply_batches(PortTrack &track, size_t count);
     void apply_entry(PortTrack &track, const PostedEntry &entry, dba::PortConfig &config);
     dba::MapResult compute(int port, uint32_t frame, dba::Mode mode);
+    dba::Mode missed_mode(int port, uint32_t frame) const;
     bool disturbed(int link) const;
 
     Kernel &kernel_;

@@ -1,4 +1,4 @@
-# run from the repository root: make -f tests/tb/tb.mk [tb-build | tb | tb-full | tb-clean]
+# run from the repository root: make -f tests/tb/tb.mk [tb-build | tb | tb-full | tb-coverage | tb-clean]
 
 TB_BUILD  ?= $(or $(BUILD_DIR),build)/tb
 TB_FILES  ?= tests/tb/rtl_files.f
@@ -10,7 +10,7 @@ TB_COVERAGE ?=
 PYTHON    ?= python3
 
 TB_DIR  := tests/tb
-TB_CPP  := main.cpp bench.cpp tests.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
+TB_CPP  := main.cpp bench.cpp tests.cpp scenarios.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
 TB_HPP  := $(wildcard $(TB_DIR)/*.hpp)
 TB_MODEL := model/src/allocation.cpp model/src/link.cpp model/src/tables.cpp
 TB_LISTS := $(TB_FILES) $(shell sed -n -e "s,^ *-f *,,p" $(TB_FILES) 2>/dev/null)
@@ -22,7 +22,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) --timescale 
 	$(if $(TB_COVERAGE),--coverage-line --coverage-toggle) \
 	-CFLAGS "-std=c++20 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/$(TB_DIR)" -O3
 
-.PHONY: tb-build tb tb-full tb-clean
+.PHONY: tb-build tb tb-full tb-coverage tb-clean
 
 tb-build: $(TB_BUILD)/build.ok $(TB_BUILD)/pll/Vpll_check
 
@@ -51,6 +51,11 @@ tb:
 tb-full:
 	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build TB_DEFINE=+define+DBA_PROBES TB_BUILD=$(TB_BUILD)/full
 	$(PYTHON) $(TB_DIR)/run_tests.py --group full --build $(TB_BUILD)/full --jobs $(TB_JOBS)
+
+# instrumented build and the CI list, outside CI
+TB_COVERAGE_MIN ?= 90
+tb-coverage:
+	$(PYTHON) $(TB_DIR)/coverage.py --threshold $(TB_COVERAGE_MIN) --build $(TB_BUILD)/coverage --jobs $(TB_JOBS)
 
 tb-clean:
 	rm -rf $(TB_BUILD)

@@ -21,9 +21,12 @@ uint64_t mix(uint64_t x) {
     return x ^ (x >> 31);
 }
 
+}
+
 // steady-state register checks after a run
 // a link whose transmitter trained may have abandoned one map per port as the training began
-Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_link = -1) {
+Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_link,
+                           const std::array<uint32_t, dba::kPorts> *misses) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
 
@@ -55,7 +58,9 @@ Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_li
             log.error("port %d STATUS mode %u, last map header mode %d", port, status & 3, bench.board->last_mode(port));
         if (values[reg::kMapsSent] + 2 < seen || values[reg::kMapsSent] > seen + 2)
             log.error("port %d MAPS_SENT %u, the MAC received %" PRIu64 " maps", port, values[reg::kMapsSent], seen);
-        if (values[reg::kDeadlineMisses] > (port / 4 == training_link ? 1u : 0u))
+        if (misses && values[reg::kDeadlineMisses] != (*misses)[port])
+            log.error("port %d DEADLINE_MISSES %u, expected %u", port, values[reg::kDeadlineMisses], (*misses)[port]);
+        else if (!misses && values[reg::kDeadlineMisses] > (port / 4 == training_link ? 1u : 0u))
             log.error("port %d DEADLINE_MISSES %u", port, values[reg::kDeadlineMisses]);
         if (expect_no_rejects && values[reg::kReportsRejected] != 0)
             log.error("port %d REPORTS_REJECTED %u with no report out of its window", port,
@@ -64,6 +69,8 @@ Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_li
             log.error("port %d REPORTS_ACCEPTED is 0", port);
     }
 }
+
+namespace {
 
 // a steady run with the register checks at the end
 Task<void> steady(Bench &bench) {
@@ -736,27 +743,31 @@ Task<void> full_length(Bench &bench) {
 }
 
 const std::map<std::string, TestBody> &test_registry() {
-    static const std::map<std::string, TestBody> registry = {
-        {"drifting_clocks", drifting_clocks},
-        {"flywheel_clear", flywheel_clear},
-        {"full_length", full_length},
-        {"idle_surplus", smoke},
-        {"link_loss_mid_frame", link_loss_mid_frame},
-        {"link_loss_one_direction", link_loss_one_direction},
-        {"link_training", link_training},
-        {"long_loss_relock", long_loss_relock},
-        {"lost_marker", lost_marker},
-        {"map_end_in_frame", smoke},
-        {"poll_after_silence", poll_after_silence},
-        {"report_crc_errors", report_crc_errors},
-        {"reset_each_domain", reset_each_domain},
-        {"silent_alloc_id", silent_alloc_id},
-        {"skewed_reports", skewed_reports},
-        {"sla_write_generation", sla_write_generation},
-        {"smoke", smoke},
-        {"status_cadence", status_cadence},
-        {"transmitter_training", transmitter_training},
-    };
+    static const std::map<std::string, TestBody> registry = [] {
+        std::map<std::string, TestBody> tests = {
+            {"drifting_clocks", drifting_clocks},
+            {"flywheel_clear", flywheel_clear},
+            {"full_length", full_length},
+            {"idle_surplus", smoke},
+            {"link_loss_mid_frame", link_loss_mid_frame},
+            {"link_loss_one_direction", link_loss_one_direction},
+            {"link_training", link_training},
+            {"long_loss_relock", long_loss_relock},
+            {"lost_marker", lost_marker},
+            {"map_end_in_frame", smoke},
+            {"poll_after_silence", poll_after_silence},
+            {"report_crc_errors", report_crc_errors},
+            {"reset_each_domain", reset_each_domain},
+            {"silent_alloc_id", silent_alloc_id},
+            {"skewed_reports", skewed_reports},
+            {"sla_write_generation", sla_write_generation},
+            {"smoke", smoke},
+            {"status_cadence", status_cadence},
+            {"transmitter_training", transmitter_training},
+        };
+        add_scenario_tests(tests);
+        return tests;
+    }();
     return registry;
 }
 

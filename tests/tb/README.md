@@ -48,6 +48,10 @@ the standing static map, serves each queue from its grant and schedules a
 report for every grant with report_request set, at the end of its burst. An
 Alloc-ID that is never granted never reports.
 
+A test can also send one report of a slot at a chosen time, granted or not, and
+send the MAC's status words with a bad CRC-8 (two in 256 words, below the loss
+threshold).
+
 The receiver aligns on 32 consecutive training words that pass CRC-8, checks
 seq and CRC-8 on every word, declares loss on 8 CRC errors in 256 words, a seq
 error or a stopped clock, collects maps and checks the trailer count, the map
@@ -73,6 +77,11 @@ rule of the specification.
 | registers, counters and table reads | tests |
 | ECC_CORRECTED and ECC_UNCORRECT at zero after a run | tests |
 
+The scoreboard recomputes the frames whose maps the MAC missed, in the mode the
+design used. A window that closed after a loss of its link and opened before
+the port's first marker after relock was computed static after loss, and every
+other one in the mode of the last map received.
+
 Link errors and missing maps are excused only while a reset or loss that the
 test caused is in progress. A map header inside an unfinished map is excused
 after an engine reset until the next complete map, because the reset ends the
@@ -89,6 +98,7 @@ followed for the build's dependencies.
 ```
 make -f tests/tb/tb.mk tb          # build and run the CI list
 make -f tests/tb/tb.mk tb-full     # full-length runs, with the issue-rate probes
+make -f tests/tb/tb.mk tb-coverage # line coverage of rtl/ by the CI list
 make -f tests/tb/tb.mk tb-build    # build only
 build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt
 ```
@@ -119,6 +129,10 @@ are in `build/tb/runs`. `tb-full` builds with `DBA_PROBES` into
 | `+issue_pass=R` | full length: pass mark of the issue rate (0.68) |
 | `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
 | `+quiet`, `+error_limit=N` | less output |
+| `+late_frames=N` | deadline_misses: frames measured with the lead raised (3) |
+| `+long_slots=N` | model_clear_waits: slots of the long window (448) |
+| `+port=P`, `+rounds=N`, `+race_slots=N` | model_batch_race: port (0), commits (18) and its slot count (128) |
+| `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
 to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
@@ -146,8 +160,48 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | idle_surplus | tb_surplus | light and heavy Alloc-IDs behind shared ONUs |
 | preload | tb_basic | smoke with the tables preloaded |
 | preload_flipped_bit, preload_wrong_context, preload_corrected_bit | tb_basic | planted preload faults, caught by the record comparison or by the ECC counters |
+| deadline_misses | tb_basic | LEAD_TIME of ports 0, 6 and 11 raised to a frame less 10 engine cycles, so that the deadline of every map of those ports falls before the marker that closes its window. Between two reads of each port's counters, taken in the quiet part of its frame, their DEADLINE_MISSES must count exactly the maps that the MAC received, every one of them late at the MAC, and no other port's may move. MAPS_SENT counts every map, alarm bit 5 and irq_n follow the misses, and nothing counts once the lead is back |
+| model_static_maps_during_loss | tb_basic | the design's receiver of link 0 loses lock on CRC errors while the MAC's receiver stays locked: maps of frames n + 2 on are static after loss and at the MAC before their boundaries, and the MAC never receives a training word |
+| model_status_during_training | tb_basic | the design's receiver of link 1 fails, the MAC trains and its own receiver fails before the design can report its relock. LINK_STATUS must show the design locked with the peer not locked, and while the MAC's status words are lost the design trains with the MAC locked, a status word at least every 256 words |
+| model_rejoin_own_marker | tb_rejoin | the clock of link 0 stops for 1.7 µs just after port 0's boundary, with two reports of port 0 sent into it. The first marker after the relock must be port 1's, and each port's first dynamic map must come from the window its own first marker opened |
+| model_clear_waits | tb_overrun | window k of port 0 gets 448 slots and loses its closing marker, so its computation outlasts the frame. During it the report row of window k still reads as accepted, a batch committed after marker k + 2 and the running computation hold window k + 1, the map of frame k + 2 misses and is counted once, and a report of window k + 2 sent right after its marker lands in the cleared half |
+| model_batch_race | tb_overrun | ID and SLA batches of port 0 (128 slots) committed at offsets that a bisection moves onto the dispatch of its window, to within one engine cycle. Every map comes from one generation, and commits land on both sides of the dispatch |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.68 |
 | pll_check | | PLL model frequencies, phases and edge order |
+
+## Model counterexamples
+
+The counterexamples of the Murphi models are kept in `tests/cases/model_*.txt`.
+Those whose events the pins can cause are replayed here, each with the expected
+outcome of its case file. The others are decided inside the engine in a given
+cycle, which the pins cannot choose or observe.
+
+| Case | Replayed by | Remark |
+|---|---|---|
+| model_link_static_maps_during_loss | model_static_maps_during_loss | the case numbers the window closed at N + 1 as N − 1; the test takes the window open at the loss, N, whose map is frame N + 2 |
+| model_link_status_during_training | model_status_during_training | the MAC's status words are lost for 20 µs after it relocks, so that the design's cadence among training words is seen at a locked MAC |
+| model_link_rejoin_own_marker | model_rejoin_own_marker | 125 µs frames, because the design takes about 80 µs to relock |
+| model_link_clear_stalls_ingest | model_clear_waits | |
+| model_bank_clear_waits | model_clear_waits | |
+| model_bank_dispatch_busy_port | model_clear_waits | with a dynamic computation: a static sweep of 512 slots takes about 6 µs and cannot outlast a CI frame |
+| model_bank_batch_waits | model_batch_race | the commit meets the dispatch to within the ctrl to eng crossing, not in a chosen cycle |
+| model_bank_end_after_last_read | not replayed | the end is a few cycles after the last read; model_clear_waits clears and dispatches right after such an end, but no pin shows the cycle |
+| model_bank_host_bound | not replayed | a table read takes at least 3 µs of QSPI, so a bound of 16 engine cycles cannot be resolved at the pins |
+| model_pipeline_host_report_read | not replayed | the simulated EBRs return defined data when a read meets a write, so a missing hold leaves no trace at the pins |
+| model_pipeline_forced_host_read_held | not replayed | as above, and the forced grant is a single engine cycle |
+
+## Coverage
+
+`make -f tests/tb/tb.mk tb-coverage` builds the testbench with line and toggle
+coverage into `build/tb/coverage`, runs the CI group there with
+`run_tests.py --coverage` (each run writes `runs/NAME.dat`), merges the data
+with `verilator_coverage` and prints the line coverage of every file of
+`rtl/files.f` outside `rtl/sim`, the total and the 15 least covered files
+(`tests/tb/coverage.py`). A source line counts when a line or branch point
+covers it, and it is covered when one of those points ran. The target fails
+below `TB_COVERAGE_MIN` percent (90), when a run wrote no data or when the
+group fails. `--uncovered FILE...` lists the lines of those files that never
+ran. It stays out of CI, because the instrumented build takes about 14 minutes.
 
 ## Case files
 
