@@ -92,7 +92,8 @@ ownership rules instead:
   computes p.
 - A lane reads only the report half of the closed window it computes. Ingest
   writes only the open window's half and clears a half only after the
-  computation that reads it has ended.
+  computation that reads it has ended. From the opening of a window until the
+  clear of its half has run, ingest takes no word of that link.
 - Host writes to the ID and SLA words of port p are applied only between
   computations of p, while the scheduler holds p's next dispatch.
 - Host reads are unordered against write-back of the same row and return either
@@ -125,8 +126,13 @@ time of 2 µs late, the flywheel closes the window itself. When a window closes,
 the port becomes ready. A ready port is dispatched only when no computation of
 it is in progress. A window that closes during the computation of the previous
 window leaves the port ready, and it is dispatched after that computation has
-ended. A free lane takes the ready port with the smallest dispatch key, the latest start of the port's map such that it and every later
-unsent map of its link still meet their deadlines.
+ended. A lane is offered no port in the cycle in which it reports the end of a
+computation. The scheduler compares the dispatch keys of the ready ports once
+per round of twelve visits and keeps the four smallest as candidates, one for
+each lane. The key is the latest start of the port's map such that it and
+every later map of its link still meet their deadlines. A free lane takes the
+candidate with the smallest key. When no candidate waits, a port that a visit
+finds ready is taken at once, without its key.
 
 Markers and flywheels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -164,9 +170,10 @@ by one at each dispatch whose mode differs from the previous dispatch of the
 port. The rotating start is taken as 0 when n differs from the n of the
 previous dispatch.
 
-For each other port of the link, the dispatch key counts its earliest unsent
-map: a dispatched map not yet sent, else its waiting window, else the map
-predicted for its open window.
+For each other port of the link, the dispatch key counts its earliest map not
+yet dispatched: its waiting window, else the map predicted for its open window.
+A map already dispatched starts its pass 3 first and is sent first, so it is
+not counted.
 
 Map streaming
 -------------
