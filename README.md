@@ -62,8 +62,12 @@ Other targets, run outside CI:
 |---|---|
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
-| `make pnr SEED=n`, `make pnr-check`, `make pack` | the whole design through nextpnr (static placer, no allow-fail option), the report check and the bitstream |
+| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, no allow-fail option, `PRE_PLACE=flow/floorplan.py` optional), the report check and the bitstream |
 | `make tb-full` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs) |
+| `make tb-coverage` | the CI testbench group with line coverage, merged and checked against a threshold |
+| `make mutants-rtl` | the planted RTL faults, each against the CI testbench group |
+| `make netlist-bad-id` | the gate-level run with a wrong expected ID, which must fail |
+| `make -f tests/unit_rtl/sched/sched.mk sched-deadline` | the scheduler's full-size deadline bench against the budget |
 | `make -f flow/ooc.mk ...` | out-of-context timing of single units |
 
 The build folder `build/` may be a link to a cache folder. Flow stages rerun
@@ -71,8 +75,9 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Figures come from commit 572cb3c unless a run record under `runs/` names
-another.
+Figures come from the commit or run that the linked record under `runs/`
+names. Where no record is named, they come from commit f32ae7c and its CI
+run.
 
 Met:
 
@@ -87,76 +92,88 @@ Met:
 - The reference model passes 80 unit tests worked by hand from the rules,
   including the review cases for overhead, idle surplus, rates over many frames,
   polling and a silent Alloc-ID.
-- `make model` passes: the link model at two sizes (35.5 and 67.6 million
-  states) and both bank pipeline models, each under five minutes, and every
-  planted model fault is caught (`doc/models.rst`, `doc/models_bank.rst`).
+- `make model` passes: the link model at two sizes and both bank pipeline
+  models, and every planted model fault is caught (`doc/models.rst`,
+  `doc/models_bank.rst`).
 - The whole design is written at full size, lints clean and synthesizes to
-  34,573 LUT4, 3,133 CCU2C, 340 distributed RAM cells, 34,932 flip-flops,
-  177 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB.
-- Out of context, the lane (138 to 150 MHz), scheduler (129 MHz), builder with
-  streamers (127 MHz), host (145 MHz engine side), link receiver (218 MHz),
-  transmitter (249 MHz) and ingest (171 MHz) meet their clocks with a third of
-  margin on four seeds (`runs/ooc/`).
+  35,048 LUT4, 3,071 CCU2C, 340 distributed RAM cells, 34,399 flip-flops,
+  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB.
+- The top-level testbench passes against the design: all 33 CI tests, with
+  three drifting MAC models and the QSPI host model, match the reference
+  model on every grant record (short frames and small n_p), and seven of the
+  Murphi models' counterexamples are replayed from the pins. Its merged line
+  coverage of `rtl/` is 95.3 % (`make -f tests/tb/tb.mk tb-coverage`).
+- The nine full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting, 24
+  measured frames, boundaries aligned and staggered) match the model on every
+  grant. The measured engine issue rate is 0.9993 to 0.9998 against the pass
+  mark of 0.68, and the least map slack is 14.91 µs (`runs/full-length/`, at
+  commit 1c7b741).
+- The scheduler's full-size bench meets the deadline budget at r = 0.68 and
+  0.70 on four seeds, aligned and staggered
+  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`).
 - The synthesized netlist runs four-state under Icarus Verilog, once with every
   flip-flop starting unknown: every output pin is known 0.14 µs after power-up,
   the QSPI registers read and write, and every link sends training and status
   words with good CRC-8 and sequence numbers (`make netlist-smoke`, in CI).
-- The top-level testbench passes against the design: all 23 CI tests, with
-  three drifting MAC models and the QSPI host model, match the reference
-  model on every grant record (short frames and small n_p). Its figures come
-  from the CI run of the commit that made it pass.
+- Out of context, the lane (138 to 150 MHz), scheduler (135 to 140 MHz),
+  builder with streamers (127 MHz), host (145 MHz engine side), link receiver
+  (241 to 261 MHz), transmitter (294 to 313 MHz) and ingest (171 MHz) meet
+  their clocks with a third of margin (`runs/ooc/`).
+- The whole design places and routes with the committed LPF and no allow-fail
+  option (`make pnr`). In run 2 (commit 4098f7c, seed 2) every link clock
+  meets 150 MHz and ctrl_clk meets 50 MHz (`runs/full/`).
 
 Open:
 
-- The banks with arbiters miss 120 MHz out of context, 87 MHz best
-  (`runs/ooc/banks/`), and the whole design does not meet its clocks: after
-  placement nextpnr estimates 44 to 54 MHz for the engine clock on four seeds,
-  and routing had not converged after 70 minutes (`runs/full/`, known issues
-  2 and 3).
-- The engine issue rate, the map slack and the full-length runs are not
-  measured on the design.
+- The engine clock misses 90 MHz: 72.74 MHz in run 1, 61.70 and 63.7 MHz in
+  run 2 (`runs/full/`). Four lanes with the banks reach 65.82 MHz out of
+  context against 120 MHz (`runs/ooc/banks/`), held by the same-cycle grant of
+  the bank pipeline (known issue 2).
+- CI synthesizes the design but does not place, route or pack it, because a
+  whole-design place and route takes 1.7 to 3.8 hours (known issue 3).
+- Hold time is not checked (known issue 4).
 
 ## Known issues
 
 1. The transmitter drops the words queued in its FIFO while it trains. No
    testbench test fails without that drop: a copy of the design without it
    passes every CI test.
-2. The whole design misses timing. The placement estimates of seeds 1 to 4 give
-   the engine clock 43.9 to 54.4 MHz against 90 MHz, and the receive and
-   transmit fabric clocks 77 to 179 MHz against 150 MHz. Router1 had not
-   converged after 70 minutes on seed 1, so no routed figure exists and CI
-   does not pack the design (`runs/full/`). The bank read path through the SECDED decode and
-   the crossbar, and the arbiter grant paths across the die, are the known
-   long paths (`runs/ooc/banks/`).
-3. The banks with arbiters reach 87.35 MHz out of context at the specified read
-   latency of four cycles, against 120 MHz.
-4. The engine issue rate and the slack of every map are not measured, because
-   the full-length runs need a table preload hook and issue-rate probes in the
-   design that are not written yet. The scheduler's full-size bench meets the
-   deadline budget at r = 0.68 and 0.70 on four seeds, aligned and staggered,
-   with 22 cycles of slack at the pass mark in its worst case
-   (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`). Three more cycles
-   of latency on that path would raise the pass mark to 0.69.
-5. nextpnr-ecp5 reports setup only, so hold is not checked anywhere.
-6. Line coverage of the testbench is not measured. The gate-level run
-   (`make netlist-smoke`, in CI) covers the QSPI registers, reset, output
-   pins and the training and status words of the three links only, not maps,
-   table access, receiver lock or resets in traffic. Its I/O, PLL, flip-flop,
-   EBR and multiplier models are the project's own Verilog-2005 versions,
-   because Icarus Verilog 13 cannot read `rtl/sim` and yosys's DP16KD and
-   MULT18X18D simulation cells are empty.
-7. Of the six planted faults drawn in the RTL (`make mutants-rtl`, outside CI
-   because each needs its own testbench build), four are caught, one is
-   equivalent (it widens an unused declaration) and one survives: moving the
-   deadline miss event of a port to another counter is not seen, because no
-   test provokes a deadline miss and checks which counter moved
-   (`tests/mutants/table.tsv`).
+2. The engine clock misses 90 MHz in every routed run: 72.74 MHz (run 1),
+   61.70 and 63.7 MHz (run 2, `runs/full/`). The worst paths are the bank
+   pipeline's same-cycle grant from a lane's request across the die to a bank
+   arbiter and back, the banks' host response multiplexer, and the link lock
+   state through the scheduler's dispatch decision into a lane (registered in
+   the link since run 2, not yet placed and routed). Four lanes with the banks
+   reach 65.82 MHz out of context against 120 MHz (`runs/ooc/banks/`). nextpnr
+   reports only the worst path of each clock, so more paths may stand behind
+   these.
+3. CI synthesizes the design but does not place, route or pack it. Router1
+   took 1.6 to 3.7 hours on the seeds that routed, and two seeds of each run
+   did not converge in that time.
+4. nextpnr-ecp5 reports setup only, so hold is not checked anywhere.
+5. The gate-level run (`make netlist-smoke`) covers the QSPI registers,
+   reset, output pins and the training and status words of the three links
+   only, not maps, table access, receiver lock or resets in traffic. Its I/O,
+   PLL, flip-flop, EBR and multiplier models are the project's own
+   Verilog-2005 versions, because Icarus Verilog 13 cannot read `rtl/sim` and
+   yosys's DP16KD and MULT18X18D simulation cells are empty.
+6. Line coverage of the testbench is 95.3 % of the lines of `rtl/` (commit
+   f32ae7c, 31 CI runs). No test covers format errors, an RX FIFO overflow, a
+   full posted queue, a deskew of two or more beats, loss by a sequence error,
+   a dropped or abandoned map counted as a miss, the flywheel's outlier rule,
+   a window dropped while waiting for a lane, host reads of the context table,
+   corrected ID words or saturation of unmet demand. Toggle coverage is
+   collected and not reported.
+7. The six planted faults drawn in the RTL run outside CI, because each needs
+   its own testbench build (`make mutants-rtl`). One of them widens an unused
+   declaration and is recorded as equivalent. The other five are caught
+   by the CI testbench group (run at commit f32ae7c).
 8. The scheduler does not show which clears it has requested and not yet
    issued, so the scheduler top level follows each request itself, from the
    change of a port's open window to the end of its clear, and mirrors the
    scheduler's rule for merging a request with a clear of the same half. That
    copy must change with every change of the scheduler's clear rules.
-9. The scheduler (6,429 logic cells), the builder with streamers (5,486) and
+9. The scheduler (6,422 logic cells), the builder with streamers (5,486) and
    the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs; the
    lane (2,114) is far below its estimate of 5,500.
 10. The bank pipeline models run at two lanes, two banks and two slots, where
@@ -164,31 +181,54 @@ Open:
     queue reservation rule and the forced host write are never exercised. Engine
     reset, uncorrectable ECC and the dispatch key are outside both models. Two
     bank models overlap (`doc/models.rst`, `doc/models_bank.rst`).
-11. A read and a write of one DP16KD address in one cycle are taken to give
+11. Four Murphi counterexamples are not replayed by the top-level testbench,
+    because the pins cannot show them: the end of a computation a few cycles
+    after its last read, the 16-cycle bound of a host read, and the two cases of
+    a host read meeting a write of its word, where the simulated EBRs return
+    defined data.
+12. A read and a write of one DP16KD address in one cycle are taken to give
     undefined read data; the memory usage guide was not read to confirm it.
-12. The MAC receive allowance (1.0 µs), the FIFO and serializer latency
+13. The MAC receive allowance (1.0 µs), the FIFO and serializer latency
     (0.2 µs), the QSPI pad and board delays and the DELAYF tap size are
     assumed figures (`doc/budgets.rst`).
-13. The left transmit SCLK comes from PLL_UL CLKOS and its hand-off to the edge
+14. The left transmit SCLK comes from PLL_UL CLKOS and its hand-off to the edge
     clock inside the I/O logic is not timed by nextpnr.
-14. ecppll cannot reach the PLL_UR settings with a 450 MHz VCO that give
+15. ecppll cannot reach the PLL_UR settings with a 450 MHz VCO that give
     exactly 90 and 50 MHz; those settings are derived by hand
     (`doc/clocking.rst`).
-15. Ingest holds all words of a link after a marker until the port's clear is
+16. Ingest holds all words of a link after a marker until the port's clear is
     done, which also delays the markers of the link's other ports.
-16. The host latches per-port word amounts instead of adding them, so a second
+17. The host latches per-port word amounts instead of adding them, so a second
     amount within one statistics sweep (about 90 cycles) would overwrite the
     first.
-17. The development testbenches of the lane, banks, scheduler, link units and
-    host (`tests/unit_rtl/`) are not run in CI.
-18. The skeleton's PHY wrappers use the reverse bit order within a lane; the
+18. The development testbenches of the lane, banks, scheduler, link units and
+    host (`tests/unit_rtl/`) are not run in CI. The ingest bench fails, because
+    it still drives the clear protocol without clear_wait.
+19. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers, which follow the
     specification.
-19. The counterexamples of the Murphi models are kept in
-    `tests/cases/model_*.txt` as directed scenarios with their expected
-    outcome; the top-level testbench does not replay them yet.
 20. The deadline budget covers windows closed by their markers. A window that
     its flywheel closes, after a lost marker, closes a guard time (2 µs) after
     the predicted boundary, so its map can miss the deadline by up to 2 µs. The
     time a marker takes from the MAC pins to the scheduler is not counted in
-    the budget.
+    the budget. The staggered case leaves 3 cycles of margin at the pass mark:
+    three more cycles of scheduler latency would raise it to 0.69.
+21. The issue rate was measured on the bank-conflict patterns of the nine
+    full-length cases only. No worst-case conflict pattern was constructed, and
+    the worst stagger was found by a sweep of 141 runs that is not a make target,
+    so a changed design may move it (`runs/full-length/`).
+22. A receiver takes about 80 µs to lock after training resumes; the interface
+    chapter gives no lock time.
+23. nextpnr-ecp5 does not finish placement with region constraints on this
+    design, so only each link's FIFO EBRs can be bound beside its pins
+    (`flow/floorplan.py`, not used by default because it lowers the engine
+    clock's estimate). The link clocks' remaining margin is held by the reset
+    distribution nets, which the placer leaves far from their loads.
+24. The engine chapter lists fewer fields in the lane's scratch RAM than the
+    lane keeps there (pass 3 takes the Alloc-ID, profile, valid and first flags
+    from it), and it does not state that the flywheel also waits for the link's
+    ingest holds before it closes a window.
+25. Crossing bounds in run 2: eng_clk to rx_sclk[2] and to tx_left_clk exceed
+    6.67 ns, and the reset pin exceeds its 3.0 ns bound into ctrl_clk.
+    The crossings from ctrl_clk into the link clocks (CONTROL resets into their
+    synchronizers) are not listed in `flow/crossings.tsv`.
