@@ -18,17 +18,48 @@ k·256 + q·64 + (s div 8) in the report EBR of bank s mod 8.
 
 .. table:: Bank ports
 
-   ==========================  ======================================  ===================
-   Memory                      Port A                                  Port B
-   ==========================  ======================================  ===================
-   ID, SLA, context            reads by lanes and host                 writes by lanes and host
-   report EBR of link M        reads by lanes and host                 writes by link M ingest
-   ==========================  ======================================  ===================
+   ====================  ===========================  ==========================================
+   Memory                Port A                       Port B
+   ====================  ===========================  ==========================================
+   context               reads by lanes and host      write-backs by lanes
+   ID, SLA               reads by lanes and host      host writes and the bank's own corrections
+   report EBR of link M  reads by lanes and host      writes and clears by link M ingest
+   ====================  ===========================  ==========================================
 
-Every bank port A and every bank port B of the ID, SLA and context memories has
-its own arbiter. Ingest owns port B of its report EBRs and is never arbitrated.
+Port A of every bank has an arbiter for the lanes and the host, and port B of
+the context memory has an arbiter for the lanes. The host is the only writer of
+ID and SLA words from outside the bank, so port B of those memories takes a host
+write in any cycle, and the bank writes its corrections into the cycles that
+the host leaves free. Ingest owns port B of its report EBRs and is never
+arbitrated.
 
-Bank pipeline
+Requests and grants
+-------------------
+
+Every grant is registered at the bank, and the requester sees it in the next
+cycle. To keep one read per lane per cycle, each lane presents two requests to
+the banks: the head of its request queue and the request behind it. A bank
+arbiter considers the head of a lane that was not granted in the cycle before,
+and the request behind the head of a lane that was, because that head is
+already granted and the lane drops it only in the current cycle. No request is
+therefore granted twice, and a lane that wins every cycle issues one read per
+cycle. The lane holds its head until it sees the grant, and it refills its
+two-entry request queue in slot order, one entry per cycle. The write-back queue
+of a lane presents its head and the entry behind it to port B in the same way.
+
+In the cycle after a grant, the granted request is the head of its lane. The
+bank therefore registers the address or write data of the granted lane's head
+in that cycle, and the arbiter itself decides from the bank numbers alone.
+
+Each arbiter serves the lanes in turn. The lane with the first turn changes in
+every cycle, whoever is granted, so a waiting lane has the first turn within
+three cycles, and no grant feeds back into the arbiter's own state. The host
+presents one read and one write at a time, holds each until it sees its grant
+and then drops it for at least one cycle. Its requests are registered where
+they enter the banks, and a bank takes a host request only once until the
+request has been dropped.
+
+Read pipeline
 -------------
 
 A read proceeds as follows, one stage per engine cycle.
@@ -38,49 +69,126 @@ A read proceeds as follows, one stage per engine cycle.
    =====  =================================================================
    Cycle  Action
    =====  =================================================================
-   0      the lane holds the request (bank, row, half) in its request register
-   1      the bank's port A arbiter grants one request and the grant returns
-          to the lanes in the same cycle; the winner's address is registered
-          at the bank
-   2      EBR read
-   3      EBR output register
-   4      SECDED check and correction, result registered
-   5      registered crossbar delivers the row to the lane
+   0      the lane presents its head, or the request behind it if the head
+          was granted in cycle −1
+   1      the bank's port A arbiter grants one request, registered at the
+          bank
+   2      the lane sees the grant and drops its head, and the bank
+          registers the address of that head
+   3      EBR read
+   4      EBR output register
+   5      SECDED check and correction, result registered
+   6      the crossbar registers the row at the lane
    =====  =================================================================
 
-The read latency from grant to data is therefore fixed at four cycles, and data
-returns to a lane in the order its requests were granted. A lane that loses
-arbitration holds its request and retries in the next cycle, so it issues in
-slot order and stalls on every loss. This stall is the only one on the read path.
+The read latency from grant to data is therefore fixed at five cycles, and data
+return to a lane in the order its requests were granted. A lane that loses
+arbitration presents the same request again in the next cycle, so it issues in
+slot order and stalls on every loss. Apart from the write-back reservation
+below, this stall is the only one on the read path.
 
 A lane's sweep visits banks in the order s mod 8, so two lanes collide only when
-their sweeps are aligned on a bank. The port A arbiter is round-robin among the
-four lanes. The host request is served when no lane requests the bank, and in
-any case within 16 cycles of its arrival, when it wins over the lanes for one
-cycle.
+their sweeps are aligned on a bank.
 
 Write-back
 ----------
 
-Pass 3 and the static sweep write the context word, and any ID or SLA word whose
-read was corrected, through port B. A write-back queue entry holds one row, the
-context word and any corrected ID or SLA word, written by one port B grant, and
-one arbiter per bank serves port B of its ID, SLA and context memories. A write
-granted at port B in cycle 1 is written into the EBR in cycle 2. Each lane has a
-write-back queue of 8 entries that drains into the port B arbiters, round-robin
-among the lanes and then the host. A host write that has waited 15 cycles wins
-over the lanes at port B for one cycle, as at port A. The lane stalls its reads
-when the queue entries plus its reads in flight that will write back reach the
-queue depth, so the queue never overflows. A computation ends after the data of
-its last read have returned and its write-back queue is empty, and the lane
-reports the end to the scheduler after that.
+Pass 3 and the static sweep write the context word of every valid slot back
+through port B. A write-back queue entry holds the bank, the row and the 30
+bits of the context word that are not written 0. A lane never writes an ID or
+SLA word.
+
+.. table:: Write-back pipeline
+
+   =====  =================================================================
+   Cycle  Action
+   =====  =================================================================
+   0      the write-back queue presents its head, or the entry behind it if
+          the head was granted in cycle −1
+   1      the bank's port B arbiter grants one lane, registered at the bank
+   2      the lane sees the grant and drops its head, and the bank
+          registers that head
+   3      SECDED check bits, registered
+   4      registered again
+   5      EBR write
+   =====  =================================================================
+
+A write reaches the EBR two cycles later than a read granted in the same cycle.
+The register in cycle 4 adds that distance, so that the write a host read can
+meet is in a register of the bank when the read is granted.
+
+Each lane has a write-back queue of 16 entries. The lane puts a read that will
+write back into its request queue only while its write-back queue entries, its
+reads in flight and the requests in its request queue that will write back are
+fewer than 16, so the queue never overflows. A read holds its place from its
+entry into the request queue until the lane sees the port B grant of its
+write-back, at least 11 cycles in pass 3 and 15 in the static sweep, so 16
+places keep a lane at one read per cycle while port B grants its write-backs at
+once.
+
+A computation ends after the data of its last read have returned and the lane
+has seen the port B grant of its last write-back, and the lane reports the end
+to the scheduler in the next cycle. That write reaches the EBR in the cycle
+after the report, and a read of the next computation of the port reaches the
+EBR four cycles after the report at the earliest.
+
+Corrections
+-----------
+
+The bank corrects stored ID and SLA words itself. When the SECDED stage of any
+read, by a lane or the host, corrects the ID or SLA word, the bank keeps the
+corrected words of that row in its correction register, unless the register
+already holds a row. The register writes them through port B of the ID and SLA
+memories in the first cycle in which no host write reaches those memories and
+port A of the bank reads nothing. A correction that finds the register full is
+not written, and the next read of the row finds the error again. The register
+takes a correction only when it was empty at the start of the cycle, and it
+writes one cycle after it has taken one, when the check bits are ready.
+
+A host write of a word cancels the correction of that word in the correction
+register and in every read of that row from its EBR read to the correction
+register, so a correction never puts back a word that is older than the host's.
+A read that meets a host write of its row in its EBR cycle is therefore never
+corrected.
+
+A corrected context word is written back whole by pass 3 or the static sweep. A
+report word is never rewritten, because its half is cleared before it is used
+again.
+
+Host access
+-----------
+
+A host read goes through port A at the lowest priority. It is granted in a
+cycle in which no lane has a request for the bank at the head of its queue or
+behind it, and within 16 cycles of its arrival at the bank in any case. Once it
+has waited 13 cycles, port A grants no lane until the host read is granted. A
+cycle in which the forced read is held goes unused, and the lanes may use the
+cycle after it. The forcing is kept in registers, so that the lane grants
+depend neither on the host hold below nor on the host grant, and the first turn
+of the lanes stays while they are held off.
 
 A DP16KD that reads and writes one address on its two ports in one cycle is
 taken to return undefined read data. Port A therefore never grants a host read
-of a row that, in the same EBR cycle, port B writes or ingest writes or clears,
-and the read waits one cycle. No row is written in two consecutive cycles, so a
-forced host read is held at most once, and the host wins over the lanes after
-15 cycles of waiting to keep the bound of 16.
+of a word that, in the EBR cycle of the read, is written by a lane write-back, a
+host write or ingest, and the read waits one cycle. Ingest writes a report row
+three cycles after it presents it, so every write that a host read can meet is
+in a register of the bank when the read is granted. No ID, SLA or context word
+is written twice within five cycles, so a forced host read of one of them is
+held at most once: it waits 13 cycles, may be held in the 14th, leaves the 15th
+to the lanes and is granted in the 16th. Ingest can write one report row in
+consecutive cycles, after a clear or when a slot is reported twice in a row, and
+a host read of that row then waits as long as ingest writes it, while the lanes
+keep every other cycle. A correction never meets a read, because it waits for
+a cycle in which port A of its bank reads nothing.
+
+A host write is accepted in the cycle it reaches the banks, since only the
+bank's corrections share its port, and it reaches the EBR four cycles after its
+acceptance, as a write-back does.
+
+The bank registers the host's word, chosen by its table, in the cycle after the
+SECDED stage. The words of the eight banks are gathered into one register and
+registered once more at the output, so a host read returns its data seven
+cycles after its grant, two cycles later than a lane read.
 
 Ownership
 ---------
@@ -99,8 +207,10 @@ ownership rules instead:
 - Host reads are unordered against write-back of the same row and return either
   the old or the new word.
 
-The bank pipeline model checks these rules with two lanes, two banks and two
-slots, including the arbiter, ingest clears, posted host writes and write-back.
+A lane read therefore never meets a write of its row in one EBR cycle. The bank
+pipeline models check these rules with two lanes, two banks and two slots,
+including the arbiters, ingest clears, posted host writes, corrections and
+write-back.
 
 Lane
 ----

@@ -145,54 +145,69 @@ ingest and the host move together.
    =====  ================================================================
    Cycle  Action
    =====  ================================================================
-   0      the lane holds its request, or the write-back queue its head entry
-   1      the port A or port B arbiter grants, and the address is registered
-          at the bank
-   2      EBR read or write
-   3      EBR output register
-   4      SECDED result register
-   5      crossbar register, data reach the lane
+   0      the lane presents its head, or the entry behind a head granted in
+          cycle −1, and the write-back queue likewise
+   1      the port A or port B arbiter grants, registered at the bank
+   2      the lane drops the granted head, and the bank registers it
+   3      EBR read, which stands for the EBR output register and the
+          SECDED register as well
+   4      crossbar register, data reach the lane, and a corrected read
+          starts a correction
+   5      a write granted in cycle 1 reaches the EBR
    =====  ================================================================
 
-A lane runs pass 1 in slot order, one cycle of pass 2, and pass 3 from slot p
-for port p, so both sweep orders occur. A static computation makes one sweep.
-Pass 3 and the static sweep queue one row write-back per slot, which holds the
-context word and, when the read was corrected, the config word. The config word
-stands for the ID and SLA words. Ingest writes reports into the open half of
-port 0 and clears the half of the new window after a close. The host reads
-words of port 0 in bank 0, and commits batches that write the config words of
-both slots of a port.
+A lane keeps its reads in a request queue of two entries. Each arbiter gives
+the first turn to the lane after its last winner, and the host read takes port
+A when no lane has a request for the bank or once it is forced. A lane runs
+pass 1 in slot order, one cycle of pass 2, and pass 3 from slot p for port
+p, so both sweep orders occur. A static computation makes one sweep. Pass 3 and
+the static sweep queue one context write-back per slot. Ingest writes reports
+into the open half of port 0 and clears the half of the new window after a
+close, each reaching the EBR three cycles after ingest decides it. The host
+reads words of port 0 in bank 0, and commits batches that write the config
+words of both slots of a port, one row at a time and each after the one before
+has reached the EBR. The config word stands for the ID and SLA words. A read
+may be taken as corrected, which loads the bank's correction register if it is
+empty, and the register writes the config word back in a cycle without a host
+write to that bank and without a read in it.
 
 Table contents are held relative to what the engine has committed: a context
 row is ahead while its write-back is on the way, and a config row is new while
-a batch is being written. The stall of a lane is a busy cycle in which it is
-granted nothing, receives nothing and changes no pass, and it is bounded by
-STALL_LIMIT, which stands in for deadlock detection in a model whose cycle rule
-is always enabled.
+a batch is being written. The stall of a lane is a busy cycle in which it has
+nothing in the pipeline, is granted nothing, receives nothing and changes no
+pass, and it is bounded by STALL_LIMIT, which stands in for deadlock detection
+in a model whose cycle rule is always enabled.
 
 .. table:: Bank pipeline model sizes
 
-   ==========================  ====================  ====================  ===================
-   Item                        reports               batches               Design
-   ==========================  ====================  ====================  ===================
-   lanes, banks                2, 2                  2, 2                  4, 8
-   ports, slots per port       2, 2                  2, 2                  12, up to 512
-   read latency                4 cycles              4 cycles              4 cycles
-   write-back queue            1 row                 1 row                 8 entries
-   host wait before forcing    2 cycles              2 cycles              16 cycles
-   ingest reports              slot 0 of port 0      none                  every slot
-   host reads                  report rows           context and config    every table
-   batches                     none                  both ports            64 entries
-   ==========================  ====================  ====================  ===================
+   ==========================  ==================  ==================  ==================  ===================
+   Item                        reports             batches             corrections         Design
+   ==========================  ==================  ==================  ==================  ===================
+   lanes, banks                2, 2                2, 2                2, 2                4, 8
+   ports, slots per port       2, 2                2, 2                2, 2                12, up to 512
+   read latency                3 cycles            3 cycles            3 cycles            5 cycles
+   write latency               4 cycles            4 cycles            4 cycles            4 cycles
+   write-back queue            1 row               1 row               1 row               16 entries
+   host wait before forcing    1 cycle             1 cycle             1 cycle             13 cycles
+   ingest reports              slot 0 of port 0    none                none                every slot
+   host reads                  report rows         context words       config words        every table
+   batches                     none                both ports          both ports          64 entries
+   corrections                 none                none                any read            any read
+   ==========================  ==================  ==================  ==================  ===================
 
-The full model, with reports and batches in one run, does not finish in 300 s,
-so it is checked in these two configurations. Window closes, clears and ECC
-corrections occur in both.
+The full model does not finish in 300 s, so it is checked in these three
+configurations. Window closes and clears occur in all of them. The EBR output
+register and the SECDED register are part of the EBR read cycle in the model,
+which shortens the read latency by two cycles and the window in which a host
+write cancels a correction in flight from two cycles to one. Reports follow each other by three
+cycles at least, which is the link's word rate, and batch writes follow the
+host port's pace.
 
 The bank pipeline model chapter describes a second model of the same pipeline,
-with a read latency shortened to two cycles and a history of report values.
-This model keeps the four stages of the read path, reads report rows from the
-host against ingest writes, and forces the host grant at port B as well.
+with the same read latency and a history of report values and ID versions.
+This model keeps the ingest registers and the write-back queue's entry behind
+the head, reads report rows from the host against ingest writes, reads context
+words against write-backs, and takes a correction as a free choice.
 
 Checks
 ~~~~~~
@@ -209,20 +224,28 @@ Checks
                                                                words
    lane reads a report of another window                       a lane reads only its own window's half
    entry changed between passes                                pass 3 sees the report row of pass 1
-   report written into a half under computation                ingest never writes a half being read
-   ingest clears a half under computation                      ingest never clears a half being read
+   report written into a half under computation                ingest writes only the open window's half
+   report lands after its row was read                         a report reaches the EBR before a computation
+                                                               of its window reads the row
+   ingest clears a half under computation                      a clear reaches the EBR before a computation
+                                                               of the half reads it
    clear destroys a report of the open window                  reports wait for the clear
    context write-back lost or repeated                         every write-back lands once
-   corrected write-back overwrites a newer host value          no write-back puts back an older ID or SLA word
+   corrected word overwrites a newer host value                a correction never puts back a config word
+                                                               older than a host write
    host write lands twice in one batch                         a batch writes each row once
    batch applied only between computations                     batches are applied between computations
    lane read collides with a write of its row                  no lane read meets a write of its row
-   host read returns a collided word                           no host read meets a write of its row
+   host read returns a collided word                           no host read meets a write of its word
    read data out of grant order                                data return in grant order
+   read request granted twice                                  port A takes the entry behind a head granted
+                                                               in the cycle before
+   write-back request granted twice                            port B does the same
    write-back queue overflow                                   the queue never overflows
-   host read not served in time                                the forced host read is granted at most one
-                                                               cycle after its bound
-   host write not served in time                               the host write is granted within its bound
+   host read not served in time                                the host read is granted within its bound,
+                                                               held cycles and the cycles after them apart
+   forced host read held twice                                 a forced read of a context or config word is
+                                                               held at most once
    lane stalled too long                                       a busy lane makes progress every three cycles
    ==========================================================  ==============================================
 
@@ -232,13 +255,19 @@ Left out
 The model leaves out an engine reset, uncorrectable ECC errors, invalid slots
 and slots beyond n, the rotating start's change, the map builder and the
 streamers, and the dispatch key, so a free lane takes either ready port. It has
-one batch in the posted queue at a time and no rejected batches. Reports arrive
-no more often than every other cycle, which the link rate guarantees, and a
-window closes only after the port's previous window has been dispatched and its
-clear has run. With two lanes and one-row queues, two lanes never meet at
-port B and the queue never fills while data are in flight, so a queue that
-stalled only when full would also pass here. The reservation of one row per
-read in flight matters only with more lanes or a deeper queue.
+one batch in the posted queue at a time and no rejected batches. A window closes
+only after the port's previous window has been dispatched and its clear has
+run. The correction register writes one cycle earlier than in the design. The
+design moves the first turn of an arbiter to the next lane in every cycle in
+which the lanes may be granted, and the model passes it to the lane after the
+winner. Both give a waiting lane the first turn after one grant to each other
+lane. With the design's rule the reports configuration took 40,379,272 states
+and 282 s, and the corrections configuration did not finish in 300 s, because
+the turn then changes with time alone. Reports that ingest drains from its FIFO in consecutive cycles after a hold are
+left out, so a report row is written in consecutive cycles only by a clear and
+the report after it. With two lanes and one-row queues, two lanes never meet at
+port B, and the reservation of one row per read in flight matters only with
+more lanes or a deeper queue.
 
 Decisions
 ---------
@@ -273,21 +302,31 @@ L6. While its transmitter sends training words, a streamer discards each map
 L7. At a boundary the MAC applies the map of that frame if it holds one, and
     otherwise the last complete static map if no dynamic map has arrived since.
 
-P1. A write granted at port B in cycle 1 is written into the EBR in cycle 2,
-    as a read is.
+P1. Every grant is registered at the bank. A lane presents its head and the
+    entry behind it, and an arbiter takes the entry behind a head granted in the
+    cycle before, so no request is granted twice. The bank takes the address or
+    data of a granted request from the lane's head in the cycle after the grant.
 
-P2. Port A does not grant a host read in a cycle in which its row of the same
-    EBR is granted a write at port B, or is written or cleared by ingest. The
-    read is granted in the next cycle. No row is written in two consecutive
-    cycles, so a read is held at most once, and the forced grant starts after
-    15 cycles of waiting to keep the bound of 16 cycles.
+P2. A write reaches the EBR four cycles after its grant, two cycles after a
+    read granted in the same cycle, and ingest writes three cycles after it
+    decides. Port A does not grant a host read whose word, in the EBR cycle of
+    the read, is written by a write-back, a host write or ingest. The read is
+    granted in the next cycle. No ID, SLA or context word is written twice within
+    five cycles, so a forced read of one of them is held at most once, and the
+    forced grant starts after 13 cycles of waiting to keep the bound of 16
+    cycles. While a forced read waits, port A grants no lane, except in the cycle
+    after one in which the read was held, because ingest can write a report row
+    in consecutive cycles.
 
-P3. Port B grants a waiting host write over the lanes once it has waited its
-    bound, as port A does.
+P3. Port B of the ID and SLA memories belongs to the host and the bank's
+    corrections, so a host write is never held. The host drops a request for a
+    cycle after it has seen its grant.
 
-P4. A write-back queue entry holds one row: the context word and any corrected
-    ID or SLA word, written by one port B grant. A read in flight therefore
-    needs one entry.
+P4. A write-back queue entry holds the row and the context word. The bank writes
+    a corrected ID or SLA word back itself, from its correction register, in a
+    cycle in which no host write reaches that memory and port A of the bank
+    reads nothing. A host write of the word cancels the correction in the register and in
+    every read of the row from its EBR read on.
 
 P5. The scheduler sees the end of a computation one cycle after the lane, and
     the batch logic sees it in the same cycle.
@@ -318,6 +357,10 @@ the expected outcome.
    and is served one cycle after its bound
    ==============================================  ========  ========================================
 
+The two bank pipeline tests give their cycles for the pipeline before grants
+were registered. The model of the registered grants, with the corrections in the
+banks, found no fault of the specification in the rules P1 to P4.
+
 Other counterexamples came from the model itself and were fixed there: a marker
 written into a full FIFO when the write side's view of the read pointer lagged,
 a next window closed before its clear, and a history variable that aliased
@@ -334,21 +377,26 @@ always the same.
 
 .. table:: Planted faults
 
-   ======================  ==============================================  ==============================================
-   Fault                   Change                                          Check that fires
-   ======================  ==============================================  ==============================================
-   link_training           a transmitter trains while its receiver is out  mac has no map for the frame
-                           of lock
-   link_fifo_reset         a receiver loss resets only the write side of   word from before the receiver reset delivered
-                           the receive FIFO
-   link_clear_stall        ingest reads while a clear waits for its        report written before the half was cleared
-                           computation
-   pipeline_host_hold      a host read is granted in the cycle its row is  host read returns a collided word
-                           written
-   pipeline_clear_early    the clear does not wait for the computation     lane read collides with a write of its row
-   pipeline_dispatch_busy  dispatch ignores a computation of the port      one lane per port
-   pipeline_batch_early    a batch does not wait for the computation       batch applied only between computations
-   ======================  ==============================================  ==============================================
+   ============================  ==============================================  ==============================================
+   Fault                         Change                                          Check that fires
+   ============================  ==============================================  ==============================================
+   link_training                 a transmitter trains while its receiver is out  mac has no map for the frame
+                                 of lock
+   link_fifo_reset               a receiver loss resets only the write side of   word from before the receiver reset delivered
+                                 the receive FIFO
+   link_clear_stall              ingest reads while a clear waits for its        report written before the half was cleared
+                                 computation
+   pipeline_host_hold            a host read is granted when its word is         host read returns a collided word
+                                 written in its EBR cycle
+   pipeline_clear_early          the clear does not wait for the computation     report written into a half under computation
+   pipeline_dispatch_busy        dispatch ignores a computation of the port      one lane per port
+   pipeline_batch_early          a batch does not wait for the computation       batch applied only between computations
+   pipeline_double_grant         port A takes a lane's head after its grant      read request granted twice
+   pipeline_double_write         port B takes a lane's head after its grant      write-back request granted twice
+   pipeline_correction_stale     a host write cancels no correction              corrected word overwrites a newer host value
+   pipeline_correction_collides  a correction does not wait for a cycle without  lane read collides with a write of its row
+                                 a read
+   ============================  ==============================================  ==============================================
 
 Run figures
 -----------

@@ -9,7 +9,7 @@ MODEL_TIMEOUT ?= 300
 MODEL_CHECK := $(MODEL_ROOT)/formal/run_model.sh
 
 # each run is a model file, the sed script that sets its size and its rumur options
-MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_batches
+MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_batches pipeline_corrections
 
 link_one_port_model := link.m
 link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  FAULTS: 2;/  FAULTS: 3;/
@@ -19,12 +19,17 @@ pipeline_reports_model := bank_pipeline.m
 pipeline_reports_size :=
 pipeline_reports_options := --pack-state off
 pipeline_batches_model := bank_pipeline.m
-pipeline_batches_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  BATCHES: false;/  BATCHES: true;/
+pipeline_batches_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  BATCHES: false;/  BATCHES: true;/; s/^  CONFIG_READS: true;/  CONFIG_READS: false;/
 pipeline_batches_options := --pack-state off
+pipeline_corrections_model := bank_pipeline.m
+pipeline_corrections_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  BATCHES: false;/  BATCHES: true;/; s/^  CORRECTIONS: false;/  CORRECTIONS: true;/; s/^  CONTEXT_READS: true;/  CONTEXT_READS: false;/
+pipeline_corrections_options := --pack-state off
 
 # planted faults: the run they change and the check that must fire, found by one
 # thread so that the first error is always the same
-MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early pipeline_dispatch_busy pipeline_batch_early
+MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early \
+	pipeline_dispatch_busy pipeline_batch_early pipeline_double_grant pipeline_double_write \
+	pipeline_correction_stale pipeline_correction_collides
 
 link_training_run := link_one_port
 link_training_fault := s/^  return !prx_peer;/  return !prx_locked | !prx_peer;/
@@ -39,12 +44,12 @@ link_clear_stall_fault := s/do !proc\[p\].clearing end/do !(proc[p].clearing \& 
 link_clear_stall_expect := report written before the half was cleared
 
 pipeline_host_hold_run := pipeline_reports
-pipeline_host_hold_fault := s/ & !hold & (!request_a/ \& (!request_a/
+pipeline_host_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0/
 pipeline_host_hold_expect := host read returns a collided word
 
 pipeline_clear_early_run := pipeline_reports
 pipeline_clear_early_fault := s/next_ingest.kind = NO_WRITE & !computing_window(q, (open\[q\] + 2) % 4)/next_ingest.kind = NO_WRITE/
-pipeline_clear_early_expect := lane read collides with a write of its row
+pipeline_clear_early_expect := report written into a half under computation
 
 pipeline_dispatch_busy_run := pipeline_batches
 pipeline_dispatch_busy_fault := s/^  return ready\[p\] & !computing(p) & /  return ready[p] \& /
@@ -53,6 +58,22 @@ pipeline_dispatch_busy_expect := one lane per port
 pipeline_batch_early_run := pipeline_batches
 pipeline_batch_early_fault := s/^    if batch.valid & !batch.applying & !computing(batch.port) then/    if batch.valid \& !batch.applying then/
 pipeline_batch_early_expect := batch applied only between computations
+
+pipeline_double_grant_run := pipeline_reports
+pipeline_double_grant_fault := s/^          request_a\[l\] := ln.requests = 2;/          request_a[l] := ln.requests >= 1;/; s/ + (seen_read\[l\] ? 1 : 0);/;/
+pipeline_double_grant_expect := read request granted twice
+
+pipeline_double_write_run := pipeline_batches
+pipeline_double_write_fault := s/^        if seen_write\[l\] then/        if false then/
+pipeline_double_write_expect := write-back request granted twice
+
+pipeline_correction_stale_run := pipeline_corrections
+pipeline_correction_stale_fault := /^              clear_correction(bk.correction);$$/d; /^                bk.read\[3\].fix := false;$$/d; s/^          bk.read\[3\].fix := !sampled_collided\[k\];/          bk.read[3].fix := true;/
+pipeline_correction_stale_expect := corrected word overwrites a newer host value
+
+pipeline_correction_collides_run := pipeline_corrections
+pipeline_correction_collides_fault := s/^           & bk.read\[2\].who = NOBODY;/           ;/
+pipeline_correction_collides_expect := read
 
 .PHONY: model model-faults model-rumur $(addprefix model-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 

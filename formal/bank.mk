@@ -1,5 +1,6 @@
 # bank pipeline model: make -f formal/bank.mk model-bank [BANK_BROKEN=name]
-# model-bank-broken runs every planted fault below and passes only if each one is caught
+# model-bank checks the model in its two runs, model-bank-broken runs every planted fault
+# below and passes only if each one is caught
 
 BANK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 BANK_ROOT := $(abspath $(dir $(BANK_MAKEFILE))..)
@@ -9,13 +10,27 @@ BANK_THREADS ?= $(shell nproc)
 BANK_TIMEOUT ?= 300
 BANK_BROKEN ?=
 
-# planted faults, each a sed script on a copy of the model
-BANK_FAULTS := dispatch-busy end-early clear-early host-ignored batch-early
+# the two runs, each a sed script on a copy of the model
+BANK_RUNS := reports batches
+BANK_RUN_reports := s/^  BATCHES: true;/  BATCHES: false;/; s/^  CORRECTIONS: true;/  CORRECTIONS: false;/
+BANK_RUN_batches := s/^  REPORTS: true;/  REPORTS: false;/
+
+# planted faults, each a sed script on a copy of the model, and the run it changes
+BANK_FAULTS := dispatch-busy end-early clear-early host-ignored batch-early double-grant correction-stale
 BANK_FAULT_dispatch-busy := s/ & !computing(p);$$/;/
-BANK_FAULT_end-early := s/^        if lane.received = BANKS then$$/        if lane.issued = BANKS then/
+BANK_ON_dispatch-busy := batches
+BANK_FAULT_end-early := s/^        if lane.received = BANKS then$$/        if lane.issued = BANKS \& lane.requests = 0 then/
+BANK_ON_end-early := batches
 BANK_FAULT_clear-early := s/    if ports\[i\].clearing & !reading_open\[i\] then/    if ports[i].clearing then/
-BANK_FAULT_host-ignored := s/ & host_read.wait = HOST_LIMIT then/ \& false then/
+BANK_ON_clear-early := batches
+BANK_FAULT_host-ignored := s/^    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;/    forced := false;/
+BANK_ON_host-ignored := batches
 BANK_FAULT_batch-early := s/  if posted & !computing_before\[BATCH_PORT\] then/  if posted then/
+BANK_ON_batch-early := batches
+BANK_FAULT_double-grant := s/^    return lanes\[l\].issued - lanes\[l\].requests + 1;/    return lanes[l].issued - lanes[l].requests;/; s/^    return lanes\[l\].requests = 2;/    return lanes[l].requests >= 1;/
+BANK_ON_double-grant := batches
+BANK_FAULT_correction-stale := /^          clear_correction(correction\[b\]);$$/d; s/^          data\[b\].fix := false;/          data[b].fix := data[b].fix;/; s/^        r.fix := !(host_write/        r.fix := true | !(host_write/
+BANK_ON_correction-stale := batches
 
 # verdict from the verifier log; rc is the exit code of timeout
 define BANK_VERDICT
@@ -43,22 +58,25 @@ cd $(1) && awk -v rc=$$(cat bank.rc) -v name=$(2) -v limit=$(BANK_TIMEOUT) "$$BA
 	status=$$?; cat bank.verdict; exit $$status
 endef
 
-.PHONY: model-bank model-bank-broken bank-rumur
+.PHONY: model-bank model-bank-broken bank-rumur $(addprefix model-bank-,$(BANK_RUNS))
 
 bank-rumur:
 	@command -v rumur > /dev/null || { echo "model-bank: FAIL (rumur not installed, apt package rumur)"; exit 1; }
 
 ifeq ($(BANK_BROKEN),)
-model-bank: bank-rumur
-	mkdir -p $(BANK_BUILD)
-	cp $(BANK_MODEL) $(BANK_BUILD)/bank.m
-	@$(call bank_check,$(BANK_BUILD),model-bank)
+model-bank: $(addprefix model-bank-,$(BANK_RUNS))
+
+$(addprefix model-bank-,$(BANK_RUNS)): model-bank-%: bank-rumur
+	mkdir -p $(BANK_BUILD)/$*
+	sed '$(BANK_RUN_$*)' $(BANK_MODEL) > $(BANK_BUILD)/$*/bank.m
+	@$(call bank_check,$(BANK_BUILD)/$*,model-bank-$*)
 else
 model-bank: bank-rumur
 	@test -n '$(BANK_FAULT_$(BANK_BROKEN))' || { echo "model-bank: no planted fault named $(BANK_BROKEN)"; exit 1; }
 	mkdir -p $(BANK_BUILD)/broken-$(BANK_BROKEN)
-	sed '$(BANK_FAULT_$(BANK_BROKEN))' $(BANK_MODEL) > $(BANK_BUILD)/broken-$(BANK_BROKEN)/bank.m
-	@! cmp -s $(BANK_MODEL) $(BANK_BUILD)/broken-$(BANK_BROKEN)/bank.m || { echo "model-bank: fault $(BANK_BROKEN) changed nothing"; exit 1; }
+	sed '$(BANK_RUN_$(BANK_ON_$(BANK_BROKEN)))' $(BANK_MODEL) > $(BANK_BUILD)/broken-$(BANK_BROKEN)/sized.m
+	sed '$(BANK_FAULT_$(BANK_BROKEN))' $(BANK_BUILD)/broken-$(BANK_BROKEN)/sized.m > $(BANK_BUILD)/broken-$(BANK_BROKEN)/bank.m
+	@! cmp -s $(BANK_BUILD)/broken-$(BANK_BROKEN)/sized.m $(BANK_BUILD)/broken-$(BANK_BROKEN)/bank.m || { echo "model-bank: fault $(BANK_BROKEN) changed nothing"; exit 1; }
 	@$(call bank_check,$(BANK_BUILD)/broken-$(BANK_BROKEN),model-bank-$(BANK_BROKEN))
 endif
 
@@ -66,7 +84,8 @@ endif
 model-bank-broken: bank-rumur
 	@for fault in $(BANK_FAULTS); do \
 		rm -f $(BANK_BUILD)/broken-$$fault/bank.verdict; \
-		if $(MAKE) --no-print-directory -f $(BANK_MAKEFILE) model-bank BANK_BROKEN=$$fault > /dev/null 2>&1; then \
+		if $(MAKE) --no-print-directory -f $(BANK_MAKEFILE) model-bank BANK_BROKEN=$$fault BANK_BUILD=$(BANK_BUILD) \
+			BANK_THREADS=$(BANK_THREADS) BANK_TIMEOUT=$(BANK_TIMEOUT) > /dev/null 2>&1; then \
 			echo "model-bank-$$fault: FAIL (planted fault not caught)"; exit 1; \
 		fi; \
 		verdict=$$(cat $(BANK_BUILD)/broken-$$fault/bank.verdict 2> /dev/null); \

@@ -4,19 +4,23 @@ const
   LANES: 2;
   BANKS: 2;
   PORTS: 2;
-  STAGES: 2;
   DEPTH: 1;
   HOST_LIMIT: 1;
   VERSIONS: 2;
   CONTEXTS: 2;
   DEMANDS: 2;
 
-  -- reports reach one slot of one port, batches another port, host reads one row
+  -- the model is checked in two runs, one with reports and one with batches and corrections
+  REPORTS: true;
+  BATCHES: true;
+  CORRECTIONS: true;
+
+  -- reports reach one slot of one port, batches another port, host reads one ID word
   REPORT_PORT: 0;
   REPORT_SLOT: 0;
   BATCH_PORT: 1;
   READ_BANK: 0;
-  READ_PORT: 0;
+  READ_PORT: 1;
 
   -- one event of the link or the host per cycle
   EV_NONE: 0;
@@ -26,13 +30,16 @@ const
   EV_READ: EV_COMMIT + 1;
   EVENTS: EV_READ + 1;
 
+  NOBODY: LANES + 1;
+  HOST: LANES;
+
 type
   lane_t: 0..LANES-1;
   bank_t: 0..BANKS-1;
   port_t: 0..PORTS-1;
   half_t: 0..1;
-  stage_t: 0..STAGES-1;
   count_t: 0..BANKS;
+  requests_t: 0..2;
   depth_t: 0..DEPTH;
   entry_t: 0..DEPTH-1;
   wait_t: 0..HOST_LIMIT+1;
@@ -41,6 +48,7 @@ type
   demand_t: 0..DEMANDS;
   event_t: 0..EVENTS-1;
   who_t: 0..LANES+1;
+  write_stage_t: 1..4;
 
   phase_t: enum { IDLE, PASS1, PASS2, PASS3, DRAIN };
   batch_state_t: enum { NONE, POSTED, APPLYING };
@@ -48,16 +56,18 @@ type
   -- slot s of port p is row p of bank s
   writeback_t: record
     slot: bank_t;
-    id: version_t;
     context: context_t;
   end;
 
+  -- issued counts the reads put into the request queue of two entries, of
+  -- which requests are waiting; the head is the oldest
   lane_state_t: record
     phase: phase_t;
     port: port_t;
     dynamic: boolean;
     half: half_t;
     issued: count_t;
+    requests: requests_t;
     received: count_t;
     first: array [bank_t] of version_t;
     expect: array [bank_t] of demand_t;
@@ -65,25 +75,31 @@ type
     queued: depth_t;
   end;
 
+  -- a read from its grant to its data; fix says that its ID word may still
+  -- be corrected, that is, no host write of the row has reached the EBR since
+  -- the read
   read_t: record
-    valid: boolean;
-    host: boolean;
-    lane: lane_t;
+    who: who_t;
     port: port_t;
     report: boolean;
     half: half_t;
     id: version_t;
     context: context_t;
     demand: demand_t;
+    fix: boolean;
   end;
 
   write_t: record
-    valid: boolean;
-    host: boolean;
-    lane: lane_t;
+    who: who_t;
     port: port_t;
     id: version_t;
     context: context_t;
+  end;
+
+  correction_t: record
+    valid: boolean;
+    port: port_t;
+    id: version_t;
   end;
 
   -- dynamic is the mode of the closed window waiting for its computation
@@ -94,16 +110,19 @@ type
     dynamic: boolean;
   end;
 
+  -- a cycle in which the host read is held does not count as waiting, nor does the cycle
+  -- after a forced read was held, which belongs to the lanes
   host_read_t: record
     requesting: boolean;
     wait: wait_t;
+    held_last: boolean;
+    held_once: boolean;
   end;
 
   batch_t: record
     state: batch_state_t;
     version: version_t;
     next: count_t;
-    wait: wait_t;
   end;
 
 var
@@ -112,8 +131,14 @@ var
   report_mem: array [port_t] of array [half_t] of array [bank_t] of demand_t;
 
   lanes: array [lane_t] of lane_state_t;
-  pipe: array [bank_t] of array [stage_t] of read_t;
-  write_stage: array [bank_t] of write_t;
+  -- grant register, address register and data stage of each bank
+  granted: array [bank_t] of read_t;
+  address: array [bank_t] of read_t;
+  data: array [bank_t] of read_t;
+  -- port B of the context memory, and of the ID memory for the host
+  write_stage: array [bank_t] of array [write_stage_t] of write_t;
+  host_write: array [bank_t] of array [write_stage_t] of write_t;
+  correction: array [bank_t] of correction_t;
   rr_a: array [bank_t] of lane_t;
   rr_b: array [bank_t] of lane_t;
   ports: array [port_t] of port_state_t;
@@ -161,8 +186,42 @@ begin
   return index;
 end;
 
--- request register of a lane, a read that will write back needs its own queue entry
+-- grants seen by a lane, registered at the banks in the cycle before
+function read_granted(l: lane_t): boolean;
+begin
+  return exists b: bank_t do granted[b].who = l endexists;
+end;
+
+function write_granted(l: lane_t): boolean;
+begin
+  return exists b: bank_t do write_stage[b][1].who = l endexists;
+end;
+
+-- the request a bank arbiter sees: the head, or the request behind a head
+-- granted in the cycle before
+function request_index(l: lane_t): count_t;
+begin
+  if read_granted(l) then
+    return lanes[l].issued - lanes[l].requests + 1;
+  end;
+  return lanes[l].issued - lanes[l].requests;
+end;
+
 function requesting(l: lane_t): boolean;
+begin
+  if !busy(l) | lanes[l].phase = DRAIN | lanes[l].phase = PASS2 then
+    return false;
+  end;
+  if read_granted(l) then
+    return lanes[l].requests = 2;
+  end;
+  return lanes[l].requests >= 1;
+end;
+
+-- a read that will write back enters the request queue only while the
+-- write-back queue has room for it, for every read in flight and for every
+-- request ahead of it
+function may_issue(l: lane_t): boolean;
 begin
   alias lane: lanes[l] do
     if !(lane.phase = PASS1 | lane.phase = PASS3) | lane.issued = BANKS then
@@ -173,6 +232,16 @@ begin
     end;
     return true;
   end;
+end;
+
+-- no lane has a request for bank b at the head of its queue or behind it
+function lanes_idle(b: bank_t): boolean;
+begin
+  return !exists l: lane_t do
+    (lanes[l].phase = PASS1 | lanes[l].phase = PASS3)
+    & ((lanes[l].requests >= 1 & sweep_slot(l, lanes[l].issued - lanes[l].requests) = b)
+       | (lanes[l].requests = 2 & sweep_slot(l, lanes[l].issued - lanes[l].requests + 1) = b))
+  endexists;
 end;
 
 function held(p: port_t): boolean;
@@ -195,6 +264,11 @@ begin
   return LANES;
 end;
 
+function host_writing(): boolean;
+begin
+  return exists b: bank_t do exists s: write_stage_t do host_write[b][s].who != NOBODY endexists endexists;
+end;
+
 -- idle fields are undefined so that they do not split states
 
 procedure clear_lane(l: lane_t);
@@ -202,18 +276,25 @@ begin
   undefine lanes[l];
   lanes[l].phase := IDLE;
   lanes[l].queued := 0;
+  lanes[l].requests := 0;
 end;
 
 procedure clear_read(var r: read_t);
 begin
   undefine r;
-  r.valid := false;
+  r.who := NOBODY;
 end;
 
 procedure clear_write(var w: write_t);
 begin
   undefine w;
-  w.valid := false;
+  w.who := NOBODY;
+end;
+
+procedure clear_correction(var c: correction_t);
+begin
+  undefine c;
+  c.valid := false;
 end;
 
 procedure clear_host_read();
@@ -239,13 +320,14 @@ begin
   end;
 end;
 
--- row delivered by the crossbar, every read is taken as corrected
+-- row delivered by the crossbar
 procedure deliver(b: bank_t);
 begin
-  alias r: pipe[b][STAGES-1]; lane: lanes[r.lane] do
-    assert busy(r.lane) & lane.port = r.port "row delivered to a lane that does not compute its port";
-    assert (lane.phase = PASS1 | lane.phase = PASS3) & lane.received < lane.issued "data without a read in flight";
-    assert b = sweep_slot(r.lane, lane.received) "read data returned out of grant order";
+  alias r: data[b]; lane: lanes[r.who] do
+    assert busy(r.who) & lane.port = r.port "row delivered to a lane that does not compute its port";
+    assert (lane.phase = PASS1 | lane.phase = PASS3) & lane.received < lane.issued - lane.requests
+      "data without a read in flight";
+    assert b = sweep_slot(r.who, lane.received) "read data returned out of grant order";
 
     assert r.context = last_context[r.port][b] "computation read a context other than the last write-back";
     if lane.dynamic then
@@ -263,11 +345,10 @@ begin
       assert r.id = lane.first[b] "ID/SLA word changed between pass 1 and pass 3";
     end;
 
-    if writes_back(r.lane) then
+    if writes_back(r.who) then
       assert lane.queued < DEPTH "write-back queue overflow";
       alias e: lane.queue[lane.queued] do
         e.slot := b;
-        e.id := r.id;
         e.context := (r.context + 1) % CONTEXTS;
         last_context[r.port][b] := e.context;
       end;
@@ -282,31 +363,51 @@ procedure cycle(event: event_t; take: port_t);
 var
   request: array [lane_t] of boolean;
   request_bank: array [lane_t] of bank_t;
-  was_busy: array [lane_t] of boolean;
+  request_head: array [lane_t] of boolean;
+  seen_read: array [lane_t] of boolean;
+  seen_write: array [lane_t] of boolean;
+  request_b: array [lane_t] of boolean;
+  request_bank_b: array [lane_t] of bank_t;
   drained: array [lane_t] of boolean;
   computing_before: array [port_t] of boolean;
   reading_open: array [port_t] of boolean;
   host_wants_a: boolean;
-  host_wants_b: boolean;
-  host_bank_b: bank_t;
   posted: boolean;
   dispatch: boolean;
   taker: who_t;
   sampled: array [bank_t] of read_t;
+  grant_a: array [bank_t] of who_t;
+  grant_b: array [bank_t] of who_t;
+  fix_lands: array [bank_t] of boolean;
+  correction_free: array [bank_t] of boolean;
+  hold: boolean;
+  forced: boolean;
   winner: who_t;
   l: lane_t;
   p: port_t;
-  stage: stage_t;
 begin
   -- state at the start of the cycle
   for i: lane_t do
+    seen_read[i] := read_granted(i);
+    seen_write[i] := write_granted(i);
     request[i] := requesting(i);
     if request[i] then
-      request_bank[i] := sweep_slot(i, lanes[i].issued);
+      request_head[i] := request_index(i) = lanes[i].issued - lanes[i].requests;
+      request_bank[i] := sweep_slot(i, request_index(i));
     else
+      undefine request_head[i];
       undefine request_bank[i];
     end;
-    was_busy[i] := busy(i);
+    if seen_write[i] then
+      request_b[i] := false;
+    else
+      request_b[i] := lanes[i].queued > 0;
+    end;
+    if request_b[i] then
+      request_bank_b[i] := lanes[i].queue[0].slot;
+    else
+      undefine request_bank_b[i];
+    end;
     drained[i] := lanes[i].phase = DRAIN & lanes[i].queued = 0;
   end;
   for i: port_t do
@@ -314,165 +415,197 @@ begin
     reading_open[i] := reading(i, ports[i].open);
   end;
   host_wants_a := host_read.requesting;
-  host_wants_b := batch.state = APPLYING;
-  if host_wants_b then
-    host_bank_b := batch.next;
-  else
-    undefine host_bank_b;
-  end;
   posted := batch.state = POSTED;
   taker := free_lane();
   dispatch := taker != LANES & eligible(take);
 
-  -- EBR read ahead of this cycle's write, host reads leave the model here
+  -- EBR read from the address registers, ahead of this cycle's writes
   for b: bank_t do
-    sampled[b] := pipe[b][0];
-    if pipe[b][0].valid & pipe[b][0].host then
-      clear_read(sampled[b]);
-    elsif pipe[b][0].valid then
+    correction_free[b] := !correction[b].valid;
+    fix_lands[b] := correction[b].valid & host_write[b][4].who = NOBODY
+                    & address[b].who = NOBODY;
+    sampled[b] := address[b];
+    if address[b].who != NOBODY then
       alias r: sampled[b] do
-        assert !(write_stage[b].valid & write_stage[b].port = r.port) "lane read a row in the cycle it is written";
         r.id := id_mem[b][r.port];
-        r.context := context_mem[b][r.port];
-        if r.report then
-          assert !(r.half = ports[r.port].open & !ports[r.port].clearing) "lane read the open window's half";
-          r.demand := report_mem[r.port][r.half][b];
+        r.fix := !(host_write[b][4].who != NOBODY & host_write[b][4].port = r.port);
+        if r.who = HOST then
+          assert r.fix & !(fix_lands[b] & correction[b].port = r.port) "host read meets a write of its word";
+        else
+          assert !(write_stage[b][4].who != NOBODY & write_stage[b][4].port = r.port)
+                 & r.fix & !(fix_lands[b] & correction[b].port = r.port)
+            "lane read a row in the cycle it is written";
+          r.context := context_mem[b][r.port];
+          if r.report then
+            assert !(r.half = ports[r.port].open & !ports[r.port].clearing) "lane read the open window's half";
+            r.demand := report_mem[r.port][r.half][b];
+          end;
         end;
       end;
     end;
   end;
 
-  -- EBR write from port B
+  -- EBR writes from port B
   for b: bank_t do
-    alias w: write_stage[b] do
-      if w.valid then
-        if w.host then
-          assert !computing_before[w.port] "host write during a computation of its port";
-        else
-          assert was_busy[w.lane] & lanes[w.lane].port = w.port "row written by a lane that does not compute its port";
-          context_mem[b][w.port] := w.context;
-        end;
+    alias w: write_stage[b][4] do
+      if w.who != NOBODY then
+        context_mem[b][w.port] := w.context;
+      end;
+    end;
+    alias w: host_write[b][4] do
+      if w.who != NOBODY then
+        assert !computing_before[w.port] "host write during a computation of its port";
         assert w.id = committed[w.port][b] "ID/SLA write is older than the committed word";
         id_mem[b][w.port] := w.id;
+        -- a host write cancels the corrections of its row that it would outdate
+        if data[b].who != NOBODY & data[b].port = w.port then
+          data[b].fix := false;
+        end;
+        if correction[b].valid & correction[b].port = w.port then
+          clear_correction(correction[b]);
+        end;
       end;
-      clear_write(w);
+    end;
+    if fix_lands[b] then
+      assert correction[b].id = id_mem[b][correction[b].port] "correction puts back an older ID/SLA word";
+      id_mem[b][correction[b].port] := correction[b].id;
+      clear_correction(correction[b]);
     end;
   end;
 
-  -- port B arbiter, lanes round-robin and the host last until it has waited its limit
+  -- port B arbiters of the context memories, lanes round-robin
   for b: bank_t do
-    winner := LANES + 1;
-    if host_wants_b & host_bank_b = b & batch.wait = HOST_LIMIT then
-      winner := LANES;
-    else
+    grant_b[b] := NOBODY;
+    for k: lane_t do
+      l := (rr_b[b] + k) % LANES;
+      if grant_b[b] = NOBODY & request_b[l] & request_bank_b[l] = b then
+        grant_b[b] := l;
+      end;
+    end;
+    if grant_b[b] != NOBODY then
+      rr_b[b] := (grant_b[b] + 1) % LANES;
+    end;
+  end;
+
+  -- port A arbiters, the lanes in turn from the lane after the last winner, the host when no
+  -- lane has a request for the bank or after its wait; a forced host read that is held
+  -- leaves the cycle unused and the next one to the lanes
+  for b: bank_t do
+    hold := host_write[b][2].who != NOBODY & host_write[b][2].port = READ_PORT;
+    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;
+    winner := NOBODY;
+    if forced & !hold then
+      winner := HOST;
+    elsif !forced then
       for k: lane_t do
-        l := (rr_b[b] + k) % LANES;
-        if winner = LANES + 1 & lanes[l].queued > 0 & lanes[l].queue[0].slot = b then
+        l := (rr_a[b] + k) % LANES;
+        if winner = NOBODY & request[l] & request_bank[l] = b then
           winner := l;
         end;
       end;
-      if winner = LANES + 1 & host_wants_b & host_bank_b = b then
-        winner := LANES;
+      if winner = NOBODY & host_wants_a & READ_BANK = b & !hold & lanes_idle(b) then
+        winner := HOST;
       end;
     end;
+    grant_a[b] := winner;
+    if winner < LANES then
+      rr_a[b] := (winner + 1) % LANES;
+      if seen_read[winner] then
+        assert !request_head[winner] "read request granted twice";
+      end;
+    end;
+    if winner != HOST & host_wants_a & READ_BANK = b then
+      if hold & forced then
+        assert !host_read.held_once "forced host read held twice";
+        host_read.held_once := true;
+        host_read.held_last := true;
+      elsif host_read.held_last then
+        host_read.held_last := false;
+      elsif !hold then
+        host_read.wait := host_read.wait + 1;
+      end;
+    end;
+  end;
 
-    if winner = LANES then
-      alias w: write_stage[b] do
-        w.valid := true;
-        w.host := true;
+  -- crossbar delivery, corrections and pipeline shift
+  for b: bank_t do
+    if data[b].who < LANES then
+      deliver(b);
+    end;
+    if CORRECTIONS & data[b].who != NOBODY & data[b].fix & correction_free[b] then
+      correction[b].valid := true;
+      correction[b].port := data[b].port;
+      correction[b].id := data[b].id;
+    end;
+    data[b] := sampled[b];
+    address[b] := granted[b];
+    if address[b].who = HOST then
+      address[b].port := READ_PORT;
+    elsif address[b].who != NOBODY then
+      l := address[b].who;
+      address[b].port := lanes[l].port;
+      address[b].report := lanes[l].dynamic;
+      if address[b].report then
+        address[b].half := lanes[l].half;
+      end;
+    end;
+    clear_read(granted[b]);
+    granted[b].who := grant_a[b];
+
+    for s: write_stage_t do
+      if s < 4 then
+        write_stage[b][5 - s] := write_stage[b][4 - s];
+        host_write[b][5 - s] := host_write[b][4 - s];
+      end;
+    end;
+    clear_write(write_stage[b][1]);
+    clear_write(host_write[b][1]);
+    if grant_b[b] != NOBODY then
+      l := grant_b[b];
+      alias w: write_stage[b][1] do
+        w.who := l;
+        w.port := lanes[l].port;
+        w.context := lanes[l].queue[0].context;
+      end;
+    end;
+  end;
+  if grant_a[READ_BANK] = HOST then
+    clear_host_read();
+  end;
+
+  -- a batch writes one row at a time, each after the one before has reached the EBR
+  if batch.state = APPLYING & !host_writing() then
+    if batch.next = BANKS then
+      clear_batch();
+    else
+      alias w: host_write[batch.next][1] do
+        w.who := HOST;
         w.port := BATCH_PORT;
         w.id := batch.version;
       end;
       batch.next := batch.next + 1;
-      batch.wait := 0;
-      if batch.next = BANKS then
-        clear_batch();
-      end;
-    elsif winner < LANES then
-      l := winner;
-      alias w: write_stage[b] do
-        w.valid := true;
-        w.host := false;
-        w.lane := l;
-        w.port := lanes[l].port;
-        w.id := lanes[l].queue[0].id;
-        w.context := lanes[l].queue[0].context;
-      end;
-      for k: entry_t do
-        if k + 1 < lanes[l].queued then
-          lanes[l].queue[k] := lanes[l].queue[k + 1];
-        end;
-      end;
-      lanes[l].queued := lanes[l].queued - 1;
-      undefine lanes[l].queue[lanes[l].queued];
-      rr_b[b] := (l + 1) % LANES;
-    end;
-    if winner != LANES & host_wants_b & host_bank_b = b then
-      batch.wait := batch.wait + 1;
     end;
   end;
 
-  -- crossbar delivery and pipeline shift
-  for b: bank_t do
-    if pipe[b][STAGES-1].valid then
-      deliver(b);
-    end;
-    stage := STAGES - 1;
-    while stage > 1 do
-      pipe[b][stage] := pipe[b][stage - 1];
-      stage := stage - 1;
-    end;
-    pipe[b][1] := sampled[b];
-    clear_read(pipe[b][0]);
-  end;
-
-  -- port A arbiter, lanes round-robin and the host last until it has waited its limit
-  for b: bank_t do
-    winner := LANES + 1;
-    if host_wants_a & READ_BANK = b & host_read.wait = HOST_LIMIT then
-      winner := LANES;
-    else
-      for k: lane_t do
-        l := (rr_a[b] + k) % LANES;
-        if winner = LANES + 1 & request[l] & request_bank[l] = b then
-          winner := l;
-        end;
-      end;
-      if winner = LANES + 1 & host_wants_a & READ_BANK = b then
-        winner := LANES;
-      end;
-    end;
-
-    if winner = LANES then
-      alias r: pipe[b][0] do
-        r.valid := true;
-        r.host := true;
-        r.port := READ_PORT;
-      end;
-      clear_host_read();
-    elsif winner < LANES then
-      l := winner;
-      alias r: pipe[b][0] do
-        r.valid := true;
-        r.host := false;
-        r.lane := l;
-        r.port := lanes[l].port;
-        r.report := lanes[l].dynamic;
-        if r.report then
-          r.half := lanes[l].half;
-        end;
-      end;
-      lanes[l].issued := lanes[l].issued + 1;
-      rr_a[b] := (l + 1) % LANES;
-    end;
-    if winner != LANES & host_wants_a & READ_BANK = b then
-      host_read.wait := host_read.wait + 1;
-    end;
-  end;
-
-  -- lane passes
+  -- lanes see their grants and move on
   for i: lane_t do
     alias lane: lanes[i] do
+      if seen_read[i] then
+        lane.requests := lane.requests - 1;
+      end;
+      if seen_write[i] then
+        for k: entry_t do
+          if k + 1 < lane.queued then
+            lane.queue[k] := lane.queue[k + 1];
+          end;
+        end;
+        lane.queued := lane.queued - 1;
+        undefine lane.queue[lane.queued];
+      end;
+      if lane.requests < 2 & may_issue(i) then
+        lane.requests := lane.requests + 1;
+        lane.issued := lane.issued + 1;
+      end;
       switch lane.phase
       case PASS1:
         if lane.received = BANKS & lane.dynamic then
@@ -531,6 +664,8 @@ begin
   elsif event = EV_READ then
     host_read.requesting := true;
     host_read.wait := 0;
+    host_read.held_last := false;
+    host_read.held_once := false;
   end;
 
   -- posted batch, applied between computations of its port
@@ -538,7 +673,6 @@ begin
     batch.state := APPLYING;
     batch.version := (committed[BATCH_PORT][0] + 1) % VERSIONS;
     batch.next := 0;
-    batch.wait := 0;
     for b: bank_t do
       committed[BATCH_PORT][b] := batch.version;
     end;
@@ -553,6 +687,7 @@ begin
       lane.issued := 0;
       lane.received := 0;
       lane.queued := 0;
+      lane.requests := 0;
       if port.dynamic then
         lane.half := 1 - port.open;
         for b: bank_t do
@@ -574,9 +709,9 @@ begin
   elsif event < EV_REPORT then
     return !ports[(event - EV_CLOSE) / 2].ready & !clear_pending();
   elsif event < EV_COMMIT then
-    return !clear_pending();
+    return REPORTS & !clear_pending();
   elsif event = EV_COMMIT then
-    return batch.state = NONE;
+    return BATCHES & batch.state = NONE;
   end;
   return !host_read.requesting;
 end;
@@ -597,10 +732,14 @@ begin
       id_mem[b][p] := 0;
       context_mem[b][p] := 0;
     end;
-    for k: stage_t do
-      clear_read(pipe[b][k]);
+    clear_read(granted[b]);
+    clear_read(address[b]);
+    clear_read(data[b]);
+    for s: write_stage_t do
+      clear_write(write_stage[b][s]);
+      clear_write(host_write[b][s]);
     end;
-    clear_write(write_stage[b]);
+    clear_correction(correction[b]);
     rr_a[b] := 0;
     rr_b[b] := 0;
   end;
@@ -647,21 +786,28 @@ invariant "batch applied during a computation of its port"
 invariant "host read waited past its bound"
   !host_read.requesting | host_read.wait <= HOST_LIMIT;
 
-invariant "host write waited past its bound"
-  batch.state != APPLYING | batch.wait <= HOST_LIMIT;
-
 -- scenarios that must be reached
 
 cover "lanes meet on a bank"
-  requesting(0) & requesting(1) & sweep_slot(0, lanes[0].issued) = sweep_slot(1, lanes[1].issued);
+  requesting(0) & requesting(1) & sweep_slot(0, request_index(0)) = sweep_slot(1, request_index(1));
 
 cover "host read wins over a lane"
   host_read.requesting & host_read.wait = HOST_LIMIT
-  & exists l: lane_t do requesting(l) & sweep_slot(l, lanes[l].issued) = READ_BANK endexists;
+  & exists l: lane_t do requesting(l) & sweep_slot(l, request_index(l)) = READ_BANK endexists;
 
-cover "host read meets a write of its row"
-  pipe[READ_BANK][0].valid & pipe[READ_BANK][0].host
-  & write_stage[READ_BANK].valid & write_stage[READ_BANK].port = READ_PORT;
+cover "host read held by a write of its word"
+  !BATCHES | host_read.requesting & host_write[READ_BANK][2].who != NOBODY & host_write[READ_BANK][2].port = READ_PORT;
+
+cover "correction cancelled by a host write"
+  !BATCHES | !CORRECTIONS | exists b: bank_t do correction[b].valid & host_write[b][4].who != NOBODY
+    & host_write[b][4].port = correction[b].port endexists;
+
+cover "correction waits for a read"
+  !CORRECTIONS | exists b: bank_t do correction[b].valid & host_write[b][4].who = NOBODY & address[b].who != NOBODY
+  endexists;
+
+cover "lane granted in consecutive cycles"
+  exists l: lane_t do read_granted(l) & requesting(l) endexists;
 
 cover "clear waits for a computation"
   exists p: port_t do ports[p].clearing & reading(p, ports[p].open) endexists;
@@ -670,12 +816,12 @@ cover "window closes during a computation of its port"
   exists p: port_t do ports[p].ready & computing(p) endexists;
 
 cover "batch waits for a computation"
-  batch.state = POSTED & computing(BATCH_PORT);
+  !BATCHES | batch.state = POSTED & computing(BATCH_PORT);
 
 cover "lane stalls on a full write-back queue"
   exists l: lane_t do
     (lanes[l].phase = PASS1 | lanes[l].phase = PASS3) & writes_back(l) & lanes[l].issued < BANKS
-    & !requesting(l)
+    & lanes[l].requests = 0 & !may_issue(l)
   endexists;
 
 cover "static computation while its half is cleared"
@@ -684,6 +830,6 @@ cover "static computation while its half is cleared"
   endexists;
 
 cover "computation reads a report"
-  exists l: lane_t do
+  !REPORTS | exists l: lane_t do
     lanes[l].phase = PASS3 & lanes[l].port = REPORT_PORT & lanes[l].expect[REPORT_SLOT] = DEMANDS
   endexists;

@@ -5,12 +5,15 @@ const
   BANKS: 2;
   PORTS: 2;
   QUEUE: 1;
-  HOST_WAIT: 2;
+  HOST_WAIT: 1;
   STALL_LIMIT: 3;
 
-  -- the full model is too large for one run, so it is checked in two configurations
+  -- the full model is too large for one run, so it is checked in three configurations
   REPORTS: true;
   BATCHES: false;
+  CORRECTIONS: false;
+  CONTEXT_READS: true;
+  CONFIG_READS: true;
 
   HOST: LANES;
   NOBODY: LANES + 1;
@@ -24,7 +27,10 @@ type
   half_t: 0..1;
   win_t: 0..3;
   count_t: 0..BANKS;
-  stage_t: 1..4;
+  read_stage_t: 1..3;
+  write_stage_t: 1..4;
+  ingest_stage_t: 1..3;
+  request_count_t: 0..2;
   queue_index_t: 0..QUEUE-1;
   queue_count_t: 0..QUEUE;
   wait_t: 0..HOST_WAIT+1;
@@ -38,52 +44,60 @@ type
     win: win_t;
   end;
 
-  -- a lane writes a whole row, its context word and a corrected config word;
-  -- stale marks a config word read before the last batch of its port
+  -- stage 1 is the grant register and stage 2 the address register. The EBR
+  -- is read as a read leaves stage 2, and stage 3 stands for the EBR output
+  -- register and the SECDED register. In stage 3, fix says that the config
+  -- word read may still be corrected, and old that a host write of it has
+  -- landed since the read.
+  read_t: record
+    who: tag_t;
+    fix: boolean;
+    old: boolean;
+  end;
+
+  -- stage 1 is the grant register, and the EBR is written as a write leaves
+  -- stage 4
   write_t: record
-    valid: boolean;
-    who: who_t;
+    who: tag_t;
     port: port_t;
-    context: boolean;
-    config: boolean;
-    stale: boolean;
+  end;
+
+  correction_t: record
+    valid: boolean;
+    port: port_t;
+    old: boolean;
   end;
 
   -- contents are kept relative to what the engine has committed: a context
   -- row is ahead while its write-back is on the way, a config row is new while
-  -- a batch of its port is being written. Stage 1 holds the address registered
-  -- at the grant, the EBR is read as it moves to stage 2, and stage 4 is the
-  -- crossbar register.
+  -- a batch of its port is being written
   bank_rec_t: record
     context_ahead: array [port_t] of boolean;
     config_new: array [port_t] of boolean;
     report: array [port_t] of array [half_t] of report_t;
-    stage: array [stage_t] of tag_t;
-    write: write_t;
+    read: array [read_stage_t] of read_t;
+    write: array [write_stage_t] of write_t;
+    host_write: array [write_stage_t] of write_t;
+    correction: correction_t;
     rr_a: lane_t;
     rr_b: lane_t;
   end;
 
-  entry_t: record
-    bank: bank_t;
-    corrected: boolean;
-    stale: boolean;
-  end;
-
   phase_t: enum { IDLE, PASS1, PASS2, PASS3, SWEEP, DRAIN };
+  seen_t: enum { UNREAD, ABSENT, PRESENT };
 
-  -- slot s of a port lives in bank s
+  -- slot s of a port lives in bank s; issued counts the reads put into the
+  -- request queue, requests the reads in it, and the head is the oldest
   lane_rec_t: record
     phase: phase_t;
     port: port_t;
     dynamic: boolean;
     win: win_t;
     issued: count_t;
+    requests: request_count_t;
     returned: count_t;
-    request: boolean;
-    request_bank: bank_t;
-    seen: array [bank_t] of boolean;
-    queue: array [queue_index_t] of entry_t;
+    seen: array [bank_t] of seen_t;
+    queue: array [queue_index_t] of bank_t;
     count: queue_count_t;
     stall: stall_t;
   end;
@@ -98,6 +112,8 @@ type
     win: win_t;
   end;
 
+  -- a cycle in which the host read is held does not count as waiting, nor does the
+  -- cycle after a forced read was held, which belongs to the lanes
   host_read_t: record
     valid: boolean;
     granted: boolean;
@@ -105,14 +121,15 @@ type
     kind: kind_t;
     half: half_t;
     wait: wait_t;
+    held_last: boolean;
+    held_once: boolean;
   end;
 
   batch_t: record
     valid: boolean;
     port: port_t;
     applying: boolean;
-    pending: array [bank_t] of boolean;
-    wait: array [bank_t] of wait_t;
+    next: count_t;
   end;
 
 var
@@ -122,7 +139,7 @@ var
   open: array [port_t] of win_t;
   ready: array [port_t] of boolean;
   clearing: array [port_t] of boolean;
-  ingest_write: ingest_write_t;
+  ingest: array [ingest_stage_t] of ingest_write_t;
 
   host_read: host_read_t;
   batch: batch_t;
@@ -130,7 +147,7 @@ var
   chosen: boolean;
   pick: port_t;
   dynamic: boolean;
-  corrected: boolean;
+  corrected: array [bank_t] of boolean;
 
 function computing(p: port_t): boolean;
 begin
@@ -148,6 +165,16 @@ begin
   return exists l: lane_t do lane[l].phase != IDLE & lane[l].port = p & lane[l].dynamic & lane[l].win = w end;
 end;
 
+-- a computation of the half that has read its report row in bank b, or any row
+function read_report(p: port_t; h: half_t; b: bank_t; any: boolean): boolean;
+begin
+  return exists l: lane_t do
+    lane[l].phase != IDLE & lane[l].port = p & lane[l].dynamic & lane[l].win % 2 = h
+    & (lane[l].phase != PASS1 | (any ? exists k: bank_t do lane[l].seen[k] != UNREAD end
+                                     : lane[l].seen[b] != UNREAD))
+  end;
+end;
+
 -- the rotating start of port p is slot p, so pass 3 runs in both orders
 function sweep_bank(l: lane_t; i: count_t): bank_t;
 begin
@@ -163,11 +190,37 @@ begin
   return lane[l].phase = PASS3 | lane[l].phase = SWEEP;
 end;
 
--- a lane issues a write-back read only while its queue has room for the
--- row of that read and of every read in flight
+function reading(l: lane_t): boolean;
+begin
+  return lane[l].phase = PASS1 | lane[l].phase = PASS3 | lane[l].phase = SWEEP;
+end;
+
+-- grants seen by a lane, registered at the banks in the cycle before
+function read_granted(l: lane_t): boolean;
+begin
+  return exists k: bank_t do bank[k].read[1].who = l end;
+end;
+
+function write_granted(l: lane_t): boolean;
+begin
+  return exists k: bank_t do bank[k].write[1].who = l end;
+end;
+
+-- a lane puts a write-back read into its request queue only while the queue
+-- has room for the row of that read, of every read in flight and of every
+-- request ahead of it
 function may_issue(l: lane_t): boolean;
 begin
   return !writes_back(l) | lane[l].count + (lane[l].issued - lane[l].returned) < QUEUE;
+end;
+
+-- no lane has a request for bank k at the head of its queue or behind it
+function lanes_idle(k: bank_t): boolean;
+begin
+  return !exists l: lane_t do
+    (lane[l].requests >= 1 & sweep_bank(l, lane[l].issued - lane[l].requests) = k)
+    | (lane[l].requests = 2 & sweep_bank(l, lane[l].issued - lane[l].requests + 1) = k)
+  end;
 end;
 
 function eligible(p: port_t): boolean;
@@ -180,26 +233,45 @@ begin
   return (exists l: lane_t do lane[l].phase = IDLE end) & (exists p: port_t do eligible(p) end);
 end;
 
-function writeback_data(): boolean;
+-- a read that may be corrected reaches the SECDED stage
+function correcting(k: bank_t): boolean;
 begin
-  return exists b: bank_t do
-    (bank[b].stage[4] < LANES ? writes_back(bank[b].stage[4]) : false)
-  end;
+  return bank[k].read[3].who != NOBODY & bank[k].read[3].fix & !bank[k].correction.valid;
 end;
 
 function choice_needed(): boolean;
 begin
-  return dispatching() | writeback_data();
+  return dispatching() | exists k: bank_t do correcting(k) end;
+end;
+
+function read_port(k: bank_t; s: read_stage_t): port_t;
+begin
+  if bank[k].read[s].who = HOST then
+    return host_read.port;
+  end;
+  return lane[bank[k].read[s].who].port;
+end;
+
+-- the correction register writes in a cycle in which no host write lands and
+-- port A reads nothing
+function correction_lands(k: bank_t): boolean;
+begin
+  alias bk: bank[k] do
+    return bk.correction.valid & bk.host_write[4].who = NOBODY
+           & bk.read[2].who = NOBODY;
+  end;
 end;
 
 -- a read and a write of one row of one EBR in one cycle collide
 function lane_collides(l: lane_t; b: bank_t): boolean;
 var hit: boolean;
 begin
-  alias w: bank[b].write do
-    hit := w.valid & w.port = lane[l].port;
+  alias bk: bank[b] do
+    hit := bk.write[4].who != NOBODY & bk.write[4].port = lane[l].port;
+    hit := hit | (bk.host_write[4].who != NOBODY & bk.host_write[4].port = lane[l].port);
+    hit := hit | (correction_lands(b) & bk.correction.port = lane[l].port);
   end;
-  alias iw: ingest_write do
+  alias iw: ingest[3] do
     if lane[l].dynamic & iw.kind = CLEAR_HALF then
       hit := hit | (iw.port = lane[l].port & iw.half = lane[l].win % 2);
     elsif lane[l].dynamic & iw.kind = REPORT_WRITE then
@@ -212,20 +284,48 @@ end;
 function host_collides(b: bank_t): boolean;
 var hit: boolean;
 begin
-  alias w: bank[b].write do
-    hit := w.valid & w.port = host_read.port
-           & ((host_read.kind = CONTEXT & w.context) | (host_read.kind = CONFIG & w.config));
-  end;
-  if host_read.kind = REPORT then
-    alias iw: ingest_write do
-      if iw.kind = CLEAR_HALF then
-        hit := hit | (iw.port = host_read.port & iw.half = host_read.half);
-      elsif iw.kind = REPORT_WRITE then
-        hit := hit | (iw.port = host_read.port & iw.half = host_read.half & iw.bank = b);
+  alias bk: bank[b] do
+    if host_read.kind = CONTEXT then
+      hit := bk.write[4].who != NOBODY & bk.write[4].port = host_read.port;
+    elsif host_read.kind = CONFIG then
+      hit := (bk.host_write[4].who != NOBODY & bk.host_write[4].port = host_read.port)
+             | (correction_lands(b) & bk.correction.port = host_read.port);
+    else
+      hit := false;
+      alias iw: ingest[3] do
+        if iw.kind = CLEAR_HALF then
+          hit := iw.port = host_read.port & iw.half = host_read.half;
+        elsif iw.kind = REPORT_WRITE then
+          hit := iw.port = host_read.port & iw.half = host_read.half & iw.bank = b;
+        end;
       end;
     end;
   end;
   return hit;
+end;
+
+-- a host read granted now reaches the EBR two cycles later, with the writes
+-- that are in stage 2 now and the ingest write in its first register
+function host_held(k: bank_t): boolean;
+var hold: boolean;
+begin
+  alias bk: bank[k] do
+    if host_read.kind = CONTEXT then
+      hold := bk.write[2].who != NOBODY & bk.write[2].port = host_read.port;
+    elsif host_read.kind = CONFIG then
+      hold := bk.host_write[2].who != NOBODY & bk.host_write[2].port = host_read.port;
+    else
+      hold := false;
+      alias iw: ingest[1] do
+        if iw.kind = CLEAR_HALF then
+          hold := iw.port = host_read.port & iw.half = host_read.half;
+        elsif iw.kind = REPORT_WRITE then
+          hold := iw.port = host_read.port & iw.half = host_read.half & iw.bank = k;
+        end;
+      end;
+    end;
+  end;
+  return hold;
 end;
 
 -- window numbers of a port are shifted by two when its open window reaches 2,
@@ -245,22 +345,52 @@ begin
       end;
     end;
   end;
-  if ingest_write.kind = REPORT_WRITE & ingest_write.port = p then
-    ingest_write.win := (ingest_write.win + 2) % 4;
+  for s: ingest_stage_t do
+    if ingest[s].kind = REPORT_WRITE & ingest[s].port = p then
+      ingest[s].win := (ingest[s].win + 2) % 4;
+    end;
   end;
 end;
 
-procedure enqueue(l: lane_t; e: entry_t);
+function behind_head(l: lane_t): bank_t;
+begin
+  for i: queue_index_t do
+    if i = 1 then
+      return lane[l].queue[i];
+    end;
+  end;
+  error "no entry behind the head";
+end;
+
+procedure enqueue(l: lane_t; b: bank_t);
 begin
   assert lane[l].count < QUEUE "write-back queue overflow";
-  lane[l].queue[lane[l].count] := e;
+  lane[l].queue[lane[l].count] := b;
   lane[l].count := lane[l].count + 1;
+end;
+
+procedure clear_read(var r: read_t);
+begin
+  undefine r;
+  r.who := NOBODY;
 end;
 
 procedure clear_write(var w: write_t);
 begin
   undefine w;
-  w.valid := false;
+  w.who := NOBODY;
+end;
+
+procedure clear_correction(var c: correction_t);
+begin
+  undefine c;
+  c.valid := false;
+end;
+
+procedure clear_ingest(var w: ingest_write_t);
+begin
+  undefine w;
+  w.kind := NO_WRITE;
 end;
 
 procedure idle_lane(l: lane_t);
@@ -268,7 +398,7 @@ begin
   undefine lane[l];
   lane[l].phase := IDLE;
   lane[l].count := 0;
-  lane[l].request := false;
+  lane[l].requests := 0;
 end;
 
 -- EBR read of a lane's row, checked when the array is sampled
@@ -285,9 +415,9 @@ begin
           if r.present then
             assert r.win = ln.win "lane reads a report of another window";
           end;
-          ln.seen[b] := r.present;
+          ln.seen[b] := r.present ? PRESENT : ABSENT;
         case PASS3:
-          assert r.present = ln.seen[b] "entry changed between passes";
+          assert r.present = (ln.seen[b] = PRESENT) "entry changed between passes";
         case SWEEP:
         else
           error "lane read in a phase without reads";
@@ -309,10 +439,14 @@ begin
           undefine k.report[p][h].win;
         end;
       end;
-      for s: stage_t do
-        k.stage[s] := NOBODY;
+      for s: read_stage_t do
+        clear_read(k.read[s]);
       end;
-      clear_write(k.write);
+      for s: write_stage_t do
+        clear_write(k.write[s]);
+        clear_write(k.host_write[s]);
+      end;
+      clear_correction(k.correction);
       k.rr_a := 0;
       k.rr_b := 0;
     end;
@@ -325,8 +459,9 @@ begin
     ready[p] := false;
     clearing[p] := false;
   end;
-  undefine ingest_write;
-  ingest_write.kind := NO_WRITE;
+  for s: ingest_stage_t do
+    clear_ingest(ingest[s]);
+  end;
   undefine host_read;
   host_read.valid := false;
   undefine batch;
@@ -338,51 +473,66 @@ begin
 end;
 
 -- dispatch and ECC outcomes are chosen before the cycle that uses them
-ruleset p: port_t; d: boolean; c: boolean do
+ruleset p: port_t; d: boolean; c0: boolean; c1: boolean do
   rule "choose"
     !chosen & choice_needed()
     & (dispatching() ? eligible(p) : p = 0 & !d)
-    & (c -> writeback_data())
+    & (c0 -> CORRECTIONS & correcting(0)) & (c1 -> CORRECTIONS & correcting(1))
   ==>
   begin
     chosen := true;
     pick := p;
     dynamic := d;
-    corrected := c;
+    corrected[0] := c0;
+    corrected[1] := c1;
   end;
 end;
 
 -- ingest: 0 none, 1 report to slot 0 of port 0, 2 and 3 close of port i-2
 -- host: 0 none, 1 to 3 read of a word of port 0 in bank 0, 4 and 5 batch for port i-4
--- a link delivers one word per three engine cycles, so reports never come in consecutive cycles
+-- a link delivers one word per three engine cycles, so a report follows the one before by three
+-- cycles at least, and a batch writes its next row after the one before has reached the EBR, as
+-- the host port paces its writes
 ruleset ingest_op: 0..3; host_op: 0..5 do
   rule "cycle"
     (chosen | !choice_needed())
-    & (ingest_op = 0 | (ingest_op = 1 & REPORTS & ingest_write.kind != REPORT_WRITE & !exists p: port_t do clearing[p] end)
+    & (ingest_op = 0 | (ingest_op = 1 & REPORTS & ingest[1].kind != REPORT_WRITE & ingest[2].kind != REPORT_WRITE
+                        & !exists p: port_t do clearing[p] end)
                      | (ingest_op >= 2 & !ready[ingest_op - 2] & !clearing[ingest_op - 2]))
-    & (host_op = 0 | (host_op <= 2 & BATCHES & !host_read.valid) | (host_op = 3 & REPORTS & !host_read.valid)
+    & (host_op = 0 | (host_op = 1 & BATCHES & CONTEXT_READS & !host_read.valid)
+                   | (host_op = 2 & BATCHES & CONFIG_READS & !host_read.valid)
+                   | (host_op = 3 & REPORTS & !host_read.valid)
                    | (host_op >= 4 & BATCHES & !batch.valid))
   ==>
   var
     grant_a: array [bank_t] of tag_t;
     grant_b: array [bank_t] of tag_t;
+    grant_index: array [lane_t] of count_t;
     delivered: array [bank_t] of tag_t;
+    lands: array [bank_t] of boolean;
     next_ingest: ingest_write_t;
-    request_a: boolean;
-    hold: boolean;
+    request_a: array [lane_t] of boolean;
+    request_bank_a: array [lane_t] of bank_t;
+    request_b: array [lane_t] of boolean;
+    request_bank_b: array [lane_t] of bank_t;
+    request_b_head: array [lane_t] of boolean;
+    seen_read: array [lane_t] of boolean;
+    seen_write: array [lane_t] of boolean;
+    any_request: boolean;
     found: boolean;
     winner: lane_t;
     p: port_t;
     h: half_t;
-    entry: entry_t;
     dispatch: boolean;
     target: lane_t;
     moved: boolean;
-    with_correction: boolean;
+    may_correct: array [bank_t] of boolean;
+    sampled_collided: array [bank_t] of boolean;
+    host_held_now: boolean;
+    forced: boolean;
   begin
-    with_correction := false;
-    if chosen then
-      with_correction := corrected;
+    for k: bank_t do
+      may_correct[k] := correcting(k);
     end;
 
     -- the scheduler sees lane ends one cycle late
@@ -398,8 +548,7 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
     end;
 
     -- ingest: a clear waits for the computation of its half, reports wait for the clear
-    undefine next_ingest;
-    next_ingest.kind := NO_WRITE;
+    clear_ingest(next_ingest);
     for q: port_t do
       if clearing[q] & next_ingest.kind = NO_WRITE & !computing_window(q, (open[q] + 2) % 4) then
         h := open[q] % 2;
@@ -433,52 +582,75 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
       end;
     end;
 
-    -- port B arbiters, lanes round-robin, the host when no lane asks or after its wait
-    for k: bank_t do
-      grant_b[k] := NOBODY;
-      if batch.valid & batch.applying & batch.pending[k] & batch.wait[k] >= HOST_WAIT then
-        grant_b[k] := HOST;
-      else
-        found := false;
-        for i: lane_t do
-          winner := (bank[k].rr_b + i) % LANES;
-          if !found & lane[winner].count > 0 & lane[winner].queue[0].bank = k then
-            found := true;
-            grant_b[k] := winner;
-            bank[k].rr_b := (winner + 1) % LANES;
+    -- requests as the arbiters see them: the head of a lane, or the request
+    -- behind it when the head was granted in the cycle before
+    for l: lane_t do
+      alias ln: lane[l] do
+        seen_read[l] := read_granted(l);
+        seen_write[l] := write_granted(l);
+        if seen_read[l] then
+          request_a[l] := ln.requests = 2;
+        else
+          request_a[l] := ln.requests >= 1;
+        end;
+        if request_a[l] then
+          grant_index[l] := ln.issued - ln.requests + (seen_read[l] ? 1 : 0);
+          request_bank_a[l] := sweep_bank(l, grant_index[l]);
+        else
+          undefine request_bank_a[l];
+          undefine grant_index[l];
+        end;
+        if seen_write[l] then
+          request_b[l] := ln.count >= 2;
+          request_b_head[l] := false;
+          if request_b[l] then
+            request_bank_b[l] := behind_head(l);
+          end;
+        else
+          request_b[l] := ln.count >= 1;
+          request_b_head[l] := true;
+          if request_b[l] then
+            request_bank_b[l] := ln.queue[0];
           end;
         end;
-        if !found & batch.valid & batch.applying & batch.pending[k] then
-          grant_b[k] := HOST;
+        if !request_b[l] then
+          undefine request_bank_b[l];
         end;
       end;
     end;
 
-    -- port A arbiters, lanes round-robin, the host when no lane asks or after its wait
+    -- port B arbiters of the context memories, lanes round-robin
     for k: bank_t do
-      grant_a[k] := NOBODY;
-      request_a := exists l: lane_t do lane[l].request & lane[l].request_bank = k end;
-      hold := false;
-      if host_read.valid & !host_read.granted & k = 0 then
-        if grant_b[k] = HOST then
-          hold := host_read.port = batch.port & host_read.kind = CONFIG;
-        elsif grant_b[k] != NOBODY then
-          hold := host_read.port = lane[grant_b[k]].port
-                  & (host_read.kind = CONTEXT | (host_read.kind = CONFIG & lane[grant_b[k]].queue[0].corrected));
-        end;
-        if host_read.kind = REPORT & next_ingest.kind = CLEAR_HALF then
-          hold := hold | (host_read.port = next_ingest.port & host_read.half = next_ingest.half);
-        elsif host_read.kind = REPORT & next_ingest.kind = REPORT_WRITE then
-          hold := hold | (host_read.port = next_ingest.port & host_read.half = next_ingest.half & next_ingest.bank = k);
+      grant_b[k] := NOBODY;
+      found := false;
+      for i: lane_t do
+        winner := (bank[k].rr_b + i) % LANES;
+        if !found & request_b[winner] & request_bank_b[winner] = k then
+          found := true;
+          grant_b[k] := winner;
+          bank[k].rr_b := (winner + 1) % LANES;
+          assert !(seen_write[winner] & request_b_head[winner]) "write-back request granted twice";
         end;
       end;
-      if host_read.valid & !host_read.granted & k = 0 & !hold & (!request_a | host_read.wait >= HOST_WAIT) then
+    end;
+
+    -- port A arbiters, the lanes in turn from the lane after the last winner, the host when no
+    -- lane has a request for the bank or after its wait; a forced host read that is held
+    -- leaves the cycle unused and the next one to the lanes
+    host_held_now := host_read.valid & !host_read.granted & host_held(0);
+    for k: bank_t do
+      grant_a[k] := NOBODY;
+      any_request := exists l: lane_t do request_a[l] & request_bank_a[l] = k end;
+      forced := host_read.valid & !host_read.granted & k = 0 & host_read.wait >= HOST_WAIT
+                & !host_read.held_last;
+      if host_read.valid & !host_read.granted & k = 0 & !host_held(k)
+         & (lanes_idle(k) | forced) then
         grant_a[k] := HOST;
-      elsif request_a then
+      elsif any_request & !forced then
         found := false;
         for i: lane_t do
           winner := (bank[k].rr_a + i) % LANES;
-          if !found & lane[winner].request & lane[winner].request_bank = k then
+          if !found & request_a[winner] & request_bank_a[winner] = k then
             found := true;
             grant_a[k] := winner;
             bank[k].rr_a := (winner + 1) % LANES;
@@ -486,91 +658,140 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
         end;
       end;
     end;
+    -- the head of a lane whose grant it sees now was granted in the cycle before
+    for l: lane_t do
+      if seen_read[l] & exists k: bank_t do grant_a[k] = l end then
+        assert grant_index[l] != lane[l].issued - lane[l].requests "read request granted twice";
+      end;
+    end;
 
     -- EBR cycle: reads sample the array, then writes land
     for k: bank_t do
       alias bk: bank[k] do
-        delivered[k] := bk.stage[4];
-        bk.stage[4] := bk.stage[3];
-        bk.stage[3] := bk.stage[2];
-        bk.stage[2] := bk.stage[1];
-        bk.stage[1] := grant_a[k];
-        if bk.stage[2] = HOST then
+        lands[k] := correction_lands(k);
+        delivered[k] := bk.read[3].who;
+        sampled_collided[k] := bk.read[2].who != NOBODY & bk.host_write[4].who != NOBODY
+                               & bk.host_write[4].port = read_port(k, 2);
+        if bk.read[2].who = HOST then
           assert !host_collides(k) "host read returns a collided word";
-        elsif bk.stage[2] != NOBODY then
-          lane_read(bk.stage[2], k);
+        elsif bk.read[2].who != NOBODY then
+          lane_read(bk.read[2].who, k);
         end;
 
-        alias w: bk.write do
-          if w.valid & w.context then
+        alias w: bk.write[4] do
+          if w.who != NOBODY then
             assert bk.context_ahead[w.port] "context write-back lost or repeated";
             bk.context_ahead[w.port] := false;
           end;
-          if w.valid & w.config & w.who = HOST then
+        end;
+
+        -- a host write cancels the corrections of its row that it would outdate
+        alias w: bk.host_write[4] do
+          if w.who != NOBODY then
             assert !bk.config_new[w.port] "host write lands twice in one batch";
             bk.config_new[w.port] := true;
-          elsif w.valid & w.config then
-            assert !w.stale & !bk.config_new[w.port] "corrected write-back overwrites a newer host value";
+            if bk.read[3].who != NOBODY then
+              if read_port(k, 3) = w.port then
+                bk.read[3].old := true;
+                bk.read[3].fix := false;
+              end;
+            end;
+            if bk.correction.valid & bk.correction.port = w.port then
+              bk.correction.old := true;
+              clear_correction(bk.correction);
+            end;
           end;
         end;
-      end;
-    end;
-    switch ingest_write.kind
-    case REPORT_WRITE:
-      alias iw: ingest_write do
-        bank[iw.bank].report[iw.port][iw.half].present := true;
-        bank[iw.bank].report[iw.port][iw.half].win := iw.win;
-      end;
-    case CLEAR_HALF:
-      assert !reading_half(ingest_write.port, ingest_write.half) "ingest clears a half under computation";
-      for k: bank_t do
-        bank[k].report[ingest_write.port][ingest_write.half].present := false;
-        undefine bank[k].report[ingest_write.port][ingest_write.half].win;
-      end;
-    end;
-    ingest_write := next_ingest;
 
-    -- granted writes enter the banks
-    for k: bank_t do
-      clear_write(bank[k].write);
-      alias w: bank[k].write do
-        if grant_b[k] = HOST then
-          w.valid := true;
-          w.who := HOST;
-          w.port := batch.port;
-          w.context := false;
-          w.config := true;
-          w.stale := false;
-          batch.pending[k] := false;
-          undefine batch.wait[k];
-        elsif grant_b[k] != NOBODY then
-          entry := lane[grant_b[k]].queue[0];
-          w.valid := true;
-          w.who := grant_b[k];
-          w.port := lane[grant_b[k]].port;
-          w.context := true;
-          w.config := entry.corrected;
-          w.stale := entry.stale;
+        if lands[k] then
+          assert !bk.correction.old "corrected word overwrites a newer host value";
+          clear_correction(bk.correction);
         end;
       end;
     end;
+    alias iw: ingest[3] do
+      switch iw.kind
+      case REPORT_WRITE:
+        assert !read_report(iw.port, iw.half, iw.bank, false) "report lands after its row was read";
+        bank[iw.bank].report[iw.port][iw.half].present := true;
+        bank[iw.bank].report[iw.port][iw.half].win := iw.win;
+      case CLEAR_HALF:
+        assert !read_report(iw.port, iw.half, 0, true) "ingest clears a half under computation";
+        for k: bank_t do
+          bank[k].report[iw.port][iw.half].present := false;
+          undefine bank[k].report[iw.port][iw.half].win;
+        end;
+      end;
+    end;
+    ingest[3] := ingest[2];
+    ingest[2] := ingest[1];
+    ingest[1] := next_ingest;
 
-    -- host wait bounds
+    -- stages move on, the SECDED stage loads the correction register
+    for k: bank_t do
+      alias bk: bank[k] do
+        if may_correct[k] & bk.read[3].fix then
+          if corrected[k] then
+            bk.correction.valid := true;
+            bk.correction.port := read_port(k, 3);
+            bk.correction.old := bk.read[3].old;
+          end;
+        end;
+        clear_read(bk.read[3]);
+        bk.read[3].who := bk.read[2].who;
+        if bk.read[3].who != NOBODY then
+          bk.read[3].fix := !sampled_collided[k];
+          bk.read[3].old := false;
+        end;
+        bk.read[2] := bk.read[1];
+        clear_read(bk.read[1]);
+        bk.read[1].who := grant_a[k];
+
+        bk.write[4] := bk.write[3];
+        bk.write[3] := bk.write[2];
+        bk.write[2] := bk.write[1];
+        clear_write(bk.write[1]);
+        if grant_b[k] != NOBODY then
+          bk.write[1].who := grant_b[k];
+          bk.write[1].port := lane[grant_b[k]].port;
+        end;
+
+        bk.host_write[4] := bk.host_write[3];
+        bk.host_write[3] := bk.host_write[2];
+        bk.host_write[2] := bk.host_write[1];
+        clear_write(bk.host_write[1]);
+      end;
+    end;
+
+    -- a batch writes one row per cycle, accepted at once
+    if batch.valid & batch.applying & batch.next < BANKS
+       & forall k: bank_t do forall s: write_stage_t do bank[k].host_write[s].who = NOBODY end end then
+      bank[batch.next].host_write[1].who := HOST;
+      bank[batch.next].host_write[1].port := batch.port;
+      batch.next := batch.next + 1;
+    end;
+
+    -- host wait bound; ingest may write a report row in consecutive cycles, while a context
+    -- or config word is never written twice within a few cycles
     if host_read.valid & !host_read.granted then
       if grant_a[0] = HOST then
         host_read.granted := true;
         undefine host_read.wait;
-      else
-        assert host_read.wait <= HOST_WAIT "host read not served in time";
-        host_read.wait := host_read.wait + 1;
-      end;
-    end;
-    if batch.valid & batch.applying then
-      for k: bank_t do
-        if batch.pending[k] then
-          assert batch.wait[k] < HOST_WAIT "host write not served in time";
-          batch.wait[k] := batch.wait[k] + 1;
+        undefine host_read.held_last;
+        undefine host_read.held_once;
+      elsif host_held_now then
+        if host_read.wait >= HOST_WAIT & !host_read.held_last then
+          assert !host_read.held_once | host_read.kind = REPORT "forced host read held twice";
+          host_read.held_once := true;
+          host_read.held_last := true;
+        else
+          host_read.held_last := false;
         end;
+      elsif host_read.held_last then
+        host_read.held_last := false;
+      else
+        assert host_read.wait < HOST_WAIT "host read not served in time";
+        host_read.wait := host_read.wait + 1;
       end;
     end;
 
@@ -578,11 +799,11 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
     for l: lane_t do
       alias ln: lane[l] do
         moved := false;
-        if ln.request & grant_a[ln.request_bank] = l then
-          ln.request := false;
+        if seen_read[l] then
+          ln.requests := ln.requests - 1;
           moved := true;
         end;
-        if ln.count > 0 & grant_b[ln.queue[0].bank] = l then
+        if seen_write[l] then
           moved := true;
           for i: queue_index_t do
             if i < ln.count - 1 then
@@ -600,10 +821,7 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
             assert k = sweep_bank(l, ln.returned) "read data out of grant order";
             ln.returned := ln.returned + 1;
             if writes_back(l) then
-              entry.bank := k;
-              entry.corrected := with_correction;
-              entry.stale := false;
-              enqueue(l, entry);
+              enqueue(l, k);
               assert !bank[k].context_ahead[ln.port] "context write-back lost or repeated";
               bank[k].context_ahead[ln.port] := true;
             end;
@@ -611,14 +829,10 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
         end;
 
         -- next request, in sweep order
-        if (ln.phase = PASS1 | ln.phase = PASS3 | ln.phase = SWEEP) & !ln.request & ln.issued < BANKS & may_issue(l) then
+        if reading(l) & ln.requests < 2 & ln.issued < BANKS & may_issue(l) then
           moved := true;
-          ln.request := true;
-          ln.request_bank := sweep_bank(l, ln.issued);
+          ln.requests := ln.requests + 1;
           ln.issued := ln.issued + 1;
-        end;
-        if !ln.request then
-          undefine ln.request_bank;
         end;
 
         -- pass sequence
@@ -647,9 +861,13 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
           end;
         end;
 
-        -- a busy lane that neither issues, wins a port nor receives data is stalled
+        -- a busy lane with nothing in flight that neither issues, is granted,
+        -- receives data nor changes pass is stalled
         if ln.phase != IDLE then
-          if moved then
+          if moved | exists k: bank_t do
+               exists s: read_stage_t do bank[k].read[s].who = l end
+               | exists s: write_stage_t do bank[k].write[s].who = l end
+             end then
             ln.stall := 0;
           else
             assert ln.stall < STALL_LIMIT "lane stalled too long";
@@ -668,32 +886,18 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
     end;
 
     -- batches complete once their last write has landed
-    if batch.valid & batch.applying
-       & forall k: bank_t do !batch.pending[k] & !(bank[k].write.valid & bank[k].write.who = HOST) end then
+    if batch.valid & batch.applying & batch.next = BANKS
+       & forall k: bank_t do forall s: write_stage_t do bank[k].host_write[s].who = NOBODY end end then
       for k: bank_t do
         assert bank[k].config_new[batch.port] "batch completes before all its writes";
         bank[k].config_new[batch.port] := false;
-        if bank[k].write.valid & bank[k].write.config & bank[k].write.port = batch.port then
-          bank[k].write.stale := true;
-        end;
-      end;
-      for l: lane_t do
-        if lane[l].phase != IDLE & lane[l].port = batch.port then
-          for i: queue_index_t do
-            if i < lane[l].count & lane[l].queue[i].corrected then
-              lane[l].queue[i].stale := true;
-            end;
-          end;
-        end;
       end;
       undefine batch;
       batch.valid := false;
     end;
     if batch.valid & !batch.applying & !computing(batch.port) then
       batch.applying := true;
-      for k: bank_t do
-        batch.wait[k] := 0;
-      end;
+      batch.next := 0;
     end;
 
     -- scheduler
@@ -707,6 +911,9 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
         ln.stall := 0;
         if dynamic then
           ln.phase := PASS1;
+          for k: bank_t do
+            ln.seen[k] := UNREAD;
+          end;
         else
           ln.phase := SWEEP;
         end;
@@ -723,6 +930,8 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
       host_read.valid := true;
       host_read.granted := false;
       host_read.wait := 0;
+      host_read.held_last := false;
+      host_read.held_once := false;
       host_read.port := 0;
       switch host_op - 1
       case 0:
@@ -737,9 +946,6 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
       batch.valid := true;
       batch.port := host_op - 4;
       batch.applying := false;
-      for k: bank_t do
-        batch.pending[k] := true;
-      end;
     end;
   end;
 end;

@@ -1,55 +1,65 @@
 module bank_arbiter #(
   parameter int LANES = 4,
-  parameter int FORCE_AFTER = 14
+  parameter int FORCE_AFTER = 13
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic [LANES-1:0] request,
+  input  logic             lanes_idle,
   input  logic             host_request,
   input  logic             host_hold,
   output logic [LANES-1:0] grant,
   output logic             host_grant
 );
 
-  localparam int INDEX = $clog2(LANES);
+  // The host takes a cycle in which no lane has a request for the bank at the head of its
+  // queue or behind it, so that its grant does not wait for the lanes' grant flags. Once it
+  // has waited FORCE_AFTER cycles, the lanes get nothing until it is granted, except in the
+  // cycle after one in which a write of its word held it: ingest may write a report row in
+  // consecutive cycles, and the lanes must not stop for as long. An ID, SLA or context word
+  // is held at most once, so 13 keeps such a read within 16 cycles. Both flags are
+  // registers, so the lane grants wait for neither the host hold nor the host grant.
+  logic [4:0] waited;
+  logic       host_first, held_last, lanes_blocked;
 
-  logic [INDEX-1:0] first;
-  logic [4:0]       waited;
-  logic             host_urgent;
+  assign lanes_blocked = host_first && !held_last;
+  assign host_grant    = host_request && !host_hold && (lanes_idle || lanes_blocked);
 
-  // the host goes last until it has lost FORCE_AFTER times, then wins for one cycle; 14 keeps a
-  // read that is held once by a write of its word within 16 cycles
-  assign host_urgent = waited >= 5'(FORCE_AFTER);
-  assign host_grant  = host_request && !host_hold && (request == '0 || host_urgent);
-
-  // round robin from the lane after the last winner
-  logic [INDEX-1:0] winner;
-  logic             found;
+  // the lane with the first turn moves on in every cycle that the lanes may use, so a waiting
+  // lane has it within LANES - 1 of them and no grant feeds back into the arbiter's state
+  logic [LANES-1:0] first;
 
   always_comb begin
-    winner = first;
-    found  = 1'b0;
-    for (int i = LANES - 1; i >= 0; i--)
-      if (request[INDEX'(first + INDEX'(i))]) begin
-        winner = INDEX'(first + INDEX'(i));
-        found  = 1'b1;
-      end
     grant = '0;
-    if (found && !host_grant)
-      grant[winner] = 1'b1;
+    for (int offset = LANES - 1; offset >= 0; offset--)
+      for (int l = 0; l < LANES; l++)
+        if (first[l] && request[(l + offset) % LANES]) begin
+          grant = '0;
+          grant[(l + offset) % LANES] = 1'b1;
+        end
+    if (lanes_blocked)
+      grant = '0;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      first  <= '0;
-      waited <= '0;
+      first      <= LANES'(1);
+      waited     <= '0;
+      host_first <= 1'b0;
+      held_last  <= 1'b0;
     end else begin
-      if (grant != '0)
-        first <= INDEX'(winner + 1'b1);
-      if (!host_request || host_grant)
-        waited <= '0;
-      else if (waited != '1)
-        waited <= waited + 5'd1;
+      if (!lanes_blocked)
+        first <= {first[LANES-2:0], first[LANES-1]};
+      held_last <= lanes_blocked && host_request && host_hold;
+      // a granted host request is dropped in the next cycle, so the count needs no grant
+      if (!host_request) begin
+        waited     <= '0;
+        host_first <= 1'b0;
+      end else begin
+        if (waited != '1)
+          waited <= waited + 5'd1;
+        host_first <= !host_grant && waited >= 5'(FORCE_AFTER - 1);
+      end
     end
 
 endmodule

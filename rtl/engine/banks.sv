@@ -1,21 +1,20 @@
 module banks
   import dba_pkg::*;
-#(
-  parameter int READ_LATENCY = 4
-) (
+(
   input  logic                        clk,
   input  logic                        rst,
 
-  input  logic [LANES-1:0]            read_valid,
-  input  bank_t [LANES-1:0]           read_bank,
+  input  logic [LANES-1:0][BANKS-1:0] read_head,
+  input  logic [LANES-1:0][BANKS-1:0] read_next,
   input  read_request_t [LANES-1:0]   read_request,
   output logic [LANES-1:0]            read_grant,
   output logic [LANES-1:0]            response_valid,
   output bank_row_t [LANES-1:0]       response,
 
-  input  logic [LANES-1:0]            write_valid,
-  input  bank_t [LANES-1:0]           write_bank,
-  input  write_request_t [LANES-1:0]  write_request,
+  input  logic [LANES-1:0][BANKS-1:0] write_head,
+  input  logic [LANES-1:0][BANKS-1:0] write_next,
+  input  row_t [LANES-1:0]            write_row,
+  input  context_word_t [LANES-1:0]   write_context,
   output logic [LANES-1:0]            write_grant,
 
   input  logic                        host_read_valid,
@@ -44,119 +43,252 @@ module banks
   localparam logic [1:0] TABLE_ID = 2'd0;
   localparam logic [1:0] TABLE_SLA = 2'd1;
   localparam logic [1:0] TABLE_CONTEXT = 2'd2;
-  localparam logic [1:0] TABLE_REPORT = 2'd3;
 
-  // host request fields, context c = 512p + s at row c div 8 of bank c mod 8
-  bank_t host_read_bank, host_write_bank;
-  row_t  host_read_row, host_write_row;
-  logic [1:0] host_read_link;
-  logic [8:0] host_read_report_address;
+  // the context memory keeps only the fields that are not written 0; the check bits cover
+  // the whole word
+  typedef struct packed {
+    logic [15:0] last_grant;
+    logic [7:0]  poll_age;
+    logic [1:0]  frac_m;
+    logic [1:0]  frac_a;
+    logic [1:0]  frac_f;
+  } context_live_t;
 
-  assign host_read_bank           = host_read_index[2:0];
-  assign host_read_row            = host_read_index[12:3];
-  assign host_read_link           = host_read_index[12:11];
-  assign host_read_report_address = {host_read_half, host_read_index[10:3]};
-  assign host_write_bank          = host_write_index[2:0];
-  assign host_write_row           = host_write_index[12:3];
+  function automatic context_word_t context_word(context_live_t live);
+    context_word = '{spare: '0, reserved_high: '0, last_grant: live.last_grant, reserved_low: '0,
+                     poll_age: live.poll_age, frac_m: live.frac_m, frac_a: live.frac_a, frac_f: live.frac_f};
+  endfunction
 
-  // ingest writes, registered, encoded and registered again, so they land two cycles after ingest
-  logic [LINKS-1:0][BANKS-1:0] ingest_enable, ingest_enable_2;
-  logic [LINKS-1:0][8:0]       ingest_address, ingest_address_2;
-  report_row_t [LINKS-1:0]     ingest_data;
-  logic [LINKS-1:0][35:0]      ingest_word, ingest_word_2;
+  // grants registered at the banks, seen by the lanes one cycle after the decision
+  logic [BANKS-1:0][LANES-1:0] granted_a, granted_b;
+  logic [BANKS-1:0]            host_granted_a, host_write_go;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ingest_enable   <= '0;
-      ingest_enable_2 <= '0;
-    end else begin
-      ingest_enable   <= report_write_enable;
-      ingest_enable_2 <= ingest_enable;
+  always_comb begin
+    read_grant  = '0;
+    write_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_grant  |= granted_a[b];
+      write_grant |= granted_b[b];
     end
+  end
+
+  assign host_read_accepted  = host_granted_a != '0;
+  assign host_write_accepted = host_write_go != '0;
+
+  // ingest writes reach the report EBRs three cycles after ingest presents them; the
+  // first register is kept per bank, because a host read compares it when granted
+  logic [LINKS-1:0][8:0]       ingest_address_1, ingest_address_2, ingest_address_3;
+  report_row_t [LINKS-1:0]     ingest_data_1;
+  logic [LINKS-1:0][35:0]      ingest_word_2, ingest_word_3;
+  logic [LINKS-1:0][35:0]      ingest_word_1;
 
   always_ff @(posedge clk) begin
-    ingest_address   <= report_write_address;
-    ingest_data      <= report_write_data;
-    ingest_address_2 <= ingest_address;
-    ingest_word_2    <= ingest_word;
+    ingest_address_1 <= report_write_address;
+    ingest_data_1    <= report_write_data;
+    ingest_address_2 <= ingest_address_1;
+    ingest_word_2    <= ingest_word_1;
+    ingest_address_3 <= ingest_address_2;
+    ingest_word_3    <= ingest_word_2;
   end
 
   for (genvar m = 0; m < LINKS; m++) begin : g_ingest
     logic [6:0] check;
-    secded_encoder #(.DATA(29)) u_encode (.data(ingest_data[m]), .check(check));
-    assign ingest_word[m] = {check, ingest_data[m]};
+    secded_encoder #(.DATA(29)) u_encode (.data(ingest_data_1[m]), .check(check));
+    assign ingest_word_1[m] = {check, ingest_data_1[m]};
   end
 
-  // lane write-back heads and the host write, registered every cycle; at a grant they hold the
-  // granted entry, which the bank selects in the next cycle
-  typedef struct packed {
-    logic        sla;
-    row_t        row;
-    logic [63:0] data;
-  } host_write_t;
+  // host write, registered on arrival and accepted at once; the host holds it until it
+  // sees the acceptance, so it is not taken again while it is still presented
+  logic        host_write_here, host_write_served, host_write_sla_1;
+  logic [12:0] host_write_index_1;
+  logic [63:0] host_write_data_1;
+  logic        host_write_take;
 
-  write_request_t [LANES-1:0] write_head;
-  host_write_t                host_write_head;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      host_write_here   <= 1'b0;
+      host_write_served <= 1'b0;
+    end else begin
+      host_write_here <= host_write_valid;
+      if (host_write_take)
+        host_write_served <= 1'b1;
+      else if (!host_write_here)
+        host_write_served <= 1'b0;
+    end
 
   always_ff @(posedge clk) begin
-    write_head           <= write_request;
-    host_write_head.sla  <= host_write_sla;
-    host_write_head.row  <= host_write_row;
-    host_write_head.data <= host_write_data;
+    host_write_sla_1   <= host_write_sla;
+    host_write_index_1 <= host_write_index;
+    host_write_data_1  <= host_write_data;
   end
 
-  // per-bank grants, collected per lane
-  logic [BANKS-1:0][LANES-1:0] grant_a, grant_b;
-  logic [BANKS-1:0]            host_grant_a, host_grant_b;
+  assign host_write_take = host_write_here && !host_write_served;
 
-  // corrected rows ahead of the crossbar register
-  logic [BANKS-1:0]                 row_valid;
-  logic [BANKS-1:0][LANES-1:0]      row_lane;
-  logic [BANKS-1:0]                 row_host;
-  bank_row_t [BANKS-1:0]            row_data;
-  logic [BANKS-1:0][63:0]           row_host_word;
-  logic [BANKS-1:0]                 row_host_uncorrectable;
+  // rows leaving the SECDED stage, ahead of the crossbar
+  logic [BANKS-1:0]            row_valid;
+  logic [BANKS-1:0][LANES-1:0] row_lane;
+  bank_row_t [BANKS-1:0]       row_data;
+  logic [BANKS-1:0]            host_row_valid, host_word_valid;
+  logic [BANKS-1:0][63:0]      host_word;
+  logic [BANKS-1:0]            host_word_uncorrectable;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
-    // port A requests
-    logic [LANES-1:0] request_a;
-    logic             host_request_a, host_hold;
+    // lane requests: the head, or the request behind a head granted in the cycle before
+    logic [LANES-1:0] request_a, request_b, grant_a, grant_b;
+    logic             host_grant_a;
+
+    // Each bank sees a lane's grant from its own copy of the OR over the banks. A granted
+    // head is the head of its lane in the next cycle, so the other banks' terms may be masked
+    // with the head's bank; the mask makes the eight copies differ, so synthesis keeps one
+    // beside each arbiter instead of one shared copy across the die.
+    logic [LANES-1:0] read_seen, write_seen;
+
+    always_comb
+      for (int l = 0; l < LANES; l++) begin
+        read_seen[l]  = granted_a[b][l];
+        write_seen[l] = granted_b[b][l];
+        for (int k = 0; k < BANKS; k++)
+          if (k != b) begin
+            read_seen[l]  |= granted_a[k][l] && read_head[l][k];
+            write_seen[l] |= granted_b[k][l] && write_head[l][k];
+          end
+      end
 
     for (genvar l = 0; l < LANES; l++) begin : g_request
-      assign request_a[l] = read_valid[l] && read_bank[l] == bank_t'(b);
+      assign request_a[l] = read_seen[l] ? read_next[l][b] : read_head[l][b];
+      assign request_b[l] = write_seen[l] ? write_next[l][b] : write_head[l][b];
     end
 
-    assign host_request_a = host_read_valid && host_read_bank == bank_t'(b);
+    // host read request, registered at each bank; the load enable keeps the eight copies
+    // apart, so that synthesis does not merge them into one far from most banks
+    logic       host_read_here, host_read_served;
+    logic [1:0] host_table, host_link;
+    row_t       host_row;
+    logic [8:0] host_report_address;
 
-    // port B arbiter: write-back queue heads round robin, host last with a bounded wait
-    logic [LANES-1:0] request_b;
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        host_read_here   <= 1'b0;
+        host_read_served <= 1'b0;
+      end else begin
+        host_read_here <= host_read_valid && host_read_index[2:0] == 3'(b);
+        if (host_grant_a)
+          host_read_served <= 1'b1;
+        else if (!host_read_here)
+          host_read_served <= 1'b0;
+      end
 
-    for (genvar l = 0; l < LANES; l++) begin : g_write_request
-      assign request_b[l] = write_valid[l] && write_bank[l] == bank_t'(b);
+    always_ff @(posedge clk)
+      if (host_read_valid && host_read_index[2:0] == 3'(b)) begin
+        host_table          <= host_read_table;
+        host_link           <= host_read_index[12:11];
+        host_row            <= host_read_index[12:3];
+        host_report_address <= {host_read_half, host_read_index[10:3]};
+      end
+
+    logic [LINKS-1:0]      ingest_here, ingest_write_2, ingest_write_3;
+    logic [LINKS-1:0][8:0] ingest_here_address;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        ingest_here    <= '0;
+        ingest_write_2 <= '0;
+        ingest_write_3 <= '0;
+      end else begin
+        for (int m = 0; m < LINKS; m++)
+          ingest_here[m] <= report_write_enable[m][b];
+        ingest_write_2 <= ingest_here;
+        ingest_write_3 <= ingest_write_2;
+      end
+
+    always_ff @(posedge clk)
+      ingest_here_address <= report_write_address;
+
+    // write stages of the context and of the host, declared here for the host hold
+    logic        context_valid_1, context_valid_2, context_valid_3;
+    row_t        context_row_1, context_row_2, context_row_3;
+    context_live_t context_data_1;
+    logic [37:0]   context_code_2, context_code_3;
+    logic        host_valid_1, host_valid_2, host_valid_3;
+    logic        host_sla_1, host_sla_2, host_sla_3;
+    row_t        host_row_1, host_row_2, host_row_3;
+    logic [63:0] host_data_1;
+    logic [71:0] host_code_2, host_code_3;
+
+    // a host read granted now reaches the EBR two cycles later, together with the writes in
+    // their first register now and the ingest write in its first register
+    logic host_hold;
+
+    always_comb
+      case (host_table)
+        TABLE_ID:      host_hold = host_valid_1 && !host_sla_1 && host_row_1 == host_row;
+        TABLE_SLA:     host_hold = host_valid_1 && host_sla_1 && host_row_1 == host_row;
+        TABLE_CONTEXT: host_hold = context_valid_1 && context_row_1 == host_row;
+        default:       host_hold = ingest_here[host_link] && ingest_here_address[host_link] == host_report_address;
+      endcase
+
+    // arbiters: port A for lanes and host reads, port B of the context memory for lanes
+    logic lanes_idle;
+
+    always_comb begin
+      lanes_idle = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (read_head[l][b] || read_next[l][b])
+          lanes_idle = 1'b0;
     end
 
+    bank_arbiter #(.LANES(LANES)) u_arbiter_a (
+      .clk          (clk),
+      .rst          (rst),
+      .request      (request_a),
+      .lanes_idle   (lanes_idle),
+      .host_request (host_read_here && !host_read_served),
+      .host_hold    (host_hold),
+      .grant        (grant_a),
+      .host_grant   (host_grant_a)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
     bank_arbiter #(.LANES(LANES)) u_arbiter_b (
       .clk          (clk),
       .rst          (rst),
       .request      (request_b),
-      .host_request (host_write_valid && host_write_bank == bank_t'(b)),
+      .lanes_idle   (1'b0),
+      .host_request (1'b0),
       .host_hold    (1'b0),
-      .grant        (grant_b[b]),
-      .host_grant   (host_grant_b[b])
+      .grant        (grant_b),
+      .host_grant   ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    // stage 1: the winner's address, registered at the bank
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        granted_a[b]      <= '0;
+        host_granted_a[b] <= 1'b0;
+        granted_b[b]      <= '0;
+        host_write_go[b]  <= 1'b0;
+      end else begin
+        granted_a[b]      <= grant_a;
+        host_granted_a[b] <= host_grant_a;
+        granted_b[b]      <= grant_b;
+        host_write_go[b]  <= host_write_take && host_write_index_1[2:0] == 3'(b);
+      end
+
+    // the granted request is its lane's head in the cycle after the grant
     row_t       read_row;
     logic [8:0] report_address;
+    logic [1:0] read_link;
 
     always_comb begin
-      read_row       = host_grant_a[b] ? host_read_row : '0;
-      report_address = host_grant_a[b] ? host_read_report_address : '0;
+      read_row       = host_granted_a[b] ? host_row : '0;
+      report_address = host_granted_a[b] ? host_report_address : '0;
+      read_link      = host_granted_a[b] ? host_link : '0;
       for (int l = 0; l < LANES; l++)
-        if (grant_a[b][l]) begin
+        if (granted_a[b][l]) begin
           read_row       |= read_request[l].row;
           report_address |= {read_request[l].half, read_request[l].row[7:6], read_request[l].report_row};
+          read_link      |= read_request[l].link;
         end
     end
 
@@ -170,127 +302,142 @@ module banks
       if (rst)
         read_valid_1 <= 1'b0;
       else
-        read_valid_1 <= grant_a[b] != '0 || host_grant_a[b];
+        read_valid_1 <= granted_a[b] != '0 || host_granted_a[b];
 
     always_ff @(posedge clk) begin
-      read_lane_1      <= grant_a[b];
-      read_host_1      <= host_grant_a[b];
+      read_lane_1      <= granted_a[b];
+      read_host_1      <= host_granted_a[b];
       read_row_1       <= read_row;
       report_address_1 <= report_address;
-      table_1          <= host_read_table;
-      link_1           <= host_read_link;
-      for (int l = 0; l < LANES; l++)
-        if (grant_a[b][l])
-          link_1 <= read_request[l].link;
+      link_1           <= read_link;
+      table_1          <= host_table;
     end
 
-    // stage 1 of a write: the port B grant, with the heads registered beside it
-    logic [LANES-1:0] granted_b;
-    logic             host_granted_b;
+    // context write-back: the granted head, its check bits, and one more register
+    row_t          context_row;
+    context_live_t context_data;
+    logic [7:0]    context_check;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        granted_b      <= '0;
-        host_granted_b <= 1'b0;
-      end else begin
-        granted_b      <= grant_b[b];
-        host_granted_b <= host_grant_b[b];
-      end
-
-    // stage 2: the granted head, an and-or of the one-hot grant
-    logic        write_id_1, write_sla_1, write_context_1;
-    row_t        write_row_1;
-    id_word_t    write_id_data_1;
-    sla_word_t   write_sla_data_1;
-    logic [63:0] write_context_data_1;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        write_id_1      <= 1'b0;
-        write_sla_1     <= 1'b0;
-        write_context_1 <= 1'b0;
-      end else begin
-        write_id_1      <= host_granted_b && !host_write_head.sla;
-        write_sla_1     <= host_granted_b && host_write_head.sla;
-        write_context_1 <= 1'b0;
-        for (int l = 0; l < LANES; l++)
-          if (granted_b[l]) begin
-            write_id_1      <= write_head[l].write_id;
-            write_sla_1     <= write_head[l].write_sla;
-            write_context_1 <= write_head[l].write_context;
-          end
-      end
-
-    always_ff @(posedge clk) begin
-      write_row_1          <= host_granted_b ? host_write_head.row : '0;
-      write_id_data_1      <= host_granted_b ? id_word_t'(host_write_head.data[28:0]) : '0;
-      write_sla_data_1     <= host_granted_b ? sla_word_t'(host_write_head.data) : '0;
-      write_context_data_1 <= '0;
+    always_comb begin
+      context_row  = '0;
+      context_data = '0;
       for (int l = 0; l < LANES; l++)
-        if (granted_b[l]) begin
-          write_row_1          <= write_head[l].row;
-          write_id_data_1      <= write_head[l].id;
-          write_sla_data_1     <= write_head[l].sla;
-          write_context_data_1 <= write_head[l].context_word;
+        if (granted_b[b][l]) begin
+          context_row  |= write_row[l];
+          context_data |= {write_context[l].last_grant, write_context[l].poll_age, write_context[l].frac_m,
+                           write_context[l].frac_a, write_context[l].frac_f};
         end
     end
 
-    // a host read granted now meets in the EBR the write granted in the cycle before, so it is held
-    always_comb begin
-      host_hold = host_granted_b && host_write_head.row == host_read_row
-                  && host_read_table == (host_write_head.sla ? TABLE_SLA : TABLE_ID);
-      for (int l = 0; l < LANES; l++)
-        if (granted_b[l] && write_head[l].row == host_read_row)
-          host_hold |= host_read_table == TABLE_ID && write_head[l].write_id
-                    || host_read_table == TABLE_SLA && write_head[l].write_sla
-                    || host_read_table == TABLE_CONTEXT && write_head[l].write_context;
-      if (host_read_table == TABLE_REPORT)
-        host_hold = ingest_enable[host_read_link][b] && ingest_address[host_read_link] == host_read_report_address;
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        context_valid_1 <= 1'b0;
+        context_valid_2 <= 1'b0;
+        context_valid_3 <= 1'b0;
+      end else begin
+        context_valid_1 <= granted_b[b] != '0;
+        context_valid_2 <= context_valid_1;
+        context_valid_3 <= context_valid_2;
+      end
+
+    always_ff @(posedge clk) begin
+      context_row_1  <= context_row;
+      context_data_1 <= context_data;
+      context_row_2  <= context_row_1;
+      context_code_2 <= {context_check, context_data_1};
+      context_row_3  <= context_row_2;
+      context_code_3 <= context_code_2;
     end
 
-    // port A arbiter: lanes round robin, host last with a bounded wait
-    bank_arbiter #(.LANES(LANES)) u_arbiter_a (
-      .clk          (clk),
-      .rst          (rst),
-      .request      (request_a),
-      .host_request (host_request_a),
-      .host_hold    (host_hold),
-      .grant        (grant_a[b]),
-      .host_grant   (host_grant_a[b])
-    );
+    secded_encoder #(.DATA(64)) u_encode_context (.data(context_word(context_data_1)), .check(context_check));
 
-    // stage 3 of a write: encoded into the EBRs, two cycles after the grant
-    logic [6:0] id_check;
-    logic [7:0] sla_check, context_check;
+    // host write to the ID or SLA word, the same stages
+    logic [6:0] host_id_check;
+    logic [7:0] host_sla_check;
 
-    secded_encoder #(.DATA(29)) u_encode_id (.data(write_id_data_1), .check(id_check));
-    secded_encoder #(.DATA(64)) u_encode_sla (.data(write_sla_data_1), .check(sla_check));
-    secded_encoder #(.DATA(64)) u_encode_context (.data(write_context_data_1), .check(context_check));
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        host_valid_1 <= 1'b0;
+        host_valid_2 <= 1'b0;
+        host_valid_3 <= 1'b0;
+      end else begin
+        host_valid_1 <= host_write_go[b];
+        host_valid_2 <= host_valid_1;
+        host_valid_3 <= host_valid_2;
+      end
 
-    // EBR read one cycle after the grant, write two cycles after it; collisions are kept out by
-    // ownership and the host hold, so the memories carry no read-write bypass
+    always_ff @(posedge clk) begin
+      host_sla_1  <= host_write_sla_1;
+      host_row_1  <= host_write_index_1[12:3];
+      host_data_1 <= host_write_data_1;
+      host_sla_2  <= host_sla_1;
+      host_row_2  <= host_row_1;
+      host_code_2 <= host_sla_1 ? {host_sla_check, host_data_1} : 72'({host_id_check, host_data_1[28:0]});
+      host_sla_3  <= host_sla_2;
+      host_row_3  <= host_row_2;
+      host_code_3 <= host_code_2;
+    end
+
+    secded_encoder #(.DATA(29)) u_encode_host_id (.data(host_data_1[28:0]), .check(host_id_check));
+    secded_encoder #(.DATA(64)) u_encode_host_sla (.data(host_data_1), .check(host_sla_check));
+
+    // corrections waiting for port B of the ID and SLA memories
+    logic        correction_id, correction_sla, correction_ready;
+    row_t        correction_row;
+    logic [28:0] correction_id_data;
+    logic [63:0] correction_sla_data;
+    logic [35:0] correction_id_code;
+    logic [71:0] correction_sla_code;
+    logic [6:0]  correction_id_check;
+    logic [7:0]  correction_sla_check;
+    logic        host_lands_id, host_lands_sla, fix_lands_id, fix_lands_sla;
+
+    assign host_lands_id  = host_valid_3 && !host_sla_3;
+    assign host_lands_sla = host_valid_3 && host_sla_3;
+
+    // a correction waits for a cycle without a host write to its memory and without a read
+    // in the bank, so it never meets a read; no row compare, to keep the EBR inputs short
+    assign fix_lands_id  = correction_id && correction_ready && !host_lands_id && !read_valid_1;
+    assign fix_lands_sla = correction_sla && correction_ready && !host_lands_sla && !read_valid_1;
+
+    secded_encoder #(.DATA(29)) u_encode_fix_id (.data(correction_id_data), .check(correction_id_check));
+    secded_encoder #(.DATA(64)) u_encode_fix_sla (.data(correction_sla_data), .check(correction_sla_check));
+
+    always_ff @(posedge clk) begin
+      correction_id_code  <= {correction_id_check, correction_id_data};
+      correction_sla_code <= {correction_sla_check, correction_sla_data};
+    end
+
+    // EBRs: a read in the cycle after the address register is loaded, a write four cycles
+    // after its grant; collisions are kept out by ownership, the host hold and the correction
+    // wait, so the memories carry no read-write bypass
     (* no_rw_check *) logic [35:0] id_memory [ROWS];
     (* no_rw_check *) logic [71:0] sla_memory [ROWS];
-    (* no_rw_check *) logic [71:0] context_memory [ROWS];
+    (* no_rw_check *) logic [37:0] context_memory [ROWS];
     logic [35:0] id_read;
-    logic [71:0] sla_read, context_read;
+    logic [71:0] sla_read;
+    logic [37:0] context_read;
     logic [LINKS-1:0][35:0] report_read;
 
     always_ff @(posedge clk) begin
-      if (write_id_1)
-        id_memory[write_row_1] <= {id_check, write_id_data_1};
+      if (host_lands_id)
+        id_memory[host_row_3] <= host_code_3[35:0];
+      else if (fix_lands_id)
+        id_memory[correction_row] <= correction_id_code;
       id_read <= id_memory[read_row_1];
     end
 
     always_ff @(posedge clk) begin
-      if (write_sla_1)
-        sla_memory[write_row_1] <= {sla_check, write_sla_data_1};
+      if (host_lands_sla)
+        sla_memory[host_row_3] <= host_code_3;
+      else if (fix_lands_sla)
+        sla_memory[correction_row] <= correction_sla_code;
       sla_read <= sla_memory[read_row_1];
     end
 
     always_ff @(posedge clk) begin
-      if (write_context_1)
-        context_memory[write_row_1] <= {context_check, write_context_data_1};
+      if (context_valid_3)
+        context_memory[context_row_3] <= context_code_3;
       context_read <= context_memory[read_row_1];
     end
 
@@ -298,15 +445,18 @@ module banks
       (* no_rw_check *) logic [35:0] report_memory [512];
 
       always_ff @(posedge clk) begin
-        if (ingest_enable_2[m][b])
-          report_memory[ingest_address_2[m]] <= ingest_word_2[m];
+        if (ingest_write_3[m])
+          report_memory[ingest_address_3[m]] <= ingest_word_3[m];
         report_read[m] <= report_memory[report_address_1];
       end
     end
 
-    logic             read_valid_2, read_host_2;
+    // a host write that lands from the EBR read of its row on keeps that read from correcting
+    // the word; one that lands in the EBR cycle also leaves its data undefined
+    logic             read_valid_2, read_host_2, cancel_id_2, cancel_sla_2, cancel_id_3, cancel_sla_3;
     logic [LANES-1:0] read_lane_2;
     logic [1:0]       link_2, table_2;
+    row_t             read_row_2;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
@@ -318,15 +468,20 @@ module banks
       read_lane_2 <= read_lane_1;
       read_host_2 <= read_host_1;
       link_2      <= link_1;
-      table_2     <= table_1;
+      table_2      <= table_1;
+      read_row_2   <= read_row_1;
+      cancel_id_2  <= host_lands_id && host_row_3 == read_row_1;
+      cancel_sla_2 <= host_lands_sla && host_row_3 == read_row_1;
     end
 
     // EBR output register
     logic             read_valid_3, read_host_3;
     logic [LANES-1:0] read_lane_3;
     logic [1:0]       table_3;
+    row_t             read_row_3;
     logic [35:0]      id_out, report_out;
-    logic [71:0]      sla_out, context_out;
+    logic [71:0]      sla_out;
+    logic [37:0]      context_out;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
@@ -335,13 +490,16 @@ module banks
         read_valid_3 <= read_valid_2;
 
     always_ff @(posedge clk) begin
-      read_lane_3 <= read_lane_2;
-      read_host_3 <= read_host_2;
-      table_3     <= table_2;
-      id_out      <= id_read;
-      sla_out     <= sla_read;
-      context_out <= context_read;
-      report_out  <= report_read[link_2];
+      read_lane_3  <= read_lane_2;
+      read_host_3  <= read_host_2;
+      table_3      <= table_2;
+      read_row_3   <= read_row_2;
+      cancel_id_3  <= cancel_id_2 || (host_lands_id && host_row_3 == read_row_2);
+      cancel_sla_3 <= cancel_sla_2 || (host_lands_sla && host_row_3 == read_row_2);
+      id_out       <= id_read;
+      sla_out      <= sla_read;
+      context_out  <= context_read;
+      report_out   <= report_read[link_2];
     end
 
     // check and correct
@@ -357,7 +515,7 @@ module banks
       .data (sla_out[63:0]), .check (sla_out[71:64]),
       .corrected_data (sla_fixed), .corrected (corrected[1]), .uncorrectable (uncorrectable[1]));
     secded_decoder #(.DATA(64)) u_decode_context (
-      .data (context_out[63:0]), .check (context_out[71:64]),
+      .data (context_word(context_out[29:0])), .check (context_out[37:30]),
       .corrected_data (context_fixed), .corrected (corrected[2]), .uncorrectable (uncorrectable[2]));
     secded_decoder #(.DATA(29)) u_decode_report (
       .data (report_out[28:0]), .check (report_out[35:29]),
@@ -375,102 +533,122 @@ module banks
       if (rst) begin
         ecc_corrected[b]     <= 1'b0;
         ecc_uncorrectable[b] <= 1'b0;
+        row_valid[b]         <= 1'b0;
+        host_row_valid[b]    <= 1'b0;
+        host_word_valid[b]   <= 1'b0;
       end else begin
         ecc_corrected[b]     <= read_valid_3 && corrected != '0;
         ecc_uncorrectable[b] <= read_valid_3 && uncorrectable != '0;
+        row_valid[b]         <= read_valid_3 && !read_host_3;
+        host_row_valid[b]    <= read_valid_3 && read_host_3;
+        host_word_valid[b]   <= host_row_valid[b];
       end
 
-    // the host takes one word of the row, chosen by its table
-    logic [63:0] host_word;
-    logic        host_word_uncorrectable;
+    // the host takes one word of the row, chosen by its table a cycle after the SECDED stage
+    logic [1:0] host_table_4;
+    logic [3:0] uncorrectable_4;
 
-    always_comb
-      case (table_3)
-        TABLE_ID:      {host_word, host_word_uncorrectable} = {64'(id_fixed), uncorrectable[0]};
-        TABLE_SLA:     {host_word, host_word_uncorrectable} = {sla_fixed, uncorrectable[1]};
-        TABLE_CONTEXT: {host_word, host_word_uncorrectable} = {context_fixed, uncorrectable[2]};
-        default:       {host_word, host_word_uncorrectable} = {64'(report_fixed), uncorrectable[3]};
+    always_ff @(posedge clk) begin
+      row_lane[b]     <= read_lane_3;
+      row_data[b]     <= row_fixed;
+      host_table_4    <= table_3;
+      uncorrectable_4 <= uncorrectable;
+      case (host_table_4)
+        TABLE_ID:      {host_word[b], host_word_uncorrectable[b]} <= {64'(row_data[b].id), uncorrectable_4[0]};
+        TABLE_SLA:     {host_word[b], host_word_uncorrectable[b]} <= {row_data[b].sla, uncorrectable_4[1]};
+        TABLE_CONTEXT: {host_word[b], host_word_uncorrectable[b]} <= {row_data[b].context_word, uncorrectable_4[2]};
+        default:       {host_word[b], host_word_uncorrectable[b]} <= {64'(row_data[b].report), uncorrectable_4[3]};
       endcase
+    end
 
-    // with a read latency of five the corrected row is registered once more ahead of the crossbar
-    if (READ_LATENCY == 5) begin : g_decoded
-      always_ff @(posedge clk or posedge rst)
-        if (rst)
-          row_valid[b] <= 1'b0;
-        else
-          row_valid[b] <= read_valid_3;
+    // the correction register takes a corrected ID or SLA word when it is empty, unless a
+    // host write of that word has landed since the read; a host write also cancels it later
+    logic take_id, take_sla;
 
-      always_ff @(posedge clk) begin
-        row_lane[b]               <= read_lane_3;
-        row_host[b]               <= read_host_3;
-        row_data[b]               <= row_fixed;
-        row_host_word[b]          <= host_word;
-        row_host_uncorrectable[b] <= host_word_uncorrectable;
+    assign take_id  = read_valid_3 && corrected[0] && !cancel_id_3 && !(host_lands_id && host_row_3 == read_row_3);
+    assign take_sla = read_valid_3 && corrected[1] && !cancel_sla_3 && !(host_lands_sla && host_row_3 == read_row_3);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        correction_id    <= 1'b0;
+        correction_sla   <= 1'b0;
+        correction_ready <= 1'b0;
+      end else if (!correction_id && !correction_sla) begin
+        correction_id    <= take_id;
+        correction_sla   <= take_sla;
+        correction_ready <= 1'b0;
+      end else begin
+        if (fix_lands_id || (host_lands_id && host_row_3 == correction_row))
+          correction_id <= 1'b0;
+        if (fix_lands_sla || (host_lands_sla && host_row_3 == correction_row))
+          correction_sla <= 1'b0;
+        correction_ready <= 1'b1;
       end
-    end else begin : g_direct
-      assign row_valid[b]              = read_valid_3;
-      assign row_lane[b]               = read_lane_3;
-      assign row_host[b]               = read_host_3;
-      assign row_data[b]               = row_fixed;
-      assign row_host_word[b]          = host_word;
-      assign row_host_uncorrectable[b] = host_word_uncorrectable;
-    end
+
+    always_ff @(posedge clk)
+      if (!correction_id && !correction_sla) begin
+        correction_row      <= read_row_3;
+        correction_id_data  <= id_fixed;
+        correction_sla_data <= sla_fixed;
+      end
 
   end
 
-  // grants back to the requesters in the same cycle
-  always_comb begin
-    read_grant  = '0;
-    write_grant = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      read_grant  |= grant_a[b];
-      write_grant |= grant_b[b];
-    end
-  end
-
-  assign host_read_accepted  = host_grant_a != '0;
-  assign host_write_accepted = host_grant_b != '0;
-
-  // crossbar: each lane and the host take at most one bank per cycle
+  // crossbar: each lane takes at most one bank per cycle
   bank_row_t [LANES-1:0] lane_row;
   logic [LANES-1:0]      lane_row_valid;
-  logic [63:0]           host_word;
-  logic                  host_word_uncorrectable;
-  logic                  host_row_valid;
 
   always_comb begin
-    lane_row                = '0;
-    lane_row_valid          = '0;
-    host_word               = '0;
-    host_word_uncorrectable = 1'b0;
-    host_row_valid          = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
+    lane_row       = '0;
+    lane_row_valid = '0;
+    for (int b = 0; b < BANKS; b++)
       for (int l = 0; l < LANES; l++)
         if (row_valid[b] && row_lane[b][l]) begin
           lane_row[l]       |= row_data[b];
           lane_row_valid[l] = 1'b1;
         end
-      if (row_valid[b] && row_host[b]) begin
-        host_word               |= row_host_word[b];
-        host_word_uncorrectable |= row_host_uncorrectable[b];
-        host_row_valid          = 1'b1;
-      end
-    end
   end
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)
+      response_valid <= '0;
+    else
+      response_valid <= lane_row_valid;
+
+  always_ff @(posedge clk)
+    response <= lane_row;
+
+  // host read data, gathered from the banks and registered again on the way out
+  logic        gather_valid, gather_uncorrectable;
+  logic [63:0] gather_word;
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      response_valid      <= '0;
+      gather_valid        <= 1'b0;
       host_response_valid <= 1'b0;
     end else begin
-      response_valid      <= lane_row_valid;
-      host_response_valid <= host_row_valid;
+      gather_valid        <= host_word_valid != '0;
+      host_response_valid <= gather_valid;
     end
 
+  logic [63:0] host_word_any;
+  logic        host_uncorrectable_any;
+
+  always_comb begin
+    host_word_any          = '0;
+    host_uncorrectable_any = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      if (host_word_valid[b]) begin
+        host_word_any          |= host_word[b];
+        host_uncorrectable_any |= host_word_uncorrectable[b];
+      end
+  end
+
   always_ff @(posedge clk) begin
-    response                    <= lane_row;
-    host_response_data          <= host_word;
-    host_response_uncorrectable <= host_word_uncorrectable;
+    gather_word                 <= host_word_any;
+    gather_uncorrectable        <= host_uncorrectable_any;
+    host_response_data          <= gather_word;
+    host_response_uncorrectable <= gather_uncorrectable;
   end
 
 endmodule

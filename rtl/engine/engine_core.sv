@@ -1,8 +1,6 @@
 module engine_core
   import dba_pkg::*;
-#(
-  parameter int READ_LATENCY = 4
-) (
+(
   input  logic                        clk,
   input  logic                        rst,
 
@@ -46,30 +44,30 @@ module engine_core
   output logic [BANKS-1:0]            ecc_uncorrectable
 );
 
-  logic [LANES-1:0]           read_valid, read_grant, response_valid;
-  bank_t [LANES-1:0]          read_bank;
-  read_request_t [LANES-1:0]  read_request;
-  bank_row_t [LANES-1:0]      response;
-  logic [LANES-1:0]           write_valid, write_grant;
-  bank_t [LANES-1:0]          write_bank;
-  write_request_t [LANES-1:0] write_request;
+  logic [LANES-1:0]            read_grant, response_valid, write_grant;
+  logic [LANES-1:0][BANKS-1:0] read_head, read_next, write_head, write_next;
+  read_request_t [LANES-1:0]   read_request;
+  bank_row_t [LANES-1:0]       response;
+  row_t [LANES-1:0]            write_row;
+  context_word_t [LANES-1:0]   write_context;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    lane #(.READ_LATENCY(READ_LATENCY)) u_lane (
+    lane u_lane (
       .clk                 (clk),
       .rst                 (rst),
       .dispatch_valid      (dispatch_valid[l]),
       .dispatch_ready      (dispatch_ready[l]),
       .dispatch            (dispatch[l]),
-      .read_valid          (read_valid[l]),
-      .read_bank           (read_bank[l]),
+      .read_head           (read_head[l]),
+      .read_next           (read_next[l]),
       .read_request        (read_request[l]),
       .read_grant          (read_grant[l]),
       .response_valid      (response_valid[l]),
       .response            (response[l]),
-      .write_valid         (write_valid[l]),
-      .write_bank          (write_bank[l]),
-      .write_request       (write_request[l]),
+      .write_head          (write_head[l]),
+      .write_next          (write_next[l]),
+      .write_row           (write_row[l]),
+      .write_context       (write_context[l]),
       .write_grant         (write_grant[l]),
       .record_valid        (record_valid[l]),
       .record              (record[l]),
@@ -85,18 +83,19 @@ module engine_core
     );
   end
 
-  banks #(.READ_LATENCY(READ_LATENCY)) u_banks (
+  banks u_banks (
     .clk                         (clk),
     .rst                         (rst),
-    .read_valid                  (read_valid),
-    .read_bank                   (read_bank),
+    .read_head                   (read_head),
+    .read_next                   (read_next),
     .read_request                (read_request),
     .read_grant                  (read_grant),
     .response_valid              (response_valid),
     .response                    (response),
-    .write_valid                 (write_valid),
-    .write_bank                  (write_bank),
-    .write_request               (write_request),
+    .write_head                  (write_head),
+    .write_next                  (write_next),
+    .write_row                   (write_row),
+    .write_context               (write_context),
     .write_grant                 (write_grant),
     .host_read_valid             (host_read_valid),
     .host_read_table             (host_read_table),

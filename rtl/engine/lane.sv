@@ -1,7 +1,7 @@
 module lane
   import dba_pkg::*;
 #(
-  parameter int READ_LATENCY = 4
+  parameter int READ_LATENCY = 5
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -10,16 +10,17 @@ module lane
   output logic           dispatch_ready,
   input  dispatch_t      dispatch,
 
-  output logic           read_valid,
-  output bank_t          read_bank,
+  output logic [BANKS-1:0] read_head,
+  output logic [BANKS-1:0] read_next,
   output read_request_t  read_request,
   input  logic           read_grant,
   input  logic           response_valid,
   input  bank_row_t      response,
 
-  output logic           write_valid,
-  output bank_t          write_bank,
-  output write_request_t write_request,
+  output logic [BANKS-1:0] write_head,
+  output logic [BANKS-1:0] write_next,
+  output row_t           write_row,
+  output context_word_t  write_context,
   input  logic           write_grant,
 
   output logic           record_valid,
@@ -80,17 +81,25 @@ module lane
 
   // write-back entry, context word without its zero fields
   typedef struct packed {
-    bank_t       bank;
     row_t        row;
-    logic        write_id;
-    logic        write_sla;
-    logic        write_context;
-    id_word_t    id;
-    sla_word_t   sla;
     logic [15:0] last_grant;
     logic [7:0]  poll_age;
     logic [5:0]  frac;
+  } write_back_t;
+
+  typedef struct packed {
+    bank_t       bank;
+    write_back_t data;
   } queue_entry_t;
+
+  // read request queue entry
+  typedef struct packed {
+    logic [BANKS-1:0] bank;
+    slot_t            slot;
+    logic             last;
+  } request_entry_t;
+
+  localparam int QUEUE = 16;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -145,7 +154,7 @@ module lane
   logic pass1_end, pass2_end, sweep3_end, static_end;
   logic [4:0] divide_count;
   logic [3:0] multiply_count;
-  logic [3:0] credits;
+  logic [4:0] credits;
   logic [16:0] weight_sum;
   logic [16:0] reserve;
   logic [15:0] rem;
@@ -227,49 +236,77 @@ module lane
       pass3_start <= (accept && (dispatch.port_config.n == 0 || !(dispatch.mode == MODE_DYNAMIC && !dispatch.port_config.static_mode)))
                      || (state == SWEEP2 && pass2_end);
 
-  // bank read requests
-  slot_t      issue_slot;
-  logic [9:0] issue_left;
-  logic       request_valid;
-  slot_t      request_slot;
-  logic       request_last;
-  logic       request_writes;
-  logic       read_fire;
+  // read requests: the sweep feeds a two-entry queue, whose head the banks take in the cycle
+  // after its grant; the entry behind it lets the banks grant again in that cycle
+  slot_t          issue_slot;
+  logic [9:0]     issue_left;
+  logic           request_writes;
+  logic           head_valid, next_valid, push, wanting, issuing, credit_full;
+  request_entry_t head, next, pushed;
 
-  assign read_valid = request_valid && (!request_writes || credits != 4'd8);
-  assign read_fire  = read_valid && read_grant;
-  assign read_stall = request_valid && !read_fire;
+  // issuing and credit_full are issue_left != 0 and a full queue, kept in registers because
+  // the grant, which decides the push, arrives late from the banks
+  assign push = issuing && (!next_valid || read_grant) && !(request_writes && credit_full);
+
+  assign pushed.bank = BANKS'(1) << issue_slot[2:0];
+  assign pushed.slot = issue_slot;
+  assign pushed.last = issue_left == 10'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      issue_left    <= '0;
-      request_valid <= 1'b0;
-    end else if (sweep_load) begin
-      issue_left    <= accept ? (dispatch.port_config.n > 10'd512 ? 10'd512 : dispatch.port_config.n) : slots;
-      request_valid <= 1'b0;
-    end else if (!request_valid || read_fire) begin
-      request_valid <= issue_left != 0;
-      if (issue_left != 0)
-        issue_left <= issue_left - 10'd1;
+      issue_left <= '0;
+      issuing    <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      wanting    <= 1'b0;
+    end else begin
+      wanting <= head_valid || issuing;
+      if (sweep_load) begin
+        issue_left <= accept ? (dispatch.port_config.n > 10'd512 ? 10'd512 : dispatch.port_config.n) : slots;
+        issuing    <= accept ? dispatch.port_config.n != 0 : slots != 0;
+        head_valid <= 1'b0;
+        next_valid <= 1'b0;
+      end else begin
+        if (push) begin
+          issue_left <= issue_left - 10'd1;
+          issuing    <= issue_left != 10'd1;
+        end
+        if (read_grant) begin
+          head_valid <= next_valid || push;
+          next_valid <= next_valid && push;
+        end else if (!head_valid)
+          head_valid <= push;
+        else if (!next_valid)
+          next_valid <= push;
+      end
     end
 
   always_ff @(posedge clk)
     if (sweep_load) begin
       issue_slot     <= sweep_from;
       request_writes <= sweep_writes;
-    end else if ((!request_valid || read_fire) && issue_left != 0) begin
-      request_slot <= issue_slot;
-      request_last <= issue_left == 10'd1;
-      issue_slot   <= issue_slot == last_slot ? 9'd0 : issue_slot + 9'd1;
+    end else begin
+      if (push)
+        issue_slot <= issue_slot == last_slot ? 9'd0 : issue_slot + 9'd1;
+      if (read_grant ? !next_valid : !head_valid)
+        head <= pushed;
+      else if (read_grant)
+        head <= next;
+      if (read_grant ? next_valid : head_valid && !next_valid)
+        next <= pushed;
     end
 
-  assign read_bank                 = request_slot[2:0];
-  assign read_request.row          = {port, request_slot[8:3]};
-  assign read_request.half         = half;
-  assign read_request.link         = port[3:2];
-  assign read_request.report_row   = request_slot[8:3];
+  assign read_head               = head_valid ? head.bank : '0;
+  assign read_next               = next_valid ? next.bank : '0;
+  assign read_request.row        = {port, head.slot[8:3]};
+  assign read_request.half       = half;
+  assign read_request.link       = port[3:2];
+  assign read_request.report_row = head.slot[8:3];
 
-  // granted slots, aligned with the response READ_LATENCY cycles later
+  // a lane that wanted a read in the cycle before and sees no grant now was stalled
+  assign read_stall = wanting && !read_grant;
+
+  // granted slots, aligned with the response READ_LATENCY cycles after the grant is seen
   localparam int L = READ_LATENCY;
 
   logic [L:1]  tag_valid;
@@ -280,11 +317,11 @@ module lane
     if (rst)
       tag_valid <= '0;
     else
-      tag_valid <= {tag_valid[L-1:1], read_fire};
+      tag_valid <= {tag_valid[L-1:1], read_grant};
 
   always_ff @(posedge clk) begin
-    tag_slot <= {tag_slot[L-1:1], request_slot};
-    tag_last <= {tag_last[L-1:1], request_last};
+    tag_slot <= {tag_slot[L-1:1], head.slot};
+    tag_last <= {tag_last[L-1:1], head.last};
   end
 
   // scratch RAM
@@ -570,16 +607,11 @@ module lane
   end
 
   always_comb begin
-    write_entry.bank          = lo_carry.slot[2:0];
-    write_entry.row           = {port, lo_carry.slot[8:3]};
-    write_entry.write_id      = 1'b1;
-    write_entry.write_sla     = 1'b1;
-    write_entry.write_context = 1'b1;
-    write_entry.id            = lo_carry.id;
-    write_entry.sla           = lo_carry.sla;
-    write_entry.last_grant    = grant_total;
-    write_entry.poll_age      = granted ? 8'd0 : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
-    write_entry.frac          = lo_carry.frac;
+    write_entry.bank            = lo_carry.slot[2:0];
+    write_entry.data.row        = {port, lo_carry.slot[8:3]};
+    write_entry.data.last_grant = grant_total;
+    write_entry.data.poll_age   = granted ? 8'd0 : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
+    write_entry.data.frac       = lo_carry.frac;
   end
 
   // computation sums
@@ -872,18 +904,22 @@ module lane
     else if (state == FORM)
       start_used <= start_is_first ? start_given : 9'd0;
 
-  // write-back queue: eight entries with a registered head
-  queue_entry_t write_queue [8];
-  logic [2:0]   queue_write_pointer, queue_read_pointer;
-  logic [3:0]   queue_count;
-  logic         head_valid;
-  queue_entry_t head;
-  logic         head_free;
+  // write-back queue: distributed RAM behind a head and the entry after it, both registered
+  // and refilled one per cycle
+  queue_entry_t     write_queue [QUEUE];
+  logic [3:0]       queue_write_pointer, queue_read_pointer;
+  logic [4:0]       queue_count;
+  logic             queue_head_valid, queue_next_valid, refill;
+  queue_entry_t     queue_out;
+  write_back_t      queue_head, queue_next;
+  logic [BANKS-1:0] queue_head_bank, queue_next_bank;
+  logic             queue_filled;
 
-  assign head_free = !head_valid || write_grant;
+  assign queue_out = write_queue[queue_read_pointer];
+  assign refill    = queue_filled && (write_grant || !queue_next_valid);
 
   always_ff @(posedge clk)
-    if (write_back && !(head_free && queue_count == 0))
+    if (write_back)
       write_queue[queue_write_pointer] <= write_entry;
 
   always_ff @(posedge clk or posedge rst)
@@ -891,43 +927,76 @@ module lane
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
       queue_count         <= '0;
-      head_valid          <= 1'b0;
+      queue_head_valid    <= 1'b0;
+      queue_next_valid    <= 1'b0;
+      queue_filled        <= 1'b0;
     end else begin
-      if (write_back && !(head_free && queue_count == 0))
-        queue_write_pointer <= queue_write_pointer + 3'd1;
-      if (head_free && queue_count != 0)
-        queue_read_pointer <= queue_read_pointer + 3'd1;
-      queue_count <= queue_count + 4'(write_back && !(head_free && queue_count == 0))
-                                 - 4'(head_free && queue_count != 0);
-      if (head_free)
-        head_valid <= queue_count != 0 || write_back;
+      if (write_back)
+        queue_write_pointer <= queue_write_pointer + 4'd1;
+      if (refill)
+        queue_read_pointer <= queue_read_pointer + 4'd1;
+      queue_count  <= queue_count + 5'(write_back) - 5'(refill);
+      queue_filled <= write_back || queue_count > 5'(refill);
+      if (write_grant) begin
+        queue_head_valid <= queue_next_valid || refill;
+        queue_next_valid <= queue_next_valid && refill;
+      end else if (!queue_head_valid)
+        queue_head_valid <= refill;
+      else if (!queue_next_valid)
+        queue_next_valid <= refill;
     end
 
-  always_ff @(posedge clk)
-    if (head_free)
-      head <= queue_count != 0 ? write_queue[queue_read_pointer] : write_entry;
+  always_ff @(posedge clk) begin
+    if (write_grant ? !queue_next_valid : !queue_head_valid) begin
+      queue_head      <= queue_out.data;
+      queue_head_bank <= BANKS'(1) << queue_out.bank;
+    end else if (write_grant) begin
+      queue_head      <= queue_next;
+      queue_head_bank <= queue_next_bank;
+    end
+    if (write_grant ? queue_next_valid : queue_head_valid && !queue_next_valid) begin
+      queue_next      <= queue_out.data;
+      queue_next_bank <= BANKS'(1) << queue_out.bank;
+    end
+  end
 
-  assign write_valid                        = head_valid;
-  assign write_bank                         = head.bank;
-  assign write_request.row                  = head.row;
-  assign write_request.write_id             = head.write_id;
-  assign write_request.write_sla            = head.write_sla;
-  assign write_request.write_context        = head.write_context;
-  assign write_request.id                   = head.id;
-  assign write_request.sla                  = head.sla;
-  assign write_request.context_word         = '{spare: '0, reserved_high: '0, last_grant: head.last_grant,
-                                                reserved_low: '0, poll_age: head.poll_age,
-                                                frac_m: head.frac[5:4], frac_a: head.frac[3:2],
-                                                frac_f: head.frac[1:0]};
+  assign write_head    = queue_head_valid ? queue_head_bank : '0;
+  assign write_next    = queue_next_valid ? queue_next_bank : '0;
+  assign write_row     = queue_head.row;
+  assign write_context = '{spare: '0, reserved_high: '0, last_grant: queue_head.last_grant,
+                           reserved_low: '0, poll_age: queue_head.poll_age,
+                           frac_m: queue_head.frac[5:4], frac_a: queue_head.frac[3:2],
+                           frac_f: queue_head.frac[1:0]};
 
-  // credits cover the queue and every write-back read still in flight
+  // credits cover the write-back queue, every write-back read in flight and every
+  // write-back request waiting in the request queue
+  logic [4:0] credits_kept, credits_taken, credits_freed;
+
+  // the outcomes of a push and of a write grant are formed ahead of both, because both follow
+  // the grants of the banks late in the cycle
+  assign credits_kept  = credits - 5'(emitting && !write_back);
+  assign credits_taken = credits_kept + 5'd1;
+  assign credits_freed = credits_kept - 5'd1;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      credits <= '0;
-    else
-      credits <= credits + 4'(read_fire && request_writes)
-                         - 4'(emitting && !write_back)
-                         - 4'(head_valid && write_grant);
+    if (rst) begin
+      credits     <= '0;
+      credit_full <= 1'b0;
+    end else
+      case ({push && request_writes, write_grant})
+        2'b10: begin
+          credits     <= credits_taken;
+          credit_full <= credits_taken == 5'(QUEUE);
+        end
+        2'b01: begin
+          credits     <= credits_freed;
+          credit_full <= credits_freed == 5'(QUEUE);
+        end
+        default: begin
+          credits     <= credits_kept;
+          credit_full <= credits_kept == 5'(QUEUE);
+        end
+      endcase
 
   // end of computation
   always_ff @(posedge clk or posedge rst)

@@ -5,7 +5,7 @@ module bank_arbiter_tb;
   logic             clk = 1'b0;
   logic             rst = 1'b1;
   logic [LANES-1:0] request, grant;
-  logic             host_request, host_hold, host_grant;
+  logic             host_request, host_hold, host_grant, lanes_idle;
 
   bank_arbiter #(.LANES(LANES)) dut (.*);
 
@@ -19,8 +19,10 @@ module bank_arbiter_tb;
   int lane_waited [LANES];
   logic host_taken = 1'b0;
 
-  // requests: saturated spells and random ones, the host holds its request until granted
+  // requests: saturated spells and random ones; the host holds its request until granted and
+  // drops it in the next cycle, as the banks present it
   int spell = 0;
+  int since_hold = 5;
 
   always @(negedge clk) begin
     if (!rst) begin
@@ -31,10 +33,18 @@ module bank_arbiter_tb;
         request = '1;
       else
         request = LANES'($urandom);
-      if (!host_request || host_taken)
+      if (host_taken)
+        host_request = 1'b0;
+      else if (!host_request)
         host_request = $urandom_range(0, 3) == 0;
-      // a hold comes from a write of the host's word, never in two cycles running
-      host_hold = !host_hold && $urandom_range(0, 15) == 0;
+      // a hold comes from a write of the host's word, and one word is written at most once in
+      // five cycles
+      since_hold = since_hold < 5 ? since_hold + 1 : 5;
+      host_hold = since_hold == 5 && $urandom_range(0, 15) == 0;
+      if (host_hold)
+        since_hold = 0;
+      // a bank without requests may still have a lane's request waiting for another cycle
+      lanes_idle = request == '0 && $urandom_range(0, 3) != 0;
     end
   end
 
@@ -56,11 +66,12 @@ module bank_arbiter_tb;
         errors++;
         $display("FAIL grant without a request or against a hold");
       end
-      if (request != '0 && grant == '0 && !host_grant) begin
+      // a forced host read that is held leaves its cycle unused
+      if (request != '0 && grant == '0 && !host_grant && !(host_request && host_hold && host_waited >= 13)) begin
         errors++;
         $display("FAIL idle with a lane request");
       end
-      if (host_request && request == '0 && !host_hold && !host_grant) begin
+      if (host_request && lanes_idle && !host_hold && !host_grant) begin
         errors++;
         $display("FAIL host not granted on an idle bank");
       end
@@ -80,8 +91,9 @@ module bank_arbiter_tb;
       for (int l = 0; l < LANES; l++)
         if (request[l] && !grant[l]) begin
           lane_waited[l]++;
-          // a waiting lane is passed over by each other lane once and by the host once
-          if (lane_waited[l] > LANES) begin
+          // a waiting lane is passed over by each other lane once and by the host once, and
+          // waits one more cycle when the forced host is held
+          if (lane_waited[l] > LANES + 1) begin
             errors++;
             $display("FAIL lane %0d waited %0d cycles", l, lane_waited[l]);
           end
@@ -93,6 +105,7 @@ module bank_arbiter_tb;
     request      = '0;
     host_request = 1'b0;
     host_hold    = 1'b0;
+    lanes_idle   = 1'b1;
     for (int l = 0; l < LANES; l++)
       lane_waited[l] = 0;
     repeat (3) @(posedge clk);

@@ -77,10 +77,12 @@ public:
         ++errors;
     }
 
-    // one cycle; lane records and done pulses are collected into the jobs
+    // one cycle; every cycle runs the bank checks, and lane records and done pulses are
+    // collected into the jobs when given
     void tick(std::array<Job, kLanes> *jobs = nullptr) {
         core_.clk = 0;
         core_.eval();
+        check_banks();
         if (jobs) collect(*jobs);
         core_.eval();
         core_.clk = 1;
@@ -89,7 +91,8 @@ public:
         ++cycle;
     }
 
-    void host_write(bool sla, int context, uint64_t data) {
+    // the host drops a request for one cycle after it has seen it accepted
+    void host_write(bool sla, int context, uint64_t data, std::array<Job, kLanes> *jobs = nullptr) {
         core_.host_write_valid = 1;
         core_.host_write_sla = sla;
         core_.host_write_index = context;
@@ -99,9 +102,7 @@ public:
             core_.clk = 0;
             core_.eval();
             bool accepted = core_.host_write_accepted;
-            core_.clk = 1;
-            core_.eval();
-            ++cycle;
+            tick(jobs);
             if (accepted) break;
             if (++waited > 16) {
                 fail("host write not accepted within 16 cycles");
@@ -109,6 +110,7 @@ public:
             }
         }
         core_.host_write_valid = 0;
+        tick(jobs);
     }
 
     // returns data and the cycles from request to response
@@ -124,24 +126,15 @@ public:
         while (true) {
             core_.clk = 0;
             core_.eval();
-            if (jobs) collect(*jobs);
             if (core_.host_response_valid) {
                 data = core_.host_response_data;
                 uncorrectable = core_.host_response_uncorrectable;
-                core_.eval();
-                core_.clk = 1;
-                core_.eval();
-                core_.dispatch_valid = 0;
-                ++cycle;
+                tick(jobs);
                 break;
             }
             if (core_.host_read_accepted) accepted = true;
-            if (!accepted && latency >= 16) fail("host read not accepted within 16 cycles");
-            core_.eval();
-            core_.clk = 1;
-            core_.eval();
-            core_.dispatch_valid = 0;
-            ++cycle;
+            if (!accepted && latency >= 18) fail("host read not accepted within 16 cycles of reaching the bank");
+            tick(jobs);
             if (accepted) core_.host_read_valid = 0;
             if (++latency > 64) {
                 fail("host read without response");
@@ -151,6 +144,137 @@ public:
         core_.host_read_valid = 0;
         return data;
     }
+
+    // a host read of the ID or context word of a row and a host write of its ID word, the write
+    // requested offset cycles after the read, with a single flip planted in the stored ID word
+    // first; the host's word must win over the correction that the read starts
+    void race(int context, int bit, uint64_t word, int offset, int table) {
+        flip_id(context, bit);
+        int read_at = std::max(0, -offset), write_at = std::max(0, offset);
+        bool read_accepted = false, write_accepted = false, read_done = false, write_done = false;
+        for (int step = 0; step < 64 && !(read_done && write_done); ++step) {
+            if (step == read_at) {
+                core_.host_read_valid = 1;
+                core_.host_read_table = table;
+                core_.host_read_index = context;
+                core_.host_read_half = 0;
+            }
+            if (step == write_at) {
+                core_.host_write_valid = 1;
+                core_.host_write_sla = 0;
+                core_.host_write_index = context;
+                core_.host_write_data = word;
+            }
+            core_.clk = 0;
+            core_.eval();
+            bool read_seen = core_.host_read_accepted, write_seen = core_.host_write_accepted;
+            if (core_.host_response_valid) read_done = true;
+            tick();
+            if (read_seen) read_accepted = true;
+            if (write_seen) write_accepted = true;
+            if (read_accepted) core_.host_read_valid = 0;
+            if (write_accepted) {
+                core_.host_write_valid = 0;
+                write_done = true;
+            }
+        }
+        if (!read_done || !write_done) fail("race of a host read and write did not complete");
+        for (int i = 0; i < 8; ++i) tick();
+    }
+
+    // --- bank checks, from the registers of each bank in the cycle of the EBR access
+
+    int host_holds = 0;
+    uint64_t double_grants_checked = 0;
+
+#define DBA_BANK(b, name) root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__##name
+#define DBA_BANK_SIGNALS(b)                                                                              \
+    case b:                                                                                              \
+        return {static_cast<bool>(DBA_BANK(b, read_valid_1)), static_cast<bool>(DBA_BANK(b, read_host_1)), \
+                static_cast<int>(DBA_BANK(b, read_lane_1)), static_cast<int>(DBA_BANK(b, read_row_1)),     \
+                static_cast<int>(DBA_BANK(b, table_1)), static_cast<int>(DBA_BANK(b, link_1)),             \
+                static_cast<int>(DBA_BANK(b, report_address_1)),                                          \
+                static_cast<bool>(DBA_BANK(b, context_valid_3)), static_cast<int>(DBA_BANK(b, context_row_3)), \
+                static_cast<bool>(DBA_BANK(b, host_valid_3)), static_cast<bool>(DBA_BANK(b, host_sla_3)),  \
+                static_cast<int>(DBA_BANK(b, host_row_3)), static_cast<bool>(DBA_BANK(b, fix_lands_id)),    \
+                static_cast<bool>(DBA_BANK(b, fix_lands_sla)), static_cast<int>(DBA_BANK(b, correction_row)), \
+                static_cast<int>(DBA_BANK(b, ingest_write_3)), static_cast<bool>(DBA_BANK(b, host_hold)),  \
+                static_cast<bool>(DBA_BANK(b, host_read_here)), static_cast<bool>(DBA_BANK(b, host_read_served)), \
+                static_cast<bool>(DBA_BANK(b, host_grant_a))};
+
+    struct BankState {
+        bool read_valid, read_host;
+        int read_lane, read_row, table, link, report_address;
+        bool context_write;
+        int context_row;
+        bool host_write, host_sla;
+        int host_row;
+        bool fix_id, fix_sla;
+        int fix_row, ingest_write;
+        bool hold, host_here, host_served, host_grant;
+    };
+
+    BankState bank_state(int bank) {
+        auto *root = core_.rootp;
+        switch (bank) {
+            DBA_BANK_SIGNALS(0)
+            DBA_BANK_SIGNALS(1)
+            DBA_BANK_SIGNALS(2)
+            DBA_BANK_SIGNALS(3)
+            DBA_BANK_SIGNALS(4)
+            DBA_BANK_SIGNALS(5)
+            DBA_BANK_SIGNALS(6)
+            default:
+            DBA_BANK_SIGNALS(7)
+        }
+    }
+
+    // the address each lane's read was registered with in the cycle before, or -1
+    std::array<int, kLanes> selected_ = {-1, -1, -1, -1};
+
+    void check_banks() {
+        std::array<int, kLanes> selected = {-1, -1, -1, -1};
+        uint32_t ingest_address = static_cast<uint32_t>(core_.rootp->engine_core__DOT__u_banks__DOT__ingest_address_3);
+        for (int b = 0; b < 8; ++b) {
+            BankState bank = bank_state(b);
+            if (bank.host_here && !bank.host_served && !bank.host_grant && bank.hold) ++host_holds;
+            if (!bank.read_valid) continue;
+
+            // a DP16KD gives no defined data to a read that meets a write of its address
+            bool id = bank.host_write && !bank.host_sla && bank.host_row == bank.read_row;
+            bool sla = bank.host_write && bank.host_sla && bank.host_row == bank.read_row;
+            id = id || (bank.fix_id && bank.fix_row == bank.read_row);
+            sla = sla || (bank.fix_sla && bank.fix_row == bank.read_row);
+            bool context = bank.context_write && bank.context_row == bank.read_row;
+            bool report = ((bank.ingest_write >> bank.link) & 1) &&
+                          static_cast<int>((ingest_address >> (9 * bank.link)) & 0x1FF) == bank.report_address;
+            if (bank.read_host) {
+                bool meets = bank.table == 0 ? id : bank.table == 1 ? sla : bank.table == 2 ? context : report;
+                if (meets) fail("host read meets a write of its word in bank " + std::to_string(b));
+                if ((id || sla) && (bank.fix_id || bank.fix_sla)) fail("correction meets a host read of its row");
+            } else {
+                if (id || sla || context || report) fail("lane read meets a write of its row in bank " + std::to_string(b));
+                for (int l = 0; l < kLanes; ++l)
+                    if ((bank.read_lane >> l) & 1) selected[l] = b * 1024 + bank.read_row;
+            }
+        }
+        // a request granted twice is registered twice in a row, because the lane drops it
+        // only after the first grant
+        for (int l = 0; l < kLanes; ++l) {
+            if (selected[l] >= 0 && selected_[l] >= 0) {
+                ++double_grants_checked;
+                if (selected[l] == selected_[l]) fail("read request of lane " + std::to_string(l) + " granted twice");
+            }
+        }
+        selected_ = selected;
+    }
+
+    void flip_id(int context, int bit) {
+        auto &memory = id_memory(context % 8);
+        memory[context / 8] ^= 1ull << bit;
+    }
+
+    uint64_t stored_id(int context) { return id_memory(context % 8)[context / 8]; }
 
     // ingest writes one report row per cycle on one link
     void report_write(int port, int slot, bool half, uint32_t row) {
@@ -197,6 +321,20 @@ private:
     Vengine_core core_;
     std::mt19937_64 random_;
 
+    VlUnpacked<QData, 768> &id_memory(int bank) {
+        auto *root = core_.rootp;
+        switch (bank) {
+        case 0: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__0__KET____DOT__id_memory;
+        case 1: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__1__KET____DOT__id_memory;
+        case 2: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__2__KET____DOT__id_memory;
+        case 3: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__3__KET____DOT__id_memory;
+        case 4: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__4__KET____DOT__id_memory;
+        case 5: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__5__KET____DOT__id_memory;
+        case 6: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__6__KET____DOT__id_memory;
+        default: return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__7__KET____DOT__id_memory;
+        }
+    }
+
     VlUnpacked<VlWide<3>, 768> &sla_memory(int bank) {
         auto *root = core_.rootp;
         switch (bank) {
@@ -211,93 +349,28 @@ private:
         }
     }
 
-    struct WriteRegister {
-        bool id, sla, context;
-        int row;
-    };
-
-#define DBA_WRITE_REGISTER(b)                                                                            \
-    case b:                                                                                              \
-        return {static_cast<bool>(root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__write_id_1), \
-                static_cast<bool>(root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__write_sla_1), \
-                static_cast<bool>(root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__write_context_1), \
-                static_cast<int>(root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__write_row_1)};
-
-    WriteRegister write_register(int bank) {
-        auto *root = core_.rootp;
-        switch (bank) {
-            DBA_WRITE_REGISTER(0)
-            DBA_WRITE_REGISTER(1)
-            DBA_WRITE_REGISTER(2)
-            DBA_WRITE_REGISTER(3)
-            DBA_WRITE_REGISTER(4)
-            DBA_WRITE_REGISTER(5)
-            DBA_WRITE_REGISTER(6)
-            default:
-            DBA_WRITE_REGISTER(7)
-        }
-    }
-
 public:
-    int host_holds = 0;
+    // slot at the head of a lane's read requests, or -1
+    int read_head_slot(int lane) {
+        auto *root = core_.rootp;
+        uint32_t head = (root->engine_core__DOT__read_head >> (lane * 8)) & 0xFF;
+        if (!head) return -1;
+        uint64_t request = get_field(root->engine_core__DOT__read_request.data(), lane * 19, 19);
+        return static_cast<int>(((request >> 9) & 0x3F) * 8) + __builtin_ctz(head);
+    }
 
     // context of the word at the head of a lane's write-back queue, or -1
     int write_head(int lane) {
         auto *root = core_.rootp;
-        if (!((root->engine_core__DOT__write_valid >> lane) & 1)) return -1;
-        int row = static_cast<int>(get_field(root->engine_core__DOT__write_request.data(), lane * 170 + 160, 10));
-        int bank = static_cast<int>((root->engine_core__DOT__write_bank >> (lane * 3)) & 7);
+        uint32_t head = (root->engine_core__DOT__write_head >> (lane * 8)) & 0xFF;
+        if (!head) return -1;
+        int bank = __builtin_ctz(head);
+        int row = static_cast<int>((root->engine_core__DOT__write_row >> (lane * 10)) & 0x3FF);
         return row * 8 + bank;
-    }
-
-    // the EBR gives no defined data to a read that meets a write of its word: a host read granted in
-    // one cycle is read at the edge where the write in the stage 2 register of its bank lands, one
-    // cycle later, so that register must not hold its word then
-    struct HostRead {
-        bool valid = false;
-        int bank = 0, row = 0, table = 0;
-    } granted_read;
-
-    void check_host_collision() {
-        if (granted_read.valid) {
-            WriteRegister write = write_register(granted_read.bank);
-            bool meets = write.row == granted_read.row && ((granted_read.table == 0 && write.id) ||
-                                                           (granted_read.table == 1 && write.sla) ||
-                                                           (granted_read.table == 2 && write.context));
-            if (meets) fail("host read granted against a write of its word");
-        }
-        granted_read.valid = false;
-        if (!core_.host_read_valid) return;
-        int bank = core_.host_read_index & 7;
-        if ((core_.rootp->engine_core__DOT__u_banks__DOT__host_grant_a >> bank) & 1)
-            granted_read = {true, bank, static_cast<int>(core_.host_read_index >> 3),
-                            static_cast<int>(core_.host_read_table)};
-        else if (!core_.host_read_accepted && held(bank))
-            ++host_holds;
-    }
-
-#define DBA_HOLD(b)                                                                                     \
-    case b:                                                                                              \
-        return root->engine_core__DOT__u_banks__DOT__g_bank__BRA__##b##__KET____DOT__host_hold;
-
-    bool held(int bank) {
-        auto *root = core_.rootp;
-        switch (bank) {
-            DBA_HOLD(0)
-            DBA_HOLD(1)
-            DBA_HOLD(2)
-            DBA_HOLD(3)
-            DBA_HOLD(4)
-            DBA_HOLD(5)
-            DBA_HOLD(6)
-            default:
-            DBA_HOLD(7)
-        }
     }
 
 private:
     void collect(std::array<Job, kLanes> &jobs) {
-        check_host_collision();
         for (int l = 0; l < kLanes; ++l) {
             if ((core_.dispatch_valid >> l) & 1 && !((core_.dispatch_ready >> l) & 1))
                 fail("dispatch offered to a busy lane");
@@ -382,7 +455,8 @@ int main(int argc, char **argv) {
     Bench bench(seed);
     std::array<dba::PortState, dba::kPorts> ports{};
     std::array<bool, dba::kPorts> provisioned{};
-    int computations = 0, records = 0, host_reads = 0, corrections = 0, double_flips = 0;
+    int computations = 0, records = 0, host_reads = 0, corrections = 0, double_flips = 0, id_corrections = 0;
+    int races = 0, ahead_reads = 0;
     int aligned_frames = 0;
     uint64_t aligned_cycles = 0, aligned_slots = 0;
 
@@ -395,6 +469,7 @@ int main(int argc, char **argv) {
         std::array<Job, kLanes> jobs{};
         bool half = frame & 1;
         std::vector<std::pair<int, std::array<uint32_t, 3>>> flips;
+        std::vector<std::pair<int, uint64_t>> id_flips;
         std::vector<int> repairs;
 
         for (int l = 0; l < kLanes; ++l) {
@@ -420,13 +495,24 @@ int main(int argc, char **argv) {
                 reports[s].demand = reports[s].present ? pick(0, 3000) : 0;
                 bench.report_write(port, s, half, dba::pack_report_row(reports[s]));
             }
-            // ECC faults: a single flip is corrected and scrubbed by the write-back, a double flip
-            // takes its slot out of the computation until the host rewrites the word
+            // ECC faults: a single flip of an ID or SLA word is corrected by the bank when a lane
+            // reads it, a double flip takes its slot out of the computation until the host
+            // rewrites the word; single flips of one frame go to different banks
             if (frame % 2 == 1) {
-                int slot = pick(0, state.config.n - 1);
-                flips.push_back({port * 512 + slot, bench.stored_sla(port * 512 + slot)});
-                bench.corrupt_sla(port * 512 + slot, pick(0, 71), -1);
-                ++corrections;
+                std::vector<int> slots;
+                for (int s = (2 * l + frame) % 8; s < state.config.n; s += 8) slots.push_back(s);
+                if (!slots.empty()) {
+                    int slot = slots[pick(0, static_cast<int>(slots.size()) - 1)];
+                    int context = port * 512 + slot;
+                    if (l % 2 == 0) {
+                        id_flips.push_back({context, bench.stored_id(context)});
+                        bench.flip_id(context, pick(0, 35));
+                    } else {
+                        flips.push_back({context, bench.stored_sla(context)});
+                        bench.corrupt_sla(context, pick(0, 71), -1);
+                    }
+                    ++corrections;
+                }
             }
             int broken = -1;
             if (frame % 4 == 3 && l == 0) {
@@ -465,6 +551,29 @@ int main(int argc, char **argv) {
                     ++host_reads;
                     if (data != dba::pack_sla(ports[port].sla[slot]) || uncorrectable)
                         bench.fail("host SLA read of port " + std::to_string(port) + " slot " + std::to_string(slot));
+                    continue;
+                }
+            }
+            // host reads of an ID word a few slots ahead of a lane's reads, with a single flip
+            // planted first, so that the correction the host read starts meets the lane's read
+            if (chance(0.01)) {
+                int lane = pick(0, kLanes - 1);
+                const Job &job = jobs[lane];
+                int head = bench.read_head_slot(lane);
+                int slot = head + pick(3, 8);
+                int context = job.port * 512 + slot;
+                bool flipped = std::any_of(id_flips.begin(), id_flips.end(),
+                                           [&](const auto &flip) { return flip.first == context; });
+                if (head >= 0 && slot < ports[job.port].config.n && !flipped) {
+                    id_flips.push_back({context, bench.stored_id(context)});
+                    bench.flip_id(context, pick(0, 35));
+                    bool uncorrectable = false;
+                    int latency = 0;
+                    uint64_t data = bench.host_read(0, context, false, uncorrectable, latency, &jobs);
+                    ++host_reads;
+                    ++ahead_reads;
+                    if (data != dba::pack_id(ports[job.port].id[slot]) || uncorrectable)
+                        bench.fail("host ID read ahead of lane " + std::to_string(lane));
                     continue;
                 }
             }
@@ -526,14 +635,22 @@ int main(int argc, char **argv) {
             aligned_slots += 512;
         }
 
-        // single flips of rows that were written back are gone, the others stay
+        // single flips of rows that a lane read are gone, the others stay
         for (const auto &[context, original] : flips) {
             int port = context / 512, slot = context % 512;
-            bool written = slot < ports[port].config.n && ports[port].id[slot].valid &&
-                           std::find(repairs.begin(), repairs.end(), context) == repairs.end();
-            bool scrubbed = bench.stored_sla(context) == original;
-            if (written != scrubbed)
-                bench.fail("SLA word of context " + std::to_string(context) + (written ? " not scrubbed" : " rewritten"));
+            bool read = slot < ports[port].config.n &&
+                        std::find(repairs.begin(), repairs.end(), context) == repairs.end();
+            bool corrected = bench.stored_sla(context) == original;
+            if (read != corrected)
+                bench.fail("SLA word of context " + std::to_string(context) + (read ? " not corrected" : " rewritten"));
+        }
+        for (const auto &[context, original] : id_flips) {
+            int port = context / 512, slot = context % 512;
+            bool read = slot < ports[port].config.n;
+            bool corrected = bench.stored_id(context) == original;
+            if (read != corrected)
+                bench.fail("ID word of context " + std::to_string(context) + (read ? " not corrected" : " rewritten"));
+            ++id_corrections;
         }
         for (int context : repairs) bench.host_write(true, context, dba::pack_sla(ports[context / 512].sla[context % 512]));
 
@@ -557,6 +674,23 @@ int main(int argc, char **argv) {
                 }
             }
         }
+        // a host write racing the correction that a host read of the same ID word starts, at
+        // offsets from a hold of the read to a write after the correction has landed
+        for (int offset = -4; offset <= 4; ++offset) {
+            int port = choice[kLanes + (offset + 4) % (dba::kPorts - kLanes)];
+            if (!provisioned[port]) continue;
+            int slot = pick(0, 511);
+            dba::IdWord id = ports[port].id[slot];
+            id.alloc_id = static_cast<uint16_t>((id.alloc_id + 1 + pick(0, 1000)) & 0x3FFF);
+            bench.race(port * 512 + slot, pick(0, 35), dba::pack_id(id), offset, frame % 2 ? 2 : 0);
+            ports[port].id[slot] = id;
+            ++races;
+            bool uncorrectable = false;
+            int latency = 0;
+            uint64_t data = bench.host_read(0, port * 512 + slot, false, uncorrectable, latency);
+            if (data != dba::pack_id(id) || uncorrectable)
+                bench.fail("host write lost to a correction at offset " + std::to_string(offset));
+        }
         if (bench.errors > 10) break;
     }
 
@@ -569,7 +703,12 @@ int main(int argc, char **argv) {
         std::printf("four aligned lanes on full ports: %.1f cycles per computation, %.3f cycles per slot\n",
                     static_cast<double>(aligned_cycles) / aligned_frames,
                     static_cast<double>(aligned_cycles) / static_cast<double>(aligned_slots));
-    std::printf("host reads held by a write of their word: %d\n", bench.host_holds);
+    std::printf("host reads held by a write of their word: %d cycles\n", bench.host_holds);
+    std::printf("ID words corrected by the banks: %d, host write races: %d, host ID reads ahead of a lane: %d, "
+                "consecutive grants checked: %llu\n",
+                id_corrections, races, ahead_reads, static_cast<unsigned long long>(bench.double_grants_checked));
+    if (bench.host_holds == 0) bench.fail("no host read was held");
+    if (id_corrections == 0 || races == 0) bench.fail("no ID correction or race was run");
     std::printf("read stalls per lane: %llu %llu %llu %llu\n", static_cast<unsigned long long>(bench.stalls[0]),
                 static_cast<unsigned long long>(bench.stalls[1]), static_cast<unsigned long long>(bench.stalls[2]),
                 static_cast<unsigned long long>(bench.stalls[3]));

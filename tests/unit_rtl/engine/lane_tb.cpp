@@ -16,15 +16,20 @@
 #include <vector>
 
 #ifndef BENCH_READ_LATENCY
-#define BENCH_READ_LATENCY 4
+#define BENCH_READ_LATENCY 5
 #endif
 
 namespace {
 
 constexpr int kDispatchWidth = 67;
 constexpr int kRowWidth = 189;
-constexpr int kWriteWidth = 170;
 constexpr int kRecordWidth = 44;
+
+int bank_of(uint32_t one_hot) {
+    for (int b = 0; b < 8; ++b)
+        if (one_hot == (1u << b)) return b;
+    return -1;
+}
 
 struct Tables {
     std::array<uint32_t, 6144> id{};
@@ -124,7 +129,23 @@ private:
         lane_.eval();
     }
 
+    // the bench plays the banks: grants are registered and seen by the lane one cycle later,
+    // the arbiter takes the request behind a head granted in the cycle before, and the head
+    // in the cycle after a grant is the granted request
+    bool read_granted_ = false, write_granted_ = false;
+    int read_granted_bank_ = -1, write_granted_bank_ = -1;
+
+    void fail(const char *what) {
+        std::printf("FAIL %s\n", what);
+        ++errors;
+    }
+
     void cycle(Outcome &outcome, bool accepted) {
+        lane_.read_grant = read_granted_;
+        lane_.write_grant = write_granted_;
+        Response &now = pipe_.front();
+        lane_.response_valid = now.valid;
+        copy_words(lane_.response, now.row, kRowWidth);
         lane_.clk = 0;
         lane_.eval();
 
@@ -142,23 +163,30 @@ private:
             outcome.records.push_back(record);
         }
         if (lane_.pass3_start) outcome.pass3_at = outcome.cycles;
+        if ((lane_.read_next && !lane_.read_head) || (lane_.write_next && !lane_.write_head))
+            fail("a request behind an empty head");
+        if ((lane_.read_head && bank_of(lane_.read_head) < 0) || (lane_.read_next && bank_of(lane_.read_next) < 0) ||
+            (lane_.write_head && bank_of(lane_.write_head) < 0) || (lane_.write_next && bank_of(lane_.write_next) < 0))
+            fail("a request for more than one bank");
 
-        // read port
-        bool read_granted = lane_.read_valid && chance(options.read_grant);
+        // read port: the granted head gives the row, whose data return READ_LATENCY cycles later
         Response next;
-        if (read_granted) {
+        if (read_granted_) {
+            int bank = bank_of(lane_.read_head);
+            if (bank != read_granted_bank_) fail("the lane did not hold its granted read");
             uint32_t request = lane_.read_request;
-            int bank = lane_.read_bank;
             int row = (request >> 9) & 0x3FF;
             int half = (request >> 8) & 1;
             int link = (request >> 6) & 3;
             int report_row = request & 0x3F;
             int context = row * 8 + bank;
             int slot = context % 512;
-            if (context / 512 != port_ || slot >= n_ || half != half_ || link != port_ / 4 ||
+            if (bank < 0 || context / 512 != port_ || slot >= n_ || half != half_ || link != port_ / 4 ||
                 report_row != (row & 63)) {
                 std::printf("FAIL bad read request row %d bank %d half %d link %d\n", row, bank, half, link);
                 ++errors;
+                context = port_ * 512;
+                slot = 0;
             }
             bool id_fix = chance(options.corrected);
             bool sla_fix = chance(options.corrected);
@@ -167,42 +195,35 @@ private:
             next.valid = true;
             next.row.put(29, tables.id[context]).put(64, tables.sla[context]).put(64, tables.context[context]);
             next.row.put(29, tables.report[half][context]).put(1, id_fix).put(1, sla_fix).put(1, broken);
-        } else if (lane_.read_valid) {
-            ++outcome.stalls;
         }
-        lane_.read_grant = read_granted;
-
-        Response &now = pipe_.front();
-        lane_.response_valid = now.valid;
-        copy_words(lane_.response, now.row, kRowWidth);
+        uint8_t read_request = read_granted_ ? lane_.read_next : lane_.read_head;
+        bool read_grant = read_request && chance(options.read_grant);
+        if (read_request && !read_grant) ++outcome.stalls;
 
         // write port
-        bool write_granted = lane_.write_valid && chance(options.write_grant);
-        lane_.write_grant = write_granted;
-        if (write_granted) {
-            BitReader reader(lane_.write_request.data(), kWriteWidth);
-            int row = reader.get(10);
-            bool write_id = reader.get(1), write_sla = reader.get(1), write_context = reader.get(1);
-            uint32_t id = reader.get(29);
-            uint64_t sla = reader.get(64);
-            uint64_t context_word = reader.get(64);
-            int context = row * 8 + lane_.write_bank;
-            if (context / 512 != port_ || context % 512 >= n_) {
-                std::printf("FAIL bad write row %d bank %d\n", row, lane_.write_bank);
+        if (write_granted_) {
+            int bank = bank_of(lane_.write_head);
+            if (bank != write_granted_bank_) fail("the lane did not hold its granted write-back");
+            int context = static_cast<int>(lane_.write_row) * 8 + bank;
+            if (bank < 0 || context / 512 != port_ || context % 512 >= n_) {
+                std::printf("FAIL bad write row %d bank %d\n", static_cast<int>(lane_.write_row), bank);
                 ++errors;
+            } else {
+                tables.context[context] = lane_.write_context;
             }
-            if ((write_id && id != tables.id[context]) || (write_sla && sla != tables.sla[context])) {
-                std::printf("FAIL corrected write-back changed a word at context %d\n", context);
-                ++errors;
-            }
-            if (write_context) tables.context[context] = context_word;
         }
+        uint8_t write_request = write_granted_ ? lane_.write_next : lane_.write_head;
+        bool write_grant = write_request && chance(options.write_grant);
 
         lane_.eval();
         lane_.clk = 1;
         lane_.eval();
         (void)accepted;
 
+        read_granted_ = read_grant;
+        read_granted_bank_ = read_grant ? bank_of(read_request) : -1;
+        write_granted_ = write_grant;
+        write_granted_bank_ = write_grant ? bank_of(write_request) : -1;
         pipe_.pop_front();
         pipe_.push_back(std::move(next));
     }

@@ -105,9 +105,10 @@ Met:
   coverage of `rtl/` is 95.3 % (`make -f tests/tb/tb.mk tb-coverage`).
 - The nine full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting, 24
   measured frames, boundaries aligned and staggered) match the model on every
-  grant. The measured engine issue rate is 0.9993 to 0.9998 against the pass
-  mark of 0.68, and the least map slack is 14.91 µs (`runs/full-length/`, at
-  commit 1c7b741).
+  grant. With the registered-grant bank pipeline the measured engine issue
+  rate is 0.9955 to 0.9958 against the pass mark of 0.68, and the least map
+  slack is 14.75 µs (`runs/full-length/`, section Registered grants; 0.9993 to
+  0.9998 and 14.91 µs at commit 1c7b741 before it).
 - The scheduler's full-size bench meets the deadline budget at r = 0.68 and
   0.70 on four seeds, aligned and staggered
   (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`).
@@ -126,9 +127,10 @@ Met:
 Open:
 
 - The engine clock misses 90 MHz: 72.74 MHz in run 1, 61.70 and 63.7 MHz in
-  run 2 (`runs/full/`). Four lanes with the banks reach 65.82 MHz out of
-  context against 120 MHz (`runs/ooc/banks/`), held by the same-cycle grant of
-  the bank pipeline (known issue 2).
+  run 2 (`runs/full/`), both before the bank pipeline had registered grants.
+  With them, four lanes with the banks route at 115.34 to 117.34 MHz out of
+  context against 120 MHz (`runs/ooc/core/`, run 6), and the whole design has
+  not been placed and routed since (known issue 2).
 - CI synthesizes the design but does not place, route or pack it, because a
   whole-design place and route takes 1.7 to 3.8 hours (known issue 3).
 - Hold time is not checked (known issue 4).
@@ -139,14 +141,17 @@ Open:
    testbench test fails without that drop: a copy of the design without it
    passes every CI test.
 2. The engine clock misses 90 MHz in every routed run: 72.74 MHz (run 1),
-   61.70 and 63.7 MHz (run 2, `runs/full/`). The worst paths are the bank
-   pipeline's same-cycle grant from a lane's request across the die to a bank
-   arbiter and back, the banks' host response multiplexer, and the link lock
-   state through the scheduler's dispatch decision into a lane (registered in
-   the link since run 2, not yet placed and routed). Four lanes with the banks
-   reach 65.82 MHz out of context against 120 MHz (`runs/ooc/banks/`). nextpnr
-   reports only the worst path of each clock, so more paths may stand behind
-   these.
+   61.70 and 63.7 MHz (run 2, `runs/full/`). Their worst paths were the bank
+   pipeline's same-cycle grant, the banks' host response multiplexer and the
+   link lock state through the scheduler's dispatch decision into a lane. The
+   bank pipeline now registers its grants and pipelines the host response, and
+   the lock state is registered, but no whole-design run has placed and routed
+   these changes. Out of context the engine core reaches 115.34 to 117.34 MHz
+   against 120 MHz (`runs/ooc/core/`, run 6, on the RTL before the host
+   register change of run 7), with the EBRs of each bank placed by
+   `flow/engine_floorplan.py`, which the whole-design flow does not use yet.
+   nextpnr reports only the worst path of each clock, so more paths may stand
+   behind these.
 3. CI synthesizes the design but does not place, route or pack it. Router1
    took 1.6 to 3.7 hours on the seeds that routed, and two seeds of each run
    did not converge in that time.

@@ -1,0 +1,201 @@
+# Engine core, out of context
+
+The four lanes and the eight banks (`rtl/engine/engine_core.sv` with `lane.sv`,
+`banks.sv`, `bank_arbiter.sv` and `secded.sv`) were synthesized with
+`synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k
+--package CABGA554 --speed 8 --out-of-context --freq 120 --placer static`
+(`make -j3 -f flow/ooc.mk ooc-core SEEDS="1 2 3"`), seeds side by side. From
+run 3 on, `flow/engine_floorplan.py` places the EBRs and multipliers by region
+(run 2). The unit target is 120 MHz, the 90 MHz engine clock with a third of margin for the
+full device. Out of context the ports have no cells, so the dispatch, record,
+ingest and host ports are not timed; every path between the lanes and the banks
+is. The build machine was shared with other jobs throughout, so the run times
+below are long and only roughly comparable.
+
+The starting point is the banks run record (`runs/ooc/banks/`): the same core
+with same-cycle grants routed at 65.82 MHz on seed 1, limited by a write grant
+that crossed the die twice in one cycle.
+
+## Run 1: registered grants
+
+The grants are registered at the banks and the lanes present their head and the
+request behind it, the write-back queue carries the row and 30 context bits, the
+banks rewrite corrected ID and SLA words themselves, and the host response path
+has two more registers (engine pipeline chapter). Seed 1 routed at 98.20 MHz
+after 68 minutes of routing. Seeds 2 and 3 were stopped after 90 minutes of
+routing with 24,730 and 22,423 overused wires, because run 2 replaced the RTL.
+
+The grant loop is gone from the critical path. The worst path now ran from the
+address register of a bank through the compare that let a correction write only
+when port A read another row, and the write data multiplexer, to an ID EBR of
+the same bank at the other end of the die.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[5].report_address_1_TRELLIS_FF_Q_1.Q
+Info:    routing  1.70  2.10 Net u_banks.g_bank[5].read_row_1[1] (65,47) -> (65,23)
+Info:    routing  2.56  8.99 Net u_banks.g_bank[5].cancel_id_3_..._LUT4_D_1_Z[1] (58,24) -> (58,69)
+Info:      setup  0.18  10.18 Source u_banks.g_bank[5].id_memory.0.1.DIA16
+Info: 2.01 ns logic, 8.17 ns routing
+```
+
+## Run 2: correction without a row compare, EBR floorplan
+
+A correction now writes in a cycle in which port A of its bank reads nothing,
+which leaves one registered flag in front of the EBR inputs, and the lane keeps
+`issue_left != 0` and the full write-back reservation in registers. Four
+placements of seed 1 were tried:
+
+- Without a floorplan, the placement estimate was 96.18 MHz and routing was
+  stopped after 61 minutes with 24,825 overused wires.
+- With every logic cell of a bank in a region around its EBRs and every lane in
+  a region between the bank rows, the heap placer stopped with "Unable to find
+  legal placement for cell 'u_banks.g_bank[7].grant_b_LUT4_Z_3' of type
+  'TRELLIS_COMB'", and the static placer's strict legaliser did not finish in
+  25 minutes. A region on a logic cell also binds the cells packed with it, and
+  the packer puts bank and lane cells together.
+- With only the EBRs and multipliers in regions (`flow/engine_floorplan.py`:
+  each bank's 13 EBRs in a quarter of the EBR row at y = 70 or y = 22, each
+  lane's scratch EBRs and multipliers in its quarter of the band between), the
+  static placer routed at 108.55 MHz in 13 minutes of routing.
+- The same floorplan with the heap placer was stopped after 22 minutes of
+  routing with 64,894 overused wires.
+
+Without the floorplan the placer spreads the 13 EBRs of one bank over the whole
+width of the die, so the address register, the SECDED decoders and the write
+data of a bank cross the die. With it, the worst paths are the arbiters. A
+lane's grant is the OR of the eight banks' grant registers, and the placer put
+that OR beside the lane, because the lane reads it too, so the path ran from one
+bank to the lane's corner and back to another bank's arbiter:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[5].grant_b_TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  1.93  3.36 Net u_banks.g_bank[1].grant_b_TRELLIS_FF_DI_1_Q[3] (60,37) -> (43,48)
+Info:    routing  2.05  6.97 Net u_banks.g_bank[3].grant_b_..._LUT4_Z_A[0] (43,48) -> (76,45)
+Info:      setup  0.00  9.21 Source u_banks.g_bank[3].grant_b_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI.DI
+Info: 1.84 ns logic, 7.38 ns routing
+```
+
+Of 25,115 timed endpoints, 102 missed 8.33 ns. From the arrival times in the
+detailed report, they are the port A and port B grant registers and
+round-robin pointers of the arbiters, the host wait counters, whose count was
+reset by the host's grant, one lane's write-back reservation, whose adder
+followed the grant, and the host word, whose table select followed the SECDED
+decoder.
+
+## Run 3: a grant copy per bank
+
+Each bank now forms its own copy of the grants that the lanes see. A granted
+head is the head of its lane in the next cycle, so bank b ORs its own grant with
+the other banks' grants masked by the head's bank; the masks make the eight
+copies differ, and synthesis no longer merges them into one. The host wait
+counter no longer resets on the host's grant, because the banks drop a granted
+host request in the next cycle anyway, the host's word is chosen by its table a
+cycle after the SECDED register, and the lane forms both outcomes of its
+write-back reservation ahead of the push.
+
+All three seeds routed at 100.04 to 101.06 MHz. The arbiter paths were still
+the worst: the per-bank masks added logic, and synthesis folded the host hold
+compare of another bank into them, so the grant of bank 7 ran through logic
+near bank 4 (`g_bank[7].host_valid_1_...`, 9.90 ns on seed 1). The lane's
+reservation adder, which the late write grant still entered, was the other
+group (9.96 ns on seed 2).
+
+## Run 4: registered host forcing
+
+The forced host grant became a register: once the host has waited, the lanes
+get nothing until the host is granted, so the lane grants no longer wait for
+the host hold, and the first turn is kept one-hot. Seeds routed at 102.52,
+102.38 and 107.94 MHz with 35 to 55 endpoints over 8.33 ns: the lane's
+reservation adder, the host grant into the served flag and the wait count, and
+the first turn, whose update followed the grant.
+
+## Run 5: turn by time, host on an idle bank
+
+The lane formed the reservation outcomes for both the push and the write grant
+ahead of them. The host took port A only when no lane had a request for the
+bank at its head or behind it, so its grant no longer followed the lanes' grant
+flags, and the first turn moved to the next lane in every cycle instead of
+after the winner, so no grant fed back into the arbiter. The run was stopped
+during routing (placement estimates 82.46, 86.72 and 95.81 MHz), because the
+bank pipeline model found a lane stalled for three cycles: a forced host read
+of a report row was held twice in a row, by an ingest clear and the report
+after it, and the lanes were held off in both cycles.
+
+## Run 6: the lanes keep the cycle after a held forced read
+
+After a cycle in which a forced host read is held, the lanes may use the next
+cycle, and the forcing starts after 13 cycles of waiting instead of 14 so that
+the bound of 16 cycles still holds. All three seeds routed at 115.34, 115.45 and
+117.34 MHz with three endpoints over 8.33 ns each, all on the host read path.
+The eight per-bank registers of the host's read address were identical, so
+synthesis merged them into one, whose compare with the write registers of
+every bank crossed the die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[6].host_row_TRELLIS_FF_Q.Q
+Info:    routing  1.56  1.95 Net u_banks.g_bank[0].context_valid_1_..._D[1] (77,48) -> (74,31)
+Info:    routing  2.02  6.01 Net u_banks.g_bank[4].host_valid_1_LUT4_A_C[3] (75,32) -> (76,63)
+Info:      setup  0.00  8.67 Source u_banks.g_bank[1].u_arbiter_a.lanes_blocked_..._Q_1.DI
+Info: 1.84 ns logic, 6.84 ns routing
+```
+
+## Run 7: host registers kept apart
+
+Each bank now loads its copy of the host's read address only for a request to
+that bank, so the eight copies differ and stay beside their banks. Seeds 1 and 3
+meet 120 MHz with no endpoint over 8.33 ns, and seed 2 routed at 115.53 MHz with
+three endpoints over it, all in lane 1: the lane's read grant, the OR of the
+eight banks' grant registers, left the lane's region on the far side of the die,
+and the lane's reservation and issue logic was spread over 60 columns.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 122.59 MHz (PASS at 120.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 115.53 MHz (FAIL at 120.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 124.84 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_banks.granted_a_TRELLIS_FF_Q_19.Q
+Info:    routing  1.70  4.17 Net g_lane[1].u_lane.read_stall_LUT4_Z_C[1] (87,51) -> (52,51)
+Info:    routing  1.54  5.89 Net g_lane[1].u_lane.read_stall_..._LUT4_B_Z[1] (52,51) -> (28,45)
+Info:      setup  0.00  8.66 Source g_lane[1].u_lane.dispatch_ready_..._TRELLIS_FF_Q_1.DI
+Info: 1.65 ns logic, 7.00 ns routing
+```
+
+`placement_run7_seed3.png` shows seed 3. The two EBR rows of the banks are the
+gaps near the top and the bottom of the placed logic, and the lanes fill the
+band between them.
+
+## Results
+
+| Run | Placement | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| banks record, same-cycle grants | static | 65.82 | not run | not run |
+| 1 | static | 98.20 | stopped | stopped |
+| 2 | static | stopped | not run | not run |
+| 2 | static, logic and EBR regions | not placed | not placed | not run |
+| 2 | static, EBR regions | 108.55 | not run | not run |
+| 2 | heap, EBR regions | stopped | not run | not run |
+| 3 | static, EBR regions | 101.06 | 100.36 | 100.04 |
+| 4 | static, EBR regions | 102.52 | 102.38 | 107.94 |
+| 5 | static, EBR regions | stopped | stopped | stopped |
+| 6 | static, EBR regions | 115.34 | 115.45 | 117.34 |
+| 7 | static, EBR regions | 122.59 | 115.53 | 124.84 |
+
+Achieved frequency in MHz after routing, against 120 MHz. Stopped runs were
+ended while router1 still had overused wires, to free cores for the next run.
+
+| Resource | Same-cycle grants (banks record) | Run 7 |
+|---|---|---|
+| TRELLIS_COMB | 23,731 | 21,336 |
+| TRELLIS_FF | 14,604 | 17,321 |
+| TRELLIS_RAMW | 136 | 44 |
+| DP16KD | 104 | 104 |
+| MULT18X18D | 12 | 12 |
+
+The narrow write-back entries take the write crossbar and most of the
+distributed RAM of the write-back queues, and the added registers of the
+grants, the write pipeline, the corrections and the host path take about
+2,700 flip-flops. Each bank keeps only the 30 context bits that are not written
+0 together with the check bits of the whole word, so a context word still takes
+three EBRs.
+
+Not checked here: hold time, the ports of the core (dispatch, records, ingest
+and host), seeds beyond those listed, and the core inside the full device.
