@@ -76,7 +76,7 @@ only when the content of their inputs changes (`tools/stage.py`).
 ## Status
 
 Figures come from the commit or run that the linked record under `runs/`
-names. Where no record is named, they come from commit f32ae7c and its CI
+names. Where no record is named, they come from commit f63e72f and its CI
 run.
 
 Met:
@@ -96,7 +96,7 @@ Met:
   models, and every planted model fault is caught (`doc/models.rst`,
   `doc/models_bank.rst`).
 - The whole design is written at full size, lints clean and synthesizes to
-  35,048 LUT4, 3,071 CCU2C, 340 distributed RAM cells, 34,399 flip-flops,
+  33,043 LUT4, 3,113 CCU2C, 248 distributed RAM cells, 37,112 flip-flops,
   169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB.
 - The top-level testbench passes against the design: all 33 CI tests, with
   three drifting MAC models and the QSPI host model, match the reference
@@ -181,11 +181,13 @@ Open:
 9. The scheduler (6,422 logic cells), the builder with streamers (5,486) and
    the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs; the
    lane (2,114) is far below its estimate of 5,500.
-10. The bank pipeline models run at two lanes, two banks and two slots, where
-    neither port B contention nor write-back queue overflow can occur, so the
-    queue reservation rule and the forced host write are never exercised. Engine
-    reset, uncorrectable ECC and the dispatch key are outside both models. Two
-    bank models overlap (`doc/models.rst`, `doc/models_bank.rst`).
+10. The bank pipeline models run at two lanes, two banks and two slots. Engine
+    reset, uncorrectable ECC, host reads of context and report rows, several
+    batches in the posted queue, the map builder, the streamers and the
+    dispatch key are left out, the correction register writes one cycle
+    earlier than in the design, and the model's arbiter passes its first turn
+    differently from the design's (`doc/models_bank.rst`, section Left out).
+    Two bank models overlap (`doc/models.rst`).
 11. Four Murphi counterexamples are not replayed by the top-level testbench,
     because the pins cannot show them: the end of a computation a few cycles
     after its last read, the 16-cycle bound of a host read, and the two cases of
