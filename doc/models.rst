@@ -401,22 +401,25 @@ always the same.
 Run figures
 -----------
 
-The figures below come from ``make -f flow/model.mk model`` with rumur
-2025.02.02, 15 verifier threads and ``--pack-state off`` for the bank pipeline
-model, on the 15-core build machine while other jobs shared it. The counts are
-the same in every run, and the times are the range of two runs of the target.
+The figures below come from one run of ``make model`` with rumur 2025.02.02, 15
+verifier threads and ``--pack-state off`` for the bank pipeline model, on the
+15-core build machine while other jobs shared it, so the times vary from run to
+run. The state counts are the same in every run.
 
 .. table:: Run figures
 
-   ================  ============  ============  ============  ==============
-   Run               States        Rules fired   Time          Result
-   ================  ============  ============  ============  ==============
-   link one_port     35,495,860    142,465,961   49 to 86 s    no error found
-   link two_ports    67,639,212    282,684,892   142 to 171 s  no error found
-   pipeline reports  9,379,900     22,906,752    60 to 72 s    no error found
-   pipeline batches  9,658,560     30,378,468    69 to 70 s    no error found
-   ================  ============  ============  ============  ==============
+   ======================  ============  ============  ======  ==============
+   Run                     States        Rules fired   Time    Result
+   ======================  ============  ============  ======  ==============
+   link one_port           35,495,860    142,465,961   35 s    no error found
+   link two_ports          67,639,212    282,684,892   120 s   no error found
+   pipeline reports        15,306,752    33,204,592    138 s   no error found
+   pipeline batches        7,937,612     20,618,580    88 s    no error found
+   pipeline corrections    14,874,516    45,386,016    165 s   no error found
+   ======================  ============  ============  ======  ==============
 
-Every planted fault was caught within 15,000 states. The whole target took
-8 min 16 s and 9 min 34 s, most of the rest being the compilation of the eleven
-verifiers.
+Every planted fault was caught within 40,000 states. The whole target, with the
+second bank model and its planted faults, took 19 min 38 s. An earlier version
+of the pipeline batches configuration, at 14 million states, timed out at 300 s
+while the machine was loaded more heavily, so the limit holds with a margin of
+less than a factor of two.

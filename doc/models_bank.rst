@@ -275,4 +275,19 @@ model_bank_batch_waits.txt.
 Run
 ---
 
-RUN_FIGURES_BANK
+The figures below are from one run of make -f formal/bank.mk model-bank, as part
+of make model, with rumur v2025.02.02 and 15 verifier threads, on the 15-core
+build machine while it was shared with other jobs.
+
+.. table:: Run figures
+
+   ========================  ==============  ==============
+   Figure                    reports         batches
+   ========================  ==============  ==============
+   states explored           9,326,140       9,398,528
+   rules fired               30,716,860      28,269,736
+   verifier time             105 s           116 s
+   result                    no error found  no error found
+   ========================  ==============  ==============
+
+Every planted fault was caught within 100,000 states, each in a few seconds.

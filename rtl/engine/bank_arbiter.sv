@@ -12,7 +12,7 @@ module bank_arbiter #(
   output logic             host_grant
 );
 
-  // The host takes a cycle in which no lane has a request for the bank at the head of its
+  // the host takes a cycle in which no lane has a request for the bank at the head of its
   // queue or behind it, so that its grant does not wait for the lanes' grant flags. Once it
   // has waited FORCE_AFTER cycles, the lanes get nothing until it is granted, except in the
   // cycle after one in which a write of its word held it: ingest may write a report row in

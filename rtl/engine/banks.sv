@@ -138,7 +138,7 @@ module banks
     logic [LANES-1:0] request_a, request_b, grant_a, grant_b;
     logic             host_grant_a;
 
-    // Each bank sees a lane's grant from its own copy of the OR over the banks. A granted
+    // each bank sees a lane's grant from its own copy of the OR over the banks. A granted
     // head is the head of its lane in the next cycle, so the other banks' terms may be masked
     // with the head's bank; the mask makes the eight copies differ, so synthesis keeps one
     // beside each arbiter instead of one shared copy across the die.

@@ -128,9 +128,10 @@ Open:
 
 - The engine clock misses 90 MHz: 72.74 MHz in run 1, 61.70 and 63.7 MHz in
   run 2 (`runs/full/`), both before the bank pipeline had registered grants.
-  With them, four lanes with the banks route at 115.34 to 117.34 MHz out of
-  context against 120 MHz (`runs/ooc/core/`, run 6), and the whole design has
-  not been placed and routed since (known issue 2).
+  With them, four lanes with the banks route at 122.59 and 124.84 MHz out of
+  context on seeds 1 and 3 and at 115.53 MHz on seed 2, against 120 MHz
+  (`runs/ooc/core/`, run 7), and the whole design has not been placed and
+  routed since (known issue 2).
 - CI synthesizes the design but does not place, route or pack it, because a
   whole-design place and route takes 1.7 to 3.8 hours (known issue 3).
 - Hold time is not checked (known issue 4).
@@ -146,10 +147,11 @@ Open:
    link lock state through the scheduler's dispatch decision into a lane. The
    bank pipeline now registers its grants and pipelines the host response, and
    the lock state is registered, but no whole-design run has placed and routed
-   these changes. Out of context the engine core reaches 115.34 to 117.34 MHz
-   against 120 MHz (`runs/ooc/core/`, run 6, on the RTL before the host
-   register change of run 7), with the EBRs of each bank placed by
-   `flow/engine_floorplan.py`, which the whole-design flow does not use yet.
+   these changes. Out of context the engine core reaches 122.59 and 124.84 MHz
+   on seeds 1 and 3 and 115.53 MHz on seed 2 against 120 MHz
+   (`runs/ooc/core/`, run 7), with the EBRs of each bank placed by
+   `flow/engine_floorplan.py`, whose cell names are those of the engine core
+   alone, so the whole-design flow cannot use it yet.
    nextpnr reports only the worst path of each clock, so more paths may stand
    behind these.
 3. CI synthesizes the design but does not place, route or pack it. Router1

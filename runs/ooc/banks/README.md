@@ -160,3 +160,29 @@ Not checked here: hold time, a routed result of run 4, the engine core with
 the default placer or at latency 5, and seeds beyond those listed. The narrow
 write head copy is not in the repository, because it changes what the bank
 pipeline model checks.
+
+## Registered grants
+
+After the bank pipeline changed to registered grants, bank corrections and a
+pipelined host path (engine pipeline chapter, `runs/ooc/core/`), the banks were
+run alone again with the static placer and without the EBR floorplan, whose
+regions name the cells of the engine core (`make -j2 -f flow/ooc.mk ooc-banks
+SEEDS="1 2"`). Seed 1 met 120 MHz. Seed 2 missed by one endpoint, the
+`ecc_uncorrectable` output register, which drives only a port and was placed
+away from its bank's decoder:
+
+```
+seed 1: Info: Max frequency for clock 'clk': 123.62 MHz (PASS at 120.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 117.66 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source g_bank[6].report_out_TRELLIS_FF_Q_15.Q
+Info:      setup  0.00  8.50 Source ecc_uncorrectable_TRELLIS_FF_Q_2.DI
+Info: 1.65 ns logic, 6.84 ns routing
+```
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| registered grants, alone | 123.62 | 117.66 |
+
+The banks alone take 14,979 TRELLIS_COMB, 8,889 TRELLIS_FF and 96 DP16KD. The
+paths into the arbiters and the crossbar are timed only with the lanes, in the
+engine core run. Not checked here: hold time and seeds 3 and 4.

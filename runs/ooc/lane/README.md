@@ -77,3 +77,36 @@ of the current RTL. The lane sits in one compact region in both.
 
 Not checked here: the grant, response and write grant paths across the lane
 boundary, hold time, and the lane inside the full device.
+
+## Registered grants
+
+The lane was run again with the bank pipeline of registered grants (engine
+pipeline chapter): a two-entry request queue whose head the banks take in the
+cycle after the grant, a write-back queue of 16 entries that presents its head
+and the entry behind it, write-back entries of row and 30 context bits, and the
+reservation of write-back entries when a read enters the request queue
+(`make -j4 -f flow/ooc.mk ooc-lane`, static placer). All four seeds pass. The
+worst paths are the lane's own: the multiply counter into the share scale
+register on seeds 1 and 3, the dispatch into the sweep registers on seed 2 and
+the unmet demand of pass 1 on seed 4. The grant inputs, which decide the request queue's push and the reservation, are timed
+only in the engine core run (`runs/ooc/core/`).
+
+| Seed | Registered grants (MHz) |
+|---|---|
+| 1 | 139.80 |
+| 2 | 142.35 |
+| 3 | 138.14 |
+| 4 | 148.65 |
+
+| Resource | Used |
+|---|---|
+| LUT4 (yosys) | 1,029 plus 337 CCU2C |
+| TRELLIS_COMB (nextpnr) | 1,947 |
+| TRELLIS_FF | 2,193 |
+| TRELLIS_RAMW (write-back queue) | 11 |
+| DP16KD (scratch) | 2 |
+| MULT18X18D | 3 |
+
+The narrower write-back entries take the queue's distributed RAM from 34 to 11
+cells, although it is twice as deep. Not checked here: the grant and response
+paths across the lane boundary, hold time, and the lane inside the full device.
