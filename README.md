@@ -241,3 +241,15 @@ Open:
     6.67 ns, and the reset pin exceeds its 3.0 ns bound into ctrl_clk.
     The crossings from ctrl_clk into the link clocks (CONTROL resets into their
     synchronizers) are not listed in `flow/crossings.tsv`.
+26. The registered-grant bank pipeline changed the architecture (host writes
+    no longer arbitrated at port B, banks correcting their own ID and SLA
+    words, an arbiter turn that moves every cycle, write-back queues of 16
+    entries); no row of the design review covers these changes yet. A host
+    read of a report row has no bound in the engine, because ingest may write
+    one row in consecutive cycles, and the interface chapter does not say so.
+    The cycle numbers in `tests/cases/model_bank_*.txt` and
+    `tests/cases/model_pipeline_*.txt` describe the pipeline before the
+    change, `dba_pkg::write_request_t` is no longer used, and a comment in
+    `flow/lint_waivers.vlt` still says that lanes write ID and SLA words.
+27. A whole-design run of the current RTL (run 3) was started at the end of
+    this work and is not recorded.
