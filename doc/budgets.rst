@@ -337,7 +337,8 @@ QSPI timing
 -----------
 
 The QSPI slave samples qspi_sck, qspi_cs_n and qspi_io through two flops each
-in the 50 MHz control clock and acts on a detected SCK edge in the cycle after
+in the 50 MHz control clock, the first of them the pin's input register in the
+I/O logic, and acts on a detected SCK edge in the cycle after
 the second flop shows it. An edge is therefore acted on two to three control
 cycles after it reaches the first flop. Pad, board and host figures are assumed.
 

@@ -341,7 +341,8 @@ flow/crossings.tsv, which the two checks below read.
    ctrl        eng, rx_m,  CONTROL resets                            reset synchronizer                20.0
                tx
    eng         rx_m        clock present                             reset synchronizer                20.0
-   QSPI pins   ctrl        qspi_sck, qspi_cs_n, qspi_io              two flops, oversampled            3.0
+   QSPI pins   ctrl        qspi_sck, qspi_cs_n, qspi_io              two flops, the first in the I/O   3.0
+                                                                     logic
    ctrl        QSPI pins   qspi_io and its output enable             output flops                      8.0
    eng         irq_n pin   interrupt                                 output flop                       11.1
    tx_left     tx_left     ODDRX2F SCLK to ECLK                      same VCO, CLKOS phase from the    hand-off
@@ -368,7 +369,11 @@ routed delays instead. Each bound follows from what its synchronizer needs.
   flags a route gone astray. The reset pin rst_n has rows of its own for this
   reason, apart from the QSPI pins.
 - The QSPI pins take the input path (3 ns) and the output path (8 ns) of the
-  QSPI timing budget, both assumed there.
+  QSPI timing budget, both assumed there. The first flop of each QSPI input is
+  the input register of its pin's I/O logic (attribute syn_useioff), so the
+  pin-to-flop path lies inside the I/O cell and nextpnr reports no routed
+  delay for it. make pack-check fails when any of the six is left in the
+  fabric.
 - irq_n is a level that the line-card processor does not time, and one engine
   period bounds its latency.
 

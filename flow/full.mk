@@ -43,14 +43,20 @@ crossings-check: synth
 	$(PYTHON) tools/crossings.py $(FULL_DIR)/dba_top.json --crossings flow/crossings.tsv
 
 # packing with the committed LPF: every pin on its site with its I/O standard,
-# and no resource over the device
+# the QSPI inputs in their pins' input registers, and no resource over the
+# device; the second check names rst_n, which has no input register, and must fail
 PACK_DIR := $(FULL_DIR)/pack
+INPUT_REGISTERS := qspi_sck qspi_cs_n qspi_io[0] qspi_io[1] qspi_io[2] qspi_io[3]
 
 pack-check: synth
 	mkdir -p $(PACK_DIR)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) --json $(FULL_DIR)/dba_top.json \
 		--pack-only --write $(PACK_DIR)/packed.json -l $(PACK_DIR)/nextpnr.log -q
-	$(PYTHON) tools/pack_check.py $(PACK_DIR)/packed.json --log $(PACK_DIR)/nextpnr.log --lpf $(LPF)
+	$(PYTHON) tools/pack_check.py $(PACK_DIR)/packed.json --log $(PACK_DIR)/nextpnr.log --lpf $(LPF) \
+		$(addprefix --input-register ,$(INPUT_REGISTERS))
+	! $(PYTHON) tools/pack_check.py $(PACK_DIR)/packed.json --log $(PACK_DIR)/nextpnr.log --lpf $(LPF) \
+		--input-register rst_n > $(PACK_DIR)/bad_input_register.txt
+	grep -q "^error: rst_n: first flop not packed into the pin's input register$$" $(PACK_DIR)/bad_input_register.txt
 
 # place and route of one seed, no allow-fail option
 # The greps fail the run if a receiver did not get the edge clock that its

@@ -39,6 +39,18 @@ def io_cells(path):
     return cells
 
 
+def input_registers(path):
+    """Ports whose input flop nextpnr packed into the pin's IOLOGIC."""
+    modules = json.load(open(path))["modules"]
+    ports = set()
+    for module in modules.values():
+        for name, cell in module["cells"].items():
+            if cell["type"] in ("IOLOGIC", "SIOLOGIC") and name.endswith("$tr_io$IOL"):
+                if str(cell["parameters"].get("FF.INREGMODE", "")).strip() == "FF":
+                    ports.add(name[:-len("$tr_io$IOL")])
+    return ports
+
+
 def check_pins(cells, lpf, iodb):
     rules = port_rules()
     pins = load_pins(iodb)
@@ -84,12 +96,15 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log of the packing run")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--iodb", default=DEFAULT_IODB)
+    parser.add_argument("--input-register", action="append", default=[], metavar="PORT",
+                        help="port whose first flop must be the pin's input register")
     args = parser.parse_args()
 
     try:
         utilisation = read_utilisation(args.log)
         cells = io_cells(args.packed)
         errors = check_pins(cells, args.lpf, args.iodb)
+        registered = input_registers(args.packed)
     except (OSError, ValueError, KeyError, LpfError) as error:
         print(f"pack_check: cannot run: {error}")
         return 2
@@ -107,9 +122,15 @@ def main():
             print(f"| {name} | {used} | {available} |")
         if used > available:
             errors.append(f"{name}: {used} used, {available} on the device")
+    for port in args.input_register:
+        if port not in cells:
+            errors.append(f"{port}: no I/O cell, so no input register")
+        elif port not in registered:
+            errors.append(f"{port}: first flop not packed into the pin's input register")
     for error in errors:
         print(f"error: {error}")
-    print(f"pack_check: {len(cells)} pins and {len(utilisation)} resources checked, {len(errors)} errors")
+    print(f"pack_check: {len(cells)} pins, {len(args.input_register)} input registers and "
+          f"{len(utilisation)} resources checked, {len(errors)} errors")
     return 1 if errors else 0
 
 

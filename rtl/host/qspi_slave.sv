@@ -23,30 +23,46 @@ module qspi_slave (
   typedef enum logic [2:0] {COMMAND, ADDRESS, DUMMY, WRITE_DATA, READ_DATA, IGNORE} phase_t;
 
   // pin synchronizers
-  (* async_reg = "true" *) logic [1:0]      sck_sync;
-  (* async_reg = "true" *) logic [1:0]      cs_n_sync;
-  (* async_reg = "true" *) logic [1:0][3:0] io_sync;
+  // The first flop of each input is packed into the pin's input register
+  // (IOLOGIC), so that the skew between the input paths is fixed by the I/O
+  // cell and not by the placement.
+  (* syn_useioff, async_reg = "true" *) logic       sck_input;
+  (* syn_useioff, async_reg = "true" *) logic       cs_n_input;
+  (* syn_useioff, async_reg = "true" *) logic [3:0] io_input;
+  (* async_reg = "true" *) logic       sck_sync;
+  (* async_reg = "true" *) logic       cs_n_sync;
+  (* async_reg = "true" *) logic [3:0] io_sync;
   logic sck_last;
 
   always_ff @(posedge clk) begin
-    sck_sync  <= {sck_sync[0], qspi_sck};
-    cs_n_sync <= {cs_n_sync[0], qspi_cs_n};
-    io_sync   <= {io_sync[0], qspi_io_in};
-    sck_last  <= sck_sync[1];
+    sck_input  <= qspi_sck;
+    cs_n_input <= qspi_cs_n;
+    io_input   <= qspi_io_in;
     if (rst) begin
-      sck_sync  <= '0;
-      cs_n_sync <= '1;
+      sck_input  <= 1'b0;
+      cs_n_input <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sck_sync  <= sck_input;
+    cs_n_sync <= cs_n_input;
+    io_sync   <= io_input;
+    sck_last  <= sck_sync;
+    if (rst) begin
+      sck_sync  <= 1'b0;
+      cs_n_sync <= 1'b1;
       sck_last  <= 1'b0;
     end
   end
 
-  // io_sync[1] holds the lines as sampled with the first SCK-high sample
+  // io_sync holds the lines as sampled with the first SCK-high sample
   logic       selected, sck_rise;
   logic [3:0] nibble;
 
-  assign selected = ~cs_n_sync[1];
-  assign sck_rise = sck_sync[1] & ~sck_last;
-  assign nibble   = io_sync[1];
+  assign selected = ~cs_n_sync;
+  assign sck_rise = sck_sync & ~sck_last;
+  assign nibble   = io_sync;
 
   // transaction
   phase_t      phase;
