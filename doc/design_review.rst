@@ -240,13 +240,13 @@ host reads held by a write of their word.
        cycle more.
      - medium
      - The bound of 16 engine cycles holds for ID, SLA and context words. A
-       report row read completes within 789 engine cycles (8.8 µs), because the
-       backlog is at most 515 words and one word arrives in every three cycles
-       of its drain, which therefore ends within 773 cycles (interfaces
+       report row read completes within 790 engine cycles (8.8 µs), because the
+       backlog is at most 516 words and one word arrives in every three cycles
+       of its drain, which therefore ends within 774 cycles (interfaces
        chapter, Table access and posted writes).
      - bank assertions on the host wait in every testbench run, which allow a
        report read to pass 16 cycles only while it is held. No test drives a
-       report read against a drained backlog, so the bound of 789 cycles has no
+       report read against a drained backlog, so the bound of 790 cycles has no
        test. The model case model_bank_host_bound is not replayed, because 16
        engine cycles cannot be resolved at the pins.
    * - 21

@@ -353,6 +353,8 @@ registers cut those paths.
    link_up_local                     sched_top    per link, the lock state, registered again in
                                                   front of the scheduler
    batch_pending_local               sched_top    per port, the hold of a posted batch
+   port_config_local                 sched_top    per port, N_SLOTS, CAPACITY, BURST_OVERHEAD
+                                                  and MODE_CONTROL in effect
    ================================  ===========  ===============================================
 
 A dispatch is handed over when dispatch_valid and dispatch_ready of a lane are
@@ -383,6 +385,14 @@ rises. The posted writer checks port_busy only after a spare cycle, and
 computing is set in the cycle after a dispatch, so the writer then waits for
 that computation. The hold is seen one cycle longer at its end, which only
 delays the next dispatch of the port.
+
+The port configuration reaches the scheduler one cycle after the posted writer
+applies it. The writer changes a port's configuration only while its hold is
+up, at least three cycles after the hold rises and at least three cycles before
+it falls, so the scheduler's copy has settled before the registered hold lets
+the port be dispatched again. An assertion in sched_top checks in every
+simulation that the copy differs from the writer's value only while the
+registered hold is up.
 
 The lock state of each link comes from a register beside its receiver, and
 sched_top registers it once more before the scheduler, so the scheduler sees a

@@ -406,9 +406,11 @@ engine cycles. A read of a report row also waits in every cycle in which ingest
 writes that row, because the design never uses data that a block RAM returns
 for an address written in the same cycle. Ingest writes one row in consecutive
 cycles only while it drains a backlog of its receive FIFO that holds reports of
-one slot. The backlog is at most the FIFO and the ingest queue, 515 words, and
-one more word arrives in every three cycles of the drain, so the drain ends
-within 773 cycles. A read of a report row therefore completes within 789
+one slot. Ingest judges a report against the open window and N_SLOTS when it
+takes the report from its queue, and writes the row one cycle later. The
+backlog is at most the FIFO, the ingest queue and the judged report, 516 words,
+and one more word arrives in every three cycles of the drain, so the drain
+ends within 774 cycles. A read of a report row therefore completes within 790
 engine cycles (8.8 µs). A read checks, corrects and counts in ECC_CORRECTED
 and ECC_UNCORRECT only the word it returns. A read that meets an engine reset
 completes with error = 1 and busy = 0. Each table command sets

@@ -84,10 +84,14 @@ module sched_top
   // The lock state comes from registers beside each link's receiver. Registered again here, it
   // reaches the dispatch decision one cycle later, which only lengthens the receiver's own
   // synchronizer latency, and the decision logic no longer starts at the die's edge.
+  // It holds during an engine reset only so that synthesis does not merge it
+  // with the transmitter's copy of the same flag, which is placed beside the
+  // transmitter; a change during the reset is seen in the cycle after it.
   logic [LINKS-1:0] link_up_local;
 
   always_ff @(posedge clk)
-    link_up_local <= link_up;
+    if (!rst)
+      link_up_local <= link_up;
 
   // A posted batch's hold is registered here too, because it comes from the host block across the
   // die. A dispatch in the cycle the hold rises is still seen by the posted writer, which checks
@@ -97,6 +101,22 @@ module sched_top
 
   always_ff @(posedge clk)
     batch_pending_local <= rst ? '0 : batch_pending;
+
+  // The port configuration is registered beside the scheduler for the same reason. It changes only
+  // while the port's batch is held, at least three cycles after the hold rises and three before it
+  // falls, so the copy settles while the registered hold still blocks the port.
+  port_config_t [PORTS-1:0] port_config_local;
+
+  always_ff @(posedge clk)
+    port_config_local <= port_config;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int p = 0; p < PORTS; p++)
+        assert (port_config_local[p] == port_config[p] || batch_pending_local[p])
+          else $error("sched_top: configuration of port %0d changed outside its batch hold", p);
+`endif
 
   cycle_time_t      now;
   logic [PORTS-1:0] map_dispatch;
@@ -126,7 +146,7 @@ module sched_top
     .clear_half          (clear_half),
     .clear_wait          (clear_wait),
     .clear_done          (clear_done),
-    .port_config         (port_config),
+    .port_config         (port_config_local),
     .lead_time           (lead_time),
     .batch_pending       (batch_pending_local),
     .batch_applied       (batch_applied),

@@ -69,6 +69,16 @@ module ingest
   assign take      = count != '0 && !blocked;
   assign fifo_read = !fifo_empty && !fifo_in_reset && !rst && 3'(count) + 3'(fifo_valid) <= 3'(DEPTH - 1);
 
+  // The slot counts come from the host block across the die and change only
+  // in a posted batch, so a copy beside the queue is one cycle late at most.
+  // It holds during a reset only so that synthesis does not merge it with the
+  // scheduler's copy of the port configuration.
+  logic [3:0][9:0] slots_local;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      slots_local <= slots;
+
   // head of the queue
   fifo_word_t  head;
   logic [1:0]  head_port, head_window;
@@ -79,7 +89,17 @@ module ingest
   assign head_port   = head.payload[63:62];
   assign head_window = head.payload[61:60];
   assign head_slot   = head.payload[59:51];
-  assign head_fits   = head_window == open_window[head_port] && {1'b0, head_slot} < slots[head_port];
+  assign head_fits   = head_window == open_window[head_port] && {1'b0, head_slot} < slots_local[head_port];
+
+  // A report is judged when it is taken and written one cycle later, so that
+  // the window and slot compares end in a register beside the queue instead
+  // of in the write address, which the placer puts beside the report EBRs.
+  logic        judged;
+  logic        judged_fits;
+  logic [1:0]  judged_port;
+  logic        judged_half;
+  slot_t       judged_slot;
+  logic [23:0] judged_demand;
 
   always_ff @(posedge clk) begin
     marker_valid    <= 1'b0;
@@ -90,6 +110,7 @@ module ingest
     format_error    <= 1'b0;
     overflow        <= fifo_overflow;
     cooldown        <= 1'b0;
+    judged          <= 1'b0;
 
     if (rst) begin
       count         <= '0;
@@ -143,6 +164,20 @@ module ingest
       if (marker_done)
         marker_hold <= 1'b0;
 
+      // the report judged in the previous cycle
+      if (judged) begin
+        if (judged_fits) begin
+          report_wr_en[judged_slot[2:0]] <= 1'b1;
+          report_wr_addr  <= {judged_half, judged_port, judged_slot[8:3]};
+          report_wr_data.reserved <= '0;
+          report_wr_data.present  <= 1'b1;
+          report_wr_data.demand   <= judged_demand;
+          report_accepted[judged_port] <= 1'b1;
+        end else begin
+          report_rejected[judged_port] <= 1'b1;
+        end
+      end
+
       // the word at the head
       if (take && !fifo_in_reset)
         case (head.kind)
@@ -155,16 +190,12 @@ module ingest
           end
           WORD_REPORT:
             if (!dropping) begin
-              if (head_fits) begin
-                report_wr_en[head_slot[2:0]] <= 1'b1;
-                report_wr_addr  <= {head_window[0], head_port, head_slot[8:3]};
-                report_wr_data.reserved <= '0;
-                report_wr_data.present  <= 1'b1;
-                report_wr_data.demand   <= head.payload[23:0];
-                report_accepted[head_port] <= 1'b1;
-              end else begin
-                report_rejected[head_port] <= 1'b1;
-              end
+              judged        <= 1'b1;
+              judged_fits   <= head_fits;
+              judged_port   <= head_port;
+              judged_half   <= head_window[0];
+              judged_slot   <= head_slot;
+              judged_demand <= head.payload[23:0];
             end
           default:
             format_error <= 1'b1;

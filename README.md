@@ -241,7 +241,7 @@ Open:
     reads come only during batches (`doc/models_bank.rst`, section Left out).
     Four runs take 227 to 274 s of the 300 s limit.
 14. Design review rows 20, 25, 26, 29 and 30 have no test or no fix: the
-    789-cycle bound of a report-row read, an engine reset that cuts a
+    790-cycle bound of a report-row read, an engine reset that cuts a
     computation, write-back, correction or batch, a host read of a word whose
     batch is still posted, the report-row hold case, and the latency-bound
     class.
