@@ -15,7 +15,7 @@ LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth synth-units crossings-check pack-check pnr pnr-check pnr-seeds pnr-png pack
+.PHONY: synth synth-units crossings-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
 
 # synthesis
 # the primitive library is read as a slang library so that the PLL parameters are known
@@ -99,4 +99,11 @@ pnr-png: pnr
 	$(PYTHON) tools/placement_png.py $(SEED_DIR)/routed.json $(FULL_DIR)/placement_seed$(SEED).png
 
 pack: pnr
+	ecppack --input $(SEED_DIR)/dba_top.config --bit $(SEED_DIR)/dba_top.bit
+
+# ecppack on the route that the last run of SEED wrote, without routing again;
+# nextpnr writes the route even when it fails a clock, so the report check of
+# that seed says whether the bitstream meets timing
+pack-routed:
+	test -s $(SEED_DIR)/dba_top.config
 	ecppack --input $(SEED_DIR)/dba_top.config --bit $(SEED_DIR)/dba_top.bit

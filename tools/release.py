@@ -87,10 +87,12 @@ def main():
         with ThreadPoolExecutor(len(stages)) as pool:
             results += list(pool.map(lambda item: run_stage(item[0], item[1], logs), stages.items()))
         # the netlist smoke test after the netlist that the CI stages write, the worst group on
-        # the full-length build and the pack on the committed seed's route
+        # the full-length build and the pack of the committed seed's route, which is packed even
+        # when it misses a clock, so that the pack itself is tried; the seed's report check in
+        # pnr-seeds says whether that bitstream meets timing
         results.append(run_stage("tb-netlist", make + ["tb-netlist"], logs))
         results.append(run_stage("tb-worst", make + ["tb-worst", f"TB_JOBS={tb_jobs}"], logs))
-        results.append(run_stage("pack", make + ["pack", f"SEED={args.seed}"], logs))
+        results.append(run_stage("pack", make + ["pack-routed", f"SEED={args.seed}"], logs))
 
     failed = [name for name, status, _ in results if status != 0]
     lines = [f"# Release run of {commit}", "",
