@@ -96,7 +96,7 @@ pnr-seed%: synth
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-check SEED=$* PYTHON=$(PYTHON) && exit $$status
 
 pnr-png: pnr
-	$(PYTHON) tools/placement_png.py $(SEED_DIR)/routed.json $(FULL_DIR)/placement_seed$(SEED).png
+	$(PYTHON) tools/placement_png.py $(SEED_DIR)/routed.json $(FULL_DIR)/placement_seed$(SEED).png --title "dba_top seed $(SEED), LFE5U-85F"
 
 pack: pnr
 	ecppack --input $(SEED_DIR)/dba_top.config --bit $(SEED_DIR)/dba_top.bit

@@ -56,7 +56,7 @@ $(BUILD)/seed%/report.json: $(BUILD)/skeleton_top.json $(LPF)
 
 # placement picture
 skeleton-png: $(BUILD)/skeleton_top.config
-	python3 tools/placement_png.py $(BUILD)/skeleton_top_routed.json runs/skeleton/placement.png
+	python3 tools/placement_png.py $(BUILD)/skeleton_top_routed.json runs/skeleton/placement.png --title "skeleton_top, LFE5U-85F"
 
 # pll wrappers
 # pll_ur.sv is written by hand because ecppll cannot reach its VCO of 450 MHz.

@@ -176,7 +176,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the used tiles of a routed nextpnr-ecp5 JSON design.")
     parser.add_argument("routed_json")
     parser.add_argument("png")
-    parser.add_argument("--title", default="skeleton_top, LFE5U-85F")
+    parser.add_argument("--title", default="LFE5U-85F")
     args = parser.parse_args()
     try:
         cells, bit_names = load(args.routed_json)

@@ -542,4 +542,57 @@ written, and no report check, worst path or picture was taken from this run.
 | tx_right_clk | 150 | 165.2 | 161.16 | 172.18 | 157.63 |
 
 Every link and control clock met on all three seeds, and the engine clock
-missed on all three. The engine's worst paths of this run were not read.
+missed on all three.
+
+### Run 8 again, all four seeds
+
+The four seeds were routed once more from a clean clone of commit 95a500f,
+whose RTL and flow are those of 17e1390, to read the worst paths. Seeds 2, 3
+and 4 gave the figures above again. Seed 1 routed in 5,820 s of router1 and met
+every clock, with no hold violation and every crossing within its bound:
+
+| Clock | Target MHz | Seed 1 | Slack ns |
+|---|---|---|---|
+| eng_clk | 90 | 96.7 | 0.77 |
+| ctrl_clk | 50 | 216.7 | 15.39 |
+| rx_sclk[0] | 150 | 154.1 | 0.18 |
+| rx_sclk[1] | 150 | 181.7 | 1.16 |
+| rx_sclk[2] | 150 | 183.1 | 1.21 |
+| tx_left_clk | 150 | 171.6 | 0.84 |
+| tx_right_clk | 150 | 164.9 | 0.60 |
+
+The engine's worst paths of the other seeds each cross the die:
+
+```
+seed 2, 11.75 ns, 9 logic levels
+  from u_link0.u_tx.rx_locked_TRELLIS_FF_Q (44, 27)
+   1.90 u_link0.tx_status[2] (44, 27) -> (45, 55)
+   1.30 u_scheduler.u_scheduler.k1_eligible_LUT4_C_Z[3] (45, 61) -> (66, 63)
+   2.12 u_scheduler.u_scheduler.chosen_TRELLIS_FF_Q_9_DI_LUT4_D_Z[1] (48, 61) -> (52, 90)
+  to   u_scheduler.u_scheduler.chosen_TRELLIS_FF_Q (52, 90)
+seed 3, 11.80 ns, 7 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q (46, 77)
+   3.42 dispatch[64] (46, 77) -> (36, 21)
+   2.92 u_scheduler.u_scheduler.selected_config_TRELLIS_FF_Q_6_DI_LUT4_D_Z[2] (33, 27) -> (61, 57)
+  to   u_scheduler.u_scheduler.selected_start_TRELLIS_FF_Q_8 (65, 59)
+seed 4, 12.44 ns, 17 logic levels
+  from g_ingest[2].u_ingest.queue[0]_TRELLIS_FF_Q_47 (98, 60)
+   4.03 g_ingest[2].u_ingest.clearing_half_..._C[0] (98, 60) -> (40, 33)
+   1.42 g_ingest[2].u_ingest.clearing_half_LUT4_D_Z_LUT4_D_Z[2] (75, 50) -> (58, 52)
+  to   g_ingest[2].u_ingest.report_wr_addr_TRELLIS_FF_Q (58, 52)
+```
+
+On seed 2 the scheduler reads the lock state from the transmitter's copy of
+link 0, placed beside the transmitter: synthesis had merged sched_top's copy
+with it, because both registered the same flag with no reset. On seed 3 the
+scheduler's choice selects the port configuration, whose registers lie in the
+host block at the top of the die. On seed 4 ingest 2's slot compare is pulled
+toward the host's N_SLOTS registers and ends in the report write address.
+Commit 5e253a2 keeps sched_top's lock copy apart (it holds during a reset),
+copies the port configuration beside the scheduler and N_SLOTS beside each
+ingest queue, and has ingest judge a report one cycle before writing it.
+
+![placement, run 8 seed 3](placement_run8_seed3.png)
+
+The pictures of runs 1 to 7 are titled skeleton_top, which was then the
+picture tool's default title; they show dba_top.
