@@ -392,7 +392,8 @@ up, at least three cycles after the hold rises and at least three cycles before
 it falls, so the scheduler's copy has settled before the registered hold lets
 the port be dispatched again. An assertion in sched_top checks in every
 simulation that the copy differs from the writer's value only while the
-registered hold is up.
+registered hold is up. With the registered hold tied to 0 in a copy of the
+design, it stops the testbench's smoke test at the first batch.
 
 The lock state of each link comes from a register beside its receiver, and
 sched_top registers it once more before the scheduler, so the scheduler sees a

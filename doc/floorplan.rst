@@ -26,6 +26,8 @@ Fixed sites
    PLL_LR                lower right                                     right transmit edge clock
    receive edge clocks   ECLKSYNCB and CLKDIV_L0, CLKDIV_L1, CLKDIV_R0   forwarded clock on the PCLKT pin of a bank
    right transmit SCLK   CLKDIV_R1                                       bank 3 transmit edge clock
+   QSPI input registers  I/O logic of qspi_sck, qspi_cs_n and qspi_io    attribute syn_useioff on the first
+                                                                         synchronizer flop, checked by pack-check
    ====================  ==============================================  ==========================================
 
 The receive dividers are checked in every run: the flow fails unless nextpnr
