@@ -35,7 +35,8 @@ def clock_table(build, seeds):
         try:
             with open(path) as handle:
                 report = json.load(handle)
-            figures[seed] = report.get("fmax", {})
+            # nextpnr names each clock by its global net
+            figures[seed] = {name.replace("$glbnet$", ""): entry for name, entry in report.get("fmax", {}).items()}
         except (OSError, ValueError):
             figures[seed] = None
     for clock in CLOCKS:

@@ -139,6 +139,7 @@ struct LanePlan {
     uint16_t time = 0;
     uint16_t count = 0;
     bool first = true;
+    bool offered = false;
 };
 
 struct Marker {
@@ -379,6 +380,7 @@ void Bench::start_computation(int lane, int index) {
     LanePlan &plan = lane_[lane];
     plan = LanePlan{};
     plan.busy = true;
+    plan.offered = false;
     plan.port = port;
     plan.index = index;
     // A full-size lane takes exactly the deadline budget's pass time, 512 / r + 48 cycles, for each
@@ -514,9 +516,13 @@ void Bench::drive() {
     top_.done = 0;
     for (int l = 0; l < kLanes; ++l) {
         LanePlan &plan = lane_[l];
+        // a slow lane is late to become ready, but once ready it stays ready
+        // until it takes a dispatch, as the engine core's lanes do
         if (!plan.busy) {
-            if (!s_.slow || chance(8) != 0)
+            if (!s_.slow || plan.offered || chance(8) != 0) {
                 top_.dispatch_ready |= 1u << l;
+                plan.offered = true;
+            }
             continue;
         }
         Computation &c = computations_[plan.index];
