@@ -87,5 +87,18 @@ which lengthens the bank paths more than it shortens the link paths.
 Closing run
 -----------
 
+The release run (run 9, commit 0339f68) is the last whole-design run. On
+seeds 1, 2 and 4 every link and control clock met, with no hold violation and
+every crossing within its bound, and the engine clock reached 76.6 to
+80.3 MHz against 90 MHz. Seed 3 was stopped before its route converged. The placer gathers most of each link's receive and
+transmit logic at its bank, with a few receive cells of links 0 and 1 at the
+lower left corner, puts the control clock's logic below bank 0, and spreads
+the engine over the rest of the die. The scheduler, whose dispatch loop sets the engine clock, is
+not kept together, and its cells lie 40 to 70 columns apart.
+
+.. figure:: ../runs/release-1.0/placement_seed1.png
+
+   Flip-flops by clock on the committed seed of the release run
+
 The run records under `runs/full/` give the placement picture, the routed
 frequency of every clock per seed and the worst paths of each run.

@@ -60,7 +60,7 @@ testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
 the machine image and are checked for, not installed. From a clean clone with
-an empty HOME, `.ci/run` took 6 min 17 s of wall time at commit 0881222, on 15
+an empty HOME, `.ci/run` took 9 min 5 s of wall time at commit 95a500f, on 15
 cores with four place-and-route runs beside it.
 
 Other targets, run outside CI:
@@ -71,6 +71,7 @@ Other targets, run outside CI:
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
 | `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 1 committed), the report check with hold and crossings, and the bitstream |
+| `make pack-routed SEED=n` | ecppack on the route that the last run of seed n wrote, without routing again |
 | `make tb-full`, `make tb-worst` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs), and the worst bank-conflict pattern with host reads at their bound |
 | `make tb-stagger-sweep` | one full-length entry swept over the stagger of link 2 |
 | `make tb-coverage` | the CI testbench group with line coverage, merged and checked against 90 % |
@@ -87,8 +88,11 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-The RTL of this status is that of commit 17e1390. Each figure names the commit
-or run it comes from; run records are under `runs/`.
+Release 1.0 is the release run of commit 0339f68 (RTL of commit 5e253a2),
+made by `make release` from a clean clone with an empty build folder and
+recorded in `runs/release-1.0/`. Its place and route stage is run 9 of
+`runs/full/`. The engine clock is not met (known issue 4). Each figure below
+names the commit or run it comes from.
 
 Met:
 
@@ -99,36 +103,35 @@ Met:
 - The board pinout is recorded in `constraints/brora_dba.lpf` and checked
   against the Trellis package database and the pin tables. CI packs the whole
   design with the committed LPF: 39 pins on their sites with their I/O
-  standards, and no resource over the device (`make pack-check`).
+  standards, the six QSPI inputs in their pins' input registers, and no
+  resource over the device (`make pack-check`).
 - The pin-and-clock skeleton routes and packs with every fabric clock met on
   four seeds (`runs/skeleton/`).
 - The reference model passes 80 unit tests worked by hand from the rules.
 - The whole design is written at full size, lints clean and synthesizes to
-  33,127 LUT4, 3,422 CCU2C, 248 distributed RAM cells, 37,662 flip-flops,
-  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF, 6 ECLKSYNCB and 1 DCCA
-  (commit 2e6af3b, run 7). CI's `make test` took 8 min 53 s at commit
-  024eaf4 with the release run beside it.
-- The top-level testbench passes against the design: 60 of the 63 CI entries,
-  with three drifting MAC models and the QSPI host model, match the reference
-  model on every grant record (short frames and small n_p), including nine
-  planted faults of the testbench's own checks; the other three are the listed
-  misses of known issues 1 to 3 (commit 17e1390). Nine of the Murphi models'
-  counterexamples are replayed from the pins. Each of the 17 tests of
-  `tests/tb/removals.txt` fails against a copy of the design without the
-  behaviour it checks (`make tb-removals`, run when each test was added).
+  33,030 LUT4, 3,424 CCU2C, 248 distributed RAM cells, 38,523 flip-flops,
+  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB (release run).
+- `make test` passes in the release run. The top-level testbench passes 60 of
+  the 63 CI entries against the reference model on every grant record, with
+  three drifting MAC models and the QSPI host model, including nine planted
+  faults of the testbench's own checks; the other three are the listed misses
+  of known issues 1 to 3. Line coverage of the RTL over the CI group is 96.5 %
+  (release run). Nine of the Murphi models' counterexamples are replayed from
+  the pins. Each of the 17 tests of `tests/tb/removals.txt` fails against a
+  copy of the design without the behaviour it checks (`make tb-removals`, run
+  when each test was added; control_reset again at commit 65b2e93).
 - The ten full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting, 24
   measured frames, aligned, staggered and the worst bank-conflict pattern with
   host table reads at the QSPI bound) match the model on every grant. The
-  issue rate is 0.9954 to 0.9959 against the pass mark of 0.72, the least map
-  slack is 14.71 µs and no port counts a deadline miss. The stagger sweep
-  passes at all 133 staggers of the worst pattern and of the staggered case,
-  at 0.9952 to 0.9959 (`runs/full-length/`, commit 0c13d97).
+  issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and the least
+  map slack is 14.71 µs (release run). The worst-pattern group passes with
+  its planted refused host read caught (`make tb-worst`, release run).
 - The deadline budget counts from the boundary at the MAC pins, with the
   marker path (0.27 µs), the ingest holds after each marker and the flywheel
   guard, which sets the pass mark of the issue rate at 0.72. The scheduler's
   full-size bench meets it at r = 0.72 and 0.75 on four seeds, aligned and
   staggered, with at most 11 cycles from a lane's end to its next dispatch
-  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`, commit 17e1390).
+  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`, commit 5e253a2).
 - A receiver locks 80.2 µs after the start of a sweep that sees training
   throughout, and within 159.3 µs after training resumes during a sweep
   (`doc/interface.rst`, section Lock and loss); the testbench measures 77.6 and
@@ -136,35 +139,40 @@ Met:
 - The synthesized netlist runs four-state under Icarus Verilog, once with every
   flip-flop starting unknown: every output pin is known 0.14 µs after power-up
   (`make netlist-smoke`, in CI). The testbench's smoke test passes on the
-  synthesized netlist in Verilator, every record of its 54 maps per port
-  matching the reference model, and a netlist with one flip-flop's D tied to 0
-  fails it (`make tb-netlist`, `make tb-netlist-bad`; 21.6 min from a clean
-  checkout on four cores).
+  synthesized netlist in Verilator, every record matching the reference
+  model, in 21.4 min (`make tb-netlist`, release run), and a netlist with one
+  flip-flop's D tied to 0 fails it (`make tb-netlist-bad`, run when the
+  target was added).
 - CI plants nine faults: one in the LPF, two in the reference model and five in
   the RTL, drawn by `tools/mutants.py`, each caught by the tests its row names;
   a sixth RTL row widens an unused declaration and is recorded as equivalent.
 - Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
   with its synchronizer, 365 endpoints in 26 clock pairs (`make
-  crossings-check`, in CI), and the routed report check times each against its
-  bound. No routed run of the design has a hold violation (runs 4, 6 and 7).
+  crossings-check`, in CI). In run 9 every crossing is within its bound on the
+  three routed seeds, and no routed run of the design has had a hold violation (runs 4
+  and 6 to 9).
+- In run 9 every link clock (150 MHz) and the control clock (50 MHz) met on
+  seeds 1, 2 and 4. In run 8 (RTL of commit 17e1390) the committed seed 1 met every
+  clock, the engine clock at 96.7 MHz, with no hold violation and every
+  crossing within its bound; run 4 (commit eda2b9a) did the same on seed 1.
 - Out of context, the lane (146.67 and 153.80 MHz, run 8 at commit 0881222),
   scheduler (135 to 140 MHz), builder with streamers (127 MHz), host (145 MHz
   engine side, 164 MHz after the statistics fix), link receiver (241 to
   261 MHz), transmitter (294 to 313 MHz) and ingest (171 MHz) meet their
   clocks with a third of margin (`runs/ooc/`).
-- The whole design routes with router1 in 23 to 41 minutes a seed (runs 6 and
-  7), down from 1.6 to 3.7 hours.
-- In run 4 (commit eda2b9a) seed 1 met every clock; in run 7 (commit 2e6af3b)
-  seeds 1 and 4 met every link and control clock (`runs/full/`).
+- `make release` ran once from a clean clone of commit 0339f68: every stage
+  but the place and route passed, ecppack included (`runs/release-1.0/`).
 
 Open:
 
-- Timing closure of the whole design on the committed seed and one other,
-  every clock and every crossing at once, has not been shown for the current
-  RTL (known issue 4).
-- Release 1.0 has not been made (known issue 5).
-- CI packs the design but does not place or route it, because a seed takes
-  about an hour to place and route.
+- The engine clock misses 90 MHz on the three routed seeds of the release run,
+  and seed 3 did not finish routing (known issue 4), so release 1.0 has no
+  bitstream that meets timing.
+- A seed takes 29 to 73 minutes of router1 on the routed seeds of run 9, and
+  seed 3 had not converged after 130 minutes, so routing is not well under an
+  hour. CI packs the design but does not place or route it.
+- The out-of-context engine core misses its unit target of 120 MHz (known
+  issue 4).
 
 ## Known issues
 
@@ -184,25 +192,31 @@ Open:
    flipped, because the SECDED decoder applies the correction that its
    syndrome names even when the overall parity marks the error
    uncorrectable. TABLE_STATUS, ECC_UNCORRECT and the alarm are right.
-4. The engine clock misses 90 MHz on every routed seed of the current RTL that
-   finished: run 8 (commit 17e1390, started by `make release` from a clean
-   clone) reached 85.14, 84.73 and 80.40 MHz on seeds 2, 3 and 4 with every
-   other clock met; seed 1 was still routing when this status was written. Run 7 (commit 2e6af3b)
-   reached 89.1, 89.5 and 83.8 MHz on seeds 1, 3 and 4, and tx_left_clk missed
-   on seed 3 (140.1 MHz). Run 4 (commit eda2b9a) met every clock on seed 1,
-   but its RTL had neither the bank pipeline fixes nor the registers added
-   since. The remaining engine paths are die crossings between the host, the
-   scheduler, ingest and the lanes (`runs/full/`, runs 6 and 7). Out of
-   context the engine core routes at 117.56 and 117.87 MHz against its
-   120 MHz unit target (run 8, `runs/ooc/core/`), from bank grant through a
-   lane's request push.
-5. Release 1.0 is not made. `make release` was started from a clean clone of
-   commit 17e1390 and had not finished when this status was written; no
-   `runs/release-1.0/` record exists, and the line coverage of the current RTL
-   was not measured (95.3 % at commit f32ae7c).
-6. The QSPI inputs exceed their 3.0 ns crossing bound on some seeds (3.01 ns
-   in run 6 seed 4, 4.83 ns in run 7 seed 3), because the placer puts their
-   first flops away from bank 0.
+4. The engine clock misses 90 MHz on every routed seed of the release run (run 9,
+   commit 0339f68): 79.7, 80.3 and 76.6 MHz on seeds 1, 2 and 4,
+   every other clock met, and seed 3 was stopped after 7,789 s of router1
+   with 12,499 overused wires. Its worst path on every seed is the scheduler's
+   dispatch loop, from the first choice through the live check, shift and the
+   early take of a visited port back into the choice registers, 9 or 10 logic
+   levels over cells that the placer spreads across 40 to 70 columns. The
+   best figures come from earlier RTL: run 8 (commit 17e1390) met every clock
+   on seed 1 (eng_clk 96.7 MHz) and reached 85.14, 84.73 and 80.40 MHz on
+   seeds 2 to 4; run 7 (commit 2e6af3b) reached 89.1 and 89.5 MHz. Runs 6 to
+   9 each removed the die crossings that the previous run's reports showed,
+   and none closed the engine clock on two seeds. Taking the early take out
+   of the cycle of the live check changes the scheduler's dispatch rules and
+   was not attempted. Out of context the engine core routes at 117.56 and
+   117.87 MHz against its 120 MHz unit target (run 8, `runs/ooc/core/`),
+   from bank grant through a lane's request push.
+5. Release 1.0 is made with the engine clock not met, as known issue 4
+   gives. Its ecppack stage packs the route of the committed seed, which
+   misses eng_clk, so that bitstream is not for use on the board and none is
+   kept.
+6. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
+   on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
+   first flops are now the input registers of their pins, which `make
+   pack-check` requires. nextpnr does not time the path from a pad into its
+   input register, so the bound rests on the I/O cell, not on a routed figure.
 7. nextpnr-ecp5 0.11.1 checks hold only between registers of one clock and
    edge, and lists hold paths only when one fails. Paths from pins, between
    clocks and inside the I/O logic are not timed for hold; each has its budget
@@ -231,8 +245,11 @@ Open:
     sweep resolves 0.0625 µs and misses the low-slack stagger at 106.9 µs that
     the listed runs catch.
 13. The registers added for timing closure (lane readiness, posted batch hold,
-    dispatch registers) are checked by simulation assertions and the
-    testbench, not by the Murphi models, which leave the dispatch path out.
+    dispatch registers, the copies of the port configuration beside the
+    scheduler and of N_SLOTS beside each ingest queue, and ingest's judged
+    report) are checked by simulation assertions and the testbench, not by the
+    Murphi models, which leave the dispatch path out and were not rerun for
+    ingest's extra cycle.
     The bank pipeline models run at two lanes, two banks and two slots, and
     six of their counterexamples are not replayed from the pins
     (`tests/tb/README.md`). The models follow the bank pipeline fixes and
@@ -255,8 +272,10 @@ Open:
     PLL_UR tests cannot run on it.
 17. The development benches under `tests/unit_rtl/` run with `make unit-rtl`
     (18 benches, about 2.5 minutes on three cores from a clean build) but not
-    in CI; the full-size scheduler runs are not part of it. Two word amounts of
-    one port within one statistics sweep are shown only by the host bench.
+    in CI; the full-size scheduler runs are not part of it. The scheduler
+    bench failed from commit 17e1390 until its lanes were made to stay ready
+    until dispatched (`runs/release-1.0/`). Two word amounts of one port
+    within one statistics sweep are shown only by the host bench.
 18. The scheduler (6,422 logic cells), the builder with streamers (5,486) and
     the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs.
 19. Region constraints lowered the engine clock on the whole design and are

@@ -596,3 +596,60 @@ ingest queue, and has ingest judge a report one cycle before writing it.
 
 The pictures of runs 1 to 7 are titled skeleton_top, which was then the
 picture tool's default title; they show dba_top.
+
+## Run 9
+
+Commit 0339f68 (RTL of 5e253a2) takes run 8's fixes: ingest judges a report
+one cycle before writing it, from a copy of N_SLOTS beside its queue; the
+scheduler reads a copy of the port configuration; sched_top's lock copy is
+kept apart from the transmitter's; and the QSPI inputs' first flops are the
+input registers of their pins (commit 65b2e93). The run is the place and route
+stage of the release run (`runs/release-1.0/`), from a clean clone with an
+empty build folder. Router1 took 4,404, 3,837 and 1,753 s on seeds 1, 2 and
+4. Seed 3 still had 12,499 overused wires after 7,789 s of router1 and was
+stopped so that the rest of the release run could finish, so it
+has no report.
+
+| Clock | Target MHz | Run 8 seed 1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| eng_clk | 90 | 96.7 | 79.7 (−1.43) | 80.3 (−1.34) | stopped | 76.6 (−1.95) |
+| ctrl_clk | 50 | 216.7 | 170.6 | 160.7 | stopped | 221.8 |
+| rx_sclk[0] | 150 | 154.1 | 192.7 | 181.3 | stopped | 208.1 |
+| rx_sclk[1] | 150 | 181.7 | 193.3 | 224.6 | stopped | 194.6 |
+| rx_sclk[2] | 150 | 183.1 | 209.2 | 160.7 | stopped | 176.8 |
+| tx_left_clk | 150 | 171.6 | 173.8 | 169.0 | stopped | 173.0 |
+| tx_right_clk | 150 | 164.9 | 155.7 | 171.3 | stopped | 158.5 |
+
+On the three routed seeds every link and control clock met, no seed has a
+hold violation, and every crossing is within its bound; the QSPI inputs no longer appear in the routed
+report. The ingest, configuration and lock-state paths of run 8 are gone from
+the top of the engine clock. On every seed the engine clock now misses on the
+scheduler's own dispatch loop, from the first choice through the live check,
+shift and the early take of a visited port back into the choice registers,
+9 or 10 logic levels over cells spread across 40 to 70 columns:
+
+```
+seed 1, 12.55 ns (2.02 logic, 10.53 routing), 9 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_8 (78, 41)
+   1.92 u_scheduler.u_scheduler.choice[0] (78, 41) -> (41, 39)
+   2.33 u_scheduler.u_scheduler.k1_eligible_LUT4_B_Z[3] (43, 37) -> (95, 37)
+   1.45 u_scheduler.u_scheduler.k1_eligible_LUT4_B_Z_LUT4_D_1_Z[0] (95, 37) -> (68, 37)
+   2.50 u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_17_DI[1] (68, 37) -> (109, 32)
+  to   u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_18 (109, 32)
+seed 4, 13.06 ns (2.02 logic, 11.04 routing), 9 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_8 (57, 45)
+   1.98 u_scheduler.u_scheduler.k1_eligible_LUT4_B_Z[3] (45, 50) -> (75, 61)
+   2.18 u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_17_DI[1] (46, 50) -> (78, 61)
+  to   u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_7 (78, 61)
+```
+
+The loop existed in run 8, where seed 1 met 90 MHz with it, so its length
+depends on how far the placer spreads the scheduler. The 612 flip-flops of
+the configuration copy are the largest addition to the scheduler and may have
+spread it further; that was not measured. The next step is to take the early
+take of a visited port out of the same cycle as the live check, which changes
+the scheduler's dispatch rules and its deadline bench figures, and was not
+attempted. The design uses 43,240 TRELLIS_COMB and
+38,517 TRELLIS_FF on seed 1.
+
+![placement, run 9 seed 1](../release-1.0/placement_seed1.png)
