@@ -60,8 +60,8 @@ testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
 the machine image and are checked for, not installed. From a clean clone with
-an empty HOME, `.ci/run` took 9 min 5 s of wall time at commit 95a500f, on 15
-cores with four place-and-route runs beside it.
+an empty HOME, `.ci/run` took 10 min 48 s of wall time at commit 224e41a on
+15 cores.
 
 Other targets, run outside CI:
 
