@@ -524,7 +524,7 @@ module scheduler
   // dispatch; the first choice settles for a cycle so that the dispatch leaves from registers
   logic [PORTS-1:0] clear_active;
   logic [PORTS-1:0][1:0] clear_issue;
-  logic             go, shift, settled, early, reload;
+  logic             go, shift, settled, reload;
   port_t            selected;
   logic [1:0]       lane;
   logic [PORTS-1:0] take;
@@ -567,13 +567,53 @@ module scheduler
   // a round without keys keeps the choices, because a port taken early has no key until the next
   assign reload = round_end && best[0].valid;
 
+  // The candidates of a round are registered once more beside the dispatch choice, because the key
+  // pipeline and the live check are placed apart, and the choice takes them one cycle after the
+  // round ends. A port is not taken early in either cycle, so the new candidates do not overwrite
+  // an early take.
+  candidate_t [LANES-1:0] best_local;
+  logic                   reload_local;
+
+  always_ff @(posedge clk) begin
+    best_local   <= best;
+    reload_local <= reload && !rst;
+  end
+
   // With no candidate left, an eligible port is taken as soon as a visit finds it ready, without
   // waiting for its key or for the end of the round. This takes up to 15 cycles off the dispatch
   // after a window closes or a lane ends. The key is not needed because nothing is compared with it.
-  candidate_t newcomer;
+  // The early take is decided twice, for a shift and for a hold, from registers alone, so that
+  // shift, the end of the live check, only selects between the two next choices.
+  candidate_t             newcomer;
+  logic                   visit_take, early_shifted, early_held;
+  candidate_t [LANES-1:0] next_shifted, next_held;
+  logic [PORTS-1:0]       chosen_shifted, chosen_held;
 
-  assign newcomer = '{valid: 1'b1, key: '0, port: k1_port, seq: k1_seq};
-  assign early    = k1_valid && k1_eligible && !reload && !(shift ? choice[1].valid : choice[0].valid);
+  assign newcomer      = '{valid: 1'b1, key: '0, port: k1_port, seq: k1_seq};
+  assign visit_take    = k1_valid && k1_eligible && !reload && !reload_local;
+  assign early_shifted = visit_take && !choice[1].valid;
+  assign early_held    = visit_take && !choice[0].valid;
+
+  always_comb begin
+    next_shifted   = {candidate_t'('0), choice[LANES-1:1]};
+    chosen_shifted = PORTS'(1) << choice[1].port;
+    if (early_shifted) begin
+      next_shifted[0] = newcomer;
+      chosen_shifted  = PORTS'(1) << k1_port;
+    end
+    next_held   = choice;
+    chosen_held = chosen;
+    if (early_held) begin
+      next_held[0] = newcomer;
+      chosen_held  = PORTS'(1) << k1_port;
+    end
+    if (reload_local) begin
+      next_shifted   = best_local;
+      next_held      = best_local;
+      chosen_shifted = PORTS'(1) << best_local[0].port;
+      chosen_held    = PORTS'(1) << best_local[0].port;
+    end
+  end
 
   always_comb begin
     if (port_config[selected].static_mode)
@@ -585,22 +625,10 @@ module scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (reload) begin
-      choice <= best;
-      chosen <= PORTS'(1) << best[0].port;
-    end else if (shift) begin
-      choice <= {candidate_t'('0), choice[LANES-1:1]};
-      chosen <= PORTS'(1) << choice[1].port;
-      if (early) begin
-        choice[0] <= newcomer;
-        chosen    <= PORTS'(1) << k1_port;
-      end
-    end else if (early) begin
-      choice[0] <= newcomer;
-      chosen    <= PORTS'(1) << k1_port;
-    end
+    choice <= shift ? next_shifted : next_held;
+    chosen <= shift ? chosen_shifted : chosen_held;
 
-    settled             <= !reload && !shift && !early && !batch_applied[selected];
+    settled             <= !reload_local && !shift && !early_held && !batch_applied[selected];
     selected_eligible   <= eligible[selected];
     selected_mode       <= next_mode;
     selected_dynamic    <= next_mode == MODE_DYNAMIC;
