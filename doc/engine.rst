@@ -329,17 +329,23 @@ window leaves the port ready, and it is dispatched after that computation has
 ended. A lane is offered no port in the cycle in which it reports the end of a
 computation. The scheduler compares the dispatch keys of the ready ports once
 per round of twelve visits and keeps the four smallest as candidates, one for
-each lane. The key is the latest start of the port's map such that it and
+each lane. The dispatch choice takes them one cycle after the round ends, from
+a copy registered beside it. The key is the latest start of the port's map such that it and
 every later map of its link still meet their deadlines. A free lane takes the
 candidate with the smallest key. When no candidate waits, a port that a visit
-finds ready is taken at once, without its key.
+finds ready is taken at once, without its key, except in the two cycles in
+which a round's candidates pass to the choice. Whether a visited port is taken
+is decided from registers, once for the case that the first choice leaves in
+that cycle and once for the case that it stays, so that the end of the live
+check only selects between the two.
 
 Registers between the scheduler and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The dispatch decision sits with the scheduler, and the lanes, the receivers'
-lock state and the host's posted batches lie across the die from it. Four
-registers cut those paths.
+lock state and the host's posted batches lie across the die from it. The
+registers below cut those paths, and one more cuts the scheduler's own path
+from its key pipeline to the dispatch choice.
 
 .. table:: Registers on the dispatch path
 
@@ -355,6 +361,8 @@ registers cut those paths.
    batch_pending_local               sched_top    per port, the hold of a posted batch
    port_config_local                 sched_top    per port, N_SLOTS, CAPACITY, BURST_OVERHEAD
                                                   and MODE_CONTROL in effect
+   best_local, reload_local          scheduler    the four candidates of a round and their
+                                                  load into the dispatch choice
    ================================  ===========  ===============================================
 
 A dispatch is handed over when dispatch_valid and dispatch_ready of a lane are

@@ -246,8 +246,8 @@ Open:
     the listed runs catch.
 13. The registers added for timing closure (lane readiness, posted batch hold,
     dispatch registers, the copies of the port configuration beside the
-    scheduler and of N_SLOTS beside each ingest queue, and ingest's judged
-    report) are checked by simulation assertions and the testbench, not by the
+    scheduler and of N_SLOTS beside each ingest queue, ingest's judged
+    report, and the scheduler's copy of a round's candidates) are checked by simulation assertions and the testbench, not by the
     Murphi models, which leave the dispatch path out and were not rerun for
     ingest's extra cycle.
     The bank pipeline models run at two lanes, two banks and two slots, and
