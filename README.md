@@ -156,7 +156,7 @@ Met:
   clock, the engine clock at 96.7 MHz, with no hold violation and every
   crossing within its bound; run 4 (commit eda2b9a) did the same on seed 1.
 - Out of context, the lane (146.67 and 153.80 MHz, run 8 at commit 0881222),
-  scheduler (135 to 140 MHz), builder with streamers (127 MHz), host (145 MHz
+  scheduler (136.2 and 141.9 MHz at commit 275aaed), builder with streamers (127 MHz), host (145 MHz
   engine side, 164 MHz after the statistics fix), link receiver (241 to
   261 MHz), transmitter (294 to 313 MHz) and ingest (171 MHz) meet their
   clocks with a third of margin (`runs/ooc/`).
@@ -276,7 +276,7 @@ Open:
     bench failed from commit 17e1390 until its lanes were made to stay ready
     until dispatched (`runs/release-1.0/`). Two word amounts of one port
     within one statistics sweep are shown only by the host bench.
-18. The scheduler (6,422 logic cells), the builder with streamers (5,486) and
+18. The scheduler (6,441 logic cells, commit 275aaed), the builder with streamers (5,486) and
     the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs.
 19. Region constraints lowered the engine clock on the whole design and are
     not used (`doc/floorplan.rst`). The placer puts some link blocks far from

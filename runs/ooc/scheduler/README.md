@@ -159,3 +159,28 @@ two extra candidates. `placement.png` shows seed 1 of this run.
 
 Not checked: the whole design was not synthesized or placed with this change,
 and the MAC-to-scheduler latency of a marker is not modelled by the bench.
+
+## Choice next state decided apart from the live check (commit 275aaed)
+
+The early take of a visited port is decided once for a shift and once for a
+hold, from registers, so that shift only selects between two next choices, and
+a round's candidates are registered once more beside the choice
+(`best_local`). Seeds 1 and 2 were routed
+(`make -j2 -f tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="1 2"`):
+
+| Seed | MHz at 120 MHz target |
+|---|---|
+| 1 | 136.17 |
+| 2 | 141.90 |
+
+The scheduler uses 6,441 TRELLIS_COMB and 3,667 TRELLIS_FF in nextpnr (3,997
+LUT4 and 765 CCU2C from yosys). Seed 1's worst path runs from the first
+choice's port through the configuration mux into `selected_start`:
+
+```
+clk -> clk: 7.34 ns (1.94 logic, 5.40 routing), 7 logic levels
+  from choice_TRELLIS_FF_Q_13 (62, 13)
+  to   selected_start_TRELLIS_FF_Q_1 (69, 18)
+```
+
+Seeds 3 and 4 were not run.
