@@ -241,16 +241,48 @@ module lane
   slot_t          issue_slot;
   logic [9:0]     issue_left;
   logic           request_writes;
-  logic           head_valid, next_valid, push, wanting, issuing, credit_full;
+  logic           head_valid, next_valid, wanting, issuing, credit_full;
   request_entry_t head, next, pushed;
 
   // issuing and credit_full are issue_left != 0 and a full queue, kept in registers because
-  // the grant, which decides the push, arrives late from the banks
-  assign push = issuing && (!next_valid || read_grant) && !(request_writes && credit_full);
+  // the grant, which decides the push, arrives late from the banks. Every register that the
+  // grant changes takes one of two outcomes, formed from registers for a granted and for a
+  // waiting head, so that the grant only selects between them.
+  logic push_granted, push_waiting;
+
+  assign push_granted = issuing && !(request_writes && credit_full);
+  assign push_waiting = push_granted && !next_valid;
 
   assign pushed.bank = BANKS'(1) << issue_slot[2:0];
   assign pushed.slot = issue_slot;
   assign pushed.last = issue_left == 10'd1;
+
+  logic [9:0]     left_granted, left_waiting;
+  logic           issuing_granted, issuing_waiting;
+  logic           head_valid_granted, head_valid_waiting, next_valid_granted, next_valid_waiting;
+  slot_t          issue_slot_step, slot_granted, slot_waiting;
+  request_entry_t head_granted, head_waiting, next_granted, next_waiting;
+
+  assign issue_slot_step = issue_slot == last_slot ? 9'd0 : issue_slot + 9'd1;
+
+  always_comb begin
+    left_granted       = push_granted ? issue_left - 10'd1 : issue_left;
+    left_waiting       = push_waiting ? issue_left - 10'd1 : issue_left;
+    issuing_granted    = push_granted ? issue_left != 10'd1 : issuing;
+    issuing_waiting    = push_waiting ? issue_left != 10'd1 : issuing;
+    slot_granted       = push_granted ? issue_slot_step : issue_slot;
+    slot_waiting       = push_waiting ? issue_slot_step : issue_slot;
+    // the banks take the head: the entry behind moves up, and the push fills the free place
+    head_valid_granted = next_valid || push_granted;
+    next_valid_granted = next_valid && push_granted;
+    head_granted       = next_valid ? next : pushed;
+    next_granted       = next_valid ? pushed : next;
+    // the head waits: the push fills the first free place
+    head_valid_waiting = head_valid || push_waiting;
+    next_valid_waiting = head_valid ? next_valid || push_waiting : next_valid;
+    head_waiting       = head_valid ? head : pushed;
+    next_waiting       = head_valid && !next_valid ? pushed : next;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -267,17 +299,10 @@ module lane
         head_valid <= 1'b0;
         next_valid <= 1'b0;
       end else begin
-        if (push) begin
-          issue_left <= issue_left - 10'd1;
-          issuing    <= issue_left != 10'd1;
-        end
-        if (read_grant) begin
-          head_valid <= next_valid || push;
-          next_valid <= next_valid && push;
-        end else if (!head_valid)
-          head_valid <= push;
-        else if (!next_valid)
-          next_valid <= push;
+        issue_left <= read_grant ? left_granted : left_waiting;
+        issuing    <= read_grant ? issuing_granted : issuing_waiting;
+        head_valid <= read_grant ? head_valid_granted : head_valid_waiting;
+        next_valid <= read_grant ? next_valid_granted : next_valid_waiting;
       end
     end
 
@@ -286,14 +311,9 @@ module lane
       issue_slot     <= sweep_from;
       request_writes <= sweep_writes;
     end else begin
-      if (push)
-        issue_slot <= issue_slot == last_slot ? 9'd0 : issue_slot + 9'd1;
-      if (read_grant ? !next_valid : !head_valid)
-        head <= pushed;
-      else if (read_grant)
-        head <= next;
-      if (read_grant ? next_valid : head_valid && !next_valid)
-        next <= pushed;
+      issue_slot <= read_grant ? slot_granted : slot_waiting;
+      head       <= read_grant ? head_granted : head_waiting;
+      next       <= read_grant ? next_granted : next_waiting;
     end
 
   assign read_head               = head_valid ? head.bank : '0;
@@ -985,23 +1005,32 @@ module lane
   assign credits_taken = credits + 5'd1;
   assign credits_freed = credits - 5'd1;
 
+  // as in the request queue, the read grant selects between the outcomes for a granted and for
+  // a waiting head
+  logic [4:0] credits_granted, credits_waiting;
+  logic       full_granted, full_waiting;
+
+  always_comb begin
+    case ({push_granted && request_writes, write_grant})
+      2'b10:   {credits_granted, full_granted} = {credits_taken, credits_taken == 5'(QUEUE)};
+      2'b01:   {credits_granted, full_granted} = {credits_freed, credits_freed == 5'(QUEUE)};
+      default: {credits_granted, full_granted} = {credits, credits == 5'(QUEUE)};
+    endcase
+    case ({push_waiting && request_writes, write_grant})
+      2'b10:   {credits_waiting, full_waiting} = {credits_taken, credits_taken == 5'(QUEUE)};
+      2'b01:   {credits_waiting, full_waiting} = {credits_freed, credits_freed == 5'(QUEUE)};
+      default: {credits_waiting, full_waiting} = {credits, credits == 5'(QUEUE)};
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       credits     <= '0;
       credit_full <= 1'b0;
-    end else
-      case ({push && request_writes, write_grant})
-        2'b10: begin
-          credits     <= credits_taken;
-          credit_full <= credits_taken == 5'(QUEUE);
-        end
-        2'b01: begin
-          credits     <= credits_freed;
-          credit_full <= credits_freed == 5'(QUEUE);
-        end
-        default:
-          credit_full <= credits == 5'(QUEUE);
-      endcase
+    end else begin
+      credits     <= read_grant ? credits_granted : credits_waiting;
+      credit_full <= read_grant ? full_granted : full_waiting;
+    end
 
   // end of computation
   always_ff @(posedge clk or posedge rst)
