@@ -155,7 +155,9 @@ Met:
   seeds 1, 2 and 4. In run 8 (RTL of commit 17e1390) the committed seed 1 met every
   clock, the engine clock at 96.7 MHz, with no hold violation and every
   crossing within its bound; run 4 (commit eda2b9a) did the same on seed 1.
-- Out of context, the lane (146.67 and 153.80 MHz, run 8 at commit 0881222),
+- Out of context, the engine core (120.22 and 120.61 MHz on seeds 1 and 3,
+  run 9 of `runs/ooc/core/` at commit 6389a08), the lane (147.08 and
+  148.43 MHz, same run),
   scheduler (136.2 and 141.9 MHz at commit 275aaed), builder with streamers (127 MHz), host (145 MHz
   engine side, 164 MHz after the statistics fix), link receiver (241 to
   261 MHz), transmitter (294 to 313 MHz) and ingest (171 MHz) meet their
@@ -171,8 +173,6 @@ Open:
 - A seed takes 29 to 73 minutes of router1 on the routed seeds of run 9, and
   seed 3 had not converged after 130 minutes, so routing is not well under an
   hour. CI packs the design but does not place or route it.
-- The out-of-context engine core misses its unit target of 120 MHz (known
-  issue 4).
 
 ## Known issues
 
@@ -205,7 +205,7 @@ Open:
    9 each removed the die crossings that the previous run's reports showed,
    and none closed the engine clock on two seeds. Taking the early take out
    of the cycle of the live check changes the scheduler's dispatch rules and
-   was not attempted. Out of context the engine core routes at 117.56 and
+   was not attempted. Before commit 6389a08 the engine core routed out of context at 117.56 and
    117.87 MHz against its 120 MHz unit target (run 8, `runs/ooc/core/`),
    from bank grant through a lane's request push.
 5. Release 1.0 is made with the engine clock not met, as known issue 4

@@ -179,6 +179,7 @@ band between them.
 | 6 | static, EBR regions | 115.34 | 115.45 | 117.34 |
 | 7 | static, EBR regions | 122.59 | 115.53 | 124.84 |
 | 8 | static, EBR regions | 117.56 | not run | 117.87 |
+| 9 | static, EBR regions | 120.22 | not run | 120.61 |
 
 Achieved frequency in MHz after routing, against 120 MHz. Stopped runs were
 ended while router1 still had overused wires, to free cores for the next run.
@@ -222,3 +223,30 @@ Info: 1.84 ns logic, 6.67 ns routing
 
 The core uses 20,659 LUT4 in nextpnr (17,675 LUT4 and 1,360 CCU2C from yosys),
 17,693 flip-flops, 104 DP16KD and 12 MULT18X18D.
+
+## Run 9
+
+Commit 6389a08 forms every outcome of the lane's request queue and write-back
+credits from registers, for a granted and for a waiting head, so that the read
+grant from the banks only selects between them. The lane is otherwise
+unchanged: yosys proves it equivalent to the lane of commit 92c4049
+(`equiv_make`, `equiv_simple -seq 5`, 3,550 of 3,550 equivalence cells
+proven), and the same proof leaves 18 cells unproven when one outcome is
+planted wrong. Seeds 1 and 3 were routed (`make -j4 -f flow/ooc.mk ooc-core
+ooc-lane SEEDS="1 3"`) and meet the 120 MHz unit target at 120.22 and
+120.61 MHz, in 280 and 334 s of router1. The lane alone routes at 147.08 and
+148.43 MHz. The worst path has moved to the other side of the crossbar, from
+lane 0's request queue through a bank's grant decision into the registered
+grant, with 6.5 to 6.7 ns of routing across 53 to 61 columns:
+
+```
+clk -> clk: 8.32 ns (1.66 logic, 6.66 routing), 7 logic levels
+  from g_lane[0].u_lane.request_writes_LUT4_D_Z_LUT4_D_1_Z_LUT4_C_Z_TRELLIS_FF_DI (32, 62)
+   2.95 g_lane[0].u_lane.request_writes_LUT4_D_Z_LUT4_D_1_Z_LUT4_C_Z_TRELLIS_FF_DI_Q[0] (32, 62) -> (93, 60)
+   1.13 u_banks.g_bank[7].grant_a_LUT4_Z_3_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_C_LUT4_Z_D_LUT4_B_Z[2] (93, 60) -> (95, 65)
+  to   u_banks.granted_a_TRELLIS_FF_Q_3 (95, 66)
+```
+
+The core uses 21,369 TRELLIS_COMB and 17,693 TRELLIS_FF in nextpnr (17,663
+LUT4 and 1,360 CCU2C from yosys), 104 DP16KD and 12 MULT18X18D. The margin
+over the target is 0.02 to 0.04 ns; seeds 2 and 4 were not run.

@@ -114,3 +114,7 @@ paths across the lane boundary, hold time, and the lane inside the full device.
 Commit b1818a5, with every swept slot written back, routes at 153.80 MHz on
 seed 1 and 146.67 MHz on seed 3 (`make -j3 -f flow/ooc.mk ooc-lane
 SEEDS="1 3"`), 1,775 LUT4 in nextpnr.
+
+Commit 6389a08, with the request queue's outcomes formed ahead of the read
+grant, routes at 147.08 MHz on seed 1 and 148.43 MHz on seed 3 (`make -j4 -f
+flow/ooc.mk ooc-core ooc-lane SEEDS="1 3"`).
