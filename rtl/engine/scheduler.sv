@@ -116,7 +116,7 @@ module scheduler
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
   logic [PORTS-1:0]        eligible;
-  logic [PORTS-1:0][1:0]   clear_pending;
+  logic [PORTS-1:0][1:0]   clear_pending, clear_pending_next;
   logic [PORTS-1:0][1:0]   window_low;
   mode_t [PORTS-1:0]       last_mode;
   logic [PORTS-1:0][9:0]   n_used;
@@ -411,7 +411,6 @@ module scheduler
   port_t             k1_port, k2_port, k3_port, k4_port;
   logic              k1_valid, k2_valid, k3_valid, k4_valid;
   logic              k1_seq, k2_seq, k3_seq, k4_seq;
-  logic              k1_eligible;
   cycle_time_t [3:0] k1_entry, k2_entry;
   logic [3:0]        k1_present, k2_present;
   logic [3:0][3:0]   precedes;
@@ -428,7 +427,6 @@ module scheduler
     k1_port     <= s6_port;
     k1_valid    <= s6_valid && ready[s6_port];
     k1_seq      <= ready_seq[s6_port];
-    k1_eligible <= eligible[s6_port];
     for (int j = 0; j < 4; j++) begin
       k1_entry[j]   <= (j == int'(s6_port[1:0])) ? s6_ready_deadline : pending_deadline[{s6_port[3:2], 2'(j)}];
       k1_present[j] <= (j == int'(s6_port[1:0])) || pending_valid[{s6_port[3:2], 2'(j)}];
@@ -589,8 +587,22 @@ module scheduler
   candidate_t [LANES-1:0] next_shifted, next_held;
   logic [PORTS-1:0]       chosen_shifted, chosen_held;
 
-  assign newcomer      = '{valid: 1'b1, key: '0, port: k1_port, seq: k1_seq};
-  assign visit_take    = k1_valid && k1_eligible && !reload && !reload_local;
+  // The visit's port, ready window and eligibility are registered for the early take beside the
+  // choice, apart from stage 8 of the key pipeline, which holds the same values. The copy of the
+  // port and the window holds during a reset so that synthesis does not merge it with stage 8.
+  port_t visit_port;
+  logic  visit_seq, visit_eligible;
+
+  always_ff @(posedge clk) begin
+    visit_eligible <= s6_valid && eligible[s6_port] && !rst;
+    if (!rst) begin
+      visit_port <= s6_port;
+      visit_seq  <= ready_seq[s6_port];
+    end
+  end
+
+  assign newcomer      = '{valid: 1'b1, key: '0, port: visit_port, seq: visit_seq};
+  assign visit_take    = visit_eligible && !reload && !reload_local;
   assign early_shifted = visit_take && !choice[1].valid;
   assign early_held    = visit_take && !choice[0].valid;
 
@@ -599,13 +611,13 @@ module scheduler
     chosen_shifted = PORTS'(1) << choice[1].port;
     if (early_shifted) begin
       next_shifted[0] = newcomer;
-      chosen_shifted  = PORTS'(1) << k1_port;
+      chosen_shifted  = PORTS'(1) << visit_port;
     end
     next_held   = choice;
     chosen_held = chosen;
     if (early_held) begin
       next_held[0] = newcomer;
-      chosen_held  = PORTS'(1) << k1_port;
+      chosen_held  = PORTS'(1) << visit_port;
     end
     if (reload_local) begin
       next_shifted   = best_local;
@@ -763,7 +775,14 @@ module scheduler
     // A request is set in the cycle in which its window opens, or merged into the clear of its
     // half issued or running then, so from the opening of a window until the end of its clear
     // the link has a clear pending or busy, and ingest takes nothing from it.
-    assign clear_wait[m] = clear_busy[m] || |clear_pending[4*m +: 4];
+    // It leaves from a register of its own, because ingest lies across the die: the register
+    // takes the next state of the same flags, so it equals their OR in every cycle.
+    logic busy_next;
+
+    assign busy_next = !rst && ((!clear_busy[m] && found) || (clear_busy[m] && !clear_done[m]));
+
+    always_ff @(posedge clk)
+      clear_wait[m] <= busy_next || |clear_pending_next[4*m +: 4];
 
     always_ff @(posedge clk) begin
       clear_valid[m] <= 1'b0;
@@ -791,6 +810,18 @@ module scheduler
 
     assign visited = s5_valid && s5_port == port_t'(p);
     assign marked  = marker_valid[M] && marker_port[M] == 2'(Q);
+
+    // clears; a request that meets a clear of the same half in progress is served by it
+    always_comb
+      for (int h = 0; h < 2; h++)
+        if (rst)
+          clear_pending_next[p][h] = 1'b0;
+        else if (visited && s5_request[h] && !clear_issue[p][h] && !(clear_active[p] && clear_half[M] == 1'(h)))
+          clear_pending_next[p][h] = 1'b1;
+        else if (clear_issue[p][h])
+          clear_pending_next[p][h] = 1'b0;
+        else
+          clear_pending_next[p][h] = clear_pending[p][h];
 
     always_ff @(posedge clk) begin
       window_dropped[p] <= 1'b0;
@@ -821,14 +852,7 @@ module scheduler
           computing[p] <= 1'b0;
       end
 
-      // clears; a request that meets a clear of the same half in progress is served by it
-      if (clear_issue[p][0])
-        clear_pending[p][0] <= 1'b0;
-      if (clear_issue[p][1])
-        clear_pending[p][1] <= 1'b0;
-      for (int h = 0; h < 2; h++)
-        if (visited && s5_request[h] && !clear_issue[p][h] && !(clear_active[p] && clear_half[M] == 1'(h)))
-          clear_pending[p][h] <= 1'b1;
+      clear_pending[p] <= clear_pending_next[p];
 
       // window events
       if (visited) begin
@@ -872,7 +896,6 @@ module scheduler
         n_used[p]         <= '0;
         rotating_start[p] <= '0;
         generation[p]     <= '0;
-        clear_pending[p]  <= '0;
         window_low[p]     <= '0;
         initialized[p]        <= 1'b0;
         pending_valid[p]      <= 1'b0;
