@@ -1,27 +1,48 @@
 #!/bin/sh
-# Proves with yosys that a module of the RTL is equivalent to the same module at another commit, for
-# changes meant only to move logic between registers and cycles' ends without changing behaviour.
+# Proves with yosys that a module of the RTL, with the modules below it, is equivalent to the same
+# modules at another commit, for changes meant only to move logic between registers without
+# changing behaviour.
 #
-#   tools/equiv_rtl.sh MODULE FILE COMMIT [NAME...]
+#   tools/equiv_rtl.sh [-u NAME]... TOP COMMIT FILE... [-- SHARED...]
 #
-# FILE is the module's source under rtl/, COMMIT the reference. Each NAME is a signal that is not
-# matched between the two versions, for a wire that differs only where it is not used. The check
-# fails unless yosys proves every equivalence cell (equiv_simple, five cycles back).
+# Each FILE is read as it is and as it was at COMMIT, where its modules are renamed with the suffix
+# _gold. Each SHARED file is read once and serves both. -u NAME leaves a signal unmatched, for a wire
+# that differs only where it is not used. Both tops are flattened, and the check fails unless
+# yosys proves every equivalence cell (equiv_simple, five cycles back).
 set -eu
-[ $# -ge 3 ] || { echo "usage: $0 MODULE FILE COMMIT [NAME...]" >&2; exit 2; }
-module=$1; file=$2; commit=$3; shift 3
-work=${EQUIV_DIR:-build/equiv}/$module
-mkdir -p "$work"
-git show "$commit:$file" | sed "s/^module $module\b/module ${module}_gold/" > "$work/gold.sv"
-grep -q "^module ${module}_gold" "$work/gold.sv" || { echo "equiv: no module $module in $file at $commit" >&2; exit 1; }
+unmatched=""
+while [ $# -gt 0 ] && [ "$1" = "-u" ]; do unmatched="$unmatched $2"; shift 2; done
+[ $# -ge 3 ] || { echo "usage: $0 [-u NAME]... TOP COMMIT FILE... [-- SHARED...]" >&2; exit 2; }
+top=$1; commit=$2; shift 2
+work=${EQUIV_DIR:-build/equiv}/$top
+rm -rf "$work"; mkdir -p "$work"
+files=""; shared=""; modules=""
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do files="$files $1"; shift; done
+[ $# -gt 0 ] && shift
+shared="$*"
+for file in $files; do
+  modules="$modules $(git show "$commit:$file" | sed -n -E 's/^module ([A-Za-z_0-9]+).*/\1/p')"
+done
+[ -n "$(echo $modules)" ] || { echo "equiv: no module in$files at $commit" >&2; exit 1; }
+rename=""
+for module in $modules; do
+  rename="$rename -e s/^(module[[:space:]]+)$module\\b/\\1${module}_gold/ -e s/^([[:space:]]*)$module([[:space:]]+#|[[:space:]]+u_)/\\1${module}_gold\\2/"
+done
+gold=""
+for file in $files; do
+  out=$work/gold_$(basename "$file")
+  git show "$commit:$file" | sed -E $rename > "$out"
+  gold="$gold $out"
+done
+grep -q "^module ${top}_gold" $gold || { echo "equiv: no module $top at $commit" >&2; exit 1; }
 : > "$work/blacklist.txt"
-for name in "$@"; do echo "$name" >> "$work/blacklist.txt"; done
-if ! yosys -q -l "$work/yosys.log" -p "read_slang -D SYNTHESIS rtl/pkg/dba_pkg.sv $work/gold.sv $file \
-      --top ${module}_gold --top $module; proc; opt_clean; memory -nomap; opt_clean; async2sync; \
-      equiv_make -blacklist $work/blacklist.txt ${module}_gold $module equiv; hierarchy -top equiv; flatten; \
+for name in $unmatched; do echo "$name" >> "$work/blacklist.txt"; done
+if ! yosys -q -l "$work/yosys.log" -p "read_slang -D SYNTHESIS rtl/pkg/dba_pkg.sv $shared $gold $files \
+      --top ${top}_gold --top $top; proc; flatten ${top}_gold $top; opt_clean; memory -nomap; opt_clean; async2sync; \
+      equiv_make -blacklist $work/blacklist.txt ${top}_gold $top equiv; hierarchy -top equiv; flatten; \
       equiv_simple -seq 5; equiv_status" > /dev/null 2>&1; then
   echo "equiv: yosys failed, log in $work/yosys.log" >&2
   exit 1
 fi
 grep -A2 "equiv cells in equiv" "$work/yosys.log"
-grep -q "Equivalence successfully proven" "$work/yosys.log" || { echo "equiv: $module differs from $commit" >&2; exit 1; }
+grep -q "Equivalence successfully proven" "$work/yosys.log" || { echo "equiv: $top differs from $commit" >&2; exit 1; }
