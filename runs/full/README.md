@@ -653,3 +653,113 @@ attempted. The design uses 43,240 TRELLIS_COMB and
 38,517 TRELLIS_FF on seed 1.
 
 ![placement, run 9 seed 1](../release-1.0/placement_seed1.png)
+
+## Run 10
+
+Commit 275aaed changes the scheduler's dispatch loop, the worst engine path
+of every seed in run 9. The early take of a visited port is decided from
+registers twice, for a shift of the choices and for a hold, so that shift, the
+end of the live check, only selects between two next choices. A round's
+candidates are registered once more (`best_local`) before the choice, because
+the key pipeline had been placed 70 columns from the live check and pulled the
+choice registers with it. The choice takes a round's candidates one cycle
+later, which the deadline bench shows within every measured figure of the
+budget (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`). Seeds 1 to 4
+ran side by side from a clean clone (`make -j4 -k pnr-seeds`), with runs 11
+to 13 and out-of-context runs on the machine at the same time.
+
+| Clock | Target MHz | Run 9 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| eng_clk | 90 | 80.3 | 90.9 (0.11) | 92.1 (0.25) | see below | 85.6 (−0.58) |
+| ctrl_clk | 50 | 221.8 | 187.3 | 199.8 | | 201.4 |
+| rx_sclk[0] | 150 | 208.1 | 170.6 | 166.9 | | 169.9 |
+| rx_sclk[1] | 150 | 224.6 | 174.1 | 150.0 (−0.00) | | 173.8 |
+| rx_sclk[2] | 150 | 209.2 | 163.5 | 156.6 | | 180.2 |
+| tx_left_clk | 150 | 173.8 | 172.8 | 167.3 | | 177.5 |
+| tx_right_clk | 150 | 171.3 | 161.9 | 159.7 | | 166.2 |
+
+MHz with slack in ns where it is small. Router1 took 3,462, 4,284 and
+2,841 s on seeds 1, 2 and 4. Seed 1, the committed seed, meets every clock
+with no hold violation and every crossing within its bound (`make pnr-check
+SEED=1`). Seed 2 meets the engine clock but misses rx_sclk[1] by less than
+5 ps, on link 1's receiver reset into the enables of its training registers,
+which the placer put 32 columns from the link's pins:
+
+```
+rx_sclk[1] -> rx_sclk[1]: 6.67 ns (0.76 logic, 5.91 routing), 2 logic levels
+  from g_rx_reset[1].u_reset.rst_TRELLIS_FF_Q (5, 16)
+   2.22 rx_rst[1] (5, 16) -> (5, 57)
+   2.99 u_link1.u_rx.best_length_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_1_Z (8, 57) -> (37, 28)
+  to   u_link1.u_rx.best_length_TRELLIS_FF_Q_24 (37, 28)
+```
+
+The dispatch loop is still the worst engine path of seed 1 (11.01 ns, 9 logic
+levels), now ending at `settled` after a detour through a LUT beside stage 8
+of the key pipeline, 50 columns away. Seed 4 misses on a path from the
+scheduler's clear flags through its combinational `clear_wait` output into
+ingest 2, 56 columns away, and back:
+
+```
+seed 1, 11.01 ns (1.62 logic, 9.39 routing)
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_10 (60, 54)
+   2.64 u_scheduler.u_scheduler.k1_seq_LUT4_C_Z_LUT4_Z_1_D[1] (47, 56) -> (98, 64)
+   2.29 u_scheduler.u_scheduler.k1_seq_LUT4_C_Z_LUT4_Z_1_D_LUT4_D_Z[3] (98, 64) -> (49, 64)
+  to   u_scheduler.u_scheduler.settled_TRELLIS_FF_Q (49, 64)
+seed 4, 11.69 ns (1.62 logic, 10.07 routing)
+  from u_scheduler.u_scheduler.clear_pending_TRELLIS_FF_Q_13 (38, 55)
+   2.03 g_ingest[2].u_ingest.marker_hold_LUT4_D_Z[2] (38, 55) -> (77, 55)
+   2.55 g_ingest[2].u_ingest.judged_TRELLIS_FF_Q_LSR_LUT4_Z_D[1] (94, 54) -> (45, 50)
+   2.48 g_ingest[2].u_ingest.judged_TRELLIS_FF_Q_LSR_LUT4_Z_D_LUT4_D_Z[2] (45, 50) -> (94, 52)
+  to   g_ingest[2].u_ingest.dropping_TRELLIS_FF_Q (94, 52)
+```
+
+Seed 2's engine path (10.86 ns, met) runs from link 2's streamer through the
+TX FIFO's write enable at the right edge and back into the streamer's
+deadline check. Both fixes of seeds 1 and 4 went into commit 7b612d6 (run 12).
+The design uses 43,296 TRELLIS_COMB and 38,542 TRELLIS_FF on seed 1.
+
+![placement, run 10 seed 1](placement_run10_seed1.png)
+
+## Run 11
+
+Commit 6389a08 adds the lane change that brought the out-of-context engine
+core to its 120 MHz unit target (`runs/ooc/core/`, run 9): the read grant only
+selects between the request queue's outcomes for a granted and a waiting head.
+It ran beside run 10 with the same flow. Seeds 2 and 4 routed in 2,877 and
+2,838 s of router1; seeds 1 and 3 were stopped during routing once run 12 was
+ready, to free their cores.
+
+| Clock | Target MHz | Seed 2 | Seed 4 |
+|---|---|---|---|
+| eng_clk | 90 | 77.2 (−1.85) | 88.9 (−0.14) |
+| ctrl_clk | 50 | 208.5 | 226.9 |
+| rx_sclk[0] | 150 | 154.2 | 172.9 |
+| rx_sclk[1] | 150 | 181.5 | 191.2 |
+| rx_sclk[2] | 150 | 179.8 | 172.0 |
+| tx_left_clk | 150 | 174.5 | 179.3 |
+| tx_right_clk | 150 | 169.1 | 163.0 |
+
+No hold violation on either seed. Seed 2 misses on the dispatch loop through
+the early take's LUTs beside stage 8 of the key pipeline, the detour that
+seed 1 of run 10 showed, here twice across 55 to 60 columns; run 12 gives the
+early take its own copy of the visit stage. Seed 4 misses on the rotating
+start of the dispatch: from the first choice's port to the N_SLOTS mux of the
+configuration copy, 44 columns away, and back to the compare with the n of
+the port's previous dispatch:
+
+```
+seed 2, 12.96 ns, 9 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_10 (108, 36)
+   2.59 u_scheduler.u_scheduler.choice[0] (108, 36) -> (51, 36)
+   2.57 u_scheduler.u_scheduler.k1_eligible_LUT4_D_Z_LUT4_C_Z_LUT4_Z_D_LUT4_Z_... (50, 31) -> (110, 31)
+   2.58 u_scheduler.u_scheduler.k1_eligible_LUT4_D_Z_LUT4_C_Z_LUT4_Z_D_LUT4_Z_... (110, 31) -> (55, 32)
+  to   u_scheduler.u_scheduler.chosen_TRELLIS_FF_Q_5 (55, 33)
+seed 4, 11.25 ns, 6 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_22 (65, 72)
+   3.89 dispatch[65] (65, 72) -> (21, 32)
+   3.06 u_scheduler.u_scheduler.selected_config_TRELLIS_FF_Q_34_DI_LUT4_D_Z_LU... (20, 37) -> (60, 57)
+  to   u_scheduler.u_scheduler.selected_start_TRELLIS_FF_Q_2 (60, 63)
+```
+
+The rotating start's compare became a registered per-port flag in commit
+8eeb2fb (run 13). No picture is kept for this run.
