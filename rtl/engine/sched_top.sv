@@ -110,6 +110,14 @@ module sched_top
   always_ff @(posedge clk)
     port_config_local <= port_config;
 
+  // N_SLOTS of each port as it will be in the copy one cycle later, for the scheduler's compare
+  // with the n of the port's previous dispatch
+  logic [PORTS-1:0][9:0] port_n;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_n
+    assign port_n[p] = port_config[p].n;
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst)
@@ -147,6 +155,7 @@ module sched_top
     .clear_wait          (clear_wait),
     .clear_done          (clear_done),
     .port_config         (port_config_local),
+    .port_n_next         (port_n),
     .lead_time           (lead_time),
     .batch_pending       (batch_pending_local),
     .batch_applied       (batch_applied),

@@ -29,6 +29,7 @@ module scheduler
 
   // host
   input  port_config_t [PORTS-1:0]     port_config,
+  input  logic [PORTS-1:0][9:0]        port_n_next,
   input  logic [PORTS-1:0][15:0]       lead_time,
   input  logic [PORTS-1:0]             batch_pending,
   input  logic [PORTS-1:0]             batch_applied,
@@ -110,6 +111,10 @@ module scheduler
     now_less_guard <= rst ? cycle_time_t'(-GUARD) : now - cycle_time_t'(GUARD - 1);
     now_less_run   <= rst ? cycle_time_t'(-RUN_LIMIT) : now - cycle_time_t'(RUN_LIMIT - 1);
   end
+
+  // whether a port's N_SLOTS equals the n of its previous dispatch, kept in a register that takes
+  // the next state of both, so that the dispatch's rotating start does not compare across the die
+  logic [PORTS-1:0]        n_same;
 
   // per-port flags
   logic [PORTS-1:0]        marker_pending;
@@ -647,7 +652,7 @@ module scheduler
     selected_last_mode  <= last_mode[selected];
     selected_base       <= generation[selected];
     selected_config     <= port_config[selected];
-    selected_start      <= port_config[selected].n == n_used[selected] ? rotating_start[selected] : '0;
+    selected_start      <= n_same[selected] ? rotating_start[selected] : '0;
     selected_half       <= ready_half[selected];
     selected_frame      <= ready_ram[selected].window + 32'd2;
     selected_deadline   <= ready_ram[selected].deadline;
@@ -841,6 +846,9 @@ module scheduler
         last_mode[p]         <= selected_mode;
         n_used[p]            <= selected_config.n;
       end
+      // port_n_next is the next state of port_config[p].n, and n_used takes n at dispatch
+      n_same[p] <= rst ? port_n_next[p] == 10'd0
+                 : take[p] ? port_n_next[p] == selected_config.n : port_n_next[p] == n_used[p];
       if (take[p])
         generation[p] <= selected_generation;
       else if (batch_applied[p])
