@@ -763,3 +763,56 @@ seed 4, 11.25 ns, 6 logic levels
 
 The rotating start's compare became a registered per-port flag in commit
 8eeb2fb (run 13). No picture is kept for this run.
+
+## Run 12
+
+Commit 7b612d6 takes run 10's two engine paths: the scheduler's `clear_wait`
+output leaves from a register that takes the OR of the clear flags' next
+state, and the early take reads its own copy of the visit stage (`visit_port`,
+`visit_seq`, `visit_eligible`) instead of stage 8 of the key pipeline. Both
+changes are proven equivalent to the previous scheduler (`tools/equiv_rtl.sh`),
+so the dispatch rules and the bench figures are unchanged. It ran beside runs
+10, 11 and 13. Seeds 2 to 4 routed in 3,504, 2,167 and 3,291 s of router1;
+seed 1 was still routing after 85 minutes and was stopped for run 14.
+
+| Clock | Target MHz | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| eng_clk | 90 | 89.3 (−0.08) | 82.9 (−0.95) | 74.2 (−2.36) |
+| ctrl_clk | 50 | 186.2 | 226.7 | 201.0 |
+| rx_sclk[0] | 150 | 213.2 | 199.4 | 206.0 |
+| rx_sclk[1] | 150 | 203.4 | 168.7 | 198.3 |
+| rx_sclk[2] | 150 | 166.9 | 173.5 | 164.0 |
+| tx_left_clk | 150 | 128.5 (−1.11) | 172.2 | 170.1 |
+| tx_right_clk | 150 | 153.2 | 151.5 (0.07) | 172.0 |
+
+No hold violation on any seed. On seeds 3 and 4 the dispatch loop still runs
+through LUTs beside the visit copy, which the placer put beside stage 7 of the
+visit pipeline because its port came from there (columns 98 to 100, 45 to 50
+columns from the live check). On seed 2 the engine path runs from link 2's
+streamer through its TX FIFO write enable into the streamer's header
+registers, which the twelve frame registers in dba_top had pulled to the left
+edge, and tx_left_clk misses because the placer put link 0's transmit shift
+register at column 67, 50 columns from its pins:
+
+```
+seed 4, 13.47 ns (1.84 logic, 11.63 routing), 8 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_10 (98, 60)
+   2.57 u_scheduler.u_scheduler.choice[0] (98, 60) -> (52, 67)
+   2.12 u_engine.dispatch_valid_LUT4_Z_D_LUT4_Z_D[2] (55, 68) -> (100, 67)
+   2.39 u_scheduler.u_scheduler.visit_seq_LUT4_B_Z_LUT4_D_Z[1] (100, 59) -> (57, 65)
+  to   u_scheduler.u_scheduler.chosen_TRELLIS_FF_Q_2 (57, 66)
+seed 2, 11.19 ns (1.48 logic, 9.72 routing), 6 logic levels
+  from u_scheduler.u_map_path.g_link[2].u_streamer.pace_TRELLIS_FF_Q_1 (113, 57)
+   3.70 tx_write[2] (72, 61) -> (3, 48)
+   1.70 u_scheduler.u_map_path.g_link[2].u_streamer.header_valid_TRELLIS_FF_Q_DI_LUT4_C_Z (3, 48) -> (38, 48)
+  to   u_scheduler.u_map_path.g_link[2].u_streamer.header_port_TRELLIS_FF_Q (38, 48)
+seed 2, tx_left_clk, 7.78 ns (1.04 logic, 6.74 routing), 2 logic levels
+  from u_link0.u_tx.phase_TRELLIS_FF_Q (17, 49)
+   4.09 u_link0.u_tx.phase_LUT4_D_Z[0] (14, 49) -> (66, 84)
+   1.78 u_link0.u_tx.shift_TRELLIS_FF_Q_1_LSR (66, 84) -> (67, 52)
+  to   u_link0.u_tx.shift_TRELLIS_FF_Q_9 (67, 52)
+```
+
+Commit 4e2ac59 (run 14) gives the early take's port a counter of its own and
+registers the header reports once more in dba_top. The link 0 transmitter's
+placement was not addressed. No picture is kept for this run.
