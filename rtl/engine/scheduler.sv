@@ -593,27 +593,17 @@ module scheduler
   logic [PORTS-1:0]       chosen_shifted, chosen_held;
 
   // The visit's port, ready window and eligibility are registered for the early take beside the
-  // choice, apart from stage 8 of the key pipeline, which holds the same values. The port comes
-  // from a counter of its own that runs six cycles behind the visit counter, equal to s6_port
-  // whenever stage 7 is valid, so that neither register reads the far end of the visit pipeline.
-  port_t late_visit, visit_port;
+  // choice, apart from stage 8 of the key pipeline, which holds the same values. The copy of the
+  // port and the window holds during a reset so that synthesis does not merge it with stage 8.
+  port_t visit_port;
   logic  visit_seq, visit_eligible;
 
-  always_ff @(posedge clk)
-    late_visit <= rst ? port_t'((2 * PORTS - 6) % PORTS)
-                : (late_visit == port_t'(PORTS - 1)) ? '0 : late_visit + 1'b1;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst)
-      assert (!s6_valid || late_visit == s6_port)
-        else $error("scheduler: the early take's visit counter is not at stage 7's port");
-`endif
-
   always_ff @(posedge clk) begin
-    visit_eligible <= s6_valid && eligible[late_visit] && !rst;
-    visit_port     <= late_visit;
-    visit_seq      <= ready_seq[late_visit];
+    visit_eligible <= s6_valid && eligible[s6_port] && !rst;
+    if (!rst) begin
+      visit_port <= s6_port;
+      visit_seq  <= ready_seq[s6_port];
+    end
   end
 
   assign newcomer      = '{valid: 1'b1, key: '0, port: visit_port, seq: visit_seq};

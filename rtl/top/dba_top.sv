@@ -575,25 +575,15 @@ module dba_top
     assign port_granted[p] = built_granted;
   end
 
-  // frame number of the last map header per port; the streamers' header reports are registered
-  // once more on their way here, so that the streamers' registers stay beside the streamers
+  // frame number of the last map header per port
   logic [PORTS-1:0][31:0] frame;
-  logic [LINKS-1:0]       header_seen;
-  logic [LINKS-1:0][1:0]  header_seen_port;
-  logic [LINKS-1:0][31:0] header_seen_frame;
-
-  always_ff @(posedge eng_clk) begin
-    header_seen       <= eng_rst ? '0 : header_valid;
-    header_seen_port  <= header_port;
-    header_seen_frame <= header_frame;
-  end
 
   always_ff @(posedge eng_clk)
     for (int p = 0; p < PORTS; p++)
       if (eng_rst)
         frame[p] <= '0;
-      else if (header_seen[p / 4] && header_seen_port[p / 4] == 2'(p % 4))
-        frame[p] <= header_seen_frame[p / 4];
+      else if (header_valid[p / 4] && header_port[p / 4] == 2'(p % 4))
+        frame[p] <= header_frame[p / 4];
 
   // host port
   logic [3:0] qspi_io_out;
