@@ -87,18 +87,23 @@ which lengthens the bank paths more than it shortens the link paths.
 Closing run
 -----------
 
-The release run (run 9, commit 0339f68) is the last whole-design run. On
-seeds 1, 2 and 4 every link and control clock met, with no hold violation and
-every crossing within its bound, and the engine clock reached 76.6 to
-80.3 MHz against 90 MHz. Seed 3 was stopped before its route converged. The placer gathers most of each link's receive and
-transmit logic at its bank, with a few receive cells of links 0 and 1 at the
-lower left corner, puts the control clock's logic below bank 0, and spreads
-the engine over the rest of the die. The scheduler, whose dispatch loop sets the engine clock, is
-not kept together, and its cells lie 40 to 70 columns apart.
+Run 13 (commit 8eeb2fb) is the closing run. Seeds 1, 2 and 4 meet every clock,
+with no hold violation and every crossing within its bound; seed 1 is the
+committed seed and reaches 103.1 MHz on the engine clock. Seed 3 meets the
+engine clock and misses rx_sclk[2], because the placer put link 2's receiver
+reset synchronizer 73 columns from the receiver. No region is used. On seed 1
+the placer gathers links 0 and 1 at their banks on the left edge, spreads link
+2 over the lower right quarter, puts the control clock's logic at the top left
+beside the host's pins, and gives the engine the rest: the banks across the
+upper half right of column 52, the lanes below them, the map path at the lower
+left and the scheduler spread from column 27 to 100 (tenth to ninetieth
+percentile of its cells). The engine's worst paths on the met seeds are a
+bank's SLA word into the registered row data and the scheduler's dispatch
+loop.
 
-.. figure:: ../runs/release-1.0/placement_seed1.png
+.. figure:: ../runs/full/placement_run13_seed1.png
 
-   Flip-flops by clock on the committed seed of the release run
+   Flip-flops by clock on the committed seed of run 13
 
 The run records under `runs/full/` give the placement picture, the routed
 frequency of every clock per seed and the worst paths of each run.

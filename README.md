@@ -60,7 +60,7 @@ testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
 the machine image and are checked for, not installed. From a clean clone with
-an empty HOME, `.ci/run` took 10 min 48 s of wall time at commit 224e41a on
+an empty HOME, `.ci/run` took 7 min 20 s of wall time at commit de2d0ba on
 15 cores.
 
 Other targets, run outside CI:
@@ -88,11 +88,13 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 1.0 is the release run of commit 0339f68 (RTL of commit 5e253a2),
-made by `make release` from a clean clone with an empty build folder and
-recorded in `runs/release-1.0/`. Its place and route stage is run 9 of
-`runs/full/`. The engine clock is not met (known issue 4). Each figure below
-names the commit or run it comes from.
+The whole design meets every clock, hold included, on the committed seed 1
+and on seeds 2 and 4 of run 13 (`runs/full/`, commit 8eeb2fb, whose RTL is that of
+main since commit de2d0ba). Release 1.0 is the release run of commit 0339f68
+(RTL of commit 5e253a2), made by `make release` from a clean clone with an
+empty build folder before that closure and recorded in `runs/release-1.0/`;
+its engine clock is not met (known issue 5). No release run of the closing
+RTL has been made. Each figure below names the commit or run it comes from.
 
 Met:
 
@@ -131,7 +133,8 @@ Met:
   guard, which sets the pass mark of the issue rate at 0.72. The scheduler's
   full-size bench meets it at r = 0.72 and 0.75 on four seeds, aligned and
   staggered, with at most 11 cycles from a lane's end to its next dispatch
-  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`, commit 5e253a2).
+  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`, commit 275aaed; the
+  scheduler changes after it are proven equivalent).
 - A receiver locks 80.2 µs after the start of a sweep that sees training
   throughout, and within 159.3 µs after training resumes during a sweep
   (`doc/interface.rst`, section Lock and loss); the testbench measures 77.6 and
@@ -148,13 +151,16 @@ Met:
   a sixth RTL row widens an unused declaration and is recorded as equivalent.
 - Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
   with its synchronizer, 365 endpoints in 26 clock pairs (`make
-  crossings-check`, in CI). In run 9 every crossing is within its bound on the
-  three routed seeds, and no routed run of the design has had a hold violation (runs 4
-  and 6 to 9).
-- In run 9 every link clock (150 MHz) and the control clock (50 MHz) met on
-  seeds 1, 2 and 4. In run 8 (RTL of commit 17e1390) the committed seed 1 met every
-  clock, the engine clock at 96.7 MHz, with no hold violation and every
-  crossing within its bound; run 4 (commit eda2b9a) did the same on seed 1.
+  crossings-check`, in CI). In run 13 every crossing is within its bound on
+  every routed seed, and no routed run of the design has had a hold violation
+  (runs 4 and 6 to 13).
+- In run 13 (commit 8eeb2fb) seeds 1, 2 and 4 meet every clock with no hold
+  violation: the engine clock at 103.1, 93.5 and 99.4 MHz, the link clocks at
+  155.0 MHz and above, the control clock at 189.7 MHz and above. Seed 3
+  meets the engine clock (91.0 MHz) and misses rx_sclk[2]; all four seeds are
+  reported (`runs/full/`, run 13).
+  ecppack packs seed 1's route (`make pack-routed SEED=1`); the bitstream is
+  not kept.
 - Out of context, the engine core (120.22 and 120.61 MHz on seeds 1 and 3,
   run 9 of `runs/ooc/core/` at commit 6389a08), the lane (147.08 and
   148.43 MHz, same run),
@@ -167,12 +173,11 @@ Met:
 
 Open:
 
-- The engine clock misses 90 MHz on the three routed seeds of the release run,
-  and seed 3 did not finish routing (known issue 4), so release 1.0 has no
-  bitstream that meets timing.
-- A seed takes 29 to 73 minutes of router1 on the routed seeds of run 9, and
-  seed 3 had not converged after 130 minutes, so routing is not well under an
-  hour. CI packs the design but does not place or route it.
+- Seed 3 of run 13 misses rx_sclk[2] on the placement of link 2's receiver
+  reset synchronizer (known issue 4).
+- Router1 takes 46 to 150 minutes on the seeds of run 13, so routing is
+  not well under an hour. CI packs the design but does not place or route it.
+- No release run has been made of the closing RTL (known issue 5).
 
 ## Known issues
 
@@ -192,26 +197,30 @@ Open:
    flipped, because the SECDED decoder applies the correction that its
    syndrome names even when the overall parity marks the error
    uncorrectable. TABLE_STATUS, ECC_UNCORRECT and the alarm are right.
-4. The engine clock misses 90 MHz on every routed seed of the release run (run 9,
-   commit 0339f68): 79.7, 80.3 and 76.6 MHz on seeds 1, 2 and 4,
-   every other clock met, and seed 3 was stopped after 7,789 s of router1
-   with 12,499 overused wires. Its worst path on every seed is the scheduler's
-   dispatch loop, from the first choice through the live check, shift and the
-   early take of a visited port back into the choice registers, 9 or 10 logic
-   levels over cells that the placer spreads across 40 to 70 columns. The
-   best figures come from earlier RTL: run 8 (commit 17e1390) met every clock
-   on seed 1 (eng_clk 96.7 MHz) and reached 85.14, 84.73 and 80.40 MHz on
-   seeds 2 to 4; run 7 (commit 2e6af3b) reached 89.1 and 89.5 MHz. Runs 6 to
-   9 each removed the die crossings that the previous run's reports showed,
-   and none closed the engine clock on two seeds. Taking the early take out
-   of the cycle of the live check changes the scheduler's dispatch rules and
-   was not attempted. Before commit 6389a08 the engine core routed out of context at 117.56 and
-   117.87 MHz against its 120 MHz unit target (run 8, `runs/ooc/core/`),
-   from bank grant through a lane's request push.
-5. Release 1.0 is made with the engine clock not met, as known issue 4
-   gives. Its ecppack stage packs the route of the committed seed, which
-   misses eng_clk, so that bitstream is not for use on the board and none is
-   kept.
+4. Timing closure holds on three of four seeds of run 13 (commit 8eeb2fb),
+   and its margins depend on placement. Seeds 1, 2 and 4 meet every clock. Seed 3
+   meets the engine clock by 0.13 ns and misses rx_sclk[2] (124.1 MHz)
+   because the placer put link 2's receiver reset synchronizer 73 columns
+   from the receiver that its reset fans out to; run 10 seed 2 missed
+   rx_sclk[1] by under 5 ps on the same kind of path, and run 12 seed 2
+   missed tx_left_clk on link 0's transmit shift register placed 50 columns
+   from its pins. The reset synchronizers and the link logic are not bound to
+   their banks; run 14 missed transmit clocks on seeds 3 and 4 on the
+   transmit reset synchronizers' placement. The engine clock's worst paths
+   on seeds 1, 3 and 4 are the scheduler's dispatch loop, whose LUTs that mix shift into the next
+   choice the placer puts 20 to 40 columns from the live check, and a bank's
+   SLA word into the registered row data (9.70 to 10.98 ns against 11.11 ns).
+   Runs 10 to 13 each took the engine paths of the run before; run 14
+   (commit 4e2ac59) tried the next two and is recorded in `runs/full/`, but
+   its RTL is not on main. Before commit 6389a08 the engine core routed out of
+   context at 117.56 and 117.87 MHz against its 120 MHz unit target; it now
+   meets it by 0.02 to 0.04 ns (`runs/ooc/core/`).
+5. Release 1.0 (commit 0339f68) was made before timing closure, with the
+   engine clock missing on its three routed seeds, and its ecppack stage packs
+   the route of the committed seed, so that bitstream is not for use on the
+   board and none is kept. The closing RTL has had no release run, so its
+   full-length, coverage and netlist stages have not run on it; `make test`
+   and the CI testbench group have.
 6. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make
@@ -247,9 +256,15 @@ Open:
 13. The registers added for timing closure (lane readiness, posted batch hold,
     dispatch registers, the copies of the port configuration beside the
     scheduler and of N_SLOTS beside each ingest queue, ingest's judged
-    report, and the scheduler's copy of a round's candidates) are checked by simulation assertions and the testbench, not by the
+    report, the scheduler's copy of a round's candidates and of the visit
+    stage, its registered clear_wait and its registered N_SLOTS compare) are
+    checked by simulation assertions and the testbench, not by the
     Murphi models, which leave the dispatch path out and were not rerun for
-    ingest's extra cycle.
+    ingest's extra cycle. yosys proves the visit copy, clear_wait, the
+    N_SLOTS compare and the lane's request queue outcomes equivalent to the
+    RTL before each (`tools/equiv_rtl.sh`, commits 6389a08, 7b612d6 and
+    8eeb2fb); the candidates' copy changes the dispatch timing and is checked
+    by the scheduler benches only.
     The bank pipeline models run at two lanes, two banks and two slots, and
     six of their counterexamples are not replayed from the pins
     (`tests/tb/README.md`). The models follow the bank pipeline fixes and
@@ -298,3 +313,8 @@ Open:
     real top level uses the link units' wrappers.
 24. The routed logs of run 4 were lost with the machine that ran them, so its
     record has no worst paths, utilization or picture.
+25. Routing is not well under an hour. Router1 took 1,787 to 6,121 s on the
+    seeds of runs 10 to 14 that converged, run 13's seed 2 took 8,988 s and run 10's seed 3
+    8,169 s; runs were side by side, up to ten on the 15 cores. Router2 did not
+    converge on this design (run 3), whose heat maps put most overuse in the
+    bank crossbar and row data; the crossbar was not narrowed.

@@ -816,3 +816,105 @@ seed 2, tx_left_clk, 7.78 ns (1.04 logic, 6.74 routing), 2 logic levels
 Commit 4e2ac59 (run 14) gives the early take's port a counter of its own and
 registers the header reports once more in dba_top. The link 0 transmitter's
 placement was not addressed. No picture is kept for this run.
+
+## Run 13
+
+Commit 8eeb2fb adds to run 12's RTL the fix of run 11 seed 4's path: the
+rotating start of a dispatch reads a registered per-port flag that N_SLOTS
+equals the n of the port's previous dispatch. The flag takes the compare of
+both registers' next state: sched_top passes N_SLOTS as the configuration copy
+will hold it, and the take selects n_used's next value. `tools/equiv_rtl.sh`
+proves sched_top with the scheduler equivalent to commit 7b612d6's (25,460 of
+25,460 equivalence cells) and leaves 45 unproven with the take's case planted
+out. The RTL on main after commit de2d0ba is that of 8eeb2fb. Seeds 1 to 4
+ran side by side from a clean clone with runs 12 and 14 on the machine.
+
+| Clock | Target MHz | Run 10 seed 1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| eng_clk | 90 | 90.9 | 103.1 (1.41) | 93.5 (0.42) | 91.0 (0.13) | 99.4 (1.05) |
+| ctrl_clk | 50 | 187.3 | 204.0 | 200.8 | 155.1 | 189.7 |
+| rx_sclk[0] | 150 | 170.6 | 174.9 | 158.2 (0.34) | 156.4 | 176.5 |
+| rx_sclk[1] | 150 | 174.1 | 155.0 (0.22) | 181.6 | 177.7 | 166.8 |
+| rx_sclk[2] | 150 | 163.5 | 174.7 | 186.7 | 124.1 (−1.39) | 183.9 |
+| tx_left_clk | 150 | 172.8 | 176.1 | 162.3 | 168.0 | 157.5 (0.32) |
+| tx_right_clk | 150 | 161.9 | 165.5 | 155.2 (0.22) | 151.0 (0.05) | 172.5 |
+
+MHz, with slack in ns where it is under 0.5 ns or negative. Router1 took
+2,730, 8,988, 3,993 and 3,771 s on seeds 1 to 4. Seeds 1 and 4 meet every
+clock, with no hold violation and every crossing of `flow/crossings.tsv`
+within its bound (`make pnr-check SEED=1` and `SEED=4`); seed 1 is the
+committed seed. Seed 2 needed 2.5 hours of router1 and also meets every
+clock, the engine clock at 93.5 MHz. Every crossing is within its bound on all
+four seeds. ecppack packs seed 1's route (`make pack-routed SEED=1`). No
+seed has a hold violation. Seed 3 meets the engine clock and misses
+rx_sclk[2], because the placer put link 2's receiver reset synchronizer at
+column 48, 73 columns from the receiver that its reset fans out to:
+
+```
+rx_sclk[2] -> rx_sclk[2]: 8.06 ns (1.04 logic, 7.02 routing), 2 logic levels
+  from g_rx_reset[2].u_reset.rst_TRELLIS_FF_Q (48, 8)
+   5.96 rx_rst[2] (48, 8) -> (121, 75)
+  to   u_link2.u_rx.run_length_TRELLIS_FF_Q_3 (122, 74)
+```
+
+The engine's worst paths, met on seeds 1, 3 and 4: on seed 1 a bank's SLA
+word into the registered row data, on seeds 3 and 4 the dispatch loop, still
+crossing 20 to 40 columns to LUTs that mix shift into the next choice:
+
+```
+seed 1, 9.70 ns (1.66 logic, 8.04 routing), 7 logic levels
+  from u_engine.u_banks.g_bank[7].sla_out_TRELLIS_FF_Q_45 (7, 19)
+   4.33 u_engine.u_banks.g_bank[7].sla_fixed_LUT4_Z_D_..._LUT4_Z_D[1] (7, 19) -> (102, 28)
+  to   u_engine.u_banks.row_data_TRELLIS_FF_Q_632 (100, 26)
+seed 3, 10.98 ns (1.66 logic, 9.33 routing), 7 logic levels
+  from u_scheduler.u_scheduler.choice_TRELLIS_FF_Q_10 (45, 77)
+   2.05 u_engine.dispatch_valid_LUT4_Z_2_D_LUT4_Z_D[3] (46, 53) -> (65, 77)
+   2.28 u_engine.dispatch_valid_LUT4_Z_2_D_LUT4_Z_D_LUT4_D_1_Z[3] (65, 77) -> (49, 55)
+  to   u_scheduler.u_scheduler.chosen_TRELLIS_FF_Q (48, 53)
+```
+
+The design uses 43,544 TRELLIS_COMB, 38,562 TRELLIS_FF, 169 DP16KD and
+12 MULT18X18D on seed 1. Not checked: the bitstream on a board; the paths that
+nextpnr does not time (README, known issues 6 to 9).
+
+![placement, run 13 seed 1](placement_run13_seed1.png)
+
+## Run 14
+
+Commit 4e2ac59 tries run 12's remaining engine paths on top of 8eeb2fb: the
+early take's visit port comes from a counter of its own, six cycles behind the
+visit counter (an assertion checks it against stage 7 in every simulation and
+fails with the counter one off), and the streamers' header reports are
+registered once more in dba_top before the frame registers. It ran beside
+run 13 and was reverted on main by commit de2d0ba once run 13 had closed, so
+these figures describe RTL that is not on main.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | 106.2 (1.70) | 103.5 (1.45) | 97.8 (0.89) | 97.7 (0.87) |
+| ctrl_clk | 50 | 213.9 | 222.4 | 197.2 | 151.1 |
+| rx_sclk[0] | 150 | 210.1 | 176.3 | 186.5 | 195.8 |
+| rx_sclk[1] | 150 | 189.1 | 179.1 | 196.1 | 205.9 |
+| rx_sclk[2] | 150 | 152.7 (0.12) | 163.1 | 175.4 | 163.7 |
+| tx_left_clk | 150 | 163.6 | 172.2 | 171.8 | 147.0 (−0.14) |
+| tx_right_clk | 150 | 161.7 | 155.9 (0.25) | 137.4 (−0.61) | 169.6 |
+
+Router1 took 4,338, 1,946, 6,121 and 1,787 s on seeds 1 to 4. No seed has a
+hold violation. Seeds 1 and 2 meet every clock, and every seed meets the
+engine clock. Seeds 3 and 4 miss a transmit clock, each because the placer
+put that link's transmit reset synchronizer about 50 to 90 columns from the
+logic that its reset reaches (link 2's at column 31, link 0's at column 74):
+
+```
+tx_left_clk -> tx_left_clk: 6.80 ns (0.76 logic, 6.05 routing), 2 logic levels
+  from u_eclk1_link0_tx.rst_TRELLIS_FF_Q (74, 6)
+   4.88 tx_rst[0] (74, 6) -> (23, 63)
+  to   u_link0.u_tx_fifo.rd_binary_TRELLIS_FF_Q (22, 62)
+```
+
+The engine's worst paths of seeds 3 and 4 still run through LUTs beside the
+visit copy (columns 91 to 106), so the counter did not keep them beside the
+choice. Run 14 meets every clock on two seeds like run 13, with more engine
+margin (0.87 to 1.70 ns against 0.13 to 1.41 ns), but main keeps run 13's
+RTL, whose four seeds are the ones recorded in the README. No picture is kept
+for this run.
