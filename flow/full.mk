@@ -65,15 +65,19 @@ pack-check: synth
 # flow/floorplan.py, which binds each link's FIFO EBRs beside its pins
 # The version file tells the report check which hold analysis the run had, and
 # the detailed timing report gives each crossing its own figure.
+# PRE_ROUTE names scripts to run between placement and routing; flow/reset_placement.py moves
+# each link reset synchronizer's last stage to the middle of its loads
 PRE_PLACE ?=
+PRE_ROUTE ?= flow/reset_placement.py
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --lpf $(LPF) \
-	$(foreach script,$(PRE_PLACE),--pre-place $(script))
+	$(foreach script,$(PRE_PLACE),--pre-place $(script)) $(foreach script,$(PRE_ROUTE),--pre-route $(script))
 SEED_DIR = $(FULL_DIR)/seed$(SEED)
 
 pnr: synth
 	mkdir -p $(SEED_DIR)
 	nextpnr-ecp5 --version > $(SEED_DIR)/nextpnr.version 2>&1
-	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk $(PRE_PLACE) \
+	RESET_PLACEMENT_LOG=$(abspath $(SEED_DIR))/reset_placement.txt \
+	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk $(PRE_PLACE) $(PRE_ROUTE) \
 		--out $(SEED_DIR)/dba_top.config -- \
 		$(NEXTPNR) --json $(FULL_DIR)/dba_top.json --seed $(SEED) \
 		--write $(SEED_DIR)/routed.json --textcfg $(SEED_DIR)/dba_top.config \
@@ -81,6 +85,7 @@ pnr: synth
 	grep -q "Promoted 'rx_eclk\[0\]' to bank 7 ECLK0" $(SEED_DIR)/nextpnr.log
 	grep -q "Promoted 'rx_eclk\[1\]' to bank 6 ECLK1" $(SEED_DIR)/nextpnr.log
 	grep -q "Promoted 'rx_eclk\[2\]' to bank 3 ECLK0" $(SEED_DIR)/nextpnr.log
+	$(if $(PRE_ROUTE),test $$(grep -c "^reset placement: " $(SEED_DIR)/reset_placement.txt) -eq 6)
 
 # the report check of the last run of SEED, which nextpnr fails on any missed
 # clock or hold violation, so it does not depend on pnr
