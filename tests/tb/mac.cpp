@@ -322,6 +322,10 @@ dba::LinkWord Mac::next_word(Time now) {
                 if (on_marker)
                     on_marker(link, marker_port, frame);
             }
+            if (repeat_after_markers_) {
+                repeat_left_ = repeat_words_;
+                repeat_index_ = 0;
+            }
             return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
         }
 
@@ -342,6 +346,27 @@ dba::LinkWord Mac::next_word(Time now) {
             uint64_t payload = dba::pack_report(static_cast<uint8_t>(flood_port_), frame_[flood_port_] & 3, slot, 1);
             word = dba::make_word(dba::WordType::report, seq, payload);
             return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
+        }
+
+        // the repeated report of one slot, from its queue as any report
+        if (repeat_left_ > 0) {
+            --repeat_left_;
+            int q = repeat_port_;
+            uint32_t window = frame_[q];
+            if (repeat_index_++ % repeat_every_ == 0 && marker_sent_[q] && now >= hold_reports_until_[q] &&
+                !muted_.count({q, window})) {
+                auto demand = static_cast<uint32_t>(std::min<uint64_t>(onus_[q][repeat_slot_].queue, 0xFFFFFF));
+                word = dba::make_word(dba::WordType::report, seq, dba::pack_report(q, window & 3, repeat_slot_, demand));
+                ++counters.repeats_sent;
+                if (corrupt) {
+                    ++counters.reports_corrupted;
+                } else {
+                    ++counters.reports_sent;
+                    sent_[q][window][repeat_slot_] = dba::Report{true, demand};
+                    sent_order_[q][window].emplace_back(repeat_slot_, demand);
+                }
+                return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
+            }
         }
 
         // earliest due report that may still go out

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <deque>
@@ -166,6 +167,19 @@ public:
     }
     // the reports of one window of a port are not sent
     void mute_window(int local_port, uint32_t window) { muted_.insert({local_port, window}); }
+    // a run of words in which every every-th word is a report of one slot of a port in its
+    // current window, ahead of the other reports; the run starts now, or with after_markers at
+    // every marker of the link, so that ingest writes that row back to back while it drains the
+    // words that waited during the clears
+    void repeat_report(int local_port, uint16_t slot, uint32_t every, uint32_t words, bool after_markers) {
+        repeat_port_ = local_port;
+        repeat_slot_ = slot;
+        repeat_every_ = std::max<uint32_t>(every, 1);
+        repeat_words_ = words;
+        repeat_after_markers_ = after_markers;
+        repeat_left_ = after_markers ? 0 : words;
+        repeat_index_ = 0;
+    }
     // reserved bits set in every report and marker payload
     void set_reserved_bits(bool set) { reserved_bits_ = set; }
     // payload of the idle words sent
@@ -196,7 +210,7 @@ public:
         uint64_t words_received = 0, maps_received = 0, maps_dropped = 0, crc_errors = 0, training_received = 0;
         uint64_t grants_applied = 0, static_frames = 0, dynamic_frames = 0, empty_frames = 0;
         uint64_t words_granted = 0;
-        uint64_t raw_sent = 0, flood_sent = 0, flood_status = 0;
+        uint64_t raw_sent = 0, flood_sent = 0, flood_status = 0, repeats_sent = 0;
         // longest run of words from the design without a status word, while locked
         uint32_t status_gap_max = 0;
     } counters;
@@ -293,6 +307,13 @@ private:
     bool reserved_bits_ = false;
     uint64_t idle_payload_ = 0;
     int cut_beats_ = 0;
+    int repeat_port_ = 0;
+    uint16_t repeat_slot_ = 0;
+    uint32_t repeat_every_ = 1;
+    uint32_t repeat_words_ = 0;
+    uint32_t repeat_left_ = 0;
+    uint32_t repeat_index_ = 0;
+    bool repeat_after_markers_ = false;
 
     // receive side
     std::array<PortMaps, 4> maps_{};

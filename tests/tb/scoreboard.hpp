@@ -68,6 +68,8 @@ public:
         return found == ports_[port].excused.end() ? Excused{} : found->second;
     }
     const dba::PortState &state(int port) const { return ports_[port].state; }
+    // a context that a test has read back from the design, such as after a cut computation
+    void set_context(int port, int slot, const dba::Context &context) { ports_[port].state.context[slot] = context; }
 
     // tables written before the run by the design's preload hook
     void preload(const Setup &setup);

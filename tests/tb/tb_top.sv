@@ -36,7 +36,13 @@ module tb_top (
   output logic [63:0] probe_write_losses,
   output logic [63:0] probe_credit_stalls,
   output logic [63:0] probe_host_reads,
-  output logic [63:0] probe_host_forced
+  output logic [63:0] probe_host_forced,
+
+  output logic [31:0] probe_host_read_wait,
+  output logic [1:0]  probe_host_read_table,
+  output logic [63:0] probe_host_read_count,
+  output logic [31:0] probe_report_read_wait_max,
+  output logic [31:0] probe_report_run
 );
 
   // 25 MHz card reference
@@ -268,6 +274,58 @@ module tb_top (
         probe_close_time[p] <= 64'($time);
     ready_last <= dut.u_scheduler.u_scheduler.ready;
   end
+
+  // host table reads and report row writes
+  // The wait of a table read counts the engine cycles from its request at the banks up
+  // to and including the cycle in which the banks accept it, and the longest wait of a
+  // report row read is kept. The run is the longest stretch of consecutive cycles in
+  // which ingest writes one report row, clears apart.
+  logic [31:0]      host_read_cycles;
+  logic [2:0][31:0] report_run;
+  logic [2:0][7:0]  report_bank_last;
+  logic [2:0][8:0]  report_address_last;
+
+  initial begin
+    probe_host_read_wait       = '0;
+    probe_host_read_table      = '0;
+    probe_host_read_count      = '0;
+    probe_report_read_wait_max = '0;
+    probe_report_run           = '0;
+    host_read_cycles           = '0;
+    report_run                 = '0;
+    report_bank_last           = '0;
+  end
+
+  always @(posedge dut.eng_clk) begin
+    automatic logic [31:0] longest = probe_report_run;
+
+    if (!dut.bank_read_valid) begin
+      host_read_cycles <= '0;
+    end else if (dut.bank_read_accepted) begin
+      probe_host_read_wait  <= host_read_cycles + 1;
+      probe_host_read_table <= dut.bank_read_table;
+      probe_host_read_count <= probe_host_read_count + 1;
+      host_read_cycles      <= '0;
+      if (dut.bank_read_table == 2'd3 && host_read_cycles + 1 > probe_report_read_wait_max)
+        probe_report_read_wait_max <= host_read_cycles + 1;
+    end else begin
+      host_read_cycles <= host_read_cycles + 1;
+    end
+
+    for (int m = 0; m < 3; m++) begin
+      automatic logic [7:0]  banks = dut.report_write[m];
+      automatic logic [31:0] run   = 0;
+      if ($countones(banks) == 1)
+        run = banks == report_bank_last[m] && dut.report_address[m] == report_address_last[m]
+              ? report_run[m] + 1 : 1;
+      report_run[m]          <= run;
+      report_bank_last[m]    <= banks;
+      report_address_last[m] <= dut.report_address[m];
+      if (run > longest)
+        longest = run;
+    end
+    probe_report_run <= longest;
+  end
 `else
   // hooks of the netlist build
   // The synthesized netlist is flat, so none of the design's own signals can be
@@ -280,9 +338,14 @@ module tb_top (
   always @(posedge pll_ur_unlock)
     $fatal(1, "the netlist build cannot force the PLL_UR lock low");
 
-  assign probe_rx_locked   = '0;
-  assign probe_marker_time = '0;
-  assign probe_close_time  = '0;
+  assign probe_rx_locked       = '0;
+  assign probe_marker_time     = '0;
+  assign probe_close_time      = '0;
+  assign probe_host_read_wait  = '0;
+  assign probe_host_read_table = '0;
+  assign probe_host_read_count = '0;
+  assign probe_report_read_wait_max = '0;
+  assign probe_report_run      = '0;
 `endif
 
   // engine issue rate
