@@ -596,5 +596,12 @@ back, rounded up in each of the four drains.
 
 With report rows held, the frame still keeps r above 0.9, but the bound no
 longer shows the staggered deadline met when every lost cycle falls on its
-path. No run constructs this case, because the MAC model never repeats a
-report.
+path. The testbench runs full_stagger_report_hold and
+full_stagger_2us_report_hold construct the case at staggers of 0.1 and 2 µs.
+Every MAC there sends the report of one slot as each of the 128 words after a
+marker, so ingest writes that row in every cycle of its drains, and the host
+reads the row at the QSPI bound. Run once on the commit that adds them, they
+forced 34 and 28 host reads in 24 frames, held the lanes of a bank off in 664
+and 599 cycles and lost 79 and 41 lane cycles to host reads, at r = 0.9954
+and 0.9957. The least map slack was 30.98 and 16.48 µs, against 16.52 µs at a
+stagger of 2 µs without the holds, so no run has come near the bound.

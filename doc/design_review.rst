@@ -244,11 +244,12 @@ host reads held by a write of their word.
        backlog is at most 516 words and one word arrives in every three cycles
        of its drain, which therefore ends within 774 cycles (interfaces
        chapter, Table access and posted writes).
-     - bank assertions on the host wait in every testbench run, which allow a
-       report read to pass 16 cycles only while it is held. No test drives a
-       report read against a drained backlog, so the bound of 790 cycles has no
-       test. The model case model_bank_host_bound is not replayed, because 16
-       engine cycles cannot be resolved at the pins.
+     - testbench test report_row_drain, which holds ingest behind a 512-slot
+       computation while the MAC sends only the reports of one slot and times
+       every host read of that slot's row at the banks; bank assertions on the
+       host wait in every testbench run, which allow a report read to pass 16
+       cycles only while it is held. The model case model_bank_host_bound is
+       not replayed, because 16 engine cycles cannot be resolved at the pins.
    * - 21
      - The read table had the lane present its head in cycle 0 and the arbiter
        grant in cycle 1, registered at the bank, which reads as an arbiter on
@@ -333,10 +334,14 @@ host reads held by a write of their word.
        with the context of the last write-back that landed, which moves a
        rounded rate by at most one word and a polling grant by at most one
        frame.
-     - testbench test reset_engine, with the markers held and the posted queue
-       empty, so that no computation or batch runs at the reset. No test cuts a
-       computation, a write-back, a correction or a batch, and the bank models
-       leave the engine reset out.
+     - testbench tests reset_engine, with no computation or batch at the reset,
+       and engine_reset_cut, whose resets cut a static sweep while the banks
+       correct nearly every word it reads, and pass 3 together with a batch of
+       another port. It reads the contexts back, checks them against the rule
+       and continues the model from them, because the reference model does not
+       follow a cut computation. Whether a correction was in its register at a
+       reset cannot be seen at the pins, and the bank models leave the engine
+       reset out.
    * - 26
      - The table of the interfaces chapter where requests meet gave no outcome
        for four meetings that the bank pipeline allows: a host read of an ID or
@@ -353,8 +358,8 @@ host reads held by a write of their word.
        correction.
      - testbench tests table_reads_in_traffic and bank_row_reads; engine-core
        bench and the bank correction assertion for a host write against a
-       correction. No test reads an ID or SLA word while its batch waits in the
-       posted queue.
+       correction; testbench test posted_word_read for an ID and an SLA word
+       read while their batch is posted, committed and waiting, and applied.
    * - 27
      - A forced host read waits 13 cycles, may be held in the 14th, leaves the
        15th to the lanes and is granted in the 16th. The bound rested on the
@@ -402,9 +407,11 @@ host reads held by a write of their word.
        fix is made for it.
      - full-length run full_worst (the worst pattern found by the pass 3 start
        search, host context reads at the QSPI bound) and
-       full_worst_refused_read, which must fail; make budget-check. In the one
-       recorded full_worst run (budgets chapter, Bank conflicts) no host read
-       was forced, and no run holds a read on a report row.
+       full_worst_refused_read, which must fail; full-length runs
+       full_stagger_report_hold and full_stagger_2us_report_hold, in which
+       ingest's drains of one slot's repeated reports hold report row reads at
+       the QSPI bound; make budget-check. In the one recorded full_worst run
+       (budgets chapter, Bank conflicts) no host read was forced.
    * - 30
      - A write-back queue entry carries only the 30 context bits of the three
        service classes, and the other bits are written 0. The latency-bound

@@ -686,22 +686,37 @@ Task<void> reset_each_domain(Bench &bench) {
 // TABLE_CMD write per read, each starting as soon as the previous transaction ends
 struct HostReadLoad {
     uint32_t address = 0;
+    bool open_half = false;
     bool stop = false;
     bool done = false;
     uint64_t commands = 0;
 };
 
+// with open_half, a report row is read in the half of its port's open window, and TABLE_ADDR is
+// written again when the MAC starts a new frame of that port
 Task<void> host_read_load(Bench *bench, std::shared_ptr<HostReadLoad> load) {
     QspiHost &host = *bench->host;
-    co_await host.write_one(reg::kTableAddr, load->address);
+    int port = static_cast<int>((load->address & 0x1FFF) / dba::kSlots);
+    auto address = [&] {
+        if (!load->open_half)
+            return load->address;
+        uint32_t window = bench->macs[port / 4]->current_frame(port % 4);
+        return (load->address & ~(1u << 13)) | ((window & 1u) << 13);
+    };
+    uint32_t written = address();
+    co_await host.write_one(reg::kTableAddr, written);
     while (!load->stop) {
+        if (address() != written) {
+            written = address();
+            co_await host.write_one(reg::kTableAddr, written);
+        }
         co_await host.write_one(reg::kTableCmd, reg::kCmdRead);
         ++load->commands;
     }
     load->done = true;
 }
 
-// +host_reads=id|sla|context|report, with +host_read_context=C and +host_read_half=H
+// +host_reads=id|sla|context|report, with +host_read_context=C and +host_read_half=H (or open)
 uint32_t host_read_address(const Options &options) {
     static const std::map<std::string, uint32_t> tables = {
         {"id", reg::kTableId}, {"sla", reg::kTableSla}, {"context", reg::kTableContext}, {"report", reg::kTableReport}};
@@ -712,7 +727,8 @@ uint32_t host_read_address(const Options &options) {
         std::exit(2);
     }
     uint32_t context = static_cast<uint32_t>(options.number("host_read_context", 0));
-    uint32_t half = static_cast<uint32_t>(options.number("host_read_half", 0));
+    bool open = options.get("host_read_half") == "open";
+    uint32_t half = open ? 0 : static_cast<uint32_t>(options.number("host_read_half", 0));
     // contexts up to the width of TABLE_ADDR are let through, so that a refused read can be planted
     if (context >= 8192 || half > 1) {
         std::printf("+host_read_context=%u or +host_read_half=%u out of range\n", context, half);
@@ -762,7 +778,22 @@ Task<void> full_length(Bench &bench) {
     if (bench.options.values.count("host_reads")) {
         load = std::make_shared<HostReadLoad>();
         load->address = host_read_address(bench.options);
+        load->open_half = bench.options.get("host_read_half") == "open" &&
+                          (load->address & 0x1FFF) < static_cast<uint32_t>(dba::kPorts * dba::kSlots);
     }
+
+    // +repeat_context=C: after every marker, every +repeat_every-th word (1) of the next +repeat_words
+    // (128) is the report of slot C mod 512 of that local port, on every link
+    int repeat_context = static_cast<int>(bench.options.number("repeat_context", -1));
+    if (repeat_context >= dba::kPorts * dba::kSlots) {
+        std::printf("+repeat_context=%d out of range\n", repeat_context);
+        std::exit(2);
+    }
+    if (repeat_context >= 0)
+        for (auto &mac : bench.macs)
+            mac->repeat_report(repeat_context / dba::kSlots % 4, static_cast<uint16_t>(repeat_context % dba::kSlots),
+                               static_cast<uint32_t>(bench.options.number("repeat_every", 1)),
+                               static_cast<uint32_t>(bench.options.number("repeat_words", 128)), true);
 
     bench.top.probe_enable = 1;
     bench.kernel.touch();
@@ -805,13 +836,21 @@ Task<void> full_length(Bench &bench) {
                  static_cast<uint64_t>(bench.top.probe_blocked_cycles));
     }
 
-    // every table read command must have reached a bank while the probes counted
+    // every table read command must have reached a bank while the probes counted; a report row read
+    // held by ingest may still be busy when the next command comes, which the port then ignores
     if (load) {
         uint64_t granted = bench.top.probe_host_reads;
-        log.note("host read load: %" PRIu64 " table reads of 0x%05x commanded", load->commands, load->address);
-        if (load->commands == 0 || granted != load->commands)
+        bool report = (load->address >> 16) == reg::kTableReport;
+        log.note("host read load: %" PRIu64 " table reads of 0x%05x commanded, %" PRIu64 " granted", load->commands,
+                 load->address, granted);
+        if (load->commands == 0 || granted > load->commands || (!report && granted != load->commands) ||
+            (report && granted == 0))
             log.error("host read load: %" PRIu64 " table reads commanded, %" PRIu64 " granted by the banks",
                       load->commands, granted);
+        if (report)
+            log.note("report row reads: longest wait %u engine cycles; ingest wrote one row in at most %u "
+                     "consecutive cycles", static_cast<uint32_t>(bench.top.probe_report_read_wait_max),
+                     static_cast<uint32_t>(bench.top.probe_report_run));
         uint32_t status = co_await bench.host->table_status();
         if (status & 3)
             log.error("host read load: TABLE_STATUS 0x%08x after the last read", status);
@@ -821,6 +860,10 @@ Task<void> full_length(Bench &bench) {
         log.error("no map from a window in which every slot reported");
     log.note("%d maps from windows in which every slot reported, %d from windows with a slot missing",
              *full_windows, *short_windows);
+    if (repeat_context >= 0)
+        log.note("repeated reports of slot %d sent: %" PRIu64 ", %" PRIu64 " and %" PRIu64 " on links 0 to 2",
+                 repeat_context % dba::kSlots, bench.macs[0]->counters.repeats_sent,
+                 bench.macs[1]->counters.repeats_sent, bench.macs[2]->counters.repeats_sent);
     for (auto &mac : bench.macs)
         if (mac->counters.reports_dropped != 0)
             log.error("link %d MAC dropped %" PRIu64 " reports that missed their window", mac->link,

@@ -55,6 +55,11 @@ with any type and payload, a seq that skips ahead or a bad CRC-8; a flood of
 reports of one port beyond its n, with nothing but status words among them;
 reports and markers with their reserved bits set; idle words with a payload;
 a window whose reports are never sent; and one word cut short by whole beats.
+The MAC can also repeat the report of one slot: in a run of words started at
+once or at every marker of the link, every N-th word is that slot's report in
+its port's current window, with the slot's queue as demand, ahead of the other
+reports. The repeated reports count as sent like any other, so the last one of
+a window is the one the scoreboard uses.
 
 The receiver aligns on 32 consecutive training words that pass CRC-8, checks
 seq and CRC-8 on every word, declares loss on 8 CRC errors in 256 words, a seq
@@ -158,6 +163,10 @@ of `tb-full`.
 | `+long_slots=N` | model_clear_waits: slots of the long window (448) |
 | `+port=P`, `+rounds=N`, `+race_slots=N` | model_batch_race: port (0), commits (18) and its slot count (128) |
 | `+rounds=N` | table_reads_in_traffic: rounds of one context read and two report reads (12) |
+| `+host_read_half=open` | full length: report row reads in the half of the open window of their port, TABLE_ADDR written again at each of its boundaries |
+| `+repeat_context=C`, `+repeat_every=N`, `+repeat_words=W` | full length: after every marker, every N-th (1) of the next W (128) words of each MAC is the report of slot C mod 512 of local port C div 512 mod 4 |
+| `+slot=S`, `+repeat_us=T` | report_row_drain: the slot of port 1 whose report the MAC repeats (3), and for how long (30 µs) |
+| `+static_cut_us=T`, `+pass3_cut_us=T` | engine_reset_cut: the two engine resets, this long after port 0's boundary (3.5 and 15.5 µs) |
 | `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
@@ -218,6 +227,10 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | receiver_lock_time | tb_basic | the receiver of link 1 loses lock on errors and locks within the interface chapter's 159.3 µs after the MAC's training resumes; the clock of link 2 stops for 30 µs and its receiver locks within 3.0 + 80.2 µs after the clock returns with training |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |
+| full_stagger_report_hold, full_stagger_2us_report_hold | tb_full_stagger | the staggered case with the report rows held: every MAC sends the report of slot 5 of its local port 0 as each of the 128 words after a marker, so that ingest writes that row in every cycle of its drains, and the host reads the row of port 0 in the open half at the QSPI bound. A read that ingest holds may still be busy at the next TABLE_CMD, so these runs only require every read granted to have been commanded. Run at a stagger of 0.1 µs and of 2 µs, where the full-length runs show the budget's staggered case |
+| report_row_drain | tb_long_port | a second marker right after marker K of port 0 holds ingest of link 0 for the clear behind the 512-slot computation of window K − 1, about 19 µs, while the MAC sends only reports of port 1 slot 3, so the receive FIFO fills with them and ingest writes their row in every cycle of the drain. The host reads that row with one TABLE_CMD after another. Every read must be granted within the 790 engine cycles of the interfaces chapter, at least one must have waited past 16 cycles, ingest must have written the row in at least 256 consecutive cycles, and the row must read back as the slot's last report |
+| posted_word_read | tb_long_port | twice, once for an SLA and once for an ID word of port 0: a batch of a CAPACITY write and that word is posted, read back, committed 1 µs after the port's boundary so that it waits for the 512-slot computation, read back again and read once more after it is applied. While TABLE_STATUS shows the word's entry posted, the read must return the old word and CAPACITY the old value, and the new ones once the batch is applied |
+| engine_reset_cut | tb_reset_cut | port 0 sweeps 512 slots with a fixed rate of a quarter word each, so every computation moves every context, and its ID words each hold one flipped bit. The first engine reset falls 3.5 µs into the first static sweep, while the banks correct a word in nearly every cycle; the second 15.5 µs after a boundary of the dynamic port, in pass 3 and in a batch of 48 SLA writes of port 1 committed just before. After each reset, contexts read over the host port must each be the one before or after the cut computation, the written ones a prefix of its sweep, which the test finds by bisection and gives the scoreboard; the batch must end after one entry, the posted queue be empty and the batch whole once repeated; and ECC_CORRECTED must count the words left flipped, between 20 below and exactly the number not written back. Every later map must match the model |
 | model_correction_written | tb_basic | the ID word of port 1 slot 3 (context 515, row 64 of bank 3) preloaded with a data bit flipped after encoding. ECC_CORRECTED counts the first corrected reads and must not move over the next four frames, ECC_UNCORRECT stays 0, every map matches the model and a host read returns the provisioned word. The word is not in row 0, which an idle bank reads, so that a correction written with the check bits of the word before it writes a different word |
 | model_context_write_back | tb_basic | the context words of port 0's eight slots read over the host port, one per frame in the quiet part of the port's frame, against the reference model's contexts |
 | pll_check | | PLL model frequencies, phases and edge order |
@@ -290,6 +303,9 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | ecc_uncorrectable_word | an uncorrectable table read completes with error = 0 | `port 9 slot 41 SLA word with two bad check bits read done, error 0` |
 | unmet_demand_limits | unmet demand wraps at 16 bits instead of saturating at 65,535 words | record mismatch, `port 2 frame 111 record 0 slot 1: expected ... size 340 ..., got ... size 4000 ...`: slot 0's unmet demand of 65,536 words wraps to 0 and leaves the weight sum |
 | poll_age_limit | poll_age wraps at 255 instead of saturating | `port 0 slot 7: context read 0x0000000000000140 with poll_age 5 after 262 frames without a grant, 0x0000000000003fc0 with poll_age 255 expected` |
+| report_row_drain | a report read is also held while ingest holds its link for a clear | `report row of port 1 slot 3: a read waited 1438 engine cycles against a drained backlog, the bound is 790` |
+| posted_word_read | a table read of the word of the last posted entry returns that entry's data | `SLA word of port 0 slot 2 read with its batch posted and not committed: status 0x00000200 data 0x40c04b8001400018, 0x40c04b0001400010 expected` |
+| engine_reset_cut | an engine reset keeps the posted queue, and the batch being applied goes on after it | `TABLE_STATUS 0x00000f02 after the engine reset, which empties the posted queue`, then `port 1: 48 of 48 entries of the batch were written, so the reset did not cut it` |
 
 The short_word patch removes both loss rules on word errors. With only the
 CRC-8 rule removed, a misaligned word that passes its CRC-8 by chance would
@@ -395,12 +411,17 @@ keeps the words as provisioned, so a bit the banks fail to correct shows up as a
 record mismatch. A line that does not parse or names a word that is not
 preloaded stops the run.
 
-In every build of the RTL, `tb_top` reads three signals of the design by hierarchical
-names for the marker path and lock time tests: the marker register between
+In every build of the RTL, `tb_top` reads signals of the design by hierarchical
+names. For the marker path and lock time tests it reads the marker register between
 ingest and the scheduler (`probe_marker_time`, the time of each port's last
 marker), the scheduler's ready flags (`probe_close_time`, the time of each
 port's last window close) and the receivers' lock state in the engine domain
-(`probe_rx_locked`).
+(`probe_rx_locked`). It also times every host table read at the banks from the
+host's `bank_read_valid` and `bank_read_accepted`, in engine cycles up to and
+including the cycle of acceptance (`probe_host_read_wait`, `probe_host_read_count`
+and the longest report row read, `probe_report_read_wait_max`), and keeps the
+longest run of consecutive cycles in which ingest writes one report row
+(`probe_report_run`, from `report_write` and `report_address`, clears apart).
 
 With `DBA_PROBES` defined, `dba_top` provides `probe_eng_clk`,
 `probe_lane_read_issued[3:0]` (the lane's `read_grant`) and
