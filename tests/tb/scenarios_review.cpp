@@ -21,6 +21,9 @@ constexpr uint32_t kReportReadBound = 790;
 // longest wait of an ID, SLA or context read, engine cycles (same section)
 constexpr uint32_t kWordReadBound = 16;
 
+// half the receive FIFO, the least run of writes of one report row that counts as a drained backlog
+constexpr uint32_t kDrainedRun = 256;
+
 // Reads that a computation cut by an engine reset had granted but not yet written back: the 16
 // places of the lane's write-back queue and the four cycles from a port B grant to the EBR.
 constexpr int kUnlandedReads = 16 + 4;
@@ -148,7 +151,7 @@ Task<void> report_row_drain(Bench &bench) {
              " reads of its row, the longest waiting %u engine cycles; ingest wrote one row in %u consecutive cycles",
              read_port, slot, mac.counters.repeats_sent, microseconds(static_cast<int64_t>(repeat_length)), commands,
              reads, longest, run);
-    if (run < 256)
+    if (run < kDrainedRun)
         log.error("ingest wrote one report row in at most %u consecutive cycles, so no backlog of one slot's reports "
                   "was drained", run);
     if (longest <= kWordReadBound)
