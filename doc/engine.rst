@@ -467,11 +467,42 @@ record once the builder has written it, and the trailer after the last record.
 Among maps whose pass 3 has started it sends the earliest deadline first, and
 the next header waits for the previous trailer. It writes the TX FIFO at the
 link word rate, so that the deadline check at the FIFO write holds to within
-the FIFO latency. A map still waiting when its port is dispatched again is
-dropped, and a transmitter reset abandons the map in flight without resending
-it. A map whose trailer is written later than the deadline less 0.5 µs counts
-as a deadline miss, and so does a dropped or abandoned map. The 0.5 µs covers
-the FIFO and serializer latency and up to nine status words that the
-transmitter sends ahead of the map's last words.
-The map half being built is never the standing half, which holds the last
-complete map of the port.
+the FIFO latency. The map half being built is never the standing half, which
+holds the last complete map of the port.
+
+A map that has not started when its port is dispatched again is dropped. A map
+that has started goes on while the next computation of its port builds the
+other half, and that computation's map waits behind it. It is abandoned when
+the second computation of its port after its own is dispatched, because that
+computation builds into the half being sent. A transmitter reset abandons the
+map in flight without resending it.
+
+DEADLINE_MISSES of a port counts every map that its MAC does not receive
+complete before the deadline, and alarm bit 5 follows it. A window that closes
+and is dropped without a computation counts, because its MAC receives no map
+for it.
+
+.. table:: Deadline misses
+
+   ======================================================  =========================
+   Event                                                   DEADLINE_MISSES
+   ======================================================  =========================
+   trailer written into the TX FIFO later than the         +1, and the map counts in
+   deadline less 0.5 µs                                    MAPS_SENT
+   map dropped before it started, at the next dispatch     +1
+   of its port
+   map abandoned in flight, at the second dispatch of its  +1
+   port after its own
+   map in flight, or its trailer still queued, when a      +1
+   transmitter reset or training begins
+   map that comes due while the transmitter is in reset    no count, nor in MAPS_SENT
+   or trains, discarded whole
+   closed window waiting for a lane, dropped when the      +1
+   next window of the port closes
+   closed window waiting for a lane, dropped when a        +1
+   resynchronizing marker opens a window of its half
+   open window dropped by a resynchronizing marker         no count
+   ======================================================  =========================
+
+The 0.5 µs covers the FIFO and serializer latency and up to nine status words
+that the transmitter sends ahead of the map's last words.

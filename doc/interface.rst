@@ -281,6 +281,27 @@ ingest dropped words is computed statically. The MAC receives the first dynamic
 map before its third boundary after relock, or its fourth if that first marker
 is lost, well within the ten frames allowed.
 
+Lane skew
+~~~~~~~~~
+
+After its DELAYF and bit slip, each lane is delayed by zero to two beats so
+that it lines up with the latest lane of its link. The receiver therefore
+accepts any skew of up to 8 bit times (13.3 ns at 600 Mb/s) between the bits
+that the lanes of one link capture. The DELAYF settings of two lanes differ by
+at most 127 taps (3.2 ns with the assumed step of the clocking chapter), so
+lanes that reach the pins within 6 bit times (10.0 ns) of each other are always
+accepted, whatever the skew of the forwarded clock against them.
+
+A larger skew is outside this specification. Lanes 9 to 11 bit times apart
+after capture are lined up only at some positions of the beat boundary. At the
+others, and for any larger skew, the deskew finds no fit or a fit that is one
+word wrong, and the receiver starts a new sweep when the 32-word check fails,
+so the link may stay out of lock. Lane 3 carries no seq or crc8 bit of a
+training word, so a lane 3 placed one word wrong passes that check. The
+receiver then locks and loses lock again on the check bytes of the first words
+of other types, and a word whose wrong bits the CRC-8 misses can be passed on
+before the loss.
+
 QSPI host port
 --------------
 
@@ -354,7 +375,7 @@ Register map
    2:0   link M lost lock
    3     corrected ECC error in a bank
    4     uncorrectable ECC error in a bank
-   5     a map missed its deadline
+   5     a miss counted in DEADLINE_MISSES of any port
    6     a receive FIFO overflowed and words were dropped
    7     the posted write queue was full and a write was dropped
    8     a batch held an entry for another port and was rejected
@@ -379,7 +400,8 @@ Register map
    0x8     REPORTS_ACCEPTED   RO    reports accepted, counter
    0x9     REPORTS_REJECTED   RO    reports rejected by window or slot, counter
    0xA     MAPS_SENT          RO    maps sent, counter
-   0xB     DEADLINE_MISSES    RO    maps whose last word left after the deadline
+   0xB     DEADLINE_MISSES    RO    maps late, dropped or abandoned, and windows
+                                    dropped without a computation, counter
    0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
    ======  =================  ====  ===============================================
 
@@ -425,15 +447,29 @@ to PW registers enter the same queue. Nothing takes effect until TABLE_CMD = 3
 names the port. A batch is the run of entries up to and including its commit,
 and every entry of a batch must belong to the committed port, or the whole batch
 is rejected and alarm bit 8 is set. A write dropped because the queue is full
-sets alarm bit 7 and breaks its batch, which its commit then discards. An empty
-commit still advances the generation. An engine reset empties the posted
+sets alarm bit 7 and breaks its batch, which its commit then discards whole
+without alarm bit 8. A commit that finds 64 committed batches still waiting
+discards its batch too and sets alarm bit 7. The commit of a rejected or
+discarded batch completes with error = 0, so the host finds the loss in ALARM
+and in the generation. An engine reset empties the posted
 queue, and a batch that the reset cuts short may be partly written, so the host
-repeats every batch it committed after its last check of TABLE_STATUS. The engine applies a complete batch only
-between two computations of its port, holding the port's next dispatch until
-the batch is written, and then advances the port's SLA generation by one. The
-next map header of the port therefore names the first computation that used the
-batch. Every change of mode advances the generation too, whether link loss,
-rejoin or the host's static mode setting caused it.
+repeats every batch it committed after its last check of TABLE_STATUS.
+
+Batches are applied one at a time in the order committed. The engine applies
+the batch at the head of the queue only between two computations of its port.
+From the time the batch reaches the head it holds the port's next dispatch
+until it is written, and the engine then advances the port's SLA generation by
+one. A batch waiting behind a batch of another port holds nothing, so its own
+port is dispatched as usual with the entries in effect, and the batch then
+waits for that computation to end. The next map header of the port names the
+first computation that used the batch.
+
+Only an applied batch advances the generation. A rejected or discarded batch
+writes nothing and leaves the generation unchanged. An empty commit is applied
+as a batch without entries, so it holds the port's dispatch in the same way
+and advances the generation by one. Every change of mode advances the
+generation too, whether link loss, rejoin or the host's static mode setting
+caused it.
 
 The engine applies an ID or SLA entry every six engine cycles and a PW register
 entry every three, so a batch of 64 table entries holds its port's dispatch for
@@ -472,7 +508,9 @@ Where requests meet
                                                 and does not delay a clear
    posted batch against a computation           the batch waits for the computation to end, and
                                                 the next dispatch of the port waits for the batch
-   two batches of different ports               applied in the order committed
+   two batches of different ports               applied in the order committed; the later
+                                                batch holds its port's dispatch only from
+                                                the time it reaches the head of the queue
    builder writing one map half against the     the streamer sends a record only after the
    streamer reading it                          builder has written it, and waits otherwise
    builder against the standing half            the builder never writes the half being sent
