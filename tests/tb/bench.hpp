@@ -94,5 +94,6 @@ struct RegisterExpect {
 };
 Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_link, const RegisterExpect &expect);
 void add_engine_tests(std::map<std::string, TestBody> &registry);
+void add_decided_tests(std::map<std::string, TestBody> &registry);
 
 }

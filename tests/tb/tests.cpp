@@ -859,6 +859,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_engine_tests(tests);
         add_fault_tests(tests);
         add_bank_tests(tests);
+        add_decided_tests(tests);
         return tests;
     }();
     return registry;
