@@ -158,6 +158,7 @@ of `tb-full`.
 | `+long_slots=N` | model_clear_waits: slots of the long window (448) |
 | `+port=P`, `+rounds=N`, `+race_slots=N` | model_batch_race: port (0), commits (18) and its slot count (128) |
 | `+rounds=N` | table_reads_in_traffic: rounds of one context read and two report reads (12) |
+| `+both_counted` | map_abandon_second_dispatch: the dispatch that abandons one map and drops another must count two misses |
 | `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
@@ -211,6 +212,12 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | ecc_uncorrectable_word, ecc_uncorrectable_data | tb_ecc | two check bits flipped in an SLA word that no lane reads. Every host read of it ends with error = 1, counts in ECC_UNCORRECT and sets alarm bit 4, and is never counted as corrected. ecc_uncorrectable_data, a listed miss, also expects the stored data |
 | unmet_demand_limits | tb_limits | CAPACITY and BURST_OVERHEAD written past their range and N_SLOTS written 0, demands of 2^24 − 1 and past 16 and 18 bits planted in every window, maxima of 2^18 − 1 quarter words whose unmet demand reaches 65,536 words, and a demand below the fixed grant, whose unmet demand must stay 0 |
 | poll_age_limit | tb_poll_age | 262 frames of 6 µs. poll_age of slots that are never granted stays at 255 on a dynamic and a static port, read from the context table, and a port polling at the interval 255 polls in its 256th map. It runs 1.9 ms of simulated time, about 25 s of wall time |
+| lane_skew_bound | tb_basic | the lanes of link 2 reach the pins 6 bit times apart, the largest skew the receiver accepts whatever the clock, in four patterns: lane 3 latest at 0, 2, 4 and 6 bits and at 2, 4, 6 and 8, lane 0 latest at 7, 5, 3 and 1 and at 9, 7, 5 and 3. The first is trained from reset and each other after a loss. The earliest lane sits 0 to 3 bits after the forwarded clock, so the beat boundary meets every position of the word and some pattern needs two beats of deskew. Each pattern must lock, keep its lock for five frames, move REPORTS_ACCEPTED of all four ports and bring each a dynamic map |
+| generation_after_discard | tb_basic | port 2: a batch broken by a 65th write to the full posted queue, a batch with an entry of port 3, then an empty commit. Each commit completes with error = 0, the first sets alarm bit 7 and not bit 8, the second bit 8. STATUS and every map header keep the generation over the first two and move it by one after the empty commit |
+| window_drop_counted | tb_window_wait | the scenario of window_drop_waiting. Between two quiet reads, DEADLINE_MISSES of port 0 moves by exactly one, for the window dropped without a computation, while every map of port 0 reaches the MAC before its deadline and MAPS_SENT counts the maps received |
+| map_abandon_second_dispatch | tb_abandon_second | port 0 static by host in 7 µs frames, with N_SLOTS raised for one window so that its map takes about 10 µs (300 slots) and then 17 µs (512 slots) on the link. The 300-slot map is still sent when the port is dispatched again, reaches the MAC whole and late, and the next map follows on time, one miss. The 512-slot map is given up at the second dispatch of the port after its own, seen as the next header on the link, the map of the window between never comes, and the map after it is on time. That dispatch must count one or two misses |
+| abandon_and_drop_counted | tb_abandon_second | map_abandon_second_dispatch with `+both_counted`: the dispatch that abandons the 512-slot map and drops the map behind it must count two misses, one for each map (listed miss) |
+| batch_behind_other_port | tb_batch_behind | port 0 sweeps 512 slots, about 19 µs, and port 4's window closes 14 µs after port 0's. In two rounds a batch of port 0 is committed during port 0's computation and one of port 4 behind it, both about 7 µs before port 4's window closes. Port 4's map of that window must end within 3 µs of the close with the old generation, and the next maps of both ports must carry one more |
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
 | bank_row_reads | tb_basic | twelve batches of 64 writes of the ID word of context 515, each with two SLA reads of the same row while it runs, the read started 10 ns later in each batch. About one read in six meets an ID write in its EBR cycle, and ECC_CORRECTED and ECC_UNCORRECT must stay at 0 |
 | statistics_totals | tb_basic | between two reads of each port's counters in the quiet part of its frame, GRANTED_WORDS moves by the sum of the grants of the maps the MAC received and IDLE_WORDS by the capacity less each map's end |
@@ -290,6 +297,11 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | ecc_uncorrectable_word | an uncorrectable table read completes with error = 0 | `port 9 slot 41 SLA word with two bad check bits read done, error 0` |
 | unmet_demand_limits | unmet demand wraps at 16 bits instead of saturating at 65,535 words | record mismatch, `port 2 frame 111 record 0 slot 1: expected ... size 340 ..., got ... size 4000 ...`: slot 0's unmet demand of 65,536 words wraps to 0 and leaves the weight sum |
 | poll_age_limit | poll_age wraps at 255 instead of saturating | `port 0 slot 7: context read 0x0000000000000140 with poll_age 5 after 262 frames without a grant, 0x0000000000003fc0 with poll_age 255 expected` |
+| lane_skew_bound | lanes wait at most one beat for the latest lane (`removal_lane_deskew.patch`) | link 2 did not come up: MAC receiver locked, design receiver not locked, at the first pattern |
+| generation_after_discard | the commit of a batch broken by the full queue applies it without entries | `port 2 frame 120: generation 2 does not fit 1 applied and 1 committed batches with 0 mode changes`, then `port 2: STATUS generation 2 after a discarded batch, 1 expected` |
+| window_drop_counted | a window dropped without a computation is not counted | `port 0: DEADLINE_MISSES moved by 0, 1 expected for window 511, dropped without a computation, with every map of the port on time` |
+| map_abandon_second_dispatch | a map in flight is abandoned at the first dispatch of its port after its own | `port 0: map of frame 820 was abandoned, but its port was dispatched only once while it was sent` |
+| batch_behind_other_port | a batch holds its port's dispatch from its commit | `round 0: port 4's map of frame 86 ended 6.075 us after its window closed with generation 2, 1 expected, so the batch behind port 0's held its dispatch` |
 
 The short_word patch removes both loss rules on word errors. With only the
 CRC-8 rule removed, a misaligned word that passes its CRC-8 by chance would
@@ -298,10 +310,20 @@ the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
 once and has no line. The listed misses control_reset_abandon,
-window_drop_own_overrun and ecc_uncorrectable_data fail on the design itself,
-so no removal can show more, and they have no line. Where the scoreboard's
+window_drop_own_overrun, ecc_uncorrectable_data and abandon_and_drop_counted
+fail on the design itself, so no removal can show more, and they have no line.
+lane_skew_bound takes the patch of lane_deskew, because both rest on the second
+beat of deskew. Where the scoreboard's
 record check fires first, the test's own check is named and the record check
 noted.
+
+The MAC model skews its lanes by whole bits, and every lane changes at an edge
+of the forwarded clock, so in lane_skew_bound every lane sees the same eye
+against the clock and the skew after capture is the skew at the pins. The part
+of the bound that the DELAYF settings take up, up to 127 taps between two
+lanes, is therefore not reached, and a skew of a fraction of a bit is not
+sent. lane_deskew sends 8 bits at the pins, which in this model is the
+largest skew after capture that the interface chapter accepts.
 
 ## Coverage
 
