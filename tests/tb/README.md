@@ -217,6 +217,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | window_drop_counted | tb_window_wait | the scenario of window_drop_waiting. Between two quiet reads, DEADLINE_MISSES of port 0 moves by exactly one, for the window dropped without a computation, while every map of port 0 reaches the MAC before its deadline and MAPS_SENT counts the maps received |
 | map_abandon_second_dispatch | tb_abandon_second | port 0 static by host in 7 µs frames, with N_SLOTS raised for one window so that its map takes about 10 µs (300 slots) and then 17 µs (512 slots) on the link. The 300-slot map is still sent when the port is dispatched again, reaches the MAC whole and late, and the next map follows on time, one miss. The 512-slot map is given up at the second dispatch of the port after its own, seen as the next header on the link, the map of the window between never comes, and the map after it is on time. That dispatch must count one or two misses |
 | abandon_and_drop_counted | tb_abandon_second | map_abandon_second_dispatch with `+both_counted`: the dispatch that abandons the 512-slot map and drops the map behind it must count two misses, one for each map (listed miss) |
+| deadline_misses_on_time | tb_marker_run | smoke with ports 1 to 3 of link 0 1 µs apart in 7 µs frames, so the ingest holds after their markers join into one run. Every map reaches the MAC at least 2.1 µs before its deadline, so DEADLINE_MISSES must stay 0 (listed miss) |
 | batch_behind_other_port | tb_batch_behind | port 0 sweeps 512 slots, about 19 µs, and port 4's window closes 14 µs after port 0's. In two rounds a batch of port 0 is committed during port 0's computation and one of port 4 behind it, both about 7 µs before port 4's window closes. Port 4's map of that window must end within 3 µs of the close with the old generation, and the next maps of both ports must carry one more |
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
 | bank_row_reads | tb_basic | twelve batches of 64 writes of the ID word of context 515, each with two SLA reads of the same row while it runs, the read started 10 ns later in each batch. About one read in six meets an ID write in its EBR cycle, and ECC_CORRECTED and ECC_UNCORRECT must stay at 0 |
@@ -310,12 +311,11 @@ the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
 once and has no line. The listed misses control_reset_abandon,
-window_drop_own_overrun, ecc_uncorrectable_data and abandon_and_drop_counted
-fail on the design itself, so no removal can show more, and they have no line.
-lane_skew_bound takes the patch of lane_deskew, because both rest on the second
-beat of deskew. Where the scoreboard's
-record check fires first, the test's own check is named and the record check
-noted.
+window_drop_own_overrun, ecc_uncorrectable_data, abandon_and_drop_counted and
+deadline_misses_on_time fail on the design itself, so no removal can show more,
+and they have no line. lane_skew_bound takes the patch of lane_deskew, because
+both rest on the second beat of deskew. Where the scoreboard's record check
+fires first, the test's own check is named and the record check noted.
 
 The MAC model skews its lanes by whole bits, and every lane changes at an edge
 of the forwarded clock, so in lane_skew_bound every lane sees the same eye
