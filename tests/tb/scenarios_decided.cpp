@@ -196,11 +196,10 @@ Task<void> post_unrecorded(QspiHost &host, uint32_t table_address, uint64_t data
                         {table_address, static_cast<uint32_t>(data), static_cast<uint32_t>(data >> 32), reg::kCmdPost});
 }
 
-// STATUS and the map headers of a port must name one generation from a frame after a commit on
-struct GenerationLog {
-    std::vector<std::pair<Time, uint16_t>> maps;
-};
+// arrival time and generation of every map of a port
+using GenerationLog = std::vector<std::pair<Time, uint16_t>>;
 
+// STATUS, and every map header that arrives from a given time on, must name one generation
 Task<void> expect_generation(Bench &bench, const GenerationLog &seen, int port, Time since, uint32_t expected,
                              const char *after) {
     Log &log = Log::get();
@@ -208,7 +207,7 @@ Task<void> expect_generation(Bench &bench, const GenerationLog &seen, int port, 
     if (status != expected)
         log.error("port %d: STATUS generation %u after %s, %u expected", port, status, after, expected);
     int maps = 0;
-    for (const auto &[time, generation] : seen.maps) {
+    for (const auto &[time, generation] : seen) {
         if (time < since)
             continue;
         ++maps;
@@ -237,7 +236,7 @@ Task<void> generation_after_discard(Bench &bench) {
     Kernel *kernel = &bench.kernel;
     bench.board->on_checked = [seen, kernel, port](int p, uint32_t, const std::vector<uint64_t> &payloads) {
         if (p == port)
-            seen->maps.emplace_back(kernel->now(), dba::unpack_map_header(payloads.front()).generation);
+            seen->emplace_back(kernel->now(), dba::unpack_map_header(payloads.front()).generation);
     };
     const uint32_t start = co_await generation_of(bench, port);
     co_await host.write_one(reg::kAlarm, 0x1FF);
