@@ -903,6 +903,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_fault_tests(tests);
         add_bank_tests(tests);
         add_review_tests(tests);
+        add_decided_tests(tests);
         return tests;
     }();
     return registry;
