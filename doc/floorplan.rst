@@ -54,6 +54,29 @@ left to the fabric router from the DCC at the top centre of the die, which
 made the link clocks worse. The link resets are therefore fabric nets from
 synchronizers that sit with the host logic that drives their inputs.
 
+Link resets
+-----------
+
+Each link's receive and transmit resets leave their synchronizers through a
+last stage that reaches about 60 and 100 cells of the link. The static placer
+weighs timing only on nets of fewer than five users, so nothing holds that
+stage near its loads, and its inputs from the host and the reset pin draw it
+toward the top of the die. Run 13 seed 3 lost rx_sclk[2] with link 2's receiver
+reset at X48/Y8, 73 columns from its receiver, and run 14 lost a transmit clock
+on two seeds the same way.
+
+`flow/reset_placement.py` runs between placement and routing in every
+whole-design run. It moves the last stage of each of the six link reset
+synchronizers to the free slice nearest the point that minimises the distance
+to its farthest load, and moves the stage before it, with the LUT packed
+beside it, into the nearest free slice after that. The synchronizer's input is
+asynchronous, so the first stages stay where the placer put them. The script
+writes one line per synchronizer into the seed's folder, and the flow fails
+unless all six are there. A region on the same cells stalled the static
+placer's final legalisation for more than 15 minutes, and the earlier binding
+of the synchronizer flip-flops before placement failed on cells that the
+packer had already paired with LUTs.
+
 Regions tried
 -------------
 
