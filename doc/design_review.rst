@@ -240,10 +240,12 @@ host reads held by a write of their word.
        cycle more.
      - medium
      - The bound of 16 engine cycles holds for ID, SLA and context words. A
-       report row read completes within 790 engine cycles (8.8 µs), because the
-       backlog is at most 516 words and one word arrives in every three cycles
-       of its drain, which therefore ends within 774 cycles (interfaces
-       chapter, Table access and posted writes).
+       report row read waits only while ingest writes its row, and the lanes
+       keep the bank meanwhile. It is granted within 791 engine cycles
+       (8.79 µs), because a run of writes starts with at most 516 words waiting
+       and one more word reaches ingest every three cycles, give or take two,
+       so the run ends within 776 cycles (interfaces chapter, Table access and
+       posted writes).
      - bank assertions on the host wait in every testbench run, which allow a
        report read to pass 16 cycles only while it is held. No test drives a
        report read against a drained backlog, so the bound of 790 cycles has no

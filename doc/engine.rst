@@ -67,7 +67,8 @@ three cycles, and no grant feeds back into the arbiter's own state. The host
 presents one read and one write at a time, holds each until it sees its grant
 and then drops it for at least one cycle. Its requests are registered where
 they enter the banks, and a bank takes a host request only once until the
-request has been dropped.
+request has been dropped. A host read joins the arbitration one cycle after it
+is registered, once the bank knows whether a write holds it (Host access).
 
 Read pipeline
 -------------
@@ -188,20 +189,25 @@ Host access
 
 A host read goes through port A at the lowest priority. It is granted in a
 cycle in which no lane has a request for the bank at the head of its queue or
-behind it, and a read of an ID, SLA or context word within 16 cycles of its
-arrival at the bank in any case. Once it has waited 13 cycles, port A grants no
-lane until the host read is granted. A cycle in which the forced read is held
-goes unused, and the lanes may use the
-cycle after it. The forcing is kept in registers, so that the lane grants
-depend neither on the host hold below nor on the host grant, and the first turn
-of the lanes stays while they are held off.
+behind it and no write holds it. Once it has waited 14 cycles at the bank, the
+read is forced: port A grants it in the first cycle in which no write holds it,
+and grants no lane in that cycle. In a cycle in which a write holds a forced
+read, the lanes are granted as usual. A forced read therefore takes exactly one
+cycle of port A from the lanes, the cycle of its grant, and the first turn of
+the lanes stays in that cycle. The forcing and the hold are registers, so that
+the lane grants depend neither on the host grant nor on the address compares
+of the hold.
 
 A DP16KD that reads and writes one address on its two ports in one cycle is
 taken to return undefined read data. Port A therefore never grants a host read
 of a word that, in the EBR cycle of the read, is written by a lane write-back, a
-host write or ingest, and the read waits one cycle. Ingest writes a report row
-three cycles after it presents it, so every write that a host read can meet is
-in a register of the bank when the read is granted.
+host write or ingest. Every write that can meet a read granted in cycle t is
+known to the bank in cycle t − 1: a write-back granted in t − 2, a host write
+accepted in t − 2 and an ingest write presented in t − 1, because ingest writes
+a report row three cycles after it presents it. The bank compares each of them
+with the word of the host read in t − 1 and registers the outcome as the hold of
+cycle t. A read that has just been registered has no hold yet, which is why it
+joins the arbitration one cycle later.
 
 A host read reads the whole row, but only the word of its table is held, so the
 other words of the row may be read while they are written. The read therefore
@@ -211,21 +217,22 @@ reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.
 The host port presents a write only after it has seen the acceptance of the one
 before, so host writes reach a bank at most once every six cycles, and a
 write-back writes its slot once per computation. No ID, SLA or context word is
-therefore written by host writes or write-backs in two EBR cycles two apart,
-and a forced host read of one of them is held at most once: it waits 13 cycles,
-may be held in the 14th, leaves the 15th to the lanes and is granted in the
-16th. A correction can write a word a cycle before a host write of that word,
-but a correction never meets a read and never holds one, because it waits for
-a cycle in which port A of its bank reads nothing.
+therefore written by host writes or write-backs in two consecutive EBR cycles,
+and a forced host read of one of them is held at most once: it waits 14 cycles,
+may be held in the 15th and is granted by the 16th. A correction can write a
+word a cycle before a host write of that word, but a correction never meets a
+read and never holds one, because it waits for a cycle in which port A of its
+bank reads nothing.
 
 Ingest can write one report row in consecutive cycles, when a slot is reported
 several times in a row from a backlog in the receive FIFO. A host read of that
-row is then held in every cycle in which ingest writes it, and the lanes may
-use port A in those cycles, so the read can wait past 16 cycles by the length
-of that run and one cycle more. The run is bounded by the backlog of the
-receive FIFO and the ingest queue, and the interfaces chapter gives the bound
-of a report row read that follows from it. The wait shows at the pins only as a
-longer busy time in TABLE_STATUS.
+row is then held in every cycle in which ingest writes it, and the lanes keep
+port A in those cycles, so the hold costs them nothing. A forced read of the
+row is granted in the first cycle in which ingest does not write it, and can
+therefore wait past 16 cycles by the length of the run. The run is bounded by
+the backlog of the receive FIFO and the ingest queue, and the interfaces
+chapter gives the bound of a report row read that follows from it. The wait
+shows at the pins only as a longer busy time in TABLE_STATUS.
 
 A host write is accepted in the cycle it reaches the banks, since only the
 bank's corrections share its port, and it reaches the EBR four cycles after its

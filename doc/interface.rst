@@ -401,23 +401,28 @@ Table access and posted writes
 
 Reads go through the engine. The host writes TABLE_ADDR, then TABLE_CMD = 1,
 polls TABLE_STATUS until busy is 0, and reads TABLE_DATA. A read of an ID, SLA
-or context word reaches its bank at the lowest arbiter priority within 16
-engine cycles. A read of a report row also waits in every cycle in which ingest
-writes that row, because the design never uses data that a block RAM returns
-for an address written in the same cycle. Ingest writes one row in consecutive
-cycles only while it drains a backlog of its receive FIFO that holds reports of
-one slot. Ingest judges a report against the open window and N_SLOTS when it
-takes the report from its queue, and writes the row one cycle later. The
-backlog is at most the FIFO, the ingest queue and the judged report, 516 words,
-and one more word arrives in every three cycles of the drain, so the drain
-ends within 774 cycles. A read of a report row therefore completes within 790
-engine cycles (8.8 µs). A read checks, corrects and counts in ECC_CORRECTED
-and ECC_UNCORRECT only the word it returns. A read that meets an engine reset
-completes with error = 1 and busy = 0. Each table command sets
-error from its own outcome: error = 1 for c ≥ 6,144, a commit naming a port
-above 11, a write to the context or report table, or an uncorrectable read,
-whose data is still returned. TABLE_CMD = 1 while busy is ignored, and so are
-command values other than 1 to 3.
+or context word is granted at its bank, at the lowest arbiter priority, within
+16 engine cycles of its arrival there. A read of a report row also waits in
+every cycle in which ingest writes that row, because the design never uses data
+that a block RAM returns for an address written in the same cycle. The lanes
+keep the bank while it waits, and from its 15th cycle at the bank the read is
+granted in the first cycle in which ingest does not write its row. Ingest writes
+one row in consecutive cycles only while it drains a backlog of its receive FIFO
+that holds reports of one slot, one word per cycle. Ingest judges a report
+against the open window and N_SLOTS when it takes the report from its queue, and
+writes the row one cycle later. At the start of such a run at most 516 words
+wait: 512 in the FIFO, three in the ingest queue and the judged report. During
+the run, words reach the read side of the FIFO one link word (three engine
+cycles) apart, give or take two cycles of pointer synchronization, so at most
+⌈(n + 2) / 3⌉ of them arrive in n cycles. A run of n cycles therefore needs n ≤
+516 + ⌈(n + 2) / 3⌉, which bounds it at 776 cycles, and a read of a report row
+is granted within 15 + 776 = 791 engine cycles (8.79 µs) of its arrival at its
+bank. A read checks, corrects and counts in ECC_CORRECTED and ECC_UNCORRECT only
+the word it returns. A read that meets an engine reset completes with error = 1
+and busy = 0. Each table command sets error from its own outcome: error = 1 for
+c ≥ 6,144, a commit naming a port above 11, a write to the context or report
+table, or an uncorrectable read, whose data is still returned. TABLE_CMD = 1
+while busy is ignored, and so are command values other than 1 to 3.
 
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
 TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes
