@@ -234,9 +234,9 @@ does not move the pass mark. Pass 2 reads only the scratch RAM at one slot per
 cycle, and the budget counts it at 512 / r as well.
 
 The full-length runs other than full_worst measure r without host table reads.
-A table read takes at most two port A cycles of one bank from the lanes, or more
-while ingest writes the report row it reads. The bank conflict bound below
-counts them.
+A table read takes at most one port A cycle of one bank from the lanes, the
+cycle of its grant, also while ingest writes the report row it reads. The bank
+conflict bound below counts it.
 
 Link occupancy
 --------------
@@ -477,13 +477,12 @@ of its bank, and a read that a full write-back queue holds back.
    Traffic                   Bank port              Lane read cycles it can take
    ========================  =====================  =============================================
    reads of other lanes      A                      one per lost arbitration
-   host table reads          A                      only a forced read, after 13 cycles of waiting
+   host table reads          A                      only a forced read, in the cycle of its grant
    context write-back        B of the context       none while every computation is dynamic
    host ID and SLA writes    B of the ID and SLA    none
    ECC corrections           B of the ID and SLA    none, since a correction waits for a cycle in
                                                     which port A reads nothing
-   ingest writes and clears  B of the report EBRs   none, apart from holding a forced host read of
-                                                    the row they write
+   ingest writes and clears  B of the report EBRs   none
    ========================  =====================  =============================================
 
 Sweep starts
@@ -505,11 +504,12 @@ Host reads
    its queue or behind it, and then costs the lanes nothing. A sweeping lane
    keeps two adjacent banks requested, so all eight banks are requested at once
    only while four lanes sweep on phases two apart, and only then is a read
-   forced. A forced read holds off the lanes of its bank for one cycle, and for
-   one more two cycles later if a write of its word held it. The lane held off
-   loses a cycle and drops one phase, which can add three conflicts, so a forced
-   read costs at most eight lane cycles. That lane leaves the phases unevenly
-   spaced, so another read can be forced only after another sweep start. The
+   forced. A forced read holds off the lanes of its bank only in the cycle of
+   its grant, and a cycle in which a write of its word holds it goes to the
+   lanes. The lane held off loses a cycle and drops one phase, which can add
+   three conflicts, so a forced read costs at most four lane cycles. That lane
+   leaves the phases unevenly spaced, so another read can be forced only after
+   another sweep start. The
    host starts a table read with each write of TABLE_CMD, which is a transaction
    of 14 SCK cycles, so at most one read starts every 1.4 µs.
 
@@ -540,11 +540,11 @@ port computes fewer slots than the budget assumes.
    TABLE_CMD write                                         14      SCK cycles
    host table reads per frame, at most                     90
    forced host reads per frame, at most                    25
-   lane cycles lost to one forced read, at most            8       engine cycles
-   lost lane cycles per frame, at most                     320     engine cycles
-   lowest issue rate                                       0.974
-   staggered, last word with every lost cycle on its path  106.27  µs
-   staggered, slack then                                   7.53    µs
+   lane cycles lost to one forced read, at most            4       engine cycles
+   lost lane cycles per frame, at most                     220     engine cycles
+   lowest issue rate                                       0.982
+   staggered, last word with every lost cycle on its path  105.16  µs
+   staggered, slack then                                   8.64    µs
    ======================================================  ======  =============
 
 One forced read is counted for every sweep start and one more for the first
@@ -553,7 +553,7 @@ start. The two cannot happen together, because a start that lands on three
 occupied phases in a row leaves no spacing of two, so no pattern reaches the
 bound. The lowest issue rate rounds down. The last two rows put every lane
 cycle that a frame can lose on the path of the staggered case, at r = 1
-otherwise, and the last word still leaves 7.53 µs before the deadline. Only the
+otherwise, and the last word still leaves 8.64 µs before the deadline. Only the
 sweeps of one frame can overlap that path, because the maps of the frame before
 are complete 11.2 µs before its first boundary.
 
@@ -566,35 +566,12 @@ has yet reached the forced-read term of the bound.
 Report row holds
 ~~~~~~~~~~~~~~~~
 
-A forced host read of a report row waits while ingest writes that row, and the
-lanes of its bank keep only every other cycle for as long as ingest writes the
-row at least every other cycle. Ingest writes in consecutive cycles only while
-it drains the words that waited in the receive FIFO during clears. A link
-receives at most 86 words during its four clears of a frame, and ingest writes
-them and the words that arrive while it drains them back to back. To keep a
-read held, the MAC must send the report of one slot as every other one of those
-words while the host reads that row in the open window's half. Each held-off
-cycle costs at most four lane cycles, and after each drain one more host read
-can be forced. The held-off cycles per link are half the words written back to
-back, rounded up in each of the four drains.
-
-.. table:: Report row holds
-
-   ======================================================  ======  =============
-   Figure                                                  Value   Unit
-   ======================================================  ======  =============
-   words waiting during the clears of a link, per frame    86      words
-   written back to back while they drain                   129     words
-   held-off cycles per link and frame, at most             69      engine cycles
-   held-off cycles per frame, at most                      207     engine cycles
-   lane cycles lost to one held-off cycle, at most         4       engine cycles
-   forced host reads per frame, at most                    37
-   lost lane cycles per frame, at most                     1,244   engine cycles
-   lowest issue rate                                       0.908
-   staggered, slack with every lost cycle on its path      −2.74   µs
-   ======================================================  ======  =============
-
-With report rows held, the frame still keeps r above 0.9, but the bound no
-longer shows the staggered deadline met when every lost cycle falls on its
-path. No run constructs this case, because the MAC model never repeats a
-report.
+A host read of a report row is held in every cycle in which ingest writes that
+row, which can be hundreds of cycles in a row while ingest drains a backlog of
+one slot's reports (interfaces chapter, Table access and posted writes). The
+lanes of its bank keep port A in those cycles, and the read then takes the one
+cycle of its grant, as any forced read does. A held read moves no phase, so it
+allows no further forced read either. Ingest's writes therefore add nothing to
+the bound above, which holds with report rows held: the lowest issue rate of
+0.982 stays above the pass mark of 0.72, and the staggered case keeps 8.64 µs
+with every lost cycle on its path.

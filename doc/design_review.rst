@@ -396,12 +396,13 @@ host reads held by a write of their word.
        held off can then meet three other lanes, so one read costs up to eight
        lane cycles. The QSPI port can start 90 table reads per frame.
      - high
-     - The budgets chapter, section Bank conflicts, bounds the loss for any
-       traffic at 320 lane cycles per frame (r ≥ 0.974), which leaves 7.53 µs
-       in the staggered case with every lost cycle on its path. While ingest
-       holds a report row read, the bound is 1,244 cycles (r ≥ 0.908) and
-       leaves −2.74 µs, so that case is not shown to meet its deadline, and no
-       fix is made for it.
+     - A forced host read holds off the lanes of its bank only in the cycle of
+       its grant, and a cycle in which a write of its word holds it goes to the
+       lanes, so a report row read that ingest holds costs the lanes nothing
+       while it waits (engine pipeline chapter, Host access). The budgets
+       chapter, section Bank conflicts, bounds the loss for any traffic, report
+       rows held included, at 220 lane cycles per frame (r ≥ 0.982), which
+       leaves 8.64 µs in the staggered case with every lost cycle on its path.
      - full-length run full_worst (the worst pattern found by the pass 3 start
        search, host context reads at the QSPI bound) and
        full_worst_refused_read, which must fail; make budget-check. In the one

@@ -406,23 +406,40 @@ or context word is granted at its bank, at the lowest arbiter priority, within
 every cycle in which ingest writes that row, because the design never uses data
 that a block RAM returns for an address written in the same cycle. The lanes
 keep the bank while it waits, and from its 15th cycle at the bank the read is
-granted in the first cycle in which ingest does not write its row. Ingest writes
-one row in consecutive cycles only while it drains a backlog of its receive FIFO
-that holds reports of one slot, one word per cycle. Ingest judges a report
-against the open window and N_SLOTS when it takes the report from its queue, and
-writes the row one cycle later. At the start of such a run at most 516 words
-wait: 512 in the FIFO, three in the ingest queue and the judged report. During
-the run, words reach the read side of the FIFO one link word (three engine
-cycles) apart, give or take two cycles of pointer synchronization, so at most
-⌈(n + 2) / 3⌉ of them arrive in n cycles. A run of n cycles therefore needs n ≤
-516 + ⌈(n + 2) / 3⌉, which bounds it at 776 cycles, and a read of a report row
-is granted within 15 + 776 = 791 engine cycles (8.79 µs) of its arrival at its
-bank. A read checks, corrects and counts in ECC_CORRECTED and ECC_UNCORRECT only
-the word it returns. A read that meets an engine reset completes with error = 1
-and busy = 0. Each table command sets error from its own outcome: error = 1 for
+granted in the first cycle in which ingest does not write its row. A read
+checks, corrects and counts in ECC_CORRECTED and ECC_UNCORRECT only the word it
+returns. A read that meets an engine reset completes with error = 1 and
+busy = 0. Each table command sets error from its own outcome: error = 1 for
 c ≥ 6,144, a commit naming a port above 11, a write to the context or report
 table, or an uncorrectable read, whose data is still returned. TABLE_CMD = 1
 while busy is ignored, and so are command values other than 1 to 3.
+
+Ingest writes one row in consecutive cycles only while it drains a backlog of
+its receive FIFO that holds reports of one slot, one word per cycle. It judges a
+report against the open window and N_SLOTS when it takes the report from its
+queue, and writes the row one cycle later. At the start of such a run at most
+516 words wait, in the FIFO, the ingest queue and the judged report. During the
+run, words reach the read side of the FIFO one link word apart, give or take the
+spread of the pointer synchronizer, so at most ⌈(n + 2) / 3⌉ of them arrive in
+n engine cycles. A run of n cycles therefore needs n ≤ 516 + ⌈(n + 2) / 3⌉,
+which gives the bound below.
+
+.. table:: Report row read wait
+
+   ==============================================  =====  =============
+   Figure                                          Value  Unit
+   ==============================================  =====  =============
+   receive FIFO                                    512    words
+   ingest queue                                    3      words
+   judged report                                   1      words
+   words waiting at the start of a run, at most    516    words
+   link word at the FIFO read side                 3      engine cycles
+   spread of the pointer synchronizer              2      engine cycles
+   run of ingest writes of one row, at most        776    engine cycles
+   first cycle of a forced read at the bank        15
+   grant after the arrival at the bank, latest     791    engine cycles
+   grant after the arrival at the bank, in time    8.79   µs
+   ==============================================  =====  =============
 
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
 TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes

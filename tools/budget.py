@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Recompute the figures of doc/budgets.rst and doc/clocking.rst and check the PLL settings.
+"""Recompute the figures of doc/budgets.rst, doc/clocking.rst and doc/interface.rst and check the PLL settings.
 
 With --bench, also check logs of the scheduler's full-size bench against the measured latencies
 and the pass mark of the deadline budget.
@@ -198,7 +198,7 @@ def budget_rules():
     command_time = command_cycles * 0.1
     host_reads = math.floor(frame / command_time) + 1
     forced = sweeps + 1
-    per_forced = 2 * (1 + run_after_start)
+    per_forced = 1 + run_after_start     # the cycle of its grant; a held cycle goes to the lanes
     lost = sweeps * edge_cycles + sweeps * run_after_start + forced * per_forced
     stagger_bare = last_word(stagger_start, 1.0, stream_time(4))
     t = "Bank conflict bound"
@@ -215,24 +215,27 @@ def budget_rules():
     rule(t, "staggered, last word with every lost cycle on its path", stagger_bare + lost / f_eng)
     rule(t, "staggered, slack then", deadline - stagger_bare - lost / f_eng)
 
-    # report row holds: ingest writes back to back only while it drains what waited during clears
-    clear_words = math.ceil(4 * 64 / f_eng * word_rate)
-    drained = clear_words * f_eng / (f_eng - word_rate)
-    held_link = math.ceil(drained / 2) + 4
-    held = 3 * held_link
-    per_held = 1 + run_after_start
-    forced_holds = forced + 3 * 4
-    lost_holds = sweeps * edge_cycles + sweeps * run_after_start + forced_holds * per_forced + held * per_held
-    t = "Report row holds"
-    rule(t, "words waiting during the clears of a link, per frame", clear_words, "ceil")
-    rule(t, "written back to back while they drain", drained)
-    rule(t, "held-off cycles per link and frame, at most", held_link)
-    rule(t, "held-off cycles per frame, at most", held)
-    rule(t, "lane cycles lost to one held-off cycle, at most", per_held)
-    rule(t, "forced host reads per frame, at most", forced_holds)
-    rule(t, "lost lane cycles per frame, at most", lost_holds)
-    rule(t, "lowest issue rate", reads / (reads + lost_holds), "floor")
-    rule(t, "staggered, slack with every lost cycle on its path", deadline - stagger_bare - lost_holds / f_eng)
+    # report row read: ingest writes one row back to back only while it drains a backlog, and
+    # a forced read is granted in the first cycle that ingest leaves its row alone
+    fifo_words, queue_words, judged_words = 512, 3, 1
+    waiting = fifo_words + queue_words + judged_words
+    word_cycles = round(f_eng / word_rate)
+    spread = 2
+    run = waiting
+    while run + 1 <= waiting + math.ceil((run + 1 + spread) / word_cycles):
+        run += 1
+    forced_cycle = 1 + 13 + 1        # registered at the bank, FORCE_AFTER cycles in the arbitration
+    t = "Report row read wait"
+    rule(t, "receive FIFO", fifo_words)
+    rule(t, "ingest queue", queue_words)
+    rule(t, "judged report", judged_words)
+    rule(t, "words waiting at the start of a run, at most", waiting)
+    rule(t, "link word at the FIFO read side", word_cycles)
+    rule(t, "spread of the pointer synchronizer", spread)
+    rule(t, "run of ingest writes of one row, at most", run)
+    rule(t, "first cycle of a forced read at the bank", forced_cycle)
+    rule(t, "grant after the arrival at the bank, latest", forced_cycle + run)
+    rule(t, "grant after the arrival at the bank, in time", (forced_cycle + run) / f_eng)
 
     # link occupancy
     words_per_frame = word_rate * frame
@@ -651,6 +654,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--budgets", type=Path, default=ROOT / "doc" / "budgets.rst")
     parser.add_argument("--clocking", type=Path, default=ROOT / "doc" / "clocking.rst")
+    parser.add_argument("--interface", type=Path, default=ROOT / "doc" / "interface.rst")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl" / "top" / "dba_clocks.sv",
                         help="RTL of the clocks, whose PLL_UL CLKOS phase must match the hand-off budget")
     parser.add_argument("--bench", type=Path, nargs="+", default=[],
@@ -658,7 +662,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    checks = ((args.budgets, lambda path, found: check_budgets([path, args.clocking], found)),
+    checks = ((args.budgets, lambda path, found: check_budgets([path, args.clocking, args.interface], found)),
               (args.clocking, check_plls), (args.rtl, check_rtl_phase))
     for path, check in checks:
         try:

@@ -14,16 +14,15 @@ module bank_arbiter #(
 
   // the host takes a cycle in which no lane has a request for the bank at the head of its
   // queue or behind it, so that its grant does not wait for the lanes' grant flags. Once it
-  // has waited FORCE_AFTER cycles, the lanes get nothing until it is granted, except in the
-  // cycle after one in which a write of its word held it: ingest may write a report row in
-  // consecutive cycles, and the lanes must not stop for as long. An ID, SLA or context word
-  // is held at most once, so 13 keeps such a read within 16 cycles. Both flags are
-  // registers, so the lane grants wait for neither the host hold nor the host grant.
+  // has waited FORCE_AFTER cycles, it is granted in the first cycle that no write holds, and
+  // the lanes get nothing in that cycle only. A held cycle goes to the lanes, because ingest
+  // may write a report row in consecutive cycles. host_hold must come from a register, like
+  // host_first, so that the lane grants wait for neither the address compares nor the host grant.
   logic [4:0] waited;
-  logic       host_first, held_last, lanes_blocked;
+  logic       host_first, lanes_blocked;
 
-  assign lanes_blocked = host_first && !held_last;
-  assign host_grant    = host_request && !host_hold && (lanes_idle || lanes_blocked);
+  assign lanes_blocked = host_first && !host_hold;
+  assign host_grant    = host_request && !host_hold && (lanes_idle || host_first);
 
   // the lane with the first turn moves on in every cycle that the lanes may use, so a waiting
   // lane has it within LANES - 1 of them and no grant feeds back into the arbiter's state
@@ -46,11 +45,9 @@ module bank_arbiter #(
       first      <= LANES'(1);
       waited     <= '0;
       host_first <= 1'b0;
-      held_last  <= 1'b0;
     end else begin
       if (!lanes_blocked)
         first <= {first[LANES-2:0], first[LANES-1]};
-      held_last <= lanes_blocked && host_request && host_hold;
       // a granted host request is dropped in the next cycle, so the count needs no grant
       if (!host_request) begin
         waited     <= '0;

@@ -163,17 +163,19 @@ module banks
 
     // host read request, registered at each bank; the load enable keeps the eight copies
     // apart, so that synthesis does not merge them into one far from most banks
-    logic       host_read_here, host_read_served;
+    logic       host_read_here, host_read_settled, host_read_served;
     logic [1:0] host_table, host_link;
     row_t       host_row;
     logic [8:0] host_report_address;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        host_read_here   <= 1'b0;
-        host_read_served <= 1'b0;
+        host_read_here    <= 1'b0;
+        host_read_settled <= 1'b0;
+        host_read_served  <= 1'b0;
       end else begin
-        host_read_here <= host_read_valid && host_read_index[2:0] == 3'(b);
+        host_read_here    <= host_read_valid && host_read_index[2:0] == 3'(b);
+        host_read_settled <= host_read_here;
         if (host_grant_a)
           host_read_served <= 1'b1;
         else if (!host_read_here)
@@ -188,8 +190,7 @@ module banks
         host_report_address <= {host_read_half, host_read_index[10:3]};
       end
 
-    logic [LINKS-1:0]      ingest_here, ingest_write_2, ingest_write_3;
-    logic [LINKS-1:0][8:0] ingest_here_address;
+    logic [LINKS-1:0] ingest_here, ingest_write_2, ingest_write_3;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -203,10 +204,7 @@ module banks
         ingest_write_3 <= ingest_write_2;
       end
 
-    always_ff @(posedge clk)
-      ingest_here_address <= report_write_address;
-
-    // write stages of the context and of the host, declared here for the host hold
+    // write stages of the context and of the host
     logic        context_valid_1, context_valid_2, context_valid_3;
     row_t        context_row_1, context_row_2, context_row_3;
     context_live_t context_data_1;
@@ -217,17 +215,27 @@ module banks
     logic [63:0] host_data_1;
     logic [71:0] host_code_2, host_code_3;
 
-    // a host read granted now reaches the EBR two cycles later, together with the writes in
-    // their first register now and the ingest write in its first register
-    logic host_hold;
+    // A host read granted in the next cycle reaches the EBR together with the writes that enter
+    // their first register now: the granted write-back, the accepted host write and the ingest
+    // write presented now. The hold is registered so that the arbiters see no compare, and a read
+    // joins the arbitration only once its own registers have been compared.
+    logic host_hold, host_hold_next;
+    row_t context_row;
 
     always_comb
       case (host_table)
-        TABLE_ID:      host_hold = host_valid_1 && !host_sla_1 && host_row_1 == host_row;
-        TABLE_SLA:     host_hold = host_valid_1 && host_sla_1 && host_row_1 == host_row;
-        TABLE_CONTEXT: host_hold = context_valid_1 && context_row_1 == host_row;
-        default:       host_hold = ingest_here[host_link] && ingest_here_address[host_link] == host_report_address;
+        TABLE_ID:      host_hold_next = host_write_go[b] && !host_write_sla_1 && host_write_index_1[12:3] == host_row;
+        TABLE_SLA:     host_hold_next = host_write_go[b] && host_write_sla_1 && host_write_index_1[12:3] == host_row;
+        TABLE_CONTEXT: host_hold_next = granted_b[b] != '0 && context_row == host_row;
+        default:       host_hold_next = report_write_enable[host_link][b]
+                                        && report_write_address[host_link] == host_report_address;
       endcase
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        host_hold <= 1'b0;
+      else
+        host_hold <= host_read_here && host_hold_next;
 
     // arbiters: port A for lanes and host reads, port B of the context memory for lanes
     logic lanes_idle;
@@ -244,7 +252,7 @@ module banks
       .rst          (rst),
       .request      (request_a),
       .lanes_idle   (lanes_idle),
-      .host_request (host_read_here && !host_read_served),
+      .host_request (host_read_settled && host_read_here && !host_read_served),
       .host_hold    (host_hold),
       .grant        (grant_a),
       .host_grant   (host_grant_a)
@@ -315,7 +323,6 @@ module banks
     end
 
     // context write-back: the granted head, its check bits, and one more register
-    row_t          context_row;
     context_live_t context_data;
     logic [7:0]    context_check;
 
@@ -499,31 +506,33 @@ module banks
             else $error("banks: bank %0d write-back grant of lane %0d, whose head is in another bank", b, l);
         end
 
-    // A host read of an ID, SLA or context word is granted by the 16th cycle after its arrival.
-    // A report read may wait longer, but only while ingest writes its row every other cycle.
-    logic [4:0] host_wait;
-    logic       host_held;
+    // A host read of an ID, SLA or context word is granted by the 16th cycle after its arrival
+    // and a report read by the 791st. From the 15th cycle on, a read waits only in a cycle that a
+    // write holds, and the lanes keep port A in such a cycle.
+    logic [9:0] host_wait;
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+      if (rst)
         host_wait <= '0;
-        host_held <= 1'b0;
-      end else if (!host_read_here || host_read_served) begin
+      else if (!host_read_here || host_read_served)
         host_wait <= '0;
-        host_held <= 1'b0;
-      end else begin
-        if (host_wait != '1)
-          host_wait <= host_wait + 5'd1;
-        host_held <= host_hold;
-      end
+      else if (host_wait != '1)
+        host_wait <= host_wait + 10'd1;
 
     always_ff @(posedge clk or posedge rst)
-      if (!rst && host_read_here && !host_read_served && !host_grant_a && host_wait >= 5'd15) begin
-        assert (host_table == TABLE_REPORT)
+      if (!rst && host_read_here && !host_read_served && !host_grant_a) begin
+        assert (host_wait < 10'd14 || host_hold)
+          else $error("banks: forced host read of table %0d in bank %0d neither held nor granted", host_table, b);
+        assert (host_wait < 10'd15 || host_table == TABLE_REPORT)
           else $error("banks: host read of table %0d in bank %0d waits past 16 cycles", host_table, b);
-        assert (host_table != TABLE_REPORT || host_hold || host_held)
-          else $error("banks: report read in bank %0d passed over past 16 cycles without a hold", b);
+        assert (host_wait < 10'd790)
+          else $error("banks: report read in bank %0d waits past 791 cycles", b);
       end
+
+    always_ff @(posedge clk or posedge rst)
+      if (!rst)
+        assert (request_a == '0 || grant_a != '0 || host_grant_a)
+          else $error("banks: port A of bank %0d leaves a lane request ungranted without a host grant", b);
 `endif
 
     // A host read checks, counts and corrects only the word of its table, because the other words

@@ -9,7 +9,7 @@ build/engine, or under the folder given as `BUILD=`, with `JOBS` compile jobs
 | Target | Bench | Checks |
 |---|---|---|
 | engine-secded | secded_tb.sv | every single flip of a 72-bit and a 36-bit codeword is corrected and every double flip is reported uncorrectable, over random data |
-| engine-arbiter | bank_arbiter_tb.sv | one bank arbiter under saturated and random requests: at most one grant, no grant against a hold, no idle cycle with a lane request except a forced host read's held cycle, the host granted on an idle bank, a waiting lane passed over at most five times, a host read granted within 16 cycles |
+| engine-arbiter | bank_arbiter_tb.sv | one bank arbiter under saturated and random requests, with isolated holds and runs of holds as ingest writes a report row: at most one grant, no grant against a hold, no cycle that leaves a lane request ungranted without a host grant, the host granted on an idle bank, a forced host read granted in every cycle that no write holds, a waiting lane passed over at most four times, a host read without runs of holds granted within 15 cycles of its request at the arbiter |
 | engine-lane | lane_tb.cpp | one lane against a bank model in the bench with registered grants and random stalls, random ports of seven kinds, four frames each, records, map end, idle words, rotating start and every context word compared with the reference model; the lane holds a granted request and write-back until it sees the grant, presents nothing behind an empty head and one bank per request; uncorrectable rows in the first sweep |
 | engine-lane-cases | lane_tb.cpp | the hand-worked allocation cases in tests/cases through the lane alone, records, map end, rotating start and the listed contexts |
 | engine-core | engine_tb.cpp | four lanes and the eight banks with tables loaded through the host port and reports through the ingest port, four ports computed at once, every third frame on four full ports dispatched together; records and map ends against the model, contexts and report rows read back through the host port, host reads of rows under write-back; in every cycle, no read of a lane or the host meets a write of its row or word in the EBR, and no lane read is granted twice; single flips of stored ID and SLA words corrected by the banks, double flips taken out of the computation, host ID reads a few slots ahead of a lane, and host writes that race the correction a host read starts, at offsets from a held read to a write after the correction |
@@ -49,7 +49,8 @@ Each target was seen to fail once on a one-line change in a copy of the RTL.
 |---|---|---|
 | engine-lint | `engine_core.sv`, staged reset value `'0` written as `1'b0` | WIDTHEXPAND on line 67 |
 | engine-secded | `secded.sv`, encoder overall parity taken over the data only | `0 passed, 67845 failed`, first `FAIL 64 flip 70` |
-| engine-arbiter | `bank_arbiter.sv`, host forced after FORCE_AFTER + 2 cycles instead of FORCE_AFTER - 1 | `FAIL host granted in cycle 17 of its request`, longest host wait 19 cycles |
+| engine-arbiter | `bank_arbiter.sv`, host forced after FORCE_AFTER + 2 cycles instead of FORCE_AFTER - 1 | `FAIL forced host read not granted in cycle 14 without a hold`, then `FAIL host granted in cycle 17 of its request` |
+| engine-arbiter | `bank_arbiter.sv`, lanes_blocked taken from host_first alone, so that a held forced read keeps the lanes off | `FAIL idle with a lane request`, then `FAIL lane 3 waited 5 cycles` |
 | engine-lane | `lane.sv`, fixed plus assured (d_fa) one word too large | `FAIL seed 1 round 1 (small ONUs) frame 3 port 10 n 331: done record count` |
 | engine-lane-cases | the same lane change | `0 passed, 210 failed`, first in alloc_weights.txt frame 4 |
 | engine-core | `banks.sv`, bit 0 of the corrected ID word inverted before it is written back | `FAIL cycle 20017: ID word of context 5098 not corrected` |
