@@ -209,10 +209,9 @@ with the word of the host read in t − 1 and registers the outcome as the hold 
 cycle t. A read that has just been registered has no hold yet, which is why it
 joins the arbitration one cycle later.
 
-A host read reads the whole row, but only the word of its table is held, so the
-other words of the row may be read while they are written. The read therefore
-checks, counts and corrects only the word of its table. Its other words never
-reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.
+A host read reads only the EBR of its table's word (Block RAM reads that meet a
+write, below), and checks, counts and corrects only that word. The other words
+of its row never reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.
 
 The host port presents a write only after it has seen the acceptance of the one
 before, so host writes reach a bank at most once every six cycles, and a
@@ -274,16 +273,26 @@ Block RAM reads that meet a write
 
 What a DP16KD returns when one port reads the address that the other port
 writes in the same cycle is not settled for this design, because the statement
-of the ECP5 memory usage guide on it was not available. The design uses no such
-read data. A read whose data is used never meets a write of its address: in the
-banks by the ownership rules and the host hold above, in the RX and TX FIFOs
-because an entry is read only after its write pointer has crossed, in the map
-RAMs because the streamer reads a record only after the builder has written it,
-and in the lane scratch because a pass reads the entries that the pass before it
-wrote. Reads whose data is dropped still meet writes: the read ports of the
-banks read row 0 in idle cycles, the FIFOs read their next entry in every cycle,
-and the map RAMs and the lane scratch read in cycles whose data is not taken.
-The design therefore still assumes that such a read leaves the written word
+of the ECP5 memory usage guide on it was not available. The banks never issue
+such a read. Each EBR of a bank is read only for a word that is used: a lane
+read reads the ID, SLA and context words of its row and, in a dynamic
+computation, the report row of its own link, a host read reads only the word of
+its table, and a port A without a granted read reads nothing. A lane read
+without its report row passes a report word of zeros, which is a valid
+codeword, to the SECDED stage. The reads that remain are kept from writes of
+their address by the ownership rules, the host hold and the correction wait. A
+simulation assertion checks every EBR of every bank in every cycle of every
+testbench run: no read of a lane or of the host meets a write of its address by
+a host write, a correction, a write-back or ingest.
+
+Elsewhere a read whose data is used never meets a write of its address: in the
+RX and TX FIFOs because an entry is read only after its write pointer has
+crossed, in the map RAMs because the streamer reads a record only after the
+builder has written it, and in the lane scratch because a pass reads the
+entries that the pass before it wrote. Reads whose data is dropped still meet
+writes there: the FIFOs read their next entry in every cycle, and the map RAMs
+and the lane scratch read in cycles whose data is not taken. For those
+memories the design still assumes that such a read leaves the written word
 intact.
 
 Engine reset

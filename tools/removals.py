@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs each test of the removal list against a copy of the repository with its patch
-applied, and passes a line only if the test fails there by one of its own checks."""
+applied, and passes a line only if the test fails there by one of its own checks: an error of
+the testbench, or a simulation assertion of the design, which stops the run without a verdict."""
 
 import argparse
 import os
@@ -56,15 +57,20 @@ def copy_tracked(destination):
         shutil.copy2(source, target)
 
 
+ASSERTION = re.compile(r"%Error: \S+:\d+: Assertion failed in ")
+
+
 def errors_of(log_path, test):
-    verdict, errors = None, []
+    verdict, errors, assertions = None, [], []
     with open(log_path, errors="replace") as handle:
         for line in handle:
             if line.startswith(f"FAIL {test}:") or line.startswith(f"PASS {test}"):
                 verdict = line.split()[0]
             elif " ERROR " in line:
                 errors.append(line.strip())
-    return verdict, errors
+            elif ASSERTION.search(line):
+                assertions.append(line.strip())
+    return verdict, errors, assertions
 
 
 def run_entry(entry, tests, patches, work, jobs, timeout, keep):
@@ -107,9 +113,11 @@ def run_entry(entry, tests, patches, work, jobs, timeout, keep):
     log_path = os.path.join(build, "runs", test + ".log")
     if not os.path.isfile(log_path):
         return False, f"no log of {test}: {line or ran.stdout.strip()}"
-    verdict, errors = errors_of(log_path, test)
+    verdict, errors, assertions = errors_of(log_path, test)
     if not keep:
         shutil.rmtree(os.path.join(build, "obj"), ignore_errors=True)
+    if verdict is None and assertions and "timed out" not in line:
+        return True, re.sub(r"^\[\d+\]\s*", "", assertions[0])
     if verdict == "PASS":
         return False, f"{test} passes without the behaviour, log {log_path}"
     if verdict != "FAIL":

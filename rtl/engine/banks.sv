@@ -288,30 +288,47 @@ module banks
     row_t       read_row;
     logic [8:0] report_address;
     logic [1:0] read_link;
+    logic       read_report;
 
     always_comb begin
       read_row       = host_granted_a[b] ? host_row : '0;
       report_address = host_granted_a[b] ? host_report_address : '0;
       read_link      = host_granted_a[b] ? host_link : '0;
+      read_report    = host_granted_a[b] && host_table == TABLE_REPORT;
       for (int l = 0; l < LANES; l++)
         if (granted_a[b][l]) begin
           read_row       |= read_request[l].row;
           report_address |= {read_request[l].half, read_request[l].row[7:6], read_request[l].report_row};
           read_link      |= read_request[l].link;
+          read_report    |= read_request[l].report;
         end
     end
 
-    logic             read_valid_1, read_host_1;
+    // Each EBR is read only for a word that is used: a lane reads the ID, SLA and context words
+    // and the report row of its link when it uses one, the host only the word of its table. An
+    // idle port reads nothing, so no read whose data is dropped can meet a write.
+    logic             read_valid_1, read_host_1, read_id_1, read_sla_1, read_context_1;
+    logic [LINKS-1:0] read_report_1;
     logic [LANES-1:0] read_lane_1;
     logic [1:0]       link_1, table_1;
     row_t             read_row_1;
     logic [8:0]       report_address_1;
 
     always_ff @(posedge clk or posedge rst)
-      if (rst)
-        read_valid_1 <= 1'b0;
-      else
-        read_valid_1 <= granted_a[b] != '0 || host_granted_a[b];
+      if (rst) begin
+        read_valid_1   <= 1'b0;
+        read_id_1      <= 1'b0;
+        read_sla_1     <= 1'b0;
+        read_context_1 <= 1'b0;
+        read_report_1  <= '0;
+      end else begin
+        read_valid_1   <= granted_a[b] != '0 || host_granted_a[b];
+        read_id_1      <= granted_a[b] != '0 || (host_granted_a[b] && host_table == TABLE_ID);
+        read_sla_1     <= granted_a[b] != '0 || (host_granted_a[b] && host_table == TABLE_SLA);
+        read_context_1 <= granted_a[b] != '0 || (host_granted_a[b] && host_table == TABLE_CONTEXT);
+        for (int m = 0; m < LINKS; m++)
+          read_report_1[m] <= read_report && read_link == 2'(m);
+      end
 
     always_ff @(posedge clk) begin
       read_lane_1      <= granted_a[b];
@@ -417,8 +434,8 @@ module banks
     end
 
     // EBRs: a read in the cycle after the address register is loaded, a write four cycles
-    // after its grant; collisions are kept out by ownership, the host hold and the correction
-    // wait, so the memories carry no read-write bypass
+    // after its grant; collisions are kept out by the read enables, ownership, the host hold and
+    // the correction wait, so the memories carry no read-write bypass
     (* no_rw_check *) logic [35:0] id_memory [ROWS];
     (* no_rw_check *) logic [71:0] sla_memory [ROWS];
     (* no_rw_check *) logic [37:0] context_memory [ROWS];
@@ -432,7 +449,8 @@ module banks
         id_memory[host_row_3] <= host_code_3[35:0];
       else if (fix_lands_id)
         id_memory[correction_row] <= correction_id_code;
-      id_read <= id_memory[read_row_1];
+      if (read_id_1)
+        id_read <= id_memory[read_row_1];
     end
 
     always_ff @(posedge clk) begin
@@ -440,13 +458,15 @@ module banks
         sla_memory[host_row_3] <= host_code_3;
       else if (fix_lands_sla)
         sla_memory[correction_row] <= correction_sla_code;
-      sla_read <= sla_memory[read_row_1];
+      if (read_sla_1)
+        sla_read <= sla_memory[read_row_1];
     end
 
     always_ff @(posedge clk) begin
       if (context_valid_3)
         context_memory[context_row_3] <= context_code_3;
-      context_read <= context_memory[read_row_1];
+      if (read_context_1)
+        context_read <= context_memory[read_row_1];
     end
 
     for (genvar m = 0; m < LINKS; m++) begin : g_report
@@ -455,20 +475,23 @@ module banks
       always_ff @(posedge clk) begin
         if (ingest_write_3[m])
           report_memory[ingest_address_3[m]] <= ingest_word_3[m];
-        report_read[m] <= report_memory[report_address_1];
+        if (read_report_1[m])
+          report_read[m] <= report_memory[report_address_1];
       end
     end
 
-    // writes that reach a memory of the bank in the EBR cycle of the read
+    // reads of an EBR at the address that its other port writes in the same cycle
     logic             meet_id, meet_sla, meet_context;
     logic [LINKS-1:0] meet_report;
 
     always_comb begin
-      meet_id      = (host_lands_id && host_row_3 == read_row_1) || (fix_lands_id && correction_row == read_row_1);
-      meet_sla     = (host_lands_sla && host_row_3 == read_row_1) || (fix_lands_sla && correction_row == read_row_1);
-      meet_context = context_valid_3 && context_row_3 == read_row_1;
+      meet_id      = read_id_1 && ((host_lands_id && host_row_3 == read_row_1)
+                                   || (fix_lands_id && correction_row == read_row_1));
+      meet_sla     = read_sla_1 && ((host_lands_sla && host_row_3 == read_row_1)
+                                    || (fix_lands_sla && correction_row == read_row_1));
+      meet_context = read_context_1 && context_valid_3 && context_row_3 == read_row_1;
       for (int m = 0; m < LINKS; m++)
-        meet_report[m] = ingest_write_3[m] && ingest_address_3[m] == report_address_1;
+        meet_report[m] = read_report_1[m] && ingest_write_3[m] && ingest_address_3[m] == report_address_1;
     end
 
     // id, SLA, context and report words read while written
@@ -481,19 +504,24 @@ module banks
     // same cycle. The simulation returns the stored word with bit 0 inverted, so the SECDED stage
     // sees every such read.
     always_ff @(posedge clk)
-      undefined_2 <= {meet_report[link_1], meet_context, meet_sla, meet_id} & {4{read_valid_1}};
+      undefined_2 <= {meet_report[link_1], meet_context, meet_sla, meet_id};
 
-    // a lane read never meets a write of its row, and a host read never one of its word
+    // no EBR of the bank is read at an address that its other port writes in the same cycle
     always_ff @(posedge clk or posedge rst)
-      if (!rst && read_valid_1) begin
-        if (!read_host_1)
-          assert (!(meet_id || meet_sla || meet_context || meet_report[link_1]))
-            else $error("banks: lane read of row %0d in bank %0d meets a write of the row", read_row_1, b);
-        else
-          assert (!(table_1 == TABLE_ID ? meet_id : table_1 == TABLE_SLA ? meet_sla
-                    : table_1 == TABLE_CONTEXT ? meet_context : meet_report[link_1]))
-            else $error("banks: host read of table %0d row %0d in bank %0d meets a write of its word", table_1,
-                        read_row_1, b);
+      if (!rst) begin
+        assert (!meet_id)
+          else $error("banks: %s read of ID row %0d in bank %0d meets a write of the row",
+                      read_host_1 ? "host" : "lane", read_row_1, b);
+        assert (!meet_sla)
+          else $error("banks: %s read of SLA row %0d in bank %0d meets a write of the row",
+                      read_host_1 ? "host" : "lane", read_row_1, b);
+        assert (!meet_context)
+          else $error("banks: %s read of context row %0d in bank %0d meets a write of the row",
+                      read_host_1 ? "host" : "lane", read_row_1, b);
+        for (int m = 0; m < LINKS; m++)
+          assert (!meet_report[m])
+            else $error("banks: %s read of link %0d report row %0d in bank %0d meets a write of the row",
+                        read_host_1 ? "host" : "lane", m, report_address_1, b);
       end
 
     // a registered grant names the lane's head in the next cycle, so no request is granted twice
@@ -535,19 +563,22 @@ module banks
           else $error("banks: port A of bank %0d leaves a lane request ungranted without a host grant", b);
 `endif
 
-    // A host read checks, counts and corrects only the word of its table, because the other words
-    // of the row are not held against writes and may have been read undefined. A host write that
-    // lands from the EBR read of its row on keeps that read from correcting the word.
-    logic             read_valid_2, read_host_2, cancel_id_2, cancel_sla_2, cancel_id_3, cancel_sla_3;
+    // A host read checks, counts and corrects only the word of its table, because it reads no
+    // other EBR of the row. A host write that lands from the EBR read of its row on keeps that
+    // read from correcting the word.
+    logic             read_valid_2, read_host_2, report_2, cancel_id_2, cancel_sla_2, cancel_id_3, cancel_sla_3;
     logic [LANES-1:0] read_lane_2;
     logic [1:0]       link_2, table_2;
     row_t             read_row_2;
 
     always_ff @(posedge clk or posedge rst)
-      if (rst)
+      if (rst) begin
         read_valid_2 <= 1'b0;
-      else
+        report_2     <= 1'b0;
+      end else begin
         read_valid_2 <= read_valid_1;
+        report_2     <= read_report_1 != '0;
+      end
 
     always_ff @(posedge clk) begin
       read_lane_2 <= read_lane_1;
@@ -588,7 +619,8 @@ module banks
       id_out       <= id_read ^ 36'(undefined_2[0]);
       sla_out      <= sla_read ^ 72'(undefined_2[1]);
       context_out  <= context_read ^ 38'(undefined_2[2]);
-      report_out   <= report_read[link_2] ^ 36'(undefined_2[3]);
+      // a row read without its report sees a report word of zeros, a valid codeword
+      report_out   <= report_2 ? report_read[link_2] ^ 36'(undefined_2[3]) : '0;
     end
 
     // check and correct

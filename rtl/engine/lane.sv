@@ -318,6 +318,7 @@ module lane
 
   assign read_head               = head_valid ? head.bank : '0;
   assign read_next               = next_valid ? next.bank : '0;
+  assign read_request.report     = dynamic;
   assign read_request.row        = {port, head.slot[8:3]};
   assign read_request.half       = half;
   assign read_request.link       = port[3:2];

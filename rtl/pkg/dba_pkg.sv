@@ -94,8 +94,9 @@ package dba_pkg;
     logic [15:0] size;
   } record_t;
 
-  // lane read request to a bank
+  // lane read request to a bank; report is 0 when the computation uses no report row
   typedef struct packed {
+    logic report;
     row_t row;
     logic half;
     logic [1:0] link;

@@ -355,7 +355,7 @@ public:
         auto *root = core_.rootp;
         uint32_t head = (root->engine_core__DOT__read_head >> (lane * 8)) & 0xFF;
         if (!head) return -1;
-        uint64_t request = get_field(root->engine_core__DOT__read_request.data(), lane * 19, 19);
+        uint64_t request = get_field(root->engine_core__DOT__read_request.data(), lane * 20, 20);
         return static_cast<int>(((request >> 9) & 0x3F) * 8) + __builtin_ctz(head);
     }
 

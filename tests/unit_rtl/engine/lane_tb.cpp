@@ -90,6 +90,7 @@ public:
         n_ = config.n;
         reads_ = 0;
         half_ = half;
+        dynamic_ = mode == dba::Mode::dynamic && !config.static_mode;
         lane_.dispatch_valid = 1;
         bool accepted = false;
         while (true) {
@@ -118,7 +119,7 @@ private:
     std::mt19937_64 random_;
     std::deque<Response> pipe_ = std::deque<Response>(BENCH_READ_LATENCY);
     int port_ = 0, n_ = 0, reads_ = 0;
-    bool half_ = false;
+    bool half_ = false, dynamic_ = false;
 
     bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
 
@@ -179,11 +180,13 @@ private:
             int half = (request >> 8) & 1;
             int link = (request >> 6) & 3;
             int report_row = request & 0x3F;
+            bool report = (request >> 19) & 1;
             int context = row * 8 + bank;
             int slot = context % 512;
             if (bank < 0 || context / 512 != port_ || slot >= n_ || half != half_ || link != port_ / 4 ||
-                report_row != (row & 63)) {
-                std::printf("FAIL bad read request row %d bank %d half %d link %d\n", row, bank, half, link);
+                report_row != (row & 63) || report != dynamic_) {
+                std::printf("FAIL bad read request row %d bank %d half %d link %d report %d\n", row, bank, half, link,
+                            report);
                 ++errors;
                 context = port_ * 512;
                 slot = 0;
@@ -378,7 +381,7 @@ private:
     std::string name_;
     dba::PortConfig config_;
     uint16_t start_ = 0;
-    bool half_ = false;
+    bool half_ = false, dynamic_ = false;
     bool open_ = false;
     CaseFrame frame_;
 

@@ -80,7 +80,7 @@ rule of the specification.
 | data lanes edge-aligned with the forwarded clock | MAC receiver |
 | registers, counters and table reads | tests |
 | ECC_CORRECTED and ECC_UNCORRECT at zero after a run, or at the counts of the errors a test plants | tests |
-| no lane read meets a write of its row and no host read one of its word, grants name the lane's head, corrections write the word in the EBR, host read waits, write-back places and lane ends, no host write lands while its port is computed | simulation assertions in `banks.sv`, `lane.sv` and `engine_core.sv`, which stop the run |
+| no EBR of a bank is read at an address that its other port writes in the same cycle, grants name the lane's head, corrections write the word in the EBR, host read waits and their bounds, a lane request left ungranted only in the cycle of a host grant, write-back places and lane ends, no host write lands while its port is computed | simulation assertions in `banks.sv`, `lane.sv` and `engine_core.sv`, which stop the run |
 
 A simulated EBR that is read and written at one address in one cycle returns
 the stored word with bit 0 inverted, as a stand-in for the undefined data of a

@@ -10,7 +10,7 @@ build/engine, or under the folder given as `BUILD=`, with `JOBS` compile jobs
 |---|---|---|
 | engine-secded | secded_tb.sv | every single flip of a 72-bit and a 36-bit codeword is corrected and every double flip is reported uncorrectable, over random data |
 | engine-arbiter | bank_arbiter_tb.sv | one bank arbiter under saturated and random requests, with isolated holds and runs of holds as ingest writes a report row: at most one grant, no grant against a hold, no cycle that leaves a lane request ungranted without a host grant, the host granted on an idle bank, a forced host read granted in every cycle that no write holds, a waiting lane passed over at most four times, a host read without runs of holds granted within 15 cycles of its request at the arbiter |
-| engine-lane | lane_tb.cpp | one lane against a bank model in the bench with registered grants and random stalls, random ports of seven kinds, four frames each, records, map end, idle words, rotating start and every context word compared with the reference model; the lane holds a granted request and write-back until it sees the grant, presents nothing behind an empty head and one bank per request; uncorrectable rows in the first sweep |
+| engine-lane | lane_tb.cpp | one lane against a bank model in the bench with registered grants and random stalls, random ports of seven kinds, four frames each, records, map end, idle words, rotating start and every context word compared with the reference model; the lane holds a granted request and write-back until it sees the grant, presents nothing behind an empty head and one bank per request, and asks for the report row only in a dynamic computation; uncorrectable rows in the first sweep |
 | engine-lane-cases | lane_tb.cpp | the hand-worked allocation cases in tests/cases through the lane alone, records, map end, rotating start and the listed contexts |
 | engine-core | engine_tb.cpp | four lanes and the eight banks with tables loaded through the host port and reports through the ingest port, four ports computed at once, every third frame on four full ports dispatched together; records and map ends against the model, contexts and report rows read back through the host port, host reads of rows under write-back; in every cycle, no read of a lane or the host meets a write of its row or word in the EBR, and no lane read is granted twice; single flips of stored ID and SLA words corrected by the banks, double flips taken out of the computation, host ID reads a few slots ahead of a lane, and host writes that race the correction a host read starts, at offsets from a held read to a write after the correction |
 
