@@ -248,7 +248,7 @@ host reads held by a write of their word.
        posted writes).
      - bank assertions on the host wait in every testbench run, which allow a
        report read to pass 16 cycles only while it is held. No test drives a
-       report read against a drained backlog, so the bound of 790 cycles has no
+       report read against a drained backlog, so the bound of 791 cycles has no
        test. The model case model_bank_host_bound is not replayed, because 16
        engine cycles cannot be resolved at the pins.
    * - 21
