@@ -180,6 +180,7 @@ band between them.
 | 7 | static, EBR regions | 122.59 | 115.53 | 124.84 |
 | 8 | static, EBR regions | 117.56 | not run | 117.87 |
 | 9 | static, EBR regions | 120.22 | not run | 120.61 |
+| 10 | static, EBR regions | 122.96 | not run | 121.65 |
 
 Achieved frequency in MHz after routing, against 120 MHz. Stopped runs were
 ended while router1 still had overused wires, to free cores for the next run.
@@ -250,3 +251,36 @@ clk -> clk: 8.32 ns (1.66 logic, 6.66 routing), 7 logic levels
 The core uses 21,369 TRELLIS_COMB and 17,693 TRELLIS_FF in nextpnr (17,663
 LUT4 and 1,360 CCU2C from yosys), 104 DP16KD and 12 MULT18X18D. The margin
 over the target is 0.02 to 0.04 ns; seeds 2 and 4 were not run.
+
+## Run 10
+
+Commit 5e8c1af registers each bank's host hold a cycle ahead, lets a forced
+host read hold the lanes off only in the cycle of its grant, and reads each
+bank EBR only for a word that is used, with a registered read enable per EBR
+that yosys maps onto the DP16KD's CEB. Seeds 1 and 3 were routed side by side
+(`make -j2 -f flow/ooc.mk ooc-core SEEDS="1 3"`) and meet the 120 MHz unit
+target at 122.96 and 121.65 MHz, in 294 and 288 s of router1, against 120.22
+and 120.61 MHz in run 9. On seed 1 the worst path runs from lane 2's
+write-back queue through bank 4's port B grant decision into bank 6's grant
+register, on seed 3 from bank 4's host write row through the compare that
+cancels a correction into a register enable. Neither path passes the new
+hold or read enables, whose worst arrivals are 7.57 ns (a report read enable,
+behind the lane's report bit in the crossbar) and 5.41 ns (the ID and context
+read enables) on seed 1:
+
+```
+seed 1: Info: Max frequency for clock 'clk': 122.96 MHz (PASS at 120.00 MHz)
+  Source g_lane[2].u_lane.refill_LUT4_D_Z_TRELLIS_FF_DI.Q
+  Sink   u_banks.g_bank[6].grant_b_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI   8.13 ns, 1.65 ns logic, 6.48 ns routing
+seed 3: Info: Max frequency for clock 'clk': 121.65 MHz (PASS at 120.00 MHz)
+  Source u_banks.g_bank[4].host_row_3_TRELLIS_FF_Q_4.Q
+  Sink   u_banks.g_bank[4].host_valid_2_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.CE  8.22 ns, 1.48 ns logic, 6.74 ns routing
+```
+
+yosys gives 17,786 LUT4, 1,360 CCU2C and 17,757 flip-flops (run 9: 17,663,
+1,360 and 17,693), and nextpnr 21,492 TRELLIS_COMB, 104 DP16KD and 12
+MULT18X18D. The ingest ports are not timed out of context, so the compare of
+an ingest write with a host report read, which now ends in the registered
+hold, is timed only on the whole design. Seeds 2 and 4 were not run, and the
+machine was shared with other jobs.
+
