@@ -558,10 +558,13 @@ sweeps of one frame can overlap that path, because the maps of the frame before
 are complete 11.2 µs before its first boundary.
 
 The testbench run full_worst applies the pattern built to come near this bound,
-with host table reads at their QSPI bound. Run once on the commit that adds
-this paragraph, it measured r = 0.9954 (1,363 lane cycles lost in 24 frames, 211
-of them to other lanes) with 1,935 host reads, none of them forced, so no run
-has yet reached the forced-read term of the bound.
+with host table reads at their QSPI bound. Run on the design whose forced host
+reads hold off the lanes only in the cycle of their grant, it measured
+r = 0.9955 (1,325 lane cycles lost in 24 frames, 172 of them to other lanes) with
+1,935 host reads of context words, one of them forced, which held the lanes of
+its bank off for one cycle. Before that change it measured r = 0.9954 (1,363
+lost, 211 to other lanes) with no read forced. No run has therefore come near
+the forced-read term of the bound, and none holds a read on a report row.
 
 Report row holds
 ~~~~~~~~~~~~~~~~
