@@ -264,10 +264,11 @@ A test of `removals.txt` is shown to check its behaviour by failing against a
 copy of the design without it. `tools/removals.py` copies the tracked files of
 the repository to `build/tb/removals/TEST`, applies
 `tests/cases/removal_TEST.patch` there, builds the testbench and runs the
-test. A line passes only if the test fails with an error of its own checks. A
-patch that does not apply, a failed build, a time-out, a run without a verdict
-or an error line, and a pass all fail the line, so a patch that changes only a
-comment fails it too. `make -f tests/tb/tb.mk tb-removals` runs the list
+test. A line passes only if the test fails with an error of its own checks,
+either an error line of the testbench or a simulation assertion of the design,
+which stops the run before its verdict. A patch that does not apply, a failed
+build, a time-out, any other run without a verdict or an error line, and a pass
+all fail the line, so a patch that changes only a comment fails it too. `make -f tests/tb/tb.mk tb-removals` runs the list
 outside CI, two and a half to nine minutes a line on three cores, and
 `REMOVALS="NAME..."` picks lines.
 
@@ -290,6 +291,7 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | ecc_uncorrectable_word | an uncorrectable table read completes with error = 0 | `port 9 slot 41 SLA word with two bad check bits read done, error 0` |
 | unmet_demand_limits | unmet demand wraps at 16 bits instead of saturating at 65,535 words | record mismatch, `port 2 frame 111 record 0 slot 1: expected ... size 340 ..., got ... size 4000 ...`: slot 0's unmet demand of 65,536 words wraps to 0 and leaves the weight sum |
 | poll_age_limit | poll_age wraps at 255 instead of saturating | `port 0 slot 7: context read 0x0000000000000140 with poll_age 5 after 262 frames without a grant, 0x0000000000003fc0 with poll_age 255 expected` |
+| smoke | every EBR of a bank reads in every cycle, whether its word is used or not (`removal_read_during_write.patch`) | bank assertion `banks: lane read of link 0 report row 0 in bank 0 meets a write of the row` |
 
 The short_word patch removes both loss rules on word errors. With only the
 CRC-8 rule removed, a misaligned word that passes its CRC-8 by chance would
