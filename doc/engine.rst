@@ -67,7 +67,8 @@ three cycles, and no grant feeds back into the arbiter's own state. The host
 presents one read and one write at a time, holds each until it sees its grant
 and then drops it for at least one cycle. Its requests are registered where
 they enter the banks, and a bank takes a host request only once until the
-request has been dropped.
+request has been dropped. A host read joins the arbitration one cycle after it
+is registered, once the bank knows whether a write holds it (Host access).
 
 Read pipeline
 -------------
@@ -188,44 +189,49 @@ Host access
 
 A host read goes through port A at the lowest priority. It is granted in a
 cycle in which no lane has a request for the bank at the head of its queue or
-behind it, and a read of an ID, SLA or context word within 16 cycles of its
-arrival at the bank in any case. Once it has waited 13 cycles, port A grants no
-lane until the host read is granted. A cycle in which the forced read is held
-goes unused, and the lanes may use the
-cycle after it. The forcing is kept in registers, so that the lane grants
-depend neither on the host hold below nor on the host grant, and the first turn
-of the lanes stays while they are held off.
+behind it and no write holds it. Once it has waited 14 cycles at the bank, the
+read is forced: port A grants it in the first cycle in which no write holds it,
+and grants no lane in that cycle. In a cycle in which a write holds a forced
+read, the lanes are granted as usual. A forced read therefore takes exactly one
+cycle of port A from the lanes, the cycle of its grant, and the first turn of
+the lanes stays in that cycle. The forcing and the hold are registers, so that
+the lane grants depend neither on the host grant nor on the address compares
+of the hold.
 
 A DP16KD that reads and writes one address on its two ports in one cycle is
 taken to return undefined read data. Port A therefore never grants a host read
 of a word that, in the EBR cycle of the read, is written by a lane write-back, a
-host write or ingest, and the read waits one cycle. Ingest writes a report row
-three cycles after it presents it, so every write that a host read can meet is
-in a register of the bank when the read is granted.
+host write or ingest. Every write that can meet a read granted in cycle t is
+known to the bank in cycle t − 1: a write-back granted in t − 2, a host write
+accepted in t − 2 and an ingest write presented in t − 1, because ingest writes
+a report row three cycles after it presents it. The bank compares each of them
+with the word of the host read in t − 1 and registers the outcome as the hold of
+cycle t. A read that has just been registered has no hold yet, which is why it
+joins the arbitration one cycle later.
 
-A host read reads the whole row, but only the word of its table is held, so the
-other words of the row may be read while they are written. The read therefore
-checks, counts and corrects only the word of its table. Its other words never
-reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.
+A host read reads only the EBR of its table's word (Block RAM reads that meet a
+write, below), and checks, counts and corrects only that word. The other words
+of its row never reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.
 
 The host port presents a write only after it has seen the acceptance of the one
 before, so host writes reach a bank at most once every six cycles, and a
 write-back writes its slot once per computation. No ID, SLA or context word is
-therefore written by host writes or write-backs in two EBR cycles two apart,
-and a forced host read of one of them is held at most once: it waits 13 cycles,
-may be held in the 14th, leaves the 15th to the lanes and is granted in the
-16th. A correction can write a word a cycle before a host write of that word,
-but a correction never meets a read and never holds one, because it waits for
-a cycle in which port A of its bank reads nothing.
+therefore written by host writes or write-backs in two consecutive EBR cycles,
+and a forced host read of one of them is held at most once: it waits 14 cycles,
+may be held in the 15th and is granted by the 16th. A correction can write a
+word a cycle before a host write of that word, but a correction never meets a
+read and never holds one, because it waits for a cycle in which port A of its
+bank reads nothing.
 
 Ingest can write one report row in consecutive cycles, when a slot is reported
 several times in a row from a backlog in the receive FIFO. A host read of that
-row is then held in every cycle in which ingest writes it, and the lanes may
-use port A in those cycles, so the read can wait past 16 cycles by the length
-of that run and one cycle more. The run is bounded by the backlog of the
-receive FIFO and the ingest queue, and the interfaces chapter gives the bound
-of a report row read that follows from it. The wait shows at the pins only as a
-longer busy time in TABLE_STATUS.
+row is then held in every cycle in which ingest writes it, and the lanes keep
+port A in those cycles, so the hold costs them nothing. A forced read of the
+row is granted in the first cycle in which ingest does not write it, and can
+therefore wait past 16 cycles by the length of the run. The run is bounded by
+the backlog of the receive FIFO and the ingest queue, and the interfaces
+chapter gives the bound of a report row read that follows from it. The wait
+shows at the pins only as a longer busy time in TABLE_STATUS.
 
 A host write is accepted in the cycle it reaches the banks, since only the
 bank's corrections share its port, and it reaches the EBR four cycles after its
@@ -267,16 +273,26 @@ Block RAM reads that meet a write
 
 What a DP16KD returns when one port reads the address that the other port
 writes in the same cycle is not settled for this design, because the statement
-of the ECP5 memory usage guide on it was not available. The design uses no such
-read data. A read whose data is used never meets a write of its address: in the
-banks by the ownership rules and the host hold above, in the RX and TX FIFOs
-because an entry is read only after its write pointer has crossed, in the map
-RAMs because the streamer reads a record only after the builder has written it,
-and in the lane scratch because a pass reads the entries that the pass before it
-wrote. Reads whose data is dropped still meet writes: the read ports of the
-banks read row 0 in idle cycles, the FIFOs read their next entry in every cycle,
-and the map RAMs and the lane scratch read in cycles whose data is not taken.
-The design therefore still assumes that such a read leaves the written word
+of the ECP5 memory usage guide on it was not available. The banks never issue
+such a read. Each EBR of a bank is read only for a word that is used: a lane
+read reads the ID, SLA and context words of its row and, in a dynamic
+computation, the report row of its own link, a host read reads only the word of
+its table, and a port A without a granted read reads nothing. A lane read
+without its report row passes a report word of zeros, which is a valid
+codeword, to the SECDED stage. The reads that remain are kept from writes of
+their address by the ownership rules, the host hold and the correction wait. A
+simulation assertion checks every EBR of every bank in every cycle of every
+testbench run: no read of a lane or of the host meets a write of its address by
+a host write, a correction, a write-back or ingest.
+
+Elsewhere a read whose data is used never meets a write of its address: in the
+RX and TX FIFOs because an entry is read only after its write pointer has
+crossed, in the map RAMs because the streamer reads a record only after the
+builder has written it, and in the lane scratch because a pass reads the
+entries that the pass before it wrote. Reads whose data is dropped still meet
+writes there: the FIFOs read their next entry in every cycle, and the map RAMs
+and the lane scratch read in cycles whose data is not taken. For those
+memories the design still assumes that such a read leaves the written word
 intact.
 
 Engine reset

@@ -16,7 +16,7 @@ namespace {
 
 // longest wait of a report row read against a drained backlog, engine cycles (interfaces
 // chapter, Table access and posted writes)
-constexpr uint32_t kReportReadBound = 790;
+constexpr uint32_t kReportReadBound = 791;
 
 // longest wait of an ID, SLA or context read, engine cycles (same section)
 constexpr uint32_t kWordReadBound = 16;

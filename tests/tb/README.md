@@ -85,7 +85,7 @@ rule of the specification.
 | data lanes edge-aligned with the forwarded clock | MAC receiver |
 | registers, counters and table reads | tests |
 | ECC_CORRECTED and ECC_UNCORRECT at zero after a run, or at the counts of the errors a test plants | tests |
-| no lane read meets a write of its row and no host read one of its word, grants name the lane's head, corrections write the word in the EBR, host read waits, write-back places and lane ends, no host write lands while its port is computed | simulation assertions in `banks.sv`, `lane.sv` and `engine_core.sv`, which stop the run |
+| no EBR of a bank is read at an address that its other port writes in the same cycle, grants name the lane's head, corrections write the word in the EBR, host read waits and their bounds, a lane request left ungranted only in the cycle of a host grant, write-back places and lane ends, no host write lands while its port is computed | simulation assertions in `banks.sv`, `lane.sv` and `engine_core.sv`, which stop the run |
 
 A simulated EBR that is read and written at one address in one cycle returns
 the stored word with bit 0 inverted, as a stand-in for the undefined data of a
@@ -236,7 +236,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |
 | full_stagger_report_hold, full_stagger_2us_report_hold | tb_full_stagger | the staggered case with the report rows held: every MAC sends the report of slot 5 of its local port 0 as each of the 128 words after a marker, so that ingest writes that row in every cycle of its drains, and the host reads the row of port 0 in the open half at the QSPI bound. A read that ingest holds may still be busy at the next TABLE_CMD, so these runs only require every read granted to have been commanded. Run at a stagger of 0.1 µs and of 2 µs, where the full-length runs show the budget's staggered case |
-| report_row_drain | tb_long_port | a second marker right after marker K of port 0 holds ingest of link 0 for the clear behind the 512-slot computation of window K − 1, about 19 µs, while the MAC sends only reports of port 1 slot 3, so the receive FIFO fills with them and ingest writes their row in every cycle of the drain. The host reads that row with one TABLE_CMD after another. Every read must be granted within the 790 engine cycles of the interfaces chapter, at least one must have waited past 16 cycles, ingest must have written the row in at least 256 consecutive cycles, and the row must read back as the slot's last report |
+| report_row_drain | tb_long_port | a second marker right after marker K of port 0 holds ingest of link 0 for the clear behind the 512-slot computation of window K − 1, about 19 µs, while the MAC sends only reports of port 1 slot 3, so the receive FIFO fills with them and ingest writes their row in every cycle of the drain. The host reads that row with one TABLE_CMD after another. Every read must be granted within the 791 engine cycles of the interfaces chapter, at least one must have waited past 16 cycles, ingest must have written the row in at least 256 consecutive cycles, and the row must read back as the slot's last report |
 | posted_word_read | tb_long_port | twice, once for an SLA and once for an ID word of port 0: a batch of a CAPACITY write and that word is posted, read back, committed 1 µs after the port's boundary so that it waits for the 512-slot computation, read back again and read once more after it is applied. While TABLE_STATUS shows the word's entry posted, the read must return the old word and CAPACITY the old value, and the new ones once the batch is applied |
 | engine_reset_cut | tb_reset_cut | port 0 sweeps 512 slots with a fixed rate of a quarter word each, so every computation moves every context, and its ID words each hold one flipped bit. The first engine reset falls 3.5 µs into the first static sweep, while the banks correct a word in nearly every cycle; the second 15.5 µs after a boundary of the dynamic port, in pass 3 and in a batch of 48 SLA writes of port 1 committed just before. After each reset, contexts read over the host port must each be the one before or after the cut computation, the written ones a prefix of its sweep, which the test finds by bisection and gives the scoreboard; the batch must end after one entry, the posted queue be empty and the batch whole once repeated; and ECC_CORRECTED must count the words left flipped, between 20 below and exactly the number not written back. Every later map must match the model |
 | model_correction_written | tb_basic | the ID word of port 1 slot 3 (context 515, row 64 of bank 3) preloaded with a data bit flipped after encoding. ECC_CORRECTED counts the first corrected reads and must not move over the next four frames, ECC_UNCORRECT stays 0, every map matches the model and a host read returns the provisioned word. The word is not in row 0, which an idle bank reads, so that a correction written with the check bits of the word before it writes a different word |
@@ -285,10 +285,11 @@ A test of `removals.txt` is shown to check its behaviour by failing against a
 copy of the design without it. `tools/removals.py` copies the tracked files of
 the repository to `build/tb/removals/TEST`, applies
 `tests/cases/removal_TEST.patch` there, builds the testbench and runs the
-test. A line passes only if the test fails with an error of its own checks. A
-patch that does not apply, a failed build, a time-out, a run without a verdict
-or an error line, and a pass all fail the line, so a patch that changes only a
-comment fails it too. `make -f tests/tb/tb.mk tb-removals` runs the list
+test. A line passes only if the test fails with an error of its own checks,
+either an error line of the testbench or a simulation assertion of the design,
+which stops the run before its verdict. A patch that does not apply, a failed
+build, a time-out, any other run without a verdict or an error line, and a pass
+all fail the line, so a patch that changes only a comment fails it too. `make -f tests/tb/tb.mk tb-removals` runs the list
 outside CI, two and a half to nine minutes a line on three cores, and
 `REMOVALS="NAME..."` picks lines.
 
@@ -319,6 +320,7 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | window_drop_counted | a window dropped without a computation is not counted | `port 0: DEADLINE_MISSES moved by 0, 1 expected for window 511, dropped without a computation, with every map of the port on time` |
 | map_abandon_second_dispatch | a map in flight is abandoned at the first dispatch of its port after its own | `port 0: map of frame 820 was abandoned, but its port was dispatched only once while it was sent` |
 | batch_behind_other_port | a batch holds its port's dispatch from its commit | `round 0: port 4's map of frame 86 ended 6.075 us after its window closed with generation 2, 1 expected, so the batch behind port 0's held its dispatch` |
+| smoke | every EBR of a bank reads in every cycle, whether its word is used or not (`removal_read_during_write.patch`) | bank assertion `banks: lane read of link 0 report row 0 in bank 0 meets a write of the row` |
 
 The short_word patch removes both loss rules on word errors. With only the
 CRC-8 rule removed, a misaligned word that passes its CRC-8 by chance would
