@@ -256,8 +256,9 @@ Reset of one domain
    * - ctrl (always with eng)
      - As for an eng reset.
      - QSPI transactions in progress are abandoned and qspi_io is not driven, so
-       the host reads all-ones from the pull-ups. CONTROL, ALARM and ALARM_MASK
-       are 0 and irq_n is high.
+       the host reads all-ones from the pull-ups. A transaction whose CS is
+       still low when the reset ends stays abandoned until CS rises. CONTROL,
+       ALARM and ALARM_MASK are 0 and irq_n is high.
      - As for an eng reset.
      - As for an eng reset.
    * - transmitter M

@@ -34,14 +34,15 @@ module qspi_slave (
   (* async_reg = "true" *) logic [3:0] io_sync;
   logic sck_last;
 
+  // CS is sampled through the reset, because a reset value would show the
+  // slave a CS high that the host never gave and let it take up the rest of
+  // an abandoned transfer as a new command.
   always_ff @(posedge clk) begin
     sck_input  <= qspi_sck;
     cs_n_input <= qspi_cs_n;
     io_input   <= qspi_io_in;
-    if (rst) begin
-      sck_input  <= 1'b0;
-      cs_n_input <= 1'b1;
-    end
+    if (rst)
+      sck_input <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -50,9 +51,8 @@ module qspi_slave (
     io_sync   <= io_input;
     sck_last  <= sck_sync;
     if (rst) begin
-      sck_sync  <= 1'b0;
-      cs_n_sync <= 1'b1;
-      sck_last  <= 1'b0;
+      sck_sync <= 1'b0;
+      sck_last <= 1'b0;
     end
   end
 
@@ -138,9 +138,10 @@ module qspi_slave (
       endcase
     end
 
+    // a transfer still selected at the end of a reset is ignored until CS rises
     if (rst) begin
       access_valid <= 1'b0;
-      phase        <= COMMAND;
+      phase        <= IGNORE;
       count        <= '0;
       drive        <= 1'b0;
     end

@@ -562,6 +562,9 @@ void set_pll_ur_unlock(Bench &bench, bool unlocked) {
     bench.kernel.touch();
 }
 
+// a grid of whole periods of the reference, control and engine clocks
+constexpr Time kReleaseGrid = 200 * kNs;
+
 // PLL_UR loses lock in mid-traffic, 4 us into a 13-word QSPI read, and locks again 2 us later.
 // That resets the ctrl and eng domains and nothing else. The read is abandoned, the ctrl
 // registers and alarms clear, and the links stay locked. Then the first access after the
@@ -656,6 +659,10 @@ Task<void> control_reset(Bench &bench) {
             uint32_t during = co_await host.read_one(reg::kId);
             if (during != kAllOnes)
                 log.error("ID reads 0x%08x while PLL_UR is out of lock, the pull-ups give all ones", during);
+            // Every release falls on the grid, so that the offsets of all steps count from one clock
+            // phase. Otherwise the release moves by up to a control cycle from step to step, more than
+            // the 10 ns between offsets.
+            co_await bench.kernel.until((bench.kernel.now() / kReleaseGrid + 1) * kReleaseGrid);
             set_pll_ur_unlock(bench, false);
             co_await bench.kernel.delay(static_cast<Time>(offset) * kNs);
             bool served = false, skipped = false;

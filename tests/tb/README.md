@@ -199,8 +199,8 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | rx_fifo_overflow | tb_link | a second marker right after marker K of port 0 closes window K at once, so ingest of link 0 waits for the clear behind the 512-slot computation of window K − 1, about 18.7 µs, while the MAC sends 26 µs of reports of port 1 beyond its n. Every report must be counted either in RX_DROPPED_0 or in REPORTS_REJECTED, at least one dropped, alarm bit 6 and irq_n must follow, the link stays locked and nothing else moves. About 50 words are dropped, so the test depends on the computation outlasting the 512-word FIFO |
 | posted_queue_full | tb_basic | 64 posted SLA writes of port 2 fill the queue. A further table write and an N_SLOTS write are dropped with alarm bit 7, the commit discards the batch, and a batch of 63 entries that writes entries several times is then applied whole and in posting order |
 | training_drops_queued_words | tb_link | the MAC's receiver fails 2 µs into the 512-record map of port 4, so the design trains with most of that map in its TX FIFO. After the training no record or trailer may reach the MAC outside a map |
-| control_reset | tb_basic | PLL_UR out of lock for 2 µs in mid-traffic, 4 µs into a 13-word read, which resets the ctrl and eng domains and nothing else (the ctrl domain has no reset of its own). The rest of the read gives all ones, CONTROL, ALARM and ALARM_MASK clear, irq_n goes high, no link loses lock, and a first read or write started 0 to 200 ns after the release, in 10 ns steps, is either ignored whole or served, and served from some offset on |
-| control_reset_abandon | tb_basic | a burst write whose nibbles repeat a write of 0xAA to ALARM_MASK is cut by a PLL_UR reset that ends at each of 14 SCK phases. The abandoned transfer must write nothing. Listed miss |
+| control_reset | tb_basic | PLL_UR out of lock for 2 µs in mid-traffic, 4 µs into a 13-word read, which resets the ctrl and eng domains and nothing else (the ctrl domain has no reset of its own). The rest of the read gives all ones, CONTROL, ALARM and ALARM_MASK clear, irq_n goes high, no link loses lock, and a first read or write started 0 to 200 ns after the release, in 10 ns steps, is either ignored whole or served, and served from some offset on. Every release falls on a 200 ns grid, whole periods of the reference, control and engine clocks, so that all offsets count from one clock phase |
+| control_reset_abandon | tb_basic | a burst write whose nibbles repeat a write of 0xAA to ALARM_MASK is cut by a PLL_UR reset that ends at each of 14 SCK phases. The abandoned transfer must write nothing |
 | table_reads_in_traffic | tb_basic | context words and both report halves read while maps flow. A context word must be one that the model wrote back in a computation the read can have met, and a report row the last report of its slot that the MAC sent in that window before or during the read |
 | map_drop_counted | tb_map_drop | one window of port 0 is static by host with 512 records, so its map holds the transmitter of link 0 for 17 µs, longer than a frame. Ports 1 to 3 are static by host with a lead of a frame less 10 engine cycles and each has a map dropped behind it. Between two reads of each port's counters, DEADLINE_MISSES must count every map computed, sent or dropped, and MAPS_SENT only the maps the MAC received |
 | map_abandon_counted | tb_abandon | a transmitter reset in the middle of port 0's map of 258 words. DEADLINE_MISSES of port 0 counts the abandoned map once and MAPS_SENT does not count it. The maps discarded during the reset and the training after it count in neither, on every port |
@@ -280,7 +280,8 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | rx_fifo_overflow | a word offered to a full RX FIFO is dropped without a count | RX_DROPPED_0 did not move while ingest was held for a 512-slot computation |
 | posted_queue_full | a write dropped by the full posted queue leaves its batch whole | port 2 frame 121: generation 2 does not fit 1 applied and 1 committed batches with 0 mode changes, then port 2 slot 0 SLA 0x40c04b0001400030 after a discarded batch, 0x40c04b0001400010 expected |
 | training_drops_queued_words | the TX FIFO keeps its words while the transmitter trains | link 1 toward the MAC: grant record outside a map |
-| control_reset | the QSPI slave keeps CS and its output enable through a reset | word 4 of a read cut by the reset reads 0x00000000, the pull-ups give all ones |
+| control_reset | the QSPI slave keeps its output enable through a reset | word 4 of a read cut by the reset reads 0x00000000, the pull-ups give all ones |
+| control_reset_abandon | the QSPI slave leaves a reset ready for a command while CS is still low | ALARM_MASK reads 0x000000aa after a write to 0x0300 cut by a reset that ended in SCK cycle 33 |
 | table_reads_in_traffic | a host report read ignores the window half | report row of port 3 slot 5 window 105: status 0x00000000 data 0x010002fb, 0x00000000 or 0x00000000 expected |
 | map_drop_counted | a map dropped at its port's next dispatch is not counted | `port 1: DEADLINE_MISSES moved by 12 over 13 computed maps, 12 sent and 1 dropped, each a miss`, and the same on ports 2 and 3 |
 | map_abandon_counted | a map abandoned by a transmitter reset is not counted | `port 0: DEADLINE_MISSES moved by 0, 1 expected for the abandoned map` |
@@ -297,9 +298,9 @@ still end the lock through the seq rule, after about 256 words on average, and
 the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
-once and has no line. The listed misses control_reset_abandon,
-window_drop_own_overrun and ecc_uncorrectable_data fail on the design itself,
-so no removal can show more, and they have no line. Where the scoreboard's
+once and has no line. The listed misses window_drop_own_overrun and
+ecc_uncorrectable_data fail on the design itself, so no removal can show more,
+and they have no line. Where the scoreboard's
 record check fires first, the test's own check is named and the record check
 noted.
 
