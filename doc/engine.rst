@@ -102,6 +102,16 @@ below, this stall is the only one on the read path.
 A lane's sweep visits banks in the order s mod 8, so two lanes collide only when
 their sweeps are aligned on a bank.
 
+The SECDED stage corrects a word only when its overall parity marks a single
+error. A word with an even overall parity and a nonzero syndrome, or an odd
+parity and a syndrome that names no codeword position, is uncorrectable. It
+leaves the stage with its data bits as the EBR holds them, none changed, and
+with the row's uncorrectable flag set. Pass 1 and the static sweep take a slot
+whose row carries that flag as invalid, apart from its first-slot flag, which
+they use as stored, and pass 3 uses only the flag, as given under Write-back. A
+host read returns the stored data bits with error = 1, and the correction
+register never takes the word.
+
 Write-back
 ----------
 

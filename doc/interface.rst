@@ -437,8 +437,9 @@ engine cycles (8.8 µs). A read checks, corrects and counts in ECC_CORRECTED
 and ECC_UNCORRECT only the word it returns. A read that meets an engine reset
 completes with error = 1 and busy = 0. Each table command sets
 error from its own outcome: error = 1 for c ≥ 6,144, a commit naming a port
-above 11, a write to the context or report table, or an uncorrectable read,
-whose data is still returned. TABLE_CMD = 1 while busy is ignored, and so are
+above 11, a write to the context or report table, or an uncorrectable read.
+An uncorrectable read returns the data bits of the word as stored, with no bit
+changed by the check. TABLE_CMD = 1 while busy is ignored, and so are
 command values other than 1 to 3.
 
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then

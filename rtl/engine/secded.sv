@@ -98,8 +98,10 @@ module secded_decoder #(
     assign syndrome[j] = check[j] ^ ^(data & MASKS[j]);
   end
 
+  // With the overall parity even, a nonzero syndrome marks two flips and can
+  // name an intact data bit, so the correction waits for the parity.
   for (genvar i = 0; i < DATA; i++) begin : g_flip
-    assign flip[i] = syndrome == POSITIONS[i];
+    assign flip[i] = parity_error && syndrome == POSITIONS[i];
   end
 
   // a syndrome past the last codeword position can only come from three or more flips

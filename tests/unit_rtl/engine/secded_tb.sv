@@ -3,7 +3,8 @@ module secded_tb;
   int errors = 0;
   int trials = 0;
 
-  // one width: every single flip corrects, every double flip is caught
+  // one width: every single flip corrects, every double flip is caught and
+  // leaves the data bits as they arrived
   `define SECDED_CHECK(WIDTH) \
   begin : check_``WIDTH \
     localparam int CHECK = secded_pkg::hamming_bits(WIDTH) + 1; \
@@ -28,7 +29,9 @@ module secded_tb;
           trials++; \
           for (int b = a + 1; b < WIDTH + CHECK; b++) begin \
             flipped = word ^ ((WIDTH+CHECK)'(1) << a) ^ ((WIDTH+CHECK)'(1) << b); \
-            #1 if (corrected || !uncorrectable) begin errors++; $display("FAIL %0d flips %0d %0d", WIDTH, a, b); end \
+            #1 if (fixed != flipped[WIDTH-1:0] || corrected || !uncorrectable) begin \
+              errors++; $display("FAIL %0d flips %0d %0d", WIDTH, a, b); \
+            end \
             trials++; \
           end \
         end \

@@ -208,7 +208,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | window_drop_waiting | tb_window_wait | ports 4, 5, 8 and 9 sweep 512 slots at once and hold the four lanes for about 19 µs. Port 0's window closes 2 µs later and waits for a lane, so the close of its next window drops it. Its map never comes, the next window is computed, and its reports reach no later map |
 | window_drop_own_overrun | tb_window_overrun | listed miss. Port 0's own computation of 512 slots outlasts two frames. By the engine chapter, the flywheel closes window k + 2 a guard time late during the ingest hold that k's clear causes, which drops k + 1 |
 | ecc_corrected_words | tb_ecc | single-bit errors planted in an ID and an SLA word that lanes read and in an SLA word that only the host reads. Each is counted once in ECC_CORRECTED, sets alarm bit 3 and is written back corrected, so later reads count nothing, and every grant comes from the corrected words |
-| ecc_uncorrectable_word, ecc_uncorrectable_data | tb_ecc | two check bits flipped in an SLA word that no lane reads. Every host read of it ends with error = 1, counts in ECC_UNCORRECT and sets alarm bit 4, and is never counted as corrected. ecc_uncorrectable_data, a listed miss, also expects the stored data |
+| ecc_uncorrectable_word, ecc_uncorrectable_data | tb_ecc | two check bits flipped in an SLA word that no lane reads. Every host read of it ends with error = 1, counts in ECC_UNCORRECT and sets alarm bit 4, and is never counted as corrected. ecc_uncorrectable_data also expects the stored data |
 | unmet_demand_limits | tb_limits | CAPACITY and BURST_OVERHEAD written past their range and N_SLOTS written 0, demands of 2^24 − 1 and past 16 and 18 bits planted in every window, maxima of 2^18 − 1 quarter words whose unmet demand reaches 65,536 words, and a demand below the fixed grant, whose unmet demand must stay 0 |
 | poll_age_limit | tb_poll_age | 262 frames of 6 µs. poll_age of slots that are never granted stays at 255 on a dynamic and a static port, read from the context table, and a port polling at the interval 255 polls in its 256th map. It runs 1.9 ms of simulated time, about 25 s of wall time |
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
@@ -298,9 +298,8 @@ still end the lock through the seq rule, after about 256 words on average, and
 the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
-once and has no line. The listed misses window_drop_own_overrun and
-ecc_uncorrectable_data fail on the design itself, so no removal can show more,
-and they have no line. Where the scoreboard's
+once and has no line. The listed miss window_drop_own_overrun fails on the
+design itself, so no removal can show more, and it has no line. Where the scoreboard's
 record check fires first, the test's own check is named and the record check
 noted.
 

@@ -8,7 +8,7 @@ build/engine, or under the folder given as `BUILD=`, with `JOBS` compile jobs
 
 | Target | Bench | Checks |
 |---|---|---|
-| engine-secded | secded_tb.sv | every single flip of a 72-bit and a 36-bit codeword is corrected and every double flip is reported uncorrectable, over random data |
+| engine-secded | secded_tb.sv | every single flip of a 72-bit and a 36-bit codeword is corrected and every double flip is reported uncorrectable with its data bits left as they arrived, over random data |
 | engine-arbiter | bank_arbiter_tb.sv | one bank arbiter under saturated and random requests: at most one grant, no grant against a hold, no idle cycle with a lane request except a forced host read's held cycle, the host granted on an idle bank, a waiting lane passed over at most five times, a host read granted within 16 cycles |
 | engine-lane | lane_tb.cpp | one lane against a bank model in the bench with registered grants and random stalls, random ports of seven kinds, four frames each, records, map end, idle words, rotating start and every context word compared with the reference model; the lane holds a granted request and write-back until it sees the grant, presents nothing behind an empty head and one bank per request; uncorrectable rows in the first sweep |
 | engine-lane-cases | lane_tb.cpp | the hand-worked allocation cases in tests/cases through the lane alone, records, map end, rotating start and the listed contexts |
@@ -49,6 +49,7 @@ Each target was seen to fail once on a one-line change in a copy of the RTL.
 |---|---|---|
 | engine-lint | `engine_core.sv`, staged reset value `'0` written as `1'b0` | WIDTHEXPAND on line 67 |
 | engine-secded | `secded.sv`, encoder overall parity taken over the data only | `0 passed, 67845 failed`, first `FAIL 64 flip 70` |
+| engine-secded | `secded.sv`, correction applied whatever the overall parity | `0 passed, 93040 failed`, first `FAIL 64 flips 0 1` |
 | engine-arbiter | `bank_arbiter.sv`, host forced after FORCE_AFTER + 2 cycles instead of FORCE_AFTER - 1 | `FAIL host granted in cycle 17 of its request`, longest host wait 19 cycles |
 | engine-lane | `lane.sv`, fixed plus assured (d_fa) one word too large | `FAIL seed 1 round 1 (small ONUs) frame 3 port 10 n 331: done record count` |
 | engine-lane-cases | the same lane change | `0 passed, 210 failed`, first in alloc_weights.txt frame 4 |
