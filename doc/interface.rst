@@ -294,10 +294,11 @@ accepted, whatever the skew of the forwarded clock against them.
 
 A larger skew is outside this specification. Lanes 9 to 11 bit times apart
 after capture are lined up only at some positions of the beat boundary. At the
-others, and for any larger skew, the deskew finds no fit or a fit that is one
-word wrong, and the receiver starts a new sweep when the 32-word check fails,
-so the link may stay out of lock. Lane 3 carries no seq or crc8 bit of a
-training word, so a lane 3 placed one word wrong passes that check. The
+others, and for any larger skew, the deskew finds either no fit, and the
+receiver starts a new sweep at once, or a fit that is one word wrong, which the
+32-word check rejects before a new sweep, so the link may stay out of lock.
+Lane 3 carries no seq or crc8 bit of a training word, so a lane 3 placed one
+word wrong passes that check. The
 receiver then locks and loses lock again on the check bytes of the first words
 of other types, and a word whose wrong bits the CRC-8 misses can be passed on
 before the loss.
