@@ -186,3 +186,35 @@ Info: 1.65 ns logic, 6.84 ns routing
 The banks alone take 14,979 TRELLIS_COMB, 8,889 TRELLIS_FF and 96 DP16KD. The
 paths into the arbiters and the crossbar are timed only with the lanes, in the
 engine core run. Not checked here: hold time and seeds 3 and 4.
+
+## SECDED correction gated by the overall parity
+
+The decoder now flips a data bit only when the overall parity marks a single
+error (commit 0515388). The banks were run alone at the commit before it and
+at that commit, seeds 1 and 2, two runs side by side with the static placer
+(`make -f flow/ooc.mk ooc-banks SEEDS=n`). Alone, the 64-bit and 29-bit
+decoders stay at 6 and 5 LUT levels with 9 and 1 more LUT4. In the banks the
+deepest path into a flip-flop stays at 7 LUT levels, but 121 more row data bits
+and 105 more correction register bits reach it, and the banks take 79 more
+LUT4 (14,915 and 14,994).
+
+| Commit | Seed 1 | Seed 2 |
+|---|---|---|
+| e88db14, before | 125.94 | 133.12 |
+| 0515388, after | 138.33 | 117.32 |
+
+Achieved frequency in MHz after routing. Every worst path above ends at an
+`ecc_uncorrectable` output register of a bank, through the uncorrectable flag
+of a decoder, whose logic the change leaves alone. Seed 2 after the change
+misses 120 MHz by 0.19 ns on that endpoint, 6.87 ns of its 8.52 ns in routing,
+as seed 2 of the registered grants run did before it:
+
+```
+Info:      logic  0.18  7.28 Source g_bank[1].u_decode_sla.uncorrectable_LUT4_Z.F
+Info:    routing  0.94  8.23 Net g_bank[1].read_valid_2_TRELLIS_FF_DI_Q[2] (75,65) -> (75,61)
+Info:      logic  0.18  8.41 Source g_bank[1].u_decode_id.uncorrectable_LUT4_D_Z_LUT4_Z.F
+Info:      setup  0.00  8.52 Source ecc_uncorrectable_TRELLIS_FF_Q_1_DI_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+Info: 1.65 ns logic, 6.87 ns routing
+```
+
+Not checked here: seeds 3 and 4, hold time and the engine core.
