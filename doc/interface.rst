@@ -294,10 +294,11 @@ accepted, whatever the skew of the forwarded clock against them.
 
 A larger skew is outside this specification. Lanes 9 to 11 bit times apart
 after capture are lined up only at some positions of the beat boundary. At the
-others, and for any larger skew, the deskew finds no fit or a fit that is one
-word wrong, and the receiver starts a new sweep when the 32-word check fails,
-so the link may stay out of lock. Lane 3 carries no seq or crc8 bit of a
-training word, so a lane 3 placed one word wrong passes that check. The
+others, and for any larger skew, the deskew finds either no fit, and the
+receiver starts a new sweep at once, or a fit that is one word wrong, which the
+32-word check rejects before a new sweep, so the link may stay out of lock.
+Lane 3 carries no seq or crc8 bit of a training word, so a lane 3 placed one
+word wrong passes that check. The
 receiver then locks and loses lock again on the check bytes of the first words
 of other types, and a word whose wrong bits the CRC-8 misses can be passed on
 before the loss.
@@ -433,8 +434,9 @@ checks, corrects and counts in ECC_CORRECTED and ECC_UNCORRECT only the word it
 returns. A read that meets an engine reset completes with error = 1 and
 busy = 0. Each table command sets error from its own outcome: error = 1 for
 c ≥ 6,144, a commit naming a port above 11, a write to the context or report
-table, or an uncorrectable read, whose data is still returned. TABLE_CMD = 1
-while busy is ignored, and so are command values other than 1 to 3.
+table, or an uncorrectable read. An uncorrectable read returns the data bits
+of the word as stored, with no bit changed by the check. TABLE_CMD = 1 while
+busy is ignored, and so are command values other than 1 to 3.
 
 Ingest writes one row in consecutive cycles only while it drains a backlog of
 its receive FIFO that holds reports of one slot, one word per cycle. It judges a
@@ -448,21 +450,7 @@ which gives the bound below.
 
 .. table:: Report row read wait
 
-   ==============================================  =====  =============
-   Figure                                          Value  Unit
-   ==============================================  =====  =============
-   receive FIFO                                    512    words
-   ingest queue                                    3      words
-   judged report                                   1      words
-   words waiting at the start of a run, at most    516    words
-   link word at the FIFO read side                 3      engine cycles
-   spread of the pointer synchronizer              2      engine cycles
-   run of ingest writes of one row, at most        776    engine cycles
-   first cycle of a forced read at the bank        15
-   grant after the arrival at the bank, latest     791    engine cycles
-   grant after the arrival at the bank, in time    8.79   µs
-   ==============================================  =====  =============
-
+   ==============================================  =====  ======
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
 TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes
 to PW registers enter the same queue. Nothing takes effect until TABLE_CMD = 3
