@@ -75,25 +75,29 @@ def main():
                            capture_output=True, text=True, check=True).stdout.strip()
     started = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime())
 
-    # synthesis once, then the stages that read it side by side
+    # synthesis once, then the stages that read it side by side. The netlist smoke test follows the
+    # netlist that the CI stages write and the worst group follows the full-length build, each in
+    # its own chain beside the seeds. The committed seed's route is packed even when it misses a
+    # clock, so that the pack itself is tried; the seed's report check in pnr-seeds says whether
+    # that bitstream meets timing.
     results = [run_stage("synth", make + ["synth"], logs)]
     tb_jobs = max(1, (args.jobs - len(seeds)) // 4)
-    stages = {
-        "test": make + ["test"],
-        "pnr-seeds": make + [f"-j{len(seeds)}", "-k", "pnr-seeds", f"SEEDS={args.seeds}"],
-        "tb-full": make + ["tb-full", f"TB_JOBS={tb_jobs}"],
-        "tb-coverage": make + ["tb-coverage", f"TB_JOBS={tb_jobs}"],
-    }
+    chains = [
+        [("test", make + ["test"]), ("tb-netlist", make + ["tb-netlist"])],
+        [("pnr-seeds", make + [f"-j{len(seeds)}", "-k", "pnr-seeds", f"SEEDS={args.seeds}"]),
+         ("pack", make + ["pack-routed", f"SEED={args.seed}"])],
+        [("tb-full", make + ["tb-full", f"TB_JOBS={tb_jobs}"]),
+         ("tb-worst", make + ["tb-worst", f"TB_JOBS={tb_jobs}"])],
+        [("tb-coverage", make + ["tb-coverage", f"TB_JOBS={tb_jobs}"])],
+    ]
+
+    def run_chain(chain):
+        return [run_stage(name, command, logs) for name, command in chain]
+
     if results[0][1] == 0:
-        with ThreadPoolExecutor(len(stages)) as pool:
-            results += list(pool.map(lambda item: run_stage(item[0], item[1], logs), stages.items()))
-        # the netlist smoke test after the netlist that the CI stages write, the worst group on
-        # the full-length build and the pack of the committed seed's route, which is packed even
-        # when it misses a clock, so that the pack itself is tried; the seed's report check in
-        # pnr-seeds says whether that bitstream meets timing
-        results.append(run_stage("tb-netlist", make + ["tb-netlist"], logs))
-        results.append(run_stage("tb-worst", make + ["tb-worst", f"TB_JOBS={tb_jobs}"], logs))
-        results.append(run_stage("pack", make + ["pack-routed", f"SEED={args.seed}"], logs))
+        with ThreadPoolExecutor(len(chains)) as pool:
+            for chain_results in pool.map(run_chain, chains):
+                results += chain_results
 
     failed = [name for name, status, _ in results if status != 0]
     lines = [f"# Release run of {commit}", "",
