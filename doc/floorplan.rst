@@ -68,9 +68,11 @@ on two seeds the same way.
 `flow/reset_placement.py` runs between placement and routing in every
 whole-design run. It moves the last stage of each of the six link reset
 synchronizers to the free slice nearest the point that minimises the distance
-to its farthest load, and moves the stage before it, with the LUT packed
-beside it, into the nearest free slice after that. The synchronizer's input is
-asynchronous, so the first stages stay where the placer put them. The script
+to its farthest load, and every other slice of the synchronizer into the free
+slices nearest to it. The synchronizer's input is asynchronous, so its route
+from the host and the reset pin is bounded only by the 20 ns of the crossing
+table. Moving the last two stages alone left the path into the first of them
+at 6.53 ns against the 6.67 ns of tx_right_clk in run 15 seed 1. The script
 writes one line per synchronizer into the seed's folder, and the flow fails
 unless all six are there. A region on the same cells stalled the static
 placer's final legalisation for more than 15 minutes, and the earlier binding

@@ -1,12 +1,12 @@
-# nextpnr-ecp5 --pre-route script: each link reset synchronizer's last stage moved to the middle of
-# the flip-flops and LUTs that its reset reaches, with the stage before it alongside
+# nextpnr-ecp5 --pre-route script: each link reset synchronizer moved to the middle of the
+# flip-flops and LUTs that its reset reaches
 #
 # The static placer weighs timing only on nets of fewer than five users, and a link reset reaches
 # about sixty, so nothing holds its driver near its loads. Run 13 seed 3 lost rx_sclk[2] with link
 # 2's receiver reset 73 columns from the receiver, and run 14 lost both transmit clocks the same
-# way. A region on the synchronizer stalls the static placer's legalisation, so the stages are
-# moved once placement is done. The synchronizer's input is asynchronous, and its first stages stay
-# where the placer put them.
+# way. A region on the synchronizer stalls the static placer's legalisation, so the synchronizer is
+# moved once placement is done. Its input is asynchronous, so only the 20 ns bound of the crossing
+# table limits how far it may go from the logic that drives that input.
 
 import os
 import re
@@ -77,19 +77,25 @@ def move(group, x, y):
     raise RuntimeError(f"reset placement: no legal slice near X{x}/Y{y} for {group[0].name}")
 
 
-def slice_partners(cell):
-    # cells of the same slice that feed this one directly, which the packer put there as a pair
+def slice_key(cell):
     x, y, z = location(cell)
-    group = [cell]
-    for port in ("DI", "M"):
-        name = driver(cell, port)
-        if name is None:
+    return x, y, z // 8
+
+
+def paired_outside(group, members):
+    # a member packed as a pair with a cell outside the synchronizer cannot leave that cell behind
+    key = slice_key(group[0])
+    for name, cell in cells.items():
+        if cell.bel is None or name in members or cell.type != "TRELLIS_FF" or slice_key(cell) != key:
             continue
-        partner = cells[name]
-        px, py, pz = location(partner)
-        if (px, py, pz // 8) == (x, y, z // 8):
-            group.append(partner)
-    return group
+        if driver(cell, "DI") in members:
+            return True
+    for cell in group:
+        if cell.type == "TRELLIS_FF":
+            name = driver(cell, "DI")
+            if name is not None and name not in members and slice_key(cells[name]) == key:
+                return True
+    return False
 
 
 lines = []
@@ -107,13 +113,12 @@ for m in range(LINKS):
                 break
             members |= added
 
-        # the last stage drives the reset net, the stage before it sets it
+        # the last stage drives the reset net
         last = max((cells[name] for name in members if cells[name].type == "TRELLIS_FF"),
                    key=lambda cell: len(users(port_net(cell, "Q"))))
         loads = [cell for cell in users(port_net(last, "Q")) if cell.name not in members]
         if len(loads) < 5:
             raise RuntimeError(f"reset placement: {last.name} reaches only {len(loads)} cells")
-        before = cells[driver(last, "LSR")]
 
         # the point nearest to the farthest load, in rotated coordinates
         sums = [location(cell)[0] + location(cell)[1] for cell in loads]
@@ -122,12 +127,22 @@ for m in range(LINKS):
         v = (min(differences) + max(differences)) / 2
         x, y = round((u + v) / 2), round((u - v) / 2)
 
+        # every slice of the synchronizer follows the last stage, whose input is asynchronous
+        groups = {}
+        for name in members:
+            groups.setdefault(slice_key(cells[name]), []).append(cells[name])
         start = location(last)[:2]
-        spot = move([last], x, y)
-        move(slice_partners(before), spot[0], spot[1])
+        spot = move(groups.pop(slice_key(last)), x, y)
+        kept = 0
+        for key in sorted(groups):
+            if paired_outside(groups[key], members):
+                kept += 1
+                continue
+            move(groups[key], spot[0], spot[1])
         reach = max(abs(location(cell)[0] - spot[0]) + abs(location(cell)[1] - spot[1]) for cell in loads)
         line = (f"reset placement: {prefix.rstrip('.')} last stage X{start[0]}/Y{start[1]} -> "
-                f"X{spot[0]}/Y{spot[1]}, {len(loads)} loads, farthest {reach} tiles")
+                f"X{spot[0]}/Y{spot[1]}, {len(loads)} loads, farthest {reach} tiles, "
+                f"{len(members)} cells, {kept} slices left in place")
         print(line)
         lines.append(line)
 
