@@ -35,6 +35,8 @@ Deadline and issue rate
    receiver, last beat to the FIFO pointer         16      receive cycles
    FIFO read side and ingest to the scheduler      6       engine cycles
    hold of a link after a marker                   86      engine cycles
+   receiver, last beat to the arrival toggle       15      receive cycles
+   arrival toggle to the scheduler                 5       engine cycles
    ==============================================  ======  ==============
 
 A lane computes a port in T = (1,536 / r + 144) engine cycles at issue rate r,
@@ -48,7 +50,8 @@ word at least once every 256 words, so a stream of n word slots carries up to
 computed from.
 
 Times are counted from the boundary at the MAC pins. A window closes when its
-marker reaches the scheduler, or when its flywheel closes it. The marker leaves
+marker arrives at the scheduler, or when its flywheel closes it, and a dynamic
+window is dispatched once ingest has taken its marker. The marker leaves
 the MAC after the word in progress and possibly a status word, and it has
 arrived at the pins when its own last beat has, three words after the boundary.
 The receiver takes 16 receive cycles from that beat to the write pointer of the
@@ -57,31 +60,39 @@ deskew of up to two beats, one for word assembly, two for the word register,
 which loads in the cycle after the last beat, three for the check, one for the
 FIFO write and two for the stored word and its pointer. The read side takes six
 engine cycles: three for the pointer synchronizer, one each for the read and
-the ingest queue, and one for the marker register. A marker therefore reaches
-the scheduler 0.27 µs after its boundary if nothing holds its link. The
-register of the lock state in front of the scheduler is not on this path,
-because a marker carries no lock state and reaches the scheduler through the
-receive FIFO and ingest alone.
+the ingest queue, and one for the marker register. Ingest therefore takes a
+marker 0.27 µs after its boundary if nothing holds its link. The arrival of the
+marker flips its toggle at the end of the FIFO write, after 15 receive cycles,
+and takes five engine cycles to the scheduler: three for the toggle
+synchronizer, one for the register of the port and frame number, and one for
+the register in front of the scheduler. The marker therefore arrives at the
+scheduler 0.26 µs after its boundary, whatever ingest holds. The register of
+the lock state in front of the scheduler is on neither path, because a marker
+carries no lock state.
 
 Ingest holds its link after each marker until the clear of the port's new half
 has run, so that no report of the new window is written before that clear. The
 next marker of the link reaches the scheduler at most 86 engine cycles after
 the previous one: up to 12 until the visit of the port, 6 for the visit and the
 request, 2 for the clear to start, 64 rows, and 2 for the release and the next
-word. The markers of four ports that share a boundary therefore reach the
-scheduler up to three holds apart, the fourth 3.14 µs after the boundary. A flywheel closes a window
-a guard time after the boundary that it predicts from the arrival of the
-previous marker at the scheduler, which already includes the marker path, and
-it waits while its link is held.
+word. Ingest therefore takes the markers of four ports that share a boundary up
+to three holds apart, the fourth 3.14 µs after the boundary. Their windows
+close at their arrivals, but a dynamic one is dispatched only after ingest has
+taken its marker. A flywheel closes a window a guard time after the boundary
+that it predicts from the previous marker's arrival, which already includes the
+arrival path, and it does not wait for ingest.
 
 Both cases below depend only on the first window of each link to close, and on
 the second window of one link in the aligned case. The first marker of a link
-waits behind no hold, so the first window of a link closes at most 2.27 µs
-after its boundary, by its marker or a guard time later by its flywheel, and
-both cases add these 2.27 µs. The second window of a link closes one hold after
-the first, well inside that time. The later markers of a link close windows
-whose ports wait for a lane anyway, so the holds are bounded by this figure and
-ingest keeps holding the whole link. Passing the other ports' markers instead
+waits behind no hold, so the first window of a link can be dispatched at most
+2.26 µs after its boundary, once ingest has taken its marker or a guard time
+after its arrival path when its flywheel closes it, and both cases add these
+2.26 µs. The second window of a link can be dispatched one hold after the
+first, well inside that time. The later markers of a link close windows whose
+ports wait for a lane anyway, so the holds are bounded by this figure and
+ingest keeps holding the whole link. The only longer wait for ingest, behind a
+computation that outlasts the frame after its window, cannot occur with 125 µs
+frames (engine chapter, section Markers and flywheels). Passing the other ports' markers instead
 would mean taking the link's words out of order, with a buffer per link for the
 reports held behind the clear, and would change the ownership of report halves
 that the link model checks.
@@ -119,7 +130,7 @@ Aligned boundaries
    3T minus one pass. The dispatch, two lane turnovers and the map start add
    53 cycles. The condition is
 
-   2.27 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.26 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.631.
 
@@ -131,14 +142,14 @@ Staggered boundaries
    leave back to back from the start of its first pass 3. The dispatch, the
    turnover and the map start add 42 cycles. The condition is
 
-   2.27 µs + (2,560 / r + 240 + 42) / 90 MHz + 68.87 µs ≤ 113.8 µs
+   2.26 µs + (2,560 / r + 240 + 42) / 90 MHz + 68.87 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.720. Times are counted from the link 2 boundary,
    which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
    same result, and a larger one leaves links 0 and 1 more time. The four
-   windows of link 2 close together only when their flywheels close them,
-   because ingest holds the link after each marker, and the bench produces
-   this case by stopping the markers.
+   windows of link 2 can be dispatched together only when their flywheels
+   close them, because ingest holds the link after each marker, and the bench
+   produces this case by stopping the markers.
 
 .. table:: Deadline budget
 
@@ -147,35 +158,36 @@ Staggered boundaries
    ====================================================  ======  =====
    last word deadline after the boundary                 113.8   µs
    map length                                            514     words
+   marker arrival at the scheduler                       0.26    µs
    marker at the scheduler, first of its link            0.27    µs
    marker at the scheduler, fourth of an aligned link    3.14    µs
-   first window close of a link after its boundary       2.27    µs
+   first window close of a link after its boundary       2.26    µs
    one map without status words                          17.13   µs
    two maps in a stream with status words                34.47   µs
    four maps in a stream with status words               68.87   µs
    port computation T at r = 1                           18.67   µs
    port computation T at r = 0.70                        25.98   µs
-   aligned, last pass 3 start at r = 0.70                72.03   µs
-   aligned, last word at r = 0.70                        106.61  µs
-   aligned, slack at r = 0.70                            7.19    µs
+   aligned, last pass 3 start at r = 0.70                72.02   µs
+   aligned, last word at r = 0.70                        106.59  µs
+   aligned, slack at r = 0.70                            7.21    µs
    aligned, minimum r                                    0.631
-   staggered, first pass 3 start of link 0 at r = 0.70   45.93   µs
-   staggered, last word at r = 0.70                      114.91  µs
-   staggered, slack at r = 0.70                          −1.11   µs
-   staggered, slack at the pass mark                     0.02    µs
+   staggered, first pass 3 start of link 0 at r = 0.70   45.91   µs
+   staggered, last word at r = 0.70                      114.89  µs
+   staggered, slack at r = 0.70                          −1.09   µs
+   staggered, slack at the pass mark                     0.04    µs
    staggered, minimum r                                  0.720
-   staggered, minimum r without status words             0.715
-   staggered, minimum r without the measured latencies   0.712
+   staggered, minimum r without status words             0.714
+   staggered, minimum r without the measured latencies   0.711
    pass mark for the measured issue rate                 0.72
    ====================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.72, which leaves 0.02 µs of slack in the staggered case,
-about two engine cycles, so any further latency on its path raises the pass
+runs must reach 0.72, which leaves 0.04 µs of slack in the staggered case,
+about three engine cycles, so any further latency on its path raises the pass
 mark to 0.73. The assumed rate of 0.70 no longer meets the staggered case,
-which it misses by 1.11 µs, and it leaves 7.2 µs in the aligned case. Without
-the measured latencies the staggered case would need 0.712, and without the
-status words 0.715.
+which it misses by 1.09 µs, and it leaves 7.2 µs in the aligned case. Without
+the measured latencies the staggered case would need 0.711, and without the
+status words 0.714.
 
 .. table:: Evaluation demand
 
@@ -543,8 +555,8 @@ port computes fewer slots than the budget assumes.
    lane cycles lost to one forced read, at most            8       engine cycles
    lost lane cycles per frame, at most                     320     engine cycles
    lowest issue rate                                       0.974
-   staggered, last word with every lost cycle on its path  106.27  µs
-   staggered, slack then                                   7.53    µs
+   staggered, last word with every lost cycle on its path  106.26  µs
+   staggered, slack then                                   7.54    µs
    ======================================================  ======  =============
 
 One forced read is counted for every sweep start and one more for the first
@@ -553,7 +565,7 @@ start. The two cannot happen together, because a start that lands on three
 occupied phases in a row leaves no spacing of two, so no pattern reaches the
 bound. The lowest issue rate rounds down. The last two rows put every lane
 cycle that a frame can lose on the path of the staggered case, at r = 1
-otherwise, and the last word still leaves 7.53 µs before the deadline. Only the
+otherwise, and the last word still leaves 7.54 µs before the deadline. Only the
 sweeps of one frame can overlap that path, because the maps of the frame before
 are complete 11.2 µs before its first boundary.
 
@@ -591,7 +603,7 @@ back, rounded up in each of the four drains.
    forced host reads per frame, at most                    37
    lost lane cycles per frame, at most                     1,244   engine cycles
    lowest issue rate                                       0.908
-   staggered, slack with every lost cycle on its path      −2.74   µs
+   staggered, slack with every lost cycle on its path      −2.72   µs
    ======================================================  ======  =============
 
 With report rows held, the frame still keeps r above 0.9, but the bound no

@@ -329,6 +329,9 @@ flow/crossings.tsv, which the two checks below read.
    rx_m        eng         lock, peer locked, status toggle          level and toggle, two flops each  11.1
    rx_m        eng         format error                              toggle, two flops                 11.1
    rx_m clock  eng         activity, a toggle every 8 rx_m cycles    two flops, edge detect            11.1
+   rx_m        eng         marker arrival                            toggle, two flops                 11.1
+   rx_m        eng         port and frame number of an arriving      held from before the toggle       11.1
+                           marker
    eng         tx          own and peer locked, status toggle, from  level and toggle, two flops each  6.67
                            a copy register
    tx          eng         transmitter training                      level, two flops                  11.1
@@ -360,9 +363,10 @@ routed delays instead. Each bound follows from what its synchronizer needs.
   within three destination cycles, the latency that the FIFO budgets count.
 - The lock state and the status toggle must reach their destination side by
   side. One destination period keeps them within one cycle of each other.
-- Request and acknowledge data is held from before its toggle, and the
-  destination takes it two of its cycles after the toggle reaches the first
-  synchronizer flop. One destination period leaves a cycle spare.
+- Request and acknowledge data, and the port and frame number of a marker
+  arrival, are held from before their toggle, and the destination takes them
+  two of its cycles after the toggle reaches the first synchronizer flop. One
+  destination period leaves a cycle spare.
 - A reset synchronizer asserts at once and releases through its three flops,
   which resolve the release whenever it arrives, and nothing depends on when
   its input changes. The bound of 20 ns, the period of the slowest clock, only
@@ -398,9 +402,11 @@ fabric flop input, on LSR).
 The activity toggle flop is outside the receiver reset. Otherwise the reset that
 a stopped clock asserts would hold the toggle still and the clock would never be
 seen again. Its half period of 53.3 ns covers more than two engine periods, so
-no toggle is missed. The other toggles change at most once per four
-destination cycles, and the request and acknowledge toggles at most once per
-round trip.
+no toggle is missed. The marker arrival toggle changes at most once per link
+word, five receive cycles or three engine cycles, and each value is held in
+one of two registers, which the next marker leaves alone. The other toggles
+change at most once per four destination cycles, and the request and
+acknowledge toggles at most once per round trip.
 
 Hold and untimed paths
 ----------------------

@@ -318,13 +318,22 @@ Scheduler
 ---------
 
 The scheduler keeps, per port, a boundary flywheel, the open window number, the
-mode and the map deadline. It issues the clears of each link one at a time and
-tells ingest, per link, while a clear is requested or running, so that ingest
-takes no word of the link from the opening of a window until its clear has run. The flywheel counts engine cycles at the measured
-frame period and is corrected by each marker. When a marker is more than a guard
-time of 2 µs late, the flywheel closes the window itself. When a window closes,
-the port becomes ready. A ready port is dispatched only when no computation of
-it is in progress. A window that closes during the computation of the previous
+mode and the map deadline. It sees every marker twice. The marker's arrival
+comes from its link as the RX FIFO accepts the word and reaches the scheduler a
+fixed time after the pins, whatever ingest holds. The same marker comes again
+when ingest takes it from the FIFO, in order with the reports. Arrivals time
+the flywheels and close the windows. The markers that ingest takes open the
+window that ingest accepts reports for, and request its clear. The scheduler
+issues the clears of each link one at a time and tells ingest, per link, while
+a clear is requested or running, so that ingest takes no word of the link from
+the opening of its window until the clear has run. The flywheel counts engine
+cycles at the measured frame period and is corrected by each arrival. When a
+marker is more than a guard time of 2 µs late, the flywheel closes the window
+itself. When a window closes, the port becomes ready. A static window can be
+dispatched at once. A dynamic window is dispatched only after ingest has taken
+the marker that closed it, so that every report sent before that marker is in
+the report table. A ready port is dispatched only when no computation of it is
+in progress. A window that closes during the computation of the previous
 window leaves the port ready, and it is dispatched after that computation has
 ended. A lane is offered no port in the cycle in which it reports the end of a
 computation. The scheduler compares the dispatch keys of the ready ports once
@@ -406,10 +415,10 @@ design, it stops the testbench's smoke test at the first batch.
 The lock state of each link comes from a register beside its receiver, and
 sched_top registers it once more before the scheduler, so the scheduler sees a
 loss or a relock one engine cycle after LINK_STATUS shows it. That cycle is on
-no path from a marker to its map, because markers reach the scheduler through
-the receive FIFO and ingest and carry no lock state. A marker that the
-scheduler takes in that cycle after a loss was written into the receive FIFO
-before the loss, so the window it closes holds every report sent before it. The
+no path from a marker to its map, because a marker carries no lock state. A
+marker that arrives or that ingest takes in that cycle after a loss was
+accepted by the receive FIFO before the loss, so the window it closes holds
+every report sent before it. The
 open window is marked incomplete one cycle later, and no word received after
 the loss reaches ingest, because the loss resets the receiver's word path and
 its FIFO. After a relock the first marker arrives only once the MAC has left
@@ -418,40 +427,80 @@ training, long after the scheduler has seen the lock.
 Markers and flywheels
 ~~~~~~~~~~~~~~~~~~~~~
 
+The link signals each marker that its RX FIFO accepts by a toggle, with the
+port and frame number held in one of two registers, and the engine side takes
+them two cycles after the toggle reaches its synchronizer. sched_top registers
+the arrival once more, and the scheduler dates it by the cycle in which it comes
+and keeps it in a capture entry of its port until the port's visit. The
+deadline budget derives the arrival path from the pins, and the arrival comes
+at least a cycle before ingest can take the same marker. Only accepted words
+are signalled, so ingest takes the same markers in the same order.
+
 With K the open window and F the frame number of an arriving marker, the
 scheduler acts as follows.
 
 .. table:: Marker handling
 
    ==================  ==============================================================
-   Marker              Action
+   Arrival             Action
    ==================  ==============================================================
    F = K + 1           closes window K and opens F
    F = K               corrects the flywheel phase only, after the flywheel has
                        already advanced
-   K − 16 ≤ F < K      stale, ignored apart from the clear that ingest waits for
+   K − 16 ≤ F < K      stale, ignored
    any other F         resynchronizes: window K is dropped without a computation
                        and F opens; the first marker after reset is a resync
    ==================  ==============================================================
 
-A flywheel closes a window when the port's last boundary is older than the
-period plus the guard, and once no clear of its link has been pending or
-running and no marker of its link has waited for a visit in the last 16
-cycles, or after eight guard times of such holds at the most. The period is taken from the first two markers after
-reset. Later measurements within 1/16 of the period move it an eighth of the
-way, and an outlier replaces it only when three outliers agree. A marker that
-waits behind ingest holds is timed from the start of the hold, at most three
-guard times back, because the fourth marker of an aligned link otherwise
-arrives later than the guard.
+A marker that ingest takes is applied at the next visit of its port once an
+arrival of the port has been counted, or at once while the link is down, when
+its arrival may have come too late to count. It moves ingest's window as the
+arrival moved the scheduler's, so a stale marker leaves it, and it requests the
+clear of the half of ingest's window, which releases ingest. Ingest holds its
+link after a marker until that clear has run, so a link has at most one taken
+marker waiting. The two windows differ only while arrivals are ahead of ingest.
 
-A window that closes while the previous window of the port is still waiting
-for a lane drops the previous window. The mode is fixed at dispatch: static by
-host if the host set static mode, otherwise static after loss if the window
-opened while the link was down or before the first marker after relock,
-otherwise dynamic. The generation advances by one for each applied batch and
-by one at each dispatch whose mode differs from the previous dispatch of the
-port. The rotating start is taken as 0 when n differs from the n of the
-previous dispatch.
+A flywheel closes a window when the port's last boundary is older than the
+period plus the guard. It does not wait for ingest, but it does not close a
+window while an arrival of its port waits for its visit or while a marker that
+has arrived has not been taken by ingest. The scheduler then opens ingest's
+next window and requests its clear itself. A window that a flywheel closes
+while ingest holds the link loses the reports sent before its boundary that are
+still queued behind the hold, because ingest rejects them as reports of a
+closed window. The period is taken from the first two markers after reset.
+Later measurements within 1/16 of the period move it an eighth of the way, and
+an outlier replaces it only when three outliers agree.
+
+A window that closes while the previous window of the port is still waiting for
+a lane drops the previous window. A dynamic window that waits for ingest to
+take the marker that closed it is not yet waiting for a lane. The next arrival
+of its port then stays in its capture entry, dated as it came, until ingest has
+taken that marker, and only then closes the next window. Each port has two
+capture entries, because two of its markers can arrive a word apart. A second
+waiting arrival is taken at the next visit whatever ingest holds, and a third
+arrival before that visit replaces the second. The mode is fixed at dispatch:
+static by host if the host set static mode, otherwise static after loss if the
+window opened while the link was down or before the first marker after relock,
+otherwise dynamic. The generation advances by one for each applied batch and by
+one at each dispatch whose mode differs from the previous dispatch of the port.
+The rotating start is taken as 0 when n differs from the n of the previous
+dispatch.
+
+The wait of a dynamic window for ingest is the only wait between a marker and
+the dispatch of its window. On a link whose four boundaries are aligned,
+ingest takes the fourth marker three holds after the first, which the deadline
+budget counts. A longer wait occurs only while a
+clear waits for the end of a computation that reads its half, because ingest
+then holds the whole link. That is a computation that outlasts the frame after
+its window, which needs frames shorter than a computation and its dispatch
+wait, and the 125 µs frame does not give one. The wait then lasts until that
+computation ends, one computation time T at most, and the markers queued
+behind the clear follow one hold apart. The other ports of the link keep their
+flywheels, their static windows and their drops, because these follow the
+arrivals. When a computation of window K outlasts two frames, for example,
+window K + 1 closes during K and waits for a lane, the arrival of marker K + 3
+closes K + 2 and drops K + 1, and K + 2 is dispatched after K once ingest has
+taken marker K + 3.
 
 For each other port of the link, the dispatch key counts its earliest map not
 yet dispatched: its waiting window, else the map predicted for its open window.
@@ -470,7 +519,11 @@ link word rate, so that the deadline check at the FIFO write holds to within
 the FIFO latency. A map still waiting when its port is dispatched again is
 dropped, and a transmitter reset abandons the map in flight without resending
 it. A map whose trailer is written later than the deadline less 0.5 µs counts
-as a deadline miss, and so does a dropped or abandoned map. The 0.5 µs covers
+as a deadline miss, and so does a dropped or abandoned map. A map whose deadline
+has already passed when its pass 3 starts is sent only once the builder has
+written all of it. Sent from its pass 3 on, it would hold the link until the
+late computation ends, while the maps of the link's other ports could still
+meet their deadlines. The 0.5 µs covers
 the FIFO and serializer latency and up to nine status words that the
 transmitter sends ahead of the map's last words.
 The map half being built is never the standing half, which holds the last

@@ -32,7 +32,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_loss_cause
 
 // FIFO status that the links do not need: the receive side counts drops on the
 // read side, ingest sees a FIFO in reset as empty, and the transmit FIFO never overflows
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_full'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_overflow'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_wr_in_reset'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_dropped_count'*"

@@ -49,6 +49,8 @@ def budget_rules():
     receiver_cycles = 16    # receive cycles, last beat at the pins to the FIFO write pointer
     ingest_cycles = 6       # cycles, pointer synchronizer to the marker at the scheduler
     hold_cycles = 86        # cycles, a marker to the next word of its link
+    toggle_cycles = 15      # receive cycles, last beat at the pins to the arrival toggle
+    arrival_cycles = 5      # cycles, toggle synchronizer to the arrival at the scheduler
 
     # measured on the scheduler's full-size bench
     close_latency = 21      # cycles, window close to dispatch onto a free lane
@@ -76,16 +78,20 @@ def budget_rules():
     rule(t, "receiver, last beat to the FIFO pointer", receiver_cycles)
     rule(t, "FIFO read side and ingest to the scheduler", ingest_cycles)
     rule(t, "hold of a link after a marker", hold_cycles)
+    rule(t, "receiver, last beat to the arrival toggle", toggle_cycles)
+    rule(t, "arrival toggle to the scheduler", arrival_cycles)
 
     # derived deadline figures
     deadline = frame - lead - mac_allowance - fifo_latency
     map_words = slots + 2
 
-    # The first window of a link to close does so by its marker, which no hold delays, or at the
-    # latest by its flywheel, a guard time after a boundary dated by the previous marker's arrival.
+    # The first window of a link to close can be dispatched once ingest has taken its marker, which
+    # no hold delays, or at the latest once its flywheel closes it, a guard time after a boundary
+    # dated by the previous marker's arrival.
     marker_path = marker_words / word_rate + receiver_cycles / f_rx + ingest_cycles / f_eng
+    arrival_path = marker_words / word_rate + toggle_cycles / f_rx + arrival_cycles / f_eng
     held_marker = marker_path + 3 * hold_cycles / f_eng
-    first_close = marker_path + guard / f_eng
+    first_close = max(marker_path, arrival_path + guard / f_eng)
 
     def port_time(r):
         return (3 * slots / r + turnaround) / f_eng
@@ -133,6 +139,7 @@ def budget_rules():
     t = "Deadline budget"
     rule(t, "last word deadline after the boundary", deadline)
     rule(t, "map length", map_words)
+    rule(t, "marker arrival at the scheduler", arrival_path)
     rule(t, "marker at the scheduler, first of its link", marker_path)
     rule(t, "marker at the scheduler, fourth of an aligned link", held_marker)
     rule(t, "first window close of a link after its boundary", first_close)

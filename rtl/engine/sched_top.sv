@@ -21,7 +21,10 @@ module sched_top
   input  logic [LANES-1:0][15:0]       done_map_end,
   input  logic [LANES-1:0][9:0]        done_count,
 
-  // ingest
+  // receivers and ingest
+  input  logic [LINKS-1:0]             arrival_valid,
+  input  logic [LINKS-1:0][1:0]        arrival_port,
+  input  logic [LINKS-1:0][31:0]       arrival_frame,
   input  logic [LINKS-1:0]             marker_valid,
   input  logic [LINKS-1:0][1:0]        marker_port,
   input  logic [LINKS-1:0][31:0]       marker_frame,
@@ -93,6 +96,19 @@ module sched_top
     if (!rst)
       link_up_local <= link_up;
 
+  // Marker arrivals come from beside each receiver and are registered here once for the same
+  // reason. The arrival stays a cycle ahead of the same marker taken by ingest, whose word passes
+  // the FIFO pointer synchronizer, the FIFO read, the ingest queue and its marker register.
+  logic [LINKS-1:0]        arrival_valid_local;
+  logic [LINKS-1:0][1:0]   arrival_port_local;
+  logic [LINKS-1:0][31:0]  arrival_frame_local;
+
+  always_ff @(posedge clk) begin
+    arrival_valid_local <= rst ? '0 : arrival_valid;
+    arrival_port_local  <= arrival_port;
+    arrival_frame_local <= arrival_frame;
+  end
+
   // A posted batch's hold is registered here too, because it comes from the host block across the
   // die. A dispatch in the cycle the hold rises is still seen by the posted writer, which checks
   // port_busy only after a spare cycle, and the engine's assertion on host writes into a computed
@@ -143,6 +159,9 @@ module sched_top
     .dispatch_ready      (lane_free),
     .done                (done),
     .done_rotating_start (done_rotating_start),
+    .arrival_valid       (arrival_valid_local),
+    .arrival_port        (arrival_port_local),
+    .arrival_frame       (arrival_frame_local),
     .marker_valid        (marker_valid),
     .marker_port         (marker_port),
     .marker_frame        (marker_frame),

@@ -14,7 +14,12 @@ module scheduler
   input  logic [LANES-1:0]             done,
   input  slot_t [LANES-1:0]            done_rotating_start,
 
-  // ingest
+  // receivers: each marker as the RX FIFO takes it
+  input  logic [LINKS-1:0]             arrival_valid,
+  input  logic [LINKS-1:0][1:0]        arrival_port,
+  input  logic [LINKS-1:0][31:0]       arrival_frame,
+
+  // ingest: each marker as it is taken from the RX FIFO, in order with the reports
   input  logic [LINKS-1:0]             marker_valid,
   input  logic [LINKS-1:0][1:0]        marker_port,
   input  logic [LINKS-1:0][31:0]       marker_frame,
@@ -44,9 +49,7 @@ module scheduler
   output logic [PORTS-1:0]             window_dropped
 );
 
-  localparam int TIME_BITS  = $bits(cycle_time_t);
-  localparam int HOLD_LIMIT = 8 * GUARD;
-  localparam int RUN_LIMIT  = 3 * GUARD;
+  localparam int TIME_BITS = $bits(cycle_time_t);
 
   typedef enum logic [2:0] {NONE, CLOSE, PHASE, STALE, RESYNC} event_t;
 
@@ -66,6 +69,8 @@ module scheduler
     logic        rejoined;
     logic        open_clean;
     cycle_time_t ready_deadline;
+    logic [31:0] ingest_window;
+    logic        ingest_synced;
   } port_state_t;
 
   typedef struct packed {
@@ -104,12 +109,11 @@ module scheduler
     band_high = value + {4'd0, value[16:4]};
   endfunction
 
-  cycle_time_t now_less_guard, now_less_run;
+  cycle_time_t now_less_guard;
 
   always_ff @(posedge clk) begin
     now            <= rst ? '0 : now + 1'b1;
     now_less_guard <= rst ? cycle_time_t'(-GUARD) : now - cycle_time_t'(GUARD - 1);
-    now_less_run   <= rst ? cycle_time_t'(-RUN_LIMIT) : now - cycle_time_t'(RUN_LIMIT - 1);
   end
 
   // whether a port's N_SLOTS equals the n of its previous dispatch, kept in a register that takes
@@ -117,7 +121,10 @@ module scheduler
   logic [PORTS-1:0]        n_same;
 
   // per-port flags
-  logic [PORTS-1:0]        marker_pending;
+  logic [PORTS-1:0]        arrival_pending, arrival_head, arrival_full, arrival_pop;
+  logic [PORTS-1:0]        taken, waits_ingest;
+  logic [PORTS-1:0][2:0]   unread, needed;
+  logic [PORTS-1:0]        behind, incomplete;
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
   logic [PORTS-1:0]        eligible;
@@ -139,20 +146,44 @@ module scheduler
     end
   end
 
-  // markers wait in a capture RAM per link until their port is visited
+  // Arrivals wait in a capture RAM per link until their port is visited, timed by the cycle in
+  // which they reach the scheduler, a fixed latency after the pins whatever ingest holds. Each port
+  // has two entries, because two of its markers can arrive a word apart, and a third arrival
+  // before the visit replaces the second.
   capture_t [LINKS-1:0]    capture_read;
-  cycle_time_t [LINKS-1:0] arrival;
   logic [3:0]              visit;
 
   for (genvar m = 0; m < LINKS; m++) begin : g_capture
-    capture_t capture_ram [0:3];
+    capture_t   capture_ram [0:7];
+    logic [3:0] head, pending, full, pop;
+    logic       slot;
+
+    for (genvar q = 0; q < 4; q++) begin : g_port
+      assign head[q]    = arrival_head[4*m+q];
+      assign pending[q] = arrival_pending[4*m+q];
+      assign full[q]    = arrival_full[4*m+q];
+      assign pop[q]     = arrival_pop[4*m+q];
+    end
+
+    // the entry after the queue of the port, or its second entry when both are taken and stay
+    assign slot = head[arrival_port[m]] ^ (pending[arrival_port[m]] && !(full[arrival_port[m]] && pop[arrival_port[m]]));
 
     always_ff @(posedge clk)
-      if (marker_valid[m])
-        capture_ram[marker_port[m]] <= '{frame: marker_frame[m], arrival: arrival[m], up: link_up[m]};
+      if (arrival_valid[m])
+        capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, up: link_up[m]};
 
-    assign capture_read[m] = capture_ram[visit[1:0]];
+    assign capture_read[m] = capture_ram[{visit[1:0], head[visit[1:0]]}];
   end
+
+  // The marker that ingest takes waits for its visit too. Ingest holds its link after a marker
+  // until a clear of that port has run, and the clear is requested at the visit, so a link has at
+  // most one such marker waiting.
+  logic [LINKS-1:0][31:0] taken_frame;
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < LINKS; m++)
+      if (marker_valid[m])
+        taken_frame[m] <= marker_frame[m];
 
   // port state RAM, and a copy of the ready window for the dispatch
   port_state_t      state_ram [0:15];
@@ -169,6 +200,7 @@ module scheduler
       state_read.period_valid = 1'b0;
       state_read.rejoined     = 1'b0;
       state_read.open_clean   = 1'b0;
+      state_read.ingest_synced = 1'b0;
       state_read.outliers     = '0;
     end
   end
@@ -178,11 +210,14 @@ module scheduler
   port_state_t s1_state, s2_state, s4_state, s5_state;
   capture_t    s1_capture, s2_capture, s4_capture, s5_capture;
   logic        s1_marker, s2_marker;
+  logic        s1_taken, s2_taken;
+  logic [31:0] s1_taken_frame, s2_taken_frame;
   logic [15:0] s1_lead, s2_lead, s4_lead;
   cycle_time_t s1_late;
   logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
 
   logic [31:0] s2_delta, s2_window_next;
+  logic [31:4] s2_taken_delta;
   cycle_time_t s2_elapsed, s2_late, s2_boundary_next;
 
   event_t      s4_kind, s5_kind;
@@ -194,6 +229,9 @@ module scheduler
   logic [15:0] s4_period, s5_period;
   cycle_time_t s4_base, s5_base;
   logic [31:0] s4_window, s5_window;
+  logic        s4_apply, s5_apply;
+  logic [31:0] s4_ingest_window, s5_ingest_window;
+  logic        s4_ingest_synced, s5_ingest_synced;
 
   cycle_time_t s5_sum;
   logic [15:0] s5_lead;
@@ -212,8 +250,10 @@ module scheduler
     s1_port    <= visit;
     s1_state   <= state_read;
     s1_capture <= capture_read[visit[3:2]];
-    s1_marker  <= marker_pending[visit];
+    s1_marker  <= arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]);
+    s1_taken   <= taken[visit];
     s1_lead    <= lead_time[visit];
+    s1_taken_frame <= taken_frame[visit[3:2]];
     s1_late    <= now_less_guard;
 
     // stage 2: differences
@@ -221,8 +261,11 @@ module scheduler
     s2_state         <= s1_state;
     s2_capture       <= s1_capture;
     s2_marker        <= s1_marker;
+    s2_taken         <= s1_taken;
+    s2_taken_frame   <= s1_taken_frame;
     s2_lead          <= s1_lead;
     s2_delta         <= s1_capture.frame - s1_state.window;
+    s2_taken_delta   <= 28'((s1_taken_frame - s1_state.ingest_window) >> 4);
     s2_window_next   <= s1_state.window + 32'd1;
     s2_elapsed       <= s1_capture.arrival - s1_state.boundary;
     s2_late          <= s1_late - s1_state.boundary;
@@ -234,6 +277,8 @@ module scheduler
   port_state_t s3_state;
   capture_t    s3_capture;
   logic        s3_marker;
+  logic        s3_taken, s3_taken_stale;
+  logic [31:0] s3_taken_frame;
   logic [15:0] s3_lead;
   logic [31:0] s3_window_next;
   cycle_time_t s3_boundary_next;
@@ -247,6 +292,9 @@ module scheduler
     s3_state         <= s2_state;
     s3_capture       <= s2_capture;
     s3_marker        <= s2_marker;
+    s3_taken         <= s2_taken;
+    s3_taken_frame   <= s2_taken_frame;
+    s3_taken_stale   <= s2_state.ingest_synced && s2_taken_delta == '1;
     s3_lead          <= s2_lead;
     s3_window_next   <= s2_window_next;
     s3_boundary_next <= s2_boundary_next;
@@ -262,14 +310,20 @@ module scheduler
   end
 
   // stage 4: what happened to the port since its last visit
-  logic [LINKS-1:0] fire_allowed;
-
+  // A marker that ingest takes is the same word as an arrival counted before it, so it is applied
+  // once an arrival is counted, or while the link is down, when the arrival may have come too late
+  // to count. It moves the window that ingest accepts reports for as its arrival moved the
+  // scheduler's window, and requests the clear that releases ingest.
+  // A flywheel does not close a window while a marker of its port that has arrived is still
+  // queued for ingest, so the two windows move apart only while arrivals are ahead of ingest.
   always_ff @(posedge clk) begin
-    automatic logic        fire     = !s3_marker && s3_due && fire_allowed[s3_port[3:2]];
+    automatic logic        up       = link_up[s3_port[3:2]];
+    automatic logic        apply    = s3_taken && (behind[s3_port] || !up);
+    automatic logic        fire     = !s3_marker && s3_due && !s3_taken && !behind[s3_port];
     automatic logic        sample   = s3_marker && s3_next && s3_state.anchored
                                       && !s3_elapsed[16] && s3_elapsed > 17'(GUARD);
-    // a marker held up behind a clear gives a wrong period, so a new period must be near the old
-    // one, or the third of three outliers that agree with each other
+    // a new period must be near the old one, or the third of three outliers that agree with each
+    // other, so that a single odd marker cannot move the flywheel
     automatic logic        measure  = sample && (!s3_state.period_valid || s3_near
                                                  || (s3_state.outliers == 2'd2 && s3_agrees));
     // a period near the old one moves it an eighth of the way, which averages out the delays of
@@ -292,6 +346,15 @@ module scheduler
       s4_kind <= fire ? CLOSE : NONE;
     s4_base   <= fire ? s3_boundary_next : (s3_marker && !s3_behind) ? s3_capture.arrival : s3_state.boundary;
     s4_window <= (s3_marker && !s3_next && !s3_same && !s3_behind) ? s3_capture.frame : s3_window_next;
+
+    s4_apply         <= apply;
+    s4_ingest_synced <= s3_state.ingest_synced || apply || fire;
+    if (apply && !s3_taken_stale)
+      s4_ingest_window <= s3_taken_frame;
+    else if (fire)
+      s4_ingest_window <= s3_window_next;
+    else
+      s4_ingest_window <= s3_state.ingest_window;
   end
 
   // stage 5: the boundary after next, and the acceptance bands of a new period
@@ -307,6 +370,9 @@ module scheduler
     s5_period       <= s4_period;
     s5_base         <= s4_base;
     s5_window       <= s4_window;
+    s5_apply        <= s4_apply;
+    s5_ingest_window <= s4_ingest_window;
+    s5_ingest_synced <= s4_ingest_synced;
     s5_lead         <= s4_lead;
     s5_sum          <= s4_base + cycle_time_t'(s4_period);
     s5_period_low   <= band_low(17'(s4_period));
@@ -353,28 +419,28 @@ module scheduler
       s5_next.outlier_low  = s5_outlier_low;
       s5_next.outlier_high = s5_outlier_high;
     end
-    s5_request = '0;
     if (s5_valid)
       case (s5_kind)
         CLOSE: begin
           s5_next.ready_deadline = s5_deadline;
           s5_next.window         = s5_window;
           s5_next.open_clean     = s5_fire ? s5_next.rejoined : s5_up;
-          s5_request[s5_window[0]] = 1'b1;
         end
-        PHASE: begin
-          s5_next.open_clean             = s5_up;
-          s5_request[s5_state.window[0]] = 1'b1;
-        end
-        STALE:
-          s5_request[s5_state.window[0]] = 1'b1;
+        PHASE:
+          s5_next.open_clean = s5_up;
         RESYNC: begin
-          s5_next.window           = s5_window;
-          s5_next.open_clean       = s5_up;
-          s5_request[s5_window[0]] = 1'b1;
+          s5_next.window     = s5_window;
+          s5_next.open_clean = s5_up;
         end
         default: ;
       endcase
+
+    // ingest's window, and the clear of its half that a taken marker or a flywheel requests
+    s5_next.ingest_window = s5_ingest_window;
+    s5_next.ingest_synced = s5_ingest_synced;
+    s5_request = '0;
+    if (s5_valid && (s5_apply || (s5_kind == CLOSE && s5_fire)))
+      s5_request[s5_ingest_window[0]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -541,12 +607,17 @@ module scheduler
   logic [31:0]      selected_frame;
   cycle_time_t      selected_deadline;
 
+  // A dynamic window also waits until ingest has taken the marker that closed it, and with it every
+  // report sent before that marker. While it waits, the next arrival of its port stays in the
+  // capture RAM with its time, so that the window is not dropped by a close that only ingest
+  // holds back.
   for (genvar p = 0; p < PORTS; p++) begin : g_eligible
     logic static_mode;
-    assign static_mode = port_config[p].static_mode || !ready_clean[p];
-    assign eligible[p] = ready[p] && !computing[p]
-                         && (static_mode || (!clear_pending[p][ready_half[p]]
-                                             && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
+    assign static_mode     = port_config[p].static_mode || !ready_clean[p];
+    assign waits_ingest[p] = ready[p] && incomplete[p] && !static_mode;
+    assign eligible[p]     = ready[p] && !computing[p]
+                             && (static_mode || (!clear_pending[p][ready_half[p]] && !incomplete[p]
+                                                 && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
   end
 
   assign selected = choice[0].port;
@@ -738,48 +809,9 @@ module scheduler
         clear_active[4*m+q]   = clear_busy[m] && clear_port[m] == 2'(q);
       end
 
-    // Ingest holds the link during every clear and after every marker until its clear, so a marker
-    // queued behind a hold is late through no fault of its own. The flywheel waits for the link to
-    // settle, but only up to HOLD_LIMIT cycles so that a stuck clear cannot stop it.
-    localparam int BLOCK_BITS = $clog2(HOLD_LIMIT + 1);
-
-    logic                  link_busy;
-    logic [4:0]            settle;
-    logic [BLOCK_BITS-1:0] blocked;
-    cycle_time_t           run_start;
-
-    // A marker that arrives during or just after a run of holds was queued behind them, so its
-    // boundary is taken as the start of the run, and no earlier than RUN_LIMIT cycles back. The
-    // markers of ports that share a boundary then see the same time whatever their order.
-    always_ff @(posedge clk)
-      if (link_busy && settle == 5'd16)
-        run_start <= now;
-
-    assign arrival[m] = (link_busy || settle != 5'd16)
-                        ? (earlier(run_start, now_less_run) ? now_less_run : run_start) : now;
-
-    assign link_busy       = link_up[m] && (clear_busy[m] || |clear_pending[4*m +: 4] || |marker_pending[4*m +: 4]);
-    assign fire_allowed[m] = settle == 5'd16 || blocked == BLOCK_BITS'(HOLD_LIMIT);
-
-    always_ff @(posedge clk) begin
-      if (link_busy) begin
-        settle <= '0;
-        if (blocked != BLOCK_BITS'(HOLD_LIMIT))
-          blocked <= blocked + 1'b1;
-      end else begin
-        blocked <= '0;
-        if (settle != 5'd16)
-          settle <= settle + 5'd1;
-      end
-      if (rst) begin
-        settle  <= '0;
-        blocked <= '0;
-      end
-    end
-
-    // A request is set in the cycle in which its window opens, or merged into the clear of its
-    // half issued or running then, so from the opening of a window until the end of its clear
-    // the link has a clear pending or busy, and ingest takes nothing from it.
+    // A request is set in the cycle in which ingest's window opens, or merged into the clear of
+    // its half issued or running then, so from the opening of that window until the end of its
+    // clear the link has a clear pending or busy, and ingest takes nothing from it.
     // It leaves from a register of its own, because ingest lies across the die: the register
     // takes the next state of the same flags, so it equals their OR in every cycle.
     logic busy_next;
@@ -806,15 +838,61 @@ module scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  // A clear that a taken marker requests never meets a window still waiting on its half, other
+  // than the window that the marker opens, because the arrival of every later marker of the port
+  // reaches its visit first and closes the window after it.
+  always_ff @(posedge clk)
+    if (!rst && s5_valid && s5_apply && s5_kind != CLOSE && s5_kind != RESYNC)
+      assert (!(ready[s5_port] && !take[s5_port] && ready_half[s5_port] == s5_ingest_window[0]
+                && ready_ram[s5_port].window != s5_ingest_window))
+        else $error("scheduler: port %0d: clear of half %0d for window %0d while window %0d waits on it",
+                    s5_port, s5_ingest_window[0], s5_ingest_window, ready_ram[s5_port].window);
+`endif
+
   // per-port flags
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int M = p / 4;
     localparam int Q = p % 4;
 
-    logic visited, marked;
+    logic visited, arrived, marked;
 
     assign visited = s5_valid && s5_port == port_t'(p);
+    assign arrived = arrival_valid[M] && arrival_port[M] == 2'(Q);
     assign marked  = marker_valid[M] && marker_port[M] == 2'(Q);
+
+    // The visit takes the older arrival unless the ready window still waits for ingest, which
+    // leaves the arrival in its entry with its time. A second waiting arrival is taken anyway, so
+    // that no arrival is replaced while the port waits.
+    logic [1:0] arrivals, arrivals_next;
+
+    assign arrival_pop[p] = s1_valid && visit == port_t'(p) && arrival_pending[p]
+                            && !(waits_ingest[p] && !arrival_full[p]);
+    assign arrivals_next  = rst ? '0 : (arrivals == 2'd2 && arrived && !arrival_pop[p]) ? arrivals
+                                     : arrivals + 2'(arrived) - 2'(arrival_pop[p]);
+
+    // Arrivals not yet taken by ingest, and of those the ones up to the marker that closed the ready
+    // window, which are all but the arrivals still waiting for a visit. Ingest holds its link at
+    // most for the rest of a computation of one of the link's ports, so fewer than eight markers
+    // of a port wait.
+    logic [2:0] unread_next, needed_next;
+    logic       applied;
+
+    assign applied = visited && s5_apply;
+
+    always_comb begin
+      if (rst || !link_up[M])
+        unread_next = '0;
+      else
+        unread_next = unread[p] + 3'(arrived) - 3'(applied && unread[p] != '0);
+
+      if (rst || !link_up[M])
+        needed_next = '0;
+      else if (visited && s5_kind == CLOSE)
+        needed_next = (s5_fire || unread_next <= 3'(arrivals_next)) ? '0 : unread_next - 3'(arrivals_next);
+      else
+        needed_next = needed[p] - 3'(applied && needed[p] != '0);
+    end
 
     // clears; a request that meets a clear of the same half in progress is served by it
     always_comb
@@ -831,11 +909,20 @@ module scheduler
     always_ff @(posedge clk) begin
       window_dropped[p] <= 1'b0;
 
-      // markers
-      if (s1_valid && visit == port_t'(p))
-        marker_pending[p] <= 1'b0;
+      // markers, as they arrive and as ingest takes them
+      arrivals           <= arrivals_next;
+      arrival_pending[p] <= arrivals_next != '0;
+      arrival_full[p]    <= arrivals_next == 2'd2;
+      if (arrival_pop[p])
+        arrival_head[p] <= !arrival_head[p];
+      if (applied)
+        taken[p] <= 1'b0;
       if (marked)
-        marker_pending[p] <= 1'b1;
+        taken[p] <= 1'b1;
+      unread[p]     <= unread_next;
+      behind[p]     <= unread_next != '0;
+      needed[p]     <= needed_next;
+      incomplete[p] <= needed_next != '0;
 
       // dispatch and end of computation
       if (take[p]) begin
@@ -865,7 +952,7 @@ module scheduler
       // window events
       if (visited) begin
         initialized[p]    <= 1'b1;
-        window_low[p] <= s5_next.window[1:0];
+        window_low[p] <= s5_next.ingest_window[1:0];
         case (s5_kind)
           CLOSE: begin
             if (ready[p] && !take[p])
@@ -895,7 +982,8 @@ module scheduler
         ready_clean[p] <= 1'b0;
 
       if (rst) begin
-        marker_pending[p] <= 1'b0;
+        arrival_head[p]   <= 1'b0;
+        taken[p]          <= 1'b0;
         ready[p]          <= 1'b0;
         ready_clean[p]    <= 1'b0;
         ready_seq[p]      <= 1'b0;

@@ -67,6 +67,7 @@ module streamer
   // dispatched maps, one entry per port; the header fields sit in distributed RAM
   logic [3:0]            entry_valid;
   logic [3:0]            entry_pass3;
+  logic [3:0]            entry_late;
   logic [3:0]            entry_half;
   cycle_time_t [3:0]     entry_deadline;
   header_fields_t        entry_fields [0:3];
@@ -83,14 +84,22 @@ module streamer
     if (|dispatched)
       entry_fields[dispatch_port] <= '{mode: meta.mode, generation: meta.generation, frame: meta.frame};
 
-  // earliest deadline among maps whose pass 3 has started
+  // Earliest deadline among maps whose pass 3 has started. A map whose deadline has passed when its
+  // pass 3 starts waits until it is built, so that a computation that outlasts its frame does not
+  // hold the link for the length of its pass 3 while the link's other maps could still be on time.
+  logic [3:0] built;
   logic [3:0] startable;
+
+  for (genvar q = 0; q < 4; q++) begin : g_built
+    assign built[q] = complete[q][entry_half[q]];
+  end
+
   logic [1:0] low_pick, high_pick, best;
   logic       low_any, high_any, best_any;
   logic [1:0] pick;
   logic       pick_valid;
 
-  assign startable = entry_valid & entry_pass3;
+  assign startable = entry_valid & entry_pass3 & (~entry_late | built);
 
   // two stages of comparison; a pick is checked against the entries again when it is used
   cycle_time_t low_deadline, high_deadline;
@@ -201,8 +210,10 @@ module streamer
     if (start || discard)
       entry_valid[pick] <= 1'b0;
     for (int q = 0; q < 4; q++) begin
-      if (map_pass3[q])
+      if (map_pass3[q]) begin
         entry_pass3[q] <= 1'b1;
+        entry_late[q]  <= earlier(entry_deadline[q], now);
+      end
       if (dispatched[q]) begin
         if (entry_valid[q] && !((start || discard) && pick == 2'(q)))
           deadline_miss[q] <= 1'b1;

@@ -27,6 +27,10 @@ module dba_link
   output logic        format_error,
   output logic        rx_overflow_read,
 
+  output logic        arrival_valid,
+  output logic [1:0]  arrival_port,
+  output logic [31:0] arrival_frame,
+
   input  logic        rx_read,
   output fifo_word_t  rx_word,
   output logic        rx_valid,
@@ -106,6 +110,40 @@ module dba_link
     .rd_dropped  (rx_dropped_count),
     .rd_overflow (rx_overflow_read)
   );
+
+  // marker arrivals into the engine domain
+  // Every marker that the RX FIFO accepts flips the arrival toggle, and its port and frame number
+  // are held beside the toggle in the register that the toggle's new value names. The engine side
+  // takes them two cycles after the toggle reaches the synchronizer, so the scheduler times each
+  // marker as it arrives and not as ingest takes it. Markers come at least a word apart, five
+  // receive cycles, so the toggle holds each value for three engine cycles and a held register is
+  // rewritten only two markers later. Only words the FIFO accepts count, so that ingest takes the
+  // same markers in the same order. The toggle has no reset for the reason given below for the
+  // format toggle.
+  /* verilator lint_off PROCASSINIT */
+  logic arrival_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0][33:0] arrival_held;
+
+  always_ff @(posedge rx_sclk)
+    if (rx_write && !rx_full && rx_write_word.kind == WORD_MARKER) begin
+      arrival_toggle                <= !arrival_toggle;
+      arrival_held[!arrival_toggle] <= {rx_write_word.payload[63:62], rx_write_word.payload[31:0]};
+    end
+
+  logic arrival_seen, arrival_last;
+
+  link_sync_bit u_arrival_sync (
+    .clk (eng_clk),
+    .in  (arrival_toggle),
+    .out (arrival_seen)
+  );
+
+  always_ff @(posedge eng_clk) begin
+    arrival_last                  <= arrival_seen;
+    arrival_valid                 <= !eng_rst && arrival_seen != arrival_last;
+    {arrival_port, arrival_frame} <= arrival_held[arrival_seen];
+  end
 
   // lock state into the engine domain
   // The status toggle takes the same hops as peer_locked, so that the

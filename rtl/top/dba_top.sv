@@ -212,6 +212,9 @@ module dba_top
   logic [2:0]       rx_locked, peer_locked, rx_format_error, rx_overflow;
   logic [2:0]       rx_read, rx_valid, rx_empty, rx_in_reset;
   fifo_word_t [2:0] rx_word;
+  logic [2:0]       arrival_valid;
+  logic [2:0][1:0]  arrival_port;
+  logic [2:0][31:0] arrival_frame;
   logic [2:0]       tx_write, tx_full, tx_in_reset, tx_training;
   fifo_word_t [2:0] tx_word;
 
@@ -233,6 +236,9 @@ module dba_top
     .peer_locked     (peer_locked[0]),
     .format_error    (rx_format_error[0]),
     .rx_overflow_read (rx_overflow[0]),
+    .arrival_valid   (arrival_valid[0]),
+    .arrival_port    (arrival_port[0]),
+    .arrival_frame   (arrival_frame[0]),
     .rx_read         (rx_read[0]),
     .rx_word         (rx_word[0]),
     .rx_valid        (rx_valid[0]),
@@ -263,6 +269,9 @@ module dba_top
     .peer_locked     (peer_locked[1]),
     .format_error    (rx_format_error[1]),
     .rx_overflow_read (rx_overflow[1]),
+    .arrival_valid   (arrival_valid[1]),
+    .arrival_port    (arrival_port[1]),
+    .arrival_frame   (arrival_frame[1]),
     .rx_read         (rx_read[1]),
     .rx_word         (rx_word[1]),
     .rx_valid        (rx_valid[1]),
@@ -293,6 +302,9 @@ module dba_top
     .peer_locked     (peer_locked[2]),
     .format_error    (rx_format_error[2]),
     .rx_overflow_read (rx_overflow[2]),
+    .arrival_valid   (arrival_valid[2]),
+    .arrival_port    (arrival_port[2]),
+    .arrival_frame   (arrival_frame[2]),
     .rx_read         (rx_read[2]),
     .rx_word         (rx_word[2]),
     .rx_valid        (rx_valid[2]),
@@ -493,6 +505,9 @@ module dba_top
     .done_rotating_start (done_rotating_start),
     .done_map_end        (done_end),
     .done_count          (done_records),
+    .arrival_valid       (arrival_valid),
+    .arrival_port        (arrival_port),
+    .arrival_frame       (arrival_frame),
     .marker_valid        (marker_valid),
     .marker_port         (marker_port),
     .marker_frame        (marker_frame),

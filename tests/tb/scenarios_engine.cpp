@@ -124,10 +124,11 @@ double window_time(const PortTimeline &timeline, uint32_t k) {
 }
 
 // Window k of port 0 sweeps 512 slots and outlasts two frames, while every other port is
-// static by host and leaves the lanes free. Window k + 1 closes during k and waits. Its
-// clear holds ingest of link 0 until k ends, so marker k + 3 waits in the FIFO and the
-// flywheel closes k + 2 a guard time after the boundary, which drops k + 1. Its map never
-// comes, k + 2 is computed after k, and the reports of k + 1 are used by no later window.
+// static by host and leaves the lanes free. Window k + 1 closes during k and waits. The clear
+// of the half of k + 2 holds ingest of link 0 until k ends, so marker k + 3 waits in the FIFO,
+// but its arrival closes k + 2 at the boundary, which drops k + 1. Its map never comes, k + 2 is
+// computed after k once ingest has taken marker k + 3, and the reports of k + 1 are used by no
+// later window.
 Task<void> window_drop_own_overrun(Bench &bench) {
     Log &log = Log::get();
     const int port = 0;
@@ -154,7 +155,7 @@ Task<void> window_drop_own_overrun(Bench &bench) {
     bench.board->allow_late(port, false);
     co_await bench.frames(4);
 
-    // window k + 2 closes a guard time late, while k still runs, and k + 3 after k has ended
+    // window k + 2 closes while k still runs, and k + 3 after k has ended
     double took = window_time(*timeline, k);
     log.note("port 0: window %u of 512 slots ended %.3f us after it closed", k, took);
     bool reached = took > 2 * frame_us + 2.3 && took < 3 * frame_us - 0.3;

@@ -17,7 +17,6 @@ namespace {
 constexpr Time kEngineCycle = 11111;
 constexpr Time kHold = 86 * kEngineCycle;
 constexpr Time kGuard = 180 * kEngineCycle;
-constexpr Time kSettle = 16 * kEngineCycle;
 constexpr Time kVisit = 18 * kEngineCycle;
 constexpr Time kLockAfterSweepStart = 80213333;
 constexpr Time kClockPresent = 3000 * kNs;
@@ -114,14 +113,16 @@ Task<void> statistics_totals(Bench &bench) {
     co_await check_registers(bench, true);
 }
 
-// Boundary at the MAC pins to the marker at the scheduler and to the close of the window, against
-// the deadline budget. The four ports of a link share their boundaries, so the markers of a link
-// queue behind each other's holds. Markers of all four ports of link 1 and of port 0 are lost at
-// one boundary each, so that flywheels close those windows.
+// Boundary at the MAC pins to the marker's arrival at the scheduler, to the marker taken by ingest and
+// to the close of the window, against the deadline budget. The four ports of a link share their
+// boundaries, so ingest takes the markers of a link behind each other's holds, while their arrivals
+// and the closes of their windows wait for none. Markers of all four ports of link 1 and of port 0
+// are lost at one boundary each, so that flywheels close those windows.
 Task<void> marker_path(Bench &bench) {
     Log &log = Log::get();
-    // +marker_path_ns=T plants a shorter marker path in the checks
+    // +marker_path_ns=T and +arrival_path_ns=T plant a shorter path in the checks
     const Time marker_path_budget = static_cast<Time>(bench.options.number("marker_path_ns", 273.334) * kNs);
+    const Time arrival_path_budget = static_cast<Time>(bench.options.number("arrival_path_ns", 255.556) * kNs);
     if (!kNamedProbes) {
         log.error("marker_path reads the marker and close probes, which the netlist build ties to 0");
         co_return;
@@ -156,16 +157,17 @@ Task<void> marker_path(Bench &bench) {
         return found;
     };
 
-    std::array<uint64_t, dba::kPorts> marker_seen{}, close_seen{};
+    std::array<uint64_t, dba::kPorts> marker_seen{}, arrival_seen{}, close_seen{};
     for (int p = 0; p < dba::kPorts; ++p) {
         marker_seen[p] = probe_word(bench.top.probe_marker_time, p);
+        arrival_seen[p] = probe_word(bench.top.probe_arrival_time, p);
         close_seen[p] = probe_word(bench.top.probe_close_time, p);
     }
 
-    // arrivals per link and frame, in the order the scheduler saw them
-    std::map<std::pair<int, uint32_t>, std::vector<std::pair<Time, int>>> arrivals;
+    // markers taken by ingest per link and frame, in the order the scheduler saw them
+    std::map<std::pair<int, uint32_t>, std::vector<std::pair<Time, int>>> taken;
     std::map<std::pair<int, uint32_t>, Time> first_close;
-    Time worst_first = 0, worst_held = 0, worst_close_first = 0, worst_close = 0;
+    Time worst_first = 0, worst_held = 0, worst_arrival = 0, worst_close_first = 0, worst_close = 0;
     int marker_count = 0, flywheel_count = 0;
 
     Time end = bench.kernel.now() + static_cast<Time>(8 * bench.frame());
@@ -178,7 +180,20 @@ Task<void> marker_path(Bench &bench) {
                 uint32_t frame = 0;
                 Time boundary = boundary_of(p, marker, frame);
                 if (boundary != 0)
-                    arrivals[{p / 4, frame}].push_back({static_cast<Time>(marker) - boundary, p});
+                    taken[{p / 4, frame}].push_back({static_cast<Time>(marker) - boundary, p});
+            }
+            uint64_t arrival = probe_word(bench.top.probe_arrival_time, p);
+            if (arrival != arrival_seen[p]) {
+                arrival_seen[p] = arrival;
+                uint32_t frame = 0;
+                Time boundary = boundary_of(p, arrival, frame);
+                Time latency = static_cast<Time>(arrival) - boundary;
+                if (boundary != 0) {
+                    worst_arrival = std::max(worst_arrival, latency);
+                    if (latency > arrival_path_budget)
+                        log.error("port %d frame %u: marker arrived at the scheduler %.3f us after its boundary, "
+                                  "%.3f us allowed", p, frame, us(latency), us(arrival_path_budget));
+                }
             }
             uint64_t close = probe_word(bench.top.probe_close_time, p);
             if (close != close_seen[p]) {
@@ -188,20 +203,21 @@ Task<void> marker_path(Bench &bench) {
                 if (boundary == 0)
                     continue;
                 Time latency = static_cast<Time>(close) - boundary;
-                bool flywheel = static_cast<uint64_t>(boundary) > marker_seen[p];
+                bool flywheel = static_cast<uint64_t>(boundary) > arrival_seen[p];
                 (flywheel ? flywheel_count : marker_count)++;
                 worst_close = std::max(worst_close, latency);
                 auto key = std::make_pair(p / 4, frame);
                 if (!first_close.count(key) || latency < first_close[key])
                     first_close[key] = latency;
-                if (latency > marker_path_budget + std::max(kGuard, 3 * kHold + kSettle) + kVisit)
-                    log.error("port %d frame %u: window closed %.3f us after its boundary%s", p, frame, us(latency),
-                              flywheel ? " by its flywheel" : "");
+                Time limit = arrival_path_budget + (flywheel ? kGuard : 0) + kVisit;
+                if (latency > limit)
+                    log.error("port %d frame %u: window closed %.3f us after its boundary%s, %.3f us allowed", p, frame,
+                              us(latency), flywheel ? " by its flywheel" : "", us(limit));
             }
         }
     }
 
-    for (const auto &[key, list] : arrivals) {
+    for (const auto &[key, list] : taken) {
         std::vector<std::pair<Time, int>> sorted = list;
         std::sort(sorted.begin(), sorted.end());
         for (size_t k = 0; k < sorted.size(); ++k) {
@@ -212,23 +228,23 @@ Task<void> marker_path(Bench &bench) {
             else
                 worst_held = std::max(worst_held, latency);
             if (latency > limit)
-                log.error("link %d frame %u: marker %zu of the link (port %d) at the scheduler %.3f us after its "
+                log.error("link %d frame %u: marker %zu of the link (port %d) taken by ingest %.3f us after its "
                           "boundary, %.3f us allowed", key.first, key.second, k + 1, sorted[k].second, us(latency),
                           us(limit));
         }
     }
     for (const auto &[key, latency] : first_close) {
         worst_close_first = std::max(worst_close_first, latency);
-        if (latency > marker_path_budget + kGuard + kVisit)
+        if (latency > arrival_path_budget + kGuard + kVisit)
             log.error("link %d frame %u: first window of the link closed %.3f us after the boundary", key.first,
                       key.second, us(latency));
     }
-    log.note("first marker of a link at the scheduler after %.3f us at most, later ones after %.3f us at most",
-             us(worst_first), us(worst_held));
+    log.note("first marker of a link taken by ingest after %.3f us at most, later ones after %.3f us at most, "
+             "every arrival after %.3f us at most", us(worst_first), us(worst_held), us(worst_arrival));
     log.note("first close of a link after %.3f us at most, any close after %.3f us at most; %d closes by markers, "
              "%d by flywheels", us(worst_close_first), us(worst_close), marker_count, flywheel_count);
-    if (arrivals.size() < 12 || flywheel_count < 5)
-        log.error("%zu link boundaries with markers and %d flywheel closes seen", arrivals.size(), flywheel_count);
+    if (taken.size() < 12 || flywheel_count < 5)
+        log.error("%zu link boundaries with markers and %d flywheel closes seen", taken.size(), flywheel_count);
     co_await check_registers(bench, false);
 }
 

@@ -29,6 +29,7 @@ module tb_top (
 
   output logic [2:0]        probe_rx_locked,
   output logic [11:0][63:0] probe_marker_time,
+  output logic [11:0][63:0] probe_arrival_time,
   output logic [11:0][63:0] probe_close_time,
   output logic [63:0] probe_conflict_losses,
   output logic [63:0] probe_blocked_losses,
@@ -246,23 +247,27 @@ module tb_top (
 `undef DBA_BANK
 
   // marker path and lock time
-  // Each port's last marker at the scheduler and the last close of its window, in
-  // picoseconds, and the receivers' lock state in the engine domain. All three are
-  // the design's own signals, read by hierarchical names.
+  // Each port's last marker taken by ingest, its last marker arrival at the scheduler
+  // and the last close of its window, in picoseconds, and the receivers' lock state in
+  // the engine domain. All are the design's own signals, read by hierarchical names.
   logic [11:0] ready_last;
 
   assign probe_rx_locked = dut.rx_locked;
 
   initial begin
-    probe_marker_time = '0;
-    probe_close_time  = '0;
-    ready_last        = '0;
+    probe_marker_time  = '0;
+    probe_arrival_time = '0;
+    probe_close_time   = '0;
+    ready_last         = '0;
   end
 
   always @(posedge dut.eng_clk) begin
-    for (int m = 0; m < 3; m++)
+    for (int m = 0; m < 3; m++) begin
       if (dut.marker_valid[m])
         probe_marker_time[4 * m + int'(dut.marker_port[m])] <= 64'($time);
+      if (dut.u_scheduler.arrival_valid_local[m])
+        probe_arrival_time[4 * m + int'(dut.u_scheduler.arrival_port_local[m])] <= 64'($time);
+    end
     for (int p = 0; p < 12; p++)
       if (dut.u_scheduler.u_scheduler.ready[p] && !ready_last[p])
         probe_close_time[p] <= 64'($time);
@@ -281,8 +286,9 @@ module tb_top (
     $fatal(1, "the netlist build cannot force the PLL_UR lock low");
 
   assign probe_rx_locked   = '0;
-  assign probe_marker_time = '0;
-  assign probe_close_time  = '0;
+  assign probe_marker_time  = '0;
+  assign probe_arrival_time = '0;
+  assign probe_close_time   = '0;
 `endif
 
   // engine issue rate

@@ -146,6 +146,7 @@ struct Marker {
     int port;
     uint32_t frame;
     uint64_t due;
+    uint64_t arrived = 0;
 };
 
 struct Receiver {
@@ -223,7 +224,10 @@ class Bench {
     std::array<uint32_t, kPorts> mac_frame_{};
     std::array<int, kPorts> frames_done_{};
     std::array<std::map<uint32_t, uint64_t>, kPorts> boundary_at_{};
+    // a link's markers in the order of the RX FIFO; the first arrived_ of them have reached the
+    // scheduler as arrivals
     std::array<std::deque<Marker>, kLinks> link_queue_{};
+    std::array<size_t, kLinks> arrived_{};
     std::array<bool, kLinks> link_up_{};
 
     // ingest
@@ -258,6 +262,7 @@ class Bench {
     std::array<std::set<uint32_t>, kPorts> dispatched_frames_{};
     std::array<std::vector<uint32_t>, kPorts> normal_markers_{};
     std::array<std::optional<uint32_t>, kPorts> last_delivered_{};
+    std::array<std::optional<uint32_t>, kPorts> last_arrived_{};
     std::array<int, kPorts> modes_seen_{};
 
     // deadline mirror for the key check
@@ -274,8 +279,6 @@ class Bench {
         bool next = false;
     };
     std::array<Delivery, kLinks> delivered_{};
-    std::array<int64_t, kLinks> run_start_{};
-    std::array<int, kLinks> settle_{};
     int key_checks_ = 0;
     int trace_ = std::getenv("SCHED_PORT") ? std::atoi(std::getenv("SCHED_PORT")) : -1;
 
@@ -422,10 +425,12 @@ void Bench::drive() {
         if (link_up_[m] && down) {
             link_up_[m] = false;
             link_queue_[m].clear();
+            arrived_[m] = 0;
             holding_[m] = false;
             for (int q = 0; q < 4; ++q) {
                 rejoin_frame_[4 * m + q].reset();
                 last_delivered_[4 * m + q].reset();
+                last_arrived_[4 * m + q].reset();
             }
         } else if (!link_up_[m] && !down) {
             link_up_[m] = true;
@@ -457,13 +462,34 @@ void Bench::drive() {
         next_boundary_[p] += period_[p] + (chance(2) ? 1.0 : -1.0);
     }
 
-    // ingest forwards one marker, then holds its link until that port's open half is cleared
+    // markers arrive in the order of the link once due, one per link and cycle, whatever ingest holds
+    top_.arrival_valid = 0;
+    for (int m = 0; m < kLinks; ++m) {
+        std::deque<Marker> &queue = link_queue_[m];
+        if (!link_up_[m] || arrived_[m] >= queue.size() || queue[arrived_[m]].due > cycle_)
+            continue;
+        Marker &marker = queue[arrived_[m]++];
+        marker.arrived = cycle_;
+        const int p = 4 * m + marker.port;
+        top_.arrival_valid |= 1u << m;
+        top_.arrival_port = (top_.arrival_port & ~(3u << (2 * m))) | (marker.port << (2 * m));
+        put(&top_.arrival_frame[0], 32 * m, 32, marker.frame);
+        delivered_[m] = {p, last_arrived_[p] && *last_arrived_[p] + 1 == marker.frame};
+        last_arrived_[p] = marker.frame;
+        link_changed_[m] = cycle_;
+        if (trace_ == p)
+            std::printf("%llu: arrival %u\n", static_cast<unsigned long long>(cycle_), marker.frame);
+    }
+
+    // ingest forwards one marker a cycle or more after its arrival, then holds its link until that
+    // port's open half is cleared
     top_.marker_valid = 0;
     for (int m = 0; m < kLinks; ++m) {
-        if (holding_[m] || link_queue_[m].empty() || link_queue_[m].front().due > cycle_ || !link_up_[m])
+        if (holding_[m] || arrived_[m] == 0 || link_queue_[m].front().arrived >= cycle_ || !link_up_[m])
             continue;
         const Marker marker = link_queue_[m].front();
         link_queue_[m].pop_front();
+        --arrived_[m];
         const int p = 4 * m + marker.port;
         top_.marker_valid |= 1u << m;
         top_.marker_port = (top_.marker_port & ~(3u << (2 * m))) | (marker.port << (2 * m));
@@ -483,7 +509,6 @@ void Bench::drive() {
         const bool next = last_delivered_[p] && *last_delivered_[p] + 1 == marker.frame;
         if (next && !gap_allowed_[p])
             normal_markers_[p].push_back(marker.frame);
-        delivered_[m] = {p, next};
         last_delivered_[p] = marker.frame;
         if (trace_ == p)
             std::printf("%llu: marker %u, period %lld, outliers %d\n", static_cast<unsigned long long>(cycle_),
@@ -911,16 +936,10 @@ void Bench::receive(int link, int kind, uint64_t payload) {
     }
 }
 
-// the scheduler's view of a marker: a marker behind a run of holds is dated to the start of the run
+// the scheduler's view of a marker, dated by its arrival, which sched_top registers once
 void Bench::mirror_markers() {
-    auto *root = top_.rootp;
-    const std::array<bool, kLinks> busy = {
-        bool(root->sched_top__DOT__u_scheduler__DOT__g_clear__BRA__0__KET____DOT__link_busy),
-        bool(root->sched_top__DOT__u_scheduler__DOT__g_clear__BRA__1__KET____DOT__link_busy),
-        bool(root->sched_top__DOT__u_scheduler__DOT__g_clear__BRA__2__KET____DOT__link_busy)};
     for (int m = 0; m < kLinks; ++m) {
-        const int64_t earliest = int64_t(cycle_) - 3 * kGuard;
-        const int64_t dated = (busy[m] || settle_[m] != 16) ? std::max(run_start_[m], earliest) : int64_t(cycle_);
+        const int64_t dated = int64_t(cycle_) + 1;
         if (delivered_[m].port >= 0) {
             const int p = delivered_[m].port;
             if (delivered_[m].next) {
@@ -945,9 +964,6 @@ void Bench::mirror_markers() {
             mirror_boundary_[p] = dated;
             delivered_[m].port = -1;
         }
-        if (busy[m] && settle_[m] == 16)
-            run_start_[m] = int64_t(cycle_);
-        settle_[m] = busy[m] ? 0 : std::min(settle_[m] + 1, 16);
     }
 }
 

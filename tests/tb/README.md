@@ -155,6 +155,7 @@ of `tb-full`.
 | `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
 | `+quiet`, `+error_limit=N` | less output |
 | `+late_frames=N` | deadline_misses: frames measured with the lead raised (3) |
+| `+marker_path_ns=T`, `+arrival_path_ns=T` | marker_path: the marker path and the arrival path of the deadline budget in ns (273.334, 255.556), planted shorter by marker_path_short and arrival_path_short |
 | `+long_slots=N` | model_clear_waits: slots of the long window (448) |
 | `+port=P`, `+rounds=N`, `+race_slots=N` | model_batch_race: port (0), commits (18) and its slot count (128) |
 | `+rounds=N` | table_reads_in_traffic: rounds of one context read and two report reads (12) |
@@ -206,7 +207,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | map_abandon_counted | tb_abandon | a transmitter reset in the middle of port 0's map of 258 words. DEADLINE_MISSES of port 0 counts the abandoned map once and MAPS_SENT does not count it. The maps discarded during the reset and the training after it count in neither, on every port |
 | flywheel_outlier | tb_flywheel | port 0's flywheel is probed by losing a marker, which makes the map of that window arrive a period and a guard time after the last marker. A boundary half a frame early must leave the period as it was, and frames shortened by a fifth for good must replace it after three markers |
 | window_drop_waiting | tb_window_wait | ports 4, 5, 8 and 9 sweep 512 slots at once and hold the four lanes for about 19 µs. Port 0's window closes 2 µs later and waits for a lane, so the close of its next window drops it. Its map never comes, the next window is computed, and its reports reach no later map |
-| window_drop_own_overrun | tb_window_overrun | listed miss. Port 0's own computation of 512 slots outlasts two frames. By the engine chapter, the flywheel closes window k + 2 a guard time late during the ingest hold that k's clear causes, which drops k + 1 |
+| window_drop_own_overrun | tb_window_overrun | port 0's own computation of 512 slots outlasts two frames, and the clear that waits for it holds ingest of link 0 for about 11 µs. The arrival of marker k + 3 closes window k + 2 at its boundary and drops k + 1, whose map never comes. k + 2 is computed after k, its reports reach its map, and the static maps of ports 1 to 3 stay on time |
 | ecc_corrected_words | tb_ecc | single-bit errors planted in an ID and an SLA word that lanes read and in an SLA word that only the host reads. Each is counted once in ECC_CORRECTED, sets alarm bit 3 and is written back corrected, so later reads count nothing, and every grant comes from the corrected words |
 | ecc_uncorrectable_word, ecc_uncorrectable_data | tb_ecc | two check bits flipped in an SLA word that no lane reads. Every host read of it ends with error = 1, counts in ECC_UNCORRECT and sets alarm bit 4, and is never counted as corrected. ecc_uncorrectable_data, a listed miss, also expects the stored data |
 | unmet_demand_limits | tb_limits | CAPACITY and BURST_OVERHEAD written past their range and N_SLOTS written 0, demands of 2^24 − 1 and past 16 and 18 bits planted in every window, maxima of 2^18 − 1 quarter words whose unmet demand reaches 65,536 words, and a demand below the fixed grant, whose unmet demand must stay 0 |
@@ -214,7 +215,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
 | bank_row_reads | tb_basic | twelve batches of 64 writes of the ID word of context 515, each with two SLA reads of the same row while it runs, the read started 10 ns later in each batch. About one read in six meets an ID write in its EBR cycle, and ECC_CORRECTED and ECC_UNCORRECT must stay at 0 |
 | statistics_totals | tb_basic | between two reads of each port's counters in the quiet part of its frame, GRANTED_WORDS moves by the sum of the grants of the maps the MAC received and IDLE_WORDS by the capacity less each map's end |
-| marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. The first marker of a link reaches the scheduler within the marker path of the deadline budget after its boundary and the k-th within k − 1 holds more, the first window of a link closes within the marker path and the guard time, and every window within the marker path, three holds and the settling time, each plus the 18 cycles of the visit |
+| marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. Every marker arrives at the scheduler within the arrival path of the deadline budget after its boundary, ingest takes the first marker of a link within the marker path and the k-th within k − 1 holds more, and a window closes within the arrival path by its marker and within the arrival path and the guard time by its flywheel, each plus the 18 cycles of the visit |
 | receiver_lock_time | tb_basic | the receiver of link 1 loses lock on errors and locks within the interface chapter's 159.3 µs after the MAC's training resumes; the clock of link 2 stops for 30 µs and its receiver locks within 3.0 + 80.2 µs after the clock returns with training |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |
@@ -297,9 +298,9 @@ still end the lock through the seq rule, after about 256 words on average, and
 the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
-once and has no line. The listed misses control_reset_abandon,
-window_drop_own_overrun and ecc_uncorrectable_data fail on the design itself,
-so no removal can show more, and they have no line. Where the scoreboard's
+once and has no line. The listed misses control_reset_abandon and
+ecc_uncorrectable_data fail on the design itself, so no removal can show more,
+and they have no line. Where the scoreboard's
 record check fires first, the test's own check is named and the record check
 noted.
 
