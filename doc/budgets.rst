@@ -51,11 +51,11 @@ computed from.
 
 Times are counted from the boundary at the MAC pins. A window closes when its
 marker arrives at the scheduler, or when its flywheel closes it, and a dynamic
-window is dispatched once ingest has taken its marker. The marker leaves
-the MAC after the word in progress and possibly a status word, and it has
-arrived at the pins when its own last beat has, three words after the boundary.
-The receiver takes 16 receive cycles from that beat to the write pointer of the
-RX FIFO: one for the IDDRX2F, six for the capture register, lane alignment and
+window is dispatched once ingest has taken its marker. The marker leaves the
+MAC after the word in progress and possibly a status word, and it has arrived
+at the pins when its own last beat has, three words after the boundary. The
+receiver takes 16 receive cycles from that beat to the write pointer of the RX
+FIFO: one for the IDDRX2F, six for the capture register, lane alignment and
 deskew of up to two beats, one for word assembly, two for the word register,
 which loads in the cycle after the last beat, three for the check, one for the
 FIFO write and two for the stored word and its pointer. The read side takes six
@@ -66,36 +66,39 @@ marker flips its toggle at the end of the FIFO write, after 15 receive cycles,
 and takes five engine cycles to the scheduler: three for the toggle
 synchronizer, one for the register of the port and frame number, and one for
 the register in front of the scheduler. The marker therefore arrives at the
-scheduler 0.26 µs after its boundary, whatever ingest holds. The register of
-the lock state in front of the scheduler is on neither path, because a marker
-carries no lock state.
+scheduler 0.26 µs after its boundary, whatever ingest holds. The markers of
+four ports that share a boundary leave the MAC a word apart, so the fourth
+arrives 0.36 µs after the boundary. The register of the lock state in front of
+the scheduler is on neither path, because a marker carries no lock state.
 
 Ingest holds its link after each marker until the clear of the port's new half
-has run, so that no report of the new window is written before that clear. The
-next marker of the link reaches the scheduler at most 86 engine cycles after
-the previous one: up to 12 until the visit of the port, 6 for the visit and the
-request, 2 for the clear to start, 64 rows, and 2 for the release and the next
-word. Ingest therefore takes the markers of four ports that share a boundary up
-to three holds apart, the fourth 3.14 µs after the boundary. Their windows
-close at their arrivals, but a dynamic one is dispatched only after ingest has
-taken its marker. A flywheel closes a window a guard time after the boundary
-that it predicts from the previous marker's arrival, which already includes the
-arrival path, and it does not wait for ingest.
+has run, so that no report of the new window is written before that clear. It
+takes the next marker of the link at most 86 engine cycles after the previous
+one: up to 12 until the visit of the port, 6 for the visit and the request, 2
+for the clear to start, 64 rows, and 2 for the release and the next word.
+Ingest therefore takes the markers of four ports that share a boundary up to
+three holds apart, the fourth 3.14 µs after the boundary. Their windows close
+at their arrivals, but a dynamic one is dispatched only after ingest has taken
+its marker. A flywheel closes a window a guard time after the boundary that it
+predicts from the previous marker's arrival, which already includes the arrival
+path, and it does not wait for ingest.
 
 Both cases below depend only on the first window of each link to close, and on
 the second window of one link in the aligned case. The first marker of a link
 waits behind no hold, so the first window of a link can be dispatched at most
 2.26 µs after its boundary, once ingest has taken its marker or a guard time
 after its arrival path when its flywheel closes it, and both cases add these
-2.26 µs. The second window of a link can be dispatched one hold after the
-first, well inside that time. The later markers of a link close windows whose
-ports wait for a lane anyway, so the holds are bounded by this figure and
-ingest keeps holding the whole link. The only longer wait for ingest, behind a
-computation that outlasts the frame after its window, cannot occur with 125 µs
-frames (engine chapter, section Markers and flywheels). Passing the other ports' markers instead
-would mean taking the link's words out of order, with a buffer per link for the
-reports held behind the clear, and would change the ownership of report halves
-that the link model checks.
+2.26 µs. The second window of a link can be dispatched one hold after the first
+when ingest takes their markers, well inside that time, and a word after the
+first when flywheels close them, which the aligned case adds. The later markers
+of a link close windows whose ports wait for a lane anyway, so the holds are
+bounded by this figure and ingest keeps holding the whole link. The only longer
+wait for ingest, behind a computation that outlasts the frame after its window,
+cannot occur with 125 µs frames (engine chapter, section Markers and
+flywheels). Passing the other ports' markers instead would mean taking the
+link's words out of order, with a buffer per link for the reports held behind
+the clear, and would change the ownership of report halves that the link model
+checks.
 
 From the close, the scheduler, the builder and the streamer add the latencies
 measured by the scheduler's full-size bench, which runs 125 µs frames and maps
@@ -127,10 +130,13 @@ Aligned boundaries
    With all twelve boundaries together, each lane computes three ports in turn.
    The last round holds four ports from three links, so one link has two maps
    left, and their stream starts when pass 3 of the last round starts, at
-   3T minus one pass. The dispatch, two lane turnovers and the map start add
-   53 cycles. The condition is
+   3T minus one pass. The markers of a shared boundary arrive a word apart, so
+   when flywheels close the windows, the second window of a link closes a word
+   after the first, 2.29 µs after the boundary, and one lane of the first
+   round starts that much later. The dispatch, two lane turnovers and the map
+   start add 53 cycles. The condition is
 
-   2.26 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.29 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.631.
 
@@ -153,33 +159,35 @@ Staggered boundaries
 
 .. table:: Deadline budget
 
-   ====================================================  ======  =====
-   Figure                                                Value   Unit
-   ====================================================  ======  =====
-   last word deadline after the boundary                 113.8   µs
-   map length                                            514     words
-   marker arrival at the scheduler                       0.26    µs
-   marker at the scheduler, first of its link            0.27    µs
-   marker at the scheduler, fourth of an aligned link    3.14    µs
-   first window close of a link after its boundary       2.26    µs
-   one map without status words                          17.13   µs
-   two maps in a stream with status words                34.47   µs
-   four maps in a stream with status words               68.87   µs
-   port computation T at r = 1                           18.67   µs
-   port computation T at r = 0.70                        25.98   µs
-   aligned, last pass 3 start at r = 0.70                72.02   µs
-   aligned, last word at r = 0.70                        106.59  µs
-   aligned, slack at r = 0.70                            7.21    µs
-   aligned, minimum r                                    0.631
-   staggered, first pass 3 start of link 0 at r = 0.70   45.91   µs
-   staggered, last word at r = 0.70                      114.89  µs
-   staggered, slack at r = 0.70                          −1.09   µs
-   staggered, slack at the pass mark                     0.04    µs
-   staggered, minimum r                                  0.720
-   staggered, minimum r without status words             0.714
-   staggered, minimum r without the measured latencies   0.711
-   pass mark for the measured issue rate                 0.72
-   ====================================================  ======  =====
+   ==========================================================  ======  =====
+   Figure                                                      Value   Unit
+   ==========================================================  ======  =====
+   last word deadline after the boundary                       113.8   µs
+   map length                                                  514     words
+   marker arrival at the scheduler, first of its link          0.26    µs
+   marker arrival at the scheduler, fourth of an aligned link  0.36    µs
+   marker taken by ingest, first of its link                   0.27    µs
+   marker taken by ingest, fourth of an aligned link           3.14    µs
+   first window close of a link after its boundary             2.26    µs
+   second window close of an aligned link                      2.29    µs
+   one map without status words                                17.13   µs
+   two maps in a stream with status words                      34.47   µs
+   four maps in a stream with status words                     68.87   µs
+   port computation T at r = 1                                 18.67   µs
+   port computation T at r = 0.70                              25.98   µs
+   aligned, last pass 3 start at r = 0.70                      72.05   µs
+   aligned, last word at r = 0.70                              106.63  µs
+   aligned, slack at r = 0.70                                  7.17    µs
+   aligned, minimum r                                          0.631
+   staggered, first pass 3 start of link 0 at r = 0.70         45.91   µs
+   staggered, last word at r = 0.70                            114.89  µs
+   staggered, slack at r = 0.70                                −1.09   µs
+   staggered, slack at the pass mark                           0.04    µs
+   staggered, minimum r                                        0.720
+   staggered, minimum r without status words                   0.714
+   staggered, minimum r without the measured latencies         0.711
+   pass mark for the measured issue rate                       0.72
+   ==========================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
 runs must reach 0.72, which leaves 0.04 µs of slack in the staggered case,

@@ -91,7 +91,11 @@ def budget_rules():
     marker_path = marker_words / word_rate + receiver_cycles / f_rx + ingest_cycles / f_eng
     arrival_path = marker_words / word_rate + toggle_cycles / f_rx + arrival_cycles / f_eng
     held_marker = marker_path + 3 * hold_cycles / f_eng
+    held_arrival = arrival_path + 3 / word_rate
     first_close = max(marker_path, arrival_path + guard / f_eng)
+    # the markers of a shared boundary arrive a word apart, so a flywheel closes the second window
+    # of an aligned link a word after the first
+    second_close = first_close + 1 / word_rate
 
     def port_time(r):
         return (3 * slots / r + turnaround) / f_eng
@@ -107,9 +111,10 @@ def budget_rules():
         return words / word_rate
 
     def aligned_start(r, measured=True):
-        # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers
+        # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers,
+        # on the lane whose first port is the second window of a link
         latency = close_latency + 2 * turnover if measured else 0
-        return first_close + 3 * port_time(r) - pass_time(r) + latency / f_eng
+        return second_close + 3 * port_time(r) - pass_time(r) + latency / f_eng
 
     def stagger_start(r, measured=True):
         # link 0 waits one T behind link 2, then runs two passes
@@ -139,10 +144,12 @@ def budget_rules():
     t = "Deadline budget"
     rule(t, "last word deadline after the boundary", deadline)
     rule(t, "map length", map_words)
-    rule(t, "marker arrival at the scheduler", arrival_path)
-    rule(t, "marker at the scheduler, first of its link", marker_path)
-    rule(t, "marker at the scheduler, fourth of an aligned link", held_marker)
+    rule(t, "marker arrival at the scheduler, first of its link", arrival_path)
+    rule(t, "marker arrival at the scheduler, fourth of an aligned link", held_arrival)
+    rule(t, "marker taken by ingest, first of its link", marker_path)
+    rule(t, "marker taken by ingest, fourth of an aligned link", held_marker)
     rule(t, "first window close of a link after its boundary", first_close)
+    rule(t, "second window close of an aligned link", second_close)
     rule(t, "one map without status words", map_words / word_rate)
     rule(t, "two maps in a stream with status words", stream_time(2))
     rule(t, "four maps in a stream with status words", stream_time(4))

@@ -18,6 +18,7 @@ constexpr Time kEngineCycle = 11111;
 constexpr Time kHold = 86 * kEngineCycle;
 constexpr Time kGuard = 180 * kEngineCycle;
 constexpr Time kVisit = 18 * kEngineCycle;
+constexpr Time kWord = 33333;
 constexpr Time kLockAfterSweepStart = 80213333;
 constexpr Time kClockPresent = 3000 * kNs;
 constexpr Time kLockCrossing = 100 * kNs;
@@ -164,8 +165,8 @@ Task<void> marker_path(Bench &bench) {
         close_seen[p] = probe_word(bench.top.probe_close_time, p);
     }
 
-    // markers taken by ingest per link and frame, in the order the scheduler saw them
-    std::map<std::pair<int, uint32_t>, std::vector<std::pair<Time, int>>> taken;
+    // markers taken by ingest and arrivals per link and frame, in the order the scheduler saw them
+    std::map<std::pair<int, uint32_t>, std::vector<std::pair<Time, int>>> taken, arrived;
     std::map<std::pair<int, uint32_t>, Time> first_close;
     Time worst_first = 0, worst_held = 0, worst_arrival = 0, worst_close_first = 0, worst_close = 0;
     int marker_count = 0, flywheel_count = 0;
@@ -187,13 +188,8 @@ Task<void> marker_path(Bench &bench) {
                 arrival_seen[p] = arrival;
                 uint32_t frame = 0;
                 Time boundary = boundary_of(p, arrival, frame);
-                Time latency = static_cast<Time>(arrival) - boundary;
-                if (boundary != 0) {
-                    worst_arrival = std::max(worst_arrival, latency);
-                    if (latency > arrival_path_budget)
-                        log.error("port %d frame %u: marker arrived at the scheduler %.3f us after its boundary, "
-                                  "%.3f us allowed", p, frame, us(latency), us(arrival_path_budget));
-                }
+                if (boundary != 0)
+                    arrived[{p / 4, frame}].push_back({static_cast<Time>(arrival) - boundary, p});
             }
             uint64_t close = probe_word(bench.top.probe_close_time, p);
             if (close != close_seen[p]) {
@@ -209,7 +205,7 @@ Task<void> marker_path(Bench &bench) {
                 auto key = std::make_pair(p / 4, frame);
                 if (!first_close.count(key) || latency < first_close[key])
                     first_close[key] = latency;
-                Time limit = arrival_path_budget + (flywheel ? kGuard : 0) + kVisit;
+                Time limit = arrival_path_budget + 3 * kWord + (flywheel ? kGuard : 0) + kVisit;
                 if (latency > limit)
                     log.error("port %d frame %u: window closed %.3f us after its boundary%s, %.3f us allowed", p, frame,
                               us(latency), flywheel ? " by its flywheel" : "", us(limit));
@@ -233,6 +229,20 @@ Task<void> marker_path(Bench &bench) {
                           us(limit));
         }
     }
+    // the markers of a shared boundary leave the MAC a word apart and wait for no hold
+    for (const auto &[key, list] : arrived) {
+        std::vector<std::pair<Time, int>> sorted = list;
+        std::sort(sorted.begin(), sorted.end());
+        for (size_t k = 0; k < sorted.size(); ++k) {
+            Time latency = sorted[k].first;
+            Time limit = arrival_path_budget + static_cast<Time>(k) * kWord;
+            worst_arrival = std::max(worst_arrival, latency);
+            if (latency > limit)
+                log.error("link %d frame %u: marker %zu of the link (port %d) arrived at the scheduler %.3f us after "
+                          "its boundary, %.3f us allowed", key.first, key.second, k + 1, sorted[k].second,
+                          us(latency), us(limit));
+        }
+    }
     for (const auto &[key, latency] : first_close) {
         worst_close_first = std::max(worst_close_first, latency);
         if (latency > arrival_path_budget + kGuard + kVisit)
@@ -241,6 +251,8 @@ Task<void> marker_path(Bench &bench) {
     }
     log.note("first marker of a link taken by ingest after %.3f us at most, later ones after %.3f us at most, "
              "every arrival after %.3f us at most", us(worst_first), us(worst_held), us(worst_arrival));
+    if (arrived.size() < 12)
+        log.error("%zu link boundaries with marker arrivals seen", arrived.size());
     log.note("first close of a link after %.3f us at most, any close after %.3f us at most; %d closes by markers, "
              "%d by flywheels", us(worst_close_first), us(worst_close), marker_count, flywheel_count);
     if (taken.size() < 12 || flywheel_count < 5)

@@ -26,8 +26,8 @@ constexpr int kLanes = 4;
 constexpr int kGuard = GUARD;
 constexpr int kMapCycles = T_MAP;
 constexpr int kFifoLatency = 18;
-// the marker path of the deadline budget, MAC pins to the scheduler, which the bench leaves out
-constexpr int kMarkerPath = 25;
+// the arrival path of the deadline budget, MAC pins to the scheduler, which the bench leaves out
+constexpr int kMarkerPath = 23;
 constexpr int kMissAllowance = MISS_ALLOWANCE;
 constexpr int kWordCycles = 3;
 constexpr int kStatusInterval = 256;
@@ -228,6 +228,7 @@ class Bench {
     // scheduler as arrivals
     std::array<std::deque<Marker>, kLinks> link_queue_{};
     std::array<size_t, kLinks> arrived_{};
+    std::array<uint64_t, kLinks> last_arrival_{};
     std::array<bool, kLinks> link_up_{};
 
     // ingest
@@ -462,14 +463,16 @@ void Bench::drive() {
         next_boundary_[p] += period_[p] + (chance(2) ? 1.0 : -1.0);
     }
 
-    // markers arrive in the order of the link once due, one per link and cycle, whatever ingest holds
+    // markers arrive in the order of the link once due, a link word apart, whatever ingest holds
     top_.arrival_valid = 0;
     for (int m = 0; m < kLinks; ++m) {
         std::deque<Marker> &queue = link_queue_[m];
-        if (!link_up_[m] || arrived_[m] >= queue.size() || queue[arrived_[m]].due > cycle_)
+        if (!link_up_[m] || arrived_[m] >= queue.size() || queue[arrived_[m]].due > cycle_ ||
+            (last_arrival_[m] != 0 && cycle_ < last_arrival_[m] + kWordCycles))
             continue;
         Marker &marker = queue[arrived_[m]++];
         marker.arrived = cycle_;
+        last_arrival_[m] = cycle_;
         const int p = 4 * m + marker.port;
         top_.arrival_valid |= 1u << m;
         top_.arrival_port = (top_.arrival_port & ~(3u << (2 * m))) | (marker.port << (2 * m));

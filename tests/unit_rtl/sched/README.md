@@ -2,8 +2,10 @@
 
 This bench checks the port deadline scheduler with the timeline builder and the
 map streamers (`sched_top`) while they are developed. It drives the scheduler
-from MAC models on drifting clocks, models ingest, the lanes and the TX FIFOs,
-and checks every map word against the reference model. It is run from the
+from MAC models on drifting clocks, with each marker's arrival a link word
+after the one before and ingest's taken marker at least a cycle after its
+arrival, models ingest, the lanes and the TX FIFOs, and checks every map word
+against the reference model. It is run from the
 repository root with `make -f tests/unit_rtl/sched/sched.mk <target>` and builds
 under build/sched, or under the folder given by `BUILD=`, with `JOBS` compile
 jobs (3). `make unit-rtl` runs sched-lint and sched-bench, which passes only
@@ -21,13 +23,14 @@ budget.
 | ooc-scheduler, ooc-builder | the scheduler alone and the builder with its streamers, placed and routed out of context at 120 MHz on seeds 1 to 4 |
 
 The full-size run stops the MAC markers after six frames, so the last windows of
-every port are closed by their flywheels. A flywheel closes the four windows of
-a link together, which markers never do because ingest holds its link after each
-marker until the clear has run, and those windows give the staggered case of the
-deadline budget. Every map is held to its deadline less the marker path of the
-deadline budget, which the bench does not model, so a window that a flywheel
-closes a guard time after its boundary gets no more time than one that its
-marker closes. The run prints the worst slack of each kind of close and the longest
+every port are closed by their flywheels. Flywheels make the four windows of a
+link dispatchable within three words, which markers never do because ingest
+holds its link after each marker until the clear has run and a dynamic window
+waits for ingest, and those windows give the staggered case of the deadline
+budget. Every map is held to its deadline less the arrival path of the deadline
+budget, which the bench does not model, so a window that a flywheel closes a
+guard time after its boundary gets no more time than one that its marker
+closes. The run prints the worst slack of each kind of close and the longest
 latencies that `tools/budget.py --bench` compares with the measured figures of
 the budget.
 
@@ -36,6 +39,8 @@ pass 3, header and trailer times and the last word on the link of every map,
 and `SCHED_PORT=<port>` traces the markers, clears and dispatches of one port.
 The bench does not model the time a marker takes from the MAC to the scheduler,
 and its lanes take a fixed time, so bank conflicts appear only through `RATE`.
+Its ingest takes a marker a cycle after the arrival when nothing holds the
+link, where the design's takes it about two cycles after.
 
 ## Beyond the top-level testbench
 
