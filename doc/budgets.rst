@@ -25,7 +25,7 @@ Deadline and issue rate
    pass turnaround per port (allowance)            144     engine cycles
    issue rate r (assumed until measured)           0.70
    status word period                              256     words
-   window close to dispatch (measured)             21      engine cycles
+   window close to dispatch (measured)             22      engine cycles
    lane end to the next dispatch (measured)        11      engine cycles
    pass 3 start to the map header (measured)       10      engine cycles
    idle word slots in a stream of maps (measured)  1       words
@@ -111,9 +111,13 @@ it closes windows by flywheels a guard time after their boundaries.
 and tools/budget.py fails when a run misses a deadline or exceeds a measured
 figure.
 
-- A port is dispatched onto a free lane at most 21 cycles after its window
+- A port is dispatched onto a free lane at most 22 cycles after its window
   closes. A marker waits up to a round of 12 cycles for the visit of its port,
   the visit takes 5 cycles to make the port ready, and the dispatch 4 more.
+  A flywheel close in the stagger spread+3000 of seed 1 took a cycle more,
+  because its port became ready in the two cycles in which a round's
+  candidates pass to the choice and waited for the next round, so this figure
+  too is the longest seen and not a derived bound.
 - A lane that ends while a port waits is given that port at most 11 cycles
   later. Runs at r = 0.68 and 0.70 never took more than 5 cycles, but runs at
   0.72 and 0.75 took up to 11, so the figure depends on the timing of the
@@ -134,9 +138,9 @@ Aligned boundaries
    when flywheels close the windows, the second window of a link closes a word
    after the first, 2.29 µs after the boundary, and one lane of the first
    round starts that much later. The dispatch, two lane turnovers and the map
-   start add 53 cycles. The condition is
+   start add 54 cycles. The condition is
 
-   2.29 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.29 µs + (4,096 / r + 384 + 54) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.631.
 
@@ -146,9 +150,9 @@ Staggered boundaries
    starts one T and one lane turnover later. The dispatch key gives the second
    round two ports of each of links 0 and 1, and the four maps of link 0 can
    leave back to back from the start of its first pass 3. The dispatch, the
-   turnover and the map start add 42 cycles. The condition is
+   turnover and the map start add 43 cycles. The condition is
 
-   2.26 µs + (2,560 / r + 240 + 42) / 90 MHz + 68.87 µs ≤ 113.8 µs
+   2.26 µs + (2,560 / r + 240 + 43) / 90 MHz + 68.87 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.720. Times are counted from the link 2 boundary,
    which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
@@ -175,27 +179,27 @@ Staggered boundaries
    four maps in a stream with status words                     68.87   µs
    port computation T at r = 1                                 18.67   µs
    port computation T at r = 0.70                              25.98   µs
-   aligned, last pass 3 start at r = 0.70                      72.05   µs
-   aligned, last word at r = 0.70                              106.63  µs
-   aligned, slack at r = 0.70                                  7.17    µs
+   aligned, last pass 3 start at r = 0.70                      72.06   µs
+   aligned, last word at r = 0.70                              106.64  µs
+   aligned, slack at r = 0.70                                  7.16    µs
    aligned, minimum r                                          0.631
-   staggered, first pass 3 start of link 0 at r = 0.70         45.91   µs
-   staggered, last word at r = 0.70                            114.89  µs
-   staggered, slack at r = 0.70                                −1.09   µs
-   staggered, slack at the pass mark                           0.04    µs
+   staggered, first pass 3 start of link 0 at r = 0.70         45.92   µs
+   staggered, last word at r = 0.70                            114.90  µs
+   staggered, slack at r = 0.70                                −1.10   µs
+   staggered, slack at the pass mark                           0.03    µs
    staggered, minimum r                                        0.720
-   staggered, minimum r without status words                   0.714
+   staggered, minimum r without status words                   0.715
    staggered, minimum r without the measured latencies         0.711
    pass mark for the measured issue rate                       0.72
    ==========================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.72, which leaves 0.04 µs of slack in the staggered case,
-about three engine cycles, so any further latency on its path raises the pass
+runs must reach 0.72, which leaves 0.03 µs of slack in the staggered case,
+about two engine cycles, so any further latency on its path raises the pass
 mark to 0.73. The assumed rate of 0.70 no longer meets the staggered case,
-which it misses by 1.09 µs, and it leaves 7.2 µs in the aligned case. Without
+which it misses by 1.10 µs, and it leaves 7.2 µs in the aligned case. Without
 the measured latencies the staggered case would need 0.711, and without the
-status words 0.714.
+status words 0.715.
 
 .. table:: Evaluation demand
 
@@ -563,8 +567,8 @@ port computes fewer slots than the budget assumes.
    lane cycles lost to one forced read, at most            8       engine cycles
    lost lane cycles per frame, at most                     320     engine cycles
    lowest issue rate                                       0.974
-   staggered, last word with every lost cycle on its path  106.26  µs
-   staggered, slack then                                   7.54    µs
+   staggered, last word with every lost cycle on its path  106.27  µs
+   staggered, slack then                                   7.53    µs
    ======================================================  ======  =============
 
 One forced read is counted for every sweep start and one more for the first
@@ -573,7 +577,7 @@ start. The two cannot happen together, because a start that lands on three
 occupied phases in a row leaves no spacing of two, so no pattern reaches the
 bound. The lowest issue rate rounds down. The last two rows put every lane
 cycle that a frame can lose on the path of the staggered case, at r = 1
-otherwise, and the last word still leaves 7.54 µs before the deadline. Only the
+otherwise, and the last word still leaves 7.53 µs before the deadline. Only the
 sweeps of one frame can overlap that path, because the maps of the frame before
 are complete 11.2 µs before its first boundary.
 
@@ -611,7 +615,7 @@ back, rounded up in each of the four drains.
    forced host reads per frame, at most                    37
    lost lane cycles per frame, at most                     1,244   engine cycles
    lowest issue rate                                       0.908
-   staggered, slack with every lost cycle on its path      −2.72   µs
+   staggered, slack with every lost cycle on its path      −2.73   µs
    ======================================================  ======  =============
 
 With report rows held, the frame still keeps r above 0.9, but the bound no

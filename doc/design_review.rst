@@ -395,10 +395,10 @@ host reads held by a write of their word.
        lane cycles. The QSPI port can start 90 table reads per frame.
      - high
      - The budgets chapter, section Bank conflicts, bounds the loss for any
-       traffic at 320 lane cycles per frame (r ≥ 0.974), which leaves 7.54 µs
+       traffic at 320 lane cycles per frame (r ≥ 0.974), which leaves 7.53 µs
        in the staggered case with every lost cycle on its path. While ingest
        holds a report row read, the bound is 1,244 cycles (r ≥ 0.908) and
-       leaves −2.72 µs, so that case is not shown to meet its deadline, and no
+       leaves −2.73 µs, so that case is not shown to meet its deadline, and no
        fix is made for it.
      - full-length run full_worst (the worst pattern found by the pass 3 start
        search, host context reads at the QSPI bound) and

@@ -473,34 +473,34 @@ an outlier replaces it only when three outliers agree.
 
 A window that closes while the previous window of the port is still waiting for
 a lane drops the previous window. A dynamic window that waits for ingest to
-take the marker that closed it is not yet waiting for a lane. The next arrival
-of its port then stays in its capture entry, dated as it came, until ingest has
-taken that marker, and only then closes the next window. Each port has two
-capture entries, because two of its markers can arrive a word apart. A second
-waiting arrival is taken at the next visit whatever ingest holds, and a third
-arrival before that visit replaces the second. The mode is fixed at dispatch:
-static by host if the host set static mode, otherwise static after loss if the
-window opened while the link was down or before the first marker after relock,
-otherwise dynamic. The generation advances by one for each applied batch and by
-one at each dispatch whose mode differs from the previous dispatch of the port.
-The rotating start is taken as 0 when n differs from the n of the previous
-dispatch.
+take the marker that closed it is not yet waiting for a lane, and it is no
+dispatch candidate, so that it takes no lane's place in a round. The next
+arrival of its port then stays in its capture entry, dated as it came, until
+ingest has taken that marker, and only then closes the next window. Each port
+has two capture entries, because two of its markers can arrive a word apart. A
+second waiting arrival is taken at the next visit whatever ingest holds, and a
+third arrival before that visit replaces the second. The mode is fixed at
+dispatch: static by host if the host set static mode, otherwise static after
+loss if the window opened while the link was down or before the first marker
+after relock, otherwise dynamic. The generation advances by one for each
+applied batch and by one at each dispatch whose mode differs from the previous
+dispatch of the port. The rotating start is taken as 0 when n differs from the
+n of the previous dispatch.
 
 The wait of a dynamic window for ingest is the only wait between a marker and
-the dispatch of its window. On a link whose four boundaries are aligned,
-ingest takes the fourth marker three holds after the first, which the deadline
-budget counts. A longer wait occurs only while a
-clear waits for the end of a computation that reads its half, because ingest
-then holds the whole link. That is a computation that outlasts the frame after
-its window, which needs frames shorter than a computation and its dispatch
-wait, and the 125 µs frame does not give one. The wait then lasts until that
-computation ends, one computation time T at most, and the markers queued
-behind the clear follow one hold apart. The other ports of the link keep their
-flywheels, their static windows and their drops, because these follow the
-arrivals. When a computation of window K outlasts two frames, for example,
-window K + 1 closes during K and waits for a lane, the arrival of marker K + 3
-closes K + 2 and drops K + 1, and K + 2 is dispatched after K once ingest has
-taken marker K + 3.
+the dispatch of its window. On a link whose four boundaries are aligned, ingest
+takes the fourth marker three holds after the first, which the deadline budget
+counts. A longer wait occurs only while a clear waits for the end of a
+computation that reads its half, because ingest then holds the whole link. That
+is a computation that outlasts the frame after its window, which needs frames
+shorter than a computation and its dispatch wait, and the 125 µs frame does not
+give one. The wait then lasts until that computation ends, one computation time
+T at most, and the markers queued behind the clear follow one hold apart. The
+other ports of the link keep their flywheels, their static windows and their
+drops, because these follow the arrivals. When a computation of window K
+outlasts two frames, for example, window K + 1 closes during K and waits for a
+lane, the arrival of marker K + 3 closes K + 2 and drops K + 1, and K + 2 is
+dispatched after K once ingest has taken marker K + 3.
 
 For each other port of the link, the dispatch key counts its earliest map not
 yet dispatched: its waiting window, else the map predicted for its open window.

@@ -53,7 +53,7 @@ def budget_rules():
     arrival_cycles = 5      # cycles, toggle synchronizer to the arrival at the scheduler
 
     # measured on the scheduler's full-size bench
-    close_latency = 21      # cycles, window close to dispatch onto a free lane
+    close_latency = 22      # cycles, window close to dispatch onto a free lane
     turnover = 11           # cycles, lane end to the next dispatch
     start_latency = 10      # cycles, pass 3 start to the map header
     idle_slots = 1          # words, idle slot after the first header of a stream

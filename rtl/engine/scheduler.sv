@@ -494,9 +494,10 @@ module scheduler
       counted[j] = j == int'(k2_port[1:0]) || (k2_present[j] && precedes[k2_port[1:0]][j]);
 
   always_ff @(posedge clk) begin
-    // stage 8: the port's ready deadline among the maps of its link
+    // stage 8: the port's ready deadline among the maps of its link; a window that waits for ingest
+    // is no candidate yet, so that it does not hold a lane's place in the round
     k1_port     <= s6_port;
-    k1_valid    <= s6_valid && ready[s6_port];
+    k1_valid    <= s6_valid && ready[s6_port] && !waits_ingest[s6_port];
     k1_seq      <= ready_seq[s6_port];
     for (int j = 0; j < 4; j++) begin
       k1_entry[j]   <= (j == int'(s6_port[1:0])) ? s6_ready_deadline : pending_deadline[{s6_port[3:2], 2'(j)}];

@@ -273,6 +273,9 @@ class Bench {
     std::array<int64_t, kPorts> mirror_candidate_{};
     std::array<bool, kPorts> mirror_ready_{};
     std::array<uint64_t, kPorts> mirror_ready_since_{};
+    // the marker that closed the ready window, and the cycle in which ingest took it
+    std::array<uint32_t, kPorts> mirror_closing_{};
+    std::array<std::optional<uint64_t>, kPorts> mirror_taken_{};
     std::array<int64_t, kPorts> mirror_ready_deadline_{};
     std::array<uint64_t, kLinks> link_changed_{};
     struct Delivery {
@@ -478,6 +481,10 @@ void Bench::drive() {
         top_.arrival_port = (top_.arrival_port & ~(3u << (2 * m))) | (marker.port << (2 * m));
         put(&top_.arrival_frame[0], 32 * m, 32, marker.frame);
         delivered_[m] = {p, last_arrived_[p] && *last_arrived_[p] + 1 == marker.frame};
+        if (delivered_[m].next) {
+            mirror_closing_[p] = marker.frame;
+            mirror_taken_[p].reset();
+        }
         last_arrived_[p] = marker.frame;
         link_changed_[m] = cycle_;
         if (trace_ == p)
@@ -507,6 +514,8 @@ void Bench::drive() {
             gap_allowed_[p] = true;
         }
         window_opened_[p][marker.frame] = cycle_;
+        if (mirror_closing_[p] == marker.frame)
+            mirror_taken_[p] = cycle_;
         if (!rejoin_frame_[p])
             rejoin_frame_[p] = marker.frame;
         const bool next = last_delivered_[p] && *last_delivered_[p] + 1 == marker.frame;
@@ -719,6 +728,9 @@ void Bench::dispatched(int lane) {
                 continue;
             if (cycle_ < mirror_ready_since_[r] + kSettle || cycle_ < link_changed_[r / 4] + kSettle ||
                 cycle_ < link_changed_[port / 4] + kSettle)
+                continue;
+            // a dynamic window waits for ingest to take the marker that closed it
+            if (!config_[r].static_mode && (!mirror_taken_[r] || cycle_ < *mirror_taken_[r] + kSettle))
                 continue;
             const int64_t other = key_of(r);
             ++key_checks_;
