@@ -155,18 +155,18 @@ module scheduler
 
   for (genvar m = 0; m < LINKS; m++) begin : g_capture
     capture_t   capture_ram [0:7];
-    logic [3:0] head, pending, full, pop;
+    logic [3:0] head, pending;
     logic       slot;
 
     for (genvar q = 0; q < 4; q++) begin : g_port
       assign head[q]    = arrival_head[4*m+q];
       assign pending[q] = arrival_pending[4*m+q];
-      assign full[q]    = arrival_full[4*m+q];
-      assign pop[q]     = arrival_pop[4*m+q];
     end
 
-    // the entry after the queue of the port, or its second entry when both are taken and stay
-    assign slot = head[arrival_port[m]] ^ (pending[arrival_port[m]] && !(full[arrival_port[m]] && pop[arrival_port[m]]));
+    // The entry after the older arrival of the port, which is the second entry when both are
+    // taken. The slot does not depend on the visit's pop, so that the write address comes from
+    // registers, and an arrival in the cycle of a pop from a full queue still replaces the second.
+    assign slot = head[arrival_port[m]] ^ pending[arrival_port[m]];
 
     always_ff @(posedge clk)
       if (arrival_valid[m])
@@ -869,8 +869,7 @@ module scheduler
 
     assign arrival_pop[p] = s1_valid && visit == port_t'(p) && arrival_pending[p]
                             && !(waits_ingest[p] && !arrival_full[p]);
-    assign arrivals_next  = rst ? '0 : (arrivals == 2'd2 && arrived && !arrival_pop[p]) ? arrivals
-                                     : arrivals + 2'(arrived) - 2'(arrival_pop[p]);
+    assign arrivals_next  = rst ? '0 : arrivals + 2'(arrived && arrivals != 2'd2) - 2'(arrival_pop[p]);
 
     // Arrivals not yet taken by ingest, and of those the ones up to the marker that closed the ready
     // window, which are all but the arrivals still waiting for a visit. Ingest holds its link at

@@ -184,3 +184,54 @@ clk -> clk: 7.34 ns (1.94 logic, 5.40 routing), 7 logic levels
 ```
 
 Seeds 3 and 4 were not run.
+
+## Marker arrivals (commit 9d4b6f4 and the capture write fix that follows it)
+
+The scheduler now takes each marker twice, as it arrives from its link and as
+ingest takes it, with a two-entry capture queue per port, the taken marker's
+frame per link, ingest's window in the port state RAM and two small counters
+per port. Seeds 1 and 2 were routed side by side (`make -j2 -f
+tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="1 2"`), and the same two
+seeds of the scheduler at commit 2c1a894 (the RTL of main) were routed with the
+same commands from a copy of its sources for the comparison.
+
+The first attempt put the visit's pop of an arrival into the write address of
+the capture RAM, so that an arrival in the cycle of a pop from a full queue
+took the freed entry. Seed 2 then ran from `visit` through the pop and the
+entry select into the RAM's write address, eight LUTs deep:
+
+```
+Info:   clk-to-q  0.40  0.40 Source visit_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.12 Source g_capture[1].capture_ram.0.0$DPRAM_COMB3.WAD0
+Info: 1.84 ns logic, 6.29 ns routing
+```
+
+The entry is now chosen from the port's head and pending flags alone, and an
+arrival that meets a pop from a full queue replaces the second entry, as a
+third arrival before the visit does anyway.
+
+| Seed | Main, 2c1a894 (MHz) | First attempt (MHz) | Final (MHz) |
+|---|---|---|---|
+| 1 | 141.76 | 122.70 | 134.46 |
+| 2 | 140.67 | 123.12 | 133.87 |
+
+The critical path of both final seeds is the dispatch loop, from a port's ready
+flag through the live check and the next choice into `chosen`, the same path as
+on main. Its RTL is unchanged, but yosys maps it to eight LUTs instead of
+seven:
+
+```
+Info:   clk-to-q  0.40  0.40 Source ready_TRELLIS_FF_Q_7.Q
+Info:      setup  0.29  7.44 Source chosen_TRELLIS_FF_Q_7.LSR
+Info: 2.12 ns logic, 5.32 ns routing
+```
+
+| Resource | Main | Final |
+|---|---|---|
+| LUT4 (yosys) | 4,219 plus 765 CCU2C | 4,688 plus 706 CCU2C |
+| TRELLIS_COMB (nextpnr) | 6,663 | 7,026 |
+| TRELLIS_FF | 3,687 | 4,090 |
+| TRELLIS_RAMW | 102 | 110 |
+
+Not checked here: seeds 3 and 4, the scheduler inside the whole design, and
+whether the whole design maps the dispatch loop to seven or eight LUTs.
