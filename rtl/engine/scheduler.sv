@@ -310,12 +310,9 @@ module scheduler
   end
 
   // stage 4: what happened to the port since its last visit
-  // A marker that ingest takes is the same word as an arrival counted before it, so it is applied
-  // once an arrival is counted, or while the link is down, when the arrival may have come too late
-  // to count. It moves the window that ingest accepts reports for as its arrival moved the
-  // scheduler's window, and requests the clear that releases ingest.
-  // A flywheel does not close a window while a marker of its port that has arrived is still
-  // queued for ingest, so the two windows move apart only while arrivals are ahead of ingest.
+  // A taken marker is the word of an arrival counted before it, so it is applied once an arrival is
+  // counted, or while the link is down. A flywheel does not close a window while an arrived marker
+  // of its port waits for ingest, so that ingest's window only lags the scheduler's.
   always_ff @(posedge clk) begin
     automatic logic        up       = link_up[s3_port[3:2]];
     automatic logic        apply    = s3_taken && (behind[s3_port] || !up);
@@ -608,10 +605,8 @@ module scheduler
   logic [31:0]      selected_frame;
   cycle_time_t      selected_deadline;
 
-  // A dynamic window also waits until ingest has taken the marker that closed it, and with it every
-  // report sent before that marker. While it waits, the next arrival of its port stays in the
-  // capture RAM with its time, so that the window is not dropped by a close that only ingest
-  // holds back.
+  // A dynamic window also waits until ingest has taken the marker that closed it. Meanwhile the next
+  // arrival of its port stays in its capture entry, so that an ingest hold cannot drop the window.
   for (genvar p = 0; p < PORTS; p++) begin : g_eligible
     logic static_mode;
     assign static_mode     = port_config[p].static_mode || !ready_clean[p];

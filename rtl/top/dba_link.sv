@@ -112,14 +112,10 @@ module dba_link
   );
 
   // marker arrivals into the engine domain
-  // Every marker that the RX FIFO accepts flips the arrival toggle, and its port and frame number
-  // are held beside the toggle in the register that the toggle's new value names. The engine side
-  // takes them two cycles after the toggle reaches the synchronizer, so the scheduler times each
-  // marker as it arrives and not as ingest takes it. Markers come at least a word apart, five
-  // receive cycles, so the toggle holds each value for three engine cycles and a held register is
-  // rewritten only two markers later. Only words the FIFO accepts count, so that ingest takes the
-  // same markers in the same order. The toggle has no reset for the reason given below for the
-  // format toggle.
+  // Every marker that the RX FIFO accepts flips the toggle and leaves its port and frame in the
+  // register that the toggle's new value names, which the next marker leaves alone. Only accepted
+  // words count, so that ingest takes the same markers in the same order, and the toggle has no
+  // reset for the reason given below for the format toggle.
   /* verilator lint_off PROCASSINIT */
   logic arrival_toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
