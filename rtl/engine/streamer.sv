@@ -87,12 +87,15 @@ module streamer
   // Earliest deadline among maps whose pass 3 has started. A map whose deadline has passed when its
   // pass 3 starts waits until it is built, so that a computation that outlasts its frame does not
   // hold the link for the length of its pass 3 while the link's other maps could still be on time.
+  // The builder's completion comes from across the die, so it is registered first. Its cycle of
+  // delay never matters, because a map becomes startable only at its pass 3 start, long after its
+  // half was chosen.
   logic [3:0] built;
   logic [3:0] startable;
 
-  for (genvar q = 0; q < 4; q++) begin : g_built
-    assign built[q] = complete[q][entry_half[q]];
-  end
+  always_ff @(posedge clk)
+    for (int q = 0; q < 4; q++)
+      built[q] <= complete[q][entry_half[q]];
 
   logic [1:0] low_pick, high_pick, best;
   logic       low_any, high_any, best_any;

@@ -86,3 +86,24 @@ flip-flops.
 
 Not checked here: hold time, the paths across the unit boundary, and the unit
 inside the full device.
+
+## Late maps wait until built
+
+A streamer now sends a map whose deadline has passed at its pass 3 start only
+once the builder has written all of it, which adds a deadline compare per port
+and the builder's completion to the start condition. Seeds 1 and 2 were routed
+side by side (`make -j2 -f tests/unit_rtl/sched/sched.mk ooc-builder SEEDS="1
+2"`), and the same seeds of the unit at commit 2c1a894 from a copy of its
+sources. With the completion taken straight into the start condition, seed 1's
+critical path ran from the builder's `complete` through the start into the
+streamer's trailer registers (122.88 and 122.65 MHz). The completion is now
+registered in the streamer first.
+
+| Seed | Main, 2c1a894 (MHz) | Completion not registered (MHz) | Final (MHz) |
+|---|---|---|---|
+| 1 | 125.98 | 122.88 | 136.91 |
+| 2 | 132.17 | 122.65 | 130.51 |
+
+The unit grows from 3,847 LUT4 and 443 CCU2C to 3,832 LUT4 and 587 CCU2C
+(yosys), the CCU2C for the twelve deadline compares, and from 6,325 to 6,349
+flip-flops. Seeds 3 and 4 were not run.
