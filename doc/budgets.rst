@@ -25,7 +25,7 @@ Deadline and issue rate
    pass turnaround per port (allowance)            144     engine cycles
    issue rate r (assumed until measured)           0.70
    status word period                              256     words
-   window close to dispatch (measured)             21      engine cycles
+   window close to dispatch (measured)             22      engine cycles
    lane end to the next dispatch (measured)        11      engine cycles
    pass 3 start to the map header (measured)       10      engine cycles
    idle word slots in a stream of maps (measured)  1       words
@@ -35,6 +35,8 @@ Deadline and issue rate
    receiver, last beat to the FIFO pointer         16      receive cycles
    FIFO read side and ingest to the scheduler      6       engine cycles
    hold of a link after a marker                   86      engine cycles
+   receiver, last beat to the arrival toggle       15      receive cycles
+   arrival toggle to the scheduler                 5       engine cycles
    ==============================================  ======  ==============
 
 A lane computes a port in T = (1,536 / r + 144) engine cycles at issue rate r,
@@ -48,43 +50,55 @@ word at least once every 256 words, so a stream of n word slots carries up to
 computed from.
 
 Times are counted from the boundary at the MAC pins. A window closes when its
-marker reaches the scheduler, or when its flywheel closes it. The marker leaves
-the MAC after the word in progress and possibly a status word, and it has
-arrived at the pins when its own last beat has, three words after the boundary.
-The receiver takes 16 receive cycles from that beat to the write pointer of the
-RX FIFO: one for the IDDRX2F, six for the capture register, lane alignment and
+marker arrives at the scheduler, or when its flywheel closes it, and a dynamic
+window is dispatched once ingest has taken its marker. The marker leaves the
+MAC after the word in progress and possibly a status word, and it has arrived
+at the pins when its own last beat has, three words after the boundary. The
+receiver takes 16 receive cycles from that beat to the write pointer of the RX
+FIFO: one for the IDDRX2F, six for the capture register, lane alignment and
 deskew of up to two beats, one for word assembly, two for the word register,
 which loads in the cycle after the last beat, three for the check, one for the
 FIFO write and two for the stored word and its pointer. The read side takes six
 engine cycles: three for the pointer synchronizer, one each for the read and
-the ingest queue, and one for the marker register. A marker therefore reaches
-the scheduler 0.27 µs after its boundary if nothing holds its link. The
-register of the lock state in front of the scheduler is not on this path,
-because a marker carries no lock state and reaches the scheduler through the
-receive FIFO and ingest alone.
+the ingest queue, and one for the marker register. Ingest therefore takes a
+marker 0.27 µs after its boundary if nothing holds its link. The arrival of the
+marker flips its toggle at the end of the FIFO write, after 15 receive cycles,
+and takes five engine cycles to the scheduler: three for the toggle
+synchronizer, one for the register of the port and frame number, and one for
+the register in front of the scheduler. The marker therefore arrives at the
+scheduler 0.26 µs after its boundary, whatever ingest holds. The markers of
+four ports that share a boundary leave the MAC a word apart, so the fourth
+arrives 0.36 µs after the boundary. The register of the lock state in front of
+the scheduler is on neither path, because a marker carries no lock state.
 
 Ingest holds its link after each marker until the clear of the port's new half
-has run, so that no report of the new window is written before that clear. The
-next marker of the link reaches the scheduler at most 86 engine cycles after
-the previous one: up to 12 until the visit of the port, 6 for the visit and the
-request, 2 for the clear to start, 64 rows, and 2 for the release and the next
-word. The markers of four ports that share a boundary therefore reach the
-scheduler up to three holds apart, the fourth 3.14 µs after the boundary. A flywheel closes a window
-a guard time after the boundary that it predicts from the arrival of the
-previous marker at the scheduler, which already includes the marker path, and
-it waits while its link is held.
+has run, so that no report of the new window is written before that clear. It
+takes the next marker of the link at most 86 engine cycles after the previous
+one: up to 12 until the visit of the port, 6 for the visit and the request, 2
+for the clear to start, 64 rows, and 2 for the release and the next word.
+Ingest therefore takes the markers of four ports that share a boundary up to
+three holds apart, the fourth 3.14 µs after the boundary. Their windows close
+at their arrivals, but a dynamic one is dispatched only after ingest has taken
+its marker. A flywheel closes a window a guard time after the boundary that it
+predicts from the previous marker's arrival, which already includes the arrival
+path, and it does not wait for ingest.
 
 Both cases below depend only on the first window of each link to close, and on
 the second window of one link in the aligned case. The first marker of a link
-waits behind no hold, so the first window of a link closes at most 2.27 µs
-after its boundary, by its marker or a guard time later by its flywheel, and
-both cases add these 2.27 µs. The second window of a link closes one hold after
-the first, well inside that time. The later markers of a link close windows
-whose ports wait for a lane anyway, so the holds are bounded by this figure and
-ingest keeps holding the whole link. Passing the other ports' markers instead
-would mean taking the link's words out of order, with a buffer per link for the
-reports held behind the clear, and would change the ownership of report halves
-that the link model checks.
+waits behind no hold, so the first window of a link can be dispatched at most
+2.26 µs after its boundary, once ingest has taken its marker or a guard time
+after its arrival path when its flywheel closes it, and both cases add these
+2.26 µs. The second window of a link can be dispatched one hold after the first
+when ingest takes their markers, well inside that time, and a word after the
+first when flywheels close them, which the aligned case adds. The later markers
+of a link close windows whose ports wait for a lane anyway, so the holds are
+bounded by this figure and ingest keeps holding the whole link. The only longer
+wait for ingest, behind a computation that outlasts the frame after its window,
+cannot occur with 125 µs frames (engine chapter, section Markers and
+flywheels). Passing the other ports' markers instead would mean taking the
+link's words out of order, with a buffer per link for the reports held behind
+the clear, and would change the ownership of report halves that the link model
+checks.
 
 From the close, the scheduler, the builder and the streamer add the latencies
 measured by the scheduler's full-size bench, which runs 125 µs frames and maps
@@ -97,9 +111,13 @@ it closes windows by flywheels a guard time after their boundaries.
 and tools/budget.py fails when a run misses a deadline or exceeds a measured
 figure.
 
-- A port is dispatched onto a free lane at most 21 cycles after its window
+- A port is dispatched onto a free lane at most 22 cycles after its window
   closes. A marker waits up to a round of 12 cycles for the visit of its port,
   the visit takes 5 cycles to make the port ready, and the dispatch 4 more.
+  A flywheel close in the stagger spread+3000 of seed 1 took a cycle more,
+  because its port became ready in the two cycles in which a round's
+  candidates pass to the choice and waited for the next round, so this figure
+  too is the longest seen and not a derived bound.
 - A lane that ends while a port waits is given that port at most 11 cycles
   later. Runs at r = 0.68 and 0.70 never took more than 5 cycles, but runs at
   0.72 and 0.75 took up to 11, so the figure depends on the timing of the
@@ -116,10 +134,13 @@ Aligned boundaries
    With all twelve boundaries together, each lane computes three ports in turn.
    The last round holds four ports from three links, so one link has two maps
    left, and their stream starts when pass 3 of the last round starts, at
-   3T minus one pass. The dispatch, two lane turnovers and the map start add
-   53 cycles. The condition is
+   3T minus one pass. The markers of a shared boundary arrive a word apart, so
+   when flywheels close the windows, the second window of a link closes a word
+   after the first, 2.29 µs after the boundary, and one lane of the first
+   round starts that much later. The dispatch, two lane turnovers and the map
+   start add 54 cycles. The condition is
 
-   2.27 µs + (4,096 / r + 384 + 53) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.29 µs + (4,096 / r + 384 + 54) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.631.
 
@@ -129,52 +150,55 @@ Staggered boundaries
    starts one T and one lane turnover later. The dispatch key gives the second
    round two ports of each of links 0 and 1, and the four maps of link 0 can
    leave back to back from the start of its first pass 3. The dispatch, the
-   turnover and the map start add 42 cycles. The condition is
+   turnover and the map start add 43 cycles. The condition is
 
-   2.27 µs + (2,560 / r + 240 + 42) / 90 MHz + 68.87 µs ≤ 113.8 µs
+   2.26 µs + (2,560 / r + 240 + 43) / 90 MHz + 68.87 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.720. Times are counted from the link 2 boundary,
    which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
    same result, and a larger one leaves links 0 and 1 more time. The four
-   windows of link 2 close together only when their flywheels close them,
-   because ingest holds the link after each marker, and the bench produces
-   this case by stopping the markers.
+   windows of link 2 can be dispatched together only when their flywheels
+   close them, because ingest holds the link after each marker, and the bench
+   produces this case by stopping the markers.
 
 .. table:: Deadline budget
 
-   ====================================================  ======  =====
-   Figure                                                Value   Unit
-   ====================================================  ======  =====
-   last word deadline after the boundary                 113.8   µs
-   map length                                            514     words
-   marker at the scheduler, first of its link            0.27    µs
-   marker at the scheduler, fourth of an aligned link    3.14    µs
-   first window close of a link after its boundary       2.27    µs
-   one map without status words                          17.13   µs
-   two maps in a stream with status words                34.47   µs
-   four maps in a stream with status words               68.87   µs
-   port computation T at r = 1                           18.67   µs
-   port computation T at r = 0.70                        25.98   µs
-   aligned, last pass 3 start at r = 0.70                72.03   µs
-   aligned, last word at r = 0.70                        106.61  µs
-   aligned, slack at r = 0.70                            7.19    µs
-   aligned, minimum r                                    0.631
-   staggered, first pass 3 start of link 0 at r = 0.70   45.93   µs
-   staggered, last word at r = 0.70                      114.91  µs
-   staggered, slack at r = 0.70                          −1.11   µs
-   staggered, slack at the pass mark                     0.02    µs
-   staggered, minimum r                                  0.720
-   staggered, minimum r without status words             0.715
-   staggered, minimum r without the measured latencies   0.712
-   pass mark for the measured issue rate                 0.72
-   ====================================================  ======  =====
+   ==========================================================  ======  =====
+   Figure                                                      Value   Unit
+   ==========================================================  ======  =====
+   last word deadline after the boundary                       113.8   µs
+   map length                                                  514     words
+   marker arrival at the scheduler, first of its link          0.26    µs
+   marker arrival at the scheduler, fourth of an aligned link  0.36    µs
+   marker taken by ingest, first of its link                   0.27    µs
+   marker taken by ingest, fourth of an aligned link           3.14    µs
+   first window close of a link after its boundary             2.26    µs
+   second window close of an aligned link                      2.29    µs
+   one map without status words                                17.13   µs
+   two maps in a stream with status words                      34.47   µs
+   four maps in a stream with status words                     68.87   µs
+   port computation T at r = 1                                 18.67   µs
+   port computation T at r = 0.70                              25.98   µs
+   aligned, last pass 3 start at r = 0.70                      72.06   µs
+   aligned, last word at r = 0.70                              106.64  µs
+   aligned, slack at r = 0.70                                  7.16    µs
+   aligned, minimum r                                          0.631
+   staggered, first pass 3 start of link 0 at r = 0.70         45.92   µs
+   staggered, last word at r = 0.70                            114.90  µs
+   staggered, slack at r = 0.70                                −1.10   µs
+   staggered, slack at the pass mark                           0.03    µs
+   staggered, minimum r                                        0.720
+   staggered, minimum r without status words                   0.715
+   staggered, minimum r without the measured latencies         0.711
+   pass mark for the measured issue rate                       0.72
+   ==========================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.72, which leaves 0.02 µs of slack in the staggered case,
+runs must reach 0.72, which leaves 0.03 µs of slack in the staggered case,
 about two engine cycles, so any further latency on its path raises the pass
 mark to 0.73. The assumed rate of 0.70 no longer meets the staggered case,
-which it misses by 1.11 µs, and it leaves 7.2 µs in the aligned case. Without
-the measured latencies the staggered case would need 0.712, and without the
+which it misses by 1.10 µs, and it leaves 7.2 µs in the aligned case. Without
+the measured latencies the staggered case would need 0.711, and without the
 status words 0.715.
 
 .. table:: Evaluation demand
@@ -579,7 +603,7 @@ Report row holds
    forced host reads per frame, at most                    37
    lost lane cycles per frame, at most                     1,244   engine cycles
    lowest issue rate                                       0.908
-   staggered, slack with every lost cycle on its path      −2.74   µs
+   staggered, slack with every lost cycle on its path      −2.73   µs
    ======================================================  ======  =============
 
 With report rows held, the frame still keeps r above 0.9, but the bound no

@@ -49,9 +49,11 @@ def budget_rules():
     receiver_cycles = 16    # receive cycles, last beat at the pins to the FIFO write pointer
     ingest_cycles = 6       # cycles, pointer synchronizer to the marker at the scheduler
     hold_cycles = 86        # cycles, a marker to the next word of its link
+    toggle_cycles = 15      # receive cycles, last beat at the pins to the arrival toggle
+    arrival_cycles = 5      # cycles, toggle synchronizer to the arrival at the scheduler
 
     # measured on the scheduler's full-size bench
-    close_latency = 21      # cycles, window close to dispatch onto a free lane
+    close_latency = 22      # cycles, window close to dispatch onto a free lane
     turnover = 11           # cycles, lane end to the next dispatch
     start_latency = 10      # cycles, pass 3 start to the map header
     idle_slots = 1          # words, idle slot after the first header of a stream
@@ -76,16 +78,24 @@ def budget_rules():
     rule(t, "receiver, last beat to the FIFO pointer", receiver_cycles)
     rule(t, "FIFO read side and ingest to the scheduler", ingest_cycles)
     rule(t, "hold of a link after a marker", hold_cycles)
+    rule(t, "receiver, last beat to the arrival toggle", toggle_cycles)
+    rule(t, "arrival toggle to the scheduler", arrival_cycles)
 
     # derived deadline figures
     deadline = frame - lead - mac_allowance - fifo_latency
     map_words = slots + 2
 
-    # The first window of a link to close does so by its marker, which no hold delays, or at the
-    # latest by its flywheel, a guard time after a boundary dated by the previous marker's arrival.
+    # The first window of a link to close can be dispatched once ingest has taken its marker, which
+    # no hold delays, or at the latest once its flywheel closes it, a guard time after a boundary
+    # dated by the previous marker's arrival.
     marker_path = marker_words / word_rate + receiver_cycles / f_rx + ingest_cycles / f_eng
+    arrival_path = marker_words / word_rate + toggle_cycles / f_rx + arrival_cycles / f_eng
     held_marker = marker_path + 3 * hold_cycles / f_eng
-    first_close = marker_path + guard / f_eng
+    held_arrival = arrival_path + 3 / word_rate
+    first_close = max(marker_path, arrival_path + guard / f_eng)
+    # the markers of a shared boundary arrive a word apart, so a flywheel closes the second window
+    # of an aligned link a word after the first
+    second_close = first_close + 1 / word_rate
 
     def port_time(r):
         return (3 * slots / r + turnaround) / f_eng
@@ -101,9 +111,10 @@ def budget_rules():
         return words / word_rate
 
     def aligned_start(r, measured=True):
-        # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers
+        # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers,
+        # on the lane whose first port is the second window of a link
         latency = close_latency + 2 * turnover if measured else 0
-        return first_close + 3 * port_time(r) - pass_time(r) + latency / f_eng
+        return second_close + 3 * port_time(r) - pass_time(r) + latency / f_eng
 
     def stagger_start(r, measured=True):
         # link 0 waits one T behind link 2, then runs two passes
@@ -133,9 +144,12 @@ def budget_rules():
     t = "Deadline budget"
     rule(t, "last word deadline after the boundary", deadline)
     rule(t, "map length", map_words)
-    rule(t, "marker at the scheduler, first of its link", marker_path)
-    rule(t, "marker at the scheduler, fourth of an aligned link", held_marker)
+    rule(t, "marker arrival at the scheduler, first of its link", arrival_path)
+    rule(t, "marker arrival at the scheduler, fourth of an aligned link", held_arrival)
+    rule(t, "marker taken by ingest, first of its link", marker_path)
+    rule(t, "marker taken by ingest, fourth of an aligned link", held_marker)
     rule(t, "first window close of a link after its boundary", first_close)
+    rule(t, "second window close of an aligned link", second_close)
     rule(t, "one map without status words", map_words / word_rate)
     rule(t, "two maps in a stream with status words", stream_time(2))
     rule(t, "four maps in a stream with status words", stream_time(4))
