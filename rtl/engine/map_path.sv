@@ -30,7 +30,7 @@ module map_path
 
   // statistics
   output logic [PORTS-1:0]           maps_sent,
-  output logic [PORTS-1:0]           map_late,
+  output logic [PORTS-1:0][1:0]      map_late,
   output logic [LANES-1:0]           map_built,
   output port_t [LANES-1:0]          map_built_port,
   output logic [LANES-1:0][15:0]     idle_words,

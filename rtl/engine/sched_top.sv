@@ -52,7 +52,7 @@ module sched_top
 
   // statistics
   output logic [PORTS-1:0]             maps_sent,
-  output logic [PORTS-1:0]             deadline_miss,
+  output logic [PORTS-1:0][1:0]        deadline_miss,
   output logic [LANES-1:0]             map_built,
   output port_t [LANES-1:0]            map_built_port,
   output logic [LANES-1:0][15:0]       idle_words,
@@ -130,7 +130,7 @@ module sched_top
   logic [PORTS-1:0] map_dispatch;
   map_meta_t        map_meta;
   logic [PORTS-1:0] window_dropped;
-  logic [PORTS-1:0] map_late;
+  logic [PORTS-1:0][1:0] map_late;
 
   scheduler #(
     .GUARD (GUARD),
@@ -200,6 +200,9 @@ module sched_top
     .header_frame  (header_frame)
   );
 
-  assign deadline_miss = map_late | window_dropped;
+  // a dropped window and two maps of one port can miss in the same cycle, and each counts
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      deadline_miss[p] <= rst ? 2'd0 : map_late[p] + 2'(window_dropped[p]);
 
 endmodule

@@ -33,7 +33,7 @@ module streamer
 
   // status
   output logic [3:0]           map_sent,
-  output logic [3:0]           deadline_miss,
+  output logic [3:0][1:0]      deadline_miss,
   output logic                 header_valid,
   output logic [1:0]           header_port,
   output logic [31:0]          header_frame
@@ -186,6 +186,30 @@ module streamer
   assign close = crc_slot && state == STREAM && closing && !rebuild && !resetting;
   assign discard = resetting && pick_valid && startable[pick];
 
+  // One dispatch can drop a port's waiting map and give up the map that the port is sending, so
+  // each port gets a count of 0 to 2 misses a cycle. A map ends in flight or behind its queued
+  // trailer, never both. The rebuild flag is a cycle late and counts only while that map is still
+  // being sent, because a map closed or reset in the dispatch cycle is not abandoned by it.
+  logic [3:0] dropped, ended;
+
+  always_comb
+    for (int q = 0; q < 4; q++) begin
+      dropped[q] = dispatched[q] && entry_valid[q] && !((start || discard) && pick == 2'(q));
+      ended[q]   = (state == STREAM && active_port == 2'(q) && (rebuild || resetting))
+                   || (tail_pending && tail_port == 2'(q) && resetting)
+                   || (tail_port == 2'(q) && pop && head_word.kind == WORD_MAP_TRAILER && earlier(tail_limit, now));
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(state == STREAM && tail_pending))
+        else $error("streamer: a map started while the previous trailer was queued");
+      assert (tail_pending || !(load_valid && load_word.kind == WORD_MAP_TRAILER))
+        else $error("streamer: a trailer loaded without its pending flag");
+    end
+`endif
+
   always_comb begin
     data_merged = '0;
     for (int q = 0; q < 4; q++)
@@ -193,9 +217,11 @@ module streamer
   end
 
   always_ff @(posedge clk) begin
-    map_sent      <= '0;
-    deadline_miss <= '0;
-    header_valid  <= 1'b0;
+    map_sent     <= '0;
+    header_valid <= 1'b0;
+
+    for (int q = 0; q < 4; q++)
+      deadline_miss[q] <= {dropped[q] && ended[q], dropped[q] != ended[q]};
 
     // entries; a map still waiting when its port is dispatched again is dropped
     if (start || discard)
@@ -204,8 +230,6 @@ module streamer
       if (map_pass3[q])
         entry_pass3[q] <= 1'b1;
       if (dispatched[q]) begin
-        if (entry_valid[q] && !((start || discard) && pick == 2'(q)))
-          deadline_miss[q] <= 1'b1;
         entry_valid[q]    <= 1'b1;
         entry_pass3[q]    <= 1'b0;
         entry_half[q]     <= build_half[q];
@@ -271,8 +295,6 @@ module streamer
       if (head_word.kind == WORD_MAP_TRAILER) begin
         tail_pending        <= 1'b0;
         map_sent[tail_port] <= 1'b1;
-        if (earlier(tail_limit, now))
-          deadline_miss[tail_port] <= 1'b1;
       end
     end
     queue_tail  <= queue_tail + 2'(load_valid);
@@ -281,29 +303,23 @@ module streamer
 
     // a map in flight is abandoned when the FIFO write side resets or its half is rebuilt
     if (rebuild) begin
-      state                      <= IDLE;
-      read_enable                <= '0;
-      read_stage                 <= 1'b0;
-      ram_stage                  <= 1'b0;
-      data_stage                 <= 1'b0;
-      deadline_miss[active_port] <= 1'b1;
-    end
-    if (resetting) begin
       state       <= IDLE;
       read_enable <= '0;
       read_stage  <= 1'b0;
       ram_stage   <= 1'b0;
       data_stage  <= 1'b0;
-      load_valid  <= 1'b0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-      if (state == STREAM)
-        deadline_miss[active_port] <= 1'b1;
-      if (tail_pending || (load_valid && load_word.kind == WORD_MAP_TRAILER)) begin
-        tail_pending             <= 1'b0;
-        deadline_miss[tail_port] <= 1'b1;
-      end
+    end
+    if (resetting) begin
+      state        <= IDLE;
+      read_enable  <= '0;
+      read_stage   <= 1'b0;
+      ram_stage    <= 1'b0;
+      data_stage   <= 1'b0;
+      load_valid   <= 1'b0;
+      queue_head   <= '0;
+      queue_tail   <= '0;
+      queue_count  <= '0;
+      tail_pending <= 1'b0;
     end
 
     if (rst) begin

@@ -53,7 +53,7 @@ module host
   input  logic [PORTS-1:0]          report_accepted,
   input  logic [PORTS-1:0]          report_rejected,
   input  logic [PORTS-1:0]          map_sent,
-  input  logic [PORTS-1:0]          deadline_miss,
+  input  logic [PORTS-1:0][1:0]     deadline_miss,
   input  logic [LINKS-1:0]          rx_locked,
   input  logic [LINKS-1:0]          peer_locked,
   input  logic [LINKS-1:0]          rx_dropped,

@@ -13,7 +13,7 @@ module host_statistics
   input  logic [PORTS-1:0]         report_accepted,
   input  logic [PORTS-1:0]         report_rejected,
   input  logic [PORTS-1:0]         map_sent,
-  input  logic [PORTS-1:0]         deadline_miss,
+  input  logic [PORTS-1:0][1:0]    deadline_miss,
   input  logic [LINKS-1:0]         rx_dropped,
   input  logic [LINKS-1:0]         format_error,
   input  logic                     ecc_corrected,
@@ -30,9 +30,11 @@ module host_statistics
   // counter per cycle and adds the change since its last visit, kept next to the
   // count in the counter RAM. A sweep takes 80 cycles plus one per host read,
   // and a host read comes at most once in seven cycles, so a sweep takes at most
-  // 94 cycles, well under the 128 events a 7-bit count can tell apart. Maps and
-  // misses come once per computation. A port gets at most one word amount of 16
-  // bits per cycle, so a 23-bit sum changes by less than its range in a sweep.
+  // 94 cycles, well under the 128 events a 7-bit count can tell apart. Maps come
+  // once per computation, so a 2-bit count holds them. A port can miss a window
+  // and two maps in one cycle, so its misses arrive as a count of up to three and
+  // take the full event width. A port gets at most one word amount of 16 bits per
+  // cycle, so a 23-bit sum changes by less than its range in a sweep.
   localparam int EVENT_BITS  = 7;
   localparam int AMOUNT_BITS = 23;
 
@@ -41,7 +43,7 @@ module host_statistics
       return EVENT_BITS;
     case (i % PORT_COUNTERS)
       COUNTER_GRANTED, COUNTER_IDLE: return 0;
-      COUNTER_MAPS, COUNTER_MISSES:  return 2;
+      COUNTER_MAPS:                  return 2;
       default:                       return EVENT_BITS;
     endcase
   endfunction
@@ -50,7 +52,7 @@ module host_statistics
   logic [COUNTERS-1:0]       words;
   logic [COUNTERS-1:0]       narrow;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [COUNTERS-1:0]       event_valid;
+  logic [COUNTERS-1:0][1:0]  event_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // word amounts
@@ -73,16 +75,19 @@ module host_statistics
     assign pending[BASE + COUNTER_GRANTED] = granted;
     assign pending[BASE + COUNTER_IDLE]    = idle;
 
-    assign event_valid[BASE + COUNTER_ACCEPTED] = report_accepted[p];
-    assign event_valid[BASE + COUNTER_REJECTED] = report_rejected[p];
-    assign event_valid[BASE + COUNTER_MAPS]     = map_sent[p];
-    assign event_valid[BASE + COUNTER_MISSES]   = deadline_miss[p];
+    assign event_count[BASE + COUNTER_ACCEPTED] = 2'(report_accepted[p]);
+    assign event_count[BASE + COUNTER_REJECTED] = 2'(report_rejected[p]);
+    assign event_count[BASE + COUNTER_MAPS]     = 2'(map_sent[p]);
+    assign event_count[BASE + COUNTER_MISSES]   = deadline_miss[p];
   end
 
-  assign event_valid[COUNTER_RX_DROPPED +: LINKS]    = rx_dropped;
-  assign event_valid[COUNTER_FORMAT_ERRORS +: LINKS] = format_error;
-  assign event_valid[COUNTER_ECC_CORRECTED]          = ecc_corrected;
-  assign event_valid[COUNTER_ECC_UNCORRECTED]        = ecc_uncorrectable;
+  for (genvar m = 0; m < LINKS; m++) begin : g_link
+    assign event_count[COUNTER_RX_DROPPED + m]    = 2'(rx_dropped[m]);
+    assign event_count[COUNTER_FORMAT_ERRORS + m] = 2'(format_error[m]);
+  end
+
+  assign event_count[COUNTER_ECC_CORRECTED]   = 2'(ecc_corrected);
+  assign event_count[COUNTER_ECC_UNCORRECTED] = 2'(ecc_uncorrectable);
 
   // event counts
   for (genvar i = 0; i < COUNTERS; i++) begin : g_event
@@ -92,12 +97,12 @@ module host_statistics
     assign narrow[i] = WIDTH == 2;
 
     if (WIDTH == 0) begin : g_word
-      assign event_valid[i] = 1'b0;
+      assign event_count[i] = 2'd0;
     end else begin : g_count
       logic [WIDTH-1:0] count;
 
       always_ff @(posedge clk)
-        count <= rst ? '0 : count + WIDTH'(event_valid[i]);
+        count <= rst ? '0 : count + WIDTH'(event_count[i]);
 
       assign pending[i] = AMOUNT_BITS'(count);
     end

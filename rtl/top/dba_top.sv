@@ -472,7 +472,8 @@ module dba_top
   logic [PORTS-1:0][15:0]      lead_time, generation;
   logic [PORTS-1:0]            batch_pending, batch_applied, port_busy;
   mode_t [PORTS-1:0]           port_mode;
-  logic [PORTS-1:0]            maps_sent, deadline_miss;
+  logic [PORTS-1:0]            maps_sent;
+  logic [PORTS-1:0][1:0]       deadline_miss;
   logic [LANES-1:0]            map_built;
   port_t [LANES-1:0]           map_built_port;
   logic [LANES-1:0][15:0]      idle_words, granted_words;

@@ -100,7 +100,8 @@ module host_tb;
 
   logic [PORTS-1:0]       granted_valid = '0, idle_valid = '0;
   logic [PORTS-1:0][15:0] granted_words = '0, idle_words = '0;
-  logic [PORTS-1:0]       report_accepted = '0, report_rejected = '0, map_sent = '0, deadline_miss = '0;
+  logic [PORTS-1:0]       report_accepted = '0, report_rejected = '0, map_sent = '0;
+  logic [PORTS-1:0][1:0]  deadline_miss = '0;
   logic [LINKS-1:0]       rx_locked = '0, peer_locked = '0, rx_dropped = '0, format_error = '0;
   logic                   ecc_corrected = 1'b0, ecc_uncorrectable = 1'b0;
 
@@ -388,6 +389,8 @@ module host_tb;
   int   amounts_shared = 0;
   int   inject_counter = -1;
   logic inject_on_clear = 1'b0;
+  int   burst_port = 0;
+  int   burst_cycles = 0;
   logic clear_coming;
 
   task automatic inject(int counter);
@@ -428,12 +431,16 @@ module host_tb;
           COUNTER_ACCEPTED: report_accepted[inject_counter / PORT_COUNTERS] <= 1'b1;
           COUNTER_REJECTED: report_rejected[inject_counter / PORT_COUNTERS] <= 1'b1;
           COUNTER_MAPS:     map_sent[inject_counter / PORT_COUNTERS] <= 1'b1;
-          COUNTER_MISSES:   deadline_miss[inject_counter / PORT_COUNTERS] <= 1'b1;
+          COUNTER_MISSES:   deadline_miss[inject_counter / PORT_COUNTERS] <= 2'd1;
           default:          fail("no injection for word counters");
         endcase
       expected[inject_counter]++;
       inject_counter  = -1;
       inject_on_clear = 1'b0;
+    end else if (burst_cycles > 0) begin
+      deadline_miss[burst_port] <= 2'd3;
+      expected[PORT_COUNTERS * burst_port + COUNTER_MISSES] += 3;
+      burst_cycles--;
     end else if (event_percent > 0) begin
       for (int m = 0; m < LINKS; m++) begin
         // ingest takes at most one report per link and cycle
@@ -475,8 +482,10 @@ module host_tb;
             expected[PORT_COUNTERS * p + COUNTER_MAPS]++;
           end
           if (!amounts_only && $urandom_range(3) == 0) begin
-            deadline_miss[p] <= 1'b1;
-            expected[PORT_COUNTERS * p + COUNTER_MISSES]++;
+            logic [1:0] misses;
+            misses = 2'($urandom_range(3, 1));
+            deadline_miss[p] <= misses;
+            expected[PORT_COUNTERS * p + COUNTER_MISSES] += 32'(misses);
           end
         end
       end
@@ -885,6 +894,13 @@ module host_tb;
     checks++;
     if (amounts_shared == 0)
       fail("no two amounts of a port met within one sweep");
+
+    // three misses of one port in each of ten cycles, all within one sweep
+    burst_port   = 7;
+    burst_cycles = 10;
+    wait (burst_cycles == 0);
+    #(3000000);
+    check_counters("statistics after a burst of misses");
 
     // engine reset in the middle of a table read
     bank_stall = 1'b1;

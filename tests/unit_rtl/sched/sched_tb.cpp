@@ -786,8 +786,9 @@ void Bench::finish_map(int link) {
     // deadline as the scheduler sees it, and as the MAC sees it
     const uint32_t now = top_.rootp->sched_top__DOT__now;
     if (time_difference(now, c.deadline - kMissAllowance) > 0) {
+        // the miss count leaves sched_top two cycles after the trailer
         ++expected_misses_[c.port];
-        miss_due_[c.port] = cycle_ + 1;
+        miss_due_[c.port] = cycle_ + 2;
         if (s_.full && !window_opened_[c.port].count(c.frame - 1))
             ++excused_;
     }
@@ -1022,9 +1023,8 @@ void Bench::observe() {
     for (int p = 0; p < kPorts; ++p) {
         if ((top_.maps_sent >> p) & 1)
             ++sent_[p];
-        const bool miss = (top_.deadline_miss >> p) & 1;
-        if (miss)
-            ++misses_[p];
+        const int miss = int(top_.deadline_miss >> (2 * p)) & 3;
+        misses_[p] += miss;
         if (miss_due_[p] == cycle_ && !miss)
             fail("port %d: late map without a deadline miss", p);
     }
