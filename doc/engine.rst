@@ -505,4 +505,6 @@ for it.
    ======================================================  =========================
 
 The 0.5 µs covers the FIFO and serializer latency and up to nine status words
-that the transmitter sends ahead of the map's last words.
+that the transmitter sends ahead of the map's last words. Every event counts on
+its own, also when events of one port fall in the same cycle, so the dispatch
+that abandons a map in flight and drops the map waiting behind it adds 2.

@@ -375,16 +375,14 @@ Task<void> window_drop_counted(Bench &bench) {
 // being sent when the port is dispatched again and ends before the next dispatch: it must reach
 // the MAC whole, late, and the map of window k + 1 after it. With n = 512 it is still being sent
 // at the second dispatch of the port after its own, which must abandon it there and drop the map
-// of window k + 1, which never started. Each phase counts its misses in DEADLINE_MISSES. The one
-// dispatch both abandons a map and drops another, and only +both_counted requires two misses for
-// it, so that the point at which a map is abandoned is checked apart from that count.
+// of window k + 1, which never started. Each phase counts its misses in DEADLINE_MISSES, and the
+// one dispatch that both abandons a map and drops another counts two.
 Task<void> map_abandon_second_dispatch(Bench &bench) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
     const int port = 0;
     Mac &mac = *bench.macs[0];
     const Time quiet = static_cast<Time>(2.5 * kUs);
-    const bool both_counted = bench.options.flag("both_counted");
     co_await bench.start();
     auto trace = trace_port(bench, port);
     co_await bench.frames(4);
@@ -485,7 +483,7 @@ Task<void> map_abandon_second_dispatch(Bench &bench) {
                       "again", k + 3);
         if (!trace->maps.count(k + 4))
             log.error("port 0: no map of frame %u after the abandoned map", k + 4);
-        if (missed != 2 && (both_counted || missed != 1))
+        if (missed != 2)
             log.error("port 0: DEADLINE_MISSES moved by %u, 2 expected for the abandoned map of frame %u and the "
                       "dropped map of frame %u", missed, k + 2, k + 3);
     }

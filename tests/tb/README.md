@@ -167,7 +167,6 @@ of `tb-full`.
 | `+repeat_context=C`, `+repeat_every=N`, `+repeat_words=W` | full length: after every marker, every N-th (1) of the next W (128) words of each MAC is the report of slot C mod 512 of local port C div 512 mod 4 |
 | `+slot=S`, `+repeat_us=T` | report_row_drain: the slot of port 1 whose report the MAC repeats (3), and for how long (30 µs) |
 | `+static_cut_us=T`, `+pass3_cut_us=T` | engine_reset_cut: the two engine resets, this long after port 0's boundary (3.5 and 15.5 µs) |
-| `+both_counted` | map_abandon_second_dispatch: the dispatch that abandons one map and drops another must count two misses |
 | `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
@@ -224,8 +223,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | lane_skew_bound | tb_basic | the lanes of link 2 reach the pins 6 bit times apart, the largest skew the receiver accepts whatever the clock, in four patterns: lane 3 latest at 0, 2, 4 and 6 bits and at 2, 4, 6 and 8, lane 0 latest at 7, 5, 3 and 1 and at 9, 7, 5 and 3. The first is trained from reset and each other after a loss. The earliest lane sits 0 to 3 bits after the forwarded clock, so the beat boundary meets every position of the word and some pattern needs two beats of deskew. Each pattern must lock, keep its lock for five frames, move REPORTS_ACCEPTED of all four ports and bring each a dynamic map |
 | generation_after_discard | tb_basic | port 2: a batch broken by a 65th write to the full posted queue, a batch with an entry of port 3, then an empty commit. Each commit completes with error = 0, the first sets alarm bit 7 and not bit 8, the second bit 8. STATUS and every map header keep the generation over the first two and move it by one after the empty commit |
 | window_drop_counted | tb_window_wait | the scenario of window_drop_waiting. Between two quiet reads, DEADLINE_MISSES of port 0 moves by exactly one, for the window dropped without a computation, while every map of port 0 reaches the MAC before its deadline and MAPS_SENT counts the maps received |
-| map_abandon_second_dispatch | tb_abandon_second | port 0 static by host in 7 µs frames, with N_SLOTS raised for one window so that its map takes about 10 µs (300 slots) and then 17 µs (512 slots) on the link. The 300-slot map is still sent when the port is dispatched again, reaches the MAC whole and late, and the next map follows on time, one miss. The 512-slot map is given up at the second dispatch of the port after its own, seen as the next header on the link, the map of the window between never comes, and the map after it is on time. That dispatch must count one or two misses |
-| abandon_and_drop_counted | tb_abandon_second | map_abandon_second_dispatch with `+both_counted`: the dispatch that abandons the 512-slot map and drops the map behind it must count two misses, one for each map (listed miss) |
+| map_abandon_second_dispatch | tb_abandon_second | port 0 static by host in 7 µs frames, with N_SLOTS raised for one window so that its map takes about 10 µs (300 slots) and then 17 µs (512 slots) on the link. The 300-slot map is still sent when the port is dispatched again, reaches the MAC whole and late, and the next map follows on time, one miss. The 512-slot map is given up at the second dispatch of the port after its own, seen as the next header on the link, the map of the window between never comes, and the map after it is on time. That dispatch must count two misses, one for each map |
 | deadline_misses_on_time | tb_marker_run | smoke with ports 1 to 3 of link 0 1 µs apart in 7 µs frames, so the ingest holds after their markers join into one run. Every map reaches the MAC at least 2.1 µs before its deadline, so DEADLINE_MISSES must stay 0 (listed miss) |
 | batch_behind_other_port | tb_batch_behind | port 0 sweeps 512 slots, about 19 µs, and port 4's window closes 14 µs after port 0's. In two rounds a batch of port 0 is committed during port 0's computation and one of port 4 behind it, both about 7 µs before port 4's window closes. Port 4's map of that window must end within 3 µs of the close with the old generation, and the next maps of both ports must carry one more |
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
@@ -318,6 +316,7 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | generation_after_discard | the commit of a batch broken by the full queue applies it without entries | `port 2 frame 120: generation 2 does not fit 1 applied and 1 committed batches with 0 mode changes`, then `port 2: STATUS generation 2 after a discarded batch, 1 expected` |
 | window_drop_counted | a window dropped without a computation is not counted | `port 0: DEADLINE_MISSES moved by 0, 1 expected for window 511, dropped without a computation, with every map of the port on time` |
 | map_abandon_second_dispatch | a map in flight is abandoned at the first dispatch of its port after its own | `port 0: map of frame 820 was abandoned, but its port was dispatched only once while it was sent` |
+| map_abandon_second_dispatch | the misses of one port in one cycle count once | `port 0: DEADLINE_MISSES moved by 1, 2 expected for the abandoned map of frame 828 and the dropped map of frame 829` |
 | batch_behind_other_port | a batch holds its port's dispatch from its commit | `round 0: port 4's map of frame 86 ended 6.075 us after its window closed with generation 2, 1 expected, so the batch behind port 0's held its dispatch` |
 
 The short_word patch removes both loss rules on word errors. With only the
@@ -327,9 +326,10 @@ the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
 once and has no line. The listed misses control_reset_abandon,
-window_drop_own_overrun, ecc_uncorrectable_data, abandon_and_drop_counted and
-deadline_misses_on_time fail on the design itself, so no removal can show more,
-and they have no line. lane_skew_bound takes the patch of lane_deskew, because
+window_drop_own_overrun, ecc_uncorrectable_data and deadline_misses_on_time
+fail on the design itself, so no removal can show more, and they have no line.
+map_abandon_second_dispatch has two lines, one for the point at which a map is
+given up and one for the two misses of the dispatch that gives it up. lane_skew_bound takes the patch of lane_deskew, because
 both rest on the second beat of deskew. Where the scoreboard's record check
 fires first, the test's own check is named and the record check noted.
 
