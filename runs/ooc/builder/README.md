@@ -86,3 +86,20 @@ flip-flops.
 
 Not checked here: hold time, the paths across the unit boundary, and the unit
 inside the full device.
+
+## Miss counts
+
+At commit ac88e23 each streamer gives a 2-bit miss count per port instead of a
+one-bit pulse. Seeds 1 and 2 were run on that commit and on its parent
+(0b2ce15), two runs side by side each time.
+
+| Seed | Parent (MHz) | Miss counts (MHz) |
+|---|---|---|
+| 1 | 125.98 | 136.84 |
+| 2 | 132.17 | 125.98 |
+
+Synthesis gives 3,815 LUT4 and 6,337 flip-flops (parent 3,847 and 6,325), with
+443 CCU2C in both. The worst path of seed 2 runs from the streamer's load stage
+through the pick and start logic to the clock enable of an entry, logic that
+the change leaves as it was. The worst path of seed 1 is in the map CRC, and
+neither ends in a miss count. Seeds 3 and 4 were not run.

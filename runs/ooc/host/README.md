@@ -109,3 +109,21 @@ Seeds 2 to 4 were not run again.
 Hold time is not reported by these runs. The QSPI output flops are not placed
 in the I/O cells here, and the 8 ns output path of the QSPI timing budget is
 checked only when the top level is placed with its pins.
+
+## Miss counts
+
+At commit ac88e23 the statistics add a miss count of up to three a cycle, and
+the miss counters are 7 bits wide instead of 2. The `ooc` target no longer
+packs since the QSPI inputs were placed in their pins' input registers, which
+do not exist out of context, so `host_statistics` alone was synthesized and
+placed with `nextpnr-ecp5 --out-of-context --freq 120`, seed 1, on that commit
+and on its parent (0b2ce15).
+
+| | Parent | Miss counts |
+|---|---|---|
+| eng_clk (MHz) | 165.70 | 160.03 |
+| LUT4 plus CCU2C (yosys) | 975 plus 448 | 984 plus 496 |
+| TRELLIS_FF | 1,220 | 1,280 |
+
+The worst path of both runs is the sweep's read-add-write stage, not a miss
+counter. Seeds 2 to 4 were not run.
