@@ -564,4 +564,28 @@ for it.
 
 .. table:: Deadline misses
 
-   ======================================================  ==================
+=======
+   ======================================================  =========================
+   Event                                                   DEADLINE_MISSES
+   ======================================================  =========================
+   trailer written into the TX FIFO later than the         +1, and the map counts in
+   deadline less 0.5 µs                                    MAPS_SENT
+   map dropped before it started, at the next dispatch     +1
+   of its port
+   map abandoned in flight, at the second dispatch of its  +1
+   port after its own
+   map in flight, or its trailer still queued, when a      +1
+   transmitter reset or training begins
+   map that comes due while the transmitter is in reset    no count, nor in MAPS_SENT
+   or trains, discarded whole
+   closed window waiting for a lane, dropped when the      +1
+   next window of the port closes
+   closed window waiting for a lane, dropped when a        +1
+   resynchronizing marker opens a window of its half
+   open window dropped by a resynchronizing marker         no count
+   ======================================================  =========================
+
+The 0.5 µs covers the FIFO and serializer latency and up to nine status words
+that the transmitter sends ahead of the map's last words. Every event counts on
+its own, also when events of one port fall in the same cycle, so the dispatch
+that abandons a map in flight and drops the map waiting behind it adds 2.
