@@ -593,31 +593,6 @@ the forced-read term of the bound, and none holds a read on a report row.
 Report row holds
 ~~~~~~~~~~~~~~~~
 
-   Figure                                                  Value   Unit
-   ======================================================  ======  =============
-   words waiting during the clears of a link, per frame    86      words
-   written back to back while they drain                   129     words
-   held-off cycles per link and frame, at most             69      engine cycles
-   held-off cycles per frame, at most                      207     engine cycles
-   lane cycles lost to one held-off cycle, at most         4       engine cycles
-   forced host reads per frame, at most                    37
-   lost lane cycles per frame, at most                     1,244   engine cycles
-   lowest issue rate                                       0.908
-   staggered, slack with every lost cycle on its path      −2.73   µs
-   ======================================================  ======  =============
-
-With report rows held, the frame still keeps r above 0.9, but the bound no
-longer shows the staggered deadline met when every lost cycle falls on its
-path. The testbench runs full_stagger_report_hold and
-full_stagger_2us_report_hold construct the case at staggers of 0.1 and 2 µs.
-Every MAC there sends the report of one slot as each of the 128 words after a
-marker, so ingest writes that row in every cycle of its drains, and the host
-reads the row at the QSPI bound. Run once on the commit that adds them, they
-forced 34 and 28 host reads in 24 frames, held the lanes of a bank off in 664
-and 599 cycles and lost 79 and 41 lane cycles to host reads, at r = 0.9954
-and 0.9957. The least map slack was 30.98 and 16.48 µs, against 16.52 µs at a
-stagger of 2 µs without the holds, so no run has come near the bound.
-=======
 A host read of a report row is held in every cycle in which ingest writes that
 row, which can be hundreds of cycles in a row while ingest drains a backlog of
 one slot's reports (interfaces chapter, Table access and posted writes). The

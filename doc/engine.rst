@@ -323,8 +323,12 @@ starts from them. They differ from the contexts that a complete computation
 would have left only in the fractions, poll age and last grant of the slots not
 yet written back. That moves a rounded rate of such a slot by at most one word
 in the next frame and can delay its polling grant by one frame. The reference
-model does not follow a cut computation, so the testbench holds the markers
-over an engine reset and no computation runs when it starts.
+model does not follow a cut computation by itself. The testbench test
+engine_reset_cut reads the contexts back through the host port after the
+reset, finds the slots whose write-back reached the EBR, and gives the
+scoreboard those contexts, so the maps after the reset are judged against this
+rule. The other reset tests hold the markers over an engine reset, so that no
+computation runs when it starts.
 
 Lane
 ----
@@ -564,7 +568,6 @@ for it.
 
 .. table:: Deadline misses
 
-=======
    ======================================================  =========================
    Event                                                   DEADLINE_MISSES
    ======================================================  =========================

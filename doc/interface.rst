@@ -450,7 +450,21 @@ which gives the bound below.
 
 .. table:: Report row read wait
 
-   ==============================================  =====  ======
+   ==============================================  =====  =============
+   Figure                                          Value  Unit
+   ==============================================  =====  =============
+   receive FIFO                                    512    words
+   ingest queue                                    3      words
+   judged report                                   1      words
+   words waiting at the start of a run, at most    516    words
+   link word at the FIFO read side                 3      engine cycles
+   spread of the pointer synchronizer              2      engine cycles
+   run of ingest writes of one row, at most        776    engine cycles
+   first cycle of a forced read at the bank        15
+   grant after the arrival at the bank, latest     791    engine cycles
+   grant after the arrival at the bank, in time    8.79   µs
+   ==============================================  =====  =============
+
 ID and SLA writes are posted. The host writes TABLE_ADDR and TABLE_DATA and then
 TABLE_CMD = 2, which copies the entry into a posted queue of 64 entries. Writes
 to PW registers enter the same queue. Nothing takes effect until TABLE_CMD = 3
