@@ -918,3 +918,61 @@ choice. Run 14 meets every clock on two seeds like run 13, with more engine
 margin (0.87 to 1.70 ns against 0.13 to 1.41 ns), but main keeps run 13's
 RTL, whose four seeds are the ones recorded in the README. No picture is kept
 for this run.
+
+## Run 15
+
+Commit e56fbcf adds `flow/reset_placement.py` as nextpnr's pre-route script
+to the RTL of run 13. It moves the last two stages of each link reset
+synchronizer to the free slice nearest the point that minimises the distance
+to the farthest of its loads. The netlist is identical to run 13's (same
+`dba_top.json`), so each seed's placement is run 13's except for the moved
+cells, and the table compares the two runs seed by seed. Seeds 1 to 4 ran
+side by side from a clean clone; seed 2 was stopped after 4,478 s of router1
+with 43,020 wires still overused, to free the machine for the release run.
+
+| Clock | Target MHz | Run 13 seed 1 | Run 15 seed 1 | Run 13 seed 3 | Run 15 seed 3 | Run 13 seed 4 | Run 15 seed 4 |
+|---|---|---|---|---|---|---|---|
+| eng_clk | 90 | 103.1 | 101.0 (1.21) | 91.0 | 92.3 (0.27) | 99.4 | 100.3 (1.14) |
+| ctrl_clk | 50 | 204.0 | 204.1 | 155.1 | 155.8 | 189.7 | 188.4 |
+| rx_sclk[0] | 150 | 174.9 | 167.6 | 156.4 | 157.4 (0.31) | 176.5 | 172.0 |
+| rx_sclk[1] | 150 | 155.0 | 153.9 (0.17) | 177.7 | 184.8 | 166.8 | 165.1 |
+| rx_sclk[2] | 150 | 174.7 | 184.1 | 124.1 (−1.39) | 168.5 | 183.9 | 193.2 |
+| tx_left_clk | 150 | 176.1 | 176.6 | 168.0 | 166.2 | 157.5 | 152.4 (0.10) |
+| tx_right_clk | 150 | 165.5 | 153.1 (0.13) | 151.0 | 147.9 (−0.09) | 172.5 | 178.8 |
+
+MHz, with run 15's slack in ns where it is under 0.5 ns or negative. Router1
+took 2,626, 3,626 and 3,820 s on seeds 1, 3 and 4 (run 13: 2,730, 3,993 and
+3,771 s). Seeds 1 and 4 meet every clock with no hold violation and every
+crossing within its bound (`make pnr-check`). On seed 3 the script moved link
+2's receiver reset from X48/Y8 to X91/Y75, its farthest load from 140 to 60
+tiles, and rx_sclk[2] went from 124.1 to 168.5 MHz:
+
+```
+reset placement: g_rx_reset[2].u_reset last stage X48/Y8 -> X91/Y75, 59 loads, farthest 60 tiles
+reset placement: u_tx2_reset last stage X85/Y15 -> X106/Y54, 97 loads, farthest 46 tiles
+```
+
+Seed 3 now misses tx_right_clk by 0.09 ns on the path from link 2's TX FIFO
+block RAM, which the placer put at X64/Y22, into the transmitter's word
+register, 4.10 ns of it the block RAM's clock-to-output. The same path is the
+worst transmit path of seed 4 (tx_left_clk, 0.10 ns). On seed 1 the worst
+transmit path ran from the synchronizer's third chain flop, left where the
+placer put it, into the moved stage (6.53 ns against 6.67 ns), so commit
+b6c7912 moves every slice of a synchronizer with its last stage:
+
+```
+seed 1, tx_right_clk: 6.53 ns, u_tx2_reset.g_stage[0].set_LUT4_Z_D_TRELLIS_FF_Q -> u_tx2_reset.g_stage[1].set_TRELLIS_FF_Q
+seed 3, tx_right_clk: 6.76 ns (4.10 clock-to-output, 1.87 routing to X98/Y23), u_link2.u_tx_fifo.memory.0.0 (64, 22) -> u_link2.u_tx.next_payload_TRELLIS_FF_Q_63 (98, 23)
+```
+
+A placement-only comparison on the same netlist bound each link's FIFO block
+RAMs beside its pins (`flow/floorplan.py`) on seeds 1 to 4: the engine clock's
+estimate after placement was 65.7, 63.3 and 65.4 MHz on seeds 1 to 3 against
+65.6, 70.2 and 73.0 MHz unbound on seeds 2 to 4, and the transmit estimates
+did not rise, so the binding was not routed. A region on the synchronizer
+cells (before this script) stalled the static placer's final legalisation for
+more than 15 minutes on all eight seeds tried, and those runs were stopped.
+Not checked: seed 2's routed figures; the whole-synchronizer move of b6c7912,
+first routed in release 1.1.
+
+![placement, run 15 seed 3](placement_run15_seed3.png)
