@@ -966,10 +966,11 @@ seed 3, tx_right_clk: 6.76 ns (4.10 clock-to-output, 1.87 routing to X98/Y23), u
 ```
 
 A placement-only comparison on the same netlist bound each link's FIFO block
-RAMs beside its pins (`flow/floorplan.py`) on seeds 1 to 4: the engine clock's
-estimate after placement was 65.7, 63.3 and 65.4 MHz on seeds 1 to 3 against
-65.6, 70.2 and 73.0 MHz unbound on seeds 2 to 4, and the transmit estimates
-did not rise, so the binding was not routed. A region on the synchronizer
+RAMs beside its pins (`flow/floorplan.py`): the engine clock's estimate after
+placement was 63.3 and 65.4 MHz on seeds 2 and 3 against 65.6 and 70.2 MHz
+unbound (65.7 MHz bound on seed 1, 73.0 MHz unbound on seed 4, the other two
+runs stopped), and the transmit estimates did not rise, so the binding was not
+routed. A region on the synchronizer
 cells (before this script) stalled the static placer's final legalisation for
 more than 15 minutes on all eight seeds tried, and those runs were stopped.
 Not checked: seed 2's routed figures; the whole-synchronizer move of b6c7912,
