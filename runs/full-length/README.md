@@ -418,3 +418,61 @@ above. The sweeps resolve staggers to 0.0625 µs near a drop. The logs print no
 DEADLINE_MISSES value, and the zero on every port follows from the register
 check, which fails on any other value. Pass 2 is not counted in the issue rate,
 as the testbench README, section Simulation hooks, describes.
+
+## Release 1.1, commit fca7f03
+
+The full-length group and the worst group ran in the release run of commit
+fca7f03 (`runs/release-1.1/`), from a clean clone with an empty build folder.
+Both passed, 12 and 2 entries, every grant record matching the reference
+model. Two entries are new. full_stagger_report_hold (stagger 0.1 µs) and
+full_stagger_2us_report_hold (2 µs) make every MAC send the report of one slot
+(slot 5 of every port) as each of the 128 words after a marker, so ingest
+drains a backlog of that slot's reports and writes its row in consecutive
+cycles, while the host reads that report row with one TABLE_CMD after another,
+at the QSPI bound. They construct the report row holds of the Budgets chapter,
+section Bank conflicts. In this design a held report read leaves the lanes
+their bank, and both runs lose no more than full_stagger and full_stagger_2us
+without the holds.
+
+| Run | Issue rate | Lost lane cycles (to host reads) | Host reads (forced) | Longest report read wait | Least slack µs (port) |
+|---|---|---|---|---|---|
+| full_aligned | 0.9957 | 1,269 (0) | 0 (0) | | 31.11 (7) |
+| full_stagger | 0.9959 | 1,226 (0) | 0 (0) | | 31.02 (7) |
+| full_stagger_1us | 0.9959 | 1,228 (0) | 0 (0) | | 31.75 (7) |
+| full_stagger_2us | 0.9958 | 1,248 (0) | 0 (0) | | 16.52 (7) |
+| full_stagger_10us | 0.9959 | 1,222 (0) | 0 (0) | | 23.55 (7) |
+| full_stagger_40us | 0.9959 | 1,221 (0) | 0 (0) | | 32.38 (3) |
+| full_stagger_80us | 0.9959 | 1,221 (0) | 0 (0) | | 32.38 (3) |
+| full_stagger_106.9us | 0.9957 | 1,259 (0) | 0 (0) | | 31.68 (11) |
+| full_stagger_123us | 0.9957 | 1,260 (0) | 0 (0) | | 16.55 (11) |
+| full_stagger_report_hold | 0.9959 | 1,226 (11) | 1,909 (23) | 137 cycles | 31.02 (7) |
+| full_stagger_2us_report_hold | 0.9958 | 1,252 (22) | 1,910 (22) | 134 cycles | 16.52 (7) |
+| full_worst | 0.9955 | 1,327 (1) | 1,935 (1) | | 32.05 (11) |
+
+The issue rate counts the 24 measured frames, 294,912 reads in every run. Each
+run has 1,152 lost cycles of the kind the probes call other. The longest wait
+of a report row read is counted at the banks. Ingest wrote one row in at most
+128 consecutive cycles, so no run comes near the 791-cycle bound of the
+interface chapter; `report_row_drain` in the CI group reaches 673 cycles.
+
+Slack of every map of the two report-hold runs, least and greatest per port in
+µs, from the third frame after provisioning:
+
+| Port | Maps | 0.1 µs least | 0.1 µs greatest | 2 µs least | 2 µs greatest |
+|---|---|---|---|---|---|
+| 0 | 25 | 84.02 | 84.55 | 84.02 | 84.55 |
+| 1 | 25 | 66.22 | 67.18 | 66.78 | 67.35 |
+| 2 | 25 | 49.02 | 49.98 | 49.58 | 50.15 |
+| 3 | 25 | 31.82 | 32.78 | 32.38 | 32.95 |
+| 4 | 25 | 83.88 | 84.42 | 68.12 | 69.08 |
+| 5 | 25 | 66.05 | 67.05 | 50.92 | 51.88 |
+| 6 | 25 | 48.22 | 49.68 | 33.72 | 34.68 |
+| 7 | 25 | 31.02 | 32.48 | 16.52 | 17.48 |
+| 8 | 25, 26 at 2 µs | 84.05 | 84.55 | 84.08 | 84.58 |
+| 9 | 25, 26 at 2 µs | 66.81 | 67.34 | 66.88 | 67.38 |
+| 10 | 25, 26 at 2 µs | 49.61 | 50.15 | 49.68 | 50.18 |
+| 11 | 25, 26 at 2 µs | 32.41 | 32.95 | 32.48 | 32.98 |
+
+No map missed its deadline, and DEADLINE_MISSES read 0 on every port. Not run
+at this commit: the stagger sweeps; a report-hold run at the staggers of the
+least slack (106.9 and 123 µs).
