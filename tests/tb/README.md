@@ -289,7 +289,8 @@ either an error line of the testbench or a simulation assertion of the design,
 which stops the run before its verdict. A patch that does not apply, a failed
 build, a time-out, any other run without a verdict or an error line, and a pass
 all fail the line, so a patch that changes only a comment fails it too. `make -f tests/tb/tb.mk tb-removals` runs the list
-outside CI, two and a half to nine minutes a line on three cores, and
+outside CI, 12 s to two and a half minutes a line on three cores and about
+half an hour for the whole list, and
 `REMOVALS="NAME..."` picks lines.
 
 | Test | Removed behaviour | Failing check |
@@ -312,7 +313,7 @@ outside CI, two and a half to nine minutes a line on three cores, and
 | ecc_uncorrectable_word | an uncorrectable table read completes with error = 0 | `port 9 slot 41 SLA word with two bad check bits read done, error 0` |
 | unmet_demand_limits | unmet demand wraps at 16 bits instead of saturating at 65,535 words | record mismatch, `port 2 frame 111 record 0 slot 1: expected ... size 340 ..., got ... size 4000 ...`: slot 0's unmet demand of 65,536 words wraps to 0 and leaves the weight sum |
 | poll_age_limit | poll_age wraps at 255 instead of saturating | `port 0 slot 7: context read 0x0000000000000140 with poll_age 5 after 262 frames without a grant, 0x0000000000003fc0 with poll_age 255 expected` |
-| report_row_drain | a report read is also held while ingest holds its link for a clear | `report row of port 1 slot 3: a read waited 1438 engine cycles against a drained backlog, the bound is 790` |
+| report_row_drain | a report read is also held while ingest holds its link for a clear | bank assertion `banks: report read in bank 3 waits past 791 cycles`, and without that assertion the test reports `report row of port 1 slot 3: a read waited 1438 engine cycles against a drained backlog, the bound is 791` |
 | posted_word_read | a table read of the word of the last posted entry returns that entry's data | `SLA word of port 0 slot 2 read with its batch posted and not committed: status 0x00000200 data 0x40c04b8001400018, 0x40c04b0001400010 expected` |
 | engine_reset_cut | an engine reset keeps the posted queue, and the batch being applied goes on after it | `TABLE_STATUS 0x00000f02 after the engine reset, which empties the posted queue`, then `port 1: 48 of 48 entries of the batch were written, so the reset did not cut it` |
 | lane_skew_bound | lanes wait at most one beat for the latest lane (`removal_lane_deskew.patch`) | link 2 did not come up: MAC receiver locked, design receiver not locked, at the first pattern |
