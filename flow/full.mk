@@ -11,6 +11,9 @@ RTL_FILES = $(shell grep -v '^\s*\#' rtl/files.f)
 STANDIN_FILES ?=
 SYNTH_FILES = $(RTL_FILES) $(STANDIN_FILES)
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+# LUT4 instances of the design stay black boxes, so that they reach the netlist as they are written
+LUT_MODEL := rtl/sim/ecp5_lut_model.sv
+CELLS_READ = -v $(CELLS_BB) --blackboxed-module LUT4 -v $(LUT_MODEL)
 LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
@@ -21,9 +24,9 @@ SEEDS ?= 1 2 3 4
 # the primitive library is read as a slang library so that the PLL parameters are known
 synth:
 	mkdir -p $(FULL_DIR)
-	$(PYTHON) tools/stage.py synth --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+	$(PYTHON) tools/stage.py synth --in rtl/files.f $(SYNTH_FILES) $(LUT_MODEL) flow/full.mk \
 		--out $(FULL_DIR)/dba_top.json -- \
-		yosys -q -l $(FULL_DIR)/yosys.log -p "read_slang -v $(CELLS_BB) $(SYNTH_FILES); \
+		yosys -q -l $(FULL_DIR)/yosys.log -p "read_slang $(CELLS_READ) $(SYNTH_FILES); \
 		synth_ecp5 -nowidelut -top dba_top -json $(FULL_DIR)/dba_top.json; \
 		tee -q -o $(FULL_DIR)/stat.txt stat"
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D|EHXPLLL|CLKDIVF|ECLKSYNCB)$$" \
@@ -32,9 +35,9 @@ synth:
 # utilization per unit, from a hierarchical synthesis beside the flat one
 synth-units:
 	mkdir -p $(FULL_DIR)/units
-	$(PYTHON) tools/stage.py synth-units --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+	$(PYTHON) tools/stage.py synth-units --in rtl/files.f $(SYNTH_FILES) $(LUT_MODEL) flow/full.mk \
 		--out $(FULL_DIR)/units/stat.txt -- \
-		yosys -q -l $(FULL_DIR)/units/yosys.log -p "read_slang --keep-hierarchy -v $(CELLS_BB) $(SYNTH_FILES); \
+		yosys -q -l $(FULL_DIR)/units/yosys.log -p "read_slang --keep-hierarchy $(CELLS_READ) $(SYNTH_FILES); \
 		synth_ecp5 -nowidelut -noflatten -top dba_top; \
 		tee -q -o $(FULL_DIR)/units/stat.txt stat -top dba_top"
 

@@ -4,7 +4,7 @@
 BUILD_DIR ?= build
 LINT_DIR := $(BUILD_DIR)/lint
 LINT_FILES = $(shell grep -v '^\s*\#' rtl/files.f)
-LINT_MODELS := rtl/sim/ecp5_io_models.sv rtl/sim/ecp5_pll_model.sv
+LINT_MODELS := rtl/sim/ecp5_io_models.sv rtl/sim/ecp5_pll_model.sv rtl/sim/ecp5_lut_model.sv
 STANDIN_FILES ?=
 
 .PHONY: lint

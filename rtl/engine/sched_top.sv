@@ -71,17 +71,27 @@ module sched_top
   // The lanes' readiness is registered here, because it crosses the die from the lanes into the
   // dispatch decision. A lane is offered one cycle after it became free, and never in the cycle
   // after a dispatch, so a registered free lane is still ready and reports no end.
+  // The register leaves the dispatch out, so that the dispatch decision does not loop back into
+  // it. A lane just dispatched therefore reads as free for one more cycle, in which the scheduler
+  // cannot dispatch, because its choice settles again after every dispatch.
   logic [LANES-1:0] lane_free;
 
   always_ff @(posedge clk)
-    lane_free <= rst ? '0 : dispatch_ready & ~done & ~dispatch_valid;
+    lane_free <= rst ? '0 : dispatch_ready & ~done;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst)
+  logic dispatched;
+
+  always_ff @(posedge clk) begin
+    dispatched <= !rst && |dispatch_valid;
+    if (!rst) begin
       for (int l = 0; l < LANES; l++)
         assert (!dispatch_valid[l] || (dispatch_ready[l] && !done[l]))
           else $error("sched_top: lane %0d dispatched while busy or reporting its end", l);
+      assert (!(dispatched && |dispatch_valid))
+        else $error("sched_top: dispatch in the cycle after a dispatch, which lane_free does not see");
+    end
+  end
 `endif
 
   // The lock state comes from registers beside each link's receiver. Registered again here, it

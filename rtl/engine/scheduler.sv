@@ -708,11 +708,63 @@ module scheduler
       next_mode = MODE_DYNAMIC;
   end
 
-  always_ff @(posedge clk) begin
-    choice <= shift ? next_shifted : next_held;
-    chosen <= shift ? chosen_shifted : chosen_held;
+  // shift selects the next choice in one instantiated LUT per bit. Synthesis otherwise folds
+  // shift into the logic of the two next choices, whose LUTs are placed beside the visit and
+  // best_local registers, across the die from the live check. The unused input is tied low.
+  localparam logic [15:0] SELECT_BY_C = 16'hCACA;  // C ? B : A
 
-    settled             <= !reload_local && !shift && !early_held && !batch_applied[selected];
+  candidate_t [LANES-1:0] choice_next;
+  logic [PORTS-1:0]       chosen_next;
+  logic                   settle_held, settled_next;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_choice_select
+    logic [5:0] shifted_bits, held_bits, next_bits;
+
+    assign shifted_bits = {next_shifted[i].valid, next_shifted[i].port, next_shifted[i].seq};
+    assign held_bits    = {next_held[i].valid, next_held[i].port, next_held[i].seq};
+
+    for (genvar b = 0; b < 6; b++) begin : g_bit
+      LUT4 #(.INIT(SELECT_BY_C)) u_select (
+        .A (held_bits[b]),
+        .B (shifted_bits[b]),
+        .C (shift),
+        .D (1'b0),
+        .Z (next_bits[b])
+      );
+    end
+
+    // no key is read once it is a choice, so synthesis removes these
+    assign choice_next[i] = '{valid: next_bits[5],
+                              key:   shift ? next_shifted[i].key : next_held[i].key,
+                              port:  next_bits[4:1],
+                              seq:   next_bits[0]};
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_chosen_select
+    LUT4 #(.INIT(SELECT_BY_C)) u_select (
+      .A (chosen_held[p]),
+      .B (chosen_shifted[p]),
+      .C (shift),
+      .D (1'b0),
+      .Z (chosen_next[p])
+    );
+  end
+
+  assign settle_held = !reload_local && !early_held && !batch_applied[selected];
+
+  LUT4 #(.INIT(SELECT_BY_C)) u_settled_select (
+    .A (settle_held),
+    .B (1'b0),
+    .C (shift),
+    .D (1'b0),
+    .Z (settled_next)
+  );
+
+  always_ff @(posedge clk) begin
+    choice <= choice_next;
+    chosen <= chosen_next;
+
+    settled             <= settled_next;
     selected_eligible   <= eligible[selected];
     selected_mode       <= next_mode;
     selected_dynamic    <= next_mode == MODE_DYNAMIC;

@@ -7,7 +7,8 @@ SEEDS := 1 2 3 4
 RATE  ?= 0.7
 
 PACKAGE := rtl/pkg/dba_pkg.sv
-SOURCES := $(PACKAGE) rtl/engine/map_ram.sv rtl/engine/builder.sv rtl/engine/map_crc.sv rtl/engine/streamer.sv \
+LUT_MODEL := rtl/sim/ecp5_lut_model.sv
+SOURCES := $(PACKAGE) $(LUT_MODEL) rtl/engine/map_ram.sv rtl/engine/builder.sv rtl/engine/map_crc.sv rtl/engine/streamer.sv \
 	rtl/engine/map_path.sv rtl/engine/scheduler.sv rtl/engine/sched_top.sv
 MODEL   := model/src/link.cpp
 BENCH   := tests/unit_rtl/sched
@@ -69,9 +70,10 @@ MAP_PATH_SOURCES  := $(PACKAGE) rtl/engine/map_ram.sv rtl/engine/builder.sv rtl/
 ooc-scheduler: $(foreach seed,$(SEEDS),$(OOC)/scheduler/seed$(seed)/report.json)
 ooc-builder: $(foreach seed,$(SEEDS),$(OOC)/map_path/seed$(seed)/report.json)
 
-$(OOC)/scheduler/scheduler.json: $(SCHEDULER_SOURCES)
+# the scheduler's LUT4 instances are read as black boxes and stay cells of the netlist
+$(OOC)/scheduler/scheduler.json: $(SCHEDULER_SOURCES) $(LUT_MODEL)
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $(SCHEDULER_SOURCES) --top scheduler; synth_ecp5 -nowidelut -top scheduler -json $@; tee -o $(@D)/stat.txt stat"
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS --blackboxed-module LUT4 -v $(LUT_MODEL) $(SCHEDULER_SOURCES) --top scheduler; synth_ecp5 -nowidelut -top scheduler -json $@; tee -o $(@D)/stat.txt stat"
 
 $(OOC)/map_path/map_path.json: $(MAP_PATH_SOURCES)
 	mkdir -p $(@D)
