@@ -376,7 +376,12 @@ finds ready is taken at once, without its key, except in the two cycles in
 which a round's candidates pass to the choice. Whether a visited port is taken
 is decided from registers, once for the case that the first choice leaves in
 that cycle and once for the case that it stays, so that the end of the live
-check only selects between the two.
+check only selects between the two. That selection is an instantiated ECP5
+LUT4 per bit of the choice, of its one-hot copy and of the settle flag, whose
+other inputs are the two prepared values. Synthesis keeps these cells as
+written, so the shift decision passes one LUT on its way to each of these
+registers and the placer can put that LUT beside its register.
+`tools/select_path.py` counts the LUTs on those paths in the netlist.
 
 Registers between the scheduler and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,11 +425,16 @@ the next computation is a lower bound, and the register only lengthens it. An
 engine reset clears the valid bits of the dispatch registers.
 
 The scheduler sees a lane free one cycle after dispatch_ready rises and its end
-report has passed. lane_free is cleared in the cycle after every dispatch, so a
-lane that the scheduler sees free is still ready and reports no end in that
-cycle, which an assertion in sched_top checks in every simulation. The extra
-cycle lies between a lane's end and its next dispatch, which the scheduler
-bench measures against the deadline budget.
+report has passed. lane_free is formed from dispatch_ready and done alone, so
+that the dispatch decision does not loop back into it, and a lane dispatched in
+one cycle still reads as free in the next. The scheduler cannot dispatch in
+that cycle, because its choice settles for a cycle after every dispatch. A
+lane that the scheduler sees free in a cycle in which it can dispatch is
+therefore still ready and reports no end. Two assertions in sched_top check
+in every simulation that no dispatch follows another directly and that a
+dispatched lane is ready and reports no end. The extra cycle lies between a
+lane's end and its next dispatch, which the scheduler bench measures against
+the deadline budget.
 
 A posted batch's hold reaches the scheduler one cycle after the posted writer
 raises it, so a dispatch can still be made in the cycle in which the hold

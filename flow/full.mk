@@ -18,7 +18,7 @@ LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth synth-units crossings-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
+.PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
 
 # synthesis
 # the primitive library is read as a slang library so that the PLL parameters are known
@@ -44,6 +44,18 @@ synth-units:
 # every clock-domain crossing of the netlist against the crossing table
 crossings-check: synth
 	$(PYTHON) tools/crossings.py $(FULL_DIR)/dba_top.json --crossings flow/crossings.tsv
+
+# the scheduler's dispatch loop as written: shift passes one LUT to each of the 37 registers of
+# the next choice, and no dispatch reaches the lanes' registered readiness; the last check must fail
+SCHEDULER := u_scheduler.u_scheduler
+select-check: synth
+	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
+		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 1
+	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source dispatch_valid \
+		--flops 'u_scheduler\.lane_free' --count 4 --levels 0
+	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
+		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 2 > $(FULL_DIR)/select_bad.txt
+	grep -q "^FAIL: 37 flops" $(FULL_DIR)/select_bad.txt
 
 # packing with the committed LPF: every pin on its site with its I/O standard,
 # the QSPI inputs in their pins' input registers, and no resource over the

@@ -46,6 +46,7 @@ def main():
                         help="regular expression matched in full against the nets that flip-flops drive")
     parser.add_argument("--levels", type=int, required=True,
                         help="LUTs that every path from the source to a matched flop must pass, 0 for none")
+    parser.add_argument("--count", type=int, help="number of flops that the expressions must match")
     args = parser.parse_args()
 
     module = load(args.netlist, args.top)
@@ -132,6 +133,8 @@ def main():
              if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names]
     if not flops:
         raise SystemExit(f"select_path: no flip-flop drives a net matching {args.flops}")
+    if args.count is not None and len(flops) != args.count:
+        raise SystemExit(f"select_path: {len(flops)} flip-flops match {args.flops}, not {args.count}")
 
     failures = 0
     for label, name in sorted(flops):

@@ -80,7 +80,7 @@ $(OOC)/map_path/map_path.json: $(MAP_PATH_SOURCES)
 	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $(MAP_PATH_SOURCES) --top map_path; synth_ecp5 -nowidelut -top map_path -json $@; tee -o $(@D)/stat.txt stat"
 
 # seeds side by side with make -j4
-pnr = mkdir -p $(@D) && $(NEXTPNR) --json $< --seed $* --report $@ --write $(@D)/routed.json -l $(@D)/nextpnr.log
+pnr = mkdir -p $(@D) && $(NEXTPNR) --json $< --seed $* --report $@ --detailed-timing-report --write $(@D)/routed.json -l $(@D)/nextpnr.log
 
 $(OOC)/scheduler/seed%/report.json: $(OOC)/scheduler/scheduler.json
 	$(pnr)
