@@ -235,3 +235,85 @@ Info: 2.12 ns logic, 5.32 ns routing
 
 Not checked here: seeds 3 and 4, the scheduler inside the whole design, and
 whether the whole design maps the dispatch loop to seven or eight LUTs.
+
+## Shift selects the next choice in one LUT
+
+In the whole design the engine clock missed on two seeds of the release run
+on the dispatch loop. yosys had folded shift into the LUTs that also form the
+two next choices from `reload_local`, `best_local` and the visit registers, so
+the net `shift` no longer existed, and the placer put those LUTs beside the
+visit and `best_local` registers, 30 to 80 columns from the live check. A
+second loop ran from the choice through the live check and `dispatch_valid`
+into sched_top's `lane_free`.
+
+Each bit of the next choice (valid, port and sequence bit of the four entries),
+of its one-hot copy `chosen` and of `settled` now ends at an instantiated ECP5
+LUT4 whose inputs are shift and the two prepared values. Synthesis reads LUT4
+as a black box (`--blackboxed-module LUT4`), so ABC cannot restructure it.
+`lane_free` is now formed from `dispatch_ready` and `done` alone. The
+scheduler cannot dispatch in the cycle after a dispatch, because `settled`
+falls with every shift, and an assertion in sched_top checks it. It fired when
+`settled` was made to ignore shift in a copy of the design.
+
+`tools/equiv_rtl.sh` proves the scheduler (6,307 equivalence cells) and
+sched_top (26,600 cells, with `lane_free`, the scheduler's `dispatch_ready` and
+its lane number left unmatched) equivalent to commit 0035bdc, with the LUT4
+model as a shared file. The model reads its table through a tree of two-way
+selects, because `memory` turns an indexed constant into a ROM that absorbs the
+choice register, and `equiv_simple` then cannot prove the choice bits. With
+the select table changed to 16'hCAAA the proof fails on 49 cells.
+
+`tools/select_path.py` walks the synthesized netlist. In the whole design and
+out of context, shift reaches each of the 37 choice, `chosen` and `settled`
+flops through exactly one LUT at DI and reaches no other flop, and
+`dispatch_valid` does not reach `lane_free`. The parent's whole netlist fails
+both checks: it has no net `shift`, and `dispatch_valid` reaches `lane_free[2]`
+and `lane_free[3]` through one LUT.
+
+Seeds 1 and 2 were routed side by side (`make -j2 -f
+tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="1 2"`, now with the
+detailed timing report), and the parent's netlist was routed again with the
+same options, which reproduced its figures. The table gives the latest arrival
+at each group of registers, without setup.
+
+| Registers | Parent, seed 1 (ns) | Parent, seed 2 (ns) | Select LUTs, seed 1 (ns) | Select LUTs, seed 2 (ns) |
+|---|---|---|---|---|
+| `choice` (and `selected`) | 7.06 | 7.04 | 6.43 | 6.40 |
+| `chosen` | 7.21 | 7.37 | 6.62 | 6.02 |
+| `settled` | 6.19 | 6.26 | 6.34 | 6.06 |
+| `lane_port` (CE) | 7.30 | 6.89 | 6.14 | 6.18 |
+| port `ready` | 4.96 | 4.71 | 6.71 | 5.23 |
+| `k1_valid`, `pending_deadline` | 6.10 | 6.44 | 7.81 | 7.82 |
+
+| Seed | Parent (MHz) | Select LUTs (MHz) |
+|---|---|---|
+| 1 | 134.46 | 128.02 |
+| 2 | 133.87 | 127.80 |
+
+The dispatch loop gained 0.6 to 1.3 ns and is no longer the worst path. Both
+seeds now end on the visit pipeline, from `s6_port` through the pending
+deadline of the port's link into `k1_valid` and `pending_deadline`, whose RTL
+is unchanged. Its logic is the same seven levels, but two hops of 1.5 to 1.7 ns
+appeared in this placement, so the unit's figure fell by 6 MHz while still
+meeting 120 MHz:
+
+```
+clk -> clk: 7.81 ns (1.66 logic, 6.16 routing), 7 logic levels
+  from s6_port_TRELLIS_FF_Q_1 (36, 8)
+   1.71 s6_pending_LUT4_Z_21_C_CCU2C_S1_S0_LUT4_Z_D[3] (25, 6) -> (44, 15)
+   1.70 k1_valid_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (44, 15) -> (23, 8)
+  to   k1_valid_TRELLIS_FF_Q (23, 8)
+```
+
+| Resource | Parent | Select LUTs |
+|---|---|---|
+| LUT4 (yosys) | 4,688 plus 706 CCU2C | 4,826 plus 706 CCU2C |
+| TRELLIS_COMB (nextpnr) | 7,026 | 7,164 |
+| TRELLIS_FF | 4,090 | 4,086 |
+
+The two next choices are now formed in full beside the select LUTs, which
+costs 138 LUTs. The whole design synthesizes to 34,091 LUT4, 3,557 CCU2C and
+39,577 flip-flops, against 34,016 LUT4 and 39,581 flip-flops at the parent.
+
+Not checked here: seeds 3 and 4, the whole design placed and routed with this
+change, and the lane_free path, which lies in sched_top outside this unit.
