@@ -270,32 +270,29 @@ flops through exactly one LUT at DI and reaches no other flop, and
 both checks: it has no net `shift`, and `dispatch_valid` reaches `lane_free[2]`
 and `lane_free[3]` through one LUT.
 
-Seeds 1 and 2 were routed side by side (`make -j2 -f
-tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="1 2"`, now with the
-detailed timing report), and the parent's netlist was routed again with the
-same options, which reproduced its figures. The table gives the latest arrival
-at each group of registers, without setup.
+Seeds 1 to 4 were routed two at a time (`make -j2 -f
+tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="1 2"`, then "3 4", now
+with the detailed timing report), and the parent's netlist was routed again
+with the same options, which reproduced its figures on seeds 1 and 2. The
+first table gives the latest arrival, without setup, at the registers that the
+shift decision feeds (`choice` with its port bits `selected`, `chosen` and
+`settled`).
 
-| Registers | Parent, seed 1 (ns) | Parent, seed 2 (ns) | Select LUTs, seed 1 (ns) | Select LUTs, seed 2 (ns) |
+| Seed | Parent, dispatch loop (ns) | Select LUTs, dispatch loop (ns) | Parent (MHz) | Select LUTs (MHz) |
 |---|---|---|---|---|
-| `choice` (and `selected`) | 7.06 | 7.04 | 6.43 | 6.40 |
-| `chosen` | 7.21 | 7.37 | 6.62 | 6.02 |
-| `settled` | 6.19 | 6.26 | 6.34 | 6.06 |
-| `lane_port` (CE) | 7.30 | 6.89 | 6.14 | 6.18 |
-| port `ready` | 4.96 | 4.71 | 6.71 | 5.23 |
-| `k1_valid`, `pending_deadline` | 6.10 | 6.44 | 7.81 | 7.82 |
+| 1 | 7.21 | 6.62 | 134.46 | 128.02 |
+| 2 | 7.37 | 6.40 | 133.87 | 127.80 |
+| 3 | 7.51 | 6.61 | 133.16 | 128.21 |
+| 4 | 7.78 | 6.57 | 128.53 | 133.74 |
 
-| Seed | Parent (MHz) | Select LUTs (MHz) |
-|---|---|---|
-| 1 | 134.46 | 128.02 |
-| 2 | 133.87 | 127.80 |
-
-The dispatch loop gained 0.6 to 1.3 ns and is no longer the worst path. Both
-seeds now end on the visit pipeline, from `s6_port` through the pending
-deadline of the port's link into `k1_valid` and `pending_deadline`, whose RTL
-is unchanged. Its logic is the same seven levels, but two hops of 1.5 to 1.7 ns
-appeared in this placement, so the unit's figure fell by 6 MHz while still
-meeting 120 MHz:
+The dispatch loop gained 0.6 to 1.2 ns and is no longer the worst path on any
+seed. The unit's figure fell on seeds 1 to 3 all the same, because every seed
+now ends on the visit pipeline, whose RTL is unchanged. On seeds 1 and 2 it
+runs from `s6_port` through the pending deadline of the port's link into
+`k1_valid` and `pending_deadline`, on seeds 3 and 4 from `behind` through the
+event kind into `s4_ingest_window`. These paths have seven LUT levels, as at
+the parent, whose placements kept them at 5.9 to 7.1 ns, but the placements
+of this netlist give each two routing hops of 1.5 to 2.0 ns:
 
 ```
 clk -> clk: 7.81 ns (1.66 logic, 6.16 routing), 7 logic levels
@@ -303,6 +300,11 @@ clk -> clk: 7.81 ns (1.66 logic, 6.16 routing), 7 logic levels
    1.71 s6_pending_LUT4_Z_21_C_CCU2C_S1_S0_LUT4_Z_D[3] (25, 6) -> (44, 15)
    1.70 k1_valid_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (44, 15) -> (23, 8)
   to   k1_valid_TRELLIS_FF_Q (23, 8)
+clk -> clk: 7.80 ns (1.66 logic, 6.15 routing), 7 logic levels
+  from behind_TRELLIS_FF_Q_6 (59, 24)
+   1.71 s3_due_LUT4_B_D[2] (57, 16) -> (40, 7)
+   1.46 s3_due_LUT4_B_Z[2] (40, 7) -> (56, 3)
+  to   s4_ingest_window_TRELLIS_FF_Q_31 (56, 3)
 ```
 
 | Resource | Parent | Select LUTs |
@@ -315,5 +317,6 @@ The two next choices are now formed in full beside the select LUTs, which
 costs 138 LUTs. The whole design synthesizes to 34,091 LUT4, 3,557 CCU2C and
 39,577 flip-flops, against 34,016 LUT4 and 39,581 flip-flops at the parent.
 
-Not checked here: seeds 3 and 4, the whole design placed and routed with this
-change, and the lane_free path, which lies in sched_top outside this unit.
+Not checked here: the whole design placed and routed with this change, and the
+lane_free path, which lies in sched_top outside this unit. The visit
+pipeline's paths were not changed.
