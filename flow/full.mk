@@ -11,19 +11,22 @@ RTL_FILES = $(shell grep -v '^\s*\#' rtl/files.f)
 STANDIN_FILES ?=
 SYNTH_FILES = $(RTL_FILES) $(STANDIN_FILES)
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+# LUT4 instances of the design stay black boxes, so that they reach the netlist as they are written
+LUT_MODEL := rtl/sim/ecp5_lut_model.sv
+CELLS_READ = -v $(CELLS_BB) --blackboxed-module LUT4 -v $(LUT_MODEL)
 LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth synth-units crossings-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
+.PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
 
 # synthesis
 # the primitive library is read as a slang library so that the PLL parameters are known
 synth:
 	mkdir -p $(FULL_DIR)
-	$(PYTHON) tools/stage.py synth --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+	$(PYTHON) tools/stage.py synth --in rtl/files.f $(SYNTH_FILES) $(LUT_MODEL) flow/full.mk \
 		--out $(FULL_DIR)/dba_top.json -- \
-		yosys -q -l $(FULL_DIR)/yosys.log -p "read_slang -v $(CELLS_BB) $(SYNTH_FILES); \
+		yosys -q -l $(FULL_DIR)/yosys.log -p "read_slang $(CELLS_READ) $(SYNTH_FILES); \
 		synth_ecp5 -nowidelut -top dba_top -json $(FULL_DIR)/dba_top.json; \
 		tee -q -o $(FULL_DIR)/stat.txt stat"
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D|EHXPLLL|CLKDIVF|ECLKSYNCB)$$" \
@@ -32,15 +35,27 @@ synth:
 # utilization per unit, from a hierarchical synthesis beside the flat one
 synth-units:
 	mkdir -p $(FULL_DIR)/units
-	$(PYTHON) tools/stage.py synth-units --in rtl/files.f $(SYNTH_FILES) flow/full.mk \
+	$(PYTHON) tools/stage.py synth-units --in rtl/files.f $(SYNTH_FILES) $(LUT_MODEL) flow/full.mk \
 		--out $(FULL_DIR)/units/stat.txt -- \
-		yosys -q -l $(FULL_DIR)/units/yosys.log -p "read_slang --keep-hierarchy -v $(CELLS_BB) $(SYNTH_FILES); \
+		yosys -q -l $(FULL_DIR)/units/yosys.log -p "read_slang --keep-hierarchy $(CELLS_READ) $(SYNTH_FILES); \
 		synth_ecp5 -nowidelut -noflatten -top dba_top; \
 		tee -q -o $(FULL_DIR)/units/stat.txt stat -top dba_top"
 
 # every clock-domain crossing of the netlist against the crossing table
 crossings-check: synth
 	$(PYTHON) tools/crossings.py $(FULL_DIR)/dba_top.json --crossings flow/crossings.tsv
+
+# the scheduler's dispatch loop as written: shift passes one LUT to each of the 37 registers of
+# the next choice, and no dispatch reaches the lanes' registered readiness; the last check must fail
+SCHEDULER := u_scheduler.u_scheduler
+select-check: synth
+	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
+		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 1
+	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source dispatch_valid \
+		--flops 'u_scheduler\.lane_free' --count 4 --levels 0
+	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
+		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 2 > $(FULL_DIR)/select_bad.txt
+	grep -q "^FAIL: 37 flops" $(FULL_DIR)/select_bad.txt
 
 # packing with the committed LPF: every pin on its site with its I/O standard,
 # the QSPI inputs in their pins' input registers, and no resource over the
