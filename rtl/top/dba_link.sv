@@ -116,15 +116,26 @@ module dba_link
   // register that the toggle's new value names, which the next marker leaves alone. Only accepted
   // words count, so that ingest takes the same markers in the same order, and the toggle has no
   // reset for the reason given below for the format toggle.
+  // The accepted marker is registered once before the toggle and the held copy take it, because
+  // the FIFO's full compare and write decision leave no time for their clock enables in the same
+  // receive cycle. The register starts at zero like the toggle, so that no unknown first value
+  // can flip it.
   /* verilator lint_off PROCASSINIT */
   logic arrival_toggle = 1'b0;
+  logic arrival_accepted = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic [33:0]      arrival_marker;
   logic [1:0][33:0] arrival_held;
 
+  always_ff @(posedge rx_sclk) begin
+    arrival_accepted <= rx_write && !rx_full && rx_write_word.kind == WORD_MARKER;
+    arrival_marker   <= {rx_write_word.payload[63:62], rx_write_word.payload[31:0]};
+  end
+
   always_ff @(posedge rx_sclk)
-    if (rx_write && !rx_full && rx_write_word.kind == WORD_MARKER) begin
+    if (arrival_accepted) begin
       arrival_toggle                <= !arrival_toggle;
-      arrival_held[!arrival_toggle] <= {rx_write_word.payload[63:62], rx_write_word.payload[31:0]};
+      arrival_held[!arrival_toggle] <= arrival_marker;
     end
 
   logic arrival_seen, arrival_last;
