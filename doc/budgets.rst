@@ -35,7 +35,7 @@ Deadline and issue rate
    receiver, last beat to the FIFO pointer         16      receive cycles
    FIFO read side and ingest to the scheduler      6       engine cycles
    hold of a link after a marker                   86      engine cycles
-   receiver, last beat to the arrival toggle       15      receive cycles
+   receiver, last beat to the arrival toggle       16      receive cycles
    arrival toggle to the scheduler                 5       engine cycles
    ==============================================  ======  ==============
 
@@ -62,9 +62,9 @@ FIFO write and two for the stored word and its pointer. The read side takes six
 engine cycles: three for the pointer synchronizer, one each for the read and
 the ingest queue, and one for the marker register. Ingest therefore takes a
 marker 0.27 µs after its boundary if nothing holds its link. The arrival of the
-marker flips its toggle at the end of the FIFO write, after 15 receive cycles,
-and takes five engine cycles to the scheduler: three for the toggle
-synchronizer, one for the register of the port and frame number, and one for
+marker is registered once from the FIFO write and flips its toggle with the
+write pointer, after 16 receive cycles, and takes five engine cycles to the
+scheduler: three for the toggle synchronizer, one for the register of the port and frame number, and one for
 the register in front of the scheduler. The marker therefore arrives at the
 scheduler 0.26 µs after its boundary, whatever ingest holds. The markers of
 four ports that share a boundary leave the MAC a word apart, so the fourth
@@ -136,11 +136,11 @@ Aligned boundaries
    left, and their stream starts when pass 3 of the last round starts, at
    3T minus one pass. The markers of a shared boundary arrive a word apart, so
    when flywheels close the windows, the second window of a link closes a word
-   after the first, 2.29 µs after the boundary, and one lane of the first
+   after the first, 2.30 µs after the boundary, and one lane of the first
    round starts that much later. The dispatch, two lane turnovers and the map
    start add 54 cycles. The condition is
 
-   2.29 µs + (4,096 / r + 384 + 54) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.30 µs + (4,096 / r + 384 + 54) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
    which holds for r ≥ 0.631.
 
@@ -173,32 +173,32 @@ Staggered boundaries
    marker taken by ingest, first of its link                   0.27    µs
    marker taken by ingest, fourth of an aligned link           3.14    µs
    first window close of a link after its boundary             2.26    µs
-   second window close of an aligned link                      2.29    µs
+   second window close of an aligned link                      2.30    µs
    one map without status words                                17.13   µs
    two maps in a stream with status words                      34.47   µs
    four maps in a stream with status words                     68.87   µs
    port computation T at r = 1                                 18.67   µs
    port computation T at r = 0.70                              25.98   µs
-   aligned, last pass 3 start at r = 0.70                      72.06   µs
+   aligned, last pass 3 start at r = 0.70                      72.07   µs
    aligned, last word at r = 0.70                              106.64  µs
    aligned, slack at r = 0.70                                  7.16    µs
    aligned, minimum r                                          0.631
-   staggered, first pass 3 start of link 0 at r = 0.70         45.92   µs
-   staggered, last word at r = 0.70                            114.90  µs
-   staggered, slack at r = 0.70                                −1.10   µs
-   staggered, slack at the pass mark                           0.03    µs
+   staggered, first pass 3 start of link 0 at r = 0.70         45.93   µs
+   staggered, last word at r = 0.70                            114.91  µs
+   staggered, slack at r = 0.70                                −1.11   µs
+   staggered, slack at the pass mark                           0.02    µs
    staggered, minimum r                                        0.720
    staggered, minimum r without status words                   0.715
-   staggered, minimum r without the measured latencies         0.711
+   staggered, minimum r without the measured latencies         0.712
    pass mark for the measured issue rate                       0.72
    ==========================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.72, which leaves 0.03 µs of slack in the staggered case,
-about two engine cycles, so any further latency on its path raises the pass
+runs must reach 0.72, which leaves 0.02 µs of slack in the staggered case,
+less than two engine cycles, so two more cycles on its path raise the pass
 mark to 0.73. The assumed rate of 0.70 no longer meets the staggered case,
-which it misses by 1.10 µs, and it leaves 7.2 µs in the aligned case. Without
-the measured latencies the staggered case would need 0.711, and without the
+which it misses by 1.11 µs, and it leaves 7.2 µs in the aligned case. Without
+the measured latencies the staggered case would need 0.712, and without the
 status words 0.715.
 
 .. table:: Evaluation demand

@@ -405,7 +405,15 @@ a stopped clock asserts would hold the toggle still and the clock would never be
 seen again. Its half period of 53.3 ns covers more than two engine periods, so
 no toggle is missed. The marker arrival toggle changes at most once per link
 word, five receive cycles or three engine cycles, and each value is held in
-one of two registers, which the next marker leaves alone. The other toggles
+one of two registers, which the next marker leaves alone. The toggle and its
+held copy are loaded together from a register of the accepted marker, not from
+the FIFO's write decision. The toggle changes in the same receive cycle as the
+RX FIFO write pointer that shows ingest the marker. Its routed delay, at most
+11.1 ns with the setup, exceeds that of the pointer by less than one engine
+period, because the pointer's delay contains at least a clock to output delay.
+Its synchronizer therefore catches the change at most one engine edge after
+the pointer's, and the arrival path, a cycle shorter than that of ingest, never
+brings the arrival to the scheduler after the marker that ingest takes. The other toggles
 change at most once per four destination cycles, and the request and
 acknowledge toggles at most once per round trip.
 

@@ -462,9 +462,14 @@ port and frame number held in one of two registers, and the engine side takes
 them two cycles after the toggle reaches its synchronizer. sched_top registers
 the arrival once more, and the scheduler dates it by the cycle in which it comes
 and keeps it in a capture entry of its port until the port's visit. The
-deadline budget derives the arrival path from the pins, and the arrival comes
-at least a cycle before ingest can take the same marker. Only accepted words
-are signalled, so ingest takes the same markers in the same order.
+deadline budget derives the arrival path from the pins. The toggle changes
+with the FIFO write pointer, and its path to the scheduler is a cycle shorter
+than that of ingest, so the arrival comes a cycle before ingest takes the same
+marker, or in the same cycle when the two synchronizers catch the change at
+different edges. It never comes after the taken marker (clocking chapter,
+section Clock-domain crossings), which matters because a taken marker that came
+first could be applied before the close that its arrival brings. Only accepted
+words are signalled, so ingest takes the same markers in the same order.
 
 With K the open window and F the frame number of an arriving marker, the
 scheduler acts as follows.

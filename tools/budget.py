@@ -49,7 +49,7 @@ def budget_rules():
     receiver_cycles = 16    # receive cycles, last beat at the pins to the FIFO write pointer
     ingest_cycles = 6       # cycles, pointer synchronizer to the marker at the scheduler
     hold_cycles = 86        # cycles, a marker to the next word of its link
-    toggle_cycles = 15      # receive cycles, last beat at the pins to the arrival toggle
+    toggle_cycles = 16      # receive cycles, last beat at the pins to the arrival toggle
     arrival_cycles = 5      # cycles, toggle synchronizer to the arrival at the scheduler
 
     # measured on the scheduler's full-size bench
@@ -580,6 +580,35 @@ def check_bench(paths, failures):
         failures.append(f"no scheduler bench log at the pass mark r = {pass_mark:.2f}")
 
 
+BENCH_COPIES = (
+    # file, pattern of the copied figure, budget row, scale to the copy's unit, rounding up to decimals
+    ("tests/unit_rtl/sched/sched_tb.cpp", r"constexpr int kMarkerPath = (\d+);",
+     "marker arrival at the scheduler, first of its link", 90.0, 0),
+    ("tests/tb/scenarios_faults.cpp", r'"arrival_path_ns", (\d+\.\d+)',
+     "marker arrival at the scheduler, first of its link", 1000.0, 3),
+    ("tests/tb/scenarios_faults.cpp", r'"marker_path_ns", (\d+\.\d+)',
+     "marker taken by ingest, first of its link", 1000.0, 3),
+)
+
+
+def check_bench_copies(failures):
+    """The benches hold their own copies of the marker paths, which must be the budget's rounded up."""
+    rules = budget_rules()
+    print("\nBench copies of the marker paths")
+    for name, pattern, label, scale, decimals in BENCH_COPIES:
+        path = ROOT / name
+        found = re.search(pattern, path.read_text(encoding="utf-8"))
+        if not found:
+            failures.append(f"{name}: copy of '{label}' not found")
+            continue
+        stated = float(found.group(1))
+        computed = ceil_to(rules[("Deadline budget", label)][0] * scale, decimals)
+        good = abs(stated - computed) < 1e-9
+        print(f"  {name}: {label:<52} {found.group(1):>9} against {computed:g}  {'ok' if good else 'MISMATCH'}")
+        if not good:
+            failures.append(f"{name}: '{label}' is {found.group(1)}, the budget gives {computed:g}")
+
+
 PLL_TARGETS = {"PLL_UL": (300.0, 150.0), "PLL_UR": (90.0, 50.0), "PLL_LR": (300.0, None)}
 
 
@@ -683,6 +712,10 @@ def main():
             check(path, failures)
         except (OSError, ValueError) as error:
             failures.append(f"{path}: {error}")
+    try:
+        check_bench_copies(failures)
+    except OSError as error:
+        failures.append(f"bench copies: {error}")
     if args.bench:
         try:
             check_bench(args.bench, failures)

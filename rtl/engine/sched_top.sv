@@ -97,8 +97,9 @@ module sched_top
       link_up_local <= link_up;
 
   // Marker arrivals come from beside each receiver and are registered here once for the same
-  // reason. The arrival stays a cycle ahead of the same marker taken by ingest, whose word passes
-  // the FIFO pointer synchronizer, the FIFO read, the ingest queue and its marker register.
+  // reason. The arrival comes a cycle ahead of the same marker taken by ingest, whose word passes
+  // the FIFO pointer synchronizer, the FIFO read, the ingest queue and its marker register, or in
+  // the same cycle when the two synchronizers catch the change at different edges.
   logic [LINKS-1:0]        arrival_valid_local;
   logic [LINKS-1:0][1:0]   arrival_port_local;
   logic [LINKS-1:0][31:0]  arrival_frame_local;

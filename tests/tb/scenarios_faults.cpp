@@ -123,7 +123,7 @@ Task<void> marker_path(Bench &bench) {
     Log &log = Log::get();
     // +marker_path_ns=T and +arrival_path_ns=T plant a shorter path in the checks
     const Time marker_path_budget = static_cast<Time>(bench.options.number("marker_path_ns", 273.334) * kNs);
-    const Time arrival_path_budget = static_cast<Time>(bench.options.number("arrival_path_ns", 255.556) * kNs);
+    const Time arrival_path_budget = static_cast<Time>(bench.options.number("arrival_path_ns", 262.223) * kNs);
     if (!kNamedProbes) {
         log.error("marker_path reads the marker and close probes, which the netlist build ties to 0");
         co_return;
@@ -243,6 +243,29 @@ Task<void> marker_path(Bench &bench) {
                           us(latency), us(limit));
         }
     }
+    // A marker that ingest takes before its arrival is counted could be applied ahead of the close
+    // that the arrival brings, so the take must not come first. Arriving in the same cycle is allowed.
+    int64_t least_lead = INT64_MAX;
+    for (const auto &[key, list] : taken)
+        for (const auto &[latency, port] : list) {
+            auto found = arrived.find(key);
+            if (found == arrived.end())
+                continue;
+            for (const auto &[arrival, arrival_port] : found->second) {
+                if (arrival_port != port)
+                    continue;
+                const int64_t lead = static_cast<int64_t>(latency) - static_cast<int64_t>(arrival);
+                least_lead = std::min(least_lead, lead);
+                if (lead < 0)
+                    log.error("link %d frame %u: port %d's marker taken by ingest %.3f us before its arrival",
+                              key.first, key.second, port, -lead / 1e6);
+            }
+        }
+    if (least_lead == INT64_MAX)
+        log.error("no marker both taken by ingest and arrived at the scheduler");
+    else
+        log.note("arrival ahead of the same marker taken by ingest by %.2f engine cycles at least",
+                 static_cast<double>(least_lead) / kEngineCycle);
     for (const auto &[key, latency] : first_close) {
         worst_close_first = std::max(worst_close_first, latency);
         if (latency > arrival_path_budget + kGuard + kVisit)

@@ -27,7 +27,7 @@ constexpr int kGuard = GUARD;
 constexpr int kMapCycles = T_MAP;
 constexpr int kFifoLatency = 18;
 // the arrival path of the deadline budget, MAC pins to the scheduler, which the bench leaves out
-constexpr int kMarkerPath = 23;
+constexpr int kMarkerPath = 24;
 constexpr int kMissAllowance = MISS_ALLOWANCE;
 constexpr int kWordCycles = 3;
 constexpr int kStatusInterval = 256;

@@ -160,7 +160,7 @@ of `tb-full`.
 | `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
 | `+quiet`, `+error_limit=N` | less output |
 | `+late_frames=N` | deadline_misses: frames measured with the lead raised (3) |
-| `+marker_path_ns=T`, `+arrival_path_ns=T` | marker_path: the marker path and the arrival path of the deadline budget in ns (273.334, 255.556), planted shorter by marker_path_short and arrival_path_short |
+| `+marker_path_ns=T`, `+arrival_path_ns=T` | marker_path: the marker path and the arrival path of the deadline budget in ns (273.334, 262.223), planted shorter by marker_path_short and arrival_path_short |
 | `+long_slots=N` | model_clear_waits: slots of the long window (448) |
 | `+port=P`, `+rounds=N`, `+race_slots=N` | model_batch_race: port (0), commits (18) and its slot count (128) |
 | `+rounds=N` | table_reads_in_traffic: rounds of one context read and two report reads (12) |
