@@ -92,7 +92,7 @@ tx: $(BUILD)/tx/tx_tb
 # out-of-context place and route of one unit: make ooc-<unit> FREQ=<MHz> SEED=<n>
 OOC_FLAGS := --85k --package CABGA554 --speed 8 --out-of-context
 
-ooc: ooc-link_tx ooc-link_rx ooc-ingest ooc-async_fifo ooc-link_activity_monitor
+ooc: ooc-link_tx ooc-link_rx ooc-ingest ooc-async_fifo ooc-link_activity_monitor ooc-dba_link
 
 ooc-link_tx: FREQ ?= 200
 ooc-link_tx: OOC_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/link/,link_sync_bit.sv link_crc8.sv link_tx.sv)
@@ -106,6 +106,12 @@ ooc-ingest: OOC_SOURCES := $(PACKAGE) $(ROOT)/rtl/link/ingest.sv
 ooc-link_activity_monitor: FREQ ?= 200
 ooc-link_activity_monitor: OOC_SOURCES := $(addprefix $(ROOT)/rtl/link/,link_sync_bit.sv link_activity_monitor.sv)
 
+# a whole link without its I/O wrappers, the link clocks at 200 MHz and the engine clock at 120 MHz
+ooc-dba_link: FREQ ?= 200
+ooc-dba_link: ENG_FREQ ?= 120
+ooc-dba_link: OOC_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/link/,link_sync_bit.sv link_crc8.sv async_fifo.sv \
+  link_activity_monitor.sv link_rx.sv link_tx.sv) $(ROOT)/rtl/top/dba_link.sv
+
 ooc-%: FORCE
 	rm -rf $(BUILD)/ooc/$*/seed$(SEED)
 	mkdir -p $(BUILD)/ooc/$*/seed$(SEED)
@@ -113,7 +119,7 @@ ooc-%: FORCE
 	yosys -q -l yosys.log -p "read_slang $(OOC_SOURCES) --top $*; synth_ecp5 -nowidelut -top $* -json $*.json; tee -o stat.txt stat" \
 	  > /dev/null || { echo "ooc-$*: synthesis failed, see yosys.log"; exit 1; }
 	cd $(BUILD)/ooc/$*/seed$(SEED) && \
-	OOC_FREQ=$(FREQ) nextpnr-ecp5 $(OOC_FLAGS) --json $*.json --pre-pack $(HERE)/ooc_clocks.py \
+	OOC_FREQ=$(FREQ) OOC_ENG_FREQ=$(or $(ENG_FREQ),$(FREQ)) nextpnr-ecp5 $(OOC_FLAGS) --json $*.json --pre-pack $(HERE)/ooc_clocks.py \
 	  --report report.json --seed $(SEED) -l nextpnr.log > /dev/null 2>&1; status=$$?; \
 	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:" nextpnr.log | tail -6; exit $$status
 

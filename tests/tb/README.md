@@ -230,7 +230,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | bank_context_scrub | tb_bank | slot 5 of port 2 is invalid and its context word holds a flipped bit. ECC_CORRECTED stops counting after the first computation, the ECC alarms stay clear after a clear, and the word reads back as the initial context |
 | bank_row_reads | tb_basic | twelve batches of 64 writes of the ID word of context 515, each with two SLA reads of the same row while it runs, the read started 10 ns later in each batch. About one read in six meets an ID write in its EBR cycle, and ECC_CORRECTED and ECC_UNCORRECT must stay at 0 |
 | statistics_totals | tb_basic | between two reads of each port's counters in the quiet part of its frame, GRANTED_WORDS moves by the sum of the grants of the maps the MAC received and IDLE_WORDS by the capacity less each map's end |
-| marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. The first marker of a link arrives at the scheduler within the arrival path of the deadline budget after its boundary and the k-th within k − 1 words more, ingest takes the first marker of a link within the marker path and the k-th within k − 1 holds more, the first window of a link closes within the arrival path and the guard time, and every window within the arrival path and three words by its marker, and within those and the guard time by its flywheel, each plus the 18 cycles of the visit |
+| marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. The first marker of a link arrives at the scheduler within the arrival path of the deadline budget after its boundary and the k-th within k − 1 words more, ingest takes the first marker of a link within the marker path and the k-th within k − 1 holds more, the first window of a link closes within the arrival path and the guard time, and every window within the arrival path and three words by its marker, and within those and the guard time by its flywheel, each plus the 18 cycles of the visit; no marker is taken by ingest before its arrival reaches the scheduler |
 | receiver_lock_time | tb_basic | the receiver of link 1 loses lock on errors and locks within the interface chapter's 159.3 µs after the MAC's training resumes; the clock of link 2 stops for 30 µs and its receiver locks within 3.0 + 80.2 µs after the clock returns with training |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |

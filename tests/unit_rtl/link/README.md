@@ -18,7 +18,8 @@ lint and every bench of the table.
 
 Every run passes only on exit status 0 and a line that begins with `PASS`.
 `make -C tests/unit_rtl/link ooc` places and routes each unit out of context
-(`ooc_clocks.py`). It is not part of unit-rtl.
+(`ooc_clocks.py`), and a whole link (`ooc-dba_link`, without its I/O wrappers)
+with its engine clock at 120 MHz. It is not part of unit-rtl.
 
 ## Ingest and the clears
 

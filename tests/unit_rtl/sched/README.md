@@ -40,7 +40,9 @@ and `SCHED_PORT=<port>` traces the markers, clears and dispatches of one port.
 The bench does not model the time a marker takes from the MAC to the scheduler,
 and its lanes take a fixed time, so bank conflicts appear only through `RATE`.
 Its ingest takes a marker a cycle after the arrival when nothing holds the
-link, where the design's takes it about two cycles after.
+link. At the ports of `sched_top` the design's takes it two cycles after, or
+one when the toggle and pointer synchronizers catch the change at different
+engine edges, so the bench gives the scheduler the closest order it can see.
 
 ## Beyond the top-level testbench
 
