@@ -172,6 +172,55 @@ Info: 2.31 ns logic, 3.55 ns routing
 |---|---|---|---|---|
 | ingest at 120 MHz | 174.03 MHz | 186.05 MHz | 170.68 MHz | 190.62 MHz |
 
+## Whole link and the marker arrival register
+
+In the whole-design release run, rx_sclk[1] and rx_sclk[2] missed 150 MHz on
+two seeds (144.6, 141.3 and 140.7 MHz) on one path of seven LUT levels: the
+RX FIFO's full compare, the receiver's write and the FIFO's write decision
+into the clock enables of the arrival toggle and its held copy. The accepted
+marker is now registered once in the receive clock, and the toggle and the
+held copy load from that register. `ooc-dba_link` in
+`tests/unit_rtl/link/Makefile` places and routes `dba_link` without its I/O
+wrappers, the link clocks at 200 MHz and the engine clock at 120 MHz. Seeds 1
+and 2 were run side by side with the register (commit e6d87eb), and seed 1
+with the `dba_link.sv` of the commit before it, all three again with
+`--detailed-timing-report` for the endpoint arrivals below.
+
+Before, seed 1, the arrival path was the worst receive path:
+
+```
+ERROR: Max frequency for clock 'rx_sclk': 193.65 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_rx_fifo.u_rd_gray_sync.second_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  2.84 Source u_rx_fifo.write_LUT4_Z.F
+Info:      logic  0.18  4.29 Source arrival_toggle_TRELLIS_FF_Q_CE_LUT4_Z_C_LUT4_C.F
+Info:      setup  0.00  5.16 Source arrival_held_TRELLIS_FF_Q_8.CE
+Info: 1.12 ns logic, 4.05 ns routing
+```
+
+With the register, the worst receive path of both seeds is the receiver's
+deskew fit (`u_rx.lane_phase` to `u_rx.lane_fits`, 4.77 and 4.95 ns). The
+latest arrival at each endpoint group, in ns, is:
+
+| Endpoint | Before, seed 1 | Seed 1 | Seed 2 |
+|---|---|---|---|
+| rx_sclk | 193.65 MHz | 209.51 MHz | 202.22 MHz |
+| arrival_held | 5.16 | 2.51 | 2.51 |
+| arrival_toggle | 4.32 | 0.98 | 0.87 |
+| arrival_accepted | | 3.58 | 3.27 |
+| FIFO wr_gray_ahead | 3.62 | 3.86 | 4.11 |
+| u_arrival_sync.first (rx_sclk to eng_clk) | 0.96 | 1.11 | 1.11 |
+| u_wr_gray_sync.first (rx_sclk to eng_clk) | 0.97 | 1.19 | 1.11 |
+| eng_clk | 254.19 MHz | 245.04 MHz | 234.47 MHz |
+| tx_sclk | 175.59 MHz | 177.49 MHz | 171.38 MHz |
+
+The register adds one flop. Synthesis shares the 34 bits of port and frame
+with the FIFO's own store register of the same word. tx_sclk misses 200 MHz
+in every run on the TX FIFO's block RAM output into the transmitter's next
+payload (4.10 ns clock to output of the DP16KD), which this change does not
+touch and which meets 150 MHz. The whole design was not placed and routed
+here, so the figures of the release run are not yet repeated with the
+register.
+
 ## Utilization
 
 | Unit | LUT4 | DFF | DP16KD |
