@@ -66,8 +66,19 @@ module link_tx
     else
       phase <= phase + 1'b1;
 
-  // Status cadence. status_due is registered, because it is used only at
-  // phase 0 and its counter moves only there.
+  // The next slot is chosen at phase 4, a beat before its FIFO data is needed,
+  // so that the word read from the block RAM reaches a flop before any logic.
+  // The first slot after a reset is chosen in the cycle after the reset.
+  logic starting;
+  logic choose;
+
+  always_ff @(posedge clk)
+    starting <= rst;
+
+  assign choose = phase == 3'd4 || starting;
+
+  // Status cadence. status_due is registered, because it is used only when a
+  // slot is chosen and its counter moves only then.
   logic [7:0] since_status;
   logic       sent_locked;
   logic       status_due;
@@ -75,15 +86,24 @@ module link_tx
   always_ff @(posedge clk)
     status_due <= since_status == 8'(STATUS_INTERVAL - 1) || sent_locked != rx_locked_sync;
 
-  // choice at phase 0, FIFO data at phase 1
+  // choice at phase 4, FIFO word at phase 0, next word at phase 1
   pick_t      pick;
   word_type_t next_kind;
   logic [63:0] next_payload;
+  fifo_word_t read_word;
+  logic       read_valid;
 
   // While training, every word in the FIFO is read and dropped, so that no
   // part of a map queued before the training is sent after it. The FIFO
   // ignores a read while it is empty.
-  assign fifo_read = !rst && (training || (phase == 3'd0 && !status_due));
+  assign fifo_read = !rst && (training || (choose && !status_due));
+
+  // The FIFO output is taken in every cycle without an enable, so that nothing
+  // but a route lies between the block RAM and this register.
+  always_ff @(posedge clk) begin
+    read_word  <= fifo_data;
+    read_valid <= fifo_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -91,7 +111,7 @@ module link_tx
       pick         <= PICK_TRAINING;
       since_status <= '0;
       sent_locked  <= 1'b0;
-    end else if (phase == 3'd0) begin
+    end else if (choose) begin
       training <= !peer_state;
       if (status_due) begin
         pick         <= PICK_STATUS;
@@ -119,9 +139,9 @@ module link_tx
           next_payload <= {63'd0, sent_locked};
         end
         PICK_FIFO:
-          if (fifo_valid) begin
-            next_kind    <= fifo_data.kind;
-            next_payload <= fifo_data.payload;
+          if (read_valid) begin
+            next_kind    <= read_word.kind;
+            next_payload <= read_word.payload;
           end else begin
             next_kind    <= WORD_IDLE;
             next_payload <= '0;
