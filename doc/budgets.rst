@@ -357,6 +357,41 @@ nothing to the time a map takes, because the link sends without a gap while the
 FIFO holds words. A transmitter or engine reset discards at most one full FIFO,
 17.07 µs of link time.
 
+The FIFO and serializer latency of the deadline inputs runs from the engine
+cycle in which the streamer writes a word to the end of the word's last bit at
+the ODDRX2F, for a word that finds the FIFO empty and waits behind no status
+word. Status words are counted apart, in the allowance of the deadline check at
+the FIFO write (engine chapter, section Map streaming).
+
+.. table:: Transmit latency
+
+   ==============================================  =====  ===============
+   Figure                                          Value  Unit
+   ==============================================  =====  ===============
+   write to the published write pointer            2      engine cycles
+   write pointer synchronizer, at most             3      transmit cycles
+   wait for the choice beat, at most               4      transmit cycles
+   choice beat to the last beat into the ODDRX2F   11     transmit cycles
+   ODDRX2F load and last bit, at most              1.5    transmit cycles
+   FIFO write to the end of the last bit           152.2  ns
+   left of the FIFO and serializer latency         47.8   ns
+   ==============================================  =====  ===============
+
+The write side stores the word in the cycle after the write and publishes its
+pointer after the store. The transmitter chooses the next word slot at phase 4,
+a beat before the slot starts, and reads the FIFO in that cycle. The block RAM
+presents the word at phase 0, a fabric register takes it there without any
+logic in between, and the next word is loaded from that register at phase 1.
+The shift register loads the word at phase 4 and sends its five beats in the
+slot after, so the last beat enters the ODDRX2F 11 cycles after the choice
+beat. The ODDRX2F loads it on the first ECLK rising edge after the SCLK edge,
+at most half a transmit cycle later, and sends its four bits in one cycle. The
+47.8 ns left cover the output buffers and the clock insertion delays, which
+are not derived here. ``make -C tests/unit_rtl/link tx`` measures the latency
+to the sample of the last bit, at most 141.0 ns, and fails above the figure
+less the synchronizer's third cycle, 145.6 ns, which the simulation models
+cannot take.
+
 QSPI timing
 -----------
 

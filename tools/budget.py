@@ -297,6 +297,23 @@ def budget_rules():
     rule(t, "depth", depth)
     rule(t, "time to drain a full FIFO", depth / word_rate)
 
+    # transmit path, write into the TX FIFO to the last bit at the ODDRX2F
+    f_tx = 150.0            # MHz, transmit fabric clock
+    publish = 2             # engine cycles, store and pointer
+    pointer_sync = 3        # transmit cycles, at most
+    choice_wait = 4         # transmit cycles, a slot is chosen once every five
+    choice_to_serializer = 11
+    serializer = 1.5        # load on the next ECLK rising edge, then four bits
+    transmit = 1000 * publish / f_eng + 1000 * (pointer_sync + choice_wait + choice_to_serializer + serializer) / f_tx
+    t = "Transmit latency"
+    rule(t, "write to the published write pointer", publish)
+    rule(t, "write pointer synchronizer, at most", pointer_sync)
+    rule(t, "wait for the choice beat, at most", choice_wait)
+    rule(t, "choice beat to the last beat into the ODDRX2F", choice_to_serializer)
+    rule(t, "ODDRX2F load and last bit, at most", serializer)
+    rule(t, "FIFO write to the end of the last bit", transmit)
+    rule(t, "left of the FIFO and serializer latency", 1000 * fifo_latency - transmit)
+
     # qspi read
     sck_period = 100.0      # ns
     sck_phase = 45.0        # assumed host duty cycle 45 %

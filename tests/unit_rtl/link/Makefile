@@ -86,7 +86,7 @@ fifo: $(BUILD)/fifo/fifo_tb
 
 tx: $(BUILD)/tx/tx_tb
 	$< +seed=$(SEED) > $(BUILD)/tx.log 2>&1 || { tail -n 20 $(BUILD)/tx.log; exit 1; }
-	grep -E "^(PASS|FAIL)|errors" $(BUILD)/tx.log
+	grep -E "^(PASS|FAIL)|errors|latency" $(BUILD)/tx.log
 	grep -q "^PASS" $(BUILD)/tx.log
 
 # out-of-context place and route of one unit: make ooc-<unit> FREQ=<MHz> SEED=<n>

@@ -57,9 +57,16 @@ module tx_tb;
   longint written = 0;
   int write_percent = 100;
 
+  // start of the write cycle of every FIFO word, and the status words on the wire by then
+  longint write_time [longint];
+  int     write_status [longint];
+
   always @(posedge eng_clk)
-    if (wr_en && !wr_full)
+    if (wr_en && !wr_full) begin
+      write_time[written]   = $time - 11112;
+      write_status[written] = u_monitor.status_words;
       written <= written + 1;
+    end
 
   always @(negedge eng_clk) begin
     wr_en        <= !eng_rst && ($urandom_range(99) < write_percent);
@@ -77,6 +84,36 @@ module tx_tb;
   always @(posedge sclk)
     if (rd_in_reset || training)
       flushed <= 1'b1;
+
+  // Transmit latency of the slow writer's words, from the write cycle to the
+  // sample of the last bit. Only words written after the previous FIFO word had
+  // left and passed by no status word are taken, because the bound counts
+  // neither a queue nor a status slot. The bound is the budget's less the
+  // synchronizer's third cycle, which the models cannot take.
+  localparam longint LATENCY_BOUND = 2 * 11112 + 18 * 6668 + 6668 / 2;
+  logic   measuring = 1'b0;
+  longint last_arrival = 0, latency_least = -1, latency_most = -1;
+  int     latency_words = 0, errors_latency = 0;
+
+  always @(u_monitor.fifo_word) begin
+    longint payload, latency;
+    payload = longint'(u_monitor.fifo_payload);
+    if (measuring && write_time.exists(payload) && write_time[payload] > last_arrival &&
+        write_status[payload] == u_monitor.status_words) begin
+      latency = $time - write_time[payload];
+      latency_words++;
+      if (latency_least < 0 || latency < latency_least)
+        latency_least = latency;
+      if (latency > latency_most)
+        latency_most = latency;
+      if (latency > LATENCY_BOUND) begin
+        $display("tx_tb: payload %0d took %0d ps from the FIFO write to the pins, bound %0d ps",
+                 payload, latency, LATENCY_BOUND);
+        errors_latency++;
+      end
+    end
+    last_arrival = $time;
+  end
 
   always @(u_monitor.fifo_word) begin
     if (longint'(u_monitor.fifo_payload) != expected) begin
@@ -121,9 +158,11 @@ module tx_tb;
     #30us rx_locked = 1'b1;
     #20us;
 
-    // slow writer: gaps filled with idle
+    // slow writer: gaps filled with idle, and the transmit latency measured
     write_percent = 3;
-    #50us write_percent = 100;
+    #1us measuring = 1'b1;
+    #49us write_percent = 100;
+    measuring = 1'b0;
 
     // transmitter reset in mid-traffic, the monitor re-aligns afterwards
     @(negedge sclk) tx_rst = 1'b1;
@@ -139,11 +178,13 @@ module tx_tb;
     eng_rst = 1'b0;
     #100us;
 
-    $display("tx_tb: %0d words, %0d FIFO words (%0d written, %0d jumps), %0d training, %0d status, %0d idle, errors %0d + %0d",
+    $display("tx_tb: %0d words, %0d FIFO words (%0d written, %0d jumps), %0d training, %0d status, %0d idle, errors %0d + %0d + %0d",
              u_monitor.words, received, written, jumps, u_monitor.training_words, u_monitor.status_words,
-             u_monitor.idle_words, u_monitor.errors, errors_order);
-    if (u_monitor.errors + errors_order != 0 || received < 10000 || u_monitor.idle_words == 0 ||
-        u_monitor.status_words < 20) begin
+             u_monitor.idle_words, u_monitor.errors, errors_order, errors_latency);
+    $display("tx_tb: transmit latency of %0d words from an empty FIFO, %0d to %0d ps, bound %0d ps",
+             latency_words, latency_least, latency_most, LATENCY_BOUND);
+    if (u_monitor.errors + errors_order + errors_latency != 0 || received < 10000 || u_monitor.idle_words == 0 ||
+        u_monitor.status_words < 20 || latency_words < 50) begin
       $display("FAIL tx_tb");
       $fatal(1);
     end

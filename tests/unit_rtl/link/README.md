@@ -10,7 +10,7 @@ lint and every bench of the table.
 |---|---|---|
 | lint | | Verilator lint of async_fifo, link_tx, link_activity_monitor, link_rx, ingest and both I/O wrappers, each as the top |
 | fifo | fifo_tb.sv | the receive FIFO (150 MHz writer, 90 MHz reader) and the transmit FIFO the other way, under resets of either side alone, overlapping and with the write clock stopped: after each release only words of the writer's current epoch, in order from its first word, refused writes and overflow counts, and a read in the first cycle after each release |
-| tx | tx_tb.sv | the transmitter with its FIFO and output wrapper, words checked at the pins by `wire_monitor.sv` against the reference model's CRC-8: training until the peer reports lock, traffic stopped and resumed on the peer's loss, status words with rx_locked = 0 while the own receiver is out of lock, idle fill, every FIFO word once and in order, transmitter and engine resets in mid-traffic |
+| tx | tx_tb.sv | the transmitter with its FIFO and output wrapper, words checked at the pins by `wire_monitor.sv` against the reference model's CRC-8: training until the peer reports lock, traffic stopped and resumed on the peer's loss, status words with rx_locked = 0 while the own receiver is out of lock, idle fill, every FIFO word once and in order, the transmit latency of words that find the FIFO empty against the budgets chapter's figure less the synchronizer's third cycle, transmitter and engine resets in mid-traffic |
 | monitor | monitor_tb.sv | the activity monitor: present 256 cycles after toggling resumes, absent within 64 cycles of the last toggle, short stops and short bursts ignored, engine resets with the clock running and stopped |
 | io | io_tb.sv | the input and output wrappers back to back with the clock 100 ps after the data: every lane intact with one lag, 67 taps of 25 ps move a lane by one unit interval, LOADN restores the default, the limit flag rises at the last tap |
 | link | link_tb.sv | two link ends wired as in the top level with lane skew beyond two unit intervals: lock from training with each eye about one unit interval wide, single errors dropped without loss, eight errors within 256 words lost and relocked, MAC transmitter reset, a stopped forwarded clock, engine and receiver resets in mid-traffic, peak rate both ways; no word out of order, repeated or corrupted |
@@ -57,6 +57,7 @@ and with a stopped clock.
 | lint | `ingest.sv`, both window bits placed in the report address | WIDTHTRUNC on line 160 |
 | fifo | `async_fifo.sv`, a read taken from an empty FIFO | `rx fifo: word of epoch 64 count 459 read in epoch 65`, `FAIL fifo_tb` |
 | tx | `link_tx.sv`, seq advanced by two per word | `tx wire: seq 6 after 4`, `FAIL tx_tb` |
+| tx | `async_fifo.sv`, a third flop after the write pointer synchronizer | `tx_tb: payload 15425 took 148702 ps from the FIFO write to the pins, bound 145582 ps`, `FAIL tx_tb` |
 | monitor | `link_activity_monitor.sv`, ABSENT_CYCLES 96 instead of 64 | `monitor_tb: present too early`, `FAIL monitor_tb` |
 | io | `link_rx_io.sv`, lanes taken in reverse order | `io_tb: lanes do not arrive intact with one lag`, `FAIL io_tb` |
 | link | `link_rx.sv`, loss armed at eight failures in 256 words instead of seven | `link_tb: check failed: burst of errors is a loss`, `FAIL link_tb (2 errors)` |
