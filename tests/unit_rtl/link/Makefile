@@ -106,6 +106,11 @@ ooc-ingest: OOC_SOURCES := $(PACKAGE) $(ROOT)/rtl/link/ingest.sv
 ooc-link_activity_monitor: FREQ ?= 200
 ooc-link_activity_monitor: OOC_SOURCES := $(addprefix $(ROOT)/rtl/link/,link_sync_bit.sv link_activity_monitor.sv)
 
+# a whole link, with the path from the TX FIFO block RAM into the transmitter
+ooc-dba_link: FREQ ?= 200
+ooc-dba_link: OOC_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/link/,link_sync_bit.sv link_crc8.sv async_fifo.sv \
+                                link_activity_monitor.sv link_rx.sv link_tx.sv) $(ROOT)/rtl/top/dba_link.sv
+
 ooc-%: FORCE
 	rm -rf $(BUILD)/ooc/$*/seed$(SEED)
 	mkdir -p $(BUILD)/ooc/$*/seed$(SEED)

@@ -110,3 +110,67 @@ The cross-clock paths of the FIFO are listed by nextpnr (about 1.4 ns each) but
 not constrained, and the bound on them is checked in the full design. The
 transmitter has no placement picture of its own. The receiver's record shows
 the whole design placed with and without the block RAM anchors.
+
+## FIFO word registered before the transmitter's logic
+
+In the whole design the worst transmit paths ran from a TX FIFO block RAM
+through the pick multiplexer into `next_payload` (run 6 seed 4 of the whole
+design is one). The DP16KD has no output register in the yosys mapping
+(REGMODE NOREG on every TX FIFO block RAM), so its 4.1 ns clock-to-output
+shared the cycle with the route to the transmitter and two LUTs. The
+transmitter now chooses each word slot at phase 4, a beat earlier, and reads
+the FIFO in that cycle. `read_word` and `read_valid` take the FIFO output at
+phase 0 in every cycle, with no enable and no logic, and `next_payload` loads
+from them at phase 1 as before. The first slot after a reset is still chosen
+in the cycle after the reset, so the words on the wire keep their cadence. In
+the transmitter bench the wire carries the same counts of FIFO, training,
+status and idle words as before. The words differ only where an
+asynchronous input is now sampled a cycle earlier. When training ends, the
+first FIFO word sent is one word earlier in the writer's count, because the
+drain stops a cycle sooner.
+
+The synthesized netlist of the whole design (`make synth`) shows every output
+bit of the six TX FIFO DP16KD driving only the DI input of a `read_word` flop,
+68 per link plus `read_valid`, each with no clock enable and its LSR tied
+low. yosys does not pack the register into the block RAM. The transmitter
+alone has no block RAM out of context, so the path was timed on the whole link
+(`ooc-dba_link`, all clocks at 200 MHz). The transmit clock cannot reach
+200 MHz there, because the DP16KD's clock-to-output is 4.26 ns of the 5 ns.
+In the design the transmit clock runs at 150 MHz (6.67 ns), which the new path
+meets on both seeds with more than 1.2 ns to spare.
+
+```
+before  Info:   clk-to-q  4.10  4.10 Source u_tx_fifo.memory.0.0.DOA0
+        Info:    routing  0.81  4.90 Net tx_read_word[0] (26,22) -> (27,16)
+        Info:      logic  0.18  5.08 Source u_tx.next_payload_TRELLIS_FF_Q_36_DI_LUT4_Z_D_LUT4_Z.F
+        Info:      logic  0.18  5.58 Source u_tx.next_payload_TRELLIS_FF_Q_36_DI_LUT4_Z.F
+        Info:      setup  0.00  5.70 Source u_tx.next_payload_TRELLIS_FF_Q_36.DI
+after   Info:   clk-to-q  4.26  4.26 Source u_tx_fifo.memory.0.0.DOB3
+        Info:    routing  1.02  5.28 Net tx_read_word[21] (35,22) -> (35,12)
+        Info:      setup  0.00  5.28 Source u_tx.read_word_TRELLIS_FF_Q_23.M
+```
+
+| Unit | Seed | Clock | Before | After |
+|---|---|---|---|---|
+| dba_link | 1 | tx_sclk | 175.59 MHz (5.70 ns) | 189.36 MHz (5.28 ns) |
+| dba_link | 2 | tx_sclk | 178.99 MHz (5.59 ns) | 184.77 MHz (5.41 ns) |
+| dba_link | 1 | rx_sclk / eng_clk | 193.65 / 254.19 MHz | 214.87 / 245.40 MHz |
+| dba_link | 2 | rx_sclk / eng_clk | 204.58 / 246.43 MHz | 203.17 / 234.52 MHz |
+| link_tx | 1 | clk | 295.86 MHz | 298.33 MHz |
+| link_tx | 2 | clk | 313.38 MHz | 286.20 MHz |
+
+| Unit | LUT4 before | LUT4 after | DFF before | DFF after |
+|---|---|---|---|---|
+| dba_link, placed | 1,555 | 1,548 | 2,121 | 2,191 |
+| link_tx, placed | 270 | 274 | 219 | 289 |
+| whole design, synthesized | 34,016 | 34,036 | 39,581 | 39,791 |
+
+The receive side and the engine side of the link are unchanged, and their
+figures move with the placement. Seed 1 of the transmitter alone was run
+again before the change and gave the recorded 295.86 MHz, and seed 2's before
+figure is the one recorded above. The transmitter alone stays well above its
+200 MHz target, and its worst path on both seeds runs from `phase` into the
+synchronous reset of `next_payload`. The word takes one transmit cycle more
+from the FIFO read to the pins, which the budgets chapter counts in its
+Transmit latency table (152.2 ns of the assumed 0.2 µs). The whole design has
+not been placed and routed with this change.

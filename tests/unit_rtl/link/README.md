@@ -18,7 +18,9 @@ lint and every bench of the table.
 
 Every run passes only on exit status 0 and a line that begins with `PASS`.
 `make -C tests/unit_rtl/link ooc` places and routes each unit out of context
-(`ooc_clocks.py`). It is not part of unit-rtl.
+(`ooc_clocks.py`), and `ooc-dba_link` places a whole link with both FIFOs, the
+only unit that holds the path from the TX FIFO block RAM into the transmitter.
+Neither is part of unit-rtl.
 
 ## Ingest and the clears
 
