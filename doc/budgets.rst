@@ -380,17 +380,18 @@ the FIFO write (engine chapter, section Map streaming).
 The write side stores the word in the cycle after the write and publishes its
 pointer after the store. The transmitter chooses the next word slot at phase 4,
 a beat before the slot starts, and reads the FIFO in that cycle. The block RAM
-presents the word at phase 0, a fabric register takes it there without any
-logic in between, and the next word is loaded from that register at phase 1.
+presents the word at phase 0, a fabric register takes it at the end of that
+beat with no logic in between, and the next word is loaded from the register
+at phase 1.
 The shift register loads the word at phase 4 and sends its five beats in the
 slot after, so the last beat enters the ODDRX2F 11 cycles after the choice
 beat. The ODDRX2F loads it on the first ECLK rising edge after the SCLK edge,
 at most half a transmit cycle later, and sends its four bits in one cycle. The
 47.8 ns left cover the output buffers and the clock insertion delays, which
 are not derived here. ``make -C tests/unit_rtl/link tx`` measures the latency
-to the sample of the last bit, at most 141.0 ns, and fails above the figure
-less the synchronizer's third cycle, 145.6 ns, which the simulation models
-cannot take.
+to the sample of the last bit, at most 141.0 ns, and fails above 145.6 ns.
+That bound leaves out the synchronizer's third cycle, because the simulation
+models have no metastability.
 
 QSPI timing
 -----------
