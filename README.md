@@ -55,7 +55,9 @@ the LFE5U-85F; checks every clock-domain crossing of the netlist against
 and failing on the same design with a planted hold violation
 (`make pnr-report-check`); simulates the synthesized netlist four-state with
 Icarus Verilog; builds and runs the top-level testbench against the reference
-model; and runs the planted faults, each of which must be caught. The
+model; checks that shift reaches each of the scheduler's dispatch choice
+flops through one LUT of the netlist (`make select-check`); and runs the
+planted faults, each of which must be caught. The
 testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
@@ -88,20 +90,19 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-The whole design meets every clock, hold included, on the committed seed 1
-and on seeds 2 and 4 of run 13 (`runs/full/`, commit 8eeb2fb, whose RTL is that of
-main since commit de2d0ba). Release 1.0 is the release run of commit 0339f68
-(RTL of commit 5e253a2), made by `make release` from a clean clone with an
-empty build folder before that closure and recorded in `runs/release-1.0/`;
-its engine clock is not met (known issue 5). No release run of the closing
-RTL has been made. Each figure below names the commit or run it comes from.
+Release 1.1 is the release run of commit fca7f03, made by `make release` from a
+clean clone with an empty build folder and recorded in `runs/release-1.1/`.
+The RTL on main is that of fca7f03; the commits after it add records and
+documents. In release 1.1 every stage but the place and route passed; the engine clock and a receive clock miss on every routed seed (known issue 1). Main then fixes the three paths that the release found, and those fixes have not been placed and routed on the whole design. Each figure below names the commit or run it comes
+from.
 
 Met:
 
 - The specification fixes every interface and data format: ports, pins, link
-  words and CRCs, lane striping, training, lock and loss, the QSPI command set
-  and register map, the table words and the allocation rules, the bank
-  pipeline and the scheduler rules.
+  words and CRCs, lane striping and the lane skew accepted, training, lock and
+  loss, the QSPI command set and register map, the table words and the
+  allocation rules, the bank pipeline, the scheduler rules, the events that
+  DEADLINE_MISSES counts and the generation of every kind of commit.
 - The board pinout is recorded in `constraints/brora_dba.lpf` and checked
   against the Trellis package database and the pin tables. CI packs the whole
   design with the committed LPF: 39 pins on their sites with their I/O
@@ -111,30 +112,42 @@ Met:
   four seeds (`runs/skeleton/`).
 - The reference model passes 80 unit tests worked by hand from the rules.
 - The whole design is written at full size, lints clean and synthesizes to
-  33,030 LUT4, 3,424 CCU2C, 248 distributed RAM cells, 38,523 flip-flops,
-  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB (release run).
-- `make test` passes in the release run. The top-level testbench passes 60 of
-  the 63 CI entries against the reference model on every grant record, with
-  three drifting MAC models and the QSPI host model, including nine planted
-  faults of the testbench's own checks; the other three are the listed misses
-  of known issues 1 to 3. Line coverage of the RTL over the CI group is 96.5 %
-  (release run). Nine of the Murphi models' counterexamples are replayed from
-  the pins. Each of the 17 tests of `tests/tb/removals.txt` fails against a
-  copy of the design without the behaviour it checks (`make tb-removals`, run
-  when each test was added; control_reset again at commit 65b2e93).
-- The ten full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting, 24
-  measured frames, aligned, staggered and the worst bank-conflict pattern with
-  host table reads at the QSPI bound) match the model on every grant. The
-  issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and the least
-  map slack is 14.71 µs (release run). The worst-pattern group passes with
-  its planted refused host read caught (`make tb-worst`, release run).
+  34,016 LUT4, 3,557 CCU2C, 256 distributed RAM cells, 39,581 flip-flops,
+  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB (release 1.1).
+- `make test` passes in release 1.1. The top-level testbench passes all 73
+  entries of the CI group against the reference model on every grant record,
+  with three drifting MAC models and the QSPI host model, including the
+  planted faults of the testbench's own checks; `tests/tb/misses.txt` lists
+  no test. Line coverage of the RTL over the CI group is 97.0 % (release 1.1).
+  Nine of the Murphi models' counterexamples are replayed from the pins. Each
+  of the 28 lines of `tests/tb/removals.txt` (27 tests) fails its test on a
+  copy of the design without the behaviour it checks (`make tb-removals` at
+  commit 0035bdc, whose RTL is that of fca7f03).
+- The faults behind the three misses of release 1.0 are fixed: a QSPI
+  transfer still selected when a reset ends is abandoned until CS rises; an
+  uncorrectable word is returned as stored; and markers time their flywheels
+  at their arrival, so that one port's overrun neither disturbs the link's
+  other ports nor keeps its own late window from being dropped.
+- The twelve full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting,
+  24 measured frames, aligned, staggered, with report rows held by ingest
+  while the host reads them at the QSPI bound, and the worst bank-conflict
+  pattern with host table reads at the QSPI bound) match the model on every
+  grant. The issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and
+  the least map slack is 16.52 µs (release 1.1, `runs/full-length/`). The
+  worst-pattern group passes with its planted refused host read caught.
+- A host read of a report row that ingest holds leaves its bank to the lanes,
+  so the conflict bound of the budgets chapter holds with report rows held:
+  at most 220 lost lane cycles a frame, a lowest issue rate of 0.982, and
+  8.64 µs left in the staggered case with every lost cycle on its path. Such
+  a read is granted within 791 engine cycles; `report_row_drain` measures
+  673.
 - The deadline budget counts from the boundary at the MAC pins, with the
-  marker path (0.27 µs), the ingest holds after each marker and the flywheel
-  guard, which sets the pass mark of the issue rate at 0.72. The scheduler's
-  full-size bench meets it at r = 0.72 and 0.75 on four seeds, aligned and
-  staggered, with at most 11 cycles from a lane's end to its next dispatch
-  (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`, commit 275aaed; the
-  scheduler changes after it are proven equivalent).
+  marker arrival path (0.26 µs) and the flywheel guard, which sets the pass
+  mark of the issue rate at 0.72. The scheduler's full-size bench meets it at
+  r = 0.72 and 0.75 on four seeds, aligned and staggered, with at most 22
+  cycles from a window's close to its dispatch and 11 from a lane's end to its
+  next dispatch (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`,
+  commit 0035bdc, and at 7 and 6 cycles on the fixes after it).
 - A receiver locks 80.2 µs after the start of a sweep that sees training
   throughout, and within 159.3 µs after training resumes during a sweep
   (`doc/interface.rst`, section Lock and loss); the testbench measures 77.6 and
@@ -143,178 +156,197 @@ Met:
   flip-flop starting unknown: every output pin is known 0.14 µs after power-up
   (`make netlist-smoke`, in CI). The testbench's smoke test passes on the
   synthesized netlist in Verilator, every record matching the reference
-  model, in 21.4 min (`make tb-netlist`, release run), and a netlist with one
-  flip-flop's D tied to 0 fails it (`make tb-netlist-bad`, run when the
-  target was added).
+  model (`make tb-netlist`, release 1.1), and a netlist with one flip-flop's
+  D tied to 0 fails it (`make tb-netlist-bad`, run when the target was added).
 - CI plants nine faults: one in the LPF, two in the reference model and five in
   the RTL, drawn by `tools/mutants.py`, each caught by the tests its row names;
   a sixth RTL row widens an unused declaration and is recorded as equivalent.
 - Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
-  with its synchronizer, 365 endpoints in 26 clock pairs (`make
-  crossings-check`, in CI). In run 13 every crossing is within its bound on
-  every routed seed, and no routed run of the design has had a hold violation
-  (runs 4 and 6 to 13).
-- In run 13 (commit 8eeb2fb) seeds 1, 2 and 4 meet every clock with no hold
-  violation: the engine clock at 103.1, 93.5 and 99.4 MHz, the link clocks at
-  155.0 MHz and above, the control clock at 189.7 MHz and above. Seed 3
-  meets the engine clock (91.0 MHz) and misses rx_sclk[2]; all four seeds are
-  reported (`runs/full/`, run 13).
-  ecppack packs seed 1's route (`make pack-routed SEED=1`); the bitstream is
-  not kept.
-- Out of context, the engine core (120.22 and 120.61 MHz on seeds 1 and 3,
-  run 9 of `runs/ooc/core/` at commit 6389a08), the lane (147.08 and
-  148.43 MHz, same run),
-  scheduler (136.2 and 141.9 MHz at commit 275aaed), builder with streamers (127 MHz), host (145 MHz
-  engine side, 164 MHz after the statistics fix), link receiver (241 to
-  261 MHz), transmitter (294 to 313 MHz) and ingest (171 MHz) meet their
-  clocks with a third of margin (`runs/ooc/`).
-- `make release` ran once from a clean clone of commit 0339f68: every stage
-  but the place and route passed, ecppack included (`runs/release-1.0/`).
+  with its synchronizer, 470 endpoints in 26 clock pairs (`make
+  crossings-check`, in CI). In release 1.1 every crossing is within its bound on every routed seed, and no routed run of the design has had a hold violation (runs 4 and 6 to 15, release 1.1).
+- `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed the route of release 1.1's seed 1 (`make pack-routed`).
+- The banks never read an EBR address that the other port writes in the same
+  cycle, and a bank assertion checks it in every testbench run.
+- The Murphi models of the bank pipeline include ingest's judged report. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 5623042).
+- Out of context, the lane (147.08 and 148.43 MHz, run 9 of `runs/ooc/core/` at commit 6389a08), the scheduler (128.02, 127.80, 128.21 and 133.74 MHz at commit 7bca761), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
+- `make release` ran once from a clean clone of commit fca7f03 (release 1.1,
+  `runs/release-1.1/`).
 
 Open:
 
-- Seed 3 of run 13 misses rx_sclk[2] on the placement of link 2's receiver
-  reset synchronizer (known issue 4).
-- Router1 takes 46 to 150 minutes on the seeds of run 13, so routing is
-  not well under an hour. CI packs the design but does not place or route it.
-- No release run has been made of the closing RTL (known issue 5).
+- Timing closure of the whole design: in release 1.1 the engine clock misses on all three routed seeds (74.2 to 83.1 MHz) and a receive clock on each (known issue 1). The fixes for both paths are on main but not yet routed.
+- Router1 takes 36 to 156 minutes a seed, and seed 3 of release 1.1 did not converge in 156 minutes (known issue 26).
+- No release run meets every clock: release 1.1 does not, and release 1.0 predates closure (known issue 2).
 
 ## Known issues
 
-1. The QSPI slave takes up a transfer again when a reset ends while CS is
-   low, and decodes the rest of it as a new command, so the data of an
-   abandoned burst write can write a register. The clocking chapter requires
-   such a transfer to be abandoned. `control_reset_abandon` fails on it and is
-   listed in `tests/tb/misses.txt`.
-2. `window_drop_own_overrun` fails and is listed as a miss. A computation of
-   port 0 that outlasts two 7 µs frames holds ingest of its link for about
-   11 µs; the flywheels wait up to 16 µs for such a hold, so the waiting window
-   is computed instead of dropped, and the held markers of the link's other
-   ports give their flywheels wrong periods. Only frames shorter than twice a
-   computation reach this, which the 125 µs frame cannot.
-3. `ecc_uncorrectable_data` fails and is listed as a miss. A host read of a
-   word with two bad check bits returns the stored data with a third bit
-   flipped, because the SECDED decoder applies the correction that its
-   syndrome names even when the overall parity marks the error
-   uncorrectable. TABLE_STATUS, ECC_UNCORRECT and the alarm are right.
-4. Timing closure holds on three of four seeds of run 13 (commit 8eeb2fb),
-   and its margins depend on placement. Seeds 1, 2 and 4 meet every clock. Seed 3
-   meets the engine clock by 0.13 ns and misses rx_sclk[2] (124.1 MHz)
-   because the placer put link 2's receiver reset synchronizer 73 columns
-   from the receiver that its reset fans out to; run 10 seed 2 missed
-   rx_sclk[1] by under 5 ps on the same kind of path, and run 12 seed 2
-   missed tx_left_clk on link 0's transmit shift register placed 50 columns
-   from its pins. The reset synchronizers and the link logic are not bound to
-   their banks; run 14 missed transmit clocks on seeds 3 and 4 on the
-   transmit reset synchronizers' placement. The engine clock's worst paths
-   on seeds 1, 3 and 4 are the scheduler's dispatch loop, whose LUTs that mix shift into the next
-   choice the placer puts 20 to 40 columns from the live check, and a bank's
-   SLA word into the registered row data (9.70 to 10.98 ns against 11.11 ns).
-   Runs 10 to 13 each took the engine paths of the run before; run 14
-   (commit 4e2ac59) tried the next two and is recorded in `runs/full/`, but
-   its RTL is not on main. Before commit 6389a08 the engine core routed out of
-   context at 117.56 and 117.87 MHz against its 120 MHz unit target; it now
-   meets it by 0.02 to 0.04 ns (`runs/ooc/core/`).
-5. Release 1.0 (commit 0339f68) was made before timing closure, with the
-   engine clock missing on its three routed seeds, and its ecppack stage packs
-   the route of the committed seed, so that bitstream is not for use on the
-   board and none is kept. The closing RTL has had no release run, so its
-   full-length, coverage and netlist stages have not run on it; `make test`
-   and the CI testbench group have.
-6. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
+1. Timing closure is not met on the design of release 1.1 (commit fca7f03).
+   Seeds 1, 2 and 4 miss the engine clock (81.7, 74.2 and 83.1 MHz) on the
+   scheduler's dispatch loop, whose live check, shift and next-choice LUTs
+   yosys merged with the early take's visit and reload selections, placed 30 to
+   70 columns from the choice; and they miss rx_sclk[1] or rx_sclk[2] (119.1 to
+   144.6 MHz) on the new marker arrival path, seven LUT levels from the RX
+   FIFO's pointer compare to the arrival's held copy. Seed 3 was stopped
+   unrouted (`runs/release-1.1/`). Main now selects each choice flop through
+   one instantiated LUT4 (commit 7bca761, checked by `make select-check`),
+   registers the accepted marker (1d2c5cd) and the TX FIFO's word (4a8fa09),
+   but none of these has been placed and routed on the whole design. Run 13
+   (commit 8eeb2fb, before the fixes of release 1.1's functional faults) met
+   every clock on three of four seeds, and run 15 with the reset placement on
+   the same netlist on two of three routed seeds, its seed 3 missing
+   tx_right_clk by 0.09 ns on a TX FIFO block RAM's path.
+2. Release 1.1 (commit fca7f03, `runs/release-1.1/`) misses timing on every
+   routed seed, and release 1.0 (commit 0339f68) was made before timing
+   closure. No release run meets every clock, so no bitstream is for use on the
+   board and none is kept. The RTL on main after release 1.1 adds the three
+   timing fixes of known issue 1 and has run `make test` (commit 4a8fa09) and
+   the CI testbench group, but not the full-length, coverage or netlist
+   stages.
+3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make
    pack-check` requires. nextpnr does not time the path from a pad into its
    input register, so the bound rests on the I/O cell, not on a routed figure.
-7. nextpnr-ecp5 0.11.1 checks hold only between registers of one clock and
+4. nextpnr-ecp5 0.11.1 checks hold only between registers of one clock and
    edge, and lists hold paths only when one fails. Paths from pins, between
    clocks and inside the I/O logic are not timed for hold; each has its budget
    in the clocking chapter, section Hold and untimed paths.
-8. nextpnr-ecp5 routes only eight globals that drive logic inputs, and the
+5. nextpnr-ecp5 routes only eight globals that drive logic inputs, and the
    clocks take seven of them, so only the engine reset uses a global network.
    nextpnr gives the global network no delay, so the network's insertion
    delay is missing from the reported slack of the engine reset's release.
-9. The left transmit SCLK comes from PLL_UL CLKOS at 157.5°, set from a
+6. The left transmit SCLK comes from PLL_UL CLKOS at 157.5°, set from a
    budget with assumed insertion delays; its hand-off to the edge clock inside
    the I/O logic is not timed by nextpnr. The MAC receive allowance (1.0 µs),
    the FIFO and serializer latency (0.2 µs), the QSPI pad and board delays and
    the DELAYF tap size are assumed figures (`doc/budgets.rst`).
-10. ecppll cannot reach the PLL_UR settings with a 450 MHz VCO that give
-    exactly 90 and 50 MHz; those settings are derived by hand
-    (`doc/clocking.rst`).
-11. The staggered case of the deadline budget leaves 0.02 µs at the pass mark
-    of 0.72. The lane turnover (11 cycles) is the longest that the scheduler
-    bench has shown, not a derived bound. A map that misses the MAC's deadline
-    by less than the marker path (0.27 µs) is not counted as a miss.
-12. The worst bank-conflict pattern loses 56.8 lane cycles a frame against the
-    conflict bound's 320 and forces no host read at its stagger, so the bound's
-    lowest issue rate of 0.974 is shown only as a floor. With report rows held
-    by ingest the bound leaves −2.74 µs in the staggered case; no run
-    constructs that case, because the MAC model never repeats a report. The
-    sweep resolves 0.0625 µs and misses the low-slack stagger at 106.9 µs that
-    the listed runs catch.
-13. The registers added for timing closure (lane readiness, posted batch hold,
+7. ecppll cannot reach the PLL_UR settings with a 450 MHz VCO that give
+   exactly 90 and 50 MHz; those settings are derived by hand
+   (`doc/clocking.rst`).
+8. The staggered case of the deadline budget leaves 0.02 µs at the pass mark
+   of 0.72. The window close to dispatch (22 cycles) and the lane turnover
+   (11 cycles) are the longest that the scheduler bench has shown, not derived
+   bounds. A map that misses the MAC's deadline by less than the marker
+   arrival path (0.26 µs) is not counted as a miss.
+9. The worst bank-conflict pattern loses 55.2 lane cycles a frame against the
+   conflict bound's 220 and forced one host read in 24 frames (full_worst,
+   release 1.1), so the bound's lowest issue rate of 0.982 is shown only as a
+   floor. The report-hold runs drive host report-row reads against drained
+   backlogs at the QSPI bound, but ingest wrote a row in at most 128
+   consecutive cycles there, so only `report_row_drain` (673 cycles) comes
+   near the 791-cycle bound of a report-row read. The stagger sweeps resolve
+   0.0625 µs, were last run at commit 0c13d97, and miss the low-slack stagger
+   at 106.9 µs that the listed runs catch.
+10. The Murphi models check the bank pipeline and the link protocol, not the
+    registers added for timing closure (lane readiness, posted batch hold,
     dispatch registers, the copies of the port configuration beside the
-    scheduler and of N_SLOTS beside each ingest queue, ingest's judged
-    report, the scheduler's copy of a round's candidates and of the visit
-    stage, its registered clear_wait and its registered N_SLOTS compare) are
-    checked by simulation assertions and the testbench, not by the
-    Murphi models, which leave the dispatch path out and were not rerun for
-    ingest's extra cycle. yosys proves the visit copy, clear_wait, the
-    N_SLOTS compare and the lane's request queue outcomes equivalent to the
-    RTL before each (`tools/equiv_rtl.sh`, commits 6389a08, 7b612d6 and
-    8eeb2fb); the candidates' copy changes the dispatch timing and is checked
-    by the scheduler benches only.
-    The bank pipeline models run at two lanes, two banks and two slots, and
-    six of their counterexamples are not replayed from the pins
-    (`tests/tb/README.md`). The models follow the bank pipeline fixes and
-    pass `make model` on three verifier threads, every run under 300 s, with at
-    most one host read per run; host report reads meet clears only and config
-    reads come only during batches (`doc/models_bank.rst`, section Left out).
-    Four runs take 227 to 274 s of the 300 s limit.
-14. Design review rows 20, 25, 26, 29 and 30 have no test or no fix: the
-    790-cycle bound of a report-row read, an engine reset that cuts a
-    computation, write-back, correction or batch, a host read of a word whose
-    batch is still posted, the report-row hold case, and the latency-bound
-    class.
-15. What a DP16KD returns when one port reads the address that the other
-    writes in the same cycle is not settled, because the vendor's memory usage
-    guide could not be consulted. No such read data is used, but reads whose
-    data is dropped still meet writes, so the design assumes that such a read
-    leaves the written word intact.
-16. The netlist run covers the smoke test only. Its build is two-state and
+    scheduler and of N_SLOTS beside each ingest queue, the scheduler's copy of
+    a round's candidates and of the visit stage, its registered clear_wait and
+    N_SLOTS compare); those are checked by simulation assertions and the
+    testbench. yosys proves the visit copy, clear_wait, the N_SLOTS compare and
+    the lane's request queue outcomes equivalent to the RTL before each
+    (`tools/equiv_rtl.sh`, commits 6389a08, 7b612d6 and 8eeb2fb); the
+    candidates' copy changes the dispatch timing and is checked by the
+    scheduler benches only. Ingest's judged report is in both bank pipeline models (commit 5623042); the
+    design's three-cycle margin after a close in whose cycle a report was
+    judged rests on the scheduler's early take (design review row 46). The
+    models do not yet follow the registered host read hold of the banks or the
+    marker arrival timing of the flywheels. They run at two lanes, two banks
+    and two slots, seven of their counterexamples are not replayed from the
+    pins, host report-row reads meet report writes with one port only, and
+    pipeline corrections takes 260 s of the 300 s limit (`doc/models.rst`,
+    `doc/models_bank.rst`, sections Left out).
+11. Design review row 30 (the write-back entry of a latency-bound class) has no
+    fix, because that class is not specified yet. Row 46 records that a report
+    judged in the cycle its window closes reaches its EBR three cycles before
+    the window's first lane read only because the scheduler's early take waits
+    four cycles after such a close, which the engine chapter does not state.
+12. The banks never read an EBR address that the other port writes in the same
+    cycle, and a bank assertion checks it in every testbench run. The RX and TX
+    FIFOs, the map RAMs and the lane scratch RAMs still issue such reads when
+    the data is dropped, so for them the design assumes that a DP16KD read
+    leaves the word being written intact; the vendor's memory usage guide
+    could not be consulted.
+13. The netlist run covers the smoke test only. Its build is two-state and
     starts every flip-flop at its configured value, and the probe, preload and
     PLL_UR tests cannot run on it.
-17. The development benches under `tests/unit_rtl/` run with `make unit-rtl`
-    (18 benches, about 2.5 minutes on three cores from a clean build) but not
-    in CI; the full-size scheduler runs are not part of it. The scheduler
-    bench failed from commit 17e1390 until its lanes were made to stay ready
-    until dispatched (`runs/release-1.0/`). Two word amounts of one port
-    within one statistics sweep are shown only by the host bench.
-18. The scheduler (6,441 logic cells, commit 275aaed), the builder with streamers (5,486) and
-    the host (3,742) exceed their estimates of 3,500, 4,500 and 3,000 LUTs.
-19. Region constraints lowered the engine clock on the whole design and are
-    not used (`doc/floorplan.rst`). The placer puts some link blocks far from
-    their pins: link 0's TX FIFO block RAM at the right edge in run 6 seed 4,
-    and link 1's transmitter reset synchronizer at column 71 in run 7 seed 3.
-20. The interface chapter gives no bound on the skew between the lanes of a
-    link, defines no length field toward the processor, and does not say
-    whether the commit of a batch broken by a full queue advances the
-    generation (the design does not).
-21. `rx_fifo_overflow` overflows the RX FIFO only because a 512-slot
+14. The development benches under `tests/unit_rtl/` run with `make unit-rtl`
+    (18 benches) but not in CI; the full-size scheduler runs are not part of
+    it. Two word amounts of one port within one statistics sweep, and more
+    than three misses of one port within one sweep, are shown only by the host
+    bench.
+15. The scheduler (7,026 logic cells out of context at commit 686e214, 138
+    LUT4 more at 7bca761), the builder with streamers (5,486, last counted at
+    commit 275aaed) and the host (3,742) exceed their estimates of 3,500, 4,500
+    and 3,000 LUTs.
+16. The link blocks are not bound to their banks. `flow/reset_placement.py`
+    moves each link's reset synchronizers to the middle of their loads after
+    placement, but the placer still puts some link block RAMs far from their
+    pins: link 2's TX FIFO block RAM at X64/Y22 in run 15 seed 3, whose path
+    into the transmitter missed tx_right_clk by 0.09 ns, 4.10 ns of it the
+    block RAM's clock-to-output. Binding the FIFO block RAMs beside their pins
+    (`flow/floorplan.py`) lowered the engine clock's estimate after placement
+    and was not routed, and regions on logic cells stall the static placer
+    (`doc/floorplan.rst`).
+17. The interface chapter defines no length field toward the processor. The
+    lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
+    pins) rests on the assumed DELAYF step. The MAC model skews its lanes by
+    whole bits with every lane changing at an edge of the forwarded clock, so
+    lane_skew_bound and lane_deskew reach only the skew after capture, not the
+    part of the bound that differing DELAYF settings take. Beyond the bound, a
+    lane 3 placed one word wrong passes training, so the receiver locks, loses
+    lock on the first words of other types, and can pass on a word whose wrong
+    bits the CRC-8 misses.
+18. `rx_fifo_overflow` overflows the RX FIFO only because a 512-slot
     computation outlasts the 512-word FIFO; a lane more than 1.6 µs faster per
     port would make the test fail on its own check.
-22. A window dropped without a computation counts in DEADLINE_MISSES; a map
-    still being sent is abandoned when its port is dispatched twice more
-    meanwhile; and a posted batch behind another port's batch does not hold its
-    own port's dispatch. The specification is silent or ambiguous on each, and
-    no test checks them.
-23. The skeleton's PHY wrappers use the reverse bit order within a lane; the
+19. No test reaches these stated behaviours: a commit that finds 64 committed
+    batches still waiting, an empty commit holding its port's dispatch, the
+    two rows of the deadline misses table for a window dropped by a
+    resynchronizing marker, a map given up while it closes or is reset in its
+    port's dispatch cycle (counted once), and an uncorrectable ID word whose
+    first-slot flag the lanes take as stored.
+20. The reference model does not follow a computation cut by an engine reset.
+    engine_reset_cut reads the contexts back through the host port and gives
+    the scoreboard the slots that were written back, which applies the rule
+    of the engine chapter, section Engine reset, but does not predict the cut.
+    Whether a correction was in its register at the reset is not observed at
+    the pins, and its removal takes out only the emptying of the posted queue.
+21. With markers timed at their arrival, a window that the flywheel closes
+    while a long ingest hold is still queued loses the reports behind the hold
+    (ingest rejects and counts them); only frames shorter than a computation
+    and its dispatch wait reach it. A third marker of one port within 12 engine
+    cycles replaces the second in the scheduler's capture entries. The marker
+    arrival path and the dispatch wait for ingest's taken marker have had no
+    design review of their own. The arrival register of commit 1d2c5cd leaves
+    the staggered deadline case 0.02 µs and makes the toggle change on the same
+    receive edge as the FIFO's write pointer, so the arrival's lead over
+    ingest's marker rests on the 11.1 ns crossing bound with about 0.7 ns to
+    spare; marker_path fails if a marker is taken before its arrival.
+22. In the full-length runs a host report-row read only has to be granted no
+    more often than commanded and at least once, because a read held by a
+    drain makes the next TABLE_CMD be ignored; context, ID and SLA reads must
+    match exactly. `tb_top.sv` reads the engine's bank read and report write
+    signals by name, so renaming them breaks the testbench build.
+23. Out of context, the banks alone routed at 117.32 MHz on seed 2 after the
+    SECDED fix (138.33 MHz on seed 1), below their 120 MHz unit target, on an
+    uncorrectable-flag output register (`runs/ooc/banks/`). The engine core,
+    which holds the banks, routed at 122.96 and 121.65 MHz on the registered
+    host read hold (run 10 of `runs/ooc/core/`), before the SECDED fix was
+    merged; the merged core was not timed out of context. The host unit's own
+    out-of-context target fails to pack since the QSPI inputs moved into the
+    pins' input registers. On the RTL of fca7f03 the engine core routed at
+    116.65 and 118.60 MHz and the banks at 131.56 and 118.57 MHz on seeds 1
+    and 3, the worst path a report row's correction into the row data. The
+    scheduler's worst path out of context is now its visit pipeline, whose
+    RTL the one-LUT selection leaves as it was.
+24. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers.
-24. The routed logs of run 4 were lost with the machine that ran them, so its
+25. The routed logs of run 4 were lost with the machine that ran them, so its
     record has no worst paths, utilization or picture.
-25. Routing is not well under an hour. Router1 took 1,787 to 6,121 s on the
-    seeds of runs 10 to 14 that converged, run 13's seed 2 took 8,988 s and run 10's seed 3
-    8,169 s; runs were side by side, up to ten on the 15 cores. Router2 did not
-    converge on this design (run 3), whose heat maps put most overuse in the
-    bank crossbar and row data; the crossbar was not narrowed.
+26. Routing is not well under an hour. Router1 took 2,144 to 3,707 s on the
+    routed seeds of release 1.1, and its seed 3 still had 56,727 overused wires
+    after 9,373 s; on runs 10 to 15 it took 1,787 to 8,988 s, with runs side by
+    side on the 15 cores. Router2 did not converge on this design (run 3), whose
+    heat maps put most overuse in the bank crossbar and row data; the crossbar
+    was not narrowed and no setting was found that shortens router1.

@@ -875,7 +875,7 @@ seed 3, 10.98 ns (1.66 logic, 9.33 routing), 7 logic levels
 
 The design uses 43,544 TRELLIS_COMB, 38,562 TRELLIS_FF, 169 DP16KD and
 12 MULT18X18D on seed 1. Not checked: the bitstream on a board; the paths that
-nextpnr does not time (README, known issues 6 to 9).
+nextpnr does not time (README, the known issues on paths that nextpnr does not time).
 
 ![placement, run 13 seed 1](placement_run13_seed1.png)
 

@@ -3,7 +3,7 @@
 Release 1.0 is commit 0339f68, whose RTL is that of commit 5e253a2. `make
 release` ran once from a clean clone with an empty build folder, started at
 2026-12-22 20:19 UTC on 15 cores. The engine clock is not met, so the release
-is made with it listed as not met (README, known issue 4).
+is made with it listed as not met (README, the known issue on timing closure).
 
 ## Stages
 
