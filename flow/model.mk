@@ -1,5 +1,5 @@
 # murphi models, run outside CI: make -f flow/model.mk model
-# needs the Debian package rumur
+# needs the Debian package rumur, which model-rumur installs when it is missing
 
 MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MODEL_SRC := $(MODEL_ROOT)/formal/murphi
@@ -9,8 +9,8 @@ MODEL_TIMEOUT ?= 300
 MODEL_CHECK := $(MODEL_ROOT)/formal/run_model.sh
 
 # each run is a model file, the sed script that sets its size and its rumur options
-MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_report_reads pipeline_batches \
-	pipeline_corrections
+MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_report_reads pipeline_judged_reads \
+	pipeline_batches pipeline_corrections
 
 link_one_port_model := link.m
 link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  FAULTS: 2;/  FAULTS: 3;/
@@ -22,6 +22,9 @@ pipeline_reports_options := --pack-state off
 pipeline_report_reads_model := bank_pipeline.m
 pipeline_report_reads_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  REPORT_READS: false;/  REPORT_READS: true;/
 pipeline_report_reads_options := --pack-state off
+pipeline_judged_reads_model := bank_pipeline.m
+pipeline_judged_reads_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  REPORT_READS: false;/  REPORT_READS: true;/; s/^  READS_IN_REPORTS: false;/  READS_IN_REPORTS: true;/
+pipeline_judged_reads_options := --pack-state off
 pipeline_batches_model := bank_pipeline.m
 pipeline_batches_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  BATCHES: false;/  BATCHES: true;/; s/^  CONTEXT_READS: false;/  CONTEXT_READS: true;/
 pipeline_batches_options := --pack-state off
@@ -34,7 +37,7 @@ pipeline_corrections_options := --pack-state off
 MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early \
 	pipeline_dispatch_busy pipeline_batch_early pipeline_double_grant pipeline_double_write \
 	pipeline_correction_stale pipeline_correction_collides pipeline_correction_early pipeline_turn_held \
-	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row
+	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row pipeline_judged_dispatch pipeline_judged_hold
 
 link_training_run := link_one_port
 link_training_fault := s/^  return !prx_peer;/  return !prx_locked | !prx_peer;/
@@ -100,11 +103,21 @@ pipeline_host_counts_row_run := pipeline_batches
 pipeline_host_counts_row_fault := s/^  return who != HOST | kind = host_read.kind;$$/  return who != HOST | kind != REPORT | kind = host_read.kind;/
 pipeline_host_counts_row_expect := read counts a word written in its EBR cycle
 
+pipeline_judged_dispatch_run := pipeline_reports
+pipeline_judged_dispatch_fault := s/^  DISPATCH_WAIT: 3;/  DISPATCH_WAIT: 0;/
+pipeline_judged_dispatch_expect := report written into a half under computation
+
+pipeline_judged_hold_run := pipeline_judged_reads
+pipeline_judged_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0/
+pipeline_judged_hold_expect := host read returns a collided word
+
 .PHONY: model model-faults model-rumur $(addprefix model-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 
 model: $(addprefix model-,$(MODEL_RUNS)) model-faults
 
 model-rumur:
+	@command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive \
+	  apt-get install -y -qq --no-install-recommends rumur; } > /dev/null 2>&1 || true
 	@command -v rumur > /dev/null || { echo "model: FAIL (rumur not installed, Debian package rumur)"; exit 1; }
 
 $(addprefix model-,$(MODEL_RUNS)): model-%: model-rumur

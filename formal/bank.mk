@@ -86,6 +86,8 @@ endef
 .PHONY: model-bank model-bank-broken bank-rumur bank-expect $(addprefix model-bank-,$(BANK_RUNS))
 
 bank-rumur:
+	@command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive \
+	  apt-get install -y -qq --no-install-recommends rumur; } > /dev/null 2>&1 || true
 	@command -v rumur > /dev/null || { echo "model-bank: FAIL (rumur not installed, apt package rumur)"; exit 1; }
 
 ifeq ($(BANK_BROKEN),)

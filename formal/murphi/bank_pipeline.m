@@ -9,8 +9,14 @@ const
   HOST_PACE: 6;
   STALL_LIMIT: 3;
 
-  -- the full model is too large for one run, so it is checked in four configurations, and
-  -- in one of them a host read arrives only while a batch is written
+  -- the early take dispatches a window four cycles after its close at the earliest; the model
+  -- keeps that wait only after a close in whose cycle a report of the port was judged, and
+  -- otherwise dispatches in the next cycle
+  DISPATCH_WAIT: 3;
+
+  -- the full model is too large for one run, so it is checked in five configurations; in one
+  -- of them a host read arrives only while a batch is written, and in another, with one port,
+  -- a host read of the report row arrives only while a report is judged or waits to be written
   REPORTS: true;
   BATCHES: false;
   CORRECTIONS: false;
@@ -18,6 +24,7 @@ const
   CONFIG_READS: false;
   REPORT_READS: false;
   READS_IN_BATCHES: false;
+  READS_IN_REPORTS: false;
 
   HOST: LANES;
   NOBODY: LANES + 1;
@@ -39,6 +46,7 @@ type
   queue_count_t: 0..QUEUE;
   wait_t: 0..HOST_WAIT+2;
   stall_t: 0..STALL_LIMIT;
+  settle_t: 0..DISPATCH_WAIT;
   pace_t: 0..HOST_PACE;
 
   -- config stands for the ID and SLA words, which are written the same way
@@ -159,7 +167,10 @@ var
 
   open: array [port_t] of win_t;
   ready: array [port_t] of boolean;
+  settle: array [port_t] of settle_t;
   clearing: array [port_t] of boolean;
+  judged: ingest_write_t;
+  presented: ingest_write_t;
   ingest: array [ingest_stage_t] of ingest_write_t;
 
   host_read: host_read_t;
@@ -248,7 +259,7 @@ end;
 
 function eligible(p: port_t): boolean;
 begin
-  return ready[p] & !computing(p) & !(batch.valid & batch.port = p);
+  return ready[p] & !computing(p) & !(batch.valid & batch.port = p) & settle[p] = 0;
 end;
 
 function dispatching(): boolean;
@@ -358,6 +369,13 @@ begin
   return hold;
 end;
 
+procedure rebase_write(var w: ingest_write_t; p: port_t);
+begin
+  if w.kind = REPORT_WRITE & w.port = p then
+    w.win := (w.win + 2) % 4;
+  end;
+end;
+
 -- window numbers of a port are shifted by two when its open window reaches 2,
 -- which keeps every half and removes states that differ only by the shift
 procedure rebase(p: port_t);
@@ -375,10 +393,10 @@ begin
       end;
     end;
   end;
+  rebase_write(judged, p);
+  rebase_write(presented, p);
   for s: ingest_stage_t do
-    if ingest[s].kind = REPORT_WRITE & ingest[s].port = p then
-      ingest[s].win := (ingest[s].win + 2) % 4;
-    end;
+    rebase_write(ingest[s], p);
   end;
 end;
 
@@ -489,8 +507,11 @@ begin
   for p: port_t do
     open[p] := 0;
     ready[p] := false;
+    settle[p] := 0;
     clearing[p] := false;
   end;
+  clear_ingest(judged);
+  clear_ingest(presented);
   for s: ingest_stage_t do
     clear_ingest(ingest[s]);
   end;
@@ -521,21 +542,25 @@ ruleset p: port_t; d: boolean; c0: boolean; c1: boolean do
   end;
 end;
 
--- ingest: 0 none, 1 report to slot 0 of port 0, 2 and 3 close of port i-2
+-- ingest: 0 none, 1 report to slot 0 of port 0, 2 and 3 close of port i-2, 4 and 5 report and
+-- close of port i-4 in one cycle, the report judged against the window before the close
 -- host: 0 none, 1 to 3 read of a word of port 0 in bank 0, 4 and 5 batch for port i-4
 -- a link delivers one word per three engine cycles, so a report follows the one before by three
 -- cycles at least, and the host port presents a write only after it has seen the acceptance of
 -- the one before, so a batch writes its rows six cycles apart
-ruleset ingest_op: 0..3; host_op: 0..5 do
+ruleset ingest_op: 0..5; host_op: 0..5 do
   rule "cycle"
     (chosen | !choice_needed())
-    & (ingest_op = 0 | (ingest_op = 1 & REPORTS & ingest[1].kind != REPORT_WRITE & ingest[2].kind != REPORT_WRITE
-                        & !exists p: port_t do clearing[p] end)
-                     | (ingest_op >= 2 & !ready[ingest_op - 2] & !clearing[ingest_op - 2]))
+    & (ingest_op = 0 | ingest_op = 2 | ingest_op = 3
+       | (REPORTS & judged.kind = NO_WRITE & presented.kind = NO_WRITE & !exists p: port_t do clearing[p] end))
+    & (ingest_op < 2 | (!ready[(ingest_op - 2) % PORTS] & !clearing[(ingest_op - 2) % PORTS]))
     & (host_op = 0 | (host_op = 1 & BATCHES & CONTEXT_READS & !host_read.valid & !host_read_done)
                    | (host_op = 2 & BATCHES & CONFIG_READS & !host_read.valid & !host_read_done
                       & (batch.valid & batch.applying | !READS_IN_BATCHES))
-                   | (host_op = 3 & REPORT_READS & !host_read.valid & !host_read_done)
+                   | (host_op = 3 & REPORT_READS & !host_read.valid
+                      & (READS_IN_REPORTS ? ingest_op = 1 | ingest_op >= 4 | judged.kind = REPORT_WRITE
+                                            | presented.kind = REPORT_WRITE
+                                          : !host_read_done))
                    | (host_op >= 4 & BATCHES & !batch.valid))
   ==>
   var
@@ -584,10 +609,16 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
       end;
     end;
 
-    -- ingest: a clear waits for the computation of its half, reports wait for the clear
+    -- ingest: the report judged in the cycle before reaches the write register, and the one
+    -- there is presented to the banks; a clear waits for the computation of its half and for
+    -- the reports judged before it, and reports wait for the clear
     clear_ingest(next_ingest);
+    if presented.kind = REPORT_WRITE then
+      assert !reading_half(presented.port, presented.half) "report written into a half under computation";
+      next_ingest := presented;
+    end;
     for q: port_t do
-      if clearing[q] & next_ingest.kind = NO_WRITE & !computing_window(q, (open[q] + 2) % 4) then
+      if clearing[q] & judged.kind = NO_WRITE & next_ingest.kind = NO_WRITE & !computing_window(q, (open[q] + 2) % 4) then
         h := open[q] % 2;
         for k: bank_t do
           if bank[k].report[q][h].present then
@@ -600,22 +631,34 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
         clearing[q] := false;
       end;
     end;
-    if ingest_op = 1 then
+    presented := judged;
+    clear_ingest(judged);
+    if ingest_op = 1 | ingest_op >= 4 then
       p := 0;
       h := open[p] % 2;
       assert !reading_half(p, h) "report written into a half under computation";
-      next_ingest.kind := REPORT_WRITE;
-      next_ingest.port := p;
-      next_ingest.bank := 0;
-      next_ingest.half := h;
-      next_ingest.win := open[p];
-    elsif ingest_op >= 2 then
-      p := ingest_op - 2;
+      judged.kind := REPORT_WRITE;
+      judged.port := p;
+      judged.bank := 0;
+      judged.half := h;
+      judged.win := open[p];
+    end;
+    for q: port_t do
+      if settle[q] > 0 then
+        settle[q] := settle[q] - 1;
+      end;
+    end;
+    if ingest_op >= 2 then
+      p := (ingest_op - 2) % PORTS;
       open[p] := open[p] + 1;
       ready[p] := true;
+      if judged.kind = REPORT_WRITE & judged.port = p then
+        settle[p] := DISPATCH_WAIT;
+      end;
       clearing[p] := true;
       if open[p] = 2 then
         rebase(p);
+        rebase_write(next_ingest, p);
       end;
     end;
 
@@ -981,7 +1024,7 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
       if delivered[k] = HOST then
         undefine host_read;
         host_read.valid := false;
-        host_read_done := true;
+        host_read_done := !READS_IN_REPORTS;
       end;
     end;
 
@@ -1042,7 +1085,15 @@ ruleset ingest_op: 0..3; host_op: 0..5 do
         host_read.kind := CONFIG;
       else
         host_read.kind := REPORT;
-        host_read.half := open[host_read.port] % 2;
+        if !READS_IN_REPORTS then
+          host_read.half := open[host_read.port] % 2;
+        elsif judged.kind = REPORT_WRITE then
+          host_read.half := judged.half;
+        elsif presented.kind = REPORT_WRITE then
+          host_read.half := presented.half;
+        else
+          host_read.half := ingest[1].half;
+        end;
       end;
     elsif host_op >= 4 then
       batch.valid := true;
