@@ -37,7 +37,8 @@ pipeline_corrections_options := --pack-state off
 MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early \
 	pipeline_dispatch_busy pipeline_batch_early pipeline_double_grant pipeline_double_write \
 	pipeline_correction_stale pipeline_correction_collides pipeline_correction_early pipeline_turn_held \
-	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row pipeline_judged_dispatch pipeline_judged_hold
+	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row pipeline_judged_dispatch pipeline_judged_hold \
+	pipeline_judged_half_late
 
 link_training_run := link_one_port
 link_training_fault := s/^  return !prx_peer;/  return !prx_locked | !prx_peer;/
@@ -110,6 +111,10 @@ pipeline_judged_dispatch_expect := report written into a half under computation
 pipeline_judged_hold_run := pipeline_judged_reads
 pipeline_judged_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0/
 pipeline_judged_hold_expect := host read returns a collided word
+
+pipeline_judged_half_late_run := pipeline_reports
+pipeline_judged_half_late_fault := s/^      next_ingest := presented;$$/      next_ingest := presented; next_ingest.half := open[presented.port] % 2;/
+pipeline_judged_half_late_expect := report lands after its row was read
 
 .PHONY: model model-faults model-rumur $(addprefix model-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 

@@ -19,7 +19,7 @@ BANK_RUN_batches := s/^  REPORTS: true;/  REPORTS: false;/
 # planted faults, each a sed script on a copy of the model, the run it changes and the
 # check that must fail
 BANK_FAULTS := dispatch-busy end-early clear-early host-ignored batch-early double-grant correction-stale \
-	correction-early turn-held credit-short host-counts-row invalid-skipped
+	correction-early turn-held credit-short host-counts-row invalid-skipped judged-half-late
 BANK_FAULT_dispatch-busy := s/ & !computing(p);$$/;/
 BANK_ON_dispatch-busy := batches
 BANK_EXPECT_dispatch-busy := two lanes compute one port
@@ -56,6 +56,9 @@ BANK_EXPECT_host-counts-row := read counts a word written in its EBR cycle
 BANK_FAULT_invalid-skipped := s/^    if writes_back(r.who) then$$/    if writes_back(r.who) \& slot_valid(r.port, b) then/
 BANK_ON_invalid-skipped := batches
 BANK_EXPECT_invalid-skipped := computation ended with a slot not written back
+BANK_FAULT_judged-half-late := s/^    report_mem\[REPORT_PORT\]\[judged.half\]\[REPORT_SLOT\] := judged.demand;/    report_mem[REPORT_PORT][ports[REPORT_PORT].open][REPORT_SLOT] := judged.demand;/
+BANK_ON_judged-half-late := reports
+BANK_EXPECT_judged-half-late := report read is not the last accepted in its window
 
 # verdict from the verifier log; rc is the exit code of timeout
 define BANK_VERDICT

@@ -31,13 +31,15 @@ const
   -- a host write is accepted six cycles after the one before
   HOST_PACE: 6;
 
-  -- one event of the link or the host per cycle
+  -- one event of the link or the host per cycle, or a report judged in the cycle in which its
+  -- window closes for a dynamic computation
   EV_NONE: 0;
   EV_CLOSE: 1;
   EV_REPORT: EV_CLOSE + 2 * PORTS;
   EV_COMMIT: EV_REPORT + DEMANDS;
   EV_READ: EV_COMMIT + 1;
-  EVENTS: EV_READ + 1;
+  EV_REPORT_CLOSE: EV_READ + 1;
+  EVENTS: EV_REPORT_CLOSE + DEMANDS;
 
   NOBODY: LANES + 1;
   HOST: LANES;
@@ -139,6 +141,13 @@ type
     held_once: boolean;
   end;
 
+  -- a report judged against the open window, written in the next cycle
+  judged_t: record
+    valid: boolean;
+    half: half_t;
+    demand: demand_t;
+  end;
+
   -- since counts the cycles from the acceptance of the last write
   batch_t: record
     state: batch_state_t;
@@ -167,6 +176,7 @@ var
   host_read: host_read_t;
   host_read_done: boolean;
   batch: batch_t;
+  judged: judged_t;
 
   -- history
   committed: array [port_t] of array [bank_t] of version_t;
@@ -359,6 +369,12 @@ begin
   host_read.requesting := false;
 end;
 
+procedure clear_judged();
+begin
+  undefine judged;
+  judged.valid := false;
+end;
+
 procedure clear_batch();
 begin
   undefine batch;
@@ -445,6 +461,7 @@ var
   winner: who_t;
   l: lane_t;
   p: port_t;
+  close: 0..2*PORTS-1;
 begin
   -- state at the start of the cycle
   for i: lane_t do
@@ -749,23 +766,43 @@ begin
     end;
   end;
 
-  -- link or host event
-  if event >= EV_CLOSE & event < EV_REPORT then
-    p := (event - EV_CLOSE) / 2;
+  -- the report judged in the cycle before
+  if judged.valid then
+    assert !reading(REPORT_PORT, judged.half) "ingest wrote a half under computation";
+    report_mem[REPORT_PORT][judged.half][REPORT_SLOT] := judged.demand;
+    clear_judged();
+  end;
+
+  -- link or host event; a report is judged against the window that was open before a close
+  -- in the same cycle
+  if event >= EV_REPORT & event < EV_COMMIT | event >= EV_REPORT_CLOSE then
+    alias h: ports[REPORT_PORT].open do
+      assert !reading(REPORT_PORT, h) "ingest wrote a half under computation";
+      judged.valid := true;
+      judged.half := h;
+      if event >= EV_REPORT_CLOSE then
+        judged.demand := event - EV_REPORT_CLOSE + 1;
+      else
+        judged.demand := event - EV_REPORT + 1;
+      end;
+      accepted[REPORT_PORT][h][REPORT_SLOT] := judged.demand;
+    end;
+  end;
+  if event >= EV_CLOSE & event < EV_REPORT | event >= EV_REPORT_CLOSE then
+    if event >= EV_REPORT_CLOSE then
+      close := 2 * REPORT_PORT + 1;
+    else
+      close := event - EV_CLOSE;
+    end;
+    p := close / 2;
     alias port: ports[p] do
       port.ready := true;
       port.clearing := true;
       port.open := 1 - port.open;
-      port.dynamic := (event - EV_CLOSE) % 2 = 1;
+      port.dynamic := close % 2 = 1;
       for b: bank_t do
         accepted[p][port.open][b] := 0;
       end;
-    end;
-  elsif event >= EV_REPORT & event < EV_COMMIT then
-    alias h: ports[REPORT_PORT].open do
-      assert !reading(REPORT_PORT, h) "ingest wrote a half under computation";
-      report_mem[REPORT_PORT][h][REPORT_SLOT] := event - EV_REPORT + 1;
-      accepted[REPORT_PORT][h][REPORT_SLOT] := event - EV_REPORT + 1;
     end;
   elsif event = EV_COMMIT then
     batch.state := POSTED;
@@ -823,8 +860,10 @@ begin
     return REPORTS & !clear_pending();
   elsif event = EV_COMMIT then
     return BATCHES & batch.state = NONE;
+  elsif event = EV_READ then
+    return HOST_READS & !host_read.requesting & !host_read_done;
   end;
-  return HOST_READS & !host_read.requesting & !host_read_done;
+  return REPORTS & !ports[REPORT_PORT].ready & !clear_pending();
 end;
 
 -- take names the port a free lane takes, and is 0 when there is no choice
@@ -876,6 +915,7 @@ begin
   clear_host_read();
   host_read_done := false;
   clear_batch();
+  clear_judged();
 end;
 
 ruleset event: event_t; take: port_t do
@@ -961,6 +1001,9 @@ cover "static computation while its half is cleared"
   exists l: lane_t do
     lanes[l].phase = PASS1 & !lanes[l].dynamic & ports[lanes[l].port].clearing
   endexists;
+
+cover "report judged before its window closed written after the close"
+  !REPORTS | judged.valid & judged.half != ports[REPORT_PORT].open;
 
 cover "computation reads a report"
   !REPORTS | exists l: lane_t do
