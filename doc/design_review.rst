@@ -621,3 +621,22 @@ the reason.
        bank, which changes no map, register or pin; planted model faults
        pipeline_turn_held and turn-held; engine-arbiter bench (a waiting lane
        passed over at most five times)
+   * - 46
+     - Ingest takes a report in the cycle in which the flywheel closes its
+       port's window. The report is judged against the closing window and
+       reaches the EBR five cycles after the take, in the half of the closed
+       window. If the scheduler handed the window to a lane in the cycle after
+       the close, pass 1 would start before ingest presents the report and
+       could read its row before the write. The case comes from the planted
+       fault that dispatches at once.
+     - low
+     - None needed in the design: the early take hands a window to a lane four
+       cycles after the visit that closed it at the earliest, so the lane's
+       first read of the row reaches the EBR three cycles after the report.
+       The engine pipeline chapter does not state this margin, so a shorter
+       dispatch path would remove it unnoticed by its rules.
+     - bank pipeline model run pipeline_reports; planted model fault
+       pipeline_judged_dispatch, whose case model_pipeline_judged_dispatch is
+       not replayed; the banks' assertion that no lane read meets a write of
+       its row, in every testbench run, which sees a read in the write's own
+       EBR cycle but not one before it

@@ -13,7 +13,8 @@ banks cycle by cycle, with ingest and the host port. Both are checked with rumur
    make -f flow/model.mk model
 
 The target builds under build/model and prints one line per run with its result
-and the number of states and rules. It fails when rumur is missing, when a
+and the number of states and rules. When rumur is missing, the target installs
+the Debian package with apt-get. It fails when rumur is still missing, when a
 verifier cannot be built, times out or reports any error, and when a planted
 fault is not caught by the check named for it.
 
@@ -170,11 +171,27 @@ queues one only while it holds fewer places than its queue has entries. The
 write-back queue presents its head and the entry behind it, both refilled from
 its RAM one entry per cycle.
 
-Ingest writes reports into the open half of port 0 and clears the half of the
-new window after a close, each reaching the EBR three cycles after ingest
-decides it. The host reads one word of port 0 in bank 0 at most once per run, and commits
-batches that write the config words of both slots of a port, one row at a time
-and six cycles apart, as the host port paces its writes. The config word stands
+Ingest takes reports of slot 0 of port 0 and judges each against the open
+window in the cycle it takes it, as the design does. The report then waits one
+cycle in the judged register and one in ingest's write register, from which the
+bank's first ingest register takes it, and it reaches the EBR three cycles after
+ingest presents it, five cycles after the take. A window of either port may
+close in the cycle of a take, and the report judged against the window before
+the close is then written into the half of the window just closed. After a
+close ingest clears the half of the new window, once the computation that reads
+that half has ended and no judged report waits to be presented, and the clear
+reaches the EBR three cycles after ingest decides it. A closed window is
+dispatched in the next cycle, except after a close in whose cycle a report of
+the port was judged. That window waits as long as the scheduler's early take
+needs, which hands a window to a lane four cycles after the visit that closed
+it at the earliest, so that the lane's first read of the row reaches the EBR
+three cycles after the judged report.
+
+The host reads one word of port 0 in bank 0 at most once per run, or in the
+judged_reads configuration a report row whenever a report is judged or waits in
+ingest's write register, and it commits batches that write the config words of
+both slots of a port, one row at a time and six cycles apart, as the host port
+paces its writes. The config word stands
 for the ID and SLA words. The SECDED stage checks every word of a lane read and
 only the word of its table for a host read, and only a read that checks the
 config word may correct it. A read may be taken as corrected, which loads the
@@ -191,17 +208,20 @@ in a model whose cycle rule is always enabled.
 
 .. table:: Bank pipeline model configurations
 
-   ====================  ===========  ==============  ==============  ================  ===================
-   Item                  reports      report_reads    batches         corrections       Design
-   ====================  ===========  ==============  ==============  ================  ===================
-   ingest reports        slot 0 of    none            none            none              every slot
-                         port 0
-   host reads            none         one report row  one context     one config        every table, one
-                                                      word            word, while a     at a time
-                                                                      batch is written
-   batches               none         none            both ports      both ports        64 entries
-   corrections           none         none            none            any read          any read
-   ====================  ===========  ==============  ==============  ================  ===================
+   ====================  ===========  ==============  ==============  ==============  ================  ===================
+   Item                  reports      report_reads    judged_reads    batches         corrections       Design
+   ====================  ===========  ==============  ==============  ==============  ================  ===================
+   ports                 2            2               1               2               2                 12
+   ingest reports        slot 0 of    none            slot 0 of       none            none              every slot
+                         port 0                       port 0
+   host reads            none         one report row  the report      one context     one config        every table, one
+                                                      row, while a    word            word, while a     at a time
+                                                      report is                       batch is written
+                                                      judged or
+                                                      presented
+   batches               none         none            none            both ports      both ports        64 entries
+   corrections           none         none            none            none            any read          any read
+   ====================  ===========  ==============  ==============  ==============  ================  ===================
 
 .. table:: Bank pipeline model sizes
 
@@ -216,18 +236,29 @@ in a model whose cycle rule is always enabled.
    write-back queue            2 entries             16 entries
    host wait before forcing    1 cycle               13 cycles
    host write pace             6 cycles              6 cycles at least
+   report, take to EBR write   5 cycles              5 cycles
+   close to dispatch           1 cycle, 4 after a    4 cycles at least
+                               report judged in the
+                               close cycle
    ==========================  ====================  ===================
 
-The full model does not finish in 300 s, so it is checked in these four
+The full model does not finish in 300 s, so it is checked in these five
 configurations. Window closes and clears occur in all of them. A host read
 holds the state of the model for as long as it is in flight, so each further
 host read multiplied the runs. With one host read at any time, the reports
 configuration with report row reads took 21,901,936 states and 331 s, and the
 corrections configuration with config word reads 26,920,292 states and 512 s,
 on three verifier threads. Reports are therefore split from the host reads of
-report rows, which meet ingest clears only, and a config word read of the
-corrections configuration arrives only while a batch is written, where it can
-meet host writes and start a correction that a host write cancels. The EBR
+report rows at any time, which meet ingest clears only, and a config word read
+of the corrections configuration arrives only while a batch is written, where
+it can meet host writes and start a correction that a host write cancels. With
+the judged stage, reports and one host read of the report row that arrives only
+while a report is judged or presented took 38,977,196 states and 858 s with two
+ports, and 49,215,912 states and 915 s with such a read at every report, on
+three loaded verifier threads. The judged_reads configuration therefore has one
+port, so that one lane computes at a time, and a read at every report, which
+meets the report in the bank's ingest registers, is held, forced and served
+against it. The EBR
 output register and the SECDED register are part of the EBR read cycle in the
 model, which shortens the read latency by two cycles and the window in which a
 host write cancels a correction in flight from three EBR cycles to two. Reports
@@ -235,9 +266,10 @@ follow each other by three cycles at least, which is the link's word rate.
 
 The bank pipeline model chapter describes a second model of the same pipeline,
 with the same read latency and a history of report values and ID versions.
-This model keeps the ingest registers and the write-back queue's entry behind
-the head, reads report rows from the host against ingest writes, reads context
-words against write-backs, and takes a correction as a free choice.
+This model keeps the ingest registers, the early take's wait after a close and
+the write-back queue's entry behind the head, reads report rows from the host
+against ingest writes, reads context words against write-backs, and takes a
+correction as a free choice.
 
 Checks
 ~~~~~~
@@ -254,7 +286,9 @@ Checks
                                                                words
    lane reads a report of another window                       a lane reads only its own window's half
    entry changed between passes                                pass 3 sees the report row of pass 1
-   report written into a half under computation                ingest writes only the open window's half
+   report written into a half under computation                ingest judges a report only into a half that
+                                                               no computation reads, and presents it to the
+                                                               banks before a computation of its half starts
    report lands after its row was read                         a report reaches the EBR before a computation
                                                                of its window reads the row
    ingest clears a half under computation                      a clear reaches the EBR before a computation
@@ -297,15 +331,31 @@ back whatever its valid bit and ECC outcome, so invalid slots and uncorrectable
 rows would change only the data written, which the model does not carry. It has
 one batch in the posted queue at a time, no rejected batches and no PW
 registers, and a batch writes each row once. A window closes only after the
-port's previous window has been dispatched and its clear has run. A run has
-at most one host read. A second read would meet only what the first can meet,
-apart from a correction that the first left in the register. A host read of a
-report row never meets a report write, host reads of the context word and the
-config word never meet ingest, and a config word read never arrives outside a
-batch. Reports that ingest drains from its FIFO in consecutive cycles after a
-hold are left out, so a report row is written in consecutive cycles only by a
-clear and the report after it, and never while a host read of it waits. The
-turn, queue and hold faults of the host read are therefore caught on clears.
+port's previous window has been dispatched and its clear has run.
+
+The scheduler's dispatch path is left out, apart from the early take's wait
+after a close in whose cycle a report of the port was judged. Every other
+closed window is dispatched in the cycle after its close, three cycles sooner
+than the early take can, and a lane's end is seen in the next cycle, where the
+design takes it three cycles late. Ingest's markers and marker hold, its
+N_SLOTS compare and rejected reports are left out, so every report judged fits
+its window. A clear writes the whole half in the cycle it is decided, which is
+the first cycle after the computation of the half has ended with no judged
+report waiting, where the design issues it later and writes its 64 rows one per
+cycle.
+
+A run has at most one host read, apart from the judged_reads configuration. A
+second read would meet only what the first can meet, apart from a correction
+that the first left in the register. A host read of a report row meets a report
+write only in the judged_reads configuration, which has one port and reads the
+row only while a report is judged or presented, and there no second lane
+competes for the bank. Host reads of the context word and the config word never
+meet ingest, and a config word read never arrives outside a batch. Reports that
+ingest drains from its FIFO in consecutive cycles after a hold are left out, so
+a report row is written in consecutive cycles only by a clear and the report
+after it. The turn and queue faults of the host read are therefore caught on
+clears, and the hold fault on clears and, in the judged_reads configuration, on
+a report.
 
 Decisions
 ---------
@@ -419,6 +469,16 @@ in the banks, found no fault of the specification in the rules P1 to P5, and
 with P6 and P7 it found no fault of the design. The P6 case restores the design
 before P6, which the bank testbench found first (the test bank_row_reads).
 
+With the judged stage, a window that closes in the cycle of a take and is
+dispatched in the next cycle has its judged report presented after the
+computation of its half has started, 134 states deep (planted fault
+pipeline_judged_dispatch, case model_pipeline_judged_dispatch.txt). The
+design does not do this, because the early take hands a window to a lane four
+cycles after the visit that closed it at the earliest. The judged report then
+reaches the EBR in the fifth cycle after the take and the lane's first read of
+its row in the eighth, so the margin of three cycles rests on the scheduler's
+pipeline, which no rule of the engine pipeline chapter states.
+
 Other counterexamples came from the model itself and were fixed there: a marker
 written into a full FIFO when the write side's view of the read pointer lagged,
 a next window closed before its clear, and a history variable that aliased
@@ -463,10 +523,17 @@ always the same.
    pipeline_forced_hold          a forced host read is granted when a write of   host read returns a collided word
                                  its word is two cycles from the EBR
    pipeline_host_counts_row      a host read checks every word of its row        read counts a word written in its EBR cycle
+   pipeline_judged_dispatch      a window closed in the cycle of a take is       report written into a half under computation
+                                 dispatched in the next cycle
+   pipeline_judged_hold          as pipeline_host_hold, in the judged_reads      host read returns a collided word
+                                 configuration
+   pipeline_judged_half_late     ingest writes a judged report into the half     report lands after its row was read
+                                 open when it presents it
    ============================  ==============================================  ==============================================
 
 The queue shift fault runs in the batches configuration without batches, so
-that the verifier reaches a full queue within one thread's search.
+that the verifier reaches a full queue within one thread's search. The judged
+hold fault is caught on a report write, not on a clear.
 
 Run figures
 -----------

@@ -16,7 +16,8 @@ grant, ECC and host-wait rules that follow from them. It is run by
    make -f formal/bank.mk model-bank
 
 which builds under build/model-bank, runs the model in its two configurations,
-fails when rumur is missing, when a run exceeds 300 s or when the verifier
+installs rumur with apt-get when it is missing, fails when rumur is still
+missing, when a run exceeds 300 s or when the verifier
 reports any error or misses a scenario, and prints one line per run with the
 result and the number of states explored. ``make model`` runs it together with
 its planted faults.
@@ -79,7 +80,10 @@ EBR and port A of the bank reads nothing. A host write of the row cancels the
 correction in the register and in every read of the row whose EBR cycle is the
 cycle of the write or the one before.
 
-Ingest writes each accepted report into the open half of its port. When a window
+Ingest judges each report against the open half of its port when it takes it,
+keeps it in its judged register and writes it in the next cycle. A report may
+be judged in the cycle in which its window closes for a dynamic computation, and
+it is then written into the half of the window just closed. When a window
 closes, the open half flips and a clear of the new open half is pending. The
 clear waits until no dynamic computation of that port reads the half and then
 takes one cycle. While a clear is pending, the link takes no report and no
@@ -121,7 +125,8 @@ A bound of one cycle is the largest host bound that two lanes can exceed.
 
 The link and the host offer at most one event per cycle, chosen freely: a window
 close of either port in static or dynamic mode, a report of demand 1 or 2 for
-slot 0 of port 0, a batch commit for port 1 and a host read. A window closes
+slot 0 of port 0, a batch commit for port 1 and a host read. A report and a
+dynamic close of port 0 may also come together. A window closes
 only after the previous window of its port has been dispatched and while no
 clear is pending on the link. The window may close while the previous
 computation of its port still runs, which is a missed deadline.
@@ -149,7 +154,8 @@ deadlock, which is a state with no successor other than itself.
    lane read the open window's half                            a lane reads only the closed window's half
    dynamic read without its report half, static read of a      a dynamic computation reads its report half
    report half                                                 with every row, a static one none
-   ingest wrote a half under computation                       ingest never writes a half being read
+   ingest wrote a half under computation                       ingest never judges a report into a half being
+                                                               read, nor writes one there
    ingest cleared a half under computation                     ingest never clears a half being read
    computation read an uncommitted ID/SLA word                 pass 1 reads the committed ID and SLA words
    ID/SLA word changed between pass 1 and pass 3               pass 3 reads the words that pass 1 read
@@ -199,7 +205,8 @@ stalls because it holds all its places, the invalid slot is written back, a
 correction waits for its check bits, a correction waits for a read, a host
 write cancels a correction, a clear waits for a computation, a window closes
 during a computation of its port, a batch waits for a computation, a static
-computation runs while its half is cleared, and a computation reads a report. A
+computation runs while its half is cleared, a report judged before its window
+closed is written after the close, and a computation reads a report. A
 scenario of batches, corrections or host reads counts as reached in the reports
 run, and one of reports in the batches run.
 
@@ -218,10 +225,24 @@ and so are the data of host reads, because the specification leaves their
 order free. A host read holds the state of the model for as long as it is in
 flight, so each further read multiplies the run. With host reads at any time
 the batches run took 41,832,832 states and 812 s on three verifier threads, and
-with one host read the reports run took 17,098,552 states and 411 s. The
-batches run therefore has one host read and the reports run none. A second read
+with one host read the reports run, before it had the judged register, took
+17,098,552 states and 411 s. The batches run therefore has one host read and
+the reports run none. A second read
 would meet only what the first can meet, apart from a correction that the first
 left in the register, and a host read never meets a report.
+
+Ingest's write register and the bank's three ingest registers are left out, so
+a report reaches the report memory in the cycle after it is judged, where the
+design takes five cycles from the take to the EBR. The scheduler's dispatch
+path is left out too, and a closed window is dispatched in the next cycle, where
+the early take needs four. A report judged as its window closes therefore meets
+no read of its row in this model. The bank pipeline model of the protocol
+models chapter keeps both latencies and checks that case. A report is judged
+together with a close only for a dynamic close of its own port, because no
+computation reads the half of a static one, and a close of the other port in
+the cycle of a take differs from one in the next cycle only in its own timing.
+Markers, the marker hold, the N_SLOTS compare and rejected reports are left
+out, so every report judged fits its window.
 
 The ECC counters are not modelled, only which words a read checks. Every slot
 that pass 3 or the static sweep reads is written back, whatever its valid bit
@@ -325,8 +346,9 @@ Planted faults
 The target model-bank-broken builds a copy of the model with each planted fault
 below under build/model-bank and passes only if every copy fails with its own
 check. One copy is run by model-bank with BANK_BROKEN set to its name. Every
-fault changes the batches run, which runs on one verifier thread so that the
-first error and its trace are always the same.
+fault but judged-half-late changes the batches run, and judged-half-late the
+reports run. The copies run on one verifier thread, so that the first error and
+its trace are always the same.
 
 .. table:: Planted faults
 
@@ -349,6 +371,8 @@ first error and its trace are always the same.
    host-counts-row   a host read checks every word of its row          read counts a word written in its EBR cycle
    invalid-skipped   the invalid slot is not written back, and its     computation ended with a slot not written back
                      place is released when its data arrive
+   judged-half-late  ingest writes a judged report into the half open  report read is not the last accepted in its window
+                     at the write, not the half it was judged against
    ================  ================================================  ======================================================
 
 The first two faults restore the wording that the first two counterexamples

@@ -27,6 +27,7 @@ BANK_EV_CLOSE = 1
 BANK_EV_REPORT = BANK_EV_CLOSE + 2 * BANK_PORTS
 BANK_EV_COMMIT = BANK_EV_REPORT + 2
 BANK_EV_READ = BANK_EV_COMMIT + 1
+BANK_EV_REPORT_CLOSE = BANK_EV_READ + 1
 BANK_INVALID = ("0", 1)
 
 BANK_NOTE = """\
@@ -207,6 +208,26 @@ CASES = {
   loads the correction register, and ECC_CORRECTED and ECC_UNCORRECT stay at
   0 however host reads and host writes of other words of the row meet.""",
     },
+    "model_pipeline_judged_dispatch": {
+        "model": "pipeline",
+        "fault": "pipeline_judged_dispatch",
+        "title": "Bank pipeline model (bank_pipeline.m): a report judged as its window closes is written before the window's first read",
+        "scenario": """\
+  Ingest takes a report of slot 0 of port 0 in the cycle in which the
+  port's window closes, as it can when the flywheel closes the window. The
+  report is judged against the window that closes and is written into that
+  window's half after the close.""",
+        "outcome": """\
+  When the window is dispatched in the cycle after the close, ingest presents
+  the judged report after the computation of its half has started, and the
+  report can reach the EBR after pass 1 has read its row.""",
+        "expected": """\
+  The scheduler hands the window to a lane four cycles after the visit that
+  closed it at the earliest. The judged report reaches the EBR in the fifth
+  cycle after the take and the lane's first read of its row in the eighth, so
+  the computation reads the report, and the banks' assertion that no lane
+  read meets a write of its row holds.""",
+    },
     "model_bank_invalid_written_back": {
         "model": "bank",
         "fault": "invalid-skipped",
@@ -330,10 +351,13 @@ def pipeline_events(state, rule_params, changes, choice):
 
     for port in range(2):
         if new.get("open[%d]" % port) != state.get("open[%d]" % port) or \
-                (ingest_op == 2 + port):
+                ingest_op in (2 + port, 4 + port):
             events.append("window of port %d closes, a clear of its open half is pending" % port)
-    if ingest_op == 1:
-        events.append("ingest takes a report for slot 0 of port 0, half %s" % new.get("ingest[1].half"))
+    if ingest_op in (1, 4, 5):
+        events.append("ingest takes a report for slot 0 of port 0 and judges it for half %s" % new.get("judged.half"))
+    if new.get("ingest[1].kind") == "REPORT_WRITE":
+        events.append("ingest presents the judged report of half %s of port %s to the banks" %
+                      (new.get("ingest[1].half"), new.get("ingest[1].port")))
     for port in range(2):
         if state.get("ingest[1].kind") != "CLEAR_HALF" or state.get("ingest[1].port") != str(port):
             if new.get("ingest[1].kind") == "CLEAR_HALF" and new.get("ingest[1].port") == str(port):
@@ -467,11 +491,16 @@ def bank_events(state, rule_params, changes, choice):
         mode = "dynamic" if (event - BANK_EV_CLOSE) % 2 else "static"
         events.append("window of port %d closes in %s mode, a clear of its new half is pending" % (port, mode))
     elif BANK_EV_REPORT <= event < BANK_EV_COMMIT:
-        events.append("ingest accepts a report of demand %d for slot 0 of port 0" % (event - BANK_EV_REPORT + 1))
+        events.append("ingest judges a report of demand %d for slot 0 of port 0" % (event - BANK_EV_REPORT + 1))
     elif event == BANK_EV_COMMIT:
         events.append("the host commits a batch for port 1")
     elif event == BANK_EV_READ:
         events.append("a host read of the ID word of port 1 in bank 0 arrives")
+    elif event >= BANK_EV_REPORT_CLOSE:
+        events.append("ingest judges a report of demand %d for slot 0 of port 0, and the window of port 0 "
+                      "closes in dynamic mode in the same cycle" % (event - BANK_EV_REPORT_CLOSE + 1))
+    if state.get("judged.valid") == "true":
+        events.append("ingest writes the judged report into half %s of port 0" % state.get("judged.half"))
 
     for port in range(BANK_PORTS):
         if state.get("ports[%d].clearing" % port) == "true" and new.get("ports[%d].clearing" % port) == "false":

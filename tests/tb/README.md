@@ -257,6 +257,7 @@ the patch in `tests/cases`, and failed there:
 | model_pipeline_forced_host_read_held | not replayed | as above, and the forced grant is a single engine cycle; the bank assertion on the host wait covers it in every run |
 | model_bank_credit_short | not replayed | without credits for the reads in flight the queue overflows only if port B falls more than those reads behind a lane; each lane writes a bank in one cycle of eight, so port B never falls that far behind, whatever the traffic at the pins |
 | model_pipeline_turn_held | not replayed | the first turn decides only which lane waits a cycle at a bank, which changes no map, register or pin |
+| model_pipeline_judged_dispatch | not replayed | the pins cannot place a report's take on the engine cycle of a flywheel close, and the design hands the window to a lane four cycles after the close at the earliest, so the case would pass; the bank assertion that no lane read meets a write of its row sees such a read only in the write's own EBR cycle |
 
 ## Behaviour removals
 
