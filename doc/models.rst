@@ -179,8 +179,8 @@ ingest presents it, five cycles after the take. A window of either port may
 close in the cycle of a take, and the report judged against the window before
 the close is then written into the half of the window just closed. After a
 close ingest clears the half of the new window, once the computation that reads
-that half has ended and no judged report waits to be presented, and the clear
-reaches the EBR three cycles after ingest decides it. A closed window is
+that half has ended and no report waits in the judged or the write register,
+and the clear reaches the EBR three cycles after ingest decides it. A closed window is
 dispatched in the next cycle, except after a close in whose cycle a report of
 the port was judged. That window waits as long as the scheduler's early take
 needs, which hands a window to a lane four cycles after the visit that closed
@@ -188,8 +188,8 @@ it at the earliest, so that the lane's first read of the row reaches the EBR
 three cycles after the judged report.
 
 The host reads one word of port 0 in bank 0 at most once per run, or in the
-judged_reads configuration a report row whenever a report is judged or waits in
-ingest's write register, and it commits batches that write the config words of
+judged_reads configuration the report row in any cycle from the take of a
+report until ingest presents it, and it commits batches that write the config words of
 both slots of a port, one row at a time and six cycles apart, as the host port
 paces its writes. The config word stands
 for the ID and SLA words. The SECDED stage checks every word of a lane read and
@@ -215,10 +215,10 @@ in a model whose cycle rule is always enabled.
    ingest reports        slot 0 of    none            slot 0 of       none            none              every slot
                          port 0                       port 0
    host reads            none         one report row  the report      one context     one config        every table, one
-                                                      row, while a    word            word, while a     at a time
-                                                      report is                       batch is written
-                                                      judged or
-                                                      presented
+                                                      row, from a     word            word, while a     at a time
+                                                      report's take                   batch is written
+                                                      until ingest
+                                                      presents it
    batches               none         none            none            both ports      both ports        64 entries
    corrections           none         none            none            none            any read          any read
    ====================  ===========  ==============  ==============  ==============  ================  ===================
@@ -253,12 +253,11 @@ report rows at any time, which meet ingest clears only, and a config word read
 of the corrections configuration arrives only while a batch is written, where
 it can meet host writes and start a correction that a host write cancels. With
 the judged stage, reports and one host read of the report row that arrives only
-while a report is judged or presented took 38,977,196 states and 858 s with two
-ports, and 49,215,912 states and 915 s with such a read at every report, on
-three loaded verifier threads. The judged_reads configuration therefore has one
-port, so that one lane computes at a time, and a read at every report, which
-meets the report in the bank's ingest registers, is held, forced and served
-against it. The EBR
+between a report's take and its presentation took 38,977,196 states and 858 s
+with two ports, and 49,215,912 states and 915 s with such a read at every
+report, on three loaded verifier threads. The judged_reads configuration
+therefore has one port, so that one lane computes at a time, and such a read
+at every report, which meets the report in the bank's ingest registers. The EBR
 output register and the SECDED register are part of the EBR read cycle in the
 model, which shortens the read latency by two cycles and the window in which a
 host write cancels a correction in flight from three EBR cycles to two. Reports
@@ -339,17 +338,17 @@ closed window is dispatched in the cycle after its close, three cycles sooner
 than the early take can, and a lane's end is seen in the next cycle, where the
 design takes it three cycles late. Ingest's markers and marker hold, its
 N_SLOTS compare and rejected reports are left out, so every report judged fits
-its window. A clear writes the whole half in the cycle it is decided, which is
-the first cycle after the computation of the half has ended with no judged
-report waiting, where the design issues it later and writes its 64 rows one per
-cycle.
+its window. Ingest decides the clear of a whole half at once, in the first
+cycle after the computation of the half has ended with no report in the judged
+or the write register, and the clear reaches the EBR three cycles later. The
+design issues it later and writes its 64 rows one per cycle.
 
 A run has at most one host read, apart from the judged_reads configuration. A
 second read would meet only what the first can meet, apart from a correction
 that the first left in the register. A host read of a report row meets a report
 write only in the judged_reads configuration, which has one port and reads the
-row only while a report is judged or presented, and there no second lane
-competes for the bank. Host reads of the context word and the config word never
+row only between a report's take and its presentation, and there no second
+lane competes for the bank. Host reads of the context word and the config word never
 meet ingest, and a config word read never arrives outside a batch. Reports that
 ingest drains from its FIFO in consecutive cycles after a hold are left out, so
 a report row is written in consecutive cycles only by a clear and the report
@@ -538,35 +537,40 @@ hold fault is caught on a report write, not on a clear.
 Run figures
 -----------
 
-The figures below come from one run of ``make model`` with rumur 2025.02.02 and
-three verifier threads (MODEL_THREADS=3 and BANK_THREADS=3), with
-``--pack-state off`` for the bank pipeline model, on the 15-core build machine
-while other jobs shared it, so the times vary from run to run. The state counts
-are the same in every run.
+The figures below come from one run of ``make model`` at commit 5623042 with
+rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
+BANK_THREADS=3), with ``--pack-state off`` for the bank pipeline model, on the
+15-core build machine while other jobs shared it (load average 9 to 16), so the
+times vary from run to run. The state counts are the same in every run.
 
 .. table:: Run figures
 
    ======================  ============  ============  ======  ==============
    Run                     States        Rules fired   Time    Result
    ======================  ============  ============  ======  ==============
-   link one_port           35,495,860    142,465,961   104 s   no error found
-   link two_ports          67,639,212    282,684,892   261 s   no error found
-   pipeline reports        2,668,776     5,320,264     36 s    no error found
-   pipeline report_reads   2,500,400     4,629,692     32 s    no error found
-   pipeline batches        10,236,792    26,684,412    227 s   no error found
-   pipeline corrections    13,358,016    35,197,352    246 s   no error found
+   link one_port           35,495,860    142,465,961   88 s    no error found
+   link two_ports          67,639,212    282,684,892   234 s   no error found
+   pipeline reports        6,825,620     14,123,252    105 s   no error found
+   pipeline report_reads   2,500,400     4,629,692     36 s    no error found
+   pipeline judged_reads   122,768       312,216       2 s     no error found
+   pipeline batches        10,236,792    26,684,412    212 s   no error found
+   pipeline corrections    13,358,016    35,197,352    260 s   no error found
    ======================  ============  ============  ======  ==============
 
 Every planted fault was caught within 210,000 states, the deepest being
-pipeline_double_write at 207,424 states and 8 s. The whole target, with the
-second bank model and its planted faults, took 26 min 5 s and passed. On three
-threads the link two_ports run and the pipeline batches and corrections runs
-keep less than a quarter of the 300 s limit in hand.
+pipeline_double_write at 207,424 states and 9 s. The whole target, with the
+second bank model and its planted faults, took 26 min 26 s and passed. The
+judged stage changes only the runs with reports, so the report_reads, batches
+and corrections runs explore the same states as before it, in 32 s, 227 s and
+246 s in an earlier run. Before the judged stage the reports run took
+2,668,776 states and 36 s. On three threads the link two_ports run and the
+pipeline batches and corrections runs keep less than a third of the 300 s limit
+in hand, the corrections run 40 s in this run.
 
 .. table:: Bank pipeline runs before and after the host read was limited
 
    ======================  ========================================  ========================================
-   Run                     Host reads at any time                    As now
+   Run                     Host reads at any time                    Limited, before the judged stage
    ======================  ========================================  ========================================
    pipeline reports        31,652,016 states, 486 s, with report     2,668,776 states, 36 s, and
                            row reads                                 report_reads 2,500,400 states, 32 s

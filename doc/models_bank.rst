@@ -384,33 +384,37 @@ model_bank_batch_waits.txt and model_bank_credit_short.txt.
 Run
 ---
 
-The figures below are from one run of ``make model`` with rumur 2025.02.02 and
-three verifier threads (MODEL_THREADS=3 and BANK_THREADS=3) on the 15-core
-build machine while other jobs shared it. The whole target, with the link
-model, the second bank model and every planted fault, took 26 min 5 s and
-passed.
+The figures below are from one run of ``make model`` at commit 5623042 with
+rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
+BANK_THREADS=3) on the 15-core build machine while other jobs shared it (load
+average 9 to 16). The whole target, with the link model, the second bank model
+and every planted fault, took 26 min 26 s and passed.
 
 .. table:: Run figures
 
    ========================  ==============  ==============
    Figure                    reports         batches
    ========================  ==============  ==============
-   states explored           2,503,704       11,127,984
-   rules fired               6,107,592       26,362,640
-   verifier time             44 s            274 s
+   states explored           4,793,640       11,127,984
+   rules fired               17,538,696      26,362,640
+   verifier time             117 s           187 s
    result                    no error found  no error found
    ========================  ==============  ==============
 
-An earlier run of the same batches configuration took 222 s, so the limit of
-300 s holds with a margin of less than a tenth on three threads. Every planted
-fault was caught within 271,000 states, each within 12 s on one thread. The
-invalid-skipped and host-counts-row faults lie deepest, at 270,952 and 147,517
-states.
+The judged register changes only the reports run, which took 2,503,704 states
+and 44 s before it. The batches run explores the same states as before, and
+earlier runs of it took 274 s and 222 s, so on three threads its limit of 300 s
+holds with a margin of less than a tenth in the slowest run. With a report
+judged in the cycle of any close, the other port's and static ones included,
+the reports run took 7,328,040 states and 201 s. Every planted fault was caught
+within 271,000 states, each within 12 s on one thread. The invalid-skipped and
+host-counts-row faults lie deepest, at 270,952 and 147,517 states, and
+judged-half-late is caught at 6,218 states.
 
 .. table:: Before and after the host read was limited
 
    =========  ========================================  ========================================
-   Run        Host reads at any time                    As now
+   Run        Host reads at any time                    Limited, before the judged register
    =========  ========================================  ========================================
    reports    32,495,616 states, 718 s                  2,503,704 states, 44 s, no host read
    batches    41,832,832 states, 812 s                  11,127,984 states, 274 s, one host read
