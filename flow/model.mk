@@ -9,8 +9,8 @@ MODEL_TIMEOUT ?= 300
 MODEL_CHECK := $(MODEL_ROOT)/formal/run_model.sh
 
 # each run is a model file, the sed script that sets its size and its rumur options
-MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_report_reads pipeline_judged_reads \
-	pipeline_batches pipeline_corrections
+MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_report_reads pipeline_forced_reads \
+	pipeline_judged_reads pipeline_batches pipeline_corrections
 
 link_one_port_model := link.m
 link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  FAULTS: 2;/  FAULTS: 3;/
@@ -22,6 +22,9 @@ pipeline_reports_options := --pack-state off
 pipeline_report_reads_model := bank_pipeline.m
 pipeline_report_reads_size := s/^  REPORTS: true;/  REPORTS: false;/; s/^  REPORT_READS: false;/  REPORT_READS: true;/
 pipeline_report_reads_options := --pack-state off
+pipeline_forced_reads_model := bank_pipeline.m
+pipeline_forced_reads_size := $(pipeline_report_reads_size); s/^  HOST_WAIT: 1;/  HOST_WAIT: 0;/
+pipeline_forced_reads_options := --pack-state off
 pipeline_judged_reads_model := bank_pipeline.m
 pipeline_judged_reads_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  REPORT_READS: false;/  REPORT_READS: true;/; s/^  READS_IN_REPORTS: false;/  READS_IN_REPORTS: true;/
 pipeline_judged_reads_options := --pack-state off
@@ -38,7 +41,7 @@ MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hol
 	pipeline_dispatch_busy pipeline_batch_early pipeline_double_grant pipeline_double_write \
 	pipeline_correction_stale pipeline_correction_collides pipeline_correction_early pipeline_turn_held \
 	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row pipeline_judged_dispatch pipeline_judged_hold \
-	pipeline_judged_half_late
+	pipeline_judged_half_late pipeline_hold_late pipeline_join_early pipeline_held_blocks pipeline_host_ignored
 
 link_training_run := link_one_port
 link_training_fault := s/^  return !prx_peer;/  return !prx_locked | !prx_peer;/
@@ -53,7 +56,7 @@ link_clear_stall_fault := s/do !proc\[p\].clearing end/do !(proc[p].clearing \& 
 link_clear_stall_expect := report written before the half was cleared
 
 pipeline_host_hold_run := pipeline_report_reads
-pipeline_host_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0/
+pipeline_host_hold_fault := s/ & !host_read.hold;$$/;/; s/ & k = 0 & !host_read.hold & / \& k = 0 \& /
 pipeline_host_hold_expect := host read returns a collided word
 
 pipeline_clear_early_run := pipeline_reports
@@ -97,7 +100,7 @@ pipeline_queue_shift_fault := s/^            if i < ln.count - 1 then$$/        
 pipeline_queue_shift_expect := context write-back lost or repeated
 
 pipeline_forced_hold_run := pipeline_report_reads
-pipeline_forced_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0 \& (!host_held(k) | forced)/
+pipeline_forced_hold_fault := s/ & !host_read.hold;$$/;/; s/ & k = 0 & !host_read.hold & (lanes_idle(k) | forced)/ \& k = 0 \& (!host_read.hold \& lanes_idle(k) | forced)/
 pipeline_forced_hold_expect := host read returns a collided word
 
 pipeline_host_counts_row_run := pipeline_batches
@@ -109,12 +112,28 @@ pipeline_judged_dispatch_fault := s/^  DISPATCH_WAIT: 3;/  DISPATCH_WAIT: 0;/
 pipeline_judged_dispatch_expect := report written into a half under computation
 
 pipeline_judged_hold_run := pipeline_judged_reads
-pipeline_judged_hold_fault := s/ & k = 0 & !host_held(k)$$/ \& k = 0/
+pipeline_judged_hold_fault := s/ & !host_read.hold;$$/;/; s/ & k = 0 & !host_read.hold & / \& k = 0 \& /
 pipeline_judged_hold_expect := host read returns a collided word
 
 pipeline_judged_half_late_run := pipeline_reports
 pipeline_judged_half_late_fault := s/^      next_ingest := presented;$$/      next_ingest := presented; next_ingest.half := open[presented.port] % 2;/
 pipeline_judged_half_late_expect := report lands after its row was read
+
+pipeline_hold_late_run := pipeline_report_reads
+pipeline_hold_late_fault := /^function hold_next/,/^end;/s/write\[1\]/write[2]/g; s/hold_next(0, next_ingest)/hold_next(0, ingest[1])/
+pipeline_hold_late_expect := host read returns a collided word
+
+pipeline_join_early_run := pipeline_report_reads
+pipeline_join_early_fault := s/^      host_read.joined := false;/      host_read.joined := true;/
+pipeline_join_early_expect := host read returns a collided word
+
+pipeline_held_blocks_run := pipeline_forced_reads
+pipeline_held_blocks_fault := s/ & !host_read.hold;$$/;/
+pipeline_held_blocks_expect := lane request ungranted without a host grant
+
+pipeline_host_ignored_run := pipeline_report_reads
+pipeline_host_ignored_fault := s/ & (lanes_idle(k) | forced) then/ \& lanes_idle(k) then/; s/^      elsif any_request & !forced then/      elsif any_request then/
+pipeline_host_ignored_expect := forced host read neither held nor granted
 
 .PHONY: model model-faults model-rumur $(addprefix model-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 

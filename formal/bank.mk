@@ -29,9 +29,9 @@ BANK_EXPECT_end-early := data without a read in flight
 BANK_FAULT_clear-early := s/    if ports\[i\].clearing & !reading_open\[i\] then/    if ports[i].clearing then/
 BANK_ON_clear-early := batches
 BANK_EXPECT_clear-early := ingest cleared a half under computation
-BANK_FAULT_host-ignored := s/^    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;/    forced := false;/
+BANK_FAULT_host-ignored := s/^    forced := waiting & host_read.wait > HOST_LIMIT & !host_read.hold;/    forced := false;/
 BANK_ON_host-ignored := batches
-BANK_EXPECT_host-ignored := host read waited past its bound
+BANK_EXPECT_host-ignored := forced host read neither held nor granted
 BANK_FAULT_batch-early := s/  if posted & !computing_before\[BATCH_PORT\] then/  if posted then/
 BANK_ON_batch-early := batches
 BANK_EXPECT_batch-early := batch applied during a computation of its port

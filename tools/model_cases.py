@@ -123,14 +123,17 @@ CASES = {
   A host read of the ID word of port 1 in bank 0 waits while lanes request
   bank 0.""",
         "outcome": """\
-  With the forced grant removed, the host read waits for as long as a lane
-  requests bank 0.""",
+  With the forced grant removed, port A passes the host read over for a lane
+  in a cycle after its wait in which no write of its word holds it, and the
+  read waits for as long as a lane requests bank 0.""",
         "expected": """\
-  Once the host read has waited its bound (one cycle in the model, 13 in the
-  design), port A grants no lane until the host read is granted, except in the
-  cycle after one in which a write of its word held it. In the design a host
-  read of an ID, SLA or context word is therefore granted within 16 cycles of
-  its arrival at the bank, however the lanes request the bank.""",
+  The host read joins the arbitration in the cycle after its arrival at the
+  bank. Once it has waited its bound there (one cycle in the model, 13 in the
+  design), port A grants it in the first cycle in which no write of its word
+  holds it and grants no lane in that cycle, and a cycle in which a write holds
+  it goes to the lanes. In the design a host read of an ID, SLA or context
+  word is therefore granted within 16 cycles of its arrival at the bank,
+  however the lanes request the bank.""",
     },
     "model_bank_credit_short": {
         "model": "bank",
@@ -178,15 +181,17 @@ CASES = {
   When the forced grant ignores the hold, the host read meets the write in
   its EBR cycle and returns undefined data.""",
         "expected": """\
-  The forced read is held in that cycle, which goes unused, the lanes may use
-  the next one, and the read is granted in the cycle after. Host writes
-  reach a bank at most once every six cycles and a write-back writes its
-  slot once per computation, so no ID, SLA or context word is written in two
-  EBR cycles two apart. A forced read of one of them is therefore held at
-  most once and is granted within 16 cycles of its arrival in the design (13
-  cycles of waiting, the held cycle, the lanes' cycle and the grant). A
-  report row can be written in consecutive cycles, and a read of it then
-  waits as long as ingest writes it.""",
+  The bank registers the hold a cycle ahead, from the writes that a grant in
+  the next cycle would meet. The forced read is held in that cycle, which
+  goes to the lanes, and it is granted in the next cycle that no write
+  holds. Host writes reach a bank at most once every six cycles and a
+  write-back writes its slot once per computation, so no ID, SLA or context
+  word is written in two consecutive EBR cycles. A forced read of one of them
+  is therefore held at most once and is granted within 16 cycles of its
+  arrival in the design (the arrival, 13 cycles of waiting, the held cycle
+  and the grant). A report row can be written in consecutive cycles, and a
+  read of it then waits as long as ingest writes it, while the lanes keep
+  port A.""",
     },
     "model_pipeline_host_counts_row": {
         "model": "pipeline",
@@ -276,9 +281,9 @@ CASES = {
   lost does not have the first turn in the next cycle that the lanes may use,
   and it can lose again.""",
         "expected": """\
-  The first turn moves on in every cycle that the lanes may use and stays
-  while a forced host read holds them off, so a lane that lost has the first
-  turn in the next cycle the lanes may use.""",
+  The first turn moves on in every cycle that the lanes may use and stays in
+  the cycle in which a forced host read is granted over them, so a lane that
+  lost has the first turn in the next cycle the lanes may use.""",
     },
     "model_pipeline_queue_shift": {
         "model": "pipeline",
@@ -341,7 +346,7 @@ def number(state, name):
     return None if value == "Undefined" else int(value)
 
 
-def pipeline_events(state, rule_params, changes, choice):
+def pipeline_events(state, rule_params, changes, constants):
     """Events of one cycle of bank_pipeline.m; state is the state before the cycle."""
     new = dict(state)
     new.update(changes)
@@ -435,17 +440,20 @@ def pipeline_events(state, rule_params, changes, choice):
         events.append("the host commits a batch for port %d" % (host_op - 4))
     waiting = state.get("host_read.valid") == "true" and state.get("host_read.granted") == "false"
     if waiting:
-        forced = number(state, "host_read.wait") >= 1 and state.get("host_read.held_last") == "false"
+        joined = state.get("host_read.joined") == "true"
+        hold = state.get("host_read.hold") == "true"
+        forced = joined and number(state, "host_read.wait") >= constants["HOST_WAIT"]
         granted = new.get("host_read.granted") == "true"
-        if pipeline_host_held(state) and granted:
-            events.append("the grant ignores a write of the host's word two cycles from the EBR")
-        elif pipeline_host_held(state):
-            events.append("a write of the host's word is two cycles from the EBR, so the host read is held" +
-                          (" in its forced cycle" if forced else ""))
+        if not joined:
+            events.append("bank 0 compares the host read with the writes behind it and registers the hold")
+        elif hold and granted:
+            events.append("the grant ignores the registered hold of a write of the host's word two cycles "
+                          "from the EBR")
+        elif hold:
+            events.append("the registered hold of a write of the host's word two cycles from the EBR holds "
+                          "the host read" + (" in its forced cycle, and the lanes keep port A" if forced else ""))
         elif forced and granted:
             events.append("the host read has waited its bound and takes port A over the lanes")
-        elif state.get("host_read.held_last") == "true":
-            events.append("the lanes may use port A of bank 0 after the held cycle")
     for lane in range(2):
         if changes.get("lane[%d].passed" % lane) == "true":
             events.append("lane %d loses port A to the other lane" % lane)
@@ -462,24 +470,7 @@ def pipeline_events(state, rule_params, changes, choice):
     return events, new
 
 
-def pipeline_host_held(state):
-    """The hold of bank_pipeline.m for the host read, from the state at the start of a cycle."""
-    kind = state.get("host_read.kind")
-    port = state.get("host_read.port")
-    if kind == "CONTEXT":
-        return state.get("bank[0].write[2].who") != str(PIPE_NOBODY) and state.get("bank[0].write[2].port") == port
-    if kind == "CONFIG":
-        return state.get("bank[0].host_write[2].who") != str(PIPE_NOBODY) and \
-            state.get("bank[0].host_write[2].port") == port
-    same = state.get("ingest[1].port") == port and state.get("ingest[1].half") == state.get("host_read.half")
-    if state.get("ingest[1].kind") == "CLEAR_HALF":
-        return same
-    if state.get("ingest[1].kind") == "REPORT_WRITE":
-        return same and state.get("ingest[1].bank") == "0"
-    return False
-
-
-def bank_events(state, rule_params, changes, choice):
+def bank_events(state, rule_params, changes, constants):
     """Events of one cycle of bank.m; state is the state before the cycle."""
     new = dict(state)
     new.update(changes)
@@ -562,15 +553,17 @@ def bank_events(state, rule_params, changes, choice):
 
     if state.get("batch.state") == "POSTED" and new.get("batch.state") == "APPLYING":
         events.append("the posted batch is applied")
-    if changes.get("host_read.held_last") == "true":
-        events.append("the forced host read is held by a write of its word")
+    waiting = state.get("host_read.requesting") == "true"
+    if waiting and state.get("host_read.hold") == "true" and \
+            (number(state, "host_read.wait") or 0) > constants["HOST_LIMIT"]:
+        events.append("the registered hold of a host write of its word holds the forced host read")
     for lane in range(2):
         if changes.get("lanes[%d].passed" % lane) == "true":
             events.append("lane %d loses port A to the other lane" % lane)
     return events, new
 
 
-def render(name, case, message, start, steps, source):
+def render(name, case, message, start, steps, source, constants):
     lines = [case["title"], ""]
     lines.append("Generated by tools/model_cases.py from the error trace of")
     lines.append("  " + source)
@@ -579,7 +572,6 @@ def render(name, case, message, start, steps, source):
     lines.append("Events (engine cycles of the model, from its counterexample)")
     state = dict(start)
     cycle = 0
-    choice = None
     describe = pipeline_events if case["model"] == "pipeline" else bank_events
     for rule, params, changes in steps:
         if rule == "choose":
@@ -588,7 +580,7 @@ def render(name, case, message, start, steps, source):
         if rule != "cycle":
             raise SystemExit("%s: unexpected rule %s in the trace" % (name, rule))
         cycle += 1
-        events, state = describe(state, params, changes, choice)
+        events, state = describe(state, params, changes, constants)
         text = "; ".join(events) if events else "no event"
         prefix = "  %-3d " % cycle
         width = 78 - len(prefix)
@@ -608,6 +600,12 @@ def render(name, case, message, start, steps, source):
     lines += ["Expected", case["expected"], ""]
     lines += ["Model timing", PIPELINE_NOTE if case["model"] == "pipeline" else BANK_NOTE, ""]
     return "\n".join(lines)
+
+
+def model_constants(path):
+    """The integer constants of the model file that the verifier was built from."""
+    with open(path) as handle:
+        return {name: int(value) for name, value in re.findall(r"^  (\w+): (\d+);$", handle.read(), re.M)}
 
 
 def fault_run(case, build):
@@ -652,7 +650,9 @@ def main():
             if not caught:
                 raise SystemExit("%s: the planted fault was not caught:\n%s" % (name, result.stdout))
         message, start, steps = parse_trace(log)
-        text = render(name, case, message, start, steps, source)
+        constants = model_constants(os.path.join(os.path.dirname(log), "fault_%s.m" % case["fault"])
+                                    if case["model"] == "pipeline" else os.path.join(os.path.dirname(log), "bank.m"))
+        text = render(name, case, message, start, steps, source, constants)
         path = os.path.join(ROOT, "tests", "cases", name + ".txt")
         if args.check:
             with open(path) as handle:

@@ -133,11 +133,13 @@ type
     dynamic: boolean;
   end;
 
-  -- wait counts every cycle from the arrival at the bank, held cycles too
+  -- wait counts every cycle from the arrival at the bank, held cycles too. The read
+  -- joins the arbitration in the cycle after its arrival, and hold is the bank's
+  -- registered hold, which it has from then on.
   host_read_t: record
     requesting: boolean;
     wait: wait_t;
-    held_last: boolean;
+    hold: boolean;
     held_once: boolean;
   end;
 
@@ -456,7 +458,8 @@ var
   passed_next: array [lane_t] of boolean;
   request_entry_b: array [lane_t] of requests_t;
   correction_free: array [bank_t] of boolean;
-  hold: boolean;
+  next_hold: boolean;
+  waiting: boolean;
   forced: boolean;
   winner: who_t;
   l: lane_t;
@@ -575,30 +578,35 @@ begin
   end;
 
   -- port A arbiters, the lanes in turn as at port B, the host when no lane has a request for
-  -- the bank or after its wait; a forced host read holds the lanes and their turn off, and
-  -- one that is held leaves the cycle unused and the next one to the lanes
+  -- the bank or after its wait. A forced host read holds the lanes and their turn off in the
+  -- cycle of its grant, and a cycle in which a write holds it goes to the lanes.
   for i: lane_t do
     if busy(i) then
       passed_next[i] := request[i] & lanes[i].passed;
     end;
   end;
+  -- the hold of the next cycle, from the host write accepted in the cycle before, which
+  -- reaches the EBR with a read granted then
+  next_hold := host_write[READ_BANK][1].who != NOBODY & host_write[READ_BANK][1].port = READ_PORT;
   for b: bank_t do
-    hold := host_write[b][2].who != NOBODY & host_write[b][2].port = READ_PORT;
-    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;
+    waiting := host_wants_a & READ_BANK = b & host_read.wait >= 1;
+    forced := waiting & host_read.wait > HOST_LIMIT & !host_read.hold;
     winner := NOBODY;
-    if forced & !hold then
+    if forced then
       winner := HOST;
-    elsif !forced then
+    else
       for k: lane_t do
         l := (turn_a[b] + k) % LANES;
         if winner = NOBODY & request[l] & request_bank[l] = b then
           winner := l;
         end;
       end;
-      if winner = NOBODY & host_wants_a & READ_BANK = b & !hold & lanes_idle(b) then
+      if winner = NOBODY & waiting & !host_read.hold & lanes_idle(b) then
         winner := HOST;
       end;
     end;
+    assert winner != NOBODY | !exists i: lane_t do request[i] & request_bank[i] = b endexists
+      "lane request ungranted without a host grant";
     grant_a[b] := winner;
     if winner < LANES then
       if seen_read[winner] then
@@ -617,16 +625,15 @@ begin
     end;
     turn_a[b] := (turn_a[b] + (forced ? 0 : 1)) % LANES;
     if winner != HOST & host_wants_a & READ_BANK = b then
-      if hold & forced then
+      assert !(waiting & host_read.wait > HOST_LIMIT & !host_read.hold) "forced host read neither held nor granted";
+      if waiting & host_read.wait > HOST_LIMIT then
         assert !host_read.held_once "forced host read held twice";
         host_read.held_once := true;
-        host_read.held_last := true;
-      else
-        host_read.held_last := false;
       end;
       if host_read.wait < HOST_LIMIT + 3 then
         host_read.wait := host_read.wait + 1;
       end;
+      host_read.hold := next_hold;
     end;
   end;
 
@@ -809,7 +816,7 @@ begin
   elsif event = EV_READ then
     host_read.requesting := true;
     host_read.wait := 0;
-    host_read.held_last := false;
+    host_read.hold := false;
     host_read.held_once := false;
   end;
 
@@ -943,7 +950,7 @@ invariant "host read waited past its bound"
 cover "lane that lost waits while a forced host read holds the lanes off"
   !HOST_READS | exists l: lane_t do
     busy(l) & lanes[l].passed & requesting(l) & sweep_slot(l, request_index(l)) = READ_BANK
-    & host_read.requesting & host_read.wait >= HOST_LIMIT & !host_read.held_last
+    & host_read.requesting & host_read.wait > HOST_LIMIT & !host_read.hold
   endexists;
 
 cover "correction waits for its check bits"
@@ -956,7 +963,7 @@ cover "lanes meet on a bank"
   requesting(0) & requesting(1) & sweep_slot(0, request_index(0)) = sweep_slot(1, request_index(1));
 
 cover "host read wins over a lane"
-  !HOST_READS | host_read.requesting & host_read.wait = HOST_LIMIT
+  !HOST_READS | host_read.requesting & host_read.wait = HOST_LIMIT + 1 & !host_read.hold
   & exists l: lane_t do requesting(l) & sweep_slot(l, request_index(l)) = READ_BANK endexists;
 
 cover "host read meets a write-back of its row"
@@ -964,7 +971,7 @@ cover "host read meets a write-back of its row"
   & write_stage[READ_BANK][4].port = READ_PORT;
 
 cover "host read held by a write of its word"
-  !BATCHES | host_read.requesting & host_write[READ_BANK][2].who != NOBODY & host_write[READ_BANK][2].port = READ_PORT;
+  !BATCHES | host_read.requesting & host_read.hold;
 
 cover "correction cancelled by a host write"
   !BATCHES | !CORRECTIONS | exists b: bank_t do correction[b].valid & host_write[b][4].who != NOBODY

@@ -14,9 +14,10 @@ const
   -- otherwise dispatches in the next cycle
   DISPATCH_WAIT: 3;
 
-  -- the full model is too large for one run, so it is checked in five configurations; in one
-  -- of them a host read arrives only while a batch is written, and in another, with one port,
-  -- a host read of the report row arrives only while a report is judged or waits to be written
+  -- the full model is too large for one run, so it is checked in six configurations; in one
+  -- of them a host read arrives only while a batch of its port is written, and in another,
+  -- with one port, a host read of the report row arrives only while a report is judged or
+  -- waits to be written
   REPORTS: true;
   BATCHES: false;
   CORRECTIONS: false;
@@ -138,17 +139,19 @@ type
     win: win_t;
   end;
 
-  -- wait is the arbiter's count of the cycles from the arrival at the bank, held
-  -- cycles too, and age is the same count kept for the bound check
+  -- age counts the cycles from the arrival at the bank and wait the cycles from the
+  -- next one, in which the read joins the arbitration, held cycles too. hold is the
+  -- bank's registered hold, which a read has only from that cycle on.
   host_read_t: record
     valid: boolean;
     granted: boolean;
     port: port_t;
     kind: kind_t;
     half: half_t;
+    joined: boolean;
+    hold: boolean;
     wait: wait_t;
     age: wait_t;
-    held_last: boolean;
     held_once: boolean;
   end;
 
@@ -345,24 +348,23 @@ begin
   return who != HOST | kind = host_read.kind;
 end;
 
--- a host read granted now reaches the EBR two cycles later, with the writes
--- that are in stage 2 now and the ingest write in its first register
-function host_held(k: bank_t): boolean;
+-- the hold of the next cycle: a read granted then reaches the EBR together with
+-- the write-back in stage 1 now, the host write in stage 1 now and the ingest
+-- write presented now
+function hold_next(k: bank_t; iw: ingest_write_t): boolean;
 var hold: boolean;
 begin
   alias bk: bank[k] do
     if host_read.kind = CONTEXT then
-      hold := bk.write[2].who != NOBODY & bk.write[2].port = host_read.port;
+      hold := bk.write[1].who != NOBODY & bk.write[1].port = host_read.port;
     elsif host_read.kind = CONFIG then
-      hold := bk.host_write[2].who != NOBODY & bk.host_write[2].port = host_read.port;
+      hold := bk.host_write[1].who != NOBODY & bk.host_write[1].port = host_read.port;
     else
       hold := false;
-      alias iw: ingest[1] do
-        if iw.kind = CLEAR_HALF then
-          hold := iw.port = host_read.port & iw.half = host_read.half;
-        elsif iw.kind = REPORT_WRITE then
-          hold := iw.port = host_read.port & iw.half = host_read.half & iw.bank = k;
-        end;
+      if iw.kind = CLEAR_HALF then
+        hold := iw.port = host_read.port & iw.half = host_read.half;
+      elsif iw.kind = REPORT_WRITE then
+        hold := iw.port = host_read.port & iw.half = host_read.half & iw.bank = k;
       end;
     end;
   end;
@@ -556,7 +558,7 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     & (ingest_op < 2 | (!ready[(ingest_op - 2) % PORTS] & !clearing[(ingest_op - 2) % PORTS]))
     & (host_op = 0 | (host_op = 1 & BATCHES & CONTEXT_READS & !host_read.valid & !host_read_done)
                    | (host_op = 2 & BATCHES & CONFIG_READS & !host_read.valid & !host_read_done
-                      & (batch.valid & batch.applying | !READS_IN_BATCHES))
+                      & (batch.valid & batch.applying & batch.port = 0 | !READS_IN_BATCHES))
                    | (host_op = 3 & REPORT_READS & !host_read.valid
                       & (READS_IN_REPORTS ? ingest_op = 1 | ingest_op >= 4 | judged.kind = REPORT_WRITE
                                             | presented.kind = REPORT_WRITE
@@ -590,7 +592,8 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     moved: boolean;
     may_correct: array [bank_t] of boolean;
     sampled_collided: array [bank_t] of boolean;
-    host_held_now: boolean;
+    waiting: boolean;
+    next_hold: boolean;
     forced: boolean;
   begin
     for k: bank_t do
@@ -720,9 +723,12 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     end;
 
     -- port A arbiters, the lanes in turn as at port B, the host when no lane has a request
-    -- for the bank or after its wait; a forced host read holds the lanes and their turn off,
-    -- and one that is held leaves the cycle unused and the next one to the lanes
-    host_held_now := host_read.valid & !host_read.granted & host_held(0);
+    -- for the bank or after its wait. A forced host read holds the lanes and their turn off
+    -- in the cycle of its grant, and a cycle in which a write holds it goes to the lanes.
+    waiting := host_read.valid & !host_read.granted & host_read.joined;
+    if host_read.valid & !host_read.granted then
+      next_hold := hold_next(0, next_ingest);
+    end;
     for l: lane_t do
       if lane[l].phase != IDLE then
         passed_next[l] := request_a[l] & lane[l].passed;
@@ -731,10 +737,8 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     for k: bank_t do
       grant_a[k] := NOBODY;
       any_request := exists l: lane_t do request_a[l] & request_bank_a[l] = k end;
-      forced := host_read.valid & !host_read.granted & k = 0 & host_read.wait >= HOST_WAIT
-                & !host_read.held_last;
-      if host_read.valid & !host_read.granted & k = 0 & !host_held(k)
-         & (lanes_idle(k) | forced) then
+      forced := waiting & k = 0 & host_read.wait >= HOST_WAIT & !host_read.hold;
+      if waiting & k = 0 & !host_read.hold & (lanes_idle(k) | forced) then
         grant_a[k] := HOST;
       elsif any_request & !forced then
         found := false;
@@ -757,6 +761,7 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
         end;
       end;
       bank[k].turn_a := (bank[k].turn_a + (forced ? 0 : 1)) % LANES;
+      assert !any_request | grant_a[k] != NOBODY "lane request ungranted without a host grant";
     end;
     -- the head of a lane whose grant it sees now was granted in the cycle before
     for l: lane_t do
@@ -893,17 +898,17 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     if host_read.valid & !host_read.granted then
       if grant_a[0] = HOST then
         host_read.granted := true;
+        undefine host_read.joined;
+        undefine host_read.hold;
         undefine host_read.wait;
         undefine host_read.age;
-        undefine host_read.held_last;
         undefine host_read.held_once;
       else
-        if host_held_now & host_read.wait >= HOST_WAIT & !host_read.held_last then
+        assert !(waiting & host_read.wait >= HOST_WAIT & !host_read.hold)
+          "forced host read neither held nor granted";
+        if waiting & host_read.wait >= HOST_WAIT & host_read.hold then
           assert !host_read.held_once | host_read.kind = REPORT "forced host read held twice";
           host_read.held_once := true;
-          host_read.held_last := true;
-        else
-          host_read.held_last := false;
         end;
         if host_read.kind != REPORT then
           assert host_read.age < HOST_WAIT + 2 "host read not served in time";
@@ -911,9 +916,11 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
         if host_read.age < HOST_WAIT + 2 then
           host_read.age := host_read.age + 1;
         end;
-        if host_read.wait < HOST_WAIT then
+        if waiting & host_read.wait < HOST_WAIT then
           host_read.wait := host_read.wait + 1;
         end;
+        host_read.joined := true;
+        host_read.hold := next_hold;
       end;
     end;
 
@@ -1073,9 +1080,10 @@ ruleset ingest_op: 0..5; host_op: 0..5 do
     if host_op >= 1 & host_op <= 3 then
       host_read.valid := true;
       host_read.granted := false;
+      host_read.joined := false;
+      host_read.hold := false;
       host_read.wait := 0;
       host_read.age := 0;
-      host_read.held_last := false;
       host_read.held_once := false;
       host_read.port := 0;
       switch host_op - 1
