@@ -13,9 +13,9 @@ MODEL_RUNS := link_one_port link_two_ports pipeline_reports pipeline_report_read
 	pipeline_judged_reads pipeline_batches pipeline_corrections
 
 link_one_port_model := link.m
-link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  FAULTS: 2;/  FAULTS: 3;/
+link_one_port_size := s/^  PORTS: 2;/  PORTS: 1;/; s/^  DEPTH: 2;/  DEPTH: 3;/
 link_two_ports_model := link.m
-link_two_ports_size := s/^  SLOTS: 2;/  SLOTS: 1;/; s/^  REPORTS: 2;/  REPORTS: 1;/; s/^  FAULTS: 2;/  FAULTS: 1;/
+link_two_ports_size := s/^  SLOTS: 2;/  SLOTS: 1;/; s/^  REPORTS: 2;/  REPORTS: 1;/; s/^  FAULTS: 2;/  FAULTS: 1;/; s/^  QUEUED_REPORTS: true;/  QUEUED_REPORTS: false;/
 pipeline_reports_model := bank_pipeline.m
 pipeline_reports_size :=
 pipeline_reports_options := --pack-state off
@@ -37,7 +37,7 @@ pipeline_corrections_options := --pack-state off
 
 # planted faults: the run they change and the check that must fire, found by one
 # thread so that the first error is always the same
-MODEL_FAULTS := link_training link_fifo_reset link_clear_stall pipeline_host_hold pipeline_clear_early \
+MODEL_FAULTS := link_training link_fifo_reset link_clear_stall link_dispatch_early pipeline_host_hold pipeline_clear_early \
 	pipeline_dispatch_busy pipeline_batch_early pipeline_double_grant pipeline_double_write \
 	pipeline_correction_stale pipeline_correction_collides pipeline_correction_early pipeline_turn_held \
 	pipeline_queue_shift pipeline_forced_hold pipeline_host_counts_row pipeline_judged_dispatch pipeline_judged_hold \
@@ -52,8 +52,12 @@ link_fifo_reset_fault := /^  rreset := true;$$/,/^  wr_sync := 0;$$/d
 link_fifo_reset_expect := word from before the receiver reset delivered
 
 link_clear_stall_run := link_one_port
-link_clear_stall_fault := s/do !proc\[p\].clearing end/do !(proc[p].clearing \& !reading_half(p, proc[p].open % 2)) end/
+link_clear_stall_fault := s/do !proc\[p\].clearing end/do !(proc[p].clearing \& !reading_half(p, proc[p].taken % 2)) end/
 link_clear_stall_expect := report written before the half was cleared
+
+link_dispatch_early_run := link_one_port
+link_dispatch_early_fault := s/^    & (proc\[p\].unread = 0 | !(/    \& (true | !(/
+link_dispatch_early_expect := dynamic computation before ingest took a report of its window
 
 pipeline_host_hold_run := pipeline_report_reads
 pipeline_host_hold_fault := s/ & !host_read.hold;$$/;/; s/ & k = 0 & !host_read.hold & / \& k = 0 \& /

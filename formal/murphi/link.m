@@ -8,6 +8,10 @@ const
   REJOIN_LIMIT: 3;
   FAULTS: 2;
 
+  -- a boundary may leave reports of the window it closes in the receive fifo; without it
+  -- the fifo is empty at every boundary
+  QUEUED_REPORTS: true;
+
 type
   port_t: 0..PORTS-1;
   slot_t: 0..SLOTS-1;
@@ -40,8 +44,16 @@ type
   mode_t: enum { DYNAMIC, LOST, REJOIN_OPEN, REJOIN_READY };
   comp_t: enum { IDLE, RUNNING };
 
+  -- open is the scheduler's window, which markers close as they arrive, and taken
+  -- ingest's window, which the markers that ingest takes move. unread counts the
+  -- arrivals that closed a window and that ingest has not taken since the link was up.
+  -- resync says that a loss reset such an arrival away, so that ingest's window lags
+  -- until the next marker that ingest takes or the flywheel moves it.
   proc_port_t: record
     open: win_t;
+    taken: win_t;
+    unread: 0..2;
+    resync: boolean;
     mode: mode_t;
     ready: boolean;
     clearing: boolean;
@@ -52,6 +64,7 @@ type
     table: array [half_t] of array [slot_t] of row_t;
     gap: boolean;
     closed_gap: boolean;
+    closed_by_marker: boolean;
   end;
 
   mac_port_t: record
@@ -117,6 +130,14 @@ begin
   return wr = rd & wr_sync = wr & rd_sync = rd;
 end;
 
+-- every marker written so far has been taken by ingest, both pointers have crossed, and the
+-- next word has room; reports may still wait
+function markers_taken(): boolean;
+begin
+  return wr_sync = wr & rd_sync = rd & (!prx_locked | wreset | fifo_room())
+         & !exists e: entry_t do !isundefined(fifo[e].kind) & !fifo[e].stale & fifo[e].kind = MARKER end;
+end;
+
 function status_settled(): boolean;
 begin
   return (!mrx_locked | mrx_peer = prx_locked) & (!prx_locked | prx_peer = mrx_locked);
@@ -128,33 +149,34 @@ begin
   return proc[p].comp != IDLE & proc[p].comp_dynamic & proc[p].comp_win % 2 = h;
 end;
 
--- mac to processor wire and receive fifo write side
-procedure send(w: word_t);
-var e: entry_t;
+-- ingest's window opens, and the clear of its half is requested
+procedure open_taken(p: port_t; n: win_t);
 begin
-  if prx_locked & !wreset then
-    assert fifo_room() "word written into a full receive fifo";
-    e := wr % DEPTH;
-    fifo[e] := w;
-    fifo[e].stale := false;
-    wr := (wr + 1) % (2*DEPTH);
+  alias q: proc[p] do
+    assert !q.clearing "ingest window opened before the previous clear";
+    q.taken := n;
+    q.resync := false;
+    q.clearing := true;
   end;
 end;
 
--- window close, by marker or flywheel
+-- window close, by the arrival of a marker or by the flywheel
 procedure close_window(p: port_t; by_marker: boolean);
 begin
   alias q: proc[p] do
     assert !q.ready "window closed before the previous one was dispatched";
-    assert !q.clearing "window closed before the previous clear";
     q.ready := true;
-    q.clearing := true;
     q.closed_gap := q.gap;
+    if QUEUED_REPORTS then
+      q.closed_by_marker := by_marker;
+    end;
     q.open := inc(q.open);
     if by_marker then
       q.gap := false;
+      q.unread := q.unread + 1;
     else
       q.gap := !prx_locked | dropping;
+      open_taken(p, q.open);
     end;
     if q.mode = REJOIN_OPEN then
       q.mode := REJOIN_READY;
@@ -162,7 +184,8 @@ begin
   end;
 end;
 
-procedure marker(p: port_t; n: win_t);
+-- a marker reaches the scheduler as the receive fifo accepts it
+procedure arrival(p: port_t; n: win_t);
 begin
   alias q: proc[p] do
     if n = inc(q.open) then
@@ -179,13 +202,45 @@ begin
   end;
 end;
 
+-- ingest takes a marker in order with the reports, so its window follows the scheduler's;
+-- after a loss it moves to the marker's frame and skips the clear of the windows between
+procedure marker(p: port_t; n: win_t);
+begin
+  alias q: proc[p] do
+    if n = inc(q.taken) | q.resync then
+      assert q.unread > 0 "marker taken without its arrival";
+      q.unread := q.unread - 1;
+      open_taken(p, n);
+    elsif n != q.taken then
+      error "unexpected marker frame";
+    end;
+  end;
+end;
+
+-- mac to processor wire and receive fifo write side
+procedure send(w: word_t);
+var e: entry_t;
+begin
+  if prx_locked & !wreset then
+    assert fifo_room() "word written into a full receive fifo";
+    e := wr % DEPTH;
+    fifo[e] := w;
+    fifo[e].stale := false;
+    wr := (wr + 1) % (2*DEPTH);
+    if w.kind = MARKER then
+      arrival(w.port, w.win);
+    end;
+  end;
+end;
+
 procedure report(w: word_t);
 var h: half_t;
 begin
   alias q: proc[w.port] do
-    assert w.win = q.open | w.win = inc(q.open) | w.win = dec(q.open) "report for an unexpected window";
-    if w.win = q.open then
-      h := q.open % 2;
+    assert q.resync | w.win = q.taken | w.win = inc(q.taken) | w.win = dec(q.taken)
+      "report for an unexpected window";
+    if w.win = q.taken & !q.resync then
+      h := q.taken % 2;
       assert !q.clearing "report written before the half was cleared";
       assert !reading_half(w.port, h) "report written into a half under computation";
       alias r: q.table[h][w.slot] do
@@ -227,6 +282,7 @@ begin
   for p: port_t do
     alias q: proc[p] do
       q.open := dec(q.open);
+      q.taken := dec(q.taken);
       q.emitted := dec(q.emitted);
       if !isundefined(q.comp_win) then
         q.comp_win := dec(q.comp_win);
@@ -263,6 +319,9 @@ begin
   for p: port_t do
     alias q: proc[p] do
       q.open := 0;
+      q.taken := 0;
+      q.unread := 0;
+      q.resync := false;
       q.mode := DYNAMIC;
       q.ready := false;
       q.clearing := false;
@@ -306,11 +365,12 @@ begin
   faults := 0;
 end;
 
--- mac frame boundary. It waits for the map of the new frame and for the link
--- to settle, which stands for a frame being long against every latency here.
+-- mac frame boundary. It waits for the map of the new frame, for ingest to take every
+-- marker before it and for the link to settle, which stands for a frame being long against
+-- every latency here.
 ruleset p: port_t; lose: boolean do
   rule "mac boundary"
-    proc[p].emitted = inc(mac[p].frame) & !proc[p].clearing & fifo_settled() & status_settled() & (!lose | (!crc_hit & !mac_training()))
+    proc[p].emitted = inc(mac[p].frame) & !proc[p].clearing & (QUEUED_REPORTS ? markers_taken() : fifo_settled()) & status_settled() & (!lose | (!crc_hit & !mac_training()))
   ==>
   var w: word_t;
   begin
@@ -415,6 +475,8 @@ begin
   for p: port_t do
     proc[p].mode := LOST;
     proc[p].gap := true;
+    proc[p].resync := proc[p].taken != proc[p].open;
+    proc[p].unread := 0;
   end;
   restart_rejoin_count();
 end;
@@ -482,24 +544,25 @@ end;
 -- scheduler
 ruleset p: port_t do
   rule "flywheel close"
-    mac[p].frame != proc[p].open
+    mac[p].frame != proc[p].open & proc[p].unread = 0
   ==>
   begin
     close_window(p, false);
   end;
 
-  -- the half of the new window held the window before the one just closed
+  -- the half of ingest's new window held the window two before it, or an older one when
+  -- ingest's window skipped a window after a loss
   rule "clear"
-    proc[p].clearing & !(proc[p].comp != IDLE & proc[p].comp_dynamic & proc[p].comp_win = (proc[p].open + 2) % 4)
+    proc[p].clearing & !(proc[p].comp != IDLE & proc[p].comp_dynamic & proc[p].comp_win = (proc[p].taken + 2) % 4)
   ==>
   var h: half_t;
   begin
     alias q: proc[p] do
-      h := q.open % 2;
+      h := q.taken % 2;
       assert !reading_half(p, h) "clear of a half under computation";
       for s: slot_t do
         if q.table[h][s].present then
-          assert q.table[h][s].win = (q.open + 2) % 4 "clear destroys a report not yet used";
+          assert !(q.ready & q.table[h][s].win = dec(q.open)) "clear destroys a report not yet used";
         end;
         q.table[h][s].present := false;
         undefine q.table[h][s].win;
@@ -510,9 +573,11 @@ ruleset p: port_t do
   end;
 
   -- dispatch, both report reads and the map in one step; the half stays owned
-  -- until the computation ends
+  -- until the computation ends. A dynamic window waits until ingest has taken the
+  -- marker that closed it.
   rule "compute"
     proc[p].ready & proc[p].comp = IDLE
+    & (proc[p].unread = 0 | !(proc[p].mode = DYNAMIC | proc[p].mode = REJOIN_READY))
   ==>
   begin
     alias q: proc[p] do
@@ -524,6 +589,14 @@ ruleset p: port_t do
         q.mode := DYNAMIC;
       end;
       assert !q.comp_dynamic | !q.closed_gap "dynamic computation of an incomplete window";
+      -- a flywheel close loses the reports of the window still queued in the receive fifo, and
+      -- without queued reports the fifo holds none at a close
+      assert !q.comp_dynamic | !QUEUED_REPORTS | !q.closed_by_marker | !exists e: entry_t do
+          !isundefined(fifo[e].kind) & !fifo[e].stale & fifo[e].kind = REPORT & fifo[e].port = p
+          & fifo[e].win = q.comp_win
+        end
+        "dynamic computation before ingest took a report of its window";
+      undefine q.closed_by_marker;
       if q.comp_dynamic then
         for s: slot_t do
           alias r: q.table[q.comp_win % 2][s] do
