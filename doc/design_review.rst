@@ -375,7 +375,10 @@ host reads held by a write of their word.
        cycles, and a write-back writes its slot once per computation. A
        correction never holds a read, because it waits for a cycle in which
        port A of its bank reads nothing. A forced read of an ID, SLA or context
-       word is therefore held at most once.
+       word is therefore held at most once. With the registered hold, a read
+       joins the arbitration a cycle after its arrival and a held cycle goes
+       to the lanes, so the read is forced after 14 cycles at the bank and the
+       bound needs no such write in two consecutive EBR cycles.
      - bank assertion that an ID, SLA or context read never waits past 16
        cycles, in every testbench run; engine benches engine-arbiter and
        engine-core (which fails when no host read was held); model check for a
@@ -479,8 +482,9 @@ the reason.
        stops only while the clear itself runs, that report is written into the
        half under computation and the clear then erases it.
      - high
-     - Rule L3: from the close of a window until the clear of the new half has
-       run, including its wait for the computation, ingest takes no word of the
+     - Rule L3: from the opening of ingest's window, by a marker that ingest
+       takes or by a flywheel close, until the clear of its half has run,
+       including its wait for the computation, ingest takes no word of the
        link.
      - testbench test model_clear_waits; planted model fault link_clear_stall
    * - 34
@@ -512,13 +516,16 @@ the reason.
        undefined data, and a read that is held is served one cycle after its
        bound.
      - medium
-     - Rule P2: the forced read is held in that cycle, the lanes may use the
-       next one and the read is granted in the cycle after. The bound of 16
-       cycles holds for ID, SLA and context words, and a report row read has
-       its own bound (row 20).
+     - Rule P2: the bank registers the hold a cycle ahead and a read joins the
+       arbitration a cycle after its arrival. The forced read is held in that
+       cycle, which goes to the lanes, and it is granted in the next cycle that
+       no write holds, the only cycle in which it blocks the lanes. The bound
+       of 16 cycles holds for ID, SLA and context words, and a report row read
+       has its own bound (row 20).
      - not replayed: as row 35, and the forced grant is a single engine cycle,
-       which the bank assertion on the host wait covers in every run; planted
-       model fault pipeline_forced_hold
+       which the bank assertions on the host wait and on ungranted lane
+       requests cover in every run; planted model faults pipeline_forced_hold,
+       pipeline_hold_late, pipeline_join_early and pipeline_held_blocks
    * - 37
      - A static computation of port 0 overruns its window, the next window
        closes, and the free lane takes port 0 while the other lane still
@@ -585,9 +592,9 @@ the reason.
        lane requests the bank. The case comes from the planted fault that
        removes the forcing.
      - medium
-     - Rule 6: once the host read has waited its bound, port A grants no lane
-       until the read is granted, except in the cycle after one in which a
-       write of its word held it.
+     - Rule 6: once the host read has waited its bound, port A grants it in
+       the first cycle that no write of its word holds and grants no lane in
+       that cycle, and a cycle in which a write holds it goes to the lanes.
      - not replayed: a table read takes at least 3 µs of QSPI, so a bound of 16
        engine cycles cannot be resolved at the pins; planted model fault
        host-ignored; engine-arbiter bench

@@ -31,8 +31,8 @@ Contents
 
 The model holds one MAC and the processor side of its link: the receivers and
 transmitters of both directions with their status words, the receive FIFO,
-ingest, the report halves, the flywheel and mode of each port, the computations
-and their maps, and the map rule of the MAC.
+ingest, the report halves, the flywheel, the two windows and the mode of each
+port, the computations and their maps, and the map rule of the MAC.
 
 The MAC sends the marker of each port at the port's boundary and reports of the
 current window, each tagged with its window number modulo 4. A report carries
@@ -49,18 +49,35 @@ after it. The processor's ports then become static after link loss, and ingest
 drops words until the first marker of the link. A marker can also be lost alone,
 which stands for a CRC error.
 
-A computation takes the closed window of its port, reads both report rows in
-one step and sends its map. It owns its report half until it ends in a later
-step. The map of window N is for frame N + 2. The MAC keeps the map of its next
-frame and applies it at the boundary, or the last static map while no dynamic
-map has arrived since.
+Each port has two windows, as the scheduler keeps them. A marker closes the scheduler's
+window in the step in which the receive FIFO accepts it, which stands for the
+marker's arrival, so arrivals time the flywheel and close the windows whatever
+ingest holds. Ingest's window moves when ingest takes the same marker, in order
+with the reports. Ingest judges reports against its own window, and the opening
+of that window requests the clear of its half. A flywheel close moves both
+windows and requests the clear itself, and it waits while ingest still has to
+take a marker that closed a window of the port. After a loss, ingest's window
+stays behind a window whose closing marker the reset removed from the FIFO,
+until the next marker that ingest takes or the next flywheel close moves it to
+the scheduler's, and the clear of the window between is skipped, as in the
+scheduler.
+
+A static window is computed at once. A dynamic window is computed only once
+ingest has taken the marker that closed it. A computation takes the closed
+window of its port, reads both report rows in one step and sends its map. It
+owns its report half until it ends in a later step. The map of window N is for
+frame N + 2. The MAC keeps the map of its next frame and applies it at the
+boundary, or the last static map while no dynamic map has arrived since.
 
 Time is replaced by four rules, each a consequence of the frame being long
 against every latency of the link and the engine:
 
 - A MAC boundary waits until the map of the new frame has left the processor,
-  the receive FIFO is empty with both synchronizers up to date, the clear of
-  the port is done, and every status word that can be delivered has arrived.
+  ingest has taken every marker before it, both synchronizers are up to date,
+  the clear of the port is done, and every status word that can be delivered
+  has arrived. Reports of the closing window may still wait in the receive
+  FIFO in the one_port run. In the two_ports run the FIFO is empty at every
+  boundary.
 - The flywheel closes window K only after the MAC has passed boundary K + 1.
 - The MAC holds a word while the receive FIFO is full.
 - At most one marker is lost to a CRC error between two locks, and the number of
@@ -79,8 +96,9 @@ removes states that differ only by a rotation of the numbers modulo 4.
    reports per port per window   2             1             one per Alloc-ID
    receive FIFO depth            3 words       2 words       two EBRs
    window numbers                modulo 4      modulo 4      modulo 4
-   lock losses per run           3             1             unbounded
+   lock losses per run           2             1             unbounded
    lost markers per lock         1             1             unbounded
+   reports queued at a boundary  yes           no            yes
    ============================  ============  ============  =====================
 
 Checks
@@ -95,14 +113,20 @@ Checks
                                                                its own window
    report overwrites a report of another window or a later     the last report accepted for a slot in a
    one                                                         window wins, and reports keep their order
-   clear destroys a report not yet used                        a clear erases only reports already computed
+   clear destroys a report not yet used                        a clear never erases a report of the window
+                                                               that waits for its computation
    clear of a half under computation                           ingest never clears a half being read
    report written into a half under computation                ingest never writes a half being read
    report written before the half was cleared                  a window's half is cleared before its reports
+   ingest window opened before the previous clear              ingest opens its next window only after the
+                                                               clear of the one before has run
    word from before the receiver reset delivered               no word written before a reset is read after it
-   unexpected marker frame                                     markers come for the open window or the next
-   report for an unexpected window                             reports come for the window before, the open
-                                                               window or the next one
+   unexpected marker frame                                     markers arrive for the open window or the
+                                                               next, and ingest takes them for its own window
+                                                               or the next
+   marker taken without its arrival                            every marker that ingest takes has arrived
+   report for an unexpected window                             reports come for the window before ingest's,
+                                                               ingest's window or the next one
    windows computed out of order                               every closed window is computed once, in order
    window closed before the previous one was dispatched        one closed window at most awaits its computation
    unexpected map at the mac                                   maps arrive in frame order, one per frame
@@ -111,6 +135,9 @@ Checks
                                                                out of lock since the last map
    dynamic computation of an incomplete window                 a window that saw a loss or dropped words is
                                                                computed statically
+   dynamic computation before ingest took a report of its      a window closed by a marker is computed
+   window                                                      dynamically only after ingest has taken every
+                                                               report sent before that marker
    port not back in dynamic mode in time                       the MAC receives a dynamic map before the
                                                                fourth boundary after relock
    deadlock                                                    the protocol always reaches a next state
@@ -129,6 +156,20 @@ the 256-word status period, the 32-word lock run and the seq check. It leaves
 out a flywheel that drifts by a whole frame during a loss, an overflow of the
 receive FIFO, and the other two links. A receiver loss that lasts several
 frames is in the model, but only up to the bounded number of losses per run.
+
+An arrival is taken in the step in which the receive FIFO accepts the marker,
+so the arrival path, its capture entries and the visit of the port are left
+out, and the flywheel never races an arrival. Because a boundary waits until
+ingest has taken every marker before it, at most one marker waits in the FIFO.
+The MAC therefore sends the next marker of a port only after the port's
+waiting window has been dispatched, so a close that drops a waiting window and
+a second waiting arrival of one port are not reached. A flywheel close while
+reports of the window are still queued loses them, as in the design, and the
+model does not check that such a window has every report. With queued reports,
+the two_ports run took 94,467,176 states and 311 s on three verifier threads,
+so it keeps the empty FIFO at every boundary. The one_port run with queued
+reports and three lock losses took 155,283,018 states and 400 s, while a
+boundary did not yet wait for the synchronizers, so it has two lock losses.
 
 Bank pipeline model
 -------------------
@@ -160,8 +201,14 @@ ingest and the host move together.
 
 A lane keeps its reads in a request queue of two entries. Each arbiter moves
 its first turn to the next lane in every cycle in which the lanes may be
-granted, and the host read takes port A when no lane has a request for the bank
-or once it is forced, which holds the lanes and their turn off. A lane runs
+granted. The host read joins the arbitration in the cycle after its arrival at
+the bank and takes port A when no lane has a request for the bank, or once it
+has waited its bound, when it is forced. Its hold is a register of the bank,
+loaded from the write-back and the host write in their first stage and the
+ingest write being presented, which reach the EBR together with a read granted
+in the next cycle. A forced read that no write holds is granted and holds the
+lanes and their turn off in that cycle only, and a cycle in which a write holds
+it goes to the lanes. A lane runs
 pass 1 in slot order, one cycle of pass 2, and pass 3 from slot p for port p, so
 both sweep orders occur. A static computation makes one sweep. Pass 3 and the
 static sweep queue one context write-back per slot read, the static sweep one
@@ -216,8 +263,8 @@ in a model whose cycle rule is always enabled.
                          port 0                       port 0
    host reads            none         one report row  the report      one context     one config        every table, one
                                                       row, from a     word            word, while a     at a time
-                                                      report's take                   batch is written
-                                                      until ingest
+                                                      report's take                   batch of its
+                                                      until ingest                    port is written
                                                       presents it
    batches               none         none            none            both ports      both ports        64 entries
    corrections           none         none            none            none            any read          any read
@@ -234,7 +281,8 @@ in a model whose cycle rule is always enabled.
    crossbar register
    write latency               4 cycles              4 cycles
    write-back queue            2 entries             16 entries
-   host wait before forcing    1 cycle               13 cycles
+   host wait before forcing    1 cycle, 0 in         13 cycles
+                               forced_reads
    host write pace             6 cycles              6 cycles at least
    report, take to EBR write   5 cycles              5 cycles
    close to dispatch           1 cycle, 4 after a    4 cycles at least
@@ -243,15 +291,26 @@ in a model whose cycle rule is always enabled.
    ==========================  ====================  ===================
 
 The full model does not finish in 300 s, so it is checked in these five
-configurations. Window closes and clears occur in all of them. A host read
+configurations and in forced_reads, which is report_reads with no host wait
+before forcing. With a wait of one cycle a forced read is held while a lane
+waits for the bank only if lanes request the bank in two consecutive cycles,
+and two lanes do that in no configuration, so a cycle that a write holds goes
+to the lanes only in forced_reads. Window closes and clears occur in all of
+them. A host read
 holds the state of the model for as long as it is in flight, so each further
 host read multiplied the runs. With one host read at any time, the reports
 configuration with report row reads took 21,901,936 states and 331 s, and the
 corrections configuration with config word reads 26,920,292 states and 512 s,
 on three verifier threads. Reports are therefore split from the host reads of
 report rows at any time, which meet ingest clears only, and a config word read
-of the corrections configuration arrives only while a batch is written, where
-it can meet host writes and start a correction that a host write cancels. With
+of the corrections configuration arrives only while a batch of its own port is
+written, where it can meet host writes of its word and start a correction that
+a host write cancels. With the registered hold the read waits one cycle longer,
+and with reads during a batch of either port the corrections configuration took
+14,413,872 states and 270 s on three verifier threads. Only writes of its own
+port can hold the read or cancel its correction, so a batch of the other port
+adds only the wait of that correction for a cycle without a host write, which
+the corrections of lane reads in the same configuration also meet. With
 the judged stage, reports and one host read of the report row that arrives only
 between a report's take and its presentation took 38,977,196 states and 858 s
 with two ports, and 49,215,912 states and 915 s with such a read at every
@@ -312,10 +371,15 @@ Checks
    waiting lane without the first turn                         a lane that lost port A has the first turn in
                                                                the next cycle the lanes may be granted
    write-back queue overflow                                   the queue never overflows
-   host read not served in time                                the host read is granted within its bound,
-                                                               a held cycle and the cycle after it
+   host read not served in time                                a host read of a context or config word is
+                                                               granted within its arrival cycle, its bound
+                                                               and one held cycle
    forced host read held twice                                 a forced read of a context or config word is
                                                                held at most once
+   forced host read neither held nor granted                   a forced read that no write holds is granted
+   lane request ungranted without a host grant                 port A grants a lane in every cycle in which
+                                                               a lane requests the bank, except the cycle
+                                                               of a host grant
    lane stalled too long                                       a busy lane makes progress every three cycles
    ==========================================================  ==============================================
 
@@ -336,9 +400,12 @@ The scheduler's dispatch path is left out, apart from the early take's wait
 after a close in whose cycle a report of the port was judged. Every other
 closed window is dispatched in the cycle after its close, three cycles sooner
 than the early take can, and a lane's end is seen in the next cycle, where the
-design takes it three cycles late. Ingest's markers and marker hold, its
-N_SLOTS compare and rejected reports are left out, so every report judged fits
-its window. Ingest decides the clear of a whole half at once, in the first
+design takes it three cycles late. A window closes here when ingest opens the
+next one, so the scheduler's window, which closes at the marker's arrival, and
+the wait of a dynamic window until ingest has taken that marker are left out
+with the dispatch path. The link message model checks that wait. Ingest's
+markers and marker hold, its N_SLOTS compare and rejected reports are left out,
+so every report judged fits its window. Ingest decides the clear of a whole half at once, in the first
 cycle after the computation of the half has ended with no report in the judged
 or the write register, and the clear reaches the EBR three cycles later. The
 design issues it later and writes its 64 rows one per cycle.
@@ -349,7 +416,7 @@ that the first left in the register. A host read of a report row meets a report
 write only in the judged_reads configuration, which has one port and reads the
 row only between a report's take and its presentation, and there no second
 lane competes for the bank. Host reads of the context word and the config word never
-meet ingest, and a config word read never arrives outside a batch. Reports that
+meet ingest, and a config word read never arrives outside a batch of its port. Reports that
 ingest drains from its FIFO in consecutive cycles after a hold are left out, so
 a report row is written in consecutive cycles only by a clear and the report
 after it. The turn and queue faults of the host read are therefore caught on
@@ -370,9 +437,10 @@ L1. A transmitter sends training words instead of reports, markers and maps
 L2. Status words are sent at least once every 256 words in every state,
     among training words too.
 
-L3. From the close of a window until the clear of the new window's half has run,
-    including the clear's wait for the computation, ingest takes no word of
-    that link from its receive FIFO.
+L3. From the opening of ingest's window, by a marker that ingest takes or by a
+    flywheel close, until the clear of its half has run, including the clear's
+    wait for the computation, ingest takes no word of that link from its
+    receive FIFO.
 
 L4. After a relock, each port stays static after link loss until its own first
     marker. The window that this marker opens, or that the flywheel had opened
@@ -381,13 +449,19 @@ L4. After a relock, each port stays static after link loss until its own first
 
 L5. A marker whose frame number is that of the open window only corrects the
     flywheel. A marker whose frame number is one past the open window closes
-    it. No other frame number reaches ingest while the link is locked.
+    it. No other frame number arrives while the link is locked, and ingest
+    takes each marker for its own window or the next.
 
 L6. While its transmitter sends training words, a streamer discards each map
     whole, so a link never holds the engine.
 
 L7. At a boundary the MAC applies the map of that frame if it holds one, and
     otherwise the last complete static map if no dynamic map has arrived since.
+
+L8. A marker closes the scheduler's window when it arrives and moves ingest's
+    window when ingest takes it. A dynamic window is dispatched only after
+    ingest has taken the marker that closed it, and a flywheel does not close
+    a window while such a marker waits for ingest.
 
 P1. Every grant is registered at the bank. A lane presents its head and the
     entry behind it, and an arbiter takes the entry behind a head granted in the
@@ -396,15 +470,18 @@ P1. Every grant is registered at the bank. A lane presents its head and the
 
 P2. A write reaches the EBR four cycles after its grant, two cycles after a
     read granted in the same cycle, and ingest writes three cycles after it
-    decides. Port A does not grant a host read whose word, in the EBR cycle of
-    the read, is written by a write-back, a host write or ingest. The read is
-    granted in the next cycle. Host writes reach a bank at most once every six
-    cycles and a write-back writes its slot once per computation, so no ID, SLA
-    or context word is written in two EBR cycles two apart. A forced read of one
-    of them is therefore held at most once, and the forced grant starts after 13
-    cycles of waiting to keep the bound of 16 cycles. While a forced read waits, port A grants no lane, except in the cycle
-    after one in which the read was held, because ingest can write a report row
-    in consecutive cycles.
+    presents a write. Port A does not grant a host read whose word, in the EBR
+    cycle of the read, is written by a write-back, a host write or ingest. The
+    bank knows each such write a cycle before the grant and registers the
+    compare as the hold, so a read joins the arbitration in the cycle after
+    its arrival at the bank. Host writes reach a bank at most once every six
+    cycles and a write-back writes its slot once per computation, so no ID,
+    SLA or context word is written in two consecutive EBR cycles, and a forced
+    read of one of them is held at most once. A forced read takes port A from
+    the lanes only in the cycle of its grant, and a cycle in which a write
+    holds it goes to the lanes, because ingest can write a report row in
+    consecutive cycles. The forced grant starts after 13 cycles of waiting,
+    which keeps the bound of 16 cycles.
 
 P3. Port B of the ID and SLA memories belongs to the host and the bank's
     corrections, so a host write is never held. The host drops a request for a
@@ -430,7 +507,12 @@ P7. Pass 3 and the static sweep write back the context word of every slot they
 P6 and P7 were made in the design after the bank testbench found the faults
 they remove. The models follow them, and their planted faults
 pipeline_host_counts_row (this model) and invalid-skipped (the second bank
-model) restore the earlier design.
+model) restore the earlier design. L8 and the registered hold of P2 were made in
+the design with the marker arrival path and the registered host hold, and the
+models follow them. The planted fault link_dispatch_early removes the wait of
+L8, pipeline_held_blocks restores the lanes held off in a held cycle, and
+pipeline_hold_late and pipeline_join_early move the compare of the hold a
+cycle late or let a read join before its hold is registered.
 
 Counterexamples and tests
 -------------------------
@@ -455,7 +537,7 @@ the expected outcome.
    a host read of a report row meets an ingest     P2        model_pipeline_host_report_read.txt
    write of that row in one cycle
    a forced host read meets a write of its row     P2        model_pipeline_forced_host_read_held.txt
-   and is served one cycle after its bound
+   when it is granted over the lanes
    a host read of a context word counts the        P6        model_pipeline_host_counts_row.txt
    ID/SLA word of its row in the cycle a host
    write reaches it
@@ -482,7 +564,10 @@ Other counterexamples came from the model itself and were fixed there: a marker
 written into a full FIFO when the write side's view of the read pointer lagged,
 a next window closed before its clear, and a history variable that aliased
 window numbers modulo 4. The first two led to the time rules above, and the
-third was removed.
+third was removed. With the marker arrivals, the clear check first required the
+half to hold the window two before ingest's new one, which a clear that ingest
+skips after a loss does not give, so it now fails only on a report of the
+window that waits for its computation. The model found no fault of L8.
 
 Planted faults
 --------------
@@ -503,6 +588,8 @@ always the same.
                                  the receive FIFO
    link_clear_stall              ingest reads while a clear waits for its        report written before the half was cleared
                                  computation
+   link_dispatch_early           a dynamic window is dispatched before ingest    dynamic computation before ingest took a
+                                 has taken the marker that closed it             report of its window
    pipeline_host_hold            a host read is granted when its word is         host read returns a collided word
                                  written in its EBR cycle
    pipeline_clear_early          the clear does not wait for the computation     report written into a half under computation
@@ -528,11 +615,21 @@ always the same.
                                  configuration
    pipeline_judged_half_late     ingest writes a judged report into the half     report lands after its row was read
                                  open when it presents it
+   pipeline_hold_late            the hold is registered from the writes one      host read returns a collided word
+                                 stage later
+   pipeline_join_early           a host read joins the arbitration in its        host read returns a collided word
+                                 arrival cycle, before its hold is registered
+   pipeline_held_blocks          a forced read that a write holds holds the      lane request ungranted without a host grant
+                                 lanes off (forced_reads)
+   pipeline_host_ignored         the host read is never forced past the lanes    forced host read neither held nor granted
    ============================  ==============================================  ==============================================
 
 The queue shift fault runs in the batches configuration without batches, so
 that the verifier reaches a full queue within one thread's search. The judged
-hold fault is caught on a report write, not on a clear.
+hold fault is caught on a report write, not on a clear. The four faults of the
+registered hold run in report_reads, apart from pipeline_held_blocks, which
+runs in forced_reads, the only configuration that reaches a held forced read
+with a lane waiting.
 
 Run figures
 -----------

@@ -63,11 +63,14 @@ one entry per cycle, to port B. Each arbiter moves its first turn to the next
 lane in every cycle in which the lanes may be granted.
 
 A host read of the ID word of port 1 in bank 0 goes through port A at the
-lowest priority. It is granted in a cycle in which no lane has a request for
-the bank at its head or behind it, and once it has waited its bound it is
-forced: port A then grants no lane and the first turn stays. A read whose word
-is written two cycles later, in its EBR cycle, is held, and a forced read that
-is held leaves the next cycle to the lanes. The SECDED stage of a lane read
+lowest priority. The bank compares it in the cycle of its arrival with the host
+write accepted in the cycle before, which reaches the EBR together with a read
+granted in the next cycle, and registers the result as the hold. The read joins
+the arbitration in that next cycle. It is granted in a cycle in which no lane
+has a request for the bank at its head or behind it and no write holds it, and
+once it has waited its bound it is forced: port A grants it in the first cycle
+that no write holds, grants no lane in that cycle, and the first turn stays. A
+cycle in which a write holds a forced read goes to the lanes. The SECDED stage of a lane read
 checks every word of the row, and that of a host read only the ID word. The
 batches run has at most one host read, which may arrive in any state that the
 run reaches without one, and the reports run has none.
@@ -109,8 +112,8 @@ last has reached the EBR.
    host writes                  6 cycles apart, each row once   6 cycles apart at least
                                 per batch
    host reads                   one per run, of one ID word     any table, one at a time
-   host wait bound              1 cycle, one held cycle and     13 cycles, one held cycle and
-                                the cycle after it              the cycle after it
+   host wait bound              the arrival cycle, 1 cycle and  the arrival cycle, 13 cycles
+                                one held cycle                  and one held cycle
    ID and SLA words             one word, version 0 or 1        two words
    context word                 1 bit, inverted by each write   64 bits
    report row                   no report, demand 1 or 2        present bit and 24-bit demand
@@ -178,9 +181,13 @@ deadlock, which is a state with no successor other than itself.
                                                                granted in the cycle before
    waiting lane without the first turn                         a lane that lost port A has the first turn
                                                                in the next cycle the lanes may be granted
-   host read waited past its bound                             the host read is granted within its bound,
-                                                               a held cycle and the cycle after it
+   host read waited past its bound                             the host read is granted within its arrival
+                                                               cycle, its bound and one held cycle
    forced host read held twice                                 a forced host read is held at most once
+   forced host read neither held nor granted                   a forced read that no write holds is granted
+   lane request ungranted without a host grant                 port A grants a lane in every cycle in which
+                                                               a lane requests the bank, except the cycle
+                                                               of a host grant
    host read meets a write of its word                         no host read meets a write of its word
    lane read a row in the cycle it is written                  no lane read meets a write of its row, from
                                                                a write-back, a host write or a correction
@@ -200,7 +207,7 @@ passes only because its case cannot occur: two lanes request one bank in one
 cycle, a lane is granted in consecutive cycles, a lane that lost waits while a
 forced host read holds the lanes off, a host read wins over a lane after its
 wait, a host read meets a write-back of the context word of its row, a host
-read is held by a write of its word, a write-back waits in the queue RAM, a lane
+read is held by the registered hold of a write of its word, a write-back waits in the queue RAM, a lane
 stalls because it holds all its places, the invalid slot is written back, a
 correction waits for its check bits, a correction waits for a read, a host
 write cancels a correction, a clear waits for a computation, a window closes
@@ -231,6 +238,15 @@ the reports run none. A second read
 would meet only what the first can meet, apart from a correction that the first
 left in the register, and a host read never meets a report.
 
+A cycle in which a write holds a forced read goes to the lanes, but this model
+does not reach a lane waiting in that cycle. The read waits only for lanes that
+request its bank in two consecutive cycles, and while the batch of its port is
+written only the other port is computed, by one lane, which requests a bank at
+most every other cycle. The forced_reads configuration of the bank pipeline
+model of the protocol models chapter reaches that case. The registered hold
+adds the cycle of the arrival to every host read, which took the batches run
+from 11,127,984 states to 12,470,448.
+
 Ingest's write register and the bank's three ingest registers are left out, so
 a report reaches the report memory in the cycle after it is judged, where the
 design takes five cycles from the take to the EBR. The scheduler's dispatch
@@ -242,7 +258,9 @@ together with a close only for a dynamic close of its own port, because no
 computation reads the half of a static one, and a close of the other port in
 the cycle of a take differs from one in the next cycle only in its own timing.
 Markers, the marker hold, the N_SLOTS compare and rejected reports are left
-out, so every report judged fits its window.
+out, so every report judged fits its window. A window closes when ingest opens
+the next one, so the scheduler's own window, which closes at the marker's
+arrival, and the wait of a dynamic window for ingest are left out too.
 
 The ECC counters are not modelled, only which words a read checks. Every slot
 that pass 3 or the static sweep reads is written back, whatever its valid bit
@@ -285,11 +303,13 @@ follows them.
 5. The bank rewrites a corrected ID or SLA word itself, and a lane writes back
    only the context word.
 6. The first turn of an arbiter moves to the next lane in every cycle in which
-   the lanes may be granted. The host read is granted only in a cycle in which no
-   lane has a request for the bank at its head or behind it, until it has waited
-   the bound, and then no lane is granted until it is, except in the cycle after
-   one in which it was held. Its wait count starts at its arrival at the bank
-   and counts every cycle.
+   the lanes may be granted. The host read joins the arbitration in the cycle
+   after its arrival at the bank, once its hold is registered. It is granted
+   only in a cycle in which no lane has a request for the bank at its head or
+   behind it, until it has waited the bound, and then in the first cycle that
+   no write holds, in which no lane is granted. A cycle in which a write holds
+   it goes to the lanes. Its wait count starts at its arrival at the bank and
+   counts every cycle.
 7. The scheduler dispatches at most one port per cycle, to the free lane with
    the lowest number.
 8. A link has one clear at a time, and ingest takes nothing from the receive
@@ -359,7 +379,7 @@ its trace are always the same.
    end-early         a sweep ends at its last grant, not its last      data without a read in flight
                      data
    clear-early       the clear does not wait for the computation       ingest cleared a half under computation
-   host-ignored      the host read is never forced past the lanes      host read waited past its bound
+   host-ignored      the host read is never forced past the lanes      forced host read neither held nor granted
    batch-early       the batch does not wait for the computation       batch applied during a computation of its port
    double-grant      the arbiter takes a lane's head after its grant   read request granted twice
    correction-stale  a host write cancels no correction                correction puts back an older ID/SLA word
@@ -379,7 +399,11 @@ The first two faults restore the wording that the first two counterexamples
 disproved, and the last two restore the design before rules 12 and 13. Besides
 those, the clear, host, batch and credit faults are also written up as tests, in
 model_bank_clear_waits.txt, model_bank_host_bound.txt,
-model_bank_batch_waits.txt and model_bank_credit_short.txt.
+model_bank_batch_waits.txt and model_bank_credit_short.txt. The host fault
+failed the bound check before the forced-read check was added. The check that a
+lane request goes ungranted only in a host-grant cycle cannot fail in this
+model, which reaches no lane waiting in a held cycle, and it was seen to fail
+once on a copy whose forced read blocks the lanes without being granted.
 
 Run
 ---
