@@ -402,8 +402,10 @@ model_bank_clear_waits.txt, model_bank_host_bound.txt,
 model_bank_batch_waits.txt and model_bank_credit_short.txt. The host fault
 failed the bound check before the forced-read check was added. The check that a
 lane request goes ungranted only in a host-grant cycle cannot fail in this
-model, which reaches no lane waiting in a held cycle, and it was seen to fail
-once on a copy whose forced read blocks the lanes without being granted.
+model, which reaches no lane waiting in a held cycle. It was seen to fail once
+on a copy of the batches run whose forced read holds the lanes off but is
+granted only when no lane has a request for the bank, with the forced-read
+check removed.
 
 Run
 ---
