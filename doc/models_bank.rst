@@ -227,9 +227,9 @@ flight, so each further read multiplies the run. With host reads at any time
 the batches run took 41,832,832 states and 812 s on three verifier threads, and
 with one host read the reports run, before it had the judged register, took
 17,098,552 states and 411 s. The batches run therefore has one host read and
-the reports run none. A second read
-would meet only what the first can meet, apart from a correction that the first
-left in the register, and a host read never meets a report.
+the reports run none. A second read would meet only what the first can meet,
+apart from a correction that the first left in the register, and a host read
+never meets a report.
 
 Ingest's write register and the bank's three ingest registers are left out, so
 a report reaches the report memory in the cycle after it is judged, where the
