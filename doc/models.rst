@@ -634,35 +634,42 @@ with a lane waiting.
 Run figures
 -----------
 
-The figures below come from one run of ``make model`` at commit 5623042 with
+The figures below come from one run of ``make model`` at commit c84f190 with
 rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
 BANK_THREADS=3), with ``--pack-state off`` for the bank pipeline model, on the
-15-core build machine while other jobs shared it (load average 9 to 16), so the
-times vary from run to run. The state counts are the same in every run.
+15-core build machine with a load average of 1 to 3, so the times vary from run
+to run and were longer under the load of earlier runs. The state counts are the
+same in every run.
 
 .. table:: Run figures
 
    ======================  ============  ============  ======  ==============
    Run                     States        Rules fired   Time    Result
    ======================  ============  ============  ======  ==============
-   link one_port           35,495,860    142,465,961   88 s    no error found
-   link two_ports          67,639,212    282,684,892   234 s   no error found
-   pipeline reports        6,825,620     14,123,252    105 s   no error found
-   pipeline report_reads   2,500,400     4,629,692     36 s    no error found
-   pipeline judged_reads   122,768       312,216       2 s     no error found
-   pipeline batches        10,236,792    26,684,412    212 s   no error found
-   pipeline corrections    13,358,016    35,197,352    260 s   no error found
+   link one_port           32,078,071    121,145,595   70 s    no error found
+   link two_ports          67,814,564    272,191,964   200 s   no error found
+   pipeline reports        6,825,620     14,123,252    100 s   no error found
+   pipeline report_reads   2,870,948     5,252,296     38 s    no error found
+   pipeline forced_reads   2,260,484     4,245,288     30 s    no error found
+   pipeline judged_reads   134,936       337,528       2 s     no error found
+   pipeline batches        11,660,288    30,099,076    219 s   no error found
+   pipeline corrections    11,627,216    30,498,944    205 s   no error found
    ======================  ============  ============  ======  ==============
 
-Every planted fault was caught within 210,000 states, the deepest being
-pipeline_double_write at 207,424 states and 9 s. The whole target, with the
-second bank model and its planted faults, took 26 min 26 s and passed. The
-judged stage changes only the runs with reports, so the report_reads, batches
-and corrections runs explore the same states as before it, in 32 s, 227 s and
-246 s in an earlier run. Before the judged stage the reports run took
-2,668,776 states and 36 s. On three threads the link two_ports run and the
-pipeline batches and corrections runs keep less than a third of the 300 s limit
-in hand, the corrections run 40 s in this run.
+Every planted fault was caught within 1,090,000 states, the deepest being
+pipeline_correction_stale at 1,081,259 states and 49 s. The whole target, with
+the second bank model and its planted faults, took 27 min 39 s and passed.
+
+Before the marker arrivals and the registered hold, at commit 5623042 under a
+load average of 9 to 16, the link runs took 35,495,860 states and 88 s
+(one_port, three lock losses and an empty FIFO at every boundary) and
+67,639,212 states and 234 s (two_ports). The pipeline report_reads run took
+2,500,400 states and 36 s, judged_reads 122,768 states and 2 s, batches
+10,236,792 states and 212 s and corrections 13,358,016 states and 260 s, the
+last with config word reads during a batch of either port. The registered hold
+adds the cycle of a read's arrival to every run with host reads. The link
+two_ports run and the pipeline batches and corrections runs keep less than a
+third of the 300 s limit in hand, the batches run 81 s in this run.
 
 .. table:: Bank pipeline runs before and after the host read was limited
 

@@ -63,7 +63,8 @@ one entry per cycle, to port B. Each arbiter moves its first turn to the next
 lane in every cycle in which the lanes may be granted.
 
 A host read of the ID word of port 1 in bank 0 goes through port A at the
-lowest priority. The bank compares it in the cycle of its arrival with the host
+lowest priority. Its first cycle at the bank is the cycle of its event, in
+which it requests nothing. The bank compares it in that cycle with the host
 write accepted in the cycle before, which reaches the EBR together with a read
 granted in the next cycle, and registers the result as the hold. The read joins
 the arbitration in that next cycle. It is granted in a cycle in which no lane
@@ -243,9 +244,11 @@ does not reach a lane waiting in that cycle. The read waits only for lanes that
 request its bank in two consecutive cycles, and while the batch of its port is
 written only the other port is computed, by one lane, which requests a bank at
 most every other cycle. The forced_reads configuration of the bank pipeline
-model of the protocol models chapter reaches that case. The registered hold
-adds the cycle of the arrival to every host read, which took the batches run
-from 11,127,984 states to 12,470,448.
+model of the protocol models chapter reaches that case. Because the read's
+first cycle is the cycle of its event, the batches run explores the same
+11,127,984 states as before the registered hold. With a first cycle after the
+event it took 12,470,448 states and 210 s on three verifier threads, which
+left too little of the 300 s limit under the load of earlier runs.
 
 Ingest's write register and the bank's three ingest registers are left out, so
 a report reaches the report memory in the cycle after it is judged, where the
@@ -393,6 +396,8 @@ its trace are always the same.
                      place is released when its data arrive
    judged-half-late  ingest writes a judged report into the half open  report read is not the last accepted in its window
                      at the write, not the half it was judged against
+   join-early        the host read joins the arbitration without its   host read meets a write of its word
+                     registered hold
    ================  ================================================  ======================================================
 
 The first two faults restore the wording that the first two counterexamples

@@ -19,7 +19,7 @@ BANK_RUN_batches := s/^  REPORTS: true;/  REPORTS: false;/
 # planted faults, each a sed script on a copy of the model, the run it changes and the
 # check that must fail
 BANK_FAULTS := dispatch-busy end-early clear-early host-ignored batch-early double-grant correction-stale \
-	correction-early turn-held credit-short host-counts-row invalid-skipped judged-half-late
+	correction-early turn-held credit-short host-counts-row invalid-skipped judged-half-late join-early
 BANK_FAULT_dispatch-busy := s/ & !computing(p);$$/;/
 BANK_ON_dispatch-busy := batches
 BANK_EXPECT_dispatch-busy := two lanes compute one port
@@ -59,6 +59,9 @@ BANK_EXPECT_invalid-skipped := computation ended with a slot not written back
 BANK_FAULT_judged-half-late := s/^    report_mem\[REPORT_PORT\]\[judged.half\]\[REPORT_SLOT\] := judged.demand;/    report_mem[REPORT_PORT][ports[REPORT_PORT].open][REPORT_SLOT] := judged.demand;/
 BANK_ON_judged-half-late := reports
 BANK_EXPECT_judged-half-late := report read is not the last accepted in its window
+BANK_FAULT_join-early := s/^    host_read.hold := next_hold;/    host_read.hold := false;/
+BANK_ON_join-early := batches
+BANK_EXPECT_join-early := host read meets a write of its word
 
 # verdict from the verifier log; rc is the exit code of timeout
 define BANK_VERDICT

@@ -486,7 +486,8 @@ def bank_events(state, rule_params, changes, constants):
     elif event == BANK_EV_COMMIT:
         events.append("the host commits a batch for port 1")
     elif event == BANK_EV_READ:
-        events.append("a host read of the ID word of port 1 in bank 0 arrives")
+        events.append("a host read of the ID word of port 1 in bank 0 arrives, and bank 0 compares it with "
+                      "the host writes behind it and registers the hold")
     elif event >= BANK_EV_REPORT_CLOSE:
         events.append("ingest judges a report of demand %d for slot 0 of port 0, and the window of port 0 "
                       "closes in dynamic mode in the same cycle" % (event - BANK_EV_REPORT_CLOSE + 1))

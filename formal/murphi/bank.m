@@ -134,8 +134,8 @@ type
   end;
 
   -- wait counts every cycle from the arrival at the bank, held cycles too. The read
-  -- joins the arbitration in the cycle after its arrival, and hold is the bank's
-  -- registered hold, which it has from then on.
+  -- arrives with the event and joins the arbitration in the next cycle, with the
+  -- bank's registered hold.
   host_read_t: record
     requesting: boolean;
     wait: wait_t;
@@ -589,7 +589,7 @@ begin
   -- reaches the EBR with a read granted then
   next_hold := host_write[READ_BANK][1].who != NOBODY & host_write[READ_BANK][1].port = READ_PORT;
   for b: bank_t do
-    waiting := host_wants_a & READ_BANK = b & host_read.wait >= 1;
+    waiting := host_wants_a & READ_BANK = b;
     forced := waiting & host_read.wait > HOST_LIMIT & !host_read.hold;
     winner := NOBODY;
     if forced then
@@ -814,9 +814,11 @@ begin
   elsif event = EV_COMMIT then
     batch.state := POSTED;
   elsif event = EV_READ then
+    -- the event's cycle is the read's first cycle at the bank, in which the bank compares it
+    -- and requests nothing
     host_read.requesting := true;
-    host_read.wait := 0;
-    host_read.hold := false;
+    host_read.wait := 1;
+    host_read.hold := next_hold;
     host_read.held_once := false;
   end;
 
