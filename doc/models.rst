@@ -292,14 +292,15 @@ in a model whose cycle rule is always enabled.
 
 The full model does not finish in 300 s, so it is checked in these five
 configurations and in forced_reads, which is report_reads with no host wait
-before forcing. With a wait of one cycle a forced read is held while a lane
-waits for the bank only if lanes request the bank in two consecutive cycles,
-and two lanes do that in no configuration, so a cycle that a write holds goes
-to the lanes only in forced_reads. Window closes and clears occur in all of
-them. A host read
-holds the state of the model for as long as it is in flight, so each further
-host read multiplied the runs. With one host read at any time, the reports
-configuration with report row reads took 21,901,936 states and 331 s, and the
+before forcing. With a wait of one cycle, a forced read that a write holds
+while a lane waits for the bank needs lane requests for the bank in the cycle
+before the forced one and in the forced one, together with a write of the
+read's word, and no other configuration reaches it. A cycle that a write holds
+therefore goes to the lanes only in forced_reads. Window closes and clears
+occur in all of them. A host read holds the state of the model for as long as
+it is in flight, so each further host read multiplied the runs. With one host
+read at any time, the reports configuration with report row reads took
+21,901,936 states and 331 s, and the
 corrections configuration with config word reads 26,920,292 states and 512 s,
 on three verifier threads. Reports are therefore split from the host reads of
 report rows at any time, which meet ingest clears only, and a config word read
@@ -634,31 +635,32 @@ with a lane waiting.
 Run figures
 -----------
 
-The figures below come from one run of ``make model`` at commit c84f190 with
+The figures below come from one run of ``make model`` at commit 25716e0 with
 rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
 BANK_THREADS=3), with ``--pack-state off`` for the bank pipeline model, on the
-15-core build machine with a load average of 1 to 3, so the times vary from run
-to run and were longer under the load of earlier runs. The state counts are the
-same in every run.
+15-core build machine with a load average of 2 to 3, so the times vary from run
+to run. The state counts are the same in every run.
 
 .. table:: Run figures
 
    ======================  ============  ============  ======  ==============
    Run                     States        Rules fired   Time    Result
    ======================  ============  ============  ======  ==============
-   link one_port           32,078,071    121,145,595   70 s    no error found
-   link two_ports          67,814,564    272,191,964   200 s   no error found
-   pipeline reports        6,825,620     14,123,252    100 s   no error found
+   link one_port           32,078,071    121,145,595   82 s    no error found
+   link two_ports          67,814,564    272,191,964   222 s   no error found
+   pipeline reports        6,825,620     14,123,252    106 s   no error found
    pipeline report_reads   2,870,948     5,252,296     38 s    no error found
-   pipeline forced_reads   2,260,484     4,245,288     30 s    no error found
-   pipeline judged_reads   134,936       337,528       2 s     no error found
-   pipeline batches        11,660,288    30,099,076    219 s   no error found
-   pipeline corrections    11,627,216    30,498,944    205 s   no error found
+   pipeline forced_reads   2,260,484     4,245,288     33 s    no error found
+   pipeline judged_reads   134,936       337,528       3 s     no error found
+   pipeline batches        11,660,288    30,099,076    241 s   no error found
+   pipeline corrections    11,627,216    30,498,944    236 s   no error found
    ======================  ============  ============  ======  ==============
 
 Every planted fault was caught within 1,090,000 states, the deepest being
-pipeline_correction_stale at 1,081,259 states and 49 s. The whole target, with
-the second bank model and its planted faults, took 27 min 39 s and passed.
+pipeline_correction_stale at 1,081,259 states. The whole target, with the
+second bank model and its planted faults, took 31 min 8 s and passed. In a run
+of commit c84f190, which differs only in the second bank model, the batches run
+took 219 s and the corrections run 205 s.
 
 Before the marker arrivals and the registered hold, at commit 5623042 under a
 load average of 9 to 16, the link runs took 35,495,860 states and 88 s
@@ -669,7 +671,7 @@ load average of 9 to 16, the link runs took 35,495,860 states and 88 s
 last with config word reads during a batch of either port. The registered hold
 adds the cycle of a read's arrival to every run with host reads. The link
 two_ports run and the pipeline batches and corrections runs keep less than a
-third of the 300 s limit in hand, the batches run 81 s in this run.
+third of the 300 s limit in hand, the batches run 59 s in this run.
 
 .. table:: Bank pipeline runs before and after the host read was limited
 

@@ -415,11 +415,11 @@ check removed.
 Run
 ---
 
-The figures below are from one run of ``make model`` at commit 5623042 with
+The figures below are from one run of ``make model`` at commit 25716e0 with
 rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
-BANK_THREADS=3) on the 15-core build machine while other jobs shared it (load
-average 9 to 16). The whole target, with the link model, the second bank model
-and every planted fault, took 26 min 26 s and passed.
+BANK_THREADS=3) on the 15-core build machine with a load average of 2 to 3. The
+whole target, with the link model, the bank pipeline model and every planted
+fault, took 31 min 8 s and passed.
 
 .. table:: Run figures
 
@@ -428,19 +428,20 @@ and every planted fault, took 26 min 26 s and passed.
    ========================  ==============  ==============
    states explored           4,793,640       11,127,984
    rules fired               17,538,696      26,362,640
-   verifier time             117 s           187 s
+   verifier time             128 s           203 s
    result                    no error found  no error found
    ========================  ==============  ==============
 
-The judged register changes only the reports run, which took 2,503,704 states
-and 44 s before it. The batches run explores the same states as before, and
-earlier runs of it took 274 s and 222 s, so on three threads its limit of 300 s
-holds with a margin of less than a tenth in the slowest run. With a report
-judged in the cycle of any close, the other port's and static ones included,
-the reports run took 7,328,040 states and 201 s. Every planted fault was caught
-within 271,000 states, each within 12 s on one thread. The invalid-skipped and
-host-counts-row faults lie deepest, at 270,952 and 147,517 states, and
-judged-half-late is caught at 6,218 states.
+The registered hold changes only the batches run, which explores the same
+states as before it. Earlier runs of it took 187 s, 222 s and 274 s, the last
+two under a load average of 9 to 16, so on three threads its limit of 300 s
+holds with a margin of less than a tenth in the slowest run. The judged
+register changed only the reports run, which took 2,503,704 states and 44 s
+before it. With a report judged in the cycle of any close, the other port's
+and static ones included, the reports run took 7,328,040 states and 201 s.
+Every planted fault was caught within 271,000 states, each within 13 s on one
+thread. The invalid-skipped and host-counts-row faults lie deepest, at 270,952
+and 147,517 states, and judged-half-late is caught at 6,218 states.
 
 .. table:: Before and after the host read was limited
 
