@@ -16,7 +16,8 @@ grant, ECC and host-wait rules that follow from them. It is run by
    make -f formal/bank.mk model-bank
 
 which builds under build/model-bank, runs the model in its two configurations,
-fails when rumur is missing, when a run exceeds 300 s or when the verifier
+installs rumur with apt-get when it is missing, fails when rumur is still
+missing, when a run exceeds 300 s or when the verifier
 reports any error or misses a scenario, and prints one line per run with the
 result and the number of states explored. ``make model`` runs it together with
 its planted faults.
@@ -62,11 +63,15 @@ one entry per cycle, to port B. Each arbiter moves its first turn to the next
 lane in every cycle in which the lanes may be granted.
 
 A host read of the ID word of port 1 in bank 0 goes through port A at the
-lowest priority. It is granted in a cycle in which no lane has a request for
-the bank at its head or behind it, and once it has waited its bound it is
-forced: port A then grants no lane and the first turn stays. A read whose word
-is written two cycles later, in its EBR cycle, is held, and a forced read that
-is held leaves the next cycle to the lanes. The SECDED stage of a lane read
+lowest priority. Its first cycle at the bank is the cycle of its event, in
+which it requests nothing. The bank compares it in that cycle with the host
+write accepted in the cycle before, which reaches the EBR together with a read
+granted in the next cycle, and registers the result as the hold. The read joins
+the arbitration in that next cycle. It is granted in a cycle in which no lane
+has a request for the bank at its head or behind it and no write holds it, and
+once it has waited its bound it is forced: port A grants it in the first cycle
+that no write holds, grants no lane in that cycle, and the first turn stays. A
+cycle in which a write holds a forced read goes to the lanes. The SECDED stage of a lane read
 checks every word of the row, and that of a host read only the ID word. The
 batches run has at most one host read, which may arrive in any state that the
 run reaches without one, and the reports run has none.
@@ -79,7 +84,10 @@ EBR and port A of the bank reads nothing. A host write of the row cancels the
 correction in the register and in every read of the row whose EBR cycle is the
 cycle of the write or the one before.
 
-Ingest writes each accepted report into the open half of its port. When a window
+Ingest judges each report against the open half of its port when it takes it,
+keeps it in its judged register and writes it in the next cycle. A report may
+be judged in the cycle in which its window closes for a dynamic computation, and
+it is then written into the half of the window just closed. When a window
 closes, the open half flips and a clear of the new open half is pending. The
 clear waits until no dynamic computation of that port reads the half and then
 takes one cycle. While a clear is pending, the link takes no report and no
@@ -105,8 +113,8 @@ last has reached the EBR.
    host writes                  6 cycles apart, each row once   6 cycles apart at least
                                 per batch
    host reads                   one per run, of one ID word     any table, one at a time
-   host wait bound              1 cycle, one held cycle and     13 cycles, one held cycle and
-                                the cycle after it              the cycle after it
+   host wait bound              the arrival cycle, 1 cycle and  the arrival cycle, 13 cycles
+                                one held cycle                  and one held cycle
    ID and SLA words             one word, version 0 or 1        two words
    context word                 1 bit, inverted by each write   64 bits
    report row                   no report, demand 1 or 2        present bit and 24-bit demand
@@ -121,7 +129,8 @@ A bound of one cycle is the largest host bound that two lanes can exceed.
 
 The link and the host offer at most one event per cycle, chosen freely: a window
 close of either port in static or dynamic mode, a report of demand 1 or 2 for
-slot 0 of port 0, a batch commit for port 1 and a host read. A window closes
+slot 0 of port 0, a batch commit for port 1 and a host read. A report and a
+dynamic close of port 0 may also come together. A window closes
 only after the previous window of its port has been dispatched and while no
 clear is pending on the link. The window may close while the previous
 computation of its port still runs, which is a missed deadline.
@@ -149,7 +158,8 @@ deadlock, which is a state with no successor other than itself.
    lane read the open window's half                            a lane reads only the closed window's half
    dynamic read without its report half, static read of a      a dynamic computation reads its report half
    report half                                                 with every row, a static one none
-   ingest wrote a half under computation                       ingest never writes a half being read
+   ingest wrote a half under computation                       ingest never judges a report into a half being
+                                                               read, nor writes one there
    ingest cleared a half under computation                     ingest never clears a half being read
    computation read an uncommitted ID/SLA word                 pass 1 reads the committed ID and SLA words
    ID/SLA word changed between pass 1 and pass 3               pass 3 reads the words that pass 1 read
@@ -172,9 +182,13 @@ deadlock, which is a state with no successor other than itself.
                                                                granted in the cycle before
    waiting lane without the first turn                         a lane that lost port A has the first turn
                                                                in the next cycle the lanes may be granted
-   host read waited past its bound                             the host read is granted within its bound,
-                                                               a held cycle and the cycle after it
+   host read waited past its bound                             the host read is granted within its arrival
+                                                               cycle, its bound and one held cycle
    forced host read held twice                                 a forced host read is held at most once
+   forced host read neither held nor granted                   a forced read that no write holds is granted
+   lane request ungranted without a host grant                 port A grants a lane in every cycle in which
+                                                               a lane requests the bank, except the cycle
+                                                               of a host grant
    host read meets a write of its word                         no host read meets a write of its word
    lane read a row in the cycle it is written                  no lane read meets a write of its row, from
                                                                a write-back, a host write or a correction
@@ -194,12 +208,13 @@ passes only because its case cannot occur: two lanes request one bank in one
 cycle, a lane is granted in consecutive cycles, a lane that lost waits while a
 forced host read holds the lanes off, a host read wins over a lane after its
 wait, a host read meets a write-back of the context word of its row, a host
-read is held by a write of its word, a write-back waits in the queue RAM, a lane
+read is held by the registered hold of a write of its word, a write-back waits in the queue RAM, a lane
 stalls because it holds all its places, the invalid slot is written back, a
 correction waits for its check bits, a correction waits for a read, a host
 write cancels a correction, a clear waits for a computation, a window closes
 during a computation of its port, a batch waits for a computation, a static
-computation runs while its half is cleared, and a computation reads a report. A
+computation runs while its half is cleared, a report judged before its window
+closed is written after the close, and a computation reads a report. A
 scenario of batches, corrections or host reads counts as reached in the reports
 run, and one of reports in the batches run.
 
@@ -218,10 +233,37 @@ and so are the data of host reads, because the specification leaves their
 order free. A host read holds the state of the model for as long as it is in
 flight, so each further read multiplies the run. With host reads at any time
 the batches run took 41,832,832 states and 812 s on three verifier threads, and
-with one host read the reports run took 17,098,552 states and 411 s. The
-batches run therefore has one host read and the reports run none. A second read
-would meet only what the first can meet, apart from a correction that the first
-left in the register, and a host read never meets a report.
+with one host read the reports run, before it had the judged register, took
+17,098,552 states and 411 s. The batches run therefore has one host read and
+the reports run none. A second read would meet only what the first can meet,
+apart from a correction that the first left in the register, and a host read
+never meets a report.
+
+A cycle in which a write holds a forced read goes to the lanes, but this model
+does not reach a lane waiting in that cycle. The read waits only for lanes that
+request its bank in two consecutive cycles, and while the batch of its port is
+written only the other port is computed, by one lane, which requests a bank at
+most every other cycle. The forced_reads configuration of the bank pipeline
+model of the protocol models chapter reaches that case. Because the read's
+first cycle is the cycle of its event, the batches run explores the same
+11,127,984 states as before the registered hold. With a first cycle after the
+event it took 12,470,448 states and 210 s on three verifier threads, which
+left too little of the 300 s limit under the load of earlier runs.
+
+Ingest's write register and the bank's three ingest registers are left out, so
+a report reaches the report memory in the cycle after it is judged, where the
+design takes five cycles from the take to the EBR. The scheduler's dispatch
+path is left out too, and a closed window is dispatched in the next cycle, where
+the early take needs four. A report judged as its window closes therefore meets
+no read of its row in this model. The bank pipeline model of the protocol
+models chapter keeps both latencies and checks that case. A report is judged
+together with a close only for a dynamic close of its own port, because no
+computation reads the half of a static one, and a close of the other port in
+the cycle of a take differs from one in the next cycle only in its own timing.
+Markers, the marker hold, the N_SLOTS compare and rejected reports are left
+out, so every report judged fits its window. A window closes when ingest opens
+the next one, so the scheduler's own window, which closes at the marker's
+arrival, and the wait of a dynamic window for ingest are left out too.
 
 The ECC counters are not modelled, only which words a read checks. Every slot
 that pass 3 or the static sweep reads is written back, whatever its valid bit
@@ -264,11 +306,13 @@ follows them.
 5. The bank rewrites a corrected ID or SLA word itself, and a lane writes back
    only the context word.
 6. The first turn of an arbiter moves to the next lane in every cycle in which
-   the lanes may be granted. The host read is granted only in a cycle in which no
-   lane has a request for the bank at its head or behind it, until it has waited
-   the bound, and then no lane is granted until it is, except in the cycle after
-   one in which it was held. Its wait count starts at its arrival at the bank
-   and counts every cycle.
+   the lanes may be granted. The host read joins the arbitration in the cycle
+   after its arrival at the bank, once its hold is registered. It is granted
+   only in a cycle in which no lane has a request for the bank at its head or
+   behind it, until it has waited the bound, and then in the first cycle that
+   no write holds, in which no lane is granted. A cycle in which a write holds
+   it goes to the lanes. Its wait count starts at its arrival at the bank and
+   counts every cycle.
 7. The scheduler dispatches at most one port per cycle, to the free lane with
    the lowest number.
 8. A link has one clear at a time, and ingest takes nothing from the receive
@@ -325,8 +369,9 @@ Planted faults
 The target model-bank-broken builds a copy of the model with each planted fault
 below under build/model-bank and passes only if every copy fails with its own
 check. One copy is run by model-bank with BANK_BROKEN set to its name. Every
-fault changes the batches run, which runs on one verifier thread so that the
-first error and its trace are always the same.
+fault but judged-half-late changes the batches run, and judged-half-late the
+reports run. The copies run on one verifier thread, so that the first error and
+its trace are always the same.
 
 .. table:: Planted faults
 
@@ -337,7 +382,7 @@ first error and its trace are always the same.
    end-early         a sweep ends at its last grant, not its last      data without a read in flight
                      data
    clear-early       the clear does not wait for the computation       ingest cleared a half under computation
-   host-ignored      the host read is never forced past the lanes      host read waited past its bound
+   host-ignored      the host read is never forced past the lanes      forced host read neither held nor granted
    batch-early       the batch does not wait for the computation       batch applied during a computation of its port
    double-grant      the arbiter takes a lane's head after its grant   read request granted twice
    correction-stale  a host write cancels no correction                correction puts back an older ID/SLA word
@@ -349,44 +394,59 @@ first error and its trace are always the same.
    host-counts-row   a host read checks every word of its row          read counts a word written in its EBR cycle
    invalid-skipped   the invalid slot is not written back, and its     computation ended with a slot not written back
                      place is released when its data arrive
+   judged-half-late  ingest writes a judged report into the half open  report read is not the last accepted in its window
+                     at the write, not the half it was judged against
+   join-early        the host read joins the arbitration without its   host read meets a write of its word
+                     registered hold
    ================  ================================================  ======================================================
 
 The first two faults restore the wording that the first two counterexamples
 disproved, and the last two restore the design before rules 12 and 13. Besides
 those, the clear, host, batch and credit faults are also written up as tests, in
 model_bank_clear_waits.txt, model_bank_host_bound.txt,
-model_bank_batch_waits.txt and model_bank_credit_short.txt.
+model_bank_batch_waits.txt and model_bank_credit_short.txt. The host fault
+failed the bound check before the forced-read check was added. The check that a
+lane request goes ungranted only in a host-grant cycle cannot fail in this
+model, which reaches no lane waiting in a held cycle. It was seen to fail once
+on a copy of the batches run whose forced read holds the lanes off but is
+granted only when no lane has a request for the bank, with the forced-read
+check removed.
 
 Run
 ---
 
-The figures below are from one run of ``make model`` with rumur 2025.02.02 and
-three verifier threads (MODEL_THREADS=3 and BANK_THREADS=3) on the 15-core
-build machine while other jobs shared it. The whole target, with the link
-model, the second bank model and every planted fault, took 26 min 5 s and
-passed.
+The figures below are from one run of ``make model`` at commit 25716e0 with
+rumur 2025.02.02 and three verifier threads (MODEL_THREADS=3 and
+BANK_THREADS=3) on the 15-core build machine with a load average of 2 to 3. The
+whole target, with the link model, the bank pipeline model and every planted
+fault, took 31 min 8 s and passed.
 
 .. table:: Run figures
 
    ========================  ==============  ==============
    Figure                    reports         batches
    ========================  ==============  ==============
-   states explored           2,503,704       11,127,984
-   rules fired               6,107,592       26,362,640
-   verifier time             44 s            274 s
+   states explored           4,793,640       11,127,984
+   rules fired               17,538,696      26,362,640
+   verifier time             128 s           203 s
    result                    no error found  no error found
    ========================  ==============  ==============
 
-An earlier run of the same batches configuration took 222 s, so the limit of
-300 s holds with a margin of less than a tenth on three threads. Every planted
-fault was caught within 271,000 states, each within 12 s on one thread. The
-invalid-skipped and host-counts-row faults lie deepest, at 270,952 and 147,517
-states.
+The registered hold changes only the batches run, which explores the same
+states as before it. Earlier runs of it took 187 s, 222 s and 274 s, the last
+two under a load average of 9 to 16, so on three threads its limit of 300 s
+holds with a margin of less than a tenth in the slowest run. The judged
+register changed only the reports run, which took 2,503,704 states and 44 s
+before it. With a report judged in the cycle of any close, the other port's
+and static ones included, the reports run took 7,328,040 states and 201 s.
+Every planted fault was caught within 271,000 states, each within 13 s on one
+thread. The invalid-skipped and host-counts-row faults lie deepest, at 270,952
+and 147,517 states, and judged-half-late is caught at 6,218 states.
 
 .. table:: Before and after the host read was limited
 
    =========  ========================================  ========================================
-   Run        Host reads at any time                    As now
+   Run        Host reads at any time                    Limited, before the judged register
    =========  ========================================  ========================================
    reports    32,495,616 states, 718 s                  2,503,704 states, 44 s, no host read
    batches    41,832,832 states, 812 s                  11,127,984 states, 274 s, one host read

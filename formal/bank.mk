@@ -19,7 +19,7 @@ BANK_RUN_batches := s/^  REPORTS: true;/  REPORTS: false;/
 # planted faults, each a sed script on a copy of the model, the run it changes and the
 # check that must fail
 BANK_FAULTS := dispatch-busy end-early clear-early host-ignored batch-early double-grant correction-stale \
-	correction-early turn-held credit-short host-counts-row invalid-skipped
+	correction-early turn-held credit-short host-counts-row invalid-skipped judged-half-late join-early
 BANK_FAULT_dispatch-busy := s/ & !computing(p);$$/;/
 BANK_ON_dispatch-busy := batches
 BANK_EXPECT_dispatch-busy := two lanes compute one port
@@ -29,9 +29,9 @@ BANK_EXPECT_end-early := data without a read in flight
 BANK_FAULT_clear-early := s/    if ports\[i\].clearing & !reading_open\[i\] then/    if ports[i].clearing then/
 BANK_ON_clear-early := batches
 BANK_EXPECT_clear-early := ingest cleared a half under computation
-BANK_FAULT_host-ignored := s/^    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;/    forced := false;/
+BANK_FAULT_host-ignored := s/^    forced := waiting & host_read.wait > HOST_LIMIT & !host_read.hold;/    forced := false;/
 BANK_ON_host-ignored := batches
-BANK_EXPECT_host-ignored := host read waited past its bound
+BANK_EXPECT_host-ignored := forced host read neither held nor granted
 BANK_FAULT_batch-early := s/  if posted & !computing_before\[BATCH_PORT\] then/  if posted then/
 BANK_ON_batch-early := batches
 BANK_EXPECT_batch-early := batch applied during a computation of its port
@@ -56,6 +56,12 @@ BANK_EXPECT_host-counts-row := read counts a word written in its EBR cycle
 BANK_FAULT_invalid-skipped := s/^    if writes_back(r.who) then$$/    if writes_back(r.who) \& slot_valid(r.port, b) then/
 BANK_ON_invalid-skipped := batches
 BANK_EXPECT_invalid-skipped := computation ended with a slot not written back
+BANK_FAULT_judged-half-late := s/^    report_mem\[REPORT_PORT\]\[judged.half\]\[REPORT_SLOT\] := judged.demand;/    report_mem[REPORT_PORT][ports[REPORT_PORT].open][REPORT_SLOT] := judged.demand;/
+BANK_ON_judged-half-late := reports
+BANK_EXPECT_judged-half-late := report read is not the last accepted in its window
+BANK_FAULT_join-early := s/^    host_read.hold := next_hold;/    host_read.hold := false;/
+BANK_ON_join-early := batches
+BANK_EXPECT_join-early := host read meets a write of its word
 
 # verdict from the verifier log; rc is the exit code of timeout
 define BANK_VERDICT
@@ -86,6 +92,8 @@ endef
 .PHONY: model-bank model-bank-broken bank-rumur bank-expect $(addprefix model-bank-,$(BANK_RUNS))
 
 bank-rumur:
+	@command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive \
+	  apt-get install -y -qq --no-install-recommends rumur; } > /dev/null 2>&1 || true
 	@command -v rumur > /dev/null || { echo "model-bank: FAIL (rumur not installed, apt package rumur)"; exit 1; }
 
 ifeq ($(BANK_BROKEN),)

@@ -31,13 +31,15 @@ const
   -- a host write is accepted six cycles after the one before
   HOST_PACE: 6;
 
-  -- one event of the link or the host per cycle
+  -- one event of the link or the host per cycle, or a report judged in the cycle in which its
+  -- window closes for a dynamic computation
   EV_NONE: 0;
   EV_CLOSE: 1;
   EV_REPORT: EV_CLOSE + 2 * PORTS;
   EV_COMMIT: EV_REPORT + DEMANDS;
   EV_READ: EV_COMMIT + 1;
-  EVENTS: EV_READ + 1;
+  EV_REPORT_CLOSE: EV_READ + 1;
+  EVENTS: EV_REPORT_CLOSE + DEMANDS;
 
   NOBODY: LANES + 1;
   HOST: LANES;
@@ -131,12 +133,21 @@ type
     dynamic: boolean;
   end;
 
-  -- wait counts every cycle from the arrival at the bank, held cycles too
+  -- wait counts every cycle from the arrival at the bank, held cycles too. The read
+  -- arrives with the event and joins the arbitration in the next cycle, with the
+  -- bank's registered hold.
   host_read_t: record
     requesting: boolean;
     wait: wait_t;
-    held_last: boolean;
+    hold: boolean;
     held_once: boolean;
+  end;
+
+  -- a report judged against the open window, written in the next cycle
+  judged_t: record
+    valid: boolean;
+    half: half_t;
+    demand: demand_t;
   end;
 
   -- since counts the cycles from the acceptance of the last write
@@ -167,6 +178,7 @@ var
   host_read: host_read_t;
   host_read_done: boolean;
   batch: batch_t;
+  judged: judged_t;
 
   -- history
   committed: array [port_t] of array [bank_t] of version_t;
@@ -359,6 +371,12 @@ begin
   host_read.requesting := false;
 end;
 
+procedure clear_judged();
+begin
+  undefine judged;
+  judged.valid := false;
+end;
+
 procedure clear_batch();
 begin
   undefine batch;
@@ -440,11 +458,13 @@ var
   passed_next: array [lane_t] of boolean;
   request_entry_b: array [lane_t] of requests_t;
   correction_free: array [bank_t] of boolean;
-  hold: boolean;
+  next_hold: boolean;
+  waiting: boolean;
   forced: boolean;
   winner: who_t;
   l: lane_t;
   p: port_t;
+  close: 0..2*PORTS-1;
 begin
   -- state at the start of the cycle
   for i: lane_t do
@@ -558,30 +578,35 @@ begin
   end;
 
   -- port A arbiters, the lanes in turn as at port B, the host when no lane has a request for
-  -- the bank or after its wait; a forced host read holds the lanes and their turn off, and
-  -- one that is held leaves the cycle unused and the next one to the lanes
+  -- the bank or after its wait. A forced host read holds the lanes and their turn off in the
+  -- cycle of its grant, and a cycle in which a write holds it goes to the lanes.
   for i: lane_t do
     if busy(i) then
       passed_next[i] := request[i] & lanes[i].passed;
     end;
   end;
+  -- the hold of the next cycle, from the host write accepted in the cycle before, which
+  -- reaches the EBR with a read granted then
+  next_hold := host_write[READ_BANK][1].who != NOBODY & host_write[READ_BANK][1].port = READ_PORT;
   for b: bank_t do
-    hold := host_write[b][2].who != NOBODY & host_write[b][2].port = READ_PORT;
-    forced := host_wants_a & READ_BANK = b & host_read.wait >= HOST_LIMIT & !host_read.held_last;
+    waiting := host_wants_a & READ_BANK = b;
+    forced := waiting & host_read.wait > HOST_LIMIT & !host_read.hold;
     winner := NOBODY;
-    if forced & !hold then
+    if forced then
       winner := HOST;
-    elsif !forced then
+    else
       for k: lane_t do
         l := (turn_a[b] + k) % LANES;
         if winner = NOBODY & request[l] & request_bank[l] = b then
           winner := l;
         end;
       end;
-      if winner = NOBODY & host_wants_a & READ_BANK = b & !hold & lanes_idle(b) then
+      if winner = NOBODY & waiting & !host_read.hold & lanes_idle(b) then
         winner := HOST;
       end;
     end;
+    assert winner != NOBODY | !exists i: lane_t do request[i] & request_bank[i] = b endexists
+      "lane request ungranted without a host grant";
     grant_a[b] := winner;
     if winner < LANES then
       if seen_read[winner] then
@@ -600,16 +625,15 @@ begin
     end;
     turn_a[b] := (turn_a[b] + (forced ? 0 : 1)) % LANES;
     if winner != HOST & host_wants_a & READ_BANK = b then
-      if hold & forced then
+      assert !(waiting & host_read.wait > HOST_LIMIT & !host_read.hold) "forced host read neither held nor granted";
+      if waiting & host_read.wait > HOST_LIMIT then
         assert !host_read.held_once "forced host read held twice";
         host_read.held_once := true;
-        host_read.held_last := true;
-      else
-        host_read.held_last := false;
       end;
       if host_read.wait < HOST_LIMIT + 3 then
         host_read.wait := host_read.wait + 1;
       end;
+      host_read.hold := next_hold;
     end;
   end;
 
@@ -749,30 +773,52 @@ begin
     end;
   end;
 
-  -- link or host event
-  if event >= EV_CLOSE & event < EV_REPORT then
-    p := (event - EV_CLOSE) / 2;
+  -- the report judged in the cycle before
+  if judged.valid then
+    assert !reading(REPORT_PORT, judged.half) "ingest wrote a half under computation";
+    report_mem[REPORT_PORT][judged.half][REPORT_SLOT] := judged.demand;
+    clear_judged();
+  end;
+
+  -- link or host event; a report is judged against the window that was open before a close
+  -- in the same cycle
+  if event >= EV_REPORT & event < EV_COMMIT | event >= EV_REPORT_CLOSE then
+    alias h: ports[REPORT_PORT].open do
+      assert !reading(REPORT_PORT, h) "ingest wrote a half under computation";
+      judged.valid := true;
+      judged.half := h;
+      if event >= EV_REPORT_CLOSE then
+        judged.demand := event - EV_REPORT_CLOSE + 1;
+      else
+        judged.demand := event - EV_REPORT + 1;
+      end;
+      accepted[REPORT_PORT][h][REPORT_SLOT] := judged.demand;
+    end;
+  end;
+  if event >= EV_CLOSE & event < EV_REPORT | event >= EV_REPORT_CLOSE then
+    if event >= EV_REPORT_CLOSE then
+      close := 2 * REPORT_PORT + 1;
+    else
+      close := event - EV_CLOSE;
+    end;
+    p := close / 2;
     alias port: ports[p] do
       port.ready := true;
       port.clearing := true;
       port.open := 1 - port.open;
-      port.dynamic := (event - EV_CLOSE) % 2 = 1;
+      port.dynamic := close % 2 = 1;
       for b: bank_t do
         accepted[p][port.open][b] := 0;
       end;
     end;
-  elsif event >= EV_REPORT & event < EV_COMMIT then
-    alias h: ports[REPORT_PORT].open do
-      assert !reading(REPORT_PORT, h) "ingest wrote a half under computation";
-      report_mem[REPORT_PORT][h][REPORT_SLOT] := event - EV_REPORT + 1;
-      accepted[REPORT_PORT][h][REPORT_SLOT] := event - EV_REPORT + 1;
-    end;
   elsif event = EV_COMMIT then
     batch.state := POSTED;
   elsif event = EV_READ then
+    -- the event's cycle is the read's first cycle at the bank, in which the bank compares it
+    -- and requests nothing
     host_read.requesting := true;
-    host_read.wait := 0;
-    host_read.held_last := false;
+    host_read.wait := 1;
+    host_read.hold := next_hold;
     host_read.held_once := false;
   end;
 
@@ -823,8 +869,10 @@ begin
     return REPORTS & !clear_pending();
   elsif event = EV_COMMIT then
     return BATCHES & batch.state = NONE;
+  elsif event = EV_READ then
+    return HOST_READS & !host_read.requesting & !host_read_done;
   end;
-  return HOST_READS & !host_read.requesting & !host_read_done;
+  return REPORTS & !ports[REPORT_PORT].ready & !clear_pending();
 end;
 
 -- take names the port a free lane takes, and is 0 when there is no choice
@@ -876,6 +924,7 @@ begin
   clear_host_read();
   host_read_done := false;
   clear_batch();
+  clear_judged();
 end;
 
 ruleset event: event_t; take: port_t do
@@ -903,7 +952,7 @@ invariant "host read waited past its bound"
 cover "lane that lost waits while a forced host read holds the lanes off"
   !HOST_READS | exists l: lane_t do
     busy(l) & lanes[l].passed & requesting(l) & sweep_slot(l, request_index(l)) = READ_BANK
-    & host_read.requesting & host_read.wait >= HOST_LIMIT & !host_read.held_last
+    & host_read.requesting & host_read.wait > HOST_LIMIT & !host_read.hold
   endexists;
 
 cover "correction waits for its check bits"
@@ -916,7 +965,7 @@ cover "lanes meet on a bank"
   requesting(0) & requesting(1) & sweep_slot(0, request_index(0)) = sweep_slot(1, request_index(1));
 
 cover "host read wins over a lane"
-  !HOST_READS | host_read.requesting & host_read.wait = HOST_LIMIT
+  !HOST_READS | host_read.requesting & host_read.wait = HOST_LIMIT + 1 & !host_read.hold
   & exists l: lane_t do requesting(l) & sweep_slot(l, request_index(l)) = READ_BANK endexists;
 
 cover "host read meets a write-back of its row"
@@ -924,7 +973,7 @@ cover "host read meets a write-back of its row"
   & write_stage[READ_BANK][4].port = READ_PORT;
 
 cover "host read held by a write of its word"
-  !BATCHES | host_read.requesting & host_write[READ_BANK][2].who != NOBODY & host_write[READ_BANK][2].port = READ_PORT;
+  !BATCHES | host_read.requesting & host_read.hold;
 
 cover "correction cancelled by a host write"
   !BATCHES | !CORRECTIONS | exists b: bank_t do correction[b].valid & host_write[b][4].who != NOBODY
@@ -961,6 +1010,9 @@ cover "static computation while its half is cleared"
   exists l: lane_t do
     lanes[l].phase = PASS1 & !lanes[l].dynamic & ports[lanes[l].port].clearing
   endexists;
+
+cover "report judged before its window closed written after the close"
+  !REPORTS | judged.valid & judged.half != ports[REPORT_PORT].open;
 
 cover "computation reads a report"
   !REPORTS | exists l: lane_t do
