@@ -167,7 +167,7 @@ Met:
 - `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed the route of release 1.1's seed 1 (`make pack-routed`).
 - The banks never read an EBR address that the other port writes in the same
   cycle, and a bank assertion checks it in every testbench run.
-- The Murphi models of the bank pipeline include ingest's judged report. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 5623042).
+- The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s).
 - Out of context, the lane (147.08 and 148.43 MHz, run 9 of `runs/ooc/core/` at commit 6389a08), the scheduler (128.02, 127.80, 128.21 and 133.74 MHz at commit 7bca761), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
 - `make release` ran once from a clean clone of commit fca7f03 (release 1.1,
   `runs/release-1.1/`).
@@ -250,12 +250,16 @@ Open:
     scheduler benches only. Ingest's judged report is in both bank pipeline models (commit 5623042); the
     design's three-cycle margin after a close in whose cycle a report was
     judged rests on the scheduler's early take (design review row 46). The
-    models do not yet follow the registered host read hold of the banks or the
-    marker arrival timing of the flywheels. They run at two lanes, two banks
-    and two slots, seven of their counterexamples are not replayed from the
-    pins, host report-row reads meet report writes with one port only, and
-    pipeline corrections takes 260 s of the 300 s limit (`doc/models.rst`,
-    `doc/models_bank.rst`, sections Left out).
+    bank models follow the registered host read hold and the link model the
+    marker arrival timing (commit 25716e0), but the link model takes an
+    arrival in the step in which the receive FIFO accepts the marker, so it
+    leaves out the arrival path's latency, its capture entries and window
+    drops, and does not check the order of an arrival and a take in one
+    cycle. The models run at two lanes, two banks and two slots, seven of
+    their counterexamples are not replayed from the pins, host report-row
+    reads meet report writes with one port only, and the slowest runs take
+    222 to 241 s of the 300 s limit (`doc/models.rst`, `doc/models_bank.rst`,
+    sections Left out).
 11. Design review row 30 (the write-back entry of a latency-bound class) has no
     fix, because that class is not specified yet. Row 46 records that a report
     judged in the cycle its window closes reaches its EBR three cycles before
