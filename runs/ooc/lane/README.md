@@ -118,3 +118,38 @@ SEEDS="1 3"`), 1,775 LUT4 in nextpnr.
 Commit 6389a08, with the request queue's outcomes formed ahead of the read
 grant, routes at 147.08 MHz on seed 1 and 148.43 MHz on seed 3 (`make -j4 -f
 flow/ooc.mk ooc-core ooc-lane SEEDS="1 3"`).
+
+## Baseline for the latency-bound class
+
+The lane of commit 5c2f086, the release 1.1 candidate, was run on seeds 1 and 2
+(`make -j2 -f flow/ooc.mk ooc-lane SEEDS="1 2"`) as the baseline against which
+the latency-bound class is measured. The requirements allow each figure to
+grow by less than a tenth. The resource figures come from nextpnr's device
+utilisation, which was the same on both seeds.
+
+| Figure | Commit 5c2f086 | Limit after the class (+10 %, exclusive) |
+|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 1,957 | 2,152 |
+| TRELLIS_FF | 2,194 | 2,413 |
+| TRELLIS_RAMW (write-back queue) | 11 | 12 |
+| DP16KD | 2 | 2 |
+| MULT18X18D | 3 | 3 |
+| Fmax seed 1 | 139.28 MHz | 120 MHz unit target |
+| Fmax seed 2 | 147.08 MHz | 120 MHz unit target |
+
+Seed 1's worst path runs from the multiply counter through the pass 2 share
+scaling into `share_scale` (7.18 ns, 2.37 ns logic). Seed 2's runs from the
+pass 1 grant `x_g1` into the reset of `y_unmet` (6.80 ns, 2.44 ns logic). The
+placement of seed 2 is in `placement_baseline.png`.
+
+```
+seed 1  Info: Max frequency for clock 'clk': 139.28 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 147.08 MHz (PASS at 120.00 MHz)
+        Info:         TRELLIS_FF:    2194/  83640     2%
+        Info:       TRELLIS_COMB:    1957/  83640     2%
+        Info:       TRELLIS_RAMW:      11/  10455     0%
+```
+
+The write-back queue's 11 TRELLIS_RAMW hold 30-bit entries. A 50-bit entry
+needs more of them, and one more RAMW cell is already the whole tenth, so
+the queue's growth is judged with the other figures.
