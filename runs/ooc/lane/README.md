@@ -131,7 +131,7 @@ utilisation, which was the same on both seeds.
 |---|---|---|
 | TRELLIS_COMB (LUT4 and carry halves) | 1,957 | 2,152 |
 | TRELLIS_FF | 2,194 | 2,413 |
-| TRELLIS_RAMW (write-back queue) | 11 | 12 |
+| TRELLIS_RAMW (write-back queue) | 11 | not a listed figure |
 | DP16KD | 2 | 2 |
 | MULT18X18D | 3 | 3 |
 | Fmax seed 1 | 139.28 MHz | 120 MHz unit target |
@@ -150,6 +150,7 @@ seed 2  Info: Max frequency for clock 'clk': 147.08 MHz (PASS at 120.00 MHz)
         Info:       TRELLIS_RAMW:      11/  10455     0%
 ```
 
-The write-back queue's 11 TRELLIS_RAMW hold 30-bit entries. A 50-bit entry
-needs more of them, and one more RAMW cell is already the whole tenth, so
-the queue's growth is judged with the other figures.
+The write-back queue's distributed RAM holds 30-bit entries. Its RAM LUTs are
+counted in TRELLIS_COMB, and its write ports in TRELLIS_RAMW. A 50-bit entry
+needs about two thirds more of both, which TRELLIS_COMB must absorb within its
+tenth.
