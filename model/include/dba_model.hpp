@@ -25,6 +25,7 @@ struct SlaWord {
     uint32_t m = 0;
     uint8_t w = 0;
     bool na = false;
+    bool lb = false;
 };
 
 struct Context {
@@ -33,6 +34,7 @@ struct Context {
     uint8_t frac_m = 0;
     uint8_t poll_age = 0;
     uint16_t last_grant = 0;
+    uint32_t bucket = 0;
 };
 
 struct PortConfig {
@@ -51,6 +53,12 @@ struct Report {
     uint32_t demand = 0;
 };
 
+// words of g1 drawn from credit, and slots whose min(d, M_int) exceeded F_int + credit
+struct LatencyBoundCounts {
+    uint32_t credit_words = 0;
+    uint32_t over_credit = 0;
+};
+
 struct PortState {
     PortConfig config;
     std::array<IdWord, kSlots> id{};
@@ -58,6 +66,7 @@ struct PortState {
     std::array<Context, kSlots> context{};
     uint16_t rotating_start = 0;
     uint16_t generation = 0;
+    LatencyBoundCounts latency_bound_totals;
 };
 
 struct Grant {
@@ -78,9 +87,10 @@ struct MapResult {
     std::vector<Grant> grants;
     uint32_t end = 0;
     uint32_t idle = 0;
+    LatencyBoundCounts latency_bound;
 };
 
-// one computation of one port; updates context and rotating start in place
+// one computation of one port; updates context, rotating start and totals in place
 MapResult compute_port(PortState &port, const std::array<Report, kSlots> &reports, Mode mode);
 
 // applies new provisioning and clears the rotating start when n changes

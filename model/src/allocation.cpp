@@ -9,6 +9,8 @@ namespace {
 constexpr uint32_t kRateMask = (1u << 18) - 1;
 constexpr uint32_t kDemandMask = (1u << 24) - 1;
 constexpr uint32_t kAllocIdMask = (1u << 14) - 1;
+constexpr uint32_t kBucketMask = (1u << 20) - 1;
+constexpr uint32_t kDepthUnit = 64;
 
 struct SlotWork {
     bool valid = false;
@@ -19,6 +21,9 @@ struct SlotWork {
     uint8_t frac_f = 0;
     uint8_t frac_a = 0;
     uint8_t frac_m = 0;
+    bool latency_bound = false;
+    uint32_t depth = 0;
+    uint32_t bucket = 0;
     bool polled = false;
     uint32_t g1 = 0;
     uint32_t g2 = 0;
@@ -33,6 +38,7 @@ struct Computation {
     uint32_t rem;
     std::array<SlotWork, kSlots> slots{};
     std::array<bool, kSlots> charged{};
+    LatencyBoundCounts counts;
 
     explicit Computation(PortState &state)
         : port(state),
@@ -76,6 +82,13 @@ struct Computation {
             slot.frac_f = f & 3u;
             slot.frac_a = a & 3u;
             slot.frac_m = m & 3u;
+
+            // a bucket above the depth, left there when the host lowered w, is read as full
+            slot.latency_bound = sla.lb;
+            if (slot.latency_bound) {
+                slot.depth = kDepthUnit * sla.w;
+                slot.bucket = std::min(context.bucket & kBucketMask, slot.depth);
+            }
         }
     }
 
@@ -96,7 +109,8 @@ struct Computation {
 
             const SlaWord &sla = port.sla[s];
             uint32_t demand = reports[s].present ? (reports[s].demand & kDemandMask) : 0;
-            uint32_t want = std::min(slot.fixed + std::min(demand, slot.assured), slot.maximum);
+            uint32_t credit = slot.assured + slot.bucket;
+            uint32_t want = std::min(slot.fixed + std::min(demand, credit), slot.maximum);
             if (want == 0 && config.poll_interval != 0 &&
                 port.context[s].poll_age >= config.poll_interval) {
                 slot.polled = true;
@@ -107,10 +121,16 @@ struct Computation {
             uint32_t bounded = std::min(demand, slot.maximum);
             if (bounded > slot.g1) slot.unmet = bounded - slot.g1;
             if (slot.unmet > 0) onu_unmet = true;
-            if (sla.na && sla.w > 0 && slot.unmet > 0) weight_sum += sla.w;
+            if (weighted(s) && slot.unmet > 0) weight_sum += sla.w;
+            if (slot.latency_bound && bounded > slot.fixed + credit) ++counts.over_credit;
         }
         if (n > 0 && onu_unmet && !charged[slots[n - 1].onu]) reserved += overhead;
         return weight_sum;
+    }
+
+    // a latency-bound slot holds its depth in w and takes no surplus by weight
+    bool weighted(uint32_t s) const {
+        return port.sla[s].na && port.sla[s].w > 0 && !slots[s].latency_bound;
     }
 
     void pass2(uint32_t weight_sum, uint32_t surplus) {
@@ -120,7 +140,7 @@ struct Computation {
         for (uint32_t s = 0; s < n; ++s) {
             SlotWork &slot = slots[s];
             const SlaWord &sla = port.sla[s];
-            if (!slot.valid || !sla.na || sla.w == 0 || slot.unmet == 0) continue;
+            if (!slot.valid || !weighted(s) || slot.unmet == 0) continue;
 
             uint64_t share = (uint64_t{surplus} * sla.w * reciprocal) >> 24;
             uint32_t g2 = static_cast<uint32_t>(std::min<uint64_t>(slot.unmet, share));
@@ -170,7 +190,7 @@ struct Computation {
         }
     }
 
-    void write_back() {
+    void write_back(bool dynamic) {
         for (uint32_t s = 0; s < n; ++s) {
             const SlotWork &slot = slots[s];
             Context &context = port.context[s];
@@ -183,6 +203,15 @@ struct Computation {
             context.frac_a = slot.frac_a;
             context.frac_m = slot.frac_m;
             context.last_grant = static_cast<uint16_t>(g);
+
+            // g1 above F_int is drawn from the credit, a polling grant draws nothing
+            context.bucket = slot.latency_bound ? slot.bucket : 0;
+            if (slot.latency_bound && dynamic) {
+                uint32_t drawn = !slot.polled && slot.g1 > slot.fixed ? slot.g1 - slot.fixed : 0;
+                context.bucket = std::min(slot.bucket + slot.assured - drawn, slot.depth);
+                counts.credit_words += drawn;
+            }
+
             if (g > 0)
                 context.poll_age = 0;
             else if (context.poll_age < 255)
@@ -221,6 +250,7 @@ struct Computation {
 
         map.end = t;
         map.idle = port.config.capacity - t;
+        map.latency_bound = counts;
         return map;
     }
 };
@@ -231,19 +261,25 @@ MapResult compute_port(PortState &port, const std::array<Report, kSlots> &report
     Computation computation(port);
     computation.round_rates();
 
+    MapResult map;
     if (mode != Mode::dynamic || port.config.static_mode) {
         computation.static_sweep();
-        computation.write_back();
-        return computation.emit(0, false);
+        computation.write_back(false);
+        map = computation.emit(0, false);
+    } else {
+        uint32_t reserved = 0;
+        uint32_t weight_sum = computation.pass1(reports, reserved);
+        uint32_t surplus = computation.rem > reserved ? computation.rem - reserved : 0;
+        computation.pass2(weight_sum, surplus);
+        uint32_t start = computation.pass3();
+        computation.write_back(true);
+        map = computation.emit(start, true);
     }
 
-    uint32_t reserved = 0;
-    uint32_t weight_sum = computation.pass1(reports, reserved);
-    uint32_t surplus = computation.rem > reserved ? computation.rem - reserved : 0;
-    computation.pass2(weight_sum, surplus);
-    uint32_t start = computation.pass3();
-    computation.write_back();
-    return computation.emit(start, true);
+    // totals wrap at 32 bits like the port counters
+    port.latency_bound_totals.credit_words += map.latency_bound.credit_words;
+    port.latency_bound_totals.over_credit += map.latency_bound.over_credit;
+    return map;
 }
 
 void apply_config(PortState &port, const PortConfig &config) {

@@ -159,6 +159,7 @@ private:
             if (take(remaining, "m", 18, value)) sla.m = static_cast<uint32_t>(value);
             if (take(remaining, "w", 8, value)) sla.w = static_cast<uint8_t>(value);
             if (take(remaining, "na", 1, value)) sla.na = value;
+            if (take(remaining, "lb", 1, value)) sla.lb = value;
             reject_unknown(remaining);
         }
         provisioned_ = true;
@@ -177,6 +178,7 @@ private:
             if (take(remaining, "frac_m", 2, value)) context.frac_m = static_cast<uint8_t>(value);
             if (take(remaining, "poll_age", 8, value)) context.poll_age = static_cast<uint8_t>(value);
             if (take(remaining, "last_grant", 16, value)) context.last_grant = static_cast<uint16_t>(value);
+            if (take(remaining, "bucket", 20, value)) context.bucket = static_cast<uint32_t>(value);
             reject_unknown(remaining);
         }
     }
@@ -252,15 +254,24 @@ private:
         std::printf("frame %" PRIu32 " end %u idle %u records %zu rotating_start %u\n", frame_, map.end,
                     map.idle, map.grants.size(), port_.rotating_start);
 
+        // class fields only where the class is provisioned, so other cases print as before
+        uint32_t n = std::min<uint32_t>(port_.config.n, dba::kSlots);
+        bool latency_bound = false;
+        for (uint32_t s = 0; s < n; ++s) latency_bound |= port_.id[s].valid && port_.sla[s].lb;
+        if (latency_bound)
+            std::printf("frame %" PRIu32 " latency_bound credit_words %u over_credit %u\n", frame_,
+                        map.latency_bound.credit_words, map.latency_bound.over_credit);
+
         if (options_.contexts) {
-            uint32_t n = std::min<uint32_t>(port_.config.n, dba::kSlots);
             for (uint32_t s = 0; s < n; ++s) {
                 if (!port_.id[s].valid) continue;
                 const dba::Context &context = port_.context[s];
                 std::printf("frame %" PRIu32 " context %u frac_f %u frac_a %u frac_m %u poll_age %u"
-                            " last_grant %u\n",
+                            " last_grant %u",
                             frame_, s, context.frac_f, context.frac_a, context.frac_m, context.poll_age,
                             context.last_grant);
+                if (port_.sla[s].lb) std::printf(" bucket %u", context.bucket);
+                std::printf("\n");
             }
         }
 

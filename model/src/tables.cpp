@@ -32,7 +32,7 @@ IdWord unpack_id(uint32_t bits) {
 
 uint64_t pack_sla(const SlaWord &sla) {
     return field(sla.f, 0, 18) | field(sla.a, 18, 18) | field(sla.m, 36, 18) | field(sla.w, 54, 8) |
-           field(sla.na, 62, 1);
+           field(sla.na, 62, 1) | field(sla.lb, 63, 1);
 }
 
 SlaWord unpack_sla(uint64_t bits) {
@@ -42,12 +42,14 @@ SlaWord unpack_sla(uint64_t bits) {
     sla.m = static_cast<uint32_t>(extract(bits, 36, 18));
     sla.w = static_cast<uint8_t>(extract(bits, 54, 8));
     sla.na = extract(bits, 62, 1);
+    sla.lb = extract(bits, 63, 1);
     return sla;
 }
 
 uint64_t pack_context(const Context &context) {
     return field(context.frac_f, 0, 2) | field(context.frac_a, 2, 2) | field(context.frac_m, 4, 2) |
-           field(context.poll_age, 6, 8) | field(context.last_grant, 16, 16);
+           field(context.poll_age, 6, 8) | field(context.last_grant, 16, 16) |
+           field(context.bucket, 44, 20);
 }
 
 Context unpack_context(uint64_t bits) {
@@ -57,6 +59,7 @@ Context unpack_context(uint64_t bits) {
     context.frac_m = static_cast<uint8_t>(extract(bits, 4, 2));
     context.poll_age = static_cast<uint8_t>(extract(bits, 6, 8));
     context.last_grant = static_cast<uint16_t>(extract(bits, 16, 16));
+    context.bucket = static_cast<uint32_t>(extract(bits, 44, 20));
     return context;
 }
 

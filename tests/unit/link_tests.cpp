@@ -477,14 +477,15 @@ TEST(TableWord, SlaFields)
     sla.na = true;
     EXPECT_EQ(pack_sla(sla), 0x4000000000000000ull);
 
-    // bit 63 is reserved and written 0
+    // bit 63 is the latency-bound flag
     SlaWord all = unpack_sla(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.f, 0x3FFFFu);
     EXPECT_EQ(all.a, 0x3FFFFu);
     EXPECT_EQ(all.m, 0x3FFFFu);
     EXPECT_EQ(all.w, 0xFF);
     EXPECT_TRUE(all.na);
-    EXPECT_EQ(pack_sla(all), 0x7FFFFFFFFFFFFFFFull);
+    EXPECT_TRUE(all.lb);
+    EXPECT_EQ(pack_sla(all), 0xFFFFFFFFFFFFFFFFull);
 
     // F 15, A 60, M 155519, w 200, na
     SlaWord sample = unpack_sla(0x7225F7F000F0000Full);
@@ -514,14 +515,15 @@ TEST(TableWord, ContextFields)
     context.last_grant = 0xFFFF;
     EXPECT_EQ(pack_context(context), 0xFFFF0000ull);
 
-    // reserved and spare bits are not fields
+    // reserved bits are not fields, the bucket fills bits 63:44
     Context all = unpack_context(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.frac_f, 3);
     EXPECT_EQ(all.frac_a, 3);
     EXPECT_EQ(all.frac_m, 3);
     EXPECT_EQ(all.poll_age, 255);
     EXPECT_EQ(all.last_grant, 0xFFFF);
-    EXPECT_EQ(pack_context(all), 0xFFFF3FFFull);
+    EXPECT_EQ(all.bucket, 0xFFFFFu);
+    EXPECT_EQ(pack_context(all), 0xFFFFF000FFFF3FFFull);
 
     Context sample = unpack_context(0x0000000098769B1Bull);
     EXPECT_EQ(sample.frac_f, 3);
