@@ -42,8 +42,18 @@ made, so a polled slot whose g1 is 0 but which gains g2 or g3 carries poll = 0.
 `MapResult.end` is the final start time of the timeline and `idle` is C minus
 `end`.
 
+A slot whose SLA word has `lb` set is in the latency-bound class. Its weight w
+is the bucket depth in units of 64 words, and the bucket is held in
+`Context.bucket`. `MapResult.latency_bound` counts, for one computation, the
+words of g1 drawn from credit by such slots (`credit_words`, the sum of a_used)
+and the slots of a dynamic computation with min(d, M_int) > F_int + credit
+(`over_credit`).
+`PortState.latency_bound_totals` sums both over every computation of the port
+and wraps at 32 bits. Both stay 0 on a port without the class.
+
 Two inputs are taken as the hardware would see them. Rate fields are masked to
-18 bits, demand to 24 bits, Alloc-ID to 14 bits and the burst profile to 2 bits.
+18 bits, demand to 24 bits, the bucket to 20 bits, Alloc-ID to 14 bits and the
+burst profile to 2 bits.
 A stored rotating start that is not below n, or that names a slot which does
 not begin an ONU, is replaced by 0 before pass 3, because a sweep from the
 middle of an ONU would emit that ONU in two runs and insert its burst overhead
@@ -61,8 +71,8 @@ the line number.
 | Line | Keys | Effect |
 |---|---|---|
 | `port KEY=VALUE...` | `index` (0 to 11), `n`, `capacity`, `overhead`, `static`, `poll_interval`, `poll_words` | changes the port parameters through `apply_config` |
-| `slot S KEY=VALUE...` | `alloc`, `onu`, `first`, `valid`, `profile`, `f`, `a`, `m`, `w`, `na` | changes the ID and SLA words of the slots |
-| `context S KEY=VALUE...` | `frac_f`, `frac_a`, `frac_m`, `poll_age`, `last_grant` | presets context words |
+| `slot S KEY=VALUE...` | `alloc`, `onu`, `first`, `valid`, `profile`, `f`, `a`, `m`, `w`, `na`, `lb` | changes the ID and SLA words of the slots |
+| `context S KEY=VALUE...` | `frac_f`, `frac_a`, `frac_m`, `poll_age`, `last_grant`, `bucket` | presets context words |
 | `start S` | | presets the rotating start |
 | `frame KEY=VALUE...` | `number`, `mode` (`dynamic`, `static_host`, `static_loss`), `repeat` | opens a frame block |
 | `report S DEMAND` | | a present report for the slots in the open block |
@@ -105,8 +115,11 @@ frame 0 end 100 idle 0 records 3 rotating_start 0
 
 The three flag characters are `R` for report_request, `P` for poll and `O` for
 the first record of an ONU, each `-` when clear. The `rotating_start` is the
-value after the computation. With `--contexts` the context word of every valid
-slot below n follows the end line (`frame F context S frac_f .. frac_a ..
-frac_m .. poll_age .. last_grant ..`). With `--payloads` the map payloads follow
+value after the computation. When a valid slot below n has `lb` set, the end
+line is followed by the counts of the computation (`frame F latency_bound
+credit_words .. over_credit ..`). With `--contexts` the context word of every
+valid slot below n follows (`frame F context S frac_f .. frac_a .. frac_m ..
+poll_age .. last_grant ..`), and the line of a slot with `lb` set ends with
+`bucket ..`. With `--payloads` the map payloads follow
 as 16 hexadecimal digits (`frame F payload K HEX`), header first and trailer
 last, with the port's local index and the printed generation.
