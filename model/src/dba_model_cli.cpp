@@ -254,7 +254,7 @@ private:
         std::printf("frame %" PRIu32 " end %u idle %u records %zu rotating_start %u\n", frame_, map.end,
                     map.idle, map.grants.size(), port_.rotating_start);
 
-        // class fields only where the class is provisioned, so other cases print as before
+        // class counts, only on a port with the class
         uint32_t n = std::min<uint32_t>(port_.config.n, dba::kSlots);
         bool latency_bound = false;
         for (uint32_t s = 0; s < n; ++s) latency_bound |= port_.id[s].valid && port_.sla[s].lb;
