@@ -6,6 +6,7 @@ add_executable(model_tests
     allocation_tests.cpp
     case_file.cpp
     case_tests.cpp
+    latency_class_tests.cpp
     link_tests.cpp
     map_check.cpp
     rate_tests.cpp

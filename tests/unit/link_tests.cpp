@@ -476,15 +476,18 @@ TEST(TableWord, SlaFields)
     sla = SlaWord{};
     sla.na = true;
     EXPECT_EQ(pack_sla(sla), 0x4000000000000000ull);
+    sla = SlaWord{};
+    sla.lb = true;
+    EXPECT_EQ(pack_sla(sla), 0x8000000000000000ull);
 
-    // bit 63 is reserved and written 0
     SlaWord all = unpack_sla(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.f, 0x3FFFFu);
     EXPECT_EQ(all.a, 0x3FFFFu);
     EXPECT_EQ(all.m, 0x3FFFFu);
     EXPECT_EQ(all.w, 0xFF);
     EXPECT_TRUE(all.na);
-    EXPECT_EQ(pack_sla(all), 0x7FFFFFFFFFFFFFFFull);
+    EXPECT_TRUE(all.lb);
+    EXPECT_EQ(pack_sla(all), 0xFFFFFFFFFFFFFFFFull);
 
     // F 15, A 60, M 155519, w 200, na
     SlaWord sample = unpack_sla(0x7225F7F000F0000Full);
@@ -493,6 +496,7 @@ TEST(TableWord, SlaFields)
     EXPECT_EQ(sample.m, 155519u);
     EXPECT_EQ(sample.w, 200);
     EXPECT_TRUE(sample.na);
+    EXPECT_FALSE(sample.lb);
     EXPECT_EQ(pack_sla(sample), 0x7225F7F000F0000Full);
 }
 
@@ -513,15 +517,23 @@ TEST(TableWord, ContextFields)
     context = Context{};
     context.last_grant = 0xFFFF;
     EXPECT_EQ(pack_context(context), 0xFFFF0000ull);
+    context = Context{};
+    context.bucket = 0xFFFFF;
+    EXPECT_EQ(pack_context(context), 0xFFFFF00000000000ull);
 
-    // reserved and spare bits are not fields
+    // deepest bucket the engine writes, 64 x 255 words
+    context.bucket = 16320;
+    EXPECT_EQ(pack_context(context), 0x03FC000000000000ull);
+
+    // reserved bits are not fields, the bucket keeps all 20 bits as stored
     Context all = unpack_context(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.frac_f, 3);
     EXPECT_EQ(all.frac_a, 3);
     EXPECT_EQ(all.frac_m, 3);
     EXPECT_EQ(all.poll_age, 255);
     EXPECT_EQ(all.last_grant, 0xFFFF);
-    EXPECT_EQ(pack_context(all), 0xFFFF3FFFull);
+    EXPECT_EQ(all.bucket, 0xFFFFFu);
+    EXPECT_EQ(pack_context(all), 0xFFFFF000FFFF3FFFull);
 
     Context sample = unpack_context(0x0000000098769B1Bull);
     EXPECT_EQ(sample.frac_f, 3);
@@ -529,6 +541,7 @@ TEST(TableWord, ContextFields)
     EXPECT_EQ(sample.frac_m, 1);
     EXPECT_EQ(sample.poll_age, 0x6C);
     EXPECT_EQ(sample.last_grant, 0x9876);
+    EXPECT_EQ(sample.bucket, 0u);
 }
 
 TEST(TableWord, WalkingOnesLandInOneField)
@@ -537,13 +550,14 @@ TEST(TableWord, WalkingOnesLandInOneField)
         uint32_t bits = 1u << bit;
         EXPECT_EQ(pack_id(unpack_id(bits)), bits) << "ID bit " << bit;
     }
-    for (int bit = 0; bit < 63; ++bit) {
+    for (int bit = 0; bit < 64; ++bit) {
         uint64_t bits = 1ull << bit;
         EXPECT_EQ(pack_sla(unpack_sla(bits)), bits) << "SLA bit " << bit;
     }
-    for (int bit = 0; bit < 32; ++bit) {
+    for (int bit = 0; bit < 64; ++bit) {
         uint64_t bits = 1ull << bit;
-        uint64_t expected = (bit == 14 || bit == 15) ? 0 : bits;
+        bool reserved = bit == 14 || bit == 15 || (bit >= 32 && bit < 44);
+        uint64_t expected = reserved ? 0 : bits;
         EXPECT_EQ(pack_context(unpack_context(bits)), expected) << "context bit " << bit;
     }
     for (int bit = 0; bit < 25; ++bit) {

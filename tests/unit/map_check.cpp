@@ -33,6 +33,11 @@ std::vector<int> onu_starts(const PortState &port)
     return start;
 }
 
+uint32_t bucket_depth(const SlaWord &sla)
+{
+    return sla.lb ? 64u * sla.w : 0u;
+}
+
 bool is_static(const PortState &port, Mode mode)
 {
     return mode != Mode::dynamic || port.config.static_mode;
@@ -43,7 +48,7 @@ namespace {
 bool same_context(const Context &x, const Context &y)
 {
     return x.frac_f == y.frac_f && x.frac_a == y.frac_a && x.frac_m == y.frac_m &&
-           x.poll_age == y.poll_age && x.last_grant == y.last_grant;
+           x.poll_age == y.poll_age && x.last_grant == y.last_grant && x.bucket == y.bucket;
 }
 
 bool same_id(const IdWord &x, const IdWord &y)
@@ -54,7 +59,7 @@ bool same_id(const IdWord &x, const IdWord &y)
 
 bool same_sla(const SlaWord &x, const SlaWord &y)
 {
-    return x.f == y.f && x.a == y.a && x.m == y.m && x.w == y.w && x.na == y.na;
+    return x.f == y.f && x.a == y.a && x.m == y.m && x.w == y.w && x.na == y.na && x.lb == y.lb;
 }
 
 }
@@ -171,15 +176,22 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
         const uint32_t g1 = g ? g->g1 : 0, g2 = g ? g->g2 : 0, g3 = g ? g->g3 : 0;
         const uint32_t size = g1 + g2 + g3;
 
+        const uint32_t depth = bucket_depth(sla);
+        const uint32_t bucket = std::min(old_context.bucket, depth);
+        uint32_t next_bucket = 0;
+
         if (fixed_only) {
             uint32_t want = std::min(r.f + r.a, r.m);
+            if (sla.lb)
+                next_bucket = bucket;
             if (g1 > want)
                 fail(str("static slot ", s, " g1 ", g1, " above want ", want));
             if (g1 < want && !idle_allowed(s))
                 fail(str("static slot ", s, " short of ", want, " with ", left, " words idle"));
         } else {
             uint32_t d = reports[s].present ? reports[s].demand : 0;
-            uint32_t want = std::min(r.f + std::min(d, r.a), r.m);
+            uint32_t credit = r.a + (sla.lb ? bucket : 0);
+            uint32_t want = std::min(r.f + std::min(d, credit), r.m);
             bool pollable = want == 0 && config.poll_interval != 0 &&
                             old_context.poll_age >= config.poll_interval;
             if (pollable)
@@ -196,13 +208,21 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
             uint32_t unmet = capped > g1 ? capped - g1 : 0;
             if (g2 > unmet)
                 fail(str("slot ", s, " g2 ", g2, " above unmet ", unmet));
-            if (g2 && !(sla.na && sla.w > 0))
-                fail(str("slot ", s, " g2 without na and weight"));
+            if (g2 && !(sla.na && sla.w > 0 && !sla.lb))
+                fail(str("slot ", s, " g2 without na and weight, or on a latency-bound slot"));
             if (g2 <= unmet && g3 > unmet - g2)
                 fail(str("slot ", s, " g3 ", g3, " above unmet ", unmet - g2));
             if (g2 + g3 < unmet && !idle_allowed(s))
                 fail(str("slot ", s, " keeps ", unmet - g2 - g3, " words unmet with ", left,
                          " words idle"));
+
+            if (sla.lb) {
+                uint32_t used = (g && g->poll) || g1 <= r.f ? 0 : g1 - r.f;
+                if (used > bucket + r.a)
+                    fail(str("slot ", s, " drew ", used, " words from a credit of ", bucket + r.a));
+                else
+                    next_bucket = std::min(bucket + r.a - used, depth);
+            }
         }
 
         Context expected;
@@ -211,6 +231,7 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
         expected.frac_m = r.frac_m;
         expected.last_grant = static_cast<uint16_t>(size);
         expected.poll_age = size > 0 ? 0 : std::min(old_context.poll_age + 1, 255);
+        expected.bucket = next_bucket;
         const Context &written = after.context[s];
         if (!same_context(written, expected))
             fail(str("slot ", s, " context written as frac ", int(written.frac_f), "/",
@@ -218,6 +239,9 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
                      " last ", written.last_grant, ", expected frac ", int(expected.frac_f), "/",
                      int(expected.frac_a), "/", int(expected.frac_m), " age ",
                      int(expected.poll_age), " last ", expected.last_grant));
+        if (written.bucket != expected.bucket)
+            fail(str("slot ", s, " bucket written as ", written.bucket, ", expected ",
+                     expected.bucket));
     }
 
     // tables the computation must not touch

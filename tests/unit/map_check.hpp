@@ -21,6 +21,9 @@ Rounded round_rates(const SlaWord &sla, const Context &context);
 // first slot of the onu that holds each slot below n
 std::vector<int> onu_starts(const PortState &port);
 
+// latency-bound bucket depth D in words, 0 for a slot outside the class
+uint32_t bucket_depth(const SlaWord &sla);
+
 bool is_static(const PortState &port, Mode mode);
 
 // rules every computation must obey, whatever its inputs; empty when all hold
