@@ -230,6 +230,74 @@ TEST(alloc_random_properties, RandomPortsKeepEveryRule)
     EXPECT_GE(idle_maps, 200);
 }
 
+// the same ports with about a third of the slots in the latency-bound class;
+// a draw of its own leaves the ports of the test above unchanged
+TEST(alloc_random_properties, LatencyBoundSlotsKeepEveryRule)
+{
+    int failed_seeds = 0;
+    int computations = 0, bursts = 0, clamped = 0, full_buckets = 0, static_buckets = 0;
+    for (uint32_t seed = 1; seed <= 800 && failed_seeds < 10; ++seed) {
+        Draw draw(seed);
+        Draw class_draw(seed + 100000);
+        auto port = random_port(draw);
+        for (int s = 0; s < kSlots; ++s) {
+            if (!class_draw.chance(0.35))
+                continue;
+            port->sla[s].lb = true;
+            uint32_t choice = class_draw.range(0, 9);
+            port->context[s].bucket = choice == 0   ? 0xFFFFF
+                                      : choice == 1 ? class_draw.range(0, 0xFFFFF)
+                                                    : class_draw.range(0, 64u * port->sla[s].w);
+        }
+        for (int frame = 0; frame < 6; ++frame) {
+            uint32_t mode_choice = draw.range(0, 9);
+            Mode mode = mode_choice == 0   ? Mode::static_host
+                        : mode_choice == 1 ? Mode::static_loss
+                                           : Mode::dynamic;
+            port->config.static_mode = mode == Mode::static_host;
+            Reports reports = random_reports(draw, port->config.capacity);
+            const PortState before = *port;
+            MapResult map = compute_port(*port, reports, mode);
+            ++computations;
+            std::vector<std::string> errors = check_map(before, *port, reports, mode, map);
+            if (!errors.empty()) {
+                ADD_FAILURE() << "seed " << seed << " frame " << frame << " n " << before.config.n
+                              << " C " << before.config.capacity << " h "
+                              << int(before.config.overhead) << ": " << errors.front() << " ("
+                              << errors.size() << " broken rules)";
+                ++failed_seeds;
+                break;
+            }
+            for (int s = 0; s < before.config.n; ++s) {
+                const SlaWord &sla = before.sla[s];
+                if (!before.id[s].valid || !sla.lb)
+                    continue;
+                const uint32_t depth = bucket_depth(sla);
+                clamped += before.context[s].bucket > depth;
+                full_buckets += depth > 0 && port->context[s].bucket == depth;
+                static_buckets += mode != Mode::dynamic && port->context[s].bucket > 0;
+                const Grant *g = nullptr;
+                for (const Grant &record : map.grants)
+                    if (record.slot == s)
+                        g = &record;
+                const Rounded r = round_rates(sla, before.context[s]);
+                bursts += g && !g->poll && g->g1 > r.f + r.a;
+            }
+        }
+    }
+
+    RecordProperty("computations", computations);
+    RecordProperty("bursts_above_assured", bursts);
+    RecordProperty("clamped_buckets", clamped);
+    RecordProperty("full_buckets", full_buckets);
+    RecordProperty("static_buckets", static_buckets);
+    EXPECT_GE(computations, 4000);
+    EXPECT_GE(bursts, 200);
+    EXPECT_GE(clamped, 200);
+    EXPECT_GE(full_buckets, 200);
+    EXPECT_GE(static_buckets, 100);
+}
+
 TEST(alloc_random_properties, MapCheckCatchesPerturbedMaps)
 {
     int perturbed = 0;
