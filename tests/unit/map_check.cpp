@@ -236,11 +236,9 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
         if (!same_context(written, expected))
             fail(str("slot ", s, " context written as frac ", int(written.frac_f), "/",
                      int(written.frac_a), "/", int(written.frac_m), " age ", int(written.poll_age),
-                     " last ", written.last_grant, ", expected frac ", int(expected.frac_f), "/",
-                     int(expected.frac_a), "/", int(expected.frac_m), " age ",
-                     int(expected.poll_age), " last ", expected.last_grant));
-        if (written.bucket != expected.bucket)
-            fail(str("slot ", s, " bucket written as ", written.bucket, ", expected ",
+                     " last ", written.last_grant, " bucket ", written.bucket, ", expected frac ",
+                     int(expected.frac_f), "/", int(expected.frac_a), "/", int(expected.frac_m),
+                     " age ", int(expected.poll_age), " last ", expected.last_grant, " bucket ",
                      expected.bucket));
     }
 
