@@ -476,8 +476,10 @@ TEST(TableWord, SlaFields)
     sla = SlaWord{};
     sla.na = true;
     EXPECT_EQ(pack_sla(sla), 0x4000000000000000ull);
+    sla = SlaWord{};
+    sla.lb = true;
+    EXPECT_EQ(pack_sla(sla), 0x8000000000000000ull);
 
-    // bit 63 is the latency-bound flag
     SlaWord all = unpack_sla(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.f, 0x3FFFFu);
     EXPECT_EQ(all.a, 0x3FFFFu);
@@ -494,6 +496,7 @@ TEST(TableWord, SlaFields)
     EXPECT_EQ(sample.m, 155519u);
     EXPECT_EQ(sample.w, 200);
     EXPECT_TRUE(sample.na);
+    EXPECT_FALSE(sample.lb);
     EXPECT_EQ(pack_sla(sample), 0x7225F7F000F0000Full);
 }
 
@@ -514,8 +517,15 @@ TEST(TableWord, ContextFields)
     context = Context{};
     context.last_grant = 0xFFFF;
     EXPECT_EQ(pack_context(context), 0xFFFF0000ull);
+    context = Context{};
+    context.bucket = 0xFFFFF;
+    EXPECT_EQ(pack_context(context), 0xFFFFF00000000000ull);
 
-    // reserved bits are not fields, the bucket fills bits 63:44
+    // deepest bucket the engine writes, 64 x 255 words
+    context.bucket = 16320;
+    EXPECT_EQ(pack_context(context), 0x03FC000000000000ull);
+
+    // reserved bits are not fields, the bucket keeps all 20 bits as stored
     Context all = unpack_context(0xFFFFFFFFFFFFFFFFull);
     EXPECT_EQ(all.frac_f, 3);
     EXPECT_EQ(all.frac_a, 3);
@@ -531,6 +541,7 @@ TEST(TableWord, ContextFields)
     EXPECT_EQ(sample.frac_m, 1);
     EXPECT_EQ(sample.poll_age, 0x6C);
     EXPECT_EQ(sample.last_grant, 0x9876);
+    EXPECT_EQ(sample.bucket, 0u);
 }
 
 TEST(TableWord, WalkingOnesLandInOneField)
@@ -539,13 +550,14 @@ TEST(TableWord, WalkingOnesLandInOneField)
         uint32_t bits = 1u << bit;
         EXPECT_EQ(pack_id(unpack_id(bits)), bits) << "ID bit " << bit;
     }
-    for (int bit = 0; bit < 63; ++bit) {
+    for (int bit = 0; bit < 64; ++bit) {
         uint64_t bits = 1ull << bit;
         EXPECT_EQ(pack_sla(unpack_sla(bits)), bits) << "SLA bit " << bit;
     }
-    for (int bit = 0; bit < 32; ++bit) {
+    for (int bit = 0; bit < 64; ++bit) {
         uint64_t bits = 1ull << bit;
-        uint64_t expected = (bit == 14 || bit == 15) ? 0 : bits;
+        bool reserved = bit == 14 || bit == 15 || (bit >= 32 && bit < 44);
+        uint64_t expected = reserved ? 0 : bits;
         EXPECT_EQ(pack_context(unpack_context(bits)), expected) << "context bit " << bit;
     }
     for (int bit = 0; bit < 25; ++bit) {
