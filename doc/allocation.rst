@@ -50,12 +50,15 @@ host never sees.
    17:0      F         fixed rate, quarter words per frame
    35:18     A         assured rate, quarter words per frame
    53:36     M         maximum rate, quarter words per frame
-   61:54     w         weight for non-assured surplus, 0 to 255
+   61:54     w         weight for non-assured surplus, 0 to 255, or with lb = 1
+                       the bucket depth in units of 64 words
    62        na        non-assured class, served by weight in pass 2
-   63        reserved  written 0, read back as written
+   63        lb        latency-bound class
    ========  ========  ========================================================
 
-An Alloc-ID that must get no surplus is provisioned with M = F + A.
+An Alloc-ID that must get no surplus is provisioned with M = F + A. An
+Alloc-ID of the latency-bound class (lb = 1) gets no surplus by weight, whatever
+its na bit, and its w sets the depth of its bucket.
 
 .. table:: Context word (64 data bits, 8 check bits)
 
@@ -69,7 +72,7 @@ An Alloc-ID that must get no surplus is provisioned with M = F + A.
    15:14     reserved    written 0
    31:16     last_grant  total grant of the last computation, words
    43:32     reserved    written 0
-   63:44     spare       held for the latency-bound class bucket, written 0
+   63:44     bucket      latency-bound bucket b, words
    ========  ==========  ======================================================
 
 .. table:: Report row (29 data bits, 7 check bits, 36 stored)
@@ -85,8 +88,9 @@ An Alloc-ID that must get no surplus is provisioned with M = F + A.
 The 18-bit rate fields hold up to 65,535.75 words per frame, which covers the
 largest capacity with 16 bits to spare for the integer part. The 24-bit demand
 matches the buffer occupancy field of the upstream status report. The context
-word uses 32 bits and keeps 32 bits free, of which 20 are reserved for the
-latency-bound class.
+word uses bits 31:0 and 63:44 and keeps bits 43:32 free. The 20-bit bucket is
+wider than the deepest bucket of 16,320 words, and the engine writes bits
+63:58 as 0.
 
 Per-port provisioning
 ---------------------
@@ -127,6 +131,44 @@ than the fraction carried in, and the sum of A_int never falls below it by more
 than one word. The fractions advance every frame, whether or not the slot is
 granted. Slots n to 511 are not read and their context is not written.
 
+Latency-bound bucket
+--------------------
+
+A slot with lb = 1 banks the assured rate that it leaves unused in its bucket,
+up to a depth D, so that a burst can be granted in one map. The depth is
+D = 64·w words, 0 to 16,320. F, A and M keep their meaning, and A is also the
+rate at which the bucket refills. Every read of the bucket is clamped to the
+depth before it is used, and the clamp compares the whole 20-bit field:
+
+.. code-block:: text
+
+   D      = 64 · w
+   b_eff  = min(b, D)
+   credit = A_int + b_eff        lb = 1, dynamic computation
+   credit = A_int                lb = 0
+
+A stored value above the depth, such as one left by a host that lowered w, is
+therefore taken as D, and so is the all-ones field (1,048,575). A slot with
+lb = 1 and w = 0 keeps no bucket and has the credit of its assured rate alone.
+The credit is at most 65,536 + 16,320 = 81,856 words.
+
+The bucket is written back at the end of each computation. A slot draws on it
+only through g1, and only by the part of g1 above the fixed rate:
+
+.. code-block:: text
+
+   a_used = 0                    g1 is a polling grant
+   a_used = max(0, g1 − F_int)   otherwise
+   b'     = min(b_eff + A_int − a_used, D)
+
+Because g1 ≤ F_int + min(d, credit), a_used never exceeds the credit and b' is
+never negative. Unused assured rate thus accumulates up to the depth, and a
+burst draws it down. Pass 2 gives the class nothing, and g3 never draws the
+bucket. A static computation holds the bucket at b_eff. Every other slot writes
+b' = 0: a valid slot with lb = 0 and every invalid slot. A port with no slot in
+the class therefore computes every grant and every context word exactly as
+without the class.
+
 Dynamic computation
 -------------------
 
@@ -137,7 +179,8 @@ is not charged needs rem > h, and then charges it first. Demand d is the demand
 field of the slot's report row for the closed window, or 0 when present is 0.
 
 Pass 1, fixed and assured, in slot order 0 to n − 1
-   For a valid slot, want = min(F_int + min(d, A_int), M_int). If want is 0,
+   For a valid slot, want = min(F_int + min(d, credit), M_int), where credit
+   is A_int outside the latency-bound class. If want is 0,
    poll_interval is not 0 and poll_age ≥ poll_interval, the slot is polled:
    want = poll_words and the record's poll flag is set. A polled slot ignores M.
 
@@ -147,19 +190,20 @@ Pass 1, fixed and assured, in slot order 0 to n − 1
 
    The unmet demand is u = max(0, min(d, M_int) − g1). At the end of each ONU, an ONU that is not charged and
    has a slot with u > 0 adds h to the reservation total resv. The weight sum W
-   adds w of every slot with na = 1, w > 0 and u > 0.
+   adds w of every slot with na = 1, lb = 0, w > 0 and u > 0.
 
    After the sweep, S2 = max(0, rem − resv).
 
 Pass 2, non-assured by weight, in slot order 0 to n − 1
    Skipped when W = 0 or S2 = 0. Otherwise R = ⌊2^24 / W⌋, and each slot with
-   na = 1, w > 0 and u > 0 gets
+   na = 1, lb = 0, w > 0 and u > 0 gets
 
    .. code-block:: text
 
       g2 = min(u, (S2 · w · R) >> 24)
 
-   computed exactly in 49 bits. If g2 > 0 and the ONU is not charged, it is
+   computed exactly in 49 bits. Every other slot gets g2 = 0. If g2 > 0 and
+   the ONU is not charged, it is
    charged and rem −= h, drawing on its reservation. Then rem −= g2 and
    u2 = u − g2.
 
@@ -198,7 +242,8 @@ Static computation
 A port computes statically when the host sets static or its link is lost or
 rejoining. One sweep in slot order 0 to n − 1 gives each valid slot
 want = min(F_int + A_int, M_int), charged and clamped exactly as in pass 1,
-with no polling. Passes 2 and 3 are skipped, reports are not read and the
+with no polling. A slot with lb = 1 is given the same want, so its bucket
+is not used. Passes 2 and 3 are skipped, reports are not read and the
 rotating start is unchanged. Records are emitted in slot order and contexts are
 written back.
 
@@ -206,9 +251,9 @@ Context write-back
 ------------------
 
 Every visited valid slot writes frac_f', frac_a' and frac_m', last_grant = g,
-and poll_age = 0 if g > 0, else min(poll_age + 1, 255). Every visited invalid
-slot writes the initial context, with every field 0, so a slot that becomes
-valid starts from it.
+poll_age = 0 if g > 0, else min(poll_age + 1, 255), and the bucket b' of section
+Latency-bound bucket. Every visited invalid slot writes the initial context,
+with every field 0, so a slot that becomes valid starts from it.
 
 Timeline
 --------
@@ -258,3 +303,38 @@ was lost, would otherwise never be granted again. With the default
 poll_interval of 8 frames and poll_words of 1, such an Alloc-ID is granted one
 word with report_request = 1 every ninth frame. The polling grant and its burst
 overhead are charged in pass 1, before surplus is formed.
+
+Latency-bound guarantee
+-----------------------
+
+The class grants a burst within its credit in the first map that can carry it,
+on every port that is provisioned within the rule below. A port is within the
+rule when
+
+.. code-block:: text
+
+   Σ valid slots (⌈F/4⌉ + ⌈A/4⌉) + Σ valid slots with lb = 1 of D
+     + poll_words · (valid slots with F < 4 or M < 4, when poll_interval ≠ 0)
+     + h · (ONUs with a valid slot)  ≤  C
+
+A slot's want in pass 1 is at most F_int + A_int + b_eff, which is at most
+⌈F/4⌉ + ⌈A/4⌉ + D, or poll_words when it is polled. Only a slot whose F_int or
+M_int can be 0 can have a want of 0 and be polled. Each ONU is charged h at most
+once. Under the rule pass 1 therefore never runs out of rem, every slot gets
+its whole want as g1, and every assured rate holds.
+
+Take an Alloc-ID with lb = 1 whose last report in window N asks d words, with
+d ≤ credit and F_int + d ≤ M_int in the computation of window N. Its want is
+F_int + d, so all of d is granted in g1 of the map of frame N + 2. The MAC sends
+the report after marker N, which it sends at boundary N. The map of frame
+N + 2 applies from boundary N + 2 and ends inside that frame, so the grant
+starts before boundary N + 3 less its own length. The grant therefore starts
+less than three frames (375 µs) after the report left the MAC pins. This holds
+for every dynamic map that reaches the MAC by its deadline.
+
+A computation with d = 0 draws nothing from the bucket, because its g1 is at
+most F_int or a polling grant, and A_int ≥ ⌊A/4⌋ in every frame. After k such
+computations b_eff ≥ min(k·⌊A/4⌋, D), so a burst of up to
+A_int + min(k·⌊A/4⌋, D) words meets the figure. An Alloc-ID with lb = 0 gets at
+most A_int of its demand in pass 1 of each map and needs ⌈d / A_int⌉ maps for
+the same burst unless surplus serves it.
