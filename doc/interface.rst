@@ -404,7 +404,18 @@ Register map
    0xB     DEADLINE_MISSES    RO    maps late, dropped or abandoned, and windows
                                     dropped without a computation, counter
    0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
+   0xD     LB_CREDIT_WORDS    RO    words granted from credit to slots with
+                                    lb = 1, the sum of a_used, counter
+   0xE     LB_SHORTFALLS      RO    slots with lb = 1 in dynamic computations
+                                    whose min(d, M_int) exceeded
+                                    F_int + credit, counter
    ======  =================  ====  ===============================================
+
+LB_CREDIT_WORDS adds the a_used of every slot with lb = 1 at the write-back
+of each dynamic computation. LB_SHORTFALLS counts each such slot whose burst
+the credit could not cover in full. On a port within the provisioning rule of
+the allocation rules, a slot that it does not count is granted all of
+min(d, M_int) in g1. Neither counter counts in a static computation.
 
 Counters are 32 bits, wrap, and clear on an engine reset. A counter read may
 lag its events by up to 1 µs. PW registers are posted writes: the write enters
@@ -508,6 +519,17 @@ its Engine reset section.
 
 Context and report rows are read only. A write to them is rejected with
 error = 1.
+
+The latency-bound class is provisioned through the SLA word like the other
+classes. The host sets lb in TABLE_DATA_HI bit 31 and the depth w in bits
+29:22, and the batch takes effect at the port's next computation. A read of the
+context word returns the bucket as stored in TABLE_DATA_HI bits 31:12, before
+the clamp, so it can exceed the depth after the host has lowered w. A slot that
+leaves the class has its bucket written 0 by its next write-back. A slot that
+joins the class starts from its stored bucket, which is 0 when its last
+write-back was outside the class, and then its first credit is its assured
+rate. Slots n to 511 are not written back, so one that last left the class
+above n keeps its old bucket.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
