@@ -122,9 +122,10 @@ below n is rewritten within one computation. An invalid slot, and a slot whose
 row the sweep read with an uncorrectable word, is written with its fractions
 and poll age at 0. A slot that is valid in pass 1 but whose row pass 3 reads
 with an uncorrectable word keeps the grant of its pass 1 and pass 2 results and
-is written with its last grant, and fractions and poll age at 0. A write-back
-queue entry holds the bank, the row and the 30 bits of the context word that
-are not written 0. A lane never writes an ID or SLA word.
+is written with its last grant, and fractions, poll age and bucket at 0. A
+write-back queue entry holds the bank, the row and the 50 bits of the context
+word that are not written 0: the fractions, poll age, last grant and the 20-bit
+bucket. A lane never writes an ID or SLA word.
 
 .. table:: Write-back pipeline
 
@@ -161,12 +162,18 @@ next cycle. That write reaches the EBR in the cycle after the report, and a read
 of the next computation of the port reaches the EBR four cycles after the report
 at the earliest.
 
-The context memory stores the 30 written bits and 8 check bits, 38 bits of a
-row, and the check bits cover the whole 64-bit word with the other bits at 0.
-The latency-bound class will hold its bucket in up to 20 of the spare bits.
-Its entry then grows to 50 data bits in all 64 write-back queue entries of the
-four lanes, in the port B write data and in the context memory, which at 58
-stored bits still fits the four EBRs that the resource budget counts for it.
+The context memory stores the 50 written bits and 8 check bits, 58 bits of a
+row, in the four EBRs that the resource budget counts for it, and the check
+bits cover the whole 64-bit word with the other bits at 0. The 50 bits are
+carried in all 64 write-back queue entries of the four lanes, in the port B
+write data, the check-bit encoder, the SECDED stage of lane and host reads and
+the crossbar to the lanes. The engine writes bucket bits 63:58 as 0, so
+synthesis may drop them from the lane's entry, but the memory stores them, and
+a value that the check corrects there reaches the clamp. The bucket changes the
+width of these paths only. The order of reads and write-backs, the arbitration,
+the places, the stalls and the cycles of the read and write-back pipelines stay
+as given above, and no bypass is added, so the bank pipeline models, which
+carry a context word as a version, need no change.
 
 Corrections
 -----------
@@ -343,6 +350,52 @@ last read to return and forms S2, W and R, which takes the pass turnaround.
 
 Each record leaves the lane with its slot, grant, flags and first-of-ONU bit. The
 timeline builder places it and writes it into the map half of the port.
+
+Latency-bound class
+~~~~~~~~~~~~~~~~~~~
+
+The class adds no lane stage. Its arithmetic joins the stages below, so a place
+is still held at least 11 cycles in pass 3 and 15 in the static sweep, 16 places
+still keep a lane at one read per cycle, and the pass turnaround is unchanged.
+The deepest additions put two carry chains in series behind a register: the
+clamp and the credit adder into stage b, and the subtraction and the compare
+with D into the write-back entry. They are no deeper than the capacity loop,
+which limits the lane, and the out-of-context run of the lane must confirm that
+they stay off its critical path. The stages are those of lane.sv: a is
+the row as it arrives, b to e the rate stages of pass 1 and the static sweep,
+lo the grant stage, and x and y the pass 1 stages after it.
+
+.. table:: Lane work of the latency-bound class
+
+   ==========  ==============  ==========================================================
+   Stage       Sweeps          Added work
+   ==========  ==============  ==========================================================
+   a into b    all             b_eff = min(b, D) over the 20-bit field, kept in the carry
+                               as 14 bits, 0 for lb = 0
+   a into b    all             credit = A[17:2] + b_eff with the carry of
+                               A[1:0] + frac_a as carry in, one adder that replaces the
+                               A_int adder; b_eff enters only for lb = 1 in a dynamic
+                               computation, so the static sweep keeps A_int
+   b into c    pass 1, static  c_assured = min(d, credit) from the credit register, in
+                               place of min(d, A_int)
+   d into e    pass 1          shortfall flag, d_fa < d_bounded for a valid slot with
+                               lb = 1, counted at lo
+   x into y    pass 1          the scratch stores na as 0 for lb = 1, and W adds no
+                               weight of such a slot, so pass 2 gives it g2 = 0
+   a into lo   pass 3          refill term = credit of the row read again, a_used = 0
+                               for a polling grant, else max(0, g12 − F_int)
+   e into lo   static          refill term = b_eff from the carry, a_used = 0
+   lo          pass 3, static  b' = min(refill − a_used, D) into the write-back entry,
+                               0 for lb = 0 or a restarted slot; a_used added to the
+                               computation's sum
+   ==========  ==============  ==========================================================
+
+The scratch RAM does not grow. Pass 3 takes b, w, A, F and the fractions from
+the row that it reads again, which no write has changed since pass 1, and g1
+and the poll flag from the scratch. The scratch holds g12 = g1 + g2 after
+pass 2, which equals g1 for a slot of the class. A computation reports the sum
+of a_used and the count of shortfalls with its end, and the statistics add them
+to LB_CREDIT_WORDS and LB_SHORTFALLS.
 
 Scheduler
 ---------

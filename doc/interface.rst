@@ -528,8 +528,8 @@ the clamp, so it can exceed the depth after the host has lowered w. A slot that
 leaves the class has its bucket written 0 by its next write-back. A slot that
 joins the class starts from its stored bucket, which is 0 when its last
 write-back was outside the class, and then its first credit is its assured
-rate. Slots n to 511 are not written back, so one that last left the class
-above n keeps its old bucket.
+rate. Slots n to 511 are not written back, so a slot that left the class while
+it was not below n keeps its old bucket.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
