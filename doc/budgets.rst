@@ -255,7 +255,9 @@ in which the lane sees it and the release of the place. The budget's 144
 cycles leave 67 cycles unused per port, and the 96 cycles it allows before the
 pass 3 start of the staggered case leave 31, so one more cycle of turnaround
 does not move the pass mark. Pass 2 reads only the scratch RAM at one slot per
-cycle, and the budget counts it at 512 / r as well.
+cycle, and the budget counts it at 512 / r as well. The latency-bound class
+adds no lane stage and no bank access, so it leaves this turnaround, the
+deadline budget and the bank conflict bound below unchanged.
 
 The full-length runs other than full_worst measure r without host table reads.
 A table read takes at most one port A cycle of one bank from the lanes, the
@@ -508,8 +510,63 @@ words take four each. The report EBRs are 512 × 36, one per link.
 
 The pass 2 share S2 · w · R takes one multiplier for the 16 × 8-bit product
 S2 · w and four for its 24 × 25-bit product with R, five per lane. The plan
-allows 20 per lane, and the rest is held for the reciprocal of W and for the
-latency-bound class.
+allows 20 per lane, and the rest is held for the reciprocal of W. The
+latency-bound class needs no multiplier.
+
+Lane growth of the latency-bound class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class may grow each lane by less than a tenth. The figures below are an
+estimate from the logic that the engine pipeline chapter adds to the lane,
+counted before synthesis, and no lane with the class has been synthesized. A
+logic cell is a LUT4, and a CCU2C counts as two. The present figures are the
+last recorded out-of-context run of the lane (Engine lane, out of context,
+section Results), which precedes some later lane changes. That record is to be
+replaced by a run of the lane as it stands, and the growth judged against it.
+
+.. table:: Lane logic added by the latency-bound class
+
+   =============================  =====  =====================================
+   Addition                       Cells  Basis
+   =============================  =====  =====================================
+   bucket clamp                   40     LUT4 32, CCU2C 4, FF 56
+   credit adder                   1      LUT4 1, merged with the A_int adder
+   lb flag in the carry           0      FF 7
+   shortfall flag                 19     LUT4 1, CCU2C 9, FF 2
+   pass 3 refill term and a_used  51     LUT4 33, CCU2C 9, FF 33
+   bucket written back            44     LUT4 18, CCU2C 13
+   pass 2 exclusion               2      LUT4 2
+   computation sums               28     LUT4 2, CCU2C 13, FF 26
+   write-back entry, 14 bits      14     LUT4 14, FF 28, RAMW 11
+   total                          199
+   =============================  =====  =====================================
+
+.. table:: Lane growth of the latency-bound class
+
+   ===========================================  =====  =====
+   Figure                                       Value  Unit
+   ===========================================  =====  =====
+   logic cells added (estimate)                 199
+   flip-flops added (estimate)                  152
+   RAMW added (estimate)                        11
+   EBR added                                    0
+   MULT18X18D added                             0
+   logic cells of a lane (recorded)             2,138
+   flip-flops of a lane (recorded)              2,527
+   RAMW of a lane (recorded)                    34
+   growth allowed                               10     %
+   logic cell growth                            9.3    %
+   flip-flop growth                             6.0    %
+   logic cells left under the tenth             14
+   ===========================================  =====  =====
+
+The logic estimate stays under the tenth by 14 cells, which is within the error
+of an estimate, so only the synthesized lane can show that the requirement is
+met. The distributed RAM of the write-back queue grows by a third, 11 RAMW
+slices for the 14 bucket bits that the engine can write. An entry synthesized
+at its full 50 bits would add 16 RAMW and 12 more flip-flops. The banks grow
+outside the lane, because the 20 bucket bits reach the check-bit encoder, the
+SECDED stage and the crossbar, and that growth is not estimated here.
 
 Bank conflicts
 --------------

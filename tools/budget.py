@@ -391,6 +391,41 @@ def budget_rules():
     rule(t, "MULT18X18D, use", 100 * 80 / 156)
     rule(t, "MULT18X18D, pass 2 product per lane", 1 + 4)
 
+    # latency-bound class, estimated lane additions: LUT4, CCU2C, flip-flops
+    additions = {
+        "bucket clamp": (32, 4, 56),
+        "credit adder": (1, 0, 0),
+        "lb flag in the carry": (0, 0, 7),
+        "shortfall flag": (1, 9, 2),
+        "pass 3 refill term and a_used": (33, 9, 33),
+        "bucket written back": (18, 13, 0),
+        "pass 2 exclusion": (2, 0, 0),
+        "computation sums": (2, 13, 26),
+        "write-back entry, 14 bits": (14, 0, 28),
+    }
+    t = "Lane logic added by the latency-bound class"
+    for name, (luts, carries, _) in additions.items():
+        rule(t, name, luts + 2 * carries)
+    cells = sum(luts + 2 * carries for luts, carries, _ in additions.values())
+    flops = sum(flops for _, _, flops in additions.values())
+    rule(t, "total", cells)
+    lane_cells, lane_flops, lane_ramw = 2138, 2527, 34
+    entry_bits, bucket_bits = 3 + 10 + 16 + 8 + 6, 14
+    allowed = 10
+    t = "Lane growth of the latency-bound class"
+    rule(t, "logic cells added (estimate)", cells)
+    rule(t, "flip-flops added (estimate)", flops)
+    rule(t, "RAMW added (estimate)", lane_ramw * bucket_bits / entry_bits)
+    rule(t, "EBR added", 0)
+    rule(t, "MULT18X18D added", 0)
+    rule(t, "logic cells of a lane (recorded)", lane_cells)
+    rule(t, "flip-flops of a lane (recorded)", lane_flops)
+    rule(t, "RAMW of a lane (recorded)", lane_ramw)
+    rule(t, "growth allowed", allowed)
+    rule(t, "logic cell growth", 100 * cells / lane_cells)
+    rule(t, "flip-flop growth", 100 * flops / lane_flops)
+    rule(t, "logic cells left under the tenth", lane_cells * allowed / 100 - cells, "floor")
+
     # left transmit SCLK hand-off, in the clock and reset plan
     eclk = 1000.0 / 300
     vco = 1000.0 / 600
