@@ -361,7 +361,7 @@ The deepest additions put two carry chains in series behind a register: the
 clamp and the credit adder into stage b, and the subtraction and the compare
 with D into the write-back entry. They are no deeper than the capacity loop,
 which limits the lane, and the out-of-context run of the lane must confirm that
-they stay off its critical path. The stages are those of lane.sv: a is
+they stay off its critical path. The stages are named as in the lane RTL: a is
 the row as it arrives, b to e the rate stages of pass 1 and the static sweep,
 lo the grant stage, and x and y the pass 1 stages after it.
 
