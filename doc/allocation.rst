@@ -167,7 +167,13 @@ burst draws it down. Pass 2 gives the class nothing, and g3 never draws the
 bucket. A static computation holds the bucket at b_eff. Every other slot writes
 b' = 0: a valid slot with lb = 0 and every invalid slot. A port with no slot in
 the class therefore computes every grant and every context word exactly as
-without the class.
+without the class. The engine writes only values 0 to 16,320, so bits 63:58 of
+a context word that it writes are 0.
+
+The bucket is written by the write-back of the computation that drew it, not
+when the map is delivered. A map that is later dropped, abandoned, discarded by
+transmitter training or cut by an engine reset has therefore spent the credit
+that it drew, and the burst waits for the bucket to refill.
 
 Dynamic computation
 -------------------
@@ -253,7 +259,15 @@ Context write-back
 Every visited valid slot writes frac_f', frac_a' and frac_m', last_grant = g,
 poll_age = 0 if g > 0, else min(poll_age + 1, 255), and the bucket b' of section
 Latency-bound bucket. Every visited invalid slot writes the initial context,
-with every field 0, so a slot that becomes valid starts from it.
+with every field 0, so a slot that becomes valid below n starts from it. A slot
+whose row is read with an uncorrectable word is written as the engine pipeline
+chapter gives under Write-back, with its bucket at 0.
+
+A slot not below n is not visited and keeps its context, its bucket included.
+When n is raised, such a slot starts from the context that it kept, which can
+hold a bucket of up to D that the Alloc-ID now provisioned there never banked.
+The host procedure that avoids this is given in the interfaces chapter, section
+Table access and posted writes.
 
 Timeline
 --------
@@ -307,9 +321,9 @@ overhead are charged in pass 1, before surplus is formed.
 Latency-bound guarantee
 -----------------------
 
-The class grants a burst within its credit in the first map that can carry it,
-on every port that is provisioned within the rule below. A port is within the
-rule when
+The guarantee of the class holds on a port that is provisioned within the rule
+below, which is the admission condition of the class. Every slot with lb = 1
+must have F ≥ 4 and M ≥ 4, and
 
 .. code-block:: text
 
@@ -317,24 +331,46 @@ rule when
      + poll_words · (valid slots with F < 4 or M < 4, when poll_interval ≠ 0)
      + h · (ONUs with a valid slot)  ≤  C
 
+The host keeps every port within the rule, as it keeps the fixed and assured
+rates within C, and the design does not check it. A reprovisioning that is
+split over batches must keep the port within the rule after each batch.
+
 A slot's want in pass 1 is at most F_int + A_int + b_eff, which is at most
 ⌈F/4⌉ + ⌈A/4⌉ + D, or poll_words when it is polled. Only a slot whose F_int or
 M_int can be 0 can have a want of 0 and be polled. Each ONU is charged h at most
-once. Under the rule pass 1 therefore never runs out of rem, every slot gets
-its whole want as g1, and every assured rate holds.
+once. Within the rule pass 1 therefore never runs out of rem, every slot gets
+its whole want as g1, and every assured rate holds. Because F ≥ 4 and M ≥ 4,
+F_int and M_int are at least 1 in every frame, so an Alloc-ID of the class is
+granted, and can report, in every map and is never polled.
 
-Take an Alloc-ID with lb = 1 whose last report in window N asks d words, with
-d ≤ credit and F_int + d ≤ M_int in the computation of window N. Its want is
-F_int + d, so all of d is granted in g1 of the map of frame N + 2. The MAC sends
-the report after marker N, which it sends at boundary N. The map of frame
-N + 2 applies from boundary N + 2 and ends inside that frame, so the grant
+Outside the rule pass 1 can run out of rem. It still serves slots in slot
+order, so a burst granted from the bucket of one slot can leave a later slot,
+of any class, less than its fixed and assured want, and which slot loses
+depends only on slot order.
+
+Take an Alloc-ID with lb = 1 on a port within the rule, whose report with
+demand d was accepted in window N, where d ≤ credit and F_int + d ≤ M_int in the
+computation of window N. Its want is F_int + d and pass 1 grants all of it, so
+the map of frame N + 2 holds a record of the Alloc-ID with a grant of at least
+F_int + d words. This is the property that is checked at the transmit pins.
+
+The time follows when C is at most the port's words per frame and the map
+reaches the MAC by its deadline. The MAC sends the report after marker N, which
+it sends at boundary N. The map of frame N + 2 applies from boundary N + 2, and
+with C within the frame every grant of it ends inside that frame, so the grant
 starts before boundary N + 3 less its own length. The grant therefore starts
-less than three frames (375 µs) after the report left the MAC pins. This holds
-for every dynamic map that reaches the MAC by its deadline.
+less than three nominal frames (375 µs) after the report left the MAC pins.
 
 A computation with d = 0 draws nothing from the bucket, because its g1 is at
-most F_int or a polling grant, and A_int ≥ ⌊A/4⌋ in every frame. After k such
-computations b_eff ≥ min(k·⌊A/4⌋, D), so a burst of up to
-A_int + min(k·⌊A/4⌋, D) words meets the figure. An Alloc-ID with lb = 0 gets at
-most A_int of its demand in pass 1 of each map and needs ⌈d / A_int⌉ maps for
-the same burst unless surplus serves it.
+most F_int, and A_int ≥ ⌊A/4⌋ in every frame. After k such computations
+b_eff ≥ min(k·⌊A/4⌋, D), so a burst of up to A_int + min(k·⌊A/4⌋, D) words
+meets the figure. An Alloc-ID with lb = 0 gets at most A_int of its demand in
+pass 1 of each map and needs ⌈d / A_int⌉ maps for the same burst unless surplus
+serves it.
+
+An Alloc-ID reports the occupancy of its queue, which still holds a burst whose
+grant it has not yet used. A burst reported in window N and again in window
+N + 1, before the grant of frame N + 2 is used, therefore draws on the bucket a
+second time, in the map of frame N + 3. That extra grant is within the slot's
+own D, which the rule counts, so no assured rate is cut, and it takes capacity
+that would otherwise go to surplus.

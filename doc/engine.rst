@@ -119,13 +119,19 @@ Write-back
 Pass 3 and the static sweep write the context word of every slot they read
 back through port B, valid or not, so that a stored error in any context word
 below n is rewritten within one computation. An invalid slot, and a slot whose
-row the sweep read with an uncorrectable word, is written with its fractions
-and poll age at 0. A slot that is valid in pass 1 but whose row pass 3 reads
-with an uncorrectable word keeps the grant of its pass 1 and pass 2 results and
-is written with its last grant, and fractions, poll age and bucket at 0. A
-write-back queue entry holds the bank, the row and the 50 bits of the context
-word that are not written 0: the fractions, poll age, last grant and the 20-bit
-bucket. A lane never writes an ID or SLA word.
+row the sweep read with an uncorrectable word, is written with its fractions,
+poll age and bucket at 0. A slot that is valid in pass 1 but whose row pass 3
+reads with an uncorrectable word keeps the grant of its pass 1 and pass 2
+results and is written with its last grant, and fractions, poll age and bucket
+at 0. A slot that pass 1 took as invalid, because it is or because its row was
+read with an uncorrectable word, and a slot whose row pass 3 or the static
+sweep read with an uncorrectable word, adds no a_used to LB_CREDIT_WORDS and
+counts no shortfall in LB_SHORTFALLS. A write-back queue entry holds the bank,
+the row and 44 data bits: the fractions, poll age, last grant and the low 14
+bits of the bucket. The engine writes only buckets of 0 to 16,320, so bits
+63:58 are 0, and the entry is widened with zeros to the 50 written bits of the
+context word at the lane's port B output. A lane never writes an ID or SLA
+word.
 
 .. table:: Write-back pipeline
 
@@ -165,15 +171,13 @@ at the earliest.
 The context memory stores the 50 written bits and 8 check bits, 58 bits of a
 row, in the four EBRs that the resource budget counts for it, and the check
 bits cover the whole 64-bit word with the other bits at 0. The 50 bits are
-carried in all 64 write-back queue entries of the four lanes, in the port B
-write data, the check-bit encoder, the SECDED stage of lane and host reads and
-the crossbar to the lanes. The engine writes bucket bits 63:58 as 0, so
-synthesis may drop them from the lane's entry, but the memory stores them, and
-a value that the check corrects there reaches the clamp. The bucket changes the
-width of these paths only. The order of reads and write-backs, the arbitration,
-the places, the stalls and the cycles of the read and write-back pipelines stay
-as given above, and no bypass is added, so the bank pipeline models, which
-carry a context word as a version, need no change.
+carried in the port B write data, the check-bit encoder, the SECDED stage of
+lane and host reads and the crossbar to the lanes, and the lanes' write-back
+queues store 44 of them. The clamp compares the whole 20-bit bucket field as
+read. The bucket changes the width of these paths only. The order of reads and
+write-backs, the arbitration, the places, the stalls and the cycles of the read
+and write-back pipelines stay as given above, and no bypass is added, so the
+bank pipeline models, which carry a context word as a version, need no change.
 
 Corrections
 -----------
@@ -327,15 +331,19 @@ A computation cut by the reset leaves every slot with the context of the last
 computation whose write-back reached the EBR. The slots of a port cut in pass 3
 then hold contexts of two computations, and the next computation of the port
 starts from them. They differ from the contexts that a complete computation
-would have left only in the fractions, poll age and last grant of the slots not
-yet written back. That moves a rounded rate of such a slot by at most one word
-in the next frame and can delay its polling grant by one frame. The reference
-model does not follow a cut computation by itself. The testbench test
-engine_reset_cut reads the contexts back through the host port after the
-reset, finds the slots whose write-back reached the EBR, and gives the
-scoreboard those contexts, so the maps after the reset are judged against this
-rule. The other reset tests hold the markers over an engine reset, so that no
-computation runs when it starts.
+would have left in the fractions, poll age, last grant and bucket of the slots
+not yet written back. A fraction or poll age moves a rounded rate of such a
+slot by at most one word in the next frame and can delay its polling grant by
+one frame. A bucket can differ from a complete computation's value by up to the
+slot's depth D. A slot not yet written back keeps the bucket from before the
+cut computation, and a slot already written back has spent the credit that its
+grant drew, although the map that carries the grant is never sent. The
+reference model does not follow a cut computation by itself. The testbench test
+engine_reset_cut reads the contexts back through the host port after the reset,
+finds the slots whose write-back reached the EBR, and gives the scoreboard
+those contexts, so the maps after the reset are judged against this rule. The
+other reset tests hold the markers over an engine reset, so that no computation
+runs when it starts.
 
 Lane
 ----
@@ -378,24 +386,30 @@ lo the grant stage, and x and y the pass 1 stages after it.
                                computation, so the static sweep keeps A_int
    b into c    pass 1, static  c_assured = min(d, credit) from the credit register, in
                                place of min(d, A_int)
-   d into e    pass 1          shortfall flag, d_fa < d_bounded for a valid slot with
-                               lb = 1, counted at lo
    x into y    pass 1          the scratch stores na as 0 for lb = 1, and W adds no
                                weight of such a slot, so pass 2 gives it g2 = 0
    a into lo   pass 3          refill term = credit of the row read again, a_used = 0
                                for a polling grant, else max(0, g12 − F_int)
+   a into lo   pass 3          shortfall = the scratch's active bit (valid, u2 > 0)
+                               for lb = 1 in a row read without an uncorrectable word,
+                               added to the computation's count; u2 = u for the class
    e into lo   static          refill term = b_eff from the carry, a_used = 0
    lo          pass 3, static  b' = min(refill − a_used, D) into the write-back entry,
-                               0 for lb = 0 or a restarted slot; a_used added to the
-                               computation's sum
+                               14 bits; b' = 0 and no a_used for lb = 0, for a slot
+                               that pass 1 took as invalid and for a row read with an
+                               uncorrectable word; a_used added to the computation's
+                               sum
    ==========  ==============  ==========================================================
 
 The scratch RAM does not grow. Pass 3 takes b, w, A, F and the fractions from
 the row that it reads again, which no write has changed since pass 1, and g1
 and the poll flag from the scratch. The scratch holds g12 = g1 + g2 after
-pass 2, which equals g1 for a slot of the class. A computation reports the sum
-of a_used and the count of shortfalls with its end, and the statistics add them
-to LB_CREDIT_WORDS and LB_SHORTFALLS.
+pass 2, which equals g1 for a slot of the class. The shortfall takes no compare
+of its own. Pass 2 gives the class no g2, so the active bit that the scratch
+holds for pass 3 is set exactly when u > 0 after pass 1, and counting it in
+pass 3 leaves out a slot whose row pass 3 reads with an uncorrectable word. A
+computation reports the sum of a_used and the count of shortfalls with its end,
+and the statistics add them to LB_CREDIT_WORDS and LB_SHORTFALLS.
 
 Scheduler
 ---------

@@ -407,18 +407,29 @@ Register map
    0xD     LB_CREDIT_WORDS    RO    words granted from credit to slots with
                                     lb = 1, the sum of a_used, counter
    0xE     LB_SHORTFALLS      RO    slots with lb = 1 in dynamic computations
-                                    whose min(d, M_int) exceeded
-                                    F_int + credit, counter
+                                    left with unmet demand after pass 1,
+                                    counter
    ======  =================  ====  ===============================================
 
-LB_CREDIT_WORDS adds the a_used of every slot with lb = 1 at the write-back
-of each dynamic computation. LB_SHORTFALLS counts each such slot whose burst
-the credit could not cover in full. On a port within the provisioning rule of
-the allocation rules, a slot that it does not count is granted all of
-min(d, M_int) in g1. Neither counter counts in a static computation.
+Both counters of the class add at the end of each dynamic computation, like the
+other per-port counters. LB_CREDIT_WORDS adds the sum of a_used over the
+computation's slots with lb = 1. LB_SHORTFALLS adds the number of valid slots
+with lb = 1 whose unmet demand u after pass 1 is not 0, so that g1 did not
+cover the burst in full, whether the credit or the capacity fell short. On a
+port within the provisioning rule of the allocation rules this is exactly the
+slots with min(d, M_int) > F_int + credit, and a slot read without an
+uncorrectable word that it does not count is granted all of min(d, M_int) in
+g1. A slot that pass 1 took as invalid, or whose row pass 3 read with an
+uncorrectable word, adds to neither counter. Neither counter counts in a static
+computation.
 
-Counters are 32 bits, wrap, and clear on an engine reset. A counter read may
-lag its events by up to 1 µs. PW registers are posted writes: the write enters
+Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
+one counter per engine cycle and add what has changed since the last visit.
+Eight counters per port and eight others make 104, and each host counter read
+takes one cycle of the sweep. A host read comes at most once in seven cycles,
+so a sweep takes at most 104 + ⌈122 / 7⌉ = 122 cycles. A count reaches the
+counter memory four cycles after its visit, so a counter read may lag its
+events by up to 126 engine cycles (1.4 µs). PW registers are posted writes: the write enters
 the posted queue like a table write and takes effect with the next commit of
 that port. Reads return the value in effect. A value above a field's range
 sets the field's largest value, and an N_SLOTS value of 0 sets 1.
@@ -528,8 +539,11 @@ the clamp, so it can exceed the depth after the host has lowered w. A slot that
 leaves the class has its bucket written 0 by its next write-back. A slot that
 joins the class starts from its stored bucket, which is 0 when its last
 write-back was outside the class, and then its first credit is its assured
-rate. Slots n to 511 are not written back, so a slot that left the class while
-it was not below n keeps its old bucket.
+rate. Slots n to 511 are not written back, so a slot that is not below n
+keeps its context, its bucket included, until n is raised above it. A host
+that raises n to reuse such a slot for another Alloc-ID provisions the slot
+with lb = 0, or valid = 0, in the batch that raises n, leaves it so for one
+computation of the port, which writes its bucket 0, and only then sets lb.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
