@@ -516,57 +516,89 @@ latency-bound class needs no multiplier.
 Lane growth of the latency-bound class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The class may grow each lane by less than a tenth. The figures below are an
-estimate from the logic that the engine pipeline chapter adds to the lane,
-counted before synthesis, and no lane with the class has been synthesized. A
-logic cell is a LUT4, and a CCU2C counts as two. The present figures are the
-last recorded out-of-context run of the lane (Engine lane, out of context,
-section Results), which precedes some later lane changes. That record is to be
-replaced by a run of the lane as it stands, and the growth judged against it.
+The class may grow each resource figure of a lane by less than a tenth. The bar
+is the out-of-context run of the lane at commit 5c2f086 (Engine lane, out of
+context, section Baseline for the latency-bound class), with 1,957
+TRELLIS_COMB, 2,194 TRELLIS_FF, 2 DP16KD and 3 MULT18X18D. The class adds no
+DP16KD and no multiplier, so a lane with the class must stay at or below 2,152
+TRELLIS_COMB and 2,413 TRELLIS_FF.
+
+nextpnr reports more TRELLIS_COMB cells than synthesis reports LUT4 cells and
+CCU2C halves. In the synthesized and placed netlists of the baseline run, the
+packer adds one CCU2C at each end of every carry chain, and each TRELLIS_DPR16X4
+of the write-back queue takes six TRELLIS_COMB cells, four for its RAM LUTs and
+two for its write port. These counts account for the baseline exactly, as the
+table below shows. The estimate assumes that the logic of the class is packed
+in the same way, which only a run can confirm.
+
+.. table:: TRELLIS_COMB of the baseline lane
+
+   =====================================  =====  ====================================
+   Part                                   Cells  Basis
+   =====================================  =====  ====================================
+   LUT4                                   1,049  synthesis
+   CCU2C                                  668    334 CCU2C, two cells each
+   carry chain ends                       172    43 chains, one CCU2C at each end
+   write-back queue RAM                   66     11 TRELLIS_DPR16X4, six cells each
+   constant drivers                       2      placed netlist
+   total                                  1,957
+   =====================================  =====  ====================================
+
+The additions below are counted from the logic that the engine pipeline chapter
+adds to the lane, before synthesis, and no lane with the class has been
+synthesized. They include the two cuts that keep the class small: the
+write-back queue stores only the 14 bucket bits that the engine can write, and
+the shortfall count takes the active bit of the scratch instead of a compare of
+its own.
 
 .. table:: Lane logic added by the latency-bound class
 
-   =============================  =====  =====================================
+   =============================  =====  ==========================================
    Addition                       Cells  Basis
-   =============================  =====  =====================================
-   bucket clamp                   40     LUT4 32, CCU2C 4, FF 56
+   =============================  =====  ==========================================
+   bucket clamp                   44     LUT4 32, CCU2C 4, 1 chain, FF 56
    credit adder                   1      LUT4 1, merged with the A_int adder
    lb flag in the carry           0      FF 7
-   shortfall flag                 19     LUT4 1, CCU2C 9, FF 2
-   pass 3 refill term and a_used  51     LUT4 33, CCU2C 9, FF 33
-   bucket written back            44     LUT4 18, CCU2C 13
+   shortfall flag                 1      LUT4 1
+   pass 3 refill term and a_used  55     LUT4 33, CCU2C 9, 1 chain, FF 33
+   bucket written back            52     LUT4 18, CCU2C 13, 2 chains
    pass 2 exclusion               2      LUT4 2
-   computation sums               28     LUT4 2, CCU2C 13, FF 26
-   write-back entry, 14 bits      14     LUT4 14, FF 28, RAMW 11
-   total                          199
-   =============================  =====  =====================================
+   computation sums               36     LUT4 2, CCU2C 13, 2 chains, FF 26
+   write-back queue, 14 bits      38     LUT4 14, TRELLIS_DPR16X4 4, FF 28
+   total                          229
+   =============================  =====  ==========================================
 
 .. table:: Lane growth of the latency-bound class
 
    ===========================================  =====  =====
    Figure                                       Value  Unit
    ===========================================  =====  =====
-   logic cells added (estimate)                 199
-   flip-flops added (estimate)                  152
-   RAMW added (estimate)                        11
-   EBR added                                    0
+   TRELLIS_COMB added (estimate)                229
+   TRELLIS_FF added (estimate)                  150
+   TRELLIS_DPR16X4 added (estimate)             4
+   DP16KD added                                 0
    MULT18X18D added                             0
-   logic cells of a lane (recorded)             2,138
-   flip-flops of a lane (recorded)              2,527
-   RAMW of a lane (recorded)                    34
-   growth allowed                               10     %
-   logic cell growth                            9.3    %
-   flip-flop growth                             6.0    %
-   logic cells left under the tenth             14
+   TRELLIS_COMB of the baseline lane            1,957
+   TRELLIS_FF of the baseline lane              2,194
+   TRELLIS_COMB limit                           2,152
+   TRELLIS_FF limit                             2,413
+   TRELLIS_COMB with the class (estimate)       2,186
+   TRELLIS_FF with the class (estimate)         2,344
+   TRELLIS_COMB growth                          11.7   %
+   TRELLIS_FF growth                            6.8    %
+   TRELLIS_COMB over the limit                  34
+   TRELLIS_FF under the limit                   69
    ===========================================  =====  =====
 
-The logic estimate stays under the tenth by 14 cells, which is within the error
-of an estimate, so only the synthesized lane can show that the requirement is
-met. The distributed RAM of the write-back queue grows by a third, 11 RAMW
-slices for the 14 bucket bits that the engine can write. An entry synthesized
-at its full 50 bits would add 16 RAMW and 12 more flip-flops. The banks grow
-outside the lane, because the 20 bucket bits reach the check-bit encoder, the
-SECDED stage and the crossbar, and that growth is not estimated here.
+The estimate is not under the tenth. It exceeds the TRELLIS_COMB limit by 34
+cells, a growth of 11.7 %, while the flip-flops stay 69 under their limit. The
+out-of-context run of the lane with the class decides whether the requirement
+is met. The queue's entry grows from 43 to 57 bits (bank, row and 44 data
+bits), which takes its distributed RAM from 11 to 15 TRELLIS_DPR16X4 and its
+TRELLIS_RAMW from 11 to 15, a figure that the requirement does not list. The
+banks grow outside the lane, because the 20 bucket bits reach the check-bit
+encoder, the SECDED stage and the crossbar, and that growth is not estimated
+here.
 
 Bank conflicts
 --------------

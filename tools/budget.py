@@ -391,40 +391,62 @@ def budget_rules():
     rule(t, "MULT18X18D, use", 100 * 80 / 156)
     rule(t, "MULT18X18D, pass 2 product per lane", 1 + 4)
 
-    # latency-bound class, estimated lane additions: LUT4, CCU2C, flip-flops
+    # lane baseline at 5c2f086 in TRELLIS_COMB: nextpnr adds a CCU2C at each end of a
+    # carry chain and packs a DPR16X4 into four RAM halves and two write port halves
+    lane_luts, lane_carries, lane_chains, lane_rams, lane_constants = 1049, 334, 43, 11, 2
+    lane_comb, lane_flops = 1957, 2194
+    t = "TRELLIS_COMB of the baseline lane"
+    rule(t, "LUT4", lane_luts)
+    rule(t, "CCU2C", 2 * lane_carries)
+    rule(t, "carry chain ends", 4 * lane_chains)
+    rule(t, "write-back queue RAM", 6 * lane_rams)
+    rule(t, "constant drivers", lane_constants)
+    rule(t, "total", lane_luts + 2 * lane_carries + 4 * lane_chains + 6 * lane_rams + lane_constants)
+
+    def comb_cells(luts, carries, chains, rams):
+        return luts + 2 * carries + 4 * chains + 6 * rams
+
+    # latency-bound class, estimated lane additions: LUT4, CCU2C, chains, DPR16X4, flip-flops
+    entry_bits, bucket_bits = 3 + 10 + 16 + 8 + 6, 14
+    queue_rams = math.ceil((entry_bits + bucket_bits) / 4) - math.ceil(entry_bits / 4)
     additions = {
-        "bucket clamp": (32, 4, 56),
-        "credit adder": (1, 0, 0),
-        "lb flag in the carry": (0, 0, 7),
-        "shortfall flag": (1, 9, 2),
-        "pass 3 refill term and a_used": (33, 9, 33),
-        "bucket written back": (18, 13, 0),
-        "pass 2 exclusion": (2, 0, 0),
-        "computation sums": (2, 13, 26),
-        "write-back entry, 14 bits": (14, 0, 28),
+        "bucket clamp": (32, 4, 1, 0, 56),
+        "credit adder": (1, 0, 0, 0, 0),
+        "lb flag in the carry": (0, 0, 0, 0, 7),
+        "shortfall flag": (1, 0, 0, 0, 0),
+        "pass 3 refill term and a_used": (33, 9, 1, 0, 33),
+        "bucket written back": (18, 13, 2, 0, 0),
+        "pass 2 exclusion": (2, 0, 0, 0, 0),
+        "computation sums": (2, 13, 2, 0, 26),
+        "write-back queue, 14 bits": (14, 0, 0, queue_rams, 2 * bucket_bits),
     }
     t = "Lane logic added by the latency-bound class"
-    for name, (luts, carries, _) in additions.items():
-        rule(t, name, luts + 2 * carries)
-    cells = sum(luts + 2 * carries for luts, carries, _ in additions.values())
-    flops = sum(flops for _, _, flops in additions.values())
+    for name, parts in additions.items():
+        rule(t, name, comb_cells(*parts[:4]))
+    cells = sum(comb_cells(*parts[:4]) for parts in additions.values())
+    flops = sum(parts[4] for parts in additions.values())
+    rams = sum(parts[3] for parts in additions.values())
     rule(t, "total", cells)
-    lane_cells, lane_flops, lane_ramw = 2138, 2527, 34
-    entry_bits, bucket_bits = 3 + 10 + 16 + 8 + 6, 14
-    allowed = 10
+
+    # each figure must stay below 1.1 times the baseline
+    comb_limit = math.ceil(lane_comb * 1.1) - 1
+    flop_limit = math.ceil(lane_flops * 1.1) - 1
     t = "Lane growth of the latency-bound class"
-    rule(t, "logic cells added (estimate)", cells)
-    rule(t, "flip-flops added (estimate)", flops)
-    rule(t, "RAMW added (estimate)", lane_ramw * bucket_bits / entry_bits)
-    rule(t, "EBR added", 0)
+    rule(t, "TRELLIS_COMB added (estimate)", cells)
+    rule(t, "TRELLIS_FF added (estimate)", flops)
+    rule(t, "TRELLIS_DPR16X4 added (estimate)", rams)
+    rule(t, "DP16KD added", 0)
     rule(t, "MULT18X18D added", 0)
-    rule(t, "logic cells of a lane (recorded)", lane_cells)
-    rule(t, "flip-flops of a lane (recorded)", lane_flops)
-    rule(t, "RAMW of a lane (recorded)", lane_ramw)
-    rule(t, "growth allowed", allowed)
-    rule(t, "logic cell growth", 100 * cells / lane_cells)
-    rule(t, "flip-flop growth", 100 * flops / lane_flops)
-    rule(t, "logic cells left under the tenth", lane_cells * allowed / 100 - cells, "floor")
+    rule(t, "TRELLIS_COMB of the baseline lane", lane_comb)
+    rule(t, "TRELLIS_FF of the baseline lane", lane_flops)
+    rule(t, "TRELLIS_COMB limit", comb_limit)
+    rule(t, "TRELLIS_FF limit", flop_limit)
+    rule(t, "TRELLIS_COMB with the class (estimate)", lane_comb + cells)
+    rule(t, "TRELLIS_FF with the class (estimate)", lane_flops + flops)
+    rule(t, "TRELLIS_COMB growth", 100 * cells / lane_comb)
+    rule(t, "TRELLIS_FF growth", 100 * flops / lane_flops)
+    rule(t, "TRELLIS_COMB over the limit", lane_comb + cells - comb_limit)
+    rule(t, "TRELLIS_FF under the limit", flop_limit - lane_flops - flops)
 
     # left transmit SCLK hand-off, in the clock and reset plan
     eclk = 1000.0 / 300
