@@ -421,16 +421,23 @@ host reads held by a write of their word.
    * - 30
      - A write-back queue entry carries only the 30 context bits of the three
        service classes, and the other bits are written 0. The latency-bound
-       class is to keep its bucket in up to 20 spare context bits, so every
-       pass 3 write-back would clear that bucket in every frame.
+       class keeps its bucket in 20 spare context bits, so every pass 3
+       write-back would clear that bucket in every frame.
      - medium
-     - The engine pipeline chapter, section Write-back, grows the entry to 50
-       data bits in all 64 write-back queue entries of the four lanes, in the
-       port B write data and in the context memory, whose 58 stored bits still
-       fit the four EBRs of the resource budget. The RTL keeps 30 bits until
-       the class is built.
-     - none. The class is not built, and the growth of a lane against the tenth
-       that the requirements allow is not estimated.
+     - The engine pipeline chapter, section Write-back: the port B write
+       data, the check-bit encoder, the SECDED stage of lane and host reads
+       and the context memory carry all 50 written bits, 58 stored bits in the
+       same four EBRs. The lanes' write-back queues store 44 data bits, with
+       only the 14 bucket bits that the engine can write, and each lane widens
+       its entry with zeros to 50 bits at its port B output.
+     - model tests latency_class_refill, latency_class_burst,
+       latency_class_static, latency_class_write_back and
+       latency_class_map_check (the model's write-back of the bucket);
+       testbench tests lb_bucket_fill_drain (the RTL's write-back, read back
+       through the host against the model), lb_link_loss_rejoin and
+       lb_context_ecc; the lane's out-of-context run with the class against
+       the 5c2f086 baseline (budgets chapter, Lane growth of the latency-bound
+       class)
 
 Protocol models
 ---------------
@@ -657,3 +664,168 @@ the reason.
        not replayed; the banks' assertion that no lane read meets a write of
        its row, in every testbench run, which sees a read in the write's own
        EBR cycle but not one before it
+
+Latency-bound class
+-------------------
+
+These rows come from concrete cases worked through the chapters of the
+latency-bound class (allocation rules, interfaces, engine pipeline and budgets)
+as first written, and are numbered on from the table above. A model test is
+named by its group in the model's unit tests.
+
+.. list-table:: Review of the latency-bound class
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 47
+     - The class must grow each figure of a lane by less than a tenth of the
+       lane of commit 5c2f086 (1,957 TRELLIS_COMB, 2,194 TRELLIS_FF), so by at
+       most 195 TRELLIS_COMB. The estimate counted 199 cells against an older
+       record of 2,138 and read as 9.3 %, while 1,957 + 199 = 2,156 is 1.102
+       times the baseline before the distributed RAM of the wider write-back
+       entry is counted.
+     - high
+     - The budgets chapter, section Lane growth of the latency-bound class,
+       judges the lane against the 5c2f086 run (at most 2,152 TRELLIS_COMB
+       and 2,413 TRELLIS_FF) and counts the carry chain ends that nextpnr
+       adds and six cells per DPR16X4, which account for that run exactly.
+       The write-back queue stores 44 data bits and the shortfall count takes
+       the scratch's active bit, which cuts its 19 cells to 1. The estimate is
+       still 2,186 TRELLIS_COMB, 34 over the limit (11.7 %), with the
+       flip-flops 69 under theirs, so the requirement is not shown met.
+     - the lane's out-of-context run with the class (make -f flow/ooc.mk
+       ooc-lane), judged against 2,152 TRELLIS_COMB and 2,413 TRELLIS_FF;
+       make budget-check for the estimate
+   * - 48
+     - C = 9,720 and h = 32. Slot 0 (ONU 0) has lb = 1, F = 0, A_int = 1,000
+       and D = 8,192, and slot 1 (ONU 1) has lb = 0, F = 0 and A = M = 8,000
+       words. Rates, poll words and overhead come to 9,066 ≤ C, but with D the
+       rule's sum is 17,258 > C. Slot 0 is silent for nine frames, polled
+       once, and fills its bucket to 8,192. It then reports 9,192 while slot 1
+       reports 8,000, and pass 1 grants slot 0 all of 9,192 and slot 1 only
+       464 of its assured 8,000 words. Nothing rejected the provisioning or
+       reported it.
+     - high
+     - The provisioning rule is the admission condition of the class
+       (allocation rules, Latency-bound guarantee). The host keeps every port
+       within it after every batch, as it keeps the fixed and assured rates
+       within C, and the design does not check it. The chapter states the
+       outcome outside the rule: pass 1 serves in slot order, and a later
+       slot of any class gets less than its fixed and assured want.
+     - model test latency_class_guarantee and testbench test
+       lb_four_classes_one_port within the rule; outside the rule the
+       statement only
+   * - 49
+     - A slot with lb = 1, F = 0, A = 4,000 quarter words and a full bucket
+       has been silent, so with the default polling it is granted one word
+       every ninth frame. A burst that reaches the ONU just after a polling
+       grant can be reported only in the next one, and is granted 10 to 12
+       frames after it arrived. With poll_interval = 0 the slot is never
+       granted again and its bucket is never used.
+     - medium
+     - The rule requires F ≥ 4 and M ≥ 4 for every slot with lb = 1, so that
+       F_int and M_int are at least 1 and the Alloc-ID is granted, and can
+       report, in every map (allocation rules, Latency-bound guarantee).
+       M ≥ 4 is required as well because want is clamped to M_int.
+     - testbench tests lb_latency_at_pins and lb_four_classes_one_port, whose
+       slots of the class have F ≥ 4 and are checked on every report
+   * - 50
+     - Slot 3 of port 0 has lb = 1, F_int = 4, A_int = 1,000, D = 8,192 and a
+       full bucket, and reports 9,192. Pass 3 writes b' = 0, and an engine
+       reset 3 µs later cuts the computation, so its map is never sent and
+       the same burst then takes ten maps. Slot 300, not yet written back,
+       keeps its bucket from before the computation, up to 16,320 words apart
+       from a complete computation's value, while the Engine reset section
+       bounded the difference at one word. A map dropped at dispatch,
+       abandoned in flight or discarded by transmitter training spends the
+       credit it drew in the same way.
+     - medium
+     - Kept as designed and stated. The allocation rules (Latency-bound
+       bucket) state that the bucket is written at the computation's
+       write-back, so a map that is not delivered has spent its credit, and
+       the engine pipeline chapter (Engine reset) bounds the difference of a
+       bucket at the slot's D.
+     - testbench test lb_engine_reset_mid_pass, which reads the contexts back
+       after the reset and judges the maps after it by the rule for a cut
+       computation; dropped, abandoned and discarded maps by the statement
+       only
+   * - 51
+     - A 2.49 Gb/s port left at the reset capacity of 38,880 words can hold a
+       record at start 20,000, which begins 257 µs after boundary N + 2, in
+       frame N + 4, well over 375 µs after its report. The pins carry only a
+       record's frame, start and size, and the design does not know the
+       port's word time, so the figure could neither hold there nor be
+       checked. A report lost while ingest held the link at a flywheel close
+       gives an on-time map without the burst.
+     - low
+     - The allocation rules (Latency-bound guarantee) state the figure first
+       as a map property: for a report accepted in window N with d ≤ credit
+       and F_int + d ≤ M_int, on a port within the rule, the map of frame
+       N + 2 holds a record of at least F_int + d words for the Alloc-ID.
+       The time follows when C is at most the port's words per frame and the
+       map reaches the MAC by its deadline, under 375 µs after the report
+       left the MAC pins.
+     - testbench test lb_latency_at_pins (the map property at the transmit
+       pins and the time from the report's send to the grant's start); model
+       test latency_class_burst
+   * - 52
+     - Slot 0 is written back early in pass 3, and the computation ends
+       512 / r + 11 cycles later, 5.8 µs at r = 1 and 8.0 µs at r = 0.72. A
+       host that reads slot 0's new bucket and then LB_CREDIT_WORDS 2 µs later
+       finds slot 0 not yet counted, against the stated lag of 1 µs.
+       LB_SHORTFALLS had no stated event time, and the stated lag was already
+       shorter than the 94-cycle sweep of the statistics (1.04 µs).
+     - low
+     - Both counters add at the end of each dynamic computation, like the
+       other per-port counters (interfaces chapter, Register map). With 104
+       counters the statistics sweep takes at most 122 cycles, and a counter
+       read lags its events by up to 126 engine cycles (1.4 µs).
+     - model test latency_class_counters for the counts; the read lag by the
+       statement only
+   * - 53
+     - A slot with lb = 1, b = 100 and D = 8,192 has a double error in context
+       bits 62 and 63, and pass 1 and pass 3 read it as uncorrectable. One
+       reading of the chapters wrote bucket 0. Another applied the rule to the
+       unchecked bits, clamped 100 + 2^18 + 2^19 to 8,192 and gained 8,092
+       words of credit, and the word "restarted" that would decide between
+       them was defined nowhere. A slot read uncorrectable only in pass 3
+       added an a_used formed from unchecked bits to LB_CREDIT_WORDS.
+     - low
+     - A slot that pass 1 took as invalid, or whose row pass 3 or the static
+       sweep read with an uncorrectable word, writes bucket 0, adds no a_used
+       and counts no shortfall (engine pipeline chapter, Write-back). The
+       shortfall is counted in pass 3 so that such a row is left out.
+     - testbench test lb_context_ecc (a single-bit error corrected before the
+       clamp, an uncorrectable word writing bucket 0)
+   * - 54
+     - Slot 100 of port 0 has lb = 1, w = 255 and a bucket of 16,320 when the
+       host commits n = 50. Later one batch provisions a new Alloc-ID there
+       with lb = 1 and w = 255 and sets n = 200. Its first credit is
+       A_int + 16,320 words that it never banked, while the allocation rules
+       said that a slot that becomes valid starts from the initial context.
+     - low
+     - Stated in the allocation rules (Context write-back): a slot not below n
+       keeps its context, bucket included. A host that reuses such a slot
+       provisions it with lb = 0 or valid = 0 in the batch that raises n, for
+       one computation, which writes its bucket 0, and sets lb after it
+       (interfaces chapter, Table access and posted writes).
+     - the statement only
+   * - 55
+     - A slot with lb = 1, F_int = 4, A_int = 1,000, D = 8,192 and a full
+       bucket reports a burst of 5,000 words in window N and is granted 5,004
+       in the map of frame N + 2, which leaves b' = 4,192. Its report in
+       window N + 1 is sent before frame N + 2 and still counts the 5,000
+       words, so the map of frame N + 3 grants 5,004 again from a credit of
+       5,192 and leaves b' = 192, and the bucket is drawn twice for one burst.
+     - low
+     - Kept and stated as a property in the allocation rules (Latency-bound
+       guarantee). The extra grant is within the slot's own D, which the rule
+       counts, so no assured rate is cut, and it takes capacity from surplus.
+     - the statement only; the testbench tests of the class judge every map
+       against the model, which draws the bucket again in the same way, but
+       none singles out a re-reported burst
