@@ -53,10 +53,10 @@ struct Report {
     uint32_t demand = 0;
 };
 
-// words of g1 drawn from credit, and slots whose min(d, M_int) exceeded F_int + credit
+// words of g1 drawn from credit, and slots left with unmet demand after pass 1
 struct LatencyBoundCounts {
     uint32_t credit_words = 0;
-    uint32_t over_credit = 0;
+    uint32_t shortfalls = 0;
 };
 
 struct PortState {

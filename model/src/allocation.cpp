@@ -122,7 +122,7 @@ struct Computation {
             if (bounded > slot.g1) slot.unmet = bounded - slot.g1;
             if (slot.unmet > 0) onu_unmet = true;
             if (weighted(s) && slot.unmet > 0) weight_sum += sla.w;
-            if (slot.latency_bound && bounded > slot.fixed + credit) ++counts.over_credit;
+            if (slot.latency_bound && slot.unmet > 0) ++counts.shortfalls;
         }
         if (n > 0 && onu_unmet && !charged[slots[n - 1].onu]) reserved += overhead;
         return weight_sum;
@@ -278,7 +278,7 @@ MapResult compute_port(PortState &port, const std::array<Report, kSlots> &report
 
     // totals wrap at 32 bits like the port counters
     port.latency_bound_totals.credit_words += map.latency_bound.credit_words;
-    port.latency_bound_totals.over_credit += map.latency_bound.over_credit;
+    port.latency_bound_totals.shortfalls += map.latency_bound.shortfalls;
     return map;
 }
 

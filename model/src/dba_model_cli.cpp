@@ -259,8 +259,8 @@ private:
         bool latency_bound = false;
         for (uint32_t s = 0; s < n; ++s) latency_bound |= port_.id[s].valid && port_.sla[s].lb;
         if (latency_bound)
-            std::printf("frame %" PRIu32 " latency_bound credit_words %u over_credit %u\n", frame_,
-                        map.latency_bound.credit_words, map.latency_bound.over_credit);
+            std::printf("frame %" PRIu32 " latency_bound credit_words %u shortfalls %u\n", frame_,
+                        map.latency_bound.credit_words, map.latency_bound.shortfalls);
 
         if (options_.contexts) {
             for (uint32_t s = 0; s < n; ++s) {

@@ -46,10 +46,15 @@ A slot whose SLA word has `lb` set is in the latency-bound class. Its weight w
 is the bucket depth in units of 64 words, and the bucket is held in
 `Context.bucket`. `MapResult.latency_bound` counts, for one computation, the
 words of g1 drawn from credit by such slots (`credit_words`, the sum of a_used)
-and the slots of a dynamic computation with min(d, M_int) > F_int + credit
-(`over_credit`).
+and the slots of a dynamic computation whose unmet demand after pass 1 is
+nonzero (`shortfalls`), whether credit or capacity fell short. These are the
+registers LB_CREDIT_WORDS and LB_SHORTFALLS of one computation.
 `PortState.latency_bound_totals` sums both over every computation of the port
-and wraps at 32 bits. Both stay 0 on a port without the class.
+and wraps at 32 bits. Both stay 0 on a port without the class. The model has no
+time, so the totals change at the end of each computation, where the registers
+count. Every table word is taken as read without error, so the model
+does not represent a row read with an uncorrectable word, for which the engine
+writes bucket 0 and counts nothing.
 
 Two inputs are taken as the hardware would see them. Rate fields are masked to
 18 bits, demand to 24 bits, the bucket to 20 bits, Alloc-ID to 14 bits and the
@@ -117,7 +122,7 @@ The three flag characters are `R` for report_request, `P` for poll and `O` for
 the first record of an ONU, each `-` when clear. The `rotating_start` is the
 value after the computation. When a valid slot below n has `lb` set, the end
 line is followed by the counts of the computation (`frame F latency_bound
-credit_words .. over_credit ..`). With `--contexts` the context word of every
+credit_words .. shortfalls ..`). With `--contexts` the context word of every
 valid slot below n follows (`frame F context S frac_f .. frac_a .. frac_m ..
 poll_age .. last_grant ..`), and the line of a slot with `lb` set ends with
 `bucket ..`. With `--payloads` the map payloads follow
