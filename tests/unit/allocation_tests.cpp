@@ -236,6 +236,7 @@ TEST(alloc_random_properties, LatencyBoundSlotsKeepEveryRule)
 {
     int failed_seeds = 0;
     int computations = 0, bursts = 0, clamped = 0, full_buckets = 0, static_buckets = 0;
+    uint64_t shortfalls = 0;
     for (uint32_t seed = 1; seed <= 800 && failed_seeds < 10; ++seed) {
         Draw draw(seed);
         Draw class_draw(seed + 100000);
@@ -268,6 +269,7 @@ TEST(alloc_random_properties, LatencyBoundSlotsKeepEveryRule)
                 ++failed_seeds;
                 break;
             }
+            shortfalls += map.latency_bound.shortfalls;
             for (int s = 0; s < before.config.n; ++s) {
                 const SlaWord &sla = before.sla[s];
                 if (!before.id[s].valid || !sla.lb)
@@ -291,6 +293,7 @@ TEST(alloc_random_properties, LatencyBoundSlotsKeepEveryRule)
     RecordProperty("clamped_buckets", clamped);
     RecordProperty("full_buckets", full_buckets);
     RecordProperty("static_buckets", static_buckets);
+    RecordProperty("shortfalls", static_cast<int>(shortfalls));
     EXPECT_GE(computations, 4000);
     EXPECT_GE(bursts, 200);
     EXPECT_GE(clamped, 200);

@@ -512,6 +512,10 @@ struct LatencyCheckFixture {
         map.grants.push_back(record(1, 110, 0, 190));
         map.end = 300;
         map.idle = 0;
+
+        // slot 0 draws 110 and keeps u = 390
+        map.latency_bound = LatencyBoundCounts{110, 1};
+        after->latency_bound_totals = map.latency_bound;
     }
 
     static Grant record(int slot, uint16_t start, uint16_t g1, uint16_t g2)
@@ -552,6 +556,20 @@ TEST(latency_class_map_check, CatchesAWrongBucket)
     fixture.before->context[0].bucket = 20000;
     fixture.after->context[0].bucket = 20000 - 100;
     EXPECT_FALSE(fixture.check().empty());
+}
+
+TEST(latency_class_map_check, CatchesAWrongCount)
+{
+    // slot 0, left with u = 390 after pass 1, is one shortfall
+    LatencyCheckFixture fixture;
+    fixture.map.latency_bound.shortfalls = 0;
+    fixture.after->latency_bound_totals.shortfalls = 0;
+    EXPECT_FALSE(fixture.check().empty());
+
+    // totals that do not advance with the computation
+    LatencyCheckFixture stale;
+    stale.after->latency_bound_totals = LatencyBoundCounts{};
+    EXPECT_FALSE(stale.check().empty());
 }
 
 TEST(latency_class_map_check, CatchesAShareInPassTwo)

@@ -158,6 +158,7 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
     auto idle_allowed = [&](int slot) {
         return left == 0 || (left <= overhead && !onus_seen.count(onu[slot]));
     };
+    LatencyBoundCounts counts;
     for (int s = 0; s < kSlots; ++s) {
         const Context &old_context = before.context[s];
         if (s >= n) {
@@ -222,6 +223,8 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
                     fail(str("slot ", s, " drew ", used, " words from a credit of ", bucket + r.a));
                 else
                     next_bucket = std::min(bucket + r.a - used, depth);
+                counts.credit_words += used;
+                counts.shortfalls += unmet > 0;
             }
         }
 
@@ -241,6 +244,20 @@ std::vector<std::string> check_map(const PortState &before, const PortState &aft
                      " age ", int(expected.poll_age), " last ", expected.last_grant, " bucket ",
                      expected.bucket));
     }
+
+    // class counters, per computation and in the port totals
+    if (map.latency_bound.credit_words != counts.credit_words ||
+        map.latency_bound.shortfalls != counts.shortfalls)
+        fail(str("class counts ", map.latency_bound.credit_words, " credit words and ",
+                 map.latency_bound.shortfalls, " shortfalls, expected ", counts.credit_words,
+                 " and ", counts.shortfalls));
+    const LatencyBoundCounts &total = before.latency_bound_totals;
+    if (after.latency_bound_totals.credit_words != total.credit_words + counts.credit_words ||
+        after.latency_bound_totals.shortfalls != total.shortfalls + counts.shortfalls)
+        fail(str("class totals ", after.latency_bound_totals.credit_words, " and ",
+                 after.latency_bound_totals.shortfalls, ", expected ",
+                 total.credit_words + counts.credit_words, " and ",
+                 total.shortfalls + counts.shortfalls));
 
     // tables the computation must not touch
     for (int s = 0; s < kSlots; ++s) {
