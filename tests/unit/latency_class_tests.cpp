@@ -2,6 +2,8 @@
 
 #include <gtest/gtest.h>
 
+#include <set>
+
 namespace dba::test {
 namespace {
 
@@ -22,40 +24,45 @@ void expect_grant(const MapResult &map, int slot, uint32_t g1, uint32_t g2, uint
     EXPECT_EQ(g->size, g1 + g2 + g3) << "slot " << slot;
 }
 
-// the two per-port counters, as the host reads them: words granted from
-// credit (sum of a_used) and bursts above F_int + credit
-struct LatencyCounters {
-    uint64_t credit_words = 0;
-    uint32_t short_bursts = 0;
-};
-
-void count_computation(LatencyCounters &counters, const PortState &before, const Reports &reports,
-                       Mode mode, const MapResult &map)
+void expect_counts(const LatencyBoundCounts &counts, uint32_t credit_words, uint32_t shortfalls)
 {
-    if (is_static(before, mode))
-        return;
-    for (int s = 0; s < before.config.n; ++s) {
-        const SlaWord &sla = before.sla[s];
-        if (!before.id[s].valid || !sla.lb)
-            continue;
-        const Rounded r = round_rates(sla, before.context[s]);
-        const uint32_t credit = r.a + std::min(before.context[s].bucket, bucket_depth(sla));
-        const uint32_t d = reports[s].present ? reports[s].demand : 0;
-        const Grant *g = find_grant(map, s);
-        if (g && !g->poll && g->g1 > r.f)
-            counters.credit_words += g->g1 - r.f;
-        if (std::min(d, r.m) > r.f + credit)
-            ++counters.short_bursts;
-    }
+    EXPECT_EQ(counts.credit_words, credit_words);
+    EXPECT_EQ(counts.shortfalls, shortfalls);
 }
 
-MapResult counted_compute(PortState &port, const Reports &reports, LatencyCounters &counters,
-                          Mode mode = Mode::dynamic)
+// provisioning rule of the class, the host's admission condition, which the
+// engine does not check
+struct ProvisioningRule {
+    uint32_t words = 0;
+    bool fixed_on_class_slots = true;
+};
+
+ProvisioningRule provisioning_rule(const PortState &port)
 {
-    const PortState before = port;
-    MapResult map = checked_compute(port, reports, mode);
-    count_computation(counters, before, reports, mode, map);
-    return map;
+    ProvisioningRule rule;
+    const std::vector<int> onu = onu_starts(port);
+    std::set<int> onus;
+    for (int s = 0; s < port.config.n; ++s) {
+        if (!port.id[s].valid)
+            continue;
+        const SlaWord &sla = port.sla[s];
+        rule.words += (sla.f + 3) / 4 + (sla.a + 3) / 4 + bucket_depth(sla);
+        if (sla.f == 0 && port.config.poll_interval != 0)
+            rule.words += port.config.poll_words;
+
+        // F_int of at least 1 gives a class slot a report in every map
+        if (sla.lb && sla.f < 4)
+            rule.fixed_on_class_slots = false;
+        onus.insert(onu[s]);
+    }
+    rule.words += port.config.overhead * static_cast<uint32_t>(onus.size());
+    return rule;
+}
+
+bool within_rule(const PortState &port)
+{
+    const ProvisioningRule rule = provisioning_rule(port);
+    return rule.fixed_on_class_slots && rule.words <= port.config.capacity;
 }
 
 TEST(latency_class_refill, SilentFramesFillTheBucketUpToTheDepth)
@@ -126,10 +133,9 @@ TEST(latency_class_burst, BurstAboveCreditTakesTheRestInPassThree)
     port->context[0].bucket = 30;
     Reports reports{};
     reports[0] = Report{true, 100};
-    LatencyCounters counters;
 
     // rem 80 - 4 - 42 = 34 left, u = 100 - 42 = 58, so g3 = 34
-    MapResult map = counted_compute(*port, reports, counters);
+    MapResult map = checked_compute(*port, reports);
     expect_grant(map, 0, 42, 0, 34);
     EXPECT_EQ(map.grants[0].start, 4);
     EXPECT_EQ(map.end, 80u);
@@ -137,8 +143,8 @@ TEST(latency_class_burst, BurstAboveCreditTakesTheRestInPassThree)
 
     // a_used = 42 - 2 = 40, the whole credit; g3 draws nothing
     EXPECT_EQ(port->context[0].bucket, 0u);
-    EXPECT_EQ(counters.credit_words, 40u);
-    EXPECT_EQ(counters.short_bursts, 1u);
+    expect_counts(map.latency_bound, 40, 1);
+    expect_counts(port->latency_bound_totals, 40, 1);
 }
 
 TEST(latency_class_clamp, BucketAboveALoweredDepthIsReadAsTheDepth)
@@ -240,24 +246,22 @@ TEST(latency_class_polling, PollingGrantLeavesTheBucket)
     set_slot(*port, 0, 1, true, make_lb_sla(0, 40, 4000, 1));
     port->context[0].bucket = 20;
     port->context[0].poll_age = 8;
-    LatencyCounters counters;
 
-    MapResult map = counted_compute(*port, Reports{}, counters);
+    MapResult map = checked_compute(*port, Reports{});
     expect_grant(map, 0, 3, 0, 0);
     EXPECT_TRUE(map.grants[0].poll);
     EXPECT_EQ(map.grants[0].start, 2);
     EXPECT_EQ(port->context[0].bucket, 30u);
     EXPECT_EQ(port->context[0].poll_age, 0);
-    EXPECT_EQ(counters.credit_words, 0u);
+    expect_counts(map.latency_bound, 0, 0);
 
     // a report of 0 after the poll: no grant, the bucket keeps filling
     Reports empty{};
     empty[0] = Report{true, 0};
-    map = counted_compute(*port, empty, counters);
+    map = checked_compute(*port, empty);
     EXPECT_TRUE(map.grants.empty());
     EXPECT_EQ(port->context[0].bucket, 40u);
-    EXPECT_EQ(counters.credit_words, 0u);
-    EXPECT_EQ(counters.short_bursts, 0u);
+    expect_counts(port->latency_bound_totals, 0, 0);
 }
 
 TEST(latency_class_burst, MaximumRateClampsTheBurst)
@@ -269,14 +273,12 @@ TEST(latency_class_burst, MaximumRateClampsTheBurst)
     port->context[0].bucket = 200;
     Reports reports{};
     reports[0] = Report{true, 150};
-    LatencyCounters counters;
 
     // M_int is met, u = 0 and nothing in pass 3; a_used = 50 - 5
-    MapResult map = counted_compute(*port, reports, counters);
+    MapResult map = checked_compute(*port, reports);
     expect_grant(map, 0, 50, 0, 0);
     EXPECT_EQ(port->context[0].bucket, 165u);
-    EXPECT_EQ(counters.credit_words, 45u);
-    EXPECT_EQ(counters.short_bursts, 0u);
+    expect_counts(map.latency_bound, 45, 0);
 }
 
 TEST(latency_class_static, StaticComputationHoldsTheBucket)
@@ -291,9 +293,8 @@ TEST(latency_class_static, StaticComputationHoldsTheBucket)
     Reports reports{};
     reports[0] = Report{true, 500};
     reports[1] = Report{true, 500};
-    LatencyCounters counters;
 
-    MapResult map = counted_compute(*port, reports, counters, Mode::static_host);
+    MapResult map = checked_compute(*port, reports, Mode::static_host);
     ASSERT_EQ(map.grants.size(), 2u);
     expect_grant(map, 0, 15, 0, 0);
     expect_grant(map, 1, 12, 0, 0);
@@ -303,13 +304,12 @@ TEST(latency_class_static, StaticComputationHoldsTheBucket)
 
     // link loss computes the same way
     port->config.static_mode = false;
-    map = counted_compute(*port, reports, counters, Mode::static_loss);
+    map = checked_compute(*port, reports, Mode::static_loss);
     expect_grant(map, 0, 15, 0, 0);
     expect_grant(map, 1, 12, 0, 0);
     EXPECT_EQ(port->context[0].bucket, 50u);
     EXPECT_EQ(port->context[1].bucket, 64u);
-    EXPECT_EQ(counters.credit_words, 0u);
-    EXPECT_EQ(counters.short_bursts, 0u);
+    expect_counts(port->latency_bound_totals, 0, 0);
 }
 
 TEST(latency_class_write_back, SlotsOutsideTheClassWriteBucketZero)
@@ -370,19 +370,20 @@ TEST(latency_class_guarantee, EveryClassOnOnePortUnderTheProvisioningRule)
 {
     // slot 0 fixed (F_int 25), slot 1 assured (A 162, A_int 40 or 41),
     // slot 2 non-assured (w 10), slot 3 best effort, slot 4 in the class
-    // (A 82, A_int 20 or 21, D 128), each its own ONU
+    // (F_int 1, A 82, A_int 20 or 21, D 128), each its own ONU
     auto port = make_port(5, 1000, 4);
     set_slot(*port, 0, 1, true, make_sla(100, 0, 100, 0, false));
     set_slot(*port, 1, 2, true, make_sla(0, 162, 400, 0, false));
     set_slot(*port, 2, 3, true, make_sla(0, 0, 2000, 10, true));
     set_slot(*port, 3, 4, true, make_sla(0, 0, 4000, 0, false));
-    set_slot(*port, 4, 5, true, make_lb_sla(0, 82, 2000, 2));
+    set_slot(*port, 4, 5, true, make_lb_sla(4, 82, 2000, 2));
 
-    // rule: 25 + 41 + 21 rates, D 128, four slots with F = 0 polled at
-    // 1 word, five ONUs at h 4
-    const uint32_t provisioned = 25 + 41 + 21 + 128 + 4 * 1 + 5 * 4;
-    ASSERT_EQ(provisioned, 239u);
-    ASSERT_LE(provisioned, port->config.capacity);
+    // rule: 25 + 41 + 1 + 21 rates, D 128, three slots with F = 0 polled
+    // at 1 word, five ONUs at h 4
+    const ProvisioningRule rule = provisioning_rule(*port);
+    ASSERT_EQ(rule.words, 25u + 41 + 1 + 21 + 128 + 3 * 1 + 5 * 4);
+    ASSERT_TRUE(rule.fixed_on_class_slots);
+    ASSERT_TRUE(within_rule(*port));
 
     Reports quiet{};
     quiet[1] = Report{true, 1000};
@@ -391,22 +392,24 @@ TEST(latency_class_guarantee, EveryClassOnOnePortUnderTheProvisioningRule)
     Reports burst = quiet;
     burst[4] = Report{true, 140};
 
-    // frame 1: pass 1 leaves 927 and resv 8, S2 = 919, R = 1677721 gives
-    // slot 2 (919 * 10 * R) >> 24 = 918 capped at u = 500; pass 3 gives
-    // slot 1 its 60 and slot 3 the last 359
+    // frame 1: pass 1 leaves 922 and resv 8, S2 = 914, R = 1677721 gives
+    // slot 2 (914 * 10 * R) >> 24 = 913 capped at u = 500; pass 3 gives
+    // slot 1 its 60 and slot 3 the last 354
     MapResult map = checked_compute(*port, quiet);
-    ASSERT_EQ(map.grants.size(), 4u);
+    ASSERT_EQ(map.grants.size(), 5u);
     expect_grant(map, 0, 25, 0, 0);
     expect_grant(map, 1, 40, 0, 60);
     expect_grant(map, 2, 0, 500, 0);
-    expect_grant(map, 3, 0, 0, 359);
+    expect_grant(map, 3, 0, 0, 354);
+    expect_grant(map, 4, 1, 0, 0);
     EXPECT_EQ(map.grants[3].start, 641);
+    EXPECT_EQ(map.grants[4].start, 999);
     EXPECT_EQ(map.end, 1000u);
     EXPECT_EQ(port->rotating_start, 4);
     EXPECT_EQ(port->context[4].bucket, 20u);
 
-    // six silent frames bank at least 6 * floor(82 / 4) = 120, so every
-    // seventh frame a burst of 20 + 120 is met in g1
+    // six frames without a report bank at least 6 * floor(82 / 4) = 120, so
+    // every seventh frame a burst of 20 + 120 is met in g1 with F_int 1
     uint64_t assured = 40;
     int failures = 0;
     for (int k = 2; k <= 700 && failures < 5; ++k) {
@@ -415,8 +418,8 @@ TEST(latency_class_guarantee, EveryClassOnOnePortUnderTheProvisioningRule)
         const Grant *fixed = find_grant(map, 0);
         const Grant *assured_grant = find_grant(map, 1);
         const Grant *bound = find_grant(map, 4);
-        if (!fixed || fixed->g1 != 25 || !assured_grant) {
-            ADD_FAILURE() << "frame " << k << ": fixed or assured slot short";
+        if (!fixed || fixed->g1 != 25 || !assured_grant || !bound) {
+            ADD_FAILURE() << "frame " << k << ": fixed, assured or class slot without its grant";
             ++failures;
             continue;
         }
@@ -425,31 +428,93 @@ TEST(latency_class_guarantee, EveryClassOnOnePortUnderTheProvisioningRule)
             ADD_FAILURE() << "frame " << k << ": assured slot at " << assured << " words";
             ++failures;
         }
-        if (bursting && (!bound || bound->g1 != 140 || bound->g3 != 0)) {
-            ADD_FAILURE() << "frame " << k << ": burst of 140 not met in g1";
-            ++failures;
-        }
-        if (!bursting && bound) {
-            ADD_FAILURE() << "frame " << k << ": silent slot in the class granted";
-            ++failures;
-        }
-        if (bound && bound->g2 != 0) {
-            ADD_FAILURE() << "frame " << k << ": slot in the class given g2";
+        const uint32_t expected = bursting ? 141 : 1;
+        if (bound->g1 != expected || bound->g2 != 0 || bound->g3 != 0 || bound->poll) {
+            ADD_FAILURE() << "frame " << k << ": class slot granted " << bound->g1 << "/"
+                          << bound->g2 << "/" << bound->g3 << ", expected g1 " << expected;
             ++failures;
         }
     }
 
-    // A_int sums to floor(162 k / 4) with no fraction carried in
+    // A_int sums to floor(162 k / 4) with no fraction carried in; 100
+    // bursts of 140 words from credit and never a shortfall
     EXPECT_EQ(assured, uint64_t(162) * 700 / 4);
+    expect_counts(port->latency_bound_totals, 100 * 140, 0);
 }
 
-TEST(latency_class_counters, CreditWordsAndShortBursts)
+TEST(latency_class_guarantee, RuleNeedsAFixedRateOnEverySlotInTheClass)
 {
-    // slot 0: credit 40 against d 35, a_used 35
-    // slot 1: F_int 2, credit 40 against d 100, a_used 40, short
+    auto port = make_port(2, 1000, 4);
+    set_slot(*port, 0, 1, true, make_sla(0, 40, 4000, 0, false));
+    set_slot(*port, 1, 2, true, make_lb_sla(3, 40, 4000, 1));
+    EXPECT_FALSE(within_rule(*port));
+
+    port->sla[1].f = 4;
+    EXPECT_TRUE(within_rule(*port));
+
+    // an invalid slot in the class is not provisioned
+    port->sla[1].f = 0;
+    port->id[1].valid = false;
+    EXPECT_TRUE(within_rule(*port));
+}
+
+TEST(latency_class_guarantee, BrokenRuleCutsALaterAssuredRate)
+{
+    // slot 0 in the class: F_int 1, A_int 1,000, D 8,192, M_int 9,720;
+    // slot 1 assured only: A_int = M_int = 8,000; C 9,720, h 32
+    auto port = make_port(2, 9720, 32);
+    set_slot(*port, 0, 1, true, make_lb_sla(4, 4000, 38880, 128));
+    set_slot(*port, 1, 2, true, make_sla(0, 32000, 32000, 0, false));
+
+    // rates, poll word and overhead fit C, and D breaks the rule
+    const ProvisioningRule rule = provisioning_rule(*port);
+    EXPECT_TRUE(rule.fixed_on_class_slots);
+    EXPECT_EQ(rule.words, 1001u + 8000 + 8192 + 1 + 2 * 32);
+    EXPECT_EQ(rule.words - 8192, 9066u);
+    EXPECT_FALSE(within_rule(*port));
+
+    // nine frames with slot 0 silent fill its bucket to min(9,000, 8,192)
+    // and give slot 1 all 8,000
+    Reports quiet{};
+    quiet[1] = Report{true, 8000};
+    const uint32_t bucket[] = {1000, 2000, 3000, 4000, 5000, 6000, 7000, 8000, 8192};
+    for (int k = 0; k < 9; ++k) {
+        MapResult map = checked_compute(*port, quiet);
+        expect_grant(map, 0, 1, 0, 0);
+        expect_grant(map, 1, 8000, 0, 0);
+        EXPECT_EQ(map.end, 8065u);
+        EXPECT_EQ(port->context[0].bucket, bucket[k]) << "frame " << k + 1;
+    }
+
+    // burst of 9,192 against credit 1,000 + 8,192: g1 9,193 leaves rem 495.
+    // Pass 1 runs in slot order, so slot 1 gets 495 - 32 of its 8,000.
+    Reports burst = quiet;
+    burst[0] = Report{true, 9192};
+    MapResult map = checked_compute(*port, burst);
+    ASSERT_EQ(map.grants.size(), 2u);
+    expect_grant(map, 0, 9193, 0, 0);
+    expect_grant(map, 1, 463, 0, 0);
+    EXPECT_EQ(map.grants[1].start, 9257);
+    EXPECT_EQ(map.end, 9720u);
+    EXPECT_EQ(port->context[0].bucket, 0u);
+
+    // the cut slot is outside the class, so no shortfall is counted
+    expect_counts(map.latency_bound, 9192, 0);
+
+    // with the bucket spent, slot 1 is whole again
+    map = checked_compute(*port, quiet);
+    expect_grant(map, 1, 8000, 0, 0);
+    EXPECT_EQ(port->context[0].bucket, 1000u);
+    expect_counts(port->latency_bound_totals, 9192, 0);
+}
+
+TEST(latency_class_counters, CreditWordsAndShortfalls)
+{
+    // slot 0: credit 40 against d 35, a_used 35, u 0
+    // slot 1: F_int 2, credit 40 against d 100, a_used 40, u 58
     // slot 2: polled, a_used 0
-    // slot 3: F_int 5, M_int 50 caps the burst, a_used 45, not short
-    // slot 4: assured only, not counted
+    // slot 3: F_int 5, M_int 50 caps the burst, a_used 45, u 0
+    // slot 4: assured only with u 490, not counted
     auto port = make_port(5, 2000, 0);
     set_slot(*port, 0, 1, true, make_lb_sla(0, 40, 4000, 1));
     set_slot(*port, 1, 2, true, make_lb_sla(8, 40, 800, 1));
@@ -466,9 +531,8 @@ TEST(latency_class_counters, CreditWordsAndShortBursts)
     reports[1] = Report{true, 100};
     reports[3] = Report{true, 150};
     reports[4] = Report{true, 500};
-    LatencyCounters counters;
 
-    MapResult map = counted_compute(*port, reports, counters);
+    MapResult map = checked_compute(*port, reports);
     expect_grant(map, 0, 35, 0, 0);
     expect_grant(map, 1, 42, 0, 58);
     expect_grant(map, 2, 1, 0, 0);
@@ -478,13 +542,49 @@ TEST(latency_class_counters, CreditWordsAndShortBursts)
     EXPECT_EQ(port->context[1].bucket, 0u);
     EXPECT_EQ(port->context[2].bucket, 30u);
     EXPECT_EQ(port->context[3].bucket, 165u);
-    EXPECT_EQ(counters.credit_words, 120u);
-    EXPECT_EQ(counters.short_bursts, 1u);
+    expect_counts(map.latency_bound, 120, 1);
+    expect_counts(port->latency_bound_totals, 120, 1);
 
     // a silent frame adds nothing to either
-    counted_compute(*port, Reports{}, counters);
-    EXPECT_EQ(counters.credit_words, 120u);
-    EXPECT_EQ(counters.short_bursts, 1u);
+    map = checked_compute(*port, Reports{});
+    expect_counts(map.latency_bound, 0, 0);
+    expect_counts(port->latency_bound_totals, 120, 1);
+}
+
+TEST(latency_class_counters, ShortfallFromCapacityCounts)
+{
+    // three ONUs on C 100 with h 4, every slot within its credit:
+    // slot 0: F_int 1, A_int 40, b 64, d 90, want 91
+    // slot 1: F_int 1, A_int 10, b 20, d 25, want 26
+    // slot 2: F_int 1, A_int 10, b 0, d 5, want 6
+    auto port = make_port(3, 100, 4);
+    set_slot(*port, 0, 1, true, make_lb_sla(4, 160, 4000, 1));
+    set_slot(*port, 1, 2, true, make_lb_sla(4, 40, 4000, 1));
+    set_slot(*port, 2, 3, true, make_lb_sla(4, 40, 4000, 1));
+    port->context[0].bucket = 64;
+    port->context[1].bucket = 20;
+    port->latency_bound_totals = LatencyBoundCounts{1000, 7};
+    Reports reports{};
+    reports[0] = Report{true, 90};
+    reports[1] = Report{true, 25};
+    reports[2] = Report{true, 5};
+    EXPECT_FALSE(within_rule(*port));
+
+    // rem 100 - 4 - 91 = 5, slot 1 is charged 4 and gets 1 word (u 24),
+    // and rem 0 is not above h, so slot 2 gets nothing (u 5)
+    MapResult map = checked_compute(*port, reports);
+    ASSERT_EQ(map.grants.size(), 2u);
+    expect_grant(map, 0, 91, 0, 0);
+    expect_grant(map, 1, 1, 0, 0);
+    EXPECT_EQ(map.end, 100u);
+
+    // a_used 90, 0 and 0, b' = 64 + 40 - 90, 20 + 10 and 0 + 10
+    EXPECT_EQ(port->context[0].bucket, 14u);
+    EXPECT_EQ(port->context[1].bucket, 30u);
+    EXPECT_EQ(port->context[2].bucket, 10u);
+    EXPECT_EQ(port->context[2].poll_age, 1);
+    expect_counts(map.latency_bound, 90, 2);
+    expect_counts(port->latency_bound_totals, 1090, 9);
 }
 
 // the map check must itself catch a wrong bucket and a share in pass 2
