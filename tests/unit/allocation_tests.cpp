@@ -299,6 +299,7 @@ TEST(alloc_random_properties, LatencyBoundSlotsKeepEveryRule)
     EXPECT_GE(clamped, 200);
     EXPECT_GE(full_buckets, 200);
     EXPECT_GE(static_buckets, 100);
+    EXPECT_GE(shortfalls, 2000u);
 }
 
 TEST(alloc_random_properties, MapCheckCatchesPerturbedMaps)
