@@ -15,7 +15,7 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LUT_MODEL := rtl/sim/ecp5_lut_model.sv
 CELLS_READ = -v $(CELLS_BB) --blackboxed-module LUT4 -v $(LUT_MODEL)
 LPF := constraints/brora_dba.lpf
-SEED ?= 1
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 
 .PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed

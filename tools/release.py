@@ -58,7 +58,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--seeds", default="1 2 3 4")
-    parser.add_argument("--seed", default="1", help="the committed seed, packed by ecppack")
+    parser.add_argument("--seed", default="2", help="the committed seed, packed by ecppack")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     args = parser.parse_args()
 

@@ -72,7 +72,7 @@ Other targets, run outside CI:
 | `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed, summed up in `build/release/summary.md` |
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
-| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 1 committed), the report check with hold and crossings, and the bitstream |
+| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 2 committed), the report check with hold and crossings, and the bitstream |
 | `make pack-routed SEED=n` | ecppack on the route that the last run of seed n wrote, without routing again |
 | `make tb-full`, `make tb-worst` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs), and the worst bank-conflict pattern with host reads at their bound |
 | `make tb-stagger-sweep` | one full-length entry swept over the stagger of link 2 |
