@@ -45,17 +45,24 @@ synth-units:
 crossings-check: synth
 	$(PYTHON) tools/crossings.py $(FULL_DIR)/dba_top.json --crossings flow/crossings.tsv
 
-# the scheduler's dispatch loop as written: shift passes one LUT to each of the 37 registers of
-# the next choice, and no dispatch reaches the lanes' registered readiness; the last check must fail
+# the scheduler's dispatch loop as written: shift passes one LUT to each of the 20 registers of
+# the first choice, its one-hot copy, the settle flag and the late shift of the later choices, and
+# reaches no other register, and no dispatch reaches the lanes' registered readiness; the last two
+# checks must fail
 SCHEDULER := u_scheduler.u_scheduler
+SHIFT_FLOPS := $(SCHEDULER)\.(head|chosen|settled|queue_behind)
 select-check: synth
 	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
-		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 1
+		--flops '$(SHIFT_FLOPS)' --count 20 --levels 1 --only
 	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source dispatch_valid \
 		--flops 'u_scheduler\.lane_free' --count 4 --levels 0
 	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
-		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 2 > $(FULL_DIR)/select_bad.txt
-	grep -q "^FAIL: 37 flops" $(FULL_DIR)/select_bad.txt
+		--flops '$(SHIFT_FLOPS)' --count 20 --levels 2 > $(FULL_DIR)/select_bad.txt
+	grep -q "^FAIL: 20 flops" $(FULL_DIR)/select_bad.txt
+	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
+		--flops '$(SCHEDULER)\.(head|chosen|settled)' --count 19 --levels 1 --only > $(FULL_DIR)/select_other.txt
+	grep -q "^(not matched) .*queue_behind" $(FULL_DIR)/select_other.txt
+	grep -q "^FAIL: 19 flops" $(FULL_DIR)/select_other.txt
 
 # packing with the committed LPF: every pin on its site with its I/O standard,
 # the QSPI inputs in their pins' input registers, and no resource over the

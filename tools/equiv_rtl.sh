@@ -3,16 +3,32 @@
 # modules at another commit, for changes meant only to move logic between registers without
 # changing behaviour.
 #
-#   tools/equiv_rtl.sh [-u NAME]... TOP COMMIT FILE... [-- SHARED...]
+#   tools/equiv_rtl.sh [-i] [-u NAME]... TOP COMMIT FILE... [-- SHARED...]
 #
 # Each FILE is read as it is and as it was at COMMIT, where its modules are renamed with the suffix
 # _gold. Each SHARED file is read once and serves both. -u NAME leaves a signal unmatched, for a wire
 # that differs only where it is not used. Both tops are flattened, and the check fails unless
-# yosys proves every equivalence cell (equiv_simple, five cycles back).
+# yosys proves every equivalence cell (equiv_simple, five cycles back). -i is for registers that
+# have no namesake at COMMIT, such as a value held one cycle late and corrected by a registered
+# select. It maps the memories to flip-flops, which equiv_induct needs, and proves the cells that
+# equiv_simple leaves by induction over one cycle, assuming every equivalence in the cycle before.
 set -eu
 unmatched=""
-while [ $# -gt 0 ] && [ "$1" = "-u" ]; do unmatched="$unmatched $2"; shift 2; done
-[ $# -ge 3 ] || { echo "usage: $0 [-u NAME]... TOP COMMIT FILE... [-- SHARED...]" >&2; exit 2; }
+induct=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    -u) unmatched="$unmatched $2"; shift 2 ;;
+    -i) induct=1; shift ;;
+    *) break ;;
+  esac
+done
+[ $# -ge 3 ] || { echo "usage: $0 [-i] [-u NAME]... TOP COMMIT FILE... [-- SHARED...]" >&2; exit 2; }
+memories="memory -nomap"
+proofs="equiv_simple -seq 5"
+if [ -n "$induct" ]; then
+  memories="memory -nomap; memory_map"
+  proofs="equiv_simple -seq 5; equiv_induct -seq 1"
+fi
 top=$1; commit=$2; shift 2
 work=${EQUIV_DIR:-build/equiv}/$top
 rm -rf "$work"; mkdir -p "$work"
@@ -38,9 +54,9 @@ grep -q "^module ${top}_gold" $gold || { echo "equiv: no module $top at $commit"
 : > "$work/blacklist.txt"
 for name in $unmatched; do echo "$name" >> "$work/blacklist.txt"; done
 if ! yosys -q -l "$work/yosys.log" -p "read_slang -D SYNTHESIS rtl/pkg/dba_pkg.sv $shared $gold $files \
-      --top ${top}_gold --top $top; proc; flatten ${top}_gold $top; opt_clean; memory -nomap; opt_clean; async2sync; \
+      --top ${top}_gold --top $top; proc; flatten ${top}_gold $top; opt_clean; $memories; opt_clean; async2sync; \
       equiv_make -blacklist $work/blacklist.txt ${top}_gold $top equiv; hierarchy -top equiv; flatten; \
-      equiv_simple -seq 5; equiv_status" > /dev/null 2>&1; then
+      $proofs; equiv_status" > /dev/null 2>&1; then
   echo "equiv: yosys failed, log in $work/yosys.log" >&2
   exit 1
 fi

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--levels", type=int, required=True,
                         help="LUTs that every path from the source to a matched flop must pass, 0 for none")
     parser.add_argument("--count", type=int, help="number of flops that the expressions must match")
+    parser.add_argument("--only", action="store_true",
+                        help="fail if the source reaches any register or memory besides the matched flops")
     args = parser.parse_args()
 
     module = load(args.netlist, args.top)
@@ -151,8 +153,22 @@ def main():
             failures += 1
         print(f"{label:40s} {name:50s} {reached}")
 
+    if args.only:
+        matched = {name for _, name in flops}
+        for name, cell in sorted(cells.items()):
+            if name in matched or cell["type"] in LOGIC:
+                continue
+            pins = [pin for pin, bits in cell["connections"].items()
+                    if cell["port_directions"].get(pin) == "input"
+                    and any(isinstance(bit, int) and bit in least for bit in bits)]
+            if pins:
+                failures += 1
+                print(f"{'(not matched)':40s} {name:50s} {' '.join(sorted(pins))}")
+
     verdict = "FAIL" if failures else "PASS"
     expected = f"through exactly {args.levels} LUT at DI" if args.levels else "never"
+    if args.only:
+        expected += ", and reaches no other register"
     print(f"{verdict}: {len(flops)} flops, {args.source} reaches each {expected}; {failures} paths differ")
     return 1 if failures else 0
 

@@ -653,10 +653,10 @@ module scheduler
   // waiting for its key or for the end of the round. This takes up to 15 cycles off the dispatch
   // after a window closes or a lane ends. The key is not needed because nothing is compared with it.
   // The early take is decided twice, for a shift and for a hold, from registers alone, so that
-  // shift, the end of the live check, only selects between the two next choices.
+  // shift, the end of the live check, only selects between the two next first choices.
   candidate_t             newcomer;
   logic                   visit_take, early_shifted, early_held;
-  candidate_t [LANES-1:0] next_shifted, next_held;
+  candidate_t             first_shifted, first_held;
   logic [PORTS-1:0]       chosen_shifted, chosen_held;
 
   // The visit's port, ready window and eligibility are registered for the early take beside the
@@ -679,21 +679,21 @@ module scheduler
   assign early_held    = visit_take && !choice[0].valid;
 
   always_comb begin
-    next_shifted   = {candidate_t'('0), choice[LANES-1:1]};
+    first_shifted  = choice[1];
     chosen_shifted = PORTS'(1) << choice[1].port;
     if (early_shifted) begin
-      next_shifted[0] = newcomer;
-      chosen_shifted  = PORTS'(1) << visit_port;
+      first_shifted  = newcomer;
+      chosen_shifted = PORTS'(1) << visit_port;
     end
-    next_held   = choice;
+    first_held  = choice[0];
     chosen_held = chosen;
     if (early_held) begin
-      next_held[0] = newcomer;
-      chosen_held  = PORTS'(1) << visit_port;
+      first_held  = newcomer;
+      chosen_held = PORTS'(1) << visit_port;
     end
     if (reload_local) begin
-      next_shifted   = best_local;
-      next_held      = best_local;
+      first_shifted  = best_local[0];
+      first_held     = best_local[0];
       chosen_shifted = PORTS'(1) << best_local[0].port;
       chosen_held    = PORTS'(1) << best_local[0].port;
     end
@@ -708,37 +708,34 @@ module scheduler
       next_mode = MODE_DYNAMIC;
   end
 
-  // shift selects the next choice in one instantiated LUT per bit. Synthesis otherwise folds
-  // shift into the logic of the two next choices, whose LUTs are placed beside the visit and
+  // shift selects the next first choice in one instantiated LUT per bit. Synthesis otherwise
+  // folds shift into the logic of the two next choices, whose LUTs are placed beside the visit and
   // best_local registers, across the die from the live check. The unused input is tied low.
   localparam logic [15:0] SELECT_BY_C = 16'hCACA;  // C ? B : A
 
-  candidate_t [LANES-1:0] choice_next;
-  logic [PORTS-1:0]       chosen_next;
-  logic                   settle_held, settled_next;
+  candidate_t       head_next;
+  logic [PORTS-1:0] chosen_next;
+  logic             settle_held, settled_next;
+  logic [5:0]       head_shifted_bits, head_held_bits, head_bits;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_choice_select
-    logic [5:0] shifted_bits, held_bits, next_bits;
+  assign head_shifted_bits = {first_shifted.valid, first_shifted.port, first_shifted.seq};
+  assign head_held_bits    = {first_held.valid, first_held.port, first_held.seq};
 
-    assign shifted_bits = {next_shifted[i].valid, next_shifted[i].port, next_shifted[i].seq};
-    assign held_bits    = {next_held[i].valid, next_held[i].port, next_held[i].seq};
-
-    for (genvar b = 0; b < 6; b++) begin : g_bit
-      LUT4 #(.INIT(SELECT_BY_C)) u_select (
-        .A (held_bits[b]),
-        .B (shifted_bits[b]),
-        .C (shift),
-        .D (1'b0),
-        .Z (next_bits[b])
-      );
-    end
-
-    // no key is read once it is a choice, so synthesis removes these
-    assign choice_next[i] = '{valid: next_bits[5],
-                              key:   shift ? next_shifted[i].key : next_held[i].key,
-                              port:  next_bits[4:1],
-                              seq:   next_bits[0]};
+  for (genvar b = 0; b < 6; b++) begin : g_head_select
+    LUT4 #(.INIT(SELECT_BY_C)) u_select (
+      .A (head_held_bits[b]),
+      .B (head_shifted_bits[b]),
+      .C (shift),
+      .D (1'b0),
+      .Z (head_bits[b])
+    );
   end
+
+  // no key is read once it is a choice, so synthesis removes it
+  assign head_next = '{valid: head_bits[5],
+                       key:   shift ? first_shifted.key : first_held.key,
+                       port:  head_bits[4:1],
+                       seq:   head_bits[0]};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_chosen_select
     LUT4 #(.INIT(SELECT_BY_C)) u_select (
@@ -760,8 +757,29 @@ module scheduler
     .Z (settled_next)
   );
 
+  // The later choices take a shift one cycle late, so that shift reaches only registers that the
+  // live check reads. Otherwise the placer puts the shift LUT between the live check and these
+  // registers, which follow best_local across the die. queue holds them without the shift of the
+  // cycle before, which queue_behind records and choice applies.
+  candidate_t             head;
+  candidate_t [LANES-1:1] queue;
+  logic                   queue_behind;
+
+  always_comb begin
+    choice[0]         = head;
+    choice[LANES-1:1] = queue_behind ? {candidate_t'('0), queue[LANES-1:2]} : queue;
+  end
+
   always_ff @(posedge clk) begin
-    choice <= choice_next;
+    queue        <= reload_local ? best_local[LANES-1:1] : choice[LANES-1:1];
+    queue_behind <= shift && !reload_local;
+    if (rst)
+      for (int i = 1; i < LANES; i++)
+        queue[i].valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    head   <= head_next;
     chosen <= chosen_next;
 
     settled             <= settled_next;
@@ -777,9 +795,8 @@ module scheduler
     selected_deadline   <= ready_ram[selected].deadline;
 
     if (rst) begin
-      for (int i = 0; i < LANES; i++)
-        choice[i].valid <= 1'b0;
-      settled <= 1'b0;
+      head.valid <= 1'b0;
+      settled    <= 1'b0;
     end
   end
 
