@@ -444,11 +444,16 @@ which a round's candidates pass to the choice. Whether a visited port is taken
 is decided from registers, once for the case that the first choice leaves in
 that cycle and once for the case that it stays, so that the end of the live
 check only selects between the two. That selection is an instantiated ECP5
-LUT4 per bit of the choice, of its one-hot copy and of the settle flag, whose
-other inputs are the two prepared values. Synthesis keeps these cells as
+LUT4 per bit of the first choice, of its one-hot copy and of the settle flag,
+whose other inputs are the two prepared values. Synthesis keeps these cells as
 written, so the shift decision passes one LUT on its way to each of these
-registers and the placer can put that LUT beside its register.
-`tools/select_path.py` counts the LUTs on those paths in the netlist.
+registers and the placer can put that LUT beside its register. The three
+later choices take a shift one cycle late. Their register holds them without
+the shift of the cycle before, a register of that shift records it, and a
+select on that register gives the later choices as they stand, so shift
+reaches 20 registers, all of them read by the live check or beside it.
+`tools/select_path.py` counts the LUTs on those paths in the netlist and
+checks that shift reaches no other register.
 
 Registers between the scheduler and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

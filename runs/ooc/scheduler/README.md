@@ -320,3 +320,60 @@ costs 138 LUTs. The whole design synthesizes to 34,091 LUT4, 3,557 CCU2C and
 Not checked here: the whole design placed and routed with this change, and the
 lane_free path, which lies in sched_top outside this unit. The visit
 pipeline's paths were not changed.
+
+## Later choices shifted one cycle late
+
+Seed 3 of the whole-design run of commit 5c2f086 missed the engine clock
+(84.89 MHz) on the dispatch loop: from `chosen` through the live check
+(31, 47) into the shift LUT at (62, 77), 3.10 ns away, and back 2.46 ns to the
+settle flag's select LUT at (37, 53). The routed placement shows why the shift
+LUT sat there. Shift had no loads but its 37 select LUTs, each packed with its
+register. The 18 registers of the three later choices lay at X73 to X94, Y75
+to Y79, beside `best_local` (median X92, Y83), which follows the key pipeline's
+`best` (X95 to X112, Y81 to Y92). The first choice's registers lay at X42 to
+X91, `chosen` at X33 to X42, Y75 to Y77, and `settled` at (37, 53). The shift
+LUT was placed near the middle of those loads. Its inputs also feed the lanes'
+`dispatch_valid` LUTs at (52, 61) to (54, 63) and the twelve `take` LUTs at
+X27 to X31, Y35 to Y44, which lie between the live check and the shift LUT and
+did not pull it further.
+
+The later choices now take a shift one cycle late. `queue` holds them without
+the shift of the cycle before, `queue_behind` records that shift, and `choice`
+applies it with a select, so shift reaches only the first choice (`head`),
+`chosen`, `settled` and `queue_behind`, 20 registers in all. `tools/equiv_rtl.sh
+-i` proves the scheduler equivalent to commit 3c029a2 (11,414 equivalence
+cells, 54 of them by induction over one cycle, because `queue` and
+`queue_behind` have no namesake there). With `queue_behind` loaded from shift
+alone, without the reload, the same proof leaves 90 cells unproven. `make
+select-check` checks that shift reaches the 20 registers through one LUT at
+DI and no other register, and fails when `queue_behind` is left out of the
+list.
+
+Seeds 1 and 2 of both netlists were routed out of context with one thread
+each and a post-route script that writes the route delay of every net. The
+dispatch loop column is the latest arrival at the 37 or 20 registers that
+shift feeds, summed from those route delays, 0.40 ns clock to output and
+0.18 ns a LUT. It gives 6.63 ns for seed 1 of the parent, as the select LUT
+run above.
+
+| Seed | Parent (MHz) | Late shift (MHz) | Parent, loop (ns) | Late shift, loop (ns) | Parent, shift loads | Late shift, shift loads |
+|---|---|---|---|---|---|---|
+| 1 | 128.02 | 139.63 | 6.63 | 6.60 | 37 in 21 × 8 tiles | 20 in 14 × 5 tiles |
+| 2 | 127.80 | 132.45 | 6.40 | 6.56 | 37 in 14 × 14 tiles | 20 in 13 × 5 tiles |
+
+| Resource | Parent | Late shift |
+|---|---|---|
+| LUT4 (yosys) | 4,826 plus 706 CCU2C | 4,760 plus 706 CCU2C |
+| TRELLIS_COMB (nextpnr) | 7,164 | 7,098 |
+| TRELLIS_FF | 4,086 | 4,087 |
+
+Out of context the loop was already compact, so its figure hardly moves,
+while the shift net's loads cover a smaller area. Both seeds end on the visit
+pipeline (7.16 and 7.55 ns, from `s3_port` and the event kind into
+`s4_ingest_window`). The whole design synthesizes to 34,190 LUT4, 3,557 CCU2C
+and 39,791 flip-flops, against 34,167 LUT4 and 39,790 flip-flops for the parent
+in the same build.
+
+Not checked here: the whole design placed and routed with this change, so
+whether the placer now keeps the first choice and `chosen` beside the live
+check is not known, and seeds 3 and 4 out of context.
