@@ -343,21 +343,27 @@ Transmit FIFO
 
 .. table:: Transmit FIFO
 
-   ========================================  =====  ==========
+   ========================================  =====  =============
    Figure                                    Value  Unit
-   ========================================  =====  ==========
+   ========================================  =====  =============
    streamer rate, one word per engine cycle  90     M words/s
    transmitter drain                         30     M words/s
    depth                                     512    words
-   time to drain a full FIFO                 17.07  µs
-   ========================================  =====  ==========
+   age of the streamer's status copy         1      engine cycles
+   words free when full is announced         1      words
+   words the streamer queues, at most        511    words
+   time to drain the streamer's words        17.03  µs
+   ========================================  =====  =============
 
 The TX FIFO is also 512 × 72 in two EBRs. The streamer writes only while the
-FIFO has room and cannot overflow. It usually runs full while a map is
-sent because the streamer is three times faster than the link. The depth adds
-nothing to the time a map takes, because the link sends without a gap while the
-FIFO holds words. A transmitter or engine reset discards at most one full FIFO,
-17.07 µs of link time.
+FIFO has room and cannot overflow. It acts on a copy of the FIFO's status
+that is one engine cycle old and writes at most one word a cycle, so the FIFO
+announces full while one word is still free, and the streamer queues at most
+511 words. The FIFO fills only while the transmitter takes fewer words than
+the streamer paces, because the streamer writes at the link word rate. The
+depth adds nothing to the time a map takes, because the link sends without a
+gap while the FIFO holds words. A transmitter or engine reset discards at most
+the 511 words that the streamer queues, 17.03 µs of link time.
 
 The FIFO and serializer latency of the deadline inputs runs from the engine
 cycle in which the streamer writes a word to the end of the word's last bit at

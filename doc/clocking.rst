@@ -221,7 +221,9 @@ Both sides of a dual-clock FIFO are reset by one decision, which the read side
 makes. A reset of either side is passed to the read side as a request, the read
 side commands both sides into reset and waits for the write side's
 acknowledge, and the read side leaves reset last. For the RX FIFO that is the
-engine side and for the TX FIFO the transmitter side. A word offered while a
+engine side and for the TX FIFO the transmitter side. The write side takes the
+command through one register after its synchronizer, so that it can announce
+its hold a cycle ahead to the streamer (engine chapter, section Map streaming). A word offered while a
 side is in reset is dropped and not counted. No word written before a reset is
 therefore read after it.
 
@@ -296,7 +298,7 @@ No port accepts a transfer while the logic behind it is in reset.
    ==================================  ================================================================
    RX FIFO read side                   shows empty to ingest
    RX FIFO write side                  drops every word, which is not counted as an overflow
-   TX FIFO write side                  shows in reset to the streamer, which discards the map
+   TX FIFO write side                  shows in reset a cycle ahead, and the streamer discards the map
    TX FIFO read side                   shows empty, and the transmitter sends idle and status
    engine request from ctrl            completes at once with error = 1, read data 0
    QSPI slave                          ignores SCK and CS, and does not drive qspi_io

@@ -631,6 +631,23 @@ link word rate, so that the deadline check at the FIFO write holds to within
 the FIFO latency. The map half being built is never the standing half, which
 holds the last complete map of the port.
 
+The streamer decides each write from its own registers only. The FIFO's write
+side is placed beside the link's pins, far from the streamer, so a decision
+that read the FIFO's status in the same cycle would cross the die twice. The
+streamer therefore copies the FIFO's full and in-reset flags and the
+transmitter's training level into registers of its own, and the FIFO announces
+both flags a cycle ahead. It raises full while one word is still free, which
+covers the word that the streamer can write while its copy is a cycle old. It
+raises in reset a cycle before its write side is held, because the write side
+takes the reset command through one register more than its synchronizer. An
+engine reset holds the write side without notice, and the streamer writes
+nothing while it is in that reset itself. A word is therefore never offered to
+a full or held write side, and assertions of the FIFO check both in every
+testbench run. The streamer sees training up to four engine cycles after the
+transmitter starts it, two synchronizer flops and its own register. A word
+written in those cycles is dropped by the transmitter with the rest of the
+FIFO, and a trailer among them counts in MAPS_SENT.
+
 A map that has not started when its port is dispatched again is dropped. A map
 that has started goes on while the next computation of its port builds the
 other half, and that computation's map waits behind it. It is abandoned when

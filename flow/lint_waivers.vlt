@@ -31,9 +31,15 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_crc_error'
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_loss_cause'*"
 
 // FIFO status that the links do not need: the receive side counts drops on the
-// read side, ingest sees a FIFO in reset as empty, and the transmit FIFO never overflows
+// read side, ingest sees a FIFO in reset as empty, the receiver writes without looking
+// ahead, and the streamer takes the transmit FIFO's status from the announcing flags
+// and never overflows it
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_overflow'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_wr_in_reset'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_almost_full'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_hold_ahead'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_wr_full'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_wr_in_reset'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'rx_dropped_count'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_overflow'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_rd_in_reset'*"

@@ -291,11 +291,18 @@ def budget_rules():
     rule(t, "further stall absorbed in operation", (depth - normal_fill) / word_rate)
     rule(t, "drain time of the worst fill", reset_fill / (ingest_rate - word_rate))
 
+    # the streamer acts on a copy of the FIFO status that is a cycle old and writes at most one
+    # word a cycle, so full is announced with the words of that cycle still free
+    status_age = 1          # engine cycles
+    words_per_cycle = 1
     t = "Transmit FIFO"
     rule(t, "streamer rate, one word per engine cycle", f_eng)
     rule(t, "transmitter drain", word_rate)
     rule(t, "depth", depth)
-    rule(t, "time to drain a full FIFO", depth / word_rate)
+    rule(t, "age of the streamer's status copy", status_age)
+    rule(t, "words free when full is announced", status_age * words_per_cycle)
+    rule(t, "words the streamer queues, at most", depth - status_age * words_per_cycle)
+    rule(t, "time to drain the streamer's words", (depth - status_age * words_per_cycle) / word_rate)
 
     # transmit path, write into the TX FIFO to the last bit at the ODDRX2F
     f_tx = 150.0            # MHz, transmit fabric clock

@@ -164,11 +164,20 @@ module streamer
   // transmitter trains, and tx_reset stands for both. The map in flight is
   // abandoned a cycle later, and every map that comes due meanwhile is
   // discarded whole, counted neither as sent nor as missed.
-  always_ff @(posedge clk)
-    resetting <= tx_reset && !rst;
+  // The FIFO status is copied into registers here before pop uses it, because pop would otherwise
+  // reach the FIFO's write side at the link's pins and come back in one cycle. The FIFO announces
+  // a hold and a full state a cycle ahead for this copy, and pop also stops in reset, which holds
+  // the write side without notice.
+  logic fifo_full, fifo_held;
+
+  always_ff @(posedge clk) begin
+    fifo_full <= tx_full;
+    fifo_held <= tx_reset;
+    resetting <= fifo_held && !rst;
+  end
 
   assign head_word = queue[queue_head];
-  assign pop       = queue_count != 0 && pace >= 4'(WORD_CYCLES) && !tx_full && !tx_reset && !resetting;
+  assign pop       = queue_count != 0 && pace >= 4'(WORD_CYCLES) && !fifo_full && !fifo_held && !resetting && !rst;
   assign tx_valid  = pop;
   assign tx_word   = head_word;
 

@@ -1,15 +1,19 @@
 module async_fifo #(
   parameter int WIDTH = $bits(dba_pkg::fifo_word_t),
   parameter int ADDR_BITS = 9,
-  parameter int COUNT_BITS = 16
+  parameter int COUNT_BITS = 16,
+  parameter int FULL_MARGIN = 0,
+  parameter bit WRITER_WAITS = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_almost_full,
   output logic             wr_overflow,
   output logic             wr_in_reset,
+  output logic             wr_hold_ahead,
 
   input  logic             rd_clk,
   input  logic             rd_rst,
@@ -49,11 +53,11 @@ module async_fifo #(
   // pointer, drops command and leaves reset only after the acknowledge falls.
   // A pointer is zeroed only while the other side is known to be held, so a
   // Gray synchronizer never feeds a jump into logic that uses it.
-  logic     command, command_sync;
+  logic     command, command_early, command_sync;
   logic     acknowledge, acknowledge_sync;
   logic     wr_request, wr_request_sync;
 
-  link_sync_bit u_command_sync     (.clk(wr_clk), .in(command),     .out(command_sync));
+  link_sync_bit u_command_sync     (.clk(wr_clk), .in(command),     .out(command_early));
   link_sync_bit u_acknowledge_sync (.clk(rd_clk), .in(acknowledge), .out(acknowledge_sync));
   link_sync_bit u_request_sync     (.clk(rd_clk), .in(wr_request),  .out(wr_request_sync));
 
@@ -73,9 +77,38 @@ module async_fifo #(
     .out (rd_gray_sync)
   );
 
-  assign wr_hold = wr_rst | wr_request | command_sync;
-  assign full    = wr_gray_ahead == {~rd_gray_sync[ADDR_BITS -: 2], rd_gray_sync[ADDR_BITS-2:0]};
-  assign write   = wr_en & ~wr_hold & ~full;
+  // The write side takes the command a cycle after its synchronizer, so that wr_hold_ahead can
+  // announce every hold a cycle before it starts. A writer that registers wr_hold_ahead, and
+  // that stops itself while wr_rst is high, never offers a word to a held write side.
+  always_ff @(posedge wr_clk)
+    command_sync <= command_early;
+
+  pointer_t full_pattern;
+
+  assign full_pattern = {~rd_gray_sync[ADDR_BITS -: 2], rd_gray_sync[ADDR_BITS-2:0]};
+  assign wr_hold      = wr_rst | wr_request | command_sync;
+  assign full         = wr_gray_ahead == full_pattern;
+  assign write        = wr_en & ~wr_hold & ~full;
+
+  // almost full with FULL_MARGIN words free, from write pointers that many words ahead
+  logic [FULL_MARGIN:0] near_full;
+
+  assign near_full[0] = full;
+
+  for (genvar k = 1; k <= FULL_MARGIN; k++) begin : g_margin
+    pointer_t gray_ahead;
+
+    always_ff @(posedge wr_clk)
+      if (command_sync)
+        gray_ahead <= to_gray(pointer_t'(k));
+      else if (write)
+        gray_ahead <= to_gray(wr_binary + pointer_t'(k + 1));
+
+    assign near_full[k] = gray_ahead == full_pattern;
+  end
+
+  assign wr_almost_full = |near_full;
+  assign wr_hold_ahead  = wr_rst | wr_request | command_early;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst)
@@ -125,6 +158,17 @@ module async_fifo #(
 
   assign wr_full     = wr_hold | full;
   assign wr_in_reset = wr_hold;
+
+`ifndef SYNTHESIS
+  // a writer that waits for room and for the end of a reset never meets either
+  always_ff @(posedge wr_clk)
+    if (WRITER_WAITS) begin
+      assert (!(wr_en && full))
+        else $error("async_fifo: a word written into a full FIFO");
+      assert (!(wr_en && wr_hold))
+        else $error("async_fifo: a word written while the write side is held");
+    end
+`endif
 
   // read side
   typedef enum logic [1:0] {

@@ -82,7 +82,7 @@ module dba_link
 
   // receive FIFO, write side also held while the receiver trains
   logic rx_fifo_wr_rst, rx_fifo_rd_rst;
-  logic rx_full, rx_overflow, rx_wr_in_reset;
+  logic rx_full, rx_almost_full, rx_overflow, rx_wr_in_reset, rx_hold_ahead;
   logic [15:0] rx_dropped_count;
 
   always_ff @(posedge rx_sclk)
@@ -97,9 +97,11 @@ module dba_link
     .wr_rst      (rx_fifo_wr_rst),
     .wr_en       (rx_write),
     .wr_data     (rx_write_word),
-    .wr_full     (rx_full),
-    .wr_overflow (rx_overflow),
-    .wr_in_reset (rx_wr_in_reset),
+    .wr_full        (rx_full),
+    .wr_almost_full (rx_almost_full),
+    .wr_overflow    (rx_overflow),
+    .wr_in_reset    (rx_wr_in_reset),
+    .wr_hold_ahead  (rx_hold_ahead),
     .rd_clk      (eng_clk),
     .rd_rst      (rx_fifo_rd_rst),
     .rd_en       (rx_read),
@@ -203,21 +205,29 @@ module dba_link
   end
 
   // transmit FIFO
+  // The streamer registers tx_full and tx_in_reset before it uses them, so both are announced a
+  // cycle ahead. tx_full rises with one word still free, the word that the streamer can write
+  // while its copy is a cycle old, and tx_in_reset rises a cycle before the write side is held.
   logic       tx_read, tx_valid, tx_empty, tx_overflow, tx_rd_in_reset, tx_overflow_read;
+  logic       tx_wr_full, tx_wr_in_reset;
   fifo_word_t tx_read_word;
   logic [15:0] tx_dropped_count;
   logic        training;
 
   async_fifo #(
-    .ADDR_BITS (FIFO_ADDR_BITS)
+    .ADDR_BITS    (FIFO_ADDR_BITS),
+    .FULL_MARGIN  (1),
+    .WRITER_WAITS (1'b1)
   ) u_tx_fifo (
-    .wr_clk      (eng_clk),
-    .wr_rst      (eng_rst),
-    .wr_en       (tx_write),
-    .wr_data     (tx_word),
-    .wr_full     (tx_full),
-    .wr_overflow (tx_overflow),
-    .wr_in_reset (tx_in_reset),
+    .wr_clk         (eng_clk),
+    .wr_rst         (eng_rst),
+    .wr_en          (tx_write),
+    .wr_data        (tx_word),
+    .wr_full        (tx_wr_full),
+    .wr_almost_full (tx_full),
+    .wr_overflow    (tx_overflow),
+    .wr_in_reset    (tx_wr_in_reset),
+    .wr_hold_ahead  (tx_in_reset),
     .rd_clk      (tx_sclk),
     .rd_rst      (tx_rst),
     .rd_en       (tx_read),

@@ -31,6 +31,7 @@ constexpr int kMarkerPath = 24;
 constexpr int kMissAllowance = MISS_ALLOWANCE;
 constexpr int kWordCycles = 3;
 constexpr int kStatusInterval = 256;
+constexpr size_t kFifoDepth = 512;
 // full size: the 10 us lead plus the 1.0 us MAC receive allowance, so that the scheduler's deadline
 // less the FIFO latency is the last word deadline of the deadline budget
 constexpr int kFullLead = 990;
@@ -296,6 +297,9 @@ class Bench {
     // TX side
     std::array<bool, kLinks> tx_full_{};
     std::array<bool, kLinks> tx_reset_{};
+    // the FIFO's state in this cycle, which the flags of the cycle before announce
+    std::array<bool, kLinks> fifo_full_{};
+    std::array<bool, kLinks> fifo_held_{};
     std::array<Receiver, kLinks> receiver_{};
     std::array<uint64_t, kLinks> header_at_{};
     std::array<int, kPorts> sent_{};
@@ -629,13 +633,17 @@ void Bench::drive() {
     }
 
     // TX FIFO write sides
+    // The flags announce the FIFO's state of the next cycle, full with one word still free and
+    // a hold a cycle before it starts.
     top_.tx_full = 0;
     top_.tx_reset = 0;
     for (int m = 0; m < kLinks; ++m) {
+        fifo_full_[m] = tx_full_[m];
+        fifo_held_[m] = tx_reset_[m];
         if (s_.full_noise && chance(16) == 0)
             tx_full_[m] = !tx_full_[m];
         if (!s_.full_noise)
-            tx_full_[m] = s_.full && transmitter_[m].words.size() >= 512;
+            tx_full_[m] = s_.full && transmitter_[m].words.size() >= kFifoDepth - 1;
         if (s_.stall_link == m && frames_done_[4 * m] >= s_.frames / 2 && frames_done_[4 * m] < s_.frames / 2 + 2)
             tx_full_[m] = true;
         tx_reset_[m] = s_.reset_link == m && cycle_ > 4000 && (cycle_ % 1100) < 1 + (cycle_ / 1100) % 5;
@@ -1032,15 +1040,17 @@ void Bench::observe() {
     }
 
     for (int m = 0; m < kLinks; ++m) {
-        if (tx_reset_[m]) {
+        if (fifo_held_[m]) {
             if (receiver_[m].in_map)
                 ++abandoned_;
             receiver_[m].in_map = false;
         }
         if (!((top_.tx_valid >> m) & 1))
             continue;
-        if (tx_full_[m] || tx_reset_[m])
+        if (fifo_full_[m] || fifo_held_[m])
             fail("link %d: word written while the FIFO is full or in reset", m);
+        if (s_.full && transmitter_[m].words.size() >= kFifoDepth)
+            fail("link %d: word written into a FIFO that holds %zu words", m, transmitter_[m].words.size());
         const uint32_t *w = &top_.tx_word[0];
         const int kind = int(get(w, 68 * m + 64, 4));
         trailer_index_[m] = -1;
