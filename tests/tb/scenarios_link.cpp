@@ -557,6 +557,78 @@ Task<void> training_drops_queued_words(Bench &bench) {
     co_await check_registers(bench, false, link);
 }
 
+// The transmitter of link 1 stops taking words from its FIFO for two frames from the moment
+// the header of port 4's 512-record map reaches the MAC. The streamer fills the FIFO, and the
+// maps that come due meanwhile queue behind it. After the stall the streamer writes them at
+// the link word rate while the FIFO stays nearly full, so it waits for room in the middle of a
+// map many times and writes two words back to back whenever a slot frees after a wait. The
+// FIFO's assertions check every write, and the MAC must receive the later maps whole.
+Task<void> tx_fifo_full(Bench &bench) {
+    Log &log = Log::get();
+    const int link = 1;
+    const int port = 4 * link;
+    Mac &mac = *bench.macs[link];
+    co_await bench.start();
+    co_await bench.frames(3);
+    if (bench.board->state(port).config.n != dba::kSlots)
+        log.error("port %d has %u slots, the case must give it 512", port, bench.board->state(port).config.n);
+
+    auto header = std::make_shared<Time>(kNever);
+    Kernel *kernel = &bench.kernel;
+    Bench *run = &bench;
+    mac.on_header = [header, kernel, run, port](int, const dba::MapHeader &map) {
+        if (map.port == port % 4 && *header == kNever) {
+            *header = kernel->now();
+            run->top.tx_stall = 1u << (port / 4);
+            kernel->touch();
+        }
+    };
+    Time limit = bench.kernel.now() + 2 * bench.frame();
+    while (*header == kNever && bench.kernel.now() < limit)
+        co_await bench.kernel.delay(kUs / 10);
+    mac.on_header = nullptr;
+    if (*header == kNever) {
+        log.error("port %d: no map header in two frames", port);
+        co_return;
+    }
+
+    bench.board->disturb(link, 3 * bench.frame());
+    for (int q = 0; q < 4; ++q)
+        bench.board->allow_late(4 * link + q, true);
+    std::array<uint64_t, 4> maps{};
+    for (int q = 0; q < 4; ++q)
+        maps[q] = bench.board->maps_checked(4 * link + q);
+    co_await bench.kernel.until(*header + 2 * bench.frame());
+    bench.top.tx_stall = 0;
+    bench.kernel.touch();
+    log.note("port %d: map header at %.3f us, transmitter stalled until %.3f us", port, *header / 1e6,
+             bench.kernel.now() / 1e6);
+    co_await bench.frames(4);
+    const uint32_t wait_cycles = bench.top.probe_tx_wait_cycles[link];
+    log.note("link %d: the streamer waited for room with words of a map queued in %u engine cycles", link,
+             wait_cycles);
+    if (wait_cycles < 100)
+        log.error("link %d: the streamer waited for room in the middle of a map in %u engine cycles, 100 expected",
+                  link, wait_cycles);
+    if (bench.board->maps_checked(port) < maps[0] + 1)
+        log.error("port %d: the map sent during the stall never completed at the MAC", port);
+    for (int q = 0; q < 4; ++q)
+        if (bench.board->maps_checked(4 * link + q) < maps[q] + 3)
+            log.error("port %d: maps did not resume after the stall", 4 * link + q);
+
+    // the maps held back by two frames of stall are late or dropped, two at most per port
+    std::array<uint32_t, dba::kPorts> misses{};
+    for (int q = 0; q < 4; ++q) {
+        const int p = 4 * link + q;
+        bench.board->allow_late(p, false);
+        std::vector<uint32_t> values = co_await bench.host->read(reg::port_base(p), 13);
+        misses[p] = values[reg::kDeadlineMisses];
+        if (misses[p] > 2)
+            log.error("port %d: DEADLINE_MISSES %u after a stall of two frames, 2 at most", p, misses[p]);
+    }
+    co_await check_registers(bench, false, -1, &misses);
+}
+
 void set_pll_ur_unlock(Bench &bench, bool unlocked) {
     bench.top.pll_ur_unlock = unlocked ? 1 : 0;
     bench.kernel.touch();
@@ -866,6 +938,7 @@ void add_link_tests(std::map<std::string, TestBody> &registry) {
     registry["short_word"] = short_word;
     registry["table_reads_in_traffic"] = table_reads_in_traffic;
     registry["training_drops_queued_words"] = training_drops_queued_words;
+    registry["tx_fifo_full"] = tx_fifo_full;
 }
 
 }

@@ -23,6 +23,8 @@ module tb_top (
   output logic [3:0] link2_tx_d,
 
   input  logic       pll_ur_unlock,
+  input  logic [2:0] tx_stall,
+  output logic [2:0][31:0] probe_tx_wait_cycles,
   input  logic       probe_enable,
   output logic [63:0] probe_lane_cycles,
   output logic [63:0] probe_issue_cycles,
@@ -280,6 +282,31 @@ module tb_top (
     ready_last <= dut.u_scheduler.u_scheduler.ready;
   end
 
+  // transmitter stall
+  // A transmitter in tx_stall sends no word of its FIFO and reads none, as if the
+  // link took no words, so that the streamer fills the FIFO and waits for room. The
+  // probe counts the engine cycles in which the streamer holds two words or more
+  // while its copy of the FIFO status says full.
+`define DBA_TX_STALL(m) \
+  always @(tx_stall[m]) \
+    if (tx_stall[m]) begin \
+      force dut.u_link``m``.tx_empty = 1'b1; \
+      force dut.u_link``m``.tx_read = 1'b0; \
+    end else begin \
+      release dut.u_link``m``.tx_empty; \
+      release dut.u_link``m``.tx_read; \
+    end \
+  always @(posedge dut.eng_clk) \
+    if (dut.u_scheduler.u_map_path.g_link[m].u_streamer.fifo_full && \
+        dut.u_scheduler.u_map_path.g_link[m].u_streamer.queue_count > 3'd1) \
+      probe_tx_wait_cycles[m] <= probe_tx_wait_cycles[m] + 1;
+
+  initial probe_tx_wait_cycles = '0;
+
+  `DBA_TX_STALL(0)
+  `DBA_TX_STALL(1)
+  `DBA_TX_STALL(2)
+
   // host table reads and report row writes
   // The wait of a table read counts the engine cycles from its request at the banks up
   // to and including the cycle in which the banks accept it, and the longest wait of a
@@ -343,6 +370,10 @@ module tb_top (
   always @(posedge pll_ur_unlock)
     $fatal(1, "the netlist build cannot force the PLL_UR lock low");
 
+  always @(tx_stall)
+    if (|tx_stall)
+      $fatal(1, "the netlist build cannot stall a transmitter");
+
   assign probe_rx_locked       = '0;
   assign probe_marker_time     = '0;
   assign probe_close_time      = '0;
@@ -352,6 +383,7 @@ module tb_top (
   assign probe_report_read_wait_max = '0;
   assign probe_report_run      = '0;
   assign probe_arrival_time = '0;
+  assign probe_tx_wait_cycles = '0;
 `endif
 
   // engine issue rate

@@ -209,6 +209,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | rx_fifo_overflow | tb_link | a second marker right after marker K of port 0 closes window K at once, so ingest of link 0 waits for the clear behind the 512-slot computation of window K − 1, about 18.7 µs, while the MAC sends 26 µs of reports of port 1 beyond its n. Every report must be counted either in RX_DROPPED_0 or in REPORTS_REJECTED, at least one dropped, alarm bit 6 and irq_n must follow, the link stays locked and nothing else moves. About 50 words are dropped, so the test depends on the computation outlasting the 512-word FIFO |
 | posted_queue_full | tb_basic | 64 posted SLA writes of port 2 fill the queue. A further table write and an N_SLOTS write are dropped with alarm bit 7, the commit discards the batch, and a batch of 63 entries that writes entries several times is then applied whole and in posting order |
 | training_drops_queued_words | tb_link | the MAC's receiver fails 2 µs into the 512-record map of port 4, so the design trains with most of that map in its TX FIFO. After the training no record or trailer may reach the MAC outside a map |
+| tx_fifo_full | tb_link | the transmitter of link 1 takes no word from its FIFO for two frames from the header of port 4's 512-record map, so the streamer fills the FIFO and the maps due meanwhile queue behind it. Afterwards the streamer must have waited for room in the middle of a map in at least 100 engine cycles, the FIFO's assertions must hold for every write, the later maps of the link must reach the MAC whole, and each port of link 1 may have at most two deadline misses, the other ports none |
 | control_reset | tb_basic | PLL_UR out of lock for 2 µs in mid-traffic, 4 µs into a 13-word read, which resets the ctrl and eng domains and nothing else (the ctrl domain has no reset of its own). The rest of the read gives all ones, CONTROL, ALARM and ALARM_MASK clear, irq_n goes high, no link loses lock, and a first read or write started 0 to 200 ns after the release, in 10 ns steps, is either ignored whole or served, and served from some offset on. Every release falls on a 200 ns grid, whole periods of the reference, control and engine clocks, so that all offsets count from one clock phase |
 | control_reset_abandon | tb_basic | a burst write whose nibbles repeat a write of 0xAA to ALARM_MASK is cut by a PLL_UR reset that ends at each of 14 SCK phases. The abandoned transfer must write nothing |
 | table_reads_in_traffic | tb_basic | context words and both report halves read while maps flow. A context word must be one that the model wrote back in a computation the read can have met, and a report row the last report of its slot that the MAC sent in that window before or during the read |
@@ -324,6 +325,7 @@ half an hour for the whole list, and
 | map_abandon_second_dispatch | the misses of one port in one cycle count once | `port 0: DEADLINE_MISSES moved by 1, 2 expected for the abandoned map of frame 828 and the dropped map of frame 829` |
 | batch_behind_other_port | a batch holds its port's dispatch from its commit | `round 0: port 4's map of frame 86 ended 6.075 us after its window closed with generation 2, 1 expected, so the batch behind port 0's held its dispatch` |
 | smoke | every EBR of a bank reads in every cycle, whether its word is used or not (`removal_read_during_write.patch`) | bank assertion `banks: lane read of link 0 report row 0 in bank 0 meets a write of the row` |
+| tx_fifo_full | the TX FIFO announces full only with no word free, a word too late for the streamer's copy (`removal_tx_fifo_full.patch`) | FIFO assertion `async_fifo: a word written into a full FIFO` on link 1 |
 
 The short_word patch removes both loss rules on word errors. With only the
 CRC-8 rule removed, a misaligned word that passes its CRC-8 by chance would
