@@ -37,6 +37,10 @@ the budget.
 `SCHED_ONLY=<stagger>` runs one stagger, `SCHED_MAPS=1` prints the dispatch,
 pass 3, header and trailer times and the last word on the link of every map,
 and `SCHED_PORT=<port>` traces the markers, clears and dispatches of one port.
+The bench drives tx_full and tx_reset as the TX FIFO announces them, a cycle
+ahead of the state they describe and full with one word still free, and fails
+on a word written into a FIFO that holds 512 words or that the flags of the
+cycle before showed full or in reset.
 The bench does not model the time a marker takes from the MAC to the scheduler,
 and its lanes take a fixed time, so bank conflicts appear only through `RATE`.
 Its ingest takes a marker a cycle after the arrival when nothing holds the
