@@ -374,6 +374,11 @@ pipeline (7.16 and 7.55 ns, from `s3_port` and the event kind into
 and 39,791 flip-flops, against 34,167 LUT4 and 39,790 flip-flops for the parent
 in the same build.
 
+With the change, the CI testbench group passed all 73 entries with no listed
+miss (`make tb-ci`), sched-bench passed on seeds 1 to 3, and sched-deadline
+agreed with the budget on all eight runs, with at most 22 cycles from a
+window's close to its dispatch and 7 from a lane's end to its next dispatch.
+
 Not checked here: the whole design placed and routed with this change, so
 whether the placer now keeps the first choice and `chosen` beside the live
 check is not known, and seeds 3 and 4 out of context.
