@@ -51,8 +51,8 @@ crossings-check: synth
 # checks must fail
 SCHEDULER := u_scheduler.u_scheduler
 SHIFT_FLOPS := $(SCHEDULER)\.(head|chosen|settled|queue_behind)
-# The TX FIFO status and the training level reach no streamer flop within the cycle but the
-# streamer's own copies, so a write decision never leaves the streamer; the last check must fail,
+# The TX FIFO status, the sources of its announced hold and the training level reach no streamer
+# flop within the cycle but the streamer's own copies, so a write decision never leaves the streamer; the last check must fail,
 # because the copies do take the status.
 STREAMER := u_scheduler\.u_map_path\.g_link\[[0-2]\]\.u_streamer
 select-check: synth
@@ -67,9 +67,9 @@ select-check: synth
 		--flops '$(SCHEDULER)\.(head|chosen|settled)' --count 19 --levels 1 --only > $(FULL_DIR)/select_other.txt
 	grep -q "^(not matched) .*queue_behind" $(FULL_DIR)/select_other.txt
 	grep -q "^FAIL: 19 flops" $(FULL_DIR)/select_other.txt
-	for source in tx_full tx_in_reset tx_training; do \
+	for source in tx_full tx_training $(foreach m,0 1 2,u_link$(m).u_tx_fifo.command_early u_link$(m).u_tx_fifo.wr_request); do \
 		$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $$source \
-			--flops '$(STREAMER)\.(?!fifo_(full|held)$$).*' --levels 0 > $(FULL_DIR)/select_$$source.txt \
+			--flops '$(STREAMER)\..*' --exclude '$(STREAMER)\.fifo_(full|held)' --levels 0 > $(FULL_DIR)/select_$$source.txt \
 			|| { tail -n 3 $(FULL_DIR)/select_$$source.txt; exit 1; }; \
 		tail -n 1 $(FULL_DIR)/select_$$source.txt; \
 	done

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--levels", type=int, required=True,
                         help="LUTs that every path from the source to a matched flop must pass, 0 for none")
     parser.add_argument("--count", type=int, help="number of flops that the expressions must match")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="drop a matched flop if any name of its output net matches this expression")
     parser.add_argument("--only", action="store_true",
                         help="fail if the source reaches any register or memory besides the matched flops")
     args = parser.parse_args()
@@ -131,8 +133,15 @@ def main():
             for index, bit in enumerate(net["bits"]):
                 if isinstance(bit, int):
                     names.setdefault(bit, f"{name}[{index}]")
+    # yosys gives a net several names, so an excluded flop is found by any of them
+    excludes = [re.compile(pattern) for pattern in args.exclude]
+    excluded = set()
+    for name, net in module["netnames"].items():
+        if any(pattern.fullmatch(name) for pattern in excludes):
+            excluded.update(bit for bit in net["bits"] if isinstance(bit, int))
     flops = [(names[cell["connections"]["Q"][0]], name) for name, cell in cells.items()
-             if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names]
+             if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names
+             and cell["connections"]["Q"][0] not in excluded]
     if not flops:
         raise SystemExit(f"select_path: no flip-flop drives a net matching {args.flops}")
     if args.count is not None and len(flops) != args.count:
