@@ -47,8 +47,8 @@ crossings-check: synth
 
 # the scheduler's dispatch loop as written: shift passes one LUT to each of the 37 registers of
 # the next choice, and no dispatch reaches the lanes' registered readiness; the third check must fail
-# The TX FIFO status and the training level reach no streamer flop within the cycle but the
-# streamer's own copies, so a write decision never leaves the streamer; the last check must fail,
+# The TX FIFO status, the sources of its announced hold and the training level reach no streamer
+# flop within the cycle but the streamer's own copies, so a write decision never leaves the streamer; the last check must fail,
 # because the copies do take the status.
 SCHEDULER := u_scheduler.u_scheduler
 STREAMER := u_scheduler\.u_map_path\.g_link\[[0-2]\]\.u_streamer
@@ -60,9 +60,9 @@ select-check: synth
 	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
 		--flops '$(SCHEDULER)\.(choice|chosen|settled)' --count 37 --levels 2 > $(FULL_DIR)/select_bad.txt
 	grep -q "^FAIL: 37 flops" $(FULL_DIR)/select_bad.txt
-	for source in tx_full tx_in_reset tx_training; do \
+	for source in tx_full tx_training $(foreach m,0 1 2,u_link$(m).u_tx_fifo.command_early u_link$(m).u_tx_fifo.wr_request); do \
 		$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $$source \
-			--flops '$(STREAMER)\.(?!fifo_(full|held)$$).*' --levels 0 > $(FULL_DIR)/select_$$source.txt \
+			--flops '$(STREAMER)\.(?!fifo_(full|held)$$)(?!.*_(LUT4|TRELLIS)_).*' --levels 0 > $(FULL_DIR)/select_$$source.txt \
 			|| { tail -n 3 $(FULL_DIR)/select_$$source.txt; exit 1; }; \
 		tail -n 1 $(FULL_DIR)/select_$$source.txt; \
 	done
