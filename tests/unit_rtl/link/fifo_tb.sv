@@ -20,6 +20,7 @@ module fifo_check #(
   logic wr_en = 1'b0, rd_en = 1'b0;
   logic [WIDTH-1:0] wr_data = '0;
   logic wr_full, wr_overflow, wr_in_reset;
+  logic wr_almost_full, wr_hold_ahead;
   logic [WIDTH-1:0] rd_data;
   logic rd_valid, rd_empty, rd_in_reset;
   logic [15:0] rd_dropped;
@@ -50,6 +51,19 @@ module fifo_check #(
   int read_percent = 50;
 
   initial errors = 0;
+
+  // every hold that wr_rst does not start is announced a cycle ahead, and with no margin
+  // the FIFO is almost full exactly when it is full
+  logic wr_ahead_last = 1'b1;
+  int unannounced = 0;
+
+  always @(posedge wr_clk) begin
+    if (wr_in_reset && !wr_rst && !wr_ahead_last)
+      unannounced <= unannounced + 1;
+    if (!wr_in_reset && wr_almost_full != wr_full)
+      unannounced <= unannounced + 1;
+    wr_ahead_last <= wr_hold_ahead;
+  end
 
   always @(posedge wr_clk) begin
     if (!wr_in_reset && wr_hold_last)
@@ -184,6 +198,10 @@ module fifo_check #(
     if (int'(rd_dropped) != epoch_overflows || overflow_pulses == 0 || overflow_pulses > overflows) begin
       $display("%s: read side counts %0d dropped, %0d in the epoch, %0d pulses for %0d overflows",
                NAME, rd_dropped, epoch_overflows, overflow_pulses, overflows);
+      errors = errors + 1;
+    end
+    if (unannounced != 0) begin
+      $display("%s: %0d cycles held without notice or with almost full apart from full", NAME, unannounced);
       errors = errors + 1;
     end
     if (refused != overflows) begin
