@@ -19,6 +19,8 @@ module engine_core
   output logic [LANES-1:0][15:0]      done_end,
   output logic [LANES-1:0][15:0]      done_idle,
   output logic [LANES-1:0][9:0]       done_records,
+  output logic [LANES-1:0][15:0]      done_credit_words,
+  output logic [LANES-1:0][9:0]       done_shortfalls,
   output logic [LANES-1:0]            read_stall,
 
   input  logic                        host_read_valid,
@@ -98,6 +100,8 @@ module engine_core
       .done_end            (done_end[l]),
       .done_idle           (done_idle[l]),
       .done_records        (done_records[l]),
+      .done_credit_words   (done_credit_words[l]),
+      .done_shortfalls     (done_shortfalls[l]),
       .read_stall          (read_stall[l])
     );
   end

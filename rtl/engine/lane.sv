@@ -34,6 +34,8 @@ module lane
   output logic [15:0]    done_end,
   output logic [15:0]    done_idle,
   output logic [9:0]     done_records,
+  output logic [15:0]    done_credit_words,
+  output logic [9:0]     done_shortfalls,
   output logic           read_stall
 );
 
@@ -77,20 +79,17 @@ module lane
     sla_word_t   sla;
     logic [7:0]  poll_age;
     logic [5:0]  frac;
+    logic [13:0] bucket;
   } carry_t;
 
-  // write-back entry, context word without its zero fields
+  // write-back entry, context word without its zero fields; the engine writes a bucket of at
+  // most 16,320, so only its 14 low bits are kept
   typedef struct packed {
-    row_t        row;
+    logic [13:0] bucket;
     logic [15:0] last_grant;
     logic [7:0]  poll_age;
     logic [5:0]  frac;
   } write_back_t;
-
-  typedef struct packed {
-    bank_t       bank;
-    write_back_t data;
-  } queue_entry_t;
 
   // read request queue entry
   typedef struct packed {
@@ -369,12 +368,22 @@ module lane
   // stage a: response arrives
   logic        a_valid;
   carry_t      a_carry;
-  logic [18:0] a_f_sum, a_a_sum, a_m_sum;
+  logic [18:0] a_f_sum, a_m_sum;
+  logic [2:0]  a_a_low;
+  logic [13:0] a_depth, a_bucket;
+  logic [16:0] a_credit;
 
   assign a_valid = response_valid && !sweep3;
   assign a_f_sum = {1'b0, response.sla.f} + 19'(response.context_word.frac_f);
-  assign a_a_sum = {1'b0, response.sla.a} + 19'(response.context_word.frac_a);
+  assign a_a_low = {1'b0, response.sla.a[1:0]} + {1'b0, response.context_word.frac_a};
   assign a_m_sum = {1'b0, response.sla.m} + 19'(response.context_word.frac_m);
+
+  // bucket clamped to the depth over the whole stored field, and the credit of a dynamic
+  // computation, which is A_int alone in the static sweep
+  assign a_depth  = {response.sla.w, 6'd0};
+  assign a_bucket = !response.sla.lb ? 14'd0
+                    : response.context_word.bucket > 20'(a_depth) ? a_depth : response.context_word.bucket[13:0];
+  assign a_credit = 17'(response.sla.a[17:2]) + (dynamic ? 17'(a_bucket) : 17'd0) + 17'(a_a_low[2]);
 
   always_comb begin
     a_carry.slot          = tag_slot[L];
@@ -385,13 +394,14 @@ module lane
     a_carry.id            = response.id;
     a_carry.sla           = response.sla;
     a_carry.poll_age      = response.context_word.poll_age;
-    a_carry.frac          = {a_m_sum[1:0], a_a_sum[1:0], a_f_sum[1:0]};
+    a_carry.frac          = {a_m_sum[1:0], a_a_low[1:0], a_f_sum[1:0]};
+    a_carry.bucket        = a_bucket;
   end
 
   // stage b: whole-word rates
   logic        b_valid;
   carry_t      b_carry;
-  logic [16:0] b_f_int, b_a_int, b_m_int;
+  logic [16:0] b_f_int, b_credit, b_m_int;
   logic [23:0] b_demand;
   logic        b_poll_due;
 
@@ -404,7 +414,7 @@ module lane
   always_ff @(posedge clk) begin
     b_carry    <= a_carry;
     b_f_int    <= a_f_sum[18:2];
-    b_a_int    <= a_a_sum[18:2];
+    b_credit   <= a_credit;
     b_m_int    <= a_m_sum[18:2];
     b_demand   <= dynamic && response.report.present ? response.report.demand : 24'd0;
     b_poll_due <= dynamic && poll_interval != 0 && response.context_word.poll_age >= poll_interval;
@@ -428,7 +438,7 @@ module lane
     c_f_int      <= b_f_int;
     c_m_int      <= b_m_int;
     c_f_overhead <= 18'(b_f_int) + 18'(overhead);
-    c_assured    <= !dynamic || 24'(b_a_int) <= b_demand ? b_a_int : b_demand[16:0];
+    c_assured    <= !dynamic || 24'(b_credit) <= b_demand ? b_credit : b_demand[16:0];
     c_bounded    <= 24'(b_m_int) <= b_demand ? b_m_int : b_demand[16:0];
     c_poll_due   <= b_poll_due;
   end
@@ -555,6 +565,17 @@ module lane
   logic [13:0] lo_alloc_id;
   logic [1:0]  lo_burst_profile;
   logic [16:0] lo_bounded;
+  logic        lo_active;
+  logic [16:0] lo_refill;
+  logic [15:0] lo_drawn;
+
+  // pass 3 draws the bucket by the g1 above F_int, read again with the row; a polling grant
+  // draws nothing
+  logic [16:0] a_f_int;
+  logic [16:0] a_above_fixed;
+
+  assign a_f_int       = a_f_sum[18:2];
+  assign a_above_fixed = 17'(second_view.g12) - a_f_int;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -571,6 +592,7 @@ module lane
     lo_rem_overhead  <= rem - 16'(overhead);
     lo_amount        <= loop_amount[15:0];
     lo_bounded       <= e_bounded;
+    lo_active        <= loop_active;
     if (sweep3) begin
       lo_carry         <= a_carry;
       lo_carry.first   <= second_view.first;
@@ -580,6 +602,8 @@ module lane
       lo_poll          <= second_view.poll;
       lo_alloc_id      <= second_view.alloc_id;
       lo_burst_profile <= second_view.burst_profile;
+      lo_refill        <= a_credit;
+      lo_drawn         <= second_view.poll || a_above_fixed[16] ? 16'd0 : a_above_fixed[15:0];
     end else begin
       lo_carry         <= e_carry;
       lo_g12           <= '0;
@@ -588,6 +612,8 @@ module lane
       lo_poll          <= e_poll;
       lo_alloc_id      <= e_carry.id.alloc_id;
       lo_burst_profile <= e_carry.id.burst_profile;
+      lo_refill        <= 17'(e_carry.bucket);
+      lo_drawn         <= '0;
     end
   end
 
@@ -604,7 +630,7 @@ module lane
   // uncorrectable word, restarts its fractions and poll age from 0.
   logic         emitting, emit, write_back, restart;
   logic         onu_emitted, onu_started;
-  queue_entry_t write_entry;
+  write_back_t  write_entry;
 
   assign emitting    = lo_valid && (sweep3 || static_sweep);
   assign emit        = emitting && lo_slot_valid && granted;
@@ -634,18 +660,27 @@ module lane
     record.size           <= grant_total;
   end
 
+  // bucket banked up to the depth; pass 3 adds the credit less the draw, the static sweep keeps
+  // the clamped bucket
+  logic [16:0] bucket_left;
+  logic [13:0] bucket_depth;
+  logic        class_slot;
+
+  assign bucket_left  = lo_refill - 17'(lo_drawn);
+  assign bucket_depth = {lo_carry.sla.w, 6'd0};
+  assign class_slot   = lo_carry.sla.lb && !restart;
+
   always_comb begin
-    write_entry.bank            = lo_carry.slot[2:0];
-    write_entry.data.row        = {port, lo_carry.slot[8:3]};
-    write_entry.data.last_grant = grant_total;
-    write_entry.data.poll_age   = granted || restart ? 8'd0
-                                  : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
-    write_entry.data.frac       = restart ? 6'd0 : lo_carry.frac;
+    write_entry.bucket     = !class_slot ? 14'd0 : bucket_left > 17'(bucket_depth) ? bucket_depth : bucket_left[13:0];
+    write_entry.last_grant = grant_total;
+    write_entry.poll_age   = granted || restart ? 8'd0
+                             : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
+    write_entry.frac       = restart ? 6'd0 : lo_carry.frac;
   end
 
   // computation sums
-  logic [15:0] granted_sum;
-  logic [9:0]  record_count;
+  logic [15:0] granted_sum, credit_sum;
+  logic [9:0]  record_count, shortfall_count;
 
   always_ff @(posedge clk)
     if (accept) begin
@@ -654,6 +689,16 @@ module lane
     end else if (emit) begin
       granted_sum  <= granted_sum + grant_total;
       record_count <= record_count + 10'd1;
+    end
+
+  // class sums of pass 3, from slots whose rows both sweeps read without an uncorrectable word
+  always_ff @(posedge clk)
+    if (accept) begin
+      credit_sum      <= '0;
+      shortfall_count <= '0;
+    end else if (emitting && sweep3 && class_slot) begin
+      credit_sum      <= credit_sum + lo_drawn;
+      shortfall_count <= shortfall_count + 10'(lo_active);
     end
 
   // rotating start, from the last pass 3 grant
@@ -748,7 +793,7 @@ module lane
       onu_unmet   <= y_onu_unmet;
       onu_charged <= y_charged_after;
       reserve     <= reserve + (close_previous ? 17'(overhead) : 17'd0) + (close_this ? 17'(overhead) : 17'd0);
-      if (y_carry.sla.na && y_carry.sla.w != 0 && y_unmet != 0)
+      if (y_carry.sla.na && !y_carry.sla.lb && y_carry.sla.w != 0 && y_unmet != 0)
         weight_sum <= weight_sum + 17'(y_carry.sla.w);
       if (y_carry.slot == start_given)
         start_is_first <= y_carry.first;
@@ -763,7 +808,7 @@ module lane
     y_entry.g1            = y_g1;
     y_entry.unmet         = y_unmet;
     y_entry.w             = y_carry.sla.w;
-    y_entry.na            = y_carry.sla.na;
+    y_entry.na            = y_carry.sla.na && !y_carry.sla.lb;
     y_entry.poll          = y_poll;
     y_entry.first         = y_carry.first;
     y_entry.valid         = y_carry.valid;
@@ -935,17 +980,28 @@ module lane
 
   // write-back queue: distributed RAM behind a head and the entry after it, both registered
   // and refilled one per cycle
-  queue_entry_t     write_queue [QUEUE];
+  // A sweep writes back every slot it reads, in its read order, and the queue is empty when a
+  // sweep that writes starts. The entries therefore hold no address: the slot of the entry at the
+  // queue's output is counted from the sweep's first slot.
+  write_back_t      write_queue [QUEUE];
   logic [3:0]       queue_write_pointer, queue_read_pointer;
   logic [4:0]       queue_count;
   logic             queue_head_valid, queue_next_valid, refill;
-  queue_entry_t     queue_out;
+  write_back_t      queue_out;
   write_back_t      queue_head, queue_next;
+  row_t             queue_head_row, queue_next_row;
   logic [BANKS-1:0] queue_head_bank, queue_next_bank;
   logic             queue_filled;
+  slot_t            drain_slot;
 
   assign queue_out = write_queue[queue_read_pointer];
   assign refill    = queue_filled && (write_grant || !queue_next_valid);
+
+  always_ff @(posedge clk)
+    if (sweep_load)
+      drain_slot <= sweep_from;
+    else if (refill)
+      drain_slot <= drain_slot == last_slot ? 9'd0 : drain_slot + 9'd1;
 
   always_ff @(posedge clk)
     if (write_back)
@@ -977,22 +1033,25 @@ module lane
 
   always_ff @(posedge clk) begin
     if (write_grant ? !queue_next_valid : !queue_head_valid) begin
-      queue_head      <= queue_out.data;
-      queue_head_bank <= BANKS'(1) << queue_out.bank;
+      queue_head      <= queue_out;
+      queue_head_row  <= {port, drain_slot[8:3]};
+      queue_head_bank <= BANKS'(1) << drain_slot[2:0];
     end else if (write_grant) begin
       queue_head      <= queue_next;
+      queue_head_row  <= queue_next_row;
       queue_head_bank <= queue_next_bank;
     end
     if (write_grant ? queue_next_valid : queue_head_valid && !queue_next_valid) begin
-      queue_next      <= queue_out.data;
-      queue_next_bank <= BANKS'(1) << queue_out.bank;
+      queue_next      <= queue_out;
+      queue_next_row  <= {port, drain_slot[8:3]};
+      queue_next_bank <= BANKS'(1) << drain_slot[2:0];
     end
   end
 
   assign write_head    = queue_head_valid ? queue_head_bank : '0;
   assign write_next    = queue_next_valid ? queue_next_bank : '0;
-  assign write_row     = queue_head.row;
-  assign write_context = '{spare: '0, reserved_high: '0, last_grant: queue_head.last_grant,
+  assign write_row     = queue_head_row;
+  assign write_context = '{bucket: 20'(queue_head.bucket), reserved_high: '0, last_grant: queue_head.last_grant,
                            reserved_low: '0, poll_age: queue_head.poll_age,
                            frac_m: queue_head.frac[5:4], frac_a: queue_head.frac[3:2],
                            frac_f: queue_head.frac[1:0]};
@@ -1051,6 +1110,20 @@ module lane
                         && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
         else $error("lane: port %0d ends with a read or write-back outstanding", port);
     end
+
+  // the queue's entries carry no slot, so every write-back must come in sweep order
+  slot_t written_slot;
+
+  always_ff @(posedge clk)
+    if (sweep_load)
+      written_slot <= sweep_from;
+    else if (write_back)
+      written_slot <= written_slot == last_slot ? 9'd0 : written_slot + 9'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (!write_back || lo_carry.slot == written_slot)
+        else $error("lane: write-back of slot %0d where the sweep order gives %0d", lo_carry.slot, written_slot);
 `endif
 
   always_ff @(posedge clk)
@@ -1061,6 +1134,8 @@ module lane
       done_end            <= capacity - rem;
       done_idle           <= rem;
       done_records        <= record_count;
+      done_credit_words   <= credit_sum;
+      done_shortfalls     <= shortfall_count;
     end
 
 endmodule

@@ -30,7 +30,7 @@ package host_pkg;
   localparam logic [3:0] OFFSET_STATUS           = 4'h5;
   localparam logic [3:0] OFFSET_FRAME            = 4'h6;
   localparam logic [3:0] OFFSET_GRANTED_WORDS    = 4'h7;
-  localparam logic [3:0] OFFSET_IDLE_WORDS       = 4'hC;
+  localparam logic [3:0] OFFSET_LB_SHORTFALLS    = 4'hE;
 
   // alarm flags
   localparam int ALARM_BITS            = 9;
@@ -47,19 +47,21 @@ package host_pkg;
   localparam logic [1:0] TABLE_CONTEXT = 2'd2;
   localparam logic [1:0] TABLE_REPORT  = 2'd3;
 
-  // statistics counters: six per port, then three per link and two for the banks
-  localparam int PORT_COUNTERS     = 6;
+  // statistics counters: eight per port, then three per link and two for the banks
+  localparam int PORT_COUNTERS     = 8;
   localparam int COUNTER_GRANTED   = 0;
   localparam int COUNTER_ACCEPTED  = 1;
   localparam int COUNTER_REJECTED  = 2;
   localparam int COUNTER_MAPS      = 3;
   localparam int COUNTER_MISSES    = 4;
   localparam int COUNTER_IDLE      = 5;
-  localparam int COUNTER_RX_DROPPED      = 72;
-  localparam int COUNTER_FORMAT_ERRORS   = 75;
-  localparam int COUNTER_ECC_CORRECTED   = 78;
-  localparam int COUNTER_ECC_UNCORRECTED = 79;
-  localparam int COUNTERS          = 80;
+  localparam int COUNTER_LB_CREDIT     = 6;
+  localparam int COUNTER_LB_SHORTFALLS = 7;
+  localparam int COUNTER_RX_DROPPED      = 96;
+  localparam int COUNTER_FORMAT_ERRORS   = 99;
+  localparam int COUNTER_ECC_CORRECTED   = 102;
+  localparam int COUNTER_ECC_UNCORRECTED = 103;
+  localparam int COUNTERS          = 104;
 
   typedef logic [6:0] counter_index_t;
 

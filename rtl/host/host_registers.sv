@@ -47,6 +47,9 @@ module host_registers
   input  logic [PORTS-1:0][15:0]    granted_words,
   input  logic [PORTS-1:0]          idle_valid,
   input  logic [PORTS-1:0][15:0]    idle_words,
+  input  logic [PORTS-1:0]          class_valid,
+  input  logic [PORTS-1:0][15:0]    class_credit_words,
+  input  logic [PORTS-1:0][9:0]     class_shortfalls,
   input  logic [PORTS-1:0]          report_accepted,
   input  logic [PORTS-1:0]          report_rejected,
   input  logic [PORTS-1:0]          map_sent,
@@ -99,11 +102,10 @@ module host_registers
   assign is_port               = bus_address[15:8] == PORT_PAGE && selected < port_t'(PORTS);
   assign is_counter            = (is_global && global_counter_offset < 8'(COUNTERS - COUNTER_RX_DROPPED))
                                  || (is_port && bus_address[3:0] >= OFFSET_GRANTED_WORDS
-                                     && bus_address[3:0] <= OFFSET_IDLE_WORDS);
+                                     && bus_address[3:0] <= OFFSET_LB_SHORTFALLS);
   assign index                 = is_global
                                  ? counter_index_t'(COUNTER_RX_DROPPED) + counter_index_t'(global_counter_offset)
-                                 : counter_index_t'({selected, 2'b00}) + counter_index_t'({selected, 1'b0})
-                                   + counter_index_t'(port_counter_offset);
+                                 : counter_index_t'({selected, 3'b000}) + counter_index_t'(port_counter_offset);
 
   // fields of the selected port, registered ahead of the offset mux
   typedef struct packed {
@@ -171,6 +173,9 @@ module host_registers
     .granted_words     (granted_words),
     .idle_valid        (idle_valid),
     .idle_words        (idle_words),
+    .class_valid       (class_valid),
+    .class_credit_words (class_credit_words),
+    .class_shortfalls  (class_shortfalls),
     .report_accepted   (report_accepted),
     .report_rejected   (report_rejected),
     .map_sent          (map_sent),

@@ -10,6 +10,9 @@ module host_statistics
   input  logic [PORTS-1:0][15:0]   granted_words,
   input  logic [PORTS-1:0]         idle_valid,
   input  logic [PORTS-1:0][15:0]   idle_words,
+  input  logic [PORTS-1:0]         class_valid,
+  input  logic [PORTS-1:0][15:0]   class_credit_words,
+  input  logic [PORTS-1:0][9:0]    class_shortfalls,
   input  logic [PORTS-1:0]         report_accepted,
   input  logic [PORTS-1:0]         report_rejected,
   input  logic [PORTS-1:0]         map_sent,
@@ -28,13 +31,14 @@ module host_statistics
 
   // Event counts and word sums run free in small counters. A sweep visits one
   // counter per cycle and adds the change since its last visit, kept next to the
-  // count in the counter RAM. A sweep takes 80 cycles plus one per host read,
+  // count in the counter RAM. A sweep takes 104 cycles plus one per host read,
   // and a host read comes at most once in seven cycles, so a sweep takes at most
-  // 94 cycles, well under the 128 events a 7-bit count can tell apart. Maps come
+  // 122 cycles, under the 128 events a 7-bit count can tell apart. Maps come
   // once per computation, so a 2-bit count holds them. A port can miss a window
   // and two maps in one cycle, so its misses arrive as a count of up to three and
   // take the full event width. A port gets at most one word amount of 16 bits per
-  // cycle, so a 23-bit sum changes by less than its range in a sweep.
+  // cycle, so a 23-bit sum changes by less than its range in a sweep. The class
+  // shortfalls of a computation arrive as one amount, like its words.
   localparam int EVENT_BITS  = 7;
   localparam int AMOUNT_BITS = 23;
 
@@ -42,7 +46,7 @@ module host_statistics
     if (i >= COUNTER_RX_DROPPED)
       return EVENT_BITS;
     case (i % PORT_COUNTERS)
-      COUNTER_GRANTED, COUNTER_IDLE: return 0;
+      COUNTER_GRANTED, COUNTER_IDLE, COUNTER_LB_CREDIT, COUNTER_LB_SHORTFALLS: return 0;
       COUNTER_MAPS:                  return 2;
       default:                       return EVENT_BITS;
     endcase
@@ -59,21 +63,29 @@ module host_statistics
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int BASE = PORT_COUNTERS * p;
 
-    logic [AMOUNT_BITS-1:0] granted, idle;
+    logic [AMOUNT_BITS-1:0] granted, idle, credit, shortfalls;
 
     always_ff @(posedge clk) begin
       if (granted_valid[p])
         granted <= granted + AMOUNT_BITS'(granted_words[p]);
       if (idle_valid[p])
         idle <= idle + AMOUNT_BITS'(idle_words[p]);
+      if (class_valid[p]) begin
+        credit     <= credit + AMOUNT_BITS'(class_credit_words[p]);
+        shortfalls <= shortfalls + AMOUNT_BITS'(class_shortfalls[p]);
+      end
       if (rst) begin
-        granted <= '0;
-        idle    <= '0;
+        granted    <= '0;
+        idle       <= '0;
+        credit     <= '0;
+        shortfalls <= '0;
       end
     end
 
-    assign pending[BASE + COUNTER_GRANTED] = granted;
-    assign pending[BASE + COUNTER_IDLE]    = idle;
+    assign pending[BASE + COUNTER_GRANTED]       = granted;
+    assign pending[BASE + COUNTER_IDLE]          = idle;
+    assign pending[BASE + COUNTER_LB_CREDIT]     = credit;
+    assign pending[BASE + COUNTER_LB_SHORTFALLS] = shortfalls;
 
     assign event_count[BASE + COUNTER_ACCEPTED] = 2'(report_accepted[p]);
     assign event_count[BASE + COUNTER_REJECTED] = 2'(report_rejected[p]);

@@ -23,7 +23,7 @@ package dba_pkg;
   } id_word_t;
 
   typedef struct packed {
-    logic be;
+    logic lb;
     logic na;
     logic [7:0] w;
     logic [17:0] m;
@@ -32,7 +32,7 @@ package dba_pkg;
   } sla_word_t;
 
   typedef struct packed {
-    logic [19:0] spare;
+    logic [19:0] bucket;
     logic [11:0] reserved_high;
     logic [15:0] last_grant;
     logic [1:0] reserved_low;

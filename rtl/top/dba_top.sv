@@ -388,7 +388,8 @@ module dba_top
   port_t [LANES-1:0]            done_port;
   slot_t [LANES-1:0]            done_rotating_start;
   logic [LANES-1:0][15:0]       done_granted, done_end, done_idle;
-  logic [LANES-1:0][9:0]        done_records;
+  logic [LANES-1:0][9:0]        done_records, done_shortfalls;
+  logic [LANES-1:0][15:0]       done_credit_words;
 
   logic        bank_read_valid, bank_read_half, bank_read_accepted;
   logic [1:0]  bank_read_table;
@@ -414,6 +415,8 @@ module dba_top
     .done_end                    (done_end),
     .done_idle                   (done_idle),
     .done_records                (done_records),
+    .done_credit_words           (done_credit_words),
+    .done_shortfalls             (done_shortfalls),
     .read_stall                  (read_stall),
     .host_read_valid             (bank_read_valid),
     .host_read_table             (bank_read_table),
@@ -545,14 +548,17 @@ module dba_top
 
   // map totals to the statistics, one lane per cycle
   // A lane finishes a map at most once per computation, so a total waits
-  // here for at most three cycles and the words can share one bus.
+  // here for at most three cycles and the words can share one bus. The class
+  // sums are the lane's own, which it holds from its end until its next end.
   logic [LANES-1:0]       total_pending;
   port_t [LANES-1:0]      total_port;
-  logic [LANES-1:0][15:0] total_idle, total_granted;
+  logic [LANES-1:0][15:0] total_idle, total_granted, total_credit;
+  logic [LANES-1:0][9:0]  total_shortfalls;
   logic [1:0]             total_pick;
   logic                   total_any;
   logic [PORTS-1:0]       port_built;
-  logic [PORTS-1:0][15:0] port_idle, port_granted;
+  logic [PORTS-1:0][15:0] port_idle, port_granted, port_credit;
+  logic [PORTS-1:0][9:0]  port_shortfalls;
 
   always_comb begin
     total_pick = '0;
@@ -572,23 +578,30 @@ module dba_top
         total_port[l]    <= map_built_port[l];
         total_idle[l]    <= idle_words[l];
         total_granted[l] <= granted_words[l];
+        total_credit[l]     <= done_credit_words[l];
+        total_shortfalls[l] <= done_shortfalls[l];
       end else if (total_any && total_pick == 2'(l)) begin
         total_pending[l] <= 1'b0;
       end
 
   // the picked total is registered, so that the statistics add it up from flops
-  logic [15:0] built_idle, built_granted;
+  logic [15:0] built_idle, built_granted, built_credit;
+  logic [9:0]  built_shortfalls;
 
   always_ff @(posedge eng_clk) begin
     for (int p = 0; p < PORTS; p++)
       port_built[p] <= !eng_rst && total_any && total_port[total_pick] == port_t'(p);
-    built_idle    <= total_idle[total_pick];
-    built_granted <= total_granted[total_pick];
+    built_idle       <= total_idle[total_pick];
+    built_granted    <= total_granted[total_pick];
+    built_credit     <= total_credit[total_pick];
+    built_shortfalls <= total_shortfalls[total_pick];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_total
-    assign port_idle[p]    = built_idle;
-    assign port_granted[p] = built_granted;
+    assign port_idle[p]       = built_idle;
+    assign port_granted[p]    = built_granted;
+    assign port_credit[p]     = built_credit;
+    assign port_shortfalls[p] = built_shortfalls;
   end
 
   // frame number of the last map header per port
@@ -644,6 +657,9 @@ module dba_top
     .granted_words               (port_granted),
     .idle_valid                  (port_built),
     .idle_words                  (port_idle),
+    .class_valid                 (port_built),
+    .class_credit_words          (port_credit),
+    .class_shortfalls            (port_shortfalls),
     .report_accepted             (report_accepted),
     .report_rejected             (report_rejected),
     .map_sent                    (maps_sent),

@@ -234,7 +234,7 @@ module tb_top (
     if ($value$plusargs("dba_context_flip=%d", context_index)) begin
       if (!$value$plusargs("dba_context_bit=%d", flip))
         flip = 3;
-      if (context_index < 0 || context_index >= CONTEXTS || flip < 0 || flip > 37)
+      if (context_index < 0 || context_index >= CONTEXTS || flip < 0 || flip >= $bits(`DBA_BANK(0).context_memory[0]))
         $fatal(1, "context flip: context %0d bit %0d is out of range", context_index, flip);
       case (context_index % dba_pkg::BANKS)
         0: `DBA_BANK(0).context_memory[context_index / dba_pkg::BANKS][flip] ^= 1'b1;

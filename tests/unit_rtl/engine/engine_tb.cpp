@@ -439,6 +439,7 @@ void provision(dba::PortState &state, std::mt19937_64 &random, bool full) {
         sla.m = pick(0, 1600);
         sla.w = static_cast<uint8_t>(pick(0, 255));
         sla.na = pick(0, 1);
+        sla.lb = pick(0, 3) == 0;
     }
 }
 

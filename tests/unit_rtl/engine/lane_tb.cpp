@@ -3,6 +3,7 @@
 #include "dba_model.hpp"
 #include "verilated.h"
 
+#include <algorithm>
 #include <array>
 #include <cstdio>
 #include <filesystem>
@@ -59,6 +60,7 @@ struct Record {
 struct Outcome {
     std::vector<Record> records;
     uint16_t rotating_start = 0, granted = 0, end = 0, idle = 0, count = 0;
+    uint32_t credit_words = 0, shortfalls = 0;
     uint64_t cycles = 0, stalls = 0, pass3_at = 0;
 };
 
@@ -110,6 +112,8 @@ public:
         outcome.end = lane_.done_end;
         outcome.idle = lane_.done_idle;
         outcome.count = lane_.done_records;
+        outcome.credit_words = lane_.done_credit_words;
+        outcome.shortfalls = lane_.done_shortfalls;
         step();
         return outcome;
     }
@@ -243,16 +247,18 @@ struct Scenario {
     double report_present;
     double static_chance;
     double na_chance;
+    double lb_chance;
 };
 
 const Scenario kScenarios[] = {
-    {"mixed", 1, 512, 8, 32, 1000, 38880, 4000, 20000, 0.8, 0.1, 0.6},
-    {"small ONUs", 256, 512, 1, 255, 9720, 9720, 200, 400, 0.9, 0.0, 0.6},
-    {"one demand", 512, 512, 4, 16, 38880, 38880, 0, 0, 0.0, 0.0, 0.6},
-    {"tight", 1, 64, 3, 255, 100, 2000, 2000, 5000, 0.9, 0.1, 0.6},
-    {"wide", 400, 512, 16, 8, 60000, 65535, 60000, 16000000, 0.7, 0.05, 0.6},
-    {"static", 1, 512, 8, 32, 1000, 38880, 4000, 20000, 0.8, 1.0, 0.6},
-    {"best effort", 64, 512, 6, 64, 20000, 65535, 100, 800, 0.7, 0.0, 0.1},
+    {"mixed", 1, 512, 8, 32, 1000, 38880, 4000, 20000, 0.8, 0.1, 0.6, 0.2},
+    {"small ONUs", 256, 512, 1, 255, 9720, 9720, 200, 400, 0.9, 0.0, 0.6, 0.0},
+    {"one demand", 512, 512, 4, 16, 38880, 38880, 0, 0, 0.0, 0.0, 0.6, 0.0},
+    {"tight", 1, 64, 3, 255, 100, 2000, 2000, 5000, 0.9, 0.1, 0.6, 0.3},
+    {"wide", 400, 512, 16, 8, 60000, 65535, 60000, 16000000, 0.7, 0.05, 0.6, 0.2},
+    {"static", 1, 512, 8, 32, 1000, 38880, 4000, 20000, 0.8, 1.0, 0.6, 0.3},
+    {"best effort", 64, 512, 6, 64, 20000, 65535, 100, 800, 0.7, 0.0, 0.1, 0.0},
+    {"latency bound", 1, 512, 6, 32, 2000, 38880, 2000, 40000, 0.6, 0.1, 0.5, 0.6},
 };
 
 // hand-worked allocation cases of tests/cases, checked against the lane alone
@@ -305,12 +311,14 @@ public:
             sla.m = static_cast<uint32_t>(value(keys, "m", 0));
             sla.w = static_cast<uint8_t>(value(keys, "w", 0));
             sla.na = value(keys, "na", 0);
+            sla.lb = value(keys, "lb", 0);
             dba::Context context;
             context.frac_f = static_cast<uint8_t>(value(keys, "frac_f", 0));
             context.frac_a = static_cast<uint8_t>(value(keys, "frac_a", 0));
             context.frac_m = static_cast<uint8_t>(value(keys, "frac_m", 0));
             context.poll_age = static_cast<uint8_t>(value(keys, "age", 0));
             context.last_grant = static_cast<uint16_t>(value(keys, "last", 0));
+            context.bucket = static_cast<uint32_t>(value(keys, "bucket", 0));
             bench_.tables.id[kPort * 512 + slot] = dba::pack_id(id);
             bench_.tables.sla[kPort * 512 + slot] = dba::pack_sla(sla);
             bench_.tables.context[kPort * 512 + slot] = dba::pack_context(context);
@@ -369,7 +377,8 @@ public:
         for (auto &[slot, want] : frame_.contexts) {
             dba::Context got = dba::unpack_context(bench_.tables.context[kPort * 512 + slot]);
             if (got.frac_f != want["frac_f"] || got.frac_a != want["frac_a"] || got.frac_m != want["frac_m"] ||
-                got.poll_age != want["age"] || got.last_grant != want["last"])
+                got.poll_age != want["age"] || got.last_grant != want["last"] ||
+                (want.count("bucket") && got.bucket != static_cast<uint32_t>(want["bucket"])))
                 fail(where + "context of slot " + std::to_string(slot));
         }
         start_ = outcome.rotating_start;
@@ -457,6 +466,7 @@ int main(int argc, char **argv) {
     int computations = 0, records = 0, with_g2 = 0, with_g3 = 0, polls = 0, statics = 0;
     uint64_t ideal_cycles = 0, ideal_slots = 0;
     long overhead_low = 1 << 30, overhead_high = 0, static_low = 1 << 30, static_high = 0;
+    long class_slots = 0, class_credit = 0, class_shortfalls = 0;
 
     for (int round = 0; round < rounds; ++round) {
         const Scenario &scenario = kScenarios[round % (sizeof kScenarios / sizeof kScenarios[0])];
@@ -489,12 +499,23 @@ int main(int argc, char **argv) {
             sla.m = chance(0.1) ? 262143 : pick(0, rate * 4 + 8);
             sla.w = static_cast<uint8_t>(chance(0.2) ? 0 : pick(1, 255));
             sla.na = chance(scenario.na_chance);
+            sla.lb = chance(scenario.lb_chance);
             dba::Context &context = state.context[s];
             context.frac_f = pick(0, 3);
             context.frac_a = pick(0, 3);
             context.frac_m = pick(0, 3);
             context.poll_age = static_cast<uint8_t>(pick(0, 255));
             context.last_grant = static_cast<uint16_t>(pick(0, 65535));
+            // stored buckets: empty, within the depth, above it after a lowered w, the full field
+            int depth = 64 * sla.w;
+            switch (pick(0, 6)) {
+            case 0: context.bucket = 0; break;
+            case 1: context.bucket = 0xFFFFF; break;
+            case 2: context.bucket = static_cast<uint32_t>(pick(depth, 0xFFFFF)); break;
+            case 3: context.bucket = static_cast<uint32_t>(pick(depth, 0x3FFF)); break;
+            case 4: context.bucket = static_cast<uint32_t>(depth); break;
+            default: context.bucket = static_cast<uint32_t>(pick(0, depth)); break;
+            }
         }
         if (scenario.rate_max == 0) {
             int only = pick(0, state.config.n - 1);
@@ -592,6 +613,16 @@ int main(int argc, char **argv) {
             uint32_t granted = 0;
             for (const auto &grant : expected.grants) granted += grant.size;
             if (outcome.granted != granted) fail("granted sum");
+            if (outcome.credit_words != expected.latency_bound.credit_words ||
+                outcome.shortfalls != expected.latency_bound.shortfalls)
+                fail("class sums " + std::to_string(outcome.credit_words) + "/" +
+                     std::to_string(expected.latency_bound.credit_words) + " words, " +
+                     std::to_string(outcome.shortfalls) + "/" + std::to_string(expected.latency_bound.shortfalls) +
+                     " shortfalls");
+            class_slots += static_cast<int>(std::count_if(state.sla.begin(), state.sla.begin() + state.config.n,
+                                                          [](const dba::SlaWord &sla) { return sla.lb; }));
+            class_credit += expected.latency_bound.credit_words;
+            class_shortfalls += expected.latency_bound.shortfalls;
             if (outcome.rotating_start != expected_state.rotating_start)
                 fail("rotating start " + std::to_string(outcome.rotating_start) + " expected " +
                      std::to_string(expected_state.rotating_start));
@@ -611,6 +642,8 @@ int main(int argc, char **argv) {
 
     std::printf("computations %d (%d static), records %d (%d with g2, %d with g3, %d polls)\n", computations,
                 statics, records, with_g2, with_g3, polls);
+    std::printf("latency-bound slots swept %ld, words from credit %ld, shortfalls %ld\n", class_slots, class_credit,
+                class_shortfalls);
     if (ideal_slots)
         std::printf("dynamic computations without stalls: %.3f cycles per slot over %llu slots\n",
                     static_cast<double>(ideal_cycles) / static_cast<double>(ideal_slots),

@@ -98,8 +98,9 @@ module host_tb;
   logic [12:0] bank_write_index;
   logic [63:0] bank_write_data;
 
-  logic [PORTS-1:0]       granted_valid = '0, idle_valid = '0;
-  logic [PORTS-1:0][15:0] granted_words = '0, idle_words = '0;
+  logic [PORTS-1:0]       granted_valid = '0, idle_valid = '0, class_valid = '0;
+  logic [PORTS-1:0][15:0] granted_words = '0, idle_words = '0, class_credit_words = '0;
+  logic [PORTS-1:0][9:0]  class_shortfalls = '0;
   logic [PORTS-1:0]       report_accepted = '0, report_rejected = '0, map_sent = '0;
   logic [PORTS-1:0][1:0]  deadline_miss = '0;
   logic [LINKS-1:0]       rx_locked = '0, peer_locked = '0, rx_dropped = '0, format_error = '0;
@@ -115,6 +116,7 @@ module host_tb;
     .bank_response_valid, .bank_response_data, .bank_response_uncorrectable,
     .bank_write_valid, .bank_write_table, .bank_write_index, .bank_write_data, .bank_write_accepted,
     .granted_valid, .granted_words, .idle_valid, .idle_words,
+    .class_valid, .class_credit_words, .class_shortfalls,
     .report_accepted, .report_rejected, .map_sent, .deadline_miss,
     .rx_locked, .peer_locked, .rx_dropped, .format_error, .ecc_corrected, .ecc_uncorrectable
   );
@@ -409,6 +411,7 @@ module host_tb;
     deadline_miss     <= '0;
     granted_valid     <= '0;
     idle_valid        <= '0;
+    class_valid       <= '0;
     rx_dropped        <= '0;
     format_error      <= '0;
     ecc_corrected     <= 1'b0;
@@ -467,16 +470,24 @@ module host_tb;
         if (word_gap[p] > 0)
           word_gap[p]--;
         else if ($urandom_range(999) < word_chance) begin
-          logic [15:0] granted, idle;
-          granted = 16'($urandom);
-          idle    = 16'($urandom);
+          logic [15:0] granted, idle, credit;
+          logic [9:0]  shortfalls;
+          granted    = 16'($urandom);
+          idle       = 16'($urandom);
+          credit     = 16'($urandom);
+          shortfalls = 10'($urandom_range(512));
           word_gap[p] = word_spacing;
-          granted_valid[p] <= 1'b1;
-          granted_words[p] <= granted;
-          idle_valid[p]    <= 1'b1;
-          idle_words[p]    <= idle;
-          expected[PORT_COUNTERS * p + COUNTER_GRANTED] += 32'(granted);
-          expected[PORT_COUNTERS * p + COUNTER_IDLE]    += 32'(idle);
+          granted_valid[p]      <= 1'b1;
+          granted_words[p]      <= granted;
+          idle_valid[p]         <= 1'b1;
+          idle_words[p]         <= idle;
+          class_valid[p]        <= 1'b1;
+          class_credit_words[p] <= credit;
+          class_shortfalls[p]   <= shortfalls;
+          expected[PORT_COUNTERS * p + COUNTER_GRANTED]       += 32'(granted);
+          expected[PORT_COUNTERS * p + COUNTER_IDLE]          += 32'(idle);
+          expected[PORT_COUNTERS * p + COUNTER_LB_CREDIT]     += 32'(credit);
+          expected[PORT_COUNTERS * p + COUNTER_LB_SHORTFALLS] += 32'(shortfalls);
           if (!amounts_only) begin
             map_sent[p] <= 1'b1;
             expected[PORT_COUNTERS * p + COUNTER_MAPS]++;
@@ -872,7 +883,7 @@ module host_tb;
     // statistics under random traffic and dispatches
     event_percent = 30;
     for (int i = 0; i < 40; i++)
-      read1(16'(port_address(i % PORTS, OFFSET_GRANTED_WORDS + 4'(i % 6))), word);
+      read1(16'(port_address(i % PORTS, OFFSET_GRANTED_WORDS + 4'(i % PORT_COUNTERS))), word);
     event_percent = 0;
     #(3000000);
     check_counters("statistics");
@@ -884,7 +895,7 @@ module host_tb;
     word_chance  = 100;
     event_percent = 30;
     for (int i = 0; i < 12; i++)
-      read1(16'(port_address(i % PORTS, OFFSET_GRANTED_WORDS + 4'(i % 6))), word);
+      read1(16'(port_address(i % PORTS, OFFSET_GRANTED_WORDS + 4'(i % PORT_COUNTERS))), word);
     event_percent = 0;
     word_spacing  = 300;
     word_chance   = 5;
@@ -1012,7 +1023,7 @@ module host_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd3_000_000_000);
     fail("time-out");
     $display("FAIL host_tb");
     $finish;

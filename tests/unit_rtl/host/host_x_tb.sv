@@ -41,6 +41,7 @@ module host_x_tb;
     .bank_write_valid (bank_write_valid), .bank_write_table (bank_write_table),
     .bank_write_index (bank_write_index), .bank_write_data (bank_write_data), .bank_write_accepted (1'b0),
     .granted_valid ('0), .granted_words ('0), .idle_valid ('0), .idle_words ('0),
+    .class_valid ('0), .class_credit_words ('0), .class_shortfalls ('0),
     .report_accepted ('0), .report_rejected ('0), .map_sent ('0), .deadline_miss ('0),
     .rx_locked ('0), .peer_locked ('0), .rx_dropped ('0), .format_error ('0),
     .ecc_corrected (1'b0), .ecc_uncorrectable (1'b0)
