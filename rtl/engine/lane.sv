@@ -371,6 +371,8 @@ module lane
   logic [18:0] a_f_sum, a_m_sum;
   logic [2:0]  a_a_low;
   logic [13:0] a_depth, a_bucket;
+  logic        a_full;
+  logic [17:0] a_credit_sum;
   logic [16:0] a_credit;
 
   assign a_valid = response_valid && !sweep3;
@@ -380,10 +382,13 @@ module lane
 
   // bucket clamped to the depth over the whole stored field, and the credit of a dynamic
   // computation, which is A_int alone in the static sweep
-  assign a_depth  = {response.sla.w, 6'd0};
-  assign a_bucket = !response.sla.lb ? 14'd0
-                    : response.context_word.bucket > 20'(a_depth) ? a_depth : response.context_word.bucket[13:0];
-  assign a_credit = 17'(response.sla.a[17:2]) + (dynamic ? 17'(a_bucket) : 17'd0) + 17'(a_a_low[2]);
+  // D has six low zeros, so min(b, D) is D exactly when b[19:6] is at least w. The carry of
+  // A[1:0] + frac_a enters the credit adder as its carry in, through the low bit of both operands.
+  assign a_depth      = {response.sla.w, 6'd0};
+  assign a_full       = response.context_word.bucket[19:14] != 0 || response.context_word.bucket[13:6] >= response.sla.w;
+  assign a_bucket     = !response.sla.lb ? 14'd0 : a_full ? a_depth : response.context_word.bucket[13:0];
+  assign a_credit_sum = {1'b0, response.sla.a[17:2], 1'b1} + {3'd0, dynamic ? a_bucket : 14'd0, a_a_low[2]};
+  assign a_credit     = a_credit_sum[17:1];
 
   always_comb begin
     a_carry.slot          = tag_slot[L];
@@ -577,6 +582,13 @@ module lane
   assign a_f_int       = a_f_sum[18:2];
   assign a_above_fixed = 17'(second_view.g12) - a_f_int;
 
+  // a slot of the class whose rows were read without an uncorrectable word; any other slot
+  // enters the grant stage with no refill and no draw, so it writes bucket 0
+  logic class_next;
+
+  assign class_next = sweep3 ? a_carry.sla.lb && second_view.valid && a_carry.writable
+                             : e_carry.sla.lb && e_carry.valid && e_carry.writable;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       lo_valid <= 1'b0;
@@ -593,6 +605,8 @@ module lane
     lo_amount        <= loop_amount[15:0];
     lo_bounded       <= e_bounded;
     lo_active        <= loop_active;
+    lo_refill        <= !class_next ? 17'd0 : sweep3 ? a_credit : 17'(e_carry.bucket);
+    lo_drawn         <= sweep3 && class_next && !second_view.poll && !a_above_fixed[16] ? a_above_fixed[15:0] : 16'd0;
     if (sweep3) begin
       lo_carry         <= a_carry;
       lo_carry.first   <= second_view.first;
@@ -602,8 +616,6 @@ module lane
       lo_poll          <= second_view.poll;
       lo_alloc_id      <= second_view.alloc_id;
       lo_burst_profile <= second_view.burst_profile;
-      lo_refill        <= a_credit;
-      lo_drawn         <= second_view.poll || a_above_fixed[16] ? 16'd0 : a_above_fixed[15:0];
     end else begin
       lo_carry         <= e_carry;
       lo_g12           <= '0;
@@ -612,8 +624,6 @@ module lane
       lo_poll          <= e_poll;
       lo_alloc_id      <= e_carry.id.alloc_id;
       lo_burst_profile <= e_carry.id.burst_profile;
-      lo_refill        <= 17'(e_carry.bucket);
-      lo_drawn         <= '0;
     end
   end
 
@@ -664,14 +674,15 @@ module lane
   // the clamped bucket
   logic [16:0] bucket_left;
   logic [13:0] bucket_depth;
-  logic        class_slot;
+  logic        bucket_full, class_slot;
 
   assign bucket_left  = lo_refill - 17'(lo_drawn);
   assign bucket_depth = {lo_carry.sla.w, 6'd0};
+  assign bucket_full  = bucket_left[16:14] != 0 || bucket_left[13:6] >= lo_carry.sla.w;
   assign class_slot   = lo_carry.sla.lb && !restart;
 
   always_comb begin
-    write_entry.bucket     = !class_slot ? 14'd0 : bucket_left > 17'(bucket_depth) ? bucket_depth : bucket_left[13:0];
+    write_entry.bucket     = bucket_full ? bucket_depth : bucket_left[13:0];
     write_entry.last_grant = grant_total;
     write_entry.poll_age   = granted || restart ? 8'd0
                              : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
@@ -696,9 +707,9 @@ module lane
     if (accept) begin
       credit_sum      <= '0;
       shortfall_count <= '0;
-    end else if (emitting && sweep3 && class_slot) begin
+    end else if (emitting && sweep3) begin
       credit_sum      <= credit_sum + lo_drawn;
-      shortfall_count <= shortfall_count + 10'(lo_active);
+      shortfall_count <= shortfall_count + 10'(class_slot && lo_active);
     end
 
   // rotating start, from the last pass 3 grant
@@ -989,7 +1000,7 @@ module lane
   logic             queue_head_valid, queue_next_valid, refill;
   write_back_t      queue_out;
   write_back_t      queue_head, queue_next;
-  row_t             queue_head_row, queue_next_row;
+  logic [5:0]       queue_head_row, queue_next_row;
   logic [BANKS-1:0] queue_head_bank, queue_next_bank;
   logic             queue_filled;
   slot_t            drain_slot;
@@ -1034,7 +1045,7 @@ module lane
   always_ff @(posedge clk) begin
     if (write_grant ? !queue_next_valid : !queue_head_valid) begin
       queue_head      <= queue_out;
-      queue_head_row  <= {port, drain_slot[8:3]};
+      queue_head_row  <= drain_slot[8:3];
       queue_head_bank <= BANKS'(1) << drain_slot[2:0];
     end else if (write_grant) begin
       queue_head      <= queue_next;
@@ -1043,14 +1054,14 @@ module lane
     end
     if (write_grant ? queue_next_valid : queue_head_valid && !queue_next_valid) begin
       queue_next      <= queue_out;
-      queue_next_row  <= {port, drain_slot[8:3]};
+      queue_next_row  <= drain_slot[8:3];
       queue_next_bank <= BANKS'(1) << drain_slot[2:0];
     end
   end
 
   assign write_head    = queue_head_valid ? queue_head_bank : '0;
   assign write_next    = queue_next_valid ? queue_next_bank : '0;
-  assign write_row     = queue_head_row;
+  assign write_row     = {port, queue_head_row};
   assign write_context = '{bucket: 20'(queue_head.bucket), reserved_high: '0, last_grant: queue_head.last_grant,
                            reserved_low: '0, poll_age: queue_head.poll_age,
                            frac_m: queue_head.frac[5:4], frac_a: queue_head.frac[3:2],
