@@ -372,7 +372,9 @@ module lane
   logic [2:0]  a_a_low;
   logic [13:0] a_depth, a_bucket;
   logic        a_full;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] a_credit_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0] a_credit;
 
   assign a_valid = response_valid && !sweep3;
