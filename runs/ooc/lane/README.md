@@ -154,3 +154,44 @@ The write-back queue's distributed RAM holds 30-bit entries. Its RAM LUTs are
 counted in TRELLIS_COMB, and its write ports in TRELLIS_RAMW. A 50-bit entry
 needs about two thirds more of both, which TRELLIS_COMB must absorb within its
 tenth.
+
+## Latency-bound class
+
+The lane with the latency-bound class was run on seeds 1 and 2 (`make -j2 -f
+flow/ooc.mk ooc-lane SEEDS="1 2"`). The first run of the class, commit
+75c25da, gave 2,171 TRELLIS_COMB, over the limit of 2,152. The netlist cell
+names put the growth in the two bucket clamps, the pass 3 draw and remainder,
+the class sums and the counter that gives the write-back queue's output slot.
+Commit 20c8b8e compares only b[19:6] with w in the clamps, because D has six
+low zeros, feeds the carry of A[1:0] + frac_a into the credit adder as its
+carry in, and zeroes the draw and the refill of a slot outside the class at the
+grant stage's flip-flops, where yosys maps the zero to the flip-flop reset.
+
+| Figure | Baseline (5c2f086) | Commit 75c25da | Commit 20c8b8e | Growth at 20c8b8e |
+|---|---|---|---|---|
+| TRELLIS_COMB | 1,957 | 2,171 | 2,150 | 9.9 % |
+| TRELLIS_FF | 2,194 | 2,380 | 2,372 | 8.1 % |
+| TRELLIS_RAMW (write-back queue) | 11 | 11 | 11 | 0 |
+| DP16KD | 2 | 2 | 2 | 0 |
+| MULT18X18D | 3 | 3 | 3 | 0 |
+| Fmax seed 1 | 139.28 MHz | 143.68 MHz | 154.46 MHz | |
+| Fmax seed 2 | 147.08 MHz | 145.62 MHz | 143.74 MHz | |
+
+The resource figures were the same on both seeds. The write-back queue holds
+44 data bits an entry and no slot, so its distributed RAM stays at 11 cells.
+The worst path of both seeds at 20c8b8e is the capacity loop, from the sweep
+state into `rem` (6.47 and 6.96 ns, 2.37 ns logic), as before the class, and
+no path of the class logic is the worst of either seed.
+
+```
+seed 1  Info: Max frequency for clock 'clk': 154.46 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 143.74 MHz (PASS at 120.00 MHz)
+        Info:         TRELLIS_FF:    2372/  83640     2%
+        Info:       TRELLIS_COMB:    2150/  83640     2%
+        Info:       TRELLIS_RAMW:      11/  10455     0%
+```
+
+The logic cells stay under the tenth by two cells. The lane's outputs of its
+granted sum, map end, idle words and record count are used only by assertions
+and the development benches, so whole-design synthesis removes them, while
+this run keeps them; the class sums reach the statistics and stay.
