@@ -284,3 +284,26 @@ an ingest write with a host report read, which now ends in the registered
 hold, is timed only on the whole design. Seeds 2 and 4 were not run, and the
 machine was shared with other jobs.
 
+
+## Latency-bound class
+
+The core with the latency-bound class (commit 82f7175) was run on seeds 1 and 2
+(`make -f flow/ooc.mk ooc-core SEEDS=...`, one seed at a time), and the core of
+be94c93, whose RTL is that of main before the class, on seed 1 as its
+baseline. Neither meets the 120 MHz unit target.
+
+| Figure | be94c93 seed 1 | Class seed 1 | Class seed 2 |
+|---|---|---|---|
+| TRELLIS_COMB | 21,470 | 23,413 | 23,413 |
+| TRELLIS_FF | 17,757 | 19,113 | 19,113 |
+| TRELLIS_RAMW | 44 | 44 | 44 |
+| DP16KD | 104 | 112 | 112 |
+| Fmax | 116.65 MHz | 102.70 MHz | 117.00 MHz |
+
+The eight more DP16KD are the context memories, whose 58-bit rows take four
+EBRs in a bank where 38 bits took three. The worst path of seed 1, with and
+without the class, runs from lane 0's request queue into the read grant of
+bank 7 (8.57 ns before the class, 9.74 ns with it, 1.84 ns logic in both), so
+the class lengthens its routing. The worst path of seed 2 runs from a bank's
+response register into the pass 3 refill register of lane 1 (8.55 ns, 2.87 ns
+logic), through the bucket clamp and the credit adder.
