@@ -48,7 +48,7 @@ module banks
   // the context memory keeps only the fields that are not written 0; the check bits cover
   // the whole word
   typedef struct packed {
-    logic [19:0] bucket;
+    logic [13:0] bucket;
     logic [15:0] last_grant;
     logic [7:0]  poll_age;
     logic [1:0]  frac_m;
@@ -57,7 +57,7 @@ module banks
   } context_live_t;
 
   function automatic context_word_t context_word(context_live_t live);
-    context_word = '{bucket: live.bucket, reserved_high: '0, last_grant: live.last_grant, reserved_low: '0,
+    context_word = '{bucket: 20'(live.bucket), reserved_high: '0, last_grant: live.last_grant, reserved_low: '0,
                      poll_age: live.poll_age, frac_m: live.frac_m, frac_a: live.frac_a, frac_f: live.frac_f};
   endfunction
 
@@ -209,7 +209,7 @@ module banks
     logic        context_valid_1, context_valid_2, context_valid_3;
     row_t        context_row_1, context_row_2, context_row_3;
     context_live_t context_data_1;
-    logic [57:0]   context_code_2, context_code_3;
+    logic [51:0]   context_code_2, context_code_3;
     logic        host_valid_1, host_valid_2, host_valid_3;
     logic        host_sla_1, host_sla_2, host_sla_3;
     row_t        host_row_1, host_row_2, host_row_3;
@@ -350,7 +350,7 @@ module banks
       for (int l = 0; l < LANES; l++)
         if (granted_b[b][l]) begin
           context_row  |= write_row[l];
-          context_data |= {write_context[l].bucket, write_context[l].last_grant, write_context[l].poll_age,
+          context_data |= {write_context[l].bucket[13:0], write_context[l].last_grant, write_context[l].poll_age,
                            write_context[l].frac_m, write_context[l].frac_a, write_context[l].frac_f};
         end
     end
@@ -439,10 +439,10 @@ module banks
     // the correction wait, so the memories carry no read-write bypass
     (* no_rw_check *) logic [35:0] id_memory [ROWS];
     (* no_rw_check *) logic [71:0] sla_memory [ROWS];
-    (* no_rw_check *) logic [57:0] context_memory [ROWS];
+    (* no_rw_check *) logic [51:0] context_memory [ROWS];
     logic [35:0] id_read;
     logic [71:0] sla_read;
-    logic [57:0] context_read;
+    logic [51:0] context_read;
     logic [LINKS-1:0][35:0] report_read;
 
     always_ff @(posedge clk) begin
@@ -599,7 +599,7 @@ module banks
     row_t             read_row_3;
     logic [35:0]      id_out, report_out;
     logic [71:0]      sla_out;
-    logic [57:0]      context_out;
+    logic [51:0]      context_out;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
@@ -619,7 +619,7 @@ module banks
                       || (read_host_2 && table_2 != TABLE_SLA);
       id_out       <= id_read ^ 36'(undefined_2[0]);
       sla_out      <= sla_read ^ 72'(undefined_2[1]);
-      context_out  <= context_read ^ 58'(undefined_2[2]);
+      context_out  <= context_read ^ 52'(undefined_2[2]);
       // a row read without its report sees a report word of zeros, a valid codeword
       report_out   <= report_2 ? report_read[link_2] ^ 36'(undefined_2[3]) : '0;
     end
@@ -637,7 +637,7 @@ module banks
       .data (sla_out[63:0]), .check (sla_out[71:64]),
       .corrected_data (sla_fixed), .corrected (corrected[1]), .uncorrectable (uncorrectable[1]));
     secded_decoder #(.DATA(64)) u_decode_context (
-      .data (context_word(context_out[49:0])), .check (context_out[57:50]),
+      .data (context_word(context_out[43:0])), .check (context_out[51:44]),
       .corrected_data (context_fixed), .corrected (corrected[2]), .uncorrectable (uncorrectable[2]));
     secded_decoder #(.DATA(29)) u_decode_report (
       .data (report_out[28:0]), .check (report_out[35:29]),

@@ -91,6 +91,14 @@ module lane
     logic [5:0]  frac;
   } write_back_t;
 
+  // the part of the entry written at the grant stage; the bucket and the grant's two top bits
+  // follow a cycle later
+  typedef struct packed {
+    logic [13:0] last_grant;
+    logic [7:0]  poll_age;
+    logic [5:0]  frac;
+  } write_low_t;
+
   // read request queue entry
   typedef struct packed {
     logic [BANKS-1:0] bank;
@@ -372,25 +380,18 @@ module lane
   logic [2:0]  a_a_low;
   logic [13:0] a_depth, a_bucket;
   logic        a_full;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] a_credit_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [16:0] a_credit;
 
   assign a_valid = response_valid && !sweep3;
   assign a_f_sum = {1'b0, response.sla.f} + 19'(response.context_word.frac_f);
   assign a_a_low = {1'b0, response.sla.a[1:0]} + {1'b0, response.context_word.frac_a};
   assign a_m_sum = {1'b0, response.sla.m} + 19'(response.context_word.frac_m);
 
-  // bucket clamped to the depth over the whole stored field, and the credit of a dynamic
-  // computation, which is A_int alone in the static sweep
-  // D has six low zeros, so min(b, D) is D exactly when b[19:6] is at least w. The carry of
-  // A[1:0] + frac_a enters the credit adder as its carry in, through the low bit of both operands.
-  assign a_depth      = {response.sla.w, 6'd0};
-  assign a_full       = response.context_word.bucket[19:14] != 0 || response.context_word.bucket[13:6] >= response.sla.w;
-  assign a_bucket     = !response.sla.lb ? 14'd0 : a_full ? a_depth : response.context_word.bucket[13:0];
-  assign a_credit_sum = {1'b0, response.sla.a[17:2], 1'b1} + {3'd0, dynamic ? a_bucket : 14'd0, a_a_low[2]};
-  assign a_credit     = a_credit_sum[17:1];
+  // bucket clamped to the depth
+  // The banks do not store bucket bits 19:14, which the engine never writes, so a read returns
+  // them 0. D has six low zeros, so min(b, D) is D exactly when b[13:6] is at least w.
+  assign a_depth  = {response.sla.w, 6'd0};
+  assign a_full   = response.context_word.bucket[13:6] >= response.sla.w;
+  assign a_bucket = !response.sla.lb ? 14'd0 : a_full ? a_depth : response.context_word.bucket[13:0];
 
   always_comb begin
     a_carry.slot          = tag_slot[L];
@@ -408,7 +409,8 @@ module lane
   // stage b: whole-word rates
   logic        b_valid;
   carry_t      b_carry;
-  logic [16:0] b_f_int, b_credit, b_m_int;
+  logic [16:0] b_f_int, b_rate, b_m_int;
+  logic [13:0] b_bucket;
   logic [23:0] b_demand;
   logic        b_poll_due;
 
@@ -421,11 +423,22 @@ module lane
   always_ff @(posedge clk) begin
     b_carry    <= a_carry;
     b_f_int    <= a_f_sum[18:2];
-    b_credit   <= a_credit;
+    b_rate     <= {response.sla.a[17:2], a_a_low[2]};
+    b_bucket   <= dynamic ? a_bucket : 14'd0;
     b_m_int    <= a_m_sum[18:2];
     b_demand   <= dynamic && response.report.present ? response.report.demand : 24'd0;
     b_poll_due <= dynamic && poll_interval != 0 && response.context_word.poll_age >= poll_interval;
   end
+
+  // credit = A_int + b_eff, b_eff only in a dynamic computation; the carry of
+  // A[1:0] + frac_a enters as carry in, through the low bit of both operands
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] b_credit_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] b_credit;
+
+  assign b_credit_sum = {1'b0, b_rate[16:1], 1'b1} + {3'd0, b_bucket, b_rate[0]};
+  assign b_credit     = b_credit_sum[17:1];
 
   // stage c: demand bounds
   logic        c_valid;
@@ -573,16 +586,21 @@ module lane
   logic [1:0]  lo_burst_profile;
   logic [16:0] lo_bounded;
   logic        lo_active;
-  logic [16:0] lo_refill;
+  logic        lo_class;
+  logic [13:0] lo_bucket;
   logic [15:0] lo_drawn;
 
   // pass 3 draws the bucket by the g1 above F_int, read again with the row; a polling grant
   // draws nothing
-  logic [16:0] a_f_int;
-  logic [16:0] a_above_fixed;
+  // g12 - F_int in one subtraction: the carry of F[1:0] + frac_f enters as a borrow through
+  // the low bit, and bit 18 is the sign
+  logic [2:0]  a_f_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] a_draw_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign a_f_int       = a_f_sum[18:2];
-  assign a_above_fixed = 17'(second_view.g12) - a_f_int;
+  assign a_f_low    = {1'b0, response.sla.f[1:0]} + {1'b0, response.context_word.frac_f};
+  assign a_draw_sum = {2'b00, second_view.g12, 1'b0} - {2'b00, response.sla.f[17:2], a_f_low[2]};
 
   // a slot of the class whose rows were read without an uncorrectable word; any other slot
   // enters the grant stage with no refill and no draw, so it writes bucket 0
@@ -607,8 +625,9 @@ module lane
     lo_amount        <= loop_amount[15:0];
     lo_bounded       <= e_bounded;
     lo_active        <= loop_active;
-    lo_refill        <= !class_next ? 17'd0 : sweep3 ? a_credit : 17'(e_carry.bucket);
-    lo_drawn         <= sweep3 && class_next && !second_view.poll && !a_above_fixed[16] ? a_above_fixed[15:0] : 16'd0;
+    lo_class         <= sweep3 && class_next;
+    lo_bucket        <= static_sweep && class_next ? e_carry.bucket : 14'd0;
+    lo_drawn         <= sweep3 && class_next && !second_view.poll && !a_draw_sum[18] ? a_draw_sum[16:1] : 16'd0;
     if (sweep3) begin
       lo_carry         <= a_carry;
       lo_carry.first   <= second_view.first;
@@ -642,7 +661,7 @@ module lane
   // uncorrectable word, restarts its fractions and poll age from 0.
   logic         emitting, emit, write_back, restart;
   logic         onu_emitted, onu_started;
-  write_back_t  write_entry;
+  write_low_t   write_entry;
 
   assign emitting    = lo_valid && (sweep3 || static_sweep);
   assign emit        = emitting && lo_slot_valid && granted;
@@ -674,18 +693,16 @@ module lane
 
   // bucket banked up to the depth; pass 3 adds the credit less the draw, the static sweep keeps
   // the clamped bucket
-  logic [16:0] bucket_left;
-  logic [13:0] bucket_depth;
-  logic        bucket_full, class_slot;
+  // Pass 3 takes the credit from the adder of stage b into c, whose registers hold the row of
+  // the slot at the grant stage, since pass 3 does not use them otherwise. The remainder is
+  // clamped to D one cycle later, in the bucket stage, and the entry completed there. The static
+  // sweep completes its entry at the grant stage, which keeps its places to 15 cycles.
+  logic class_slot;
 
-  assign bucket_left  = lo_refill - 17'(lo_drawn);
-  assign bucket_depth = {lo_carry.sla.w, 6'd0};
-  assign bucket_full  = bucket_left[16:14] != 0 || bucket_left[13:6] >= lo_carry.sla.w;
-  assign class_slot   = lo_carry.sla.lb && !restart;
+  assign class_slot = lo_carry.sla.lb && !restart;
 
   always_comb begin
-    write_entry.bucket     = bucket_full ? bucket_depth : bucket_left[13:0];
-    write_entry.last_grant = grant_total;
+    write_entry.last_grant = grant_total[13:0];
     write_entry.poll_age   = granted || restart ? 8'd0
                              : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
     write_entry.frac       = restart ? 6'd0 : lo_carry.frac;
@@ -991,13 +1008,34 @@ module lane
     else if (state == FORM)
       start_used <= start_is_first ? start_given : 9'd0;
 
+  // bucket stage: the clamp to D, with w from the x registers and the grant's top bits from the
+  // record, both loaded from the grant stage in every cycle
+  logic        bucket_valid;
+  logic [16:0] bucket_remainder;
+  logic [13:0] bucket_depth, bucket_written;
+  logic        bucket_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bucket_valid <= 1'b0;
+    else
+      bucket_valid <= write_back && sweep3;
+
+  always_ff @(posedge clk)
+    bucket_remainder <= lo_class ? b_credit - 17'(lo_drawn) : 17'd0;
+
+  assign bucket_depth   = {x_carry.sla.w, 6'd0};
+  assign bucket_full    = bucket_remainder[16:14] != 0 || bucket_remainder[13:6] >= x_carry.sla.w;
+  assign bucket_written = bucket_full ? bucket_depth : bucket_remainder[13:0];
+
   // write-back queue: distributed RAM behind a head and the entry after it, both registered
   // and refilled one per cycle
   // A sweep writes back every slot it reads, in its read order, and the queue is empty when a
   // sweep that writes starts. The entries therefore hold no address: the slot of the entry at the
   // queue's output is counted from the sweep's first slot.
-  write_back_t      write_queue [QUEUE];
-  logic [3:0]       queue_write_pointer, queue_read_pointer;
+  write_low_t       write_queue_low [QUEUE];
+  logic [15:0]      write_queue_high [QUEUE];
+  logic [3:0]       queue_write_pointer, queue_read_pointer, bucket_pointer;
   logic [4:0]       queue_count;
   logic             queue_head_valid, queue_next_valid, refill;
   write_back_t      queue_out;
@@ -1007,7 +1045,7 @@ module lane
   logic             queue_filled;
   slot_t            drain_slot;
 
-  assign queue_out = write_queue[queue_read_pointer];
+  assign queue_out = {write_queue_high[queue_read_pointer], write_queue_low[queue_read_pointer]};
   assign refill    = queue_filled && (write_grant || !queue_next_valid);
 
   always_ff @(posedge clk)
@@ -1016,9 +1054,24 @@ module lane
     else if (refill)
       drain_slot <= drain_slot == last_slot ? 9'd0 : drain_slot + 9'd1;
 
-  always_ff @(posedge clk)
+  // an entry counts from the write of its bucket, in pass 3 a cycle after its grant stage
+  // The static sweep leaves the remainder 0 and pass 3 leaves lo_bucket 0, so the bucket
+  // stage and the static bucket share the write data through an OR.
+  logic        high_write;
+  logic [3:0]  high_pointer;
+  logic [15:0] high_entry;
+
+  assign high_write   = static_sweep ? write_back : bucket_valid;
+  assign high_pointer = static_sweep ? queue_write_pointer : bucket_pointer;
+  assign high_entry   = {bucket_written | lo_bucket, static_sweep ? grant_total[15:14] : record.size[15:14]};
+
+  always_ff @(posedge clk) begin
+    bucket_pointer <= queue_write_pointer;
     if (write_back)
-      write_queue[queue_write_pointer] <= write_entry;
+      write_queue_low[queue_write_pointer] <= write_entry;
+    if (high_write)
+      write_queue_high[high_pointer] <= high_entry;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1033,8 +1086,8 @@ module lane
         queue_write_pointer <= queue_write_pointer + 4'd1;
       if (refill)
         queue_read_pointer <= queue_read_pointer + 4'd1;
-      queue_count  <= queue_count + 5'(write_back) - 5'(refill);
-      queue_filled <= write_back || queue_count > 5'(refill);
+      queue_count  <= queue_count + 5'(high_write) - 5'(refill);
+      queue_filled <= high_write || queue_count > 5'(refill);
       if (write_grant) begin
         queue_head_valid <= queue_next_valid || refill;
         queue_next_valid <= queue_next_valid && refill;
@@ -1117,10 +1170,10 @@ module lane
   // write-back queue never overflows, and a computation ends only when no place is held.
   always_ff @(posedge clk or posedge rst)
     if (!rst) begin
-      assert (!(write_back && queue_count == 5'(QUEUE) && !refill))
-        else $error("lane: write-back of slot %0d into a full queue", lo_carry.slot);
+      assert (!(high_write && queue_count == 5'(QUEUE) && !refill))
+        else $error("lane: write-back into a full queue");
       assert (!done || (credits == 0 && !issuing && !head_valid && tag_valid == '0 && !lo_valid
-                        && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
+                        && !bucket_valid && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
         else $error("lane: port %0d ends with a read or write-back outstanding", port);
     end
 

@@ -506,12 +506,13 @@ int main(int argc, char **argv) {
             context.frac_m = pick(0, 3);
             context.poll_age = static_cast<uint8_t>(pick(0, 255));
             context.last_grant = static_cast<uint16_t>(pick(0, 65535));
-            // stored buckets: empty, within the depth, above it after a lowered w, the full field
+            // stored buckets: empty, within the depth, above it after a lowered w, all 14 stored
+            // bits set (the banks return bits 19:14 as 0)
             int depth = 64 * sla.w;
             switch (pick(0, 6)) {
             case 0: context.bucket = 0; break;
-            case 1: context.bucket = 0xFFFFF; break;
-            case 2: context.bucket = static_cast<uint32_t>(pick(depth, 0xFFFFF)); break;
+            case 1: context.bucket = 0x3FFF; break;
+            case 2:
             case 3: context.bucket = static_cast<uint32_t>(pick(depth, 0x3FFF)); break;
             case 4: context.bucket = static_cast<uint32_t>(depth); break;
             default: context.bucket = static_cast<uint32_t>(pick(0, depth)); break;
