@@ -126,12 +126,22 @@ results and is written with its last grant, and fractions, poll age and bucket
 at 0. A slot that pass 1 took as invalid, because it is or because its row was
 read with an uncorrectable word, and a slot whose row pass 3 or the static
 sweep read with an uncorrectable word, adds no a_used to LB_CREDIT_WORDS and
-counts no shortfall in LB_SHORTFALLS. A write-back queue entry holds the bank,
-the row and 44 data bits: the fractions, poll age, last grant and the low 14
-bits of the bucket. The engine writes only buckets of 0 to 16,320, so bits
-63:58 are 0, and the entry is widened with zeros to the 50 written bits of the
-context word at the lane's port B output. A lane never writes an ID or SLA
-word.
+counts no shortfall in LB_SHORTFALLS. A lane never writes an ID or SLA word.
+
+A write-back queue entry holds 44 data bits: the fractions, poll age, last
+grant and the low 14 bits of the bucket. It holds no slot. A sweep that writes
+back writes every slot that it reads, in its read order, and it starts with an
+empty queue, so the lane counts the slot of the entry at the queue's output
+from the sweep's first slot and forms the bank and row from that count. A
+simulation assertion in the lane checks that every write-back enters the queue
+in that order. The entry is kept in two distributed RAMs. The fractions, the
+poll age and the low 14 bits of the last grant are written at the grant stage.
+The bucket and the two top bits of the last grant are written at the grant
+stage by the static sweep and one cycle later, in the bucket stage, by pass 3
+(Latency-bound class below). An entry counts in the queue from that second
+write. The engine writes only buckets of 0 to 16,320, so bits 63:58 are 0, and
+the entry is widened with zeros to the context word at the lane's port B
+output.
 
 .. table:: Write-back pipeline
 
@@ -158,8 +168,11 @@ and holds it until the lane sees the port B grant of its write-back. In between
 it waits in the request queue, passes the read pipeline and the lane's own
 stages, and waits in the write-back queue. A read enters the request queue only
 while the lane holds fewer than 16 places, so the queue never overflows. A place
-is held at least 11 cycles in pass 3 and 15 in the static sweep, so 16 places
+is held at least 12 cycles in pass 3 and 15 in the static sweep, so 16 places
 keep a lane at one read per cycle while port B grants its write-backs at once.
+The static sweep is at that limit. A hold of 16 cycles costs it reads, so it
+completes its entries at the grant stage. The lane bench measures every static
+sweep of n slots at n + 16 cycles, as before the bucket stage.
 
 A computation ends in the first cycle in which the data of its last read have
 returned and the lane holds no place, which is after the lane has seen the port
@@ -168,16 +181,20 @@ next cycle. That write reaches the EBR in the cycle after the report, and a read
 of the next computation of the port reaches the EBR four cycles after the report
 at the earliest.
 
-The context memory stores the 50 written bits and 8 check bits, 58 bits of a
-row, in the four EBRs that the resource budget counts for it, and the check
-bits cover the whole 64-bit word with the other bits at 0. The 50 bits are
-carried in the port B write data, the check-bit encoder, the SECDED stage of
-lane and host reads and the crossbar to the lanes, and the lanes' write-back
-queues store 44 of them. The clamp compares the whole 20-bit bucket field as
-read. The bucket changes the width of these paths only. The order of reads and
-write-backs, the arbitration, the places, the stalls and the cycles of the read
-and write-back pipelines stay as given above, and no bypass is added, so the
-bank pipeline models, which carry a context word as a version, need no change.
+The context memory stores the 44 bits that the engine can write nonzero and 8
+check bits, 52 bits of a row, in three EBRs, one fewer than the resource budget
+allows for it. The engine never writes bucket bits 63:58, because a bucket is
+at most 16,320, so they are not stored. A read returns them as 0, and the check
+bits cover the whole 64-bit word with them and the other unwritten bits at 0.
+The 44 bits are carried in the port B write data, the check-bit encoder, the
+SECDED stage of lane and host reads and the crossbar to the lanes. The clamp
+compares bits 13:0 of the bucket field, since bits 19:14 read 0. The bucket
+changes the width of these paths only. The order of reads and write-backs, the
+arbitration, the stalls and the cycles of the read and write-back pipelines
+stay as given above, and no bypass is added. The bank pipeline models enter a
+write-back into the queue as its row arrives and carry a context word as a
+version. They leave out the lane's own stages, so the bucket stage, which
+enters a pass 3 write-back one cycle later, needs no change in them.
 
 Corrections
 -----------
@@ -362,52 +379,69 @@ timeline builder places it and writes it into the map half of the port.
 Latency-bound class
 ~~~~~~~~~~~~~~~~~~~
 
-The class adds no lane stage. Its arithmetic joins the stages below, so a place
-is still held at least 11 cycles in pass 3 and 15 in the static sweep, 16 places
-still keep a lane at one read per cycle, and the pass turnaround is unchanged.
-The deepest additions put two carry chains in series behind a register: the
-clamp and the credit adder into stage b, and the subtraction and the compare
-with D into the write-back entry. They are no deeper than the capacity loop,
-which limits the lane, and the out-of-context run of the lane must confirm that
-they stay off its critical path. The stages are named as in the lane RTL: a is
-the row as it arrives, b to e the rate stages of pass 1 and the static sweep,
-lo the grant stage, and x and y the pass 1 stages after it.
+The class adds one lane stage to pass 3, the bucket stage after the grant
+stage, and none to pass 1, pass 2 or the static sweep. A pass 3 place is held
+at least 12 cycles, and 16 places still keep a lane at one read per cycle. A
+computation ends one cycle later, which the budgets chapter counts in the pass
+turnaround. The stages are named as in the lane RTL: a is the row as it
+arrives, b to e the rate stages of pass 1 and the static sweep, lo the grant
+stage, x and y the pass 1 stages after it, and the bucket stage the pass 3
+stage after lo.
+
+The bank response meets only the clamp and the subtraction of the draw before
+a register. The credit adder sits between stage b and stage c, fed from the
+clamped bucket and the rate registered at b. Pass 1 and the static sweep use it
+for c_assured. Pass 3 does not use stages b to e otherwise, and their registers
+load in every cycle, so during a slot's grant stage they hold the row that
+arrived one cycle earlier. Pass 3 takes its refill from the same adder in that
+cycle and subtracts the draw. The compare with D follows in the bucket stage.
+Every pass 3 path of the class therefore has at most two carry chains in series
+behind a register, and the clamp, the credit and the write-back no longer share
+a cycle with the bank response.
 
 .. table:: Lane work of the latency-bound class
 
-   ==========  ==============  ==========================================================
-   Stage       Sweeps          Added work
-   ==========  ==============  ==========================================================
-   a into b    all             b_eff = min(b, D) over the 20-bit field, kept in the carry
-                               as 14 bits, 0 for lb = 0
-   a into b    all             credit = A[17:2] + b_eff with the carry of
-                               A[1:0] + frac_a as carry in, one adder that replaces the
-                               A_int adder; b_eff enters only for lb = 1 in a dynamic
-                               computation, so the static sweep keeps A_int
-   b into c    pass 1, static  c_assured = min(d, credit) from the credit register, in
-                               place of min(d, A_int)
-   x into y    pass 1          the scratch stores na as 0 for lb = 1, and W adds no
-                               weight of such a slot, so pass 2 gives it g2 = 0
-   a into lo   pass 3          refill term = credit of the row read again, a_used = 0
-                               for a polling grant, else max(0, g12 − F_int)
-   a into lo   pass 3          shortfall = the scratch's active bit (valid, u2 > 0)
-                               for lb = 1 in a row read without an uncorrectable word,
-                               added to the computation's count; u2 = u for the class
-   e into lo   static          refill term = b_eff from the carry, a_used = 0
-   lo          pass 3, static  b' = min(refill − a_used, D) into the write-back entry,
-                               14 bits; b' = 0 and no a_used for lb = 0, for a slot
-                               that pass 1 took as invalid and for a row read with an
-                               uncorrectable word; a_used added to the computation's
-                               sum
-   ==========  ==============  ==========================================================
+   ============  ==============  ==========================================================
+   Stage         Sweeps          Added work
+   ============  ==============  ==========================================================
+   a into b      all             b_eff = min(b, D) from bits 13:0 of the field, kept in the
+                                 carry as 14 bits, 0 for lb = 0, and registered again for
+                                 the credit, 0 outside a dynamic computation
+   a into b      all             rate A[17:2] and the carry of A[1:0] + frac_a, in place
+                                 of the A_int adder
+   b into c      all             credit = A[17:2] + b_eff with that carry as carry in
+   b into c      pass 1, static  c_assured = min(d, credit) in place of min(d, A_int)
+   x into y      pass 1          the scratch stores na as 0 for lb = 1, and W adds no
+                                 weight of such a slot, so pass 2 gives it g2 = 0
+   a into lo     pass 3          a_used = 0 for a polling grant, else max(0, g12 − F_int),
+                                 one subtraction with the carry of F[1:0] + frac_f as
+                                 borrow
+   a into lo     pass 3          shortfall = the scratch's active bit (valid, u2 > 0) for
+                                 lb = 1 in a row read without an uncorrectable word,
+                                 added to the computation's count; u2 = u for the class
+   lo            pass 3          remainder = credit − a_used, the credit from the adder of
+                                 b into c; a_used added to the computation's sum
+   bucket stage  pass 3          b' = min(remainder, D) with w from the x registers,
+                                 written with the grant's two top bits into the entry
+   e into lo     static          b_eff from the carry
+   lo            static          b' = b_eff, written into the entry at the grant stage
+   ============  ==============  ==========================================================
+
+b' = 0 and no a_used hold for lb = 0, for a slot that pass 1 took as invalid and
+for a row read with an uncorrectable word. Such a slot enters the grant stage
+with its remainder, draw and static bucket at 0.
 
 The scratch RAM does not grow. Pass 3 takes b, w, A, F and the fractions from
 the row that it reads again, which no write has changed since pass 1, and g1
 and the poll flag from the scratch. The scratch holds g12 = g1 + g2 after
-pass 2, which equals g1 for a slot of the class. The shortfall takes no compare
-of its own. Pass 2 gives the class no g2, so the active bit that the scratch
-holds for pass 3 is set exactly when u > 0 after pass 1, and counting it in
-pass 3 leaves out a slot whose row pass 3 reads with an uncorrectable word. A
+pass 2, which equals g1 for a slot of the class.
+
+The shortfall is counted at the grant stage of pass 3 and takes no compare of
+its own. Pass 2 gives the class no g2, so the active bit that the scratch holds
+for pass 3 is set exactly when u > 0 after pass 1. A slot whose row pass 3
+reads with an uncorrectable word must count no shortfall (Write-back), and that
+is known only when pass 3 reads the row again. Pass 1, which forms u, could
+not take back a count for such a row, so the count is taken in pass 3. A
 computation reports the sum of a_used and the count of shortfalls with its end,
 and the statistics add them to LB_CREDIT_WORDS and LB_SHORTFALLS.
 

@@ -594,8 +594,8 @@ module lane
   // draws nothing
   // g12 - F_int in one subtraction: the carry of F[1:0] + frac_f enters as a borrow through
   // the low bit, and bit 18 is the sign
-  logic [2:0]  a_f_low;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  a_f_low;
   logic [18:0] a_draw_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
