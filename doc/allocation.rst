@@ -89,8 +89,9 @@ The 18-bit rate fields hold up to 65,535.75 words per frame, which covers the
 largest capacity with 16 bits to spare for the integer part. The 24-bit demand
 matches the buffer occupancy field of the upstream status report. The context
 word uses bits 31:0 and 63:44 and keeps bits 43:32 free. The 20-bit bucket is
-wider than the deepest bucket of 16,320 words, and the engine writes bits
-63:58 as 0.
+wider than the deepest bucket of 16,320 words. The engine never writes bits
+63:58 of it nonzero, and the banks do not store them, so a read returns them
+as 0.
 
 Per-port provisioning
 ---------------------
@@ -138,7 +139,7 @@ A slot with lb = 1 banks the assured rate that it leaves unused in its bucket,
 up to a depth D, so that a burst can be granted in one map. The depth is
 D = 64·w words, 0 to 16,320. F, A and M keep their meaning, and A is also the
 rate at which the bucket refills. Every read of the bucket is clamped to the
-depth before it is used, and the clamp compares the whole 20-bit field:
+depth before it is used, and the clamp compares the whole field as read:
 
 .. code-block:: text
 
@@ -148,7 +149,7 @@ depth before it is used, and the clamp compares the whole 20-bit field:
    credit = A_int                lb = 0
 
 A stored value above the depth, such as one left by a host that lowered w, is
-therefore taken as D, and so is the all-ones field (1,048,575). A slot with
+therefore taken as D, and so is a field with all its stored bits set (16,383). A slot with
 lb = 1 and w = 0 keeps no bucket and has the credit of its assured rate alone.
 The credit is at most 65,536 + 16,320 = 81,856 words.
 
@@ -168,7 +169,7 @@ bucket. A static computation holds the bucket at b_eff. Every other slot writes
 b' = 0: a valid slot with lb = 0 and every invalid slot. A port with no slot in
 the class therefore computes every grant and every context word exactly as
 without the class. The engine writes only values 0 to 16,320, so bits 63:58 of
-a context word that it writes are 0.
+a context word that it writes are 0, and they are not stored.
 
 The bucket is written by the write-back of the computation that drew it, not
 when the map is delivered. A map that is later dropped, abandoned, discarded by

@@ -225,7 +225,7 @@ Outside its three sweeps, a lane spends the cycles below on a computation,
 counted from the scheduler's dispatch handshake to the end report without
 stalls and with the reciprocal of W formed. A stall in pass 1 or pass 3 adds to
 a sweep and is counted in r. The lane bench of the engine testbenches drives
-the lane without the dispatch register and measures at most 75 cycles beyond
+the lane without the dispatch register and measures at most 76 cycles beyond
 3n from the cycle after the lane takes its dispatch, which is the derived
 figure less the register's cycle and the cycle of the take.
 
@@ -240,8 +240,8 @@ figure less the register's cycle and the cycle of the take.
    S2, reciprocal of W and its product with S2      42     engine cycles
    pass 2, last scratch read to its last result     7      engine cycles
    pass 3 start to its first grant                  1      engine cycles
-   pass 3, last grant to the end report             11     engine cycles
-   turnaround per port, derived                     77     engine cycles
+   pass 3, last grant to the end report             12     engine cycles
+   turnaround per port, derived                     78     engine cycles
    turnaround before pass 3 starts, derived         65     engine cycles
    turnaround per port, allowance                   144    engine cycles
    turnaround before pass 3 starts, allowance       96     engine cycles
@@ -249,15 +249,16 @@ figure less the register's cycle and the cycle of the take.
 
 Each lane takes its dispatch from a register of its own one cycle after the
 handshake, which the engine pipeline chapter describes. A grant reaches the lane
-one cycle after the arbiter's decision and its data five cycles later. Pass 1 then takes seven lane stages to its last result, and
-pass 3 takes the grant stage, the write-back queue, the port B grant, the cycle
-in which the lane sees it and the release of the place. The budget's 144
-cycles leave 67 cycles unused per port, and the 96 cycles it allows before the
-pass 3 start of the staggered case leave 31, so one more cycle of turnaround
-does not move the pass mark. Pass 2 reads only the scratch RAM at one slot per
-cycle, and the budget counts it at 512 / r as well. The latency-bound class
-adds no lane stage and no bank access, so it leaves this turnaround, the
-deadline budget and the bank conflict bound below unchanged.
+one cycle after the arbiter's decision and its data five cycles later. Pass 1
+then takes seven lane stages to its last result, and pass 3 takes the grant stage, the bucket stage of the latency-bound class, the
+write-back queue, the port B grant, the cycle in which the lane sees it and the
+release of the place. The budget's 144 cycles leave 66 cycles unused per port,
+and the 96 cycles it allows before the pass 3 start of the staggered case leave
+31, so one more cycle of turnaround does not move the pass mark. Pass 2 reads
+only the scratch RAM at one slot per cycle, and the budget counts it at 512 / r
+as well. The bucket stage adds one cycle after the last pass 3 grant and no
+bank access. The deadline budget counts the 144-cycle allowance, not the
+derived figure, so it and the bank conflict bound below are unchanged.
 
 The full-length runs other than full_worst measure r without host table reads.
 A table read takes at most one port A cycle of one bank from the lanes, the
@@ -519,17 +520,16 @@ Lane growth of the latency-bound class
 The class may grow each resource figure of a lane by less than a tenth. The bar
 is the out-of-context run of the lane at commit 5c2f086 (Engine lane, out of
 context, section Baseline for the latency-bound class), with 1,957
-TRELLIS_COMB, 2,194 TRELLIS_FF, 2 DP16KD and 3 MULT18X18D. The class adds no
-DP16KD and no multiplier, so a lane with the class must stay at or below 2,152
-TRELLIS_COMB and 2,413 TRELLIS_FF.
+TRELLIS_COMB, 2,194 TRELLIS_FF, 11 TRELLIS_RAMW, 2 DP16KD and 3 MULT18X18D, so
+a lane with the class must stay at or below 2,152 TRELLIS_COMB and 2,413
+TRELLIS_FF and add no TRELLIS_RAMW, DP16KD or multiplier.
 
 nextpnr reports more TRELLIS_COMB cells than synthesis reports LUT4 cells and
 CCU2C halves. In the synthesized and placed netlists of the baseline run, the
 packer adds one CCU2C at each end of every carry chain, and each TRELLIS_DPR16X4
 of the write-back queue takes six TRELLIS_COMB cells, four for its RAM LUTs and
 two for its write port. These counts account for the baseline exactly, as the
-table below shows. The estimate assumes that the logic of the class is packed
-in the same way, which only a run can confirm.
+table below shows.
 
 .. table:: TRELLIS_COMB of the baseline lane
 
@@ -544,61 +544,41 @@ in the same way, which only a run can confirm.
    total                                  1,957
    =====================================  =====  ====================================
 
-The additions below are counted from the logic that the engine pipeline chapter
-adds to the lane, before synthesis, and no lane with the class has been
-synthesized. They include the two cuts that keep the class small: the
-write-back queue stores only the 14 bucket bits that the engine can write, and
-the shortfall count takes the active bit of the scratch instead of a compare of
-its own.
-
-.. table:: Lane logic added by the latency-bound class
-
-   =============================  =====  ==========================================
-   Addition                       Cells  Basis
-   =============================  =====  ==========================================
-   bucket clamp                   44     LUT4 32, CCU2C 4, 1 chain, FF 56
-   credit adder                   1      LUT4 1, merged with the A_int adder
-   lb flag in the carry           0      FF 7
-   shortfall flag                 1      LUT4 1
-   pass 3 refill term and a_used  55     LUT4 33, CCU2C 9, 1 chain, FF 33
-   bucket written back            52     LUT4 18, CCU2C 13, 2 chains
-   pass 2 exclusion               2      LUT4 2
-   computation sums               36     LUT4 2, CCU2C 13, 2 chains, FF 26
-   write-back queue, 14 bits      38     LUT4 14, TRELLIS_DPR16X4 4, FF 28
-   total                          229
-   =============================  =====  ==========================================
+The lane with the class was placed and routed out of context at commit
+483fe90 on seeds 1 and 2 (Engine lane, out of context, section Latency-bound
+class), with the same figures on both seeds.
 
 .. table:: Lane growth of the latency-bound class
 
    ===========================================  =====  =====
    Figure                                       Value  Unit
    ===========================================  =====  =====
-   TRELLIS_COMB added (estimate)                229
-   TRELLIS_FF added (estimate)                  150
-   TRELLIS_DPR16X4 added (estimate)             4
-   DP16KD added                                 0
-   MULT18X18D added                             0
    TRELLIS_COMB of the baseline lane            1,957
    TRELLIS_FF of the baseline lane              2,194
    TRELLIS_COMB limit                           2,152
    TRELLIS_FF limit                             2,413
-   TRELLIS_COMB with the class (estimate)       2,186
-   TRELLIS_FF with the class (estimate)         2,344
-   TRELLIS_COMB growth                          11.7   %
-   TRELLIS_FF growth                            6.8    %
-   TRELLIS_COMB over the limit                  34
-   TRELLIS_FF under the limit                   69
+   TRELLIS_COMB with the class (measured)       2,134
+   TRELLIS_FF with the class (measured)         2,406
+   TRELLIS_RAMW with the class (measured)       11
+   DP16KD with the class (measured)             2
+   MULT18X18D with the class (measured)         3
+   TRELLIS_COMB growth                          9.0    %
+   TRELLIS_FF growth                            9.7    %
+   TRELLIS_RAMW growth                          0      %
+   DP16KD growth                                0      %
+   MULT18X18D growth                            0      %
+   TRELLIS_COMB under the limit                 18
+   TRELLIS_FF under the limit                   7
    ===========================================  =====  =====
 
-The estimate is not under the tenth. It exceeds the TRELLIS_COMB limit by 34
-cells, a growth of 11.7 %, while the flip-flops stay 69 under their limit. The
-out-of-context run of the lane with the class decides whether the requirement
-is met. The queue's entry grows from 43 to 57 bits (bank, row and 44 data
-bits), which takes its distributed RAM from 11 to 15 TRELLIS_DPR16X4 and its
-TRELLIS_RAMW from 11 to 15, a figure that the requirement does not list. The
-banks grow outside the lane, because the 20 bucket bits reach the check-bit
-encoder, the SECDED stage and the crossbar, and that growth is not estimated
-here.
+Every figure grows by less than a tenth. The margins are small, 18 logic cells
+and 7 flip-flops, so any later addition to the lane needs another run. The
+write-back queue keeps 11 TRELLIS_DPR16X4, because its entry holds 44 data bits
+and no slot, in a RAM of 28 bits and one of 16. The class adds no EBR to the
+banks either. The context memory stores 52 bits a row, the 44 bits that the
+engine can write nonzero and 8 check bits, in three EBRs per bank, one fewer
+than the Block RAM table allows, and the synthesized design takes 169 DP16KD,
+as release 1.1 did.
 
 Bank conflicts
 --------------

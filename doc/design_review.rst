@@ -424,12 +424,14 @@ host reads held by a write of their word.
        class keeps its bucket in 20 spare context bits, so every pass 3
        write-back would clear that bucket in every frame.
      - medium
-     - The engine pipeline chapter, section Write-back: the port B write
-       data, the check-bit encoder, the SECDED stage of lane and host reads
-       and the context memory carry all 50 written bits, 58 stored bits in the
-       same four EBRs. The lanes' write-back queues store 44 data bits, with
-       only the 14 bucket bits that the engine can write, and each lane widens
-       its entry with zeros to 50 bits at its port B output.
+     - The engine pipeline chapter, section Write-back: the engine writes
+       only buckets of 0 to 16,320, so bucket bits 63:58 are never written
+       and not stored. The lanes' write-back queues, the port B write data,
+       the check-bit encoder, the SECDED stage of lane and host reads and the
+       context memory carry the 44 bits that can be nonzero, 14 of them the
+       bucket's, and the memory stores them with 8 check bits, 52 bits a row
+       in the three EBRs per bank of release 1.1. A read returns bits 63:58
+       as 0, and the check bits cover the whole word.
      - model tests latency_class_refill, latency_class_burst,
        latency_class_static, latency_class_write_back and
        latency_class_map_check (the model's write-back of the bucket);
@@ -437,7 +439,7 @@ host reads held by a write of their word.
        through the host against the model), lb_link_loss_rejoin and
        lb_context_ecc; the lane's out-of-context run with the class against
        the 5c2f086 baseline (budgets chapter, Lane growth of the latency-bound
-       class)
+       class); make synth, 169 DP16KD
 
 Protocol models
 ---------------
@@ -694,13 +696,16 @@ named by its group in the model's unit tests.
        judges the lane against the 5c2f086 run (at most 2,152 TRELLIS_COMB
        and 2,413 TRELLIS_FF) and counts the carry chain ends that nextpnr
        adds and six cells per DPR16X4, which account for that run exactly.
-       The write-back queue stores 44 data bits and the shortfall count takes
-       the scratch's active bit, which cuts its 19 cells to 1. The estimate is
-       still 2,186 TRELLIS_COMB, 34 over the limit (11.7 %), with the
-       flip-flops 69 under theirs, so the requirement is not shown met.
+       The write-back queue stores 44 data bits and no slot, the shortfall
+       count takes the scratch's active bit, the clamp compares b[13:6] with
+       w, and a slot outside the class enters the grant stage with its
+       remainder and draw at 0, which map to flip-flop resets. The lane with
+       the class routes out of context at 2,134 TRELLIS_COMB (9.0 %) and
+       2,406 TRELLIS_FF (9.7 %), with the same 11 TRELLIS_RAMW, 2 DP16KD and
+       3 MULT18X18D, at 143.62 and 154.89 MHz on seeds 1 and 2.
      - the lane's out-of-context run with the class (make -f flow/ooc.mk
-       ooc-lane), judged against 2,152 TRELLIS_COMB and 2,413 TRELLIS_FF;
-       make budget-check for the estimate
+       ooc-lane SEEDS="1 2"), judged against 2,152 TRELLIS_COMB and 2,413
+       TRELLIS_FF; make budget-check for the figures
    * - 48
      - C = 9,720 and h = 32. Slot 0 (ONU 0) has lb = 1, F = 0, A_int = 1,000
        and D = 8,192, and slot 1 (ONU 1) has lb = 0, F = 0 and A = M = 8,000
@@ -783,15 +788,17 @@ named by its group in the model's unit tests.
      - low
      - Both counters add at the end of each dynamic computation, like the
        other per-port counters (interfaces chapter, Register map). With 104
-       counters the statistics sweep takes at most 122 cycles, and a counter
-       read lags its events by up to 126 engine cycles (1.4 µs).
+       counters and one cycle per host read, at most one in seven cycles, the
+       statistics sweep takes at most 104 + ⌈122 / 7⌉ = 122 cycles (1.36 µs),
+       and a counter read lags its events by up to 122 + 4 = 126 engine cycles
+       (1.40 µs).
      - model test latency_class_counters for the counts; the read lag by the
        statement only
    * - 53
      - A slot with lb = 1, b = 100 and D = 8,192 has a double error in context
-       bits 62 and 63, and pass 1 and pass 3 read it as uncorrectable. One
+       bits 56 and 57, and pass 1 and pass 3 read it as uncorrectable. One
        reading of the chapters wrote bucket 0. Another applied the rule to the
-       unchecked bits, clamped 100 + 2^18 + 2^19 to 8,192 and gained 8,092
+       unchecked bits, clamped 100 + 2^12 + 2^13 to 8,192 and gained 8,092
        words of credit, and the word "restarted" that would decide between
        them was defined nowhere. A slot read uncorrectable only in pass 3
        added an a_used formed from unchecked bits to LB_CREDIT_WORDS.

@@ -427,9 +427,9 @@ Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
 one counter per engine cycle and add what has changed since the last visit.
 Eight counters per port and eight others make 104, and each host counter read
 takes one cycle of the sweep. A host read comes at most once in seven cycles,
-so a sweep takes at most 104 + ⌈122 / 7⌉ = 122 cycles. A count reaches the
-counter memory four cycles after its visit, so a counter read may lag its
-events by up to 126 engine cycles (1.4 µs). PW registers are posted writes: the write enters
+so a sweep takes at most 104 + ⌈122 / 7⌉ = 122 cycles (1.36 µs). A count reaches
+the counter memory four cycles after its visit, so a counter read may lag its
+events by up to 122 + 4 = 126 engine cycles (1.40 µs). PW registers are posted writes: the write enters
 the posted queue like a table write and takes effect with the next commit of
 that port. Reads return the value in effect. A value above a field's range
 sets the field's largest value, and an N_SLOTS value of 0 sets 1.

@@ -189,7 +189,7 @@ def budget_rules():
     form = 1 + 25 + 16      # S2, reciprocal of W, product with S2
     pass2_tail = 7
     pass3_start = 1
-    pass3_tail = 1 + read_latency + 5
+    pass3_tail = 1 + read_latency + 6     # grant and bucket stages, queue, port B grant seen, end
     derived = dispatch_register + dispatch_to_grant + pass1_tail + form + pass2_tail + pass3_start + pass3_tail
     rule(t, "handshake to the lane start, dispatch register", dispatch_register)
     rule(t, "lane start to the first pass 1 grant", dispatch_to_grant)
@@ -403,50 +403,28 @@ def budget_rules():
     rule(t, "constant drivers", lane_constants)
     rule(t, "total", lane_luts + 2 * lane_carries + 4 * lane_chains + 6 * lane_rams + lane_constants)
 
-    def comb_cells(luts, carries, chains, rams):
-        return luts + 2 * carries + 4 * chains + 6 * rams
-
-    # latency-bound class, estimated lane additions: LUT4, CCU2C, chains, DPR16X4, flip-flops
-    entry_bits, bucket_bits = 3 + 10 + 16 + 8 + 6, 14
-    queue_rams = math.ceil((entry_bits + bucket_bits) / 4) - math.ceil(entry_bits / 4)
-    additions = {
-        "bucket clamp": (32, 4, 1, 0, 56),
-        "credit adder": (1, 0, 0, 0, 0),
-        "lb flag in the carry": (0, 0, 0, 0, 7),
-        "shortfall flag": (1, 0, 0, 0, 0),
-        "pass 3 refill term and a_used": (33, 9, 1, 0, 33),
-        "bucket written back": (18, 13, 2, 0, 0),
-        "pass 2 exclusion": (2, 0, 0, 0, 0),
-        "computation sums": (2, 13, 2, 0, 26),
-        "write-back queue, 14 bits": (14, 0, 0, queue_rams, 2 * bucket_bits),
-    }
-    t = "Lane logic added by the latency-bound class"
-    for name, parts in additions.items():
-        rule(t, name, comb_cells(*parts[:4]))
-    cells = sum(comb_cells(*parts[:4]) for parts in additions.values())
-    flops = sum(parts[4] for parts in additions.values())
-    rams = sum(parts[3] for parts in additions.values())
-    rule(t, "total", cells)
-
-    # each figure must stay below 1.1 times the baseline
+    # latency-bound class: the lane out of context at 483fe90, seeds 1 and 2 (runs/ooc/lane)
+    class_comb, class_flops, class_ramw, class_ebrs, class_mults = 2134, 2406, 11, 2, 3
+    lane_ramw, lane_ebrs, lane_mults = 11, 2, 3
     comb_limit = math.ceil(lane_comb * 1.1) - 1
     flop_limit = math.ceil(lane_flops * 1.1) - 1
     t = "Lane growth of the latency-bound class"
-    rule(t, "TRELLIS_COMB added (estimate)", cells)
-    rule(t, "TRELLIS_FF added (estimate)", flops)
-    rule(t, "TRELLIS_DPR16X4 added (estimate)", rams)
-    rule(t, "DP16KD added", 0)
-    rule(t, "MULT18X18D added", 0)
     rule(t, "TRELLIS_COMB of the baseline lane", lane_comb)
     rule(t, "TRELLIS_FF of the baseline lane", lane_flops)
     rule(t, "TRELLIS_COMB limit", comb_limit)
     rule(t, "TRELLIS_FF limit", flop_limit)
-    rule(t, "TRELLIS_COMB with the class (estimate)", lane_comb + cells)
-    rule(t, "TRELLIS_FF with the class (estimate)", lane_flops + flops)
-    rule(t, "TRELLIS_COMB growth", 100 * cells / lane_comb)
-    rule(t, "TRELLIS_FF growth", 100 * flops / lane_flops)
-    rule(t, "TRELLIS_COMB over the limit", lane_comb + cells - comb_limit)
-    rule(t, "TRELLIS_FF under the limit", flop_limit - lane_flops - flops)
+    rule(t, "TRELLIS_COMB with the class (measured)", class_comb)
+    rule(t, "TRELLIS_FF with the class (measured)", class_flops)
+    rule(t, "TRELLIS_RAMW with the class (measured)", class_ramw)
+    rule(t, "DP16KD with the class (measured)", class_ebrs)
+    rule(t, "MULT18X18D with the class (measured)", class_mults)
+    rule(t, "TRELLIS_COMB growth", 100 * (class_comb - lane_comb) / lane_comb)
+    rule(t, "TRELLIS_FF growth", 100 * (class_flops - lane_flops) / lane_flops)
+    rule(t, "TRELLIS_RAMW growth", 100 * (class_ramw - lane_ramw) / lane_ramw)
+    rule(t, "DP16KD growth", 100 * (class_ebrs - lane_ebrs) / lane_ebrs)
+    rule(t, "MULT18X18D growth", 100 * (class_mults - lane_mults) / lane_mults)
+    rule(t, "TRELLIS_COMB under the limit", comb_limit - class_comb)
+    rule(t, "TRELLIS_FF under the limit", flop_limit - class_flops)
 
     # left transmit SCLK hand-off, in the clock and reset plan
     eclk = 1000.0 / 300
