@@ -195,3 +195,56 @@ The logic cells stay under the tenth by two cells. The lane's outputs of its
 granted sum, map end, idle words and record count are used only by assertions
 and the development benches, so whole-design synthesis removes them, while
 this run keeps them; the class sums reach the statistics and stay.
+
+## Latency-bound class: refill out of the response cycle, 44 stored bits
+
+In the engine core run of the class, the worst path of seed 2 ran from a bank's
+response register through the bucket clamp and the credit adder into the
+pass 3 refill register (8.55 ns), and the same cone ended in the pass 1 credit
+register at 8.05 ns. Commit 483fe90 moves the credit adder from stage a into b
+to stage b into c, so the response meets only the clamp before a register, and
+pass 3 takes its refill from that adder in its grant stage, whose cycle finds
+the row in the b registers. The compare with D follows in a new pass 3 bucket
+stage, where the entry's bucket and the grant's two top bits are written into
+a 16-bit distributed RAM of their own, beside a 28-bit one for the rest of the
+entry. The static sweep writes both at the grant stage, because a place held
+for 16 cycles cost it reads in the lane bench (static sweeps 18 to 44 cycles
+beyond n instead of 16). The clamp compares b[13:6] with w, since the banks no
+longer store bucket bits 19:14. The draw g12 − F_int is one subtraction.
+
+A first version of this change gave 2,189 TRELLIS_COMB. Gating the credit's
+bucket at a flip-flop reset, writing the draw as a plain subtraction, and
+merging the static bucket into the bucket stage's write data with an OR (each
+side is 0 in the other sweep) brought synthesis from 1,167 to 1,112 LUT4.
+Commit 483fe90 was then run on seeds 1 and 2 (`make -j2 -f flow/ooc.mk ooc-lane
+SEEDS="1 2"`).
+
+| Figure | Baseline (5c2f086) | Commit 20c8b8e | Commit 483fe90 | Growth at 483fe90 | Limit |
+|---|---|---|---|---|---|
+| TRELLIS_COMB | 1,957 | 2,150 | 2,134 | 9.0 % | 2,152 |
+| TRELLIS_FF | 2,194 | 2,372 | 2,406 | 9.7 % | 2,413 |
+| TRELLIS_RAMW | 11 | 11 | 11 | 0 | 12 |
+| DP16KD | 2 | 2 | 2 | 0 | 2 |
+| MULT18X18D | 3 | 3 | 3 | 0 | 3 |
+| Fmax seed 1 | 139.28 MHz | 154.46 MHz | 143.62 MHz | | 120 MHz |
+| Fmax seed 2 | 147.08 MHz | 143.74 MHz | 154.89 MHz | | 120 MHz |
+
+```
+seed 1  Info: Max frequency for clock 'clk': 143.62 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 154.89 MHz (PASS at 120.00 MHz)
+        Info:         TRELLIS_FF:    2406/  83640     2%
+        Info:       TRELLIS_COMB:    2134/  83640     2%
+        Info:       TRELLIS_RAMW:      11/  10455     0%
+        Info:              DP16KD:       2/    208     0%
+        Info:          MULT18X18D:       3/    156     1%
+```
+
+The worst paths are not the class's: seed 1 runs from the pass 1 grant `x_g1`
+into the reset of `y_unmet` (6.96 ns), seed 2 from the multiply counter into
+`share_scale` (6.46 ns). The latest arrivals of the class, from the detailed
+report, are `c_assured` through the moved credit adder (5.85 and 6.19 ns), the
+16-bit queue RAM's write data (5.49 and 5.72 ns) and `bucket_remainder`
+(4.10 and 4.26 ns). The flip-flops are 7 under their limit, 34 more than at
+20c8b8e: the registered rate, the gated bucket for the credit, the static
+bucket at the grant stage, the remainder and the bucket stage's pointer.
+Hold time and seeds beyond 1 and 2 were not checked.
