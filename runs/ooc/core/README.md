@@ -307,3 +307,56 @@ bank 7 (8.57 ns before the class, 9.74 ns with it, 1.84 ns logic in both), so
 the class lengthens its routing. The worst path of seed 2 runs from a bank's
 response register into the pass 3 refill register of lane 1 (8.55 ns, 2.87 ns
 logic), through the bucket clamp and the credit adder.
+
+## Latency-bound class with 44 stored context bits
+
+Commit 483fe90 stores 44 context data bits and 8 check bits, 52 bits a row, in
+the three EBRs per bank of release 1.1, and takes the class's credit adder and
+bucket clamp out of the bank response's cycle (lane run record, section
+Latency-bound class: refill out of the response cycle). Seeds 1 and 2 were run
+side by side (`make -j2 -f flow/ooc.mk ooc-core SEEDS="1 2"`). Neither meets the
+120 MHz unit target.
+
+| Figure | be94c93 seed 1 | 82f7175 seed 1 | 82f7175 seed 2 | 483fe90 seed 1 | 483fe90 seed 2 |
+|---|---|---|---|---|---|
+| TRELLIS_COMB | 21,470 | 23,413 | 23,413 | 23,167 | 23,167 |
+| TRELLIS_FF | 17,757 | 19,113 | 19,113 | 19,177 | 19,177 |
+| TRELLIS_RAMW | 44 | 44 | 44 | 44 | 44 |
+| DP16KD | 104 | 112 | 112 | 104 | 104 |
+| Fmax | 116.65 MHz | 102.70 MHz | 117.00 MHz | 113.10 MHz | 106.33 MHz |
+
+```
+seed 1  ERROR: Max frequency for clock 'clk': 113.10 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk': 106.33 MHz (FAIL at 120.00 MHz)
+        Info:              DP16KD:     104/    208    50%
+        Info:         TRELLIS_FF:   19177/  83640    22%
+        Info:        TRELLIS_COMB:   23167/  83640    27%
+```
+
+The DP16KD count is back at 104, and whole-design synthesis (`make synth`)
+gives 169 DP16KD, as release 1.1 did. The class no longer has the worst path.
+On both seeds it runs from lane 0's request queue registers across the die into
+bank 4's host grant, with 7.55 and 8.11 ns of routing in two long hops:
+
+```
+seed 1  clk -> clk: 8.84 ns (1.30 logic, 7.55 routing), 5 logic levels
+          from g_lane[0].u_lane.request_writes_LUT4_D_Z_LUT4_D_1_Z_LUT4_C_Z_TRELLIS_FF_DI (31, 55)
+           3.08 ..._TRELLIS_FF_DI_Q[0] (31, 55) -> (77, 73)
+           3.25 u_banks.g_bank[4].host_grant_a_LUT4_D_1_Z_TRELLIS_FF_DI_Q[3] (77, 73) -> (46, 31)
+          to   u_banks.g_bank[4].host_grant_a_LUT4_D_Z_TRELLIS_FF_CE (46, 31)
+seed 2  clk -> clk: 9.40 ns (1.30 logic, 8.11 routing), 5 logic levels
+          from g_lane[0].u_lane.request_writes_LUT4_B_A_TRELLIS_FF_Q (18, 69)
+          to   u_banks.g_bank[4].host_grant_a_LUT4_D_1_Z_TRELLIS_FF_DI (41, 31)
+```
+
+The latest arrivals of the class, from the detailed reports of seeds 1 and 2,
+are `c_assured` behind the moved credit adder (7.64 and 7.31 ns), the 16-bit
+write-back RAM's write data (6.81 and 6.79 ns), the draw (6.18 and 5.97 ns),
+the bucket registered for the credit behind the clamp (6.17 and 6.00 ns) and
+the remainder (4.76 and 5.28 ns), all under 8.33 ns. The pass 3 refill register
+of the earlier run is gone. The arbiter and host grant paths between the lanes
+and the banks, which release 1.1 had brought to 122.96 and 121.65 MHz (run 10),
+again miss the target, on both seeds, by 0.51 and 1.07 ns. The lane with the
+class places its request logic farther from the banks than the lane of run 10,
+and nothing in this run bounds that distance. Hold time and seeds 3 and 4 were
+not checked.
