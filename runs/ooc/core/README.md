@@ -356,7 +356,7 @@ the bucket registered for the credit behind the clamp (6.17 and 6.00 ns) and
 the remainder (4.76 and 5.28 ns), all under 8.33 ns. The pass 3 refill register
 of the earlier run is gone. The arbiter and host grant paths between the lanes
 and the banks, which release 1.1 had brought to 122.96 and 121.65 MHz (run 10),
-again miss the target, on both seeds, by 0.51 and 1.07 ns. The lane with the
-class places its request logic farther from the banks than the lane of run 10,
-and nothing in this run bounds that distance. Hold time and seeds 3 and 4 were
-not checked.
+again miss the target, on both seeds, by 0.51 and 1.07 ns. These paths pass no
+logic of the class. Two seeds cannot tell whether the larger lanes push the
+request logic away from the banks or the placements merely differ. Hold time
+and seeds 3 and 4 were not checked.
