@@ -34,6 +34,8 @@ module lane
   output logic [15:0]    done_end,
   output logic [15:0]    done_idle,
   output logic [9:0]     done_records,
+  output logic [15:0]    done_credit_words,
+  output logic [9:0]     done_shortfalls,
   output logic           read_stall
 );
 
@@ -77,20 +79,25 @@ module lane
     sla_word_t   sla;
     logic [7:0]  poll_age;
     logic [5:0]  frac;
+    logic [13:0] bucket;
   } carry_t;
 
-  // write-back entry, context word without its zero fields
+  // write-back entry, context word without its zero fields; the engine writes a bucket of at
+  // most 16,320, so only its 14 low bits are kept
   typedef struct packed {
-    row_t        row;
+    logic [13:0] bucket;
     logic [15:0] last_grant;
     logic [7:0]  poll_age;
     logic [5:0]  frac;
   } write_back_t;
 
+  // the part of the entry written at the grant stage; the bucket and the grant's two top bits
+  // follow a cycle later
   typedef struct packed {
-    bank_t       bank;
-    write_back_t data;
-  } queue_entry_t;
+    logic [13:0] last_grant;
+    logic [7:0]  poll_age;
+    logic [5:0]  frac;
+  } write_low_t;
 
   // read request queue entry
   typedef struct packed {
@@ -369,12 +376,22 @@ module lane
   // stage a: response arrives
   logic        a_valid;
   carry_t      a_carry;
-  logic [18:0] a_f_sum, a_a_sum, a_m_sum;
+  logic [18:0] a_f_sum, a_m_sum;
+  logic [2:0]  a_a_low;
+  logic [13:0] a_depth, a_bucket;
+  logic        a_full;
 
   assign a_valid = response_valid && !sweep3;
   assign a_f_sum = {1'b0, response.sla.f} + 19'(response.context_word.frac_f);
-  assign a_a_sum = {1'b0, response.sla.a} + 19'(response.context_word.frac_a);
+  assign a_a_low = {1'b0, response.sla.a[1:0]} + {1'b0, response.context_word.frac_a};
   assign a_m_sum = {1'b0, response.sla.m} + 19'(response.context_word.frac_m);
+
+  // bucket clamped to the depth
+  // The banks do not store bucket bits 19:14, which the engine never writes, so a read returns
+  // them 0. D has six low zeros, so min(b, D) is D exactly when b[13:6] is at least w.
+  assign a_depth  = {response.sla.w, 6'd0};
+  assign a_full   = response.context_word.bucket[13:6] >= response.sla.w;
+  assign a_bucket = !response.sla.lb ? 14'd0 : a_full ? a_depth : response.context_word.bucket[13:0];
 
   always_comb begin
     a_carry.slot          = tag_slot[L];
@@ -385,13 +402,15 @@ module lane
     a_carry.id            = response.id;
     a_carry.sla           = response.sla;
     a_carry.poll_age      = response.context_word.poll_age;
-    a_carry.frac          = {a_m_sum[1:0], a_a_sum[1:0], a_f_sum[1:0]};
+    a_carry.frac          = {a_m_sum[1:0], a_a_low[1:0], a_f_sum[1:0]};
+    a_carry.bucket        = a_bucket;
   end
 
   // stage b: whole-word rates
   logic        b_valid;
   carry_t      b_carry;
-  logic [16:0] b_f_int, b_a_int, b_m_int;
+  logic [16:0] b_f_int, b_rate, b_m_int;
+  logic [13:0] b_bucket;
   logic [23:0] b_demand;
   logic        b_poll_due;
 
@@ -404,11 +423,22 @@ module lane
   always_ff @(posedge clk) begin
     b_carry    <= a_carry;
     b_f_int    <= a_f_sum[18:2];
-    b_a_int    <= a_a_sum[18:2];
+    b_rate     <= {response.sla.a[17:2], a_a_low[2]};
+    b_bucket   <= dynamic ? a_bucket : 14'd0;
     b_m_int    <= a_m_sum[18:2];
     b_demand   <= dynamic && response.report.present ? response.report.demand : 24'd0;
     b_poll_due <= dynamic && poll_interval != 0 && response.context_word.poll_age >= poll_interval;
   end
+
+  // credit = A_int + b_eff, b_eff only in a dynamic computation; the carry of
+  // A[1:0] + frac_a enters as carry in, through the low bit of both operands
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] b_credit_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] b_credit;
+
+  assign b_credit_sum = {1'b0, b_rate[16:1], 1'b1} + {3'd0, b_bucket, b_rate[0]};
+  assign b_credit     = b_credit_sum[17:1];
 
   // stage c: demand bounds
   logic        c_valid;
@@ -428,7 +458,7 @@ module lane
     c_f_int      <= b_f_int;
     c_m_int      <= b_m_int;
     c_f_overhead <= 18'(b_f_int) + 18'(overhead);
-    c_assured    <= !dynamic || 24'(b_a_int) <= b_demand ? b_a_int : b_demand[16:0];
+    c_assured    <= !dynamic || 24'(b_credit) <= b_demand ? b_credit : b_demand[16:0];
     c_bounded    <= 24'(b_m_int) <= b_demand ? b_m_int : b_demand[16:0];
     c_poll_due   <= b_poll_due;
   end
@@ -555,6 +585,29 @@ module lane
   logic [13:0] lo_alloc_id;
   logic [1:0]  lo_burst_profile;
   logic [16:0] lo_bounded;
+  logic        lo_active;
+  logic        lo_class;
+  logic [13:0] lo_bucket;
+  logic [15:0] lo_drawn;
+
+  // pass 3 draws the bucket by the g1 above F_int, read again with the row; a polling grant
+  // draws nothing
+  // g12 - F_int in one subtraction: the carry of F[1:0] + frac_f enters as a borrow through
+  // the low bit, and bit 18 is the sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  a_f_low;
+  logic [18:0] a_draw_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign a_f_low    = {1'b0, response.sla.f[1:0]} + {1'b0, response.context_word.frac_f};
+  assign a_draw_sum = {2'b00, second_view.g12, 1'b0} - {2'b00, response.sla.f[17:2], a_f_low[2]};
+
+  // a slot of the class whose rows were read without an uncorrectable word; any other slot
+  // enters the grant stage with no refill and no draw, so it writes bucket 0
+  logic class_next;
+
+  assign class_next = sweep3 ? a_carry.sla.lb && second_view.valid && a_carry.writable
+                             : e_carry.sla.lb && e_carry.valid && e_carry.writable;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -571,6 +624,10 @@ module lane
     lo_rem_overhead  <= rem - 16'(overhead);
     lo_amount        <= loop_amount[15:0];
     lo_bounded       <= e_bounded;
+    lo_active        <= loop_active;
+    lo_class         <= sweep3 && class_next;
+    lo_bucket        <= static_sweep && class_next ? e_carry.bucket : 14'd0;
+    lo_drawn         <= sweep3 && class_next && !second_view.poll && !a_draw_sum[18] ? a_draw_sum[16:1] : 16'd0;
     if (sweep3) begin
       lo_carry         <= a_carry;
       lo_carry.first   <= second_view.first;
@@ -604,7 +661,7 @@ module lane
   // uncorrectable word, restarts its fractions and poll age from 0.
   logic         emitting, emit, write_back, restart;
   logic         onu_emitted, onu_started;
-  queue_entry_t write_entry;
+  write_low_t   write_entry;
 
   assign emitting    = lo_valid && (sweep3 || static_sweep);
   assign emit        = emitting && lo_slot_valid && granted;
@@ -634,18 +691,26 @@ module lane
     record.size           <= grant_total;
   end
 
+  // bucket banked up to the depth; pass 3 adds the credit less the draw, the static sweep keeps
+  // the clamped bucket
+  // Pass 3 takes the credit from the adder of stage b into c, whose registers hold the row of
+  // the slot at the grant stage, since pass 3 does not use them otherwise. The remainder is
+  // clamped to D one cycle later, in the bucket stage, and the entry completed there. The static
+  // sweep completes its entry at the grant stage, which keeps its places to 15 cycles.
+  logic class_slot;
+
+  assign class_slot = lo_carry.sla.lb && !restart;
+
   always_comb begin
-    write_entry.bank            = lo_carry.slot[2:0];
-    write_entry.data.row        = {port, lo_carry.slot[8:3]};
-    write_entry.data.last_grant = grant_total;
-    write_entry.data.poll_age   = granted || restart ? 8'd0
-                                  : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
-    write_entry.data.frac       = restart ? 6'd0 : lo_carry.frac;
+    write_entry.last_grant = grant_total[13:0];
+    write_entry.poll_age   = granted || restart ? 8'd0
+                             : lo_carry.poll_age == 8'd255 ? 8'd255 : lo_carry.poll_age + 8'd1;
+    write_entry.frac       = restart ? 6'd0 : lo_carry.frac;
   end
 
   // computation sums
-  logic [15:0] granted_sum;
-  logic [9:0]  record_count;
+  logic [15:0] granted_sum, credit_sum;
+  logic [9:0]  record_count, shortfall_count;
 
   always_ff @(posedge clk)
     if (accept) begin
@@ -654,6 +719,16 @@ module lane
     end else if (emit) begin
       granted_sum  <= granted_sum + grant_total;
       record_count <= record_count + 10'd1;
+    end
+
+  // class sums of pass 3, from slots whose rows both sweeps read without an uncorrectable word
+  always_ff @(posedge clk)
+    if (accept) begin
+      credit_sum      <= '0;
+      shortfall_count <= '0;
+    end else if (emitting && sweep3) begin
+      credit_sum      <= credit_sum + lo_drawn;
+      shortfall_count <= shortfall_count + 10'(class_slot && lo_active);
     end
 
   // rotating start, from the last pass 3 grant
@@ -748,7 +823,7 @@ module lane
       onu_unmet   <= y_onu_unmet;
       onu_charged <= y_charged_after;
       reserve     <= reserve + (close_previous ? 17'(overhead) : 17'd0) + (close_this ? 17'(overhead) : 17'd0);
-      if (y_carry.sla.na && y_carry.sla.w != 0 && y_unmet != 0)
+      if (y_carry.sla.na && !y_carry.sla.lb && y_carry.sla.w != 0 && y_unmet != 0)
         weight_sum <= weight_sum + 17'(y_carry.sla.w);
       if (y_carry.slot == start_given)
         start_is_first <= y_carry.first;
@@ -763,7 +838,7 @@ module lane
     y_entry.g1            = y_g1;
     y_entry.unmet         = y_unmet;
     y_entry.w             = y_carry.sla.w;
-    y_entry.na            = y_carry.sla.na;
+    y_entry.na            = y_carry.sla.na && !y_carry.sla.lb;
     y_entry.poll          = y_poll;
     y_entry.first         = y_carry.first;
     y_entry.valid         = y_carry.valid;
@@ -933,23 +1008,70 @@ module lane
     else if (state == FORM)
       start_used <= start_is_first ? start_given : 9'd0;
 
+  // bucket stage: the clamp to D, with w from the x registers and the grant's top bits from the
+  // record, both loaded from the grant stage in every cycle
+  logic        bucket_valid;
+  logic [16:0] bucket_remainder;
+  logic [13:0] bucket_depth, bucket_written;
+  logic        bucket_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bucket_valid <= 1'b0;
+    else
+      bucket_valid <= write_back && sweep3;
+
+  always_ff @(posedge clk)
+    bucket_remainder <= lo_class ? b_credit - 17'(lo_drawn) : 17'd0;
+
+  assign bucket_depth   = {x_carry.sla.w, 6'd0};
+  assign bucket_full    = bucket_remainder[16:14] != 0 || bucket_remainder[13:6] >= x_carry.sla.w;
+  assign bucket_written = bucket_full ? bucket_depth : bucket_remainder[13:0];
+
   // write-back queue: distributed RAM behind a head and the entry after it, both registered
   // and refilled one per cycle
-  queue_entry_t     write_queue [QUEUE];
-  logic [3:0]       queue_write_pointer, queue_read_pointer;
+  // A sweep writes back every slot it reads, in its read order, and the queue is empty when a
+  // sweep that writes starts. The entries therefore hold no address: the slot of the entry at the
+  // queue's output is counted from the sweep's first slot.
+  write_low_t       write_queue_low [QUEUE];
+  logic [15:0]      write_queue_high [QUEUE];
+  logic [3:0]       queue_write_pointer, queue_read_pointer, bucket_pointer;
   logic [4:0]       queue_count;
   logic             queue_head_valid, queue_next_valid, refill;
-  queue_entry_t     queue_out;
+  write_back_t      queue_out;
   write_back_t      queue_head, queue_next;
+  logic [5:0]       queue_head_row, queue_next_row;
   logic [BANKS-1:0] queue_head_bank, queue_next_bank;
   logic             queue_filled;
+  slot_t            drain_slot;
 
-  assign queue_out = write_queue[queue_read_pointer];
+  assign queue_out = {write_queue_high[queue_read_pointer], write_queue_low[queue_read_pointer]};
   assign refill    = queue_filled && (write_grant || !queue_next_valid);
 
   always_ff @(posedge clk)
+    if (sweep_load)
+      drain_slot <= sweep_from;
+    else if (refill)
+      drain_slot <= drain_slot == last_slot ? 9'd0 : drain_slot + 9'd1;
+
+  // an entry counts from the write of its bucket, in pass 3 a cycle after its grant stage
+  // The static sweep leaves the remainder 0 and pass 3 leaves lo_bucket 0, so the bucket
+  // stage and the static bucket share the write data through an OR.
+  logic        high_write;
+  logic [3:0]  high_pointer;
+  logic [15:0] high_entry;
+
+  assign high_write   = static_sweep ? write_back : bucket_valid;
+  assign high_pointer = static_sweep ? queue_write_pointer : bucket_pointer;
+  assign high_entry   = {bucket_written | lo_bucket, static_sweep ? grant_total[15:14] : record.size[15:14]};
+
+  always_ff @(posedge clk) begin
+    bucket_pointer <= queue_write_pointer;
     if (write_back)
-      write_queue[queue_write_pointer] <= write_entry;
+      write_queue_low[queue_write_pointer] <= write_entry;
+    if (high_write)
+      write_queue_high[high_pointer] <= high_entry;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -964,8 +1086,8 @@ module lane
         queue_write_pointer <= queue_write_pointer + 4'd1;
       if (refill)
         queue_read_pointer <= queue_read_pointer + 4'd1;
-      queue_count  <= queue_count + 5'(write_back) - 5'(refill);
-      queue_filled <= write_back || queue_count > 5'(refill);
+      queue_count  <= queue_count + 5'(high_write) - 5'(refill);
+      queue_filled <= high_write || queue_count > 5'(refill);
       if (write_grant) begin
         queue_head_valid <= queue_next_valid || refill;
         queue_next_valid <= queue_next_valid && refill;
@@ -977,22 +1099,25 @@ module lane
 
   always_ff @(posedge clk) begin
     if (write_grant ? !queue_next_valid : !queue_head_valid) begin
-      queue_head      <= queue_out.data;
-      queue_head_bank <= BANKS'(1) << queue_out.bank;
+      queue_head      <= queue_out;
+      queue_head_row  <= drain_slot[8:3];
+      queue_head_bank <= BANKS'(1) << drain_slot[2:0];
     end else if (write_grant) begin
       queue_head      <= queue_next;
+      queue_head_row  <= queue_next_row;
       queue_head_bank <= queue_next_bank;
     end
     if (write_grant ? queue_next_valid : queue_head_valid && !queue_next_valid) begin
-      queue_next      <= queue_out.data;
-      queue_next_bank <= BANKS'(1) << queue_out.bank;
+      queue_next      <= queue_out;
+      queue_next_row  <= drain_slot[8:3];
+      queue_next_bank <= BANKS'(1) << drain_slot[2:0];
     end
   end
 
   assign write_head    = queue_head_valid ? queue_head_bank : '0;
   assign write_next    = queue_next_valid ? queue_next_bank : '0;
-  assign write_row     = queue_head.row;
-  assign write_context = '{spare: '0, reserved_high: '0, last_grant: queue_head.last_grant,
+  assign write_row     = {port, queue_head_row};
+  assign write_context = '{bucket: 20'(queue_head.bucket), reserved_high: '0, last_grant: queue_head.last_grant,
                            reserved_low: '0, poll_age: queue_head.poll_age,
                            frac_m: queue_head.frac[5:4], frac_a: queue_head.frac[3:2],
                            frac_f: queue_head.frac[1:0]};
@@ -1045,12 +1170,26 @@ module lane
   // write-back queue never overflows, and a computation ends only when no place is held.
   always_ff @(posedge clk or posedge rst)
     if (!rst) begin
-      assert (!(write_back && queue_count == 5'(QUEUE) && !refill))
-        else $error("lane: write-back of slot %0d into a full queue", lo_carry.slot);
+      assert (!(high_write && queue_count == 5'(QUEUE) && !refill))
+        else $error("lane: write-back into a full queue");
       assert (!done || (credits == 0 && !issuing && !head_valid && tag_valid == '0 && !lo_valid
-                        && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
+                        && !bucket_valid && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
         else $error("lane: port %0d ends with a read or write-back outstanding", port);
     end
+
+  // the queue's entries carry no slot, so every write-back must come in sweep order
+  slot_t written_slot;
+
+  always_ff @(posedge clk)
+    if (sweep_load)
+      written_slot <= sweep_from;
+    else if (write_back)
+      written_slot <= written_slot == last_slot ? 9'd0 : written_slot + 9'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (!write_back || lo_carry.slot == written_slot)
+        else $error("lane: write-back of slot %0d where the sweep order gives %0d", lo_carry.slot, written_slot);
 `endif
 
   always_ff @(posedge clk)
@@ -1061,6 +1200,8 @@ module lane
       done_end            <= capacity - rem;
       done_idle           <= rem;
       done_records        <= record_count;
+      done_credit_words   <= credit_sum;
+      done_shortfalls     <= shortfall_count;
     end
 
 endmodule
