@@ -80,4 +80,4 @@ netlist-ci: synth
 include tests/tb/tb.mk
 tb-ci:
 	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build
-	$(PYTHON) $(TB_DIR)/run_tests.py --group ci --build $(TB_BUILD) --jobs $(TB_JOBS) --misses $(TB_DIR)/misses.txt
+	$(PYTHON) $(TB_DIR)/run_tests.py --group ci,lb --build $(TB_BUILD) --jobs $(TB_JOBS) --misses $(TB_DIR)/misses.txt

@@ -5,6 +5,7 @@
 #include <map>
 #include <memory>
 #include <string>
+#include <vector>
 
 #include "kernel.hpp"
 #include "mac.hpp"
@@ -94,7 +95,23 @@ struct RegisterExpect {
 };
 Task<void> check_registers(Bench &bench, bool expect_no_rejects, int training_link, const RegisterExpect &expect);
 void add_engine_tests(std::map<std::string, TestBody> &registry);
+
+// contexts of a port before a computation and after it, from the reference model
+struct ContextPair {
+    std::array<dba::Context, dba::kSlots> before{};
+    std::array<dba::Context, dba::kSlots> after{};
+    std::vector<int> order;   // slots in the order the computation writes them back
+};
+ContextPair computation_contexts(Bench &bench, int port, const std::array<dba::Report, dba::kSlots> &reports,
+                                 dba::Mode mode);
+// the prefix of the sweep that a cut computation wrote back, found over the host port and given to
+// the scoreboard; -1 when a context fits neither side
+Task<int> cut_contexts(Bench &bench, int port, const ContextPair &pair);
+// an engine reset at a time, and the port registers provisioned again after it
+Task<void> engine_reset(Bench &bench, Time when);
+Task<void> resume_after_reset(Bench &bench, const std::array<uint32_t, dba::kPorts> &mode_control);
 void add_review_tests(std::map<std::string, TestBody> &registry);
 void add_decided_tests(std::map<std::string, TestBody> &registry);
+void add_latency_tests(std::map<std::string, TestBody> &registry);
 
 }

@@ -364,6 +364,8 @@ dba::LinkWord Mac::next_word(Time now) {
                     ++counters.reports_sent;
                     sent_[q][window][repeat_slot_] = dba::Report{true, demand};
                     sent_order_[q][window].emplace_back(repeat_slot_, demand);
+                    if (on_report)
+                        on_report(q, window, repeat_slot_, demand, now);
                 }
                 return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
             }
@@ -401,6 +403,8 @@ dba::LinkWord Mac::next_word(Time now) {
                 ++counters.reports_sent;
                 sent_[q][report.window][report.slot] = dba::Report{true, report.demand};
                 sent_order_[q][report.window].emplace_back(report.slot, report.demand);
+                if (on_report)
+                    on_report(q, report.window, report.slot, report.demand, now);
             }
             return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
         }

@@ -187,6 +187,8 @@ public:
     // the next word leaves with this many beats missing from its end
     void cut_next_word(int beats) { cut_beats_ = beats; }
     int take_cut() { return std::exchange(cut_beats_, 0); }
+    // every report that leaves the MAC with a good CRC-8, at the time of its first bit
+    std::function<void(int local_port, uint32_t window, uint16_t slot, uint32_t demand, Time sent)> on_report;
     // every map header received, whether or not its map completes
     std::function<void(int link, const dba::MapHeader &)> on_header;
 

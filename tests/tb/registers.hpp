@@ -46,5 +46,7 @@ constexpr uint16_t kReportsRejected = 0x9;
 constexpr uint16_t kMapsSent = 0xA;
 constexpr uint16_t kDeadlineMisses = 0xB;
 constexpr uint16_t kIdleWords = 0xC;
+constexpr uint16_t kLbCreditWords = 0xD;
+constexpr uint16_t kLbShortfalls = 0xE;
 
 }

@@ -30,7 +30,7 @@ def read_list(path, group):
                     options[key] = value
                 else:
                     sys.exit(f"{path}:{number}: cannot read '{token}'")
-            if group in groups:
+            if any(wanted in groups for wanted in group.split(",")):
                 entries.append({"name": name, "options": options, "plusargs": plusargs})
     return entries
 
@@ -97,7 +97,7 @@ def run_one(entry, build, runs, default_timeout, results, coverage=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--group", default="ci")
+    parser.add_argument("--group", default="ci", help="a group, or groups joined by commas")
     parser.add_argument("--build", default="build/tb")
     parser.add_argument("--list", default=os.path.join(HERE, "tests.txt"))
     parser.add_argument("--jobs", type=int, default=os.cpu_count())

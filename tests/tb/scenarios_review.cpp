@@ -262,12 +262,7 @@ Task<void> posted_word_read(Bench &bench) {
     co_await check_registers(bench, false);
 }
 
-// contexts of a port before a computation and after it, from the reference model
-struct ContextPair {
-    std::array<dba::Context, dba::kSlots> before{};
-    std::array<dba::Context, dba::kSlots> after{};
-    std::vector<int> order;   // slots in the order the computation writes them back
-};
+}
 
 ContextPair computation_contexts(Bench &bench, int port, const std::array<dba::Report, dba::kSlots> &reports,
                                  dba::Mode mode) {
@@ -368,6 +363,8 @@ Task<void> resume_after_reset(Bench &bench, const std::array<uint32_t, dba::kPor
         mac->hold_markers(false);
     bench.board->check_deadlines_from(bench.kernel.now() + 3 * bench.frame());
 }
+
+namespace {
 
 // SLA word of a slot of the batch that the first reset cuts, by version
 uint64_t batch_word(const dba::SlaWord &base, int version) {

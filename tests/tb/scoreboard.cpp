@@ -120,7 +120,21 @@ dba::MapResult Scoreboard::compute(int port, uint32_t frame, dba::Mode mode) {
     std::array<dba::Report, dba::kSlots> reports{};
     if (mode == dba::Mode::dynamic)
         reports = macs_[port / 4]->reports(port % 4, frame - 2);
-    return dba::compute_port(ports_[port].state, reports, mode);
+    dba::PortState &state = ports_[port].state;
+
+    // slots read with an uncorrectable word are invalid for this computation alone
+    std::vector<int> unreadable;
+    for (int s = 0; s < dba::kSlots; ++s)
+        if (unreadable_.count({port, frame, s}) && state.id[s].valid) {
+            unreadable.push_back(s);
+            state.id[s].valid = false;
+        }
+    if (on_compute)
+        on_compute(port, frame, mode, state, reports);
+    dba::MapResult result = dba::compute_port(state, reports, mode);
+    for (int s : unreadable)
+        state.id[s].valid = true;
+    return result;
 }
 
 // A computation whose map the MAC missed was static after loss if its window closed after
@@ -287,7 +301,7 @@ void Scoreboard::map_received(const ReceivedMap &map) {
             granted[grant.slot] = grant.size;
         for (int s = 0; s < config.n; ++s) {
             const dba::SlaWord &sla = track.state.sla[s];
-            if (!track.state.id[s].valid || !reports[s].present)
+            if (!track.state.id[s].valid || !reports[s].present || unreadable_.count({port, header.frame, s}))
                 continue;
             uint32_t wanted = std::min<uint32_t>(reports[s].demand, (sla.m & 0x3FFFF) >> 2);
             if (granted[s] < wanted)

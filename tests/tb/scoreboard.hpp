@@ -7,6 +7,7 @@
 #include <map>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "dba_model.hpp"
@@ -74,6 +75,15 @@ public:
     // tables written before the run by the design's preload hook
     void preload(const Setup &setup);
 
+    // a slot whose row the computation of a frame reads with an uncorrectable word, which that
+    // computation takes as invalid
+    void unreadable(int port, uint32_t frame, int slot) { unreadable_.insert({port, frame, slot}); }
+
+    // every computation of the model, with the port's state before it
+    std::function<void(int port, uint32_t frame, dba::Mode mode, const dba::PortState &before,
+                       const std::array<dba::Report, dba::kSlots> &reports)>
+        on_compute;
+
     // every checked map, for test-specific checks
     std::function<void(int port, uint32_t frame, const std::vector<uint64_t> &payloads)> on_checked;
 
@@ -139,6 +149,7 @@ private:
     uint32_t reference_mask_ = 0;
     uint64_t reference_compared_ = 0;
     bool reference_loaded_ = false;
+    std::set<std::tuple<int, uint32_t, int>> unreadable_;
 };
 
 }

@@ -134,6 +134,8 @@ void slot_line(Setup &setup, std::istringstream &line) {
                     slot.sla.w = static_cast<uint8_t>(whole(value, 255));
                 else if (key == "na")
                     slot.sla.na = whole(value, 1);
+                else if (key == "lb")
+                    slot.sla.lb = whole(value, 1);
                 else if (key == "load")
                     slot.traffic.load = number(value);
                 else if (key == "burst")

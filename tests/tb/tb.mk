@@ -13,7 +13,7 @@ PYTHON    ?= python3
 
 TB_DIR  := tests/tb
 TB_CPP  := main.cpp bench.cpp tests.cpp scenarios.cpp scenarios_link.cpp scenarios_engine.cpp scenarios_faults.cpp scenarios_bank.cpp scenarios_review.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
-TB_CPP  += scenarios_decided.cpp
+TB_CPP  += scenarios_decided.cpp scenarios_latency.cpp
 TB_HPP  := $(wildcard $(TB_DIR)/*.hpp)
 TB_MODEL := model/src/allocation.cpp model/src/link.cpp model/src/tables.cpp
 TB_LISTS := $(TB_FILES) $(shell sed -n -e "s,^ *-f *,,p" $(TB_FILES) 2>/dev/null)
@@ -63,7 +63,7 @@ $(TB_BUILD)/pll/Vpll_check: rtl/sim/ecp5_pll_model.sv $(TB_DIR)/pll_check.sv
 # must fail and nothing else may, so that a planted fault is not taken as caught by a miss
 tb:
 	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build
-	$(PYTHON) $(TB_DIR)/run_tests.py --group ci --build $(TB_BUILD) --jobs $(TB_JOBS) --misses $(TB_DIR)/misses.txt
+	$(PYTHON) $(TB_DIR)/run_tests.py --group ci,lb --build $(TB_BUILD) --jobs $(TB_JOBS) --misses $(TB_DIR)/misses.txt
 
 tb-full:
 	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build TB_DEFINE=+define+DBA_PROBES TB_BUILD=$(TB_BUILD)/full

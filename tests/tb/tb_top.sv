@@ -43,7 +43,13 @@ module tb_top (
   output logic [1:0]  probe_host_read_table,
   output logic [63:0] probe_host_read_count,
   output logic [31:0] probe_report_read_wait_max,
-  output logic [31:0] probe_report_run
+  output logic [31:0] probe_report_run,
+
+  // stored context word of one context, and a mask of stored bits inverted at a rising edge
+  input  logic [12:0] context_probe_index,
+  input  logic [63:0] context_flip_mask,
+  input  logic        context_flip,
+  output logic [63:0] probe_context_stored
 );
 
   // 25 MHz card reference
@@ -250,6 +256,37 @@ module tb_top (
     end
   end
 
+  // stored bits of a context word inverted in mid-run, with the stored word read back; the
+  // test inverts only between the port's computations, when no write-back of the row is queued
+  always @(posedge context_flip) begin
+    if (context_probe_index >= CONTEXTS)
+      $fatal(1, "context flip: context %0d is out of range", context_probe_index);
+    case (context_probe_index % dba_pkg::BANKS)
+      0: `DBA_BANK(0).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      1: `DBA_BANK(1).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      2: `DBA_BANK(2).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      3: `DBA_BANK(3).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      4: `DBA_BANK(4).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      5: `DBA_BANK(5).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      6: `DBA_BANK(6).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+      default: `DBA_BANK(7).context_memory[context_probe_index / dba_pkg::BANKS] ^= context_flip_mask;
+    endcase
+    $display("context flip: stored bits 0x%016h of the context word of context %0d inverted", context_flip_mask,
+             context_probe_index);
+  end
+
+  always_comb
+    case (context_probe_index % dba_pkg::BANKS)
+      0: probe_context_stored = 64'(`DBA_BANK(0).context_memory[context_probe_index / dba_pkg::BANKS]);
+      1: probe_context_stored = 64'(`DBA_BANK(1).context_memory[context_probe_index / dba_pkg::BANKS]);
+      2: probe_context_stored = 64'(`DBA_BANK(2).context_memory[context_probe_index / dba_pkg::BANKS]);
+      3: probe_context_stored = 64'(`DBA_BANK(3).context_memory[context_probe_index / dba_pkg::BANKS]);
+      4: probe_context_stored = 64'(`DBA_BANK(4).context_memory[context_probe_index / dba_pkg::BANKS]);
+      5: probe_context_stored = 64'(`DBA_BANK(5).context_memory[context_probe_index / dba_pkg::BANKS]);
+      6: probe_context_stored = 64'(`DBA_BANK(6).context_memory[context_probe_index / dba_pkg::BANKS]);
+      default: probe_context_stored = 64'(`DBA_BANK(7).context_memory[context_probe_index / dba_pkg::BANKS]);
+    endcase
+
 `undef DBA_BANK
 
   // marker path and lock time
@@ -343,6 +380,9 @@ module tb_top (
   always @(posedge pll_ur_unlock)
     $fatal(1, "the netlist build cannot force the PLL_UR lock low");
 
+  always @(posedge context_flip)
+    $fatal(1, "the netlist build cannot invert stored context bits");
+
   assign probe_rx_locked       = '0;
   assign probe_marker_time     = '0;
   assign probe_close_time      = '0;
@@ -352,6 +392,7 @@ module tb_top (
   assign probe_report_read_wait_max = '0;
   assign probe_report_run      = '0;
   assign probe_arrival_time = '0;
+  assign probe_context_stored  = '0;
 `endif
 
   // engine issue rate

@@ -904,6 +904,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_bank_tests(tests);
         add_review_tests(tests);
         add_decided_tests(tests);
+        add_latency_tests(tests);
         return tests;
     }();
     return registry;

@@ -122,6 +122,9 @@ make -f tests/tb/tb.mk tb-build    # build only
 build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt
 ```
 
+The CI run (`make tb-ci` and the `tb` target) takes the groups `ci` and `lb`,
+the latency-bound class tests (`--group ci,lb`).
+
 `run_tests.py` runs the list in `tests.txt` in parallel and prints a PASS or
 FAIL line for every test and `N passed, N failed` at the end. A test that is not
 built, times out or prints no verdict fails. A planted fault (`expect=fail`)
@@ -169,6 +172,11 @@ of `tb-full`.
 | `+slot=S`, `+repeat_us=T` | report_row_drain: the slot of port 1 whose report the MAC repeats (3), and for how long (30 µs) |
 | `+static_cut_us=T`, `+pass3_cut_us=T` | engine_reset_cut: the two engine resets, this long after port 0's boundary (3.5 and 15.5 µs) |
 | `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
+| `+figure_frames=F` | the class tests: frames from a report to its grant that the figure allows (3) |
+| `+least_figures=N`, `+least_bursts=N` | lb_latency_at_pins, lb_four_classes_one_port: reports within credit each class slot must have had checked (3), and of them above A_int (1) |
+| `+port=P`, `+slot=S` | lb_bucket_fill_drain (0, 4), lb_four_classes_one_port (port 5), lb_host_provisioning (slot 4, and the slot after it for the batch in a computation), lb_context_ecc (5, 4) |
+| `+local_port=Q`, `+slot=S`, `+loss_frames=N`, `+no_loss` | lb_link_loss_rejoin: the class slot of link 1 read back (1, 4), the loss (4 frames), or the reference run without it |
+| `+fill_frames=N`, `+pass3_cut_us=T` | lb_engine_reset_mid_pass: frames before the cut (4) and the reset this long after port 0's boundary (15.5 µs) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
 to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
@@ -240,6 +248,14 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | engine_reset_cut | tb_reset_cut | port 0 sweeps 512 slots with a fixed rate of a quarter word each, so every computation moves every context, and its ID words each hold one flipped bit. The first engine reset falls 3.5 µs into the first static sweep, while the banks correct a word in nearly every cycle; the second 15.5 µs after a boundary of the dynamic port, in pass 3 and in a batch of 48 SLA writes of port 1 committed just before. After each reset, contexts read over the host port must each be the one before or after the cut computation, the written ones a prefix of its sweep, which the test finds by bisection and gives the scoreboard; the batch must end after one entry, the posted queue be empty and the batch whole once repeated; and ECC_CORRECTED must count the words left flipped, between 20 below and exactly the number not written back. Every later map must match the model |
 | model_correction_written | tb_basic | the ID word of port 1 slot 3 (context 515, row 64 of bank 3) preloaded with a data bit flipped after encoding. ECC_CORRECTED counts the first corrected reads and must not move over the next four frames, ECC_UNCORRECT stays 0, every map matches the model and a host read returns the provisioned word. The word is not in row 0, which an idle bank reads, so that a correction written with the check bits of the word before it writes a different word |
 | model_context_write_back | tb_basic | the context words of port 0's eight slots read over the host port, one per frame in the quiet part of the port's frame, against the reference model's contexts |
+| lb_latency_at_pins | tb_lb | every port holds the four other classes and three latency-bound slots with bursty traffic, within the class's provisioning rule, which the test recomputes from the tables. Every grant of every dynamic map must be at least pass 1's want under the rule, min(F_int + min(d, credit), M_int), and at most M_int. A class report of window N that asked d ≤ credit with F_int + d ≤ M_int must be granted at least F_int + d in the map of frame N + 2, and at the MAC pins the grant must start less than three frames after the report's first bit, from the boundary of frame N + 2 and the port's word time (frame over C), end before boundary N + 3, and the report must leave after boundary N. Every class slot must have three such reports checked and timed, one of them above A_int |
+| lb_four_classes_one_port | tb_lb | the checks of lb_latency_at_pins over 40 frames, and on port 5 the grants of each slot summed over the run: at least its fixed rate, its whole assured rate in every map whose report asked for it, and no more than its maximum. The port must hold a fixed, an assured, a non-assured, a best-effort and a class slot |
+| lb_bucket_fill_drain | tb_lb_fill | slot 4 of port 0 reports nothing for eight frames and then bursts above its credit. Its context word is read through the host in the quiet part of every frame and must equal the model's; the bucket must rise by A_int a computation, reach its depth of 256 words, never exceed it, and be drawn down by a burst. Between a read after start and one at the end, LB_CREDIT_WORDS and LB_SHORTFALLS of every port must move by the model's sum of a_used and count of slots over credit, both nonzero on port 0 |
+| lb_link_loss_reference, lb_link_loss_rejoin | tb_lb | the clock of link 1 stops for four frames in mid-frame. The bucket of slot 4 of port 5, nonzero, must read the same twice during the loss, because the static computations hold it, the ports must rejoin within ten frames of the relock, and the maps of links 0 and 2 must equal those of the reference run without the loss |
+| lb_engine_reset_mid_pass | tb_lb_reset | port 0 sweeps 512 class slots whose buckets all grow by one word a computation. An engine reset 15.5 µs after a boundary cuts the dynamic computation, and the contexts must follow the rule of engine_reset_cut, buckets included: each as before or after the cut computation, the written ones a prefix of its sweep, which the scoreboard then takes up |
+| lb_host_provisioning | tb_lb_long | port 0 sweeps 512 slots, and its silent class slot 4 holds a full bucket of 256 words. Posted batches lower its depth to 64 words below the stored bucket, raise A, take the slot out of the class (bucket written 0) and back in, and twice change A and w of slot 5 in a batch committed 2 µs into the port's computation, whose map must keep the old generation while the next one carries the new. Every map must match the model and meet the checks of lb_latency_at_pins, and every context read must equal the model's |
+| lb_context_ecc | tb_lb | a stored bucket bit of slot 4 of port 5 is inverted between computations: ECC_CORRECTED must move by 2 (pass 1 and pass 3) and the maps and the written-back context match the model. Then two stored bucket bits: the host read must return them as stored with error = 1, the next computation must take the slot as invalid (no record, initial context, bucket 0) and ECC_UNCORRECT move by 3, the host read and the two lane reads. The test first checks that the bucket is stored from bit 30 of the stored word |
+| full_lb_worst, full_lb_stagger | tb_full_lb_worst, tb_full_lb_stagger | the checks of the full-length runs, with slots 16 to 47 (worst pattern) or 448 to 511 (staggered case at 2 µs) of every port in the latency-bound class with bursty traffic. The worst pattern's pass 3 starts are those chosen without the class |
 | pll_check | | PLL model frequencies, phases and edge order |
 
 ## Model counterexamples
@@ -411,7 +427,7 @@ Case files (`tests/cases/tb_*.txt`) are read line by line, with `#` comments.
 | `frame_us T`, `seed S`, `frames N` | frame length, arrival seed, frames after provisioning |
 | `link M\|all KEY=VALUE...` | `ppm`, `drift`, `drift_period_us`, `offset_us`, `port_offsets_us=a,b,c,d`, `skew=a,b,c,d` (whole bits per lane), `first_frame`, `status` |
 | `port P\|all KEY=VALUE...` | `n`, `capacity`, `overhead`, `static`, `poll_interval`, `poll_words`, `lead` (engine cycles) |
-| `slots P\|all S[-S] KEY=VALUE...` | `onu` (slots per ONU), `alloc`, `valid`, `first`, `onu_id`, `profile`, `f`, `a`, `m`, `w`, `na`, `load` (words per frame), `burst`, `quiet_until`, `silent_from` (frames after provisioning) |
+| `slots P\|all S[-S] KEY=VALUE...` | `onu` (slots per ONU), `alloc`, `valid`, `first`, `onu_id`, `profile`, `f`, `a`, `m`, `w`, `na`, `lb`, `load` (words per frame), `burst`, `quiet_until`, `silent_from` (frames after provisioning) |
 
 ## Simulation hooks
 
@@ -469,6 +485,27 @@ back. `tb_top` splits the lost lane cycles into those lost to another lane, to a
 host read and to write-back credits. The rest are the two cycles of every sweep
 in which the lane waits for its first grant and in which its wanting flag falls
 after its last grant.
+
+`tb_top` also has three inputs and a probe for the context words of the latency-bound class:
+`context_probe_index` names a context, `probe_context_stored` returns its stored word (data and
+check bits, zero-extended), and a rising edge of `context_flip` inverts the stored bits set in
+`context_flip_mask`. lb_context_ecc inverts bits only in the quiet part of the port's frame, after
+the write-back of its last computation, and the netlist build stops at an inversion.
+
+A port without a slot in the class must grant exactly as release 1.1. The CI group already checks
+every grant of such ports against the model, whose class rules leave them unchanged. To compare two
+builds directly, the same entry is run with the same seed on both, the first with
+`+digest_out=FILE` and the second with `+digest_in=FILE +digest_ports=0xfff`, which reports every
+map that differs and fails when no map was compared. For example, with the testbench built at
+fca7f03 in `build-1.1/tb` and at this commit in `build/tb`:
+
+```
+build-1.1/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt +frames=8 +digest_out=maps_1.1.txt
+build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt +frames=8 +digest_in=maps_1.1.txt +digest_ports=0xfff
+```
+
+`tools/equiv_rtl.sh` cannot show this, because it proves whole modules equivalent, and the class
+changes the lane for slots with lb = 1.
 
 `stagger_sweep.py` runs one entry of the full or worst group (`SWEEP_ENTRY`,
 full_worst by default) at every stagger from 0 to 124 µs in 1 µs steps, bisects
