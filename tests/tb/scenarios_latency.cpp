@@ -23,8 +23,11 @@ constexpr uint16_t kEccCorrected = 0x0011;
 
 // The banks store the written bits of a context word from bit 0 up in the order of the word, so
 // the bucket (word bits 63:44) follows the fractions, poll age and last grant from stored bit 30.
-// The test reads the stored word back and stops before it inverts anything if that does not hold.
+// Only its 14 low bits are certain to be stored, because the engine never writes a bucket above
+// 16,320. The test reads the stored word back and stops before it inverts anything if that does
+// not hold.
 constexpr int kStoredBucket = 30;
+constexpr uint32_t kStoredBucketMask = (1u << 14) - 1;
 
 double us(Time time) { return static_cast<double>(time) / kUs; }
 
@@ -97,8 +100,11 @@ uint32_t class_ports(Bench &bench, uint32_t mask) {
     for (int port = 0; port < dba::kPorts; ++port) {
         if (!((mask >> port) & 1))
             continue;
-        RuleSum sum = rule_sum(bench.board->state(port));
-        const dba::PortConfig &config = bench.board->state(port).config;
+        // the registers of the case, which the first computation applies
+        dba::PortState state = bench.board->state(port);
+        state.config = bench.setup.ports[port].config;
+        RuleSum sum = rule_sum(state);
+        const dba::PortConfig &config = state.config;
         if (sum.class_slots == 0)
             continue;
         if (sum.words > config.capacity || sum.slow_class_slots > 0)
@@ -144,6 +150,7 @@ struct Timing {
 struct SlotTally {
     uint64_t figures = 0;
     uint64_t bursts = 0;      // figures with d above A_int, so the bucket was drawn
+    uint64_t to_time = 0;     // figures whose report was seen at the MAC
     uint64_t timed = 0;
 };
 
@@ -228,10 +235,11 @@ struct ClassWatch {
             if (expect.demand > expect.assured)
                 ++tally.bursts;
             // a report sent before the watch began is not timed
-            if (expect.sent_known && record != records.end())
+            if (expect.sent_known && record != records.end()) {
                 timings[{port, frame}].push_back(
                     Timing{expect.slot, frame - 2, expect.sent, record->second.start, record->second.size});
-            else if (boundaries[port].count(frame - 2))
+                ++tally.to_time;
+            } else if (boundaries[port].count(frame - 2))
                 log.error("port %d frame %u slot %d: the report of window %u is not timed at the pins", port, frame,
                           expect.slot, frame - 2);
         }
@@ -293,6 +301,12 @@ struct ClassWatch {
     // bursts of its slots drawn on the bucket
     void finish(uint64_t least_figures, uint64_t least_bursts) const {
         Log &log = Log::get();
+
+        // grants of the last maps are timed only at boundary N + 3, after the run
+        std::map<std::pair<int, int>, uint64_t> due;
+        for (const auto &[key, list] : timings)
+            for (const Timing &timing : list)
+                ++due[{key.first, timing.slot}];
         for (int port = 0; port < dba::kPorts; ++port) {
             if (!((ports >> port) & 1))
                 continue;
@@ -302,10 +316,14 @@ struct ClassWatch {
                     continue;
                 auto found = tallies.find({port, s});
                 SlotTally tally = found == tallies.end() ? SlotTally{} : found->second;
-                if (tally.figures < least_figures || tally.bursts < least_bursts || tally.timed < tally.figures)
+                auto pending = due.find({port, s});
+                uint64_t after_run = pending == due.end() ? 0 : pending->second;
+                if (tally.figures < least_figures || tally.bursts < least_bursts ||
+                    tally.timed + after_run != tally.to_time)
                     log.error("port %d slot %d: %" PRIu64 " reports within credit checked, %" PRIu64 " of them "
-                              "above A_int and %" PRIu64 " timed; at least %" PRIu64 " and %" PRIu64 " wanted",
-                              port, s, tally.figures, tally.bursts, tally.timed, least_figures, least_bursts);
+                              "above A_int, %" PRIu64 " of %" PRIu64 " timed and %" PRIu64 " due after the run; at "
+                              "least %" PRIu64 " and %" PRIu64 " wanted", port, s, tally.figures, tally.bursts,
+                              tally.timed, tally.to_time, after_run, least_figures, least_bursts);
             }
         }
         log.note("%" PRIu64 " grants checked against pass 1, %" PRIu64 " class reports within credit, %" PRIu64
@@ -384,7 +402,7 @@ Task<ClassCounts> class_counts(Bench &bench, int port) {
         std::vector<uint32_t> values = co_await bench.host->read(reg::port_base(port) + reg::kLbCreditWords, 2);
         if (board.maps_checked(port) == before) {
             const dba::LatencyBoundCounts &totals = board.state(port).latency_bound_totals;
-            co_return ClassCounts{values[0], values[1], totals.credit_words, totals.over_credit, true};
+            co_return ClassCounts{values[0], values[1], totals.credit_words, totals.shortfalls, true};
         }
     }
     Log::get().error("port %d: a map reached the MAC during every read of its class counters", port);
@@ -405,7 +423,7 @@ void check_counts(int port, const ClassCounts &first, const ClassCounts &last, b
     if (credit != model_credit)
         log.error("port %d: LB_CREDIT_WORDS moved by %u, the model's a_used by %u", port, credit, model_credit);
     if (shortfalls != model_shortfalls)
-        log.error("port %d: LB_SHORTFALLS moved by %u, the model counts %u class slots over credit", port, shortfalls,
+        log.error("port %d: LB_SHORTFALLS moved by %u, the model counts %u class slots left with unmet demand", port, shortfalls,
                   model_shortfalls);
     if (model_credit == 0)
         log.error("port %d: no word was drawn from credit between the counter reads, so LB_CREDIT_WORDS shows "
@@ -605,7 +623,8 @@ Task<void> lb_bucket_fill_drain(Bench &bench) {
         if ((watch->ports >> p) & 1)
             check_counts(p, first[p], co_await class_counts(bench, p), p == port);
     unwatch(bench);
-    watch->finish(1, 0);
+    // slot 4 of port 0 is silent or bursts above its credit, so no slot is owed a figure here
+    watch->finish(0, 0);
     co_await check_registers(bench, true);
 }
 
@@ -626,10 +645,14 @@ Task<void> lb_link_loss_rejoin(Bench &bench) {
         co_return;
     }
 
-    ContextRead held = co_await quiet_context(bench, port, slot);
-    uint32_t bucket = bucket_of(held.word);
-    if (bucket == 0)
-        log.error("port %d slot %d: bucket 0 before the loss, so holding it shows nothing", port, slot);
+    // the bucket that the computation before the loss wrote, which every static one holds
+    auto held = std::make_shared<std::pair<bool, uint32_t>>(false, 0);
+    bench.board->on_compute = [held, port, slot](int p, uint32_t, dba::Mode mode, const dba::PortState &before,
+                                                 const std::array<dba::Report, dba::kSlots> &) {
+        if (p == port && mode != dba::Mode::dynamic && !held->first)
+            *held = {true, std::min(before.context[slot].bucket & kBucketMask, kDepthUnit * before.sla[slot].w)};
+    };
+    ContextRead before = co_await quiet_context(bench, port, slot);
     co_await bench.kernel.until(bench.mid_frame(port, 0.7));
     bench.board->loss_begin(link);
     bench.macs[link]->stop_clock(true);
@@ -639,10 +662,15 @@ Task<void> lb_link_loss_rejoin(Bench &bench) {
     for (int k = 0; k < 2; ++k) {
         co_await bench.frames(1.5);
         ContextRead during = co_await quiet_context(bench, port, slot);
-        if (during.compared && bucket_of(during.word) != bucket)
-            log.error("port %d slot %d: bucket %u during the loss, %u before it, static computations hold it", port,
-                      slot, bucket_of(during.word), bucket);
+        if (!held->first)
+            log.error("port %d: no static computation in the first %d frames of the loss", port, 2 * k + 2);
+        else if (during.compared && bucket_of(during.word) != held->second)
+            log.error("port %d slot %d: bucket %u during the loss, %u written before it, static computations hold it",
+                      port, slot, bucket_of(during.word), held->second);
     }
+    bench.board->on_compute = nullptr;
+    if (held->first && held->second == 0)
+        log.error("port %d slot %d: bucket 0 at the loss, so holding it shows nothing", port, slot);
     if (bench.macs[link]->counters.static_frames == static_before)
         log.error("the MAC of link %d applied no static map during the loss", link);
     co_await bench.kernel.until(bench.mid_frame(port, 0.4));
@@ -650,8 +678,8 @@ Task<void> lb_link_loss_rejoin(Bench &bench) {
 
     co_await bench.frames(bench.setup.frames);
     ContextRead after = co_await quiet_context(bench, port, slot);
-    log.note("port %d slot %d: bucket %u before and during the loss, %u after the rejoin", port, slot, bucket,
-             bucket_of(after.word));
+    log.note("port %d slot %d: bucket %u read before the loss, %u held during it, %u after the rejoin", port, slot,
+             bucket_of(before.word), held->second, bucket_of(after.word));
     co_await check_registers(bench, false);
 }
 
@@ -807,7 +835,8 @@ Task<void> lb_host_provisioning(Bench &bench) {
     }
     co_await bench.frames(2);
     unwatch(bench);
-    watch->finish(1, 0);
+    // slot 4 of port 0 is silent or bursts above its credit, so no slot is owed a figure here
+    watch->finish(0, 0);
     co_await check_registers(bench, true);
 }
 
@@ -829,22 +858,27 @@ Task<void> lb_context_ecc(Bench &bench) {
     bench.top.context_probe_index = static_cast<uint16_t>(context);
     bench.kernel.touch();
 
-    // finds a frame in which the bucket is neither 0 nor full, and checks where it is stored
+    // Finds a frame in which the bucket is not 0 and checks where it is stored. The word is taken
+    // from the model at the start of the quiet part, not read through the host, because a table
+    // read takes nearly half of a 20 us frame and the read after the inversion must end before the
+    // window closes. That read then compares every bit of the word with the model's.
     auto settle = [&](ContextRead &read) -> Task<bool> {
         for (int attempt = 0; attempt < 12; ++attempt) {
-            read = co_await quiet_context(bench, port, slot);
+            co_await bench.kernel.until(bench.mid_frame(port, 0.35));
+            const uint64_t maps = bench.board->maps_checked(port);
+            read = ContextRead{true, dba::pack_context(bench.board->state(port).context[slot]), maps};
             uint32_t bucket = bucket_of(read.word);
-            if (read.compared && bucket != 0) {
+            if (bucket != 0) {
                 uint64_t stored = bench.top.probe_context_stored;
-                if (((stored >> kStoredBucket) & kBucketMask) != bucket) {
+                if (((stored >> kStoredBucket) & kStoredBucketMask) != bucket) {
                     log.error("port %d slot %d: stored context 0x%016" PRIx64 " holds %u at bits %d up, the bucket "
-                              "reads %u", port, slot, stored, static_cast<uint32_t>((stored >> kStoredBucket) & kBucketMask),
-                              kStoredBucket, bucket);
+                              "is %u", port, slot, stored,
+                              static_cast<uint32_t>((stored >> kStoredBucket) & kStoredBucketMask), kStoredBucket,
+                              bucket);
                     co_return false;
                 }
                 co_return true;
             }
-            co_await bench.frames(0.7);
         }
         log.error("port %d slot %d: the bucket stayed 0 over twelve frames", port, slot);
         co_return false;
@@ -865,7 +899,7 @@ Task<void> lb_context_ecc(Bench &bench) {
     }
     uint32_t bucket = bucket_of(read.word);
     int bit = 0;
-    while (bit < 19 && !((bucket >> bit) & 1))
+    while (bit < 13 && !((bucket >> bit) & 1))
         ++bit;
     uint32_t computations = static_cast<uint32_t>(bench.board->maps_checked(port));
     invert(uint64_t{1} << (kStoredBucket + bit));
@@ -883,7 +917,7 @@ Task<void> lb_context_ecc(Bench &bench) {
                   "2 and 0 expected for the reads of pass 1 and pass 3", port, slot, corrected[0] - counts[0],
                   corrected[1] - counts[1]);
     uint64_t stored = bench.top.probe_context_stored;
-    if (rewritten.compared && ((stored >> kStoredBucket) & kBucketMask) != bucket_of(rewritten.word))
+    if (rewritten.compared && ((stored >> kStoredBucket) & kStoredBucketMask) != bucket_of(rewritten.word))
         log.error("port %d slot %d: stored context 0x%016" PRIx64 " after the write-back, bucket %u expected", port,
                   slot, stored, bucket_of(rewritten.word));
 

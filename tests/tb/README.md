@@ -173,7 +173,7 @@ of `tb-full`.
 | `+static_cut_us=T`, `+pass3_cut_us=T` | engine_reset_cut: the two engine resets, this long after port 0's boundary (3.5 and 15.5 µs) |
 | `+coverage=FILE` | coverage data of a `TB_COVERAGE=1` build (coverage.dat) |
 | `+figure_frames=F` | the class tests: frames from a report to its grant that the figure allows (3) |
-| `+least_figures=N`, `+least_bursts=N` | lb_latency_at_pins, lb_four_classes_one_port: reports within credit each class slot must have had checked (3), and of them above A_int (1) |
+| `+least_figures=N`, `+least_bursts=N` | lb_latency_at_pins, lb_four_classes_one_port: reports within credit each class slot must have had checked (3), and of them above A_int (1). Over 60 frames of tb_lb every class slot has at least three |
 | `+port=P`, `+slot=S` | lb_bucket_fill_drain (0, 4), lb_four_classes_one_port (port 5), lb_host_provisioning (slot 4, and the slot after it for the batch in a computation), lb_context_ecc (5, 4) |
 | `+local_port=Q`, `+slot=S`, `+loss_frames=N`, `+no_loss` | lb_link_loss_rejoin: the class slot of link 1 read back (1, 4), the loss (4 frames), or the reference run without it |
 | `+fill_frames=N`, `+pass3_cut_us=T` | lb_engine_reset_mid_pass: frames before the cut (4) and the reset this long after port 0's boundary (15.5 µs) |
@@ -248,13 +248,13 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | engine_reset_cut | tb_reset_cut | port 0 sweeps 512 slots with a fixed rate of a quarter word each, so every computation moves every context, and its ID words each hold one flipped bit. The first engine reset falls 3.5 µs into the first static sweep, while the banks correct a word in nearly every cycle; the second 15.5 µs after a boundary of the dynamic port, in pass 3 and in a batch of 48 SLA writes of port 1 committed just before. After each reset, contexts read over the host port must each be the one before or after the cut computation, the written ones a prefix of its sweep, which the test finds by bisection and gives the scoreboard; the batch must end after one entry, the posted queue be empty and the batch whole once repeated; and ECC_CORRECTED must count the words left flipped, between 20 below and exactly the number not written back. Every later map must match the model |
 | model_correction_written | tb_basic | the ID word of port 1 slot 3 (context 515, row 64 of bank 3) preloaded with a data bit flipped after encoding. ECC_CORRECTED counts the first corrected reads and must not move over the next four frames, ECC_UNCORRECT stays 0, every map matches the model and a host read returns the provisioned word. The word is not in row 0, which an idle bank reads, so that a correction written with the check bits of the word before it writes a different word |
 | model_context_write_back | tb_basic | the context words of port 0's eight slots read over the host port, one per frame in the quiet part of the port's frame, against the reference model's contexts |
-| lb_latency_at_pins | tb_lb | every port holds the four other classes and three latency-bound slots with bursty traffic, within the class's provisioning rule, which the test recomputes from the tables. Every grant of every dynamic map must be at least pass 1's want under the rule, min(F_int + min(d, credit), M_int), and at most M_int. A class report of window N that asked d ≤ credit with F_int + d ≤ M_int must be granted at least F_int + d in the map of frame N + 2, and at the MAC pins the grant must start less than three frames after the report's first bit, from the boundary of frame N + 2 and the port's word time (frame over C), end before boundary N + 3, and the report must leave after boundary N. Every class slot must have three such reports checked and timed, one of them above A_int |
-| lb_four_classes_one_port | tb_lb | the checks of lb_latency_at_pins over 40 frames, and on port 5 the grants of each slot summed over the run: at least its fixed rate, its whole assured rate in every map whose report asked for it, and no more than its maximum. The port must hold a fixed, an assured, a non-assured, a best-effort and a class slot |
-| lb_bucket_fill_drain | tb_lb_fill | slot 4 of port 0 reports nothing for eight frames and then bursts above its credit. Its context word is read through the host in the quiet part of every frame and must equal the model's; the bucket must rise by A_int a computation, reach its depth of 256 words, never exceed it, and be drawn down by a burst. Between a read after start and one at the end, LB_CREDIT_WORDS and LB_SHORTFALLS of every port must move by the model's sum of a_used and count of slots over credit, both nonzero on port 0 |
-| lb_link_loss_reference, lb_link_loss_rejoin | tb_lb | the clock of link 1 stops for four frames in mid-frame. The bucket of slot 4 of port 5, nonzero, must read the same twice during the loss, because the static computations hold it, the ports must rejoin within ten frames of the relock, and the maps of links 0 and 2 must equal those of the reference run without the loss |
+| lb_latency_at_pins | tb_lb | every port holds the four other classes and three latency-bound slots with bursty traffic, within the class's provisioning rule, which the test recomputes from the tables. Every grant of every dynamic map must be at least pass 1's want under the rule, min(F_int + min(d, credit), M_int), and at most M_int. A class report of window N that asked d ≤ credit with F_int + d ≤ M_int must be granted at least F_int + d in the map of frame N + 2, and at the MAC pins the grant must start less than three frames after the report's first bit, from the boundary of frame N + 2 and the port's word time (frame over C), end before boundary N + 3, and the report must leave after boundary N. Over 60 frames every class slot must have three such reports checked, one of them above A_int, and each of them timed unless its boundary N + 3 comes after the run |
+| lb_four_classes_one_port | tb_lb | the checks of lb_latency_at_pins over 60 frames, and on port 5 the grants of each slot summed over the run: at least its fixed rate, its whole assured rate in every map whose report asked for it, and no more than its maximum. The port must hold a fixed, an assured, a non-assured, a best-effort and a class slot |
+| lb_bucket_fill_drain | tb_lb_fill | slot 4 of port 0 reports nothing for eight frames and then bursts above its credit. Its context word is read through the host in the quiet part of every frame and must equal the model's; the bucket must rise by A_int a computation, reach its depth of 256 words, never exceed it, and be drawn down by a burst. Between a read after start and one at the end, LB_CREDIT_WORDS and LB_SHORTFALLS of every port must move by the model's sum of a_used and count of slots left with unmet demand after pass 1, both nonzero on port 0. Slot 4 of port 0 is owed no report within credit here |
+| lb_link_loss_reference, lb_link_loss_rejoin | tb_lb_loss | the clock of link 1 stops for four frames in mid-frame. Slot 4 of port 5 is silent, so its bucket is filling when the loss begins. Twice during the loss its bucket must read as the last dynamic computation before the loss wrote it, clamped, and that must not be 0, because the static computations hold it, the ports must rejoin within ten frames of the relock, and the maps of links 0 and 2 must equal those of the reference run without the loss |
 | lb_engine_reset_mid_pass | tb_lb_reset | port 0 sweeps 512 class slots whose buckets all grow by one word a computation. An engine reset 15.5 µs after a boundary cuts the dynamic computation, and the contexts must follow the rule of engine_reset_cut, buckets included: each as before or after the cut computation, the written ones a prefix of its sweep, which the scoreboard then takes up |
-| lb_host_provisioning | tb_lb_long | port 0 sweeps 512 slots, and its silent class slot 4 holds a full bucket of 256 words. Posted batches lower its depth to 64 words below the stored bucket, raise A, take the slot out of the class (bucket written 0) and back in, and twice change A and w of slot 5 in a batch committed 2 µs into the port's computation, whose map must keep the old generation while the next one carries the new. Every map must match the model and meet the checks of lb_latency_at_pins, and every context read must equal the model's |
-| lb_context_ecc | tb_lb | a stored bucket bit of slot 4 of port 5 is inverted between computations: ECC_CORRECTED must move by 2 (pass 1 and pass 3) and the maps and the written-back context match the model. Then two stored bucket bits: the host read must return them as stored with error = 1, the next computation must take the slot as invalid (no record, initial context, bucket 0) and ECC_UNCORRECT move by 3, the host read and the two lane reads. The test first checks that the bucket is stored from bit 30 of the stored word |
+| lb_host_provisioning | tb_lb_long | port 0 sweeps 512 slots, and its silent class slot 4 holds a full bucket of 256 words. Posted batches lower its depth to 64 words below the stored bucket, raise A, take the slot out of the class (bucket written 0) and back in, and twice change A and w of slot 5 in a batch committed 2 µs into the port's computation, whose map must keep the old generation while the next one carries the new. Every map must match the model and meet the checks of lb_latency_at_pins, and every context read must equal the model's. Its silent slot 4 is owed no report within credit |
+| lb_context_ecc | tb_lb | a stored bucket bit of slot 4 of port 5 is inverted between computations: ECC_CORRECTED must move by 2 (pass 1 and pass 3) and the maps and the written-back context match the model. Then two stored bucket bits: the host read must return them as stored with error = 1, the next computation must take the slot as invalid (no record, initial context, bucket 0) and ECC_UNCORRECT move by 3, the host read and the two lane reads. The test first checks that the low 14 bits of the bucket are stored from bit 30 of the stored word, which holds whether or not bits 63:58 are stored. The word before each inversion is the model's, taken at 0.35 of the frame, because a table read takes about 8.6 µs of the 20 µs frame and the read after the two-bit inversion must end before the window closes |
 | full_lb_worst, full_lb_stagger | tb_full_lb_worst, tb_full_lb_stagger | the checks of the full-length runs, with slots 16 to 47 (worst pattern) or 448 to 511 (staggered case at 2 µs) of every port in the latency-bound class with bursty traffic. The worst pattern's pass 3 starts are those chosen without the class |
 | pll_check | | PLL model frequencies, phases and edge order |
 
