@@ -50,8 +50,8 @@ struct PortCounts {
 
 // MAPS_SENT and DEADLINE_MISSES of one port, read in the quiet part of its frame
 // The maps of a short frame have all reached the MAC by a third of the frame, and a
-// counter lags its event by 1 us at most, so a read between 0.35 and 0.7 of the frame
-// sees exactly the maps that the MAC has received.
+// counter lags its event by 1.4 us at most (126 engine cycles), so a read between 0.35
+// and 0.7 of the frame sees exactly the maps that the MAC has received.
 Task<PortCounts> quiet_counts(Bench &bench, int port) {
     Scoreboard &board = *bench.board;
     for (int attempt = 0; attempt < 3; ++attempt) {
