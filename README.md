@@ -110,19 +110,23 @@ Met:
   resource over the device (`make pack-check`).
 - The pin-and-clock skeleton routes and packs with every fabric clock met on
   four seeds (`runs/skeleton/`).
-- The reference model passes 80 unit tests worked by hand from the rules.
+- The reference model passes 102 unit tests worked by hand from the rules, 21 of
+  them of the latency-bound class (main after release 1.1).
 - The whole design is written at full size, lints clean and synthesizes to
-  34,016 LUT4, 3,557 CCU2C, 256 distributed RAM cells, 39,581 flip-flops,
+  34,140 LUT4, 3,572 CCU2C, 256 distributed RAM cells, 39,833 flip-flops,
   169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB (release 1.1).
-- `make test` passes in release 1.1. The top-level testbench passes all 73
-  entries of the CI group against the reference model on every grant record,
+- `make test` passes in release 1.1, and on main with the latency-bound class.
+  The top-level testbench passes all 74 entries of the CI group (82 on main
+  with the class's eight) against the reference model on every grant record,
   with three drifting MAC models and the QSPI host model, including the
   planted faults of the testbench's own checks; `tests/tb/misses.txt` lists
   no test. Line coverage of the RTL over the CI group is 97.0 % (release 1.1).
   Nine of the Murphi models' counterexamples are replayed from the pins. Each
-  of the 28 lines of `tests/tb/removals.txt` (27 tests) fails its test on a
-  copy of the design without the behaviour it checks (`make tb-removals` at
-  commit 0035bdc, whose RTL is that of fca7f03).
+  of the first 28 lines of `tests/tb/removals.txt` (27 tests) fails its test
+  on a copy of the design without the behaviour it checks (`make tb-removals`
+  at commit 0035bdc, whose RTL is that of fca7f03). The 29th, for the TX
+  FIFO's announced full, was seen to fail `tx_fifo_full` when it was added;
+  the whole list has not been run again since 0035bdc.
 - The faults behind the three misses of release 1.0 are fixed: a QSPI
   transfer still selected when a reset ends is abandoned until CS rises; an
   uncorrectable word is returned as stored; and markers time their flywheels
@@ -168,7 +172,7 @@ Met:
 - The banks never read an EBR address that the other port writes in the same
   cycle, and a bank assertion checks it in every testbench run.
 - The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s).
-- Out of context, the lane (147.08 and 148.43 MHz, run 9 of `runs/ooc/core/` at commit 6389a08), the scheduler (128.02, 127.80, 128.21 and 133.74 MHz at commit 7bca761), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
+- Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
 - `make release` ran once from a clean clone of commit fca7f03 (release 1.1,
   `runs/release-1.1/`).
 
@@ -260,11 +264,30 @@ Open:
     reads meet report writes with one port only, and the slowest runs take
     222 to 241 s of the 300 s limit (`doc/models.rst`, `doc/models_bank.rst`,
     sections Left out).
-11. Design review row 30 (the write-back entry of a latency-bound class) has no
-    fix, because that class is not specified yet. Row 46 records that a report
-    judged in the cycle its window closes reaches its EBR three cycles before
-    the window's first lane read only because the scheduler's early take waits
-    four cycles after such a close, which the engine chapter does not state.
+11. The latency-bound class is on main after release 1.1, not in a release.
+    It is specified (allocation, interface, engine and budgets chapters),
+    reviewed with nine findings (design review rows 47 to 55), modelled, built
+    and tested: 21 unit tests and eight top-level tests pass (CI group). Left
+    open: whole-design place and route with the class has not run, so its
+    closure on the same pins and clocks is not shown; full_lb_worst and
+    full_lb_stagger are built but not run; the full-length grants of a design
+    with no class slot have not been compared with release 1.1; no mutant has
+    been drawn in the class's logic; `make model` was not run after the pass 3
+    bucket stage (the models leave out the lane's own stages); the reference
+    model does not represent an uncorrectable read, so the bucket written for
+    such a slot is predicted by `lb_context_ecc` alone. Out of context the lane
+    grows by 9.0 % in logic cells (2,134 against 1,957) and 9.7 % in flip-flops
+    (2,406 against 2,194), with 18 cells and 7 flip-flops to spare, and no
+    block RAM or multiplier (`runs/ooc/lane/`, commit 483fe90). Pass 3 holds a
+    place 12 cycles, one more than before. The provisioning rule of the class
+    is the host's admission condition and is not checked by the design (row
+    48), a map dropped or cut after its write-back has spent its bucket (row
+    50), a slot reused above n keeps its bucket (row 54), and a burst reported
+    again before its grant is used draws on the bucket twice (row 55). Row 46
+    records that a report judged in the cycle its window closes reaches its
+    EBR three cycles before the window's first lane read only because the
+    scheduler's early take waits four cycles after such a close, which the
+    engine chapter does not state.
 12. The banks never read an EBR address that the other port writes in the same
     cycle, and a bank assertion checks it in every testbench run. The RX and TX
     FIFOs, the map RAMs and the lane scratch RAMs still issue such reads when
@@ -279,8 +302,7 @@ Open:
     it. Two word amounts of one port within one statistics sweep, and more
     than three misses of one port within one sweep, are shown only by the host
     bench.
-15. The scheduler (7,026 logic cells out of context at commit 686e214, 138
-    LUT4 more at 7bca761), the builder with streamers (5,486, last counted at
+15. The scheduler (7,098 logic cells out of context at commit dc39dee), the builder with streamers (5,486, last counted at
     commit 275aaed) and the host (3,742) exceed their estimates of 3,500, 4,500
     and 3,000 LUTs.
 16. The link blocks are not bound to their banks. `flow/reset_placement.py`
@@ -344,6 +366,9 @@ Open:
     and 3, the worst path a report row's correction into the row data. The
     scheduler's worst path out of context is now its visit pipeline, whose
     RTL the one-LUT selection leaves as it was.
+    With the latency-bound class (commit 483fe90) the engine core routed at
+    113.10 and 106.33 MHz on seeds 1 and 2, its worst path lane 0's request
+    queue across the die into bank 4's host grant, not the class's logic.
 24. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
@@ -354,3 +379,18 @@ Open:
     side on the 15 cores. Router2 did not converge on this design (run 3), whose
     heat maps put most overuse in the bank crossbar and row data; the crossbar
     was not narrowed and no setting was found that shortens router1.
+27. The interface chapter of release 1.1 states that a counter read lags its
+    events by up to 1 µs, but the statistics sweep of that release takes up to
+    94 engine cycles (1.04 µs). With the class's two counters the sweep takes
+    up to 122 cycles and a read lags by up to 126 cycles (1.40 µs), which the
+    chapter now states. No test measures the lag itself.
+28. The streamer copies the transmitter's training level a cycle later than
+    before the TX FIFO's announced full (commit f43e087), so training is seen up
+    to four engine cycles after the transmitter starts it. A trailer written in
+    that window counts in MAPS_SENT although the transmitter drops it. The
+    FIFO's assertion that no write meets a held write side was not seen to fire
+    on a faulty copy.
+29. The scheduler's late shift of the later choices is proven equivalent by
+    induction from equal states (`tools/equiv_rtl.sh -i`); that the two designs
+    reach equal states after reset rests on the valid bits and on reasoning,
+    not on a proof.

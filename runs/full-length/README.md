@@ -476,3 +476,16 @@ Slack of every map of the two report-hold runs, least and greatest per port in
 No map missed its deadline, and DEADLINE_MISSES read 0 on every port. Not run
 at this commit: the stagger sweeps; a report-hold run at the staggers of the
 least slack (106.9 and 123 µs).
+
+## Release 1.1, commit 635dfe6
+
+The release run of commit 635dfe6 (`runs/release-1.1/`, third run) ran the same
+group and the worst group from a clean clone. Both passed, 12 and 2 entries,
+with every grant record matching the reference model. The issue rates and the
+least slack of every run equal those of commit fca7f03 in the table above to
+the figures shown: 0.9955 (full_worst) to 0.9959, least slack 16.52 µs
+(full_stagger_2us and full_stagger_2us_report_hold, port 7) and 16.55 µs
+(full_stagger_123us, port 11).
+
+The latency-bound class's full-length entries, full_lb_worst and
+full_lb_stagger, are built on main after the release and have not been run.

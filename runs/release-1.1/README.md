@@ -1,11 +1,84 @@
 # Release 1.1
 
-Release 1.1 is commit fca7f03. `make release` ran once from a clean clone with
-an empty build folder, started at 2026-12-23 08:47 UTC on 15 cores. The engine
-clock and a receive clock miss on every routed seed, so this release does not
-meet timing closure (README, Status and known issues).
+THIRD_RUN_INTRO
 
-## Stages
+THIRD_RUN_SECTION
+
+## Second run: commit 5c2f086
+
+`make release` ran from a clean clone of commit 5c2f086, with the three timing
+fixes of the first run, started at 2026-12-23 14:53 UTC with seed 1 committed.
+Every stage but the place and route passed: `make test`, the netlist smoke test,
+the twelve full-length runs, the worst-pattern group with its planted refused
+read caught, and line coverage over the CI group.
+
+| Stage | Result | Minutes |
+|---|---|---|
+| synth | pass | 2.3 |
+| test | pass | 5.5 |
+| tb-netlist | pass | 19.6 |
+| pnr-seeds | FAIL (2) | 208.1 |
+| pack | pass | 0.1 |
+| tb-full | pass | 4.6 |
+| tb-worst | pass | 0.5 |
+| tb-coverage | pass | 18.6 |
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | 85.2 (−0.62) | 99.3 | 84.9 (−0.67) | 100.7 |
+| ctrl_clk | 50 | 149.7 | 173.8 | 225.4 | 158.7 |
+| rx_sclk[0] | 150 | 169.6 | 196.2 | 211.8 | 186.6 |
+| rx_sclk[1] | 150 | 164.2 | 161.3 (0.47) | 159.3 (0.39) | 140.6 (−0.44) |
+| rx_sclk[2] | 150 | 169.8 | 169.9 | 175.6 | 182.8 |
+| tx_left_clk | 150 | 159.9 (0.41) | 174.6 | 181.6 | 170.1 |
+| tx_right_clk | 150 | 183.1 | 166.8 | 175.7 | 180.1 |
+
+MHz, with slack in ns where it is under 0.5 ns or negative. Seed 2 met every
+clock with no hold violation and every crossing within its bound
+(`tools/pnr_report.py`: 0 failures). The other seeds had no hold violation
+either, and their only failures are the clocks above. Router1 took 4,531,
+2,540, 4,039 and 12,038 s on seeds 1 to 4; seed 4 stayed between 25,000 and
+31,000 overused wires for about 40 minutes before it converged.
+
+The three paths of the first run are gone. The scheduler's choice now reaches
+its next value through one LUT, and the marker arrival and the TX FIFO word are
+registered. Three other paths miss:
+
+```
+seed 1, eng_clk, 11.73 ns: u_map_path.g_link[2].u_streamer.pace (46,31) -> u_link2 training and FIFO write LUTs (113,29)
+  -> 3.59 -> tx_write[2] -> streamer tail_pending, deadline_miss (35,37)       1.65 ns logic, 10.08 ns routing
+seed 3, eng_clk, 11.78 ns: u_scheduler.chosen (42,75) -> take, settled LUTs (31..33,47..49) -> 3.10 -> shift LUT (62,77)
+  -> 2.46 -> settled select (37,53) -> settled                                1.65 ns logic, 10.12 ns routing
+seed 4, rx_sclk[1], 7.11 ns: u_link1.u_rx.lane_phase (3,52) -> skew_of, seven LUT levels -> lane_fits (3,40)
+                                                                               2.12 ns logic, 4.99 ns routing
+```
+
+On seed 1 the streamer's pop was formed from the TX FIFO's full flag and the
+transmitter's training level in LUTs that the placer put beside link 2's FIFO,
+so the pop crossed the die to the FIFO's write enable and back into the
+streamer's miss count in one cycle. On seed 3 the scheduler's shift LUT sat
+between the live check and the 18 registers of the three later choices, which
+followed `best_local` to the other side of the die. Seed 4's receive path is
+the lane-skew decision of link 1's receiver, on the left edge, seven LUT levels
+deep.
+
+Seed 2 meets every clock, so seed 2 became the committed seed (commit 3c029a2),
+but no other seed met every clock with it, so this run does not meet the
+release criterion either. A release run of commit 3c029a2 (seed 2 committed,
+the same RTL, its synthesized netlist identical by checksum) was started and
+stopped after 16 minutes of routing, when the fixes of the third run were
+ready, because its seeds would have repeated these. The fixes that followed
+are in the third run.
+
+![placement, commit 5c2f086, seed 2](placement_5c2f086_seed2.png)
+
+## First run: commit fca7f03
+
+`make release` ran from a clean clone of commit fca7f03 with an empty build
+folder, started at 2026-12-23 08:47 UTC on 15 cores. The engine clock and a
+receive clock missed on every routed seed.
+
+### Stages
 
 | Stage | Result | Minutes |
 |---|---|---|
@@ -22,7 +95,7 @@ The table is copied from the run's `build/release/summary.md`. The netlist
 smoke test and the worst group ran in chains beside the seeds, as
 `tools/release.py` now runs them.
 
-## Routed clocks
+### Routed clocks
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -41,7 +114,7 @@ seed has a hold violation, and every crossing is within its bound on each
 (`tools/pnr_report.py`, two or three failures a seed, all of them clocks).
 ecppack packed seed 1's route, which misses timing; the bitstream is not kept.
 
-## Causes
+### Causes
 
 The engine clock misses on the scheduler's dispatch loop on all three seeds.
 The live check, shift and the next-choice selection run through LUTs that
@@ -72,7 +145,7 @@ farthest loads across 19 to 50 tiles. The worst transmit paths are still the
 TX FIFO block RAM into the transmitter's word register (5.46 to 5.90 ns against
 6.67 ns), met on every seed.
 
-## Fixes after this release
+### Fixes after this release
 
 Commit 7bca761 makes each choice, chosen and settled flop of the scheduler end
 at an instantiated LUT4 that selects with shift alone, so that shift reaches
@@ -85,7 +158,7 @@ been placed and routed on the whole design.
 
 ![placement, seed 1](placement_seed1.png)
 
-## Simulation
+### Simulation
 
 - `make test`: all stages passed, the testbench's CI group with 73 passed and no
   listed miss, the planted faults 8 caught and 1 equivalent.
@@ -98,7 +171,7 @@ been placed and routed on the whole design.
 - `make tb-worst`: the worst bank-conflict pattern passed, and its planted
   refused host read was caught.
 
-## Not covered by this run
+### Not covered by this run
 
 The Murphi models (`make model`), the unit benches (`make unit-rtl`), the
 removals (`make tb-removals`), the scheduler's deadline bench and the
