@@ -90,11 +90,15 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 1.1 is the release run of commit fca7f03, made by `make release` from a
-clean clone with an empty build folder and recorded in `runs/release-1.1/`.
-The RTL on main is that of fca7f03; the commits after it add records and
-documents. In release 1.1 every stage but the place and route passed; the engine clock and a receive clock miss on every routed seed (known issue 1). Main then fixes the three paths that the release found, and those fixes have not been placed and routed on the whole design. Each figure below names the commit or run it comes
-from.
+Release 1.1 is commit 635dfe6, the third release run of this release, made by
+`make release` from a clean clone with an empty build folder and recorded in
+`runs/release-1.1/`. Its simulation, synthesis, netlist and full-length stages
+passed, and seed 3 met every clock with hold and every crossing within its
+bound; seeds 1, 2 (the committed seed) and 4 were still routing when the run
+was stopped, so the release has no verdict on closure and no packed bitstream
+(known issues 1 and 2). Main after 635dfe6 adds the latency-bound class, which
+has not been placed and routed (known issue 11). Each figure below names the
+commit or run it comes from.
 
 Met:
 
@@ -167,45 +171,49 @@ Met:
   a sixth RTL row widens an unused declaration and is recorded as equivalent.
 - Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
   with its synchronizer, 470 endpoints in 26 clock pairs (`make
-  crossings-check`, in CI). In release 1.1 every crossing is within its bound on every routed seed, and no routed run of the design has had a hold violation (runs 4 and 6 to 15, release 1.1).
-- `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed the route of release 1.1's seed 1 (`make pack-routed`).
+  crossings-check`, in CI). In release 1.1 every crossing is within its bound on every seed that finished routing, and no routed run of the design has had a hold violation (runs 4 and 6 to 15, and every seed that finished routing in the three runs of release 1.1).
+- `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed seed 1's route in the first two release runs (`make pack-routed`); the third run was stopped before its pack.
 - The banks never read an EBR address that the other port writes in the same
   cycle, and a bank assertion checks it in every testbench run.
 - The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s).
 - Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
-- `make release` ran once from a clean clone of commit fca7f03 (release 1.1,
-  `runs/release-1.1/`).
+- `make release` ran from a clean clone of commits fca7f03, 5c2f086 and 635dfe6
+  (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met every
+  clock with hold and every crossing within its bound.
 
 Open:
 
-- Timing closure of the whole design: in release 1.1 the engine clock misses on all three routed seeds (74.2 to 83.1 MHz) and a receive clock on each (known issue 1). The fixes for both paths are on main but not yet routed.
-- Router1 takes 36 to 156 minutes a seed, and seed 3 of release 1.1 did not converge in 156 minutes (known issue 26).
-- No release run meets every clock: release 1.1 does not, and release 1.0 predates closure (known issue 2).
+- Timing closure on two seeds of one release run: 635dfe6's seed 3 met every
+  clock, and its committed seed 2 and seeds 1 and 4 did not finish routing
+  (known issue 1).
+- Router1 takes 42 to 201 minutes a seed (known issue 26).
+- No release run has met every clock on its committed seed and another, so no
+  bitstream is for use on the board (known issue 2).
+- The latency-bound class is built and tested in simulation but not closed on
+  the device or released (known issue 11).
 
 ## Known issues
 
-1. Timing closure is not met on the design of release 1.1 (commit fca7f03).
-   Seeds 1, 2 and 4 miss the engine clock (81.7, 74.2 and 83.1 MHz) on the
-   scheduler's dispatch loop, whose live check, shift and next-choice LUTs
-   yosys merged with the early take's visit and reload selections, placed 30 to
-   70 columns from the choice; and they miss rx_sclk[1] or rx_sclk[2] (119.1 to
-   144.6 MHz) on the new marker arrival path, seven LUT levels from the RX
-   FIFO's pointer compare to the arrival's held copy. Seed 3 was stopped
-   unrouted (`runs/release-1.1/`). Main now selects each choice flop through
-   one instantiated LUT4 (commit 7bca761, checked by `make select-check`),
-   registers the accepted marker (1d2c5cd) and the TX FIFO's word (4a8fa09),
-   but none of these has been placed and routed on the whole design. Run 13
-   (commit 8eeb2fb, before the fixes of release 1.1's functional faults) met
-   every clock on three of four seeds, and run 15 with the reset placement on
-   the same netlist on two of three routed seeds, its seed 3 missing
-   tx_right_clk by 0.09 ns on a TX FIFO block RAM's path.
-2. Release 1.1 (commit fca7f03, `runs/release-1.1/`) misses timing on every
-   routed seed, and release 1.0 (commit 0339f68) was made before timing
-   closure. No release run meets every clock, so no bitstream is for use on the
-   board and none is kept. The RTL on main after release 1.1 adds the three
-   timing fixes of known issue 1 and has run `make test` (commit 4a8fa09) and
-   the CI testbench group, but not the full-length, coverage or netlist
-   stages.
+1. Timing closure is not shown on two seeds of one release run. In the
+   second run (commit 5c2f086) only seed 2 met every clock: seeds 1 and 3
+   missed the engine clock at 85.2 and 84.9 MHz (the streamer's write decision
+   crossing to link 2's TX FIFO and back, and the scheduler's shift placed
+   between its sources and the later choices) and seed 4 missed rx_sclk[1] at
+   140.6 MHz on the receiver's lane-skew decision, seven LUT levels. The third
+   run (commit 635dfe6) fixes the two engine paths; its seed 3 met every clock
+   (engine 96.5 MHz), and seeds 1, 2 and 4 were stopped while still routing.
+   A change that registers the lane-skew decision (at most two LUT levels a
+   stage, link_rx out of context at 288.60 and 279.96 MHz against 258.26 and
+   253.29) was written but is not on main, because `make select-check` failed
+   on the netlist with it merged: shift no longer reached `queue_behind`
+   through one LUT, so the check's structural expectation and yosys disagree
+   there. The three release runs are different
+   fixes of the same targets; the engine clock's best routed figures are 99.3
+   and 100.7 MHz (5c2f086, seeds 2 and 4) and 96.5 MHz (635dfe6, seed 3).
+2. No release run has met every clock on its committed seed and one other
+   seed, so no bitstream is for use on the board and none is kept. Release
+   1.0 (commit 0339f68) was made before timing closure; the three runs of
+   release 1.1 are in `runs/release-1.1/`.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make
@@ -314,6 +322,10 @@ Open:
     (`flow/floorplan.py`) lowered the engine clock's estimate after placement
     and was not routed, and regions on logic cells stall the static placer
     (`doc/floorplan.rst`).
+    In the second release run, with the reset synchronizers moved, no seed
+    lost a link clock to a far placement; its one receive-clock miss (seed 4,
+    rx_sclk[1]) is the lane-skew decision inside link 1's receiver, within four
+    tiles.
 17. The interface chapter defines no length field toward the processor. The
     lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
     pins) rests on the assumed DELAYF step. The MAC model skews its lanes by
@@ -373,12 +385,13 @@ Open:
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
     record has no worst paths, utilization or picture.
-26. Routing is not well under an hour. Router1 took 2,144 to 3,707 s on the
-    routed seeds of release 1.1, and its seed 3 still had 56,727 overused wires
-    after 9,373 s; on runs 10 to 15 it took 1,787 to 8,988 s, with runs side by
-    side on the 15 cores. Router2 did not converge on this design (run 3), whose
-    heat maps put most overuse in the bank crossbar and row data; the crossbar
-    was not narrowed and no setting was found that shortens router1.
+26. Routing is not well under an hour. Router1 took 2,540 to 12,038 s on the
+    seeds of the second release run (seed 4 stayed above 25,000 overused
+    wires for about 40 minutes) and 3,688 s on seed 3 of the third, whose other
+    seeds had 28,000 to 35,000 overused wires left after 4,700 s. Router2 did
+    not converge on this design (run 3), whose heat maps put most overuse in
+    the bank crossbar and row data; the crossbar was not narrowed and no
+    setting was found that shortens router1.
 27. The interface chapter of release 1.1 states that a counter read lags its
     events by up to 1 µs, but the statistics sweep of that release takes up to
     94 engine cycles (1.04 µs). With the class's two counters the sweep takes

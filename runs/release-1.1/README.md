@@ -1,8 +1,51 @@
 # Release 1.1
 
-THIRD_RUN_INTRO
+Release 1.1 is commit 635dfe6, the third release run of this release. `make
+release` ran from a clean clone with an empty build folder. Its stages that do
+not wait for the seeds passed and seed 3 met every clock, but seeds 1, 2 (the
+committed seed) and 4 were still routing when this record was written, so the
+run has no verdict on timing closure and no packed bitstream. The first two runs
+(commits fca7f03 and 5c2f086) missed timing and are recorded below.
 
-THIRD_RUN_SECTION
+## Third run: commit 635dfe6
+
+`make release` ran from a clean clone of commit 635dfe6, started at
+2026-12-23 18:17 UTC with seed 2 committed. Besides the RTL of the second run,
+the commit holds two fixes of its engine-clock paths. The streamer decides
+each TX FIFO write from its own copies of the FIFO's status, and the FIFO
+announces full with one word free and its hold a cycle ahead (commit f43e087),
+so the write decision no longer crosses to link 2's FIFO and back in one cycle.
+The scheduler's three later choices take a shift one cycle late (commit
+dc39dee, proven equivalent by induction), so shift drives 20 registers beside
+the live check instead of 37. `make select-check` checks both on the netlist.
+
+Every stage that does not wait for the seeds passed: `make test` (CI group 74
+passed, no listed miss, planted faults 8 caught and 1 equivalent), the netlist
+smoke test, the twelve full-length runs (issue rate 0.9955 to 0.9959, least
+map slack 16.52 µs, `runs/full-length/`), the worst-pattern group with its
+planted refused read caught, and line coverage of 97.0 % over the CI group.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | routing | routing | 96.5 | routing |
+| ctrl_clk | 50 | | | 215.1 | |
+| rx_sclk[0] | 150 | | | 197.6 | |
+| rx_sclk[1] | 150 | | | 184.6 | |
+| rx_sclk[2] | 150 | | | 162.3 | |
+| tx_left_clk | 150 | | | 158.0 (0.34) | |
+| tx_right_clk | 150 | | | 191.1 | |
+
+MHz, with slack in ns where it is under 0.5 ns. Seed 3 met every clock with no
+hold violation and every crossing within its bound (`tools/pnr_report.py`: 0
+failures), after 3,688 s of router1. Its worst engine-clock path now runs from
+bank 1's SLA output register into a bank's uncorrectable flag register
+(10.36 ns, 1.84 ns logic, 8.52 ns routing), not through the streamer or the
+scheduler. Seeds 1, 2 and 4 had 28,000 to 35,000 overused wires left after
+4,700 s of router1 (19:48 UTC), and the run was stopped with the session, so
+the release criterion (the committed seed and one other) is not decided by this
+run, and no bitstream was packed.
+
+![placement, commit 635dfe6, seed 3](placement_635dfe6_seed3.png)
 
 ## Second run: commit 5c2f086
 
