@@ -39,15 +39,15 @@ SCOPES = {
 }
 
 # what must catch a fault of each scope, run in the mutant's copy
-# An RTL row names the testbench tests that CI runs against it. Without them, or
-# with --whole-group, it runs the whole CI group.
+# An RTL row names the testbench tests of the CI groups (ci and lb, as `make tb-ci` runs them)
+# that run against it. Without them, or with --whole-group, it runs both groups whole.
 def check_command(row, build, jobs, whole_group, tests):
     scope = row["scope"]
     if scope == "model":
         return ["make", f"BUILD_DIR={build}", f"JOBS={jobs}", "unit"]
     if scope == "constraints":
         return ["make", f"BUILD_DIR={build}", "pinout-check"]
-    command = [sys.executable, "tests/tb/run_tests.py", "--group", "ci",
+    command = [sys.executable, "tests/tb/run_tests.py", "--group", "ci,lb",
                "--build", os.path.join(build, "tb"), "--jobs", str(jobs)]
     names = tests if tests else ([] if whole_group else (row.get("tests") or "").split())
     if names:
@@ -139,10 +139,21 @@ def draw(args):
     files = scope_files(args.scope)
     if not files:
         sys.exit(f"mutants: no files in scope {args.scope}")
+    # --within FILE:FIRST-LAST restricts the draw to those lines, for a fault in one feature's logic
+    ranges = {}
+    for within in args.within or []:
+        found = re.fullmatch(r"(.+):(\d+)-(\d+)", within)
+        if not found or found.group(1) not in files or int(found.group(2)) > int(found.group(3)):
+            sys.exit(f"mutants: --within {within} is not FILE:FIRST-LAST of a file in scope {args.scope}")
+        ranges.setdefault(found.group(1), []).append((int(found.group(2)), int(found.group(3))))
+    if ranges:
+        files = [path for path in files if path in ranges]
     pool = []
     for path in files:
         with open(os.path.join(ROOT, path)) as handle:
             for number, text in enumerate(handle, 1):
+                if ranges and not any(first <= number <= last for first, last in ranges[path]):
+                    continue
                 for name, token, occurrence in candidates(args.scope, text):
                     if (path, text.strip(), name) not in taken:
                         pool.append((path, number, text.strip(), name, token, occurrence))
@@ -155,7 +166,8 @@ def draw(args):
                      "occurrence": str(occurrence),
                      "replacement": replacement(args.scope, name, token),
                      "status": "active", "tests": "",
-                     "note": f"drawn with seed {args.seed}"})
+                     "note": f"drawn with seed {args.seed}"
+                             + (f" within {' '.join(args.within)}" if args.within else "")})
         print(f"drew {next_id}: {path}:{number} {name} {token!r}")
         next_id += 1
     write_table(rows)
@@ -320,6 +332,8 @@ def main():
     drawing.add_argument("--scope", choices=sorted(SCOPES), required=True)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--within", nargs="*", metavar="FILE:FIRST-LAST",
+                         help="draw only from these line ranges of files in the scope")
     running = commands.add_parser("run")
     running.add_argument("--scope", nargs="*")
     running.add_argument("--build", default=os.environ.get("BUILD_DIR", "build"))
