@@ -37,7 +37,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) --timescale 
 	$(if $(TB_COVERAGE),--coverage-line --coverage-toggle) \
 	-CFLAGS "-std=c++20 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/$(TB_DIR) $(TB_CFLAGS)" -O3
 
-.PHONY: tb-build tb tb-full tb-worst tb-stagger-sweep tb-coverage tb-removals tb-netlist tb-netlist-bad \
+.PHONY: tb-build tb tb-full tb-worst tb-compare tb-stagger-sweep tb-coverage tb-removals tb-netlist tb-netlist-bad \
 	tb-netlist-group tb-clean
 
 tb-build: $(TB_BUILD)/build.ok $(TB_BUILD)/pll/Vpll_check
@@ -72,6 +72,15 @@ tb-full:
 tb-worst:
 	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build TB_DEFINE=+define+DBA_PROBES TB_BUILD=$(TB_BUILD)/full
 	$(PYTHON) $(TB_DIR)/run_tests.py --group worst --build $(TB_BUILD)/full --jobs $(TB_JOBS)
+
+# the full-length group's maps against a reference build's (TB_REFERENCE, the tb/full folder of a
+# build of the reference commit), leaving out the entries that provision the latency-bound class
+TB_REFERENCE ?=
+tb-compare:
+	@test -n "$(TB_REFERENCE)" || { echo "tb-compare: FAIL (set TB_REFERENCE to a reference tb/full build)"; exit 1; }
+	-$(MAKE) -k -f $(TB_DIR)/tb.mk tb-build TB_DEFINE=+define+DBA_PROBES TB_BUILD=$(TB_BUILD)/full
+	$(PYTHON) $(TB_DIR)/compare_maps.py --reference $(TB_REFERENCE) --build $(TB_BUILD)/full \
+		--work $(TB_BUILD)/compare --exclude 'full_lb_*' --jobs $(TB_JOBS)
 
 # stagger of link 2 swept across the frame with one full-length entry; SWEEP_ARGS=--step 4 for a short form
 SWEEP_ENTRY ?= full_worst

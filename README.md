@@ -75,6 +75,7 @@ Other targets, run outside CI:
 | `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 2 committed), the report check with hold and crossings, and the bitstream |
 | `make pack-routed SEED=n` | ecppack on the route that the last run of seed n wrote, without routing again |
 | `make tb-full`, `make tb-worst` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs), and the worst bank-conflict pattern with host reads at their bound |
+| `make tb-compare TB_REFERENCE=DIR` | every map of the full-length group (the class's entries left out) against the same entries on a reference build's `tb/full` folder |
 | `make tb-stagger-sweep` | one full-length entry swept over the stagger of link 2 |
 | `make tb-coverage` | the CI testbench group with line coverage, merged and checked against 90 % |
 | `make tb-netlist` | the testbench's smoke test on the synthesized netlist |

@@ -506,6 +506,13 @@ build-1.1/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt +frames=8 +d
 build/tb/obj/Vtb_top +test=smoke +case=tests/cases/tb_basic.txt +frames=8 +digest_in=maps_1.1.txt +digest_ports=0xfff
 ```
 
+`make tb-compare TB_REFERENCE=DIR` does this for the whole full-length group (`compare_maps.py`):
+each entry runs on the reference build's testbench (`DIR` is its `tb/full` folder) with
+`+digest_out`, then on this build's with `+digest_in`, and fails if either run fails, a map differs
+or no map was compared. The entries that provision the class (`full_lb_*`) are left out.
+`--reference-plusargs` adds plusargs to the reference runs alone; with `+seed=98` the comparison of
+full_stagger fails on 100 maps, which shows that it can fail.
+
 `tools/equiv_rtl.sh` cannot show this, because it proves whole modules equivalent, and the class
 changes the lane for slots with lb = 1.
 
