@@ -488,4 +488,79 @@ the figures shown: 0.9955 (full_worst) to 0.9959, least slack 16.52 µs
 (full_stagger_123us, port 11).
 
 The latency-bound class's full-length entries, full_lb_worst and
-full_lb_stagger, are built on main after the release and have not been run.
+full_lb_stagger, were not in that commit; they ran with release 2.0 (below).
+
+## Release 2.0, commit 804402e, with the latency-bound class
+
+The release run of commit 804402e (`runs/release-2.0/`) ran the full-length
+group, now 14 entries, and the worst group from a clean clone with an empty
+build folder. All passed, every grant record matching the reference model with
+the class's rules, and the worst group caught its planted refused read.
+
+Two entries provision the class on every port. full_lb_worst is full_worst,
+the worst bank-conflict pattern with host context reads at the QSPI bound, with
+slots 16 to 47 of every port in the class (depth 128 words) and bursty
+reports. full_lb_stagger is full_stagger_2us, the stagger of least slack in the
+group, with slots 448 to 511 of every port in the class. Against the three
+criteria of the requirements: every grant of both runs equals the model's
+(skewed reports and the stagger, no link loss and no MAC clock drift in these
+two); the assured rate and the maximum hold as far as the model's grants hold
+them, since the scoreboard has no check of its own for either, its idle-surplus
+check found no fault, and no port missed its deadline under the worst pattern
+with the class; link loss and rejoin with class contexts are run in the CI group
+(`lb_link_loss_rejoin`), not at full length.
+
+| Run | Issue rate | Lost lane cycles (to host reads) | Host reads (forced) | Least slack µs (port) |
+|---|---|---|---|---|
+| full_aligned | 0.9954 | 1,352 (0) | 0 (0) | 31.07 (7) |
+| full_stagger | 0.9955 | 1,325 (0) | 0 (0) | 30.95 (7) |
+| full_stagger_1us | 0.9956 | 1,302 (0) | 0 (0) | 31.75 (7) |
+| full_stagger_2us | 0.9955 | 1,346 (0) | 0 (0) | 16.45 (7) |
+| full_stagger_10us | 0.9956 | 1,295 (0) | 0 (0) | 23.55 (7) |
+| full_stagger_40us | 0.9958 | 1,239 (0) | 0 (0) | 32.38 (3) |
+| full_stagger_80us | 0.9958 | 1,239 (0) | 0 (0) | 32.38 (3) |
+| full_stagger_106.9us | 0.9957 | 1,288 (0) | 0 (0) | 31.64 (11) |
+| full_stagger_123us | 0.9957 | 1,286 (0) | 0 (0) | 16.51 (11) |
+| full_stagger_report_hold | 0.9955 | 1,319 (18) | 1,909 (33) | 30.98 (7) |
+| full_stagger_2us_report_hold | 0.9955 | 1,330 (23) | 1,910 (25) | 16.48 (7) |
+| full_worst | 0.9956 | 1,302 (1) | 1,935 (2) | 32.08 (11) |
+| full_lb_worst | 0.9956 | 1,289 (1) | 1,935 (2) | 32.08 (11) |
+| full_lb_stagger | 0.9955 | 1,339 (0) | 0 (0) | 16.45 (7) |
+
+Every run counts 294,912 reads over the 24 measured frames. The runs without
+class slots lose a few more lane cycles than in release 1.1 (1,239 to 1,352
+against 1,221 to 1,327) and their least slack is up to 0.07 µs lower (16.45
+against 16.52 µs), since pass 3 now holds a place 12 cycles, one more than
+before (Budgets chapter, section Lane growth of the latency-bound class).
+
+Slack of every map of the two class runs, least and greatest per port in µs,
+from the third frame after provisioning:
+
+| Port | Maps | full_lb_worst least | greatest | full_lb_stagger least | greatest |
+|---|---|---|---|---|---|
+| 0 | 25 | 84.48 | 84.55 | 84.02 | 84.55 |
+| 1 | 25 | 67.28 | 67.35 | 66.78 | 67.35 |
+| 2 | 25 | 50.08 | 50.15 | 49.58 | 50.15 |
+| 3 | 25 | 32.88 | 32.95 | 32.38 | 32.95 |
+| 4 | 25 | 84.02 | 84.55 | 68.05 | 69.08 |
+| 5 | 25 | 66.82 | 67.35 | 50.85 | 51.88 |
+| 6 | 25 | 49.62 | 50.15 | 33.65 | 34.68 |
+| 7 | 25 | 32.42 | 32.95 | 16.45 | 17.48 |
+| 8 | 25 | 83.68 | 84.21 | 84.08 | 84.58 |
+| 9 | 25 | 66.48 | 67.01 | 66.88 | 67.38 |
+| 10 | 25 | 49.28 | 49.81 | 49.68 | 50.18 |
+| 11 | 25 | 32.08 | 32.61 | 32.48 | 32.98 |
+
+### Grants without class slots against release 1.1
+
+`make tb-compare` ran the twelve entries that provision no class slot on the
+testbench of release 1.1 (commit 635dfe6, built by its third release run) and
+compared every map of this commit's runs with them. All twelve passed: 312 maps
+equal in ten runs, 309 and 311 in full_stagger_40us and full_stagger_80us,
+whose last frames fall outside one run's span, and no map differed. The same
+comparison of full_stagger against a reference run on another report seed
+(`--reference-plusargs +seed=98`) failed on 100 maps.
+
+Not run at this commit: the stagger sweeps, full-length runs with class slots
+under link loss or MAC clock drift, and a measure of the class's latency figure
+at full length (`lb_latency_at_pins` measures it in the CI group).
