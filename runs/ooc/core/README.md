@@ -360,3 +360,42 @@ again miss the target, on both seeds, by 0.51 and 1.07 ns. These paths pass no
 logic of the class. Two seeds cannot tell whether the larger lanes push the
 request logic away from the banks or the placements merely differ. Hold time
 and seeds 3 and 4 were not checked.
+
+## Seeds 3 and 4 with the class, commit 804402e
+
+The engine core of commit 804402e, the commit of the release 2.0 run, was run
+on seeds 3 and 4 (`make -j2 -f flow/ooc.mk ooc-core SEEDS="3 4"`), beside the
+two release runs on one machine. Its lane differs from 483fe90 only in where one
+declaration stands, and its banks not at all, so the four seeds of the two
+records are one design. Neither seed meets the 120 MHz unit target:
+
+| Figure | 483fe90 seed 1 | 483fe90 seed 2 | 804402e seed 3 | 804402e seed 4 |
+|---|---|---|---|---|
+| TRELLIS_COMB | 23,167 | 23,167 | 23,167 | 23,167 |
+| TRELLIS_FF | 19,177 | 19,177 | 19,177 | 19,177 |
+| DP16KD | 104 | 104 | 104 | 104 |
+| Fmax | 113.10 MHz | 106.33 MHz | 114.35 MHz | 111.78 MHz |
+| Router1 | | | 797 s | 1,064 s |
+
+```
+seed 3  ERROR: Max frequency for clock 'clk': 114.35 MHz (FAIL at 120.00 MHz)
+        from g_lane[0].u_lane.request_writes_LUT4_D_Z_LUT4_D_1_Z_LUT4_C_Z_TRELLIS_FF_DI (25,65)
+        2.81 ..._TRELLIS_FF_DI_Q[0] (25,65) -> (79,74)
+        3.46 u_banks.g_bank[4].host_grant_a_LUT4_D_1_Z_TRELLIS_FF_DI_Q[3] (79,74) -> (45,37)
+        to   u_banks.g_bank[4].host_grant_a_LUT4_D_1_Z_TRELLIS_FF_DI (45,32)
+        1.29 ns logic, 7.45 ns routing, 5 LUTs
+seed 4  ERROR: Max frequency for clock 'clk': 111.78 MHz (FAIL at 120.00 MHz)
+        from g_lane[0].u_lane.request_writes_LUT4_B_A_TRELLIS_FF_Q (35,56)
+        2.87 ... (35,56) -> (79,72)
+        to   u_banks.g_bank[4].host_grant_a_LUT4_D_1_Z_TRELLIS_FF_DI (51,30)
+```
+
+On all four seeds the worst path is the same: lane 0's request queue into bank
+4's host grant, through three LUTs that the placer puts at the die's right
+edge (X79), far from both the lane (X25 to X35) and the bank (X45 to X51),
+so that routing takes 7.45 ns of 8.74. The LUTs belong to the grant logic of
+banks 7, 2 and 4 that yosys merged. This path passes no logic of the class.
+The best of the four seeds, 114.35 MHz, is 1.27 times the 90 MHz engine
+clock, not the 1.33 of the unit target. Hold time was not checked.
+
+![engine core, commit 804402e, seed 3](placement_804402e_seed3.png)
