@@ -144,6 +144,14 @@ Met:
   grant. The issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and
   the least map slack is 16.52 µs (release 1.1, `runs/full-length/`). The
   worst-pattern group passes with its planted refused host read caught.
+- With the latency-bound class (commit 804402e, release 2.0 run), the
+  full-length group of 14 entries and the worst group pass, every grant
+  matching the model; full_lb_worst (the worst bank-conflict pattern) and
+  full_lb_stagger provision the class on every port, with issue rates 0.9956
+  and 0.9955 and least map slack 32.08 and 16.45 µs. The twelve entries
+  without class slots grant map for map as release 1.1 (`make tb-compare`
+  against the testbench of 635dfe6, 3,740 maps, none differing)
+  (`runs/full-length/`).
 - A host read of a report row that ingest holds leaves its bank to the lanes,
   so the conflict bound of the budgets chapter holds with report rows held:
   at most 220 lost lane cycles a frame, a lowest issue rate of 0.982, and
@@ -167,9 +175,12 @@ Met:
   synthesized netlist in Verilator, every record matching the reference
   model (`make tb-netlist`, release 1.1), and a netlist with one flip-flop's
   D tied to 0 fails it (`make tb-netlist-bad`, run when the target was added).
-- CI plants nine faults: one in the LPF, two in the reference model and five in
+- CI plants ten faults: one in the LPF, two in the reference model and six in
   the RTL, drawn by `tools/mutants.py`, each caught by the tests its row names;
-  a sixth RTL row widens an unused declaration and is recorded as equivalent.
+  one of them (row 10, drawn with `--within` from the class's lines of the lane)
+  is in the latency-bound class's bucket clamp and is caught by
+  `lb_bucket_fill_drain`. A further RTL row widens an unused declaration and is
+  recorded as equivalent.
 - Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
   with its synchronizer, 470 endpoints in 26 clock pairs (`make
   crossings-check`, in CI). In release 1.1 every crossing is within its bound on every seed that finished routing, and no routed run of the design has had a hold violation (runs 4 and 6 to 15, and every seed that finished routing in the three runs of release 1.1).
@@ -379,9 +390,16 @@ Open:
     and 3, the worst path a report row's correction into the row data. The
     scheduler's worst path out of context is now its visit pipeline, whose
     RTL the one-LUT selection leaves as it was.
-    With the latency-bound class (commit 483fe90) the engine core routed at
-    113.10 and 106.33 MHz on seeds 1 and 2, its worst path lane 0's request
-    queue across the die into bank 4's host grant, not the class's logic.
+    With the latency-bound class the engine core routed at 113.10 and 106.33
+    MHz on seeds 1 and 2 (commit 483fe90) and at 114.35 and 111.78 MHz on seeds
+    3 and 4 (commit 804402e, the same core), so it misses its 120 MHz unit
+    target on all four seeds; its best figure is 1.27 times the engine clock.
+    On every seed the worst path is lane 0's request queue into bank 4's host
+    grant through three merged grant LUTs that the placer puts at the die's
+    right edge, 7.45 ns of routing in 8.74 ns, and no logic of the class. Two
+    designs of the class's context storage were timed (82f7175 and 483fe90);
+    the request and host-grant path itself has not been changed since the
+    class was added.
 24. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
