@@ -91,15 +91,21 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 1.1 is commit 635dfe6, the third release run of this release, made by
-`make release` from a clean clone with an empty build folder and recorded in
-`runs/release-1.1/`. Its simulation, synthesis, netlist and full-length stages
-passed, and seed 3 met every clock with hold and every crossing within its
-bound; seeds 1, 2 (the committed seed) and 4 were still routing when the run
-was stopped, so the release has no verdict on closure and no packed bitstream
-(known issues 1 and 2). Main after 635dfe6 adds the latency-bound class, which
-has not been placed and routed (known issue 11). Each figure below names the
-commit or run it comes from.
+Release 1.1 is commit 635dfe6, made twice by `make release` from a clean
+clone with an empty build folder (the third and fourth runs in
+`runs/release-1.1/`). Its simulation, synthesis, netlist and full-length
+stages passed, and seed 3 met every clock with hold and every crossing within
+its bound in both runs, but the committed seed 2 did not finish routing in
+either, after up to 15,790 s of router1, nor did seeds 1 and 4. After three
+release runs with different fixes, closure on the committed seed and one other
+is listed as not met (known issues 1 and 2), and release 1.1 stands with it
+listed. Main after 635dfe6 adds the latency-bound class. Its first release run
+(commit 804402e, `runs/release-2.0/`) passed every stage but place and route;
+its seed 4 met the engine clock at 97.4 MHz and missed rx_sclk[2] by 0.17 ns,
+and its other seeds were stopped unrouted, so release 2.0 is not made (known
+issue 11). Each figure below names the commit or run it comes from; this
+README's figures come from the runs of commits 635dfe6 and 804402e and the
+runs named with them.
 
 Met:
 
@@ -190,19 +196,31 @@ Met:
 - The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s).
 - Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
 - `make release` ran from a clean clone of commits fca7f03, 5c2f086 and 635dfe6
-  (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met every
-  clock with hold and every crossing within its bound.
+  (twice) (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met
+  every clock with hold and every crossing within its bound, and ecppack packed
+  seed 3's route of 635dfe6 (`make pack-routed SEED=3`, by hand in the fourth
+  run's build folder).
+- With the latency-bound class (commit 804402e, first release run of release
+  2.0), synthesis gives 36,051 LUT4, 4,028 CCU2C, 41,983 flip-flops, 169
+  DP16KD and 12 MULT18X18D with `constraints/brora_dba.lpf`, the flow and the
+  clock plan unchanged since release 1.1, and the routed seed 4 meets the
+  engine clock at 97.4 MHz with hold and every crossing within its bound
+  (`runs/release-2.0/`).
 
 Open:
 
-- Timing closure on two seeds of one release run: 635dfe6's seed 3 met every
-  clock, and its committed seed 2 and seeds 1 and 4 did not finish routing
-  (known issue 1).
-- Router1 takes 42 to 201 minutes a seed (known issue 26).
+- Not met after three release runs: timing closure on the committed seed and
+  one other. 635dfe6's seed 3 met every clock; its committed seed 2 and seeds
+  1 and 4 did not finish routing in two runs (known issue 1).
+- Router1 takes 42 minutes to more than four and a half hours a seed (known
+  issue 26).
 - No release run has met every clock on its committed seed and another, so no
   bitstream is for use on the board (known issue 2).
-- The latency-bound class is built and tested in simulation but not closed on
-  the device or released (known issue 11).
+- The latency-bound class is built and tested in simulation; its first release
+  run has one routed seed, which misses rx_sclk[2], so its closure on the same
+  pins and clocks is not shown and release 2.0 is not made (known issue 11).
+- The engine core misses its 120 MHz unit target out of context, with and
+  without the class (known issue 23).
 
 ## Known issues
 
@@ -213,19 +231,28 @@ Open:
    between its sources and the later choices) and seed 4 missed rx_sclk[1] at
    140.6 MHz on the receiver's lane-skew decision, seven LUT levels. The third
    run (commit 635dfe6) fixes the two engine paths; its seed 3 met every clock
-   (engine 96.5 MHz), and seeds 1, 2 and 4 were stopped while still routing.
-   A change that registers the lane-skew decision (at most two LUT levels a
-   stage, link_rx out of context at 288.60 and 279.96 MHz against 258.26 and
-   253.29) was written but is not on main, because `make select-check` failed
-   on the netlist with it merged: shift no longer reached `queue_behind`
-   through one LUT, so the check's structural expectation and yosys disagree
-   there. The three release runs are different
-   fixes of the same targets; the engine clock's best routed figures are 99.3
-   and 100.7 MHz (5c2f086, seeds 2 and 4) and 96.5 MHz (635dfe6, seed 3).
+   (engine 96.5 MHz) in two runs, and the committed seed 2 and seeds 1 and 4
+   did not finish routing in either: in the fourth run they still had 9,700 to
+   13,500 arcs to route after about 15,750 s of router1, seed 2 at 391 s for
+   its last 1,000 iterations. The three release runs are different, reasoned
+   fixes of the same targets, so closure on the committed seed and one other
+   is listed as not met, with these best figures: every clock met on seed 2 of
+   5c2f086 and on seed 3 of 635dfe6, never two seeds of one run; the engine
+   clock's best routed figures are 99.3 and 100.7 MHz (5c2f086, seeds 2 and 4)
+   and 96.5 MHz (635dfe6, seed 3). The causes are the paths named above and
+   router1's run time (known issue 26). A change that registers the lane-skew
+   decision (at most two LUT levels a stage, link_rx out of context at 288.60
+   and 279.96 MHz against 258.26 and 253.29) was written but is not on main,
+   because `make select-check` failed on the netlist with it merged: shift no
+   longer reached `queue_behind` through one LUT, so the check's structural
+   expectation and yosys disagree there; its source is not in this
+   repository.
 2. No release run has met every clock on its committed seed and one other
    seed, so no bitstream is for use on the board and none is kept. Release
-   1.0 (commit 0339f68) was made before timing closure; the three runs of
-   release 1.1 are in `runs/release-1.1/`.
+   1.0 (commit 0339f68) was made before timing closure; the four runs of
+   release 1.1 are in `runs/release-1.1/`. `tools/release.py` packs the
+   committed seed only after all four seeds end, so a run stopped while a seed
+   routes packs nothing; seed 3's route of 635dfe6 was packed by hand.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make
@@ -287,13 +314,23 @@ Open:
 11. The latency-bound class is on main after release 1.1, not in a release.
     It is specified (allocation, interface, engine and budgets chapters),
     reviewed with nine findings (design review rows 47 to 55), modelled, built
-    and tested: 21 unit tests and eight top-level tests pass (CI group). Left
-    open: whole-design place and route with the class has not run, so its
-    closure on the same pins and clocks is not shown; full_lb_worst and
-    full_lb_stagger are built but not run; the full-length grants of a design
-    with no class slot have not been compared with release 1.1; no mutant has
-    been drawn in the class's logic; `make model` was not run after the pass 3
-    bucket stage (the models leave out the lane's own stages); the reference
+    and tested: 21 unit tests, eight top-level tests (CI group), a planted
+    fault in its bucket clamp (mutant row 10), the full-length group with the
+    class on every port in full_lb_worst and full_lb_stagger, and the
+    map-for-map comparison of the entries without class slots with release 1.1
+    (`make tb-compare`, none differing). Left open: closure on the same pins
+    and clocks is not shown. The first release run of commit 804402e
+    (`runs/release-2.0/`) routed only seed 4, which met the engine clock at
+    97.4 MHz but missed rx_sclk[2] at 146.4 MHz, 0.17 ns, on link 2's receiver
+    placed near the die's middle, far from its pins (known issue 16); seeds 1
+    to 3 were stopped unrouted after about 10,200 s of router1, and the
+    committed seed 2 has no figure. This is one attempt, so release 2.0 is not
+    made and the hand-off chapters still describe release 1.1's figures where
+    they name a release. The engine core misses its unit target out of context
+    (known issue 23). `make model` was not run after the pass 3 bucket stage
+    (the models leave out the lane's own stages), and the full-length runs with
+    the class have no link loss or MAC clock drift (`lb_link_loss_rejoin` runs
+    them in the CI group); the reference
     model does not represent an uncorrectable read, so the bucket written for
     such a slot is predicted by `lb_context_ecc` alone. Out of context the lane
     grows by 9.0 % in logic cells (2,134 against 1,957) and 9.7 % in flip-flops
@@ -337,7 +374,10 @@ Open:
     In the second release run, with the reset synchronizers moved, no seed
     lost a link clock to a far placement; its one receive-clock miss (seed 4,
     rx_sclk[1]) is the lane-skew decision inside link 1's receiver, within four
-    tiles.
+    tiles. With the latency-bound class (804402e, seed 4), link 2's receiver
+    was placed near the die's middle while its training gate stayed beside
+    link 2's other logic at X90, and rx_sclk[2] missed by 0.17 ns on a path
+    that crosses half the die twice.
 17. The interface chapter defines no length field toward the processor. The
     lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
     pins) rests on the assumed DELAYF step. The MAC model skews its lanes by
@@ -395,8 +435,8 @@ Open:
     3 and 4 (commit 804402e, the same core), so it misses its 120 MHz unit
     target on all four seeds; its best figure is 1.27 times the engine clock.
     On every seed the worst path is lane 0's request queue into bank 4's host
-    grant through three merged grant LUTs that the placer puts at the die's
-    right edge, 7.45 ns of routing in 8.74 ns, and no logic of the class. Two
+    grant through three merged grant LUTs that the placer puts at X79, far
+    from both the lane and the bank, 7.45 ns of routing in 8.74 ns, and no logic of the class. Two
     designs of the class's context storage were timed (82f7175 and 483fe90);
     the request and host-grant path itself has not been changed since the
     class was added.
@@ -410,7 +450,13 @@ Open:
     seeds had 28,000 to 35,000 overused wires left after 4,700 s. Router2 did
     not converge on this design (run 3), whose heat maps put most overuse in
     the bank crossbar and row data; the crossbar was not narrowed and no
-    setting was found that shortens router1.
+    setting was found that shortens router1. In the fourth run of release 1.1
+    seed 3 repeated its route of the third run exactly but took 8,986 s of
+    router1, against 3,688 s, while a second release run and other jobs shared
+    the machine, and seeds 1, 2 and 4 had not finished after about 15,750 s.
+    The class's netlist routes 216,045 arcs against 203,328; its seed 4 took
+    14,832 s. A release run therefore needs the machine to itself and more
+    than four hours.
 27. The interface chapter of release 1.1 states that a counter read lags its
     events by up to 1 µs, but the statistics sweep of that release takes up to
     94 engine cycles (1.04 µs). With the class's two counters the sweep takes

@@ -1,11 +1,66 @@
 # Release 1.1
 
-Release 1.1 is commit 635dfe6, the third release run of this release. `make
-release` ran from a clean clone with an empty build folder. Its stages that do
-not wait for the seeds passed and seed 3 met every clock, but seeds 1, 2 (the
-committed seed) and 4 were still routing when this record was written, so the
-run has no verdict on timing closure and no packed bitstream. The first two runs
-(commits fca7f03 and 5c2f086) missed timing and are recorded below.
+Release 1.1 is commit 635dfe6. `make release` ran on it twice from a clean
+clone with an empty build folder (the third and fourth runs of this release).
+Neither run meets the release criterion: seed 3 met every clock with hold and
+every crossing within its bound in both, but the committed seed 2 did not
+finish routing in either (after about 5,900 s of router1 in the third run and
+15,790 s in the fourth), and seeds 1 and 4 did not finish either. After three
+release runs with different fixes, timing closure on the committed seed and
+one other is listed as not met (README, known issue 1), and release 1.1 stands
+at this commit with it listed. No bitstream is for use on the board. The
+first two runs (commits fca7f03 and 5c2f086) missed timing and are recorded
+below.
+
+## Fourth run: commit 635dfe6 again
+
+`make release` ran again from a clean clone of commit 635dfe6 with an empty
+build folder, started at 2026-12-23 20:41 UTC with seed 2 committed, so that
+the seeds that the third run left unrouted could finish. The release run of
+release 2.0 ran beside it on the same 15-core machine for its first three and
+a half hours (`runs/release-2.0/`).
+
+Every stage that does not wait for the seeds passed again, with the third
+run's figures: `make test` (CI group 74 passed, no listed miss, planted faults
+8 caught and 1 equivalent, 102 unit tests), the twelve full-length runs (issue
+rate 0.9955 to 0.9959, least map slack 16.52 µs), the worst group with its
+planted refused read caught, the netlist smoke test, and line coverage of
+97.0 % over the CI group. Synthesis ended at 20:47, `make test` at 21:09,
+tb-full at 21:04, tb-worst at 21:06, tb-coverage at 21:58 and tb-netlist at
+22:14 UTC.
+
+Seed 3 routed exactly as in the third run: the same clock figures below and 0
+report failures, but after 8,986 s of router1 against 3,688 s. The netlist
+and the seed are the same, so the route is the same and only the wall time
+differs; in the first hour this machine also ran release 2.0's test stages, a
+map comparison and two out-of-context core runs. To let this run's seeds
+finish, release 2.0's seeds 1 to 3 were stopped at 00:12 UTC.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | routing | routing | 96.5 | routing |
+| ctrl_clk | 50 | routing | routing | 215.1 | routing |
+| rx_sclk[0] | 150 | routing | routing | 197.6 | routing |
+| rx_sclk[1] | 150 | routing | routing | 184.6 | routing |
+| rx_sclk[2] | 150 | routing | routing | 162.3 | routing |
+| tx_left_clk | 150 | routing | routing | 158.0 (0.34) | routing |
+| tx_right_clk | 150 | routing | routing | 191.1 | routing |
+
+MHz, with slack in ns where it is under 0.5 ns. At 01:39 UTC, after about
+15,750 s of router1, seeds 1, 2 and 4 still had 13,515, 13,041 and 9,732 arcs
+to route. Seed 2 had slowed to 391 s for its last 1,000 router iterations,
+against 5 to 40 s earlier, so it could not finish before the run had to end
+with the session, and the run was stopped there. `tools/release.py` packs the
+committed seed only after all four seeds end, so it wrote no summary and no
+bitstream. ecppack was run by hand on seed 3's route (`make pack-routed
+SEED=3` in the run's build folder) and packed it in 4 s, which shows that a
+route meeting every clock of this commit packs; seed 3 is not the committed
+seed, and its bitstream is not kept.
+
+The committed seed was chosen as the seed that met every clock in the second
+run (5c2f086). With the fixes of the third run its route no longer converges
+in router1 within four hours, and which seed of a netlist routes quickly is
+not known before it is run.
 
 ## Third run: commit 635dfe6
 

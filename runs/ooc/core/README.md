@@ -391,8 +391,7 @@ seed 4  ERROR: Max frequency for clock 'clk': 111.78 MHz (FAIL at 120.00 MHz)
 ```
 
 On all four seeds the worst path is the same: lane 0's request queue into bank
-4's host grant, through three LUTs that the placer puts at the die's right
-edge (X79), far from both the lane (X25 to X35) and the bank (X45 to X51),
+4's host grant, through three LUTs that the placer puts at X79, far from both the lane (X25 to X35) and the bank (X45 to X51),
 so that routing takes 7.45 ns of 8.74. The LUTs belong to the grant logic of
 banks 7, 2 and 4 that yosys merged. This path passes no logic of the class.
 The best of the four seeds, 114.35 MHz, is 1.27 times the 90 MHz engine

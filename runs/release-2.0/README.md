@@ -1,0 +1,117 @@
+# Release 2.0
+
+Release 2.0 adds the latency-bound class to release 1.1 on the same pins and
+clocks. It has not been released: its first release run, of commit 804402e,
+passed every stage that does not wait for the seeds. Its seed 4 routed with
+the engine clock met at 97.4 MHz and every crossing within its bound, but
+missed rx_sclk[2] by 0.17 ns; seeds 1 to 3 were stopped unrouted so that the
+run of release 1.1 beside it could finish, so the run has no verdict on timing
+closure and no packed bitstream.
+
+`constraints/brora_dba.lpf`, the flow (`flow/`), the clocking chapter and the
+pinout chapter are unchanged since release 1.1 (`git diff --stat 635dfe6
+804402e -- constraints flow doc/clocking.rst doc/pinout.rst` lists no file).
+Of the top level only `rtl/top/dba_top.sv` changed, for the class's two
+counters.
+
+## First run: commit 804402e
+
+`make release` ran from a clean clone of commit 804402e with an empty build
+folder, started at 2026-12-23 20:44 UTC with seed 2 committed, beside the
+fourth release run of release 1.1 (`runs/release-1.1/`) on one 15-core
+machine.
+
+| Stage | Result | Ended (UTC) |
+|---|---|---|
+| synth | pass | 20:51 |
+| test | pass | 21:13 |
+| tb-full | pass | 21:12 |
+| tb-worst | pass | 21:14 |
+| tb-coverage | pass | 22:08 |
+| tb-netlist | pass | 22:17 |
+| pnr-seeds | no verdict, see below | |
+| pack | not reached | |
+
+The table is read from the stage logs' times, since the run ended before
+`tools/release.py` wrote its summary.
+
+- `make test`: the CI group and the class's group, 82 entries, passed with no
+  listed miss; the reference model's 102 unit tests passed; the planted faults
+  were 8 caught and 1 equivalent (row 10, in the class's logic, was added to
+  the table after this commit and was run on its own, caught by
+  `lb_bucket_fill_drain`).
+- `make tb-full`: 14 passed, the class on every port in full_lb_worst and
+  full_lb_stagger (`runs/full-length/`, section Release 2.0). `make tb-worst`:
+  2 passed, the planted refused read caught.
+- `make tb-coverage`: line coverage of `rtl/` 97.1 % over the CI group.
+- `make tb-netlist`: the smoke test passed on the synthesized netlist.
+
+Synthesis gives 36,051 LUT4, 4,028 CCU2C, 256 TRELLIS_DPR16X4, 41,983
+flip-flops, 169 DP16KD and 12 MULT18X18D (release 1.1: 34,140 LUT4, 3,572
+CCU2C, 39,833 flip-flops, 169 DP16KD). nextpnr packs 47,793 TRELLIS_COMB and
+41,977 TRELLIS_FF (release 1.1: 44,766 and 39,827) and routes 216,045 arcs
+against 203,328.
+
+### Seeds
+
+Placement took about 17 minutes a seed (static placer, 1,017 s on seed 2) and
+estimated the engine clock at 73.38, 72.43, 75.30 and 66.21 MHz on seeds 1 to
+4, against 82.72, 78.41, 62.76 and 73.75 MHz for release 1.1's netlist in the
+run beside it; release 1.1's seed 3, estimated at 62.76 MHz, routed at
+96.53 MHz, so these estimates do not decide closure.
+
+Router1 was far slower than in earlier runs: during the first hour the two
+release runs, their test stages, a map comparison and two out-of-context core
+runs shared the machine, and release 1.1's seed 3, whose route repeats that of
+its third run exactly (same netlist, same figures), took 8,986 s of router1
+here against 3,688 s there. At 00:12 UTC seeds 1, 2 and 3 of this run still
+had 60,644, 65,933 and 61,547 arcs to route after about 10,200 s and could not
+finish before the run had to end, so they were stopped to leave the machine to
+release 1.1's seeds. Seed 4 was left routing.
+
+| Clock | Target MHz | Seed 4 |
+|---|---|---|
+| eng_clk | 90 | 97.4 |
+| ctrl_clk | 50 | 212.3 |
+| rx_sclk[0] | 150 | 173.3 |
+| rx_sclk[1] | 150 | 211.4 |
+| rx_sclk[2] | 150 | 146.4 (−0.17) |
+| tx_left_clk | 150 | 172.5 |
+| tx_right_clk | 150 | 185.0 |
+
+MHz, with slack in ns where it is under 0.5 ns or negative. Seed 4 finished
+at 01:35 UTC after 14,832 s of router1. `tools/pnr_report.py` gives one
+failure, rx_sclk[2]; hold is met (nextpnr lists no hold path) and all 26
+crossing rows of the report are within their bounds. The engine clock, which the
+class's larger lanes and the engine core's out-of-context miss put at risk,
+keeps 0.84 ns; its figure is within the range of release 1.1's routed seeds
+(96.5 to 100.7 MHz).
+
+The receive miss is a placement of link 2's receiver, not logic depth:
+
+```
+rx_sclk[2], 6.83 ns: u_link2.u_rx.locked (45,52) -> 3.16 -> u_link2.rx_training LUT (90,77)
+  -> 2.81 -> u_link2.u_rx.failure_count LSR (53,55)             0.86 ns logic, 5.97 ns routing
+```
+
+Link 2's pins are on the right edge, but the placer put most of its receiver's
+flip-flops near the die's middle (X40 to X50, pink in the picture), while the
+LUT that gates training with lock sits at X90 beside the rest of link 2's
+logic, so the path crosses half the die twice. `flow/reset_placement.py` moved
+the receiver's reset synchronizer from X50/Y49 to X94/Y67, the middle of its
+loads, which does not bring the receiver itself nearer its pins. This is the
+binding that known issue 16 leaves open (the link blocks are not bound to
+their banks). Run 13's seed 3 also lost rx_sclk[2] to link 2 logic placed far
+from its pins, there the reset synchronizer, which the reset placement now
+moves.
+
+![placement, commit 804402e, seed 4](placement_804402e_seed4.png)
+
+## Next
+
+A release run of release 2.0 needs the machine to itself from its start: with
+the seeds of release 1.1 at 2,540 to 12,038 s of router1 alone (its second
+run) and the class's netlist routing 6 % more arcs, a run takes four to five
+hours. The engine core misses its 120 MHz unit target out of context on all
+four seeds with the class (best 114.35 MHz, `runs/ooc/core/`), on a path that
+passes no logic of the class.
