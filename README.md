@@ -94,9 +94,9 @@ only when the content of their inputs changes (`tools/stage.py`).
 Release 1.1 is commit 635dfe6, made twice by `make release` from a clean
 clone with an empty build folder (the third and fourth runs in
 `runs/release-1.1/`). Its simulation, synthesis, netlist and full-length
-stages passed, and seed 3 met every clock with hold and every crossing within
-its bound in both runs, but the committed seed 2 did not finish routing in
-either, after up to 15,790 s of router1, nor did seeds 1 and 4. After three
+stages passed, seed 3 met every clock with hold and every crossing within its
+bound in both runs and seed 4 in the fourth, but the committed seed 2 did not
+finish routing in either, after up to 16,970 s of router1, nor did seed 1. After three
 release runs with different fixes, closure on the committed seed and one other
 is listed as not met (known issues 1 and 2), and release 1.1 stands with it
 listed. Main after 635dfe6 adds the latency-bound class. Its first release run
@@ -197,7 +197,8 @@ Met:
 - Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
 - `make release` ran from a clean clone of commits fca7f03, 5c2f086 and 635dfe6
   (twice) (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met
-  every clock with hold and every crossing within its bound, and ecppack packed
+  every clock with hold and every crossing within its bound, so did seed 4 of
+  635dfe6 in its fourth run (engine 101.2 MHz), and ecppack packed
   seed 3's route of 635dfe6 (`make pack-routed SEED=3`, by hand in the fourth
   run's build folder).
 - With the latency-bound class (commit 804402e, first release run of release
@@ -210,8 +211,8 @@ Met:
 Open:
 
 - Not met after three release runs: timing closure on the committed seed and
-  one other. 635dfe6's seed 3 met every clock; its committed seed 2 and seeds
-  1 and 4 did not finish routing in two runs (known issue 1).
+  one other. 635dfe6's seeds 3 and 4 met every clock; its committed seed 2
+  did not finish routing in two runs (known issue 1).
 - Router1 takes 42 minutes to more than four and a half hours a seed (known
   issue 26).
 - No release run has met every clock on its committed seed and another, so no
@@ -231,15 +232,15 @@ Open:
    between its sources and the later choices) and seed 4 missed rx_sclk[1] at
    140.6 MHz on the receiver's lane-skew decision, seven LUT levels. The third
    run (commit 635dfe6) fixes the two engine paths; its seed 3 met every clock
-   (engine 96.5 MHz) in two runs, and the committed seed 2 and seeds 1 and 4
-   did not finish routing in either: in the fourth run they still had 9,700 to
-   13,500 arcs to route after about 15,750 s of router1, seed 2 at 391 s for
-   its last 1,000 iterations. The three release runs are different, reasoned
-   fixes of the same targets, so closure on the committed seed and one other
-   is listed as not met, with these best figures: every clock met on seed 2 of
-   5c2f086 and on seed 3 of 635dfe6, never two seeds of one run; the engine
-   clock's best routed figures are 99.3 and 100.7 MHz (5c2f086, seeds 2 and 4)
-   and 96.5 MHz (635dfe6, seed 3). The causes are the paths named above and
+   (engine 96.5 MHz) in two runs and seed 4 (engine 101.2 MHz, 16,498 s of
+   router1) in the fourth, but the committed seed 2 did not finish routing in
+   either: in the fourth run it still had 9,844 arcs to route after about
+   16,970 s of router1, as had seed 1. The three release runs are different,
+   reasoned fixes of the same targets, so closure on the committed seed and
+   one other is listed as not met, with these best figures: every clock met
+   on seed 2 of 5c2f086 and on seeds 3 and 4 of 635dfe6; the engine clock's
+   best routed figures are 99.3 and 100.7 MHz (5c2f086, seeds 2 and 4) and
+   96.5 and 101.2 MHz (635dfe6, seeds 3 and 4). The causes are the paths named above and
    router1's run time (known issue 26). A change that registers the lane-skew
    decision (at most two LUT levels a stage, link_rx out of context at 288.60
    and 279.96 MHz against 258.26 and 253.29) was written but is not on main,
@@ -453,7 +454,8 @@ Open:
     setting was found that shortens router1. In the fourth run of release 1.1
     seed 3 repeated its route of the third run exactly but took 8,986 s of
     router1, against 3,688 s, while a second release run and other jobs shared
-    the machine, and seeds 1, 2 and 4 had not finished after about 15,750 s.
+    the machine; seed 4 took 16,498 s, and seeds 1 and 2 had not finished after
+    about 16,970 s.
     The class's netlist routes 216,045 arcs against 203,328; its seed 4 took
     14,832 s. A release run therefore needs the machine to itself and more
     than four hours.

@@ -3,9 +3,10 @@
 Release 1.1 is commit 635dfe6. `make release` ran on it twice from a clean
 clone with an empty build folder (the third and fourth runs of this release).
 Neither run meets the release criterion: seed 3 met every clock with hold and
-every crossing within its bound in both, but the committed seed 2 did not
-finish routing in either (after about 5,900 s of router1 in the third run and
-15,790 s in the fourth), and seeds 1 and 4 did not finish either. After three
+every crossing within its bound in both, and seed 4 did too in the fourth
+run, but the committed seed 2 did not finish routing in either (after about
+5,900 s of router1 in the third run and 16,970 s in the fourth), nor did
+seed 1. After three
 release runs with different fixes, timing closure on the committed seed and
 one other is listed as not met (README, known issue 1), and release 1.1 stands
 at this commit with it listed. No bitstream is for use on the board. The
@@ -38,19 +39,25 @@ finish, release 2.0's seeds 1 to 3 were stopped at 00:12 UTC.
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| eng_clk | 90 | routing | routing | 96.5 | routing |
-| ctrl_clk | 50 | routing | routing | 215.1 | routing |
-| rx_sclk[0] | 150 | routing | routing | 197.6 | routing |
-| rx_sclk[1] | 150 | routing | routing | 184.6 | routing |
-| rx_sclk[2] | 150 | routing | routing | 162.3 | routing |
-| tx_left_clk | 150 | routing | routing | 158.0 (0.34) | routing |
-| tx_right_clk | 150 | routing | routing | 191.1 | routing |
+| eng_clk | 90 | routing | routing | 96.5 | 101.2 |
+| ctrl_clk | 50 | routing | routing | 215.1 | 145.5 |
+| rx_sclk[0] | 150 | routing | routing | 197.6 | 193.1 |
+| rx_sclk[1] | 150 | routing | routing | 184.6 | 195.0 |
+| rx_sclk[2] | 150 | routing | routing | 162.3 | 200.6 |
+| tx_left_clk | 150 | routing | routing | 158.0 (0.34) | 179.6 |
+| tx_right_clk | 150 | routing | routing | 191.1 | 191.8 |
 
-MHz, with slack in ns where it is under 0.5 ns. At 01:39 UTC, after about
-15,750 s of router1, seeds 1, 2 and 4 still had 13,515, 13,041 and 9,732 arcs
-to route. Seed 2 had slowed to 391 s for its last 1,000 router iterations,
-against 5 to 40 s earlier, so it could not finish before the run had to end
-with the session, and the run was stopped there. `tools/release.py` packs the
+MHz, with slack in ns where it is under 0.5 ns. Seed 4 finished at 01:55
+UTC after 16,498 s of router1 and met every clock with no hold violation and
+all 26 crossing rows within their bounds (`tools/pnr_report.py`: 0
+failures); its engine clock, 101.2 MHz, is the best routed figure of this
+release. So two seeds of this run meet every clock, but not the committed one.
+At 02:00 UTC, after about 16,970 s of router1, seeds 1 and 2 still had 9,790
+and 9,844 arcs to route; seed 2 had slowed to 391 s for 1,000 router
+iterations at 01:39, against 5 to 40 s before and after, and the run was
+stopped with the session before either finished.
+
+![placement, commit 635dfe6, seed 4](placement_635dfe6_seed4.png) `tools/release.py` packs the
 committed seed only after all four seeds end, so it wrote no summary and no
 bitstream. ecppack was run by hand on seed 3's route (`make pack-routed
 SEED=3` in the run's build folder) and packed it in 4 s, which shows that a
