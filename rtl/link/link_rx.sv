@@ -285,10 +285,17 @@ module link_rx
   assign seq     = checked[75:72];
   assign payload = checked[71:8];
 
-  // check-byte failures in the last 256 words, cleared while not locked
+  // check-byte failures in the last 256 words, cleared while not locked. The clear of these
+  // 260 flip-flops is a flip-flop of its own, !locked one cycle later, that drives their LSR
+  // inputs with no LUT between, so the lock flip-flop drives one load into this window instead
+  // of a high-fanout clear across the die. Words are at least two cycles apart, so no word
+  // arrives while the copy lags: the assertion below checks it in every simulation.
   logic [255:0] failures;
   logic [3:0]   failure_count;
-  logic         limit_armed, failure_limit;
+  logic         limit_armed, failure_limit, window_clear;
+
+  always_ff @(posedge clk)
+    window_clear <= !locked;
 
   // armed when one more failure makes eight; words are five cycles apart, so
   // the registered flag is current at every word
@@ -298,7 +305,7 @@ module link_rx
     limit_armed <= !failures[255] && failure_count == 4'd7;
 
   always_ff @(posedge clk)
-    if (!locked) begin
+    if (window_clear) begin
       failures      <= '0;
       failure_count <= '0;
     end else if (checked_valid) begin
@@ -596,6 +603,22 @@ module link_rx
   end
 
   assign training        = !locked;
+
+`ifndef SYNTHESIS
+  // The window is cleared one cycle after locked falls and counts from one cycle after it rises,
+  // so it holds the same words as a window cleared by locked itself only if no checked word comes
+  // while the two differ. Outside reset and the cycle after it, a word in such a cycle is an error.
+  // A word in the cycle after a reset shifts a window that the next cycle clears.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (!rst && !reset_q)
+      assert (!(checked_valid && locked == window_clear))
+        else $error("link_rx: checked word while the failure window's lock copy lags");
+  end
+`endif
+
   assign delay_direction = '0;
 
 endmodule
