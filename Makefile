@@ -10,9 +10,12 @@ test: doc-check pinout-check budget-check unit lint synth crossings-check select
 	@echo "make test: all stages passed"
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing
-# checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack
+# checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of
+# the committed seed (SEED of flow/full.mk) as soon as that seed ends. PNR_LIMIT=seconds stops and
+# fails a seed's place and route after that long; 0 sets no limit.
+PNR_LIMIT ?= 0
 release:
-	$(PYTHON) tools/release.py --build $(BUILD_DIR) --jobs $(JOBS)
+	$(PYTHON) tools/release.py --build $(BUILD_DIR) --jobs $(JOBS) --seeds "$(SEEDS)" --seed $(SEED) --pnr-limit $(PNR_LIMIT)
 
 # checks on the written plan
 pinout-check:

@@ -69,7 +69,7 @@ Other targets, run outside CI:
 
 | Target | Result |
 |---|---|
-| `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed, summed up in `build/release/summary.md` |
+| `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed as soon as that seed ends, summed up in `build/release/summary.md`, which is written again after every stage; `PNR_LIMIT=s` stops and fails a seed's place and route after s seconds |
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
 | `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 2 committed), the report check with hold and crossings, and the bitstream |
@@ -378,7 +378,10 @@ Open:
     tiles. With the latency-bound class (804402e, seed 4), link 2's receiver
     was placed near the die's middle while its training gate stayed beside
     link 2's other logic at X90, and rx_sclk[2] missed by 0.17 ns on a path
-    that crosses half the die twice.
+    that crosses half the die twice. Commit c4e9aa0 takes that LUT out of the
+    path: the failure window's clear is a flip-flop of its own beside the
+    window, driving its LSR inputs directly. The receiver itself is still not
+    bound to its pins.
 17. The interface chapter defines no length field toward the processor. The
     lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
     pins) rests on the assumed DELAYF step. The MAC model skews its lanes by

@@ -221,6 +221,42 @@ touch and which meets 150 MHz. The whole design was not placed and routed
 here, so the figures of the release run are not yet repeated with the
 register.
 
+## Clear of the failure window
+
+In the first release run of release 2.0 (commit 804402e, seed 4), rx_sclk[2]
+missed 150 MHz by 0.17 ns on the clear of the receiver's check-byte failure
+window: `locked` drove the 256-bit window and its count through an inverting
+LUT, which the placer put beside link 2's other logic at X90 while the window
+sat near the die's middle (`runs/release-2.0/`). The clear now comes from a
+flip-flop of its own that holds `!locked` one cycle later and drives the 260
+flip-flops' LSR inputs with no LUT between (synthesis of `link_rx` alone: the
+260 LSR inputs are driven by `window_clear`, a TRELLIS_FF, where before they
+were driven by a LUT4 of `locked`). Words arrive five cycles apart, so no word
+is checked while the copy lags; a simulation assertion checks it, and with a
+six-cycle lag planted by hand it fired in `link_tb`, which passes with the
+change.
+
+Out of context at commit c4e9aa0, 200 MHz target:
+
+| Seed | Before (last figures of section Checks for the whole design) | With the clear flip-flop |
+|---|---|---|
+| 1 | 258.26 MHz | 249.31 MHz |
+| 2 | 241.49 MHz | 250.75 MHz |
+
+```
+seed 1  Info:   clk-to-q  0.40  0.40 Source lane_phase_TRELLIS_FF_Q_1.Q
+        Info:      setup  0.00  4.01 Source lane_fits_TRELLIS_FF_Q_4.DI
+        Info: 1.12 ns logic, 2.90 ns routing
+seed 2  Info:   clk-to-q  0.40  0.40 Source seen_key_TRELLIS_FF_Q_6.Q
+        Info:      setup  0.00  3.99 Source hits_TRELLIS_FF_Q_6.CE
+        Info: 1.12 ns logic, 2.87 ns routing
+```
+
+The unit packs 1,007 LUT4 and 1,303 flip-flops, one more flip-flop and two
+fewer LUT4 than the utilization table below. The worst paths stay in the
+deskew fit and the tap measurement; the window is not among them alone, since
+out of context the placer keeps the unit together.
+
 ## Utilization
 
 | Unit | LUT4 | DFF | DP16KD |
