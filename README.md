@@ -251,9 +251,15 @@ Open:
 2. No release run has met every clock on its committed seed and one other
    seed, so no bitstream is for use on the board and none is kept. Release
    1.0 (commit 0339f68) was made before timing closure; the four runs of
-   release 1.1 are in `runs/release-1.1/`. `tools/release.py` packs the
-   committed seed only after all four seeds end, so a run stopped while a seed
-   routes packs nothing; seed 3's route of 635dfe6 was packed by hand.
+   release 1.1 are in `runs/release-1.1/`. Up to commit c4e9aa0,
+   `tools/release.py` packed the committed seed only after all four seeds
+   ended and wrote its summary only at the end, so a run stopped while a seed
+   routed packed nothing and had no summary; seed 3's route of 635dfe6 was
+   packed by hand. Since commit 6347196 each seed is a stage of its own, the
+   committed seed is packed as soon as it ends, and the summary is written
+   after every stage. That version was tried with a stand-in `make` (a seed
+   stopped at its limit, a failing seed, and the run stopped by SIGTERM), not
+   yet in a release run.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make

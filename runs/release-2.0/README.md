@@ -107,6 +107,51 @@ moves.
 
 ![placement, commit 804402e, seed 4](placement_804402e_seed4.png)
 
+## Second run: commit c4e9aa0
+
+Commit c4e9aa0 changes one file after 804402e, `rtl/link/link_rx.sv`: the
+clear of the receiver's check-byte failure window, the path of the first run's
+rx_sclk[2] miss, now comes from a flip-flop of its own that drives the window's
+260 LSR inputs with no LUT between (Link receiver and ingest, out of context,
+section Clear of the failure window). `constraints/brora_dba.lpf`, the flow,
+the clocking chapter and the pinout chapter are still unchanged since release
+1.1 (`git diff --stat 635dfe6 c4e9aa0 -- constraints flow doc/clocking.rst
+doc/pinout.rst` lists no file).
+
+`make release` ran from a clean clone of commit c4e9aa0 with an empty build
+folder, started at 2026-12-24 02:48 UTC with seed 2 committed, with no other
+run on the 15-core machine apart from two out-of-context runs of `link_rx`
+(one core each, 02:49 to 02:53).
+
+| Stage | Result | Ended (UTC) |
+|---|---|---|
+| synth | pass | 02:55 |
+| test | pass | 03:10 |
+| tb-full | pass | 03:08 |
+| tb-worst | pass | 03:09 |
+| tb-coverage | pass | 03:48 |
+| tb-netlist | pass | 04:03 |
+@@PNR_ROWS@@
+
+- `make test`: the CI group and the class's group, 82 entries, passed with no
+  listed miss; the reference model's 102 unit tests passed; the planted faults
+  were 9 caught and 1 equivalent, row 10 (the class's bucket clamp) caught by
+  `lb_bucket_fill_drain`.
+- `make tb-full`: 14 passed, issue rates 0.9954 to 0.9958 and least map slack
+  16.45 µs (full_lb_stagger); every entry's issue rate, lost cycles, host
+  reads and least slack equal those of the first run. `make tb-worst`: 2
+  passed, the planted refused read caught.
+- `make tb-coverage`: line coverage of `rtl/` 97.1 % over the CI group.
+- `make tb-netlist`: the smoke test passed on the synthesized netlist.
+
+Synthesis gives 36,027 LUT4, 4,028 CCU2C, 256 TRELLIS_DPR16X4, 41,986
+flip-flops, 169 DP16KD and 12 MULT18X18D (first run: 36,051 LUT4 and 41,983
+flip-flops; the three links each gain the clear flip-flop and lose its
+inverting LUT). nextpnr packs 47,769 TRELLIS_COMB and 41,980 TRELLIS_FF and
+routes 216,104 arcs.
+
+@@SEEDS@@
+
 ## Next
 
 A release run of release 2.0 needs the machine to itself from its start: with
