@@ -132,3 +132,49 @@ loop.
 
 The run records under `runs/full/` give the placement picture, the routed
 frequency of every clock per seed and the worst paths of each run.
+
+Release runs
+------------
+
+The release runs use the same flow with no region: the static placer, the link
+reset synchronizers moved by `flow/reset_placement.py`, router1, four seeds side
+by side and seed 2 committed (Release 1.1 and Release 2.0 run records). Seed 4
+is committed since the second run of release 2.0, for the reason given at the
+end of this section.
+
+.. table:: Routed seeds of the release runs
+
+   ==================  ==========================================  ================================================
+   Commit              Seeds that finished routing                 Figures
+   ==================  ==========================================  ================================================
+   5c2f086             1, 2, 3 and 4                               seed 2 met every clock, engine 99.3 MHz; seeds
+                                                                   1 and 3 missed the engine clock, seed 4
+                                                                   rx_sclk[1]
+   635dfe6, 3rd run    3                                           met every clock, engine 96.5 MHz; seeds 1, 2
+                                                                   and 4 stopped unrouted
+   635dfe6, 4th run    3 and 4                                     both met every clock, engine 96.5 and 101.2 MHz;
+                                                                   seeds 1 and 2 unrouted after about 17,000 s
+   804402e             4                                           engine 97.4 MHz, rx_sclk[2] missed by 0.17 ns;
+                                                                   seeds 1 to 3 stopped after about 10,200 s
+   c4e9aa0             none                                        seeds 1 and 2 stopped after about 9,800 s;
+                                                                   seeds 3 and 4 had 44,125 and 11,831 arcs
+                                                                   left after about 17,635 s
+   ==================  ==========================================  ================================================
+
+Two receive clock misses have been seen in the release runs. In the second
+run (commit 5c2f086) a receive clock missed inside link 1's receiver, on the
+lane-skew decision, within four tiles, which is logic depth rather than
+placement. With the latency-bound class (commit 804402e, seed 4) the placer put
+link 2's receiver near the die's middle while the LUT that inverted `locked`
+into the clear of the receiver's 256-word failure window stayed beside link 2's
+other logic at X90, and the clear crossed half the die twice. Since commit
+c4e9aa0 the clear is a flip-flop of its own, loaded with `!locked` one cycle
+later, which drives the window's LSR inputs with no LUT between, so the
+placer keeps it beside the window.
+
+Router1, not placement, sets the length of a release run: the seeds above
+took 2,540 to 16,498 s of router1, and seed 2, the committed seed, has not
+finished routing on any netlist since 635dfe6. Seed 4 finished on 635dfe6 and
+804402e and was the furthest along on c4e9aa0, so it is the committed seed
+from then on; the next release run shows whether it routes and meets every
+clock on the class's netlist.

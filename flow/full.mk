@@ -15,7 +15,10 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LUT_MODEL := rtl/sim/ecp5_lut_model.sv
 CELLS_READ = -v $(CELLS_BB) --blackboxed-module LUT4 -v $(LUT_MODEL)
 LPF := constraints/brora_dba.lpf
-SEED ?= 2
+# the committed seed, which make release packs. Seed 2 was committed from the route of commit 5c2f086
+# and did not finish routing in any release run since 635dfe6; seed 4 finished on 635dfe6 and 804402e
+# and was the furthest along in the run of c4e9aa0 (Release 2.0 run record, section Second run).
+SEED ?= 4
 SEEDS ?= 1 2 3 4
 
 .PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed

@@ -72,7 +72,7 @@ Other targets, run outside CI:
 | `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed as soon as that seed ends, summed up in `build/release/summary.md`, which is written again after every stage; `PNR_LIMIT=s` stops and fails a seed's place and route after s seconds |
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
-| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 2 committed), the report check with hold and crossings, and the bitstream |
+| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 4 committed after release 2.0's second run, seed 2 before), the report check with hold and crossings, and the bitstream |
 | `make pack-routed SEED=n` | ecppack on the route that the last run of seed n wrote, without routing again |
 | `make tb-full`, `make tb-worst` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs), and the worst bank-conflict pattern with host reads at their bound |
 | `make tb-compare TB_REFERENCE=DIR` | every map of the full-length group (the class's entries left out) against the same entries on a reference build's `tb/full` folder |
@@ -99,13 +99,14 @@ bound in both runs and seed 4 in the fourth, but the committed seed 2 did not
 finish routing in either, after up to 16,970 s of router1, nor did seed 1. After three
 release runs with different fixes, closure on the committed seed and one other
 is listed as not met (known issues 1 and 2), and release 1.1 stands with it
-listed. Main after 635dfe6 adds the latency-bound class. Its first release run
-(commit 804402e, `runs/release-2.0/`) passed every stage but place and route;
-its seed 4 met the engine clock at 97.4 MHz and missed rx_sclk[2] by 0.17 ns,
-and its other seeds were stopped unrouted, so release 2.0 is not made (known
-issue 11). Each figure below names the commit or run it comes from; this
-README's figures come from the runs of commits 635dfe6 and 804402e and the
-runs named with them.
+listed. Main after 635dfe6 adds the latency-bound class. Its two release runs
+(commits 804402e and c4e9aa0, `runs/release-2.0/`) passed every stage but
+place and route. The first run's seed 4 met the engine clock at 97.4 MHz and
+missed rx_sclk[2] by 0.17 ns, which c4e9aa0 addresses in the receiver; in the
+second run no seed finished routing before the run had to end, so release 2.0
+is not made (known issues 11 and 26). Each figure below names the commit or
+run it comes from; this README's figures come from the runs of commits
+635dfe6, 804402e and c4e9aa0 and the runs named with them.
 
 Met:
 
@@ -150,7 +151,8 @@ Met:
   grant. The issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and
   the least map slack is 16.52 µs (release 1.1, `runs/full-length/`). The
   worst-pattern group passes with its planted refused host read caught.
-- With the latency-bound class (commit 804402e, release 2.0 run), the
+- With the latency-bound class (commit 804402e, release 2.0's first run, and
+  again with the same figures at c4e9aa0 in its second), the
   full-length group of 14 entries and the worst group pass, every grant
   matching the model; full_lb_worst (the worst bank-conflict pattern) and
   full_lb_stagger provision the class on every port, with issue rates 0.9956
@@ -206,7 +208,10 @@ Met:
   DP16KD and 12 MULT18X18D with `constraints/brora_dba.lpf`, the flow and the
   clock plan unchanged since release 1.1, and the routed seed 4 meets the
   engine clock at 97.4 MHz with hold and every crossing within its bound
-  (`runs/release-2.0/`).
+  (`runs/release-2.0/`). The second run, of commit c4e9aa0, passed `make
+  test` (82 entries, 9 planted faults caught), the full-length and worst
+  groups, coverage (97.1 %) and the netlist smoke test, with 36,027 LUT4 and
+  41,986 flip-flops.
 
 Open:
 
@@ -218,8 +223,13 @@ Open:
 - No release run has met every clock on its committed seed and another, so no
   bitstream is for use on the board (known issue 2).
 - The latency-bound class is built and tested in simulation; its first release
-  run has one routed seed, which misses rx_sclk[2], so its closure on the same
-  pins and clocks is not shown and release 2.0 is not made (known issue 11).
+  run has one routed seed, which misses rx_sclk[2], and its second (commit
+  c4e9aa0, with the receiver's fix) has none, so its closure on the same pins
+  and clocks is not shown and release 2.0 is not made (known issue 11).
+- A release run does not fit in the time it is given: router1 takes more
+  than four hours on most seeds of the class's netlist, with or without the
+  machine to itself, and seed 2, the committed seed until release 2.0's second run, has not
+  finished routing on any netlist since 635dfe6 (known issue 26).
 - The engine core misses its 120 MHz unit target out of context, with and
   without the class (known issue 23).
 
@@ -331,7 +341,14 @@ Open:
     97.4 MHz but missed rx_sclk[2] at 146.4 MHz, 0.17 ns, on link 2's receiver
     placed near the die's middle, far from its pins (known issue 16); seeds 1
     to 3 were stopped unrouted after about 10,200 s of router1, and the
-    committed seed 2 has no figure. This is one attempt, so release 2.0 is not
+    committed seed 2 has no figure. The second run, of commit c4e9aa0 with
+    the failure window's clear fixed in the receiver (known issue 16), passed
+    every stage but place and route with the first run's figures; no seed
+    finished routing: seeds 1 and 2 were stopped at 06:00 UTC after about
+    9,800 s of router1 with 69,909 and 82,688 arcs left, and seeds 3 and 4
+    still had 44,125 and 11,831 arcs left after about 17,635 s when the run
+    had to end, so the fix has no routed figure.
+    These are two attempts, so release 2.0 is not
     made and the hand-off chapters still describe release 1.1's figures where
     they name a release. The engine core misses its unit target out of context
     (known issue 23). `make model` was not run after the pass 3 bucket stage
@@ -466,8 +483,15 @@ Open:
     the machine; seed 4 took 16,498 s, and seeds 1 and 2 had not finished after
     about 16,970 s.
     The class's netlist routes 216,045 arcs against 203,328; its seed 4 took
-    14,832 s. A release run therefore needs the machine to itself and more
-    than four hours.
+    14,832 s. In release 2.0's second run (commit c4e9aa0) the four seeds had
+    the machine to itself, yet their seed 4 had 94,220 and 53,010 arcs left at
+    4,000 and 8,000 s of router1 against about 123,000 and 61,000 for seed 4
+    of the shared first run, and stopping seeds 1 and 2 at 9,800 s did not
+    speed seeds 3 and 4; seed 4 still had 11,831 arcs left after 17,636 s. So sharing the machine is not the main
+    cause. A release run takes more than five hours; the
+    committed seed is now seed 4 (`flow/full.mk`), and `make release
+    PNR_LIMIT=s` bounds a run's seeds, recording each stopped seed as a
+    failure.
 27. The interface chapter of release 1.1 states that a counter read lags its
     events by up to 1 µs, but the statistics sweep of that release takes up to
     94 engine cycles (1.04 µs). With the class's two counters the sweep takes

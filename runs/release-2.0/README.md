@@ -1,12 +1,14 @@
 # Release 2.0
 
 Release 2.0 adds the latency-bound class to release 1.1 on the same pins and
-clocks. It has not been released: its first release run, of commit 804402e,
-passed every stage that does not wait for the seeds. Its seed 4 routed with
-the engine clock met at 97.4 MHz and every crossing within its bound, but
-missed rx_sclk[2] by 0.17 ns; seeds 1 to 3 were stopped unrouted so that the
-run of release 1.1 beside it could finish, so the run has no verdict on timing
-closure and no packed bitstream.
+clocks. It has not been released. Both release runs, of commits 804402e and
+c4e9aa0, passed every stage that does not wait for the seeds. In the first,
+seed 4 routed with the engine clock met at 97.4 MHz and every crossing within
+its bound, but missed rx_sclk[2] by 0.17 ns, and seeds 1 to 3 were stopped
+unrouted so that the run of release 1.1 beside it could finish. The second
+run carries a fix of that receive path; no seed finished routing before it
+had to end. Neither run has a verdict on timing closure or a packed
+bitstream.
 
 `constraints/brora_dba.lpf`, the flow (`flow/`), the clocking chapter and the
 pinout chapter are unchanged since release 1.1 (`git diff --stat 635dfe6
@@ -131,7 +133,8 @@ run on the 15-core machine apart from two out-of-context runs of `link_rx`
 | tb-worst | pass | 03:09 |
 | tb-coverage | pass | 03:48 |
 | tb-netlist | pass | 04:03 |
-@@PNR_ROWS@@
+| pnr-seeds | no verdict, see below | |
+| pack | not reached | |
 
 - `make test`: the CI group and the class's group, 82 entries, passed with no
   listed miss; the reference model's 102 unit tests passed; the planted faults
@@ -150,13 +153,50 @@ flip-flops; the three links each gain the clear flip-flop and lose its
 inverting LUT). nextpnr packs 47,769 TRELLIS_COMB and 41,980 TRELLIS_FF and
 routes 216,104 arcs.
 
-@@SEEDS@@
+### Seeds
+
+Placement took about 26 minutes a seed (the static placer's refinement 726 s
+on seed 2) and estimated the engine clock at 66.68, 73.02, 66.19 and 76.62
+MHz on seeds 1 to 4; routing began at about 03:16 UTC.
+
+Router1 was no faster with the machine to itself than in the first run. Arcs
+left to route, every 2,000 s of router1:
+
+| Seed | 2,000 s | 4,000 s | 6,000 s | 8,000 s | 10,000 s |
+|---|---|---|---|---|---|
+| 1 | 137,659 | 108,158 | 91,458 | 78,261 | stopped (69,909 at 9,798 s) |
+| 2 | 144,553 | 118,443 | 105,068 | 91,496 | stopped (82,688 at 9,827 s) |
+| 3 | 137,357 | 108,099 | 92,446 | 77,231 | 68,991 |
+| 4 | 135,226 | 94,220 | 71,942 | 53,010 | 46,453 |
+
+At 06:00 UTC, with about 2.5 hours of the session left, seeds 1 and 2 were
+stopped (their nextpnr processes killed), because at their rates they could
+not finish before the run had to end; `make -k pnr-seeds` then failed their
+report checks for want of a report. Stopping them did not speed the other two:
+seed 4 routed about 6,400 arcs in the half hour before and about 4,500 in the
+20 minutes after. At 08:10 UTC, when the run had to end, seed 3 still had
+44,125 arcs to route after 17,634 s of router1 and seed 4 11,831 after
+17,636 s; seed 4 had routed 8,800 arcs in the 26 minutes to 07:17 and 2,100 in
+the 25 minutes to 08:10. No seed of this run has a timing figure, the run
+ended without `tools/release.py`'s summary or a pack, and the receiver's fix is
+not yet shown in a routed whole design.
+
+The stop to let seeds 3 and 4 finish, the slow end of seed 4 and release
+1.1's earlier runs lead to three changes on main after this run, none of which
+this run used: seed 4 is the committed seed (`flow/full.mk`), because seed 2
+has not finished routing on any netlist since 635dfe6 while seed 4 finished
+on 635dfe6 and 804402e and was the furthest along here; `tools/release.py`
+runs each seed as a stage of its own, packs the committed seed as soon as it
+ends and writes its summary after every stage; and `make release
+PNR_LIMIT=s` stops and fails a seed after s seconds of place and route.
 
 ## Next
 
-A release run of release 2.0 needs the machine to itself from its start: with
-the seeds of release 1.1 at 2,540 to 12,038 s of router1 alone (its second
-run) and the class's netlist routing 6 % more arcs, a run takes four to five
-hours. The engine core misses its 120 MHz unit target out of context on all
-four seeds with the class (best 114.35 MHz, `runs/ooc/core/`), on a path that
-passes no logic of the class.
+A release run of release 2.0 needs more than five hours from its start: with
+the machine to itself, no seed of the class's netlist finished router1 within
+about 17,600 s in the second run, and seed 4 took 14,832 s in the first. The
+next run starts from a clean clone of main with seed 4 committed, in the first
+minute of a session. Shortening router1 itself (the overuse in the bank
+crossbar and row data, known issue 26) is not done. The engine core misses its
+120 MHz unit target out of context on all four seeds with the class (best
+114.35 MHz, `runs/ooc/core/`), on a path that passes no logic of the class.
