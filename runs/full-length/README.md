@@ -564,3 +564,13 @@ comparison of full_stagger against a reference run on another report seed
 Not run at this commit: the stagger sweeps, full-length runs with class slots
 under link loss or MAC clock drift, and a measure of the class's latency figure
 at full length (`lb_latency_at_pins` measures it in the CI group).
+
+## Release 2.0, commit c4e9aa0
+
+The second release run of release 2.0 (`runs/release-2.0/`), whose RTL differs
+from 804402e only in the link receiver's failure-window clear, ran the same 14
+entries and the worst group. Every entry passed, and its issue rate, lost lane
+cycles, host reads and least map slack, read from the run logs,
+equal those of 804402e entry for entry (issue rates 0.9954 to
+0.9958, least slack 16.45 µs in full_lb_stagger and full_stagger_2us). Maps
+were not compared one by one with `make tb-compare` at this commit.
