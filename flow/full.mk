@@ -15,10 +15,9 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LUT_MODEL := rtl/sim/ecp5_lut_model.sv
 CELLS_READ = -v $(CELLS_BB) --blackboxed-module LUT4 -v $(LUT_MODEL)
 LPF := constraints/brora_dba.lpf
-# the committed seed, which make release packs. Seed 2 was committed from the route of commit 5c2f086
-# and did not finish routing in any release run since 635dfe6; seed 4 finished on 635dfe6 and 804402e
-# and was the furthest along in the run of c4e9aa0 (Release 2.0 run record, section Second run).
-SEED ?= 4
+# the committed seed, which make release packs. Seeds 1 and 2 of the bank floorplan below were the
+# furthest along router1 at 1,900 s of any seed of the class's netlist (Release 2.0 run record).
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 
 .PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
@@ -105,7 +104,9 @@ pack-check: synth
 # the detailed timing report gives each crossing its own figure.
 # PRE_ROUTE names scripts to run between placement and routing; flow/reset_placement.py moves
 # each link reset synchronizer's last stage to the middle of its loads
-PRE_PLACE ?=
+# The bank floorplan spreads the eight banks over two block RAM rows; without it the banks' logic
+# gathers in one quarter of the die, whose wires router1 takes more than four hours to share out.
+PRE_PLACE ?= flow/full_floorplan.py
 PRE_ROUTE ?= flow/reset_placement.py
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --lpf $(LPF) \
 	$(foreach script,$(PRE_PLACE),--pre-place $(script)) $(foreach script,$(PRE_ROUTE),--pre-route $(script))

@@ -114,4 +114,11 @@ void add_review_tests(std::map<std::string, TestBody> &registry);
 void add_decided_tests(std::map<std::string, TestBody> &registry);
 void add_latency_tests(std::map<std::string, TestBody> &registry);
 
+// latency-bound figure at the pins (scenarios_latency.cpp)
+// The watch takes the scoreboard's on_compute and on_checked, and unwatch clears both.
+struct ClassWatch;
+std::shared_ptr<ClassWatch> watch_class(Bench &bench, uint32_t mask);
+void unwatch(Bench &bench);
+void finish_watch(const ClassWatch &watch, uint64_t least_figures, uint64_t least_bursts);
+
 }

@@ -121,6 +121,8 @@ uint32_t class_ports(Bench &bench, uint32_t mask) {
     return ports;
 }
 
+}
+
 // Pass 1 of a port within the rule grants every slot its whole want, so every record of a
 // dynamic map carries at least min(F_int + min(d, credit), M_int), or the polling grant, and never
 // more than M_int unless polled. For a class slot whose report asked d ≤ credit words with
@@ -145,6 +147,7 @@ struct Timing {
     Time sent = 0;
     uint16_t start = 0;
     uint16_t size = 0;
+    uint16_t alloc = 0;
 };
 
 struct SlotTally {
@@ -159,14 +162,20 @@ struct ClassWatch {
     uint32_t ports = 0;
     std::map<std::pair<int, uint32_t>, std::vector<SlotExpect>> expected;
     std::array<std::map<std::pair<uint32_t, int>, Time>, dba::kPorts> sent;
+    std::array<std::pair<bool, uint32_t>, dba::kPorts> pruned{};
     std::array<std::map<uint32_t, std::pair<Time, bool>>, dba::kPorts> boundaries;
     std::map<std::pair<int, uint32_t>, std::vector<Timing>> timings;
     std::map<std::pair<int, int>, SlotTally> tallies;
     uint64_t rate_checks = 0;
     uint64_t figure_checks = 0;
+    uint64_t burst_checks = 0;
     uint64_t timed = 0;
     double worst_frames = 0;
     double worst_us = 0;
+    int worst_port = -1;
+    int worst_slot = 0;
+    uint32_t worst_alloc = 0;
+    uint32_t worst_window = 0;
     double limit_frames = 3.0;
 
     void compute(int port, uint32_t frame, dba::Mode mode, const dba::PortState &before,
@@ -232,12 +241,14 @@ struct ClassWatch {
             ++figure_checks;
             SlotTally &tally = tallies[{port, expect.slot}];
             ++tally.figures;
-            if (expect.demand > expect.assured)
+            if (expect.demand > expect.assured) {
                 ++tally.bursts;
+                ++burst_checks;
+            }
             // a report sent before the watch began is not timed
             if (expect.sent_known && record != records.end()) {
-                timings[{port, frame}].push_back(
-                    Timing{expect.slot, frame - 2, expect.sent, record->second.start, record->second.size});
+                timings[{port, frame}].push_back(Timing{expect.slot, frame - 2, expect.sent, record->second.start,
+                                                        record->second.size, record->second.alloc_id});
                 ++tally.to_time;
             } else if (boundaries[port].count(frame - 2))
                 log.error("port %d frame %u slot %d: the report of window %u is not timed at the pins", port, frame,
@@ -246,8 +257,12 @@ struct ClassWatch {
         expected.erase(found);
     }
 
+    // old windows are dropped once per window, because a full-size port sends 512 reports in each
     void reported(int port, uint32_t window, int slot, Time when) {
         sent[port][{window, slot}] = when;
+        if (pruned[port].first && pruned[port].second == window)
+            return;
+        pruned[port] = {true, window};
         std::erase_if(sent[port], [window](const auto &entry) { return frames_after(window, entry.first.first) > 8; });
     }
 
@@ -290,6 +305,10 @@ struct ClassWatch {
             if (frames > worst_frames) {
                 worst_frames = frames;
                 worst_us = us(start - timing.sent);
+                worst_port = port;
+                worst_slot = timing.slot;
+                worst_alloc = timing.alloc;
+                worst_window = timing.window;
             }
             ++timed;
             ++tallies[{port, timing.slot}].timed;
@@ -326,11 +345,15 @@ struct ClassWatch {
                               tally.timed, tally.to_time, after_run, least_figures, least_bursts);
             }
         }
-        log.note("%" PRIu64 " grants checked against pass 1, %" PRIu64 " class reports within credit, %" PRIu64
-                 " timed at the pins, the longest %.3f us (%.3f frames) from the report to its grant",
-                 rate_checks, figure_checks, timed, worst_us, worst_frames);
+        log.note("%" PRIu64 " grants checked against pass 1, %" PRIu64 " class reports within credit (%" PRIu64
+                 " above A_int), %" PRIu64 " timed at the pins, the longest %.3f us (%.3f frames) from the report to "
+                 "its grant, Alloc-ID %u of port %d slot %d in window %u; the figure is below %g frames (%.1f us "
+                 "nominal)", rate_checks, figure_checks, burst_checks, timed, worst_us, worst_frames, worst_alloc,
+                 worst_port, worst_slot, worst_window, limit_frames, limit_frames * bench->setup.frame_us);
         if (rate_checks == 0 || figure_checks == 0)
             log.error("no grant of a class slot was checked against the figure");
+        else if (timed == 0)
+            log.error("no grant of a class slot was timed at the pins");
     }
 };
 
@@ -366,6 +389,12 @@ void unwatch(Bench &bench) {
     bench.board->on_compute = nullptr;
     bench.board->on_checked = nullptr;
 }
+
+void finish_watch(const ClassWatch &watch, uint64_t least_figures, uint64_t least_bursts) {
+    watch.finish(least_figures, least_bursts);
+}
+
+namespace {
 
 double frame_phase(Bench &bench, int port) {
     Time to_next = bench.macs[port / 4]->next_boundary_estimate(port % 4) - bench.kernel.now();

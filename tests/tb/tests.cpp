@@ -737,6 +737,206 @@ uint32_t host_read_address(const Options &options) {
     return (table->second << 16) | (half << 13) | context;
 }
 
+// the static map that the allocation rules give a port: every valid slot in slot order with
+// min(F_int + A_int, M_int), charged and clamped as in pass 1, with no polling and no report request
+std::vector<dba::Grant> provisioned_static_map(const dba::PortState &state) {
+    constexpr uint32_t kRateMask = (1u << 18) - 1;
+    const dba::PortConfig &config = state.config;
+    const uint32_t overhead = config.overhead;
+    uint32_t rem = config.capacity;
+    std::vector<dba::Grant> grants;
+    std::vector<int> onus;
+    int onu = -1;
+    bool charged = false;
+    for (int s = 0; s < std::min<int>(config.n, dba::kSlots); ++s) {
+        if (s == 0 || state.id[s].first) {
+            ++onu;
+            charged = false;
+        }
+        if (!state.id[s].valid)
+            continue;
+        const dba::SlaWord &sla = state.sla[s];
+        const dba::Context &context = state.context[s];
+        uint32_t fixed = ((sla.f & kRateMask) + (context.frac_f & 3u)) >> 2;
+        uint32_t assured = ((sla.a & kRateMask) + (context.frac_a & 3u)) >> 2;
+        uint32_t maximum = ((sla.m & kRateMask) + (context.frac_m & 3u)) >> 2;
+        uint32_t want = std::min(fixed + assured, maximum);
+        if (want > 0 && !charged && rem > overhead) {
+            charged = true;
+            rem -= overhead;
+        }
+        uint32_t size = want > 0 && charged ? std::min(want, rem) : 0;
+        rem -= size;
+        if (size == 0)
+            continue;
+        dba::Grant grant;
+        grant.slot = static_cast<uint16_t>(s);
+        grant.alloc_id = state.id[s].alloc_id;
+        grant.burst_profile = state.id[s].burst_profile;
+        grant.size = static_cast<uint16_t>(size);
+        grants.push_back(grant);
+        onus.push_back(onu);
+    }
+
+    // timeline
+    uint32_t time = 0;
+    for (size_t k = 0; k < grants.size(); ++k) {
+        if (k == 0 || onus[k] != onus[k - 1])
+            time += overhead;
+        grants[k].start = static_cast<uint16_t>(time);
+        time += grants[k].size;
+    }
+    return grants;
+}
+
+// A link lost in mid-run. From the first window that closes after the loss up to the rejoin,
+// every map of its ports must be static after loss, equal the provisioned static map and be
+// applied at its boundary. The first map of another mode must come after the relock and within
+// the rejoin limit.
+struct LinkLoss {
+    int link = -1;
+    bool begun = false;
+    bool lost = false;
+    bool relocked = false;
+    int rejoin_limit = 10;
+    uint32_t static_offset = 0;
+    uint64_t dropped_at_loss = 0;
+    uint64_t dropped_excused = 0;
+    bool excused = false;
+    std::array<uint32_t, 4> loss_frame{};
+    std::array<uint32_t, 4> relock_frame{};
+    std::array<bool, 4> rejoined{};
+    std::array<uint32_t, 4> rejoin_frame{};
+    std::array<int, 4> static_maps{};
+    std::array<int, 4> static_boundaries{};
+    std::map<std::pair<int, uint32_t>, std::vector<dba::Grant>> expected;
+    uint64_t records = 0;
+    int mismatches = 0;
+
+    bool on_link(int port) const { return begun && port / 4 == link; }
+
+    // frames whose maps are static, or dynamic but from a window without reports, because the
+    // static maps carry no report request
+    bool without_reports(int port, uint32_t frame) const {
+        int q = port % 4;
+        if (!on_link(port) || frames_after(frame, loss_frame[q] + 2) < 0)
+            return false;
+        return !rejoined[q] || frames_after(frame, rejoin_frame[q] + 2) < 0;
+    }
+
+    void map(int port, uint32_t frame, const std::vector<uint64_t> &payloads, const Mac &mac) {
+        Log &log = Log::get();
+        int q = port % 4;
+        if (!on_link(port) || rejoined[q] || frames_after(frame, loss_frame[q] + 2) < 0)
+            return;
+        dba::MapHeader header = dba::unpack_map_header(payloads.front());
+        if (header.mode != static_cast<uint8_t>(dba::Mode::static_loss)) {
+            if (!relocked) {
+                log.error("port %d frame %u: map of mode %u while link %d was down, static after loss expected",
+                          port, frame, header.mode, link);
+                return;
+            }
+            rejoined[q] = true;
+            rejoin_frame[q] = frame;
+            int after = frames_after(frame, relock_frame[q]);
+            if (after > rejoin_limit)
+                log.error("port %d rejoined with frame %u, %d frames after the relock in frame %u, the limit is %d",
+                          port, frame, after, relock_frame[q], rejoin_limit);
+            int wanted = frames_after(frame, loss_frame[q] + 2);
+            if (static_maps[q] != wanted)
+                log.error("port %d: %d static maps checked before the rejoin with frame %u, %d expected from frame %u",
+                          port, static_maps[q], frame, wanted, loss_frame[q] + 2);
+            if (std::all_of(rejoined.begin(), rejoined.end(), [](bool done) { return done; })) {
+                dropped_excused = mac.counters.reports_dropped - dropped_at_loss;
+                excused = true;
+            }
+            return;
+        }
+
+        ++static_maps[q];
+        auto found = expected.find({port, frame});
+        if (found == expected.end()) {
+            log.error("port %d frame %u: static map after loss without a static computation of the model", port,
+                      frame);
+            return;
+        }
+        const std::vector<dba::Grant> &want = found->second;
+        size_t got = payloads.size() - 2;
+        if (got != want.size() && ++mismatches <= 10)
+            log.error("port %d frame %u: %zu records in the static map after loss, the provisioned static map has "
+                      "%zu", port, frame, got, want.size());
+        for (size_t k = 0; k < std::min(got, want.size()); ++k) {
+            dba::Grant grant = dba::unpack_grant(payloads[k + 1]);
+            const dba::Grant &spec = want[k];
+            ++records;
+            if ((grant.slot != spec.slot || grant.alloc_id != spec.alloc_id ||
+                 grant.burst_profile != spec.burst_profile || grant.report_request || grant.poll ||
+                 grant.start != spec.start || grant.size != spec.size + static_offset) &&
+                ++mismatches <= 10)
+                log.error("port %d frame %u record %zu: slot %u alloc %u profile %u rr %d poll %d start %u size %u, "
+                          "the provisioned static map gives slot %u alloc %u profile %u start %u size %u", port,
+                          frame, k, grant.slot, grant.alloc_id, grant.burst_profile, grant.report_request,
+                          grant.poll, grant.start, grant.size, spec.slot, spec.alloc_id, spec.burst_profile,
+                          spec.start, spec.size + static_offset);
+        }
+        expected.erase(found);
+    }
+
+    void boundary(const Boundary &event) {
+        int q = event.local_port;
+        if (!begun || event.link != link || rejoined[q] || frames_after(event.frame, loss_frame[q] + 2) < 0)
+            return;
+        if (event.static_applied)
+            ++static_boundaries[q];
+        else
+            Log::get().error("port %d frame %u: the MAC applied no static map at the boundary while link %d was "
+                             "down or rejoining", 4 * link + q, event.frame, link);
+    }
+
+    void peer_lock(bool locked, const Mac &mac) {
+        if (!begun)
+            return;
+        if (!locked) {
+            lost = true;
+        } else if (lost && !relocked) {
+            relocked = true;
+            for (int q = 0; q < 4; ++q)
+                relock_frame[q] = mac.current_frame(q);
+        }
+    }
+
+    void finish(const Mac &mac) const {
+        Log &log = Log::get();
+        if (!lost)
+            log.error("link %d: the MAC never saw the design's receiver out of lock", link);
+        if (!relocked)
+            log.error("link %d: the design's receiver did not relock", link);
+        int longest = 0;
+        for (int q = 0; q < 4; ++q) {
+            int port = 4 * link + q;
+            if (!rejoined[q]) {
+                log.error("port %d: no map after the relock that is not static after loss", port);
+                continue;
+            }
+            longest = std::max(longest, frames_after(rejoin_frame[q], relock_frame[q]));
+            if (static_maps[q] == 0 || static_boundaries[q] != static_maps[q])
+                log.error("port %d: %d static maps checked and %d applied at their boundaries", port, static_maps[q],
+                          static_boundaries[q]);
+            log.note("port %d: lost in frame %u, static maps of frames %u to %u, relock in frame %u, rejoined with "
+                     "frame %u", port, loss_frame[q], loss_frame[q] + 2, rejoin_frame[q] - 1, relock_frame[q],
+                     rejoin_frame[q]);
+        }
+        log.note("link %d: rejoined within %d frames of the relock, the limit is %d; %" PRIu64 " static records "
+                 "checked against the provisioned static map; %" PRIu64 " reports dropped by the MAC during the loss",
+                 link, longest, rejoin_limit, records, dropped_excused);
+
+        // reports of the window open at the loss, and those still queued at the relock, are dropped
+        uint64_t dropped = mac.counters.reports_dropped - dropped_excused;
+        if (excused && dropped != 0)
+            log.error("link %d MAC dropped %" PRIu64 " reports outside the loss", link, dropped);
+    }
+};
+
 // full-length run with the issue rate probes and the slack of every map
 Task<void> full_length(Bench &bench) {
     Log &log = Log::get();
@@ -750,16 +950,60 @@ Task<void> full_length(Bench &bench) {
         for (auto &mac : bench.macs)
             mac->set_report_timing(2, spread);
 
+    // +loss_link=M: the forwarded clock of link M stops +loss_after frames (6) into the measured
+    // frames, at 0.4 of its ports' frame, for +loss_frames (4)
+    auto loss = std::make_shared<LinkLoss>();
+    loss->link = static_cast<int>(bench.options.number("loss_link", -1));
+    if (loss->link < -1 || loss->link >= dba::kLinks) {
+        std::printf("+loss_link=%d names no link\n", loss->link);
+        std::exit(2);
+    }
+    loss->rejoin_limit = static_cast<int>(bench.options.number("rejoin_frames", 10));
+    loss->static_offset = static_cast<uint32_t>(bench.options.number("static_offset", 0));
+    const double loss_after = bench.options.number("loss_after", 6);
+    const double loss_frames = bench.options.number("loss_frames", 4);
+
     co_await bench.start();
     co_await bench.frames(2);
+
+    // +class_figure: the latency-bound class's figure on every class slot, as lb_latency_at_pins
+    std::shared_ptr<ClassWatch> watch;
+    if (bench.options.flag("class_figure"))
+        watch = watch_class(bench, 0xFFF);
+    auto watched_compute = bench.board->on_compute;
+    auto watched_checked = bench.board->on_checked;
+    if (loss->link >= 0) {
+        bench.board->on_compute = [watched_compute, loss](int port, uint32_t frame, dba::Mode mode,
+                                                          const dba::PortState &before,
+                                                          const std::array<dba::Report, dba::kSlots> &reports) {
+            if (watched_compute)
+                watched_compute(port, frame, mode, before, reports);
+            if (loss->on_link(port) && mode == dba::Mode::static_loss)
+                loss->expected[{port, frame}] = provisioned_static_map(before);
+        };
+        Mac *lost = bench.macs[loss->link].get();
+        auto boundary = lost->on_boundary;
+        lost->on_boundary = [boundary, loss](const Boundary &event) {
+            boundary(event);
+            loss->boundary(event);
+        };
+        auto peer_lock = lost->on_peer_lock;
+        lost->on_peer_lock = [peer_lock, loss, lost](int link, bool locked) {
+            peer_lock(link, locked);
+            loss->peer_lock(locked, *lost);
+        };
+    }
 
     // two frames on, every map must come from a window in which every slot reported
     auto short_windows = std::make_shared<int>(0);
     auto full_windows = std::make_shared<int>(0);
     Time counted_from = bench.kernel.now() + 2 * bench.frame();
     Bench *run = &bench;
-    bench.board->on_checked = [=](int port, uint32_t frame, const std::vector<uint64_t> &) {
-        if (run->kernel.now() < counted_from)
+    bench.board->on_checked = [=](int port, uint32_t frame, const std::vector<uint64_t> &payloads) {
+        if (watched_checked)
+            watched_checked(port, frame, payloads);
+        loss->map(port, frame, payloads, *run->macs[port / 4]);
+        if (run->kernel.now() < counted_from || loss->without_reports(port, frame))
             return;
         std::array<dba::Report, dba::kSlots> reports = run->macs[port / 4]->reports(port % 4, frame - 2);
         int present = static_cast<int>(std::count_if(reports.begin(), reports.end(),
@@ -799,7 +1043,28 @@ Task<void> full_length(Bench &bench) {
     bench.kernel.touch();
     if (load)
         bench.kernel.spawn(host_read_load(&bench, load));
-    co_await bench.frames(bench.setup.frames);
+    if (loss->link >= 0) {
+        // the measured frames end when those of a run without the loss end
+        const Time measured_end =
+            bench.kernel.now() + static_cast<Time>(bench.setup.frames * bench.setup.frame_us * kUs);
+        Mac &lost = *bench.macs[loss->link];
+        co_await bench.frames(loss_after);
+        co_await bench.kernel.until(bench.mid_frame(4 * loss->link, 0.4));
+        for (int q = 0; q < 4; ++q)
+            loss->loss_frame[q] = lost.current_frame(q);
+        loss->dropped_at_loss = lost.counters.reports_dropped;
+        loss->begun = true;
+        bench.board->loss_begin(loss->link);
+        lost.stop_clock(true);
+        co_await bench.frames(loss_frames);
+        lost.stop_clock(false);
+        if (bench.kernel.now() >= measured_end)
+            log.error("the loss of link %d outlasts the measured frames", loss->link);
+        else
+            co_await bench.kernel.until(measured_end);
+    } else {
+        co_await bench.frames(bench.setup.frames);
+    }
     if (load) {
         load->stop = true;
         while (!load->done)
@@ -810,6 +1075,7 @@ Task<void> full_length(Bench &bench) {
     bench.kernel.touch();
     co_await bench.kernel.delay(kUs);
     bench.board->on_checked = nullptr;
+    bench.board->on_compute = nullptr;
 
     uint64_t lane_cycles = bench.top.probe_lane_cycles;
     uint64_t issues = bench.top.probe_issue_cycles;
@@ -865,9 +1131,14 @@ Task<void> full_length(Bench &bench) {
                  repeat_context % dba::kSlots, bench.macs[0]->counters.repeats_sent,
                  bench.macs[1]->counters.repeats_sent, bench.macs[2]->counters.repeats_sent);
     for (auto &mac : bench.macs)
-        if (mac->counters.reports_dropped != 0)
+        if (mac->link != loss->link && mac->counters.reports_dropped != 0)
             log.error("link %d MAC dropped %" PRIu64 " reports that missed their window", mac->link,
                       mac->counters.reports_dropped);
+    if (loss->link >= 0)
+        loss->finish(*bench.macs[loss->link]);
+    if (watch)
+        finish_watch(*watch, static_cast<uint64_t>(bench.options.number("least_figures", 1)),
+                     static_cast<uint64_t>(bench.options.number("least_bursts", 0)));
 
     co_await check_registers(bench, false);
 }

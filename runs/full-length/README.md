@@ -574,3 +574,117 @@ cycles, host reads and least map slack, read from the run logs,
 equal those of 804402e entry for entry (issue rates 0.9954 to
 0.9958, least slack 16.45 µs in full_lb_stagger and full_stagger_2us). Maps
 were not compared one by one with `make tb-compare` at this commit.
+
+## The latency-bound class under MAC clock drift and link loss, commit bd15ff2
+
+The full-length group was run on the design of commit bd15ff2 with the
+testbench of this record, built with `DBA_PROBES` by Verilator 5.046 on a
+machine shared with place and route. All 21 entries passed, the four planted
+ones by failing on their own checks. The group took 5 min 29 s of wall time, 53
+to 64 s a full-length run and 23 to 35 s a planted one, and the seven new
+entries alone (`run_tests.py --only`, with the reference run they wait for)
+took 2 min 30 s. The twelve entries without the class and full_lb_worst and
+full_lb_stagger gave the issue rates, lost lane cycles, host reads and least
+slack of release 2.0 entry for entry.
+
+```
+make tb-full BUILD_DIR=... TB_JOBS=4
+```
+
+Three entries are new. Each provisions the class on every port (slots 448 to
+511, a depth of 128 words, A_int of 80 words and bursts of up to 100 words in
+four frames of five, so that most bursts fit the credit). full_lb_drift runs
+the MAC clocks of drifting_clocks at full size: 150, −80 and 20 ppm with 40,
+60 and 30 ppm of drift, lanes skewed by whole bits, link 2 ahead by 2 µs and
+the frame numbers of link 1 wrapping. full_lb_loss stops the forwarded clock of
+link 1 for four frames from 0.4 of frame 2008, six frames into the measured
+frames, with the offset clocks of full_aligned and aligned boundaries.
+full_lb_loss_reference is the same run without the loss.
+
+With `+class_figure` the three new entries, full_lb_worst and full_lb_stagger
+check every grant of every dynamic map against pass 1 under the provisioning
+rule and time the grant of every class report within credit at the pins, as
+lb_latency_at_pins does (Allocation rules, section Latency-bound guarantee).
+The new entries require three such reports of every class slot. full_lb_worst
+and full_lb_stagger require none, because most of their bursts exceed the
+credit.
+
+| Run | Issue rate | Lost lane cycles (to host reads) | Least slack µs (port) | Class reports within credit (timed) | Longest figure µs (frames) | Alloc-ID, port, slot | Rejoin frames | Maps compared |
+|---|---|---|---|---|---|---|---|---|
+| full_aligned | 0.9954 | 1,352 (0) | 31.07 (7) | | | | | |
+| full_lb_worst | 0.9956 | 1,289 (1) | 32.08 (11) | 252 (225) | 277.66 (2.221) | 5662, 9, 30 | | |
+| full_lb_stagger | 0.9955 | 1,339 (0) | 16.45 (7) | 153 (152) | 372.35 (2.979) | 1521, 0, 497 | | |
+| full_lb_drift | 0.9956 | 1,311 (0) | 16.68 (7) | 11,623 (10,319) | 374.41 (2.995) | 4607, 6, 511 | | |
+| full_lb_loss_reference | 0.9955 | 1,346 (0) | 31.07 (7) | 14,867 (13,506) | 371.93 (2.975) | 6139, 9, 507 | | |
+| full_lb_loss | 0.9955 | 1,274 (0) | 26.79 (7) | 13,020 (11,667) | 371.93 (2.975) | 6139, 9, 507 | 3 | 208 |
+
+Every figure is below the bound of three frames. A figure of 2.995 frames
+means that the report left the MAC within 0.63 µs of its boundary and that the
+grant starts near the end of frame N + 2. Reports within credit that are not
+timed belong to windows that opened before the measurement began or to grants
+due after the run.
+
+In full_lb_loss the four ports of link 1 carried static maps after loss for
+frames 2010 to 2015. Each of the 24 maps equalled the static map of the
+allocation rules record for record (12,288 records) and was applied by the MAC
+at its boundary. The receiver relocked in frame 2013 and every port rejoined
+with frame 2016, three frames later, as the interface chapter (section Lock and
+loss) gives, against the ten frames allowed. The 208 maps of links 0 and 2
+equalled those of the reference run. The MAC of link 1 dropped 3,171 reports
+between the loss and the rejoin, where the test allows it, and none outside
+that span.
+
+```
+    3344.350 us  note link 1: rejoined within 3 frames of the relock, the limit is 10; 12288 static records checked against the provisioned static map; 3171 reports dropped by the MAC during the loss
+    3495.600 us  note 208 maps compared with the reference run
+```
+
+The probes counted 282,624 reads in full_lb_loss, 12,288 fewer than in the
+reference run, because each of the 24 static computations sweeps its 512 slots
+once instead of in passes 1 and 3. One lane cycle was lost to write-back
+credits, the first in these records. The least slack of that run, 26.79 to
+26.97 µs on port 7, belongs to the static maps of frames 2010 to 2014, against
+31.07 µs in the reference run. Why the static maps after loss leave less slack
+was not examined.
+
+Two earlier runs of the group on the same design gave the same figures. In the
+first, before the class watch pruned its table of sent reports once per window
+instead of at every report, the group took 12 min 10 s and each entry with the
+watch 182 to 240 s.
+
+### Checks seen to fail
+
+Each planted entry runs a shortened case and must fail with an error of its
+own check.
+
+| Entry | Planted input | First error |
+|---|---|---|
+| full_lb_figure_one_frame | `+figure_frames=1`, 6 frames of tb_full_lb_drift | `port 8 slot 448: grant of frame 3004 starts 240.766 us after the report of window 3002 left the MAC pins, 1.926 frames, the figure is below 1 frames` |
+| full_lb_loss_rejoin_limit | `+rejoin_frames=1`, 12 frames of tb_full_lb_loss, loss after 2 | `port 4 rejoined with frame 2012, 3 frames after the relock in frame 2009, the limit is 1` |
+| full_lb_loss_static_offset | `+static_offset=1`, as above | `port 4 frame 2006 record 0: slot 0 alloc 3072 profile 0 rr 0 poll 0 start 4 size 32, the provisioned static map gives slot 0 alloc 3072 profile 0 start 4 size 33` |
+| full_lb_loss_all_ports | as above, compared with the reference run on all twelve ports | `port 4 frame 2006: map differs from the reference run`, 40 errors over 168 maps compared |
+
+### Not run or not checked
+
+One seed (97), one drift setting and one loss were run. The loss falls on link
+1 at aligned boundaries without lane skew, not at the stagger of least slack.
+The checks that the MAC applies a static map at every boundary while the link
+is down, that no map of another mode arrives before the relock, that the count
+of static maps fits the frames of the loss, and that no report is dropped
+outside the loss were not seen to fail, since no bad input for them was found
+that leaves the design unchanged. The bucket held through a loss is read back
+only by lb_link_loss_rejoin in the CI group. At full length the class reports
+above A_int are counted (3,976 in full_lb_drift) but not required of every
+slot. The figure is checked in MAC frames. At −80 ppm three frames last
+375.03 µs, so a grant within the bound in frames could exceed the nominal
+375 µs by up to 0.03 µs. The stagger sweeps were not run.
+
+### Grants without class slots against release 1.1, commit bd15ff2
+
+`make tb-compare` ran the twelve entries that provision no class slot on the
+testbench of commit bd15ff2, before the entries above were added, against the
+testbench of release 1.1 (commit 635dfe6, from its fourth release run) and
+compared every map. All twelve passed with no map differing: 312 maps equal in
+ten runs, 309 in full_stagger_40us and 311 in full_stagger_80us, as at commit
+804402e, so the link receiver's change of commit c4e9aa0 leaves every grant of
+these entries as it was.

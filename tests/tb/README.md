@@ -131,8 +131,9 @@ built, times out or prints no verdict fails. A planted fault (`expect=fail`)
 passes only if the run fails, and with `caught=TEXT` only if an error line of the
 log contains TEXT, so that it is caught by the check it was planted for. Logs
 are in `build/tb/runs`. `tb-full` builds with `DBA_PROBES` into
-`build/tb/full` and takes under a minute of wall time on six cores
-(`TB_JOBS=6`), each run 20 to 32 s for 3.5 ms of simulated time. `tb-worst`
+`build/tb/full`. Its 21 entries took 5.5 minutes of wall time at `TB_JOBS=4`
+on a machine shared with place and route, 53 to 64 s a run for 3.5 ms of
+simulated time (commit bd15ff2, `runs/full-length/`). `tb-worst`
 writes its full_worst log and slack file into the same run folder, over those
 of `tb-full`.
 
@@ -176,6 +177,9 @@ of `tb-full`.
 | `+least_figures=N`, `+least_bursts=N` | lb_latency_at_pins, lb_four_classes_one_port: reports within credit each class slot must have had checked (3), and of them above A_int (1). Over 60 frames of tb_lb every class slot has at least three |
 | `+port=P`, `+slot=S` | lb_bucket_fill_drain (0, 4), lb_four_classes_one_port (port 5), lb_host_provisioning (slot 4, and the slot after it for the batch in a computation), lb_context_ecc (5, 4) |
 | `+local_port=Q`, `+slot=S`, `+loss_frames=N`, `+no_loss` | lb_link_loss_rejoin: the class slot of link 1 read back (1, 4), the loss (4 frames), or the reference run without it |
+| `+class_figure` | full length: the checks of lb_latency_at_pins on every port that holds the class, with `+least_figures` (1) and `+least_bursts` (0) and a summary line naming the longest figure, its Alloc-ID and port, and the bound |
+| `+loss_link=M`, `+loss_after=F`, `+loss_frames=N` | full length: the forwarded clock of link M stops F frames (6) into the measured frames, at 0.4 of its ports' frame, for N frames (4) |
+| `+rejoin_frames=N`, `+static_offset=W` | full length with a loss: frames allowed from the relock to the first map that is not static after loss (10), and words added to every grant of the provisioned static map that the maps are checked against (0) |
 | `+fill_frames=N`, `+pass3_cut_us=T` | lb_engine_reset_mid_pass: frames before the cut (4) and the reset this long after port 0's boundary (15.5 µs) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
@@ -256,7 +260,10 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | lb_engine_reset_mid_pass | tb_lb_reset | port 0 sweeps 512 class slots whose buckets all grow by one word a computation. An engine reset 15.5 µs after a boundary cuts the dynamic computation, and the contexts must follow the rule of engine_reset_cut, buckets included: each as before or after the cut computation, the written ones a prefix of its sweep, which the scoreboard then takes up |
 | lb_host_provisioning | tb_lb_long | port 0 sweeps 512 slots, and its silent class slot 4 holds a full bucket of 256 words. Posted batches lower its depth to 64 words below the stored bucket, raise A, take the slot out of the class (bucket written 0) and back in, and twice change A and w of slot 5 in a batch committed 2 µs into the port's computation, whose map must keep the old generation while the next one carries the new. Every map must match the model and meet the checks of lb_latency_at_pins, and every context read must equal the model's. Its silent slot 4 is owed no report within credit |
 | lb_context_ecc | tb_lb | a stored bucket bit of slot 4 of port 5 is inverted between computations: ECC_CORRECTED must move by 2 (pass 1 and pass 3) and the maps and the written-back context match the model. Then two stored bucket bits: the host read must return them as stored with error = 1, the next computation must take the slot as invalid (no record, initial context, bucket 0) and ECC_UNCORRECT move by 3, the host read and the two lane reads. The test first checks that the low 14 bits of the bucket are stored from bit 30 of the stored word, which holds whether or not bits 63:58 are stored. The word before each inversion is the model's, taken at 0.35 of the frame, because a table read takes about 8.6 µs of the 20 µs frame and the read after the two-bit inversion must end before the window closes |
-| full_lb_worst, full_lb_stagger | tb_full_lb_worst, tb_full_lb_stagger | the checks of the full-length runs, with slots 16 to 47 (worst pattern) or 448 to 511 (staggered case at 2 µs) of every port in the latency-bound class with bursty traffic. The worst pattern's pass 3 starts are those chosen without the class |
+| full_lb_worst, full_lb_stagger | tb_full_lb_worst, tb_full_lb_stagger | the checks of the full-length runs, with slots 16 to 47 (worst pattern) or 448 to 511 (staggered case at 2 µs) of every port in the latency-bound class with bursty traffic. The worst pattern's pass 3 starts are those chosen without the class. With `+class_figure`, every grant is checked against pass 1 and every class report within credit is timed at the pins. Most bursts of these cases exceed the credit, so no slot is owed a number of timed reports |
+| full_lb_drift | tb_full_lb_drift | the checks of the full-length runs and of `+class_figure`, with slots 448 to 511 of every port in the class and bursts that mostly fit the credit, so that every class slot must have three reports within credit checked and timed. The MAC clocks are those of drifting_clocks (150, −80 and 20 ppm, 30 to 60 ppm of drift, lanes skewed by whole bits), link 2 leads by 2 µs and the frame numbers of link 1 wrap |
+| full_lb_loss_reference, full_lb_loss | tb_full_lb_loss | the slots of tb_full_lb_drift with offset clocks and aligned boundaries. In full_lb_loss the clock of link 1 stops for four frames in mid-run. Every map of ports 4 to 7 from the first window closed after the loss up to the rejoin must be static after loss, equal the static map of the allocation rules record for record (slot, Alloc-ID, profile, start, size, no report request or poll) and be applied by the MAC at its boundary. The first map of another mode must come after the relock and within ten frames of it, and the maps of links 0 and 2 must equal those of the reference run. Reports that the MAC drops are allowed only on link 1 from the loss to the rejoin |
+| full_lb_figure_one_frame, full_lb_loss_rejoin_limit, full_lb_loss_static_offset, full_lb_loss_all_ports | tb_full_lb_drift, tb_full_lb_loss | planted faults of those checks on shorter runs, each caught by its own check: a figure of one frame (`+figure_frames=1`), a rejoin limit of one frame, a static map one word larger per grant than the rules give, and the loss run compared with the reference on all twelve ports |
 | pll_check | | PLL model frequencies, phases and edge order |
 
 ## Model counterexamples
