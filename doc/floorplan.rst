@@ -2,11 +2,12 @@ Floorplan
 =========
 
 The design is placed on the LFE5U-85F-8 in CABGA554 with the committed LPF and
-no other placement constraint. The pins, the PLLs, the edge clocks and their
-dividers are fixed by the board and the clock plan. Every other cell, block
-RAMs and multipliers included, is placed by nextpnr's static placer. Region
-constraints for the engine and the links were tried on the whole design and
-lowered the engine clock, as given below, so the release flow uses none.
+the bank floorplan of `flow/full_floorplan.py`. The pins, the PLLs, the edge
+clocks and their dividers are fixed by the board and the clock plan. The bank
+floorplan gives each block RAM and multiplier a region by function, and every
+logic cell is placed by nextpnr's static placer. Without the floorplan the
+placer gathers all eight banks in one quarter of the die, and router1 took
+more than four hours on most seeds of the latency-bound class's netlist.
 
 Fixed sites
 -----------
@@ -90,9 +91,12 @@ Regions tried
    `flow/full_floorplan.py`                     banks 0 to 3 in quarters of the      eng_clk estimate after placement 52.31
                                                 block RAM row at y = 70, banks 4 to  against 56.55 MHz on seed 2 and 55.73
                                                 7 in the row at y = 22, lane RAMs    against 61.49 MHz on seed 3 (run 3);
-                                                and multipliers in columns 33 to     router2 did not converge on it
-                                                59, map RAMs at y = 82, link FIFOs
-                                                at y = 46 beside their pins
+                                                and multipliers in columns 33 to     router2 did not converge on it. With
+                                                59, map RAMs at y = 82, link FIFOs   the class (commit c4514cd) router1
+                                                at y = 46 beside their pins          took 5,716 to 6,418 s on four seeds
+                                                                                     and the engine clock routed at 99.5
+                                                                                     to 101.3 MHz; in the release flow
+                                                                                     since
    `flow/floorplan.py`                          each link's FIFO block RAMs beside   eng_clk estimate 53.8 and 53.1 against
                                                 its pins                             72.0 and 64.3 MHz on seeds 1 and 2 of
                                                                                      the run 4 design
@@ -102,8 +106,15 @@ Regions tried
 
 The bank regions spread the eight banks over the whole width of two block RAM
 rows, so that every path of the crossbar between four lanes and eight banks
-spans the die. The unconstrained placer gathers the banks toward the middle
-instead. The out-of-context engine core gained from the same regions
+spans the die. The unconstrained placer gathers the banks in one band across
+the upper half instead, where their own nets take 41 to 78 % of the span wires
+of the busiest blocks (release 1.1, seed 3). On the latency-bound class's
+netlist router1 finished within four hours on none of the sixteen
+unconstrained seeds tried, and within two hours on all four with the bank regions, whose
+routed engine clock is as fast as that of the unconstrained seeds that
+finished (Release 2.0 run record, section Router1 and the bank floorplan).
+The estimate after placement, which set the regions aside in run 3, does not
+decide this. The out-of-context engine core gained from the same regions
 (`flow/engine_floorplan.py`) only because it had the die to itself, and that
 script stays with the out-of-context flow. Binding the FIFO block RAMs draws
 the link logic to the edges but pushes the engine's own block RAMs together,
@@ -112,7 +123,9 @@ which lengthens the bank paths more than it shortens the link paths.
 Closing run
 -----------
 
-Run 13 (commit 8eeb2fb) is the closing run. Seeds 1, 2 and 4 meet every clock,
+Run 13 (commit 8eeb2fb) is the closing run of release 1.1's design, and the
+third release run of release 2.0 that of the latency-bound class (section
+Release runs). Seeds 1, 2 and 4 meet every clock,
 with no hold violation and every crossing within its bound; seed 1 is the
 committed seed and reaches 103.1 MHz on the engine clock. Seed 3 meets the
 engine clock and misses rx_sclk[2], because the placer put link 2's receiver
@@ -136,11 +149,11 @@ frequency of every clock per seed and the worst paths of each run.
 Release runs
 ------------
 
-The release runs use the same flow with no region: the static placer, the link
-reset synchronizers moved by `flow/reset_placement.py`, router1, four seeds side
-by side and seed 2 committed (Release 1.1 and Release 2.0 run records). Seed 4
-is committed since the second run of release 2.0, for the reason given at the
-end of this section.
+The release runs use the flow above: the static placer, the link reset
+synchronizers moved by `flow/reset_placement.py`, router1 and four seeds side
+by side (Release 1.1 and Release 2.0 run records). Up to commit c4e9aa0 they
+used no region and committed seed 2, then seed 4. Since commit c4514cd they
+use the bank floorplan and commit seed 1.
 
 .. table:: Routed seeds of the release runs
 
@@ -159,11 +172,15 @@ end of this section.
    c4e9aa0             none                                        seeds 1 and 2 stopped after about 9,800 s;
                                                                    seeds 3 and 4 had 44,125 and 11,831 arcs
                                                                    left after about 17,635 s
+   c4514cd, bank       1, 2, 3 and 4                               seeds 1, 3 and 4 met every clock, engine 99.7,
+   floorplan                                                       99.5 and 101.3 MHz; seed 2 missed rx_sclk[0]
+                                                                   by 0.28 ns
    ==================  ==========================================  ================================================
 
-Two receive clock misses have been seen in the release runs. In the second
-run (commit 5c2f086) a receive clock missed inside link 1's receiver, on the
-lane-skew decision, within four tiles, which is logic depth rather than
+Three receive clock misses have been seen in the release runs. In the second
+run of release 1.1 (commit 5c2f086) rx_sclk[1], and in release 2.0 (commit
+c4514cd, seed 2) rx_sclk[0], missed inside the receiver on the lane-skew
+decision, seven LUT levels within a few tiles, which is logic depth rather than
 placement. With the latency-bound class (commit 804402e, seed 4) the placer put
 link 2's receiver near the die's middle while the LUT that inverted `locked`
 into the clear of the receiver's 256-word failure window stayed beside link 2's
@@ -172,9 +189,12 @@ c4e9aa0 the clear is a flip-flop of its own, loaded with `!locked` one cycle
 later, which drives the window's LSR inputs with no LUT between, so the
 placer keeps it beside the window.
 
-Router1, not placement, sets the length of a release run: the seeds above
-took 2,540 to 16,498 s of router1, and seed 2, the committed seed, has not
-finished routing on any netlist since 635dfe6. Seed 4 finished on 635dfe6 and
-804402e and was the furthest along on c4e9aa0, so it is the committed seed
-from then on; the next release run shows whether it routes and meets every
-clock on the class's netlist.
+Without the bank floorplan router1 set the length of a release run, with 2,540
+to 16,498 s on the seeds that finished and more than 17,000 s on most seeds of
+the class's netlist. With it the release run of commit c4514cd took 2 hours 11
+minutes from a clean clone, 2 hours 5 minutes of it the slowest seed's place and
+route.
+
+.. figure:: ../runs/release-2.0/placement_c4514cd_seed1.png
+
+   Flip-flops by clock on the committed seed of release 2.0

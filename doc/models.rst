@@ -662,6 +662,17 @@ second bank model and its planted faults, took 31 min 8 s and passed. In a run
 of commit c84f190, which differs only in the second bank model, the batches run
 took 219 s and the corrections run 205 s.
 
+With the latency-bound class (commit bd15ff2) ``make model`` ran on six
+verifier threads (MODEL_THREADS=6 and BANK_THREADS=6) beside two place and
+route runs, with the limits raised to 900 s for that load. Every run found the
+state counts of the table above and passed within the 300 s limit, the longest
+being link two_ports at 211 s, batches at 198 s and corrections at 174 s. The
+second bank model took 4,793,640 states and 100 s (reports) and 11,127,984
+states and 166 s (batches), and all 24 planted faults of the two pipeline
+models and the 14 of the second bank model were caught. The models leave out
+the lane's own stages, where the class's bucket lives, so the class changes
+none of them.
+
 Before the marker arrivals and the registered hold, at commit 5623042 under a
 load average of 9 to 16, the link runs took 35,495,860 states and 88 s
 (one_port, three lock losses and an empty FIFO at every boundary) and

@@ -17,7 +17,7 @@ The reference manual is in `doc/`:
 | `doc/clocking.rst` | clock domains, PLL settings, resets and clock-domain crossings |
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/budgets.rst` | deadline, link, FIFO, QSPI and resource budgets |
-| `doc/floorplan.rst` | fixed sites, global networks and the regions tried |
+| `doc/floorplan.rst` | fixed sites, global networks, the bank floorplan and the release runs |
 | `doc/models.rst`, `doc/models_bank.rst` | the Murphi models and what they found |
 | `doc/design_review.rst` | review tables of the faults found in the plan, the bank pipeline and the models |
 
@@ -72,7 +72,7 @@ Other targets, run outside CI:
 | `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed as soon as that seed ends, summed up in `build/release/summary.md`, which is written again after every stage; `PNR_LIMIT=s` stops and fails a seed's place and route after s seconds |
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
-| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer, router1, no allow-fail option, seed 4 committed after release 2.0's second run, seed 2 before), the report check with hold and crossings, and the bitstream |
+| `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer with the bank floorplan, router1, no allow-fail option, seed 1 committed since release 2.0), the report check with hold and crossings, and the bitstream; `python3 tools/wire_use.py ROUTED.json` counts a route's span wires by net group and die block |
 | `make pack-routed SEED=n` | ecppack on the route that the last run of seed n wrote, without routing again |
 | `make tb-full`, `make tb-worst` | the full-length testbench runs (125 µs frames, 6,144 Alloc-IDs), and the worst bank-conflict pattern with host reads at their bound |
 | `make tb-compare TB_REFERENCE=DIR` | every map of the full-length group (the class's entries left out) against the same entries on a reference build's `tb/full` folder |
@@ -91,22 +91,18 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 1.1 is commit 635dfe6, made twice by `make release` from a clean
-clone with an empty build folder (the third and fourth runs in
-`runs/release-1.1/`). Its simulation, synthesis, netlist and full-length
-stages passed, seed 3 met every clock with hold and every crossing within its
-bound in both runs and seed 4 in the fourth, but the committed seed 2 did not
-finish routing in either, after up to 16,970 s of router1, nor did seed 1. After three
-release runs with different fixes, closure on the committed seed and one other
-is listed as not met (known issues 1 and 2), and release 1.1 stands with it
-listed. Main after 635dfe6 adds the latency-bound class. Its two release runs
-(commits 804402e and c4e9aa0, `runs/release-2.0/`) passed every stage but
-place and route. The first run's seed 4 met the engine clock at 97.4 MHz and
-missed rx_sclk[2] by 0.17 ns, which c4e9aa0 addresses in the receiver; in the
-second run no seed finished routing before the run had to end, so release 2.0
-is not made (known issues 11 and 26). Each figure below names the commit or
+Release 2.0 is commit c4514cd, made by `make release` from a clean clone with
+an empty build folder (third run in `runs/release-2.0/`). It adds the
+latency-bound class to release 1.1 on the same pins and clocks. Every stage
+before place and route passed; seeds 1, 3 and 4 met every clock with hold and
+every crossing within its bound, the committed seed 1 was packed, and seed 2
+missed rx_sclk[0] by 0.28 ns on the receiver's lane-skew decision (known issue
+1), so the run ended with that seed's stage failed. The release flow places the
+banks by the bank floorplan since that commit, with which router1 takes under
+two hours a seed. Release 1.1 is commit 635dfe6 (`runs/release-1.1/`), whose
+committed seed did not finish routing. Each figure below names the commit or
 run it comes from; this README's figures come from the runs of commits
-635dfe6, 804402e and c4e9aa0 and the runs named with them.
+635dfe6, 804402e, c4e9aa0, bd15ff2 and c4514cd and the runs named with them.
 
 Met:
 
@@ -158,8 +154,15 @@ Met:
   full_lb_stagger provision the class on every port, with issue rates 0.9956
   and 0.9955 and least map slack 32.08 and 16.45 µs. The twelve entries
   without class slots grant map for map as release 1.1 (`make tb-compare`
-  against the testbench of 635dfe6, 3,740 maps, none differing)
-  (`runs/full-length/`).
+  against the testbench of 635dfe6, 3,740 maps, none differing, again at
+  bd15ff2 with the receiver's change of c4e9aa0) (`runs/full-length/`).
+- The class's full-length runs include MAC clock drift on every link
+  (full_lb_drift) and the loss of link 1 for four frames (full_lb_loss): the
+  lost link's ports carry the provisioned static map and rejoin three frames
+  after the relock, and the other links grant map for map as the run without
+  the loss. The longest time from a class report at the MAC pins to the start
+  of its grant is 374.41 µs (2.995 frames) against the bound of three frames
+  (release 2.0, `runs/full-length/`).
 - A host read of a report row that ingest holds leaves its bank to the lanes,
   so the conflict bound of the budgets chapter holds with report rows held:
   at most 220 lost lane cycles a frame, a lowest issue rate of 0.982, and
@@ -195,7 +198,7 @@ Met:
 - `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed seed 1's route in the first two release runs (`make pack-routed`); the third run was stopped before its pack.
 - The banks never read an EBR address that the other port writes in the same
   cycle, and a bank assertion checks it in every testbench run.
-- The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s).
+- The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s; again at bd15ff2 with the class, on six threads, slowest run 211 s).
 - Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
 - `make release` ran from a clean clone of commits fca7f03, 5c2f086 and 635dfe6
   (twice) (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met
@@ -203,73 +206,61 @@ Met:
   635dfe6 in its fourth run (engine 101.2 MHz), and ecppack packed
   seed 3's route of 635dfe6 (`make pack-routed SEED=3`, by hand in the fourth
   run's build folder).
-- With the latency-bound class (commit 804402e, first release run of release
-  2.0), synthesis gives 36,051 LUT4, 4,028 CCU2C, 41,983 flip-flops, 169
-  DP16KD and 12 MULT18X18D with `constraints/brora_dba.lpf`, the flow and the
-  clock plan unchanged since release 1.1, and the routed seed 4 meets the
-  engine clock at 97.4 MHz with hold and every crossing within its bound
-  (`runs/release-2.0/`). The second run, of commit c4e9aa0, passed `make
-  test` (82 entries, 9 planted faults caught), the full-length and worst
-  groups, coverage (97.1 %) and the netlist smoke test, with 36,027 LUT4 and
-  41,986 flip-flops.
+- Release 2.0 (commit c4514cd, `runs/release-2.0/`): synthesis gives 36,027
+  LUT4, 4,028 CCU2C, 41,986 flip-flops, 169 DP16KD and 12 MULT18X18D with
+  `constraints/brora_dba.lpf` and the clock plan unchanged since release 1.1;
+  `make test` (82 entries, 102 unit tests, 9 planted faults caught), the
+  full-length group (21 entries), the worst group, coverage (97.1 %) and the
+  netlist smoke test pass; seeds 1, 3 and 4 meet every clock with hold and
+  every crossing within its bound (engine 99.7, 99.5 and 101.3 MHz), and
+  ecppack packed the committed seed 1.
+- With the bank floorplan router1 takes 5,716 to 6,418 s a seed, and the
+  release run took 2 hours 11 minutes (release 2.0).
 
 Open:
 
-- Not met after three release runs: timing closure on the committed seed and
-  one other. 635dfe6's seeds 3 and 4 met every clock; its committed seed 2
-  did not finish routing in two runs (known issue 1).
-- Router1 takes 42 minutes to more than four and a half hours a seed (known
-  issue 26).
-- No release run has met every clock on its committed seed and another, so no
-  bitstream is for use on the board (known issue 2).
-- The latency-bound class is built and tested in simulation; its first release
-  run has one routed seed, which misses rx_sclk[2], and its second (commit
-  c4e9aa0, with the receiver's fix) has none, so its closure on the same pins
-  and clocks is not shown and release 2.0 is not made (known issue 11).
-- A release run does not fit in the time it is given: router1 takes more
-  than four hours on most seeds of the class's netlist, with or without the
-  machine to itself, and seed 2, the committed seed until release 2.0's second run, has not
-  finished routing on any netlist since 635dfe6 (known issue 26).
+- Release 2.0's seed 2 misses rx_sclk[0] by 0.28 ns and its committed seed 1
+  keeps 0.05 ns on the same path, the receiver's lane-skew decision (known
+  issue 1).
+- Release 1.1 (635dfe6) did not meet timing closure on its committed seed: its
+  seeds 3 and 4 met every clock, its committed seed 2 did not finish routing
+  (known issue 1).
 - The engine core misses its 120 MHz unit target out of context, with and
   without the class (known issue 23).
+- The bank floorplan is shown on one netlist only, four seeds of commit c4514cd
+  (known issue 26).
+- The new full-length loss checks that were not seen to fail, and the other
+  limits of the class's full-length runs, are listed in known issue 30.
 
 ## Known issues
 
-1. Timing closure is not shown on two seeds of one release run. In the
-   second run (commit 5c2f086) only seed 2 met every clock: seeds 1 and 3
-   missed the engine clock at 85.2 and 84.9 MHz (the streamer's write decision
-   crossing to link 2's TX FIFO and back, and the scheduler's shift placed
-   between its sources and the later choices) and seed 4 missed rx_sclk[1] at
-   140.6 MHz on the receiver's lane-skew decision, seven LUT levels. The third
-   run (commit 635dfe6) fixes the two engine paths; its seed 3 met every clock
-   (engine 96.5 MHz) in two runs and seed 4 (engine 101.2 MHz, 16,498 s of
-   router1) in the fourth, but the committed seed 2 did not finish routing in
-   either: in the fourth run it still had 9,844 arcs to route after about
-   16,970 s of router1, as had seed 1. The three release runs are different,
-   reasoned fixes of the same targets, so closure on the committed seed and
-   one other is listed as not met, with these best figures: every clock met
-   on seed 2 of 5c2f086 and on seeds 3 and 4 of 635dfe6; the engine clock's
-   best routed figures are 99.3 and 100.7 MHz (5c2f086, seeds 2 and 4) and
-   96.5 and 101.2 MHz (635dfe6, seeds 3 and 4). The causes are the paths named above and
-   router1's run time (known issue 26). A change that registers the lane-skew
+1. The receiver's lane-skew decision, seven LUT levels, limits the receive
+   clocks. Release 2.0's seed 2 misses rx_sclk[0] on it at 144.1 MHz
+   (−0.28 ns), the committed seed 1 keeps 0.05 ns on it (151.1 MHz) and seed 4
+   0.12 ns (commit c4514cd); seed 4 of release 1.1's second run (commit
+   5c2f086) missed rx_sclk[1] on it at 140.6 MHz. A change that registers the
    decision (at most two LUT levels a stage, link_rx out of context at 288.60
    and 279.96 MHz against 258.26 and 253.29) was written but is not on main,
    because `make select-check` failed on the netlist with it merged: shift no
    longer reached `queue_behind` through one LUT, so the check's structural
    expectation and yosys disagree there; its source is not in this
-   repository.
-2. No release run has met every clock on its committed seed and one other
-   seed, so no bitstream is for use on the board and none is kept. Release
-   1.0 (commit 0339f68) was made before timing closure; the four runs of
-   release 1.1 are in `runs/release-1.1/`. Up to commit c4e9aa0,
-   `tools/release.py` packed the committed seed only after all four seeds
-   ended and wrote its summary only at the end, so a run stopped while a seed
-   routed packed nothing and had no summary; seed 3's route of 635dfe6 was
-   packed by hand. Since commit 6347196 each seed is a stage of its own, the
-   committed seed is packed as soon as it ends, and the summary is written
-   after every stage. That version was tried with a stand-in `make` (a seed
-   stopped at its limit, a failing seed, and the run stopped by SIGTERM), not
-   yet in a release run.
+   repository. Release 1.1 did not show closure on its committed seed: in its
+   second run (commit 5c2f086) only seed 2 met every clock, seeds 1 and 3
+   missing the engine clock at 85.2 and 84.9 MHz on two engine paths that
+   635dfe6 fixes, and in the third and fourth runs (commit 635dfe6) seeds 3 and
+   4 met every clock (engine 96.5 and 101.2 MHz) but the committed seed 2 did
+   not finish routing within about 16,970 s of router1. Release 1.1 stands
+   with closure listed as not met.
+2. Release 2.0 (commit c4514cd) is the first release run to meet every clock
+   on its committed seed and another. Its bitstream is made by `make release`
+   and is not kept in the repository. Release 1.0 (commit 0339f68) was made
+   before timing closure and no bitstream of release 1.1 is for use on the
+   board. `tools/release.py` runs each seed as a stage of its own, packs the
+   committed seed as soon as it ends and writes its summary after every stage
+   (since commit 6347196); release 2.0's run packed seed 1 in this way, and it
+   fails the run when any seed misses a clock, as seed 2 did there. Its stop
+   at a limit (`PNR_LIMIT`) and on SIGTERM were tried only with a stand-in
+   `make`.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
    first flops are now the input registers of their pins, which `make
@@ -328,33 +319,21 @@ Open:
     reads meet report writes with one port only, and the slowest runs take
     222 to 241 s of the 300 s limit (`doc/models.rst`, `doc/models_bank.rst`,
     sections Left out).
-11. The latency-bound class is on main after release 1.1, not in a release.
-    It is specified (allocation, interface, engine and budgets chapters),
-    reviewed with nine findings (design review rows 47 to 55), modelled, built
-    and tested: 21 unit tests, eight top-level tests (CI group), a planted
-    fault in its bucket clamp (mutant row 10), the full-length group with the
-    class on every port in full_lb_worst and full_lb_stagger, and the
-    map-for-map comparison of the entries without class slots with release 1.1
-    (`make tb-compare`, none differing). Left open: closure on the same pins
-    and clocks is not shown. The first release run of commit 804402e
-    (`runs/release-2.0/`) routed only seed 4, which met the engine clock at
-    97.4 MHz but missed rx_sclk[2] at 146.4 MHz, 0.17 ns, on link 2's receiver
-    placed near the die's middle, far from its pins (known issue 16); seeds 1
-    to 3 were stopped unrouted after about 10,200 s of router1, and the
-    committed seed 2 has no figure. The second run, of commit c4e9aa0 with
-    the failure window's clear fixed in the receiver (known issue 16), passed
-    every stage but place and route with the first run's figures; no seed
-    finished routing: seeds 1 and 2 were stopped at 06:00 UTC after about
-    9,800 s of router1 with 69,909 and 82,688 arcs left, and seeds 3 and 4
-    still had 44,125 and 11,831 arcs left after about 17,635 s when the run
-    had to end, so the fix has no routed figure.
-    These are two attempts, so release 2.0 is not
-    made and the hand-off chapters still describe release 1.1's figures where
-    they name a release. The engine core misses its unit target out of context
-    (known issue 23). `make model` was not run after the pass 3 bucket stage
-    (the models leave out the lane's own stages), and the full-length runs with
-    the class have no link loss or MAC clock drift (`lb_link_loss_rejoin` runs
-    them in the CI group); the reference
+11. The latency-bound class is in release 2.0 (commit c4514cd). It is
+    specified (allocation, interface, engine and budgets chapters), reviewed
+    with nine findings (design review rows 47 to 55), modelled, built and
+    tested: 21 unit tests, eight top-level tests (CI group), a planted fault in
+    its bucket clamp (mutant row 10), the full-length group with the class on
+    every port in full_lb_worst, full_lb_stagger, full_lb_drift and
+    full_lb_loss, and the map-for-map comparison of the entries without class
+    slots with release 1.1 (`make tb-compare`, none differing at 804402e and
+    bd15ff2). Its closure took three release runs: the first (commit 804402e)
+    routed only seed 4, which missed rx_sclk[2] by 0.17 ns on a far placement of
+    link 2's receiver (known issue 16), and the second (commit c4e9aa0, with
+    that path fixed) routed no seed within about 17,635 s of router1 (known
+    issue 26). The engine core misses its unit target out of context (known
+    issue 23). `make model` passed at bd15ff2, but the models leave out the
+    lane's own stages, where the bucket lives; the reference
     model does not represent an uncorrectable read, so the bucket written for
     such a slot is predicted by `lb_context_ecc` alone. Out of context the lane
     grows by 9.0 % in logic cells (2,134 against 1,957) and 9.7 % in flip-flops
@@ -403,8 +382,10 @@ Open:
     link 2's other logic at X90, and rx_sclk[2] missed by 0.17 ns on a path
     that crosses half the die twice. Commit c4e9aa0 takes that LUT out of the
     path: the failure window's clear is a flip-flop of its own beside the
-    window, driving its LSR inputs directly. The receiver itself is still not
-    bound to its pins.
+    window, driving its LSR inputs directly. Since commit c4514cd the bank
+    floorplan puts each link's FIFO block RAMs at the end of the row at y = 46
+    beside its pins, and no seed of release 2.0 lost a link clock to a far
+    placement. The link logic itself is still not bound to its pins.
 17. The interface chapter defines no length field toward the processor. The
     lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
     pins) rests on the assumed DELAYF step. The MAC model skews its lanes by
@@ -471,27 +452,23 @@ Open:
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
     record has no worst paths, utilization or picture.
-26. Routing is not well under an hour. Router1 took 2,540 to 12,038 s on the
-    seeds of the second release run (seed 4 stayed above 25,000 overused
-    wires for about 40 minutes) and 3,688 s on seed 3 of the third, whose other
-    seeds had 28,000 to 35,000 overused wires left after 4,700 s. Router2 did
-    not converge on this design (run 3), whose heat maps put most overuse in
-    the bank crossbar and row data; the crossbar was not narrowed and no
-    setting was found that shortens router1. In the fourth run of release 1.1
-    seed 3 repeated its route of the third run exactly but took 8,986 s of
-    router1, against 3,688 s, while a second release run and other jobs shared
-    the machine; seed 4 took 16,498 s, and seeds 1 and 2 had not finished after
-    about 16,970 s.
-    The class's netlist routes 216,045 arcs against 203,328; its seed 4 took
-    14,832 s. In release 2.0's second run (commit c4e9aa0) the four seeds had
-    the machine to itself, yet their seed 4 had 94,220 and 53,010 arcs left at
-    4,000 and 8,000 s of router1 against about 123,000 and 61,000 for seed 4
-    of the shared first run, and stopping seeds 1 and 2 at 9,800 s did not
-    speed seeds 3 and 4; seed 4 still had 11,831 arcs left after 17,636 s. So sharing the machine is not the main
-    cause. A release run takes more than five hours; the
-    committed seed is now seed 4 (`flow/full.mk`), and `make release
-    PNR_LIMIT=s` bounds a run's seeds, recording each stopped seed as a
-    failure.
+26. Routing is not well under an hour. Without a floorplan router1 took
+    2,540 to 16,498 s on the seeds of release 1.1 that finished, and on the
+    latency-bound class's netlist it finished within four hours on none of 16
+    seeds (14,832 s on the best; release 2.0 record, section Router1 and the
+    bank floorplan), with or without the machine to itself. The static placer
+    gathers the eight banks in one band, where their own nets take 41 to 78 %
+    of the span wires of the busiest blocks (`tools/wire_use.py` on release
+    1.1's seed 3). Since commit c4514cd the bank floorplan
+    (`flow/full_floorplan.py`) binds the block RAMs and multipliers by
+    function, and router1 takes 5,716 to 6,418 s on the four seeds of release
+    2.0. That rests on one netlist and four placements; why router1 converges
+    so much sooner on them is not shown by the wire counts, which are about the
+    same on both placements. Router2 did not converge on the design (run 3),
+    and the crossbar was not narrowed. Where the floorplan's block RAM names
+    no longer match, `flow/full_floorplan.py` leaves those cells unbound
+    without failing; only its printed counts per region show it, and no check
+    reads them.
 27. The interface chapter of release 1.1 states that a counter read lags its
     events by up to 1 µs, but the statistics sweep of that release takes up to
     94 engine cycles (1.04 µs). With the class's two counters the sweep takes
@@ -507,3 +484,23 @@ Open:
     induction from equal states (`tools/equiv_rtl.sh -i`); that the two designs
     reach equal states after reset rests on the valid bits and on reasoning,
     not on a proof.
+30. The class's full-length loss and drift runs (full_lb_drift, full_lb_loss,
+    release 2.0) ran one seed (97), one drift setting and one loss, on link 1
+    at aligned boundaries without lane skew, not at the stagger of least
+    slack. Four of their checks were not seen to fail, because no bad input
+    was found that leaves the design unchanged: that the MAC applies a static
+    map at every boundary while the link is down, that no map of another mode
+    arrives before the relock, that the number of static maps fits the frames
+    of the loss, and that no report is dropped outside the loss; nor were the
+    checks that something was timed and that the loss ends within the measured
+    frames. Any report dropped on the lost link between the loss and the last
+    rejoin is excused. The static maps after the loss leave 26.79 µs of slack
+    against 31.07 µs in the run without it, which was not examined. The
+    expected static map takes each context's fractions from the reference
+    model's state. The class figure is checked in MAC frames, so at −80 ppm a
+    grant within three frames can exceed the nominal 375 µs by up to 0.03 µs
+    (the longest measured is 374.41 µs). full_lb_worst and full_lb_stagger
+    require no timed report of each class slot, because most of their bursts
+    exceed the credit, and at full length reports above A_int are counted but
+    not required of every slot. The scoreboard's own rejoin limit is fixed at
+    ten frames. The stagger sweeps were not run with the class.

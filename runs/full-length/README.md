@@ -688,3 +688,12 @@ compared every map. All twelve passed with no map differing: 312 maps equal in
 ten runs, 309 in full_stagger_40us and 311 in full_stagger_80us, as at commit
 804402e, so the link receiver's change of commit c4e9aa0 leaves every grant of
 these entries as it was.
+
+## Release 2.0, commit c4514cd
+
+The release run of commit c4514cd (`runs/release-2.0/`, third run) ran the
+full-length group of 21 entries and the worst group from a clean clone. Every
+entry passed, the four planted ones by failing their own checks, and the issue
+rate, lost lane cycles, least map slack, class figure and rejoin of full_lb_drift,
+full_lb_loss, full_lb_loss_reference, full_lb_worst and full_lb_stagger, read
+from the run logs, equal those of the section above entry for entry.
