@@ -57,10 +57,6 @@ module link_rx
   localparam logic [79:0] TRAINING_WORD = {WORD_TRAINING, 4'h0, TRAINING_PAYLOAD, 8'h00};
   localparam logic [79:0] TRAINING_MASK = {4'hF, 4'h0, {64{1'b1}}, 8'h00};
 
-  function automatic phase_t phase_minus(phase_t a, phase_t b);
-    return (a >= b) ? phase_t'(a - b) : phase_t'(a + 3'd5 - b);
-  endfunction
-
   function automatic phase_t phase_plus(phase_t a, phase_t b);
     return (a + b >= 3'd5) ? phase_t'(a + b - 3'd5) : phase_t'(a + b);
   endfunction
@@ -326,10 +322,14 @@ module link_rx
   // Deskew: the latest lane is the reference, and the others wait up to two
   // beats. The phases stay still from S_ALIGN on, so the search is a chain of
   // registered steps that S_SKEW waits out: candidates, fit per reference, the
-  // first fitting reference, and its skews and capture phase.
+  // first fitting reference, and its skews and capture phase. S_ALIGN also
+  // stores each phase one-hot, with the reach of the phases that may take it as
+  // reference, so a fit or a skew is an AND-OR of ten flops, two LUT levels,
+  // where the modulo-5 difference of two binary phases took seven.
   localparam int SKEW_STEPS = 4;
 
   logic [3:0][2:0]      lane_phase;
+  logic [3:0][4:0]      phase_hot, reach;
   logic [3:0][3:0][2:0] skew_of, candidate_skew;
   logic [3:0][2:0]      capture_of, candidate_capture;
   logic [3:0][3:0]      lane_fits;
@@ -338,12 +338,24 @@ module link_rx
   logic [2:0]           chosen_capture;
   logic                 skew_found;
 
+  // reference phases p that see a lane of phase q at skew 0, 1 or 2
+  function automatic logic [4:0] reach_of(logic [2:0] q);
+    logic [4:0] hot;
+    hot = 5'b00001 << q;
+    return hot | {hot[3:0], hot[4]} | {hot[2:0], hot[4:3]};
+  endfunction
+
   for (genvar reference = 0; reference < 4; reference++) begin : g_candidate
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      assign skew_of[reference][lane] = phase_minus(lane_phase[reference], lane_phase[lane]);
+      logic [4:0] wait_one, wait_two;
+
+      assign wait_one = {phase_hot[lane][3:0], phase_hot[lane][4]};
+      assign wait_two = {phase_hot[lane][2:0], phase_hot[lane][4:3]};
+      assign skew_of[reference][lane] = {1'b0, |(phase_hot[reference] & wait_two),
+                                         |(phase_hot[reference] & wait_one)};
 
       always_ff @(posedge clk)
-        lane_fits[reference][lane] <= skew_of[reference][lane] <= 3'd2;
+        lane_fits[reference][lane] <= |(phase_hot[reference] & reach[lane]);
     end
     assign capture_of[reference] = phase_plus(lane_phase[reference], 3'd2);
   end
@@ -451,6 +463,8 @@ module link_rx
               final_key = key[lane];
               slip[lane]       <= final_key[4:3];
               lane_phase[lane] <= final_key[2:0];
+              phase_hot[lane]  <= 5'b00001 << final_key[2:0];
+              reach[lane]      <= reach_of(final_key[2:0]);
             end
             state <= S_SKEW;
           end else begin
