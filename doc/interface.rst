@@ -206,13 +206,26 @@ Status, idle and training
    63:1    reserved   sent as 0
    ======  =========  =================================================
 
-.. table:: Training payload
+.. table:: Training payload of a word with sequence number seq
 
    ======  ===========================================================
    Bits    Value
    ======  ===========================================================
-   63:0    0xB4D2_E1C3_A596_0F78
+   63:56   0xB4
+   55:52   0xD XOR seq
+   51:48   0x2
+   47:44   0xE XOR seq
+   43:40   0x1 XOR seq
+   39:0    0xC3_A596_0F78
    ======  ===========================================================
+
+The payload is 0xB4D2_E1C3_A596_0F78 for seq = 0. Each lane therefore carries
+its word's seq once in every training word: lane 2 in beat 0 (the seq field)
+and lanes 3, 1 and 0 in beat 1 (payload bits 55:52, 47:44 and 43:40). A lane
+that arrives a whole number of words early or late against the others brings
+another word's seq in its nibble, so every training word of that alignment
+fails the training check below. Displacements that are a multiple of 16 words
+(320 bit times) are not told apart.
 
 Each transmitter sends a status word at least once every 256 words in every
 state, among training words too. It sends training words instead of all traffic
@@ -224,20 +237,26 @@ other traffic with rx_locked = 0 in its status words, so the static maps of a
 port whose inbound direction has failed still reach the MAC. While a transmitter
 sends training words, its streamer discards each map whole, counting it neither
 as sent nor as missed, and the transmitter drops the words already queued in its
-FIFO, so no part of a map queued before training is sent after it. Training words also
-carry seq and crc8, so a receiver aligns on them with the same check as on any
-other word.
+FIFO, so no part of a map queued before training is sent after it. Training
+words also carry seq and crc8, so a receiver aligns on them with the same check
+as on any other word.
 
 Lock and loss
 ~~~~~~~~~~~~~
 
-A receiver out of lock slips each lane's bits and beats until 32 consecutive
-training words pass the CRC-8 check on all lanes together, and then declares
-lock. It declares loss when 8 words within any 256 fail the CRC-8 check, when a
-word that passes the check has a seq other than the last good word's seq plus
-the number of words received since, or when the forwarded clock stops. The clock is taken as stopped when the activity monitor sees no
-toggle in 64 engine cycles (0.71 µs). Words from a receiver out of lock are
-never passed on. Ingest drops all words after a lock until the first frame
+A receiver out of lock slips each lane's bits and beats, lines up the lanes
+and then checks the words that arrive. A word passes the training check when
+its CRC-8 is good, its type is training, its payload is the training payload of
+its own seq, and its seq is the previous word's plus one (any seq for the first
+word of a run). The receiver declares lock when 32 consecutive words pass. Any
+other word, a status word included, starts the run again. An attempt is given
+up at the first word after 15 words with a bad CRC-8, and at its 1,024th word
+at the latest, and the receiver then starts a new sweep. It declares loss when
+8 words within any 256 fail the CRC-8 check, when a word that passes the check
+has a seq other than the last good word's seq plus the number of words received
+since, or when the forwarded clock stops. The clock is taken as stopped when
+the activity monitor sees no toggle in 64 engine cycles (0.71 µs). Words from
+a receiver out of lock are never passed on. Ingest drops all words after a lock until the first frame
 marker of the link.
 
 Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at their
@@ -295,13 +314,24 @@ accepted, whatever the skew of the forwarded clock against them.
 A larger skew is outside this specification. Lanes 9 to 11 bit times apart
 after capture are lined up only at some positions of the beat boundary. At the
 others, and for any larger skew, the deskew finds either no fit, and the
-receiver starts a new sweep at once, or a fit that is one word wrong, which the
-32-word check rejects before a new sweep, so the link may stay out of lock.
-Lane 3 carries no seq or crc8 bit of a training word, so a lane 3 placed one
-word wrong passes that check. The
-receiver then locks and loses lock again on the check bytes of the first words
-of other types, and a word whose wrong bits the CRC-8 misses can be passed on
-before the loss.
+receiver starts a new sweep at once, or a fit in which some lanes are a whole
+number of words out of place. The training payload gives every lane its own
+copy of seq, so such a fit fails the training check in every word, the attempt
+is given up, and the receiver sweeps again. A link whose lanes are
+out of place by whole words, or skewed beyond the bound in any other way,
+therefore never locks and passes no word on. Only a displacement by a multiple
+of 16 words (533 ns) would pass.
+
+A receiver that cannot lock reports it as follows:
+
+- its bit of LINK_STATUS (receiver locked) stays 0,
+- no ALARM bit is set, because no lock is lost,
+- its status words carry rx_locked = 0, so the MAC goes on sending training,
+- the link's ports are computed in static mode after link loss, as while the
+  link is down.
+
+The host tells such a link from a slow one by the lock time, since a receiver
+without bit errors locks within 159.3 µs after training resumes.
 
 QSPI host port
 --------------
