@@ -400,7 +400,8 @@ Register map
    0x7     GRANTED_WORDS      RO    words granted, counter
    0x8     REPORTS_ACCEPTED   RO    reports accepted, counter
    0x9     REPORTS_REJECTED   RO    reports rejected by window or slot, counter
-   0xA     MAPS_SENT          RO    maps sent, counter
+   0xA     MAPS_SENT          RO    maps whose trailer the transmitter sent,
+                                    counter
    0xB     DEADLINE_MISSES    RO    maps late, dropped or abandoned, and windows
                                     dropped without a computation, counter
    0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
@@ -423,15 +424,36 @@ g1. A slot that pass 1 took as invalid, or whose row pass 3 read with an
 uncorrectable word, adds to neither counter. Neither counter counts in a static
 computation.
 
+MAPS_SENT counts a map when the last beat of its trailer enters the output
+serializer of the link's transmitter. A map that training or a transmitter
+reset stops before that beat is not counted, also when its trailer is already
+in the TX FIFO, because the transmitter drops the words of its FIFO. On a link
+without bit errors, MAPS_SENT of a port therefore equals the number of the
+port's maps that the MAC has received whole since the last engine reset, apart
+from trailers still on their way to the MAC or to the statistics. The
+transmitter flips a toggle of the port at that beat, and the toggle reaches the
+statistics through two synchronizer flops and an edge detect, at most four
+engine cycles after the beat. A map whose toggle reaches the statistics during
+an engine reset is not counted. A late map whose trailer is sent counts in
+MAPS_SENT and in DEADLINE_MISSES. A map whose trailer entered the TX FIFO
+before the streamer saw the training or the reset, and which the transmitter
+then dropped, counts in neither.
+
 Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
 one counter per engine cycle and add what has changed since the last visit.
 Eight counters per port and eight others make 104, and each host counter read
 takes one cycle of the sweep. A host read comes at most once in seven cycles,
 so a sweep takes at most 104 + ⌈122 / 7⌉ = 122 cycles (1.36 µs). A count reaches
 the counter memory four cycles after its visit, so a counter read may lag its
-events by up to 122 + 4 = 126 engine cycles (1.40 µs). PW registers are posted writes: the write enters
-the posted queue like a table write and takes effect with the next commit of
-that port. Reads return the value in effect. A value above a field's range
+events by up to 122 + 4 = 126 engine cycles (1.40 µs), and a read of MAPS_SENT
+may lag the last beats of its trailers by up to 130 engine cycles (1.44 µs).
+The engine takes a read after the SCK edge that samples its last address
+nibble. A read therefore shows every event that reached the statistics at least
+1.40 µs before that edge, and every map whose trailer's last beat left the
+transmitter at least 1.44 µs before it.
+
+PW registers are posted writes: the write enters the posted queue like a table
+write and takes effect with the next commit of that port. Reads return the value in effect. A value above a field's range
 sets the field's largest value, and an N_SLOTS value of 0 sets 1.
 
 Every register except CONTROL is in the engine domain. While the engine is in
