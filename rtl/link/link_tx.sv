@@ -18,7 +18,8 @@ module link_tx
   input  logic        status_toggle,
 
   output logic [15:0] beat,
-  output logic        training
+  output logic        training,
+  output logic [3:0]  trailer_toggle
 );
 
   typedef enum logic [1:0] {
@@ -178,5 +179,29 @@ module link_tx
   end
 
   assign beat = shift[79:64];
+
+  // trailers sent, for MAPS_SENT
+  // A port's toggle flips when the last beat of its trailer goes to the serializer, the point
+  // after which neither training nor a reset takes the word back. The toggles have no reset,
+  // because a reset could flip one and count a map that was never sent.
+  logic       trailer_loaded;
+  logic [1:0] trailer_port;
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] trailer_flip = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      trailer_loaded <= 1'b0;
+    else if (phase == 3'd4) begin
+      trailer_loaded <= next_kind == WORD_MAP_TRAILER;
+      trailer_port   <= next_payload[63:62];
+    end
+
+    if (phase == 3'd4 && trailer_loaded && !rst)
+      trailer_flip[trailer_port] <= !trailer_flip[trailer_port];
+  end
+
+  assign trailer_toggle = trailer_flip;
 
 endmodule

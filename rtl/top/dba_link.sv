@@ -41,7 +41,8 @@ module dba_link
   input  fifo_word_t  tx_word,
   output logic        tx_full,
   output logic        tx_in_reset,
-  output logic        tx_training
+  output logic        tx_training,
+  output logic [3:0]  maps_sent
 );
 
   // forwarded clock activity
@@ -240,6 +241,8 @@ module dba_link
   );
 
   // transmitter
+  logic [3:0] trailer_toggle;
+
   link_tx u_tx (
     .clk         (tx_sclk),
     .rst         (tx_rst),
@@ -251,7 +254,8 @@ module dba_link
     .peer_locked   (tx_status[1]),
     .status_toggle (tx_status[0]),
     .beat        (tx_beat),
-    .training    (training)
+    .training    (training),
+    .trailer_toggle (trailer_toggle)
   );
 
   // training into the engine domain, where the streamer discards maps
@@ -260,5 +264,19 @@ module dba_link
     .in  (training),
     .out (tx_training)
   );
+
+  // trailers sent into the engine domain, one toggle per port
+  logic [3:0] trailer_seen, trailer_last;
+
+  link_sync_bit #(.WIDTH(4)) u_trailer_sync (
+    .clk (eng_clk),
+    .in  (trailer_toggle),
+    .out (trailer_seen)
+  );
+
+  always_ff @(posedge eng_clk) begin
+    trailer_last <= trailer_seen;
+    maps_sent    <= eng_rst ? '0 : trailer_seen ^ trailer_last;
+  end
 
 endmodule

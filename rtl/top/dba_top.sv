@@ -217,6 +217,7 @@ module dba_top
   logic [2:0][31:0] arrival_frame;
   logic [2:0]       tx_write, tx_full, tx_in_reset, tx_training;
   fifo_word_t [2:0] tx_word;
+  logic [2:0][3:0]  maps_sent;
 
   dba_link u_link0 (
     .eng_clk         (eng_clk),
@@ -248,7 +249,8 @@ module dba_top
     .tx_word         (tx_word[0]),
     .tx_full         (tx_full[0]),
     .tx_in_reset     (tx_in_reset[0]),
-    .tx_training     (tx_training[0])
+    .tx_training     (tx_training[0]),
+    .maps_sent       (maps_sent[0])
   );
 
   dba_link u_link1 (
@@ -281,7 +283,8 @@ module dba_top
     .tx_word         (tx_word[1]),
     .tx_full         (tx_full[1]),
     .tx_in_reset     (tx_in_reset[1]),
-    .tx_training     (tx_training[1])
+    .tx_training     (tx_training[1]),
+    .maps_sent       (maps_sent[1])
   );
 
   dba_link u_link2 (
@@ -314,7 +317,8 @@ module dba_top
     .tx_word         (tx_word[2]),
     .tx_full         (tx_full[2]),
     .tx_in_reset     (tx_in_reset[2]),
-    .tx_training     (tx_training[2])
+    .tx_training     (tx_training[2]),
+    .maps_sent       (maps_sent[2])
   );
 
   // report ingest
@@ -487,7 +491,6 @@ module dba_top
   logic [PORTS-1:0][15:0]      lead_time, generation;
   logic [PORTS-1:0]            batch_pending, batch_applied, port_busy;
   mode_t [PORTS-1:0]           port_mode;
-  logic [PORTS-1:0]            maps_sent;
   logic [PORTS-1:0][1:0]       deadline_miss;
   logic [LANES-1:0]            map_built;
   port_t [LANES-1:0]           map_built_port;
@@ -535,7 +538,10 @@ module dba_top
     .tx_full             (tx_full),
     .tx_reset            (tx_in_reset),
     .tx_training         (tx_training),
-    .maps_sent           (maps_sent),
+    // MAPS_SENT counts at the transmitters, so the streamers' count of trailers written is left open
+    /* verilator lint_off PINCONNECTEMPTY */
+    .maps_sent           (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .deadline_miss       (deadline_miss),
     .map_built           (map_built),
     .map_built_port      (map_built_port),
