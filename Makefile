@@ -5,8 +5,8 @@ export BUILD_DIR
 
 .PHONY: release tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
-test: doc-check pinout-check budget-check unit lint synth crossings-check select-check pack-check pnr-report-check netlist-ci \
-	tb-ci mutants
+test: doc-check pinout-check budget-check unit lint synth crossings-check select-check pack-check floorplan-check \
+	pnr-report-check netlist-ci tb-ci mutants
 	@echo "make test: all stages passed"
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing

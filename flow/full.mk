@@ -20,7 +20,8 @@ LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth synth-units crossings-check select-check pack-check pnr pnr-check pnr-seeds pnr-png pack pack-routed
+.PHONY: synth synth-units crossings-check select-check pack-check floorplan-check pnr pnr-check pnr-seeds pnr-png pack \
+	pack-routed
 
 # synthesis
 # the primitive library is read as a slang library so that the PLL parameters are known
@@ -115,7 +116,7 @@ SEED_DIR = $(FULL_DIR)/seed$(SEED)
 pnr: synth
 	mkdir -p $(SEED_DIR)
 	nextpnr-ecp5 --version > $(SEED_DIR)/nextpnr.version 2>&1
-	RESET_PLACEMENT_LOG=$(abspath $(SEED_DIR))/reset_placement.txt \
+	FLOORPLAN_LOG=$(abspath $(SEED_DIR))/floorplan.txt RESET_PLACEMENT_LOG=$(abspath $(SEED_DIR))/reset_placement.txt \
 	$(PYTHON) tools/stage.py pnr$(SEED) --in $(FULL_DIR)/dba_top.json $(LPF) flow/full.mk $(PRE_PLACE) $(PRE_ROUTE) \
 		--out $(SEED_DIR)/dba_top.config -- \
 		$(NEXTPNR) --json $(FULL_DIR)/dba_top.json --seed $(SEED) \
@@ -125,6 +126,31 @@ pnr: synth
 	grep -q "Promoted 'rx_eclk\[1\]' to bank 6 ECLK1" $(SEED_DIR)/nextpnr.log
 	grep -q "Promoted 'rx_eclk\[2\]' to bank 3 ECLK0" $(SEED_DIR)/nextpnr.log
 	$(if $(PRE_ROUTE),test $$(grep -c "^reset placement: " $(SEED_DIR)/reset_placement.txt) -eq 6)
+	$(if $(filter flow/full_floorplan.py,$(PRE_PLACE)),grep "^floorplan: cells per region " $(SEED_DIR)/floorplan.txt)
+
+# the bank floorplan on the netlist, stopped before placement by a second script that exits with
+# status 3, and on a copy whose bank 3 block RAMs are renamed, which the floorplan must refuse
+FLOORPLAN_DIR := $(FULL_DIR)/floorplan
+RENAMED_BANK := u_engine\.u_banks\.g_bank\[3\]\.\([^"]*_memory\.0\.[0-9]\)
+
+floorplan-check: synth
+	mkdir -p $(FLOORPLAN_DIR)
+	printf 'raise SystemExit(3)\n' > $(FLOORPLAN_DIR)/stop.py
+	$(NEXTPNR) --json $(FULL_DIR)/dba_top.json --pre-place $(FLOORPLAN_DIR)/stop.py \
+		-l $(FLOORPLAN_DIR)/nextpnr.log -q > $(FLOORPLAN_DIR)/floorplan.txt 2>&1; \
+		test $$? -eq 3 || { cat $(FLOORPLAN_DIR)/floorplan.txt; exit 1; }
+	grep "^floorplan: cells per region " $(FLOORPLAN_DIR)/floorplan.txt
+	! grep "^floorplan: error" $(FLOORPLAN_DIR)/floorplan.txt
+	sed 's/^\( *"\)$(RENAMED_BANK)": {$$/\1u_engine.u_banks.g_banks[3].\2": {/' $(FULL_DIR)/dba_top.json \
+		> $(FLOORPLAN_DIR)/renamed.json
+	test $$(grep -c '"u_engine\.u_banks\.g_banks\[3\]\.' $(FLOORPLAN_DIR)/renamed.json) -eq 12
+	! $(NEXTPNR) --json $(FLOORPLAN_DIR)/renamed.json --pre-place $(FLOORPLAN_DIR)/stop.py \
+		-l $(FLOORPLAN_DIR)/renamed.log -q > $(FLOORPLAN_DIR)/renamed.txt 2>&1
+	grep "^floorplan: error: 12 block RAM and multiplier cells match no region: u_engine\.u_banks\.g_banks\[3\]\." \
+		$(FLOORPLAN_DIR)/renamed.txt
+	grep "^floorplan: error: no cell matches region bank3$$" $(FLOORPLAN_DIR)/renamed.txt
+	grep -q "^ERROR: Error occurred while executing Python script flow/full_floorplan.py$$" $(FLOORPLAN_DIR)/renamed.log
+	@echo "floorplan-check: the netlist passes the bank floorplan, and the copy with bank 3 renamed fails it"
 
 # the report check of the last run of SEED, which nextpnr fails on any missed
 # clock or hold violation, so it does not depend on pnr

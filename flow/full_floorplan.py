@@ -7,6 +7,7 @@
 # of a link's four ports to that link's stretch of the row at y = 82. Logic cells are left to the
 # placer, because a region on a logic cell also binds the cells packed with it.
 
+import os
 import re
 
 LINKS = 3
@@ -21,6 +22,9 @@ BANK = re.compile(r"^u_engine\.u_banks\.g_bank\[(\d)\]\.")
 LANE = re.compile(r"^u_engine\.g_lane\[(\d)\]\.")
 PORT = re.compile(r"^u_scheduler\.u_map_path\.u_builder\.g_port\[(\d+)\]\.")
 FIFO = re.compile(r"^u_link(\d)\.u_(rx|tx)_fifo\.")
+# the host's posted queue and statistics RAMs stay with the placer, which puts them beside the host
+HOST = re.compile(r"^u_host\.u_registers\.u_(posted|statistics)\.")
+PLACER = "placer"
 
 
 def site(cell):
@@ -57,13 +61,16 @@ for m in range(LINKS):
     edges[m] = "left" if columns.pop() == 0 else "right"
 
 # engine regions
+regions = []
 for b in range(8):
     x0, x1 = QUARTERS[b % 4]
     ctx.createRectangularRegion(f"bank{b}", x0, BANK_ROWS[b], x1, BANK_ROWS[b])
+    regions.append(f"bank{b}")
 
 for lane in range(4):
     x0, x1 = QUARTERS[lane]
     ctx.createRectangularRegion(f"lane{lane}", x0, LANE_BAND[0], x1, LANE_BAND[1])
+    regions.append(f"lane{lane}")
 
 # map RAM stretches of 16, 16 and 20 sites, links on the left edge first
 order = [m for m in range(LINKS) if edges[m] == "left"] + [m for m in range(LINKS) if edges[m] == "right"]
@@ -72,6 +79,7 @@ if len(stretches) != LINKS:
     raise RuntimeError("floorplan: map RAM stretches do not cover every link")
 for m, (x0, x1) in stretches.items():
     ctx.createRectangularRegion(f"maps{m}", x0, MAP_ROW, x1, MAP_ROW)
+    regions.append(f"maps{m}")
 
 # link FIFOs at the row's ends, the link nearer the die's top first on a shared edge
 FIFO_SPANS = {"left": [(3, 10), (11, 20)], "right": [(112, 121), (102, 111)]}
@@ -79,25 +87,62 @@ for edge in ("left", "right"):
     links = sorted((m for m in range(LINKS) if edges[m] == edge), key=lambda m: min(y for _, y in pins[m]))
     for m, (x0, x1) in zip(links, FIFO_SPANS[edge]):
         ctx.createRectangularRegion(f"fifo{m}", x0, FIFO_ROW, x1, FIFO_ROW)
+        regions.append(f"fifo{m}")
 
-counts = {}
-for name, cell in cells.items():
-    if cell.type not in ("DP16KD", "MULT18X18D"):
-        continue
-    region = None
+
+def region_of(name):
     for pattern, prefix in ((BANK, "bank"), (LANE, "lane"), (FIFO, "fifo")):
         match = pattern.match(name)
         if match:
-            region = prefix + match.group(1)
+            return prefix + match.group(1)
     match = PORT.match(name)
     if match:
-        region = f"maps{int(match.group(1)) // 4}"
-    if region is None:
+        return f"maps{int(match.group(1)) // 4}"
+    if HOST.match(name):
+        return PLACER
+    return None
+
+
+# every block RAM and multiplier by name
+bound = {}
+unmatched = []
+for name, cell in cells.items():
+    if cell.type not in ("DP16KD", "MULT18X18D"):
         continue
-    ctx.constrainCellToRegion(name, region)
+    region = region_of(name)
+    if region is None:
+        unmatched.append(f"{name} ({cell.type})")
+    else:
+        bound[name] = region
+
+counts = {region: 0 for region in regions + [PLACER]}
+for region in bound.values():
     counts[region] = counts.get(region, 0) + 1
 
-print("floorplan: cells per region " + ", ".join(f"{r} {n}" for r, n in sorted(counts.items())))
+lines = ["floorplan: cells per region " + ", ".join(f"{r} {n}" for r, n in counts.items())]
 for m in range(LINKS):
-    print(f"floorplan: link {m} pins on the {edges[m]} edge, rows {min(y for _, y in pins[m])} to "
-          f"{max(y for _, y in pins[m])}")
+    lines.append(f"floorplan: link {m} pins on the {edges[m]} edge, rows {min(y for _, y in pins[m])} to "
+                 f"{max(y for _, y in pins[m])}")
+
+# A name that no pattern matches, or a region left empty, means that the RTL's names have moved
+# away from the floorplan. Stop here, because the placer would otherwise put those cells anywhere.
+errors = []
+if unmatched:
+    errors.append(f"{len(unmatched)} block RAM and multiplier cells match no region: " + ", ".join(unmatched[:6])
+                  + (", ..." if len(unmatched) > 6 else ""))
+empty = [region for region, count in counts.items() if count == 0]
+if empty:
+    errors.append("no cell matches region " + ", ".join(empty))
+lines += [f"floorplan: error: {error}" for error in errors]
+
+for line in lines:
+    print(line, flush=True)
+if "FLOORPLAN_LOG" in os.environ:
+    with open(os.environ["FLOORPLAN_LOG"], "w") as record:
+        record.write("\n".join(lines) + "\n")
+if errors:
+    raise RuntimeError("floorplan: " + "; ".join(errors))
+
+for name, region in bound.items():
+    if region != PLACER:
+        ctx.constrainCellToRegion(name, region)
