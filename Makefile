@@ -3,10 +3,10 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: release tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
+.PHONY: release release-rule-check tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
 test: doc-check pinout-check budget-check unit lint synth crossings-check select-check pack-check floorplan-check \
-	pnr-report-check netlist-ci tb-ci mutants
+	pnr-report-check release-rule-check netlist-ci tb-ci mutants
 	@echo "make test: all stages passed"
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing
@@ -16,6 +16,11 @@ test: doc-check pinout-check budget-check unit lint synth crossings-check select
 PNR_LIMIT ?= 0
 release:
 	$(PYTHON) tools/release.py --build $(BUILD_DIR) --jobs $(JOBS) --seeds "$(SEEDS)" --seed $(SEED) --pnr-limit $(PNR_LIMIT)
+
+# the release rule on stand-in runs whose seeds take the routed files of the report check's case
+release-rule-check: pnr-report-check
+	rm -rf $(BUILD_DIR)/release-rule
+	$(PYTHON) tests/unit/release_rule_test.py --cases $(BUILD_DIR)/cases --work $(BUILD_DIR)/release-rule
 
 # checks on the written plan
 pinout-check:
