@@ -5,7 +5,7 @@ export BUILD_DIR
 
 .PHONY: release release-rule-check tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
-test: doc-check pinout-check budget-check unit lint synth crossings-check select-check pack-check floorplan-check \
+test: doc-check pinout-check budget-check unit unit-rtl-ci lint synth crossings-check select-check pack-check floorplan-check \
 	pnr-report-check release-rule-check netlist-ci tb-ci mutants
 	@echo "make test: all stages passed"
 
@@ -38,9 +38,16 @@ unit: unit-build
 	cd $(BUILD_DIR)/cmake && ctest --output-on-failure -j $(JOBS)
 
 # development benches of the RTL units, three side by side
-.PHONY: unit-rtl
+.PHONY: unit-rtl unit-rtl-ci
 unit-rtl:
 	$(MAKE) -j3 -f tests/unit_rtl/unit_rtl.mk BUILD=$(BUILD_DIR)/unit_rtl
+
+# The benches whose build takes more than a minute of one core stay out of CI: host-tb, link-ingest,
+# engine-core and sched-bench. The rest run longest first.
+UNIT_RTL_CI := link-link link-tx engine-secded engine-lane engine-lane-cases link-fifo engine-arbiter link-io \
+	link-monitor engine-lint link-lint sched-lint host-lint host-x
+unit-rtl-ci:
+	$(MAKE) -j3 -f tests/unit_rtl/unit_rtl.mk BUILD=$(BUILD_DIR)/unit_rtl BENCHES="$(UNIT_RTL_CI)"
 
 # planted faults, each must be caught
 # An RTL fault is run against the testbench tests named in its row. Its
