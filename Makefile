@@ -3,10 +3,10 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: release tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
+.PHONY: release release-rule-check tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
-test: doc-check pinout-check budget-check unit lint synth crossings-check select-check pack-check pnr-report-check netlist-ci \
-	tb-ci mutants
+test: doc-check pinout-check budget-check unit unit-rtl-ci lint synth crossings-check select-check pack-check floorplan-check \
+	pnr-report-check release-rule-check netlist-ci tb-ci mutants
 	@echo "make test: all stages passed"
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing
@@ -16,6 +16,11 @@ test: doc-check pinout-check budget-check unit lint synth crossings-check select
 PNR_LIMIT ?= 0
 release:
 	$(PYTHON) tools/release.py --build $(BUILD_DIR) --jobs $(JOBS) --seeds "$(SEEDS)" --seed $(SEED) --pnr-limit $(PNR_LIMIT)
+
+# the release rule on stand-in runs whose seeds take the routed files of the report check's case
+release-rule-check: pnr-report-check
+	rm -rf $(BUILD_DIR)/release-rule
+	$(PYTHON) tests/unit/release_rule_test.py --cases $(BUILD_DIR)/cases --work $(BUILD_DIR)/release-rule
 
 # checks on the written plan
 pinout-check:
@@ -33,9 +38,16 @@ unit: unit-build
 	cd $(BUILD_DIR)/cmake && ctest --output-on-failure -j $(JOBS)
 
 # development benches of the RTL units, three side by side
-.PHONY: unit-rtl
+.PHONY: unit-rtl unit-rtl-ci
 unit-rtl:
 	$(MAKE) -j3 -f tests/unit_rtl/unit_rtl.mk BUILD=$(BUILD_DIR)/unit_rtl
+
+# The benches whose build takes more than a minute of one core stay out of CI: host-tb, link-ingest,
+# engine-core and sched-bench. The rest run longest first.
+UNIT_RTL_CI := link-link link-tx engine-secded engine-lane engine-lane-cases link-fifo engine-arbiter link-io \
+	link-monitor engine-lint link-lint sched-lint host-lint host-x
+unit-rtl-ci:
+	$(MAKE) -j3 -f tests/unit_rtl/unit_rtl.mk BUILD=$(BUILD_DIR)/unit_rtl BENCHES="$(UNIT_RTL_CI)"
 
 # planted faults, each must be caught
 # An RTL fault is run against the testbench tests named in its row. Its
