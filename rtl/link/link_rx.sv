@@ -46,7 +46,7 @@ module link_rx
   typedef logic [2:0] phase_t;
 
   // lane bits of the training word, first bit in time at the top, with the
-  // sequence and check-byte bits masked
+  // seq, its copies and the check byte masked
   function automatic logic [19:0] lane_bits(logic [79:0] word, int lane);
     logic [19:0] bits;
     for (int k = 0; k < 5; k++)
@@ -55,7 +55,7 @@ module link_rx
   endfunction
 
   localparam logic [79:0] TRAINING_WORD = {WORD_TRAINING, 4'h0, TRAINING_PAYLOAD, 8'h00};
-  localparam logic [79:0] TRAINING_MASK = {4'hF, 4'h0, {64{1'b1}}, 8'h00};
+  localparam logic [79:0] TRAINING_MASK = {4'hF, 4'h0, ~TRAINING_SEQ_BITS, 8'h00};
 
   function automatic phase_t phase_plus(phase_t a, phase_t b);
     return (a + b >= 3'd5) ? phase_t'(a + b - 3'd5) : phase_t'(a + b);
@@ -244,10 +244,13 @@ module link_rx
     crc_ok <= crc_value == word_q[7:0];
 
   // The other checks are registered from the word, which stays for five
-  // cycles. The training pattern is matched in 16-bit pieces first.
-  localparam logic [67:0] TRAINING_BITS = {WORD_TRAINING, TRAINING_PAYLOAD};
+  // cycles. The training pattern of the word's own seq is matched in 16-bit
+  // pieces first.
+  logic [63:0] training_expected;
+  logic [4:0]  training_match;
 
-  logic [4:0] training_match;
+  assign training_expected = training_payload(word_q[75:72]);
+
   logic       seq_ok, is_accepted, is_status, is_quiet, first_word, training_good;
   logic [3:0] expected;
   logic [5:0] good_words;
@@ -267,8 +270,8 @@ module link_rx
       is_accepted <= word_q[79:76] == WORD_REPORT || word_q[79:76] == WORD_MARKER;
 
     for (int piece = 0; piece < 4; piece++)
-      training_match[piece] <= word_q[8 + 16*piece +: 16] == TRAINING_BITS[16*piece +: 16];
-    training_match[4] <= word_q[79:76] == TRAINING_BITS[67:64];
+      training_match[piece] <= word_q[8 + 16*piece +: 16] == training_expected[16*piece +: 16];
+    training_match[4] <= word_q[79:76] == WORD_TRAINING;
     first_word        <= good_words == '0;
     training_good     <= training_match == '1 && (first_word || seq_ok);
   end
@@ -566,10 +569,14 @@ module link_rx
         end
 
         // 32 training words in a row with good check bytes and sequence
+        // A lock on the last word of an attempt wins over the attempt's end, so
+        // that locked is never set on the way back to a sweep.
         S_LOCKING:
           if (checked_valid) begin
             attempt_words <= attempt_words + 1'b1;
             expected      <= seq + 1'b1;
+            if (attempt_over)
+              state <= S_LOAD;
             if (crc_ok && training_good) begin
               good_words <= good_words + 1'b1;
               if (last_good_word) begin
@@ -581,8 +588,6 @@ module link_rx
               if (!crc_ok)
                 attempt_failures <= attempt_failures + 1'b1;
             end
-            if (attempt_over)
-              state <= S_LOAD;
           end
 
         S_LOCKED:

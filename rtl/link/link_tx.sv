@@ -59,6 +59,7 @@ module link_tx
 
   // word slot, five beats
   logic [2:0] phase;
+  logic [3:0] seq;
 
   always_ff @(posedge clk)
     if (rst || phase == 3'd4)
@@ -132,7 +133,7 @@ module link_tx
       case (pick)
         PICK_TRAINING: begin
           next_kind    <= WORD_TRAINING;
-          next_payload <= TRAINING_PAYLOAD;
+          next_payload <= training_payload(seq);
         end
         PICK_STATUS: begin
           next_kind    <= WORD_STATUS;
@@ -154,7 +155,6 @@ module link_tx
   end
 
   // check byte from phase 2 to phase 3, load at phase 4
-  logic [3:0]  seq;
   logic [7:0]  crc;
   logic [79:0] shift;
 

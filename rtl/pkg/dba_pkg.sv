@@ -77,6 +77,14 @@ package dba_pkg;
 
   localparam logic [63:0] TRAINING_PAYLOAD = 64'hB4D2_E1C3_A596_0F78;
 
+  // A training word carries its seq on every lane: lane 2 in the seq field, lanes 3, 1 and 0 in
+  // these nibbles of beat 1, so a lane that is a whole word out of place fails the check.
+  localparam logic [63:0] TRAINING_SEQ_BITS = 64'h00F0_FF00_0000_0000;
+
+  function automatic logic [63:0] training_payload(logic [3:0] seq);
+    return TRAINING_PAYLOAD ^ ({16{seq}} & TRAINING_SEQ_BITS);
+  endfunction
+
   // word as carried by the dual-clock FIFOs: type and payload; seq and crc8 stay in the link units
   typedef struct packed {
     word_type_t kind;

@@ -2,8 +2,13 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <sstream>
+#include <string>
 
 #include "log.hpp"
+#include "verilated.h"
 
 namespace tb {
 
@@ -33,6 +38,36 @@ constexpr uint64_t kMarkerReserved = 0x2AAAAAAA00000000ull & (((uint64_t{1} << 3
 
 double unit(uint64_t x) { return static_cast<double>(mix(x) >> 11) / 9007199254740992.0; }
 
+// seq in the beat-1 nibbles of lanes 3, 1 and 0, as the interface chapter's training payload
+uint64_t training_payload(uint8_t seq) {
+    return dba::kTrainingPayload ^ ((seq & 0xFull) * 0x0010110000000000ull);
+}
+
+// +NAME=a,b,c,d for the four lanes of a link, each within [low, high]
+bool lane_plusarg(const std::string &name, double low, double high, std::array<double, 4> &values) {
+    std::string match = Verilated::commandArgsPlusMatch(name.c_str());
+    std::string prefix = "+" + name + "=";
+    if (match.rfind(prefix, 0) != 0)
+        return false;
+    std::stringstream stream(match.substr(prefix.size()));
+    std::string item;
+    int lane = 0;
+    while (std::getline(stream, item, ',')) {
+        char *end = nullptr;
+        double value = std::strtod(item.c_str(), &end);
+        if (lane > 3 || item.empty() || *end != '\0' || value < low || value > high) {
+            std::printf("plusarg %s: four values from %g to %g expected\n", match.c_str(), low, high);
+            std::exit(2);
+        }
+        values[lane++] = value;
+    }
+    if (lane != 4) {
+        std::printf("plusarg %s: four values from %g to %g expected\n", match.c_str(), low, high);
+        std::exit(2);
+    }
+    return true;
+}
+
 uint32_t crc_of(const std::vector<uint64_t> &payloads, size_t count) {
     std::vector<uint8_t> bytes;
     bytes.reserve(count * 8);
@@ -59,6 +94,20 @@ Mac::Mac(Kernel &kernel, const Setup &setup, int link_index)
         capacity_[q] = port.config.capacity;
     }
     transmitter.next = static_cast<Time>(std::llround(unit(random_state_) * 2 * kHalfPeriodPs)) + 1;
+
+    // lanes out of place from the start, +linkM_lane_words=... and +linkM_lane_offset=...
+    std::array<double, 4> values{};
+    std::string name = "link" + std::to_string(link) + "_lane_words";
+    if (lane_plusarg(name, -8, 8, values))
+        for (int lane = 0; lane < 4; ++lane) {
+            if (values[lane] != std::floor(values[lane])) {
+                std::printf("plusarg %s: whole words expected\n", name.c_str());
+                std::exit(2);
+            }
+            transmitter.lane_words[lane] = static_cast<int>(values[lane]);
+        }
+    if (lane_plusarg("link" + std::to_string(link) + "_lane_offset", 0, 0.999, values))
+        transmitter.lane_offset = values;
 }
 
 void Mac::attach(uint8_t *rx_clk, uint8_t *rx_d, const uint8_t *tx_clk, const uint8_t *tx_d) {
@@ -142,20 +191,47 @@ void MacTransmitter::fire(Time now) {
             mac.lose_lock("forwarded clock stopped");
     }
 
+    // lane delays in bits; the lane with the fewest words is not delayed by words
+    uint8_t bits = 0;
+    for (int lane = 0; lane < 4; ++lane)
+        bits |= static_cast<uint8_t>(((lane_bits_[lane] >> (19 - bit_)) & 1u) << lane);
+    sent_index_ = (sent_index_ + 1) % sent_.size();
+    sent_[sent_index_] = bits;
+    int fewest = *std::min_element(lane_words.begin(), lane_words.end());
     uint8_t data = 0;
     for (int lane = 0; lane < 4; ++lane) {
-        uint64_t bit = (lane_bits_[lane] >> (19 - bit_)) & 1u;
-        history_[lane] = (history_[lane] << 1) | bit;
-        data |= static_cast<uint8_t>(((history_[lane] >> mac.setup_.links[mac.link].lane_skew[lane]) & 1u) << lane);
+        size_t delay = static_cast<size_t>(mac.setup_.links[mac.link].lane_skew[lane] + 20 * (lane_words[lane] - fewest));
+        data |= static_cast<uint8_t>(((sent_[(sent_index_ + sent_.size() - delay) % sent_.size()] >> lane) & 1u) << lane);
     }
     uint8_t clock = rising ? 1 : 0;
     if (!output_enabled) {
         clock = 0;
         data = 0;
     }
-    if (*mac.rx_clk_ != clock || *mac.rx_d_ != data) {
+
+    // lanes with an offset change after the clock edge, the others with it
+    uint8_t now_lanes = 0;
+    double bit_ps = kHalfPeriodPs / (1 + ppm_now * 1e-6);
+    for (int lane = 0; lane < 4; ++lane) {
+        if (lane_offset[lane] <= 0.0) {
+            now_lanes |= static_cast<uint8_t>(1u << lane);
+            continue;
+        }
+        uint8_t mask = static_cast<uint8_t>(1u << lane);
+        uint8_t value = data & mask;
+        Time when = now + static_cast<Time>(std::llround(lane_offset[lane] * bit_ps));
+        mac.kernel_.at(when, [this, mask, value] {
+            pins_ = static_cast<uint8_t>((pins_ & ~mask) | value);
+            if (*mac_.rx_d_ != pins_) {
+                *mac_.rx_d_ = pins_;
+                mac_.kernel_.touch();
+            }
+        });
+    }
+    pins_ = static_cast<uint8_t>((pins_ & ~now_lanes) | (data & now_lanes));
+    if (*mac.rx_clk_ != clock || *mac.rx_d_ != pins_) {
         *mac.rx_clk_ = clock;
-        *mac.rx_d_ = data;
+        *mac.rx_d_ = pins_;
         mac.kernel_.touch();
     }
 
@@ -299,7 +375,7 @@ dba::LinkWord Mac::next_word(Time now) {
         ++counters.training_sent;
         for (int q = 0; q < 4; ++q)
             marker_due_[q] = -1;
-        word = dba::make_word(dba::WordType::training, seq, dba::kTrainingPayload);
+        word = dba::make_word(dba::WordType::training, seq, training_payload(seq));
     } else {
         int marker_port = -1;
         for (int q = 0; q < 4; ++q)
@@ -451,8 +527,11 @@ void MacReceiver::search() {
         return;
     dba::LinkWord candidate = dba::lanes_word(shift_);
     if (dba::word_type(candidate) != dba::WordType::training ||
-        dba::word_payload(candidate) != dba::kTrainingPayload || !dba::word_crc_ok(candidate))
+        dba::word_payload(candidate) != training_payload(dba::word_seq(candidate)) || !dba::word_crc_ok(candidate))
         return;
+    if (good_run_ > 0 && dba::word_seq(candidate) != ((search_seq_ + 1) & 0xF))
+        good_run_ = 0;
+    search_seq_ = dba::word_seq(candidate);
     good_run_ = (good_run_ > 0 && bits_ - good_at_ == 20) ? good_run_ + 1 : 1;
     good_at_ = bits_;
     if (good_run_ >= kLockRun) {
@@ -530,6 +609,8 @@ void Mac::received(const dba::LinkWord &word, Time now) {
         break;
     case dba::WordType::training:
         ++counters.training_received;
+        if (payload != training_payload(dba::word_seq(word)))
+            fault("training word with a payload other than that of its seq");
         if (assembling_) {
             fault("training word inside a map");
             ++counters.maps_dropped;

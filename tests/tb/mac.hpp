@@ -53,11 +53,19 @@ public:
     double ppm_now = 0.0;
     bool output_enabled = true;
 
+    // lanes out of place at the pins: whole words late (a lane early when the other lanes are
+    // late), and a fraction of a bit after the forwarded clock's edge, 0 to below 1
+    std::array<int, 4> lane_words{};
+    std::array<double, 4> lane_offset{};
+
 private:
     Mac &mac_;
     double exact_next_ = 0.0;
     std::array<uint32_t, 4> lane_bits_{};
-    std::array<uint64_t, 4> history_{};
+    // the last bits of every lane, one entry per bit time
+    std::array<uint8_t, 512> sent_{};
+    uint32_t sent_index_ = 0;
+    uint8_t pins_ = 0;
     int bit_ = 0;
     int last_bit_ = 19;
 };
@@ -86,6 +94,7 @@ private:
     int good_run_ = 0;
     uint64_t phase_ = 0;
     uint8_t expected_seq_ = 0;
+    uint8_t search_seq_ = 0;
     std::deque<uint64_t> crc_failures_;
     uint64_t words_ = 0;
 
@@ -114,6 +123,11 @@ public:
 
     // fault injection and test controls
     void stop_clock(bool stopped) { transmitter.output_enabled = !stopped; }
+    // a lane whole words late against the others (-8 to 8, a lane whose count is lower than the
+    // others' is early), on top of the whole-bit skew of the link setup
+    void set_lane_words(int lane, int words) { transmitter.lane_words[lane] = words; }
+    // a lane's edges a fraction of a bit (0 to below 1) after the forwarded clock's edges
+    void set_lane_offset(int lane, double bits) { transmitter.lane_offset[lane] = bits; }
     void corrupt_marker(int local_port, uint32_t frame) { lost_markers_.insert({local_port, frame}); }
     void set_report_errors(double probability) { report_error_rate_ = probability; }
     void set_garbage(bool garbage) { garbage_ = garbage; }

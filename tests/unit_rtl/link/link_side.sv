@@ -7,6 +7,7 @@ module link_side #(
   parameter int USER_HALF = 5556
 ) (
   input  logic        run_tx_clock,
+  input  logic [3:0]  tx_word_late,
   input  logic        user_rst_in,
   input  logic        tx_rst_in,
   input  logic        rx_rst_in,
@@ -143,8 +144,19 @@ module link_side #(
     .beat (tx_beat), .training (tx_training)
   );
 
+  // lanes sent a whole word, five beats, late against the others
+  logic [4:0][15:0] beat_line;
+  logic [15:0]      line_beat;
+
+  always_ff @(posedge tx_sclk)
+    beat_line <= {beat_line[3:0], tx_beat};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_late
+    assign line_beat[4*lane +: 4] = tx_word_late[lane] ? beat_line[4][4*lane +: 4] : tx_beat[4*lane +: 4];
+  end
+
   link_tx_io u_tx_io (
-    .sclk (tx_sclk), .eclk (tx_eclk), .rst (tx_rst), .beat (tx_beat), .tx_clk (tx_clk), .tx_d (tx_d)
+    .sclk (tx_sclk), .eclk (tx_eclk), .rst (tx_rst), .beat (line_beat), .tx_clk (tx_clk), .tx_d (tx_d)
   );
 
 endmodule

@@ -41,7 +41,7 @@ module link_tb;
   fifo_word_t a_send_word, b_send_word, a_word, b_word;
 
   link_side #(.MAC(1'b0), .EDGE_HALF(1667), .USER_HALF(5556)) u_a (
-    .run_tx_clock (run_a), .user_rst_in (user_rst_a), .tx_rst_in (tx_rst_a), .rx_rst_in (rx_rst_a),
+    .run_tx_clock (run_a), .tx_word_late ('0), .user_rst_in (user_rst_a), .tx_rst_in (tx_rst_a), .rx_rst_in (rx_rst_a),
     .tx_clk (a_tx_clk), .tx_d (a_tx_d), .rx_clk (a_rx_clk), .rx_d (a_rx_d),
     .user_clk (a_clk), .user_rst (a_rst), .send (a_send), .send_word (a_send_word), .send_full (a_full),
     .received (a_received), .received_word (a_word), .rx_fifo_in_reset (a_fifo_reset),
@@ -49,7 +49,7 @@ module link_tb;
   );
 
   link_side #(.MAC(1'b1), .EDGE_HALF(1668), .USER_HALF(4999)) u_b (
-    .run_tx_clock (run_b), .user_rst_in (user_rst_b), .tx_rst_in (tx_rst_b), .rx_rst_in (rx_rst_b),
+    .run_tx_clock (run_b), .tx_word_late (word_late_a), .user_rst_in (user_rst_b), .tx_rst_in (tx_rst_b), .rx_rst_in (rx_rst_b),
     .tx_clk (b_tx_clk), .tx_d (b_tx_d), .rx_clk (b_rx_clk), .rx_d (b_rx_d),
     .user_clk (b_clk), .user_rst (b_rst), .send (b_send), .send_word (b_send_word), .send_full (b_full),
     .received (b_received), .received_word (b_word), .rx_fifo_in_reset (b_fifo_reset),
@@ -59,6 +59,9 @@ module link_tb;
   // board: lane skew in ps, lane 3 of B to A more than two unit intervals late
   localparam int SKEW_AB [4] = '{0, 400, 2100, 900};
   localparam int SKEW_BA [4] = '{1200, 0, 300, 3900};
+
+  // lanes that B sends a whole word late against its other lanes
+  logic [3:0] word_late_a = '0;
 
   // transport delays: every edge is scheduled on its own, because a skew
   // longer than one bit must keep every bit
@@ -185,11 +188,12 @@ module link_tb;
     end
   end
 
-  // loss and lock events of A
-  int losses_a = 0, locks_a = 0, crc_errors_a = 0;
+  // loss and lock events of A, and its lock attempts after a deskew
+  int losses_a = 0, locks_a = 0, crc_errors_a = 0, attempts_a = 0;
   logic locked_last_a = 1'b0;
 
   always @(posedge u_a.rx_sclk) begin
+    if (u_a.u_rx.state == u_a.u_rx.S_DESKEW && u_a.u_rx.skew_found) attempts_a <= attempts_a + 1;
     if (u_a.u_rx.locked && !locked_last_a) locks_a <= locks_a + 1;
     if (!u_a.u_rx.locked && locked_last_a) losses_a <= losses_a + 1;
     if (u_a.u_rx.crc_error) crc_errors_a <= crc_errors_a + 1;
@@ -298,6 +302,26 @@ module link_tb;
     check("traffic to the MAC goes on while the receiver trains", words_b > before_words + 500);
     expect_up("receiver reset", 400us);
     #50us;
+
+    // A lane of B to A a whole word out of place, late and then early against the other lanes.
+    // The deskew fits the lanes one word wrong, and every training word must fail the check,
+    // so A never locks and sweeps again after each attempt.
+    for (int round = 0; round < 2; round++) begin
+      int before_locks, before_attempts;
+      word_late_a = round == 0 ? 4'b1000 : 4'b1011;
+      before_locks = locks_a;
+      before_attempts = attempts_a;
+      rx_rst_a = 1'b1;
+      #100ns rx_rst_a = 1'b0;
+      #400us;
+      $display("link_tb: A with lanes %b a word late: %0d lock attempts, %0d locks", word_late_a,
+               attempts_a - before_attempts, locks_a - before_locks);
+      check("no lock with a lane a whole word out of place", locks_a == before_locks && !a_locked);
+      check("lock attempts with a lane a whole word out of place", attempts_a >= before_attempts + 2);
+      word_late_a = '0;
+      expect_up("lanes back in place", 400us);
+      #50us;
+    end
 
     // peak rate in both directions
     rate_a = 100;

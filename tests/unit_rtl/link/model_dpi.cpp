@@ -36,8 +36,6 @@ uint64_t dpi_pack_marker(int port, int frame) {
 
 uint64_t dpi_pack_status(int locked) { return dba::pack_status(locked != 0); }
 
-uint64_t dpi_training_payload() { return dba::kTrainingPayload; }
-
 int dpi_lane_bits(uint16_t hi, uint64_t lo, int lane) {
     return static_cast<int>(dba::word_lane_bits(dba::LinkWord{hi, lo}, lane));
 }

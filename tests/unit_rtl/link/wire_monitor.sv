@@ -73,7 +73,7 @@ module wire_monitor #(
       0: idle_words++;
       1: begin
         training_words++;
-        if (payload != 64'hB4D2_E1C3_A596_0F78) begin
+        if (payload != (64'hB4D2_E1C3_A596_0F78 ^ {8'h00, 4'(seq), 4'h0, 4'(seq), 4'(seq), 40'h0})) begin
           $display("%s: training payload %h at %0t", NAME, payload, $time);
           errors++;
         end

@@ -13,7 +13,7 @@ lint and every bench of the table.
 | tx | tx_tb.sv | the transmitter with its FIFO and output wrapper, words checked at the pins by `wire_monitor.sv` against the reference model's CRC-8: training until the peer reports lock, traffic stopped and resumed on the peer's loss, status words with rx_locked = 0 while the own receiver is out of lock, idle fill, every FIFO word once and in order, the transmit latency of words that find the FIFO empty against the budgets chapter's figure less the synchronizer's third cycle, transmitter and engine resets in mid-traffic |
 | monitor | monitor_tb.sv | the activity monitor: present 256 cycles after toggling resumes, absent within 64 cycles of the last toggle, short stops and short bursts ignored, engine resets with the clock running and stopped |
 | io | io_tb.sv | the input and output wrappers back to back with the clock 100 ps after the data: every lane intact with one lag, 67 taps of 25 ps move a lane by one unit interval, LOADN restores the default, the limit flag rises at the last tap |
-| link | link_tb.sv | two link ends wired as in the top level with lane skew beyond two unit intervals: lock from training with each eye about one unit interval wide, single errors dropped without loss, eight errors within 256 words lost and relocked, MAC transmitter reset, a stopped forwarded clock, engine and receiver resets in mid-traffic, peak rate both ways; no word out of order, repeated or corrupted |
+| link | link_tb.sv | two link ends wired as in the top level with lane skew beyond two unit intervals: lock from training with each eye about one unit interval wide, single errors dropped without loss, eight errors within 256 words lost and relocked, MAC transmitter reset, a stopped forwarded clock, engine and receiver resets in mid-traffic, lane 3 of B sent a whole word late and then lanes 0, 1 and 3 (lane 2 a word early), with lock attempts after each sweep and no lock for 400 µs, peak rate both ways; no word out of order, repeated or corrupted |
 | ingest | ingest_tb.sv | ingest behind a receive FIFO with a scheduler model, every report row of the eight banks compared with a reference after each phase, accepted and rejected counts per port, drops before the first marker and after a receiver reset, the clear after an engine reset over rows filled with other data, one word per engine cycle |
 
 Every run passes only on exit status 0 and a line that begins with `PASS`.
@@ -63,6 +63,7 @@ and with a stopped clock.
 | monitor | `link_activity_monitor.sv`, ABSENT_CYCLES 96 instead of 64 | `monitor_tb: present too early`, `FAIL monitor_tb` |
 | io | `link_rx_io.sv`, lanes taken in reverse order | `io_tb: lanes do not arrive intact with one lag`, `FAIL io_tb` |
 | link | `link_rx.sv`, loss armed at eight failures in 256 words instead of seven | `link_tb: check failed: burst of errors is a loss`, `FAIL link_tb (2 errors)` |
+| link | `link_rx.sv`, `link_tx.sv` and `dba_pkg.sv` of commit 7612cfb, whose training payload has no seq in it | `link_tb: A with lanes 1000 a word late: 5 lock attempts, 5 locks`, `link_tb: check failed: no lock with a lane a whole word out of place`, `FAIL link_tb (1 errors)` |
 | ingest | `ingest.sv`, clear_wait dropped from the link hold | `ingest_tb: report taken while the link waits for a clear`, with the write into a half under computation, in the phase of flywheel closes with held clears, `FAIL ingest_tb (387 errors)` |
 
 A first lint change, `clear_index + 1'b1` written as `clear_index + 1`, was not
