@@ -257,6 +257,101 @@ fewer LUT4 than the utilization table below. The worst paths stay in the
 deskew fit and the tap measurement; the window is not among them alone, since
 out of context the placer keeps the unit together.
 
+## Lane-skew decision
+
+Release 2.0's seed 2 missed rx_sclk[0] by 0.28 ns on the deskew fit,
+`u_link0.u_rx.lane_phase` through seven LUTs of `skew_of` into the LSR input of
+`u_link0.u_rx.lane_fits` (2.12 ns logic, 4.82 ns routing, `runs/release-2.0/`).
+`skew_of` was the modulo-5 difference of two 3-bit phases, and its compare with
+2 was mapped into the flip-flop's LSR. Out of context the same path took up to
+four LUTs and was seed 1's worst path.
+
+S_ALIGN now also stores each lane's phase one-hot (`phase_hot`) and the set of
+reference phases that take the lane at a skew of 0 to 2 beats (`reach`), both
+decoded from the key in one LUT. A fit is the OR of `phase_hot[reference] &
+reach[lane]`, and the two skew bits are the same AND-OR with the lane's one-hot
+phase turned by one and two places, ten flip-flops each. The registered stages
+after the phases are the same four, so SKEW_STEPS and the lock time do not
+change. The link bench (`make -C tests/unit_rtl/link link`) prints the same
+eyes, slips, skews and relock times before and after, line for line.
+
+LUTs between each stage's source and its flip-flops, counted by
+`tools/select_path.py` on the synthesized netlists (out of context, seed 1's
+synthesis, and the whole design with the change, every receiver alike, all at
+DI):
+
+| Stage | Before, out of context | After, out of context | After, whole design |
+|---|---|---|---|
+| `lane_phase` to `lane_fits`, `candidate_skew`, `candidate_capture` | 1 to 4 | 1 | 1 |
+| `phase_hot`, `reach` to `lane_fits`, `candidate_skew` | | 1 to 2 | 1 to 2 |
+| `key` to the phases in S_ALIGN | 0 | 0 to 1 | 0 to 1 |
+| `lane_fits` to `candidate_ok` | 1 | 1 | 1 |
+| `candidate_ok` to `chosen` | 0 to 1 | 0 to 1 | 0 to 1 |
+| `chosen`, `candidate_skew` to `chosen_skew`, `chosen_capture` | 1 to 2 | 1 to 2 | 1 to 2 |
+
+Out of context at 200 MHz, `ooc-link_rx` of `tests/unit_rtl/link/Makefile`,
+seeds side by side:
+
+| Seed | Before (7612cfb) | After (ebe4048) |
+|---|---|---|
+| 1 | 249.31 MHz | 257.47 MHz |
+| 2 | 250.75 MHz | 269.91 MHz |
+
+```
+before, seed 1  Info:   clk-to-q  0.40  0.40 Source lane_phase_TRELLIS_FF_Q_1.Q
+                Info:      setup  0.00  4.01 Source lane_fits_TRELLIS_FF_Q_4.DI
+                Info: 1.12 ns logic, 2.90 ns routing
+after, seed 1   Info: Max frequency for clock 'clk': 257.47 MHz (PASS at 200.00 MHz)
+                Info:   clk-to-q  0.40  0.40 Source seen_key_TRELLIS_FF_Q.Q
+                Info:      setup  0.00  3.88 Source hits_TRELLIS_FF_Q_4.CE
+                Info: 1.12 ns logic, 2.77 ns routing
+```
+
+The worst path of both seeds is now the tap measurement (a match's slip and
+phase against the lane's key into the hit counter's clock enable), four LUTs,
+which seed 2 already had before. The unit packs 1,053 LUT4 against 1,007 and
+1,303 flip-flops as before, because synthesis drops the constant top bits of
+the candidate and chosen skews. The whole design synthesizes to 36,191 LUT4 and
+41,986 flip-flops, and the checks of `make select-check` and `make
+crossings-check` pass on that netlist (run by hand on a synthesis of commit
+ebe4048's RTL). The whole design was not placed and routed, so the release
+figure of rx_sclk is not repeated.
+
+## Seq on every lane of a training word
+
+Training words now carry their seq on every lane (interface chapter, Status,
+idle and training), so the receiver compares each training word's payload with
+the training payload of that word's own seq. The compare is still registered
+in 16-bit pieces from the word, now up to three LUTs, and the sweep's lane
+patterns mask the three seq nibbles of beat 1. An attempt that ends on the word
+that completes a lock now locks, where before it set `locked` and went back to
+a sweep.
+
+| Seed | Lane-skew decision (ebe4048) | With seq on every lane (91984a1) |
+|---|---|---|
+| 1 | 257.47 MHz | 266.81 MHz |
+| 2 | 269.91 MHz | 254.00 MHz |
+
+```
+seed 1  Info:   clk-to-q  0.40  0.40 Source run_length_TRELLIS_FF_Q_22.Q
+        Info:      setup  0.00  3.75 Source longer_TRELLIS_FF_Q_2.DI
+        Info: 1.12 ns logic, 2.63 ns routing
+seed 2  Info:   clk-to-q  0.40  0.40 Source count_TRELLIS_FF_Q.Q
+        Info:      setup  0.00  3.94 Source measuring_TRELLIS_FF_Q.CE
+        Info: 1.12 ns logic, 2.82 ns routing
+```
+
+The worst paths are the run length compare of the eye search and the
+sequencer's counter into the measurement flag, four LUTs each, and the unit
+packs 1,035 LUT4 and 1,303 flip-flops. The whole design synthesizes to 36,224
+LUT4 and 41,986 flip-flops, the deskew stages keep the LUT counts of the table
+above, and the checks of `make select-check` and `make crossings-check` pass on
+that netlist, run by hand. The transmitter, whose training payload now takes
+the seq, routed at 318.98 MHz on seed 1 out of context (`ooc-link_tx`, 275
+LUT4), and its seed 2 was not run. Neither change was placed and routed in the
+whole design, so whether rx_sclk now keeps its margin on every seed is not
+shown.
+
 ## Utilization
 
 | Unit | LUT4 | DFF | DP16KD |
