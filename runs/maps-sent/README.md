@@ -1,0 +1,88 @@
+# MAPS_SENT at the transmitters and the counter read lag
+
+## Cause
+
+The streamer counted a map in MAPS_SENT when it wrote the trailer into the TX
+FIFO. The transmitter drops every word of its FIFO while it trains, and a
+transmitter reset empties the FIFO, so a trailer written shortly before either
+was counted although the MAC never received it. The streamer sees training
+up to four engine cycles after the transmitter starts it, and any trailer
+still waiting in the FIFO at that moment was lost the same way.
+
+## Fix
+
+Each transmitter flips a toggle of the port when the last beat of a trailer
+enters the serializer (`link_tx.sv`). The four toggles of a link cross into the
+engine domain through two flops each (`u_trailer_sync`), and an edge detect in
+`dba_link.sv` gives the statistics one event per trailer. The streamers' own
+count of trailers written is no longer connected at the top level. The
+interface chapter, section Register map, states the new count and the read
+lag of MAPS_SENT (130 engine cycles, 1.44 µs).
+
+| Figure | Before (release 2.0, c4514cd) | After (4f5ba59) |
+|---|---|---|
+| MAPS_SENT counts a map at | trailer written into the TX FIFO | last trailer beat into the serializer |
+| crossings-check endpoints | 470 in 26 clock pairs | 482 in 26 clock pairs |
+| LUT4 after synthesis | 36,027 | 36,089 |
+| TRELLIS_FF after synthesis | 41,986 | 42,043 |
+| CI testbench group | 82 entries | 84 entries, all passing |
+
+The figures before the change are those of the README and the release 2.0
+record and were not run again here.
+
+```
+$ make crossings-check
+crossings: 482 endpoints in 26 clock pairs, 0 failures
+$ python3 tools/crossings.py build/full/dba_top.json --crossings <list without the u_trailer_sync row>
+  UNLISTED u_link0.u_trailer_sync.first_TRELLIS_FF_Q
+```
+
+## Checks
+
+A scratch bench of `link_tx` alone, not kept, queued three maps with the peer
+locked and counted three toggle flips. It then queued six maps of one port and
+reported the peer out of lock a few cycles later. One trailer left before the
+training started and flipped the toggle, and the other five were read and
+dropped without a flip. The count at the FIFO write would have taken all six.
+
+`counter_read_lag` (CI group) reads MAPS_SENT after each trailer that the MAC
+receives while the host port is free, with the read's last address nibble
+sampled 0.60 to 1.65 µs after the trailer's last bit reached the MAC. A read at
+or beyond the chapter's 1.44 µs must show the map, and every read must agree
+with the maps the MAC received.
+
+```
+2553.399 us  note 212 trials: a read missed its map at up to 0.900 us after the trailer at the pins,
+             and every read from 0.950 us on showed it, bound 1.440 us
+ 304.319 us  ERROR port 8: the read 0.700 us after the trailer's last bit at the pins missed the map,
+             bound 0.700 us                                   (counter_read_lag_tight, +lag_bound_ns=700)
+```
+
+The TX FIFO's assertion that no word meets a held write side fired on a copy
+whose streamer ignores its copy of the in-reset flag and training level
+(`tests/cases/removal_tx_fifo_held_write.patch`, last line of
+`tests/tb/removals.txt`, run by `tools/removals.py --list` with a list of that
+line alone):
+
+```
+[271417777] %Error: async_fifo.sv:169: Assertion failed in tb.tb_top.dut.u_link0.u_tx_fifo:
+            async_fifo: a word written while the write side is held
+caught map_abandon_counted (265 s)
+```
+
+Run at commit 4f5ba59, whose RTL is that of 105bffa, with `make tb-ci
+TB_JOBS=2` (84 passed, 19 min 52 s),
+`make crossings-check`, the host and link benches of `make unit-rtl` (ten
+verdicts, all PASS) and `make lint`.
+
+## Not shown
+
+No top-level test starts training in the middle of a map, so the exact count
+under training is shown only by the scratch bench. A transmitter reset in the
+cycle after the counted beat is taken not to cut the word in the ODDRX2F, as
+the simulation model behaves. The read lag is timed from the SCK edge, so the
+host read path inside the design counts in the design's favour, and the
+serializer latency between the counted beat and the pins is left out. With one
+read in flight at a time the sweep stays near its 104-cycle minimum, so the
+122-cycle sweep with host reads at their limit was not reached. Only MAPS_SENT
+is timed, because no other counter's event is seen at the pins.
