@@ -115,8 +115,13 @@ Task<void> counter_read_lag(Bench &bench) {
             shortest_all = offset;
             break;
         }
-    log.note("%d trials: a read missed its map at up to %.3f us after the trailer at the pins, and every read from "
-             "%.3f us on showed it, bound %.3f us", trial, longest_missed / 1e6, shortest_all / 1e6, bound / 1e6);
+    if (shortest_all)
+        log.note("%d trials: a read missed its map at up to %.3f us after the trailer at the pins, and every read "
+                 "from %.3f us on showed it, bound %.3f us", trial, longest_missed / 1e6, shortest_all / 1e6,
+                 bound / 1e6);
+    else
+        log.note("%d trials: a read missed its map at up to %.3f us after the trailer at the pins, the longest "
+                 "offset read, bound %.3f us", trial, longest_missed / 1e6, bound / 1e6);
 
     if (longest_missed == 0)
         log.error("every read showed its map, so no lag was measured");

@@ -70,6 +70,17 @@ line alone):
 caught map_abandon_counted (265 s)
 ```
 
+A copy whose statistics sweep visits a counter only every other cycle
+(`tests/cases/removal_counter_sweep_halved.patch`, the line after it) fails
+`counter_read_lag` on its bound, with reads missing their maps up to the
+longest offset read:
+
+```
+ 305.119 us  ERROR port 8: the read 1.500 us after the trailer's last bit at the pins missed the map,
+             bound 1.440 us
+FAIL counter_read_lag: 30 errors
+```
+
 Run at commit 4f5ba59, whose RTL is that of 105bffa, with `make tb-ci
 TB_JOBS=2` (84 passed, 19 min 52 s),
 `make crossings-check`, the host and link benches of `make unit-rtl` (ten
