@@ -428,9 +428,10 @@ MAPS_SENT counts a map when the last beat of its trailer enters the output
 serializer of the link's transmitter. A map that training or a transmitter
 reset stops before that beat is not counted, also when its trailer is already
 in the TX FIFO, because the transmitter drops the words of its FIFO. On a link
-without bit errors, MAPS_SENT of a port therefore equals the number of the
-port's maps that the MAC has received whole since the last engine reset, apart
-from trailers still on their way to the MAC or to the statistics. The
+without bit errors whose MAC receiver stays locked, MAPS_SENT of a port
+therefore equals the number of the port's maps that the MAC has received whole
+since the last engine reset, apart from trailers still on their way to the MAC
+or to the statistics. The
 transmitter flips a toggle of the port at that beat, and the toggle reaches the
 statistics through two synchronizer flops and an edge detect, at most four
 engine cycles after the beat. A map whose toggle reaches the statistics during
