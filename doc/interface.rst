@@ -431,14 +431,13 @@ in the TX FIFO, because the transmitter drops the words of its FIFO. On a link
 without bit errors whose MAC receiver stays locked, MAPS_SENT of a port
 therefore equals the number of the port's maps that the MAC has received whole
 since the last engine reset, apart from trailers still on their way to the MAC
-or to the statistics. The
-transmitter flips a toggle of the port at that beat, and the toggle reaches the
-statistics through two synchronizer flops and an edge detect, at most four
-engine cycles after the beat. A map whose toggle reaches the statistics during
-an engine reset is not counted. A late map whose trailer is sent counts in
-MAPS_SENT and in DEADLINE_MISSES. A map whose trailer entered the TX FIFO
-before the streamer saw the training or the reset, and which the transmitter
-then dropped, counts in neither.
+or to the statistics. The transmitter flips a toggle of the port at that beat,
+and the toggle reaches the statistics through two synchronizer flops and an
+edge detect, at most four engine cycles after the beat. A map whose toggle
+reaches the statistics during an engine reset is not counted. A late map whose
+trailer is sent counts in MAPS_SENT and in DEADLINE_MISSES. A map whose trailer
+entered the TX FIFO before the streamer saw the training or the reset, and
+which the transmitter then dropped, counts in neither.
 
 Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
 one counter per engine cycle and add what has changed since the last visit.
@@ -454,8 +453,9 @@ nibble. A read therefore shows every event that reached the statistics at least
 transmitter at least 1.44 µs before it.
 
 PW registers are posted writes: the write enters the posted queue like a table
-write and takes effect with the next commit of that port. Reads return the value in effect. A value above a field's range
-sets the field's largest value, and an N_SLOTS value of 0 sets 1.
+write and takes effect with the next commit of that port. Reads return the
+value in effect. A value above a field's range sets the field's largest value,
+and an N_SLOTS value of 0 sets 1.
 
 Every register except CONTROL is in the engine domain. While the engine is in
 reset, a read returns 0 (TABLE_STATUS returns error = 1) and a write is dropped,
