@@ -86,6 +86,21 @@ TB_JOBS=2` (84 passed, 19 min 52 s),
 `make crossings-check`, the host and link benches of `make unit-rtl` (ten
 verdicts, all PASS) and `make lint`.
 
+Out of context at commit fe106bb (`make -C tests/unit_rtl/link ooc-link_tx
+ooc-dba_link SEED=1`), the transmitter alone routes at 263.23 MHz against its
+200 MHz target with 284 LUT4 and 296 flip-flops (274 and 289 in the link
+transmitter record). The whole link keeps its worst transmit path on the TX
+FIFO block RAM output as before, and the worst path from the transmit clock
+into the engine clock is a Gray pointer bit at 1.15 ns, so no trailer toggle
+is slower.
+
+```
+Info: Max frequency for clock 'tx_sclk': 191.86 MHz (FAIL at 200.00 MHz)   # 150 MHz in the design
+Info:   clk-to-q  4.26  4.26 Source u_tx_fifo.memory.0.0.DOB1
+Info: Max frequency for clock 'eng_clk': 225.84 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'rx_sclk': 245.22 MHz (PASS at 200.00 MHz)
+```
+
 ## Not shown
 
 No top-level test starts training in the middle of a map, so the exact count
@@ -96,4 +111,7 @@ host read path inside the design counts in the design's favour, and the
 serializer latency between the counted beat and the pins is left out. With one
 read in flight at a time the sweep stays near its 104-cycle minimum, so the
 122-cycle sweep with host reads at their limit was not reached. Only MAPS_SENT
-is timed, because no other counter's event is seen at the pins.
+is timed, because no other counter's event is seen at the pins. The whole
+design was synthesized but not placed and routed, so the new crossing's bound
+and the route from each link's edge detect to the statistics were not checked
+on a routed netlist.
