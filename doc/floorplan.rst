@@ -80,6 +80,49 @@ placer's final legalisation for more than 15 minutes, and the earlier binding
 of the synchronizer flip-flops before placement failed on cells that the
 packer had already paired with LUTs.
 
+Bank floorplan
+--------------
+
+`flow/full_floorplan.py` runs before placement in every whole-design run
+(`PRE_PLACE` of `flow/full.mk`). It binds each block RAM and multiplier to a
+region by its instance name and leaves every logic cell to the placer, because
+a region on a logic cell also binds the cells packed with it.
+
+.. table:: Regions of the bank floorplan, counts from `make floorplan-check` at commit 9ff3ff6
+
+   ==============  =============================================  =======================================  ================
+   Region          Sites                                          Cells                                    Count
+   ==============  =============================================  =======================================  ================
+   bank0 to bank3  a quarter each of the block RAM row at y = 70  `u_engine.u_banks.g_bank[b]`             12 DP16KD each
+   bank4 to bank7  a quarter each of the row at y = 22            `u_engine.u_banks.g_bank[b]`             12 DP16KD each
+   lane0 to lane3  a quarter each of rows 33 to 59                `u_engine.g_lane[n]`                     2 DP16KD and 3
+                                                                                                           MULT18X18D each
+   maps0 to maps2  the link's stretch of the row at y = 82        `u_scheduler.u_map_path.u_builder        16 DP16KD each
+                                                                  .g_port[p]` of link p div 4
+   fifo0 to fifo2  the end of the row at y = 46 beside the        `u_link<m>.u_rx_fifo` and `u_tx_fifo`    4 DP16KD each
+                   link's pins
+   none            left to the placer                             `u_host.u_registers.u_posted` and        5 DP16KD
+                                                                  `u_statistics`
+   ==============  =============================================  =======================================  ================
+
+The script stops place and route with an error when a block RAM or multiplier
+of the netlist matches none of these names, or when a region matches no cell.
+Either means that the RTL's names have moved away from the floorplan, and the
+cells concerned would be placed anywhere. nextpnr then exits with a nonzero
+status (125 in the trial), its log records that the script failed, and the
+error on its standard error names the first six cells and every empty region.
+The counts per region are written to `floorplan.txt` in the seed's folder and
+to nextpnr's standard output. nextpnr 0.11.1 gives its Python scripts no call
+into its own log, so the counts are not in `nextpnr.log`.
+
+`make floorplan-check`, which is part of `make test`, runs the script with the
+release flow's nextpnr command on the synthesized netlist and stops nextpnr
+after it with a second script that exits with status 3. It then renames the 12
+block RAMs of bank 3 (`g_bank[3]` to `g_banks[3]`) in a copy of the netlist and
+requires the floorplan to fail there with 12 cells in no region and bank3
+empty. The check took 50 s at commit 9ff3ff6, most of it nextpnr reading the
+device and packing the design twice.
+
 Regions tried
 -------------
 
@@ -91,9 +134,9 @@ Regions tried
    `flow/full_floorplan.py`                     banks 0 to 3 in quarters of the      eng_clk estimate after placement 52.31
                                                 block RAM row at y = 70, banks 4 to  against 56.55 MHz on seed 2 and 55.73
                                                 7 in the row at y = 22, lane RAMs    against 61.49 MHz on seed 3 (run 3);
-                                                and multipliers in columns 33 to     router2 did not converge on it. With
-                                                59, map RAMs at y = 82, link FIFOs   the class (commit c4514cd) router1
-                                                at y = 46 beside their pins          took 5,716 to 6,418 s on four seeds
+                                                and multipliers in rows 33 to 59,    router2 did not converge on it. With
+                                                map RAMs at y = 82, link FIFOs at    the class (commit c4514cd) router1
+                                                y = 46 beside their pins             took 5,716 to 6,418 s on four seeds
                                                                                      and the engine clock routed at 99.5
                                                                                      to 101.3 MHz; in the release flow
                                                                                      since

@@ -69,7 +69,7 @@ Other targets, run outside CI:
 
 | Target | Result |
 |---|---|
-| `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed as soon as that seed ends, summed up in `build/release/summary.md`, which is written again after every stage; `PNR_LIMIT=s` stops and fails a seed's place and route after s seconds |
+| `make release` | from an empty build folder: `make test`, the four seeds with their report and crossing checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of the committed seed as soon as that seed ends, summed up in `build/release/summary.md`, which is written again after every stage and gives each seed's clock figures and slack, hold and crossings as `tools/pnr_report.py` reports them; the run passes when every other stage passes and the committed seed and at least one other seed meet every clock with hold and every crossing within its bound, and the summary names each seed that misses (`make release-rule-check`, in `make test`, shows the rule on stand-in runs); `PNR_LIMIT=s` stops and fails a seed's place and route after s seconds |
 | `make model` | the Murphi models of the link protocol and the bank pipeline, with their planted faults |
 | `make skeleton` | the pin-and-clock skeleton through place, route and pack |
 | `make pnr SEED=n`, `make pnr-check`, `make pack`, `make -j4 pnr-seeds` | the whole design through nextpnr (static placer with the bank floorplan, router1, no allow-fail option, seed 1 committed since release 2.0), the report check with hold and crossings, and the bitstream; `python3 tools/wire_use.py ROUTED.json` counts a route's span wires by net group and die block |
@@ -357,11 +357,18 @@ Open:
 13. The netlist run covers the smoke test only. Its build is two-state and
     starts every flip-flop at its configured value, and the probe, preload and
     PLL_UR tests cannot run on it.
-14. The development benches under `tests/unit_rtl/` run with `make unit-rtl`
-    (18 benches) but not in CI; the full-size scheduler runs are not part of
-    it. Two word amounts of one port within one statistics sweep, and more
-    than three misses of one port within one sweep, are shown only by the host
-    bench.
+14. `make test` runs 14 of the 18 development benches under `tests/unit_rtl/`
+    (`make unit-rtl-ci`, three side by side, 1 min 42 s from an empty build
+    folder at commit c24ca0f on a shared machine). Four are left to `make
+    unit-rtl` because of their build times, measured three side by side from
+    an empty compiler cache on the same machine under a load of about 22:
+    host-tb (289 s of processor time and 404 s of wall time, its testbench
+    compiled as one function), link-ingest (112 s and 165 s), engine-core
+    (110 s and 155 s) and sched-bench (91 s and 127 s). The full-size
+    scheduler runs (sched-full, sched-deadline) are in neither. Two word
+    amounts of one port within one statistics sweep, and more than three
+    misses of one port within one sweep, are shown only by the host bench
+    (host-tb), which is not in CI.
 15. The scheduler (7,098 logic cells out of context at commit dc39dee), the builder with streamers (5,486, last counted at
     commit 275aaed) and the host (3,742) exceed their estimates of 3,500, 4,500
     and 3,000 LUTs.
@@ -465,10 +472,13 @@ Open:
     2.0. That rests on one netlist and four placements; why router1 converges
     so much sooner on them is not shown by the wire counts, which are about the
     same on both placements. Router2 did not converge on the design (run 3),
-    and the crossbar was not narrowed. Where the floorplan's block RAM names
-    no longer match, `flow/full_floorplan.py` leaves those cells unbound
-    without failing; only its printed counts per region show it, and no check
-    reads them.
+    and the crossbar was not narrowed. Since commit 9ff3ff6 the floorplan stops
+    place and route when a block RAM or multiplier matches no region or a
+    region matches no cell, which `make floorplan-check` (in `make test`) shows
+    on a copy of the netlist with bank 3's block RAMs renamed. The host's five
+    block RAMs are left to the placer by name. The counts per region go to
+    `floorplan.txt` in the seed's folder, not into nextpnr's log, which
+    nextpnr 0.11.1 does not open to its scripts.
 27. The interface chapter of release 1.1 states that a counter read lags its
     events by up to 1 µs, but the statistics sweep of that release takes up to
     94 engine cycles (1.04 µs). With the class's two counters the sweep takes
