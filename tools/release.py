@@ -91,10 +91,12 @@ def seed_report(build, seed, crossings, clocks):
             table = "hold"
         elif line.startswith("| From |"):
             table = "crossings"
+        elif FAILURES.match(line):
+            failures = int(FAILURES.match(line).group(1))
+        elif line.startswith("pnr_report: "):
+            report["problems"].append(line[len("pnr_report: "):])
         elif not line.startswith("|"):
             table = None
-            if FAILURES.match(line):
-                failures = int(FAILURES.match(line).group(1))
         elif line.startswith("|---"):
             continue
         elif table == "clocks" and CLOCK_ROW.match(line):
@@ -120,8 +122,8 @@ def seed_report(build, seed, crossings, clocks):
     if failures is not None and (failures or result.returncode):
         report["problems"].append(f"{failures} report check failures, exit {result.returncode}")
     elif failures is None:
-        last = report["text"][-1] if report["text"] else (result.stderr.strip().splitlines() or ["no output"])[-1]
-        report["problems"].append(f"report check exit {result.returncode}: {last}")
+        error = "" if report["text"] else ": " + (result.stderr.strip().splitlines() or ["no output"])[-1]
+        report["problems"].append(f"report check exit {result.returncode}{error}")
     report["met"] = not report["problems"] and failures == 0
     return report
 
