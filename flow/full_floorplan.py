@@ -22,7 +22,7 @@ BANK = re.compile(r"^u_engine\.u_banks\.g_bank\[(\d)\]\.")
 LANE = re.compile(r"^u_engine\.g_lane\[(\d)\]\.")
 PORT = re.compile(r"^u_scheduler\.u_map_path\.u_builder\.g_port\[(\d+)\]\.")
 FIFO = re.compile(r"^u_link(\d)\.u_(rx|tx)_fifo\.")
-# the host's posted queue and statistics RAMs stay with the placer, which puts them beside the host
+# the host's posted queue and statistics RAMs are left to the placer
 HOST = re.compile(r"^u_host\.u_registers\.u_(posted|statistics)\.")
 PLACER = "placer"
 
