@@ -629,8 +629,7 @@ dispatch candidate, so that it takes no lane's place in a round. The next
 arrival of its port then stays in its capture entry, dated as it came, until
 ingest has taken that marker, and only then closes the next window. Each port
 has two capture entries, because two of its markers can arrive a word apart. A
-second waiting arrival is taken at the next visit whatever ingest holds, and a
-third arrival before that visit replaces the second. The mode is fixed at
+second waiting arrival is taken at the next visit whatever ingest holds. The mode is fixed at
 dispatch: static by host if the host set static mode, otherwise static after
 loss if the window opened while the link was down or before the first marker
 after relock, otherwise dynamic. The generation advances by one for each
@@ -657,6 +656,36 @@ For each other port of the link, the dispatch key counts its earliest map not
 yet dispatched: its waiting window, else the map predicted for its open window.
 A map already dispatched starts its pass 3 first and is sent first, so it is
 not counted.
+
+Rejected arrivals
+~~~~~~~~~~~~~~~~~
+
+An arrival that finds both capture entries of its port waiting is rejected,
+also in the cycle in which a visit takes one of them. Every later arrival of the
+port is rejected too until ingest has taken the marker of the last rejected
+one, so that the rejected arrivals of a port are always its latest. A MAC sends
+markers this close only in error: a third waiting arrival needs three markers
+of one port within the 12 cycles between two visits, or two markers while a
+dynamic window of the port waits for ingest.
+
+A rejected arrival is not stored, but it still counts among the arrivals that
+ingest has not yet taken. The markers that ingest takes therefore stay paired
+with the arrivals in order, a ready window waits only for the markers up to the
+one that closed it, and a flywheel closes no window while a rejected arrival
+waits for ingest. The scheduler sees the rejected marker when ingest takes it.
+At the first visit of the port after that, once every arrival that the port
+stored has been visited and every marker before it applied, the scheduler
+handles the taken marker as an arrival dated by that visit, as given in the
+marker handling table, and applies it to ingest's window in the same visit. The
+scheduler's window therefore never falls behind ingest's, and a window that
+still waits for a lane on the half that the marker's clear empties is dropped
+by the close first, or the clear waits for its computation. The flywheel takes
+its phase, and possibly a period sample, from the time of that visit.
+
+No counter counts a rejected arrival. The windows that the close drops count in
+DEADLINE_MISSES as the deadline misses table gives. A link loss clears the
+count of rejected arrivals with the count of arrivals that ingest has not
+taken, and an engine reset clears both.
 
 Map streaming
 -------------
