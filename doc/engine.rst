@@ -485,9 +485,13 @@ registers and the placer can put that LUT beside its register. The three
 later choices take a shift one cycle late. Their register holds them without
 the shift of the cycle before, a register of that shift records it, and a
 select on that register gives the later choices as they stand, so shift
-reaches 20 registers, all of them read by the live check or beside it.
-`tools/select_path.py` counts the LUTs on those paths in the netlist and
-checks that shift reaches no other register.
+reaches 20 registers, all of them read by the live check or beside it. The
+register of the late shift takes shift and the reload through an instantiated
+LUT4 as well. Inferred, that AND fits one LUT together with the inputs of
+shift's own LUT, so ABC, which maps the flattened design as one network, can
+map it from those inputs and leave shift out, and an edit of any unit can
+change which mapping it takes. `tools/select_path.py` counts the LUTs on those
+paths in the netlist and checks that shift reaches no other register.
 
 Registers between the scheduler and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

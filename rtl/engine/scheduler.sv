@@ -763,16 +763,29 @@ module scheduler
   // cycle before, which queue_behind records and choice applies.
   candidate_t             head;
   candidate_t [LANES-1:1] queue;
-  logic                   queue_behind;
+  logic                   queue_behind, behind_next;
 
   always_comb begin
     choice[0]         = head;
     choice[LANES-1:1] = queue_behind ? {candidate_t'('0), queue[LANES-1:2]} : queue;
   end
 
+  // The late shift is an instantiated LUT as well. Inferred, the AND fits one LUT with the inputs
+  // of shift's own LUT, so ABC can map it without shift, and an edit of any unit of the flattened
+  // design can change which mapping it takes.
+  localparam logic [15:0] C_AND_NOT_A = 16'h5050;
+
+  LUT4 #(.INIT(C_AND_NOT_A)) u_behind_select (
+    .A (reload_local),
+    .B (1'b0),
+    .C (shift),
+    .D (1'b0),
+    .Z (behind_next)
+  );
+
   always_ff @(posedge clk) begin
     queue        <= reload_local ? best_local[LANES-1:1] : choice[LANES-1:1];
-    queue_behind <= shift && !reload_local;
+    queue_behind <= behind_next;
     if (rst)
       for (int i = 1; i < LANES; i++)
         queue[i].valid <= 1'b0;
