@@ -50,9 +50,31 @@ def check_command(row, build, jobs, whole_group, tests):
     command = [sys.executable, "tests/tb/run_tests.py", "--group", "ci,lb",
                "--build", os.path.join(build, "tb"), "--jobs", str(jobs)]
     names = tests if tests else ([] if whole_group else (row.get("tests") or "").split())
+
+    # a listed miss fails on the design itself, so it can neither catch a fault nor be left to
+    # fail unnoticed in a whole-group run
+    misses = listed_misses()
     if names:
-        command += ["--only"] + names
+        caught_by = [name for name in names if name not in misses]
+        if not caught_by:
+            raise SystemExit(f"mutants: row {row.get('id', '?')} names only listed misses: {' '.join(names)}")
+        command += ["--only"] + caught_by
+    else:
+        command += ["--misses", MISSES]
     return command
+
+
+MISSES = "tests/tb/misses.txt"
+
+
+def listed_misses():
+    names = set()
+    with open(os.path.join(ROOT, MISSES)) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                names.add(line.split()[0])
+    return names
 
 
 def build_command(row, build, jobs):
