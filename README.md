@@ -368,7 +368,12 @@ Open:
     scheduler runs (sched-full, sched-deadline) are in neither. Two word
     amounts of one port within one statistics sweep, and more than three
     misses of one port within one sweep, are shown only by the host bench
-    (host-tb), which is not in CI.
+    (host-tb), which is not in CI. A copy of the tree with one expectation of
+    `secded_tb.sv` inverted failed `make unit-rtl-ci` with 13 passed and 1
+    failed, and with verilator, iverilog and vvp off the path all 14 failed.
+    `make test` with the benches took 52 min 13 s with three jobs (`JOBS=3
+    TB_JOBS=3`) on that machine at commit c24ca0f; its time at CI's full job
+    count was not measured.
 15. The scheduler (7,098 logic cells out of context at commit dc39dee), the builder with streamers (5,486, last counted at
     commit 275aaed) and the host (3,742) exceed their estimates of 3,500, 4,500
     and 3,000 LUTs.
