@@ -136,7 +136,7 @@ def seed_table(seeds, committed, stages, reports, clocks):
         for seed in seeds:
             figures = reports[seed]["clocks"].get(clock)
             cells.append("no figure" if figures is None else
-                         f"{figures[0]:.2f} MHz, {figures[1]:+.2f} ns" + ("" if figures[2] else " MISSED"))
+                         f"{figures[0]:.1f} MHz, {figures[1]:+.2f} ns" + ("" if figures[2] else " MISSED"))
         rows.append(f"| {clock} | " + " | ".join(cells) + " |")
     hold = []
     for seed in seeds:
