@@ -7,16 +7,32 @@ module wire_delay #(
   output logic out
 );
 
-  initial out = 1'b0;
+  // Every edge is queued with its due time and replayed in order. A fork per
+  // edge with an automatic copy of the value kept only the delay modulo one
+  // bit in Verilator 5.046, so a lane set 3.9 ns late arrived about 0.6 ns late.
+  if (DELAY == 0) begin : g_none
+    assign out = in;
+  end else begin : g_queue
+    logic values [$];
+    time  due [$];
+    event pushed;
+    logic delayed = 1'b0;
 
-  always @(in) begin
-    automatic logic value = in;
-    fork
-      begin
-        #(DELAY);
-        out = value;
-      end
-    join_none
+    always @(in) begin
+      values.push_back(in);
+      due.push_back($time + DELAY);
+      -> pushed;
+    end
+
+    always begin
+      if (due.size() == 0)
+        @(pushed);
+      #(due[0] - $time);
+      delayed = values.pop_front();
+      void'(due.pop_front());
+    end
+
+    assign out = delayed;
   end
 
 endmodule

@@ -66,5 +66,14 @@ and with a stopped clock.
 | link | `link_rx.sv`, `link_tx.sv` and `dba_pkg.sv` of commit 7612cfb, whose training payload has no seq in it | `link_tb: A with lanes 1000 a word late: 5 lock attempts, 5 locks`, `link_tb: check failed: no lock with a lane a whole word out of place`, `FAIL link_tb (1 errors)` |
 | ingest | `ingest.sv`, clear_wait dropped from the link hold | `ingest_tb: report taken while the link waits for a clear`, with the write into a half under computation, in the phase of flywheel closes with held clears, `FAIL ingest_tb (387 errors)` |
 
+Until the wire delays of `link_tb.sv` queued their edges, each edge started a
+fork with an automatic copy of its value, and in Verilator 5.046 that kept only
+the delay modulo one bit: lane 3 of B to A, set 3.9 ns late, arrived about
+0.6 ns late (measured by sampling both ends every 100 ps), so the lane skew
+beyond two unit intervals was not reached. With the queue that lane arrives
+3.9 ns late and is taken with slip 2 and skew 0 instead of slip 0 and skew 1.
+A first queue version that also queued zero delays narrowed lane 1's eye to 51
+taps and failed the eye check, so a zero delay is now a plain wire.
+
 A first lint change, `clear_index + 1'b1` written as `clear_index + 1`, was not
 reported, because Verilator does not warn on an unsized constant.
