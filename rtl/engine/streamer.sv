@@ -179,7 +179,22 @@ module streamer
   assign head_word = queue[queue_head];
   assign pop       = queue_count != 0 && pace >= 4'(WORD_CYCLES) && !fifo_full && !fifo_held && !resetting && !rst;
   assign tx_valid  = pop;
-  assign tx_word   = head_word;
+
+  // late flag of the queued trailer
+  // A trailer counted late here carries bit 61 into the TX FIFO, so that the link does not count
+  // it again if the transmitter drops it. The flag is registered a cycle ahead and equals the late
+  // compare of ended in the pop cycle, because the trailer pops at least two cycles after close.
+  // Only a trailer has kind bit 1 set among the words written here, and the transmitter clears
+  // the flag before the word goes out.
+  logic tail_late;
+
+  always_ff @(posedge clk)
+    tail_late <= earlier(tail_limit, now + cycle_time_t'(1));
+
+  always_comb begin
+    tx_word             = head_word;
+    tx_word.payload[61] = head_word.payload[61] | (head_word.kind[1] & tail_late);
+  end
 
   logic [9:0]  available;
   logic        finished, primed, closing;

@@ -19,7 +19,11 @@ module link_tx
 
   output logic [15:0] beat,
   output logic        training,
-  output logic [3:0]  trailer_toggle
+
+  // trailer outcomes per port, toggles
+  output logic [3:0]  sent_toggle,
+  output logic [3:0]  late_toggle,
+  output logic [3:0]  dropped_toggle
 );
 
   typedef enum logic [1:0] {
@@ -143,6 +147,8 @@ module link_tx
           if (read_valid) begin
             next_kind    <= read_word.kind;
             next_payload <= read_word.payload;
+            if (read_word.kind == WORD_MAP_TRAILER)
+              next_payload[61] <= 1'b0;
           end else begin
             next_kind    <= WORD_IDLE;
             next_payload <= '0;
@@ -180,14 +186,21 @@ module link_tx
 
   assign beat = shift[79:64];
 
-  // trailers sent, for MAPS_SENT
-  // A port's toggle flips when the last beat of its trailer goes to the serializer, the point
-  // after which neither training nor a reset takes the word back. The toggles have no reset,
-  // because a reset could flip one and count a map that was never sent.
-  logic       trailer_loaded;
+  // trailer outcomes
+  // A trailer whose last beat goes to the serializer is sent, and neither training nor a reset
+  // takes it back after that beat. Bit 61 of a trailer in the FIFO marks a map that the streamer
+  // has already counted late. A trailer read while training is dropped, and only an unmarked one
+  // flips the dropped toggle, so that no map counts twice in DEADLINE_MISSES. Two trailers of one
+  // port are at least two words apart in the FIFO, so a toggle flips at most once in two cycles
+  // and the engine clock sees every flip. The toggles have no reset, because a reset could flip
+  // one and count a map that was never sent.
+  logic       next_late, trailer_loaded, trailer_late;
   logic [1:0] trailer_port;
+  logic       dropping, drop_pending;
   /* verilator lint_off PROCASSINIT */
-  logic [3:0] trailer_flip = '0;
+  logic [3:0] sent_flip = '0;
+  logic [3:0] late_flip = '0;
+  logic [3:0] dropped_flip = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
@@ -196,12 +209,31 @@ module link_tx
     else if (phase == 3'd4) begin
       trailer_loaded <= next_kind == WORD_MAP_TRAILER;
       trailer_port   <= next_payload[63:62];
+      trailer_late   <= next_late;
     end
 
-    if (phase == 3'd4 && trailer_loaded && !rst)
-      trailer_flip[trailer_port] <= !trailer_flip[trailer_port];
+    if (phase == 3'd1)
+      next_late <= read_word.payload[61];
+
+    if (phase == 3'd4 && trailer_loaded && !rst) begin
+      if (trailer_late)
+        late_flip[trailer_port] <= !late_flip[trailer_port];
+      else
+        sent_flip[trailer_port] <= !sent_flip[trailer_port];
+    end
   end
 
-  assign trailer_toggle = trailer_flip;
+  // a read while training returns its word two cycles later in read_word
+  always_ff @(posedge clk) begin
+    dropping     <= fifo_read && training;
+    drop_pending <= dropping;
+
+    if (drop_pending && read_valid && read_word.kind == WORD_MAP_TRAILER && !read_word.payload[61])
+      dropped_flip[read_word.payload[63:62]] <= !dropped_flip[read_word.payload[63:62]];
+  end
+
+  assign sent_toggle    = sent_flip;
+  assign late_toggle    = late_flip;
+  assign dropped_toggle = dropped_flip;
 
 endmodule

@@ -42,7 +42,10 @@ module dba_link
   output logic        tx_full,
   output logic        tx_in_reset,
   output logic        tx_training,
-  output logic [3:0]  maps_sent
+  output logic [3:0]  maps_sent,
+  output logic [3:0]  maps_dropped,
+  output logic [3:0]  maps_lost,
+  output logic [3:0][8:0] lost_count
 );
 
   // forwarded clock activity
@@ -241,7 +244,7 @@ module dba_link
   );
 
   // transmitter
-  logic [3:0] trailer_toggle;
+  logic [3:0] sent_toggle, late_toggle, dropped_toggle;
 
   link_tx u_tx (
     .clk         (tx_sclk),
@@ -255,7 +258,9 @@ module dba_link
     .status_toggle (tx_status[0]),
     .beat        (tx_beat),
     .training    (training),
-    .trailer_toggle (trailer_toggle)
+    .sent_toggle    (sent_toggle),
+    .late_toggle    (late_toggle),
+    .dropped_toggle (dropped_toggle)
   );
 
   // training into the engine domain, where the streamer discards maps
@@ -265,18 +270,74 @@ module dba_link
     .out (tx_training)
   );
 
-  // trailers sent into the engine domain, one toggle per port
-  logic [3:0] trailer_seen, trailer_last;
+  // trailer outcomes into the engine domain, one toggle per port and outcome
+  logic [3:0] sent_seen, sent_last, late_seen, late_last, dropped_seen, dropped_last;
 
-  link_sync_bit #(.WIDTH(4)) u_trailer_sync (
+  link_sync_bit #(.WIDTH(8)) u_trailer_sync (
     .clk (eng_clk),
-    .in  (trailer_toggle),
-    .out (trailer_seen)
+    .in  ({late_toggle, sent_toggle}),
+    .out ({late_seen, sent_seen})
   );
 
+  link_sync_bit #(.WIDTH(4)) u_dropped_sync (
+    .clk (eng_clk),
+    .in  (dropped_toggle),
+    .out (dropped_seen)
+  );
+
+  logic [3:0] on_time_sent;
+
   always_ff @(posedge eng_clk) begin
-    trailer_last <= trailer_seen;
-    maps_sent    <= eng_rst ? '0 : trailer_seen ^ trailer_last;
+    sent_last    <= sent_seen;
+    late_last    <= late_seen;
+    dropped_last <= dropped_seen;
+    on_time_sent <= eng_rst ? '0 : sent_seen ^ sent_last;
+    maps_sent    <= eng_rst ? '0 : (sent_seen ^ sent_last) | (late_seen ^ late_last);
+    maps_dropped <= eng_rst ? '0 : dropped_seen ^ dropped_last;
+  end
+
+  // trailers lost in a TX FIFO reset
+  // Each port counts the trailers written without the late flag that have been neither sent nor
+  // dropped. A transmitter reset empties the FIFO and the transmitter's own registers without a
+  // word read, so the trailers still counted when the write side leaves its hold are lost. The
+  // hold ends two clock crossings after the transmitter reset, and every toggle flipped before the
+  // reset has reached this count by then. Outcomes of trailers from before an engine reset can
+  // still arrive after it, so the count stops at zero.
+  logic       written_valid, written_late;
+  logic [1:0] written_port;
+  logic [1:0] hold_seen;
+
+  always_ff @(posedge eng_clk) begin
+    written_valid <= tx_write && tx_word.kind == WORD_MAP_TRAILER;
+    written_late  <= tx_word.payload[61];
+    written_port  <= tx_word.payload[63:62];
+    hold_seen     <= {hold_seen[0], tx_wr_in_reset};
+  end
+
+  logic hold_end;
+
+  assign hold_end = hold_seen[1] && !hold_seen[0];
+
+  for (genvar q = 0; q < 4; q++) begin : g_outstanding
+    logic [8:0] outstanding, settled;
+    logic       written;
+    logic [1:0] resolved;
+
+    assign written  = written_valid && !written_late && written_port == 2'(q);
+    assign resolved = 2'(on_time_sent[q]) + 2'(maps_dropped[q]);
+    assign settled  = outstanding + 9'(written) < 9'(resolved) ? '0 : outstanding + 9'(written) - 9'(resolved);
+
+    always_ff @(posedge eng_clk) begin
+      maps_lost[q]  <= !eng_rst && hold_end && outstanding != '0;
+      lost_count[q] <= outstanding;
+
+      if (eng_rst)
+        outstanding <= '0;
+      else if (hold_end)
+        outstanding <= 9'(written);
+      else
+        outstanding <= settled;
+    end
   end
 
 endmodule

@@ -217,7 +217,8 @@ module dba_top
   logic [2:0][31:0] arrival_frame;
   logic [2:0]       tx_write, tx_full, tx_in_reset, tx_training;
   fifo_word_t [2:0] tx_word;
-  logic [2:0][3:0]  maps_sent;
+  logic [2:0][3:0]  maps_sent, maps_dropped, maps_lost;
+  logic [2:0][3:0][8:0] lost_count;
 
   dba_link u_link0 (
     .eng_clk         (eng_clk),
@@ -250,7 +251,10 @@ module dba_top
     .tx_full         (tx_full[0]),
     .tx_in_reset     (tx_in_reset[0]),
     .tx_training     (tx_training[0]),
-    .maps_sent       (maps_sent[0])
+    .maps_sent       (maps_sent[0]),
+    .maps_dropped    (maps_dropped[0]),
+    .maps_lost       (maps_lost[0]),
+    .lost_count      (lost_count[0])
   );
 
   dba_link u_link1 (
@@ -284,7 +288,10 @@ module dba_top
     .tx_full         (tx_full[1]),
     .tx_in_reset     (tx_in_reset[1]),
     .tx_training     (tx_training[1]),
-    .maps_sent       (maps_sent[1])
+    .maps_sent       (maps_sent[1]),
+    .maps_dropped    (maps_dropped[1]),
+    .maps_lost       (maps_lost[1]),
+    .lost_count      (lost_count[1])
   );
 
   dba_link u_link2 (
@@ -318,7 +325,10 @@ module dba_top
     .tx_full         (tx_full[2]),
     .tx_in_reset     (tx_in_reset[2]),
     .tx_training     (tx_training[2]),
-    .maps_sent       (maps_sent[2])
+    .maps_sent       (maps_sent[2]),
+    .maps_dropped    (maps_dropped[2]),
+    .maps_lost       (maps_lost[2]),
+    .lost_count      (lost_count[2])
   );
 
   // report ingest
@@ -491,7 +501,7 @@ module dba_top
   logic [PORTS-1:0][15:0]      lead_time, generation;
   logic [PORTS-1:0]            batch_pending, batch_applied, port_busy;
   mode_t [PORTS-1:0]           port_mode;
-  logic [PORTS-1:0][1:0]       deadline_miss;
+  logic [PORTS-1:0][1:0]       schedule_miss, deadline_miss;
   logic [LANES-1:0]            map_built;
   port_t [LANES-1:0]           map_built_port;
   logic [LANES-1:0][15:0]      idle_words, granted_words;
@@ -542,7 +552,7 @@ module dba_top
     /* verilator lint_off PINCONNECTEMPTY */
     .maps_sent           (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .deadline_miss       (deadline_miss),
+    .deadline_miss       (schedule_miss),
     .map_built           (map_built),
     .map_built_port      (map_built_port),
     .idle_words          (idle_words),
@@ -551,6 +561,24 @@ module dba_top
     .header_port         (header_port),
     .header_frame        (header_frame)
   );
+
+  // misses of the transmitters
+  // A map that a transmitter drops or loses in a reset after its trailer reached the TX FIFO joins
+  // the scheduler's misses here. The statistics and the alarm take at most three misses of a port
+  // a cycle, so these wait in a count of their own and go one a cycle beside the scheduler's.
+  for (genvar p = 0; p < PORTS; p++) begin : g_link_miss
+    logic [9:0] waiting, arrived;
+    logic       take;
+
+    assign arrived = 10'(maps_dropped[p / 4][p % 4])
+                     + (maps_lost[p / 4][p % 4] ? 10'(lost_count[p / 4][p % 4]) : 10'd0);
+    assign take    = waiting != '0 && schedule_miss[p] != 2'd3;
+
+    always_ff @(posedge eng_clk) begin
+      waiting          <= eng_rst ? '0 : waiting + arrived - 10'(take);
+      deadline_miss[p] <= eng_rst ? '0 : schedule_miss[p] + 2'(take);
+    end
+  end
 
   // map totals to the statistics, one lane per cycle
   // A lane finishes a map at most once per computation, so a total waits
