@@ -338,6 +338,9 @@ flow/crossings.tsv, which the two checks below read.
    eng         tx          own and peer locked, status toggle, from  level and toggle, two flops each  6.67
                            a copy register
    tx          eng         transmitter training                      level, two flops                  11.1
+   tx          eng         trailers sent, on time and late apart     toggle per port, two flops        11.1
+   tx          eng         trailers dropped in training, at most     toggle per port, two flops        11.1
+                           one flip in two tx cycles
    ctrl        eng         request toggle                            two flops                         11.1
    ctrl        eng         command, address and write data           held from before the toggle       11.1
    eng         ctrl        acknowledge toggle                        two flops                         20.0

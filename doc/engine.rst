@@ -685,7 +685,30 @@ a full or held write side, and assertions of the FIFO check both in every
 testbench run. The streamer sees training up to four engine cycles after the
 transmitter starts it, two synchronizer flops and its own register. A word
 written in those cycles is dropped by the transmitter with the rest of the
-FIFO, and a trailer among them counts in MAPS_SENT.
+FIFO.
+
+Every trailer that enters the TX FIFO ends in one of three ways. Its last beat
+enters the serializer and the map counts in MAPS_SENT, training drops it, or a
+transmitter reset empties the FIFO or the transmitter's registers before that
+beat. A dropped or lost trailer counts in DEADLINE_MISSES. The transmitter
+flips one toggle per port for trailers sent on time, one for trailers sent
+late and one for trailers dropped, and all three cross to the engine through
+two flops each. A transmitter reset gives no sign of the words it takes, so
+the link keeps a count per port of trailers written and not yet sent or
+dropped. The FIFO's write side is held from the reset until the handshake has
+crossed both ways, by which time every toggle flipped before the reset has
+arrived, and the trailers still counted when the hold ends are lost. Lost
+maps wait in a count of their own and join the port's other misses at most one
+per engine cycle, because the statistics take at most three misses of a port
+in a cycle.
+
+A trailer that the streamer counts late when it enters the FIFO carries bit 61
+of its payload set in the FIFO, and the transmitter clears the bit before the
+word goes out. A trailer marked in this way is left out of the dropped toggle
+and the count of trailers written, so its map counts once. The streamer
+registers the late compare a cycle ahead, and the trailer leaves the queue at
+least two cycles after it is closed, so the mark and the streamer's own count
+agree.
 
 A map that has not started when its port is dispatched again is dropped. A map
 that has started goes on while the next computation of its port builds the
@@ -710,13 +733,18 @@ for it.
    Event                                                   DEADLINE_MISSES
    ======================================================  =========================
    trailer written into the TX FIFO later than the         +1, and the map counts in
-   deadline less 0.5 µs                                    MAPS_SENT
+   deadline less 0.5 µs                                    MAPS_SENT if its trailer
+                                                           is sent
    map dropped before it started, at the next dispatch     +1
    of its port
    map abandoned in flight, at the second dispatch of its  +1
    port after its own
-   map in flight, or its trailer still queued, when a      +1
-   transmitter reset or training begins
+   map in flight, or its trailer still in the streamer's   +1
+   queue, when a transmitter reset or training begins
+   trailer in the TX FIFO or the transmitter, dropped by   +1 unless counted late,
+   training                                                not in MAPS_SENT
+   trailer in the TX FIFO or the transmitter, lost in a    +1 unless counted late,
+   transmitter reset                                       not in MAPS_SENT
    map that comes due while the transmitter is in reset    no count, nor in MAPS_SENT
    or trains, discarded whole
    closed window waiting for a lane, dropped when the      +1

@@ -224,7 +224,8 @@ other traffic with rx_locked = 0 in its status words, so the static maps of a
 port whose inbound direction has failed still reach the MAC. While a transmitter
 sends training words, its streamer discards each map whole, counting it neither
 as sent nor as missed, and the transmitter drops the words already queued in its
-FIFO, so no part of a map queued before training is sent after it. Training words also
+FIFO, so no part of a map queued before training is sent after it. A map whose
+trailer is among the dropped words counts in DEADLINE_MISSES. Training words also
 carry seq and crc8, so a receiver aligns on them with the same check as on any
 other word.
 
@@ -402,8 +403,9 @@ Register map
    0x9     REPORTS_REJECTED   RO    reports rejected by window or slot, counter
    0xA     MAPS_SENT          RO    maps whose trailer the transmitter sent,
                                     counter
-   0xB     DEADLINE_MISSES    RO    maps late, dropped or abandoned, and windows
-                                    dropped without a computation, counter
+   0xB     DEADLINE_MISSES    RO    maps late, dropped, abandoned or lost in the
+                                    transmitter, and windows dropped without a
+                                    computation, counter
    0xC     IDLE_WORDS         RO    words left idle (C minus map end), counter
    0xD     LB_CREDIT_WORDS    RO    words granted from credit to slots with
                                     lb = 1, the sum of a_used, counter
@@ -435,9 +437,20 @@ or to the statistics. The transmitter flips a toggle of the port at that beat,
 and the toggle reaches the statistics through two synchronizer flops and an
 edge detect, at most four engine cycles after the beat. A map whose toggle
 reaches the statistics during an engine reset is not counted. A late map whose
-trailer is sent counts in MAPS_SENT and in DEADLINE_MISSES. A map whose trailer
-entered the TX FIFO before the streamer saw the training or the reset, and
-which the transmitter then dropped, counts in neither.
+trailer is sent counts in MAPS_SENT and in DEADLINE_MISSES.
+
+DEADLINE_MISSES counts once every map that its MAC does not receive complete
+before the deadline, as listed in the engine chapter, section Map streaming. A
+map whose trailer entered the TX FIFO and which training or a transmitter reset
+then stops before the trailer's last beat counts in DEADLINE_MISSES and not in
+MAPS_SENT. The transmitter flips a second toggle of the port for each such
+trailer that training drops, and the miss reaches the statistics at most eight
+engine cycles after the transmitter reads the trailer from the FIFO. A
+transmitter reset empties the FIFO without reading it, so the engine keeps a
+count per port of trailers written and neither sent nor dropped, and counts
+them as misses, one per engine cycle, from the fourth engine cycle after the
+FIFO's write side leaves the reset. A map that was already counted late when
+its trailer entered the FIFO is not counted again when it is dropped or lost.
 
 Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
 one counter per engine cycle and add what has changed since the last visit.
