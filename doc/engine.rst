@@ -666,8 +666,9 @@ Rejected arrivals
 
 An arrival that finds both capture entries of its port waiting is rejected,
 also in the cycle in which a visit takes one of them. Every later arrival of the
-port is rejected too until ingest has taken the marker of the last rejected
-one, so that the rejected arrivals of a port are always its latest. A MAC sends
+port is rejected too until the marker of the last rejected one, taken by
+ingest, has been handled at a visit (below), so that the rejected arrivals of a
+port are always its latest. A MAC sends
 markers this close only in error: a third waiting arrival needs three markers
 of one port within the 12 cycles between two visits, or two markers while a
 dynamic window of the port waits for ingest.

@@ -122,6 +122,7 @@ module scheduler
 
   // per-port flags
   logic [PORTS-1:0]        arrival_pending, arrival_head, arrival_full, arrival_pop;
+  logic [PORTS-1:0]        rejecting, late_arrival;
   logic [PORTS-1:0]        taken, waits_ingest;
   logic [PORTS-1:0][2:0]   unread, needed;
   logic [PORTS-1:0]        behind, incomplete;
@@ -148,8 +149,8 @@ module scheduler
 
   // Arrivals wait in a capture RAM per link until their port is visited, timed by the cycle in
   // which they reach the scheduler, a fixed latency after the pins whatever ingest holds. Each port
-  // has two entries, because two of its markers can arrive a word apart, and a third arrival
-  // before the visit replaces the second.
+  // has two entries, because two of its markers can arrive a word apart. An arrival that finds both
+  // waiting is rejected and seen again when ingest takes its marker.
   capture_t [LINKS-1:0]    capture_read;
   logic [3:0]              visit;
 
@@ -163,13 +164,16 @@ module scheduler
       assign pending[q] = arrival_pending[4*m+q];
     end
 
-    // The entry after the older arrival of the port, which is the second entry when both are
-    // taken. The slot does not depend on the visit's pop, so that the write address comes from
-    // registers, and an arrival in the cycle of a pop from a full queue still replaces the second.
-    assign slot = head[arrival_port[m]] ^ pending[arrival_port[m]];
+    // The entry after the older arrival of the port. The slot and the write enable do not depend on
+    // the visit's pop, so that they come from registers, and an arrival in the cycle of a pop from
+    // two waiting entries is rejected.
+    logic refused;
+
+    assign slot    = head[arrival_port[m]] ^ pending[arrival_port[m]];
+    assign refused = arrival_full[{2'(m), arrival_port[m]}] || rejecting[{2'(m), arrival_port[m]}];
 
     always_ff @(posedge clk)
-      if (arrival_valid[m])
+      if (arrival_valid[m] && !refused)
         capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, up: link_up[m]};
 
     assign capture_read[m] = capture_ram[{visit[1:0], head[visit[1:0]]}];
@@ -250,7 +254,11 @@ module scheduler
     s1_port    <= visit;
     s1_state   <= state_read;
     s1_capture <= capture_read[visit[3:2]];
-    s1_marker  <= arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]);
+    s1_marker  <= (arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]))
+                  || (late_arrival[visit] && taken[visit]);
+    // a rejected arrival is handled when ingest has taken its marker, dated by this visit
+    if (late_arrival[visit])
+      s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, up: link_up[visit[3:2]]};
     s1_taken   <= taken[visit];
     s1_lead    <= lead_time[visit];
     s1_taken_frame <= taken_frame[visit[3:2]];
@@ -941,27 +949,34 @@ module scheduler
 
     // The visit takes the older arrival unless the ready window still waits for ingest, which
     // leaves the arrival in its entry with its time. A second waiting arrival is taken anyway, so
-    // that no arrival is replaced while the port waits.
+    // that the port keeps an entry free while it waits.
     logic [1:0] arrivals, arrivals_next;
+    logic       stored;
 
+    assign stored         = arrived && !arrival_full[p] && !rejecting[p];
     assign arrival_pop[p] = s1_valid && visit == port_t'(p) && arrival_pending[p]
                             && !(waits_ingest[p] && !arrival_full[p]);
-    assign arrivals_next  = rst ? '0 : arrivals + 2'(arrived && arrivals != 2'd2) - 2'(arrival_pop[p]);
+    assign arrivals_next  = rst ? '0 : arrivals + 2'(stored) - 2'(arrival_pop[p]);
 
-    // Arrivals not yet taken by ingest, and of those the ones up to the marker that closed the ready
-    // window, which are all but the arrivals still waiting for a visit. Ingest holds its link at
-    // most for the rest of a computation of one of the link's ports, so fewer than eight markers
-    // of a port wait.
-    logic [2:0] unread_next, needed_next;
+    // Stored arrivals not yet taken by ingest, and of those the ones up to the marker that closed
+    // the ready window, which are all but the arrivals still waiting for a visit. Ingest holds its
+    // link at most for the rest of a computation of one of the link's ports, so fewer than eight
+    // markers of a port wait.
+    // Rejected arrivals are counted apart. They are always the latest of the port, so ingest takes
+    // their markers after those of every stored arrival.
+    logic [2:0] unread_next, needed_next, rejected, rejected_next;
     logic       applied;
 
     assign applied = visited && s5_apply;
 
     always_comb begin
-      if (rst || !link_up[M])
-        unread_next = '0;
-      else
-        unread_next = unread[p] + 3'(arrived) - 3'(applied && unread[p] != '0);
+      if (rst || !link_up[M]) begin
+        unread_next   = '0;
+        rejected_next = '0;
+      end else begin
+        unread_next   = unread[p] + 3'(stored) - 3'(applied && unread[p] != '0);
+        rejected_next = rejected + 3'(arrived && !stored) - 3'(applied && unread[p] == '0 && rejected != '0);
+      end
 
       if (rst || !link_up[M])
         needed_next = '0;
@@ -997,7 +1012,11 @@ module scheduler
       if (marked)
         taken[p] <= 1'b1;
       unread[p]     <= unread_next;
-      behind[p]     <= unread_next != '0;
+      behind[p]     <= unread_next != '0 || rejected_next != '0;
+      rejected      <= rejected_next;
+      rejecting[p]  <= rejected_next != '0;
+      // every stored arrival taken, so the marker that ingest takes next is a rejected one
+      late_arrival[p] <= rejected_next != '0 && unread_next == '0;
       needed[p]     <= needed_next;
       incomplete[p] <= needed_next != '0;
 
