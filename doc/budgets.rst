@@ -25,8 +25,10 @@ Deadline and issue rate
    pass turnaround per port (allowance)            144     engine cycles
    issue rate r (assumed until measured)           0.70
    status word period                              256     words
-   window close to dispatch (measured)             22      engine cycles
-   lane end to the next dispatch (measured)        11      engine cycles
+   first window close to dispatch (derived)        21      engine cycles
+   any window close to dispatch (derived)          49      engine cycles
+   lane end to dispatch, settled choice (derived)  3       engine cycles
+   lane end to dispatch, any (derived)             33      engine cycles
    pass 3 start to the map header (measured)       10      engine cycles
    idle word slots in a stream of maps (measured)  1       words
    receive fabric clock                            150     MHz
@@ -100,28 +102,18 @@ link's words out of order, with a buffer per link for the reports held behind
 the clear, and would change the ownership of report halves that the link model
 checks.
 
-From the close, the scheduler, the builder and the streamer add the latencies
-measured by the scheduler's full-size bench, which runs 125 µs frames and maps
-of 512 records and models every lane at exactly the pass time of this budget.
-Each figure is the longest seen where nothing else held the port or the map
-back, over 34 link staggers, four seeds and r = 0.72 and 0.75. The bench holds
-every map to its deadline less the marker path, which it does not model, and
-it closes windows by flywheels a guard time after their boundaries.
+From the close, the scheduler adds the dispatch waits derived below (Dispatch
+waits), and the builder and the streamer add the latencies measured by the
+scheduler's full-size bench, which runs 125 µs frames and maps of 512 records
+and models every lane at exactly the pass time of this budget. Each measured
+figure is the longest seen where nothing else held the map back, over 34 link
+staggers, four seeds and r = 0.72 and 0.75. The bench holds every map to its
+deadline less the marker path, which it does not model, and it closes windows
+by flywheels a guard time after their boundaries.
 ``make -f tests/unit_rtl/sched/sched.mk sched-deadline`` repeats these runs,
-and tools/budget.py fails when a run misses a deadline or exceeds a measured
-figure.
+and tools/budget.py fails when a run misses a deadline, exceeds a measured
+figure or shows a dispatch wait above its derived bound.
 
-- A port is dispatched onto a free lane at most 22 cycles after its window
-  closes. A marker waits up to a round of 12 cycles for the visit of its port,
-  the visit takes 5 cycles to make the port ready, and the dispatch 4 more.
-  A flywheel close in the stagger spread+3000 of seed 1 took a cycle more,
-  because its port became ready in the two cycles in which a round's
-  candidates pass to the choice and waited for the next round, so this figure
-  too is the longest seen and not a derived bound.
-- A lane that ends while a port waits is given that port at most 11 cycles
-  later. Runs at r = 0.68 and 0.70 never took more than 5 cycles, but runs at
-  0.72 and 0.75 took up to 11, so the figure depends on the timing of the
-  runs and is not a derived bound.
 - The map header enters the TX FIFO at most 10 cycles after pass 3 starts.
 - The streamer leaves one word slot idle after each header. In a stream of
   maps only the first of these costs link time, because the transmitter fills
@@ -137,24 +129,30 @@ Aligned boundaries
    3T minus one pass. The markers of a shared boundary arrive a word apart, so
    when flywheels close the windows, the second window of a link closes a word
    after the first, 2.30 µs after the boundary, and one lane of the first
-   round starts that much later. The dispatch, two lane turnovers and the map
-   start add 54 cycles. The condition is
+   round starts that much later. That window and the two lane turnovers
+   follow other dispatches, so they take the bounds for any window and any
+   lane end. The dispatch, two lane turnovers and the map start add
+   125 cycles. The condition is
 
-   2.30 µs + (4,096 / r + 384 + 54) / 90 MHz + 34.47 µs ≤ 113.8 µs
+   2.30 µs + (4,096 / r + 384 + 125) / 90 MHz + 34.47 µs ≤ 113.8 µs
 
-   which holds for r ≥ 0.631.
+   which holds for r ≥ 0.638.
 
 Staggered boundaries
    The four boundaries of link 2 come 0.1 µs before those of links 0 and 1.
    The ports of link 2 then take all four lanes, and the first port of link 0
    starts one T and one lane turnover later. The dispatch key gives the second
    round two ports of each of links 0 and 1, and the four maps of link 0 can
-   leave back to back from the start of its first pass 3. The dispatch, the
-   turnover and the map start add 43 cycles. The condition is
+   leave back to back from the start of its first pass 3. The first window of
+   link 2 is the first candidate of the frame, and the first lane end finds
+   the first port of link 0 settled in the dispatch choice, because the
+   windows of links 0 and 1 have waited for a whole computation with no
+   dispatch. The dispatch, the turnover and the map start therefore add
+   21 + 3 + 10 = 34 cycles. The condition is
 
-   2.26 µs + (2,560 / r + 240 + 43) / 90 MHz + 68.87 µs ≤ 113.8 µs
+   2.26 µs + (2,560 / r + 240 + 34) / 90 MHz + 68.87 µs ≤ 113.8 µs
 
-   which holds for r ≥ 0.720. Times are counted from the link 2 boundary,
+   which holds for r ≥ 0.718. Times are counted from the link 2 boundary,
    which is pessimistic by the 0.1 µs stagger. A smaller stagger gives the
    same result, and a larger one leaves links 0 and 1 more time. The four
    windows of link 2 can be dispatched together only when their flywheels
@@ -179,27 +177,28 @@ Staggered boundaries
    four maps in a stream with status words                     68.87   µs
    port computation T at r = 1                                 18.67   µs
    port computation T at r = 0.70                              25.98   µs
-   aligned, last pass 3 start at r = 0.70                      72.07   µs
-   aligned, last word at r = 0.70                              106.64  µs
-   aligned, slack at r = 0.70                                  7.16    µs
-   aligned, minimum r                                          0.631
-   staggered, first pass 3 start of link 0 at r = 0.70         45.93   µs
-   staggered, last word at r = 0.70                            114.91  µs
-   staggered, slack at r = 0.70                                −1.11   µs
-   staggered, slack at the pass mark                           0.02    µs
-   staggered, minimum r                                        0.720
-   staggered, minimum r without status words                   0.715
-   staggered, minimum r without the measured latencies         0.712
+   aligned, last pass 3 start at r = 0.70                      72.86   µs
+   aligned, last word at r = 0.70                              107.43  µs
+   aligned, slack at r = 0.70                                  6.37    µs
+   aligned, minimum r                                          0.638
+   staggered, first pass 3 start of link 0 at r = 0.70         45.83   µs
+   staggered, last word at r = 0.70                            114.81  µs
+   staggered, slack at r = 0.70                                −1.01   µs
+   staggered, slack at the pass mark                           0.12    µs
+   staggered, minimum r                                        0.718
+   staggered, minimum r without status words                   0.713
+   staggered, minimum r without the scheduler's latencies      0.712
    pass mark for the measured issue rate                       0.72
    ==========================================================  ======  =====
 
 The staggered case sets the bar. The issue rate measured in the full-length
-runs must reach 0.72, which leaves 0.02 µs of slack in the staggered case,
-less than two engine cycles, so two more cycles on its path raise the pass
-mark to 0.73. The assumed rate of 0.70 no longer meets the staggered case,
-which it misses by 1.11 µs, and it leaves 7.2 µs in the aligned case. Without
-the measured latencies the staggered case would need 0.712, and without the
-status words 0.715.
+runs must reach 0.72, which leaves 0.12 µs of slack in the staggered case,
+about ten engine cycles, so eleven more cycles on its path raise the pass
+mark to 0.73. With the bench's longest waits of 22 and 11 cycles in place of
+the derived 21 and 3, the case kept 0.02 µs. The assumed rate of 0.70 no
+longer meets the staggered case, which it misses by 1.01 µs, and it leaves
+6.4 µs in the aligned case. Without the dispatch waits and the map start the
+staggered case would need 0.712, and without the status words 0.713.
 
 .. table:: Evaluation demand
 
@@ -264,6 +263,79 @@ The full-length runs other than full_worst measure r without host table reads.
 A table read takes at most one port A cycle of one bank from the lanes, the
 cycle of its grant, also while ingest writes the report row it reads. The bank
 conflict bound below counts it.
+
+Dispatch waits
+~~~~~~~~~~~~~~
+
+The scheduler visits one port per engine cycle, so every port once in a round
+of 12 cycles. A window that its visit makes ready is a dispatch candidate from
+the visit's sixth stage on, unless it waits for ingest. A candidate is taken
+into the dispatch choice at once by its visit when the choice is empty, and
+otherwise by the key comparison of the round (engine chapter, section
+Scheduler). The bounds below hold while a lane is free, no candidate is held
+back and no window is dropped. A candidate is held back while its port
+computes, its half waits for a clear, its posted batch is pending, or it is
+dynamic and its link is down. A window is dropped when the next window of its
+port closes or a resynchronizing marker arrives.
+
+.. table:: Dispatch waits
+
+   =========================================================  ======  =============
+   Step                                                       Value   Unit
+   =========================================================  ======  =============
+   close at the scheduler's inputs to the visit               12      engine cycles
+   visit to the candidate                                     6       engine cycles
+   candidate to dispatch, taken at its visit                  3       engine cycles
+   candidate to dispatch, taken by a round                    31      engine cycles
+   lane end to the lane seen free                             2       engine cycles
+   =========================================================  ======  =============
+
+A close reaches the scheduler as an arrival or a taken marker, whose flag is
+registered once before the visits read it, or as the time at which a
+flywheel is due. The port's next visit comes at most 11 cycles later, so a
+close waits up to 12 cycles for its visit. The visit writes the port's state
+in its fifth stage, and the window is a candidate in the sixth.
+
+A candidate whose visit finds the choice empty and no round passing its
+candidates to the choice enters the choice in the next cycle, the choice
+settles for a cycle, and the dispatch leaves in the cycle after that. This is
+always so for the first candidate after 24 cycles without one, because the
+keys that a round passes on were judged at visits 6 to 17 cycles before the
+round ends, and a stale choice is dropped within 4 cycles. The first window
+close to dispatch is therefore 12 + 6 + 3 = 21 cycles at most.
+
+Any other candidate can miss the early take. The registered visits of ports 4
+and 5 fall into the two cycles in which a round passes its candidates to the
+choice, and a visit can find the choice still holding candidates that have
+since been dispatched.
+The first round whose keys were all judged after the wait began ends at most
+17 + 11 cycles after it began. None of those keys can be stale, since nothing
+was dispatched or dropped since, so the smallest is a port that can be
+dispatched, and it leaves 3 cycles after the round ends. Any window close to
+dispatch is therefore 12 + 6 + 31 = 49 cycles at most.
+
+The scheduler sees a lane free two cycles after the lane reports its end.
+When candidates have waited 29 cycles with no dispatch and no drop, the choice
+holds the smallest key, settled, or takes it from a round in the cycle before
+with one cycle to settle, so the lane is given a port at most 3 cycles after
+its end. Otherwise the wait for a round applies from the cycle in which the
+lane is seen free, 2 + 31 = 33 cycles at most.
+
+Three simulation assertions in the scheduler check these bounds in every
+testbench and bench run. The first fails when no dispatch follows within 31
+cycles while a lane is free, a candidate waits, none is held back and none is
+dropped. The second fails when the first candidate after 24 cycles without
+one, with a lane free, is not dispatched 3 cycles after its visit's sixth
+stage. The third fails when a lane end after 29 such cycles without a
+dispatch is not followed by a dispatch within 3 cycles. Each was seen to
+fire in the scheduler's bench (sched-bench) on a copy of the design with a
+longer wait: the first choice settling for two cycles, a lane taken only after
+three cycles free, and a round's candidates passed on every fourth round with
+no early take while the round has a candidate. The
+scheduler's full-size bench measured at most 22 cycles from a close at the
+inputs of sched_top, one register before the scheduler, and 11 from a lane
+end (commit 0035bdc), within the bounds for any window and any lane end, and
+tools/budget.py checks its logs against those bounds.
 
 Link occupancy
 --------------
@@ -678,8 +750,8 @@ port computes fewer slots than the budget assumes.
    lane cycles lost to one forced read, at most            4       engine cycles
    lost lane cycles per frame, at most                     220     engine cycles
    lowest issue rate                                       0.982
-   staggered, last word with every lost cycle on its path  105.16  µs
-   staggered, slack then                                   8.64    µs
+   staggered, last word with every lost cycle on its path  105.06  µs
+   staggered, slack then                                   8.74    µs
    ======================================================  ======  =============
 
 One forced read is counted for every sweep start and one more for the first
@@ -688,7 +760,7 @@ start. The two cannot happen together, because a start that lands on three
 occupied phases in a row leaves no spacing of two, so no pattern reaches the
 bound. The lowest issue rate rounds down. The last two rows put every lane
 cycle that a frame can lose on the path of the staggered case, at r = 1
-otherwise, and the last word still leaves 8.64 µs before the deadline. Only the
+otherwise, and the last word still leaves 8.74 µs before the deadline. Only the
 sweeps of one frame can overlap that path, because the maps of the frame before
 are complete 11.2 µs before its first boundary.
 
@@ -711,7 +783,7 @@ lanes of its bank keep port A in those cycles, and the read then takes the one
 cycle of its grant, as any forced read does. A held read moves no phase, so it
 allows no further forced read either. Ingest's writes therefore add nothing to
 the bound above, which holds with report rows held: the lowest issue rate of
-0.982 stays above the pass mark of 0.72, and the staggered case keeps 8.64 µs
+0.982 stays above the pass mark of 0.72, and the staggered case keeps 8.74 µs
 with every lost cycle on its path.
 
 The testbench runs full_stagger_report_hold and full_stagger_2us_report_hold

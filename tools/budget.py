@@ -52,9 +52,19 @@ def budget_rules():
     toggle_cycles = 16      # receive cycles, last beat at the pins to the arrival toggle
     arrival_cycles = 5      # cycles, toggle synchronizer to the arrival at the scheduler
 
+    # dispatch waits from the scheduler's visits and rounds, with a lane free
+    visit_wait = 12         # cycles, flag register and the port's visit, one port a cycle
+    visit_to_candidate = 6  # cycles, visit pipeline to the ready window
+    early_take = 3          # cycles, registered visit, first choice, settle
+    clean_round = 17 + 11   # cycles, first round judged wholly after the wait began, at most a round on
+    reload_to_dispatch = 3  # cycles, registered reload, first choice, settle
+    lane_seen_free = 2      # cycles, end report and the registered readiness
+    close_first = visit_wait + visit_to_candidate + early_take
+    close_any = visit_wait + visit_to_candidate + clean_round + reload_to_dispatch
+    turnover_settled = lane_seen_free + 1
+    turnover_any = lane_seen_free + clean_round + reload_to_dispatch
+
     # measured on the scheduler's full-size bench
-    close_latency = 22      # cycles, window close to dispatch onto a free lane
-    turnover = 11           # cycles, lane end to the next dispatch
     start_latency = 10      # cycles, pass 3 start to the map header
     idle_slots = 1          # words, idle slot after the first header of a stream
 
@@ -68,8 +78,10 @@ def budget_rules():
     rule(t, "pass turnaround per port (allowance)", turnaround)
     rule(t, "issue rate r (assumed until measured)", r_assumed)
     rule(t, "status word period", status_period)
-    rule(t, "window close to dispatch (measured)", close_latency)
-    rule(t, "lane end to the next dispatch (measured)", turnover)
+    rule(t, "first window close to dispatch (derived)", close_first)
+    rule(t, "any window close to dispatch (derived)", close_any)
+    rule(t, "lane end to dispatch, settled choice (derived)", turnover_settled)
+    rule(t, "lane end to dispatch, any (derived)", turnover_any)
     rule(t, "pass 3 start to the map header (measured)", start_latency)
     rule(t, "idle word slots in a stream of maps (measured)", idle_slots)
     rule(t, "receive fabric clock", f_rx)
@@ -80,6 +92,13 @@ def budget_rules():
     rule(t, "hold of a link after a marker", hold_cycles)
     rule(t, "receiver, last beat to the arrival toggle", toggle_cycles)
     rule(t, "arrival toggle to the scheduler", arrival_cycles)
+
+    t = "Dispatch waits"
+    rule(t, "close at the scheduler's inputs to the visit", visit_wait)
+    rule(t, "visit to the candidate", visit_to_candidate)
+    rule(t, "candidate to dispatch, taken at its visit", early_take)
+    rule(t, "candidate to dispatch, taken by a round", clean_round + reload_to_dispatch)
+    rule(t, "lane end to the lane seen free", lane_seen_free)
 
     # derived deadline figures
     deadline = frame - lead - mac_allowance - fifo_latency
@@ -112,13 +131,14 @@ def budget_rules():
 
     def aligned_start(r, measured=True):
         # last lane round: pass 3 starts one pass before 3T, after one dispatch and two turnovers,
-        # on the lane whose first port is the second window of a link
-        latency = close_latency + 2 * turnover if measured else 0
+        # on the lane whose first port is the second window of a link, which other dispatches precede
+        latency = close_any + 2 * turnover_any if measured else 0
         return second_close + 3 * port_time(r) - pass_time(r) + latency / f_eng
 
     def stagger_start(r, measured=True):
-        # link 0 waits one T behind link 2, then runs two passes
-        latency = close_latency + turnover if measured else 0
+        # link 0 waits one T behind link 2, then runs two passes; the first window of link 2 finds no
+        # other candidate, and link 0's first choice has settled long before the first lane ends
+        latency = close_first + turnover_settled if measured else 0
         return first_close + port_time(r) + 2 * pass_time(r) + latency / f_eng
 
     def last_word(start, r, stream, measured=True):
@@ -166,7 +186,7 @@ def budget_rules():
          deadline - last_word(stagger_start, pass_mark, stream_time(4)))
     rule(t, "staggered, minimum r", stagger_min, "ceil")
     rule(t, "staggered, minimum r without status words", stagger_min_bare, "ceil")
-    rule(t, "staggered, minimum r without the measured latencies", stagger_min_unmeasured, "ceil")
+    rule(t, "staggered, minimum r without the scheduler's latencies", stagger_min_unmeasured, "ceil")
     rule(t, "pass mark for the measured issue rate", pass_mark)
 
     # evaluation demand
@@ -597,8 +617,8 @@ def check_budgets(paths, failures):
 
 
 BENCH_LATENCIES = (
-    ("window close to dispatch onto a free lane", "window close to dispatch (measured)", 1),
-    ("lane end to the next dispatch", "lane end to the next dispatch (measured)", 1),
+    ("window close to dispatch onto a free lane", "any window close to dispatch (derived)", 1),
+    ("lane end to the next dispatch", "lane end to dispatch, any (derived)", 1),
     ("pass 3 start to the header, link idle", "pass 3 start to the map header (measured)", 1),
     ("header to the first record", "idle word slots in a stream of maps (measured)", 3),
 )

@@ -936,6 +936,60 @@ module scheduler
                     s5_port, s5_ingest_window[0], s5_ingest_window, ready_ram[s5_port].window);
 `endif
 
+`ifndef SYNTHESIS
+  // dispatch waits of the deadline budget
+  // A candidate is a ready window that a round can take. It is held while its port computes, its
+  // half waits for a clear, its batch is pending or just applied, or its dynamic window has lost
+  // the link. Each bound applies only while a lane is free, no candidate is held and no window is
+  // dropped, and a dispatch ends each wait.
+  logic [PORTS-1:0] candidate, held;
+  logic             any_dispatch, any_drop, unheld;
+  logic [5:0]       waited;
+  logic [4:0]       quiet, calm;
+  logic             close_armed, turn_armed;
+  logic [2:0]       close_wait, turn_wait;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_candidate
+    assign candidate[p] = ready[p] && !waits_ingest[p];
+    assign held[p]      = candidate[p] && (!eligible[p] || batch_pending[p] || batch_applied[p]
+                          || !(port_config[p].static_mode || !ready_clean[p] || link_up[p / 4]));
+  end
+
+  assign any_dispatch = |dispatch_valid;
+  assign any_drop     = |window_dropped;
+  assign unheld       = |candidate && !(|held) && !any_drop;
+
+  always_ff @(posedge clk) begin
+    // any candidate: a round with it settles within 17 cycles, the next takes its smallest key
+    waited <= (rst || any_dispatch || !unheld || !(|dispatch_ready)) ? '0 : waited + 6'd1;
+
+    // first candidate after 24 cycles without one: taken early at its visit
+    quiet <= (rst || |candidate) ? '0 : (quiet == 5'd24 ? quiet : quiet + 5'd1);
+    if (rst || any_dispatch || !unheld || !(|dispatch_ready))
+      close_armed <= 1'b0;
+    else if (quiet == 5'd24 && s6_valid && candidate == PORTS'(1) << s6_port)
+      close_armed <= 1'b1;
+    close_wait <= close_armed ? close_wait + 3'd1 : 3'd1;
+
+    // lane end after 29 cycles of waiting candidates and no dispatch: the first choice is settled
+    calm <= (rst || any_dispatch || !unheld) ? '0 : (calm == 5'd29 ? calm : calm + 5'd1);
+    if (rst || any_dispatch || !unheld || (turn_armed && turn_wait >= 3'd2 && !(|dispatch_ready)))
+      turn_armed <= 1'b0;
+    else if (calm == 5'd29 && |done)
+      turn_armed <= 1'b1;
+    turn_wait <= turn_armed ? turn_wait + 3'd1 : 3'd1;
+
+    if (!rst) begin
+      assert (waited <= 6'd31)
+        else $error("scheduler: no dispatch within 31 cycles while a lane is free and a candidate waits");
+      assert (!close_armed || close_wait <= 3'd3)
+        else $error("scheduler: the first candidate after a quiet time was not dispatched 3 cycles after its visit");
+      assert (!turn_armed || turn_wait <= 3'd3)
+        else $error("scheduler: no dispatch 3 cycles after a lane end that found a settled candidate");
+    end
+  end
+`endif
+
   // per-port flags
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int M = p / 4;
