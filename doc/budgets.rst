@@ -328,10 +328,11 @@ dropped. The second fails when the first candidate after 24 cycles without
 one, with a lane free, is not dispatched 3 cycles after its visit's sixth
 stage. The third fails when a lane end after 29 such cycles without a
 dispatch is not followed by a dispatch within 3 cycles. Each was seen to
-fire in the scheduler's bench (sched-bench) on a copy of the design with a
-longer wait: the first choice settling for two cycles, a lane taken only after
-three cycles free, and a round's candidates passed on every fourth round with
-no early take while the round has a candidate. The
+fire in the scheduler's bench (sched-bench) and in a test of the testbench on
+a copy of the design with a longer wait: the first choice settling for two
+cycles, a lane taken only after three cycles free, and a round's candidates
+passed on every fourth round with no early take while the round has a
+candidate (the last three lines of tests/tb/removals.txt). The
 scheduler's full-size bench measured at most 22 cycles from a close at the
 inputs of sched_top, one register before the scheduler, and 11 from a lane
 end (commit 0035bdc), within the bounds for any window and any lane end, and
