@@ -335,8 +335,10 @@ passed on every fourth round with no early take while the round has a
 candidate (the last three lines of tests/tb/removals.txt). The
 scheduler's full-size bench measured at most 22 cycles from a close at the
 inputs of sched_top, one register before the scheduler, and 11 from a lane
-end (commit 0035bdc), within the bounds for any window and any lane end, and
-tools/budget.py checks its logs against those bounds.
+end (commit 0035bdc), and 22 and 7 with the assertions in place (commit
+5d03f21, r = 0.72 and 0.75, seeds 1 to 4, every run passing). These are
+within the bounds for any window and any lane end, and tools/budget.py checks
+the bench's logs against those bounds.
 
 Link occupancy
 --------------
