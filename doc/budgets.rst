@@ -307,9 +307,8 @@ close to dispatch is therefore 12 + 6 + 3 = 21 cycles at most.
 Any other candidate can miss the early take. The registered visits of ports 4
 and 5 fall into the two cycles in which a round passes its candidates to the
 choice, and a visit can find the choice still holding candidates that have
-since been dispatched.
-The first round whose keys were all judged after the wait began ends at most
-17 + 11 cycles after it began. None of those keys can be stale, since nothing
+since been dispatched. The first round whose keys were all judged after the
+wait began ends at most 17 + 11 cycles after it began. None of those keys can be stale, since nothing
 was dispatched or dropped since, so the smallest is a port that can be
 dispatched, and it leaves 3 cycles after the round ends. Any window close to
 dispatch is therefore 12 + 6 + 31 = 49 cycles at most.
@@ -321,8 +320,10 @@ with one cycle to settle, so the lane is given a port at most 3 cycles after
 its end. Otherwise the wait for a round applies from the cycle in which the
 lane is seen free, 2 + 31 = 33 cycles at most.
 
-Three simulation assertions in the scheduler check these bounds in every
-testbench and bench run. The first fails when no dispatch follows within 31
+Three simulation assertions in the scheduler check the waits from the
+candidate and from the lane end in every testbench and bench run. The 12 and
+6 cycles up to the candidate follow from the visit counter and the visit
+pipeline and are not asserted. The first assertion fails when no dispatch follows within 31
 cycles while a lane is free, a candidate waits, none is held back and none is
 dropped. The second fails when the first candidate after 24 cycles without
 one, with a lane free, is not dispatched 3 cycles after its visit's sixth
