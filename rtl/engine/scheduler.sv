@@ -122,6 +122,7 @@ module scheduler
 
   // per-port flags
   logic [PORTS-1:0]        arrival_pending, arrival_head, arrival_full, arrival_pop;
+  logic [PORTS-1:0]        rejecting, late_arrival;
   logic [PORTS-1:0]        taken, waits_ingest;
   logic [PORTS-1:0][2:0]   unread, needed;
   logic [PORTS-1:0]        behind, incomplete;
@@ -148,8 +149,8 @@ module scheduler
 
   // Arrivals wait in a capture RAM per link until their port is visited, timed by the cycle in
   // which they reach the scheduler, a fixed latency after the pins whatever ingest holds. Each port
-  // has two entries, because two of its markers can arrive a word apart, and a third arrival
-  // before the visit replaces the second.
+  // has two entries, because two of its markers can arrive a word apart. An arrival that finds both
+  // waiting is rejected and seen again when ingest takes its marker.
   capture_t [LINKS-1:0]    capture_read;
   logic [3:0]              visit;
 
@@ -163,13 +164,16 @@ module scheduler
       assign pending[q] = arrival_pending[4*m+q];
     end
 
-    // The entry after the older arrival of the port, which is the second entry when both are
-    // taken. The slot does not depend on the visit's pop, so that the write address comes from
-    // registers, and an arrival in the cycle of a pop from a full queue still replaces the second.
-    assign slot = head[arrival_port[m]] ^ pending[arrival_port[m]];
+    // The entry after the older arrival of the port. The slot and the write enable do not depend on
+    // the visit's pop, so that they come from registers, and an arrival in the cycle of a pop from
+    // two waiting entries is rejected.
+    logic refused;
+
+    assign slot    = head[arrival_port[m]] ^ pending[arrival_port[m]];
+    assign refused = arrival_full[{2'(m), arrival_port[m]}] || rejecting[{2'(m), arrival_port[m]}];
 
     always_ff @(posedge clk)
-      if (arrival_valid[m])
+      if (arrival_valid[m] && !refused)
         capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, up: link_up[m]};
 
     assign capture_read[m] = capture_ram[{visit[1:0], head[visit[1:0]]}];
@@ -250,7 +254,11 @@ module scheduler
     s1_port    <= visit;
     s1_state   <= state_read;
     s1_capture <= capture_read[visit[3:2]];
-    s1_marker  <= arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]);
+    s1_marker  <= (arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]))
+                  || (late_arrival[visit] && taken[visit]);
+    // a rejected arrival is handled when ingest has taken its marker, dated by this visit
+    if (late_arrival[visit])
+      s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, up: link_up[visit[3:2]]};
     s1_taken   <= taken[visit];
     s1_lead    <= lead_time[visit];
     s1_taken_frame <= taken_frame[visit[3:2]];
@@ -928,6 +936,60 @@ module scheduler
                     s5_port, s5_ingest_window[0], s5_ingest_window, ready_ram[s5_port].window);
 `endif
 
+`ifndef SYNTHESIS
+  // dispatch waits of the deadline budget
+  // A candidate is a ready window that a round can take. It is held while its port computes, its
+  // half waits for a clear, its batch is pending or just applied, or its dynamic window has lost
+  // the link. Each bound applies only while a lane is free, no candidate is held and no window is
+  // dropped, and a dispatch ends each wait.
+  logic [PORTS-1:0] candidate, held;
+  logic             any_dispatch, any_drop, unheld;
+  logic [5:0]       waited;
+  logic [4:0]       quiet, calm;
+  logic             close_armed, turn_armed;
+  logic [2:0]       close_wait, turn_wait;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_candidate
+    assign candidate[p] = ready[p] && !waits_ingest[p];
+    assign held[p]      = candidate[p] && (!eligible[p] || batch_pending[p] || batch_applied[p]
+                          || !(port_config[p].static_mode || !ready_clean[p] || link_up[p / 4]));
+  end
+
+  assign any_dispatch = |dispatch_valid;
+  assign any_drop     = |window_dropped;
+  assign unheld       = |candidate && !(|held) && !any_drop;
+
+  always_ff @(posedge clk) begin
+    // any candidate: a round with it settles within 17 cycles, the next takes its smallest key
+    waited <= (rst || any_dispatch || !unheld || !(|dispatch_ready)) ? '0 : waited + 6'd1;
+
+    // first candidate after 24 cycles without one: taken early at its visit
+    quiet <= (rst || |candidate) ? '0 : (quiet == 5'd24 ? quiet : quiet + 5'd1);
+    if (rst || any_dispatch || !unheld || !(|dispatch_ready))
+      close_armed <= 1'b0;
+    else if (quiet == 5'd24 && s6_valid && candidate == PORTS'(1) << s6_port)
+      close_armed <= 1'b1;
+    close_wait <= close_armed ? close_wait + 3'd1 : 3'd1;
+
+    // lane end after 29 cycles of waiting candidates and no dispatch: the first choice is settled
+    calm <= (rst || any_dispatch || !unheld) ? '0 : (calm == 5'd29 ? calm : calm + 5'd1);
+    if (rst || any_dispatch || !unheld || (turn_armed && turn_wait >= 3'd2 && !(|dispatch_ready)))
+      turn_armed <= 1'b0;
+    else if (calm == 5'd29 && |done)
+      turn_armed <= 1'b1;
+    turn_wait <= turn_armed ? turn_wait + 3'd1 : 3'd1;
+
+    if (!rst) begin
+      assert (waited <= 6'd31)
+        else $error("scheduler: no dispatch within 31 cycles while a lane is free and a candidate waits");
+      assert (!close_armed || close_wait <= 3'd3)
+        else $error("scheduler: the first candidate after a quiet time was not dispatched 3 cycles after its visit");
+      assert (!turn_armed || turn_wait <= 3'd3)
+        else $error("scheduler: no dispatch 3 cycles after a lane end that found a settled candidate");
+    end
+  end
+`endif
+
   // per-port flags
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int M = p / 4;
@@ -941,27 +1003,34 @@ module scheduler
 
     // The visit takes the older arrival unless the ready window still waits for ingest, which
     // leaves the arrival in its entry with its time. A second waiting arrival is taken anyway, so
-    // that no arrival is replaced while the port waits.
+    // that the port keeps an entry free while it waits.
     logic [1:0] arrivals, arrivals_next;
+    logic       stored;
 
+    assign stored         = arrived && !arrival_full[p] && !rejecting[p];
     assign arrival_pop[p] = s1_valid && visit == port_t'(p) && arrival_pending[p]
                             && !(waits_ingest[p] && !arrival_full[p]);
-    assign arrivals_next  = rst ? '0 : arrivals + 2'(arrived && arrivals != 2'd2) - 2'(arrival_pop[p]);
+    assign arrivals_next  = rst ? '0 : arrivals + 2'(stored) - 2'(arrival_pop[p]);
 
-    // Arrivals not yet taken by ingest, and of those the ones up to the marker that closed the ready
-    // window, which are all but the arrivals still waiting for a visit. Ingest holds its link at
-    // most for the rest of a computation of one of the link's ports, so fewer than eight markers
-    // of a port wait.
-    logic [2:0] unread_next, needed_next;
+    // Stored arrivals not yet taken by ingest, and of those the ones up to the marker that closed
+    // the ready window, which are all but the arrivals still waiting for a visit. Ingest holds its
+    // link at most for the rest of a computation of one of the link's ports, so fewer than eight
+    // markers of a port wait.
+    // Rejected arrivals are counted apart. They are always the latest of the port, so ingest takes
+    // their markers after those of every stored arrival.
+    logic [2:0] unread_next, needed_next, rejected, rejected_next;
     logic       applied;
 
     assign applied = visited && s5_apply;
 
     always_comb begin
-      if (rst || !link_up[M])
-        unread_next = '0;
-      else
-        unread_next = unread[p] + 3'(arrived) - 3'(applied && unread[p] != '0);
+      if (rst || !link_up[M]) begin
+        unread_next   = '0;
+        rejected_next = '0;
+      end else begin
+        unread_next   = unread[p] + 3'(stored) - 3'(applied && unread[p] != '0);
+        rejected_next = rejected + 3'(arrived && !stored) - 3'(applied && unread[p] == '0 && rejected != '0);
+      end
 
       if (rst || !link_up[M])
         needed_next = '0;
@@ -997,7 +1066,11 @@ module scheduler
       if (marked)
         taken[p] <= 1'b1;
       unread[p]     <= unread_next;
-      behind[p]     <= unread_next != '0;
+      behind[p]     <= unread_next != '0 || rejected_next != '0;
+      rejected      <= rejected_next;
+      rejecting[p]  <= rejected_next != '0;
+      // every stored arrival taken, so the marker that ingest takes next is a rejected one
+      late_arrival[p] <= rejected_next != '0 && unread_next == '0;
       needed[p]     <= needed_next;
       incomplete[p] <= needed_next != '0;
 
