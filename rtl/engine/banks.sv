@@ -6,6 +6,9 @@ module banks
 
   input  logic [LANES-1:0][BANKS-1:0] read_head,
   input  logic [LANES-1:0][BANKS-1:0] read_next,
+  input  logic [LANES-1:0]            read_push_granted,
+  input  logic [LANES-1:0]            read_push_waiting,
+  input  bank_t [LANES-1:0]           read_push_bank,
   input  read_request_t [LANES-1:0]   read_request,
   output logic [LANES-1:0]            read_grant,
   output logic [LANES-1:0]            response_valid,
@@ -238,16 +241,31 @@ module banks
       else
         host_hold <= host_read_here && host_hold_next;
 
-    // arbiters: port A for lanes and host reads, port B of the context memory for lanes
-    logic lanes_idle;
+    // Lanes idle on this bank: no lane has a request for it at its head or behind. The flag is
+    // registered beside the bank from each lane's queue of the next cycle, chosen by this bank's
+    // copy of the lane's grant, so that it equals the decision on the lanes' own registers while
+    // the host grant depends on registers of the bank alone.
+    logic             lanes_idle, lanes_idle_next;
+    logic [LANES-1:0] queued_granted, queued_waiting;
 
     always_comb begin
-      lanes_idle = 1'b1;
-      for (int l = 0; l < LANES; l++)
-        if (read_head[l][b] || read_next[l][b])
-          lanes_idle = 1'b0;
+      lanes_idle_next = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        queued_granted[l] = read_next[l][b] || (read_push_granted[l] && read_push_bank[l] == 3'(b));
+        queued_waiting[l] = read_head[l][b] || read_next[l][b]
+                            || (read_push_waiting[l] && read_push_bank[l] == 3'(b));
+        if (read_seen[l] ? queued_granted[l] : queued_waiting[l])
+          lanes_idle_next = 1'b0;
+      end
     end
 
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        lanes_idle <= 1'b1;
+      else
+        lanes_idle <= lanes_idle_next;
+
+    // arbiters: port A for lanes and host reads, port B of the context memory for lanes
     bank_arbiter #(.LANES(LANES)) u_arbiter_a (
       .clk          (clk),
       .rst          (rst),
@@ -557,6 +575,18 @@ module banks
         assert (host_wait < 10'd790)
           else $error("banks: report read in bank %0d waits past 791 cycles", b);
       end
+
+    // the registered flag is the decision on the lanes' queues as they stand
+    logic [LANES-1:0] queued_here;
+
+    always_comb
+      for (int l = 0; l < LANES; l++)
+        queued_here[l] = read_head[l][b] || read_next[l][b];
+
+    always_ff @(posedge clk or posedge rst)
+      if (!rst)
+        assert (lanes_idle == (queued_here == '0))
+          else $error("banks: lanes idle flag of bank %0d differs from the lanes' queues", b);
 
     always_ff @(posedge clk or posedge rst)
       if (!rst)

@@ -48,6 +48,8 @@ module engine_core
 
   logic [LANES-1:0]            read_grant, response_valid, write_grant;
   logic [LANES-1:0][BANKS-1:0] read_head, read_next, write_head, write_next;
+  logic [LANES-1:0]            read_push_granted, read_push_waiting;
+  bank_t [LANES-1:0]           read_push_bank;
   read_request_t [LANES-1:0]   read_request;
   bank_row_t [LANES-1:0]       response;
   row_t [LANES-1:0]            write_row;
@@ -81,6 +83,9 @@ module engine_core
       .dispatch            (staged_dispatch[l]),
       .read_head           (read_head[l]),
       .read_next           (read_next[l]),
+      .read_push_granted   (read_push_granted[l]),
+      .read_push_waiting   (read_push_waiting[l]),
+      .read_push_bank      (read_push_bank[l]),
       .read_request        (read_request[l]),
       .read_grant          (read_grant[l]),
       .response_valid      (response_valid[l]),
@@ -111,6 +116,9 @@ module engine_core
     .rst                         (rst),
     .read_head                   (read_head),
     .read_next                   (read_next),
+    .read_push_granted           (read_push_granted),
+    .read_push_waiting           (read_push_waiting),
+    .read_push_bank              (read_push_bank),
     .read_request                (read_request),
     .read_grant                  (read_grant),
     .response_valid              (response_valid),

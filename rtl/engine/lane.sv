@@ -12,6 +12,9 @@ module lane
 
   output logic [BANKS-1:0] read_head,
   output logic [BANKS-1:0] read_next,
+  output logic           read_push_granted,
+  output logic           read_push_waiting,
+  output bank_t          read_push_bank,
   output read_request_t  read_request,
   input  logic           read_grant,
   input  logic           response_valid,
@@ -317,14 +320,27 @@ module lane
     if (sweep_load) begin
       issue_slot     <= sweep_from;
       request_writes <= sweep_writes;
-    end else begin
+    end else
       issue_slot <= read_grant ? slot_granted : slot_waiting;
-      head       <= read_grant ? head_granted : head_waiting;
-      next       <= read_grant ? next_granted : next_waiting;
-    end
+
+  // The entries load in every cycle, because a sweep starts with both places empty and their
+  // contents are then unused. A hold on the sweep's reload became a clock enable of all the
+  // entry flip-flops, which the placer puts beside the banks that read them.
+  always_ff @(posedge clk) begin
+    head <= read_grant ? head_granted : head_waiting;
+    next <= read_grant ? next_granted : next_waiting;
+  end
 
   assign read_head               = head_valid ? head.bank : '0;
   assign read_next               = next_valid ? next.bank : '0;
+
+  // The push for a granted and for a waiting head, from which each bank forms the queue of the
+  // next cycle and decides a cycle ahead whether the lanes leave it idle. A sweep starts only
+  // with an empty queue and no push, so its reload needs no term of its own.
+  assign read_push_granted       = push_granted;
+  assign read_push_waiting       = push_waiting;
+  assign read_push_bank          = issue_slot[2:0];
+
   assign read_request.report     = dynamic;
   assign read_request.row        = {port, head.slot[8:3]};
   assign read_request.half       = half;
@@ -1175,6 +1191,8 @@ module lane
       assert (!done || (credits == 0 && !issuing && !head_valid && tag_valid == '0 && !lo_valid
                         && !bucket_valid && queue_count == 0 && !queue_filled && !queue_head_valid && !queue_next_valid))
         else $error("lane: port %0d ends with a read or write-back outstanding", port);
+      assert (!sweep_load || (!head_valid && !next_valid && !issuing))
+        else $error("lane: port %0d starts a sweep with reads still queued", port);
     end
 
   // the queue's entries carry no slot, so every write-back must come in sweep order
