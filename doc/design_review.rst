@@ -836,3 +836,35 @@ named by its group in the model's unit tests.
      - the statement only; the testbench tests of the class judge every map
        against the model, which draws the bucket again in the same way, but
        none singles out a re-reported burst
+   * - 56
+     - The engine core of release 2.0, out of context at its 120 MHz unit
+       target, routes at 106.33 to 114.35 MHz on seeds 1 to 4. On every seed
+       the worst path runs from lane 0's request queue registers into bank 4's
+       host grant, because each bank formed its decision that no lane requests
+       it from the queue registers of all four lanes in the cycle of the grant.
+       yosys merged those LUTs with the grant logic of banks 7 and 2, and the
+       placer put them at X79, away from both the lane and the bank, so 7.45 ns
+       of the 8.74 ns path is routing. The best seed gives 1.27 times the
+       90 MHz engine clock, against the third of margin that the unit target
+       keeps for the full device.
+     - low
+     - Each lane also presents its push for a granted and for a waiting head
+       and the bank of the pushed slot. Each bank forms from these and the two
+       requests the queue that every lane will hold in the next cycle, chooses
+       with its own copy of the lane's grant, and registers the flag (engine
+       pipeline chapter, Host access). The host grant then depends on the
+       bank's own registers, and the host is granted in exactly the cycles it
+       was before, so the conflict bound and the host read bounds of the
+       budgets chapter stand as they are. The core then routes at 112.75 and
+       125.16 MHz on seeds 1 and 2, so it meets the unit target on one of
+       them. The miss of seed 1 is the host hold of a context read, whose
+       write-back row comes from a lane across the die, and is not fixed.
+     - banks assertion that the registered flag equals the decision on the
+       lanes' queues in every cycle (seen to fail in the engine-core bench on a
+       copy that takes the waiting push for a granted head); engine-core bench
+       (14,371 host reads among four sweeping lanes, its summary of read stalls
+       per lane, held host reads and cycles per computation the same as before
+       the change); testbench tests
+       table_reads_in_traffic and report_row_drain in the CI group; engine core
+       and banks out of context (make -f flow/ooc.mk ooc-core ooc-banks
+       SEEDS="1 2")

@@ -236,6 +236,20 @@ the lanes stays in that cycle. The forcing and the hold are registers, so that
 the lane grants depend neither on the host grant nor on the address compares
 of the hold.
 
+The decision that no lane has a request for the bank is a register of the bank
+as well. Besides its two requests, each lane presents whether it pushes a new
+request into its queue if its head is granted and if it waits, and the bank of
+that request. From these and the two requests each bank forms, for every lane,
+whether the lane's queue will hold a request for the bank in the next cycle,
+chooses between the granted and the waiting outcome with its own copy of the
+lane's read grant, and registers the result. The flag in every cycle therefore
+equals the decision on that cycle's queue registers, and the host grant is
+formed from registers of the bank alone. No path runs from a lane's queue
+registers to a host grant within one cycle, and the host is granted in exactly
+the cycles it would be with the decision taken from the queues directly. A
+sweep starts only with an empty queue and nothing to push, so its start needs
+no term of its own.
+
 A DP16KD that reads and writes one address on its two ports in one cycle is
 taken to return undefined read data. Port A therefore never grants a host read
 of a word that, in the EBR cycle of the read, is written by a lane write-back, a
@@ -341,8 +355,9 @@ queues, write-back queues and places of the lanes, the correction registers and
 the host request registers. A read, write-back or host write that was granted
 or accepted but has not reached its EBR is dropped, and so is a correction in
 its register. Each arbiter gives the first turn to lane 0 and clears the wait
-and forcing of the host read. The ID, SLA and context memories keep their
-contents, and ingest clears every report row before it reads its receive FIFO.
+and forcing of the host read, and each bank sets its flag that no lane requests
+it. The ID, SLA and context memories keep their contents, and ingest clears
+every report row before it reads its receive FIFO.
 
 A computation cut by the reset leaves every slot with the context of the last
 computation whose write-back reached the EBR. The slots of a port cut in pass 3

@@ -280,6 +280,15 @@ With one-entry write-back queues, no write-back is ever queued behind another,
 so port B never grants the entry behind a head. The second bank model
 (bank_pipeline.m) checks that case with its own planted fault.
 
+The model decides that the lanes leave a bank idle from the lanes' request
+queues in the same cycle. The design registers that flag a cycle earlier, from
+the queue that each lane will hold after a grant or a wait, so that the host
+grant depends on registers of its bank only (engine pipeline chapter, Host
+access). The host is granted in the same cycles either way, and a simulation
+assertion of the banks checks in every cycle of every bench and testbench run
+that the flag equals the decision on the queues. The model was not changed for
+it and was not run again.
+
 Decisions
 ---------
 

@@ -218,3 +218,64 @@ Info: 1.65 ns logic, 6.87 ns routing
 ```
 
 Not checked here: seeds 3 and 4, hold time and the engine core.
+
+## Lanes-idle flag registered at each bank
+
+In the engine core of release 2.0, every seed's worst path ran from lane 0's
+request queue into bank 4's host grant (engine core run record). Each bank
+decided in the cycle of the host grant whether any lane had a request for it,
+from the queue registers of all four lanes. Commit 804b33e registers that
+flag beside each bank a cycle ahead. Each lane presents its push for a granted
+and for a waiting head and the bank of the pushed slot, and the bank forms the
+queue that every lane will hold in the next cycle and chooses between the two
+with its own copy of the lane's grant. The host grant then depends only on
+registers of its bank, and the host is granted in the same cycles as before. A
+simulation assertion checks in every cycle that the flag equals the decision
+taken from the queues.
+
+The banks were run alone on seeds 1 and 2 side by side (`make -j2 -f
+flow/ooc.mk ooc-banks SEEDS="1 2"`), with the static placer and no floorplan,
+from a working tree whose bank sources are those of commit 804b33e. Both meet
+the 120 MHz unit target. The lane inputs are ports here, so the new
+flag's path from the lanes is timed only in the engine core run.
+
+| Figure | 0515388 seed 1 | 0515388 seed 2 | 804b33e seed 1 | 804b33e seed 2 |
+|---|---|---|---|---|
+| LUT4 (yosys) | 14,915 to 14,994 | | 15,919 | 15,919 |
+| TRELLIS_COMB | not kept | not kept | 16,001 | 16,001 |
+| TRELLIS_FF | not kept | not kept | 9,597 | 9,597 |
+| DP16KD | 96 | 96 | 96 | 96 |
+| Fmax | 138.33 MHz | 117.32 MHz | 130.72 MHz | 120.79 MHz |
+| Router1 | not kept | not kept | 938 s | 539 s |
+
+```
+seed 1  Info: Max frequency for clock 'clk': 130.72 MHz (PASS at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source g_bank[1].report_out_TRELLIS_FF_Q_13.Q
+        Info:    routing  2.21  6.72 Net g_bank[1].id_fixed_LUT4_Z_18_D_LUT4_Z_C_LUT4_C_Z[3] (61,66) -> (39,51)
+        Info:      setup  0.00  7.65 Source row_data_TRELLIS_FF_Q_299.DI
+        Info: 1.65 ns logic, 5.99 ns routing
+seed 2  Info: Max frequency for clock 'clk': 120.79 MHz (PASS at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source g_bank[7].grant_b_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+        Info:    routing  2.32  2.71 Net g_bank[5].grant_b_LUT4_Z_3_C_LUT4_Z_D_LUT4_Z_D_LUT4_Z_B[0] (55,19) -> (82,29)
+        Info:    routing  1.56  7.98 Net g_bank[7].lanes_idle_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1_DI_LUT4_Z_D[3] (82,32) -> (82,54)
+        Info:      setup  0.00  8.28 Source g_bank[7].lanes_idle_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+        Info: 1.65 ns logic, 6.62 ns routing
+```
+
+The worst path of seed 1 is a bank's SECDED decoder into the row data register.
+On seed 2 it runs from bank 7's port B grant register through the write-back
+row and the compare of a context read's host hold, seven LUTs ending in the
+host hold register, which the netlist names after the flag's net. The flag
+itself is fed only by ports here. The `ecc_uncorrectable` output register of the earlier seed 2 is no
+longer among the endpoints over 7.8 ns. Seven endpoints of seed 2 and none of
+seed 1 arrive after 7.8 ns. The banks of release 2.0 (the 44 stored context
+bits, the registered host hold and read enables) had not been run alone before
+this change, so the table compares with commit 0515388, whose cell counts
+other than LUT4 were not recorded.
+
+A later step that compared each lane's write-back row with the host's row
+before the port B grant selects one (engine core run record) was routed alone
+on seed 1 at 115.94 MHz, with four endpoints over 8.33 ns: a report EBR's
+output into its register 76 columns away, and three SLA words into the
+correction register. It was not kept. Hold time and seeds 3 and 4 were not
+checked.

@@ -398,3 +398,94 @@ The best of the four seeds, 114.35 MHz, is 1.27 times the 90 MHz engine
 clock, not the 1.33 of the unit target. Hold time was not checked.
 
 ![engine core, commit 804402e, seed 3](placement_804402e_seed3.png)
+
+## Lanes-idle flag registered at each bank
+
+The host grant of a bank waited for the bank's decision that no lane had a
+request for it at the head of its queue or behind it. That decision was formed
+in the cycle of the grant from the queue registers of all four lanes, so every
+bank's host grant sat at the end of a path from every lane, and yosys shared
+its LUTs between banks 7, 2 and 4, which the placer put between the lanes and
+the banks. Commit 804b33e registers the flag beside each bank a cycle ahead.
+Each lane presents its push for a granted and for a waiting head and the bank
+of the pushed slot, and each bank forms from these and the lane's two requests
+the queue that the lane will hold in the next cycle, chosen by the bank's own
+copy of the lane's grant. The host grant then depends only on registers of its
+bank, and the host is granted in exactly the cycles it was before (engine
+pipeline chapter, Host access). A simulation assertion checks in every cycle
+that the flag equals the decision taken from the queues, and fires in the
+engine-core bench on a copy that takes the waiting push for a granted head.
+That bench (seed 1, six frames, 14,371 host reads among four sweeping lanes)
+prints the same summary at commits 7612cfb and 804b33e, read stalls per lane
+(33, 33, 27, 35), host reads held and cycles per computation included.
+
+Seeds 1 and 2 were run side by side for each step (`make -j2 -f flow/ooc.mk
+ooc-core SEEDS="1 2"`), with the EBR floorplan and the static placer, from the
+working tree before each commit; the second step's sources are those of commit
+804b33e. The
+first version of the flag routed at 123.02 MHz on seed 1 and at 110.25 MHz on
+seed 2. The 27 late endpoints of seed 2 were all clock enables of lane 0's
+request queue entries, which held their value in the cycle that loads a
+sweep. The entries feed every bank, and the placer put some of them at X79,
+so the path from the dispatch register through the sweep load crossed the die
+to them:
+
+```
+Info:   clk-to-q  0.40  0.40 Source staged_dispatch_TRELLIS_FF_Q_259.Q
+Info:    routing  2.33  6.88 Net g_lane[0].u_lane.drain_slot_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C[1] (27,51) -> (40,72)
+Info:    routing  2.01  9.07 Net g_lane[0].u_lane.head_TRELLIS_FF_Q_CE (40,72) -> (79,72)
+Info:      setup  0.00  9.07 Source g_lane[0].u_lane.head_TRELLIS_FF_Q_6.CE
+Info: 1.65 ns logic, 7.41 ns routing
+```
+
+A sweep is loaded only while both places of the queue are empty, so commit
+804b33e loads the entries in every cycle, and the clock enable is gone. With
+that, seed 2 meets the target at 125.16 MHz and seed 1 misses it at
+112.75 MHz by a single endpoint, the host hold of bank 5 for a context read.
+The hold compares the row of the write-back that port B granted in the cycle
+before, taken from the lane's write-back queue across the die, with the host's
+row:
+
+```
+seed 1  ERROR: Max frequency for clock 'clk': 112.75 MHz (FAIL at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source g_lane[3].u_lane.queue_head_row_TRELLIS_FF_Q_5.Q
+        Info:    routing  4.14  4.54 Net write_row[35] (86,59) -> (57,31)
+        Info:    routing  1.18  6.45 Net u_banks.g_bank[5].context_row[5] (57,31) -> (56,27)
+        Info:      setup  0.00  8.87 Source u_banks.g_bank[5].lanes_idle_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+        Info: 1.48 ns logic, 7.39 ns routing
+seed 2  Info: Max frequency for clock 'clk': 125.16 MHz (PASS at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[5].sla_out_TRELLIS_FF_Q_53.Q
+        Info:      setup  0.00  7.99 Source u_banks.g_bank[5].correction_sla_data_TRELLIS_FF_Q_56.M
+        Info: 1.65 ns logic, 6.34 ns routing
+```
+
+The sink of seed 1 is the `host_hold` register, which the netlist names after
+the flag's net. The next endpoints of seed 1 are 8.20 ns and earlier. The host
+grant's own endpoints now arrive at 6.29 and 6.08 ns at the latest on the two
+seeds (a clock enable that the grant drives, against 8.74 ns at commit 804402e), and
+the flag registers at 7.42 and 7.34 ns.
+
+A third step compared each lane's write-back row with the host's row before
+the port B grant selects one, which takes the row multiplexer out of that
+path. It was routed on both seeds and then left out: seed 1 gave 117.76 MHz,
+missing by the read grant loop from lane 0's request queue into bank 6
+(8.49 ns), and seed 2 gave 113.42 MHz with the same host hold still the worst
+endpoint (8.82 ns, 3.55 ns of it the hop of `write_row` from lane 3). The
+compare did not shorten the hop across the die, which is what the path is.
+
+| Figure | 804402e, seeds 1 to 4 | First flag, seed 1 | First flag, seed 2 | 804b33e seed 1 | 804b33e seed 2 | Per-lane compare, seed 1 | Per-lane compare, seed 2 |
+|---|---|---|---|---|---|---|---|
+| LUT4 (yosys) | not kept | 19,102 | 19,102 | 19,120 | 19,120 | 19,384 | 19,384 |
+| TRELLIS_COMB | 23,167 | 23,264 | 23,264 | 23,282 | 23,282 | 23,546 | 23,546 |
+| TRELLIS_FF | 19,177 | 19,185 | 19,185 | 19,185 | 19,185 | 19,185 | 19,185 |
+| DP16KD | 104 | 104 | 104 | 104 | 104 | 104 | 104 |
+| Fmax | 106.33 to 114.35 MHz | 123.02 MHz | 110.25 MHz | 112.75 MHz | 125.16 MHz | 117.76 MHz | 113.42 MHz |
+| Router1 | 797 and 1,064 s (seeds 3, 4) | 1,256 s | 1,332 s | 1,117 s | 1,214 s | 1,148 s | 1,057 s |
+
+The eight more flip-flops are the flags. With commit 804b33e the core meets the
+120 MHz unit target on one of its two seeds, not on both. The remaining miss is
+one of the paths from a lane's queue registers across the die into a bank
+register (the host hold, and on the other placements the read grants), whose
+length the placement of the lanes against the banks decides. Seeds 3 and 4,
+hold time and a placement picture were not made. The machine was shared with
+other place and route runs throughout.

@@ -248,3 +248,39 @@ report, are `c_assured` through the moved credit adder (5.85 and 6.19 ns), the
 20c8b8e: the registered rate, the gated bucket for the credit, the static
 bucket at the grant stage, the remainder and the bucket stage's pointer.
 Hold time and seeds beyond 1 and 2 were not checked.
+
+## Lanes-idle flag at the banks
+
+Commit 804b33e moves the decision that no lane requests a bank into a
+register of each bank (engine core run record, section Lanes-idle flag
+registered at each bank). The lane gains three outputs, its push for a granted
+and for a waiting head and the low three bits of the slot it pushes, all of
+them nets or registers it already had. Its request queue entries now load in
+every cycle instead of holding while a sweep is loaded, which takes the sweep
+load off their clock enables. The lane was run again on seed 1 (`make -f
+flow/ooc.mk ooc-lane SEEDS=1`), from a working tree whose lane is that of
+commit 804b33e.
+
+| Figure | Baseline (5c2f086) | Commit 483fe90 | Commit 804b33e | Growth at 804b33e | Limit |
+|---|---|---|---|---|---|
+| TRELLIS_COMB | 1,957 | 2,134 | 2,131 | 8.9 % | 2,152 |
+| TRELLIS_FF | 2,194 | 2,406 | 2,406 | 9.7 % | 2,413 |
+| TRELLIS_RAMW | 11 | 11 | 11 | 0 | 12 |
+| DP16KD | 2 | 2 | 2 | 0 | 2 |
+| MULT18X18D | 3 | 3 | 3 | 0 | 3 |
+| Fmax seed 1 | 139.28 MHz | 143.62 MHz | 146.93 MHz | | 120 MHz |
+
+```
+seed 1  Info: Max frequency for clock 'clk': 146.93 MHz (PASS at 120.00 MHz)
+        Info:         TRELLIS_FF:    2406/  83640     2%
+        Info:       TRELLIS_COMB:    2131/  83640     2%
+        Info:   clk-to-q  0.40  0.40 Source dispatch_valid_LUT4_C_Z_TRELLIS_FF_DI_1.Q
+        Info:      setup  0.00  6.81 Source rem_TRELLIS_FF_Q.DI
+        Info: 2.43 ns logic, 4.38 ns routing
+```
+
+The lane takes three logic cells fewer than at 483fe90 and the same number of
+flip-flops, so it stays under a tenth of the baseline with 21 cells and 7
+flip-flops to spare. Its worst path runs from the dispatch register through
+the `loop_over` carry chain into `rem` (6.81 ns) and passes none of the
+changed logic. Seed 2 and hold time were not checked.
