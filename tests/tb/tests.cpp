@@ -1145,6 +1145,8 @@ Task<void> full_length(Bench &bench) {
 
 }
 
+void add_stated_tests(std::map<std::string, TestBody> &registry);
+
 const std::map<std::string, TestBody> &test_registry() {
     static const std::map<std::string, TestBody> registry = [] {
         std::map<std::string, TestBody> tests = {
@@ -1176,6 +1178,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_review_tests(tests);
         add_decided_tests(tests);
         add_latency_tests(tests);
+        add_stated_tests(tests);
         return tests;
     }();
     return registry;
