@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <array>
 #include <cinttypes>
 #include <map>
@@ -12,6 +13,9 @@
 namespace tb {
 
 namespace {
+
+constexpr uint32_t kAlarmQueueFull = 1u << 7;
+constexpr uint32_t kAlarmRejected = 1u << 8;
 
 double microseconds(Time later, Time earlier) {
     return static_cast<double>(static_cast<int64_t>(later) - static_cast<int64_t>(earlier)) / 1e6;
@@ -183,77 +187,100 @@ Task<void> empty_commit_behind_batch(Bench &bench) {
     co_await check_registers(bench, true);
 }
 
-// An empty commit is applied as a batch without entries. In each round port 4 sweeps nearly all
-// of its slots in two windows, about 19 us each against 14 us frames, so its next window has
-// closed and waits when a computation ends. An empty batch committed 1 us into the first long
-// computation reaches the head at once and waits for that computation. It must hold the dispatch
-// of the waiting window until it is written, so that window's map carries the generation after it.
-// N_SLOTS steps down by one slot a round, which moves the end of the computation against the
-// scheduler's visits, and goes back to 8 in a batch committed once the empty one is applied.
-Task<void> empty_commit_holds_dispatch(Bench &bench) {
+// Ports 4 and 8 sweep all 512 slots, about 19 us of their 20 us frames, and their boundaries are
+// half a frame apart. A batch of one of them waits at the head for its port's computation, and
+// the other port is computing when it is written, so empty commits that alternate between the
+// two drain one every half frame while the host commits one every 1.75 us. After 100 such
+// commits, every commit that finds 64 committed batches still waiting must have discarded its
+// batch: alarm bit 7 is set without bit 8, TABLE_STATUS shows no error, the generations of the
+// two ports add up to fewer applied batches than commits, and no more than the 64 waiting and the
+// one at the head are applied after the last commit. Once the queue has drained, commits are
+// applied again without the alarm.
+Task<void> committed_batch_limit(Bench &bench) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
-    const int port = 4;
-    const int q = port % 4;
-    Mac &mac = *bench.macs[port / 4];
-    const int rounds = 12;
+    const std::array<int, 2> ports = {4, 8};
+    const int commits = 100;
     co_await bench.start();
-    auto maps = collect_maps(bench, port);
-    co_await bench.frames(3);
-    if (!co_await host.wait_posted_empty(10 * bench.frame()))
-        log.error("posted queue did not drain after provisioning");
-    // the long maps hold link 1, so the maps of its other ports can be late too
-    for (int p = 4; p < 8; ++p)
+    co_await bench.frames(2);
+    for (int p = 4; p < dba::kPorts; ++p)
         bench.board->allow_late(p, true);
-
-    int checked = 0;
-    for (int round = 0; round < rounds; ++round) {
-        const uint32_t slots = dba::kSlots - static_cast<uint32_t>(round);
-        const uint32_t start = co_await generation_of(bench, port);
-        const uint32_t window = mac.current_frame(q) + 1;
-        co_await until_frame(bench, port, window);
-        co_await bench.kernel.until(mac.last_boundary(q) + kUs);
-        co_await post_register(host, port, reg::kSlotsInUse, slots);
+    for (int port : ports) {
+        co_await post_register(host, port, reg::kSlotsInUse, dba::kSlots);
         co_await host.commit(port);
-        for (uint32_t frame = window + 2; frame <= window + 4; ++frame)
-            bench.board->excuse_frame(port, frame);
+    }
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain after N_SLOTS was raised");
+    co_await bench.frames(3);
+    co_await host.write_one(reg::kAlarm, 0x1FF);
 
-        co_await until_frame(bench, port, window + 1);
-        const Time long_close = mac.last_boundary(q);
-        co_await bench.kernel.until(long_close + kUs);
-        co_await host.commit(port);
-        const Time empty = bench.kernel.now();
+    auto generations = [&bench, ports]() -> Task<std::array<uint32_t, 2>> {
+        std::array<uint32_t, 2> values{};
+        for (size_t k = 0; k < ports.size(); ++k)
+            values[k] = co_await generation_of(bench, ports[k]);
+        co_return values;
+    };
+    const std::array<uint32_t, 2> start = co_await generations();
+    const Time first = bench.kernel.now();
+    for (int commit = 0; commit < commits; ++commit)
+        co_await host.commit(ports[commit % 2]);
+    const Time last = bench.kernel.now();
+    const std::array<uint32_t, 2> burst = co_await generations();
+    const uint32_t alarm = co_await host.read_one(reg::kAlarm);
+    const uint32_t status = co_await host.table_status();
 
-        co_await until_frame(bench, port, window + 2);
-        co_await bench.kernel.until(mac.last_boundary(q) + 6 * kUs);
+    // one batch leaves the queue every half frame
+    co_await bench.frames(45);
+    const std::array<uint32_t, 2> drained = co_await generations();
+    uint32_t during = 0, after = 0;
+    for (size_t k = 0; k < ports.size(); ++k) {
+        during += (burst[k] - start[k]) & 0xFFFF;
+        after += (drained[k] - burst[k]) & 0xFFFF;
+    }
+    const uint32_t applied = during + after;
+    log.note("%d empty commits in %.3f us: %u batches applied during them, %u after them, %u discarded, ALARM 0x%08x",
+             commits, (last - first) / 1e6, during, after, commits - applied, alarm);
+    if (!(alarm & kAlarmQueueFull) || (alarm & kAlarmRejected))
+        log.error("ALARM 0x%08x after %d empty commits with at most 64 batches waiting, bit 7 set and bit 8 clear "
+                  "expected", alarm, commits);
+    if (status & 3)
+        log.error("TABLE_STATUS 0x%08x after the commits, busy and error clear expected", status);
+    if (applied >= static_cast<uint32_t>(commits))
+        log.error("%u of %d empty commits were applied, so no commit found 64 committed batches waiting", applied,
+                  commits);
+    if (after > 65 || after < 62)
+        log.error("%u batches were applied after the last commit, 64 waiting and the one at the head expected, less "
+                  "those applied while the generations were read", after);
+
+    // The scoreboard counts every commit as a batch and follows the generations, so each port
+    // gets as many empty commits again as it lost, unseen by the scoreboard, before its N_SLOTS
+    // goes back to 8. These fill no queue and must all be applied without the alarm.
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    std::array<uint32_t, 2> lost{};
+    for (size_t k = 0; k < ports.size(); ++k)
+        lost[k] = static_cast<uint32_t>(std::max<int>(0, commits / 2 - static_cast<int>((drained[k] - start[k]) & 0xFFFF)));
+    for (uint32_t commit = 0; commit < std::max(lost[0], lost[1]); ++commit)
+        for (size_t k = 0; k < ports.size(); ++k)
+            if (commit < lost[k])
+                co_await host.write_one(reg::kTableCmd, reg::kCmdCommit | (static_cast<uint32_t>(ports[k]) << 4));
+    co_await bench.frames(static_cast<double>(lost[0] + lost[1]) / 2 + 4);
+    const std::array<uint32_t, 2> again = co_await generations();
+    const uint32_t quiet_alarm = co_await host.read_one(reg::kAlarm);
+    for (size_t k = 0; k < ports.size(); ++k)
+        if (again[k] != ((start[k] + commits / 2) & 0xFFFF))
+            log.error("port %d: generation %u after %u more empty commits into a drained queue, %u expected", ports[k],
+                      again[k], lost[k], (start[k] + commits / 2) & 0xFFFF);
+    if (quiet_alarm & (kAlarmQueueFull | kAlarmRejected))
+        log.error("ALARM 0x%08x after empty commits into a drained queue, bits 7 and 8 clear expected", quiet_alarm);
+
+    for (int port : ports) {
         co_await post_register(host, port, reg::kSlotsInUse, bench.setup.ports[port].config.n);
         co_await host.commit(port);
-        co_await until_frame(bench, port, window + 5);
-        co_await bench.kernel.until(mac.last_boundary(q) + 6 * kUs);
-
-        // generations after the long n, the empty batch and the short n
-        const std::array<uint32_t, 3> expected = {(start + 1) & 0xFFFF, (start + 2) & 0xFFFF, (start + 3) & 0xFFFF};
-        for (uint32_t k = 0; k < 3; ++k) {
-            auto found = maps->find(window + 2 + k);
-            if (found == maps->end()) {
-                log.error("round %d: port %d has no map of frame %u", round, port, window + 2 + k);
-                continue;
-            }
-            if (found->second.header.generation != expected[k])
-                log.error("round %d: port %d's map of frame %u has generation %u, %u expected%s", round, port,
-                          window + 2 + k, found->second.header.generation, expected[k],
-                          k == 1 ? ", so the empty batch did not hold the dispatch of the waiting window until it "
-                                   "was written" : "");
-            else if (k == 1)
-                ++checked;
-        }
-        log.note("round %d: %u slots, empty batch committed %.3f us after window %u closed", round, slots,
-                 microseconds(empty, long_close), window);
     }
-    if (checked != rounds)
-        log.error("port %d: the empty batch held the dispatch in %d of %d rounds", port, checked, rounds);
-
-    for (int p = 4; p < 8; ++p)
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain after N_SLOTS went back");
+    co_await bench.frames(3);
+    for (int p = 4; p < dba::kPorts; ++p)
         bench.board->allow_late(p, false);
     std::array<uint32_t, dba::kPorts> misses = co_await all_misses(bench);
     co_await bench.frames(3);
@@ -510,8 +537,8 @@ Task<void> resync_deadline_misses(Bench &bench) {
 }
 
 void add_stated_tests(std::map<std::string, TestBody> &registry) {
+    registry["committed_batch_limit"] = committed_batch_limit;
     registry["empty_commit_behind_batch"] = empty_commit_behind_batch;
-    registry["empty_commit_holds_dispatch"] = empty_commit_holds_dispatch;
     registry["uncorrectable_first_flag"] = uncorrectable_first_flag;
     registry["resync_deadline_misses"] = resync_deadline_misses;
 }
