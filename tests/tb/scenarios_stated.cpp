@@ -105,8 +105,8 @@ void send_marker(Mac &mac, int local_port, uint32_t frame) {
     mac.send_raw(word);
 }
 
-// Port 0 has a batch of 63 SLA entries, which rewrite its own words, committed 2 us before its
-// window N closes, and an empty batch committed right behind it. The first batch holds the port's
+// Port 0 has a batch of 63 SLA entries, which rewrite its own words, committed about 2.5 us
+// before its window N closes, and an empty batch committed right behind it. The first batch holds the port's
 // dispatch for about 4.2 us, longer than the empty commit takes to arrive, so the empty batch
 // reaches the head after the window has closed and while the port waits for it. It must hold the
 // dispatch until it is written: the map of window N carries the generation after both batches,
