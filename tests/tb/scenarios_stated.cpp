@@ -187,6 +187,79 @@ Task<void> empty_commit_behind_batch(Bench &bench) {
     co_await check_registers(bench, true);
 }
 
+// Port 4 sweeps 512 slots in window W, about 19 us against 14 us frames, so window W + 1 has
+// closed and waits when that computation ends. Three batches of the port are committed one right
+// after the other during it: two SLA words rewritten with their own values and N_SLOTS back to 8.
+// The first reaches the head and waits for the computation, and each of the others reaches the
+// head as the one ahead of it is written, so the waiting window must be held until all three are
+// written and its map carry the generation after them.
+Task<void> batches_behind_own_batch(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    const int port = 4;
+    const int q = port % 4;
+    Mac &mac = *bench.macs[port / 4];
+    co_await bench.start();
+    auto maps = collect_maps(bench, port);
+    co_await bench.frames(3);
+    if (!co_await host.wait_posted_empty(10 * bench.frame()))
+        log.error("posted queue did not drain after provisioning");
+    for (int p = 4; p < 8; ++p)
+        bench.board->allow_late(p, true);
+
+    for (int round = 0; round < 3; ++round) {
+        const uint32_t start = co_await generation_of(bench, port);
+        const uint32_t window = mac.current_frame(q) + 1;
+        co_await until_frame(bench, port, window);
+        co_await bench.kernel.until(mac.last_boundary(q) + kUs);
+        co_await post_register(host, port, reg::kSlotsInUse, dba::kSlots);
+        co_await host.commit(port);
+        // the long map holds link 1, so the maps of its other ports can come after their boundaries
+        for (int p = port; p < port + 4; ++p)
+            for (uint32_t frame = 2; frame <= 6; ++frame)
+                bench.board->excuse_frame(p, mac.current_frame(p % 4) + frame);
+
+        co_await until_frame(bench, port, window + 1);
+        const Time long_close = mac.last_boundary(q);
+        co_await bench.kernel.until(long_close + kUs);
+        const dba::PortState &state = bench.board->state(port);
+        for (int slot = 0; slot < 2; ++slot) {
+            PostedEntry same;
+            same.table_address = (reg::kTableSla << 16) | static_cast<uint32_t>(dba::kSlots * port + slot);
+            same.data = dba::pack_sla(state.sla[slot]);
+            co_await host.post(same);
+            co_await host.commit(port);
+        }
+        co_await post_register(host, port, reg::kSlotsInUse, bench.setup.ports[port].config.n);
+        co_await host.commit(port);
+        const double committed = microseconds(bench.kernel.now(), long_close);
+        co_await until_frame(bench, port, window + 6);
+
+        auto waiting = maps->find(window + 3);
+        const uint32_t expected = (start + 4) & 0xFFFF;
+        log.note("round %d: three batches committed by %.3f us after window %u closed; map of frame %u has "
+                 "generation %d", round, committed, window, window + 3,
+                 waiting == maps->end() ? -1 : static_cast<int>(waiting->second.header.generation));
+        if (committed > 17.0)
+            log.error("round %d: the batches were committed %.3f us after window %u closed, too late for its "
+                      "computation of about 19 us, so the scenario was not reached", round, committed, window);
+        if (waiting == maps->end())
+            log.error("round %d: port %d has no map of frame %u", round, port, window + 3);
+        else if (waiting->second.header.generation != expected)
+            log.error("round %d: port %d's map of frame %u has generation %u, %u expected, so window %u was "
+                      "dispatched before the batches behind the first one were written", round, port, window + 3,
+                      waiting->second.header.generation, expected, window + 1);
+    }
+
+    for (int p = 4; p < 8; ++p)
+        bench.board->allow_late(p, false);
+    std::array<uint32_t, dba::kPorts> misses = co_await all_misses(bench);
+    co_await bench.frames(3);
+    RegisterExpect expect;
+    expect.misses = &misses;
+    co_await check_registers(bench, true, -1, expect);
+}
+
 // Ports 4 and 8 sweep all 512 slots, about 19 us of their 20 us frames, and their boundaries are
 // half a frame apart. A batch of one of them waits at the head for its port's computation, and
 // the other port is computing when it is written, so empty commits that alternate between the
@@ -539,6 +612,7 @@ Task<void> resync_deadline_misses(Bench &bench) {
 void add_stated_tests(std::map<std::string, TestBody> &registry) {
     registry["committed_batch_limit"] = committed_batch_limit;
     registry["empty_commit_behind_batch"] = empty_commit_behind_batch;
+    registry["batches_behind_own_batch"] = batches_behind_own_batch;
     registry["uncorrectable_first_flag"] = uncorrectable_first_flag;
     registry["resync_deadline_misses"] = resync_deadline_misses;
 }
