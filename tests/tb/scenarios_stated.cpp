@@ -40,7 +40,9 @@ Task<uint32_t> port_register(Bench &bench, int port, uint16_t offset) {
     co_return co_await bench.host->read_one(static_cast<uint16_t>(reg::port_base(port) + offset));
 }
 
-Task<uint32_t> generation_of(Bench &bench, int port) { co_return (co_await port_register(bench, port, reg::kPortStatus)) >> 16; }
+Task<uint32_t> generation_of(Bench &bench, int port) {
+    co_return (co_await port_register(bench, port, reg::kPortStatus)) >> 16;
+}
 
 Task<std::array<uint32_t, dba::kPorts>> all_misses(Bench &bench) {
     std::array<uint32_t, dba::kPorts> misses{};
@@ -330,8 +332,10 @@ Task<void> committed_batch_limit(Bench &bench) {
     // goes back to 8. These fill no queue and must all be applied without the alarm.
     co_await host.write_one(reg::kAlarm, 0x1FF);
     std::array<uint32_t, 2> lost{};
-    for (size_t k = 0; k < ports.size(); ++k)
-        lost[k] = static_cast<uint32_t>(std::max<int>(0, commits / 2 - static_cast<int>((drained[k] - start[k]) & 0xFFFF)));
+    for (size_t k = 0; k < ports.size(); ++k) {
+        const int applied_here = static_cast<int>((drained[k] - start[k]) & 0xFFFF);
+        lost[k] = static_cast<uint32_t>(std::max(0, commits / 2 - applied_here));
+    }
     for (uint32_t commit = 0; commit < std::max(lost[0], lost[1]); ++commit)
         for (size_t k = 0; k < ports.size(); ++k)
             if (commit < lost[k])
