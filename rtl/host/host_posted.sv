@@ -127,8 +127,12 @@ module host_posted
   state_t     state;
   port_t      port;
   logic [6:0] remaining;
+  logic       batch_follows;
 
-  assign batch_pop = state == IDLE && batch_write != batch_read;
+  // A batch of the same port next in the queue is taken as the one ahead is written, so the
+  // port's hold never falls between the two and no dispatch comes between them.
+  assign batch_follows = state == FINISH && head.port == port;
+  assign batch_pop     = (state == IDLE || batch_follows) && batch_write != batch_read;
 
   function automatic logic [15:0] limit(logic [31:0] value, logic [15:0] low, logic [15:0] high);
     if (value < 32'(low))
@@ -150,14 +154,16 @@ module host_posted
   assign overhead_value = 8'(limit(head_entry.data[31:0], 16'd0, 16'd255));
 
   always_ff @(posedge clk) begin
+    if (batch_pop) begin
+      batch_read <= batch_read + 1'b1;
+      port       <= head.port;
+      remaining  <= head.length;
+    end
+
     case (state)
       IDLE:
-        if (batch_pop) begin
-          batch_read <= batch_read + 1'b1;
-          port       <= head.port;
-          remaining  <= head.length;
-          state      <= HOLD;
-        end
+        if (batch_pop)
+          state <= HOLD;
 
       // a spare cycle, so port_busy may reach this block through one register
       HOLD:
@@ -199,7 +205,7 @@ module host_posted
       // the hold stays up through the applied pulse, so no dispatch sees
       // the new entries with the old generation
       FINISH:
-        state <= RELEASE;
+        state <= batch_pop ? HOLD : RELEASE;
 
       RELEASE:
         state <= IDLE;
