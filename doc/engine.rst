@@ -542,12 +542,24 @@ dispatched lane is ready and reports no end. The extra cycle lies between a
 lane's end and its next dispatch, which the scheduler bench measures against
 the deadline budget.
 
-A posted batch's hold reaches the scheduler one cycle after the posted writer
-raises it, so a dispatch can still be made in the cycle in which the hold
-rises. The posted writer checks port_busy only after a spare cycle, and
-computing is set in the cycle after a dispatch, so the writer then waits for
-that computation. The hold is seen one cycle longer at its end, which only
-delays the next dispatch of the port.
+The posted writer raises a batch's hold in the cycle after the batch reaches
+the head of the posted queue, and the hold reaches the scheduler one cycle
+later. A dispatch of the port in either of these two cycles is taken as made
+before the batch reached the head. The writer checks port_busy only after a
+spare cycle, and computing is set in the cycle after a dispatch, so the writer
+then waits for that computation. A batch reaches the head as the batch ahead
+of it is released, or at its commit into an empty queue, and neither time is
+seen at the pins to within a few engine cycles, so this is the order of a
+commit that comes just after the dispatch.
+
+A batch of the same port that is next in the queue in the cycle in which the
+batch ahead of it is written (the cycle before its applied pulse) is taken in
+that cycle in place of the release. The writer goes on to the spare cycle of
+the next batch with the port's hold still up, so no dispatch of the port is
+made between two such batches. A commit that reaches the queue in that cycle
+or in the next is taken only after the release, like a batch behind another
+port's batch. The hold is seen one cycle longer at its end, which only delays
+the next dispatch of the port.
 
 The port configuration reaches the scheduler one cycle after the posted writer
 applies it. The writer changes a port's configuration only while its hold is

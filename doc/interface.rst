@@ -501,12 +501,17 @@ and in the generation. An engine reset empties the posted
 queue, and a batch that the reset cuts short may be partly written, so the host
 repeats every batch it committed after its last check of TABLE_STATUS.
 
-Batches are applied one at a time in the order committed. The engine applies
-the batch at the head of the queue only between two computations of its port.
-From the time the batch reaches the head it holds the port's next dispatch
-until it is written, and the engine then advances the port's SLA generation by
-one. A batch waiting behind a batch of another port holds nothing, so its own
-port is dispatched as usual with the entries in effect, and the batch then
+Batches are applied one at a time in the order committed. The engine applies the
+batch at the head of the queue only between two computations of its port. From
+the time the batch reaches the head it holds the port's next dispatch until it
+is written, and the engine then advances the port's SLA generation by one. A
+batch of the same port that waits right behind it takes over the hold as it is
+written, so batches of one port committed one after another are all applied
+before the port's next computation. A commit that reaches the engine within two
+engine cycles of the batch ahead being written can find the hold already
+released, and its port may then be computed once before it, as when the queue
+was empty. A batch waiting behind a batch of another port holds nothing, so its
+own port is dispatched as usual with the entries in effect, and the batch then
 waits for that computation to end. The next map header of the port names the
 first computation that used the batch.
 
@@ -519,10 +524,13 @@ caused it.
 
 The engine applies an ID or SLA entry every six engine cycles and a PW register
 entry every three, so a batch of 64 table entries holds its port's dispatch for
-up to 4.4 µs. A batch committed as the port's window closes delays that port's
-computation by as much, which can make its map miss the deadline when the maps
-of its link are already close to theirs. The host should therefore commit a
-port's batches away from the port's frame boundary.
+up to 4.4 µs. Batches of one port that follow each other hold it as one, each
+batch adding four engine cycles, so 64 table entries committed as 64 batches
+hold the port for up to 7.2 µs, and longer by whatever the host commits to that
+port before they have all been applied. A batch committed as the port's window
+closes delays that port's computation by as much, which can make its map miss
+the deadline when the maps of its link are already close to theirs. The host
+should therefore commit a port's batches away from the port's frame boundary.
 
 ID, SLA and context words survive an engine reset. Contexts of a port whose
 computation the reset cuts are left as the engine pipeline chapter states in
@@ -571,6 +579,10 @@ Where requests meet
    two batches of different ports               applied in the order committed; the later
                                                 batch holds its port's dispatch only from
                                                 the time it reaches the head of the queue
+   two batches of one port                      applied in the order committed, with no
+                                                dispatch of the port between them unless the
+                                                later commit reaches the engine within two
+                                                cycles of the earlier batch being written
    builder writing one map half against the     the streamer sends a record only after the
    streamer reading it                          builder has written it, and waits otherwise
    builder against the standing half            the builder never writes the half being sent
