@@ -836,3 +836,26 @@ named by its group in the model's unit tests.
      - the statement only; the testbench tests of the class judge every map
        against the model, which draws the bucket again in the same way, but
        none singles out a re-reported burst
+   * - 56
+     - Port 0 commits a batch of 63 SLA entries 2.45 µs before its window
+       closes and an empty batch 1.55 µs later. The first batch is still
+       being written when the window closes, so the empty batch waits right
+       behind it. The posted writer released the hold after the first batch
+       and raised it again for the empty one a cycle later, and the
+       scheduler, which sees the hold through a register, dispatched the
+       waiting window in the cycle between. Its map carried the generation
+       after the first batch only, although the interfaces chapter holds the
+       dispatch from the time a batch reaches the head. Three batches of port
+       4 committed back to back during its 512-slot computation were applied
+       one computation apart in the same way.
+     - medium
+     - A batch of the same port that is next in the queue in the cycle in
+       which the batch ahead is written is taken in place of the release, so
+       the hold stays up between them (engine pipeline chapter, Registers
+       between the scheduler and the lanes). The interfaces chapter (Table
+       access and posted writes) states that a commit reaching the engine
+       within two cycles of that write can still find the hold released, and
+       how long batches of one port hold it together.
+     - testbench tests empty_commit_behind_batch and batches_behind_own_batch;
+       the removal of empty_commit_behind_batch; a commit within those two
+       cycles is not reached by any test
