@@ -205,7 +205,10 @@ module host_posted
       // the hold stays up through the applied pulse, so no dispatch sees
       // the new entries with the old generation
       FINISH:
-        state <= batch_pop ? HOLD : RELEASE;
+        if (batch_pop)
+          state <= HOLD;
+        else
+          state <= RELEASE;
 
       RELEASE:
         state <= IDLE;
