@@ -113,6 +113,7 @@ Task<void> resume_after_reset(Bench &bench, const std::array<uint32_t, dba::kPor
 void add_review_tests(std::map<std::string, TestBody> &registry);
 void add_decided_tests(std::map<std::string, TestBody> &registry);
 void add_latency_tests(std::map<std::string, TestBody> &registry);
+void add_marker_tests(std::map<std::string, TestBody> &registry);
 
 // latency-bound figure at the pins (scenarios_latency.cpp)
 // The watch takes the scoreboard's on_compute and on_checked, and unwatch clears both.

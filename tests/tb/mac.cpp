@@ -81,6 +81,8 @@ void Mac::move_boundary(int local_port, double us) {
 
 void Mac::set_frame_us(double us) { frame_cycles_ = static_cast<uint64_t>(std::llround(us * 300.0)); }
 
+void Mac::skip_frames(int local_port, uint32_t count) { frame_[local_port] += count; }
+
 std::array<dba::Report, dba::kSlots> Mac::reports(int local_port, uint32_t window) const {
     auto found = sent_[local_port].find(window);
     if (found == sent_[local_port].end())

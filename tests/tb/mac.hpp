@@ -130,6 +130,8 @@ public:
     void move_boundary(int local_port, double us);
     // frame length of every port of the link from the next boundary of each
     void set_frame_us(double us);
+    // frame numbers of a port move on by count at once, as after markers sent ahead of time
+    void skip_frames(int local_port, uint32_t count);
     // the reports of a window of one port leave at these offsets after its boundary,
     // one per offset in slot order, whatever the hold after a lost marker
     void set_report_offsets(int local_port, uint32_t window, std::vector<Time> offsets) {

@@ -1176,6 +1176,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_review_tests(tests);
         add_decided_tests(tests);
         add_latency_tests(tests);
+        add_marker_tests(tests);
         return tests;
     }();
     return registry;
