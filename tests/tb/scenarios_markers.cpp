@@ -172,6 +172,7 @@ Task<void> marker_burst(Bench &bench) {
     auto sent = std::make_shared<Time>(kNever);
     Kernel *kernel = &bench.kernel;
     Mac *own = &mac;
+    Scoreboard *board = bench.board.get();
     auto previous = mac.on_marker;
     mac.on_marker = [=](int m, int q, uint32_t f) {
         previous(m, q, f);
@@ -184,8 +185,11 @@ Task<void> marker_burst(Bench &bench) {
             own->send_raw(early);
         }
         *sent = own->last_boundary(port);
-        if (burst)
+        if (burst) {
             own->skip_frames(port, extra * step);
+            for (uint32_t k = 1; k <= extra * step; ++k)
+                board->excuse_frame(port, frame + k);
+        }
     };
     Time limit = bench.kernel.now() + bench.frame();
     while (*sent == kNever && bench.kernel.now() < limit)
@@ -200,11 +204,8 @@ Task<void> marker_burst(Bench &bench) {
 
     // marker K + 4 of the MAC is lost; maps of frames that the MAC skipped have no boundary
     const uint32_t last_extra = frame + extra * step;
-    if (burst) {
+    if (burst)
         mac.corrupt_marker(port, last_extra + 1);
-        for (uint32_t f = frame + 1; f != last_extra + 1; ++f)
-            bench.board->excuse_frame(port, f);
-    }
     co_await bench.frames(bench.setup.frames);
 
     // every map of port 0 from window K on comes, or counts as a miss
