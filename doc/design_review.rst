@@ -836,3 +836,184 @@ named by its group in the model's unit tests.
      - the statement only; the testbench tests of the class judge every map
        against the model, which draws the bucket again in the same way, but
        none singles out a re-reported burst
+
+Marker arrival and the wait for ingest
+--------------------------------------
+
+These rows come from concrete cases worked through the path of a frame marker
+from the link pins to the scheduler, and through the wait of a dynamic window
+for the marker that ingest takes, as the engine pipeline, interfaces and
+budgets chapters state them. They are numbered on from the table above. Each
+testbench test named here was run against the scheduler of commit 7612cfb and
+against the scheduler with rejected arrivals (commit dcaa108), with the same
+verdict on both unless the row says otherwise. A failing test is kept as a
+listed miss of the testbench.
+
+.. list-table:: Review of the marker arrival path
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 56
+     - The four ports of link 0 share boundary K + 1, and its forwarded clock
+       stops 0.4 µs after it. The markers of ports 1 to 3 have reached the
+       scheduler and closed windows K, all dynamic, but ingest takes only
+       port 0's before the loss resets the receive FIFO. The chapters did not
+       say whether a window that waits for ingest's marker is released at the
+       loss, or in which mode, so by one reading ports 1 to 3 got no map until
+       the relock.
+     - high
+     - None needed in the design. The scheduler clears the count of arrivals
+       not yet taken at a loss, and the window's clean bit, so the window is
+       computed static after loss. The test passes. Proposed text for the
+       engine pipeline chapter (Markers and flywheels): "A window that waits
+       for ingest's marker when its link is lost waits no longer and is
+       computed static after loss."
+     - testbench test link_loss_markers_queued (ports 2 and 3 with arrived,
+       untaken markers at the loss; maps of frames K + 2 to K + 4 of every
+       port, static after loss on ports 1 to 3)
+   * - 57
+     - r = 0.72, so a computation takes T = 25.3 µs. Port 0 of an aligned
+       link sends markers K + 1 and K + 2 in consecutive words. The clear that
+       taken marker K + 2 requests is on the half that the computation of
+       window K reads, so ingest takes no word of the link until that
+       computation ends, and the markers of ports 1 to 3 are taken about T
+       late. A resynchronizing marker into the half under computation holds
+       the link in the same way. The deadline and receive FIFO budgets count
+       no such wait.
+     - medium
+     - Open. The testbench shows the hold: with a computation of about 19 µs
+       the markers of ports 1 to 3 were taken 19.1, 20.0 and 21.0 µs after
+       port 0's boundary, against 2.4 to 4.3 µs for the holds ahead of them.
+       RX_DROPPED_0 stayed 0 and every deadline was met in those 50 µs
+       frames. The hold comes from the clear of the taken marker's half, which
+       stays pending while a dynamic computation of the port reads that half,
+       and ingest holds its link while any clear of it is pending. Proposed
+       fix: ingest is released at once and the window computed statically, as
+       after a relock.
+     - testbench test marker_short_frame (listed miss). The resynchronizing
+       marker of the second case is not sent by any test.
+   * - 58
+     - As row 57, with markers K + 1, K + 2 and K + 3 of port 0 in
+       consecutive words. Before rejected arrivals, the third arrival was
+       replaced or lost and the taken markers of the port fell out of step
+       with the scheduler's windows. With rejected arrivals the pairing
+       holds, but the link is held for two computations, a port of the link
+       can miss its deadline, and port 0's flywheel takes its phase from the
+       late visit.
+     - medium
+     - Open. Commit 7612cfb stops at its own assertion (a clear of half 0
+       for window K + 2 while window K waits on it). Commit dcaa108 takes the
+       markers of ports 1 to 3 36.7 to 38.6 µs after the boundary, port 3
+       misses the deadline of one map by 0.1 µs and counts it, and port 0's
+       map of frame K + 4 reaches the MAC 3.9 µs after its boundary without a
+       count in DEADLINE_MISSES, because its window was dated by the late
+       visit. RX_DROPPED_0 stayed 0. The fix of row 57 also removes this case.
+     - testbench test marker_burst (listed miss). The run with frame numbers
+       K + 1, K + 21 and K + 41 was not made.
+   * - 59
+     - Link 0 is lost 0.6 of a frame into window K, which holds reports and
+       was opened by marker K while the link was up. The engine chapter fixed
+       the mode at dispatch as static after loss only for a window opened
+       while the link was down or before the first marker after relock, which
+       by one reading makes window K dynamic, while the interfaces chapter
+       puts the port into static mode at its next computation.
+     - medium
+     - None needed in the design. The open window loses its clean bit at the
+       loss, so the map of frame K + 2 of every port of the link is static
+       after loss with the generation one on. The test passes. Proposed text
+       for the engine pipeline chapter (Markers and flywheels): "A window
+       that is open when its link is lost is computed static after loss."
+     - testbench test link_loss_open_window
+   * - 60
+     - During a long loss the flywheel comes to lead the MAC. With a lead
+       above the guard time it opens window F before marker F arrives, and
+       with a lead of more than a frame it has opened F + 1 by then, so the
+       engine chapter ignores marker F as stale where the interfaces chapter
+       has it load the flywheel.
+     - medium
+     - Open for a lead of more than a frame. With a lead of about 5 µs the
+       marker only corrects the phase and makes the window clean, so the
+       first dynamic map is that of frame F + 2, as the interfaces chapter
+       states. With a lead of 24 µs in 20 µs frames every marker after the
+       relock is stale, the flywheel is never corrected, and the four ports
+       of link 0 stayed static after loss for the rest of the run (ten frames
+       after the relock). Proposed fix: a port's own first marker after relock
+       loads the flywheel and opens F whatever K is. The test reaches the lead
+       by lengthening the MAC's frames during a loss of 4.5 frames, far faster
+       than clock drift does.
+     - testbench tests relock_flywheel_ahead (5 µs) and
+       relock_flywheel_frame_ahead (24 µs, listed miss)
+   * - 61
+     - After an engine reset port 0's first marker N opens window N and
+       marker N + 1 is lost. The flywheel has no period yet, and marker N + 2
+       resynchronizes the port and drops window N without a count. The
+       chapters give DEADLINE_MISSES no count for it.
+     - medium
+     - Open. The maps of frames N + 2 and N + 3 never reached the MAC and
+       DEADLINE_MISSES of port 0 did not move. The period is not taken across
+       the two-frame gap, because it is measured only between markers of
+       consecutive frames. A resynchronizing marker replaces the open window
+       in the scheduler's window events without the miss that a dropped
+       ready window counts. Proposed fix: a resynchronizing marker with
+       K + 1 < F ≤ K + 16 adds F − K to DEADLINE_MISSES, and the flywheel
+       starts from the nominal period.
+     - testbench test lost_marker_after_reset (listed miss)
+   * - 62
+     - The host resets the engine in mid-traffic with markers of link 0 in
+       flight. The chapters did not say how the arrival synchronizer, the
+       capture entries and the count of untaken arrivals come out of the
+       reset, so a stale toggle could show a marker that ingest never takes.
+     - medium
+     - None found in the design. The engine side of the arrival toggle
+       follows its level through the reset and signals no arrival while the
+       reset is held, and the receive FIFO is reset with the engine. Resets
+       released
+       0.1 µs before, 0.1 µs after and 0.25 µs after port 2's boundary pass.
+       Proposed text for the engine pipeline chapter (Engine reset): "The
+       engine side of each link's marker toggle keeps following the toggle
+       through the reset, so a marker accepted during the reset is not
+       signalled, and the receive FIFO is reset." A receiver reset alone
+       was not run.
+     - testbench tests reset_engine_markers_before, reset_engine_markers_after
+       and reset_engine_markers_between
+   * - 63
+     - Window K of port 0 holds 400 reports when the MAC sends marker K − 1
+       again. The scheduler ignores it as stale, but ingest still requests
+       the clear of its window's half, which erases the reports.
+     - low
+     - Open. Proposed fix: a taken marker that leaves ingest's window where
+       it was requests no clear.
+     - none yet
+   * - 64
+     - Marker K + 1 reaches the scheduler in the visit in which the flywheel
+       closes window K. Whether the arrival or the flywheel wins decides if
+       the reports queued ahead of the marker reach the map of frame K + 2.
+     - low
+     - Open. Proposed fix: the engine chapter states that an arrival
+       registered by the cycle of a visit counts before the flywheel.
+     - none yet
+   * - 65
+     - The marker table compared F with K + 1 and K − 16 without saying
+       modulo 2^32, so by one reading the marker after the wrap of the frame
+       number resynchronizes the port.
+     - low
+     - Open in the text. The testbench's link 2 starts at frame 2^32 − 8 in
+       most CI tests, so its markers wrap without a resynchronization, but no
+       test sends a stale marker just after the wrap.
+     - none yet for the stale marker
+   * - 66
+     - The Receive FIFO table counts four clears of 64 engine cycles, but
+       ingest holds its link for 86 cycles after each marker. Four holds last
+       3.82 µs, 115 words arrive at the full link rate, the worst fill in
+       operation is 123 words, not 94, and the further stall absorbed is
+       12.97 µs, not 13.9 µs.
+     - low
+     - Open. The figures were checked against tools/budget.py, which forms
+       the table from 64 rows per clear while its deadline budget uses a hold
+       of 86 cycles. The margin to the depth of 512 stays large.
+     - none yet
