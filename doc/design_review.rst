@@ -986,9 +986,14 @@ listed miss of the testbench.
        again. The scheduler ignores it as stale, but ingest still requests
        the clear of its window's half, which erases the reports.
      - low
-     - Open. Proposed fix: a taken marker that leaves ingest's window where
-       it was requests no clear.
-     - none yet
+     - Open. The testbench shows it: marker K − 1 sent again 0.6 of the way
+       into window K, after five reports of port 0, and the map of frame
+       K + 2 granted those five slots only their minimum, against 300 and
+       200 words that their reports asked for. A taken marker that the
+       scheduler applies as stale leaves ingest's window unchanged but still
+       requests the clear of that window's half. Proposed fix: a taken marker
+       that leaves ingest's window where it was requests no clear.
+     - testbench test stale_marker (listed miss)
    * - 64
      - Marker K + 1 reaches the scheduler in the visit in which the flywheel
        closes window K. Whether the arrival or the flywheel wins decides if
@@ -1002,10 +1007,14 @@ listed miss of the testbench.
        modulo 2^32, so by one reading the marker after the wrap of the frame
        number resynchronizes the port.
      - low
-     - Open in the text. The testbench's link 2 starts at frame 2^32 − 8 in
-       most CI tests, so its markers wrap without a resynchronization, but no
-       test sends a stale marker just after the wrap.
-     - none yet for the stale marker
+     - None needed in the design, which takes the differences modulo 2^32.
+       Marker 2^32 − 1 sent again in window 1 was handled as stale, with no
+       resynchronization and no map lost after it. The test still fails,
+       because the marker's clear erases the window's earlier reports as in
+       row 63. Proposed text for the engine pipeline chapter (Markers and
+       flywheels): "Frame numbers and the differences F − K of the marker
+       handling table are taken modulo 2^32."
+     - testbench test stale_marker_after_wrap (listed miss, for row 63)
    * - 66
      - The Receive FIFO table counts four clears of 64 engine cycles, but
        ingest holds its link for 86 cycles after each marker. Four holds last

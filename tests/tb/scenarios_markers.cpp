@@ -451,6 +451,46 @@ Task<void> reset_engine_markers_live(Bench &bench) {
     co_await check_registers(bench, false, -1, &expected);
 }
 
+
+// The MAC repeats marker K - 1 of a port in the middle of window K, after some of the window's
+// reports. The marker is stale, and the map of frame K + 2 must grant on every report of window K.
+// With +wrap the marker is K - 2, sent in window 1 of a port whose frame number has just wrapped, so
+// that the stale marker is 2^32 - 1.
+Task<void> stale_marker(Bench &bench) {
+    Log &log = Log::get();
+    const int port = static_cast<int>(bench.options.number("port", 0));
+    const int q = port % 4;
+    Mac &mac = *bench.macs[port / 4];
+    co_await bench.start();
+    co_await bench.frames(3);
+
+    if (bench.options.flag("wrap")) {
+        if (frames_after(mac.current_frame(q), 0) >= 0 && frames_after(mac.current_frame(q), 0) < 64) {
+            log.error("port %d is in frame %u, past the wrap, so the case was not reached", port,
+                      mac.current_frame(q));
+            co_return;
+        }
+        while (mac.current_frame(q) != 1)
+            co_await bench.kernel.delay(kUs / 10);
+    }
+    co_await bench.kernel.until(bench.mid_frame(port, 0.6));
+    const uint32_t window = mac.current_frame(q);
+    auto reports = mac.reports(q, window);
+    int present = static_cast<int>(std::count_if(reports.begin(), reports.end(),
+                                                 [](const dba::Report &report) { return report.present; }));
+    if (present == 0)
+        log.error("port %d window %u holds no report before the repeated marker", port, window);
+    Mac::RawWord stale;
+    stale.type = static_cast<uint8_t>(dba::WordType::marker);
+    const uint32_t repeated = window - (bench.options.flag("wrap") ? 2 : 1);
+    stale.payload = dba::pack_marker(static_cast<uint8_t>(q), repeated);
+    mac.send_raw(stale);
+    log.note("port %d: marker %u sent again in window %u after %d reports", port, repeated, window, present);
+
+    co_await bench.frames(bench.setup.frames);
+    co_await check_registers(bench, false);
+}
+
 }
 
 void add_marker_tests(std::map<std::string, TestBody> &registry) {
@@ -460,6 +500,7 @@ void add_marker_tests(std::map<std::string, TestBody> &registry) {
     registry["relock_flywheel_ahead"] = relock_flywheel_ahead;
     registry["lost_marker_after_reset"] = lost_marker_after_reset;
     registry["reset_engine_markers_live"] = reset_engine_markers_live;
+    registry["stale_marker"] = stale_marker;
 }
 
 }
