@@ -978,7 +978,11 @@ listed miss of the testbench.
        engine side of each link's marker toggle keeps following the toggle
        through the reset, so a marker accepted during the reset is not
        signalled, and the receive FIFO is reset." A receiver reset alone
-       was not run.
+       was not run. The tests were seen to fail with the receive FIFO left
+       running through the reset, by a bank assertion, but they still passed
+       with the engine side of the toggle restarted at 0, because no test
+       controls the toggle's level at the release. A stale toggle is
+       therefore not shown to be caught.
      - testbench tests reset_engine_markers_before, reset_engine_markers_after
        and reset_engine_markers_between
    * - 63
