@@ -1180,6 +1180,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_latency_tests(tests);
         add_counter_tests(tests);
         add_stated_tests(tests);
+        add_marker_tests(tests);
         return tests;
     }();
     return registry;
