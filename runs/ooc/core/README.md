@@ -482,7 +482,11 @@ compare did not shorten the hop across the die, which is what the path is.
 | Fmax | 106.33 to 114.35 MHz | 123.02 MHz | 110.25 MHz | 112.75 MHz | 125.16 MHz | 117.76 MHz | 113.42 MHz |
 | Router1 | 797 and 1,064 s (seeds 3, 4) | 1,256 s | 1,332 s | 1,117 s | 1,214 s | 1,148 s | 1,057 s |
 
-The eight more flip-flops are the flags. With commit 804b33e the core meets the
+The eight more flip-flops are the flags. Whole-design synthesis of commit
+804b33e (`make synth`) gives 36,142 LUT4, 4,028 CCU2C, 41,994 flip-flops, 169
+DP16KD and 12 MULT18X18D, which is 115 LUT4 and 8 flip-flops more than release
+2.0, and `make crossings-check` passes on it (470 endpoints in 26 clock pairs).
+The whole design was not placed and routed. With commit 804b33e the core meets the
 120 MHz unit target on one of its two seeds, not on both. The remaining miss is
 one of the paths from a lane's queue registers across the die into a bank
 register (the host hold, and on the other placements the read grants), whose
