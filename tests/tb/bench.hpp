@@ -114,6 +114,7 @@ void add_review_tests(std::map<std::string, TestBody> &registry);
 void add_decided_tests(std::map<std::string, TestBody> &registry);
 void add_latency_tests(std::map<std::string, TestBody> &registry);
 void add_counter_tests(std::map<std::string, TestBody> &registry);
+void add_spec_tests(std::map<std::string, TestBody> &registry);
 
 // latency-bound figure at the pins (scenarios_latency.cpp)
 // The watch takes the scoreboard's on_compute and on_checked, and unwatch clears both.

@@ -293,7 +293,7 @@ dba::LinkWord Mac::next_word(Time now) {
         ++counters.status_sent;
         if (now < flood_until_)
             ++counters.flood_status;
-        word = dba::make_word(dba::WordType::status, seq, dba::pack_status(receiver.locked));
+        word = dba::make_word(dba::WordType::status, seq, dba::pack_status(receiver.locked && !report_unlocked_));
         corrupt |= status_errors_;
     } else if (!peer_locked_ || (train_on_own_loss_ && !receiver.locked)) {
         ++counters.training_sent;

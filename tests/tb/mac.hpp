@@ -126,6 +126,11 @@ public:
     void set_receive_errors(bool errors) { receive_errors_ = errors; }
     // status words sent with a bad CRC-8, two in 256 words, below the loss threshold
     void set_status_errors(bool errors) { status_errors_ = errors; }
+    // status words report the own receiver out of lock while it is locked, the first as the next word
+    void report_unlocked(bool unlocked) {
+        report_unlocked_ = unlocked;
+        since_status_ = status_interval_;
+    }
     // the next boundary of a port this much later (earlier if negative), once
     void move_boundary(int local_port, double us);
     // frame length of every port of the link from the next boundary of each
@@ -296,6 +301,7 @@ private:
     std::vector<Time> offsets_;
     bool receive_errors_ = false;
     bool status_errors_ = false;
+    bool report_unlocked_ = false;
     std::array<uint32_t, 4> capacity_{};
     std::array<uint32_t, 4> origin_{};
     bool origin_set_ = false;

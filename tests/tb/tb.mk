@@ -14,6 +14,7 @@ PYTHON    ?= python3
 TB_DIR  := tests/tb
 TB_CPP  := main.cpp bench.cpp tests.cpp scenarios.cpp scenarios_link.cpp scenarios_engine.cpp scenarios_faults.cpp scenarios_bank.cpp scenarios_review.cpp kernel.cpp mac.cpp qspi.cpp scoreboard.cpp setup.cpp
 TB_CPP  += scenarios_decided.cpp scenarios_latency.cpp scenarios_counters.cpp
+TB_CPP  += scenarios_spec.cpp
 TB_HPP  := $(wildcard $(TB_DIR)/*.hpp)
 TB_MODEL := model/src/allocation.cpp model/src/link.cpp model/src/tables.cpp
 TB_LISTS := $(TB_FILES) $(shell sed -n -e "s,^ *-f *,,p" $(TB_FILES) 2>/dev/null)

@@ -1177,6 +1177,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_decided_tests(tests);
         add_latency_tests(tests);
         add_counter_tests(tests);
+        add_spec_tests(tests);
         return tests;
     }();
     return registry;

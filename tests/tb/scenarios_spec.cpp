@@ -1,0 +1,439 @@
+#include <algorithm>
+#include <array>
+#include <cinttypes>
+#include <cmath>
+#include <map>
+#include <memory>
+#include <string>
+#include <utility>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "bench.hpp"
+#include "log.hpp"
+#include "registers.hpp"
+
+namespace tb {
+
+namespace {
+
+// rising edge of SCK that carries the 32nd bit of a one-word write, from its start
+constexpr Time kWriteTakesEffect = 1350 * kNs;
+
+// read lag of MAPS_SENT after the last beat of a trailer, interface chapter
+constexpr Time kMapsSentLag = 1440 * kNs;
+
+constexpr Time kRelock = 200 * kUs;
+
+// one link word in MAC clock cycles at 300 MHz
+constexpr uint64_t kWordCycles = 10;
+
+double microseconds(int64_t duration) { return static_cast<double>(duration) / 1e6; }
+
+uint64_t probe_word(const VlWide<24> &wide, int index) {
+    return (static_cast<uint64_t>(wide[2 * index + 1]) << 32) | wide[2 * index];
+}
+
+// boundaries, headers and whole maps of every port as the MAC models saw them
+struct Timeline {
+    std::array<std::map<uint32_t, Time>, dba::kPorts> boundary;
+    std::array<std::map<uint32_t, Time>, dba::kPorts> header;
+    std::array<std::map<uint32_t, ReceivedMap>, dba::kPorts> maps;
+    std::array<uint64_t, dba::kPorts> whole{};
+    std::array<Time, dba::kPorts> last_whole{};
+};
+
+std::shared_ptr<Timeline> watch(Bench &bench) {
+    auto timeline = std::make_shared<Timeline>();
+    Kernel *kernel = &bench.kernel;
+    for (auto &mac : bench.macs) {
+        auto previous_map = mac->on_map;
+        mac->on_map = [previous_map, timeline](const ReceivedMap &map) {
+            previous_map(map);
+            int port = 4 * map.link + map.local_port;
+            timeline->maps[port][map.header.frame] = map;
+            ++timeline->whole[port];
+            timeline->last_whole[port] = map.last_word;
+        };
+        auto previous_boundary = mac->on_boundary;
+        mac->on_boundary = [previous_boundary, timeline](const Boundary &event) {
+            previous_boundary(event);
+            timeline->boundary[4 * event.link + event.local_port][event.frame] = event.time;
+        };
+        auto previous_header = mac->on_header;
+        mac->on_header = [previous_header, timeline, kernel](int link, const dba::MapHeader &header) {
+            if (previous_header)
+                previous_header(link, header);
+            timeline->header[4 * link + header.port].emplace(header.frame, kernel->now());
+        };
+    }
+    return timeline;
+}
+
+// The boundary of a port that follows a listed frame is moved by the given microseconds once
+// that frame's boundary has passed, so a test can place the next marker a word later.
+using Pulls = std::map<std::pair<int, uint32_t>, double>;
+
+std::shared_ptr<Pulls> pull_boundaries(Bench &bench) {
+    auto pulls = std::make_shared<Pulls>();
+    for (auto &mac : bench.macs) {
+        Mac *own = mac.get();
+        auto previous = own->on_boundary;
+        own->on_boundary = [previous, pulls, own](const Boundary &event) {
+            previous(event);
+            auto found = pulls->find({4 * event.link + event.local_port, event.frame});
+            if (found != pulls->end())
+                own->move_boundary(event.local_port, found->second);
+        };
+    }
+    return pulls;
+}
+
+// move that puts the next boundary this many MAC cycles after the one just passed
+double pull_to(const Mac &mac, uint64_t cycles) {
+    auto frame_cycles = static_cast<uint64_t>(std::llround(mac.frame_ps() * 300.0 / 1e6));
+    return -static_cast<double>(frame_cycles - cycles) / 300.0;
+}
+
+Task<void> until_frame(Bench &bench, int port, uint32_t frame) {
+    const Mac &mac = *bench.macs[port / 4];
+    while (frames_after(frame, mac.current_frame(port % 4)) > 0)
+        co_await bench.kernel.delay(kUs / 10);
+}
+
+Task<std::array<uint32_t, dba::kPorts>> port_counters(Bench &bench, uint16_t offset) {
+    std::array<uint32_t, dba::kPorts> values{};
+    for (int port = 0; port < dba::kPorts; ++port)
+        values[port] = co_await bench.host->read_one(static_cast<uint16_t>(reg::port_base(port) + offset));
+    co_return values;
+}
+
+// MAPS_SENT of a port against the maps the MAC received whole. The read starts once the port's
+// last map has been at the MAC for longer than the read lag, and is taken again when a map of
+// the port completes during it.
+Task<void> check_maps_sent(Bench &bench, std::shared_ptr<Timeline> timeline, int port, const char *when) {
+    Log &log = Log::get();
+    for (int attempt = 0; attempt < 40; ++attempt) {
+        Time quiet = timeline->last_whole[port] + kMapsSentLag + 200 * kNs;
+        if (bench.kernel.now() < quiet)
+            co_await bench.kernel.until(quiet);
+        uint64_t received = timeline->whole[port];
+        uint32_t value = co_await bench.host->read_one(static_cast<uint16_t>(reg::port_base(port) + reg::kMapsSent));
+        if (timeline->whole[port] != received)
+            continue;
+        if (value != static_cast<uint32_t>(received))
+            log.error("port %d %s: MAPS_SENT %u, the MAC received %" PRIu64 " maps whole", port, when, value,
+                      received);
+        co_return;
+    }
+    log.error("port %d %s: no read of MAPS_SENT in 40 attempts without a map of the port arriving", port, when);
+}
+
+// link counters that must not move in the marker tests
+Task<void> check_link_counters(Bench &bench, int link) {
+    Log &log = Log::get();
+    uint32_t dropped = co_await bench.host->read_one(static_cast<uint16_t>(0x000B + link));
+    uint32_t format = co_await bench.host->read_one(static_cast<uint16_t>(0x000E + link));
+    if (dropped != 0 || format != 0)
+        log.error("link %d: RX_DROPPED %u and FORMAT_ERROR %u, both 0 expected", link, dropped, format);
+}
+
+// maps of the frames in [first, last] that never reached the MAC whole
+int maps_missing(const Timeline &timeline, int port, uint32_t first, uint32_t last) {
+    int missing = 0;
+    for (uint32_t frame = first; frames_after(frame, last) <= 0; ++frame)
+        if (!timeline.maps[port].count(frame))
+            ++missing;
+    return missing;
+}
+
+// the map of a frame reached the MAC whole before the boundary of that frame
+void expect_map(const Timeline &timeline, int port, uint32_t frame, const char *what) {
+    Log &log = Log::get();
+    auto map = timeline.maps[port].find(frame);
+    auto boundary = timeline.boundary[port].find(frame);
+    if (map == timeline.maps[port].end())
+        log.error("port %d: no map of frame %u, %s", port, frame, what);
+    else if (boundary != timeline.boundary[port].end() && map->second.last_word > boundary->second)
+        log.error("port %d: map of frame %u reached the MAC %.3f us after its boundary, %s", port, frame,
+                  microseconds(static_cast<int64_t>(map->second.last_word - boundary->second)), what);
+}
+
+// DEADLINE_MISSES of the marker tests: the burst port between the windows whose maps never came
+// and every window that the bursts closed before their last, the other ports unchanged; returns
+// the counts that the final register check expects
+Task<std::array<uint32_t, dba::kPorts>> check_marker_misses(Bench &bench, int port,
+                                                            const std::array<uint32_t, dba::kPorts> &before,
+                                                            int missing, int closed) {
+    Log &log = Log::get();
+    std::array<uint32_t, dba::kPorts> after = co_await port_counters(bench, reg::kDeadlineMisses);
+    uint32_t moved = after[port] - before[port];
+    log.note("port %d: DEADLINE_MISSES +%u, %d maps of burst windows never reached the MAC, %d windows closed "
+             "before the last marker of a burst",
+             port, moved, missing, closed);
+    if (moved < static_cast<uint32_t>(missing) || moved > static_cast<uint32_t>(closed))
+        log.error("port %d: DEADLINE_MISSES moved by %u, between %d (windows without a map) and %d (windows closed "
+                  "before the last marker of a burst) expected",
+                  port, moved, missing, closed);
+    std::array<uint32_t, dba::kPorts> expected = before;
+    expected[port] = after[port];
+    co_return expected;
+}
+
+// Markers of one port in consecutive words: the MAC moves the boundaries after frames k + 1 to
+// k + m - 1 to the word after the one before, so markers k + 1 to k + m leave within m words
+// (three words are 6.7 engine cycles). Windows k to k + m - 1 carry no reports, so whether the
+// design computes or drops the ones before the last leaves the model's state as it was. The
+// window that the last marker closes must give its map on time, the reports sent in the window
+// that it opens must be taken for that window, and no other port may see the burst.
+Task<void> markers_consecutive(Bench &bench) {
+    Log &log = Log::get();
+    const int port = static_cast<int>(bench.options.number("port", 5));
+    const int rounds = static_cast<int>(bench.options.number("rounds", 6));
+    const auto markers = static_cast<uint32_t>(bench.options.number("markers", 3));
+    const int q = port % 4;
+    Mac &mac = *bench.macs[port / 4];
+    auto timeline = watch(bench);
+    auto pulls = pull_boundaries(bench);
+    co_await bench.start();
+    co_await bench.frames(3);
+    std::array<uint32_t, dba::kPorts> before = co_await port_counters(bench, reg::kDeadlineMisses);
+
+    const double pull = pull_to(mac, kWordCycles);
+    int missing = 0, closed = 0;
+    for (int round = 0; round < rounds; ++round) {
+        // windows muted from their start, one frame ahead
+        co_await until_frame(bench, port, mac.current_frame(q) + 1);
+        co_await bench.kernel.delay(bench.frame() * 3 / 10);
+        const uint32_t k = mac.current_frame(q) + 1;
+        const uint32_t last = k + markers;
+        for (uint32_t window = k; window != last; ++window)
+            mac.mute_window(q, window);
+        for (uint32_t frame = k + 2; frame != last + 1; ++frame)
+            bench.board->excuse_frame(port, frame);
+        for (uint32_t frame = k + 1; frame != last; ++frame)
+            (*pulls)[{port, frame}] = pull;
+
+        co_await until_frame(bench, port, last);
+        const Time burst = mac.last_boundary(q);
+        const Time first = timeline->boundary[port][k + 1];
+        for (uint16_t slot = 0; slot < 4; ++slot)
+            mac.inject_report(q, last, slot, 120u + 40u * slot + static_cast<uint32_t>(round),
+                              burst + bench.frame() * 4 / 10 + slot * kUs / 5);
+
+        co_await until_frame(bench, port, last + 3);
+        co_await bench.kernel.delay(bench.frame() / 2);
+        int round_missing = maps_missing(*timeline, port, k + 2, last);
+        missing += round_missing;
+        closed += static_cast<int>(markers) - 1;
+        log.note("round %d: markers %u to %u of port %d within %.3f us, maps of frames %u to %u: %d never came", round,
+                 k + 1, last, port, microseconds(static_cast<int64_t>(burst - first)), k + 2, last, round_missing);
+        expect_map(*timeline, port, last + 1, "whose window the last marker of the burst closed");
+        expect_map(*timeline, port, last + 2, "whose window holds the reports sent after the burst");
+    }
+
+    co_await bench.frames(2);
+    std::array<uint32_t, dba::kPorts> misses = co_await check_marker_misses(bench, port, before, missing, closed);
+    co_await check_maps_sent(bench, timeline, port, "after the bursts");
+    co_await check_link_counters(bench, port / 4);
+    RegisterExpect expect;
+    expect.misses = &misses;
+    co_await check_registers(bench, true, -1, expect);
+}
+
+// Port 0 sweeps 512 slots, about 19 us. A second marker right after its marker K makes ingest of
+// link 0 hold for the clear behind the computation of window K - 1, so the window W of port 1
+// that closes 4 us later waits for ingest. While it waits, the MAC sends n more markers of port
+// 1 (+wait_markers, 2), 1 us apart or +wait_spacing_cycles MAC cycles apart (a word is 10).
+// Windows W to W + n of port 1 carry no reports.
+// The window that the last of them closes must give its map on time, and the reports sent after
+// them must be taken for the window that it opens.
+Task<void> markers_during_ingest_wait(Bench &bench) {
+    Log &log = Log::get();
+    const int long_port = 0, port = 1;
+    const int rounds = static_cast<int>(bench.options.number("rounds", 2));
+    const auto extra = static_cast<uint32_t>(bench.options.number("wait_markers", 2));
+    const auto spacing = static_cast<uint64_t>(bench.options.number("wait_spacing_cycles", 300));
+    Mac &mac = *bench.macs[0];
+    auto timeline = watch(bench);
+    auto pulls = pull_boundaries(bench);
+    co_await bench.start();
+    co_await bench.frames(3);
+    if (bench.board->state(long_port).config.n != dba::kSlots)
+        log.error("port %d has %u slots, the case must give it 512", long_port, bench.board->state(long_port).config.n);
+    std::array<uint32_t, dba::kPorts> before = co_await port_counters(bench, reg::kDeadlineMisses);
+
+    const double pull = pull_to(mac, spacing);
+    int missing = 0, closed = 0;
+    for (int round = 0; round < rounds; ++round) {
+        co_await until_frame(bench, long_port, mac.current_frame(long_port) + 1);
+        co_await bench.kernel.delay(bench.frame() * 3 / 10);
+        Time lead = mac.next_boundary_estimate(port) - mac.next_boundary_estimate(long_port);
+        if (lead < 2 * kUs || lead > 8 * kUs) {
+            log.error("port %d's boundary comes %.3f us after port %d's, the case must put it about 4 us after",
+                      port, microseconds(static_cast<int64_t>(lead)), long_port);
+            co_return;
+        }
+
+        // port 0: marker K and K + 1 in the next word, window K sent empty
+        const uint32_t long_frame = mac.current_frame(long_port) + 2;
+        mac.mute_window(long_port, long_frame);
+        auto raw_sent = std::make_shared<bool>(false);
+        Mac *own = &mac;
+        auto previous = mac.on_marker;
+        mac.on_marker = [=](int link, int q, uint32_t frame) {
+            previous(link, q, frame);
+            if (q != long_port || frame != long_frame || *raw_sent)
+                return;
+            Mac::RawWord early;
+            early.type = static_cast<uint8_t>(dba::WordType::marker);
+            early.payload = dba::pack_marker(static_cast<uint8_t>(long_port), frame + 1);
+            own->send_raw(early);
+            *raw_sent = true;
+        };
+
+        // port 1: marker W + 1 closes W during the hold, the others follow
+        const uint32_t w = mac.current_frame(port) + 1;
+        const uint32_t last = w + 1 + extra;
+        for (uint32_t window = w; window != last; ++window)
+            mac.mute_window(port, window);
+        for (uint32_t frame = w + 2; frame != last + 1; ++frame)
+            bench.board->excuse_frame(port, frame);
+        for (uint32_t frame = w + 1; frame != last; ++frame)
+            (*pulls)[{port, frame}] = pull;
+
+        co_await until_frame(bench, port, last);
+        mac.on_marker = previous;
+        const Time final_marker = mac.last_boundary(port);
+        co_await bench.kernel.delay(kUs / 2);
+        const Time closing = timeline->boundary[port][w + 1];
+        const uint64_t taken = probe_word(bench.top.probe_marker_time, port);
+        if (!*raw_sent)
+            log.error("round %d: the second marker of port %d was not sent", round, long_port);
+        if (taken >= closing)
+            log.error("round %d: ingest took a marker of port %d %.3f us after marker %u, before marker %u, so window "
+                      "%u did not wait for ingest",
+                      round, port, microseconds(static_cast<int64_t>(taken - closing)), w + 1, last, w);
+        for (uint16_t slot = 0; slot < 4; ++slot)
+            mac.inject_report(port % 4, last, slot, 150u + 30u * slot + static_cast<uint32_t>(round),
+                              final_marker + bench.frame() * 4 / 10 + slot * kUs / 5);
+
+        co_await until_frame(bench, port, last + 3);
+        co_await bench.kernel.delay(bench.frame() / 2);
+        int round_missing = maps_missing(*timeline, port, w + 2, last);
+        missing += round_missing;
+        closed += static_cast<int>(extra);
+        log.note("round %d: markers %u to %u of port %d from %.3f to %.3f us, maps of frames %u to %u: %d never came",
+                 round, w + 1, last, port, microseconds(static_cast<int64_t>(closing)),
+                 microseconds(static_cast<int64_t>(final_marker)), w + 2, last, round_missing);
+        expect_map(*timeline, port, last + 1, "whose window the last marker closed");
+        expect_map(*timeline, port, last + 2, "whose window holds the reports sent after the markers");
+    }
+
+    co_await bench.frames(2);
+    std::array<uint32_t, dba::kPorts> misses = co_await check_marker_misses(bench, port, before, missing, closed);
+    co_await check_maps_sent(bench, timeline, port, "after the markers");
+    co_await check_link_counters(bench, 0);
+    RegisterExpect expect;
+    expect.misses = &misses;
+    co_await check_registers(bench, true, -1, expect);
+}
+
+// Port 4 sends a 512-record map of about 17 us in every frame. In each round the transmitter of
+// link 1 is stopped at a set point of that map, by training (the MAC's status words report its
+// receiver out of lock for 3 us, though it receives every word) or by a transmitter reset of
+// 2 us, from early in the map to the last few words. After each round MAPS_SENT of every port of
+// the link, read more than the read lag after its last trailer at the MAC, must equal the maps
+// the MAC received whole, and DEADLINE_MISSES may count only maps of port 4 that the stop met.
+Task<void> maps_sent_cut(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    const bool reset = bench.options.get("cut", "training") == "reset";
+    const int link = 1;
+    const int port = 4 * link;
+    Mac &mac = *bench.macs[link];
+    auto timeline = watch(bench);
+    co_await bench.start();
+    co_await bench.frames(3);
+    if (bench.board->state(port).config.n != dba::kSlots)
+        log.error("port %d has %u slots, the case must give it 512", port, bench.board->state(port).config.n);
+    std::array<uint32_t, dba::kPorts> before = co_await port_counters(bench, reg::kDeadlineMisses);
+
+    // points of the map at which the stop begins, as a part of its length or microseconds before its end
+    struct Point {
+        double part;
+        double before_end_us;
+    };
+    const std::vector<Point> points = {{0.1, 0}, {0.5, 0}, {0.9, 0}, {1.0, 0.6}, {1.0, 0.45},
+                                       {1.0, 0.35}, {1.0, 0.25}, {1.0, 0.15}, {1.0, 0.05}};
+    int cut = 0;
+    for (size_t round = 0; round < points.size(); ++round) {
+        // length of the port's last whole map, then the header of the next one
+        auto last = timeline->maps[port].rbegin();
+        if (last == timeline->maps[port].rend()) {
+            log.error("port %d: no map received before round %zu", port, round);
+            co_return;
+        }
+        const Time length = last->second.last_word - last->second.first_word;
+        const uint32_t frame = last->first + 1;
+        Time limit = bench.kernel.now() + 2 * bench.frame();
+        while (!timeline->header[port].count(frame) && bench.kernel.now() < limit)
+            co_await bench.kernel.delay(kUs / 20);
+        if (!timeline->header[port].count(frame)) {
+            log.error("port %d: no header of the map of frame %u", port, frame);
+            co_return;
+        }
+        const Time header = timeline->header[port][frame];
+        const Point &point = points[round];
+        const Time stop = header + static_cast<Time>(point.part * static_cast<double>(length)) -
+                          static_cast<Time>(point.before_end_us * kUs);
+
+        bench.board->disturb(link, 3 * bench.frame());
+        if (reset) {
+            co_await bench.kernel.until(stop - kWriteTakesEffect);
+            bench.board->transmitter_reset(link, true);
+            co_await host.write_one(reg::kControl, 1u << (4 + link));
+            co_await bench.kernel.delay(2 * kUs);
+            co_await host.write_one(reg::kControl, 0);
+            bench.board->transmitter_reset(link, false);
+        } else {
+            co_await bench.kernel.until(stop);
+            mac.report_unlocked(true);
+            co_await bench.kernel.delay(3 * kUs);
+            mac.report_unlocked(false);
+        }
+        if (!co_await bench.links_up(kRelock))
+            log.error("link %d did not come back after round %zu", link, round);
+        co_await bench.frames(2);
+
+        bool whole = timeline->maps[port].count(frame) != 0;
+        cut += whole ? 0 : 1;
+        log.note("round %zu: %s %.3f us after the header of port %d's map of frame %u (%.3f us long), map %s", round,
+                 reset ? "transmitter reset" : "training", microseconds(static_cast<int64_t>(stop - header)), port,
+                 frame, microseconds(static_cast<int64_t>(length)), whole ? "received whole" : "cut");
+        for (int q = 0; q < 4; ++q)
+            co_await check_maps_sent(bench, timeline, 4 * link + q, "after a round");
+    }
+
+    std::array<uint32_t, dba::kPorts> after = co_await port_counters(bench, reg::kDeadlineMisses);
+    log.note("port %d: %d of %zu maps cut, DEADLINE_MISSES +%u", port, cut, points.size(), after[port] - before[port]);
+    for (int p = 0; p < dba::kPorts; ++p) {
+        uint32_t moved = after[p] - before[p];
+        if (p == port ? moved > points.size() : moved != 0)
+            log.error("port %d: DEADLINE_MISSES moved by %u over %zu rounds that stopped maps of port %d", p, moved,
+                      points.size(), port);
+    }
+    RegisterExpect expect;
+    expect.misses = &after;
+    co_await check_registers(bench, false, -1, expect);
+}
+
+}
+
+void add_spec_tests(std::map<std::string, TestBody> &registry) {
+    registry["markers_consecutive"] = markers_consecutive;
+    registry["markers_during_ingest_wait"] = markers_during_ingest_wait;
+    registry["maps_sent_cut"] = maps_sent_cut;
+}
+
+}
