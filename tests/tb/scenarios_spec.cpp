@@ -348,7 +348,7 @@ Task<void> markers_during_ingest_wait(Bench &bench) {
 Task<void> maps_sent_cut(Bench &bench) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
-    const bool reset = bench.options.get("cut", "training") == "reset";
+    const bool reset = bench.options.test == "maps_sent_reset";
     const int link = 1;
     const int port = 4 * link;
     Mac &mac = *bench.macs[link];
@@ -428,12 +428,142 @@ Task<void> maps_sent_cut(Bench &bench) {
     co_await check_registers(bench, false, -1, expect);
 }
 
+
+// lane skews of +lane_bits, whole bits at the pins
+std::array<int, 4> lane_bits(const Bench &bench, const char *fallback) {
+    std::array<int, 4> bits{};
+    std::string text = bench.options.get("lane_bits", fallback);
+    size_t at = 0;
+    for (int lane = 0; lane < 4; ++lane) {
+        size_t comma = text.find(',', at);
+        bits[lane] = std::stoi(text.substr(at, comma == std::string::npos ? std::string::npos : comma - at));
+        at = comma == std::string::npos ? text.size() : comma + 1;
+    }
+    return bits;
+}
+
+// The lanes of link 2 move after start, which ends the lock on CRC errors. With lane 3 a whole
+// word (20 bit times) late, or skewed one bit beyond the bound, the receiver must never lock
+// again while the MAC trains: LINK_STATUS shows it unlocked, no ALARM bit is set after the loss
+// that the move caused, its status words keep rx_locked = 0, no word of the link reaches ingest,
+// and its ports are computed static after link loss. With the lanes put back it must lock
+// within the lock time of the interface chapter.
+Task<void> lane_out_of_place(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    const int link = 2;
+    const std::array<int, 4> moved = lane_bits(bench, "0,0,0,20");
+    const Time watch_time = static_cast<Time>(bench.options.number("watch_us", 400) * kUs);
+    Mac &mac = *bench.macs[link];
+    auto timeline = watch(bench);
+    co_await bench.start();
+    co_await bench.frames(2);
+
+    auto peer_locks = std::make_shared<int>(0);
+    auto previous_lock = mac.on_peer_lock;
+    mac.on_peer_lock = [previous_lock, peer_locks](int m, bool locked) {
+        previous_lock(m, locked);
+        if (locked)
+            ++*peer_locks;
+    };
+
+    // the move and the loss it causes
+    bench.board->loss_begin(link);
+    bench.setup.links[link].lane_skew = moved;
+    Time limit = bench.kernel.now() + 20 * kUs;
+    while (mac.peer_locked() && bench.kernel.now() < limit)
+        co_await bench.kernel.delay(kUs / 10);
+    if (mac.peer_locked())
+        log.error("link %d: the design's receiver kept its lock after the lanes moved", link);
+    co_await bench.kernel.delay(2 * kUs);
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    *peer_locks = 0;
+
+    // words of the link at ingest, before
+    const uint16_t dropped_address = static_cast<uint16_t>(0x000B + link);
+    const uint16_t format_address = static_cast<uint16_t>(0x000E + link);
+    uint32_t dropped = co_await host.read_one(dropped_address);
+    uint32_t format = co_await host.read_one(format_address);
+    std::array<uint32_t, 4> accepted{}, rejected{};
+    for (int q = 0; q < 4; ++q) {
+        accepted[q] = co_await host.read_one(static_cast<uint16_t>(reg::port_base(4 * link + q) + reg::kReportsAccepted));
+        rejected[q] = co_await host.read_one(static_cast<uint16_t>(reg::port_base(4 * link + q) + reg::kReportsRejected));
+    }
+
+    // the receiver in the engine domain, sampled every 0.1 us, and the registers now and then
+    const Time start = bench.kernel.now();
+    Time locked_at = 0;
+    int status_reads = 0;
+    uint32_t alarm_seen = 0, status_seen = 0;
+    while (bench.kernel.now() < start + watch_time) {
+        for (int step = 0; step < 100; ++step) {
+            if (((bench.top.probe_rx_locked >> link) & 1) && locked_at == 0)
+                locked_at = bench.kernel.now();
+            co_await bench.kernel.delay(kUs / 10);
+        }
+        status_seen |= co_await host.read_one(reg::kLinkStatus);
+        alarm_seen |= co_await host.read_one(reg::kAlarm);
+        ++status_reads;
+    }
+    log.note("link %d: lanes at %d, %d, %d and %d bits watched for %.1f us: %s, LINK_STATUS bits seen 0x%02x in %d "
+             "reads, ALARM bits seen 0x%03x, MAC saw rx_locked = 1 %d times",
+             link, moved[0], moved[1], moved[2], moved[3], microseconds(static_cast<int64_t>(watch_time)),
+             locked_at ? "the receiver locked" : "no lock", status_seen & 0x77, status_reads, alarm_seen, *peer_locks);
+    if (locked_at)
+        log.error("link %d: the receiver locked %.3f us after the watch began with lanes at %d, %d, %d and %d bits",
+                  link, microseconds(static_cast<int64_t>(locked_at - start)), moved[0], moved[1], moved[2], moved[3]);
+    if (status_seen & (1u << link))
+        log.error("link %d: LINK_STATUS showed the receiver locked", link);
+    if (alarm_seen & (1u << link))
+        log.error("link %d: ALARM bit %d set with no lock to lose", link, link);
+    if (*peer_locks || mac.peer_locked())
+        log.error("link %d: the design's status words carried rx_locked = 1 while its receiver could not lock", link);
+
+    uint32_t dropped_after = co_await host.read_one(dropped_address);
+    uint32_t format_after = co_await host.read_one(format_address);
+    if (dropped_after != dropped || format_after != format)
+        log.error("link %d: RX_DROPPED %u to %u and FORMAT_ERROR %u to %u without a lock", link, dropped,
+                  dropped_after, format, format_after);
+    for (int q = 0; q < 4; ++q) {
+        int port = 4 * link + q;
+        uint32_t now_accepted = co_await host.read_one(static_cast<uint16_t>(reg::port_base(port) + reg::kReportsAccepted));
+        uint32_t now_rejected = co_await host.read_one(static_cast<uint16_t>(reg::port_base(port) + reg::kReportsRejected));
+        if (now_accepted != accepted[q] || now_rejected != rejected[q])
+            log.error("port %d: REPORTS_ACCEPTED %u to %u and REPORTS_REJECTED %u to %u without a lock", port,
+                      accepted[q], now_accepted, rejected[q], now_rejected);
+        int static_maps = 0, other_maps = 0;
+        for (const auto &[frame, map] : timeline->maps[port])
+            if (map.first_word > start + 2 * bench.frame() && map.last_word < start + watch_time)
+                ++(map.header.mode == 2 ? static_maps : other_maps);
+        if (static_maps == 0 || other_maps != 0)
+            log.error("port %d: %d maps static after link loss and %d of another mode while the receiver could not "
+                      "lock", port, static_maps, other_maps);
+    }
+
+    // lanes put back: lock within the interface chapter's 159.3 us after training resumes
+    bench.setup.links[link].lane_skew = {0, 0, 0, 0};
+    const Time restored = bench.kernel.now();
+    if (!co_await bench.links_up(kRelock))
+        log.error("link %d did not lock after its lanes were put back", link);
+    else if (bench.kernel.now() - restored > static_cast<Time>(159.3 * kUs) + kUs)
+        log.error("link %d locked %.3f us after its lanes were put back, 159.3 us allowed", link,
+                  microseconds(static_cast<int64_t>(bench.kernel.now() - restored)));
+    log.note("link %d: locked %.3f us after its lanes were put back", link,
+             microseconds(static_cast<int64_t>(bench.kernel.now() - restored)));
+    co_await bench.frames(5);
+    co_await host.write_one(reg::kAlarm, 0x1FF);
+    co_await check_registers(bench, false);
+}
 }
 
 void add_spec_tests(std::map<std::string, TestBody> &registry) {
     registry["markers_consecutive"] = markers_consecutive;
     registry["markers_during_ingest_wait"] = markers_during_ingest_wait;
-    registry["maps_sent_cut"] = maps_sent_cut;
+    registry["markers_during_ingest_wait_three"] = markers_during_ingest_wait;
+    registry["markers_during_ingest_wait_words"] = markers_during_ingest_wait;
+    registry["maps_sent_training"] = maps_sent_cut;
+    registry["maps_sent_reset"] = maps_sent_cut;
+    registry["lane_out_of_place"] = lane_out_of_place;
 }
 
 }
