@@ -563,7 +563,8 @@ void add_spec_tests(std::map<std::string, TestBody> &registry) {
     registry["markers_during_ingest_wait_words"] = markers_during_ingest_wait;
     registry["maps_sent_training"] = maps_sent_cut;
     registry["maps_sent_reset"] = maps_sent_cut;
-    registry["lane_out_of_place"] = lane_out_of_place;
+    registry["lane_word_displaced"] = lane_out_of_place;
+    registry["lane_skew_past_bound"] = lane_out_of_place;
 }
 
 }
