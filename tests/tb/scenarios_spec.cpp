@@ -2,6 +2,7 @@
 #include <array>
 #include <cinttypes>
 #include <cmath>
+#include <cstdio>
 #include <map>
 #include <memory>
 #include <string>
@@ -429,21 +430,48 @@ Task<void> maps_sent_cut(Bench &bench) {
 }
 
 
-// lane skews of +lane_bits, whole bits at the pins
-std::array<int, 4> lane_bits(const Bench &bench, const char *fallback) {
-    std::array<int, 4> bits{};
-    std::string text = bench.options.get("lane_bits", fallback);
+// four numbers of a plusarg, one a lane
+std::array<double, 4> lane_values(const Bench &bench, const char *key, const char *fallback) {
+    std::array<double, 4> values{};
+    std::string text = bench.options.get(key, fallback);
     size_t at = 0;
     for (int lane = 0; lane < 4; ++lane) {
         size_t comma = text.find(',', at);
-        bits[lane] = std::stoi(text.substr(at, comma == std::string::npos ? std::string::npos : comma - at));
+        values[lane] = std::stod(text.substr(at, comma == std::string::npos ? std::string::npos : comma - at));
         at = comma == std::string::npos ? text.size() : comma + 1;
     }
-    return bits;
+    return values;
+}
+
+// lanes of a link placed at the pins: whole bits late, whole words late and a fraction of a bit
+// after the forwarded clock's edges
+struct LanePlace {
+    std::array<double, 4> bits{}, words{}, offset{};
+};
+
+LanePlace lane_place(const Bench &bench) {
+    return {lane_values(bench, "lane_bits", "0,0,0,0"), lane_values(bench, "lane_words", "0,0,0,0"),
+            lane_values(bench, "lane_offset", "0,0,0,0")};
+}
+
+void place_lanes(Bench &bench, int link, const LanePlace &place) {
+    for (int lane = 0; lane < 4; ++lane) {
+        bench.setup.links[link].lane_skew[lane] = static_cast<int>(place.bits[lane]);
+        bench.macs[link]->set_lane_words(lane, static_cast<int>(place.words[lane]));
+        bench.macs[link]->set_lane_offset(lane, place.offset[lane]);
+    }
+}
+
+std::string describe(const LanePlace &place) {
+    char text[160];
+    std::snprintf(text, sizeof text, "lanes at %g, %g, %g and %g bits", place.bits[0] + 20 * place.words[0] +
+                  place.offset[0], place.bits[1] + 20 * place.words[1] + place.offset[1], place.bits[2] +
+                  20 * place.words[2] + place.offset[2], place.bits[3] + 20 * place.words[3] + place.offset[3]);
+    return text;
 }
 
 // The lanes of link 2 move after start, which ends the lock on CRC errors. With lane 3 a whole
-// word (20 bit times) late, or skewed one bit beyond the bound, the receiver must never lock
+// word (20 bit times) late, or one bit beyond the bound after capture, the receiver must never lock
 // again while the MAC trains: LINK_STATUS shows it unlocked, no ALARM bit is set after the loss
 // that the move caused, its status words keep rx_locked = 0, no word of the link reaches ingest,
 // and its ports are computed static after link loss. With the lanes put back it must lock
@@ -452,7 +480,8 @@ Task<void> lane_out_of_place(Bench &bench) {
     Log &log = Log::get();
     QspiHost &host = *bench.host;
     const int link = 2;
-    const std::array<int, 4> moved = lane_bits(bench, "0,0,0,20");
+    const LanePlace moved = lane_place(bench);
+    const std::string lanes = describe(moved);
     const Time watch_time = static_cast<Time>(bench.options.number("watch_us", 400) * kUs);
     Mac &mac = *bench.macs[link];
     auto timeline = watch(bench);
@@ -469,7 +498,7 @@ Task<void> lane_out_of_place(Bench &bench) {
 
     // the move and the loss it causes
     bench.board->loss_begin(link);
-    bench.setup.links[link].lane_skew = moved;
+    place_lanes(bench, link, moved);
     Time limit = bench.kernel.now() + 20 * kUs;
     while (mac.peer_locked() && bench.kernel.now() < limit)
         co_await bench.kernel.delay(kUs / 10);
@@ -505,13 +534,13 @@ Task<void> lane_out_of_place(Bench &bench) {
         alarm_seen |= co_await host.read_one(reg::kAlarm);
         ++status_reads;
     }
-    log.note("link %d: lanes at %d, %d, %d and %d bits watched for %.1f us: %s, LINK_STATUS bits seen 0x%02x in %d "
-             "reads, ALARM bits seen 0x%03x, MAC saw rx_locked = 1 %d times",
-             link, moved[0], moved[1], moved[2], moved[3], microseconds(static_cast<int64_t>(watch_time)),
+    log.note("link %d: %s watched for %.1f us: %s, LINK_STATUS bits seen 0x%02x in %d reads, ALARM bits seen "
+             "0x%03x, MAC saw rx_locked = 1 %d times",
+             link, lanes.c_str(), microseconds(static_cast<int64_t>(watch_time)),
              locked_at ? "the receiver locked" : "no lock", status_seen & 0x77, status_reads, alarm_seen, *peer_locks);
     if (locked_at)
-        log.error("link %d: the receiver locked %.3f us after the watch began with lanes at %d, %d, %d and %d bits",
-                  link, microseconds(static_cast<int64_t>(locked_at - start)), moved[0], moved[1], moved[2], moved[3]);
+        log.error("link %d: the receiver locked %.3f us after the watch began with %s", link,
+                  microseconds(static_cast<int64_t>(locked_at - start)), lanes.c_str());
     if (status_seen & (1u << link))
         log.error("link %d: LINK_STATUS showed the receiver locked", link);
     if (alarm_seen & (1u << link))
@@ -541,7 +570,7 @@ Task<void> lane_out_of_place(Bench &bench) {
     }
 
     // lanes put back: lock within the interface chapter's 159.3 us after training resumes
-    bench.setup.links[link].lane_skew = {0, 0, 0, 0};
+    place_lanes(bench, link, LanePlace{});
     const Time restored = bench.kernel.now();
     if (!co_await bench.links_up(kRelock))
         log.error("link %d did not lock after its lanes were put back", link);
@@ -552,6 +581,91 @@ Task<void> lane_out_of_place(Bench &bench) {
              microseconds(static_cast<int64_t>(bench.kernel.now() - restored)));
     co_await bench.frames(5);
     co_await host.write_one(reg::kAlarm, 0x1FF);
+    co_await check_registers(bench, false);
+}
+
+// The lanes of link 2 reach the pins 6 bit times apart, the bound that the receiver accepts
+// whatever the clock, with their edges a fraction of a bit after the forwarded clock's edges, so
+// that the DELAYF settings of the lanes differ. Each pattern is trained after a loss, must lock
+// within the lock time after its lanes move, keep its lock for five frames, and carry reports and
+// dynamic maps of all four ports.
+Task<void> lane_skew_bound_off_edge(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    const int link = 2;
+    Mac &mac = *bench.macs[link];
+    const std::vector<LanePlace> patterns = {
+        {{0, 2, 4, 6}, {}, {0.9, 0.25, 0.6, 0.9}},
+        {{6, 4, 2, 0}, {}, {0.5, 0.1, 0.75, 0.5}},
+        {{0, 3, 1, 6}, {}, {0.7, 0.45, 0.2, 0.7}},
+        {{3, 6, 0, 2}, {}, {0.35, 0.35, 0.35, 0.95}},
+    };
+    auto timeline = watch(bench);
+    co_await bench.start();
+    co_await bench.frames(2);
+
+    auto losses = std::make_shared<int>(0);
+    auto previous_lock = mac.on_peer_lock;
+    mac.on_peer_lock = [previous_lock, losses](int m, bool locked) {
+        previous_lock(m, locked);
+        if (!locked)
+            ++*losses;
+    };
+
+    for (const LanePlace &place : patterns) {
+        const std::string lanes = describe(place);
+        double low = 1e9, high = -1e9;
+        for (int lane = 0; lane < 4; ++lane) {
+            double at = place.bits[lane] + place.offset[lane];
+            low = std::min(low, at);
+            high = std::max(high, at);
+        }
+        if (high - low > 6.0 + 1e-9)
+            log.error("%s are %.2f bit times apart, more than the bound of 6", lanes.c_str(), high - low);
+
+        bench.board->loss_begin(link);
+        place_lanes(bench, link, place);
+        const Time moved = bench.kernel.now();
+        Time limit = moved + 20 * kUs;
+        while (mac.peer_locked() && bench.kernel.now() < limit)
+            co_await bench.kernel.delay(kUs / 10);
+        if (mac.peer_locked())
+            log.error("link %d: the design's receiver kept its lock after the lanes moved", link);
+        if (!co_await bench.links_up(kRelock)) {
+            log.error("link %d did not lock with %s", link, lanes.c_str());
+            continue;
+        }
+        const Time locked = bench.kernel.now();
+        if (locked - moved > static_cast<Time>(159.3 * kUs) + kUs)
+            log.error("link %d locked %.3f us after its lanes moved, 159.3 us allowed", link,
+                      microseconds(static_cast<int64_t>(locked - moved)));
+
+        int losses_before = *losses;
+        std::array<uint32_t, 4> accepted{};
+        for (int q = 0; q < 4; ++q)
+            accepted[q] = co_await host.read_one(static_cast<uint16_t>(reg::port_base(4 * link + q) + reg::kReportsAccepted));
+        co_await bench.frames(5);
+        log.note("link %d: %s locked %.3f us after they moved", link, lanes.c_str(),
+                 microseconds(static_cast<int64_t>(locked - moved)));
+        if (*losses != losses_before)
+            log.error("link %d: with %s the design's receiver lost lock %d times after it locked", link, lanes.c_str(),
+                      *losses - losses_before);
+        for (int q = 0; q < 4; ++q) {
+            int port = 4 * link + q;
+            uint32_t now_accepted = co_await host.read_one(static_cast<uint16_t>(reg::port_base(port) + reg::kReportsAccepted));
+            if (now_accepted == accepted[q])
+                log.error("port %d: REPORTS_ACCEPTED stayed at %u with %s", port, now_accepted, lanes.c_str());
+            bool dynamic = false;
+            for (const auto &[frame, map] : timeline->maps[port])
+                dynamic |= map.first_word > locked && map.header.mode == 0;
+            if (!dynamic)
+                log.error("port %d: no dynamic map with %s", port, lanes.c_str());
+        }
+    }
+
+    uint32_t format = co_await host.read_one(static_cast<uint16_t>(0x000E + link));
+    if (format != 0)
+        log.error("FORMAT_ERROR_%d reads %u after the lanes moved", link, format);
     co_await check_registers(bench, false);
 }
 }
@@ -565,6 +679,7 @@ void add_spec_tests(std::map<std::string, TestBody> &registry) {
     registry["maps_sent_reset"] = maps_sent_cut;
     registry["lane_word_displaced"] = lane_out_of_place;
     registry["lane_skew_past_bound"] = lane_out_of_place;
+    registry["lane_skew_bound_off_edge"] = lane_skew_bound_off_edge;
 }
 
 }
