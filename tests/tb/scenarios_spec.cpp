@@ -586,7 +586,8 @@ Task<void> lane_out_of_place(Bench &bench) {
 
 // The lanes of link 2 reach the pins 6 bit times apart, the bound that the receiver accepts
 // whatever the clock, with their edges a fraction of a bit after the forwarded clock's edges, so
-// that the DELAYF settings of the lanes differ. Each pattern is trained after a loss, must lock
+// that the DELAYF settings of the lanes differ. The earliest lane sits 0 to 3 bits after the
+// clock, so that the beat boundary falls at every position of the word. Each pattern is trained after a loss, must lock
 // within the lock time after its lanes move, keep its lock for five frames, and carry reports and
 // dynamic maps of all four ports.
 Task<void> lane_skew_bound_off_edge(Bench &bench) {
@@ -599,6 +600,10 @@ Task<void> lane_skew_bound_off_edge(Bench &bench) {
         {{6, 4, 2, 0}, {}, {0.5, 0.1, 0.75, 0.5}},
         {{0, 3, 1, 6}, {}, {0.7, 0.45, 0.2, 0.7}},
         {{3, 6, 0, 2}, {}, {0.35, 0.35, 0.35, 0.95}},
+        {{2, 4, 6, 8}, {}, {0.6, 0.3, 0.8, 0.6}},
+        {{3, 5, 7, 9}, {}, {0.4, 0.9, 0.1, 0.4}},
+        {{9, 7, 5, 3}, {}, {0.2, 0.5, 0.8, 0.2}},
+        {{8, 6, 4, 2}, {}, {0.75, 0.05, 0.45, 0.75}},
     };
     auto timeline = watch(bench);
     co_await bench.start();
