@@ -215,7 +215,16 @@ Task<void> markers_consecutive(Bench &bench) {
         for (uint32_t frame = k + 1; frame != last; ++frame)
             (*pulls)[{port, frame}] = pull;
 
-        co_await until_frame(bench, port, last);
+        // window closes that the scheduler makes from the first marker of the burst on
+        co_await until_frame(bench, port, k + 1);
+        uint64_t close = probe_word(bench.top.probe_close_time, port);
+        int closes = 0;
+        for (Time until = bench.kernel.now() + 15 * kUs; bench.kernel.now() < until;) {
+            co_await bench.kernel.delay(20 * kNs);
+            uint64_t seen = probe_word(bench.top.probe_close_time, port);
+            closes += seen != close ? 1 : 0;
+            close = seen;
+        }
         const Time burst = mac.last_boundary(q);
         const Time first = timeline->boundary[port][k + 1];
         for (uint16_t slot = 0; slot < 4; ++slot)
@@ -227,8 +236,10 @@ Task<void> markers_consecutive(Bench &bench) {
         int round_missing = maps_missing(*timeline, port, k + 2, last);
         missing += round_missing;
         closed += static_cast<int>(markers) - 1;
-        log.note("round %d: markers %u to %u of port %d within %.3f us, maps of frames %u to %u: %d never came", round,
-                 k + 1, last, port, microseconds(static_cast<int64_t>(burst - first)), k + 2, last, round_missing);
+        log.note("round %d: markers %u to %u of port %d within %.3f us, %d window closes in the 15 us after the "
+                 "first, maps of frames %u to %u: %d never came",
+                 round, k + 1, last, port, microseconds(static_cast<int64_t>(burst - first)), closes, k + 2, last,
+                 round_missing);
         expect_map(*timeline, port, last + 1, "whose window the last marker of the burst closed");
         expect_map(*timeline, port, last + 2, "whose window holds the reports sent after the burst");
     }
