@@ -26,9 +26,6 @@ constexpr Time kMapsSentLag = 1440 * kNs;
 
 constexpr Time kRelock = 200 * kUs;
 
-// one link word in MAC clock cycles at 300 MHz
-constexpr uint64_t kWordCycles = 10;
-
 double microseconds(int64_t duration) { return static_cast<double>(duration) / 1e6; }
 
 uint64_t probe_word(const VlWide<24> &wide, int index) {
@@ -181,9 +178,11 @@ Task<std::array<uint32_t, dba::kPorts>> check_marker_misses(Bench &bench, int po
     co_return expected;
 }
 
-// Markers of one port in consecutive words: the MAC moves the boundaries after frames k + 1 to
-// k + m - 1 to the word after the one before, so markers k + 1 to k + m leave within m words
-// (three words are 6.7 engine cycles). Windows k to k + m - 1 carry no reports, so whether the
+// Markers of one port in consecutive words: once marker f of frames k + 1 to k + m - 1 has left,
+// the MAC moves boundary f + 1 to the next cycle, so markers k + 1 to k + m leave in consecutive
+// words (three words are 6.7 engine cycles). Moving the boundary after the marker has left keeps
+// a marker from being overwritten by the next boundary while a status word or another port's
+// marker goes first. Windows k to k + m - 1 carry no reports, so whether the
 // design computes or drops the ones before the last leaves the model's state as it was. The
 // window that the last marker closes must give its map on time, the reports sent in the window
 // that it opens must be taken for that window, and no other port may see the burst.
@@ -195,12 +194,24 @@ Task<void> markers_consecutive(Bench &bench) {
     const int q = port % 4;
     Mac &mac = *bench.macs[port / 4];
     auto timeline = watch(bench);
-    auto pulls = pull_boundaries(bench);
+    auto sent = std::make_shared<std::map<uint32_t, Time>>();
+    auto pull_after = std::make_shared<std::pair<uint32_t, uint32_t>>(1, 0);
+    Kernel *kernel = &bench.kernel;
+    Mac *own = &mac;
+    const double frame_us = mac.frame_ps() / 1e6;
+    auto previous_marker = mac.on_marker;
+    mac.on_marker = [=](int link, int local_port, uint32_t frame) {
+        previous_marker(link, local_port, frame);
+        if (local_port != q)
+            return;
+        (*sent)[frame] = kernel->now();
+        if (frames_after(frame, pull_after->first) >= 0 && frames_after(frame, pull_after->second) <= 0)
+            own->move_boundary(q, -frame_us);
+    };
     co_await bench.start();
     co_await bench.frames(3);
     std::array<uint32_t, dba::kPorts> before = co_await port_counters(bench, reg::kDeadlineMisses);
 
-    const double pull = pull_to(mac, kWordCycles);
     int missing = 0, closed = 0;
     for (int round = 0; round < rounds; ++round) {
         // windows muted from their start, one frame ahead
@@ -212,8 +223,7 @@ Task<void> markers_consecutive(Bench &bench) {
             mac.mute_window(q, window);
         for (uint32_t frame = k + 2; frame != last + 1; ++frame)
             bench.board->excuse_frame(port, frame);
-        for (uint32_t frame = k + 1; frame != last; ++frame)
-            (*pulls)[{port, frame}] = pull;
+        *pull_after = {k + 1, last - 1};
 
         // window closes that the scheduler makes from the first marker of the burst on
         co_await until_frame(bench, port, k + 1);
@@ -227,6 +237,11 @@ Task<void> markers_consecutive(Bench &bench) {
         }
         const Time burst = mac.last_boundary(q);
         const Time first = timeline->boundary[port][k + 1];
+        co_await bench.kernel.delay(kUs);
+        for (uint32_t frame = k + 1; frame != last + 1; ++frame)
+            if (!sent->count(frame))
+                log.error("round %d: the MAC did not send marker %u of port %d", round, frame, port);
+        const Time spread = sent->count(last) && sent->count(k + 1) ? (*sent)[last] - (*sent)[k + 1] : 0;
         for (uint16_t slot = 0; slot < 4; ++slot)
             mac.inject_report(q, last, slot, 120u + 40u * slot + static_cast<uint32_t>(round),
                               burst + bench.frame() * 4 / 10 + slot * kUs / 5);
@@ -236,10 +251,10 @@ Task<void> markers_consecutive(Bench &bench) {
         int round_missing = maps_missing(*timeline, port, k + 2, last);
         missing += round_missing;
         closed += static_cast<int>(markers) - 1;
-        log.note("round %d: markers %u to %u of port %d within %.3f us, %d window closes in the 15 us after the "
-                 "first, maps of frames %u to %u: %d never came",
-                 round, k + 1, last, port, microseconds(static_cast<int64_t>(burst - first)), closes, k + 2, last,
-                 round_missing);
+        log.note("round %d: boundaries %u to %u of port %d within %.3f us, markers sent within %.3f us, %d window "
+                 "closes in the 15 us after the first, maps of frames %u to %u: %d never came",
+                 round, k + 1, last, port, microseconds(static_cast<int64_t>(burst - first)),
+                 microseconds(static_cast<int64_t>(spread)), closes, k + 2, last, round_missing);
         expect_map(*timeline, port, last + 1, "whose window the last marker of the burst closed");
         expect_map(*timeline, port, last + 2, "whose window holds the reports sent after the burst");
     }
