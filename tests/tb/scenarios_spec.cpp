@@ -68,31 +68,6 @@ std::shared_ptr<Timeline> watch(Bench &bench) {
     return timeline;
 }
 
-// The boundary of a port that follows a listed frame is moved by the given microseconds once
-// that frame's boundary has passed, so a test can place the next marker a word later.
-using Pulls = std::map<std::pair<int, uint32_t>, double>;
-
-std::shared_ptr<Pulls> pull_boundaries(Bench &bench) {
-    auto pulls = std::make_shared<Pulls>();
-    for (auto &mac : bench.macs) {
-        Mac *own = mac.get();
-        auto previous = own->on_boundary;
-        own->on_boundary = [previous, pulls, own](const Boundary &event) {
-            previous(event);
-            auto found = pulls->find({4 * event.link + event.local_port, event.frame});
-            if (found != pulls->end())
-                own->move_boundary(event.local_port, found->second);
-        };
-    }
-    return pulls;
-}
-
-// move that puts the next boundary this many MAC cycles after the one just passed
-double pull_to(const Mac &mac, uint64_t cycles) {
-    auto frame_cycles = static_cast<uint64_t>(std::llround(mac.frame_ps() * 300.0 / 1e6));
-    return -static_cast<double>(frame_cycles - cycles) / 300.0;
-}
-
 Task<void> until_frame(Bench &bench, int port, uint32_t frame) {
     const Mac &mac = *bench.macs[port / 4];
     while (frames_after(frame, mac.current_frame(port % 4)) > 0)
@@ -271,7 +246,7 @@ Task<void> markers_consecutive(Bench &bench) {
 // Port 0 sweeps 512 slots, about 19 us. A second marker right after its marker K makes ingest of
 // link 0 hold for the clear behind the computation of window K - 1, so the window W of port 1
 // that closes 4 us later waits for ingest. While it waits, the MAC sends n more markers of port
-// 1 (+wait_markers, 2), 1 us apart or +wait_spacing_cycles MAC cycles apart (a word is 10).
+// 1 (+wait_markers, 2), 1 us apart, or with +wait_spacing_cycles=1 in consecutive words.
 // Windows W to W + n of port 1 carry no reports.
 // The window that the last of them closes must give its map on time, and the reports sent after
 // them must be taken for the window that it opens.
@@ -283,14 +258,31 @@ Task<void> markers_during_ingest_wait(Bench &bench) {
     const auto spacing = static_cast<uint64_t>(bench.options.number("wait_spacing_cycles", 300));
     Mac &mac = *bench.macs[0];
     auto timeline = watch(bench);
-    auto pulls = pull_boundaries(bench);
+
+    // once marker f of the listed frames has left, boundary f + 1 comes the spacing later
+    auto sent = std::make_shared<std::map<uint32_t, Time>>();
+    auto pull_after = std::make_shared<std::pair<uint32_t, uint32_t>>(1, 0);
+    Kernel *kernel = &bench.kernel;
+    Mac *own = &mac;
+    const auto spacing_time = static_cast<Time>(static_cast<double>(spacing) * 1e6 / 300.0);
+    auto previous_marker = mac.on_marker;
+    mac.on_marker = [=](int link, int local_port, uint32_t frame) {
+        previous_marker(link, local_port, frame);
+        if (local_port != port)
+            return;
+        (*sent)[frame] = kernel->now();
+        if (frames_after(frame, pull_after->first) >= 0 && frames_after(frame, pull_after->second) <= 0) {
+            double shift = static_cast<double>(kernel->now() + spacing_time) -
+                           static_cast<double>(own->next_boundary_estimate(port));
+            own->move_boundary(port, shift / 1e6);
+        }
+    };
     co_await bench.start();
     co_await bench.frames(3);
     if (bench.board->state(long_port).config.n != dba::kSlots)
         log.error("port %d has %u slots, the case must give it 512", long_port, bench.board->state(long_port).config.n);
     std::array<uint32_t, dba::kPorts> before = co_await port_counters(bench, reg::kDeadlineMisses);
 
-    const double pull = pull_to(mac, spacing);
     int missing = 0, closed = 0;
     for (int round = 0; round < rounds; ++round) {
         co_await until_frame(bench, long_port, mac.current_frame(long_port) + 1);
@@ -306,9 +298,8 @@ Task<void> markers_during_ingest_wait(Bench &bench) {
         const uint32_t long_frame = mac.current_frame(long_port) + 2;
         mac.mute_window(long_port, long_frame);
         auto raw_sent = std::make_shared<bool>(false);
-        Mac *own = &mac;
         auto previous = mac.on_marker;
-        mac.on_marker = [=](int link, int q, uint32_t frame) {
+        mac.on_marker = [previous, raw_sent, own, long_frame](int link, int q, uint32_t frame) {
             previous(link, q, frame);
             if (q != long_port || frame != long_frame || *raw_sent)
                 return;
@@ -326,8 +317,7 @@ Task<void> markers_during_ingest_wait(Bench &bench) {
             mac.mute_window(port, window);
         for (uint32_t frame = w + 2; frame != last + 1; ++frame)
             bench.board->excuse_frame(port, frame);
-        for (uint32_t frame = w + 1; frame != last; ++frame)
-            (*pulls)[{port, frame}] = pull;
+        *pull_after = {w + 1, last - 1};
 
         co_await until_frame(bench, port, last);
         mac.on_marker = previous;
@@ -337,6 +327,9 @@ Task<void> markers_during_ingest_wait(Bench &bench) {
         const uint64_t taken = probe_word(bench.top.probe_marker_time, port);
         if (!*raw_sent)
             log.error("round %d: the second marker of port %d was not sent", round, long_port);
+        for (uint32_t frame = w + 1; frame != last + 1; ++frame)
+            if (!sent->count(frame))
+                log.error("round %d: the MAC did not send marker %u of port %d", round, frame, port);
         if (taken >= closing)
             log.error("round %d: ingest took a marker of port %d %.3f us after marker %u, before marker %u, so window "
                       "%u did not wait for ingest",
