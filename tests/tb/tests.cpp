@@ -1181,6 +1181,7 @@ const std::map<std::string, TestBody> &test_registry() {
         add_counter_tests(tests);
         add_stated_tests(tests);
         add_marker_tests(tests);
+        add_spec_tests(tests);
         return tests;
     }();
     return registry;
