@@ -2,8 +2,11 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstring>
+#include <string>
 
 #include "log.hpp"
+#include "verilated.h"
 
 namespace tb {
 
@@ -59,6 +62,7 @@ Mac::Mac(Kernel &kernel, const Setup &setup, int link_index)
         capacity_[q] = port.config.capacity;
     }
     transmitter.next = static_cast<Time>(std::llround(unit(random_state_) * 2 * kHalfPeriodPs)) + 1;
+    read_planted();
 }
 
 void Mac::attach(uint8_t *rx_clk, uint8_t *rx_d, const uint8_t *tx_clk, const uint8_t *tx_d) {
@@ -180,6 +184,8 @@ void Mac::boundary(int q, Time now) {
     started_[q] = true;
     frame_[q] = frame;
     boundary_time_[q] = now;
+    if (q == 0)
+        planted_relock_notice();
 
     Boundary event;
     event.link = link;
@@ -199,7 +205,7 @@ void Mac::boundary(int q, Time now) {
         event.map_found = true;
         event.map_arrival = found->second.last_word;
         ++counters.dynamic_frames;
-    } else if (maps.stands) {
+    } else if (maps.stands && !planted_skip_static()) {
         applied = &maps.standing;
         event.static_applied = true;
         if (maps.standing.header.frame == frame) {
@@ -364,7 +370,7 @@ dba::LinkWord Mac::next_word(Time now) {
                     ++counters.reports_sent;
                     sent_[q][window][repeat_slot_] = dba::Report{true, demand};
                     sent_order_[q][window].emplace_back(repeat_slot_, demand);
-                    if (on_report)
+                    if (on_report && planted_ != Planted::untimed_reports)
                         on_report(q, window, repeat_slot_, demand, now);
                 }
                 return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
@@ -377,6 +383,10 @@ dba::LinkWord Mac::next_word(Time now) {
             pending_.pop();
             int q = report.local_port;
             if (report.window != frame_[q] || !marker_sent_[q] || muted_.count({q, report.window})) {
+                ++counters.reports_dropped;
+                continue;
+            }
+            if (planted_drop_report(q)) {
                 ++counters.reports_dropped;
                 continue;
             }
@@ -403,7 +413,7 @@ dba::LinkWord Mac::next_word(Time now) {
                 ++counters.reports_sent;
                 sent_[q][report.window][report.slot] = dba::Report{true, report.demand};
                 sent_order_[q][report.window].emplace_back(report.slot, report.demand);
-                if (on_report)
+                if (on_report && planted_ != Planted::untimed_reports)
                     on_report(q, report.window, report.slot, report.demand, now);
             }
             return corrupt ? dba::LinkWord{word.hi, word.lo ^ 0x100} : word;
@@ -542,8 +552,9 @@ void Mac::received(const dba::LinkWord &word, Time now) {
             fault("status word with reserved bits set");
         if (locked != peer_locked_) {
             peer_locked_ = locked;
+            track_peer(locked);
             Log::get().info("link %d peer receiver %s", link, locked ? "locked" : "not locked");
-            if (on_peer_lock)
+            if (on_peer_lock && !planted_hold_relock(locked))
                 on_peer_lock(link, locked);
         }
         break;
@@ -598,6 +609,10 @@ void Mac::received(const dba::LinkWord &word, Time now) {
             ++counters.maps_dropped;
             break;
         }
+        if (planted_drop_static(building_)) {
+            ++counters.maps_dropped;
+            break;
+        }
         ++counters.maps_received;
         PortMaps &maps = maps_[building_.local_port];
         if (building_.header.mode == static_cast<uint8_t>(dba::Mode::dynamic)) {
@@ -615,6 +630,89 @@ void Mac::received(const dba::LinkWord &word, Time now) {
         fault("word of a type the MAC does not receive");
         break;
     }
+}
+
+// planted faults
+
+void Mac::read_planted() {
+    std::string chosen = Verilated::threadContextp()->commandArgsPlusMatch("mac_fault=");
+    if (chosen.empty())
+        return;
+    chosen.erase(0, std::strlen("+mac_fault="));
+    static const std::map<std::string, Planted> names = {
+        {"skip_static", Planted::skip_static},   {"late_relock", Planted::late_relock},
+        {"drop_static", Planted::drop_static},   {"drop_report", Planted::drop_report},
+        {"untimed_reports", Planted::untimed_reports},
+    };
+    auto found = names.find(chosen);
+    if (found == names.end()) {
+        std::printf("+mac_fault=%s names no planted fault\n", chosen.c_str());
+        std::exit(2);
+    }
+    planted_ = found->second;
+    Log::get().note("link %d MAC: planted fault %s", link, chosen.c_str());
+}
+
+// the peer's loss counts only after it was once locked
+void Mac::track_peer(bool locked) {
+    if (!locked) {
+        peer_lost_ = peer_seen_locked_;
+        return;
+    }
+    if (peer_lost_) {
+        peer_relocked_ = true;
+        peer_relock_frame_ = frame_[0];
+    }
+    peer_lost_ = false;
+    peer_seen_locked_ = true;
+}
+
+// the standing static map left out at one boundary while the peer is out of lock
+bool Mac::planted_skip_static() {
+    if (planted_ != Planted::skip_static || planted_done_ || !peer_lost_)
+        return false;
+    planted_done_ = true;
+    Log::get().info("link %d MAC: planted fault, no static map applied at this boundary", link);
+    return true;
+}
+
+// local port 0's second static map after loss dropped on arrival while the peer is out of lock
+bool Mac::planted_drop_static(const ReceivedMap &map) {
+    if (planted_ != Planted::drop_static || planted_done_ || !peer_lost_ || map.local_port != 0 ||
+        map.header.mode != static_cast<uint8_t>(dba::Mode::static_loss) || ++planted_statics_ < 2)
+        return false;
+    planted_done_ = true;
+    Log::get().info("link %d MAC: planted fault, static map of frame %u dropped", link, map.header.frame);
+    return true;
+}
+
+// One report dropped four frames after the peer's relock. The ports rejoin three frames
+// after it, so the report falls outside the loss.
+bool Mac::planted_drop_report(int local_port) {
+    if (planted_ != Planted::drop_report || planted_done_ || !peer_relocked_ ||
+        frames_after(frame_[local_port], peer_relock_frame_) < 4)
+        return false;
+    planted_done_ = true;
+    Log::get().info("link %d MAC: planted fault, a report of window %u dropped", link, frame_[local_port]);
+    return true;
+}
+
+// the peer's relock told to the listeners four frames late
+bool Mac::planted_hold_relock(bool locked) {
+    if (planted_ != Planted::late_relock || planted_done_ || !locked || !peer_relocked_)
+        return false;
+    planted_done_ = true;
+    relock_notice_held_ = true;
+    return true;
+}
+
+void Mac::planted_relock_notice() {
+    if (!relock_notice_held_ || frames_after(frame_[0], peer_relock_frame_) < 4)
+        return;
+    relock_notice_held_ = false;
+    Log::get().info("link %d MAC: planted fault, peer relock told now", link);
+    if (on_peer_lock && peer_locked_)
+        on_peer_lock(link, true);
 }
 
 }

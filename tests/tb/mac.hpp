@@ -192,6 +192,10 @@ public:
     // every map header received, whether or not its map completes
     std::function<void(int link, const dba::MapHeader &)> on_header;
 
+    // planted faults of the link loss checks, chosen by +mac_fault=NAME
+    enum class Planted { none, skip_static, late_relock, drop_static, drop_report, untimed_reports };
+    Planted planted() const { return planted_; }
+
     // traffic frame indices count from this frame of each port
     void set_origin() {
         for (int q = 0; q < 4; ++q)
@@ -252,6 +256,13 @@ private:
     void received(const dba::LinkWord &word, Time now);
     void lose_lock(const char *why);
     uint64_t arrivals(int local_port, int slot, uint32_t frame) const;
+    void read_planted();
+    void track_peer(bool locked);
+    bool planted_skip_static();
+    bool planted_drop_static(const ReceivedMap &map);
+    bool planted_drop_report(int local_port);
+    bool planted_hold_relock(bool locked);
+    void planted_relock_notice();
 
     Kernel &kernel_;
     const Setup &setup_;
@@ -316,6 +327,16 @@ private:
     uint32_t repeat_left_ = 0;
     uint32_t repeat_index_ = 0;
     bool repeat_after_markers_ = false;
+
+    // planted faults and the peer's lock history they follow
+    Planted planted_ = Planted::none;
+    bool planted_done_ = false;
+    int planted_statics_ = 0;
+    bool relock_notice_held_ = false;
+    bool peer_seen_locked_ = false;
+    bool peer_lost_ = false;
+    bool peer_relocked_ = false;
+    uint32_t peer_relock_frame_ = 0;
 
     // receive side
     std::array<PortMaps, 4> maps_{};
