@@ -22,6 +22,7 @@ PORTS = 12
 
 SUMMARY = re.compile(r"^\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$")
 RATE = re.compile(r"engine issue rate (\d+\.\d+) \((\d+) reads in (\d+) lane cycles")
+FIGURE = re.compile(r"timed at the pins, the longest (\d+\.\d+) us \((\d+\.\d+) frames\)")
 LOST = re.compile(r"lost lane cycles (\d+): (\d+) to lane conflicts, (\d+) to host reads, (\d+) to write-back "
                   r"credits, (-?\d+) other")
 
@@ -36,10 +37,11 @@ def label(stagger):
 def run_one(binary, plusargs, stagger, runs, timeout):
     tag = label(stagger)
     log_path = os.path.join(runs, f"stagger_{tag}.log")
+    slack_path = f"{runs}/slack_{tag}.txt"
     args = [binary] + plusargs + [f"+stagger_us={tag}", f"+dba_table_init={runs}/tables_{tag}.txt",
-                                  f"+slack={runs}/slack_{tag}.txt"]
+                                  f"+slack={slack_path}"]
     result = {"stagger": stagger, "log": log_path, "verdict": "FAIL", "reason": "", "rate": None,
-              "lost": None, "slack": {}}
+              "lost": None, "slack": {}, "maps": {}, "figure": None}
     start = time.time()
     with open(log_path, "w") as log:
         try:
@@ -64,6 +66,9 @@ def run_one(binary, plusargs, stagger, runs, timeout):
         found = LOST.search(line)
         if found:
             result["lost"] = tuple(int(group) for group in found.groups())
+        found = FIGURE.search(line)
+        if found:
+            result["figure"] = (float(found.group(1)), float(found.group(2)))
         if line.startswith("port  maps  records"):
             in_summary = True
             continue
@@ -73,6 +78,18 @@ def run_one(binary, plusargs, stagger, runs, timeout):
                 result["slack"][int(row.group(1))] = float(row.group(5))
             else:
                 in_summary = False
+
+    # every map that the MAC applied, the first ones before the deadline check begins included
+    if os.path.exists(slack_path):
+        with open(slack_path) as table:
+            for number, line in enumerate(table, 1):
+                fields = line.split()
+                if len(fields) != 4:
+                    result["reason"] = f"slack file line {number} unreadable"
+                    return result
+                port, slack = int(fields[0]), float(fields[3])
+                least_map, greatest_map, count = result["maps"].get(port, (slack, slack, 0))
+                result["maps"][port] = (min(least_map, slack), max(greatest_map, slack), count + 1)
 
     if verdict is None:
         result["reason"] = f"no verdict line (exit {code})"
@@ -84,6 +101,8 @@ def run_one(binary, plusargs, stagger, runs, timeout):
         result["reason"] = "no issue rate line"
     elif sorted(result["slack"]) != list(range(PORTS)):
         result["reason"] = f"slack of {len(result['slack'])} of {PORTS} ports"
+    elif sorted(result["maps"]) != list(range(PORTS)):
+        result["reason"] = f"slack file with maps of {len(result['maps'])} of {PORTS} ports"
     else:
         result["verdict"] = "PASS"
     return result
@@ -149,7 +168,7 @@ def main():
     out = args.out or os.path.join(runs, "sweep.tsv")
     with open(out, "w") as table:
         table.write("stagger_us\tverdict\tissue_rate\tlink0_us\tlink1_us\tlink2_us\tleast_us\tport"
-                    "\tlost\tconflicts\thost\tcredits\tother\n")
+                    "\tlost\tconflicts\thost\tcredits\tother\tfigure_us\tfigure_frames\n")
         for key in sorted(results):
             result = results[key]
             slack = result["slack"]
@@ -157,13 +176,22 @@ def main():
                      for m in range(3)]
             worst_port = min(slack, key=slack.get) if slack else -1
             lost = result["lost"] or ("",) * 5
+            figure = [f"{v:.3f}" for v in result["figure"]] if result["figure"] else ["", ""]
             table.write("\t".join([label(key), result["verdict"], f"{result['rate'] or float('nan'):.4f}"]
                                   + [f"{v:.2f}" for v in links] + [f"{least(result):.2f}", str(worst_port)]
-                                  + [str(v) for v in lost]) + "\n")
+                                  + [str(v) for v in lost] + figure) + "\n")
+
+    # least and greatest slack of every port over every map of each run
+    ports_out = os.path.splitext(out)[0] + "_ports.tsv"
+    with open(ports_out, "w") as table:
+        table.write("stagger_us\tport\tmaps\tleast_us\tgreatest_us\n")
+        for key in sorted(results):
+            for port, (least_map, greatest_map, count) in sorted(results[key]["maps"].items()):
+                table.write(f"{label(key)}\t{port}\t{count}\t{least_map:.3f}\t{greatest_map:.3f}\n")
 
     passed = [r for r in results.values() if r["verdict"] == "PASS"]
     failed = [r for r in results.values() if r["verdict"] != "PASS"]
-    print(f"\n{len(results)} runs, {len(passed)} passed, {len(failed)} failed; table in {out}")
+    print(f"\n{len(results)} runs, {len(passed)} passed, {len(failed)} failed; tables in {out} and {ports_out}")
     for result in sorted(failed, key=lambda r: r["stagger"]):
         print(f"FAIL stagger {label(result['stagger'])} us: {result['reason']}, log {result['log']}")
     if passed:
