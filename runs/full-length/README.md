@@ -697,3 +697,165 @@ entry passed, the four planted ones by failing their own checks, and the issue
 rate, lost lane cycles, least map slack, class figure and rejoin of full_lb_drift,
 full_lb_loss, full_lb_loss_reference, full_lb_worst and full_lb_stagger, read
 from the run logs, equal those of the section above entry for entry.
+
+## Loss checks, static maps after loss and the class's stagger sweeps, commit 7c4cb57
+
+The design is that of release 2.0 (commit c4514cd, RTL unchanged up to this
+commit). The testbench of commit 38d0e3f was built with `DBA_PROBES` by
+Verilator 5.046, and every run below used that build. The later commits of this
+section change only the run list, a case file and the sweep script, none of
+which the build reads. The machine was shared with place and route.
+
+### Loss checks seen to fail
+
+The MAC model takes a planted fault from `+mac_fault=NAME`. A fault acts once,
+on the link whose receiver in the design has lost lock, except untimed_reports,
+which withholds the send time of every report on every link.
+Six entries of the full group run short forms of the loss and drift cases, and
+each must fail with an error of the check that its caught word names. All six
+did, in 22 to 39 s each.
+
+```
+python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 2 --only full_lb_loss_skip_static \
+    full_lb_loss_late_relock full_lb_loss_drop_static full_lb_loss_drop_report full_lb_figure_untimed \
+    full_lb_loss_outlasts
+```
+
+| Entry | Planted input | Check | Error of that check |
+|---|---|---|---|
+| full_lb_loss_skip_static | the standing static map of port 4 not applied at one boundary while link 1 is down | a static map is applied at every boundary while the link is down | `port 4 frame 2006: the MAC applied no static map at the boundary while link 1 was down or rejoining` |
+| full_lb_loss_late_relock | the relock told to the scoreboard and the test four frames late | no map of another mode arrives before the relock | `port 4 frame 2012: map of mode 0 while link 1 was down, static after loss expected` |
+| full_lb_loss_drop_static | port 4's second static map after loss dropped by the MAC | the number of static maps fits the frames of the loss | `port 4: 5 static maps checked before the rejoin with frame 2012, 6 expected from frame 2006` |
+| full_lb_loss_drop_report | one report dropped four frames after the relock, a frame after the last rejoin | no report is dropped outside the loss | `link 1 MAC dropped 1 reports outside the loss` |
+| full_lb_figure_untimed | no report send time given to the class watch (tb_full_lb_drift, 6 frames) | a class grant was timed at the pins | `no grant of a class slot was timed at the pins` |
+| full_lb_loss_outlasts | `+frames=8 +loss_frames=8` | the loss ends within the measured frames | `the loss of link 1 outlasts the measured frames` |
+
+Other checks failed beside them, as expected from these inputs. The skipped and
+the dropped static map also left port 4 without a map at that boundary
+(scoreboard) and made the static maps checked differ from those applied. The
+late relock brought the scoreboard's checks of a dynamic window closed after
+the loss and of a window opened before the first marker after relock, and eight
+boundaries without a static map. The dropped report left one map built from a
+window with 511 of 512 slots reporting. Without send times every class figure
+checked gave its own error that its report was not timed (1,882 of them, so
+the entry raises the error limit). The loss that outlasts the run left the
+receiver unlocked at the end. The caught words expected and class also occur in
+the messages of other checks, and the logs were read to make sure that the
+named check gave the error.
+
+The loss outlasting the measured frames is a plusarg input rather than a MAC
+fault, because that check compares the simulated time alone. The check of the
+figure of one frame, the rejoin limit, the static map against the provisioned
+map and the comparison of the other links were already seen to fail (section
+above).
+
+### Static maps after loss
+
+In full_lb_loss the static maps of frames 2010 to 2014 left 26.79 to 26.97 µs
+on port 7 against 31.07 µs in full_lb_loss_reference. The two entries were run
+again with `+trace_sweeps +trace`, which prints the start of every bank sweep
+of a lane and the times of every map at the MAC, and gave the slack files of
+the record unchanged.
+
+```
+build/tb/full/obj/Vtb_top +test=full_length +case=tests/cases/tb_full_lb_loss.txt [+loss_link=1] +class_figure \
+    +least_figures=3 +preload +dba_table_init=T +slack=S +timeout_us=5000 +trace_sweeps +trace
+```
+
+Every static map of link 1 after the loss ends later than the dynamic map of
+the same frame without the loss, on every port of the link and by about the
+same time, while links 0 and 2 are unchanged:
+
+| Port | Frame 2010 reference µs | Frame 2010 after loss µs | Frames 2010 to 2014, change µs |
+|---|---|---|---|
+| 4 | 83.99 | 78.39 | −5.60 to −5.47 |
+| 5 | 66.26 | 61.19 | −5.07 to −4.93 |
+| 6 | 48.39 | 43.99 | −4.40 to −4.37 |
+| 7 | 31.19 | 26.79 | −4.40 to −4.37 |
+
+The cause is the order in which the windows of a boundary reach the lanes. All
+boundaries are aligned in this case. Without the loss, ingest takes the first
+marker of each link 0.27 µs after the boundary, and the first lane round holds
+ports 0, 8 and 4 and then port 1. While link 1 is down no marker comes, and its
+flywheels close its windows a guard time of 2 µs after the predicted boundary,
+2.26 µs after it (engine chapter, section Scheduler). A static window is
+dispatched at once, but by then the lanes have taken ports 0 and 8 and, one
+ingest hold later, ports 1 and 9. Port 4 waits for the first lane to end, one
+dynamic port computation:
+
+```
+reference                                        after loss (window of frame 2010)
+sweep start cycle 112507 lane 0 port 0 pass 1    sweep start cycle 112507 lane 0 port 0 pass 1
+sweep start cycle 112515 lane 1 port 8 pass 1    sweep start cycle 112515 lane 1 port 8 pass 1
+sweep start cycle 112536 lane 2 port 4 pass 1    sweep start cycle 112592 lane 2 port 1 pass 1
+sweep start cycle 112592 lane 3 port 1 pass 1    sweep start cycle 112600 lane 3 port 9 pass 1
+sweep start cycle 113623 lane 2 port 4 pass 3    sweep start cycle 114123 lane 0 port 4 pass 0 (static)
+                                                 sweep start cycle 114133 lane 1 port 5 pass 0 (static)
+```
+
+Port 4's static sweep starts 1,587 engine cycles (17.6 µs) later than its
+dynamic computation without the loss. A static computation skips passes 1 and
+2, and its map starts with its only sweep, so the map starts 500 cycles
+(5.56 µs) after the reference map began at pass 3, and it ends 5.60 µs later
+(1,285.716 against 1,280.116 µs). The four static maps of the link then leave
+back to back, where the reference had short gaps, so port 7's map ends 4.40 µs
+later. The last word reached the MAC 87.22 µs after the boundary.
+
+This is not a defect. The flywheel guard and the dispatch at the close are the
+rules of the engine chapter, and the case is the one that the budgets chapter
+derives for staggered boundaries, a link whose windows close after the lanes
+are taken and that waits one port computation, with the two passes before its
+first map left out. At the measured rate of 0.9955 the staggered formula gives
+2.26 µs + (2,560 / 0.9955 + 283) / 90 MHz + 68.87 µs = 102.85 µs, 15.6 µs more
+than the static maps took. The static map of frame 2015, from the window that
+the first marker after relock closed, was dispatched in the first round and
+left 12.97 µs more than the reference. The first two dynamic maps after the
+rejoin (frames 2016 and 2017) left 0.47 to 0.90 µs more than the reference,
+which was not examined. The budgets chapter does not state the static case
+after loss, so the bound above rests on the lost link waiting for one port
+computation, which these runs show at aligned boundaries and at 106.9 µs only.
+
+### Loss of link 2 at a stagger of 106.9 µs
+
+full_lb_loss_right stops the forwarded clock of link 2 for four frames from 0.4
+of frame 3009, six frames into the measured frames, with the boundaries of link
+2 106.9 µs ahead of links 0 and 1, the stagger of the least slack in the
+listed runs. Its case, `tests/cases/tb_full_lb_loss_right.txt`, has the class
+slots of tb_full_lb_loss, clocks without offset so that the stagger holds, and
+lanes skewed by whole bits, those of link 2 by 0, 2, 4 and 6 bits, the largest
+skew at the pins that the receiver accepts (interface chapter, section Lane
+skew). full_lb_loss_right_reference is the same run without the loss. Both
+passed.
+
+```
+python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 1 --only full_lb_loss_right
+```
+
+| Run | Issue rate | Lost lane cycles (to host reads) | Least slack µs (port) | Class reports within credit (timed) | Longest figure µs (frames) | Rejoin frames | Maps compared |
+|---|---|---|---|---|---|---|---|
+| full_lb_loss_right_reference | 0.9956 | 1,293 (0) | 31.65 (11) | 14,805 (13,505) | 371.98 (2.976) | | |
+| full_lb_loss_right | 0.9956 | 1,236 (0) | 26.68 (11) | 12,995 (11,703) | 371.98 (2.976) | 3 | 208 |
+
+The ports of link 2 carried static maps for frames 3011 to 3016, every one
+equal to the provisioned static map (12,288 records) and applied at its
+boundary. The receiver relocked with its lanes skewed in frame 3014, and every
+port rejoined with frame 3017, three frames later. The 208 maps of links 0 and
+1 equalled those of the reference run, and their slack files are identical.
+The MAC of link 2 dropped 3,129 reports between the loss and the rejoin and
+none outside it.
+
+```
+    3344.350 us  note link 2: rejoined within 3 frames of the relock, the limit is 10; 12288 static records checked against the provisioned static map; 3129 reports dropped by the MAC during the loss
+    3495.600 us  note 208 maps compared with the reference run
+```
+
+The static maps of frames 3011 to 3015 left 4.93 to 5.00 µs less than the
+reference on every port of link 2 (26.68 µs on port 11), for the reason given
+above, and the static map of frame 3016 12.03 µs more. At this stagger the
+windows of link 2 close while the first lane round of links 0 and 1 ends. In
+this case every map of port 11 in the reference run left 31.65 to 32.61 µs,
+and the one low map of full_stagger_106.9us (14.71 µs) had no counterpart. The
+same case without the loss at 106.25 and 106.5 µs (`+stagger_us`, one run
+each) left 16.73 and 16.48 µs on port 11 in the first two frames of the slack
+file and 32.0 to 32.3 µs afterwards, so the least slack of this case lies
+elsewhere than in the listed runs and was not searched for.
