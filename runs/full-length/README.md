@@ -698,12 +698,12 @@ rate, lost lane cycles, least map slack, class figure and rejoin of full_lb_drif
 full_lb_loss, full_lb_loss_reference, full_lb_worst and full_lb_stagger, read
 from the run logs, equal those of the section above entry for entry.
 
-## Loss checks, static maps after loss and the class's stagger sweeps, commit 7c4cb57
+## Loss checks, static maps after loss and the class's stagger sweeps
 
-The design is that of release 2.0 (commit c4514cd, RTL unchanged up to this
-commit). The testbench of commit 38d0e3f was built with `DBA_PROBES` by
-Verilator 5.046, and every run below used that build. The later commits of this
-section change only the run list, a case file and the sweep script, none of
+The design is that of release 2.0 (commit c4514cd, RTL unchanged since). The
+testbench of commit 38d0e3f was built with `DBA_PROBES` by Verilator 5.046, and
+every run below used that build. The commits after it that this section
+records change only the run list, a case file and the sweep script, none of
 which the build reads. The machine was shared with place and route.
 
 ### Loss checks seen to fail
@@ -813,49 +813,168 @@ left 12.97 µs more than the reference. The first two dynamic maps after the
 rejoin (frames 2016 and 2017) left 0.47 to 0.90 µs more than the reference,
 which was not examined. The budgets chapter does not state the static case
 after loss, so the bound above rests on the lost link waiting for one port
-computation, which these runs show at aligned boundaries and at 106.9 µs only.
+computation at most, which these runs show at aligned boundaries and at 106.9
+and 106 µs only.
 
-### Loss of link 2 at a stagger of 106.9 µs
+### Loss of link 2 at the stagger of least slack
 
 full_lb_loss_right stops the forwarded clock of link 2 for four frames from 0.4
 of frame 3009, six frames into the measured frames, with the boundaries of link
-2 106.9 µs ahead of links 0 and 1, the stagger of the least slack in the
-listed runs. Its case, `tests/cases/tb_full_lb_loss_right.txt`, has the class
-slots of tb_full_lb_loss, clocks without offset so that the stagger holds, and
-lanes skewed by whole bits, those of link 2 by 0, 2, 4 and 6 bits, the largest
-skew at the pins that the receiver accepts (interface chapter, section Lane
-skew). full_lb_loss_right_reference is the same run without the loss. Both
-passed.
+2 106 µs ahead of links 0 and 1. Its case, `tests/cases/tb_full_lb_loss_right.txt`,
+has the class slots of tb_full_lb_loss, clocks without offset so that the
+stagger holds, and lanes skewed by whole bits, those of link 2 by 0, 2, 4 and 6
+bits, the largest skew at the pins that the receiver accepts (interface
+chapter, section Lane skew). full_lb_loss_right_reference is the same run
+without the loss. The case first placed link 2 106.9 µs ahead, the stagger of
+the least slack in the listed runs, but there no map of this case came near
+that slack. The sweeps below put the least slack of both class entries at 106
+and 124 µs, and at 106 µs the windows of link 2 close just after the lanes are
+taken in every frame, so the entry was moved there. Both staggers passed.
 
 ```
-python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 1 --only full_lb_loss_right
+python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 2 --only full_lb_loss_right
 ```
 
-| Run | Issue rate | Lost lane cycles (to host reads) | Least slack µs (port) | Class reports within credit (timed) | Longest figure µs (frames) | Rejoin frames | Maps compared |
-|---|---|---|---|---|---|---|---|
-| full_lb_loss_right_reference | 0.9956 | 1,293 (0) | 31.65 (11) | 14,805 (13,505) | 371.98 (2.976) | | |
-| full_lb_loss_right | 0.9956 | 1,236 (0) | 26.68 (11) | 12,995 (11,703) | 371.98 (2.976) | 3 | 208 |
+| Run | Stagger µs | Issue rate | Lost lane cycles (to host reads) | Least slack µs (port) | Least slack of a static map µs | Class reports within credit (timed) | Longest figure µs (frames) | Maps compared |
+|---|---|---|---|---|---|---|---|---|
+| full_lb_loss_right_reference | 106.9 | 0.9956 | 1,293 (0) | 31.65 (11) | | 14,805 (13,505) | 371.98 (2.976) | |
+| full_lb_loss_right | 106.9 | 0.9956 | 1,236 (0) | 26.68 (11) | 26.68 | 12,995 (11,703) | 371.98 (2.976) | 208 |
+| full_lb_loss_right_reference | 106 | 0.9957 | 1,287 (0) | 15.55 (11) | | 14,751 (13,505) | 371.98 (2.976) | |
+| full_lb_loss_right | 106 | 0.9957 | 1,229 (0) | 15.51 (11) | 27.58 | 12,942 (11,703) | 371.98 (2.976) | 208 |
 
-The ports of link 2 carried static maps for frames 3011 to 3016, every one
-equal to the provisioned static map (12,288 records) and applied at its
-boundary. The receiver relocked with its lanes skewed in frame 3014, and every
-port rejoined with frame 3017, three frames later. The 208 maps of links 0 and
-1 equalled those of the reference run, and their slack files are identical.
-The MAC of link 2 dropped 3,129 reports between the loss and the rejoin and
-none outside it.
+At both staggers the ports of link 2 carried static maps for frames 3011 to
+3016, every one equal to the provisioned static map (12,288 records) and
+applied at its boundary. The receiver relocked with its lanes skewed in frame
+3014, and every port rejoined with frame 3017, three frames later. The 208 maps
+of links 0 and 1 equalled those of the reference run, and their slack files are
+identical. The MAC of link 2 dropped 3,129 reports between the loss and the
+rejoin and none outside it.
 
 ```
     3344.350 us  note link 2: rejoined within 3 frames of the relock, the limit is 10; 12288 static records checked against the provisioned static map; 3129 reports dropped by the MAC during the loss
     3495.600 us  note 208 maps compared with the reference run
 ```
 
-The static maps of frames 3011 to 3015 left 4.93 to 5.00 µs less than the
-reference on every port of link 2 (26.68 µs on port 11), for the reason given
-above, and the static map of frame 3016 12.03 µs more. At this stagger the
-windows of link 2 close while the first lane round of links 0 and 1 ends. In
-this case every map of port 11 in the reference run left 31.65 to 32.61 µs,
-and the one low map of full_stagger_106.9us (14.71 µs) had no counterpart. The
-same case without the loss at 106.25 and 106.5 µs (`+stagger_us`, one run
-each) left 16.73 and 16.48 µs on port 11 in the first two frames of the slack
-file and 32.0 to 32.3 µs afterwards, so the least slack of this case lies
-elsewhere than in the listed runs and was not searched for.
+The two staggers show both sides of the cause given above. At 106.9 µs link 2
+gets a lane at once without the loss, and its static maps of frames 3011 to
+3015 left 4.93 to 5.00 µs less than the reference on every port (26.68 µs on
+port 11). At 106 µs its dynamic windows already wait one port computation,
+so the static maps lose no place and gain the two passes they skip: 12.03 µs
+more than the reference on every port (27.58 µs against 15.55 µs on port 11).
+There the least slack of the loss run, 15.51 µs, is a dynamic map of port 11
+(frame 3023). In the case of full_lb_loss_right at 106.9 µs every map of port
+11 without the loss left 31.65 to 32.61 µs, so the one low map of
+full_stagger_106.9us (14.71 µs) had no counterpart. One run each at 106.25 and
+106.5 µs (`+stagger_us`) left 16.73 and 16.48 µs on port 11 in the first two
+frames of the slack file and 32.0 to 32.3 µs afterwards.
+
+### Stagger sweeps with the class on every port
+
+Both entries that provision the class on every port were swept over the
+stagger of link 2 with `tests/tb/stagger_sweep.py` (commit 8a986ce), which now
+also writes the least and greatest slack of every port over every map of each
+run, the first maps before the deadline check begins included, and the
+longest class figure of each run. full_lb_stagger has slots 448 to 511 of every
+port in the class, full_lb_worst the worst bank-conflict pattern with slots 16
+to 47 in the class and host context reads at the QSPI bound. A short form of
+three staggers first gave 59 to 68 s a run. full_lb_stagger ran as one target
+on three cores. full_lb_worst ran as three sweeps over 0 to 50, 51 to 87 and
+88 to 124 µs side by side, on one, two and two cores, so the steps between
+50 and 51 µs and between 87 and 88 µs were not bisected; no step there
+differed by more than 2 µs.
+
+```
+make -f tests/tb/tb.mk tb-stagger-sweep TB_BUILD=build/tb TB_JOBS=3 SWEEP_ENTRY=full_lb_stagger
+python3 tests/tb/stagger_sweep.py --build build/tb/full --entry full_lb_worst --jobs 1 --start 0 --stop 50 \
+    --out build/tb/full/sweep/full_lb_worst/sweep_a.tsv
+(and --jobs 2 with --start 51 --stop 87 and --start 88 --stop 124)
+```
+
+| Entry | Runs | Passed | Wall time | Issue rate | Lost lane cycles (to host reads) | Forced host reads | Least slack µs | Longest class figure |
+|---|---|---|---|---|---|---|---|---|
+| full_lb_stagger | 133 | 130 | 79 min, 62 to 174 s a run | 0.9955 (1.5, 1.75 and 2 µs) to 0.9957 | 1,260 to 1,345 (0) | 0 | 15.54 at 106 and 124 µs (port 11) | 372.35 µs (2.979 frames) |
+| full_lb_worst | 133 | 130 | 103 min, 59 to 114 s a run | 0.9953 (1.5 and 1.75 µs) to 0.9959 | 1,217 to 1,385 (up to 5) | up to 11 in 24 frames (0 µs) | 15.95 at 124 µs (port 11) | 280.68 µs (2.245 frames) |
+
+Every run counts 294,912 reads, except at 44 to 52 µs (full_lb_stagger) and at
+most staggers from 31 to 52 µs (full_lb_worst), where the probes counted 294,748
+to 295,596 reads and 1,151 to 1,154 other cycles, as at 0c13d97. No run lost a
+lane cycle to write-back credits.
+
+Every map of every run matched the reference model, and no map missed its
+deadline. Three runs of each entry failed, at 32, 33 and 34 µs, on the class
+watch and on nothing else:
+
+```
+     716.997 us  ERROR port 8: the map of frame 3004 was not applied at its boundary, so its grants are not timed
+    3344.350 us  ERROR port 8 slot 453: 1 reports within credit checked, 1 of them above A_int, 0 of 1 timed and 0 due after the run; at least 0 and 0 wanted
+```
+
+This is a fault of the testbench. At these staggers the boundary of window
+3002 of link 2 falls up to 2.4 µs before the class watch begins (343.35 µs),
+and the watch times a class report of that window that was sent after it began.
+At boundary 3005 it then finds no time for the opening of window 3002 and takes
+the map as not applied. The watch should time a report only when it has seen the
+boundary of the report's window. Its code was not changed here, and the issue
+rates and slack of these runs are in the tables, since the failure lies in the
+watch alone.
+
+The slack stays near 32 µs outside three ranges of the stagger, the ranges of
+the sweeps at 0c13d97. In each the late link waits one port computation:
+
+| Entry | Stagger µs | Late link | Least slack µs |
+|---|---|---|---|
+| full_lb_stagger | 1.812 to 18 | 0 at 1.812, both at 1.875, 1 at 2, both from 3 | 16.35 at 1.812 and 1.875, rising to 31.55 at 18 |
+| full_lb_worst | 1.812 to 17 | 0 at 1.812, both at 1.875, 1 at 2, both from 3 | 16.78 at 1.812, 16.38 at 1.875, rising to 30.98 at 17 |
+| full_lb_stagger | 90 to 106.5 | 2 | falling from 31.55 at 90 to 15.54 at 106, 16.48 at 106.5 |
+| full_lb_worst | 91 to 106.5 | 2 | falling from 31.45 at 91 to 16.45 at 106, 16.48 at 106.5 |
+| full_lb_stagger | 106.562 to 124 | 2 | 31.98 at 106.562, falling from 31.51 at 108 to 15.54 at 124 |
+| full_lb_worst | 106.562 to 124 | 2 | 31.95 at 106.562, falling from 30.95 at 109 to 15.95 at 124 |
+
+Least and greatest slack of every port over every map of all runs, in µs
+(full_lb_stagger 133 runs, full_lb_worst 133 runs):
+
+| Port | full_lb_stagger maps | least (stagger µs) | greatest | full_lb_worst maps | least (stagger µs) | greatest |
+|---|---|---|---|---|---|---|
+| 0 | 3,325 | 67.95 (1.812) | 84.55 | 3,325 | 68.38 (1.812) | 84.55 |
+| 1 | 3,325 | 50.75 (1.812) | 67.35 | 3,325 | 51.18 (1.812) | 67.35 |
+| 2 | 3,325 | 33.55 (1.812) | 50.15 | 3,325 | 33.98 (1.812) | 50.15 |
+| 3 | 3,325 | 16.35 (1.812) | 32.95 | 3,325 | 16.78 (1.812) | 32.95 |
+| 4 | 3,325 | 68.02 (1.875) | 84.55 | 3,325 | 68.02 (1.875) | 84.55 |
+| 5 | 3,325 | 50.78 (1.875) | 67.35 | 3,325 | 50.78 (1.875) | 67.35 |
+| 6 | 3,325 | 33.58 (1.875) | 50.15 | 3,325 | 33.58 (1.875) | 50.15 |
+| 7 | 3,325 | 16.38 (1.875) | 32.95 | 3,325 | 16.38 (1.875) | 32.95 |
+| 8 | 3,355 | 67.14 (106) | 84.58 | 3,363 | 50.88 (106) | 84.58 |
+| 9 | 3,355 | 49.95 (106) | 67.38 | 3,363 | 50.38 (124) | 83.08 |
+| 10 | 3,355 | 32.74 (106) | 50.18 | 3,363 | 33.15 (124) | 50.18 |
+| 11 | 3,355 | 15.54 (106) | 32.98 | 3,363 | 15.95 (124) | 32.98 |
+
+At 106 µs the late link holds in every frame, and each map of port 11 left
+15.55 to 15.64 µs:
+
+```
+    3344.350 us  note engine issue rate 0.9956 (294912 reads in 296216 lane cycles of passes 1 and 3)
+    3344.350 us  note lost lane cycles 1304: 152 to lane conflicts, 0 to host reads, 0 to write-back credits, 1152 other
+  11    26    13312     0        15.545         15.640
+```
+
+Between 106.5 and 106.562 µs the least slack of full_lb_stagger jumps from
+16.48 to 31.98 µs, the race between the windows of link 2 closing and the
+first lane round ending, and the sweep stops there at its finest step, so it
+does not bound the slack inside that step. It does not pass through 106.9 µs.
+The longest class figure was 2.979 frames (372.35 µs) in every run of
+full_lb_stagger and 2.221 to 2.245 frames (280.68 µs at most) in
+full_lb_worst, against three frames.
+
+### Not run or not checked
+
+One seed (97) was run. The full group was not run as a whole with this build.
+full_lb_loss and full_lb_loss_reference gave slack files identical to those of
+the first build of 7612cfb, and every other run of this section used the new
+build only. The stagger sweeps do not include a link loss or MAC clock drift,
+and the loss of link 2 ran at 106.9 and 106 µs only, not at 124 µs, where
+full_lb_worst has its least slack. The case of full_lb_loss_right was not
+swept, and at 106.9 µs it did not reach the race that gives 14.71 µs in
+full_stagger_106.9us. The planted faults are in
+the MAC model only, and no removal patch of the design was written for the loss
+checks. A report dropped on the lost link between the loss and the last rejoin
+is still excused. The class watch fails at the staggers named above.
