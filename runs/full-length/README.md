@@ -789,9 +789,12 @@ sweep start cycle 112507 lane 0 port 0 pass 1    sweep start cycle 112507 lane 0
 sweep start cycle 112515 lane 1 port 8 pass 1    sweep start cycle 112515 lane 1 port 8 pass 1
 sweep start cycle 112536 lane 2 port 4 pass 1    sweep start cycle 112592 lane 2 port 1 pass 1
 sweep start cycle 112592 lane 3 port 1 pass 1    sweep start cycle 112600 lane 3 port 9 pass 1
-sweep start cycle 113623 lane 2 port 4 pass 3    sweep start cycle 114123 lane 0 port 4 pass 0 (static)
-                                                 sweep start cycle 114133 lane 1 port 5 pass 0 (static)
+sweep start cycle 113623 lane 2 port 4 pass 3    sweep start cycle 114123 lane 0 port 4 pass 0
+                                                 sweep start cycle 114133 lane 1 port 5 pass 0
 ```
+
+A dispatch shows pass 1 when it is dynamic and pass 0 when it is static, and
+pass 3 marks the second sweep of a dynamic computation.
 
 Port 4's static sweep starts 1,587 engine cycles (17.6 µs) later than its
 dynamic computation without the loss. A static computation skips passes 1 and
