@@ -951,8 +951,14 @@ Least and greatest slack of every port over every map of all runs, in µs
 | 10 | 3,355 | 32.74 (106) | 50.18 | 3,363 | 33.15 (124) | 50.18 |
 | 11 | 3,355 | 15.54 (106) | 32.98 | 3,363 | 15.95 (124) | 32.98 |
 
-At 106 µs the late link holds in every frame, and each map of port 11 left
-15.55 to 15.64 µs:
+In full_lb_worst, at the staggers where link 2 is late, the maps of ports 8
+and 9, whose boundaries and deadlines are equal, leave in either order from
+frame to frame (at 106 µs port 8 first in frames 3003 to 3005 and port 9 first
+in 3006), so port 8 has the least slack of the two and port 9 the greatest.
+Which of their pass 3 sweeps starts first was not traced.
+
+At 106 µs the late link holds in every frame, and in full_lb_stagger each map
+of port 11 left 15.55 to 15.64 µs:
 
 ```
     3344.350 us  note engine issue rate 0.9956 (294912 reads in 296216 lane cycles of passes 1 and 3)
@@ -968,16 +974,28 @@ The longest class figure was 2.979 frames (372.35 µs) in every run of
 full_lb_stagger and 2.221 to 2.245 frames (280.68 µs at most) in
 full_lb_worst, against three frames.
 
+### The whole group
+
+The full group, now 29 entries, then ran as a whole on the same build with the
+run list of commit 5efba02, and every entry passed, the ten planted ones by
+failing their own checks. It took 8 min 17 s on four cores, 62 to 113 s a
+full-length run. The entries of release 2.0 gave its issue rates and least
+slack entry for entry, from 0.9954 and 31.07 µs (full_aligned) to 0.9958 and
+32.38 µs (full_stagger_40us), with 16.45 µs in full_stagger_2us and
+full_lb_stagger and 26.79 µs in full_lb_loss.
+
+```
+python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 4
+```
+
 ### Not run or not checked
 
-One seed (97) was run. The full group was not run as a whole with this build.
-full_lb_loss and full_lb_loss_reference gave slack files identical to those of
-the first build of 7612cfb, and every other run of this section used the new
-build only. The stagger sweeps do not include a link loss or MAC clock drift,
-and the loss of link 2 ran at 106.9 and 106 µs only, not at 124 µs, where
-full_lb_worst has its least slack. The case of full_lb_loss_right was not
-swept, and at 106.9 µs it did not reach the race that gives 14.71 µs in
-full_stagger_106.9us. The planted faults are in
-the MAC model only, and no removal patch of the design was written for the loss
-checks. A report dropped on the lost link between the loss and the last rejoin
-is still excused. The class watch fails at the staggers named above.
+One seed (97) was run. The worst group, the CI group and `make tb-compare` were
+not run with this build. The stagger sweeps do not include a link loss or MAC
+clock drift, and the loss of link 2 ran at 106.9 and 106 µs only, not at 124
+µs, where full_lb_worst has its least slack. The case of full_lb_loss_right was
+not swept, and at 106.9 µs it did not reach the race that gives 14.71 µs in
+full_stagger_106.9us. The planted faults are in the MAC model only, and no
+removal patch of the design was written for the loss checks. A report dropped
+on the lost link between the loss and the last rejoin is still excused. The
+class watch fails at the staggers named above.
