@@ -194,7 +194,6 @@ public:
 
     // planted faults of the link loss checks, chosen by +mac_fault=NAME
     enum class Planted { none, skip_static, late_relock, drop_static, drop_report, untimed_reports };
-    Planted planted() const { return planted_; }
 
     // traffic frame indices count from this frame of each port
     void set_origin() {
