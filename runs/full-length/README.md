@@ -988,10 +988,17 @@ full_lb_stagger and 26.79 µs in full_lb_loss.
 python3 tests/tb/run_tests.py --group full --build build/tb/full --jobs 4
 ```
 
+The CI and class groups (`make -f tests/tb/tb.mk tb TB_JOBS=4`), built from
+the same testbench sources without the probes, passed all 82 entries with no
+listed miss in 9 min 43 s, build included, so the MAC model's plusarg reading
+leaves them as they were. Commit f32da6b, after these runs, only removes an
+unused accessor from the MAC model. Its build was made and its six new planted
+entries were run again, and each was caught as before.
+
 ### Not run or not checked
 
-One seed (97) was run. The worst group, the CI group and `make tb-compare` were
-not run with this build. The stagger sweeps do not include a link loss or MAC
+One seed (97) was run. The worst group and `make tb-compare` were not run with
+this build. The stagger sweeps do not include a link loss or MAC
 clock drift, and the loss of link 2 ran at 106.9 and 106 µs only, not at 124
 µs, where full_lb_worst has its least slack. The case of full_lb_loss_right was
 not swept, and at 106.9 µs it did not reach the race that gives 14.71 µs in
