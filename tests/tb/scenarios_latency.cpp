@@ -245,8 +245,9 @@ struct ClassWatch {
                 ++tally.bursts;
                 ++burst_checks;
             }
-            // a report sent before the watch began is not timed
-            if (expect.sent_known && record != records.end()) {
+            // a report sent before the watch began, or into a window whose boundary the watch did
+            // not see, is not timed
+            if (expect.sent_known && record != records.end() && boundaries[port].count(frame - 2)) {
                 timings[{port, frame}].push_back(Timing{expect.slot, frame - 2, expect.sent, record->second.start,
                                                         record->second.size, record->second.alloc_id});
                 ++tally.to_time;
