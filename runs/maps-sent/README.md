@@ -115,3 +115,105 @@ is timed, because no other counter's event is seen at the pins. The whole
 design was synthesized but not placed and routed, so the new crossing's bound
 and the route from each link's edge detect to the statistics were not checked
 on a routed netlist.
+
+# Maps dropped after their trailer reached the TX FIFO
+
+## Cause
+
+With MAPS_SENT counted at the transmitter, a map whose trailer was already in
+the TX FIFO when training or a transmitter reset began was counted nowhere.
+The streamer counts only the map it is still sending and a trailer still in
+its own queue, and the transmitter dropped the rest without a sign, so such a
+map was missing from DEADLINE_MISSES although its MAC never received it.
+
+## Fix
+
+Every trailer written into the TX FIFO now has exactly one outcome. The
+transmitter flips a toggle per port for a trailer sent on time, one for a
+trailer sent late and one for a trailer that training drops (`link_tx.sv`).
+The dropped toggles cross through `u_dropped_sync`, the sent toggles through
+`u_trailer_sync` as before. A transmitter reset empties the FIFO without a
+read, so `dba_link.sv` keeps a count per port of trailers written and neither
+sent nor dropped, and the trailers still counted when the FIFO's write side
+leaves the reset are lost. Dropped and lost maps wait in a count per port in
+`dba_top.sv` and join the scheduler's misses one a cycle, because the
+statistics and the alarm take at most three misses of a port a cycle.
+
+The streamer already counts a trailer late when it enters the FIFO. It now
+sets bit 61 of such a trailer's payload in the FIFO (a reserved bit, cleared by
+the transmitter before the word goes out), and a marked trailer is left out of
+the dropped toggle and the count in flight, so its map counts once. The
+streamer's abandon and drop counts cover only maps whose trailer never reached
+the FIFO, so they do not meet the new count.
+
+| Figure | Before (c3a4210) | After (95377f8) |
+|---|---|---|
+| map dropped by training with its trailer in the TX FIFO | no count | +1 in DEADLINE_MISSES |
+| map lost in a transmitter reset with its trailer in the TX FIFO or the transmitter | no count | +1 in DEADLINE_MISSES |
+| such a map counted late at the FIFO write | +1 | +1, not again |
+| crossings-check endpoints | 482 in 26 clock pairs | 506 in 26 clock pairs |
+| LUT4 after synthesis | 36,089 | 36,575 |
+| TRELLIS_FF after synthesis | 42,043 | 42,559 |
+| CI testbench group | 84 entries, all passing | 84 entries, all passing |
+
+The figures before the change are those of the first record above (4f5ba59,
+whose RTL is that of c3a4210) and were not run again here. The 24 new
+endpoints are the dropped and late toggles of the three links.
+
+```
+$ make crossings-check
+crossings: 506 endpoints in 26 clock pairs, 0 failures
+$ python3 tools/crossings.py build/full/dba_top.json --crossings <list without the u_dropped_sync row>
+  UNLISTED u_link0.u_dropped_sync.first_TRELLIS_FF_Q        (12 endpoints unlisted, exit 1)
+```
+
+## Checks
+
+`make tb-ci TB_JOBS=2` passed all 84 entries at 95377f8 (about 18 min with the
+build), among them training_drops_queued_words, transmitter_training,
+tx_fifo_full, map_abandon_counted, map_abandon_second_dispatch,
+control_reset_abandon, the four reset entries and counter_read_lag. `make lint`
+is clean, and the link benches `tx` and `link` of `make unit-rtl` pass.
+
+None of those entries drops or loses a trailer that has reached the TX FIFO. A
+copy of 95377f8 whose statistics ignore the new misses, with a print at each
+of them, passed training_drops_queued_words, transmitter_training,
+tx_fifo_full, map_abandon_counted, control_reset_abandon, reset_engine,
+reset_transmitter, reset_pin, link_loss_one_direction and
+model_status_during_training and printed nothing. No existing entry is
+therefore sensitive to the count, and no removal line was added.
+
+A scratch bench of `dba_link` alone, not kept, wrote maps of the four ports
+into the TX FIFO at one word per engine cycle, some trailers marked late, and
+took the peer's lock away, and later reset the transmitter, with words queued.
+Every unmarked trailer ended once (sent, dropped or lost), a marked one only by
+being sent, no marked bit reached the serializer, and every count of trailers
+in flight returned to zero:
+
+```
+paced: trailers 8 (1 marked late), sent 8 (1 late), dropped 0, lost 0, flag on the wire 0
+training: trailers 32 (4 marked late), sent 20 (3 late), dropped 11, lost 0, flag on the wire 0
+reset: trailers 56 (9 marked late), sent 31 (5 late), dropped 11, lost 10, flag on the wire 0
+PASS
+```
+
+The same bench failed on a transmitter that flips the dropped toggle for
+marked trailers too (`FAIL training`, 12 dropped), and on a link whose count
+never sees the end of the hold (`FAIL reset`, trailers still in flight 2 2 3 3).
+
+## Not shown
+
+No top-level entry starts training or a transmitter reset with a trailer in the
+TX FIFO, so the new count is shown at the top level by no test, and in
+`dba_link` only by the scratch bench, which drives the FIFO itself and forces
+the transmitter's copy of the lock state. The delays of the count (eight engine
+cycles after the read of a dropped trailer, from the fourth cycle after the
+hold for lost ones) are derived from the RTL, not measured. That every toggle
+of a trailer sent or dropped before a transmitter reset arrives before the
+write side leaves its hold rests on the FIFO's reset handshake, not on a
+bound of its own. The bit 61 mark adds a LUT to the streamer's write path into
+the TX FIFO and the trailer decode in `dba_link.sv` sits on the same wires;
+neither the whole design nor `dba_link` was placed and routed after the
+change. An outcome of a trailer from before an engine reset that arrives after
+it still counts, as for MAPS_SENT. A map discarded whole while the transmitter
+trains or is in reset still counts in neither counter.
