@@ -201,6 +201,23 @@ The same bench failed on a transmitter that flips the dropped toggle for
 marked trailers too (`FAIL training`, 12 dropped), and on a link whose count
 never sees the end of the hold (`FAIL reset`, trailers still in flight 2 2 3 3).
 
+`make netlist` fails at 95377f8, as it has since 105bffa, because the list of
+registers with an RTL initial value in `flow/netlist.mk` lacks the
+transmitter's toggles (trailer_flip then, sent_flip, late_flip and
+dropped_flip now):
+
+```
+registers with an RTL initial value: arrival_accepted arrival_toggle divider dropped_flip format_toggle
+last_peer last_toggle late_flip sent_flip, listed: arrival_accepted arrival_toggle divider format_toggle
+last_peer last_toggle
+```
+
+With the three names added on the command line (`make -j2 netlist-smoke
+NETLIST_INITIALIZED="arrival_accepted arrival_toggle divider dropped_flip
+format_toggle last_peer last_toggle late_flip sent_flip"`), both four-state
+runs pass, every output known from 0.143 µs. `flow/netlist.mk` itself is not
+changed here.
+
 ## Not shown
 
 No top-level entry starts training or a transmitter reset with a trailer in the
