@@ -183,6 +183,16 @@ reset_transmitter, reset_pin, link_loss_one_direction and
 model_status_during_training and printed nothing. No existing entry is
 therefore sensitive to the count, and no removal line was added.
 
+The removal lines of the streamer's own counts still fail their tests on the
+new design (`tools/removals.py` with a list of lines 15 and 16 of
+`tests/tb/removals.txt`, RTL of 95377f8), so neither count was taken over by
+the transmitter's:
+
+```
+caught map_drop_counted (178 s): port 1: DEADLINE_MISSES moved by 12 over 13 computed maps, 12 sent and 1 dropped, each a miss
+caught map_abandon_counted (226 s): port 0: DEADLINE_MISSES moved by 0, 1 expected for the abandoned map
+```
+
 A scratch bench of `dba_link` alone, not kept, wrote maps of the four ports
 into the TX FIFO at one word per engine cycle, some trailers marked late, and
 took the peer's lock away, and later reset the transmitter, with words queued.
