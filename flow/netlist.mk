@@ -21,7 +21,7 @@ netlist-smoke: netlist-blocks netlist-configured netlist-unknown
 # netlist from the synthesis JSON
 # Registers that the RTL starts at an initial value keep it in the run that
 # starts every other flop unknown. The list must match the RTL.
-NETLIST_INITIALIZED := arrival_accepted arrival_toggle divider format_toggle last_peer last_toggle
+NETLIST_INITIALIZED := arrival_accepted arrival_toggle divider dropped_flip format_toggle last_peer last_toggle late_flip sent_flip
 NETLIST_FOUND = $(shell grep -hE '^\s*(\(\*[^*]*\*\)\s*)?(logic|bit|[a-z_]+_t)\b[^;]*=' $(RTL_FILES) | sed -E 's/^.*[^A-Za-z0-9_]([A-Za-z0-9_]+)\s*=.*$$/\1/' | sort -u)
 
 netlist: synth
