@@ -856,6 +856,6 @@ named by its group in the model's unit tests.
        access and posted writes) states that a commit reaching the engine
        within two cycles of that write can still find the hold released, and
        how long batches of one port hold it together.
-     - testbench tests empty_commit_behind_batch and batches_behind_own_batch;
-       the removal of empty_commit_behind_batch; a commit within those two
-       cycles is not reached by any test
+     - testbench tests empty_commit_behind_batch and batches_behind_own_batch,
+       and their removals, which take the release back; a commit within those
+       two cycles is not reached by any test
