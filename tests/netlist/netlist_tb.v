@@ -299,6 +299,11 @@ module link_sink (
 
   localparam [63:0] TRAINING = 64'hB4D2_E1C3_A596_0F78;
 
+  // the seq of a training word is repeated in the nibbles of lanes 3, 1 and 0
+  function [63:0] training_of(input [3:0] seq);
+    training_of = TRAINING ^ ({16{seq}} & 64'h00F0_FF00_0000_0000);
+  endfunction
+
   reg [19:0] lanes [0:3];
   reg [79:0] word;
   reg [3:0]  last_seq;
@@ -331,7 +336,7 @@ module link_sink (
     phase = phase + 1;
     if (!aligned) begin
       assemble;
-      if (word[79:76] === 4'h1 && word[71:8] === TRAINING && word[7:0] === netlist_tb.crc8(word[79:8])) begin
+      if (word[79:76] === 4'h1 && word[71:8] === training_of(word[75:72]) && word[7:0] === netlist_tb.crc8(word[79:8])) begin
         aligned    = 1'b1;
         phase      = 0;
         last_seq   = word[75:72];
@@ -354,7 +359,7 @@ module link_sink (
       words    = words + 1;
       case (word[79:76])
         4'h1: begin
-          if (word[71:8] !== TRAINING)
+          if (word[71:8] !== training_of(word[75:72]))
             $fatal(1, "%0t: link %0d training payload %h", $time, LINK, word[71:8]);
           training     = training + 1;
           since_status = since_status + 1;
