@@ -629,16 +629,28 @@ scheduler acts as follows.
    F = K + 1           closes window K and opens F
    F = K               corrects the flywheel phase only, after the flywheel has
                        already advanced
-   K − 16 ≤ F < K      stale, ignored
+   K − 16 ≤ F < K      stale, ignored, unless it is the port's first marker after
+                       relock, which resynchronizes
    any other F         resynchronizes: window K is dropped without a computation
                        and F opens; the first marker after reset is a resync
    ==================  ==============================================================
+
+Frame numbers and the differences F − K are taken modulo 2^32. The port's own
+first marker after relock is never stale, so it always loads the flywheel's
+boundary and leaves F as the open window. During a long loss the flywheel can
+come to lead the MAC, and with a lead of more than a frame every later marker
+would otherwise be stale and the flywheel would never be corrected. With such a
+lead the flywheel has already closed window F, computed it static after loss and
+sent its map, so the MAC receives a static map of frame F + 2 and later the
+dynamic map of the same frame.
 
 A marker that ingest takes is applied at the next visit of its port once an
 arrival of the port has been counted, or at once while the link is down, when
 its arrival may have come too late to count. It moves ingest's window as the
 arrival moved the scheduler's, so a stale marker leaves it, and it requests the
-clear of the half of ingest's window, which releases ingest. Ingest holds its
+clear of the half of ingest's window, which releases ingest. The first marker of
+a port that ingest takes after relock sets ingest's window to its frame number
+whatever that is, as its arrival did for the scheduler. Ingest holds its
 link after a marker until that clear has run, so a link has at most one taken
 marker waiting. The two windows differ only while arrivals are ahead of ingest.
 
@@ -662,8 +674,9 @@ ingest has taken that marker, and only then closes the next window. Each port
 has two capture entries, because two of its markers can arrive a word apart. A
 second waiting arrival is taken at the next visit whatever ingest holds. The mode is fixed at
 dispatch: static by host if the host set static mode, otherwise static after
-loss if the window opened while the link was down or before the first marker
-after relock, otherwise dynamic. The generation advances by one for each
+loss if the window opened while the link was down or before the port's first
+marker after relock, otherwise dynamic. The window that the first marker after
+relock opens or confirms is therefore dynamic. The generation advances by one for each
 applied batch and by one at each dispatch whose mode differs from the previous
 dispatch of the port. The rotating start is taken as 0 when n differs from the
 n of the previous dispatch.
@@ -812,8 +825,18 @@ for it.
    next window of the port closes
    closed window waiting for a lane, dropped when a        +1
    resynchronizing marker opens a window of its half
-   open window dropped by a resynchronizing marker         no count
+   open window K dropped by a resynchronizing marker F,    +(F − K)
+   K + 1 < F ≤ K + 16
+   open window dropped by any other resynchronizing        no count
+   marker
    ======================================================  =========================
+
+A marker F that skips frame numbers within 16 of the open window K leaves
+F − K windows without a map, window K and the F − K − 1 that never opened, and
+these counts join the port's other misses one per engine cycle outside the
+port's visits. Any other resynchronizing marker either goes back in frame
+numbers or jumps so far that no map can be said to be missing, so its open
+window is not counted.
 
 The 0.5 µs covers the FIFO and serializer latency and up to nine status words
 that the transmitter sends ahead of the map's last words. Every event counts on

@@ -295,11 +295,14 @@ sweep that sees training throughout.
 
 After relock, each port stays static after link loss until its own first marker.
 That marker loads its flywheel directly and opens, or confirms when the flywheel
-has already opened it, a window whose half has been cleared. That window's
-computation is the port's first dynamic computation, and a window opened while
-ingest dropped words is computed statically. The MAC receives the first dynamic
-map before its third boundary after relock, or its fourth if that first marker
-is lost, well within the ten frames allowed.
+has already opened it, a window whose half has been cleared, whatever its frame
+number. That window's computation is the port's first dynamic computation, and
+a window opened while ingest dropped words is computed statically. The MAC
+receives the first dynamic map before its third boundary after relock, or its
+fourth if that first marker is lost, well within the ten frames allowed. A
+flywheel that leads the MAC by more than a frame at the relock has already sent
+a static map of the frame two after that marker, so the MAC receives two maps
+of that frame, the static map first.
 
 Lane skew
 ~~~~~~~~~

@@ -227,6 +227,7 @@ module scheduler
   event_t      s4_kind, s5_kind;
   logic        s4_fire, s5_fire;
   logic        s4_measure, s5_measure;
+  logic [4:0]  s4_skipped, s5_skipped;
   logic        s4_outlier, s5_outlier;
   logic        s4_agrees, s5_agrees;
   logic [16:0] s4_elapsed;
@@ -291,6 +292,7 @@ module scheduler
   logic [31:0] s3_window_next;
   cycle_time_t s3_boundary_next;
   logic        s3_next, s3_same, s3_behind, s3_due, s3_near, s3_agrees;
+  logic [4:0]  s3_skipped;
   logic [16:0] s3_elapsed, s3_drift;
 
   always_ff @(posedge clk) begin
@@ -308,7 +310,11 @@ module scheduler
     s3_boundary_next <= s2_boundary_next;
     s3_next          <= s2_state.synced && s2_delta == 32'd1;
     s3_same          <= s2_state.synced && s2_delta == 32'd0;
-    s3_behind        <= s2_state.synced && s2_delta[31:4] == '1;
+    // the port's first marker after relock is never stale, so that a flywheel that has run ahead
+    // during the loss is loaded again
+    s3_behind        <= s2_state.synced && s2_delta[31:4] == '1 && (s2_state.rejoined || !s2_capture.up);
+    s3_skipped       <= (s2_state.synced && s2_delta[31:5] == '0 && s2_delta[4:0] > 5'd1
+                         && (!s2_delta[4] || s2_delta[3:0] == '0)) ? s2_delta[4:0] : 5'd0;
     s3_due           <= s2_state.period_valid && !s2_late[TIME_BITS-1]
                        && s2_late[TIME_BITS-2:0] >= (TIME_BITS-1)'(s2_state.period);
     s3_elapsed       <= elapsed;
@@ -339,6 +345,7 @@ module scheduler
     s4_state   <= s3_state;
     s4_capture <= s3_capture;
     s4_lead    <= s3_lead;
+    s4_skipped <= s3_marker ? s3_skipped : 5'd0;
     s4_fire    <= fire;
     s4_measure <= measure;
     s4_outlier <= sample && !measure;
@@ -353,7 +360,7 @@ module scheduler
     s4_window <= (s3_marker && !s3_next && !s3_same && !s3_behind) ? s3_capture.frame : s3_window_next;
 
     s4_apply         <= apply;
-    s4_ingest_synced <= s3_state.ingest_synced || apply || fire;
+    s4_ingest_synced <= s3_state.ingest_synced || apply;
     if (apply && !s3_taken_stale)
       s4_ingest_window <= s3_taken_frame;
     else if (fire)
@@ -379,6 +386,7 @@ module scheduler
     s5_ingest_window <= s4_ingest_window;
     s5_ingest_synced <= s4_ingest_synced;
     s5_lead         <= s4_lead;
+    s5_skipped      <= s4_skipped;
     s5_sum          <= s4_base + cycle_time_t'(s4_period);
     s5_period_low   <= band_low(17'(s4_period));
     s5_period_high  <= band_high(17'(s4_period));
@@ -442,7 +450,7 @@ module scheduler
 
     // ingest's window, and the clear of its half that a taken marker or a flywheel requests
     s5_next.ingest_window = s5_ingest_window;
-    s5_next.ingest_synced = s5_ingest_synced;
+    s5_next.ingest_synced = s5_ingest_synced && link_up[s5_port[3:2]];
     s5_request = '0;
     if (s5_valid && (s5_apply || (s5_kind == CLOSE && s5_fire)))
       s5_request[s5_ingest_window[0]] = 1'b1;
@@ -996,6 +1004,7 @@ module scheduler
     localparam int Q = p % 4;
 
     logic visited, arrived, marked;
+    logic [5:0] skipped;
 
     assign visited = s5_valid && s5_port == port_t'(p);
     assign arrived = arrival_valid[M] && arrival_port[M] == 2'(Q);
@@ -1054,6 +1063,12 @@ module scheduler
 
     always_ff @(posedge clk) begin
       window_dropped[p] <= 1'b0;
+
+      // Windows that a resynchronizing marker skips count one a cycle outside the port's visits,
+      // because a visit can drop a window of its own in the same cycle.
+      if (skipped != '0 && !visited)
+        window_dropped[p] <= 1'b1;
+      skipped <= skipped - 6'(skipped != '0 && !visited) + ((visited && s5_kind == RESYNC) ? 6'(s5_skipped) : 6'd0);
 
       // markers, as they arrive and as ingest takes them
       arrivals           <= arrivals_next;
@@ -1132,6 +1147,7 @@ module scheduler
         ready_clean[p] <= 1'b0;
 
       if (rst) begin
+        skipped           <= '0;
         arrival_head[p]   <= 1'b0;
         taken[p]          <= 1'b0;
         ready[p]          <= 1'b0;
