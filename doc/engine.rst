@@ -647,10 +647,18 @@ dynamic map of the same frame.
 A marker that ingest takes is applied at the next visit of its port once an
 arrival of the port has been counted, or at once while the link is down, when
 its arrival may have come too late to count. It moves ingest's window as the
-arrival moved the scheduler's, so a stale marker leaves it, and it requests the
-clear of the half of ingest's window, which releases ingest. The first marker of
-a port that ingest takes after relock sets ingest's window to its frame number
-whatever that is, as its arrival did for the scheduler. Ingest holds its
+arrival moved the scheduler's and requests the clear of the new window's half,
+which releases ingest. The first marker of a port that ingest takes after
+relock sets ingest's window to its frame number whatever that is, as its
+arrival did for the scheduler.
+
+A stale marker leaves ingest's window where it was, together with the reports
+already written for it. Ingest is released only by a clear of the marker's
+port, so the stale marker requests the clear of the port's other half, which
+then holds no reports still needed. That half is not free while a dynamic
+window of the port on it is ready with all its markers taken, or is being
+computed. The stale marker then requests the clear of ingest's window's half
+instead, and the reports of that window sent before it are lost. Ingest holds its
 link after a marker until that clear has run, so a link has at most one taken
 marker waiting. The two windows differ only while arrivals are ahead of ingest.
 

@@ -128,7 +128,7 @@ module scheduler
   logic [PORTS-1:0]        behind, incomplete;
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
-  logic [PORTS-1:0]        eligible;
+  logic [PORTS-1:0]        eligible, ready_filled;
   logic [PORTS-1:0][1:0]   clear_pending, clear_pending_next;
   logic [PORTS-1:0][1:0]   window_low;
   mode_t [PORTS-1:0]       last_mode;
@@ -228,6 +228,7 @@ module scheduler
   logic        s4_fire, s5_fire;
   logic        s4_measure, s5_measure;
   logic [4:0]  s4_skipped, s5_skipped;
+  logic        s4_stale_apply, s5_stale_apply;
   logic        s4_outlier, s5_outlier;
   logic        s4_agrees, s5_agrees;
   logic [16:0] s4_elapsed;
@@ -286,7 +287,7 @@ module scheduler
   port_state_t s3_state;
   capture_t    s3_capture;
   logic        s3_marker;
-  logic        s3_taken, s3_taken_stale;
+  logic        s3_taken, s3_taken_stale, s3_other_free;
   logic [31:0] s3_taken_frame;
   logic [15:0] s3_lead;
   logic [31:0] s3_window_next;
@@ -305,6 +306,9 @@ module scheduler
     s3_taken         <= s2_taken;
     s3_taken_frame   <= s2_taken_frame;
     s3_taken_stale   <= s2_state.ingest_synced && s2_taken_delta == '1;
+    s3_other_free    <= !(ready_filled[s2_port] && ready_half[s2_port] != s2_state.ingest_window[0])
+                        && !(computing[s2_port] && computing_dynamic[s2_port]
+                             && computing_half[s2_port] != s2_state.ingest_window[0]);
     s3_lead          <= s2_lead;
     s3_window_next   <= s2_window_next;
     s3_boundary_next <= s2_boundary_next;
@@ -360,6 +364,7 @@ module scheduler
     s4_window <= (s3_marker && !s3_next && !s3_same && !s3_behind) ? s3_capture.frame : s3_window_next;
 
     s4_apply         <= apply;
+    s4_stale_apply   <= apply && s3_taken_stale && s3_other_free;
     s4_ingest_synced <= s3_state.ingest_synced || apply;
     if (apply && !s3_taken_stale)
       s4_ingest_window <= s3_taken_frame;
@@ -383,6 +388,7 @@ module scheduler
     s5_base         <= s4_base;
     s5_window       <= s4_window;
     s5_apply        <= s4_apply;
+    s5_stale_apply  <= s4_stale_apply;
     s5_ingest_window <= s4_ingest_window;
     s5_ingest_synced <= s4_ingest_synced;
     s5_lead         <= s4_lead;
@@ -452,8 +458,11 @@ module scheduler
     s5_next.ingest_window = s5_ingest_window;
     s5_next.ingest_synced = s5_ingest_synced && link_up[s5_port[3:2]];
     s5_request = '0;
+    // A stale marker leaves ingest's window, and its clear, which only releases ingest, goes to the
+    // other half when no dynamic window there still needs its reports, so that the reports of
+    // ingest's window are kept.
     if (s5_valid && (s5_apply || (s5_kind == CLOSE && s5_fire)))
-      s5_request[s5_ingest_window[0]] = 1'b1;
+      s5_request[s5_ingest_window[0] ^ s5_stale_apply] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -627,6 +636,7 @@ module scheduler
     logic static_mode;
     assign static_mode     = port_config[p].static_mode || !ready_clean[p];
     assign waits_ingest[p] = ready[p] && incomplete[p] && !static_mode;
+    assign ready_filled[p] = ready[p] && !incomplete[p] && !static_mode;
     assign eligible[p]     = ready[p] && !computing[p]
                              && (static_mode || (!clear_pending[p][ready_half[p]] && !incomplete[p]
                                                  && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
@@ -938,10 +948,10 @@ module scheduler
   // reaches its visit first and closes the window after it.
   always_ff @(posedge clk)
     if (!rst && s5_valid && s5_apply && s5_kind != CLOSE && s5_kind != RESYNC)
-      assert (!(ready[s5_port] && !take[s5_port] && ready_half[s5_port] == s5_ingest_window[0]
-                && ready_ram[s5_port].window != s5_ingest_window))
+      assert (!(ready[s5_port] && !take[s5_port] && ready_half[s5_port] == (s5_ingest_window[0] ^ s5_stale_apply)
+                && ready_ram[s5_port].window != s5_ingest_window && (!s5_stale_apply || ready_filled[s5_port])))
         else $error("scheduler: port %0d: clear of half %0d for window %0d while window %0d waits on it",
-                    s5_port, s5_ingest_window[0], s5_ingest_window, ready_ram[s5_port].window);
+                    s5_port, s5_ingest_window[0] ^ s5_stale_apply, s5_ingest_window, ready_ram[s5_port].window);
 `endif
 
 `ifndef SYNTHESIS
