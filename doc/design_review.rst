@@ -991,33 +991,47 @@ listed miss of the testbench.
        engine chapter ignores marker F as stale where the interfaces chapter
        has it load the flywheel.
      - medium
-     - Open for a lead of more than a frame. With a lead of about 5 µs the
+     - Fixed in the design for any lead. With a lead of about 5 µs the
        marker only corrects the phase and makes the window clean, so the
        first dynamic map is that of frame F + 2, as the interfaces chapter
        states. With a lead of 24 µs in 20 µs frames every marker after the
-       relock is stale, the flywheel is never corrected, and the four ports
+       relock was stale, the flywheel was never corrected, and the four ports
        of link 0 stayed static after loss for the rest of the run (ten frames
-       after the relock). Proposed fix: a port's own first marker after relock
-       loads the flywheel and opens F whatever K is. The test reaches the lead
-       by lengthening the MAC's frames during a loss of 4.5 frames, far faster
-       than clock drift does.
+       after the relock). The port's own first marker after relock is now
+       never stale: it loads the flywheel and opens F whatever K is, and the
+       first taken marker of the port after relock sets ingest's window in the
+       same way (engine pipeline chapter, Markers and flywheels). In the
+       24 µs run at commit 33d7c74 the flywheel had closed window 154 and
+       sent a static map of frame 156 0.5 µs before the relock, marker 154
+       opened window 154 again, and its dynamic map of frame 156 followed
+       22 µs later. Every port of link 0 was dynamic from then on, and its
+       maps from frame 157 on matched the model on every grant. The
+       testbench refuses that second map of frame 156, so the test still
+       fails, and no test that passes shows the new rule. The test reaches
+       the lead by lengthening the MAC's frames during a loss of 4.5 frames,
+       far faster than clock drift does.
      - testbench tests relock_flywheel_ahead (5 µs) and
-       relock_flywheel_frame_ahead (24 µs, listed miss)
+       relock_flywheel_frame_ahead (24 µs, listed miss, fails on the second
+       map of frame F + 2)
    * - 63
      - After an engine reset port 0's first marker N opens window N and
        marker N + 1 is lost. The flywheel has no period yet, and marker N + 2
        resynchronizes the port and drops window N without a count. The
        chapters give DEADLINE_MISSES no count for it.
      - medium
-     - Open. The maps of frames N + 2 and N + 3 never reached the MAC and
-       DEADLINE_MISSES of port 0 did not move. The period is not taken across
-       the two-frame gap, because it is measured only between markers of
-       consecutive frames. A resynchronizing marker replaces the open window
-       in the scheduler's window events without the miss that a dropped
-       ready window counts. Proposed fix: a resynchronizing marker with
-       K + 1 < F ≤ K + 16 adds F − K to DEADLINE_MISSES, and the flywheel
-       starts from the nominal period.
-     - testbench test lost_marker_after_reset (listed miss)
+     - Fixed by counting. The maps of frames N + 2 and N + 3 never reached
+       the MAC and DEADLINE_MISSES of port 0 did not move. The period is not
+       taken across the two-frame gap, because it is measured only between
+       markers of consecutive frames. A resynchronizing marker with
+       K + 1 < F ≤ K + 16 now adds F − K to DEADLINE_MISSES, one a cycle
+       outside the port's visits (engine pipeline chapter, deadline misses
+       table). The flywheel still has no period until two markers of
+       consecutive frames, so the two maps are still lost, and a marker more
+       than 16 frames ahead still drops the open window without a count. In
+       the test at commit 33d7c74, with marker 153 lost, DEADLINE_MISSES
+       moved by 2 for the missing maps of frames 154 and 155.
+     - testbench test lost_marker_after_reset, which fails with the count
+       taken out (removal list)
    * - 64
      - The host resets the engine in mid-traffic with markers of link 0 in
        flight. The chapters did not say how the arrival synchronizer, the
@@ -1045,14 +1059,21 @@ listed miss of the testbench.
        again. The scheduler ignores it as stale, but ingest still requests
        the clear of its window's half, which erases the reports.
      - low
-     - Open. The testbench shows it: marker K − 1 sent again 0.6 of the way
-       into window K, after five reports of port 0, and the map of frame
-       K + 2 granted those five slots only their minimum, against 300 and
-       200 words that their reports asked for. A taken marker that the
-       scheduler applies as stale leaves ingest's window unchanged but still
-       requests the clear of that window's half. Proposed fix: a taken marker
-       that leaves ingest's window where it was requests no clear.
-     - testbench test stale_marker (listed miss)
+     - Fixed in part. The testbench showed it: marker K − 1 sent again 0.6
+       of the way into window K, after five reports of port 0, and the map of
+       frame K + 2 granted those five slots only their minimum, against 300
+       and 200 words that their reports asked for. A stale taken marker still
+       requests a clear, because ingest is released only by a clear of the
+       marker's port, but the clear now goes to the port's other half. When a
+       dynamic window of the port on that half is ready with its markers
+       taken, or is being computed, the clear goes to ingest's window's half
+       as before and the reports sent before the stale marker are still lost
+       (engine pipeline chapter, Markers and flywheels). A clear that erases
+       nothing would need a release signal from the scheduler to ingest. No
+       test sends a stale marker while the previous window is still to be
+       computed. Both tests pass at commit 33d7c74.
+     - testbench tests stale_marker and stale_marker_after_wrap, each failing
+       with the clear sent to ingest's window's half (removal list)
    * - 66
      - Marker K + 1 reaches the scheduler in the visit in which the flywheel
        closes window K. Whether the arrival or the flywheel wins decides if
@@ -1070,10 +1091,10 @@ listed miss of the testbench.
        Marker 2^32 − 1 sent again in window 1 was handled as stale, with no
        resynchronization and no map lost after it. The test still fails,
        because the marker's clear erases the window's earlier reports as in
-       row 65. Proposed text for the engine pipeline chapter (Markers and
-       flywheels): "Frame numbers and the differences F − K of the marker
-       handling table are taken modulo 2^32."
-     - testbench test stale_marker_after_wrap (listed miss, for row 65)
+       row 65. The engine pipeline chapter (Markers and flywheels) now states
+       that frame numbers and the differences F − K are taken modulo 2^32.
+       With the fix of row 65 the test passes (commit 33d7c74).
+     - testbench test stale_marker_after_wrap
    * - 68
      - The Receive FIFO table counts four clears of 64 engine cycles, but
        ingest holds its link for 86 cycles after each marker. Four holds last

@@ -650,17 +650,19 @@ its arrival may have come too late to count. It moves ingest's window as the
 arrival moved the scheduler's and requests the clear of the new window's half,
 which releases ingest. The first marker of a port that ingest takes after
 relock sets ingest's window to its frame number whatever that is, as its
-arrival did for the scheduler.
+arrival did for the scheduler. Ingest holds its link after a marker until that
+clear has run, so a link has at most one taken marker waiting. The two windows
+differ only while arrivals are ahead of ingest.
 
 A stale marker leaves ingest's window where it was, together with the reports
 already written for it. Ingest is released only by a clear of the marker's
-port, so the stale marker requests the clear of the port's other half, which
-then holds no reports still needed. That half is not free while a dynamic
-window of the port on it is ready with all its markers taken, or is being
-computed. The stale marker then requests the clear of ingest's window's half
-instead, and the reports of that window sent before it are lost. Ingest holds its
-link after a marker until that clear has run, so a link has at most one taken
-marker waiting. The two windows differ only while arrivals are ahead of ingest.
+port, so the stale marker requests the clear of the port's other half. That
+half holds the reports of the previous window or leftovers for a window that
+ingest has not reached, and it is cleared again when that window opens. It is
+not free while a dynamic window of the port on it is ready with all its
+markers taken, or is being computed. The stale marker then requests the clear
+of ingest's window's half instead, and the reports of that window sent before
+it are lost.
 
 A flywheel closes a window when the port's last boundary is older than the
 period plus the guard. It does not wait for ingest, but it does not close a
@@ -684,10 +686,10 @@ second waiting arrival is taken at the next visit whatever ingest holds. The mod
 dispatch: static by host if the host set static mode, otherwise static after
 loss if the window opened while the link was down or before the port's first
 marker after relock, otherwise dynamic. The window that the first marker after
-relock opens or confirms is therefore dynamic. The generation advances by one for each
-applied batch and by one at each dispatch whose mode differs from the previous
-dispatch of the port. The rotating start is taken as 0 when n differs from the
-n of the previous dispatch.
+relock opens or confirms is therefore dynamic. The generation advances by one
+for each applied batch and by one at each dispatch whose mode differs from the
+previous dispatch of the port. The rotating start is taken as 0 when n differs
+from the n of the previous dispatch.
 
 The wait of a dynamic window for ingest is the only wait between a marker and
 the dispatch of its window. On a link whose four boundaries are aligned, ingest

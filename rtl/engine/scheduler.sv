@@ -1157,7 +1157,6 @@ module scheduler
         ready_clean[p] <= 1'b0;
 
       if (rst) begin
-        skipped           <= '0;
         arrival_head[p]   <= 1'b0;
         taken[p]          <= 1'b0;
         ready[p]          <= 1'b0;
@@ -1172,6 +1171,7 @@ module scheduler
         initialized[p]        <= 1'b0;
         pending_valid[p]      <= 1'b0;
         window_dropped[p] <= 1'b0;
+        skipped           <= '0;
       end
     end
   end
