@@ -129,6 +129,7 @@ module scheduler
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
   logic [PORTS-1:0]        eligible, ready_filled;
+  logic [PORTS-1:0][1:0]   half_read;
   logic [PORTS-1:0][1:0]   clear_pending, clear_pending_next;
   logic [PORTS-1:0][1:0]   window_low;
   mode_t [PORTS-1:0]       last_mode;
@@ -215,6 +216,7 @@ module scheduler
   capture_t    s1_capture, s2_capture, s4_capture, s5_capture;
   logic        s1_marker, s2_marker;
   logic        s1_taken, s2_taken;
+  logic [1:0]  s1_half_read, s2_half_read;
   logic [31:0] s1_taken_frame, s2_taken_frame;
   logic [15:0] s1_lead, s2_lead, s4_lead;
   cycle_time_t s1_late;
@@ -228,7 +230,7 @@ module scheduler
   logic        s4_fire, s5_fire;
   logic        s4_measure, s5_measure;
   logic [4:0]  s4_skipped, s5_skipped;
-  logic        s4_stale_apply, s5_stale_apply;
+  logic        s4_stale_apply, s5_stale_apply, s5_request_half;
   logic        s4_outlier, s5_outlier;
   logic        s4_agrees, s5_agrees;
   logic [16:0] s4_elapsed;
@@ -262,6 +264,7 @@ module scheduler
     if (late_arrival[visit])
       s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, up: link_up[visit[3:2]]};
     s1_taken   <= taken[visit];
+    s1_half_read <= half_read[visit];
     s1_lead    <= lead_time[visit];
     s1_taken_frame <= taken_frame[visit[3:2]];
     s1_late    <= now_less_guard;
@@ -272,6 +275,7 @@ module scheduler
     s2_capture       <= s1_capture;
     s2_marker        <= s1_marker;
     s2_taken         <= s1_taken;
+    s2_half_read     <= s1_half_read;
     s2_taken_frame   <= s1_taken_frame;
     s2_lead          <= s1_lead;
     s2_delta         <= s1_capture.frame - s1_state.window;
@@ -306,9 +310,7 @@ module scheduler
     s3_taken         <= s2_taken;
     s3_taken_frame   <= s2_taken_frame;
     s3_taken_stale   <= s2_state.ingest_synced && s2_taken_delta == '1;
-    s3_other_free    <= !(ready_filled[s2_port] && ready_half[s2_port] != s2_state.ingest_window[0])
-                        && !(computing[s2_port] && computing_dynamic[s2_port]
-                             && computing_half[s2_port] != s2_state.ingest_window[0]);
+    s3_other_free    <= !s2_half_read[!s2_state.ingest_window[0]];
     s3_lead          <= s2_lead;
     s3_window_next   <= s2_window_next;
     s3_boundary_next <= s2_boundary_next;
@@ -389,6 +391,7 @@ module scheduler
     s5_window       <= s4_window;
     s5_apply        <= s4_apply;
     s5_stale_apply  <= s4_stale_apply;
+    s5_request_half <= s4_ingest_window[0] ^ s4_stale_apply;
     s5_ingest_window <= s4_ingest_window;
     s5_ingest_synced <= s4_ingest_synced;
     s5_lead         <= s4_lead;
@@ -462,7 +465,7 @@ module scheduler
     // other half when no dynamic window there still needs its reports, so that the reports of
     // ingest's window are kept.
     if (s5_valid && (s5_apply || (s5_kind == CLOSE && s5_fire)))
-      s5_request[s5_ingest_window[0] ^ s5_stale_apply] = 1'b1;
+      s5_request[s5_request_half] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -637,6 +640,14 @@ module scheduler
     assign static_mode     = port_config[p].static_mode || !ready_clean[p];
     assign waits_ingest[p] = ready[p] && incomplete[p] && !static_mode;
     assign ready_filled[p] = ready[p] && !incomplete[p] && !static_mode;
+
+    // Halves of the port that a dynamic window still reads, taken by the visit a few cycles late.
+    // A window only becomes ready or filled at its own port's visit, and a dispatch turns a
+    // filled window into a computation of the same half, so the late copy errs only towards busy.
+    always_ff @(posedge clk)
+      for (int h = 0; h < 2; h++)
+        half_read[p][h] <= (ready_filled[p] && ready_half[p] == 1'(h))
+                           || (computing[p] && computing_dynamic[p] && computing_half[p] == 1'(h));
     assign eligible[p]     = ready[p] && !computing[p]
                              && (static_mode || (!clear_pending[p][ready_half[p]] && !incomplete[p]
                                                  && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
