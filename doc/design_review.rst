@@ -1001,7 +1001,7 @@ listed miss of the testbench.
        never stale: it loads the flywheel and opens F whatever K is, and the
        first taken marker of the port after relock sets ingest's window in the
        same way (engine pipeline chapter, Markers and flywheels). In the
-       24 µs run at commit 33d7c74 the flywheel had closed window 154 and
+       24 µs run at commit 332c633 the flywheel had closed window 154 and
        sent a static map of frame 156 0.5 µs before the relock, marker 154
        opened window 154 again, and its dynamic map of frame 156 followed
        22 µs later. Every port of link 0 was dynamic from then on, and its
@@ -1028,7 +1028,7 @@ listed miss of the testbench.
        table). The flywheel still has no period until two markers of
        consecutive frames, so the two maps are still lost, and a marker more
        than 16 frames ahead still drops the open window without a count. In
-       the test at commit 33d7c74, with marker 153 lost, DEADLINE_MISSES
+       the test at commit 332c633, with marker 153 lost, DEADLINE_MISSES
        moved by 2 for the missing maps of frames 154 and 155.
      - testbench test lost_marker_after_reset, which fails with the count
        taken out (removal list)
@@ -1071,9 +1071,13 @@ listed miss of the testbench.
        (engine pipeline chapter, Markers and flywheels). A clear that erases
        nothing would need a release signal from the scheduler to ingest. No
        test sends a stale marker while the previous window is still to be
-       computed. Both tests pass at commit 33d7c74.
-     - testbench tests stale_marker and stale_marker_after_wrap, each failing
-       with the clear sent to ingest's window's half (removal list)
+       computed. Both tests pass at commits 33d7c74 and 332c633.
+     - testbench tests stale_marker and stale_marker_after_wrap. With the
+       clear sent to ingest's window's half, stale_marker fails (removal
+       list), and stale_marker_after_wrap failed with nine wrong grants of
+       port 8 on a copy of commit cd2164b with the same change, which
+       tools/removals.py does not take as a verdict because the log names
+       the test body stale_marker, so it is not in the list
    * - 66
      - Marker K + 1 reaches the scheduler in the visit in which the flywheel
        closes window K. Whether the arrival or the flywheel wins decides if
@@ -1093,7 +1097,7 @@ listed miss of the testbench.
        because the marker's clear erases the window's earlier reports as in
        row 65. The engine pipeline chapter (Markers and flywheels) now states
        that frame numbers and the differences F − K are taken modulo 2^32.
-       With the fix of row 65 the test passes (commit 33d7c74).
+       With the fix of row 65 the test passes (commits 33d7c74 and 332c633).
      - testbench test stale_marker_after_wrap
    * - 68
      - The Receive FIFO table counts four clears of 64 engine cycles, but

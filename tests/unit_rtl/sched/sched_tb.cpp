@@ -513,9 +513,12 @@ void Bench::drive() {
         hold_since_[m] = cycle_;
         link_changed_[m] = cycle_;
 
+        // the jump skips seven frame numbers, and its resynchronizing marker counts the open window
+        // and each skipped number in DEADLINE_MISSES
         if (jump_pending_[p]) {
             jump_pending_[p] = false;
             gap_allowed_[p] = true;
+            excused_ += 7 + 1;
         }
         window_opened_[p][marker.frame] = cycle_;
         if (mirror_closing_[p] == marker.frame)
@@ -544,8 +547,9 @@ void Bench::drive() {
         const int p = 4 * m + clear_port_[m];
         last_clear_[p][clear_half_[m]] = cycle_;
         half_dirty_[p][clear_half_[m]] = false;
-        const int open_half = (top_.open_half >> (4 * m + clear_port_[m])) & 1;
-        if (holding_[m] && hold_port_[m] == clear_port_[m] && clear_half_[m] == open_half)
+        // as at the top level, any clear of the held port ends the hold, since a stale marker
+        // requests the clear of the port's other half
+        if (holding_[m] && hold_port_[m] == clear_port_[m])
             holding_[m] = false;
     }
     top_.link_up = link_up_[0] | (link_up_[1] << 1) | (link_up_[2] << 2);
