@@ -128,7 +128,8 @@ module scheduler
   logic [PORTS-1:0]        behind, incomplete;
   logic [PORTS-1:0]        ready, ready_half, ready_clean, ready_seq;
   logic [PORTS-1:0]        computing, computing_half, computing_dynamic;
-  logic [PORTS-1:0]        eligible;
+  logic [PORTS-1:0]        eligible, ready_filled;
+  logic [PORTS-1:0][1:0]   half_read;
   logic [PORTS-1:0][1:0]   clear_pending, clear_pending_next;
   logic [PORTS-1:0][1:0]   window_low;
   mode_t [PORTS-1:0]       last_mode;
@@ -215,6 +216,7 @@ module scheduler
   capture_t    s1_capture, s2_capture, s4_capture, s5_capture;
   logic        s1_marker, s2_marker;
   logic        s1_taken, s2_taken;
+  logic [1:0]  s1_half_read, s2_half_read;
   logic [31:0] s1_taken_frame, s2_taken_frame;
   logic [15:0] s1_lead, s2_lead, s4_lead;
   cycle_time_t s1_late;
@@ -227,6 +229,8 @@ module scheduler
   event_t      s4_kind, s5_kind;
   logic        s4_fire, s5_fire;
   logic        s4_measure, s5_measure;
+  logic [4:0]  s4_skipped, s5_skipped;
+  logic        s4_stale_apply, s5_stale_apply, s5_request_half;
   logic        s4_outlier, s5_outlier;
   logic        s4_agrees, s5_agrees;
   logic [16:0] s4_elapsed;
@@ -260,6 +264,7 @@ module scheduler
     if (late_arrival[visit])
       s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, up: link_up[visit[3:2]]};
     s1_taken   <= taken[visit];
+    s1_half_read <= half_read[visit];
     s1_lead    <= lead_time[visit];
     s1_taken_frame <= taken_frame[visit[3:2]];
     s1_late    <= now_less_guard;
@@ -270,6 +275,7 @@ module scheduler
     s2_capture       <= s1_capture;
     s2_marker        <= s1_marker;
     s2_taken         <= s1_taken;
+    s2_half_read     <= s1_half_read;
     s2_taken_frame   <= s1_taken_frame;
     s2_lead          <= s1_lead;
     s2_delta         <= s1_capture.frame - s1_state.window;
@@ -285,12 +291,13 @@ module scheduler
   port_state_t s3_state;
   capture_t    s3_capture;
   logic        s3_marker;
-  logic        s3_taken, s3_taken_stale;
+  logic        s3_taken, s3_taken_stale, s3_other_free;
   logic [31:0] s3_taken_frame;
   logic [15:0] s3_lead;
   logic [31:0] s3_window_next;
   cycle_time_t s3_boundary_next;
   logic        s3_next, s3_same, s3_behind, s3_due, s3_near, s3_agrees;
+  logic [4:0]  s3_skipped;
   logic [16:0] s3_elapsed, s3_drift;
 
   always_ff @(posedge clk) begin
@@ -303,12 +310,17 @@ module scheduler
     s3_taken         <= s2_taken;
     s3_taken_frame   <= s2_taken_frame;
     s3_taken_stale   <= s2_state.ingest_synced && s2_taken_delta == '1;
+    s3_other_free    <= !s2_half_read[!s2_state.ingest_window[0]];
     s3_lead          <= s2_lead;
     s3_window_next   <= s2_window_next;
     s3_boundary_next <= s2_boundary_next;
     s3_next          <= s2_state.synced && s2_delta == 32'd1;
     s3_same          <= s2_state.synced && s2_delta == 32'd0;
-    s3_behind        <= s2_state.synced && s2_delta[31:4] == '1;
+    // the port's first marker after relock is never stale, so that a flywheel that has run ahead
+    // during the loss is loaded again
+    s3_behind        <= s2_state.synced && s2_delta[31:4] == '1 && (s2_state.rejoined || !s2_capture.up);
+    s3_skipped       <= (s2_state.synced && s2_delta[31:5] == '0 && s2_delta[4:0] > 5'd1
+                         && (!s2_delta[4] || s2_delta[3:0] == '0)) ? s2_delta[4:0] : 5'd0;
     s3_due           <= s2_state.period_valid && !s2_late[TIME_BITS-1]
                        && s2_late[TIME_BITS-2:0] >= (TIME_BITS-1)'(s2_state.period);
     s3_elapsed       <= elapsed;
@@ -339,6 +351,7 @@ module scheduler
     s4_state   <= s3_state;
     s4_capture <= s3_capture;
     s4_lead    <= s3_lead;
+    s4_skipped <= s3_marker ? s3_skipped : 5'd0;
     s4_fire    <= fire;
     s4_measure <= measure;
     s4_outlier <= sample && !measure;
@@ -353,7 +366,8 @@ module scheduler
     s4_window <= (s3_marker && !s3_next && !s3_same && !s3_behind) ? s3_capture.frame : s3_window_next;
 
     s4_apply         <= apply;
-    s4_ingest_synced <= s3_state.ingest_synced || apply || fire;
+    s4_stale_apply   <= apply && s3_taken_stale && s3_other_free;
+    s4_ingest_synced <= s3_state.ingest_synced || apply;
     if (apply && !s3_taken_stale)
       s4_ingest_window <= s3_taken_frame;
     else if (fire)
@@ -376,9 +390,12 @@ module scheduler
     s5_base         <= s4_base;
     s5_window       <= s4_window;
     s5_apply        <= s4_apply;
+    s5_stale_apply  <= s4_stale_apply;
+    s5_request_half <= s4_ingest_window[0] ^ s4_stale_apply;
     s5_ingest_window <= s4_ingest_window;
     s5_ingest_synced <= s4_ingest_synced;
     s5_lead         <= s4_lead;
+    s5_skipped      <= s4_skipped;
     s5_sum          <= s4_base + cycle_time_t'(s4_period);
     s5_period_low   <= band_low(17'(s4_period));
     s5_period_high  <= band_high(17'(s4_period));
@@ -442,10 +459,13 @@ module scheduler
 
     // ingest's window, and the clear of its half that a taken marker or a flywheel requests
     s5_next.ingest_window = s5_ingest_window;
-    s5_next.ingest_synced = s5_ingest_synced;
+    s5_next.ingest_synced = s5_ingest_synced && link_up[s5_port[3:2]];
     s5_request = '0;
+    // A stale marker leaves ingest's window, and its clear, which only releases ingest, goes to the
+    // other half when no dynamic window there still needs its reports, so that the reports of
+    // ingest's window are kept.
     if (s5_valid && (s5_apply || (s5_kind == CLOSE && s5_fire)))
-      s5_request[s5_ingest_window[0]] = 1'b1;
+      s5_request[s5_request_half] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -619,6 +639,15 @@ module scheduler
     logic static_mode;
     assign static_mode     = port_config[p].static_mode || !ready_clean[p];
     assign waits_ingest[p] = ready[p] && incomplete[p] && !static_mode;
+    assign ready_filled[p] = ready[p] && !incomplete[p] && !static_mode;
+
+    // Halves of the port that a dynamic window still reads, taken by the visit a few cycles late.
+    // A window only becomes ready or filled at its own port's visit, and a dispatch turns a
+    // filled window into a computation of the same half, so the late copy errs only towards busy.
+    always_ff @(posedge clk)
+      for (int h = 0; h < 2; h++)
+        half_read[p][h] <= (ready_filled[p] && ready_half[p] == 1'(h))
+                           || (computing[p] && computing_dynamic[p] && computing_half[p] == 1'(h));
     assign eligible[p]     = ready[p] && !computing[p]
                              && (static_mode || (!clear_pending[p][ready_half[p]] && !incomplete[p]
                                                  && !(clear_active[p] && clear_half[p / 4] == ready_half[p])));
@@ -930,10 +959,10 @@ module scheduler
   // reaches its visit first and closes the window after it.
   always_ff @(posedge clk)
     if (!rst && s5_valid && s5_apply && s5_kind != CLOSE && s5_kind != RESYNC)
-      assert (!(ready[s5_port] && !take[s5_port] && ready_half[s5_port] == s5_ingest_window[0]
-                && ready_ram[s5_port].window != s5_ingest_window))
+      assert (!(ready[s5_port] && !take[s5_port] && ready_half[s5_port] == (s5_ingest_window[0] ^ s5_stale_apply)
+                && ready_ram[s5_port].window != s5_ingest_window && (!s5_stale_apply || ready_filled[s5_port])))
         else $error("scheduler: port %0d: clear of half %0d for window %0d while window %0d waits on it",
-                    s5_port, s5_ingest_window[0], s5_ingest_window, ready_ram[s5_port].window);
+                    s5_port, s5_ingest_window[0] ^ s5_stale_apply, s5_ingest_window, ready_ram[s5_port].window);
 `endif
 
 `ifndef SYNTHESIS
@@ -996,6 +1025,7 @@ module scheduler
     localparam int Q = p % 4;
 
     logic visited, arrived, marked;
+    logic [5:0] skipped;
 
     assign visited = s5_valid && s5_port == port_t'(p);
     assign arrived = arrival_valid[M] && arrival_port[M] == 2'(Q);
@@ -1054,6 +1084,12 @@ module scheduler
 
     always_ff @(posedge clk) begin
       window_dropped[p] <= 1'b0;
+
+      // Windows that a resynchronizing marker skips count one a cycle outside the port's visits,
+      // because a visit can drop a window of its own in the same cycle.
+      if (skipped != '0 && !visited)
+        window_dropped[p] <= 1'b1;
+      skipped <= skipped - 6'(skipped != '0 && !visited) + ((visited && s5_kind == RESYNC) ? 6'(s5_skipped) : 6'd0);
 
       // markers, as they arrive and as ingest takes them
       arrivals           <= arrivals_next;
@@ -1146,6 +1182,7 @@ module scheduler
         initialized[p]        <= 1'b0;
         pending_valid[p]      <= 1'b0;
         window_dropped[p] <= 1'b0;
+        skipped           <= '0;
       end
     end
   end
