@@ -17,6 +17,7 @@ module banks
   input  logic [LANES-1:0][BANKS-1:0] write_head,
   input  logic [LANES-1:0][BANKS-1:0] write_next,
   input  row_t [LANES-1:0]            write_row,
+  input  logic [LANES-1:0]            write_row_match,
   input  context_word_t [LANES-1:0]   write_context,
   output logic [LANES-1:0]            write_grant,
 
@@ -222,7 +223,8 @@ module banks
     // A host read granted in the next cycle reaches the EBR together with the writes that enter
     // their first register now: the granted write-back, the accepted host write and the ingest
     // write presented now. The hold is registered so that the arbiters see no compare, and a read
-    // joins the arbitration only once its own registers have been compared.
+    // joins the arbitration only once its own registers have been compared. The row of a context
+    // write-back is compared at its lane a cycle ahead (write_row_match).
     logic host_hold, host_hold_next;
     row_t context_row;
 
@@ -230,7 +232,7 @@ module banks
       case (host_table)
         TABLE_ID:      host_hold_next = host_write_go[b] && !host_write_sla_1 && host_write_index_1[12:3] == host_row;
         TABLE_SLA:     host_hold_next = host_write_go[b] && host_write_sla_1 && host_write_index_1[12:3] == host_row;
-        TABLE_CONTEXT: host_hold_next = granted_b[b] != '0 && context_row == host_row;
+        TABLE_CONTEXT: host_hold_next = (granted_b[b] & write_row_match) != '0;
         default:       host_hold_next = report_write_enable[host_link][b]
                                         && report_write_address[host_link] == host_report_address;
       endcase
@@ -587,6 +589,21 @@ module banks
       if (!rst)
         assert (lanes_idle == (queued_here == '0))
           else $error("banks: lanes idle flag of bank %0d differs from the lanes' queues", b);
+
+    // the hold from the lanes' row flags equals a compare of the granted write-back's row
+    logic host_hold_compared;
+
+    always_comb begin
+      host_hold_compared = host_hold_next;
+      if (host_table == TABLE_CONTEXT)
+        host_hold_compared = granted_b[b] != '0 && context_row == host_row;
+    end
+
+    always_ff @(posedge clk or posedge rst)
+      if (!rst)
+        assert ((host_read_here && host_hold_next) == (host_read_here && host_hold_compared))
+          else $error("banks: host hold of bank %0d differs from the compare of the write-back row %0d with %0d",
+                      b, context_row, host_row);
 
     always_ff @(posedge clk or posedge rst)
       if (!rst)

@@ -53,6 +53,7 @@ module engine_core
   read_request_t [LANES-1:0]   read_request;
   bank_row_t [LANES-1:0]       response;
   row_t [LANES-1:0]            write_row;
+  logic [LANES-1:0]            write_row_match;
   context_word_t [LANES-1:0]   write_context;
 
   // dispatch registers
@@ -93,8 +94,10 @@ module engine_core
       .write_head          (write_head[l]),
       .write_next          (write_next[l]),
       .write_row           (write_row[l]),
+      .write_row_match     (write_row_match[l]),
       .write_context       (write_context[l]),
       .write_grant         (write_grant[l]),
+      .host_read_row       (row_t'(host_read_index[12:3])),
       .record_valid        (record_valid[l]),
       .record              (record[l]),
       .pass3_start         (pass3_start[l]),
@@ -126,6 +129,7 @@ module engine_core
     .write_head                  (write_head),
     .write_next                  (write_next),
     .write_row                   (write_row),
+    .write_row_match             (write_row_match),
     .write_context               (write_context),
     .write_grant                 (write_grant),
     .host_read_valid             (host_read_valid),

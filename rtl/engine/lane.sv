@@ -23,8 +23,10 @@ module lane
   output logic [BANKS-1:0] write_head,
   output logic [BANKS-1:0] write_next,
   output row_t           write_row,
+  output logic           write_row_match,
   output context_word_t  write_context,
   input  logic           write_grant,
+  input  row_t           host_read_row,
 
   output logic           record_valid,
   output record_t        record,
@@ -1129,6 +1131,26 @@ module lane
       queue_next_bank <= BANKS'(1) << drain_slot[2:0];
     end
   end
+
+  // A bank holds a host context read while it writes back the same row. The head's row is compared
+  // here a cycle ahead with the row that the host presents, which is the row of any host read that
+  // a bank registers in the next cycle. The bank then needs only this flag beside its grant, because
+  // the queue can lie across the die from the bank.
+  logic head_match, next_match, drain_match;
+
+  always_comb begin
+    head_match  = port == host_read_row[9:6] && queue_head_row == host_read_row[5:0];
+    next_match  = port == host_read_row[9:6] && queue_next_row == host_read_row[5:0];
+    drain_match = port == host_read_row[9:6] && drain_slot[8:3] == host_read_row[5:0];
+  end
+
+  always_ff @(posedge clk)
+    if (write_grant ? !queue_next_valid : !queue_head_valid)
+      write_row_match <= drain_match;
+    else if (write_grant)
+      write_row_match <= next_match;
+    else
+      write_row_match <= head_match;
 
   assign write_head    = queue_head_valid ? queue_head_bank : '0;
   assign write_next    = queue_next_valid ? queue_next_bank : '0;
