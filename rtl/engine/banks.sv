@@ -419,10 +419,17 @@ module banks
       host_sla_2  <= host_sla_1;
       host_row_2  <= host_row_1;
       host_code_2 <= host_sla_1 ? {host_sla_check, host_data_1} : 72'({host_id_check, host_data_1[28:0]});
-      host_sla_3  <= host_sla_2;
-      host_row_3  <= host_row_2;
       host_code_3 <= host_code_2;
     end
+
+    // The stages before are the same in every bank, so synthesis keeps one copy of them. The
+    // last row register loads only for this bank's own write, which keeps a copy beside each
+    // bank for its compares and EBR addresses instead of one across the die.
+    always_ff @(posedge clk)
+      if (host_valid_2) begin
+        host_sla_3 <= host_sla_2;
+        host_row_3 <= host_row_2;
+      end
 
     secded_encoder #(.DATA(29)) u_encode_host_id (.data(host_data_1[28:0]), .check(host_id_check));
     secded_encoder #(.DATA(64)) u_encode_host_sla (.data(host_data_1), .check(host_sla_check));
