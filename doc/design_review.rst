@@ -856,15 +856,28 @@ named by its group in the model's unit tests.
        bank's own registers, and the host is granted in exactly the cycles it
        was before, so the conflict bound and the host read bounds of the
        budgets chapter stand as they are. The core then routes at 112.75 and
-       125.16 MHz on seeds 1 and 2, so it meets the unit target on one of
-       them. The miss of seed 1 is the host hold of a context read, whose
-       write-back row comes from a lane across the die, and is not fixed.
+       125.16 MHz on seeds 1 and 2 (commit 804b33e). The miss of seed 1 was
+       the host hold of a context read, whose write-back row came from a lane
+       across the die. Each lane now compares the row that the head of its
+       write-back queue will hold in the next cycle with the row that the
+       host presents, and registers the outcome. A bank holds a context read
+       when the lane it granted has that flag set (engine pipeline chapter,
+       Host access), so the hold falls in the same cycles without the row.
+       With that flag and a copy per bank of the last host write row
+       register (commit b8dc4bc), the core routes at 120.58, 118.57, 126.06
+       and 121.34 MHz on seeds 1 to 4, so it meets the unit target on three of
+       them. The miss of seed 2 is a request path from lane 0 across the die
+       into bank 0's read grant, and is not fixed.
      - banks assertion that the registered flag equals the decision on the
        lanes' queues in every cycle (seen to fail in the engine-core bench on a
-       copy that takes the waiting push for a granted head); engine-core bench
+       copy that takes the waiting push for a granted head); banks assertion
+       that the hold from the lanes' row flags equals the compare of the
+       granted write-back's row in every cycle (seen to fail in the
+       engine-core bench on a copy that keeps the head's flag on a write
+       grant); engine-core bench
        (14,371 host reads among four sweeping lanes, its summary of read stalls
        per lane, held host reads and cycles per computation the same as before
        the change); testbench tests
        table_reads_in_traffic and report_row_drain in the CI group; engine core
-       and banks out of context (make -f flow/ooc.mk ooc-core ooc-banks
-       SEEDS="1 2")
+       out of context on seeds 1 to 4 (make -j4 -f flow/ooc.mk ooc-core
+       SEEDS="1 2 3 4") and banks on seeds 1 and 2 before the row flag

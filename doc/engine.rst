@@ -261,6 +261,15 @@ with the word of the host read in t − 1 and registers the outcome as the hold 
 cycle t. A read that has just been registered has no hold yet, which is why it
 joins the arbitration one cycle later.
 
+The row of a write-back is compared at its lane, a cycle earlier, because the
+lane's queue can lie across the die from the bank. In cycle t − 2 each lane
+compares the row that the head of its write-back queue will hold in t − 1 with
+the row that the host presents in t − 2, which is the row of any host read that
+a bank registers for t − 1, and registers the outcome. In t − 1 the bank takes
+this flag of the lane it granted in t − 2 instead of comparing the lane's row.
+The hold falls in exactly the cycles of that compare, and a simulation
+assertion of the banks checks it in every cycle.
+
 A host read reads only the EBR of its table's word (Block RAM reads that meet a
 write, below), and checks, counts and corrects only that word. The other words
 of its row never reach ECC_CORRECTED, ECC_UNCORRECT or the correction register.

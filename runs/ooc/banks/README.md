@@ -279,3 +279,9 @@ on seed 1 at 115.94 MHz, with four endpoints over 8.33 ns: a report EBR's
 output into its register 76 columns away, and three SLA words into the
 correction register. It was not kept. Hold time and seeds 3 and 4 were not
 checked.
+
+Commit 53119e1 takes the host hold of a context read from each lane's
+registered row flag instead of the write-back row, which removes the compare
+at the end of seed 2's worst path above, and commit b8dc4bc keeps the last host
+write row register per bank. The banks were not run alone on either commit,
+only within the engine core (engine core run record).

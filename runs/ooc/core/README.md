@@ -493,3 +493,104 @@ register (the host hold, and on the other placements the read grants), whose
 length the placement of the lanes against the banks decides. Seeds 3 and 4,
 hold time and a placement picture were not made. The machine was shared with
 other place and route runs throughout.
+
+## Write-back row compared at the lanes
+
+The remaining miss of commit 804b33e was the host hold of a context read. Each
+bank compared the row of the write-back that its port B had granted in the
+cycle before with the host's row, and that row came through the grant's
+multiplexer from the head register of the lane's write-back queue, which can
+lie across the die from the bank. Comparing each lane's row before the
+multiplexer did not help, because the hop itself was the path.
+
+Commit 53119e1 moves the compare to the lane and a cycle earlier. Each lane
+compares the row that its queue head will hold in the next cycle (the head,
+the entry behind it or the queue's output, chosen as the head register is
+loaded) with the row that the host presents, and registers the outcome as
+`write_row_match`. A bank registers a host read in the cycle after the host
+presents it, so the flag belongs to exactly the row of that read, and the bank
+forms the hold from the flag of the lane it granted and its own registers. A
+banks assertion compares the hold with the old row compare in every cycle. It
+fired in the engine-core bench on a copy of the lane that kept the head's flag
+on a write grant:
+
+```
+%Error: banks.sv:606: Assertion failed in TOP.engine_core.u_banks.g_bank[0]: banks: host hold of bank 0 differs from the compare of the write-back row 565 with 565
+```
+
+The engine-core bench (seed 1, six frames) prints the same summary before and
+after the change: 14,371 host reads, one held cycle, read stalls per lane of
+33, 33, 27 and 35, and 1,576.0 cycles per computation. Seeds 1 to 4 were run
+side by side (`make -j4 -f flow/ooc.mk ooc-core SEEDS="1 2 3 4"`). Seeds 1, 3
+and 4 met the 120 MHz target and no host hold endpoint was among the worst. The
+lane's flag adds four flip-flops, and its D input arrived at 6.84 to 7.59 ns,
+through the write grant from the banks as in the head register itself.
+
+```
+seed 1  Info: Max frequency for clock 'clk': 120.00 MHz (PASS at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[1].grant_a_..._TRELLIS_FF_DI.Q
+        Info:    routing  2.96  3.36 Net u_banks.g_bank[1].grant_a_..._Q[0] (32,64) -> (85,72)
+        Info:      setup  0.00  8.33 Source u_banks.granted_a_TRELLIS_FF_Q_12.DI
+seed 2  ERROR: Max frequency for clock 'clk': 118.82 MHz (FAIL at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[5].host_row_3_TRELLIS_FF_Q_8.Q
+        Info:    routing  3.70  4.09 Net u_banks.g_bank[0].host_row_3[8] (69,47) -> (15,71)
+        Info:      setup  0.00  8.42 Source u_banks.g_bank[0].cancel_id_3_..._TRELLIS_FF_CE.CE
+        Info: 1.65 ns logic, 6.76 ns routing
+seed 4  Info: Max frequency for clock 'clk': 123.96 MHz (PASS at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source g_lane[1].u_lane.request_writes_..._TRELLIS_FF_DI_1.Q
+        Info:    routing  1.01  5.09 Net g_lane[1].u_lane.loop_over_..._B0 (31,40) -> (29,41)
+        Info:      setup  0.00  8.07 Source g_lane[1].u_lane.rem_TRELLIS_FF_Q_10.DI
+        Info: 2.37 ns logic, 5.70 ns routing
+```
+
+Seed 4 ends inside lane 1, on its remaining capacity through the carry chain.
+Seed 1's worst path is the read grant loop, from bank 1's port A grant
+register through LUTs of banks 5, 3 and 4 into bank 4's grant register. Seeds 2
+and 3 ended on one register: the host write row of the third write stage was
+loaded in every cycle from the same source in all eight banks, so synthesis
+kept a single copy, placed at X66 to X69, and its row crossed the die into bank
+0's correction cancel compare (8.42 and 8.16 ns). Commit b8dc4bc loads that
+register and the table bit beside it only for the bank's own write, as the
+host read registers already are, which keeps a copy beside each bank. Every
+use of the register is qualified by the bank's own write valid bit, so the
+bank's behaviour is the same, and the engine-core bench prints the same
+summary again.
+
+The four seeds were run again on commit b8dc4bc (`make -j4 -f flow/ooc.mk
+ooc-core SEEDS="1 2 3 4" BUILD=build/engine/ooc2`). Seeds 1, 3 and 4 meet the
+target again and seed 2 misses it by 0.10 ns. The write row register no longer
+appears among the worst endpoints. Seed 2's worst path and that of seed 4 start
+at a request queue register of lane 0 at X34 and cross the die to X83, where
+yosys shared the request LUTs of bank 2's lanes-idle flag with bank 0's read
+grant (seed 2) and bank 1's flag (seed 4). Seed 1 ends in bank 6's SECDED
+correction into the row data register, and seed 3 on a lane's write-back
+refill into bank 0's port B grant.
+
+```
+seed 2  ERROR: Max frequency for clock 'clk': 118.57 MHz (FAIL at 120.00 MHz)
+        Info:   clk-to-q  0.40  0.40 Source u_banks.g_bank[2].lanes_idle_next_..._TRELLIS_FF_DI.Q
+        Info:    routing  2.60  3.00 Net g_lane[0].u_lane.request_writes_..._Q[0] (34,69) -> (83,73)
+        Info:    routing  0.85  6.41 Net u_banks.g_bank[0].grant_a_LUT4_Z_2_D_LUT4_Z_B_LUT4_Z_B[1] (82,76) -> (83,78)
+        Info:      setup  0.00  8.43 Source u_banks.granted_a_TRELLIS_FF_Q_3.DI
+        Info: 1.84 ns logic, 6.60 ns routing
+```
+
+| Figure | 804b33e seed 1 | 804b33e seed 2 | 53119e1 seed 1 | 53119e1 seed 2 | 53119e1 seed 3 | 53119e1 seed 4 | b8dc4bc seed 1 | b8dc4bc seed 2 | b8dc4bc seed 3 | b8dc4bc seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| LUT4 (yosys) | 19,120 | 19,120 | 19,118 | 19,118 | 19,118 | 19,118 | 19,037 | 19,037 | 19,037 | 19,037 |
+| TRELLIS_COMB | 23,282 | 23,282 | 23,280 | 23,280 | 23,280 | 23,280 | 23,199 | 23,199 | 23,199 | 23,199 |
+| TRELLIS_FF | 19,185 | 19,185 | 19,189 | 19,189 | 19,189 | 19,189 | 19,266 | 19,266 | 19,266 | 19,266 |
+| DP16KD | 104 | 104 | 104 | 104 | 104 | 104 | 104 | 104 | 104 | 104 |
+| Fmax (MHz) | 112.75 | 125.16 | 120.00 | 118.82 | 122.59 | 123.96 | 120.58 | 118.57 | 126.06 | 121.34 |
+| Router1 (s) | 1,117 | 1,214 | 1,278 | 1,283 | 1,148 | 1,079 | 834 | 976 | 856 | 817 |
+
+The 77 more flip-flops of b8dc4bc are the seven further copies of the 11-bit
+row and table register. The core meets the 120 MHz unit target on three of four
+seeds, where seed 1 had met it with no margin before the second change. The
+report's latest correction cancel endpoint is at 7.08 to 7.47 ns on the four
+seeds, and seed 2 has a single endpoint over 8.33 ns. The remaining misses are
+request paths from a lane across the die into a bank's grant or flag, which the
+placement of the lanes against the banks decides, and they were not changed
+here. Hold time, the banks alone, whole-design synthesis and the whole design's
+place and route were not run on these commits. The machine was shared with
+other place and route runs throughout, so router1 times compare only roughly.
