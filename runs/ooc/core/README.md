@@ -591,6 +591,11 @@ report's latest correction cancel endpoint is at 7.08 to 7.47 ns on the four
 seeds, and seed 2 has a single endpoint over 8.33 ns. The remaining misses are
 request paths from a lane across the die into a bank's grant or flag, which the
 placement of the lanes against the banks decides, and they were not changed
-here. Hold time, the banks alone, whole-design synthesis and the whole design's
-place and route were not run on these commits. The machine was shared with
+here. On commit b8dc4bc the engine benches (engine-core, engine-lane with its
+cases, engine-arbiter and engine-secded), `make unit` (102 tests), `make lint`
+and `make tb-ci` (82 of 82 entries, no listed miss) pass. The removal patch of
+report_row_drain no longer applies to the banks, because its context line is
+the old context compare, and `make tb-removals` was not run. Hold time, the
+banks alone, whole-design synthesis and the whole design's place and route were
+not run on these commits. The machine was shared with
 other place and route runs throughout, so router1 times compare only roughly.
