@@ -815,12 +815,16 @@ void Bench::finish_map(int link) {
     const auto expected = dba::map_payloads(uint8_t(c.port % 4), dba::Mode(c.mode), c.generation, c.frame, result);
     if (!c.finished)
         fail("port %d: trailer of frame %u before the computation ended", c.port, c.frame);
-    if (expected != rx.payloads) {
+    // the streamer marks the trailer of a map it counted late with bit 61, which the transmitter clears
+    auto payloads = rx.payloads;
+    if (!payloads.empty())
+        payloads.back() &= ~(uint64_t(1) << 61);
+    if (expected != payloads) {
         size_t i = 0;
-        while (i < expected.size() && i < rx.payloads.size() && expected[i] == rx.payloads[i])
+        while (i < expected.size() && i < payloads.size() && expected[i] == payloads[i])
             ++i;
         fail("port %d frame %u: map differs at word %zu of %zu (got %016llx, expected %016llx)", c.port, c.frame, i,
-             expected.size(), static_cast<unsigned long long>(i < rx.payloads.size() ? rx.payloads[i] : 0),
+             expected.size(), static_cast<unsigned long long>(i < payloads.size() ? payloads[i] : 0),
              static_cast<unsigned long long>(i < expected.size() ? expected[i] : 0));
     }
     c.sent = true;

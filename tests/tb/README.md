@@ -264,6 +264,24 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | full_lb_drift | tb_full_lb_drift | the checks of the full-length runs and of `+class_figure`, with slots 448 to 511 of every port in the class and bursts that mostly fit the credit, so that every class slot must have three reports within credit checked and timed. The MAC clocks are those of drifting_clocks (150, −80 and 20 ppm, 30 to 60 ppm of drift, lanes skewed by whole bits), link 2 leads by 2 µs and the frame numbers of link 1 wrap |
 | full_lb_loss_reference, full_lb_loss | tb_full_lb_loss | the slots of tb_full_lb_drift with offset clocks and aligned boundaries. In full_lb_loss the clock of link 1 stops for four frames in mid-run. Every map of ports 4 to 7 from the first window closed after the loss up to the rejoin must be static after loss, equal the static map of the allocation rules record for record (slot, Alloc-ID, profile, start, size, no report request or poll) and be applied by the MAC at its boundary. The first map of another mode must come after the relock and within ten frames of it, and the maps of links 0 and 2 must equal those of the reference run. Reports that the MAC drops are allowed only on link 1 from the loss to the rejoin |
 | full_lb_figure_one_frame, full_lb_loss_rejoin_limit, full_lb_loss_static_offset, full_lb_loss_all_ports | tb_full_lb_drift, tb_full_lb_loss | planted faults of those checks on shorter runs, each caught by its own check: a figure of one frame (`+figure_frames=1`), a rejoin limit of one frame, a static map one word larger per grant than the rules give, and the loss run compared with the reference on all twelve ports |
+| counter_read_lag, counter_read_lag_tight | tb_basic | MAPS_SENT read at offsets after each trailer at the MAC pins; every read at or beyond the 1.44 µs bound must show the map. The tight entry plants a 0.70 µs bound and must fail |
+| maps_sent_training, maps_sent_reset | tb_link | port 4's long map stopped at nine points by transmit training or a transmitter reset; MAPS_SENT of link 1's ports must equal the maps the MAC received whole |
+| markers_consecutive | tb_marker_consecutive | bursts of three markers of port 5 in consecutive words; the window of the last marker is computed on time with its reports |
+| markers_during_ingest_wait, _three, _words | tb_marker_wait | two or three more markers of port 1 while its window waits for ingest, 1 µs apart or a word apart |
+| lane_word_displaced, lane_skew_past_bound | tb_basic | lane 3 of link 2 a word or nine bit times late: no lock, no ALARM bit, no word to ingest, relock once the lane is back |
+| lane_skew_bound_off_edge | tb_basic | lanes 6.0 bit times apart at the pins with edges off the forwarded clock in eight patterns must lock within the lock time |
+| committed_batch_limit | tb_batch_limit | 100 empty commits alternating between two ports; commits beyond 64 waiting batches are discarded with alarm bit 7 |
+| empty_commit_behind_batch, batches_behind_own_batch | tb_basic, tb_window_wait | batches of one port back to back hold its dispatch without a gap |
+| uncorrectable_first_flag | tb_first_flag, tb_first_flag_flips | ID words with two check bits flipped; the first-slot flag is taken as stored in dynamic and static computations |
+| resync_deadline_misses | tb_window_wait | the two rows of the deadline misses table for a window dropped by a resynchronizing marker |
+| link_loss_markers_queued, link_loss_open_window | tb_basic | a loss with markers still in the receive FIFO, and a loss inside an open window; the link's ports get static maps |
+| relock_flywheel_ahead, relock_flywheel_frame_ahead | tb_basic | the flywheel 5 µs and more than a frame ahead of the MAC at relock; the ports must go dynamic within the rejoin limit |
+| lost_marker_after_reset | tb_basic | the second marker after an engine reset lost; every missing map counts in DEADLINE_MISSES |
+| reset_engine_markers_before, _after, _between | tb_basic | engine resets released around one boundary's markers |
+| stale_marker, stale_marker_after_wrap | tb_basic, tb_wrap | a repeated old marker, also across the wrap of the frame number, keeps the open window's reports |
+| marker_short_frame, marker_burst | tb_markers | one or two extra markers of port 0 must not delay the other ports of link 0 (listed misses) |
+| full_lb_loss_right_reference, full_lb_loss_right | tb_full_lb_loss_right | link 2 lost 106 µs ahead of the others with lanes skewed, against a run without the loss |
+| full_lb_loss_skip_static, _late_relock, _drop_static, _drop_report, full_lb_figure_untimed, full_lb_loss_outlasts | tb_full_lb_loss | planted faults of the MAC model (`+mac_fault`) and a loss longer than the run, each caught by its own check |
 | pll_check | | PLL model frequencies, phases and edge order |
 
 ## Model counterexamples
