@@ -48,12 +48,15 @@ make test
 
 It checks the documents, the pinout against the Trellis database and the pin
 tables, and the budget figures; builds the reference model and runs its unit
-tests; lints the whole design with Verilator; synthesizes it with yosys for
+tests; runs 14 of the unit development benches (`make unit-rtl-ci`); lints
+the whole design with Verilator; synthesizes it with yosys for
 the LFE5U-85F; checks every clock-domain crossing of the netlist against
 `flow/crossings.tsv`; packs the netlist for the device with the committed LPF
-(`make pack-check`); shows the routed-report check passing on a small design
-and failing on the same design with a planted hold violation
-(`make pnr-report-check`); simulates the synthesized netlist four-state with
+(`make pack-check`); runs the bank floorplan on the netlist, and on a copy
+with bank 3's block RAMs renamed, which must fail (`make floorplan-check`);
+shows the routed-report check passing on a small design and failing on the
+same design with a planted hold violation (`make pnr-report-check`); shows the
+release rule on stand-in runs (`make release-rule-check`); simulates the synthesized netlist four-state with
 Icarus Verilog; builds and runs the top-level testbench against the reference
 model; checks that shift reaches each of the scheduler's dispatch choice
 flops through one LUT of the netlist (`make select-check`); and runs the
@@ -91,175 +94,82 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 2.0 is commit c4514cd, made by `make release` from a clean clone with
-an empty build folder (third run in `runs/release-2.0/`). It adds the
-latency-bound class to release 1.1 on the same pins and clocks. Every stage
-before place and route passed; seeds 1, 3 and 4 met every clock with hold and
-every crossing within its bound, the committed seed 1 was packed, and seed 2
-missed rx_sclk[0] by 0.28 ns on the receiver's lane-skew decision (known issue
-1), so the run ended with that seed's stage failed. The release flow places the
-banks by the bank floorplan since that commit, with which router1 takes under
-two hours a seed. Release 1.1 is commit 635dfe6 (`runs/release-1.1/`), whose
-committed seed did not finish routing. Each figure below names the commit or
-run it comes from; this README's figures come from the runs of commits
-635dfe6, 804402e, c4e9aa0, bd15ff2 and c4514cd and the runs named with them.
+Release 2.0 is commit c4514cd (`runs/release-2.0/`), made by `make release`
+from a clean clone with an empty build folder. Main has changed the RTL since
+then (receiver, transmitter, banks, lanes, scheduler and posted writer), and
+release 2.1 of main has not been run, so every place-and-route, full-length and
+coverage figure below is still release 2.0's and is not shown for main. The
+figures of main come from the commits named in the table. `make test` passed
+at commit da4ca41, whose RTL and tests are main's.
 
-Met:
-
-- The specification fixes every interface and data format: ports, pins, link
-  words and CRCs, lane striping and the lane skew accepted, training, lock and
-  loss, the QSPI command set and register map, the table words and the
-  allocation rules, the bank pipeline, the scheduler rules, the events that
-  DEADLINE_MISSES counts and the generation of every kind of commit.
-- The board pinout is recorded in `constraints/brora_dba.lpf` and checked
-  against the Trellis package database and the pin tables. CI packs the whole
-  design with the committed LPF: 39 pins on their sites with their I/O
-  standards, the six QSPI inputs in their pins' input registers, and no
-  resource over the device (`make pack-check`).
-- The pin-and-clock skeleton routes and packs with every fabric clock met on
-  four seeds (`runs/skeleton/`).
-- The reference model passes 102 unit tests worked by hand from the rules, 21 of
-  them of the latency-bound class (main after release 1.1).
-- The whole design is written at full size, lints clean and synthesizes to
-  34,140 LUT4, 3,572 CCU2C, 256 distributed RAM cells, 39,833 flip-flops,
-  169 DP16KD, 12 MULT18X18D, 3 PLL, 4 CLKDIVF and 6 ECLKSYNCB (release 1.1).
-- `make test` passes in release 1.1, and on main with the latency-bound class.
-  The top-level testbench passes all 74 entries of the CI group (82 on main
-  with the class's eight) against the reference model on every grant record,
-  with three drifting MAC models and the QSPI host model, including the
-  planted faults of the testbench's own checks; `tests/tb/misses.txt` lists
-  no test. Line coverage of the RTL over the CI group is 97.0 % (release 1.1).
-  Nine of the Murphi models' counterexamples are replayed from the pins. Each
-  of the first 28 lines of `tests/tb/removals.txt` (27 tests) fails its test
-  on a copy of the design without the behaviour it checks (`make tb-removals`
-  at commit 0035bdc, whose RTL is that of fca7f03). The 29th, for the TX
-  FIFO's announced full, was seen to fail `tx_fifo_full` when it was added;
-  the whole list has not been run again since 0035bdc.
-- The faults behind the three misses of release 1.0 are fixed: a QSPI
-  transfer still selected when a reset ends is abandoned until CS rises; an
-  uncorrectable word is returned as stored; and markers time their flywheels
-  at their arrival, so that one port's overrun neither disturbs the link's
-  other ports nor keeps its own late window from being dropped.
-- The twelve full-length runs (125 µs frames, all 6,144 Alloc-IDs reporting,
-  24 measured frames, aligned, staggered, with report rows held by ingest
-  while the host reads them at the QSPI bound, and the worst bank-conflict
-  pattern with host table reads at the QSPI bound) match the model on every
-  grant. The issue rate is 0.9955 to 0.9959 against the pass mark of 0.72, and
-  the least map slack is 16.52 µs (release 1.1, `runs/full-length/`). The
-  worst-pattern group passes with its planted refused host read caught.
-- With the latency-bound class (commit 804402e, release 2.0's first run, and
-  again with the same figures at c4e9aa0 in its second), the
-  full-length group of 14 entries and the worst group pass, every grant
-  matching the model; full_lb_worst (the worst bank-conflict pattern) and
-  full_lb_stagger provision the class on every port, with issue rates 0.9956
-  and 0.9955 and least map slack 32.08 and 16.45 µs. The twelve entries
-  without class slots grant map for map as release 1.1 (`make tb-compare`
-  against the testbench of 635dfe6, 3,740 maps, none differing, again at
-  bd15ff2 with the receiver's change of c4e9aa0) (`runs/full-length/`).
-- The class's full-length runs include MAC clock drift on every link
-  (full_lb_drift) and the loss of link 1 for four frames (full_lb_loss): the
-  lost link's ports carry the provisioned static map and rejoin three frames
-  after the relock, and the other links grant map for map as the run without
-  the loss. The longest time from a class report at the MAC pins to the start
-  of its grant is 374.41 µs (2.995 frames) against the bound of three frames
-  (release 2.0, `runs/full-length/`).
-- A host read of a report row that ingest holds leaves its bank to the lanes,
-  so the conflict bound of the budgets chapter holds with report rows held:
-  at most 220 lost lane cycles a frame, a lowest issue rate of 0.982, and
-  8.64 µs left in the staggered case with every lost cycle on its path. Such
-  a read is granted within 791 engine cycles; `report_row_drain` measures
-  673.
-- The deadline budget counts from the boundary at the MAC pins, with the
-  marker arrival path (0.26 µs) and the flywheel guard, which sets the pass
-  mark of the issue rate at 0.72. The scheduler's full-size bench meets it at
-  r = 0.72 and 0.75 on four seeds, aligned and staggered, with at most 22
-  cycles from a window's close to its dispatch and 11 from a lane's end to its
-  next dispatch (`make -f tests/unit_rtl/sched/sched.mk sched-deadline`,
-  commit 0035bdc, and at 7 and 6 cycles on the fixes after it).
-- A receiver locks 80.2 µs after the start of a sweep that sees training
-  throughout, and within 159.3 µs after training resumes during a sweep
-  (`doc/interface.rst`, section Lock and loss); the testbench measures 77.6 and
-  80.7 µs.
-- The synthesized netlist runs four-state under Icarus Verilog, once with every
-  flip-flop starting unknown: every output pin is known 0.14 µs after power-up
-  (`make netlist-smoke`, in CI). The testbench's smoke test passes on the
-  synthesized netlist in Verilator, every record matching the reference
-  model (`make tb-netlist`, release 1.1), and a netlist with one flip-flop's
-  D tied to 0 fails it (`make tb-netlist-bad`, run when the target was added).
-- CI plants ten faults: one in the LPF, two in the reference model and six in
-  the RTL, drawn by `tools/mutants.py`, each caught by the tests its row names;
-  one of them (row 10, drawn with `--within` from the class's lines of the lane)
-  is in the latency-bound class's bucket clamp and is caught by
-  `lb_bucket_fill_drain`. A further RTL row widens an unused declaration and is
-  recorded as equivalent.
-- Every clock-domain crossing of the netlist is listed in `flow/crossings.tsv`
-  with its synchronizer, 470 endpoints in 26 clock pairs (`make
-  crossings-check`, in CI). In release 1.1 every crossing is within its bound on every seed that finished routing, and no routed run of the design has had a hold violation (runs 4 and 6 to 15, and every seed that finished routing in the three runs of release 1.1).
-- `flow/reset_placement.py` moves each link reset synchronizer to the middle of its loads before routing. On run 13's placements (run 15, same netlist) it lifted rx_sclk[2] of seed 3 from 124.1 to 168.5 MHz, and seeds 1 and 4 met every clock with no hold violation. ecppack packed seed 1's route in the first two release runs (`make pack-routed`); the third run was stopped before its pack.
-- The banks never read an EBR address that the other port writes in the same
-  cycle, and a bank assertion checks it in every testbench run.
-- The Murphi models of the bank pipeline include ingest's judged report and the registered host read hold, and the link model times markers at their arrival. Both pass `make model` with every run under its 300 s limit and every planted fault caught (commit 25716e0, 31 min 8 s, slowest runs 222 to 241 s; again at bd15ff2 with the class, on six threads, slowest run 211 s).
-- Out of context, the lane (139.28 and 147.08 MHz at commit 5c2f086, and 143.62 and 154.89 MHz with the latency-bound class at commit 483fe90), the scheduler (139.63 and 132.45 MHz with the late shift of commit dc39dee), the builder with streamers (136.84 and 125.98 MHz), link receiver, transmitter and ingest meet their 120 MHz or link-clock unit targets (`runs/ooc/`); the engine core and banks do not (known issue 23).
-- `make release` ran from a clean clone of commits fca7f03, 5c2f086 and 635dfe6
-  (twice) (`runs/release-1.1/`). Seed 2 of 5c2f086 and seed 3 of 635dfe6 met
-  every clock with hold and every crossing within its bound, so did seed 4 of
-  635dfe6 in its fourth run (engine 101.2 MHz), and ecppack packed
-  seed 3's route of 635dfe6 (`make pack-routed SEED=3`, by hand in the fourth
-  run's build folder).
-- Release 2.0 (commit c4514cd, `runs/release-2.0/`): synthesis gives 36,027
-  LUT4, 4,028 CCU2C, 41,986 flip-flops, 169 DP16KD and 12 MULT18X18D with
-  `constraints/brora_dba.lpf` and the clock plan unchanged since release 1.1;
-  `make test` (82 entries, 102 unit tests, 9 planted faults caught), the
-  full-length group (21 entries), the worst group, coverage (97.1 %) and the
-  netlist smoke test pass; seeds 1, 3 and 4 meet every clock with hold and
-  every crossing within its bound (engine 99.7, 99.5 and 101.3 MHz), and
-  ecppack packed the committed seed 1.
-- With the bank floorplan router1 takes 5,716 to 6,418 s a seed, and the
-  release run took 2 hours 11 minutes (release 2.0).
+| Sign-off item | Target | Measured | Run and commit |
+|---|---|---|---|
+| Model and RTL agree on every grant | every grant, over long runs with skewed reports, link loss and drifting MAC clocks | CI group: 107 of 110 entries pass, every record matching the model, and the 3 that fail are the listed misses; full-length group: 29 entries pass | `make test` at da4ca41; full group on the RTL of c4514cd with the testbench of f32da6b (`runs/full-length/`) |
+| Rates and deadlines under the worst bank-conflict pattern | no Alloc-ID below its assured rate or above its maximum, surplus idle only without demand, every port's map 10 µs before its boundary | issue rate 0.9953 to 0.9959 against the pass mark of 0.72, least map slack 15.54 µs over 133 staggers of each class entry, no deadline miss | class stagger sweeps on the RTL of c4514cd (`runs/full-length/`) |
+| Link loss | only the lost link's four ports static, the others unchanged, rejoin within ten frames of relock | full_lb_loss (link 1) and full_lb_loss_right (link 2, lanes skewed): static maps as provisioned, other links map for map as without the loss, rejoin three frames after relock | RTL of c4514cd, testbench of ae2be74 (`runs/full-length/`) |
+| Latency-bound class | each lane grows by less than a tenth | 2,131 logic cells (+8.9 %) and 2,406 flip-flops (+9.7 %) against release 1.1 | lane out of context, commit 804b33e (`runs/ooc/lane/`); the lane's row flag of b8dc4bc was not counted |
+| Every clock and hold met | committed seed and at least one of three others, all four reported | release 2.0: seeds 1, 3 and 4 met every clock with hold (engine 99.7, 99.5 and 101.3 MHz), seed 2 missed rx_sclk[0] by 0.28 ns; trial A seeds 1 and 2 met every clock with hold (engine 101.4 and 91.8 MHz, receive clocks 172.0 to 211.5 MHz), not a release run | c4514cd; trial A on ced8f50 (`runs/release-2.1/`) |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 506 endpoints in 26 clock pairs listed (`make crossings-check`); release 2.0: 26 pairs within bound on all four seeds | `make test` at da4ca41; c4514cd |
+| Pins | every port on its pin with its I/O standard | 39 pins placed and packed with the committed LPF (`make pack-check`) | `make test` at da4ca41 |
+| Interface timing budgets | each external interface budgeted, assumed figures marked | link, QSPI, FIFO and deadline budgets (`doc/budgets.rst`, `make budget-check`) | `make test` at da4ca41 |
+| Line coverage | 90 % of RTL lines over the testbench | 97.1 % | release 2.0, c4514cd |
+| Netlist smoke test | smoke test passes on the synthesized netlist | passes | release 2.0, c4514cd (`make tb-netlist`) |
+| Four-state run | no unknown control output after reset | every output known 0.14 µs after power-up (`make netlist-smoke`) | `make test` at da4ca41 |
+| Bitstream | packs | ecppack packed seed 1 | release 2.0, c4514cd |
+| Planted faults | at least three, one in constraints or flow, each caught | nine caught (one in the LPF, two in the reference model, six in the RTL); one further RTL row equivalent | `make test` at da4ca41 |
+| Murphi models | each run under five minutes, planted faults caught | slowest run 211 s, 38 planted faults caught | `make model` at bd15ff2 (`doc/models.rst`) |
+| CI | about 20 minutes | 15 min 37 s | `.ci/run` on a clean clone of 7612cfb |
+| Unit targets out of context | engine units 120 MHz, link units a third above 150 MHz | link_rx 266.81 and 254.00 MHz against 200 MHz; engine core 120.58, 118.57, 126.06 and 121.34 MHz on seeds 1 to 4, missed on seed 2 | `runs/ooc/`, commits 91984a1 and b8dc4bc |
 
 Open:
 
-- Release 2.0's seed 2 misses rx_sclk[0] by 0.28 ns and its committed seed 1
-  keeps 0.05 ns on the same path, the receiver's lane-skew decision (known
-  issue 1).
-- Release 1.1 (635dfe6) did not meet timing closure on its committed seed: its
-  seeds 3 and 4 met every clock, its committed seed 2 did not finish routing
-  (known issue 1).
-- The engine core misses its 120 MHz unit target out of context, with and
-  without the class (known issue 23).
-- The bank floorplan is shown on one netlist only, four seeds of commit c4514cd
-  (known issue 26).
-- The new full-length loss checks that were not seen to fail, and the other
-  limits of the class's full-length runs, are listed in known issue 30.
+- Release 2.1 has not been run. Main's RTL has not been placed and routed as a
+  whole. Trial A (commit ced8f50, before the engine, hold and marker changes)
+  met every clock with hold and every crossing on seeds 1 and 2, the engine
+  clock by only 0.22 ns on seed 2; trial B (commit 61855b2) is recorded as
+  far as it ran (`runs/release-2.1/`).
+- Three top-level tests fail and are listed in `tests/tb/misses.txt`:
+  marker_short_frame, marker_burst and relock_flywheel_frame_ahead (known
+  issue 21).
+- The engine core misses its 120 MHz unit target out of context on seed 2 of
+  four (known issue 23).
+- The full-length group, the worst group, coverage, the netlist run on the
+  testbench's smoke test, `make model` and `make tb-removals` were not run on
+  main's RTL.
 
 ## Known issues
 
-1. The receiver's lane-skew decision, seven LUT levels, limits the receive
-   clocks. Release 2.0's seed 2 misses rx_sclk[0] on it at 144.1 MHz
-   (−0.28 ns), the committed seed 1 keeps 0.05 ns on it (151.1 MHz) and seed 4
-   0.12 ns (commit c4514cd); seed 4 of release 1.1's second run (commit
-   5c2f086) missed rx_sclk[1] on it at 140.6 MHz. A change that registers the
-   decision (at most two LUT levels a stage, link_rx out of context at 288.60
-   and 279.96 MHz against 258.26 and 253.29) was written but is not on main,
-   because `make select-check` failed on the netlist with it merged: shift no
-   longer reached `queue_behind` through one LUT, so the check's structural
-   expectation and yosys disagree there; its source is not in this
-   repository. Release 1.1 did not show closure on its committed seed: in its
-   second run (commit 5c2f086) only seed 2 met every clock, seeds 1 and 3
-   missing the engine clock at 85.2 and 84.9 MHz on two engine paths that
-   635dfe6 fixes, and in the third and fourth runs (commit 635dfe6) seeds 3 and
-   4 met every clock (engine 96.5 and 101.2 MHz) but the committed seed 2 did
-   not finish routing within about 16,970 s of router1. Release 1.1 stands
-   with closure listed as not met.
+1. The receiver's lane-skew decision, seven LUT levels, limited the receive
+   clocks in release 2.0: seed 2 missed rx_sclk[0] on it by 0.28 ns and the
+   committed seed 1 kept 0.05 ns (commit c4514cd). Since commit ebe4048 S_ALIGN
+   stores each lane's phase one-hot with the reference phases that accept it,
+   so every stage of the deskew search is at most two LUT levels in the
+   synthesized design, with the lock time unchanged. link_rx out of context
+   routes at 257.47 and 269.91 MHz on seeds 1 and 2 (200 MHz target) against
+   249.31 and 250.75 before, and at 266.81 and 254.00 MHz with the training
+   change of 91984a1 (`runs/ooc/link_rx/`). An earlier version of this change
+   failed `make select-check`, because `queue_behind` was the only one of the
+   scheduler's 20 dispatch choice flops fed by inferred logic, whose AND ABC
+   could map from shift's own inputs. Since commit cf4f1ac it takes shift
+   through an instantiated LUT4 like the others; the failure was not
+   reproduced on the old RTL with five edits of other units or with this
+   receiver. Whole-design LUT4 counts move by 27 to 85 with such edits, so the
+   fix's own cost (+97) cannot be told apart. The trial runs of main's RTL
+   (`runs/release-2.1/`) give the routed receive clocks; release 2.1 has not
+   been run.
 2. Release 2.0 (commit c4514cd) is the first release run to meet every clock
    on its committed seed and another. Its bitstream is made by `make release`
    and is not kept in the repository. Release 1.0 (commit 0339f68) was made
    before timing closure and no bitstream of release 1.1 is for use on the
    board. `tools/release.py` runs each seed as a stage of its own, packs the
-   committed seed as soon as it ends and writes its summary after every stage
-   (since commit 6347196); release 2.0's run packed seed 1 in this way, and it
-   fails the run when any seed misses a clock, as seed 2 did there. Its stop
-   at a limit (`PNR_LIMIT`) and on SIGTERM were tried only with a stand-in
+   committed seed as soon as it ends and writes its summary after every stage.
+   Since commit a60a96a a run passes when every other stage passes and the
+   committed seed and at least one other meet every clock with hold and every
+   crossing within its bound, and the summary names each seed that misses.
+   Release 2.0's run came before this and ended with seed 2's stage failed.
+   The rule has been shown only on stand-in runs (`make release-rule-check`),
+   whose report parsing was tried on the small routed case only. The stop at
+   a limit (`PNR_LIMIT`) and on SIGTERM were tried only with a stand-in
    `make`.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
    on some seeds (3.01 ns in run 6 seed 4, 4.83 ns in run 7 seed 3). Their
@@ -282,11 +192,25 @@ Open:
 7. ecppll cannot reach the PLL_UR settings with a 450 MHz VCO that give
    exactly 90 and 50 MHz; those settings are derived by hand
    (`doc/clocking.rst`).
-8. The staggered case of the deadline budget leaves 0.02 µs at the pass mark
-   of 0.72. The window close to dispatch (22 cycles) and the lane turnover
-   (11 cycles) are the longest that the scheduler bench has shown, not derived
-   bounds. A map that misses the MAC's deadline by less than the marker
-   arrival path (0.26 µs) is not counted as a miss.
+8. The dispatch waits of the deadline budget are derived from the scheduler's
+   RTL (budgets chapter, section Dispatch waits): 21 cycles from the first
+   window's close and 3 from a lane end after a settled wait, as the staggered
+   case uses, and 49 and 33 cycles for any window and lane end. They hold while
+   a lane is free, no ready window is held back and none is dropped. The
+   staggered case leaves 0.12 µs at the pass mark of 0.72. Three scheduler
+   assertions check the waits from the candidate and from the lane end in
+   every simulation, and each failed its test on a copy with a longer wait
+   (three lines of `tests/tb/removals.txt`, commit 3054de9). The derivation is
+   reasoning over the RTL, not a proof, the 18 cycles from a close to its
+   candidate are not asserted, and no bound is claimed outside those
+   conditions. The full-length runs were not repeated with the assertions. A
+   map that misses the MAC's deadline by less than the marker arrival path
+   (0.26 µs) is not counted as a miss. A lost link's static maps leave about
+   5 µs less slack than the dynamic maps of their frame when the link would
+   otherwise get a lane at once (26.79 µs on port 7 at aligned boundaries,
+   26.68 µs on port 11 at 106.9 µs), because its flywheels close its windows
+   2 µs after the boundary, when the lanes are taken; the budgets chapter does
+   not state this case.
 9. The worst bank-conflict pattern loses 55.2 lane cycles a frame against the
    conflict bound's 220 and forced one host read in 24 frames (full_worst,
    release 1.1), so the bound's lowest issue rate of 0.982 is shown only as a
@@ -294,15 +218,19 @@ Open:
    backlogs at the QSPI bound, but ingest wrote a row in at most 128
    consecutive cycles there, so only `report_row_drain` (673 cycles) comes
    near the 791-cycle bound of a report-row read. The stagger sweeps resolve
-   0.0625 µs, were last run at commit 0c13d97, and miss the low-slack stagger
-   at 106.9 µs that the listed runs catch.
+   0.0625 µs and miss the low-slack stagger at 106.9 µs that the listed runs
+   catch. Those without the class were last run at commit 0c13d97, those with
+   it on the RTL of release 2.0 with the testbench of commit 38d0e3f.
 10. The Murphi models check the bank pipeline and the link protocol, not the
     registers added for timing closure (lane readiness, posted batch hold,
     dispatch registers, the copies of the port configuration beside the
     scheduler and of N_SLOTS beside each ingest queue, the scheduler's copy of
     a round's candidates and of the visit stage, its registered clear_wait and
     N_SLOTS compare); those are checked by simulation assertions and the
-    testbench. yosys proves the visit copy, clear_wait, the N_SLOTS compare and
+    testbench. The same holds for the banks' registered lanes-idle flag and
+    the lanes' write-back row flags (commits 804b33e and 53119e1), which keep
+    the host grant and hold in the cycles that the models state; `make model`
+    was not run again after them. yosys proves the visit copy, clear_wait, the N_SLOTS compare and
     the lane's request queue outcomes equivalent to the RTL before each
     (`tools/equiv_rtl.sh`, commits 6389a08, 7b612d6 and 8eeb2fb); the
     candidates' copy changes the dispatch timing and is checked by the
@@ -400,22 +328,45 @@ Open:
     placement. The link logic itself is still not bound to its pins.
 17. The interface chapter defines no length field toward the processor. The
     lane skew bound (8 bit times after capture, 6 bit times or 10.0 ns at the
-    pins) rests on the assumed DELAYF step. The MAC model skews its lanes by
-    whole bits with every lane changing at an edge of the forwarded clock, so
-    lane_skew_bound and lane_deskew reach only the skew after capture, not the
-    part of the bound that differing DELAYF settings take. Beyond the bound, a
-    lane 3 placed one word wrong passes training, so the receiver locks, loses
-    lock on the first words of other types, and can pass on a word whose wrong
-    bits the CRC-8 misses.
+    pins) rests on the assumed DELAYF step. Since commit 91984a1 every lane of
+    a training word carries the word's seq (interface chapter, Status, idle and
+    training), so a receiver whose lanes are out of place by whole words fails
+    the training check in every word and never locks; a displacement by a
+    multiple of 16 words (533 ns) is not told apart. With lane 3 a word late,
+    or nine bit times late, link 2 did not lock in 400 µs (lane_word_displaced,
+    lane_skew_past_bound), LINK_STATUS showed it unlocked, no ALARM bit was set
+    and no word reached ingest; the nine-bit case ran at one beat position
+    only. Lanes 6.0 bit times apart at the pins with their edges 0.05 to 0.95
+    of a bit off the forwarded clock locked in 79.5 to 80.6 µs in eight
+    patterns (lane_skew_bound_off_edge). That the fractional offset moves the
+    eye at the DELAYF is shown only by the lock itself. The MAC model's own
+    training checks were not seen to fail on a bad input.
 18. `rx_fifo_overflow` overflows the RX FIFO only because a 512-slot
     computation outlasts the 512-word FIFO; a lane more than 1.6 µs faster per
     port would make the test fail on its own check.
-19. No test reaches these stated behaviours: a commit that finds 64 committed
-    batches still waiting, an empty commit holding its port's dispatch, the
-    two rows of the deadline misses table for a window dropped by a
-    resynchronizing marker, a map given up while it closes or is reset in its
-    port's dispatch cycle (counted once), and an uncorrectable ID word whose
-    first-slot flag the lanes take as stored.
+19. Top-level tests reach four of the five stated behaviours that no test
+    reached before: committed_batch_limit (64 committed batches waiting, 20 of
+    100 empty commits discarded with alarm bit 7), empty_commit_behind_batch
+    and batches_behind_own_batch (a batch, empty or not, holds its port's
+    dispatch from the head), resync_deadline_misses (both rows of the deadline
+    misses table for a window dropped by a resynchronizing marker) and
+    uncorrectable_first_flag (an uncorrectable ID word's first-slot flag taken
+    as stored, dynamic and static). Each fails on a copy of the design without
+    its behaviour (`tests/tb/removals.txt`). committed_batch_limit depends on a
+    512-slot sweep taking most of a 20 µs frame, and repeats discarded commits
+    without telling the scoreboard. uncorrectable_first_flag flips check bits
+    only, not the flag bit itself. An empty batch waiting alone for its port's
+    computation gives the expected generation on a copy without the hold too,
+    so no test shows that hold. No test reaches a map given up while it closes
+    or is reset in its port's dispatch cycle, because both events fall in one
+    engine cycle that the pins can neither choose nor see, and "counted once"
+    there is stated only in the streamer's RTL. A commit that reaches the
+    engine in the cycle in which the batch ahead of it is written, or the next,
+    still finds the hold released, so its port can be computed once before it;
+    both chapters say so and no test reaches it. A run of one port's batches
+    holds it for up to 7.2 µs for 64 entries in 64 batches, a figure derived
+    from the posted writer's states, not measured, which the deadline budget
+    does not count.
 20. The reference model does not follow a computation cut by an engine reset.
     engine_reset_cut reads the contexts back through the host port and gives
     the scoreboard the slots that were written back, which applies the rule
@@ -425,41 +376,71 @@ Open:
 21. With markers timed at their arrival, a window that the flywheel closes
     while a long ingest hold is still queued loses the reports behind the hold
     (ingest rejects and counts them); only frames shorter than a computation
-    and its dispatch wait reach it. A third marker of one port within 12 engine
-    cycles replaces the second in the scheduler's capture entries. The marker
-    arrival path and the dispatch wait for ingest's taken marker have had no
-    design review of their own. The arrival register of commit 1d2c5cd leaves
-    the staggered deadline case 0.02 µs and makes the toggle change on the same
-    receive edge as the FIFO's write pointer, so the arrival's lead over
-    ingest's marker rests on the 11.1 ns crossing bound with about 0.7 ns to
-    spare; marker_path fails if a marker is taken before its arrival.
+    and its dispatch wait reach it. An arrival that finds both capture entries
+    of its port waiting is rejected and handled when ingest takes its marker
+    (engine chapter, Rejected arrivals, commit dcaa108); markers_consecutive
+    and markers_during_ingest_wait_words fail on the scheduler before it, but
+    whether a given burst caused a rejection is not seen at the pins, and
+    markers_during_ingest_wait and its three-marker entry were never seen to
+    fail. The marker arrival path and the dispatch wait for ingest's taken
+    marker were reviewed from the requirements and the chapters alone (design
+    review rows 58 to 68), and each row has a top-level test. Fixed since:
+    a port's first marker after relock loads its flywheel whatever its frame
+    number, a resynchronizing marker up to 16 frames ahead counts the skipped
+    windows in DEADLINE_MISSES, and a stale taken marker clears the port's
+    other half instead of the open window's (commits ebc1de5, 33d7c74 and
+    332c633). Still failing and listed in `tests/tb/misses.txt`:
+    marker_short_frame and marker_burst (a MAC that sends extra markers of one
+    port makes ingest hold the whole link for one or two computations, so the
+    other ports' markers are taken 19 to 37 µs late and, in the burst, port 3
+    misses a deadline and port 0's next map is late without a count) and
+    relock_flywheel_frame_ahead (with the flywheel more than a frame ahead at
+    relock, the MAC gets a static map of frame F + 2 and then the dynamic map
+    of the same frame, which the scoreboard refuses as a second map). A stale
+    marker still erases the open window's reports while a dynamic window on the
+    other half is still to be computed, which no test reaches; a clear that
+    erases nothing would need a release signal from the scheduler to ingest. A
+    MAC that jumps its frame numbers without a gap in time is over-counted in
+    DEADLINE_MISSES (8 for a jump of seven in the scheduler bench). Row 62's
+    stale arrival toggle after an engine reset is not shown to be caught, row
+    64 (a marker in the cycle of the flywheel's close) has no test, and the
+    Receive FIFO table of the budgets chapter still counts clears of 64 cycles
+    where the holds take 86 (row 68; worst fill 123 words, not 94).
+    stale_marker_after_wrap has no removal line, because `tools/removals.py`
+    takes no verdict from a log that names another test body. The arrival
+    register of commit 1d2c5cd makes the toggle change on the same receive
+    edge as the FIFO's write pointer, so the arrival's lead over ingest's
+    marker rests on the 11.1 ns crossing bound with about 0.7 ns to spare;
+    marker_path fails if a marker is taken before its arrival. The Murphi link
+    model leaves out the capture entries, the relock of a flywheel more than a
+    frame ahead and the stale marker's clear.
 22. In the full-length runs a host report-row read only has to be granted no
     more often than commanded and at least once, because a read held by a
     drain makes the next TABLE_CMD be ignored; context, ID and SLA reads must
     match exactly. `tb_top.sv` reads the engine's bank read and report write
     signals by name, so renaming them breaks the testbench build.
-23. Out of context, the banks alone routed at 117.32 MHz on seed 2 after the
-    SECDED fix (138.33 MHz on seed 1), below their 120 MHz unit target, on an
-    uncorrectable-flag output register (`runs/ooc/banks/`). The engine core,
-    which holds the banks, routed at 122.96 and 121.65 MHz on the registered
-    host read hold (run 10 of `runs/ooc/core/`), before the SECDED fix was
-    merged; the merged core was not timed out of context. The host unit's own
-    out-of-context target fails to pack since the QSPI inputs moved into the
-    pins' input registers. On the RTL of fca7f03 the engine core routed at
-    116.65 and 118.60 MHz and the banks at 131.56 and 118.57 MHz on seeds 1
-    and 3, the worst path a report row's correction into the row data. The
-    scheduler's worst path out of context is now its visit pipeline, whose
-    RTL the one-LUT selection leaves as it was.
-    With the latency-bound class the engine core routed at 113.10 and 106.33
-    MHz on seeds 1 and 2 (commit 483fe90) and at 114.35 and 111.78 MHz on seeds
-    3 and 4 (commit 804402e, the same core), so it misses its 120 MHz unit
-    target on all four seeds; its best figure is 1.27 times the engine clock.
-    On every seed the worst path is lane 0's request queue into bank 4's host
-    grant through three merged grant LUTs that the placer puts at X79, far
-    from both the lane and the bank, 7.45 ns of routing in 8.74 ns, and no logic of the class. Two
-    designs of the class's context storage were timed (82f7175 and 483fe90);
-    the request and host-grant path itself has not been changed since the
-    class was added.
+23. The engine core's unit target out of context (120 MHz) is met on three of
+    four seeds. With the latency-bound class it routed at 106.33 to 114.35 MHz
+    on seeds 1 to 4 (commits 483fe90 and 804402e), the worst path on every seed
+    being lane 0's request queue into bank 4's host grant. Commit 804b33e
+    registers each bank's lanes-idle decision a cycle ahead from the lanes'
+    pushes and the bank's own copy of their grants, commit 53119e1 gives each
+    lane a registered flag for the row of its write-back head against the
+    host's presented row, so a bank's host hold of a context read takes no row
+    from across the die, and commit b8dc4bc keeps a last host write row
+    register per bank. The host is granted and held in the same cycles, which
+    simulation assertions check in every cycle (each seen to fail on a faulty
+    copy in the engine-core bench), not a proof. The core then routes at
+    120.58, 118.57, 126.06 and 121.34 MHz on seeds 1 to 4 (`runs/ooc/core/`).
+    Seed 2 misses by 0.10 ns on a path from a lane 0 request register across
+    the die into bank 0's read grant, through LUTs that synthesis shares
+    between banks. The banks alone routed at 130.72 and 120.79 MHz on seeds 1
+    and 2 before the row flag and were not run after it. The lanes now take the
+    host's read index, a path that out-of-context runs do not time. The lane
+    takes 2,131 logic cells and 2,406 flip-flops, 8.9 and 9.7 % over release
+    1.1 (seed 1 only). The host unit's own out-of-context target fails to pack
+    since the QSPI inputs moved into the pins' input registers. Hold time was
+    not checked out of context.
 24. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
@@ -474,7 +455,9 @@ Open:
     1.1's seed 3). Since commit c4514cd the bank floorplan
     (`flow/full_floorplan.py`) binds the block RAMs and multipliers by
     function, and router1 takes 5,716 to 6,418 s on the four seeds of release
-    2.0. That rests on one netlist and four placements; why router1 converges
+    2.0, and 6,784 and 8,050 s on seeds 1 and 2 of trial A (commit ced8f50,
+    `runs/release-2.1/`), whose netlist differs in the receivers,
+    transmitters and scheduler. That rests on two netlists and six placements; why router1 converges
     so much sooner on them is not shown by the wire counts, which are about the
     same on both placements. Router2 did not converge on the design (run 3),
     and the crossbar was not narrowed. Since commit 9ff3ff6 the floorplan stops
@@ -484,38 +467,61 @@ Open:
     block RAMs are left to the placer by name. The counts per region go to
     `floorplan.txt` in the seed's folder, not into nextpnr's log, which
     nextpnr 0.11.1 does not open to its scripts.
-27. The interface chapter of release 1.1 states that a counter read lags its
-    events by up to 1 µs, but the statistics sweep of that release takes up to
-    94 engine cycles (1.04 µs). With the class's two counters the sweep takes
-    up to 122 cycles and a read lags by up to 126 cycles (1.40 µs), which the
-    chapter now states. No test measures the lag itself.
-28. The streamer copies the transmitter's training level a cycle later than
-    before the TX FIFO's announced full (commit f43e087), so training is seen up
-    to four engine cycles after the transmitter starts it. A trailer written in
-    that window counts in MAPS_SENT although the transmitter drops it. The
-    FIFO's assertion that no write meets a held write side was not seen to fire
-    on a faulty copy.
+27. A counter read lags its events by up to 126 engine cycles (1.40 µs), and
+    MAPS_SENT the last beats of its trailers by up to 130 (1.44 µs), as the
+    interface chapter states. counter_read_lag (CI group) times reads of
+    MAPS_SENT at the pins: in 212 reads over 120 frames a read missed its map at
+    up to 0.90 µs after the trailer's last bit reached the MAC and showed it
+    from 0.95 µs on. The check fails on a bound planted at 0.70 µs
+    (counter_read_lag_tight) and on a sweep slowed to every other cycle
+    (`tests/tb/removals.txt`). The lag is timed from the SCK edge of the last
+    address nibble, the serializer latency is left out, only MAPS_SENT is
+    timed because no other counter's events are seen at the pins, and the
+    122-cycle sweep with host reads at their limit was not reached.
+28. MAPS_SENT counts a map when the last beat of its trailer enters the
+    transmitter's serializer (commit 105bffa), and a map whose trailer reached
+    the TX FIFO and which training drops or a transmitter reset loses counts
+    once in DEADLINE_MISSES (commit 95377f8). The toggles cross to the engine
+    through `u_trailer_sync` and `u_dropped_sync` (11.1 ns in
+    `flow/crossings.tsv`). maps_sent_training and maps_sent_reset stop a map at
+    nine points and find MAPS_SENT equal to the maps the MAC received whole;
+    both fail with the count taken at the streamer. Which stopped maps count in
+    DEADLINE_MISSES is only bounded there, and the dropped and lost counts were
+    shown by a scratch bench of `dba_link` only. The streamer marks a trailer
+    that it already counted late with bit 61 of the FIFO word, which the
+    transmitter clears. A map discarded whole while the transmitter trains or
+    is in reset counts in neither counter, as the interface chapter states. The
+    count rests on the ODDRX2F keeping a word it has taken when a reset
+    follows, which only the simulation model shows. Every miss reaches the
+    statistics one engine cycle later than before. The TX FIFO's assertion
+    that no write meets a held write side fired on a copy whose streamer
+    ignores its in-reset and training copies (`tests/tb/removals.txt`). The
+    change adds about 490 LUT4 and 520 flip-flops to the whole design and was
+    placed and routed only in the trial runs.
 29. The scheduler's late shift of the later choices is proven equivalent by
     induction from equal states (`tools/equiv_rtl.sh -i`); that the two designs
     reach equal states after reset rests on the valid bits and on reasoning,
     not on a proof.
-30. The class's full-length loss and drift runs (full_lb_drift, full_lb_loss,
-    release 2.0) ran one seed (97), one drift setting and one loss, on link 1
-    at aligned boundaries without lane skew, not at the stagger of least
-    slack. Four of their checks were not seen to fail, because no bad input
-    was found that leaves the design unchanged: that the MAC applies a static
-    map at every boundary while the link is down, that no map of another mode
-    arrives before the relock, that the number of static maps fits the frames
-    of the loss, and that no report is dropped outside the loss; nor were the
-    checks that something was timed and that the loss ends within the measured
-    frames. Any report dropped on the lost link between the loss and the last
-    rejoin is excused. The static maps after the loss leave 26.79 µs of slack
-    against 31.07 µs in the run without it, which was not examined. The
-    expected static map takes each context's fractions from the reference
-    model's state. The class figure is checked in MAC frames, so at −80 ppm a
-    grant within three frames can exceed the nominal 375 µs by up to 0.03 µs
-    (the longest measured is 374.41 µs). full_lb_worst and full_lb_stagger
-    require no timed report of each class slot, because most of their bursts
-    exceed the credit, and at full length reports above A_int are counted but
+30. The class's full-length loss and drift runs use one seed (97) and one
+    drift setting (full_lb_drift). Two four-frame losses are run, each against
+    a run without the loss: full_lb_loss loses link 1 at aligned boundaries
+    without lane skew, and full_lb_loss_right loses link 2, 106 µs ahead of the
+    others, with lanes skewed (link 2's by 6 bit times). Every check of these
+    runs has been seen to fail: five on planted faults of the MAC model
+    (`+mac_fault`: a static map left out at a boundary, the relock told late, a
+    static map dropped, a report dropped outside the loss, no report timed for
+    the class) and the loss outlasting the measured frames on a plusarg. No
+    removal patch of the design was written for them. Any report dropped on the
+    lost link between the loss and the last rejoin is excused. The expected
+    static map takes each context's fractions from the reference model's
+    state. The class figure is checked in MAC frames, so at −80 ppm a grant
+    within three frames can exceed the nominal 375 µs by up to 0.03 µs (the
+    longest measured is 374.41 µs). full_lb_worst and full_lb_stagger require
+    no timed report of each class slot, and reports above A_int are counted but
     not required of every slot. The scoreboard's own rejoin limit is fixed at
-    ten frames. The stagger sweeps were not run with the class.
+    ten frames. All these runs used the RTL of release 2.0 (c4514cd), not
+    main's. The class's stagger sweeps (133 staggers of full_lb_stagger and of
+    full_lb_worst) failed three staggers each (32 to 34 µs) on a fault of the
+    class watch, which timed a report whose window opened before the watch
+    began; the watch is fixed (commit 9208d21) and those staggers pass on
+    main's RTL, but the sweeps were not run again as a whole.
