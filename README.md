@@ -126,8 +126,9 @@ Open:
 - Release 2.1 has not been run. Main's RTL has not been placed and routed as a
   whole. Trial A (commit ced8f50, before the engine, hold and marker changes)
   met every clock with hold and every crossing on seeds 1 and 2, the engine
-  clock by only 0.22 ns on seed 2; trial B (commit 61855b2) is recorded as
-  far as it ran (`runs/release-2.1/`).
+  clock by only 0.22 ns on seed 2; trial B (commit 61855b2, with the engine,
+  posted writer and dropped-trailer changes) was stopped unrouted after about
+  6,500 s of router1 on seeds 1 and 3 (`runs/release-2.1/`).
 - Three top-level tests fail and are listed in `tests/tb/misses.txt`:
   marker_short_frame, marker_burst and relock_flywheel_frame_ahead (known
   issue 21).

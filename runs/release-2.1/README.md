@@ -68,10 +68,10 @@ touch it.
 
 ## Trial B, commit 61855b2
 
-Seeds 1 and 3 were started at 17:08 UTC. When this record was written, after
-6,456 and 6,442 s of router1, they still had 43,630 and 36,486 arcs to route,
-against about 17,000 and 28,000 for trial A's seeds after 6,000 s, so trial B
-converges more slowly. Its timing is not known yet. The netlist has 800 LUT4
+Seeds 1 and 3 were started at 17:08 UTC and stopped at 19:20 UTC, after
+6,565 and 6,522 s of router1, with 41,610 and 36,433 arcs still to route,
+against about 17,000 and 28,000 for trial A's seeds after 6,000 s. Trial B
+converges more slowly, and its timing is not known. The netlist has 800 LUT4
 and 580 flip-flops more than trial A's, most of them for the transmitter's
 dropped and lost trailer counts.
 
