@@ -3,11 +3,16 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= $(shell nproc)
 export BUILD_DIR
 
-.PHONY: release release-rule-check tb-ci skeleton test doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
+.PHONY: release release-rule-check tb-ci skeleton test test-stages doc-check lint pinout-check budget-check unit-build unit model mutants mutants-rtl netlist-ci results clean
 
-test: doc-check pinout-check budget-check unit unit-rtl-ci lint synth crossings-check select-check pack-check floorplan-check \
-	pnr-report-check release-rule-check netlist-ci tb-ci mutants
+# two stages side by side: synthesis with the netlist checks, which take about a quarter of an
+# hour, beside the unit tests, lint, testbench and planted faults
+test:
+	$(MAKE) -j2 test-stages
 	@echo "make test: all stages passed"
+
+test-stages: synth doc-check pinout-check budget-check unit unit-rtl-ci lint crossings-check select-check pack-check \
+	floorplan-check pnr-report-check release-rule-check netlist-ci tb-ci mutants
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing
 # checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of
