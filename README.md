@@ -64,9 +64,10 @@ planted faults, each of which must be caught. The
 testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
-the machine image and are checked for, not installed. From a clean clone with
-an empty HOME, `.ci/run` took 7 min 20 s of wall time at commit de2d0ba on
-15 cores.
+the machine image and are checked for, not installed. `make test` runs synthesis
+with its netlist checks beside the other stages. From a clean clone with an
+empty HOME, `.ci/run` took 18 min 30 s of wall time at commit 802b845 on 15
+cores.
 
 Other targets, run outside CI:
 
@@ -118,7 +119,7 @@ at commit da4ca41, whose RTL and tests are main's.
 | Bitstream | packs | ecppack packed seed 1 | release 2.0, c4514cd |
 | Planted faults | at least three, one in constraints or flow, each caught | nine caught (one in the LPF, two in the reference model, six in the RTL); one further RTL row equivalent | `make test` at da4ca41 |
 | Murphi models | each run under five minutes, planted faults caught | slowest run 211 s, 38 planted faults caught | `make model` at bd15ff2 (`doc/models.rst`) |
-| CI | about 20 minutes | 15 min 37 s | `.ci/run` on a clean clone of 7612cfb |
+| CI | about 20 minutes | 18 min 30 s, synthesis and its netlist checks beside the other stages (`make -j2 test-stages`) | `.ci/run` on a clean clone of 802b845 with an empty HOME |
 | Unit targets out of context | engine units 120 MHz, link units a third above 150 MHz | link_rx 266.81 and 254.00 MHz against 200 MHz; engine core 120.58, 118.57, 126.06 and 121.34 MHz on seeds 1 to 4, missed on seed 2 | `runs/ooc/`, commits 91984a1 and b8dc4bc |
 
 Open:
