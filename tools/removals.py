@@ -40,7 +40,9 @@ def read_tests(path):
             if len(fields) < 2:
                 continue
             after = next((f.split("=", 1)[1] for f in fields[2:] if f.startswith("after=")), None)
-            tests[fields[0]] = {"group": fields[1].split(",")[0], "after": after}
+            # the testbench prints its verdict under the body that +test= names
+            body = next((f.split("=", 1)[1] for f in fields[2:] if f.startswith("+test=")), fields[0])
+            tests[fields[0]] = {"group": fields[1].split(",")[0], "after": after, "body": body}
     return tests
 
 
@@ -113,7 +115,7 @@ def run_entry(entry, tests, patches, work, jobs, timeout, keep):
     log_path = os.path.join(build, "runs", test + ".log")
     if not os.path.isfile(log_path):
         return False, f"no log of {test}: {line or ran.stdout.strip()}"
-    verdict, errors, assertions = errors_of(log_path, test)
+    verdict, errors, assertions = errors_of(log_path, tests[test]["body"])
     if not keep:
         shutil.rmtree(os.path.join(build, "obj"), ignore_errors=True)
     if verdict is None and assertions and "timed out" not in line:
