@@ -257,8 +257,9 @@ at the latest, and the receiver then starts a new sweep. It declares loss when
 has a seq other than the last good word's seq plus the number of words received
 since, or when the forwarded clock stops. The clock is taken as stopped when
 the activity monitor sees no toggle in 64 engine cycles (0.71 µs). Words from
-a receiver out of lock are never passed on. Ingest drops all words after a lock until the first frame
-marker of the link.
+a receiver out of lock are never passed on. Ingest drops all words after a
+lock until the first frame marker of the link. The same holds after an engine
+reset, and the dropped words count in no counter.
 
 Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at their
 next computation. Their flywheels go on closing windows at the last measured
@@ -361,13 +362,14 @@ clock.
    0xEB     command (2 cycles), word address (4), dummy (8), data words (8 each)
    =======  ======================================================================
 
-Registers are 32 bits wide and word addressed. The address advances by one
-after each data word. A write takes effect only when its 32nd bit has been
-received. Any other command is ignored until CS rises, and a transaction cut
-short by CS rising leaves its last partial word unwritten. During the dummy
-cycles of a read, the slave fetches the first data word. A register read never
-takes longer than the dummy cycles allow, because table contents are not read
-through register reads but through the table access registers below.
+Registers are 32 bits wide and word addressed. The address advances by one after
+each data word and wraps from 0xFFFF to 0x0000. A write takes effect only when
+its 32nd bit has been received. Any other command is ignored until CS rises, and
+a transaction cut short by CS rising leaves its last partial word unwritten.
+During the dummy cycles of a read, the slave fetches the first data word. A
+register read never takes longer than the dummy cycles allow, because table
+contents are not read through register reads but through the table access
+registers below.
 
 Register map
 ~~~~~~~~~~~~
@@ -402,6 +404,14 @@ Register map
    0x0012   ECC_UNCORRECT   RO    uncorrectable ECC errors in the banks
    =======  ==============  ====  ================================================
 
+Bits outside a register's fields read 0 and ignore writes. The registers that
+hold a single number (N_SLOTS, CAPACITY, BURST_OVERHEAD and LEAD_TIME) take all
+32 bits of a write as that number, and a number above the field's range sets
+the field's largest value (65,535 for LEAD_TIME). An ID word and a report row
+have 29 data bits, which are bits 28:0 of TABLE_DATA_LO. A post write of an ID
+word drops the TABLE_DATA bits above them, and a table read of either word
+returns those bits as 0.
+
 .. table:: Alarm flags
 
    ====  ============================================================
@@ -429,8 +439,12 @@ Register map
                                     receive allowance of 1.0 µs)
    0x4     MODE_CONTROL       PW    bit 0 static, bits 15:8 poll_interval (reset 8),
                                     bits 23:16 poll_words (reset 1)
-   0x5     STATUS             RO    bits 1:0 mode, bits 31:16 SLA generation
-   0x6     FRAME              RO    frame number of the last map header
+   0x5     STATUS             RO    bits 1:0 mode of the port's last dispatch,
+                                    bits 31:16 SLA generation in effect, which
+                                    is that dispatch's generation advanced by
+                                    one for each batch applied since
+   0x6     FRAME              RO    frame number of the port's last map header
+                                    written into the TX FIFO
    0x7     GRANTED_WORDS      RO    words granted, counter
    0x8     REPORTS_ACCEPTED   RO    reports accepted, counter
    0x9     REPORTS_REJECTED   RO    reports rejected by window or slot, counter
@@ -447,17 +461,18 @@ Register map
                                     counter
    ======  =================  ====  ===============================================
 
-Both counters of the class add at the end of each dynamic computation, like the
-other per-port counters. LB_CREDIT_WORDS adds the sum of a_used over the
-computation's slots with lb = 1. LB_SHORTFALLS adds the number of valid slots
-with lb = 1 whose unmet demand u after pass 1 is not 0, so that g1 did not
-cover the burst in full, whether the credit or the capacity fell short. On a
-port within the provisioning rule of the allocation rules this is exactly the
-slots with min(d, M_int) > F_int + credit, and a slot read without an
-uncorrectable word that it does not count is granted all of min(d, M_int) in
-g1. A slot that pass 1 took as invalid, or whose row pass 3 read with an
-uncorrectable word, adds to neither counter. Neither counter counts in a static
-computation.
+GRANTED_WORDS adds the sum of the grant sizes g of each map, without burst
+overhead. GRANTED_WORDS and IDLE_WORDS add at the end of every computation,
+static ones too. Both counters of the class add at the end of each dynamic
+computation. LB_CREDIT_WORDS adds the sum of a_used over the computation's slots
+with lb = 1. LB_SHORTFALLS adds the number of valid slots with lb = 1 whose
+unmet demand u after pass 1 is not 0, so that g1 did not cover the burst in
+full, whether the credit or the capacity fell short. On a port within the
+provisioning rule of the allocation rules this is exactly the slots with
+min(d, M_int) > F_int + credit, and a slot read without an uncorrectable word
+that it does not count is granted all of min(d, M_int) in g1. A slot that pass 1
+took as invalid, or whose row pass 3 read with an uncorrectable word, adds to
+neither counter. Neither counter counts in a static computation.
 
 MAPS_SENT counts a map when the last beat of its trailer enters the output
 serializer of the link's transmitter. A map that training or a transmitter
@@ -500,8 +515,7 @@ transmitter at least 1.44 µs before it.
 
 PW registers are posted writes: the write enters the posted queue like a table
 write and takes effect with the next commit of that port. Reads return the
-value in effect. A value above a field's range sets the field's largest value,
-and an N_SLOTS value of 0 sets 1.
+value in effect. An N_SLOTS value of 0 sets 1.
 
 Every register except CONTROL is in the engine domain. While the engine is in
 reset, a read returns 0 (TABLE_STATUS returns error = 1) and a write is dropped,
@@ -514,20 +528,23 @@ Table access and posted writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Reads go through the engine. The host writes TABLE_ADDR, then TABLE_CMD = 1,
-polls TABLE_STATUS until busy is 0, and reads TABLE_DATA. A read of an ID, SLA
-or context word is granted at its bank, at the lowest arbiter priority, within
-16 engine cycles of its arrival there. A read of a report row also waits in
-every cycle in which ingest writes that row, because the design never uses data
-that a block RAM returns for an address written in the same cycle. The lanes
-keep the bank while it waits, and from its 15th cycle at the bank the read is
-granted in the first cycle in which ingest does not write its row. A read
-checks, corrects and counts in ECC_CORRECTED and ECC_UNCORRECT only the word it
-returns. A read that meets an engine reset completes with error = 1 and
-busy = 0. Each table command sets error from its own outcome: error = 1 for
-c ≥ 6,144, a commit naming a port above 11, a write to the context or report
-table, or an uncorrectable read. An uncorrectable read returns the data bits
-of the word as stored, with no bit changed by the check. TABLE_CMD = 1 while
-busy is ignored, and so are command values other than 1 to 3.
+polls TABLE_STATUS until busy is 0, and reads TABLE_DATA. A read uses the
+TABLE_ADDR of its command, so TABLE_ADDR can be written while the read is busy.
+A read of an ID, SLA or context word is granted at its bank, at the lowest
+arbiter priority, within 16 engine cycles of its arrival there. A read of a
+report row also waits in every cycle in which ingest writes that row, because
+the design never uses data that a block RAM returns for an address written in
+the same cycle. The lanes keep the bank while it waits, and from its 15th cycle
+at the bank the read is granted in the first cycle in which ingest does not
+write its row. A read checks, corrects and counts in ECC_CORRECTED and
+ECC_UNCORRECT only the word it returns. A read that meets an engine reset
+completes with error = 1 and busy = 0. Each table command sets error from its
+own outcome: error = 1 for c ≥ 6,144, a commit naming a port above 11, a write
+to the context or report table, or an uncorrectable read. An uncorrectable read
+returns the data bits of the word as stored, with no bit changed by the check.
+TABLE_CMD = 1 while busy is ignored, and so are command values other than
+1 to 3. After an engine reset TABLE_STATUS reads busy = 0, error = 1 and no
+posted entries, and error stays 1 until the first table command completes.
 
 Ingest writes one row in consecutive cycles only while it drains a backlog of
 its receive FIFO that holds reports of one slot, one word per cycle. It judges a
@@ -589,7 +606,8 @@ writes nothing and leaves the generation unchanged. An empty commit is applied
 as a batch without entries, so it holds the port's dispatch in the same way
 and advances the generation by one. Every change of mode advances the
 generation too, whether link loss, rejoin or the host's static mode setting
-caused it.
+caused it. After an engine reset the previous mode counts as dynamic, so a
+first dispatch in a static mode advances the generation.
 
 The engine applies an ID or SLA entry every six engine cycles and a PW register
 entry every three, so a batch of 64 table entries holds its port's dispatch for
