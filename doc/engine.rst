@@ -820,6 +820,12 @@ complete before the deadline, and alarm bit 5 follows it. A window that closes
 and is dropped without a computation counts, because its MAC receives no map
 for it.
 
+The deadline of the map of window N is the boundary N + 2 that the scheduler
+predicts when window N closes, less LEAD_TIME. The prediction is the time of
+the closing arrival, at most 0.26 µs after the boundary at the MAC pins
+(budgets chapter, section Deadline and issue rate), or the flywheel's boundary
+when the flywheel closes the window, plus the measured period.
+
 .. table:: Deadline misses
 
    ======================================================  =========================
@@ -861,3 +867,29 @@ The 0.5 µs covers the FIFO and serializer latency and up to nine status words
 that the transmitter sends ahead of the map's last words. Every event counts on
 its own, also when events of one port fall in the same cycle, so the dispatch
 that abandons a map in flight and drops the map waiting behind it adds 2.
+
+The MAC deadline of the map of window N is boundary N + 2 at the MAC pins less
+LEAD_TIME. A map whose last word reaches the MAC close to it can count either
+way, because the scheduler's deadline lies one arrival path, 0.26 µs, after it.
+A trailer that enters the TX FIFO 0.5 µs before the scheduler's deadline is the
+last one counted on time, and a trailer's last beat leaves the pins 0.2 µs (the
+FIFO and serializer latency) to 0.5 µs (with nine status words ahead of it)
+after it enters. A map counted on time therefore ends at most 0.26 µs after the
+MAC deadline, and a map counted late ends no earlier than
+0.5 − 0.2 − 0.26 = 0.04 µs before it.
+
+.. table:: Deadline miss at the MAC pins
+
+   ================================================  ==============================
+   Last word of the map at the MAC pins              DEADLINE_MISSES
+   ================================================  ==============================
+   more than 0.04 µs before the MAC deadline         no count
+   from 0.04 µs before to 0.26 µs after it           +1 or no count, by the status
+                                                     words sent ahead of the trailer
+   more than 0.26 µs after the MAC deadline          +1
+   ================================================  ==============================
+
+The span takes the arrival path of every marker as 0.26 µs and the measured
+period as the port's frame period. A shorter arrival path, as for a marker with
+no word ahead of it at the MAC, or a different measured period moves the
+scheduler's deadline and both ends of the span by the difference.

@@ -488,17 +488,19 @@ reaches the statistics during an engine reset is not counted. A late map whose
 trailer is sent counts in MAPS_SENT and in DEADLINE_MISSES.
 
 DEADLINE_MISSES counts once every map that its MAC does not receive complete
-before the deadline, as listed in the engine chapter, section Map streaming. A
-map whose trailer entered the TX FIFO and which training or a transmitter reset
-then stops before the trailer's last beat counts in DEADLINE_MISSES and not in
-MAPS_SENT. The transmitter flips a second toggle of the port for each such
-trailer that training drops, and the miss reaches the statistics at most eight
-engine cycles after the transmitter reads the trailer from the FIFO. A
-transmitter reset empties the FIFO without reading it, so the engine keeps a
-count per port of trailers written and neither sent nor dropped, and counts
-them as misses, one per engine cycle, from the fourth engine cycle after the
-FIFO's write side leaves the reset. A map that was already counted late when
-its trailer entered the FIFO is not counted again when it is dropped or lost.
+before its deadline. The engine chapter, section Map streaming, defines that
+deadline, lists the events that count and gives the span around the deadline
+within which a map can count either way. A map whose trailer entered the TX FIFO
+and which training or a transmitter reset then stops before the trailer's last
+beat counts in DEADLINE_MISSES and not in MAPS_SENT. The transmitter flips a
+second toggle of the port for each such trailer that training drops, and the
+miss reaches the statistics at most eight engine cycles after the transmitter
+reads the trailer from the FIFO. A transmitter reset empties the FIFO without
+reading it, so the engine keeps a count per port of trailers written and neither
+sent nor dropped, and counts them as misses, one per engine cycle, from the
+fourth engine cycle after the FIFO's write side leaves the reset. A map that was
+already counted late when its trailer entered the FIFO is not counted again when
+it is dropped or lost.
 
 Counters are 32 bits, wrap, and clear on an engine reset. The statistics visit
 one counter per engine cycle and add what has changed since the last visit.

@@ -206,8 +206,9 @@ Open:
    reasoning over the RTL, not a proof, the 18 cycles from a close to its
    candidate are not asserted, and no bound is claimed outside those
    conditions. The full-length runs were not repeated with the assertions. A
-   map that misses the MAC's deadline by less than the marker arrival path
-   (0.26 µs) is not counted as a miss. A lost link's static maps leave about
+   map that reaches the MAC late but within the span around its deadline that
+   the engine chapter gives (section Map streaming) is not always counted as a
+   miss. A lost link's static maps leave about
    5 µs less slack than the dynamic maps of their frame when the link would
    otherwise get a lane at once (26.79 µs on port 7 at aligned boundaries,
    26.68 µs on port 11 at 106.9 µs), because its flywheels close its windows
