@@ -204,6 +204,11 @@ Task<bool> Bench::links_up(Time timeout) {
 }
 
 Task<void> Bench::start() {
+    if (co_await power_up())
+        co_await bring_up();
+}
+
+Task<bool> Bench::power_up() {
     Log &log = Log::get();
 
     // no window closes before every port has its own slot count
@@ -216,20 +221,24 @@ Task<void> Bench::start() {
     if (!co_await wait_id(60 * kUs)) {
         log.error("ID register never read 0x%08x after reset", reg::kIdValue);
         kernel.stop();
-        co_return;
+        co_return false;
     }
     log.info("ID register reads 0x%08x", reg::kIdValue);
+    co_return true;
+}
 
+Task<bool> Bench::bring_up() {
+    Log &log = Log::get();
     for (int port = 0; port < dba::kPorts; ++port)
         co_await provision_registers(port);
     if (!co_await links_up(100 * kUs)) {
         kernel.stop();
-        co_return;
+        co_return false;
     }
     if (!co_await host->wait_posted_empty(20 * frame())) {
         log.error("posted queue did not drain after the port registers");
         kernel.stop();
-        co_return;
+        co_return false;
     }
     for (auto &mac : macs)
         mac->hold_markers(false);
@@ -245,12 +254,13 @@ Task<void> Bench::start() {
     if (!co_await host->wait_posted_empty(20 * frame())) {
         log.error("posted queue did not drain after provisioning");
         kernel.stop();
-        co_return;
+        co_return false;
     }
     log.info("provisioned %s, %" PRIu64 " QSPI transactions", preload ? "registers (tables preloaded)" : "all ports",
              host->transactions);
     for (auto &mac : macs)
         mac->set_origin();
+    co_return true;
 }
 
 }

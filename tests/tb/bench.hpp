@@ -45,6 +45,9 @@ public:
 
     // board reset, PLL lock, ID check, provisioning and link training
     Task<void> start();
+    // the two halves of start: reset and ID check, then provisioning and link training
+    Task<bool> power_up();
+    Task<bool> bring_up();
     Task<bool> wait_id(Time timeout);
     Task<void> provision_tables(int port);
     Task<void> provision_registers(int port);

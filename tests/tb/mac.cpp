@@ -109,6 +109,21 @@ Mac::Mac(Kernel &kernel, const Setup &setup, int link_index)
         }
     if (lane_plusarg("link" + std::to_string(link) + "_lane_offset", 0, 0.999, values))
         transmitter.lane_offset = values;
+
+    // while training, a status word every k words with k - 1 training words between,
+    // +linkM_training_status=k; 256 at most keeps a status word in every 256 words
+    name = "link" + std::to_string(link) + "_training_status";
+    std::string match = Verilated::commandArgsPlusMatch(name.c_str());
+    if (match.rfind("+" + name + "=", 0) == 0) {
+        std::string text = match.substr(name.size() + 2);
+        char *end = nullptr;
+        long words = std::strtol(text.c_str(), &end, 10);
+        if (text.empty() || *end != '\0' || words < 2 || words > 256) {
+            std::printf("plusarg %s: 2 to 256 words expected\n", match.c_str());
+            std::exit(2);
+        }
+        training_status_ = static_cast<uint32_t>(words);
+    }
     read_planted();
 }
 
@@ -369,20 +384,25 @@ dba::LinkWord Mac::next_word(Time now) {
     bool corrupt = garbage_;
 
     dba::LinkWord word;
+    bool training = !peer_locked_ || (train_on_own_loss_ && !receiver.locked);
+    bool training_due = training && training_status_ > 0 && training_since_status_ + 1 >= training_status_;
     ++since_status_;
-    if (since_status_ >= status_interval_) {
+    if (since_status_ >= status_interval_ || training_due) {
         since_status_ = 0;
+        training_since_status_ = 0;
         ++counters.status_sent;
         if (now < flood_until_)
             ++counters.flood_status;
         word = dba::make_word(dba::WordType::status, seq, dba::pack_status(receiver.locked && !report_unlocked_));
         corrupt |= status_errors_;
-    } else if (!peer_locked_ || (train_on_own_loss_ && !receiver.locked)) {
+    } else if (training) {
         ++counters.training_sent;
+        ++training_since_status_;
         for (int q = 0; q < 4; ++q)
             marker_due_[q] = -1;
         word = dba::make_word(dba::WordType::training, seq, training_payload(seq));
     } else {
+        training_since_status_ = 0;
         int marker_port = -1;
         for (int q = 0; q < 4; ++q)
             if (marker_due_[q] >= 0 && (marker_port < 0 || marker_due_[q] < marker_due_[marker_port]))

@@ -133,6 +133,8 @@ public:
     void set_garbage(bool garbage) { garbage_ = garbage; }
     void hold_markers(bool hold) { hold_markers_ = hold; }
     void set_status_interval(uint32_t words) { status_interval_ = words; }
+    // words from one status word to the next while training, 0 for the interval alone
+    uint32_t training_status() const { return training_status_; }
     void set_report_timing(int mode, double fraction) { report_mode_ = mode; report_fraction_ = fraction; }
     // train while the own receiver is out of lock too, or only while the peer reports loss
     void set_train_on_own_loss(bool train) { train_on_own_loss_ = train; }
@@ -303,6 +305,8 @@ private:
     uint8_t seq_ = 0;
     uint32_t since_status_ = 0;
     uint32_t status_interval_ = 128;
+    uint32_t training_status_ = 0;
+    uint32_t training_since_status_ = 0;
     bool peer_locked_ = false;
     std::array<int64_t, 4> marker_due_{};
     std::array<bool, 4> marker_sent_{};
