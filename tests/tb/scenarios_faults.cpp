@@ -348,12 +348,165 @@ Task<void> receiver_lock_time(Bench &bench) {
     co_await check_registers(bench, false);
 }
 
+// lock time of every link in links after start, 0 for a link that has not locked by the limit
+Task<std::array<Time, dba::kLinks>> lock_times(Bench &bench, const std::vector<int> &links, Time start, Time limit) {
+    std::array<Time, dba::kLinks> locked{};
+    size_t count = 0;
+    while (count < links.size() && bench.kernel.now() < start + limit) {
+        co_await bench.kernel.delay(kNs * 50);
+        for (int m : links)
+            if (locked[m] == 0 && ((bench.top.probe_rx_locked >> m) & 1)) {
+                locked[m] = bench.kernel.now() - start;
+                ++count;
+            }
+    }
+    co_return locked;
+}
+
+// The MACs of some links send a status word every k words while they train, with k - 1 training
+// words between (+linkM_training_status=k), which keeps the status rule for any k. Those links must lock within the sweep's lock time,
+// first from power-up with their forwarded clocks held until the design answers, so that the
+// sweep starts from a known time, and again after their clocks stop for 30 us. After each lock
+// the design must report it to the MAC, the MAC must stop training, and after the relock every
+// port of those links must get a dynamic map within ten frames.
+Task<void> training_status_lock(Bench &bench) {
+    Log &log = Log::get();
+    QspiHost &host = *bench.host;
+    if (!kNamedProbes) {
+        log.error("training_status_lock reads the lock probe, which the netlist build ties to 0");
+        co_return;
+    }
+    std::vector<int> spaced;
+    for (int m = 0; m < dba::kLinks; ++m)
+        if (bench.macs[m]->training_status() > 0)
+            spaced.push_back(m);
+    if (spaced.empty()) {
+        log.error("training_status_lock needs +linkM_training_status=k on at least one link");
+        co_return;
+    }
+    const Time allowed = kClockPresent + kLockAfterSweepStart;
+    const Time watched = 400 * kUs;
+
+    // dynamic maps of the spaced links at the MAC
+    auto dynamic = std::make_shared<std::array<std::vector<Time>, dba::kPorts>>();
+    for (int m : spaced) {
+        Mac &mac = *bench.macs[m];
+        auto previous = mac.on_map;
+        mac.on_map = [previous, dynamic](const ReceivedMap &map) {
+            previous(map);
+            if (map.header.mode == 0)
+                (*dynamic)[4 * map.link + map.local_port].push_back(map.last_word);
+        };
+    }
+
+    // lock, LINK_STATUS, rx_locked = 1 at the MAC and the end of its training
+    std::array<uint64_t, dba::kLinks> training_left{};
+    std::array<Time, dba::kLinks> lock_at{};
+    auto come_up = [&](const char *after) -> Task<bool> {
+        Time start = bench.kernel.now();
+        for (int m : spaced)
+            bench.macs[m]->stop_clock(false);
+        std::array<Time, dba::kLinks> locked = co_await lock_times(bench, spaced, start, watched);
+        bool up = true;
+        for (int m : spaced) {
+            uint32_t k = bench.macs[m]->training_status();
+            if (locked[m] == 0) {
+                log.error("link %d: lock timeout, not locked %.2f us after its clock %s with a status word every %u "
+                          "words of training, %.2f us allowed",
+                          m, us(watched), after, k, us(allowed));
+                up = false;
+            } else if (locked[m] > allowed + kLockCrossing) {
+                log.error("link %d: lock timeout, locked %.2f us after its clock %s with a status word every %u "
+                          "words of training, %.2f us allowed",
+                          m, us(locked[m]), after, k, us(allowed));
+            } else {
+                log.note("link %d: locked %.2f us after its clock %s with a status word every %u words of "
+                         "training, %.2f us allowed",
+                         m, us(locked[m]), after, k, us(allowed));
+            }
+            lock_at[m] = start + locked[m];
+        }
+        uint32_t status = co_await host.read_one(reg::kLinkStatus);
+        for (int m : spaced)
+            if (!((status >> m) & 1))
+                log.error("link %d: LINK_STATUS reads 0x%02x, bit %d clear", m, status & 0x77, m);
+        if (!up)
+            co_return false;
+
+        // the design sends a status word at least once in every 256 words
+        Time limit = bench.kernel.now() + 256 * kWord + kLockCrossing;
+        for (int m : spaced) {
+            Mac &mac = *bench.macs[m];
+            while (!mac.peer_locked() && bench.kernel.now() < limit)
+                co_await bench.kernel.delay(kNs * 50);
+            if (!mac.peer_locked())
+                log.error("link %d: no status word with rx_locked = 1 reached the MAC within 256 words of the lock",
+                          m);
+            training_left[m] = mac.counters.training_sent;
+        }
+        co_return true;
+    };
+
+    // power-up
+    for (int m : spaced)
+        bench.macs[m]->stop_clock(true);
+    if (!co_await bench.power_up())
+        co_return;
+    if (!co_await come_up("started")) {
+        bench.kernel.stop();
+        co_return;
+    }
+    if (!co_await bench.bring_up())
+        co_return;
+    co_await bench.frames(4);
+    for (int m : spaced) {
+        if (bench.macs[m]->counters.training_sent != training_left[m])
+            log.error("link %d: the MAC sent %" PRIu64 " training words after the design reported its lock", m,
+                      bench.macs[m]->counters.training_sent - training_left[m]);
+        for (int q = 0; q < 4; ++q)
+            if ((*dynamic)[4 * m + q].empty())
+                log.error("port %d: no dynamic map after power-up", 4 * m + q);
+    }
+
+    // clocks stopped, and the MACs train once the design's status words report the loss
+    for (int m : spaced) {
+        bench.board->loss_begin(m);
+        bench.macs[m]->stop_clock(true);
+    }
+    co_await bench.kernel.delay(30 * kUs);
+    for (int m : spaced)
+        if (bench.macs[m]->peer_locked())
+            log.error("link %d: the MAC still sees the design's receiver locked after 30 us without a clock", m);
+    if (!co_await come_up("returned")) {
+        bench.kernel.stop();
+        co_return;
+    }
+
+    co_await bench.frames(11);
+    for (int m : spaced) {
+        if (bench.macs[m]->counters.training_sent != training_left[m])
+            log.error("link %d: the MAC sent %" PRIu64 " training words after the design reported its relock", m,
+                      bench.macs[m]->counters.training_sent - training_left[m]);
+        for (int q = 0; q < 4; ++q) {
+            int port = 4 * m + q;
+            const std::vector<Time> &arrivals = (*dynamic)[port];
+            auto first = std::find_if(arrivals.begin(), arrivals.end(), [&](Time t) { return t > lock_at[m]; });
+            if (first == arrivals.end() || *first > lock_at[m] + 10 * bench.frame())
+                log.error("port %d: no dynamic map within ten frames of the relock", port);
+            else
+                log.note("port %d: first dynamic map %.2f us after the relock", port, us(*first - lock_at[m]));
+        }
+    }
+    co_await check_registers(bench, false);
+}
+
 }
 
 void add_fault_tests(std::map<std::string, TestBody> &registry) {
     registry["statistics_totals"] = statistics_totals;
     registry["marker_path"] = marker_path;
     registry["receiver_lock_time"] = receiver_lock_time;
+    registry["training_status_lock"] = training_status_lock;
 }
 
 }

@@ -32,7 +32,8 @@ Each MAC follows the interface specification. Its transmitter sends training
 while the last status word from the design reports loss
 (`+mac_training=own_or_peer` also trains while its own receiver is out of
 lock, the rule of an earlier draft), a status word
-every 128 words (256 in `status_cadence`), a marker at every boundary of each
+every 128 words (256 in `status_cadence`, and every k words while it trains with
+`+linkM_training_status=k`), a marker at every boundary of each
 port and the reports of window N only after marker N. Reports not sent before
 the next marker of their port are dropped and counted. After a marker that is
 lost or held, the reports of the port wait 6 µs, because the design rejects a
@@ -162,6 +163,7 @@ of `tb-full`.
 | `+host_read_context=C`, `+host_read_half=H` | context and report half of those reads (0, 0) |
 | `+trace_sweeps` | full length: a line at the start and end of every bank sweep of a lane |
 | `+resets=LIST` | resets of `reset_each_domain`: engine, receiver, transmitter, pin |
+| `+linkM_training_status=k` | the MAC of link M sends a status word every k words (2 to 256) while it trains, so k − 1 training words lie between two status words |
 | `+quiet`, `+error_limit=N` | less output |
 | `+late_frames=N` | deadline_misses: frames measured with the lead raised (3) |
 | `+marker_path_ns=T`, `+arrival_path_ns=T` | marker_path: the marker path and the arrival path of the deadline budget in ns (273.334, 262.223), planted shorter by marker_path_short and arrival_path_short |
@@ -245,6 +247,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | statistics_totals | tb_basic | between two reads of each port's counters in the quiet part of its frame, GRANTED_WORDS moves by the sum of the grants of the maps the MAC received and IDLE_WORDS by the capacity less each map's end |
 | marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. The first marker of a link arrives at the scheduler within the arrival path of the deadline budget after its boundary and the k-th within k − 1 words more, ingest takes the first marker of a link within the marker path and the k-th within k − 1 holds more, the first window of a link closes within the arrival path and the guard time, and every window within the arrival path and three words by its marker, and within those and the guard time by its flywheel, each plus the 18 cycles of the visit; no marker is taken by ingest before its arrival reaches the scheduler |
 | receiver_lock_time | tb_basic | the receiver of link 1 loses lock on errors and locks within the interface chapter's 159.3 µs after the MAC's training resumes; the clock of link 2 stops for 30 µs and its receiver locks within 3.0 + 80.2 µs after the clock returns with training |
+| training_status_8, training_status_32, training_status_40, training_status_16, training_status_all_links | tb_basic | the MAC sends a status word every 8, 32, 40 or 16 words while it trains, on one link, or every 8, 16 and 32 words on links 0, 1 and 2. The forwarded clocks of those links start when the ID register reads and stop for 30 µs four frames after provisioning. After each start the receiver must lock within the interface chapter's 3.0 + 80.2 µs, LINK_STATUS must show it, a status word with rx_locked = 1 must reach the MAC within 256 words, and the MAC must send no more training words. After the relock every port of the link must get a dynamic map within ten frames. training_status_8 and training_status_32 are listed misses |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |
 | full_stagger_report_hold, full_stagger_2us_report_hold | tb_full_stagger | the staggered case with the report rows held: every MAC sends the report of slot 5 of its local port 0 as each of the 128 words after a marker, so that ingest writes that row in every cycle of its drains, and the host reads the row of port 0 in the open half at the QSPI bound. A read that ingest holds may still be busy at the next TABLE_CMD, so these runs only require every read granted to have been commanded. Run at a stagger of 0.1 µs and of 2 µs, where the full-length runs show the budget's staggered case |
