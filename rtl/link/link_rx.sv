@@ -251,7 +251,7 @@ module link_rx
 
   assign training_expected = training_payload(word_q[75:72]);
 
-  logic       seq_ok, is_accepted, is_status, is_quiet, first_word, training_good;
+  logic       seq_ok, is_accepted, is_status, is_quiet, first_word, training_good, status_good;
   logic [3:0] expected;
   logic [5:0] good_words;
 
@@ -274,6 +274,7 @@ module link_rx
     training_match[4] <= word_q[79:76] == WORD_TRAINING;
     first_word        <= good_words == '0;
     training_good     <= training_match == '1 && (first_word || seq_ok);
+    status_good       <= is_status && (first_word || seq_ok);
   end
 
   word_type_t  kind;
@@ -571,6 +572,8 @@ module link_rx
         // 32 training words in a row with good check bytes and sequence
         // A lock on the last word of an attempt wins over the attempt's end, so
         // that locked is never set on the way back to a sweep.
+        // A status word in sequence neither adds to the run nor breaks it, because
+        // a peer may send one more often than every 32 words.
         S_LOCKING:
           if (checked_valid) begin
             attempt_words <= attempt_words + 1'b1;
@@ -583,7 +586,7 @@ module link_rx
                 state  <= S_LOCKED;
                 locked <= 1'b1;
               end
-            end else begin
+            end else if (!crc_ok || !status_good) begin
               good_words <= '0;
               if (!crc_ok)
                 attempt_failures <= attempt_failures + 1'b1;
