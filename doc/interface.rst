@@ -245,20 +245,23 @@ other word.
 Lock and loss
 ~~~~~~~~~~~~~
 
-A receiver out of lock slips each lane's bits and beats, lines up the lanes
-and then checks the words that arrive. A word passes the training check when
-its CRC-8 is good, its type is training, its payload is the training payload of
-its own seq, and its seq is the previous word's plus one (any seq for the first
-word of a run). The receiver declares lock when 32 consecutive words pass. Any
-other word, a status word included, starts the run again. An attempt is given
-up at the first word after 15 words with a bad CRC-8, and at its 1,024th word
-at the latest, and the receiver then starts a new sweep. It declares loss when
-8 words within any 256 fail the CRC-8 check, when a word that passes the check
-has a seq other than the last good word's seq plus the number of words received
-since, or when the forwarded clock stops. The clock is taken as stopped when
-the activity monitor sees no toggle in 64 engine cycles (0.71 µs). Words from
-a receiver out of lock are never passed on. Ingest drops all words after a lock until the first frame
-marker of the link.
+A receiver out of lock slips each lane's bits and beats, lines up the lanes and
+then checks the words that arrive. A word passes the training check when its
+CRC-8 is good, its type is training, its payload is the training payload of its
+own seq, and its seq is the previous word's plus one (any seq for the first
+word of a run). The receiver declares lock when 32 training words in a row
+pass. A status word whose CRC-8 is good and whose seq is the previous word's
+plus one (any seq at the start of a run) neither passes nor breaks the run, and
+the next training word is checked against its seq. Any other word starts the
+run again. Every word counts toward the attempt, status words included. An
+attempt is given up at the first word after 15 words with a bad CRC-8, and at
+its 1,024th word at the latest, and the receiver then starts a new sweep. It
+declares loss when 8 words within any 256 fail the CRC-8 check, when a word
+that passes the check has a seq other than the last good word's seq plus the
+number of words received since, or when the forwarded clock stops. The clock is
+taken as stopped when the activity monitor sees no toggle in 64 engine cycles
+(0.71 µs). Words from a receiver out of lock are never passed on. Ingest drops
+all words after a lock until the first frame marker of the link.
 
 Loss of link M puts ports 4M to 4M + 3 into static mode after link loss at their
 next computation. Their flywheels go on closing windows at the last measured
@@ -269,7 +272,9 @@ sweep that sees training words throughout. It sweeps every lane's DELAYF
 through its 128 taps, measuring each tap for 64 beats after 16 beats of
 settling, then moves each lane to the centre of its longest run of good taps,
 measures there once more, deskews the lanes and waits for 32 training words in
-a row.
+a row. The figures hold for a peer that sends at least 8 training words between
+two status words, so that at most 4 status words arrive before the 32nd
+training word of the run. Each further status word adds 5 receive cycles.
 
 .. table:: Receiver lock sequence
 
@@ -279,8 +284,8 @@ a row.
    sweep of 128 taps, 84 cycles each, 4 per move and load    11,264          75.09
    load and move to the eye centre, at most 128 steps of 4   516             3.44
    check at the centre, deskew                               88              0.59
-   32 training words in a row, at most                       164             1.09
-   lock after the start of a sweep                           12,032          80.21
+   32 training words and 4 status words, at most             184             1.23
+   lock after the start of a sweep                           12,052          80.35
    ========================================================  ==============  ========
 
 A sweep starts when the receiver leaves reset, about 3.0 µs after a stopped
@@ -289,8 +294,8 @@ reset synchronizer), or at once after a loss on errors. A receiver that lost
 lock on errors may sweep while the MAC still sends other words, until a status
 word tells the MAC of the loss. Training that resumes during a sweep can cost
 the rest of that sweep and the check that follows it, at most 11,868 cycles,
-so on a link without bit errors a receiver locks within 23,900 receive cycles
-(159.3 µs) after training resumes, and within 80.2 µs after the start of a
+so on a link without bit errors a receiver locks within 23,920 receive cycles
+(159.5 µs) after training resumes, and within 80.35 µs after the start of a
 sweep that sees training throughout.
 
 After relock, each port stays static after link loss until its own first marker.
@@ -335,7 +340,7 @@ A receiver that cannot lock reports it as follows:
   link is down.
 
 The host tells such a link from a slow one by the lock time, since a receiver
-without bit errors locks within 159.3 µs after training resumes.
+without bit errors locks within 159.5 µs after training resumes.
 
 QSPI host port
 --------------
