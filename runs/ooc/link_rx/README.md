@@ -352,6 +352,34 @@ LUT4), and its seed 2 was not run. Neither change was placed and routed in the
 whole design, so whether rx_sclk now keeps its margin on every seed is not
 shown.
 
+## Status words during lock
+
+A status word whose CRC-8 and seq are good now holds the run of training words
+in S_LOCKING instead of starting it again (interface chapter, Lock and loss).
+The change adds one flop (`status_good`, registered beside `training_good`)
+and a term in the clear of `good_words`. Out of context at 200 MHz,
+`ooc-link_rx` of `tests/unit_rtl/link/Makefile`, seeds 1 and 2 side by side:
+
+| Seed | Seq on every lane (91984a1) | Status words hold the run (7d544b1) |
+|---|---|---|
+| 1 | 266.81 MHz | 262.81 MHz |
+| 2 | 254.00 MHz | 279.72 MHz |
+
+```
+seed 1  Info:   clk-to-q  0.40  0.40 Source key_TRELLIS_FF_Q_19.Q
+        Info:      setup  0.00  3.81 Source hits_TRELLIS_FF_Q_7.CE
+        Info: 1.12 ns logic, 2.69 ns routing
+seed 2  Info:   clk-to-q  0.40  0.40 Source key_TRELLIS_FF_Q_9.Q
+        Info:      setup  0.00  3.58 Source hits_TRELLIS_FF_Q_3.CE
+        Info: 1.12 ns logic, 2.46 ns routing
+```
+
+The worst path of both seeds is the tap measurement, where a lane's key is
+compared with the match into the hit counter's clock enable, four LUTs. No path
+of the lock attempt is among the worst. The unit packs 1,045 LUT4 and 1,304
+flip-flops (1,035 and 1,303 before). The whole design was not synthesized or
+placed and routed with the change, and hold was not checked.
+
 ## Utilization
 
 | Unit | LUT4 | DFF | DP16KD |
