@@ -272,9 +272,11 @@ sweep that sees training words throughout. It sweeps every lane's DELAYF
 through its 128 taps, measuring each tap for 64 beats after 16 beats of
 settling, then moves each lane to the centre of its longest run of good taps,
 measures there once more, deskews the lanes and waits for 32 training words in
-a row. The figures hold for a peer that sends at least 8 training words between
-two status words, so that at most 4 status words arrive before the 32nd
-training word of the run. Each further status word adds 5 receive cycles.
+a row. The figures allow for a first word that fails because it was assembled
+across the deskew, and for 5 status words before the 32nd training word of the
+run: 4 from a peer that sends at least 8 training words between two status
+words, and one that the peer sends when its own receiver locks. Each further
+status word adds 5 receive cycles.
 
 .. table:: Receiver lock sequence
 
@@ -284,8 +286,8 @@ training word of the run. Each further status word adds 5 receive cycles.
    sweep of 128 taps, 84 cycles each, 4 per move and load    11,264          75.09
    load and move to the eye centre, at most 128 steps of 4   516             3.44
    check at the centre, deskew                               88              0.59
-   32 training words and 4 status words, at most             184             1.23
-   lock after the start of a sweep                           12,052          80.35
+   one bad word, 32 training and 5 status words, at most     194             1.29
+   lock after the start of a sweep                           12,062          80.41
    ========================================================  ==============  ========
 
 A sweep starts when the receiver leaves reset, about 3.0 µs after a stopped
@@ -294,8 +296,8 @@ reset synchronizer), or at once after a loss on errors. A receiver that lost
 lock on errors may sweep while the MAC still sends other words, until a status
 word tells the MAC of the loss. Training that resumes during a sweep can cost
 the rest of that sweep and the check that follows it, at most 11,868 cycles,
-so on a link without bit errors a receiver locks within 23,920 receive cycles
-(159.5 µs) after training resumes, and within 80.35 µs after the start of a
+so on a link without bit errors a receiver locks within 23,930 receive cycles
+(159.5 µs) after training resumes, and within 80.4 µs after the start of a
 sweep that sees training throughout.
 
 After relock, each port stays static after link loss until its own first marker.
