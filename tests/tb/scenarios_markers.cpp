@@ -491,6 +491,152 @@ Task<void> stale_marker(Bench &bench) {
     co_await check_registers(bench, false);
 }
 
+// window closes of one port as the close probe shows them, until a time
+Task<void> record_closes(Bench *bench, int port, Time until, std::shared_ptr<std::vector<Time>> closes) {
+    uint64_t last = probe_word(bench->top.probe_close_time, port);
+    while (bench->kernel.now() < until) {
+        co_await bench->kernel.delay(50 * kNs);
+        uint64_t seen = probe_word(bench->top.probe_close_time, port);
+        if (seen != last)
+            closes->push_back(static_cast<Time>(seen));
+        last = seen;
+    }
+}
+
+// Port 10 sweeps 512 slots, about 17.6 us. Right after its marker K the MAC sends markers K + 1
+// to K + 4 in the next four words, and from then on K + 5, K + 6 and so on at its boundaries.
+// Windows K - 1 to K + 7 carry no reports, so whether the design computes or drops them leaves
+// the model's state as it was, and the maps of frames K + 1 to K + 8 may be missing or late.
+// From boundary K + 8 on, three frames after the first regular marker (+settle_frames), the
+// port must be back in step: every map of frame F + 2 reaches the MAC after the MAC has closed
+// window F, one map in every frame, the windows close one MAC frame apart, and DEADLINE_MISSES
+// stays put.
+Task<void> marker_burst_back_in_step(Bench &bench) {
+    Log &log = Log::get();
+    const int port = static_cast<int>(bench.options.number("port", 10));
+    const int q = port % 4;
+    Mac &mac = *bench.macs[port / 4];
+    const auto extra = static_cast<uint32_t>(bench.options.number("burst_markers", 4));
+    const auto settle = static_cast<uint32_t>(bench.options.number("settle_frames", 3));
+    const auto measured = static_cast<uint32_t>(bench.setup.frames);
+    co_await bench.start();
+    co_await bench.frames(3);
+    if (bench.board->state(port).config.n != dba::kSlots)
+        log.error("port %d has %u slots, the case must give it 512", port, bench.board->state(port).config.n);
+
+    // window K - 1 carries no reports either, so that its computation takes as long as the empty ones after it
+    co_await bench.kernel.until(bench.mid_frame(port, 0.5));
+    const uint32_t k = mac.current_frame(q) + 2;
+    const uint32_t in_step = k + extra + 1 + settle;
+    for (uint32_t window = k - 1; frames_after(window, in_step) < 0; ++window)
+        mac.mute_window(q, window);
+    for (uint32_t frame = k + 1; frames_after(frame, in_step) <= 0; ++frame)
+        bench.board->excuse_frame(port, frame);
+    bench.board->allow_late(port, true);
+
+    // the extra markers follow marker K, and the MAC's frame numbers skip past them
+    auto sent = std::make_shared<Time>(kNever);
+    Mac *own = &mac;
+    auto previous_marker = mac.on_marker;
+    mac.on_marker = [=](int m, int local, uint32_t f) {
+        previous_marker(m, local, f);
+        if (local != q || f != k || *sent != kNever)
+            return;
+        for (uint32_t j = 1; j <= extra; ++j) {
+            Mac::RawWord early;
+            early.type = static_cast<uint8_t>(dba::WordType::marker);
+            early.payload = dba::pack_marker(static_cast<uint8_t>(q), k + j);
+            own->send_raw(early);
+        }
+        own->skip_frames(q, extra);
+        *sent = own->last_boundary(q);
+    };
+    Time limit = bench.kernel.now() + 2 * bench.frame();
+    while (*sent == kNever && bench.kernel.now() < limit)
+        co_await bench.kernel.delay(kUs / 10);
+    co_await bench.kernel.delay(kUs);
+    mac.on_marker = previous_marker;
+    if (*sent == kNever || mac.raw_pending() != 0) {
+        log.error("port %d: marker %u or the %u markers after it were never sent", port, k, extra);
+        co_return;
+    }
+    log.note("port %d: marker %u at %.3f us, markers %u to %u in the next words", port, k,
+             us(static_cast<int64_t>(*sent)), k + 1, k + extra);
+
+    // maps by the MAC frame in which they arrive, checked as they come from boundary K + 8 on
+    auto arrived = std::make_shared<std::map<uint32_t, std::vector<uint32_t>>>();
+    auto checking = std::make_shared<bool>(false);
+    auto previous_map = mac.on_map;
+    mac.on_map = [=](const ReceivedMap &map) {
+        if (map.local_port == q && *checking) {
+            uint32_t current = own->current_frame(q);
+            (*arrived)[current].push_back(map.header.frame);
+            if (frames_after(map.header.frame, current) > 1)
+                Log::get().error("port %d: map of frame %u reached the MAC in frame %u, so it comes from window %u, "
+                                 "which the MAC has not closed (a lead of %d frames, 1 expected)",
+                                 port, map.header.frame, current, map.header.frame - 2,
+                                 frames_after(map.header.frame, current));
+        }
+        previous_map(map);
+    };
+
+    while (frames_after(in_step, mac.current_frame(q)) > 0)
+        co_await bench.kernel.delay(kUs / 10);
+    *checking = true;
+    bench.board->allow_late(port, false);
+    const Time start = mac.last_boundary(q);
+    const Time end = start + static_cast<Time>(measured) * bench.frame() + bench.frame() / 2;
+    auto closes = std::make_shared<std::vector<Time>>();
+    bench.kernel.spawn(record_closes(&bench, port, end, closes));
+    co_await bench.kernel.delay(bench.frame() / 4);
+    uint32_t misses_before = co_await deadline_misses(bench, port);
+
+    co_await bench.kernel.until(end);
+    *checking = false;
+    mac.on_map = previous_map;
+    uint32_t misses = co_await deadline_misses(bench, port) - misses_before;
+
+    // one map in every frame, of the frame after it
+    for (uint32_t frame = in_step; frame != in_step + measured; ++frame) {
+        auto found = arrived->find(frame);
+        size_t count = found == arrived->end() ? 0 : found->second.size();
+        if (count != 1 || found->second.front() != frame + 1)
+            log.error("port %d: %zu maps reached the MAC in frame %u, one map of frame %u expected", port, count,
+                      frame, frame + 1);
+    }
+
+    // regular markers close the windows on arrival, so the closes are a MAC frame apart
+    const double frame_ps = mac.frame_ps();
+    size_t wrong = 0;
+    double closest = 1e18, farthest = 0;
+    for (size_t j = 1; j < closes->size(); ++j) {
+        double spacing = static_cast<double>((*closes)[j] - (*closes)[j - 1]);
+        closest = std::min(closest, spacing);
+        farthest = std::max(farthest, spacing);
+        if (std::abs(spacing - frame_ps) > 0.5 * kUs)
+            ++wrong;
+    }
+    log.note("port %d: %zu window closes from boundary %u on, %.3f to %.3f us apart, the MAC's frame is %.3f us",
+             port, closes->size(), in_step, closest / 1e6, farthest / 1e6, frame_ps / 1e6);
+    if (closes->size() < measured)
+        log.error("port %d: %zu window closes in %u frames of the MAC", port, closes->size(), measured);
+    else if (wrong > 0)
+        log.error("port %d: %zu of %zu window closes not one MAC frame (%.3f us) after the one before, %.3f to "
+                  "%.3f us apart, so the flywheel does not run at the MAC's period",
+                  port, wrong, closes->size() - 1, frame_ps / 1e6, closest / 1e6, farthest / 1e6);
+    if (misses != 0)
+        log.error("port %d: DEADLINE_MISSES moved by %u after the port was back in step", port, misses);
+
+    // ports static by host are sent no report requests
+    std::array<uint32_t, dba::kPorts> expected{};
+    expected[port] = co_await deadline_misses(bench, port);
+    RegisterExpect expect;
+    expect.misses = &expected;
+    for (int p = 0; p < dba::kPorts; ++p)
+        if (bench.setup.ports[p].config.static_mode)
+            expect.reporting_ports &= ~(1u << p);
+    co_await check_registers(bench, false, -1, expect);
+}
 }
 
 void add_marker_tests(std::map<std::string, TestBody> &registry) {
@@ -501,6 +647,7 @@ void add_marker_tests(std::map<std::string, TestBody> &registry) {
     registry["lost_marker_after_reset"] = lost_marker_after_reset;
     registry["reset_engine_markers_live"] = reset_engine_markers_live;
     registry["stale_marker"] = stale_marker;
+    registry["marker_burst_back_in_step"] = marker_burst_back_in_step;
 }
 
 }

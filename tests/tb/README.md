@@ -181,6 +181,7 @@ of `tb-full`.
 | `+loss_link=M`, `+loss_after=F`, `+loss_frames=N` | full length: the forwarded clock of link M stops F frames (6) into the measured frames, at 0.4 of its ports' frame, for N frames (4) |
 | `+rejoin_frames=N`, `+static_offset=W` | full length with a loss: frames allowed from the relock to the first map that is not static after loss (10), and words added to every grant of the provisioned static map that the maps are checked against (0) |
 | `+fill_frames=N`, `+pass3_cut_us=T` | lb_engine_reset_mid_pass: frames before the cut (4) and the reset this long after port 0's boundary (15.5 µs) |
+| `+port=P`, `+burst_markers=N`, `+settle_frames=N` | marker_burst_back_in_step: the port (10), the markers sent after marker K (4), and the frames after the first regular marker before the checks start (3) |
 
 `TB_THREADS` and `TB_COVERAGE=1` pass `--threads` and line and toggle coverage
 to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
@@ -280,6 +281,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | reset_engine_markers_before, _after, _between | tb_basic | engine resets released around one boundary's markers |
 | stale_marker, stale_marker_after_wrap | tb_basic, tb_wrap | a repeated old marker, also across the wrap of the frame number, keeps the open window's reports |
 | marker_short_frame, marker_burst | tb_markers | one or two extra markers of port 0 must not delay the other ports of link 0 (listed misses) |
+| marker_burst_back_in_step, marker_burst_back_in_step_125us | tb_burst_resync | port 10 (512 slots) gets markers K + 1 to K + 4 in the four words after marker K, and K + 5 on at its boundaries, with windows K − 1 to K + 7 muted. From boundary K + 8 on, every map must reach the MAC after the MAC has closed its window, one map in each frame, the windows must close one MAC frame apart and DEADLINE_MISSES must not move. The 125 µs entry is in the full group. Whether the burst's markers are rejected depends on their phase against the port's visits, which the case sets by the clock offset of link 2 and no check sees (listed miss) |
 | full_lb_loss_right_reference, full_lb_loss_right | tb_full_lb_loss_right | link 2 lost 106 µs ahead of the others with lanes skewed, against a run without the loss |
 | full_lb_loss_skip_static, _late_relock, _drop_static, _drop_report, full_lb_figure_untimed, full_lb_loss_outlasts | tb_full_lb_loss | planted faults of the MAC model (`+mac_fault`) and a loss longer than the run, each caught by its own check |
 | pll_check | | PLL model frequencies, phases and edge order |
