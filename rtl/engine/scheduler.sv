@@ -76,6 +76,7 @@ module scheduler
   typedef struct packed {
     logic [31:0] frame;
     cycle_time_t arrival;
+    logic        dated;
     logic        up;
   } capture_t;
 
@@ -175,7 +176,7 @@ module scheduler
 
     always_ff @(posedge clk)
       if (arrival_valid[m] && !refused)
-        capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, up: link_up[m]};
+        capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, dated: 1'b1, up: link_up[m]};
 
     assign capture_read[m] = capture_ram[{visit[1:0], head[visit[1:0]]}];
   end
@@ -260,9 +261,10 @@ module scheduler
     s1_capture <= capture_read[visit[3:2]];
     s1_marker  <= (arrival_pending[visit] && !(waits_ingest[visit] && !arrival_full[visit]))
                   || (late_arrival[visit] && taken[visit]);
-    // a rejected arrival is handled when ingest has taken its marker, dated by this visit
+    // A rejected arrival is handled when ingest has taken its marker, at the time of this visit.
+    // That time follows ingest's holds, not the MAC's boundary, so it gives the flywheel no period.
     if (late_arrival[visit])
-      s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, up: link_up[visit[3:2]]};
+      s1_capture <= '{frame: taken_frame[visit[3:2]], arrival: now, dated: 1'b0, up: link_up[visit[3:2]]};
     s1_taken   <= taken[visit];
     s1_half_read <= half_read[visit];
     s1_lead    <= lead_time[visit];
@@ -337,7 +339,7 @@ module scheduler
     automatic logic        up       = link_up[s3_port[3:2]];
     automatic logic        apply    = s3_taken && (behind[s3_port] || !up);
     automatic logic        fire     = !s3_marker && s3_due && !s3_taken && !behind[s3_port];
-    automatic logic        sample   = s3_marker && s3_next && s3_state.anchored
+    automatic logic        sample   = s3_marker && s3_next && s3_state.anchored && s3_capture.dated
                                       && !s3_elapsed[16] && s3_elapsed > 17'(GUARD);
     // a new period must be near the old one, or the third of three outliers that agree with each
     // other, so that a single odd marker cannot move the flywheel
@@ -423,8 +425,9 @@ module scheduler
     end
     if (s5_event) begin
       s5_next.synced   = 1'b1;
-      // a marker that only corrects the phase came late, so the next period is not measured from it
-      s5_next.anchored = s5_marker && s5_kind != PHASE;
+      // A marker that only corrects the phase came late, and an undated one came at a visit, so the
+      // next period is measured from neither.
+      s5_next.anchored = s5_marker && s5_kind != PHASE && s5_capture.dated;
       s5_next.boundary = s5_base;
       if (s5_marker)
         s5_next.rejoined = s5_up;
