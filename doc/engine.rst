@@ -680,9 +680,19 @@ has arrived has not been taken by ingest. The scheduler then opens ingest's
 next window and requests its clear itself. A window that a flywheel closes
 while ingest holds the link loses the reports sent before its boundary that are
 still queued behind the hold, because ingest rejects them as reports of a
-closed window. The period is taken from the first two markers after reset.
-Later measurements within 1/16 of the period move it an eighth of the way, and
-an outlier replaces it only when three outliers agree.
+closed window.
+
+The flywheel measures its period only from arrivals dated as they came. A
+sample is the time from an arrival that closed or resynchronized a window to
+the next arrival of the port, when that arrival closes the window that the
+first one opened and comes more than the guard time and less than 2^16 engine
+cycles later. A marker that only corrects the phase came late, and a window
+that the flywheel closes has no arrival, so neither starts a sample. A
+rejected arrival is timed by a visit, which follows ingest's holds and not the
+MAC's boundaries, so it neither ends a sample nor starts one (Rejected
+arrivals). The first sample after reset sets the period.
+A later sample within 1/16 of the period moves it an eighth of the way, and an
+outlier replaces it only when three outliers agree.
 
 A window that closes while the previous window of the port is still waiting for
 a lane drops the previous window. A dynamic window that waits for ingest to
@@ -739,12 +749,12 @@ one that closed it, and a flywheel closes no window while a rejected arrival
 waits for ingest. The scheduler sees the rejected marker when ingest takes it.
 At the first visit of the port after that, once every arrival that the port
 stored has been visited and every marker before it applied, the scheduler
-handles the taken marker as an arrival dated by that visit, as given in the
+handles the taken marker as an arrival timed by that visit, as given in the
 marker handling table, and applies it to ingest's window in the same visit. The
 scheduler's window therefore never falls behind ingest's, and a window that
 still waits for a lane on the half that the marker's clear empties is dropped
 by the close first, or the clear waits for its computation. The flywheel takes
-its phase, and possibly a period sample, from the time of that visit.
+its phase from the time of that visit, but never a period sample.
 
 No counter counts a rejected arrival. The windows that the close drops count in
 DEADLINE_MISSES as the deadline misses table gives. A link loss clears the
