@@ -76,6 +76,12 @@ module scheduler
   typedef struct packed {
     logic [31:0] frame;
     cycle_time_t arrival;
+    logic        up;
+  } entry_t;
+
+  typedef struct packed {
+    logic [31:0] frame;
+    cycle_time_t arrival;
     logic        dated;
     logic        up;
   } capture_t;
@@ -157,7 +163,8 @@ module scheduler
   logic [3:0]              visit;
 
   for (genvar m = 0; m < LINKS; m++) begin : g_capture
-    capture_t   capture_ram [0:7];
+    entry_t     capture_ram [0:7];
+    entry_t     entry;
     logic [3:0] head, pending;
     logic       slot;
 
@@ -176,9 +183,11 @@ module scheduler
 
     always_ff @(posedge clk)
       if (arrival_valid[m] && !refused)
-        capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, dated: 1'b1, up: link_up[m]};
+        capture_ram[{arrival_port[m], slot}] <= '{frame: arrival_frame[m], arrival: now, up: link_up[m]};
 
-    assign capture_read[m] = capture_ram[{visit[1:0], head[visit[1:0]]}];
+    // every stored arrival is dated as it came
+    assign entry           = capture_ram[{visit[1:0], head[visit[1:0]]}];
+    assign capture_read[m] = '{frame: entry.frame, arrival: entry.arrival, dated: 1'b1, up: entry.up};
   end
 
   // The marker that ingest takes waits for its visit too. Ingest holds its link after a marker
