@@ -382,3 +382,68 @@ window's close to its dispatch and 7 from a lane's end to its next dispatch.
 Not checked here: the whole design placed and routed with this change, so
 whether the placer now keeps the first choice and `chosen` beside the live
 check is not known, and seeds 3 and 4 out of context.
+
+## Period samples from dated arrivals only
+
+Each capture now carries a flag that says whether its arrival time was taken
+as the marker came. The flag is 0 only for a rejected arrival that a visit
+times, and stage 4 takes no period sample, and stage 6 sets no anchor, from
+such a capture. The flag is formed at the capture RAM's read, so the RAM keeps
+its width, and it adds one bit to the capture registers of stages 1 to 5.
+
+Seeds 1 to 4 were routed three at a time (`make -j3 -f
+tests/unit_rtl/sched/sched.mk ooc-scheduler SEEDS="2 3 4"`, seed 1 alone),
+and seeds 5 to 8 one at a time. The parent, commit 2dc5445, was routed on the
+same seeds with the same commands from a copy of its tree.
+
+A first version stored the flag in the capture RAM as a constant 1. Its seed 2
+missed the target on the capture read, from `arrival_head` through the RAM's
+read address and the link select into `s1_capture`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source arrival_head_TRELLIS_FF_Q_3.Q
+Info:    routing  2.34  4.00 Net g_capture[0].capture_ram.0.6_RAD_LUT4_Z_D[1] (58,24) -> (37,5)
+Info:      setup  0.00  8.42 Source s1_capture_TRELLIS_FF_Q_21.DI
+Info: 1.48 ns logic, 6.94 ns routing
+ERROR: Max frequency for clock 'clk': 118.82 MHz (FAIL at 120.00 MHz)
+```
+
+The parent ends on the same path on seed 1 at 7.69 ns, with the same eight
+LUT levels and 6.21 ns of routing. The final version keeps the flag out of
+the RAM.
+
+| Seed | Parent (MHz) | Flag in the RAM (MHz) | Final (MHz) |
+|---|---|---|---|
+| 1 | 130.01 | 123.03 | 127.88 |
+| 2 | 128.39 | 118.82 | 127.53 |
+| 3 | 134.50 | 130.36 | 128.25 |
+| 4 | 130.07 | | 123.23 |
+| 5 | 125.28 | | 129.79 |
+| 6 | 124.86 | | 128.01 |
+| 7 | 137.31 | | 134.79 |
+| 8 | 126.94 | | 126.81 |
+
+Over the eight seeds the parent averages 129.67 MHz and the final version
+128.29 MHz, and their slowest seeds give 124.86 and 123.23 MHz. No final seed
+ends on a path through the flag. Seeds 1 and 2 end on the arrival counters
+(`ready` and `visit` into `needed` and `incomplete`), seed 3 on the key's count
+of later maps, and seed 4 on the capture read:
+
+```
+Info:   clk-to-q  0.40  0.40 Source visit_TRELLIS_FF_Q_1.Q
+Info:    routing  1.84  7.82 Net arrival_pop_LUT4_Z_9_C_LUT4_D_Z_LUT4_D_Z[2] (34,13) -> (58,7)
+Info:      setup  0.00  8.11 Source s1_capture_TRELLIS_FF_Q_19.DI
+Info: 1.29 ns logic, 6.82 ns routing
+```
+
+| Resource | Parent | Flag in the RAM | Final |
+|---|---|---|---|
+| LUT4 (yosys) | 5,231 plus 744 CCU2C | 5,227 plus 744 CCU2C | 5,218 plus 744 CCU2C |
+| TRELLIS_COMB (nextpnr) | 7,697 | 7,693 | 7,684 |
+| TRELLIS_FF | 4,265 | 4,270 | 4,270 |
+| TRELLIS_RAMW | 110 | 110 | 110 |
+
+The engine core was not routed again. The scheduler is not part of it, and
+its sources are those of the parent. Not checked here: hold
+time, the paths across the scheduler boundary and the whole design placed and
+routed with this change.
