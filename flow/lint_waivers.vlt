@@ -46,11 +46,20 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_rd_in_rese
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_overflow_read'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dba_link.sv" -match "*'tx_dropped_count'*"
 
-// eng_rst is released by its synchronizer on eng_clk, so the asynchronous uses in
-// the lanes and banks and the synchronous uses elsewhere are both safe
+// eng_rst is released on eng_clk, and its release is timed into the asynchronous clears
+// like any path. It is asserted between edges and held for at least three cycles, so a
+// synchronous use that samples the assertion mid-change is cleared at the next edge. Only
+// counters and flags that the reset clears take it synchronously. The registers that drive
+// the write ports of the ID, SLA and context memories take neither use but the clocked copy,
+// which is asserted on eng_clk too, so those memories never see an input change between edges.
 lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_top.sv" -match "*'dba_top.eng_rst'*"
 lint_off -rule SYNCASYNCNET -file "*rtl/engine/lane.sv" -match "*u_lane.rst'*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_reset_sync.sv" -match "*u_eng_reset.stage*"
+
+// held sets the first distribution flop and is the data of the clocked copy's first flop,
+// which is a synchronizer stage; only the engine takes the clocked copy
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dba_reset_sync.sv" -match "*.held'*"
+lint_off -rule PINMISSING -file "*rtl/top/dba_top.sv" -match "*'clocked_rst'*"
 
 // one file holds the SECDED package and both coders, by the engine's choice
 lint_off -rule DECLFILENAME -file "*rtl/engine/secded.sv" -match "*secded_pkg*"

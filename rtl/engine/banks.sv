@@ -3,6 +3,7 @@ module banks
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        clocked_rst,
 
   input  logic [LANES-1:0][BANKS-1:0] read_head,
   input  logic [LANES-1:0][BANKS-1:0] read_next,
@@ -292,8 +293,12 @@ module banks
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    // Every register from the grants to the ports of the ID, SLA and context memories takes
+    // clocked_rst as a synchronous reset, so that no input of their write ports changes between
+    // edges. rst reaches the grants' own inputs between edges, and a grant register can then take a
+    // mixed value, but clocked_rst clears the stages behind it before that value reaches a memory.
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         granted_a[b]      <= '0;
         host_granted_a[b] <= 1'b0;
         granted_b[b]      <= '0;
@@ -335,8 +340,8 @@ module banks
     row_t             read_row_1;
     logic [8:0]       report_address_1;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         read_valid_1   <= 1'b0;
         read_id_1      <= 1'b0;
         read_sla_1     <= 1'b0;
@@ -375,8 +380,8 @@ module banks
         end
     end
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         context_valid_1 <= 1'b0;
         context_valid_2 <= 1'b0;
         context_valid_3 <= 1'b0;
@@ -401,8 +406,8 @@ module banks
     logic [6:0] host_id_check;
     logic [7:0] host_sla_check;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         host_valid_1 <= 1'b0;
         host_valid_2 <= 1'b0;
         host_valid_3 <= 1'b0;
@@ -626,8 +631,8 @@ module banks
     logic [1:0]       link_2, table_2;
     row_t             read_row_2;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         read_valid_2 <= 1'b0;
         report_2     <= 1'b0;
       end else begin
@@ -655,8 +660,8 @@ module banks
     logic [71:0]      sla_out;
     logic [51:0]      context_out;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
+    always_ff @(posedge clk)
+      if (clocked_rst)
         read_valid_3 <= 1'b0;
       else
         read_valid_3 <= read_valid_2;
@@ -751,8 +756,8 @@ module banks
     assign take_id  = read_valid_3 && corrected[0] && !cancel_id_3 && !(host_lands_id && host_row_3 == read_row_3);
     assign take_sla = read_valid_3 && corrected[1] && !cancel_sla_3 && !(host_lands_sla && host_row_3 == read_row_3);
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk)
+      if (clocked_rst) begin
         correction_id    <= 1'b0;
         correction_sla   <= 1'b0;
         correction_ready <= 1'b0;

@@ -3,6 +3,7 @@ module engine_core
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        clocked_rst,
 
   input  logic [LANES-1:0]            dispatch_valid,
   output logic [LANES-1:0]            dispatch_ready,
@@ -117,6 +118,7 @@ module engine_core
   banks u_banks (
     .clk                         (clk),
     .rst                         (rst),
+    .clocked_rst                 (clocked_rst),
     .read_head                   (read_head),
     .read_next                   (read_next),
     .read_push_granted           (read_push_granted),

@@ -4,7 +4,8 @@ module dba_reset_sync #(
 ) (
   input  logic clk,
   input  logic arst_n,
-  output logic rst
+  output logic rst,
+  output logic clocked_rst
 );
 
   logic [STAGES-1:0] chain;
@@ -49,5 +50,21 @@ module dba_reset_sync #(
   end
 
   assign rst = stage[DISTRIBUTION-1];
+
+  // clocked copy
+  // clocked_rst is asserted as well as released on clk, for flops that must never change between
+  // edges. It takes held through as many flops as there are distribution stages, so it falls at
+  // the same edge as rst, and it rises at the second or third edge after held. held rises between
+  // edges, so the first flop is a synchronizer and the copy needs at least two.
+  if (DISTRIBUTION < 2) begin : g_too_short
+    $error("dba_reset_sync: the clocked copy needs DISTRIBUTION of at least 2");
+  end
+
+  logic [DISTRIBUTION-1:0] clocked;
+
+  always_ff @(posedge clk)
+    clocked <= {clocked[DISTRIBUTION-2:0], held};
+
+  assign clocked_rst = clocked[DISTRIBUTION-1];
 
 endmodule

@@ -66,12 +66,13 @@ module dba_top
     .rst    (monitor_rst)
   );
 
-  logic eng_rst_local;
+  logic eng_rst_local, eng_clocked_rst;
 
   dba_reset_sync u_eng_reset (
-    .clk    (eng_clk),
-    .arst_n (rst_n & core_locked & ~eng_soft_reset),
-    .rst    (eng_rst_local)
+    .clk         (eng_clk),
+    .arst_n      (rst_n & core_locked & ~eng_soft_reset),
+    .rst         (eng_rst_local),
+    .clocked_rst (eng_clocked_rst)
   );
 
   // The engine reset reaches about 3,600 flip-flops in every part of the die. Routed as a fabric net
@@ -416,6 +417,7 @@ module dba_top
   engine_core u_engine (
     .clk                         (eng_clk),
     .rst                         (eng_rst),
+    .clocked_rst                 (eng_clocked_rst),
     .dispatch_valid              (dispatch_valid),
     .dispatch_ready              (dispatch_ready),
     .dispatch                    ({LANES{dispatch}}),

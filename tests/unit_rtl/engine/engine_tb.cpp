@@ -61,9 +61,11 @@ public:
     explicit Bench(uint64_t seed) : random_(seed) {
         core_.clk = 0;
         core_.rst = 1;
+        core_.clocked_rst = 1;
         tick();
         tick();
         core_.rst = 0;
+        core_.clocked_rst = 0;
         tick();
     }
 
