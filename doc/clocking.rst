@@ -206,6 +206,16 @@ the last synchronizer flop to every LSR input, but it gives the global network
 no delay (Left transmit SCLK hand-off, above), so the insertion delay of the
 network is missing from the reported slack of these paths.
 
+The engine reset synchronizer also gives a clocked copy of the reset
+(clocked_rst), which is asserted as well as released on eng_clk. It takes the
+chain's output through two flops of eng_clk without an asynchronous clear, the
+first of which resolves the assertion. The copy therefore falls at the same
+edge as the engine reset and rises two or three edges after it. The registers
+of the banks from the grants to the EBRs take the copy as a synchronous reset
+and not the engine reset, so no write port input of the ID, SLA or context
+memories changes between eng_clk edges (engine chapter, section Engine reset).
+The copy is a fabric net, timed like any eng_clk path.
+
 The link resets are fabric nets from their synchronizers, which sit with the
 host logic that drives their inputs. nextpnr-ecp5 routes only eight globals
 that drive logic inputs, and the seven clocks and the engine reset take them
@@ -243,9 +253,10 @@ Reset of one domain
      - Scheduler, lanes, builder, streamers, posted queue and counters are
        cleared, and per-port registers return to their reset values. Rotating
        starts and SLA generations are 0. The ID, SLA and context contents of the
-       EBRs are kept. After release, ingest clears all its report rows before
-       reading its FIFO and then drops words until the first frame marker, which
-       loads the port flywheel.
+       EBRs are kept, because the registers that drive their write ports take
+       the clocked copy of the reset. After release, ingest clears all its
+       report rows before reading its FIFO and then drops words until the
+       first frame marker, which loads the port flywheel.
      - Table commands complete with error = 1 and busy = 0. Per-port registers
        and LINK_STATUS read as 0, and writes to them are dropped. QSPI
        transactions complete normally.

@@ -362,11 +362,37 @@ Engine reset
 An engine reset clears every valid bit of the bank pipeline, the request
 queues, write-back queues and places of the lanes, the correction registers and
 the host request registers. A read, write-back or host write that was granted
-or accepted but has not reached its EBR is dropped, and so is a correction in
-its register. Each arbiter gives the first turn to lane 0 and clears the wait
+or accepted but has not reached its EBR when the bank registers below are
+cleared is dropped, and so is a correction in its register. Each arbiter gives the first turn to lane 0 and clears the wait
 and forcing of the host read, and each bank sets its flag that no lane requests
 it. The ID, SLA and context memories keep their contents, and ingest clears
 every report row before it reads its receive FIFO.
+
+The engine reset is asserted between eng_clk edges. The registers of each bank
+from the port A and port B grants and the host write's bank decision to the
+EBRs take the clocked copy of the reset instead (clocking chapter, section
+Resets), which clears them at the third or fourth edge after the engine reset
+is asserted. These are the grant registers, the valid bits of the write-back,
+the host write and the read, the read enables and the correction flags.
+No write port input of the ID, SLA or context memories therefore changes
+between edges, neither a write enable, row or word nor a select between a host
+write and a correction. A write-back, host write or correction that reaches its
+EBR before these registers are cleared is written whole.
+
+The copy reaches back to the grant registers because the lanes and arbiters
+are cleared between edges, so a grant register can take a mixed value at the
+edge nearest the reset, such as two lanes granted at once. A mixed grant
+reaches an EBR four edges after it is registered at the earliest, and the
+registers behind it are cleared by then. This relies on the engine reset
+reaching the banks later than the chain's output reaches the first flop of the
+copy, which holds because the reset passes two set inputs of its synchronizer
+and the global network on the way. No tool checks that order. The
+rows and words of the host write and the write-back come from registers that
+no reset changes. The read enable one register after the port A grant also
+keeps corrections out of the cycles of a read. A mixed grant can only hold a
+correction back there or let it land beside a read, whose data no register
+takes before the clear. The report memories are cleared after every engine
+reset, so their write stages keep the engine reset.
 
 A computation cut by the reset leaves every slot with the context of the last
 computation whose write-back reached the EBR. The slots of a port cut in pass 3
