@@ -28,7 +28,9 @@ a failing assertion stops the run with its message.
 engine-lint lints the lanes and banks with `engine_core` as the top. Its port
 rst is used both synchronously and asynchronously, as the synchronized eng_rst
 is in the design, so `lint_waivers.vlt` waives that use here as the top-level
-lint waives it on `dba_top`. The core bench's symbol table constructor, which
+lint waives it on `dba_top`. The core bench drives the port clocked_rst, the
+clocked copy of the engine reset that the banks' write stages take, together
+with rst. The core bench's symbol table constructor, which
 `--public-flat-rw` writes as one function of some 4,000 calls, did not compile
 within 25 minutes at -O1, so code that runs once is compiled at -O0.
 
