@@ -285,3 +285,82 @@ registered row flag instead of the write-back row, which removes the compare
 at the end of seed 2's worst path above, and commit b8dc4bc keeps the last host
 write row register per bank. The banks were not run alone on either commit,
 only within the engine core (engine core run record).
+
+## Write stages on the clocked reset
+
+Commit d8a238b resets the bank registers from the grants to the ID, SLA and
+context EBRs (the grant registers, the valid bits of the write-back, the host
+write and the read, the read enables and the correction flags) synchronously
+from clocked_rst, the clocked copy of the engine reset, instead of
+asynchronously from rst. The banks were run alone on seeds 1 to 3 before the
+change, on the sources of commit 2dc5445, and after it (`make -f flow/ooc.mk
+ooc-banks SEEDS=...`, and the same synthesis and nextpnr commands on the
+2dc5445 sources), at most three runs side by side. The engine core was run
+after the change (`make -j3 -f flow/ooc.mk ooc-core SEEDS="1 2 3"`, then seed
+4) and is compared with commit b8dc4bc, whose lanes and banks are those of
+2dc5445.
+
+Out of context clocked_rst is a port, so its path into the LSR inputs is not
+timed here. In the banks netlist the change moves 232 flip-flops from the
+asynchronous reset to a synchronous one, 176 of them with clocked_rst on LSR.
+The worst path of every banks seed runs from an EBR's output or its register
+through the SECDED stage or the report word into a read-side register, and on
+2dc5445 seed 2 into the correction register. After the change every banks seed
+meets the 120 MHz unit target, which 2dc5445 missed on seed 2. Seed 2 is 6.9 %
+faster than before, seeds 1 and 3 are 4.4 and 5.3 % slower on paths that pass
+no changed register, and the mean of the three seeds goes from 129.92 to
+128.19 MHz. Three seeds cannot tell a placement effect from an effect of the
+change.
+
+| Figure | 2dc5445 seed 1 | 2dc5445 seed 2 | 2dc5445 seed 3 | d8a238b seed 1 | d8a238b seed 2 | d8a238b seed 3 |
+|---|---|---|---|---|---|---|
+| LUT4 (yosys) | 15,858 | 15,858 | 15,858 | 15,881 | 15,881 | 15,881 |
+| TRELLIS_COMB | 15,940 | 15,940 | 15,940 | 15,963 | 15,963 | 15,963 |
+| TRELLIS_FF | 9,674 | 9,674 | 9,674 | 9,674 | 9,674 | 9,674 |
+| DP16KD | 96 | 96 | 96 | 96 | 96 | 96 |
+| Fmax (MHz) | 134.61 | 116.41 | 138.75 | 128.73 | 124.39 | 131.46 |
+| Router1 (s) | 209 | 1,288 | 164 | 450 | 241 | 609 |
+
+```
+2dc5445 seed 1  Info: Max frequency for clock 'clk': 134.61 MHz (PASS at 120.00 MHz)
+                Source g_bank[5].context_out_TRELLIS_FF_Q_33.Q -> row_data_TRELLIS_FF_Q_322.DI, 1.65 ns logic, 5.77 ns routing
+2dc5445 seed 2  ERROR: Max frequency for clock 'clk': 116.41 MHz (FAIL at 120.00 MHz)
+                Source g_bank[5].sla_out_TRELLIS_FF_Q_34.Q -> g_bank[5].cancel_id_3_..._TRELLIS_FF_Q.DI, 1.65 ns logic, 6.93 ns routing
+d8a238b seed 1  Info: Max frequency for clock 'clk': 128.73 MHz (PASS at 120.00 MHz)
+                Source g_bank[1].g_report[0].report_memory.0.0.DOA11 -> g_bank[1].report_out_TRELLIS_FF_Q_25.DI, 4.46 ns logic, 3.31 ns routing
+d8a238b seed 2  Info: Max frequency for clock 'clk': 124.39 MHz (PASS at 120.00 MHz)
+                Source g_bank[3].context_out_TRELLIS_FF_Q_32.Q -> ecc_uncorrectable_..._TRELLIS_FF_Q.DI, 1.65 ns logic, 6.38 ns routing
+d8a238b seed 3  Info: Max frequency for clock 'clk': 131.46 MHz (PASS at 120.00 MHz)
+                Source g_bank[5].context_out_TRELLIS_FF_Q_22.Q -> row_data_TRELLIS_FF_Q_1119.DI, 1.65 ns logic, 5.95 ns routing
+```
+
+The engine core meets the unit target on all four seeds after the change,
+where b8dc4bc missed it on seed 2. Its worst path on seeds 1 to 3 is the known
+request path from lane 0's queue across the die into a bank's port A grant
+register, with the 1.65 to 1.84 ns of logic that b8dc4bc had on it, so the
+synchronous reset of the grant registers adds no LUT level there. On seed 4 it
+ends at the LSR input of a port B grant register, where yosys merged the
+synchronous reset with the grant logic.
+
+| Figure | b8dc4bc seed 1 | b8dc4bc seed 2 | b8dc4bc seed 3 | b8dc4bc seed 4 | d8a238b seed 1 | d8a238b seed 2 | d8a238b seed 3 | d8a238b seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| LUT4 (yosys) | 19,037 | 19,037 | 19,037 | 19,037 | 19,096 | 19,096 | 19,096 | 19,096 |
+| TRELLIS_COMB | 23,199 | 23,199 | 23,199 | 23,199 | 23,258 | 23,258 | 23,258 | 23,258 |
+| TRELLIS_FF | 19,266 | 19,266 | 19,266 | 19,266 | 19,266 | 19,266 | 19,266 | 19,266 |
+| Fmax (MHz) | 120.58 | 118.57 | 126.06 | 121.34 | 122.73 | 120.88 | 123.73 | 130.55 |
+| Router1 (s) | 834 | 976 | 856 | 817 | 406 | 434 | 380 | 424 |
+
+```
+d8a238b seed 1  Info: Max frequency for clock 'clk': 122.73 MHz (PASS at 120.00 MHz)
+                Sink u_banks.granted_a_TRELLIS_FF_Q_10.DI, 1.84 ns logic, 6.31 ns routing
+d8a238b seed 2  Info: Max frequency for clock 'clk': 120.88 MHz (PASS at 120.00 MHz)
+                Sink u_banks.granted_a_TRELLIS_FF_Q_10.DI, 1.84 ns logic, 6.44 ns routing
+d8a238b seed 3  Info: Max frequency for clock 'clk': 123.73 MHz (PASS at 120.00 MHz)
+                Sink u_banks.granted_a_TRELLIS_FF_Q_14.DI, 1.65 ns logic, 6.43 ns routing
+d8a238b seed 4  Info: Max frequency for clock 'clk': 130.55 MHz (PASS at 120.00 MHz)
+                Source g_lane[3].u_lane.refill_..._TRELLIS_FF_DI.Q -> u_banks.granted_b_TRELLIS_FF_Q_21.LSR, 2.12 ns logic, 5.54 ns routing
+```
+
+Hold time, the whole design's place and route and the timing of clocked_rst
+into its loads were not run. The machine was shared with other place and route
+runs, so router1 times compare only roughly.
