@@ -11,8 +11,8 @@ test:
 	$(MAKE) -j2 test-stages
 	@echo "make test: all stages passed"
 
-test-stages: synth doc-check pinout-check budget-check unit unit-rtl-ci lint crossings-check select-check pack-check \
-	floorplan-check pnr-report-check release-rule-check netlist-ci tb-ci mutants
+test-stages: synth doc-check pinout-check budget-check unit unit-rtl-ci lint crossings-check select-check \
+	write-port-reset-check pack-check floorplan-check pnr-report-check release-rule-check netlist-ci tb-ci mutants
 
 # release: from an empty build folder, the CI stages, the four seeds with their report and crossing
 # checks, the full-length and worst-pattern groups, coverage, the netlist smoke test and ecppack of

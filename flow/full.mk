@@ -20,8 +20,8 @@ LPF := constraints/brora_dba.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth synth-units crossings-check select-check pack-check floorplan-check pnr pnr-check pnr-seeds pnr-png pack \
-	pack-routed
+.PHONY: synth synth-units crossings-check select-check write-port-reset-check pack-check floorplan-check pnr pnr-check \
+	pnr-seeds pnr-png pack pack-routed
 
 # synthesis
 # the primitive library is read as a slang library so that the PLL parameters are known
@@ -79,6 +79,29 @@ select-check: synth
 	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source tx_full \
 		--flops '$(STREAMER)\.fifo_full' --count 3 --levels 1 > $(FULL_DIR)/select_status_bad.txt
 	grep -q "^FAIL: 3 flops" $(FULL_DIR)/select_status_bad.txt
+
+# The 72 ID, SLA and context block RAMs keep their words over an engine reset, so no input of
+# their write ports may come through logic from a flop with an asynchronous clear or set. The
+# case whose write enable is cleared asynchronously must fail, and its synchronous variant pass.
+KEPT_MEMORIES := u_engine\.u_banks\.g_bank\[[0-7]\]\.(id|sla|context)_memory\..*
+WRITE_PORT_DIR := $(FULL_DIR)/write_port_reset
+WRITE_PORT_CASE := $(PYTHON) tools/write_port_reset.py --top write_port_reset_case --memories 'kept_memory\..*' --count 1
+
+write-port-reset-check: synth
+	mkdir -p $(WRITE_PORT_DIR)
+	for mode in 0 1; do \
+		yosys -q -p "read_slang -G ASYNC=$$mode tests/cases/write_port_reset_case.sv; \
+			synth_ecp5 -top write_port_reset_case -json $(WRITE_PORT_DIR)/case$$mode.json" || exit 1; \
+	done
+	$(WRITE_PORT_CASE) $(WRITE_PORT_DIR)/case0.json > $(WRITE_PORT_DIR)/case0.txt || { cat $(WRITE_PORT_DIR)/case0.txt; exit 1; }
+	tail -n 1 $(WRITE_PORT_DIR)/case0.txt
+	$(WRITE_PORT_CASE) $(WRITE_PORT_DIR)/case1.json > $(WRITE_PORT_DIR)/case1.txt; \
+		test $$? -eq 1 || { cat $(WRITE_PORT_DIR)/case1.txt; exit 1; }
+	test $$(grep -c "^asynchronous clear .*write_port_reset_case\.sv:24\.5 *LSR rst, 1 block RAMs$$" $(WRITE_PORT_DIR)/case1.txt) -eq 1
+	grep "^FAIL: 1 block RAMs, 64 write-port inputs; 1 registers with an asynchronous clear or set" $(WRITE_PORT_DIR)/case1.txt
+	$(PYTHON) tools/write_port_reset.py $(FULL_DIR)/dba_top.json --memories '$(KEPT_MEMORIES)' --count 72 \
+		> $(WRITE_PORT_DIR)/kept.txt || { grep -v "^u_engine\.u_banks\.g_bank\[[0-7]\]\.[a-z]*_memory\." $(WRITE_PORT_DIR)/kept.txt; exit 1; }
+	tail -n 1 $(WRITE_PORT_DIR)/kept.txt
 
 # packing with the committed LPF: every pin on its site with its I/O standard,
 # the QSPI inputs in their pins' input registers, and no resource over the
