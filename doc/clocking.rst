@@ -206,6 +206,15 @@ the last synchronizer flop to every LSR input, but it gives the global network
 no delay (Left transmit SCLK hand-off, above), so the insertion delay of the
 network is missing from the reported slack of these paths.
 
+The ID, SLA and context EBRs keep their words over an engine reset, so no
+input of their write ports may come through logic from a flop with an
+asynchronous clear or set, or from a pin or PLL lock. make
+write-port-reset-check (in CI) traces these inputs in the synthesized netlist
+with tools/write_port_reset.py, leaving out the read ports, whose write enable
+is tied to 0, and also requires the check to fail on
+tests/cases/write_port_reset_case.sv with its write enable cleared
+asynchronously.
+
 The link resets are fabric nets from their synchronizers, which sit with the
 host logic that drives their inputs. nextpnr-ecp5 routes only eight globals
 that drive logic inputs, and the seven clocks and the engine reset take them
