@@ -216,6 +216,12 @@ and not the engine reset, so no write port input of the ID, SLA or context
 memories changes between eng_clk edges (engine chapter, section Engine reset).
 The copy is a fabric net, timed like any eng_clk path.
 
+``make write-port-reset-check`` traces every input of those write ports in the
+synthesized netlist back through logic to its flops, and fails on a flop with
+an asynchronous clear or set and on a pin or PLL lock. The read ports, whose
+write enable is tied to 0, are left out. The check must also fail on a small
+case whose write enable is cleared asynchronously.
+
 The link resets are fabric nets from their synchronizers, which sit with the
 host logic that drives their inputs. nextpnr-ecp5 routes only eight globals
 that drive logic inputs, and the seven clocks and the engine reset take them
