@@ -558,8 +558,8 @@ from its key pipeline to the dispatch choice.
    ================================  ===========  ===============================================
    staged, staged_dispatch           engine core  per lane, the valid bit and the dispatch word
                                                   taken at the handshake
-   lane_free                         sched_top    per lane, dispatch_ready and not done, as seen
-                                                  by the scheduler
+   lane_free, choice_free            sched_top    per lane, dispatch_ready and not done, as seen
+                                                  by the scheduler, in two copies
    link_up_local                     sched_top    per link, the lock state, registered again in
                                                   front of the scheduler
    batch_pending_local               sched_top    per port, the hold of a posted batch
@@ -590,9 +590,14 @@ that the dispatch decision does not loop back into it, and a lane dispatched in
 one cycle still reads as free in the next. The scheduler cannot dispatch in
 that cycle, because its choice settles for a cycle after every dispatch. A
 lane that the scheduler sees free in a cycle in which it can dispatch is
-therefore still ready and reports no end. Two assertions in sched_top check
-in every simulation that no dispatch follows another directly and that a
-dispatched lane is ready and reports no end. The extra cycle lies between a
+therefore still ready and reports no end. The register is held in two
+copies with the same inputs. choice_free is placed beside the dispatch choice
+and gives the choice its readiness, and lane_free is placed beside the lanes
+and picks the lane that takes the dispatch, so that the dispatch crosses the
+die once in its cycle. Both copies pick the same lane, the lowest free one.
+Three assertions in sched_top check in every simulation that no dispatch
+follows another directly, that a dispatched lane is ready and reports no end,
+and that the two copies are equal. The extra cycle lies between a
 lane's end and its next dispatch, which the scheduler bench measures against
 the deadline budget.
 

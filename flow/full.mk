@@ -50,8 +50,9 @@ crossings-check: synth
 
 # the scheduler's dispatch loop as written: shift passes one LUT to each of the 20 registers of
 # the first choice, its one-hot copy, the settle flag and the late shift of the later choices, and
-# reaches no other register, and no dispatch reaches the lanes' registered readiness; the last two
-# checks must fail
+# reaches no other register, and neither shift nor the scheduler's own dispatch reaches either copy
+# of the lanes' registered readiness (synthesis folds the lanes' dispatch into their staging
+# registers, so it has no net of its own); the last two checks must fail
 SCHEDULER := u_scheduler.u_scheduler
 SHIFT_FLOPS := $(SCHEDULER)\.(head|chosen|settled|queue_behind)
 # The TX FIFO status, the sources of its announced hold and the training level reach no streamer
@@ -61,8 +62,12 @@ STREAMER := u_scheduler\.u_map_path\.g_link\[[0-2]\]\.u_streamer
 select-check: synth
 	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
 		--flops '$(SHIFT_FLOPS)' --count 20 --levels 1 --only
-	$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source dispatch_valid \
-		--flops 'u_scheduler\.lane_free' --count 4 --levels 0
+	for source in $(SCHEDULER).shift u_scheduler.dispatch_taken; do \
+		$(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $$source \
+			--flops 'u_scheduler\.(lane|choice)_free' --count 8 --levels 0 > $(FULL_DIR)/select_$$source.txt \
+			|| { cat $(FULL_DIR)/select_$$source.txt; exit 1; }; \
+		tail -n 1 $(FULL_DIR)/select_$$source.txt; \
+	done
 	! $(PYTHON) tools/select_path.py $(FULL_DIR)/dba_top.json --source $(SCHEDULER).shift \
 		--flops '$(SHIFT_FLOPS)' --count 20 --levels 2 > $(FULL_DIR)/select_bad.txt
 	grep -q "^FAIL: 20 flops" $(FULL_DIR)/select_bad.txt

@@ -79,6 +79,26 @@ module sched_top
   always_ff @(posedge clk)
     lane_free <= rst ? '0 : dispatch_ready & ~done;
 
+  // A second copy of the readiness for the scheduler's choice, placed beside the choice while
+  // lane_free stays beside the lanes. Its D input is an instantiated LUT4, so that synthesis does not
+  // merge the two copies.
+  localparam logic [15:0] A_AND_NOT_B_C = 16'h0002;
+
+  logic [LANES-1:0] choice_free, choice_free_next;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_choice_free
+    LUT4 #(.INIT(A_AND_NOT_B_C)) u_free (
+      .A (dispatch_ready[l]),
+      .B (done[l]),
+      .C (rst),
+      .D (1'b0),
+      .Z (choice_free_next[l])
+    );
+  end
+
+  always_ff @(posedge clk)
+    choice_free <= choice_free_next;
+
 `ifndef SYNTHESIS
   logic dispatched;
 
@@ -90,6 +110,8 @@ module sched_top
           else $error("sched_top: lane %0d dispatched while busy or reporting its end", l);
       assert (!(dispatched && |dispatch_valid))
         else $error("sched_top: dispatch in the cycle after a dispatch, which lane_free does not see");
+      assert (choice_free == lane_free)
+        else $error("sched_top: the choice's copy of the lanes' readiness differs from lane_free");
     end
   end
 `endif
@@ -155,6 +177,7 @@ module sched_top
 
   cycle_time_t      now;
   logic [PORTS-1:0] map_dispatch;
+  logic [LANES-1:0] dispatch_taken;
   map_meta_t        map_meta;
   logic [PORTS-1:0] window_dropped;
   logic [PORTS-1:0][1:0] map_late;
@@ -166,8 +189,10 @@ module sched_top
     .clk                 (clk),
     .rst                 (rst),
     .dispatch_valid      (dispatch_valid),
+    .dispatch_taken      (dispatch_taken),
     .dispatch            (dispatch),
-    .dispatch_ready      (lane_free),
+    .dispatch_ready      (choice_free),
+    .lane_offer          (lane_free),
     .done                (done),
     .done_rotating_start (done_rotating_start),
     .arrival_valid       (arrival_valid_local),
@@ -205,7 +230,7 @@ module sched_top
     .clk           (clk),
     .rst           (rst),
     .now           (now),
-    .dispatch_take (dispatch_valid & lane_free),
+    .dispatch_take (dispatch_taken & choice_free),
     .dispatch      (dispatch),
     .pass3_start   (pass3_start),
     .record_valid  (record_valid),

@@ -9,8 +9,10 @@ module scheduler
 
   // lanes
   output logic [LANES-1:0]             dispatch_valid,
+  output logic [LANES-1:0]             dispatch_taken,
   output dispatch_t                    dispatch,
   input  logic [LANES-1:0]             dispatch_ready,
+  input  logic [LANES-1:0]             lane_offer,
   input  logic [LANES-1:0]             done,
   input  slot_t [LANES-1:0]            done_rotating_start,
 
@@ -864,15 +866,28 @@ module scheduler
 
   assign selected_generation = selected_base + 16'(selected_mode != selected_last_mode);
 
+  // The lanes' dispatch picks its lane from lane_offer, a copy of dispatch_ready placed beside the
+  // lanes, and the scheduler's own registers take the same pick from dispatch_ready. A single copy
+  // would be needed both beside the choice and beside the lanes, so the dispatch would cross the
+  // die twice in its cycle.
+  logic [1:0] offered;
+
   always_comb begin
-    lane = 2'd0;
-    for (int l = LANES - 1; l >= 0; l--)
+    lane    = 2'd0;
+    offered = 2'd0;
+    for (int l = LANES - 1; l >= 0; l--) begin
       if (dispatch_ready[l])
         lane = 2'(l);
+      if (lane_offer[l])
+        offered = 2'(l);
+    end
 
+    dispatch_taken = '0;
     dispatch_valid = '0;
-    if (go)
-      dispatch_valid[lane] = 1'b1;
+    if (go) begin
+      dispatch_taken[lane]    = 1'b1;
+      dispatch_valid[offered] = 1'b1;
+    end
 
     dispatch.port           = selected;
     dispatch.mode           = selected_mode;
@@ -898,7 +913,7 @@ module scheduler
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (dispatch_valid[l])
+      if (dispatch_taken[l])
         lane_port[l] <= selected;
       finish[0][l]      <= done[l];
       finish_port[0][l] <= lane_port[l];
@@ -996,7 +1011,7 @@ module scheduler
                           || !(port_config[p].static_mode || !ready_clean[p] || link_up[p / 4]));
   end
 
-  assign any_dispatch = |dispatch_valid;
+  assign any_dispatch = |dispatch_taken;
   assign any_drop     = |window_dropped;
   assign unheld       = |candidate && !(|held) && !any_drop;
 
