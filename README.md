@@ -59,8 +59,12 @@ same design with a planted hold violation (`make pnr-report-check`); shows the
 release rule on stand-in runs (`make release-rule-check`); simulates the synthesized netlist four-state with
 Icarus Verilog; builds and runs the top-level testbench against the reference
 model; checks that shift reaches each of the scheduler's dispatch choice
-flops through one LUT of the netlist (`make select-check`); and runs the
-planted faults, each of which must be caught. The
+flops through one LUT of the netlist (`make select-check`); checks that no
+write-port input of the ID, SLA and context block RAMs comes through logic from
+a flop with an asynchronous clear or set, or from a pin or PLL lock, and that a
+small case with an asynchronously cleared write enable fails (`make
+write-port-reset-check`); and runs the planted faults, each of which must be
+caught. The
 testbench run passes only if exactly the tests listed in `tests/tb/misses.txt`
 fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
@@ -149,7 +153,8 @@ Open:
    synthesized design, with the lock time unchanged. link_rx out of context
    routes at 257.47 and 269.91 MHz on seeds 1 and 2 (200 MHz target) against
    249.31 and 250.75 before, and at 266.81 and 254.00 MHz with the training
-   change of 91984a1 (`runs/ooc/link_rx/`). An earlier version of this change
+   change of 91984a1, and at 262.81 and 279.72 MHz with the lock rule of
+   commit 7d544b1 (`runs/ooc/link_rx/`). An earlier version of this change
    failed `make select-check`, because `queue_behind` was the only one of the
    scheduler's 20 dispatch choice flops fed by inferred logic, whose AND ABC
    could map from shift's own inputs. Since commit cf4f1ac it takes shift
@@ -208,8 +213,7 @@ Open:
    conditions. The full-length runs were not repeated with the assertions. A
    map that reaches the MAC late but within the span around its deadline that
    the engine chapter gives (section Map streaming) is not always counted as a
-   miss. A lost link's static maps leave about
-   5 µs less slack than the dynamic maps of their frame when the link would
+   miss. A lost link's static maps leave about 5 µs less slack than the dynamic maps of their frame when the link would
    otherwise get a lane at once (26.79 µs on port 7 at aligned boundaries,
    26.68 µs on port 11 at 106.9 µs), because its flywheels close its windows
    2 µs after the boundary, when the lanes are taken; the budgets chapter does
@@ -392,7 +396,19 @@ Open:
     number, a resynchronizing marker up to 16 frames ahead counts the skipped
     windows in DEADLINE_MISSES, and a stale taken marker clears the port's
     other half instead of the open window's (commits ebc1de5, 33d7c74 and
-    332c633). Still failing and listed in `tests/tb/misses.txt`:
+    332c633), and since commit e060f11 a rejected arrival handled at a visit
+    gives its flywheel a phase but no period sample and no anchor for the next
+    one. marker_burst_back_in_step (CI group, and a 125 µs entry in the full
+    group) sends four extra markers of port 10 after its marker K and then
+    markers at the MAC's boundaries, and requires from three frames after the
+    burst one map a frame, each of a window that the MAC has closed, window
+    closes a MAC frame apart and no deadline miss. It failed before that commit
+    with maps up to 14 frames ahead, and fails on the removal patch. It
+    reproduces the rejections only at some clock offsets of link 2 (90 ppm is
+    used, and at 0 ppm only two markers are rejected and the port stays in
+    step), ports 8, 9 and 11 are static by host so that link 2's ingest holds
+    do not delay their maps, and whether the burst's markers were rejected is
+    not seen at the pins. Still failing and listed in `tests/tb/misses.txt`:
     marker_short_frame and marker_burst (a MAC that sends extra markers of one
     port makes ingest hold the whole link for one or two computations, so the
     other ports' markers are taken 19 to 37 µs late and, in the burst, port 3
@@ -409,8 +425,7 @@ Open:
     64 (a marker in the cycle of the flywheel's close) has no test, and the
     Receive FIFO table of the budgets chapter still counts clears of 64 cycles
     where the holds take 86 (row 68; worst fill 123 words, not 94).
-    stale_marker_after_wrap has no removal line, because `tools/removals.py`
-    takes no verdict from a log that names another test body. The arrival
+    The arrival
     register of commit 1d2c5cd makes the toggle change on the same receive
     edge as the FIFO's write pointer, so the arrival's lead over ingest's
     marker rests on the 11.1 ns crossing bound with about 0.7 ns to spare;
@@ -422,28 +437,23 @@ Open:
     drain makes the next TABLE_CMD be ignored; context, ID and SLA reads must
     match exactly. `tb_top.sv` reads the engine's bank read and report write
     signals by name, so renaming them breaks the testbench build.
-23. The engine core's unit target out of context (120 MHz) is met on three of
-    four seeds. With the latency-bound class it routed at 106.33 to 114.35 MHz
-    on seeds 1 to 4 (commits 483fe90 and 804402e), the worst path on every seed
-    being lane 0's request queue into bank 4's host grant. Commit 804b33e
-    registers each bank's lanes-idle decision a cycle ahead from the lanes'
-    pushes and the bank's own copy of their grants, commit 53119e1 gives each
-    lane a registered flag for the row of its write-back head against the
-    host's presented row, so a bank's host hold of a context read takes no row
-    from across the die, and commit b8dc4bc keeps a last host write row
-    register per bank. The host is granted and held in the same cycles, which
-    simulation assertions check in every cycle (each seen to fail on a faulty
-    copy in the engine-core bench), not a proof. The core then routes at
-    120.58, 118.57, 126.06 and 121.34 MHz on seeds 1 to 4 (`runs/ooc/core/`).
-    Seed 2 misses by 0.10 ns on a path from a lane 0 request register across
-    the die into bank 0's read grant, through LUTs that synthesis shares
-    between banks. The banks alone routed at 130.72 and 120.79 MHz on seeds 1
-    and 2 before the row flag and were not run after it. The lanes now take the
-    host's read index, a path that out-of-context runs do not time. The lane
-    takes 2,131 logic cells and 2,406 flip-flops, 8.9 and 9.7 % over release
-    1.1 (seed 1 only). The host unit's own out-of-context target fails to pack
-    since the QSPI inputs moved into the pins' input registers. Hold time was
-    not checked out of context.
+23. The engine core routes out of context at 122.73, 120.88, 123.73 and
+    130.55 MHz on seeds 1 to 4 against its 120 MHz unit target (commit
+    d8a238b, `runs/ooc/banks/`), seed 2 with 0.06 ns to spare. Its worst path
+    on seeds 1 to 3 runs from lane 0's request queue across the die into a
+    bank's port A grant register. The banks alone route at 128.73, 124.39 and
+    131.46 MHz on seeds 1 to 3 (seed 4 not run), seeds 1 and 3 4 to 5 % below
+    the banks before the clocked reset on read-side paths that pass no changed
+    register, which three seeds cannot tell from placement noise. The banks'
+    registered lanes-idle flag, the lanes' write-back row flags and each
+    bank's host write row register keep the host grant and hold in the cycles
+    that the chapters state. Simulation assertions check this in every cycle
+    (each seen to fail on a faulty copy in the engine-core bench), which is not
+    a proof. The lanes take the host's read index, a path that out-of-context
+    runs do not time. The lane takes 2,131 logic cells and 2,406 flip-flops,
+    8.9 and 9.7 % over release 1.1 (seed 1 only). The host unit's own
+    out-of-context target fails to pack since the QSPI inputs moved into the
+    pins' input registers. Hold time was not checked out of context.
 24. The skeleton's PHY wrappers use the reverse bit order within a lane; the
     real top level uses the link units' wrappers.
 25. The routed logs of run 4 were lost with the machine that ran them, so its
@@ -528,3 +538,38 @@ Open:
     class watch, which timed a report whose window opened before the watch
     began; the watch is fixed (commit 9208d21) and those staggers pass on
     main's RTL, but the sweeps were not run again as a whole.
+31. A receiver out of lock lets a status word whose CRC-8 and seq are good
+    (any seq at the start of a run) neither add to nor break its run of 32
+    training words (interface chapter, Lock and loss, commit 7d544b1), so it
+    locks on a peer that sends a status word as often as every 8 words. A
+    status word with a bad seq starts the run again. The lock sequence table
+    now allows for a failed first word and five status words in the run, 80.41
+    µs from the start of a sweep and 159.5 µs after training resumes. Those
+    figures come from the RTL and a probe in a scratch copy of the link bench
+    (11,840 to 11,935 cycles measured), not from a committed run. The lock tests
+    training_status_8, training_status_32 and training_status_40 (CI group) and
+    training_status_16 and training_status_all_links (full group) failed with a
+    lock timeout before that commit at 8, 16 and 32 and lock at 40, and the
+    first two fail on the removal patch. They and receiver_lock_time still
+    allow 80.2 µs from the earlier table, stricter than the chapter. The MAC
+    model's status words during training carry its receiver's real state.
+32. The bank registers from the grants to the ID, SLA and context EBRs reset
+    on clocked_rst, a copy of the engine reset asserted and released on eng_clk
+    two flops behind the reset synchronizer (clocking chapter, Resets, commit
+    d8a238b). The engine reset still clears the lanes and arbiters between
+    edges, so a grant register can take a mixed value, and the copy clears the
+    write stages before such a grant reaches an EBR only if the engine reset
+    reaches the banks later than the synchronizer's output reaches the copy's
+    first flop, an order that no tool checks. `make write-port-reset-check`
+    covers the 72 ID, SLA and context EBRs, whose read ports it leaves out, and
+    takes undefined data bits of unused RAM columns as constants. It failed on
+    the design before that commit with 48 flops, and its planted case fails.
+    The report EBRs keep the asynchronous reset, because ingest clears them
+    after every reset. The floorplan chapter's load count of the engine reset
+    (3,623, section Global networks) is from an earlier run, and 176 of those
+    loads now take clocked_rst, a fabric net.
+33. The lanes' registered readiness is held in two copies with the same
+    inputs (engine chapter, Registers between the scheduler and the lanes,
+    commit 42a6646), choice_free for the dispatch choice and lane_free for the
+    lanes. The placer is left to put each beside its loads, and an assertion in
+    sched_top checks in every simulation that the two are equal.

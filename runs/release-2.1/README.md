@@ -75,6 +75,45 @@ converges more slowly, and its timing is not known. The netlist has 800 LUT4
 and 580 flip-flops more than trial A's, most of them for the transmitter's
 dropped and lost trailer counts.
 
+## Trial C, commit 2dc5445
+
+Main's RTL before the fixes of the lock rule, the flywheel period and the bank
+write stages' reset was placed and routed on seeds 1 to 4 side by side
+(`make -j4 pnr-seeds` in a worktree of its own, 37,203 LUT4 and 42,826
+flip-flops), on the 15-core machine shared with testbench and out-of-context
+runs at a load of 18 to 25.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| eng_clk | 90 | 87.92 (−0.26) | 90.59 (0.07) | 92.09 (0.25) | 88.35 (−0.21) |
+| ctrl_clk | 50 | 167.59 | 151.65 | 169.03 | 149.57 |
+| rx_sclk[0] | 150 | 201.41 | 196.81 | 188.96 | 188.25 |
+| rx_sclk[1] | 150 | 208.55 | 224.52 | 204.21 | 202.43 |
+| rx_sclk[2] | 150 | 228.94 | 214.64 | 202.10 | 208.12 |
+| tx_left_clk | 150 | 180.05 | 176.62 | 183.12 | 155.26 |
+| tx_right_clk | 150 | 189.57 | 185.01 | 165.26 | 177.84 |
+| Router1 | | 4,118 s | 4,909 s | 4,452 s | 4,272 s |
+
+Router1 converged sooner than on any earlier netlist with the bank floorplan.
+`tools/pnr_report.py` found no hold path and every crossing within its bound
+on all four seeds, and failed seeds 1 and 4 on the engine clock. Every seed's
+worst engine path is the same: from `lane_free`, which the placer puts beside
+the lanes, through the scheduler's dispatch condition at the other end of the
+die and back into a lane's staging register.
+
+```
+seed 1  u_scheduler.lane_free[1] (64,78) -> settled_LUT4_C_1_D (66,77) -> (49,18) -> (64,21)
+        -> dispatch_valid[3] (66,78) -> u_engine.g_lane[3].u_lane.dispatch_valid   11.37 ns (1.48 logic, 9.90 routing)
+seed 2  u_scheduler.lane_free[0] (56,79) -> (56,77) -> (47,16) -> (56,21) -> (65,76)   11.04 ns (1.48 logic, 9.56 routing)
+```
+
+The readiness is used by the choice (whether any lane is free) and by the
+lanes (which lane takes the dispatch), so one register cannot sit beside both.
+Commit 42a6646 keeps two copies with the same inputs, `choice_free` for the
+choice and `lane_free` for the lanes, so the dispatch crosses the die once.
+
+![placement, commit 2dc5445, seed 1](placement_2dc5445_seed1.png)
+
 ## Not run
 
 The release run itself, with the test stages, the full-length and worst
