@@ -99,49 +99,41 @@ only when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Release 2.0 is commit c4514cd (`runs/release-2.0/`), made by `make release`
-from a clean clone with an empty build folder. Main has changed the RTL since
-then (receiver, transmitter, banks, lanes, scheduler and posted writer), and
-release 2.1 of main has not been run, so every place-and-route, full-length and
-coverage figure below is still release 2.0's and is not shown for main. The
-figures of main come from the commits named in the table. `make test` passed
-at commit da4ca41, whose RTL and tests are main's.
+Release 2.1 is commit 42a6646 (`runs/release-2.1/`), made by `make release`
+from a clean clone with an empty build folder. It met the release rule: every
+stage passed, and all four seeds met every clock with hold and every crossing
+within its bound. The figures below come from that run unless the table names
+another run or commit. Commits after 42a6646 change only the run records, this
+file and one removal patch of the testbench.
 
 | Sign-off item | Target | Measured | Run and commit |
 |---|---|---|---|
-| Model and RTL agree on every grant | every grant, over long runs with skewed reports, link loss and drifting MAC clocks | CI group: 107 of 110 entries pass, every record matching the model, and the 3 that fail are the listed misses; full-length group: 29 entries pass | `make test` at da4ca41; full group on the RTL of c4514cd with the testbench of f32da6b (`runs/full-length/`) |
-| Rates and deadlines under the worst bank-conflict pattern | no Alloc-ID below its assured rate or above its maximum, surplus idle only without demand, every port's map 10 µs before its boundary | issue rate 0.9953 to 0.9959 against the pass mark of 0.72, least map slack 15.54 µs over 133 staggers of each class entry, no deadline miss | class stagger sweeps on the RTL of c4514cd (`runs/full-length/`) |
-| Link loss | only the lost link's four ports static, the others unchanged, rejoin within ten frames of relock | full_lb_loss (link 1) and full_lb_loss_right (link 2, lanes skewed): static maps as provisioned, other links map for map as without the loss, rejoin three frames after relock | RTL of c4514cd, testbench of ae2be74 (`runs/full-length/`) |
+| Model and RTL agree on every grant | every grant, over long runs with skewed reports, link loss and drifting MAC clocks | CI group: 111 of 114 entries pass, every record matching the model, and the 3 that fail are the listed misses; full-length group: 32 entries pass; worst group: 2 | release 2.1, 42a6646 |
+| Rates and deadlines under the worst bank-conflict pattern | no Alloc-ID below its assured rate or above its maximum, surplus idle only without demand, every port's map 10 µs before its boundary | full_worst and full_lb_worst pass; issue rate 0.9953 to 0.9959 against the pass mark of 0.72, least map slack 15.54 µs over 133 staggers of each class entry, no deadline miss | release 2.1 for the entries; class stagger sweeps on the RTL of c4514cd (`runs/full-length/`), not run again |
+| Link loss | only the lost link's four ports static, the others unchanged, rejoin within ten frames of relock | full_lb_loss (link 1) and full_lb_loss_right (link 2, lanes skewed) pass: static maps as provisioned, other links map for map as without the loss, rejoin three frames after relock | release 2.1, 42a6646 |
 | Latency-bound class | each lane grows by less than a tenth | 2,131 logic cells (+8.9 %) and 2,406 flip-flops (+9.7 %) against release 1.1 | lane out of context, commit 804b33e (`runs/ooc/lane/`); the lane's row flag of b8dc4bc was not counted |
-| Every clock and hold met | committed seed and at least one of three others, all four reported | release 2.0: seeds 1, 3 and 4 met every clock with hold (engine 99.7, 99.5 and 101.3 MHz), seed 2 missed rx_sclk[0] by 0.28 ns; trial A seeds 1 and 2 met every clock with hold (engine 101.4 and 91.8 MHz, receive clocks 172.0 to 211.5 MHz), not a release run | c4514cd; trial A on ced8f50 (`runs/release-2.1/`) |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 506 endpoints in 26 clock pairs listed (`make crossings-check`); release 2.0: 26 pairs within bound on all four seeds | `make test` at da4ca41; c4514cd |
-| Pins | every port on its pin with its I/O standard | 39 pins placed and packed with the committed LPF (`make pack-check`) | `make test` at da4ca41 |
-| Interface timing budgets | each external interface budgeted, assumed figures marked | link, QSPI, FIFO and deadline budgets (`doc/budgets.rst`, `make budget-check`) | `make test` at da4ca41 |
-| Line coverage | 90 % of RTL lines over the testbench | 97.1 % | release 2.0, c4514cd |
-| Netlist smoke test | smoke test passes on the synthesized netlist | passes | release 2.0, c4514cd (`make tb-netlist`) |
-| Four-state run | no unknown control output after reset | every output known 0.14 µs after power-up (`make netlist-smoke`) | `make test` at da4ca41 |
-| Bitstream | packs | ecppack packed seed 1 | release 2.0, c4514cd |
-| Planted faults | at least three, one in constraints or flow, each caught | nine caught (one in the LPF, two in the reference model, six in the RTL); one further RTL row equivalent | `make test` at da4ca41 |
-| Murphi models | each run under five minutes, planted faults caught | slowest run 211 s, 38 planted faults caught | `make model` at bd15ff2 (`doc/models.rst`) |
-| CI | about 20 minutes | 18 min 30 s, synthesis and its netlist checks beside the other stages (`make -j2 test-stages`) | `.ci/run` on a clean clone of 802b845 with an empty HOME |
-| Unit targets out of context | engine units 120 MHz, link units a third above 150 MHz | link_rx 266.81 and 254.00 MHz against 200 MHz; engine core 120.58, 118.57, 126.06 and 121.34 MHz on seeds 1 to 4, missed on seed 2 | `runs/ooc/`, commits 91984a1 and b8dc4bc |
+| Every clock and hold met | committed seed and at least one of three others, all four reported | seeds 1 to 4 met every clock with hold: engine 97.5, 96.3, 94.5 and 96.9 MHz (90 MHz), least receive clock 188.5 MHz and least transmit clock 167.1 MHz (150 MHz) | release 2.1, 42a6646 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 506 endpoints in 26 clock pairs listed (`make crossings-check`); 26 pairs within bound on all four seeds | release 2.1, 42a6646 |
+| Pins | every port on its pin with its I/O standard | 39 pins placed and packed with the committed LPF (`make pack-check`), LPF and pinout chapter unchanged since release 2.0 | release 2.1, 42a6646 |
+| Interface timing budgets | each external interface budgeted, assumed figures marked | link, QSPI, FIFO and deadline budgets (`doc/budgets.rst`, `make budget-check`) | release 2.1, 42a6646 |
+| Line coverage | 90 % of RTL lines over the testbench | 97.3 % | release 2.1, 42a6646 |
+| Netlist smoke test | smoke test passes on the synthesized netlist | passes (`make tb-netlist`) | release 2.1, 42a6646 |
+| Four-state run | no unknown control output after reset | every output known 0.143 µs after power-up (`make netlist-smoke`) | release 2.1, 42a6646 |
+| Bitstream | packs | ecppack packed seed 1 | release 2.1, 42a6646 |
+| Planted faults | at least three, one in constraints or flow, each caught | nine caught (one in the LPF, two in the reference model, six in the RTL); one further RTL row equivalent; the write-port check's planted case fails | release 2.1, 42a6646 |
+| Murphi models | each run under five minutes, planted faults caught | slowest run 70 s, 38 planted faults caught | `make model` at 9d01cd9 (`doc/models.rst`) |
+| CI | about 20 minutes | CI_TIME | CI_RUN |
+| Unit targets out of context | engine units 120 MHz, link units a third above 150 MHz | link_rx 262.81 and 279.72 MHz against 200 MHz; engine core 122.73, 120.88, 123.73 and 130.55 MHz on seeds 1 to 4; scheduler 123.23 to 134.79 MHz on seeds 1 to 8 | `runs/ooc/`, commits 537b12e, d8a238b and e4823bd |
 
 Open:
 
-- Release 2.1 has not been run. Main's RTL has not been placed and routed as a
-  whole. Trial A (commit ced8f50, before the engine, hold and marker changes)
-  met every clock with hold and every crossing on seeds 1 and 2, the engine
-  clock by only 0.22 ns on seed 2; trial B (commit 61855b2, with the engine,
-  posted writer and dropped-trailer changes) was stopped unrouted after about
-  6,500 s of router1 on seeds 1 and 3 (`runs/release-2.1/`).
 - Three top-level tests fail and are listed in `tests/tb/misses.txt`:
   marker_short_frame, marker_burst and relock_flywheel_frame_ahead (known
   issue 21).
-- The engine core misses its 120 MHz unit target out of context on seed 2 of
-  four (known issue 23).
-- The full-length group, the worst group, coverage, the netlist run on the
-  testbench's smoke test, `make model` and `make tb-removals` were not run on
-  main's RTL.
+- The class stagger sweeps and `make mutants-rtl` were not run on the RTL of
+  release 2.1. `make tb-removals` was run on 9d01cd9, where 56 of 58 lines
+  were caught and the patch of the other 2 no longer applied; brought to the
+  new scheduler, it was caught on both.
 
 ## Known issues
 
@@ -161,9 +153,9 @@ Open:
    through an instantiated LUT4 like the others; the failure was not
    reproduced on the old RTL with five edits of other units or with this
    receiver. Whole-design LUT4 counts move by 27 to 85 with such edits, so the
-   fix's own cost (+97) cannot be told apart. The trial runs of main's RTL
-   (`runs/release-2.1/`) give the routed receive clocks; release 2.1 has not
-   been run.
+   fix's own cost (+97) cannot be told apart. Release 2.1 routes the receive
+   clocks at 188.5 to 233.4 MHz on its four seeds, and no deskew path is among
+   their worst (`runs/release-2.1/`).
 2. Release 2.0 (commit c4514cd) is the first release run to meet every clock
    on its committed seed and another. Its bitstream is made by `make release`
    and is not kept in the repository. Release 1.0 (commit 0339f68) was made
@@ -174,8 +166,9 @@ Open:
    committed seed and at least one other meet every clock with hold and every
    crossing within its bound, and the summary names each seed that misses.
    Release 2.0's run came before this and ended with seed 2's stage failed.
-   The rule has been shown only on stand-in runs (`make release-rule-check`),
-   whose report parsing was tried on the small routed case only. The stop at
+   Release 2.1 (commit 42a6646) is the first release run judged by this rule,
+   which it met on all four seeds; besides that run the rule has been shown
+   only on stand-in runs (`make release-rule-check`). The stop at
    a limit (`PNR_LIMIT`) and on SIGTERM were tried only with a stand-in
    `make`.
 3. Before commit 65b2e93 the QSPI inputs exceeded their 3.0 ns crossing bound
@@ -468,11 +461,12 @@ Open:
     1.1's seed 3). Since commit c4514cd the bank floorplan
     (`flow/full_floorplan.py`) binds the block RAMs and multipliers by
     function, and router1 takes 5,716 to 6,418 s on the four seeds of release
-    2.0, and 6,784 and 8,050 s on seeds 1 and 2 of trial A (commit ced8f50,
-    `runs/release-2.1/`), whose netlist differs in the receivers,
-    transmitters and scheduler. That rests on two netlists and six placements; why router1 converges
-    so much sooner on them is not shown by the wire counts, which are about the
-    same on both placements. Router2 did not converge on the design (run 3),
+    2.0, 6,784 and 8,050 s on seeds 1 and 2 of trial A (commit ced8f50),
+    4,118 to 4,909 s on the four seeds of trial C (commit 2dc5445) and 5,004
+    to 6,279 s on those of release 2.1 (`runs/release-2.1/`). That rests on
+    four netlists and fourteen placements. Why router1 converges so much
+    sooner with the floorplan than without it is not shown by the wire counts,
+    which are about the same on both kinds of placement. Router2 did not converge on the design (run 3),
     and the crossbar was not narrowed. Since commit 9ff3ff6 the floorplan stops
     place and route when a block RAM or multiplier matches no region or a
     region matches no cell, which `make floorplan-check` (in `make test`) shows
