@@ -70,8 +70,9 @@ fail. `.ci/run` installs the Debian packages it needs and runs the same
 command. yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with
 the machine image and are checked for, not installed. `make test` runs synthesis
 with its netlist checks beside the other stages. From a clean clone with an
-empty HOME, `.ci/run` took 18 min 30 s of wall time at commit 802b845 on 15
-cores.
+empty HOME, `.ci/run` took 7 min 32 s of wall time at commit 2da37ae on 15
+otherwise idle cores, and 18 min 30 s at commit 802b845 on the same cores
+shared with place-and-route and testbench runs.
 
 Other targets, run outside CI:
 
@@ -122,7 +123,7 @@ file and one removal patch of the testbench.
 | Bitstream | packs | ecppack packed seed 1 | release 2.1, 42a6646 |
 | Planted faults | at least three, one in constraints or flow, each caught | nine caught (one in the LPF, two in the reference model, six in the RTL); one further RTL row equivalent; the write-port check's planted case fails | release 2.1, 42a6646 |
 | Murphi models | each run under five minutes, planted faults caught | slowest run 70 s, 38 planted faults caught | `make model` at 9d01cd9 (`doc/models.rst`) |
-| CI | about 20 minutes | CI_TIME | CI_RUN |
+| CI | about 20 minutes | 7 min 32 s on an otherwise idle machine, synthesis and its netlist checks beside the other stages (`make -j2 test-stages`) | `.ci/run` on a clean clone of 2da37ae with an empty HOME |
 | Unit targets out of context | engine units 120 MHz, link units a third above 150 MHz | link_rx 262.81 and 279.72 MHz against 200 MHz; engine core 122.73, 120.88, 123.73 and 130.55 MHz on seeds 1 to 4; scheduler 123.23 to 134.79 MHz on seeds 1 to 8 | `runs/ooc/`, commits 537b12e, d8a238b and e4823bd |
 
 Open:
