@@ -132,9 +132,10 @@ built, times out or prints no verdict fails. A planted fault (`expect=fail`)
 passes only if the run fails, and with `caught=TEXT` only if an error line of the
 log contains TEXT, so that it is caught by the check it was planted for. Logs
 are in `build/tb/runs`. `tb-full` builds with `DBA_PROBES` into
-`build/tb/full`. Its 21 entries took 5.5 minutes of wall time at `TB_JOBS=4`
-on a machine shared with place and route, 53 to 64 s a run for 3.5 ms of
-simulated time (commit bd15ff2, `runs/full-length/`). `tb-worst`
+`build/tb/full`. Its 32 entries took 11.1 minutes of wall time in the release
+run of commit 42a6646, beside the other stages of that run. 21 of them took 5.5
+minutes at `TB_JOBS=4` on a machine shared with place and route, 53 to 64 s a
+run for 3.5 ms of simulated time (commit bd15ff2, `runs/full-length/`). `tb-worst`
 writes its full_worst log and slack file into the same run folder, over those
 of `tb-full`.
 
@@ -248,7 +249,7 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | statistics_totals | tb_basic | between two reads of each port's counters in the quiet part of its frame, GRANTED_WORDS moves by the sum of the grants of the maps the MAC received and IDLE_WORDS by the capacity less each map's end |
 | marker_path | tb_basic | markers of all four ports of link 1 and of port 0 lost at one boundary each. The first marker of a link arrives at the scheduler within the arrival path of the deadline budget after its boundary and the k-th within k − 1 words more, ingest takes the first marker of a link within the marker path and the k-th within k − 1 holds more, the first window of a link closes within the arrival path and the guard time, and every window within the arrival path and three words by its marker, and within those and the guard time by its flywheel, each plus the 18 cycles of the visit; no marker is taken by ingest before its arrival reaches the scheduler |
 | receiver_lock_time | tb_basic | the receiver of link 1 loses lock on errors and locks within the interface chapter's 159.3 µs after the MAC's training resumes; the clock of link 2 stops for 30 µs and its receiver locks within 3.0 + 80.2 µs after the clock returns with training |
-| training_status_8, training_status_32, training_status_40, training_status_16, training_status_all_links | tb_basic | the MAC sends a status word every 8, 32, 40 or 16 words while it trains, on one link, or every 8, 16 and 32 words on links 0, 1 and 2. The forwarded clocks of those links start when the ID register reads and stop for 30 µs four frames after provisioning. After each start the receiver must lock within the interface chapter's 3.0 + 80.2 µs, LINK_STATUS must show it, a status word with rx_locked = 1 must reach the MAC within 256 words, and the MAC must send no more training words. After the relock every port of the link must get a dynamic map within ten frames. training_status_8 and training_status_32 are listed misses |
+| training_status_8, training_status_32, training_status_40, training_status_16, training_status_all_links | tb_basic | the MAC sends a status word every 8, 32, 40 or 16 words while it trains, on one link, or every 8, 16 and 32 words on links 0, 1 and 2. The forwarded clocks of those links start when the ID register reads and stop for 30 µs four frames after provisioning. After each start the receiver must lock within the interface chapter's 3.0 + 80.2 µs, LINK_STATUS must show it, a status word with rx_locked = 1 must reach the MAC within 256 words, and the MAC must send no more training words. After the relock every port of the link must get a dynamic map within ten frames. |
 | full_aligned, full_stagger, full_stagger_* | tb_full, tb_full_stagger | 125 µs frames, 24 frames measured, every one of the 6,144 Alloc-IDs reporting in every window and no report dropped, slack of every map, issue rate at least 0.72 |
 | full_worst | tb_full_worst | the same checks on the worst bank-conflict pattern, with host table reads at their bound, every one of which must reach a bank |
 | full_stagger_report_hold, full_stagger_2us_report_hold | tb_full_stagger | the staggered case with the report rows held: every MAC sends the report of slot 5 of its local port 0 as each of the 128 words after a marker, so that ingest writes that row in every cycle of its drains, and the host reads the row of port 0 in the open half at the QSPI bound. A read that ingest holds may still be busy at the next TABLE_CMD, so these runs only require every read granted to have been commanded. Run at a stagger of 0.1 µs and of 2 µs, where the full-length runs show the budget's staggered case |
@@ -279,12 +280,12 @@ to Verilator, and the run then writes `coverage.dat` (`+coverage=FILE`).
 | uncorrectable_first_flag | tb_first_flag, tb_first_flag_flips | ID words with two check bits flipped; the first-slot flag is taken as stored in dynamic and static computations |
 | resync_deadline_misses | tb_window_wait | the two rows of the deadline misses table for a window dropped by a resynchronizing marker |
 | link_loss_markers_queued, link_loss_open_window | tb_basic | a loss with markers still in the receive FIFO, and a loss inside an open window; the link's ports get static maps |
-| relock_flywheel_ahead, relock_flywheel_frame_ahead | tb_basic | the flywheel 5 µs and more than a frame ahead of the MAC at relock; the ports must go dynamic within the rejoin limit |
+| relock_flywheel_ahead, relock_flywheel_frame_ahead | tb_basic | the flywheel 5 µs and more than a frame ahead of the MAC at relock; the ports must go dynamic within the rejoin limit (relock_flywheel_frame_ahead is a listed miss) |
 | lost_marker_after_reset | tb_basic | the second marker after an engine reset lost; every missing map counts in DEADLINE_MISSES |
 | reset_engine_markers_before, _after, _between | tb_basic | engine resets released around one boundary's markers |
 | stale_marker, stale_marker_after_wrap | tb_basic, tb_wrap | a repeated old marker, also across the wrap of the frame number, keeps the open window's reports |
 | marker_short_frame, marker_burst | tb_markers | one or two extra markers of port 0 must not delay the other ports of link 0 (listed misses) |
-| marker_burst_back_in_step, marker_burst_back_in_step_125us | tb_burst_resync | port 10 (512 slots) gets markers K + 1 to K + 4 in the four words after marker K, and K + 5 on at its boundaries, with windows K − 1 to K + 7 muted. From boundary K + 8 on, every map must reach the MAC after the MAC has closed its window, one map in each frame, the windows must close one MAC frame apart and DEADLINE_MISSES must not move. The 125 µs entry is in the full group. Whether the burst's markers are rejected depends on their phase against the port's visits, which the case sets by the clock offset of link 2 and no check sees (listed miss) |
+| marker_burst_back_in_step, marker_burst_back_in_step_125us | tb_burst_resync | port 10 (512 slots) gets markers K + 1 to K + 4 in the four words after marker K, and K + 5 on at its boundaries, with windows K − 1 to K + 7 muted. From boundary K + 8 on, every map must reach the MAC after the MAC has closed its window, one map in each frame, the windows must close one MAC frame apart and DEADLINE_MISSES must not move. The 125 µs entry is in the full group. Whether the burst's markers are rejected depends on their phase against the port's visits, which the case sets by the clock offset of link 2 and no check sees |
 | full_lb_loss_right_reference, full_lb_loss_right | tb_full_lb_loss_right | link 2 lost 106 µs ahead of the others with lanes skewed, against a run without the loss |
 | full_lb_loss_skip_static, _late_relock, _drop_static, _drop_report, full_lb_figure_untimed, full_lb_loss_outlasts | tb_full_lb_loss | planted faults of the MAC model (`+mac_fault`) and a loss longer than the run, each caught by its own check |
 | pll_check | | PLL model frequencies, phases and edge order |
