@@ -380,7 +380,7 @@ still end the lock through the seq rule, after about 256 words on average, and
 the test would pass or fail by chance. A copy whose host context read returns
 the SLA word also fails table_reads_in_traffic (context of port 5 slot 2 read
 0x40c04b0001400010, written back by none of computations 0 to 1); it was run
-once and has no line. No listed miss is left, so no line stands for one.
+once and has no line. No line stands for a listed miss.
 map_abandon_second_dispatch has two lines, one for the point at which a map is
 given up and one for the two misses of the dispatch that gives it up. lane_skew_bound takes the patch of lane_deskew, because
 both rest on the second beat of deskew. Where the scoreboard's record check
