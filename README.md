@@ -104,8 +104,8 @@ Release 2.1 is commit 42a6646 (`runs/release-2.1/`), made by `make release`
 from a clean clone with an empty build folder. It met the release rule: every
 stage passed, and all four seeds met every clock with hold and every crossing
 within its bound. The figures below come from that run unless the table names
-another run or commit. Commits after 42a6646 change only the run records, this
-file and one removal patch of the testbench.
+another run or commit. Commits after 42a6646 change only the run records, the
+README files and one removal patch of the testbench.
 
 | Sign-off item | Target | Measured | Run and commit |
 |---|---|---|---|
