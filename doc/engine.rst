@@ -863,8 +863,8 @@ for it.
 
 The deadline of the map of window N is the boundary N + 2 that the scheduler
 predicts when window N closes, less LEAD_TIME. The prediction is the time of
-the closing arrival, at most 0.26 µs after the boundary at the MAC pins
-(budgets chapter, section Deadline and issue rate), or the flywheel's boundary
+the closing arrival, 0.17 to 0.26 µs after the boundary at the MAC pins
+(below, and budgets chapter, section Deadline and issue rate), or the flywheel's boundary
 when the flywheel closes the window, plus the measured period.
 
 .. table:: Deadline misses
@@ -910,27 +910,50 @@ its own, also when events of one port fall in the same cycle, so the dispatch
 that abandons a map in flight and drops the map waiting behind it adds 2.
 
 The MAC deadline of the map of window N is boundary N + 2 at the MAC pins less
-LEAD_TIME. A map whose last word reaches the MAC close to it can count either
-way, because the scheduler's deadline lies one arrival path, 0.26 µs, after it.
-A trailer that enters the TX FIFO 0.5 µs before the scheduler's deadline is the
-last one counted on time, and a trailer's last beat leaves the pins 0.2 µs (the
-FIFO and serializer latency) to 0.5 µs (with nine status words ahead of it)
-after it enters. A map counted on time therefore ends at most 0.26 µs after the
-MAC deadline, and a map counted late ends no earlier than
-0.5 − 0.2 − 0.26 = 0.04 µs before it.
+LEAD_TIME. The scheduler's deadline lies one arrival path after it, so a map
+whose last word reaches the MAC close to the MAC deadline can count either way.
+Both ends of that span follow from two ranges:
+
+* The arrival path runs from 0.17 to 0.26 µs. The largest, which the budgets
+  chapter derives (section Deadline and issue rate), is three words on the
+  link, 16 receive cycles and five engine cycles, three of them in the toggle
+  synchronizer. The least is 173.3 ns, for a marker that leaves the MAC at its
+  boundary with no word ahead of it: one word (33.3 ns), the 16 receive cycles
+  (106.7 ns) and three engine cycles (33.3 ns), those of the synchronizer's
+  second flop, the register of the port and frame number and the register in
+  front of the scheduler, when the first flop takes the toggle as soon as it
+  changes.
+* From the FIFO write to the end of the last bit at the pins, a trailer that
+  waits behind no status word takes from 0.11 to 0.2 µs. The largest is the
+  FIFO and serializer latency of the deadline inputs, of which the transmit
+  latency table derives 152.2 ns and leaves 47.8 ns to the output buffers and
+  clock insertion delays. The least is 108.9 ns: the two engine cycles to the
+  published pointer (22.2 ns) and 13 transmit cycles (86.7 ns), with the
+  pointer synchronizer at one cycle, no wait for the choice beat, the 11 cycles
+  from the choice beat to the last beat into the ODDRX2F, and one cycle for its
+  four bits with the load at once. Up to nine status words ahead of the trailer
+  add 0.3 µs.
+
+A map counted on time has its trailer written into the TX FIFO no later than
+0.5 µs before the scheduler's deadline, so its last word reaches the MAC at
+most 0.2 + 0.3 − 0.5 + 0.26 = 0.26 µs after the MAC deadline. A map counted late
+has its trailer written later than that, so its last word reaches the MAC no
+earlier than 0.5 − 0.17 − 0.11 = 0.22 µs before the MAC deadline.
 
 .. table:: Deadline miss at the MAC pins
 
    ================================================  ==============================
    Last word of the map at the MAC pins              DEADLINE_MISSES
    ================================================  ==============================
-   more than 0.04 µs before the MAC deadline         no count
-   from 0.04 µs before to 0.26 µs after it           +1 or no count, by the status
-                                                     words sent ahead of the trailer
+   more than 0.22 µs before the MAC deadline         no count
+   from 0.22 µs before to 0.26 µs after it           +1 or no count, by the
+                                                     closing marker's arrival
+                                                     path, the transmit latency
+                                                     and the status words sent
+                                                     ahead of the trailer
    more than 0.26 µs after the MAC deadline          +1
    ================================================  ==============================
 
-The span takes the arrival path of every marker as 0.26 µs and the measured
-period as the port's frame period. A shorter arrival path, as for a marker with
-no word ahead of it at the MAC, or a different measured period moves the
-scheduler's deadline and both ends of the span by the difference.
+The span takes the measured period as the port's frame period. A different
+measured period moves the scheduler's deadline and both ends of the span by the
+difference.

@@ -205,9 +205,10 @@ Open:
    reasoning over the RTL, not a proof, the 18 cycles from a close to its
    candidate are not asserted, and no bound is claimed outside those
    conditions. The full-length runs were not repeated with the assertions. A
-   map that reaches the MAC late but within the span around its deadline that
-   the engine chapter gives (section Map streaming) is not always counted as a
-   miss. A lost link's static maps leave about 5 µs less slack than the dynamic maps of their frame when the link would
+   map whose last word reaches the MAC from 0.22 µs before to 0.26 µs after its
+   deadline, the span that the engine chapter gives (section Map streaming),
+   can count either way: a late map is not always counted as a miss, and a map
+   that arrives in time can be. A lost link's static maps leave about 5 µs less slack than the dynamic maps of their frame when the link would
    otherwise get a lane at once (26.79 µs on port 7 at aligned boundaries,
    26.68 µs on port 11 at 106.9 µs), because its flywheels close its windows
    2 µs after the boundary, when the lanes are taken; the budgets chapter does
