@@ -91,7 +91,8 @@ matches the buffer occupancy field of the upstream status report. The context
 word uses bits 31:0 and 63:44 and keeps bits 43:32 free. The 20-bit bucket is
 wider than the deepest bucket of 16,320 words. The engine never writes bits
 63:58 of it nonzero, and the banks do not store them, so a read returns them
-as 0.
+as 0 except where the SECDED stage corrects one of them, which takes three or
+more flipped bits in the stored word.
 
 Per-port provisioning
 ---------------------
