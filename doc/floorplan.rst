@@ -41,10 +41,13 @@ Global networks
 Eight nets use the primary clock networks: the seven fabric clocks (eng_clk,
 ctrl_clk, rx_sclk[0..2], tx_left_clk and tx_right_clk), which nextpnr
 promotes, and the engine reset, which leaves its synchronizer through a DCCA
-in the RTL (`u_eng_reset_global`). The engine reset reached 3,623 flip-flop
-LSR inputs and 240 logic inputs in run 3, spread over the whole engine. On
-fabric wires it was the worst path of the engine clock (11.71 ns, 10.30 ns of
-it routing) and the single net with the most overuse in router2's heat map.
+in the RTL (`u_eng_reset_global`). In the routed netlist of release 2.1
+(commit 42a6646, seed 1) the engine reset reaches 4,980 flip-flop LSR inputs,
+242 clock enables and 243 LUT inputs, spread over the whole engine. The bank
+write stages take the clocked copy of the reset, clocked_rst, a fabric net with
+176 LSR inputs and 27 LUT inputs. On fabric wires in run 3 the engine reset was
+the worst path of the engine clock (11.71 ns, 10.30 ns of it routing) and the
+single net with the most overuse in router2's heat map.
 
 No other net can take a global. nextpnr-ecp5 0.11.1 routes a global that
 drives logic inputs, such as a reset into LSR, only on one of the first eight

@@ -386,24 +386,13 @@ Open:
     markers_during_ingest_wait and its three-marker entry were never seen to
     fail. The marker arrival path and the dispatch wait for ingest's taken
     marker were reviewed from the requirements and the chapters alone (design
-    review rows 58 to 68), and each row has a top-level test. Fixed since:
-    a port's first marker after relock loads its flywheel whatever its frame
-    number, a resynchronizing marker up to 16 frames ahead counts the skipped
-    windows in DEADLINE_MISSES, and a stale taken marker clears the port's
-    other half instead of the open window's (commits ebc1de5, 33d7c74 and
-    332c633), and since commit e060f11 a rejected arrival handled at a visit
-    gives its flywheel a phase but no period sample and no anchor for the next
-    one. marker_burst_back_in_step (CI group, and a 125 µs entry in the full
-    group) sends four extra markers of port 10 after its marker K and then
-    markers at the MAC's boundaries, and requires from three frames after the
-    burst one map a frame, each of a window that the MAC has closed, window
-    closes a MAC frame apart and no deadline miss. It failed before that commit
-    with maps up to 14 frames ahead, and fails on the removal patch. It
-    reproduces the rejections only at some clock offsets of link 2 (90 ppm is
-    used, and at 0 ppm only two markers are rejected and the port stays in
-    step), ports 8, 9 and 11 are static by host so that link 2's ingest holds
-    do not delay their maps, and whether the burst's markers were rejected is
-    not seen at the pins. Still failing and listed in `tests/tb/misses.txt`:
+    review rows 58 to 68), and each row has a top-level test.
+    marker_burst_back_in_step reproduces the rejected arrivals of a burst only
+    at some clock offsets of link 2 (90 ppm is used, and at 0 ppm only two
+    markers are rejected and the port stays in step), keeps ports 8, 9 and 11
+    static by host so that link 2's ingest holds do not delay their maps, and
+    does not see at the pins whether the burst's markers were rejected. Still
+    failing and listed in `tests/tb/misses.txt`:
     marker_short_frame and marker_burst (a MAC that sends extra markers of one
     port makes ingest hold the whole link for one or two computations, so the
     other ports' markers are taken 19 to 37 µs late and, in the burst, port 3
@@ -534,38 +523,21 @@ Open:
     class watch, which timed a report whose window opened before the watch
     began; the watch is fixed (commit 9208d21) and those staggers pass on
     main's RTL, but the sweeps were not run again as a whole.
-31. A receiver out of lock lets a status word whose CRC-8 and seq are good
-    (any seq at the start of a run) neither add to nor break its run of 32
-    training words (interface chapter, Lock and loss, commit 7d544b1), so it
-    locks on a peer that sends a status word as often as every 8 words. A
-    status word with a bad seq starts the run again. The lock sequence table
-    now allows for a failed first word and five status words in the run, 80.41
-    µs from the start of a sweep and 159.5 µs after training resumes. Those
-    figures come from the RTL and a probe in a scratch copy of the link bench
-    (11,840 to 11,935 cycles measured), not from a committed run. The lock tests
-    training_status_8, training_status_32 and training_status_40 (CI group) and
-    training_status_16 and training_status_all_links (full group) failed with a
-    lock timeout before that commit at 8, 16 and 32 and lock at 40, and the
-    first two fail on the removal patch. They and receiver_lock_time still
-    allow 80.2 µs from the earlier table, stricter than the chapter. The MAC
-    model's status words during training carry its receiver's real state.
-32. The bank registers from the grants to the ID, SLA and context EBRs reset
-    on clocked_rst, a copy of the engine reset asserted and released on eng_clk
-    two flops behind the reset synchronizer (clocking chapter, Resets, commit
-    d8a238b). The engine reset still clears the lanes and arbiters between
-    edges, so a grant register can take a mixed value, and the copy clears the
-    write stages before such a grant reaches an EBR only if the engine reset
-    reaches the banks later than the synchronizer's output reaches the copy's
-    first flop, an order that no tool checks. `make write-port-reset-check`
-    covers the 72 ID, SLA and context EBRs, whose read ports it leaves out, and
-    takes undefined data bits of unused RAM columns as constants. It failed on
-    the design before that commit with 48 flops, and its planted case fails.
-    The report EBRs keep the asynchronous reset, because ingest clears them
-    after every reset. The floorplan chapter's load count of the engine reset
-    (3,623, section Global networks) is from an earlier run, and 176 of those
-    loads now take clocked_rst, a fabric net.
-33. The lanes' registered readiness is held in two copies with the same
-    inputs (engine chapter, Registers between the scheduler and the lanes,
-    commit 42a6646), choice_free for the dispatch choice and lane_free for the
-    lanes. The placer is left to put each beside its loads, and an assertion in
-    sched_top checks in every simulation that the two are equal.
+31. The lock sequence table of the interface chapter (section Lock and loss),
+    80.41 µs from the start of a sweep and 159.5 µs after training resumes,
+    comes from the RTL and a probe in an uncommitted copy of the link bench
+    (11,840 to 11,935 cycles), not from a committed run, and the lock tests
+    and receiver_lock_time still allow 80.2 µs, stricter than the table.
+32. No tool checks that the engine reset reaches the bank write stages later
+    than the reset synchronizer's output reaches the first flop of its clocked
+    copy, clocked_rst, which the write stages rely on to clear a grant
+    register's mixed value before it reaches an EBR (clocking chapter, section
+    Resets). `make write-port-reset-check` covers the write ports of the 72 ID,
+    SLA and context EBRs and leaves out their read ports and the report EBRs,
+    which keep the asynchronous reset because ingest clears them after every
+    reset; it takes undefined data bits of unused RAM columns as constants,
+    and in its 36-bit mode it counts the port B pins as write inputs.
+33. The two copies of the lanes' registered readiness, choice_free and
+    lane_free (engine chapter, section Registers between the scheduler and the
+    lanes), are kept equal by their common inputs, which only an assertion in
+    sched_top checks, in simulation, with no proof.
