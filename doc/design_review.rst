@@ -430,8 +430,10 @@ host reads held by a write of their word.
        the check-bit encoder, the SECDED stage of lane and host reads and the
        context memory carry the 44 bits that can be nonzero, 14 of them the
        bucket's, and the memory stores them with 8 check bits, 52 bits a row
-       in the three EBRs per bank of release 1.1. A read returns bits 63:58
-       as 0, and the check bits cover the whole word.
+       in the three EBRs per bank of release 1.1. The memory returns bits
+       63:58 as 0 to the SECDED stage, and the check bits cover the whole
+       word. What a read returns after that stage is given in the allocation
+       rules chapter, section Table words.
      - model tests latency_class_refill, latency_class_burst,
        latency_class_static, latency_class_write_back and
        latency_class_map_check (the model's write-back of the bucket);

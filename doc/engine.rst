@@ -184,11 +184,13 @@ at the earliest.
 The context memory stores the 44 bits that the engine can write nonzero and 8
 check bits, 52 bits of a row, in three EBRs, one fewer than the resource budget
 allows for it. The engine never writes bucket bits 63:58, because a bucket is
-at most 16,320, so they are not stored. A read returns them as 0, and the check
-bits cover the whole 64-bit word with them and the other unwritten bits at 0.
-The 44 bits are carried in the port B write data, the check-bit encoder, the
-SECDED stage of lane and host reads and the crossbar to the lanes. The clamp
-compares bits 13:0 of the bucket field, since bits 19:14 read 0. The bucket
+at most 16,320, so they are not stored. The memory returns them as 0 to the
+SECDED stage, and the check bits cover the whole 64-bit word with them and the
+other unwritten bits at 0. What a read returns after that stage is given once,
+in the allocation rules chapter, section Table words. The 44 bits are carried
+in the port B write data, the check-bit encoder, the SECDED stage of lane and
+host reads and the crossbar to the lanes. The clamp compares bits 13:0 of the
+bucket field only, because the engine never writes bits 19:14. The bucket
 changes the width of these paths only. The order of reads and write-backs, the
 arbitration, the stalls and the cycles of the read and write-back pipelines
 stay as given above, and no bypass is added. The bank pipeline models enter a
