@@ -105,7 +105,8 @@ from a clean clone with an empty build folder. It met the release rule: every
 stage passed, and all four seeds met every clock with hold and every crossing
 within its bound. The figures below come from that run unless the table names
 another run or commit. Commits after 42a6646 change only the run records, the
-README files and one removal patch of the testbench.
+README files, the text of the design chapters and one removal patch of the
+testbench.
 
 | Sign-off item | Target | Measured | Run and commit |
 |---|---|---|---|
@@ -494,8 +495,9 @@ Open:
     statistics one engine cycle later than before. The TX FIFO's assertion
     that no write meets a held write side fired on a copy whose streamer
     ignores its in-reset and training copies (`tests/tb/removals.txt`). The
-    change adds about 490 LUT4 and 520 flip-flops to the whole design and was
-    placed and routed only in the trial runs.
+    second change adds about 490 LUT4 and 520 flip-flops to the synthesized
+    design (`runs/maps-sent/`, c3a4210 to 95377f8), and release 2.1 (commit
+    42a6646) placed and routed both changes on four seeds.
 29. The scheduler's late shift of the later choices is proven equivalent by
     induction from equal states (`tools/equiv_rtl.sh -i`); that the two designs
     reach equal states after reset rests on the valid bits and on reasoning,
